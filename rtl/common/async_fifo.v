@@ -1,0 +1,177 @@
+// ============================================================================
+// async_fifo.v : dual-clock FIFO with Gray pointers
+// ============================================================================
+`default_nettype none
+
+module async_fifo #(
+    parameter WIDTH      = 36,
+    parameter DEPTH_LOG2 = 9
+) (
+    input  wire                  wr_clk,
+    input  wire                  wr_rst,
+    input  wire                  wr_en,
+    input  wire [WIDTH-1:0]      wr_data,
+    output wire                  wr_full,
+    output wire [DEPTH_LOG2:0]   wr_level,
+    output wire                  wr_reset,
+    input  wire                  rd_clk,
+    input  wire                  rd_rst,
+    input  wire                  rd_en,
+    output wire [WIDTH-1:0]      rd_data,
+    output wire                  rd_empty,
+    output wire [DEPTH_LOG2:0]   rd_level,
+    output wire                  rd_reset
+);
+
+    localparam DEPTH   = 1 << DEPTH_LOG2;
+    localparam PTR     = DEPTH_LOG2 + 1;
+    localparam HOLD    = 32;
+
+    function [PTR-1:0] to_gray(input [PTR-1:0] value);
+        to_gray = value ^ (value >> 1);
+    endfunction
+
+    function [PTR-1:0] to_binary(input [PTR-1:0] value);
+        integer bit_index;
+        begin
+            to_binary[PTR-1] = value[PTR-1];
+            for (bit_index = PTR - 2; bit_index >= 0; bit_index = bit_index - 1)
+                to_binary[bit_index] = to_binary[bit_index+1] ^ value[bit_index];
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Reset exchange
+    // ------------------------------------------------------------------------
+    // Each side stretches its own reset for HOLD cycles and sees the other
+    // side's through two stages, while pointers cross through three. The
+    // other side's reset therefore arrives no later than its zeroed pointer,
+    // and a side never leaves reset while the far pointer is still stale.
+    // Both clocks must be running, and neither may be more than about eight
+    // times slower than the other.
+    reg [5:0] wr_hold_count;
+    reg [5:0] rd_hold_count;
+    wire      wr_hold = wr_rst || wr_hold_count != 0;
+    wire      rd_hold = rd_rst || rd_hold_count != 0;
+    wire      rd_rst_seen;
+    wire      wr_rst_seen;
+
+    always @(posedge wr_clk) begin
+        if (wr_rst)
+            wr_hold_count <= HOLD[5:0];
+        else if (wr_hold_count != 0)
+            wr_hold_count <= wr_hold_count - 1'b1;
+    end
+
+    always @(posedge rd_clk) begin
+        if (rd_rst)
+            rd_hold_count <= HOLD[5:0];
+        else if (rd_hold_count != 0)
+            rd_hold_count <= rd_hold_count - 1'b1;
+    end
+
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) rd_reset_to_write (
+        .clk (wr_clk),
+        .rst (1'b0),
+        .d   (rd_hold),
+        .q   (rd_rst_seen)
+    );
+
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) wr_reset_to_read (
+        .clk (rd_clk),
+        .rst (1'b0),
+        .d   (wr_hold),
+        .q   (wr_rst_seen)
+    );
+
+    wire wr_in_reset = wr_hold || rd_rst_seen;
+    wire rd_in_reset = rd_hold || wr_rst_seen;
+
+    // Engines that move multi-word units through the FIFO abort on these
+    assign wr_reset = wr_in_reset;
+    assign rd_reset = rd_in_reset;
+
+    // ------------------------------------------------------------------------
+    // Storage
+    // ------------------------------------------------------------------------
+    reg [WIDTH-1:0] memory [0:DEPTH-1];
+    reg [WIDTH-1:0] read_word;
+
+    // ------------------------------------------------------------------------
+    // Write side
+    // ------------------------------------------------------------------------
+    reg  [PTR-1:0] wr_pointer;
+    reg  [PTR-1:0] wr_gray;
+    (* async_reg = "true" *) reg [PTR-1:0] rd_gray_meta;
+    (* async_reg = "true" *) reg [PTR-1:0] rd_gray_mid;
+    (* async_reg = "true" *) reg [PTR-1:0] rd_gray_sync;
+    wire [PTR-1:0] rd_pointer_seen = to_binary(rd_gray_sync);
+    wire [PTR-1:0] wr_used         = wr_pointer - rd_pointer_seen;
+    wire           wr_accept       = wr_en && !wr_full;
+
+    assign wr_full  = wr_in_reset || wr_used[DEPTH_LOG2];
+    assign wr_level = wr_used;
+
+    always @(posedge wr_clk) begin
+        if (wr_accept)
+            memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+
+    always @(posedge wr_clk) begin
+        if (wr_in_reset) begin
+            wr_pointer <= {PTR{1'b0}};
+            wr_gray    <= {PTR{1'b0}};
+        end else if (wr_accept) begin
+            wr_pointer <= wr_pointer + 1'b1;
+            wr_gray    <= to_gray(wr_pointer + 1'b1);
+        end
+    end
+
+    always @(posedge wr_clk) begin
+        rd_gray_meta <= rd_gray;
+        rd_gray_mid  <= rd_gray_meta;
+        rd_gray_sync <= rd_gray_mid;
+    end
+
+    // ------------------------------------------------------------------------
+    // Read side
+    // ------------------------------------------------------------------------
+    reg  [PTR-1:0] rd_pointer;
+    reg  [PTR-1:0] rd_gray;
+    (* async_reg = "true" *) reg [PTR-1:0] wr_gray_meta;
+    (* async_reg = "true" *) reg [PTR-1:0] wr_gray_mid;
+    (* async_reg = "true" *) reg [PTR-1:0] wr_gray_sync;
+    wire [PTR-1:0] wr_pointer_seen = to_binary(wr_gray_sync);
+    wire [PTR-1:0] rd_used         = wr_pointer_seen - rd_pointer;
+    wire           rd_accept       = rd_en && !rd_empty;
+    wire [PTR-1:0] rd_pointer_next = rd_pointer + {{(PTR-1){1'b0}}, rd_accept};
+
+    assign rd_empty = rd_in_reset || rd_used == {PTR{1'b0}};
+    assign rd_level = rd_in_reset ? {PTR{1'b0}} : rd_used;
+    assign rd_data  = read_word;
+
+    always @(posedge rd_clk) begin
+        if (rd_in_reset) begin
+            rd_pointer <= {PTR{1'b0}};
+            rd_gray    <= {PTR{1'b0}};
+        end else begin
+            rd_pointer <= rd_pointer_next;
+            rd_gray    <= to_gray(rd_pointer_next);
+        end
+    end
+
+    // The head word is read every cycle. It was written at least two read
+    // cycles before its pointer is seen here, so read_word holds it by then.
+    always @(posedge rd_clk) begin
+        read_word <= memory[rd_in_reset ? {DEPTH_LOG2{1'b0}} : rd_pointer_next[DEPTH_LOG2-1:0]];
+    end
+
+    always @(posedge rd_clk) begin
+        wr_gray_meta <= wr_gray;
+        wr_gray_mid  <= wr_gray_meta;
+        wr_gray_sync <= wr_gray_mid;
+    end
+
+endmodule
+
+`default_nettype wire

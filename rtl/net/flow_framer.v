@@ -1,0 +1,267 @@
+// ============================================================================
+// flow_framer.v : checked vector rows into flow datagrams
+// ============================================================================
+`default_nettype none
+
+module flow_framer (
+    // Checker side
+    input  wire        check_clk,
+    input  wire        check_rst,
+    input  wire        in_valid,
+    input  wire [35:0] in_data,
+    output wire        in_ready,
+
+    // System side
+    input  wire        clk,
+    input  wire        rst,
+    input  wire [1:0]  link_state,
+
+    // Datagram request to the transmitter
+    output reg         datagram_request,
+    output reg  [15:0] datagram_length,
+    input  wire        datagram_grant,      // the transmitter starts this datagram
+    input  wire        datagram_done,
+    input  wire        payload_take,
+    input  wire [15:0] payload_index,
+    output reg  [7:0]  payload_byte,
+
+    // Events
+    output reg         aborted,             // pulse: a frame was closed by a reset
+    output reg         framing_error        // pulse: an entry arrived out of order
+);
+
+    localparam [1:0] KIND_VECTOR = 2'd0,
+                     KIND_ROW    = 2'd1,
+                     KIND_START  = 2'd2,
+                     KIND_END    = 2'd3;
+
+    localparam [7:0] STATUS_ABORTED = 8'h10;
+
+    localparam [15:0] ROW_LENGTH = 16'd1296,
+                      END_LENGTH = 16'd20,
+                      HALF_ROW   = 16'd640;
+
+    // ------------------------------------------------------------------------
+    // Input FIFO
+    // ------------------------------------------------------------------------
+    wire        fifo_full;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Bits 33:32 carry the valid-pixel count entry of the next release
+    wire [35:0] head;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        head_empty;
+    wire [10:0] head_level;
+    wire        fifo_reset;
+    reg         pop;
+
+    async_fifo #(.WIDTH(36), .DEPTH_LOG2(10)) input_fifo (
+        .wr_clk   (check_clk),
+        .wr_rst   (check_rst),
+        .wr_en    (in_valid),
+        .wr_data  (in_data),
+        .wr_full  (fifo_full),
+        .wr_level (),
+        .wr_reset (),
+        .rd_clk   (clk),
+        .rd_rst   (rst),
+        .rd_en    (pop),
+        .rd_data  (head),
+        .rd_empty (head_empty),
+        .rd_level (head_level),
+        .rd_reset (fifo_reset)
+    );
+
+    assign in_ready = !fifo_full;
+
+    wire [1:0] head_kind = head[35:34];
+
+    // ------------------------------------------------------------------------
+    // Frame state
+    // ------------------------------------------------------------------------
+    localparam [2:0] WAIT_ENTRY = 3'd0,
+                     WAIT_HALF  = 3'd1,
+                     SEND_ROW   = 3'd2,
+                     SEND_END   = 3'd3,
+                     WAIT_DONE  = 3'd4;
+
+    reg [2:0]  state;
+    reg        frame_open;
+    reg [15:0] frame_number;
+    reg [7:0]  frame_flags;
+    reg [7:0]  frame_status;
+    reg [15:0] row_number;
+    reg [15:0] rows_sent;
+    reg        second_half;
+    reg        row_datagram;
+    reg        fifo_was_reset;
+
+    // A reset of the checker side closes an open frame as aborted. The FIFO
+    // reads as empty meanwhile, so vectors still owed to a datagram are sent
+    // as invalid words.
+    wire closing   = state == SEND_END || (state == WAIT_DONE && !row_datagram);
+    wire reset_cut = fifo_reset && frame_open && !closing;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            state            <= WAIT_ENTRY;
+            frame_open       <= 1'b0;
+            frame_number     <= 16'd0;
+            frame_flags      <= 8'd0;
+            frame_status     <= 8'd0;
+            row_number       <= 16'd0;
+            rows_sent        <= 16'd0;
+            second_half      <= 1'b0;
+            row_datagram     <= 1'b0;
+            datagram_request <= 1'b0;
+            datagram_length  <= 16'd0;
+            fifo_was_reset   <= 1'b0;
+            aborted          <= 1'b0;
+            framing_error    <= 1'b0;
+        end else begin
+            aborted       <= 1'b0;
+            framing_error <= 1'b0;
+
+            if (reset_cut)
+                fifo_was_reset <= 1'b1;
+
+            case (state)
+                WAIT_ENTRY: begin
+                    if (fifo_was_reset || reset_cut) begin
+                        // Close the cut frame
+                        fifo_was_reset   <= 1'b0;
+                        frame_status     <= frame_flags | STATUS_ABORTED;
+                        row_datagram     <= 1'b0;
+                        datagram_length  <= END_LENGTH;
+                        datagram_request <= 1'b1;
+                        state            <= SEND_END;
+                        aborted          <= 1'b1;
+                    end else if (!head_empty) begin
+                        case (head_kind)
+                            KIND_START: begin
+                                if (frame_open) begin
+                                    // A start inside a frame means the search side was reset
+                                    frame_status     <= frame_flags | STATUS_ABORTED;
+                                    row_datagram     <= 1'b0;
+                                    datagram_length  <= END_LENGTH;
+                                    datagram_request <= 1'b1;
+                                    state            <= SEND_END;
+                                    aborted          <= 1'b1;
+                                end else begin
+                                    frame_open   <= 1'b1;
+                                    frame_number <= head[15:0];
+                                    frame_flags  <= head[23:16];
+                                    rows_sent    <= 16'd0;
+                                end
+                            end
+                            KIND_ROW: begin
+                                if (frame_open) begin
+                                    row_number  <= {6'd0, head[9:0]};
+                                    second_half <= 1'b0;
+                                    state       <= WAIT_HALF;
+                                end else begin
+                                    framing_error <= 1'b1;
+                                end
+                            end
+                            KIND_END: begin
+                                frame_status     <= head[7:0];
+                                if (head[8]) begin
+                                    frame_number <= head[31:16];
+                                    rows_sent    <= 16'd0;
+                                end
+                                row_datagram     <= 1'b0;
+                                datagram_length  <= END_LENGTH;
+                                datagram_request <= 1'b1;
+                                state            <= SEND_END;
+                            end
+                            default: framing_error <= 1'b1;
+                        endcase
+                    end
+                end
+
+                // Half a row must be queued before its datagram starts
+                WAIT_HALF: begin
+                    if (reset_cut) begin
+                        state <= WAIT_ENTRY;
+                    end else if (head_level >= HALF_ROW[10:0]) begin
+                        row_datagram     <= 1'b1;
+                        datagram_length  <= ROW_LENGTH;
+                        datagram_request <= 1'b1;
+                        state            <= SEND_ROW;
+                    end
+                end
+
+                SEND_ROW, SEND_END: begin
+                    if (datagram_grant) begin
+                        datagram_request <= 1'b0;
+                        state            <= WAIT_DONE;
+                    end
+                end
+
+                WAIT_DONE: begin
+                    if (datagram_done) begin
+                        if (!row_datagram) begin
+                            frame_open <= 1'b0;
+                            state      <= WAIT_ENTRY;
+                        end else if (!second_half) begin
+                            second_half <= 1'b1;
+                            state       <= (fifo_was_reset || reset_cut) ? WAIT_ENTRY : WAIT_HALF;
+                        end else begin
+                            rows_sent <= rows_sent + 1'b1;
+                            state     <= WAIT_ENTRY;
+                        end
+                    end
+                end
+
+                default: state <= WAIT_ENTRY;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pop control
+    // ------------------------------------------------------------------------
+    wire vector_byte = row_datagram && state == WAIT_DONE && payload_take && payload_index >= 16'd16;
+
+    always @(*) begin
+        pop = 1'b0;
+        if (state == WAIT_ENTRY && !head_empty && !fifo_was_reset && !reset_cut &&
+            !(head_kind == KIND_START && frame_open))
+            pop = 1'b1;
+        if (vector_byte && payload_index[0] && !head_empty)
+            pop = 1'b1;
+    end
+
+    // ------------------------------------------------------------------------
+    // Payload bytes
+    // ------------------------------------------------------------------------
+    wire [15:0] vector_word = (head_empty || head_kind != KIND_VECTOR) ? 16'h0000 : head[15:0];
+    wire [15:0] first_column = second_half ? HALF_ROW : 16'd0;
+    wire [15:0] row_field    = row_datagram ? row_number : rows_sent;
+
+    always @(*) begin
+        if (row_datagram && payload_index >= 16'd16) begin
+            payload_byte = payload_index[0] ? vector_word[7:0] : vector_word[15:8];
+        end else begin
+            case (payload_index[4:0])
+                5'd0:  payload_byte = 8'h52;
+                5'd1:  payload_byte = 8'h46;
+                5'd2:  payload_byte = 8'h01;
+                5'd3:  payload_byte = row_datagram ? 8'h01 : 8'h02;
+                5'd4:  payload_byte = frame_number[15:8];
+                5'd5:  payload_byte = frame_number[7:0];
+                5'd6:  payload_byte = row_field[15:8];
+                5'd7:  payload_byte = row_field[7:0];
+                5'd8:  payload_byte = row_datagram ? first_column[15:8] : 8'h00;
+                5'd9:  payload_byte = row_datagram ? first_column[7:0] : 8'h00;
+                5'd10: payload_byte = row_datagram ? HALF_ROW[15:8] : 8'h00;
+                5'd11: payload_byte = row_datagram ? HALF_ROW[7:0] : 8'h00;
+                5'd12: payload_byte = row_datagram ? frame_flags : frame_status;
+                5'd13: payload_byte = {6'd0, link_state};
+                default: payload_byte = 8'h00;
+            endcase
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,167 @@
+// ============================================================================
+// i2c_master.v : single-register I2C master for a camera head
+// ============================================================================
+`default_nettype none
+
+module i2c_master #(
+    parameter QUARTER_CYCLES = 312
+) (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire        start,
+    input  wire [23:0] command,     // [7:1] device, [0] read, [15:8] register, [23:16] write data
+    output reg         busy,
+    output reg         nack,
+    output reg  [7:0]  read_data,
+    output reg         scl_low,     // open drain: 1 pulls the line low
+    output reg         sda_low,
+    input  wire        scl_in,
+    input  wire        sda_in
+);
+
+    localparam [2:0] IDLE    = 3'd0,
+                     START   = 3'd1,
+                     BYTE    = 3'd2,
+                     RESTART = 3'd3,
+                     STOP    = 3'd4;
+
+    reg [2:0]  state;
+    reg [1:0]  quarter;
+    reg [15:0] divider;
+    reg [3:0]  bit_index;
+    reg [1:0]  byte_index;
+    reg [8:0]  shift;
+    reg        reading;
+    reg        read_phase;
+    reg [23:1] held;
+
+    wire tick = divider == 0;
+
+    // Byte to send for each position
+    function [8:0] byte_word(input [1:0] position, input [23:1] word, input phase);
+        case (position)
+            2'd0:    byte_word = {word[7:1], phase, 1'b1};
+            2'd1:    byte_word = {word[15:8], 1'b1};
+            2'd2:    byte_word = {word[23:16], 1'b1};
+            default: byte_word = 9'h1FF;
+        endcase
+    endfunction
+
+    wire read_byte = read_phase && byte_index == 2'd1;
+
+    // Clock stretching: the high quarters wait while a head holds SCL low
+    wire stretched = (quarter >= 2'd2) && !scl_in && !scl_low;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            state      <= IDLE;
+            quarter    <= 2'd0;
+            divider    <= 16'd0;
+            bit_index  <= 4'd0;
+            byte_index <= 2'd0;
+            shift      <= 9'h1FF;
+            reading    <= 1'b0;
+            read_phase <= 1'b0;
+            held       <= 23'd0;
+            busy       <= 1'b0;
+            nack       <= 1'b0;
+            read_data  <= 8'd0;
+            scl_low    <= 1'b0;
+            sda_low    <= 1'b0;
+        end else if (state == IDLE) begin
+            scl_low <= 1'b0;
+            sda_low <= 1'b0;
+            if (start) begin
+                held       <= command[23:1];
+                reading    <= command[0];
+                read_phase <= 1'b0;
+                busy       <= 1'b1;
+                nack       <= 1'b0;
+                state      <= START;
+                quarter    <= 2'd0;
+                divider    <= QUARTER_CYCLES[15:0];
+            end
+        end else if (!tick || stretched) begin
+            if (!stretched)
+                divider <= divider - 1'b1;
+        end else begin
+            divider <= QUARTER_CYCLES[15:0];
+            quarter <= quarter + 1'b1;
+
+            case (state)
+                // SDA falls while SCL is high, then SCL falls
+                START, RESTART: begin
+                    case (quarter)
+                        2'd0: begin sda_low <= 1'b0; scl_low <= (state == RESTART); end
+                        2'd1: scl_low <= 1'b0;
+                        2'd2: sda_low <= 1'b1;
+                        2'd3: begin
+                            scl_low    <= 1'b1;
+                            state      <= BYTE;
+                            bit_index  <= 4'd0;
+                            byte_index <= 2'd0;
+                            shift      <= byte_word(2'd0, held, read_phase);
+                        end
+                    endcase
+                end
+
+                // Nine bits: eight out or in, then acknowledge
+                BYTE: begin
+                    case (quarter)
+                        2'd0: sda_low <= !shift[8];
+                        2'd1: scl_low <= 1'b0;
+                        2'd2: begin
+                            shift <= {shift[7:0], sda_in};
+                            if (bit_index == 4'd8 && sda_in && !read_byte)
+                                nack <= 1'b1;
+                        end
+                        2'd3: begin
+                            scl_low <= 1'b1;
+                            if (bit_index != 4'd8) begin
+                                bit_index <= bit_index + 1'b1;
+                            end else begin
+                                bit_index <= 4'd0;
+                                if (read_byte) begin
+                                    read_data <= shift[8:1];
+                                    state     <= STOP;
+                                end else if (nack) begin
+                                    state <= STOP;
+                                end else if (read_phase) begin
+                                    // Read byte with SDA released, ending in a NACK
+                                    byte_index <= 2'd1;
+                                    shift      <= 9'h1FF;
+                                end else if (byte_index == 2'd1 && reading) begin
+                                    read_phase <= 1'b1;
+                                    state      <= RESTART;
+                                end else if (byte_index == 2'd2) begin
+                                    state <= STOP;
+                                end else begin
+                                    byte_index <= byte_index + 1'b1;
+                                    shift      <= byte_word(byte_index + 1'b1, held, read_phase);
+                                end
+                            end
+                        end
+                    endcase
+                end
+
+                // SDA rises while SCL is high
+                STOP: begin
+                    case (quarter)
+                        2'd0: sda_low <= 1'b1;
+                        2'd1: scl_low <= 1'b0;
+                        2'd2: sda_low <= 1'b0;
+                        2'd3: begin
+                            state <= IDLE;
+                            busy  <= 1'b0;
+                        end
+                    endcase
+                end
+
+                default: state <= IDLE;
+            endcase
+        end
+    end
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,269 @@
+// ============================================================================
+// register_bank.v : control, status and counter registers
+// ============================================================================
+`default_nettype none
+
+module register_bank (
+    input  wire        clk,
+    input  wire        rst,
+
+    // Command ports, one per Ethernet port
+    input  wire [1:0]  request,
+    input  wire [1:0]  request_write,
+    input  wire [31:0] request_address,     // {port B [15:0], port A [15:0]}
+    input  wire [63:0] request_data,        // {port B, port A}
+    output reg  [1:0]  response,
+    output reg  [31:0] response_data,
+    output reg  [1:0]  response_status,
+
+    // Global configuration
+    output reg  [3:0]  soft_reset,          // {checker, search, camera B, camera A}
+    output reg  [31:0] sync_period,
+    output reg  [3:0]  threshold,
+    output reg  [3:0]  fill_min,
+    input  wire [3:0]  pll_locks,
+
+    // Camera link state and events
+    input  wire [25:0] link_state,          // {camera B [12:0], camera A [12:0]}
+    input  wire [15:0] camera_events,       // per camera 8: clock, missed, timeout, sequence, tag, crc, flagged, good
+
+    // Camera I2C
+    output reg  [63:0] i2c_command,         // {camera B, camera A}
+    output reg  [1:0]  i2c_start,
+    input  wire [31:0] i2c_status,          // {camera B [15:0], camera A [15:0]}
+
+    // Network configuration per port
+    output reg  [95:0] mac_address,         // {port B [47:0], port A [47:0]}
+    output reg  [63:0] ip_address,
+    output reg  [95:0] dest_mac_address,
+    output reg  [63:0] dest_ip_address,
+    output reg  [63:0] udp_ports,           // per port {source, destination}
+    output reg  [1:0]  phy_reset,
+
+    // PHY management
+    output reg  [63:0] mdio_command,
+    output reg  [1:0]  mdio_start,
+    input  wire [63:0] mdio_status,         // per port {read data [31:16], busy [0]}
+
+    // Network events per port: rx error, rx frame, tx datagram
+    input  wire [5:0]  network_events
+);
+
+    localparam [31:0] ID      = 32'h52464F31;
+    localparam [31:0] VERSION = 32'h00010000;
+
+    // ------------------------------------------------------------------------
+    // Port arbitration
+    // ------------------------------------------------------------------------
+    // Round robin between the two ports, one access per cycle. A port holds
+    // its request until its response, so a request that loses is served next.
+    // The response cycle masks the port to avoid serving the same request twice.
+    reg        last_port;
+    wire [1:0] eligible     = request & ~response;
+    wire       pick_b       = eligible[1] && (!eligible[0] || last_port == 1'b0);
+    wire       access       = |eligible;
+    wire       access_port  = pick_b;
+    wire       access_write = request_write[access_port];
+    wire [15:0] access_address = access_port ? request_address[31:16] : request_address[15:0];
+    wire [31:0] access_data    = access_port ? request_data[63:32]    : request_data[31:0];
+
+    wire camera_block  = access_address[15:8] == 8'h01 || access_address[15:8] == 8'h02;
+    wire network_block = access_address[15:8] == 8'h03 || access_address[15:8] == 8'h04;
+    wire block_select  = access_address[15:8] == 8'h02 || access_address[15:8] == 8'h04;
+    reg  [31:0] scratch;
+
+    // ------------------------------------------------------------------------
+    // Counters
+    // ------------------------------------------------------------------------
+    reg [31:0] camera_counter  [0:15];
+    reg [31:0] network_counter [0:5];
+
+    wire [2:0] camera_counter_index  = access_address[4:2] - 3'd1;
+    wire       camera_counter_hit    = access && access_write &&
+                                       (access_address[15:8] == 8'h01 || access_address[15:8] == 8'h02) &&
+                                       access_address[7:0] >= 8'h04 && access_address[7:0] <= 8'h20;
+    wire [2:0] network_counter_index = (access_address[15:8] == 8'h04 ? 3'd3 : 3'd0) +
+                                       (access_address[7:0] == 8'h24 ? 3'd0 :
+                                        access_address[7:0] == 8'h28 ? 3'd1 : 3'd2);
+    wire       network_counter_hit   = access && access_write &&
+                                       (access_address[15:8] == 8'h03 || access_address[15:8] == 8'h04) &&
+                                       (access_address[7:0] == 8'h24 || access_address[7:0] == 8'h28 ||
+                                        access_address[7:0] == 8'h2C);
+
+    // Camera counter order inside a camera block:
+    // 0 good, 1 flagged, 2 crc, 3 tag, 4 sequence, 5 timeout, 6 missed, 7 clock
+    integer index;
+
+    // A clearing write and an event in the same cycle leave the counter at
+    // one, because the event is taken as following the clear.
+    always @(posedge clk) begin
+        for (index = 0; index < 16; index = index + 1) begin
+            if (rst)
+                camera_counter[index] <= 32'd0;
+            else if (camera_counter_hit && index[3:0] == {block_select, camera_counter_index})
+                camera_counter[index] <= {31'd0, camera_events[index]};
+            else if (camera_events[index])
+                camera_counter[index] <= camera_counter[index] + 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        for (index = 0; index < 6; index = index + 1) begin
+            if (rst)
+                network_counter[index] <= 32'd0;
+            else if (network_counter_hit && index[2:0] == network_counter_index)
+                network_counter[index] <= {31'd0, network_events[index]};
+            else if (network_events[index])
+                network_counter[index] <= network_counter[index] + 1'b1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Writable registers
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (rst) begin
+            last_port        <= 1'b0;
+            soft_reset       <= 4'd0;
+            sync_period      <= 32'd4166667;
+            threshold        <= 4'd1;
+            fill_min         <= 4'd2;
+            i2c_command      <= 64'd0;
+            i2c_start        <= 2'b00;
+            mac_address      <= {48'h0252_4600_0001, 48'h0252_4600_0000};
+            ip_address       <= {32'hC0A8010B, 32'hC0A8010A};
+            dest_mac_address <= {96{1'b1}};
+            dest_ip_address  <= {64{1'b1}};
+            udp_ports        <= {16'd50000, 16'd50001, 16'd50000, 16'd50001};
+            phy_reset        <= 2'b00;
+            mdio_command     <= 64'd0;
+            mdio_start       <= 2'b00;
+            scratch          <= 32'd0;
+        end else begin
+            i2c_start  <= 2'b00;
+            mdio_start <= 2'b00;
+
+            if (access)
+                last_port <= access_port;
+
+            if (access && access_write) begin
+                case (access_address)
+                    16'h0008: soft_reset  <= access_data[3:0];
+                    16'h000C: sync_period <= access_data;
+                    16'h0010: threshold   <= access_data[3:0];
+                    16'h0014: fill_min    <= access_data[3:0];
+                    16'h0018: scratch     <= access_data;
+                    default: ;
+                endcase
+
+                if (camera_block && access_address[7:0] == 8'h24) begin
+                    if (block_select) i2c_command[63:32] <= access_data;
+                    else              i2c_command[31:0]  <= access_data;
+                    i2c_start[block_select] <= access_data[31];
+                end
+
+                if (network_block) begin
+                    case (access_address[7:0])
+                        8'h00: if (block_select) mac_address[95:80]      <= access_data[15:0];
+                               else              mac_address[47:32]      <= access_data[15:0];
+                        8'h04: if (block_select) mac_address[79:48]      <= access_data;
+                               else              mac_address[31:0]       <= access_data;
+                        8'h08: if (block_select) ip_address[63:32]       <= access_data;
+                               else              ip_address[31:0]        <= access_data;
+                        8'h0C: if (block_select) dest_mac_address[95:80] <= access_data[15:0];
+                               else              dest_mac_address[47:32] <= access_data[15:0];
+                        8'h10: if (block_select) dest_mac_address[79:48] <= access_data;
+                               else              dest_mac_address[31:0]  <= access_data;
+                        8'h14: if (block_select) dest_ip_address[63:32]  <= access_data;
+                               else              dest_ip_address[31:0]   <= access_data;
+                        8'h18: if (block_select) udp_ports[63:32]        <= access_data;
+                               else              udp_ports[31:0]         <= access_data;
+                        8'h1C: begin
+                            if (block_select) mdio_command[63:32] <= access_data;
+                            else              mdio_command[31:0]  <= access_data;
+                            mdio_start[block_select] <= 1'b1;
+                        end
+                        8'h30: phy_reset[block_select] <= access_data[0];
+                        default: ;
+                    endcase
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Read mux
+    // ------------------------------------------------------------------------
+    reg [31:0] read_value;
+    reg        read_mapped;
+    wire [12:0] camera_link = block_select ? link_state[25:13] : link_state[12:0];
+
+    always @(*) begin
+        read_value  = 32'd0;
+        read_mapped = 1'b1;
+        case (access_address)
+            16'h0000: read_value = ID;
+            16'h0004: read_value = VERSION;
+            16'h0008: read_value = {28'd0, soft_reset};
+            16'h000C: read_value = sync_period;
+            16'h0010: read_value = {28'd0, threshold};
+            16'h0014: read_value = {28'd0, fill_min};
+            16'h0018: read_value = scratch;
+            16'h001C: read_value = {28'd0, pll_locks};
+            default: begin
+                read_mapped = 1'b0;
+                if (camera_block) begin
+                    read_mapped = 1'b1;
+                    case (access_address[7:0])
+                        8'h00: read_value = {19'd0, camera_link};
+                        8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20:
+                               read_value = camera_counter[{block_select, camera_counter_index}];
+                        8'h24: read_value = block_select ? i2c_command[63:32] : i2c_command[31:0];
+                        8'h28: read_value = {16'd0, block_select ? i2c_status[31:16] : i2c_status[15:0]};
+                        default: read_mapped = 1'b0;
+                    endcase
+                end else if (network_block) begin
+                    read_mapped = 1'b1;
+                    case (access_address[7:0])
+                        8'h00: read_value = {16'd0, block_select ? mac_address[95:80] : mac_address[47:32]};
+                        8'h04: read_value = block_select ? mac_address[79:48] : mac_address[31:0];
+                        8'h08: read_value = block_select ? ip_address[63:32] : ip_address[31:0];
+                        8'h0C: read_value = {16'd0, block_select ? dest_mac_address[95:80] : dest_mac_address[47:32]};
+                        8'h10: read_value = block_select ? dest_mac_address[79:48] : dest_mac_address[31:0];
+                        8'h14: read_value = block_select ? dest_ip_address[63:32] : dest_ip_address[31:0];
+                        8'h18: read_value = block_select ? udp_ports[63:32] : udp_ports[31:0];
+                        8'h1C: read_value = block_select ? mdio_command[63:32] : mdio_command[31:0];
+                        8'h20: read_value = block_select ? mdio_status[63:32] : mdio_status[31:0];
+                        8'h24: read_value = network_counter[block_select ? 3 : 0];
+                        8'h28: read_value = network_counter[block_select ? 4 : 1];
+                        8'h2C: read_value = network_counter[block_select ? 5 : 2];
+                        8'h30: read_value = {31'd0, phy_reset[block_select]};
+                        default: read_mapped = 1'b0;
+                    endcase
+                end
+            end
+        endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Response
+    // ------------------------------------------------------------------------
+    always @(posedge clk) begin
+        if (rst) begin
+            response        <= 2'b00;
+            response_data   <= 32'd0;
+            response_status <= 2'd0;
+        end else begin
+            response        <= 2'b00;
+            if (access) begin
+                response[access_port] <= 1'b1;
+                response_data         <= access_write ? access_data : read_value;
+                response_status       <= read_mapped ? 2'd0 : 2'd1;
+            end
+        end
+    end
+
+endmodule
+
+`default_nettype wire
