@@ -1,0 +1,244 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and their tests
+.. ============================================================================
+
+==========================
+risnjak-of Design Review
+==========================
+
+1. Method
+=========
+
+The plan was reviewed against the requirements before design work began. The
+review worked concrete cases through the plan step by step and recomputed its
+rates, buffer depths, clock crossings, resources and pins. Only faults that
+could be shown with a failing case were kept. R1 to R12 come from that
+review. R13 to R17 come from a second review of the plan, which settled five
+rules that the first had left open. Later work that changes the architecture
+is reviewed the same way and adds rows here.
+
+A row's status is open until the test or run in its last column exists and
+passes, and it is then marked covered. Sections cited are those of the
+risnjak-of Specification (Spec) and the risnjak-of Interface (Interface).
+
+2. Findings
+===========
+
+The findings, their fixes and the tests that cover them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 23 5
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - When a head's clock stops, the camera PLL runs free and the camera
+       domain keeps toggling, so a monitor in that domain never sees the
+       loss. Once the camera reset held the monitor, the loss could never
+       clear.
+     - major
+     - Word-clock edges are counted in 10 us windows of the sys clock, with
+       PLL lock and the framing-lane pattern as further signs. The monitor is
+       outside the camera reset, and the domain is released after 1,000 good
+       words with lock (Spec 9.3, 11.9).
+     - Top-level case with a PLL model that runs free when its input stops,
+       clock loss mid-line, mid-frame and in blanking, then the clock's
+       return. Detection time measured against 1 ms.
+     - open
+   * - R2
+     - Head tag and unit count step on the same pulse, so a unit reset while
+       the heads run, a head reboot or a missed or extra pulse leaves a
+       permanent offset, and discard never ends.
+     - major
+     - A per-camera offset is learned in DISCARD from two successive frame
+       starts with the same difference, followed by three clean frames.
+       RECOVERING is set at power-up and by a search or sys reset
+       (Spec 11.4, 11.5).
+     - Top-level cases for each of the three causes, showing recovery and
+       exactly three flagged clean frames.
+     - open
+   * - R3
+     - A CRC error on line 799 left the frame open until the next frame start,
+       1.7 ms later or never if that tag also failed. A clock loss in the
+       tail aborted a frame that had arrived clean.
+     - major
+     - An in-band end-of-frame record closes every frame with its status. It
+       is sent at the last line or on entering DISCARD, and inserted by the
+       search side on clock loss after the drain. Missing rows are padded,
+       invalid and flagged (Spec 11.8).
+     - Top-level cases with a CRC error on the last line, and with a clock
+       loss 20 us after a clean last line, each with the last vector measured
+       against 2 ms.
+     - open
+   * - R4
+     - A register access that waits on camera A's domain after its clock stops
+       never completes, so command handling on both ports, I2C and MDIO stop.
+     - major
+     - Camera settings are held in sys registers and copied at frame
+       boundaries, events are counted in sys from synchronized toggles, no
+       register access waits on another domain, and every wait is bounded
+       (Spec 10).
+     - Top-level case that accesses camera B registers in the cycle after a
+       request to a stopped camera A.
+     - open
+   * - R5
+     - Rows leave about eleven lines after they arrive, so an error on line
+       799 comes after about 785 rows went out marked clean.
+     - major
+     - An end-of-frame datagram carries the final status, and the row flags
+       are documented as provisional (Interface 3.2, 3.4).
+     - Top-level check that every flagged frame's end-of-frame datagram is
+       flagged and a clean frame's is not.
+     - open
+   * - R6
+     - Two cycles per pixel needs 113 evaluators. The evaluators and minimum
+       tree alone took 5,651 of the 6,000 LUTs of an engine, and 7,342 with
+       the second-best cost of the later release.
+     - major
+     - Each engine has 90 evaluators and takes two pixels per five-cycle
+       slot, 36.2 us per row (Spec 4.2).
+     - Out-of-context synthesis and timing of one engine, and full-height
+       runs that show every row done within the line period.
+     - open
+   * - R7
+     - The plan gave the previous-frame read both one line ahead and at the
+       start of line n. With the earlier read, or a fast read-back, previous
+       census row r+6 overwrites the slot of row r-4 while row r is searched,
+       which corrupts every dy = -4 candidate on random motion.
+     - major
+     - The previous-line read is issued only on a stripe credit, and the
+       current-frame slack (29.6 us) is derived and guarded by an assertion
+       (Spec 6.3).
+     - Top-level case with a zero-wait SDRAM model, lines held in the
+       receiver for the CRC and random motion, and the assertion that no
+       stripe write lands in an active window.
+     - open
+   * - R8
+     - The two engines together produce up to twice one engine's rate, and in
+       the frame tail the search-to-checker backlog grew by about 427 entries
+       per row.
+     - minor
+     - One FIFO entry per pixel carries both vectors, in a FIFO of 1,024
+       entries (Spec 7.4).
+     - Full-height tail with the assertion that the FIFO never reports full.
+     - open
+   * - R9
+     - The frame-sync count into the tag check, the read request and the
+       stripe credit were missing from the crossing list. A count
+       synchronized bit by bit can read 0111 to 1000 wrongly for a cycle and
+       discard a camera for three frames.
+     - minor
+     - All three are listed, and the count crosses in Gray code and is held
+       while sys is in reset (Spec 10).
+     - Crossing list checked against the routed netlist, and the
+       drifting-clock testbench.
+     - open
+   * - R10
+     - A 3x3 fill rule needs checked rows y-1 to y+1 while row y+2 is written,
+       four rows and not two.
+     - minor
+     - The hole-fill buffer is sized from the model's rule, four rows
+       (Spec 7.4).
+     - Frames full of holes compared with the model.
+     - open
+   * - R11
+     - The SDRAM clock pin and the RGMII transmit clock need different phases,
+       and the plan gave them one.
+     - minor
+     - Each has its own output of the lower-left PLL (Spec 9.2).
+     - The I/O timing budget of each interface.
+     - open
+   * - R12
+     - The 5-bit margin makes forward entries 14 bits, and no EBR shape holds
+       1,280 of them in one block, so the checker grows to about 26 EBR.
+     - minor
+     - Budgeted for the later release (Spec 13).
+     - Utilization report of the later release.
+     - open
+   * - R13
+     - A head that misses a sync pulse sends no frame in that period. The unit
+       sent nothing for the period, the next frame was paired with a frame
+       two periods old without a flag, and the clean count went on.
+     - major
+     - A sync period without an accepted frame start is a link error.
+       MISSED_FRAMES counts it, RECOVERING is set, the clean count restarts,
+       an end-of-frame datagram with MISSED is sent and the next frame is
+       UNPAIRED (Spec 11.6).
+     - Top-level cases with a sync pulse lost at one head and with a head that
+       skips one period, checking the MISSED datagram, UNPAIRED on the next
+       frame and three RECOVERING frames.
+     - open
+   * - R14
+     - A head that stops sending in mid-frame with its clock running (line 400
+       never begins) left the frame open until the next frame start, about
+       17 ms later and far past the 2 ms deadline.
+     - major
+     - When the next line of an open frame has not begun within 3,200 words
+       of the previous header, the frame is closed with ERROR and padded, and
+       it finishes within 2 ms of when its last line was due. A frame start
+       during padding is not accepted (Spec 8, 11.7).
+     - Top-level cases that stop after line 400 and after line 798, with the
+       last vector measured against the due time, and a frame start sent
+       during padding that must be dropped.
+     - open
+   * - R15
+     - A checker reset at row 400 left the framer on an open frame. Padding its
+       400 rows would take 8.7 ms of wire time (800 rows take 17.4 ms) and
+       push the next frame past its 2 ms deadline.
+     - major
+     - A check-domain reset sets RECOVERING on both cameras and closes the
+       frames in progress with ABORTED. The checker restarts at the next
+       frame start, undelivered rows are not sent, and the end-of-frame
+       datagram gives the rows sent. Resets of the search, camera and sys
+       domains alone are defined the same way (Spec 11.8, 12).
+     - Top-level cases that reset each domain alone in mid-traffic and access
+       its ports in the first cycle after the reset ends, checking ABORTED,
+       rows sent and the next frame's deadline.
+     - open
+   * - R16
+     - Resetting the camera FIFO at the moment of clock loss threw away
+       complete lines that had already arrived, so a frame whose last line
+       was in the FIFO closed as CLOCK_LOST. A FIFO reset with the writer's
+       clock stopped left its pointers inconsistent.
+     - major
+     - On clock loss the writes stop and the FIFO keeps its contents and
+       write pointer. The search side drains the complete lines, and only
+       then is the FIFO reset and a clock-lost record inserted if a frame is
+       open. A FIFO leaves reset only after both sides have been reset
+       (Spec 9.3, 11.9).
+     - Top-level cases with a clock loss within 14 us of the last LINE_END,
+       where the frame must close good, with a clock loss mid-line, where the
+       partial line must be padded, and with the clock's return.
+     - open
+   * - R17
+     - A head whose line 0 begins late in the period sends most of the frame
+       after the next step of the count. Comparing each line with the live
+       count flagged every later line as a tag error and discarded a good
+       frame in every period.
+     - major
+     - The expected tag is latched at each frame start and all lines of that
+       frame are compared with it. Line 0 must begin between 20 us and
+       (sync period - 0.33 ms) after the frame-sync edge (Spec 2.4, 11.2).
+     - Top-level cases with line 0 at 20 us and at (sync period - 0.33 ms),
+       each running several periods with every frame good.
+     - open
+
+3. Checked and Found Sound
+==========================
+
+The review recomputed the figures below and found no fault in them:
+
+- the SDRAM load, 1,475 Mb/s, about 2,000 of 5,000 cycles per line with both
+  cameras aligned (Spec 7.2),
+- the Ethernet rate, about 523 Mb/s on the wire (Spec 7.3),
+- the checker's single lookup per cycle and its ten-row backward ring
+  (Interface 5),
+- the pins per bank (32, 40, 32, 48, 14, 48, 32 and 13, 259 in all), the
+  dedicated PLL and PCLK inputs and the edge-clock reach of each PLL,
+- the VCO settings of the four PLLs (Spec 9.2),
+- the latency of a normal frame (Spec 8).
