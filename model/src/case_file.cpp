@@ -162,7 +162,7 @@ CaseConfig read_case(const std::string& path)
         } else if (key == "threshold") {
             config.threshold = reader.ranged(reader.fields(line, 1, key)[0], 0, 15);
         } else if (key == "fill_min") {
-            config.fill_min = reader.ranged(reader.fields(line, 1, key)[0], 0, 8);
+            config.fill_min = reader.ranged(reader.fields(line, 1, key)[0], 0, 15);
         } else if (key == "margin") {
             config.margin = reader.ranged(reader.fields(line, 1, key)[0], 0, 1) != 0;
         } else if (key == "min_truth") {

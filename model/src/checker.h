@@ -26,7 +26,8 @@ VectorFields decode_word(uint16_t word);
 Plane<uint8_t> check(const Plane<Match>& forward, const Plane<Match>& backward, int threshold,
                      int first_pad_row = kNoPad);
 
-// Raster hole fill from the checked map only. fill_min 0 disables filling.
+// Raster hole fill from the checked map only. fill_min 0 disables filling,
+// and 9 to 15 never reach the count, so they fill nothing too.
 // Rows from first_pad_row on are all 0.
 VectorWords fill(const Plane<Match>& forward, const Plane<uint8_t>& checked, int fill_min,
                  int first_pad_row = kNoPad);

@@ -27,8 +27,8 @@ PairResult run_pair(const Luma& previous, const Luma& current, const FlowOptions
         throw std::invalid_argument("run_pair: frame sizes differ");
     if (options.threshold < 0 || options.threshold > 15)
         throw std::invalid_argument("run_pair: threshold outside 0..15");
-    if (options.fill_min < 0 || options.fill_min > 8)
-        throw std::invalid_argument("run_pair: fill_min outside 0..8");
+    if (options.fill_min < 0 || options.fill_min > 15)
+        throw std::invalid_argument("run_pair: fill_min outside 0..15");
 
     Luma padded = current;
     pad_rows(padded, options.first_pad_row);

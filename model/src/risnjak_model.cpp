@@ -91,7 +91,7 @@ Options parse(int argc, char** argv)
         else if (arg == "--datagrams-hex") o.datagrams_hex = value();
         else if (arg == "--luma-hex") o.luma_hex = value();
         else if (arg == "--threshold") o.threshold = parse_int(value(), arg, 0, 15);
-        else if (arg == "--fill-min") o.fill_min = parse_int(value(), arg, 0, 8);
+        else if (arg == "--fill-min") o.fill_min = parse_int(value(), arg, 0, 15);
         else if (arg == "--margin") o.margin = true;
         else if (arg == "--pad") o.pad_all = parse_int(value(), arg, 0, 1 << 20);
         else if (arg == "--pad-frame") {

@@ -44,7 +44,7 @@ module async_fifo #(
     // Reset exchange
     // ------------------------------------------------------------------------
     // Each side stretches its own reset for HOLD cycles and sees the other
-    // side's through two stages, while pointers cross through three. The
+    // side's through two stages, while pointers cross through four. The
     // other side's reset therefore arrives no later than its zeroed pointer,
     // and a side never leaves reset while the far pointer is still stale.
     // Both clocks must be running, and neither may be more than about eight
@@ -92,6 +92,27 @@ module async_fifo #(
     assign rd_reset = rd_in_reset;
 
     // ------------------------------------------------------------------------
+    // Pointers
+    // ------------------------------------------------------------------------
+    // Pointers cross as Gray code through three stages and are turned back
+    // into binary in a fourth register, so no decode sits in a flag path.
+    reg  [PTR-1:0] wr_pointer;
+    reg  [PTR-1:0] wr_gray;
+    reg  [PTR-1:0] rd_pointer;
+    reg  [PTR-1:0] rd_gray;
+    reg  [PTR-1:0] ram_pointer;
+    reg  [PTR-1:0] rd_pointer_seen;
+    reg  [PTR-1:0] wr_pointer_seen;
+    reg  [PTR-1:0] wr_pointer_late;
+    reg  [PTR-1:0] wr_pointer_later;
+    (* async_reg = "true" *) reg [PTR-1:0] rd_gray_meta;
+    (* async_reg = "true" *) reg [PTR-1:0] rd_gray_mid;
+    (* async_reg = "true" *) reg [PTR-1:0] rd_gray_sync;
+    (* async_reg = "true" *) reg [PTR-1:0] wr_gray_meta;
+    (* async_reg = "true" *) reg [PTR-1:0] wr_gray_mid;
+    (* async_reg = "true" *) reg [PTR-1:0] wr_gray_sync;
+
+    // ------------------------------------------------------------------------
     // Storage
     // ------------------------------------------------------------------------
     reg [WIDTH-1:0] memory [0:DEPTH-1];
@@ -100,14 +121,8 @@ module async_fifo #(
     // ------------------------------------------------------------------------
     // Write side
     // ------------------------------------------------------------------------
-    reg  [PTR-1:0] wr_pointer;
-    reg  [PTR-1:0] wr_gray;
-    (* async_reg = "true" *) reg [PTR-1:0] rd_gray_meta;
-    (* async_reg = "true" *) reg [PTR-1:0] rd_gray_mid;
-    (* async_reg = "true" *) reg [PTR-1:0] rd_gray_sync;
-    wire [PTR-1:0] rd_pointer_seen = to_binary(rd_gray_sync);
-    wire [PTR-1:0] wr_used         = wr_pointer - rd_pointer_seen;
-    wire           wr_accept       = wr_en && !wr_full;
+    wire [PTR-1:0] wr_used   = wr_pointer - rd_pointer_seen;
+    wire           wr_accept = wr_en && !wr_full;
 
     assign wr_full  = wr_in_reset || wr_used[DEPTH_LOG2];
     assign wr_level = wr_used;
@@ -115,6 +130,13 @@ module async_fifo #(
     always @(posedge wr_clk) begin
         if (wr_accept)
             memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+    end
+
+    always @(posedge wr_clk) begin
+        rd_gray_meta    <= rd_gray;
+        rd_gray_mid     <= rd_gray_meta;
+        rd_gray_sync    <= rd_gray_mid;
+        rd_pointer_seen <= to_binary(rd_gray_sync);
     end
 
     always @(posedge wr_clk) begin
@@ -127,49 +149,72 @@ module async_fifo #(
         end
     end
 
-    always @(posedge wr_clk) begin
-        rd_gray_meta <= rd_gray;
-        rd_gray_mid  <= rd_gray_meta;
-        rd_gray_sync <= rd_gray_mid;
-    end
-
     // ------------------------------------------------------------------------
     // Read side
     // ------------------------------------------------------------------------
-    reg  [PTR-1:0] rd_pointer;
-    reg  [PTR-1:0] rd_gray;
-    (* async_reg = "true" *) reg [PTR-1:0] wr_gray_meta;
-    (* async_reg = "true" *) reg [PTR-1:0] wr_gray_mid;
-    (* async_reg = "true" *) reg [PTR-1:0] wr_gray_sync;
-    wire [PTR-1:0] wr_pointer_seen = to_binary(wr_gray_sync);
-    wire [PTR-1:0] rd_used         = wr_pointer_seen - rd_pointer;
-    wire           rd_accept       = rd_en && !rd_empty;
-    wire [PTR-1:0] rd_pointer_next = rd_pointer + {{(PTR-1){1'b0}}, rd_accept};
+    // Two stages, the memory output (read_word) and the output register
+    // (rd_data), so the memory address is a plain register and no memory
+    // output reaches the reader's logic. A word is fetched whenever one is
+    // stored and a stage will be free. rd_level counts a word two cycles after
+    // it is seen, when it has reached rd_data if every older word is popped,
+    // so rd_empty and rd_level agree.
+    reg             ram_valid;
+    reg             out_valid;
+    reg [WIDTH-1:0] out_word;
+    wire            rd_accept = rd_en && !rd_empty;
+    wire            advance   = ram_valid && (!out_valid || rd_accept);
+    wire            fetch     = !rd_in_reset && ram_pointer != wr_pointer_seen && (!ram_valid || advance);
 
-    assign rd_empty = rd_in_reset || rd_used == {PTR{1'b0}};
-    assign rd_level = rd_in_reset ? {PTR{1'b0}} : rd_used;
-    assign rd_data  = read_word;
+    assign rd_empty = rd_in_reset || !out_valid;
+    assign rd_data  = out_word;
+    assign rd_level = rd_in_reset ? {PTR{1'b0}} : wr_pointer_later - rd_pointer;
+
+    always @(posedge rd_clk) begin
+        wr_gray_meta    <= wr_gray;
+        wr_gray_mid     <= wr_gray_meta;
+        wr_gray_sync    <= wr_gray_mid;
+        wr_pointer_seen <= to_binary(wr_gray_sync);
+    end
+
+    always @(posedge rd_clk) begin
+        if (fetch)
+            read_word <= memory[ram_pointer[DEPTH_LOG2-1:0]];
+    end
 
     always @(posedge rd_clk) begin
         if (rd_in_reset) begin
-            rd_pointer <= {PTR{1'b0}};
-            rd_gray    <= {PTR{1'b0}};
+            rd_pointer       <= {PTR{1'b0}};
+            rd_gray          <= {PTR{1'b0}};
+            ram_pointer      <= {PTR{1'b0}};
+            wr_pointer_late  <= {PTR{1'b0}};
+            wr_pointer_later <= {PTR{1'b0}};
+            ram_valid        <= 1'b0;
+            out_valid        <= 1'b0;
+            out_word         <= {WIDTH{1'b0}};
         end else begin
-            rd_pointer <= rd_pointer_next;
-            rd_gray    <= to_gray(rd_pointer_next);
+            wr_pointer_late  <= wr_pointer_seen;
+            wr_pointer_later <= wr_pointer_late;
+
+            if (fetch)
+                ram_pointer <= ram_pointer + 1'b1;
+
+            if (rd_accept) begin
+                rd_pointer <= rd_pointer + 1'b1;
+                rd_gray    <= to_gray(rd_pointer + 1'b1);
+            end
+
+            if (fetch)
+                ram_valid <= 1'b1;
+            else if (advance)
+                ram_valid <= 1'b0;
+
+            if (advance) begin
+                out_word  <= read_word;
+                out_valid <= 1'b1;
+            end else if (rd_accept) begin
+                out_valid <= 1'b0;
+            end
         end
-    end
-
-    // The head word is read every cycle. It was written at least two read
-    // cycles before its pointer is seen here, so read_word holds it by then.
-    always @(posedge rd_clk) begin
-        read_word <= memory[rd_in_reset ? {DEPTH_LOG2{1'b0}} : rd_pointer_next[DEPTH_LOG2-1:0]];
-    end
-
-    always @(posedge rd_clk) begin
-        wr_gray_meta <= wr_gray;
-        wr_gray_mid  <= wr_gray_meta;
-        wr_gray_sync <= wr_gray_mid;
     end
 
 endmodule

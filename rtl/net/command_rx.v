@@ -62,10 +62,10 @@ module command_rx #(
             16'd20: expected_ok = rx_data[5:0] == 6'd0;
             16'd21: expected_ok = rx_data == 8'h00;
             16'd23: expected_ok = rx_data == 8'h11;
-            16'd30: expected_ok = rx_data == local_ip[31:24];
-            16'd31: expected_ok = rx_data == local_ip[23:16];
-            16'd32: expected_ok = rx_data == local_ip[15:8];
-            16'd33: expected_ok = rx_data == local_ip[7:0];
+            16'd30: expected_ok = rx_data == local_ip[31:24] || rx_data == 8'hFF;
+            16'd31: expected_ok = rx_data == local_ip[23:16] || rx_data == 8'hFF;
+            16'd32: expected_ok = rx_data == local_ip[15:8] || rx_data == 8'hFF;
+            16'd33: expected_ok = rx_data == local_ip[7:0] || rx_data == 8'hFF;
             16'd36: expected_ok = rx_data == COMMAND_PORT[15:8];
             16'd37: expected_ok = rx_data == COMMAND_PORT[7:0];
             16'd42: expected_ok = rx_data == 8'h52;

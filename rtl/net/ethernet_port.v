@@ -43,7 +43,7 @@ module ethernet_port #(
     output wire [3:0]   rgmii_txd,
     output wire         rgmii_tx_ctl,
 
-    // Events: rx error, rx frame, tx datagram
+    // Events: [0] tx datagram, [1] rx frame, [2] rx error
     output wire [2:0]   events,
     output wire         frame_aborted,
     output wire         framing_error
@@ -134,7 +134,7 @@ module ethernet_port #(
         .command_valid (command_valid),
         .command       (command),
         .frame_event   (events[1]),
-        .error_event   (events[0])
+        .error_event   (events[2])
     );
 
     wire        reply_request;
@@ -223,7 +223,7 @@ module ethernet_port #(
         .tx_data        (tx_data)
     );
 
-    assign events[2] = tx_done && !owner_reply;
+    assign events[0] = tx_done;
 
     rgmii_tx tx_phy (
         .clk          (clk),

@@ -14,22 +14,32 @@ module frame_sync #(
 );
 
     reg [31:0] phase;
+    reg [31:0] period_latched;
+    reg        first_period;
 
     // Period counter
-    // A period register below the pulse width is raised to twice the pulse,
-    // so a bad write can never hold the heads' sync line high.
-    wire [31:0] period_limit = (sync_period < 2 * PULSE_CYCLES) ? 2 * PULSE_CYCLES : sync_period;
+    // The period register is taken at each period start, so a write never
+    // cuts the period in progress. The first period after reset follows the
+    // register until its pulse. A value below twice the pulse width is
+    // raised to that, so a bad write can never hold the sync line high.
+    wire [31:0] period_next  = (sync_period < 2 * PULSE_CYCLES) ? 2 * PULSE_CYCLES : sync_period;
+    wire [31:0] period_limit = first_period ? period_next : period_latched;
 
     always @(posedge clk) begin
         if (rst) begin
-            phase      <= 32'd0;
-            fsync      <= 1'b0;
-            sync_count <= 16'd0;
+            phase          <= 32'd0;
+            period_latched <= period_next;
+            first_period   <= 1'b1;
+            fsync          <= 1'b0;
+            sync_count     <= 16'd0;
         end else begin
-            if (phase + 1 >= period_limit)
-                phase <= 32'd0;
-            else
+            if (phase + 1 >= period_limit) begin
+                phase          <= 32'd0;
+                period_latched <= period_next;
+                first_period   <= 1'b0;
+            end else begin
                 phase <= phase + 1;
+            end
 
             if (phase + 1 >= period_limit)
                 sync_count <= sync_count + 1'b1;

@@ -4,7 +4,8 @@
 `default_nettype none
 
 module i2c_master #(
-    parameter QUARTER_CYCLES = 312
+    parameter QUARTER_CYCLES = 312,
+    parameter STRETCH_LIMIT  = 125000
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -23,7 +24,8 @@ module i2c_master #(
                      START   = 3'd1,
                      BYTE    = 3'd2,
                      RESTART = 3'd3,
-                     STOP    = 3'd4;
+                     STOP    = 3'd4,
+                     CLEAR   = 3'd5;
 
     reg [2:0]  state;
     reg [1:0]  quarter;
@@ -34,6 +36,9 @@ module i2c_master #(
     reg        reading;
     reg        read_phase;
     reg [23:1] held;
+    reg [16:0] stretch_count;
+    reg        bus_cleared;
+    reg        clearing;
 
     wire tick = divider == 0;
 
@@ -49,14 +54,19 @@ module i2c_master #(
 
     wire read_byte = read_phase && byte_index == 2'd1;
 
-    // Clock stretching: the high quarters wait while a head holds SCL low
-    wire stretched = (quarter >= 2'd2) && !scl_in && !scl_low;
+    // Clock stretching: the high quarters wait while a head holds SCL low,
+    // for at most STRETCH_LIMIT cycles
+    wire stretched    = (quarter >= 2'd2) && !scl_in && !scl_low;
+    wire stretch_over = stretched && stretch_count == STRETCH_LIMIT[16:0];
 
     always @(posedge clk) begin
         if (rst) begin
             state      <= IDLE;
             quarter    <= 2'd0;
             divider    <= 16'd0;
+            stretch_count <= 17'd0;
+            bus_cleared <= 1'b0;
+            clearing    <= 1'b0;
             bit_index  <= 4'd0;
             byte_index <= 2'd0;
             shift      <= 9'h1FF;
@@ -68,6 +78,14 @@ module i2c_master #(
             read_data  <= 8'd0;
             scl_low    <= 1'b0;
             sda_low    <= 1'b0;
+        end else if (stretch_over) begin
+            // Timeout: release both lines and report a nack
+            state         <= IDLE;
+            busy          <= 1'b0;
+            nack          <= 1'b1;
+            scl_low       <= 1'b0;
+            sda_low       <= 1'b0;
+            stretch_count <= 17'd0;
         end else if (state == IDLE) begin
             scl_low <= 1'b0;
             sda_low <= 1'b0;
@@ -77,18 +95,44 @@ module i2c_master #(
                 read_phase <= 1'b0;
                 busy       <= 1'b1;
                 nack       <= 1'b0;
-                state      <= START;
                 quarter    <= 2'd0;
                 divider    <= QUARTER_CYCLES[15:0];
+                bit_index  <= 4'd0;
+                // Nine SCL pulses and a STOP before the first transaction
+                // free a head left holding SDA
+                state      <= bus_cleared ? START : CLEAR;
+                bus_cleared <= 1'b1;
             end
         end else if (!tick || stretched) begin
-            if (!stretched)
+            if (stretched)
+                stretch_count <= stretch_count + 1'b1;
+            else
                 divider <= divider - 1'b1;
         end else begin
-            divider <= QUARTER_CYCLES[15:0];
-            quarter <= quarter + 1'b1;
+            divider       <= QUARTER_CYCLES[15:0];
+            quarter       <= quarter + 1'b1;
+            stretch_count <= 17'd0;
 
             case (state)
+                // Bus clear pulses with SDA released
+                CLEAR: begin
+                    case (quarter)
+                        2'd0: scl_low <= 1'b1;
+                        2'd2: scl_low <= 1'b0;
+                        2'd3: begin
+                            if (bit_index == 4'd8) begin
+                                scl_low   <= 1'b1;
+                                bit_index <= 4'd0;
+                                clearing  <= 1'b1;
+                                state     <= STOP;
+                            end else begin
+                                bit_index <= bit_index + 1'b1;
+                            end
+                        end
+                        default: ;
+                    endcase
+                end
+
                 // SDA falls while SCL is high, then SCL falls
                 START, RESTART: begin
                     case (quarter)
@@ -151,8 +195,13 @@ module i2c_master #(
                         2'd1: scl_low <= 1'b0;
                         2'd2: sda_low <= 1'b0;
                         2'd3: begin
-                            state <= IDLE;
-                            busy  <= 1'b0;
+                            clearing <= 1'b0;
+                            if (clearing) begin
+                                state <= START;
+                            end else begin
+                                state <= IDLE;
+                                busy  <= 1'b0;
+                            end
                         end
                     endcase
                 end

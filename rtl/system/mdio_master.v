@@ -26,8 +26,9 @@ module mdio_master #(
     reg [7:0]  divider;
     reg        reading;
 
-    // Frame bits are changed after the falling MDC edge and sampled by the
+    // Frame bits are changed with the falling MDC edge and sampled by the
     // PHY on the rising edge; read data is sampled here on the rising edge.
+    // The first bit is driven at the start, so a frame takes 64 MDC periods.
     always @(posedge clk) begin
         if (rst) begin
             frame     <= 64'd0;
@@ -43,11 +44,11 @@ module mdio_master #(
             mdc     <= 1'b0;
             mdio_oe <= 1'b0;
             if (start) begin
-                frame     <= {32'hFFFF_FFFF, 2'b01, command[10] ? 2'b10 : 2'b01,
-                              command[4:0], command[9:5], 2'b10, command[31:16]};
+                frame     <= {31'h7FFF_FFFF, 2'b01, command[10] ? 2'b10 : 2'b01,
+                              command[4:0], command[9:5], 2'b10, command[31:16], 1'b0};
                 reading   <= command[10];
-                bit_count <= 7'd0;
-                divider   <= HALF_CYCLES[7:0];
+                bit_count <= 7'd1;
+                divider   <= HALF_CYCLES[7:0] - 1'b1;
                 busy      <= 1'b1;
                 mdio_oe   <= 1'b1;
                 mdio_out  <= 1'b1;
@@ -55,7 +56,7 @@ module mdio_master #(
         end else if (divider != 0) begin
             divider <= divider - 1'b1;
         end else begin
-            divider <= HALF_CYCLES[7:0];
+            divider <= HALF_CYCLES[7:0] - 1'b1;
             mdc     <= ~mdc;
 
             if (!mdc) begin

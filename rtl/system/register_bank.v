@@ -10,7 +10,10 @@ module register_bank (
     // Command ports, one per Ethernet port
     input  wire [1:0]  request,
     input  wire [1:0]  request_write,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Byte address bits 1:0 are ignored
     input  wire [31:0] request_address,     // {port B [15:0], port A [15:0]}
+    /* verilator lint_on UNUSEDSIGNAL */
     input  wire [63:0] request_data,        // {port B, port A}
     output reg  [1:0]  response,
     output reg  [31:0] response_data,
@@ -45,7 +48,7 @@ module register_bank (
     output reg  [1:0]  mdio_start,
     input  wire [63:0] mdio_status,         // per port {read data [31:16], busy [0]}
 
-    // Network events per port: rx error, rx frame, tx datagram
+    // Network events per port: [0] tx datagram, [1] rx frame, [2] rx error
     input  wire [5:0]  network_events
 );
 
@@ -64,7 +67,8 @@ module register_bank (
     wire       access       = |eligible;
     wire       access_port  = pick_b;
     wire       access_write = request_write[access_port];
-    wire [15:0] access_address = access_port ? request_address[31:16] : request_address[15:0];
+    wire [15:2] word_address   = access_port ? request_address[31:18] : request_address[15:2];
+    wire [15:0] access_address = {word_address, 2'b00};
     wire [31:0] access_data    = access_port ? request_data[63:32]    : request_data[31:0];
 
     wire camera_block  = access_address[15:8] == 8'h01 || access_address[15:8] == 8'h02;
@@ -157,9 +161,11 @@ module register_bank (
                     default: ;
                 endcase
 
-                if (camera_block && access_address[7:0] == 8'h24) begin
-                    if (block_select) i2c_command[63:32] <= access_data;
-                    else              i2c_command[31:0]  <= access_data;
+                // A command written while its master is busy is ignored
+                if (camera_block && access_address[7:0] == 8'h24 &&
+                    !(block_select ? i2c_status[16] : i2c_status[0])) begin
+                    if (block_select) i2c_command[63:32] <= {1'b0, access_data[30:0]};
+                    else              i2c_command[31:0]  <= {1'b0, access_data[30:0]};
                     i2c_start[block_select] <= access_data[31];
                 end
 
@@ -179,7 +185,7 @@ module register_bank (
                                else              dest_ip_address[31:0]   <= access_data;
                         8'h18: if (block_select) udp_ports[63:32]        <= access_data;
                                else              udp_ports[31:0]         <= access_data;
-                        8'h1C: begin
+                        8'h1C: if (!(block_select ? mdio_status[32] : mdio_status[0])) begin
                             if (block_select) mdio_command[63:32] <= access_data;
                             else              mdio_command[31:0]  <= access_data;
                             mdio_start[block_select] <= 1'b1;

@@ -1,0 +1,313 @@
+// ============================================================================
+// camera_path.v : one camera from link pins to checked vectors
+// ============================================================================
+`default_nettype none
+
+module camera_path #(
+    parameter FRAME_LINES = 800,
+    parameter LOCK_WORDS  = 1000
+) (
+    // Link pins
+    input  wire        clk_pin,
+    input  wire [3:0]  data_pin,
+
+    // System domain
+    input  wire        clk_sys,
+    input  wire        sys_rst,
+    input  wire        soft_reset,
+
+    // Search domain
+    input  wire        clk_search,
+    input  wire        search_rst,
+    input  wire [15:0] sync_count,
+    input  wire        check_reset,
+
+    // Checker domain
+    input  wire        clk_check,
+    input  wire        check_rst,
+    input  wire [3:0]  threshold,
+    input  wire [3:0]  fill_min,
+
+    // Frame store, search domain
+    output wire        wr_line_start,
+    output wire [9:0]  wr_line,
+    output wire        wr_parity,
+    output wire        wr_pix_valid,
+    output wire [11:0] wr_pix,
+    output wire        rd_req,
+    output wire [9:0]  rd_line,
+    output wire        rd_parity,
+    input  wire        rd_pix_valid,
+    input  wire [11:0] rd_pix,
+    input  wire        rd_busy,
+
+    // Checked vectors, checker domain
+    output wire        flow_valid,
+    output wire [35:0] flow_data,
+    input  wire        flow_ready,
+
+    // Status, system domain
+    output wire        pll_lock,
+    output wire [7:0]  events,          // clock, missed, timeout, sequence, tag, crc, flagged, good
+    output wire [12:0] link_state
+);
+
+    // ========================================================================
+    // Link PHY and clock monitor
+    // ========================================================================
+    wire        word_clk;
+    wire        align;
+    wire [6:0]  framing_lane;
+    wire [27:0] word;
+    wire        phy_stop;
+    wire        phy_reset;
+    wire        camera_rst;
+    wire        pattern_lost;
+    wire        clock_lost;
+    wire        loss_event;
+
+    // camera_down asserts the camera domain reset asynchronously and is
+    // synchronized into the search domain, so it is flopped both ways.
+    /* verilator lint_off SYNCASYNCNET */
+    wire        camera_down;
+    /* verilator lint_on SYNCASYNCNET */
+    wire [2:0]  link_events;        // timeout, sequence, crc; camera domain
+
+    camera_phy phy (
+        .clk_pin    (clk_pin),
+        .data_pin   (data_pin),
+        .pll_reset  (sys_rst),
+        .phy_stop   (phy_stop),
+        .phy_reset  (phy_reset),
+        .pll_lock   (pll_lock),
+        .word_clk   (word_clk),
+        .align      (align),
+        .clock_lane (framing_lane),
+        .word       (word)
+    );
+
+    clock_monitor #(.GOOD_WORDS(LOCK_WORDS)) monitor (
+        .sys_clk      (clk_sys),
+        .sys_rst      (sys_rst),
+        .soft_reset   (soft_reset),
+        .word_clk     (word_clk),
+        .pll_lock     (pll_lock),
+        .pattern_lost (pattern_lost),
+        .phy_stop     (phy_stop),
+        .phy_reset    (phy_reset),
+        .camera_rst   (camera_rst),
+        .camera_down  (camera_down),
+        .clock_lost   (clock_lost),
+        .loss_event   (loss_event)
+    );
+
+    // ========================================================================
+    // Receiver and camera FIFO
+    // ========================================================================
+    wire        record_valid;
+    wire [17:0] record;
+    wire        record_commit;
+    wire        fifo_valid;
+    wire [17:0] fifo_data;
+    wire        fifo_empty;
+    wire        fifo_pop;
+
+    camera_rx #(.FRAME_LINES(FRAME_LINES)) receiver (
+        .clk           (word_clk),
+        .rst           (camera_rst),
+        .clock_lane    (framing_lane),
+        .word          (word),
+        .align         (align),
+        .aligned       (),
+        .pattern_lost  (pattern_lost),
+        .event_crc      (link_events[0]),
+        .event_sequence (link_events[1]),
+        .event_timeout  (link_events[2]),
+        .record_valid  (record_valid),
+        .record        (record),
+        .record_commit (record_commit)
+    );
+
+    camera_fifo record_fifo (
+        .wr_clk    (word_clk),
+        .wr_init   (sys_rst),
+        .wr_rst    (camera_rst),
+        .wr_en     (record_valid),
+        .wr_data   (record),
+        .wr_commit (record_commit),
+        .rd_clk    (clk_search),
+        .rd_rst    (search_rst),
+        .rd_pop    (fifo_pop),
+        .rd_data   (fifo_data),
+        .rd_valid  (fifo_valid),
+        .rd_empty  (fifo_empty)
+    );
+
+    // ========================================================================
+    // Link check
+    // ========================================================================
+    wire        frame_start;
+    wire [15:0] frame_number;
+    wire [7:0]  frame_flags;
+    wire        line_start;
+    wire [9:0]  line_number;
+    wire        line_pad;
+    wire        pix_valid;
+    wire [11:0] pix_data;
+    wire        line_end;
+    wire        frame_end;
+    wire [7:0]  frame_status;
+    wire        frame_missed;
+    wire        line_ready;
+    wire [4:0]  search_events;      // missed, sequence, tag, flagged, good
+    wire [12:0] link_state_search;
+
+    link_check #(.FRAME_LINES(FRAME_LINES)) link (
+        .clk                 (clk_search),
+        .rst                 (search_rst),
+        .record_valid        (fifo_valid),
+        .record              (fifo_data),
+        .record_empty        (fifo_empty),
+        .record_pop          (fifo_pop),
+        .sync_count          (sync_count),
+        .camera_down         (camera_down),
+        .clock_lost          (clock_lost),
+        .line_ready          (line_ready),
+        .checker_reset       (check_reset),
+        .frame_start         (frame_start),
+        .frame_number        (frame_number),
+        .frame_flags         (frame_flags),
+        .line_start          (line_start),
+        .line_number         (line_number),
+        .line_pad            (line_pad),
+        .pix_valid           (pix_valid),
+        .pix_data            (pix_data),
+        .line_end            (line_end),
+        .frame_end           (frame_end),
+        .frame_status        (frame_status),
+        .frame_missed        (frame_missed),
+        .event_tag           (search_events[2]),
+        .event_sequence      (search_events[3]),
+        .event_missed        (search_events[4]),
+        .event_frame_good    (search_events[0]),
+        .event_frame_flagged (search_events[1]),
+        .link_state          (link_state_search)
+    );
+
+    // ========================================================================
+    // Census, stripes and search engines
+    // ========================================================================
+    wire        search_valid;
+    wire [35:0] search_data;
+
+    search_path #(.FRAME_LINES(FRAME_LINES)) search (
+        .clk           (clk_search),
+        .rst           (search_rst),
+        .frame_start   (frame_start),
+        .frame_number  (frame_number),
+        .frame_flags   (frame_flags),
+        .line_start    (line_start),
+        .line_number   (line_number),
+        .line_pad      (line_pad),
+        .pix_valid     (pix_valid),
+        .pix_data      (pix_data),
+        .line_end      (line_end),
+        .frame_end     (frame_end),
+        .frame_status  (frame_status),
+        .frame_missed  (frame_missed),
+        .line_ready    (line_ready),
+        .wr_line_start (wr_line_start),
+        .wr_line       (wr_line),
+        .wr_parity     (wr_parity),
+        .wr_pix_valid  (wr_pix_valid),
+        .wr_pix        (wr_pix),
+        .rd_req        (rd_req),
+        .rd_line       (rd_line),
+        .rd_parity     (rd_parity),
+        .rd_pix_valid  (rd_pix_valid),
+        .rd_pix        (rd_pix),
+        .rd_busy       (rd_busy),
+        .out_valid     (search_valid),
+        .out_data      (search_data)
+    );
+
+    // ========================================================================
+    // Consistency check and hole fill
+    // ========================================================================
+    checker_path #(.FRAME_LINES(FRAME_LINES)) consistency (
+        .search_clk    (clk_search),
+        .search_rst    (search_rst),
+        .in_valid      (search_valid),
+        .in_data       (search_data),
+        .in_full       (),
+        .overflow      (),
+        .clk           (clk_check),
+        .rst           (check_rst),
+        .threshold     (threshold),
+        .fill_min      (fill_min),
+        .out_valid     (flow_valid),
+        .out_data      (flow_data),
+        .out_ready     (flow_ready),
+        .dropped_entry (),
+        .dropped_row   ()
+    );
+
+    // ========================================================================
+    // Status into the system domain
+    // ========================================================================
+    wire [4:0] search_events_sys;
+    wire [2:0] link_events_sys;
+
+    genvar index;
+    generate
+        for (index = 0; index < 5; index = index + 1) begin : search_event_crossing
+            pulse_sync crossing (
+                .src_clk   (clk_search),
+                .src_rst   (search_rst),
+                .src_pulse (search_events[index]),
+                .dst_clk   (clk_sys),
+                .dst_rst   (sys_rst),
+                .dst_pulse (search_events_sys[index])
+            );
+        end
+
+        for (index = 0; index < 3; index = index + 1) begin : link_event_crossing
+            pulse_sync crossing (
+                .src_clk   (word_clk),
+                .src_rst   (camera_rst),
+                .src_pulse (link_events[index]),
+                .dst_clk   (clk_sys),
+                .dst_rst   (sys_rst),
+                .dst_pulse (link_events_sys[index])
+            );
+        end
+    endgenerate
+
+    // Counter order of the register bank. A receiver and a link-check
+    // sequence error in the same sys cycle count once.
+    assign events = {loss_event,
+                     search_events_sys[4],
+                     link_events_sys[2],
+                     link_events_sys[1] || search_events_sys[3],
+                     search_events_sys[2],
+                     link_events_sys[0],
+                     search_events_sys[1],
+                     search_events_sys[0]};
+
+    wire [12:0] link_state_copy;
+
+    config_cdc #(.WIDTH(13)) link_state_crossing (
+        .src_clk  (clk_search),
+        .src_rst  (search_rst),
+        .src_data (link_state_search),
+        .dst_clk  (clk_sys),
+        .dst_rst  (sys_rst),
+        .dst_data (link_state_copy)
+    );
+
+    // Clock loss is known first in the system domain
+    assign link_state = {link_state_copy[12:2], clock_lost ? 2'd3 : link_state_copy[1:0]};
+
+endmodule
+
+`default_nettype wire

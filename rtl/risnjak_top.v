@@ -1,0 +1,535 @@
+// ============================================================================
+// risnjak_top.v : two-camera census optical-flow unit
+// ============================================================================
+`default_nettype none
+
+module risnjak_top #(
+    parameter FRAME_LINES       = 800,
+    parameter SDRAM_INIT_CYCLES = 25000,
+    parameter CAMERA_LOCK_WORDS = 1000,
+    parameter SYNC_PULSE_CYCLES = 1250,
+    parameter I2C_QUARTER       = 312
+) (
+    // Board
+    input  wire        clk_25m,
+    input  wire        reset_n,
+    output wire        led,
+
+    // Camera A
+    input  wire        cam_a_clk_p,
+    input  wire [3:0]  cam_a_data_p,
+    output wire        cam_a_fsync,
+    inout  wire        cam_a_scl,
+    inout  wire        cam_a_sda,
+
+    // Camera B
+    input  wire        cam_b_clk_p,
+    input  wire [3:0]  cam_b_data_p,
+    output wire        cam_b_fsync,
+    inout  wire        cam_b_scl,
+    inout  wire        cam_b_sda,
+
+    // SDRAM
+    output wire        sdram_clk,
+    output wire        sdram_cke,
+    output wire        sdram_cs_n,
+    output wire        sdram_ras_n,
+    output wire        sdram_cas_n,
+    output wire        sdram_we_n,
+    output wire [1:0]  sdram_ba,
+    output wire [12:0] sdram_a,
+    output wire [3:0]  sdram_dqm,
+    inout  wire [31:0] sdram_dq,
+
+    // PHY A
+    input  wire        eth_a_rxc,
+    input  wire [3:0]  eth_a_rxd,
+    input  wire        eth_a_rx_ctl,
+    output wire        eth_a_txc,
+    output wire [3:0]  eth_a_txd,
+    output wire        eth_a_tx_ctl,
+    output wire        eth_a_mdc,
+    inout  wire        eth_a_mdio,
+    output wire        eth_a_reset_n,
+
+    // PHY B
+    input  wire        eth_b_rxc,
+    input  wire [3:0]  eth_b_rxd,
+    input  wire        eth_b_rx_ctl,
+    output wire        eth_b_txc,
+    output wire [3:0]  eth_b_txd,
+    output wire        eth_b_tx_ctl,
+    output wire        eth_b_mdc,
+    inout  wire        eth_b_mdio,
+    output wire        eth_b_reset_n
+);
+
+    // ========================================================================
+    // Clocks and resets
+    // ========================================================================
+    wire clk_sys;
+    wire clk_sdram;
+    wire clk_rgmii_tx;
+    wire clk_search;
+    wire clk_check;
+    wire sys_pll_lock;
+    wire core_pll_lock;
+    wire sys_rst;
+    wire search_rst;
+    wire check_rst;
+    wire [3:0] soft_reset;
+
+    clock_reset clocks (
+        .clk_25m           (clk_25m),
+        .reset_n           (reset_n),
+        .search_soft_reset (soft_reset[2]),
+        .check_soft_reset  (soft_reset[3]),
+        .clk_sys           (clk_sys),
+        .clk_sdram         (clk_sdram),
+        .clk_rgmii_tx      (clk_rgmii_tx),
+        .clk_search        (clk_search),
+        .clk_check         (clk_check),
+        .sys_pll_lock      (sys_pll_lock),
+        .core_pll_lock     (core_pll_lock),
+        .sys_rst           (sys_rst),
+        .search_rst        (search_rst),
+        .check_rst         (check_rst)
+    );
+
+    // ========================================================================
+    // Register bank and frame sync
+    // ========================================================================
+    wire [1:0]  request;
+    wire [1:0]  request_write;
+    wire [31:0] request_address;
+    wire [63:0] request_data;
+    wire [1:0]  response;
+    wire [31:0] response_data;
+    wire [1:0]  response_status;
+    wire [31:0] sync_period;
+    wire [3:0]  threshold;
+    wire [3:0]  fill_min;
+    wire [25:0] link_state_sys;
+    wire [15:0] camera_events;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // I2C_COMMAND bits 30:24 are reserved
+    wire [63:0] i2c_command;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [1:0]  i2c_start;
+    wire [31:0] i2c_status;
+    wire [95:0] mac_address;
+    wire [63:0] ip_address;
+    wire [95:0] dest_mac_address;
+    wire [63:0] dest_ip_address;
+    wire [63:0] udp_ports;
+    wire [1:0]  phy_reset;
+    wire [63:0] mdio_command;
+    wire [1:0]  mdio_start;
+    wire [63:0] mdio_status;
+    wire [5:0]  network_events;
+    wire [3:0]  pll_locks;
+
+    register_bank registers (
+        .clk              (clk_sys),
+        .rst              (sys_rst),
+        .request          (request),
+        .request_write    (request_write),
+        .request_address  (request_address),
+        .request_data     (request_data),
+        .response         (response),
+        .response_data    (response_data),
+        .response_status  (response_status),
+        .soft_reset       (soft_reset),
+        .sync_period      (sync_period),
+        .threshold        (threshold),
+        .fill_min         (fill_min),
+        .pll_locks        (pll_locks),
+        .link_state       (link_state_sys),
+        .camera_events    (camera_events),
+        .i2c_command      (i2c_command),
+        .i2c_start        (i2c_start),
+        .i2c_status       (i2c_status),
+        .mac_address      (mac_address),
+        .ip_address       (ip_address),
+        .dest_mac_address (dest_mac_address),
+        .dest_ip_address  (dest_ip_address),
+        .udp_ports        (udp_ports),
+        .phy_reset        (phy_reset),
+        .mdio_command     (mdio_command),
+        .mdio_start       (mdio_start),
+        .mdio_status      (mdio_status),
+        .network_events   (network_events)
+    );
+
+    wire        fsync;
+    wire [15:0] sync_count;
+    wire [15:0] sync_count_search;
+
+    frame_sync #(.PULSE_CYCLES(SYNC_PULSE_CYCLES)) sync_generator (
+        .clk         (clk_sys),
+        .rst         (sys_rst),
+        .sync_period (sync_period),
+        .fsync       (fsync),
+        .sync_count  (sync_count)
+    );
+
+    assign cam_a_fsync = fsync;
+    assign cam_b_fsync = fsync;
+
+    gray_sync #(.WIDTH(16)) sync_count_crossing (
+        .src_clk   (clk_sys),
+        .src_rst   (sys_rst),
+        .src_count (sync_count),
+        .dst_clk   (clk_search),
+        .dst_rst   (search_rst),
+        .dst_count (sync_count_search)
+    );
+
+    // Checker configuration, applied by the checker at its frame start
+    wire [3:0] threshold_check;
+    wire [3:0] fill_min_check;
+
+    config_cdc #(.WIDTH(8), .RESET_VALUE(8'h21)) checker_config (
+        .src_clk  (clk_sys),
+        .src_rst  (sys_rst),
+        .src_data ({fill_min, threshold}),
+        .dst_clk  (clk_check),
+        .dst_rst  (check_rst),
+        .dst_data ({fill_min_check, threshold_check})
+    );
+
+    // A checker reset damages the frames in flight on both cameras, so it
+    // raises RECOVERING on both links.
+    wire check_reset_event;
+
+    pulse_sync check_reset_crossing (
+        .src_clk   (clk_check),
+        .src_rst   (1'b0),
+        .src_pulse (check_rst_rise),
+        .dst_clk   (clk_search),
+        .dst_rst   (search_rst),
+        .dst_pulse (check_reset_event)
+    );
+
+    reg check_rst_seen;
+    wire check_rst_rise = check_rst && !check_rst_seen;
+
+    always @(posedge clk_check)
+        check_rst_seen <= check_rst;
+
+    // ========================================================================
+    // Frame store
+    // ========================================================================
+    wire        a_wr_line_start, b_wr_line_start;
+    wire [9:0]  a_wr_line,       b_wr_line;
+    wire        a_wr_parity,     b_wr_parity;
+    wire        a_wr_pix_valid,  b_wr_pix_valid;
+    wire [11:0] a_wr_pix,        b_wr_pix;
+    wire        a_rd_req,        b_rd_req;
+    wire [9:0]  a_rd_line,       b_rd_line;
+    wire        a_rd_parity,     b_rd_parity;
+    wire        a_rd_pix_valid,  b_rd_pix_valid;
+    wire [11:0] a_rd_pix,        b_rd_pix;
+    wire        a_rd_busy,       b_rd_busy;
+    wire [31:0] sdram_dq_out;
+    wire        sdram_dq_oe;
+
+    frame_store #(.INIT_WAIT(SDRAM_INIT_CYCLES)) store (
+        .sys_clk             (clk_sys),
+        .sys_rst             (sys_rst),
+        .search_clk          (clk_search),
+        .search_rst          (search_rst),
+        .cam_a_wr_line_start (a_wr_line_start),
+        .cam_a_wr_line       (a_wr_line),
+        .cam_a_wr_parity     (a_wr_parity),
+        .cam_a_wr_pix_valid  (a_wr_pix_valid),
+        .cam_a_wr_pix        (a_wr_pix),
+        .cam_a_rd_req        (a_rd_req),
+        .cam_a_rd_line       (a_rd_line),
+        .cam_a_rd_parity     (a_rd_parity),
+        .cam_a_rd_pix_valid  (a_rd_pix_valid),
+        .cam_a_rd_pix        (a_rd_pix),
+        .cam_a_rd_busy       (a_rd_busy),
+        .cam_b_wr_line_start (b_wr_line_start),
+        .cam_b_wr_line       (b_wr_line),
+        .cam_b_wr_parity     (b_wr_parity),
+        .cam_b_wr_pix_valid  (b_wr_pix_valid),
+        .cam_b_wr_pix        (b_wr_pix),
+        .cam_b_rd_req        (b_rd_req),
+        .cam_b_rd_line       (b_rd_line),
+        .cam_b_rd_parity     (b_rd_parity),
+        .cam_b_rd_pix_valid  (b_rd_pix_valid),
+        .cam_b_rd_pix        (b_rd_pix),
+        .cam_b_rd_busy       (b_rd_busy),
+        .sdram_a             (sdram_a),
+        .sdram_ba            (sdram_ba),
+        .sdram_cs_n          (sdram_cs_n),
+        .sdram_ras_n         (sdram_ras_n),
+        .sdram_cas_n         (sdram_cas_n),
+        .sdram_we_n          (sdram_we_n),
+        .sdram_cke           (sdram_cke),
+        .sdram_dqm           (sdram_dqm),
+        .sdram_dq_out        (sdram_dq_out),
+        .sdram_dq_oe         (sdram_dq_oe),
+        .sdram_dq_in         (sdram_dq)
+    );
+
+    assign sdram_dq = sdram_dq_oe ? sdram_dq_out : 32'bz;
+
+    // SDRAM clock from its own PLL phase through a DDR cell
+    ODDRX1F sdram_clock_cell (
+        .SCLK (clk_sdram),
+        .RST  (1'b0),
+        .D0   (1'b1),
+        .D1   (1'b0),
+        .Q    (sdram_clk)
+    );
+
+    // ========================================================================
+    // Camera paths
+    // ========================================================================
+    wire [35:0] a_flow_data,  b_flow_data;
+    wire        a_flow_valid, b_flow_valid;
+    wire        a_flow_ready, b_flow_ready;
+    wire [7:0]  a_events,     b_events;
+    wire [12:0] a_link_state, b_link_state;
+    wire        a_pll_lock,   b_pll_lock;
+
+    camera_path #(
+        .FRAME_LINES (FRAME_LINES),
+        .LOCK_WORDS  (CAMERA_LOCK_WORDS)
+    ) camera_a (
+        .clk_pin        (cam_a_clk_p),
+        .data_pin       (cam_a_data_p),
+        .clk_sys        (clk_sys),
+        .sys_rst        (sys_rst),
+        .soft_reset     (soft_reset[0]),
+        .clk_search     (clk_search),
+        .search_rst     (search_rst),
+        .clk_check      (clk_check),
+        .check_rst      (check_rst),
+        .sync_count     (sync_count_search),
+        .check_reset    (check_reset_event),
+        .threshold      (threshold_check),
+        .fill_min       (fill_min_check),
+        .wr_line_start  (a_wr_line_start),
+        .wr_line        (a_wr_line),
+        .wr_parity      (a_wr_parity),
+        .wr_pix_valid   (a_wr_pix_valid),
+        .wr_pix         (a_wr_pix),
+        .rd_req         (a_rd_req),
+        .rd_line        (a_rd_line),
+        .rd_parity      (a_rd_parity),
+        .rd_pix_valid   (a_rd_pix_valid),
+        .rd_pix         (a_rd_pix),
+        .rd_busy        (a_rd_busy),
+        .flow_valid     (a_flow_valid),
+        .flow_data      (a_flow_data),
+        .flow_ready     (a_flow_ready),
+        .pll_lock       (a_pll_lock),
+        .events         (a_events),
+        .link_state     (a_link_state)
+    );
+
+    camera_path #(
+        .FRAME_LINES (FRAME_LINES),
+        .LOCK_WORDS  (CAMERA_LOCK_WORDS)
+    ) camera_b (
+        .clk_pin        (cam_b_clk_p),
+        .data_pin       (cam_b_data_p),
+        .clk_sys        (clk_sys),
+        .sys_rst        (sys_rst),
+        .soft_reset     (soft_reset[1]),
+        .clk_search     (clk_search),
+        .search_rst     (search_rst),
+        .clk_check      (clk_check),
+        .check_rst      (check_rst),
+        .sync_count     (sync_count_search),
+        .check_reset    (check_reset_event),
+        .threshold      (threshold_check),
+        .fill_min       (fill_min_check),
+        .wr_line_start  (b_wr_line_start),
+        .wr_line        (b_wr_line),
+        .wr_parity      (b_wr_parity),
+        .wr_pix_valid   (b_wr_pix_valid),
+        .wr_pix         (b_wr_pix),
+        .rd_req         (b_rd_req),
+        .rd_line        (b_rd_line),
+        .rd_parity      (b_rd_parity),
+        .rd_pix_valid   (b_rd_pix_valid),
+        .rd_pix         (b_rd_pix),
+        .rd_busy        (b_rd_busy),
+        .flow_valid     (b_flow_valid),
+        .flow_data      (b_flow_data),
+        .flow_ready     (b_flow_ready),
+        .pll_lock       (b_pll_lock),
+        .events         (b_events),
+        .link_state     (b_link_state)
+    );
+
+    assign camera_events  = {b_events, a_events};
+    assign link_state_sys = {b_link_state, a_link_state};
+    assign pll_locks      = {b_pll_lock, a_pll_lock, core_pll_lock, sys_pll_lock};
+
+    // ========================================================================
+    // Ethernet ports
+    // ========================================================================
+    wire [2:0] a_network_events, b_network_events;
+    wire [1:0] a_link_code = a_link_state[1:0];
+    wire [1:0] b_link_code = b_link_state[1:0];
+
+    ethernet_port port_a (
+        .check_clk       (clk_check),
+        .check_rst       (check_rst),
+        .in_valid        (a_flow_valid),
+        .in_data         (a_flow_data),
+        .in_ready        (a_flow_ready),
+        .clk             (clk_sys),
+        .clk_shifted     (clk_rgmii_tx),
+        .rst             (sys_rst),
+        .local_mac       (mac_address[47:0]),
+        .local_ip        (ip_address[31:0]),
+        .dest_mac        (dest_mac_address[47:0]),
+        .dest_ip         (dest_ip_address[31:0]),
+        .udp_ports       (udp_ports[31:0]),
+        .link_state      (a_link_code),
+        .request         (request[0]),
+        .request_write   (request_write[0]),
+        .request_address (request_address[15:0]),
+        .request_data    (request_data[31:0]),
+        .response        (response[0]),
+        .response_data   (response_data),
+        .response_status (response_status),
+        .rgmii_rxc       (eth_a_rxc),
+        .rgmii_rxd       (eth_a_rxd),
+        .rgmii_rx_ctl    (eth_a_rx_ctl),
+        .rgmii_txc       (eth_a_txc),
+        .rgmii_txd       (eth_a_txd),
+        .rgmii_tx_ctl    (eth_a_tx_ctl),
+        .events          (a_network_events),
+        .frame_aborted   (),
+        .framing_error   ()
+    );
+
+    ethernet_port port_b (
+        .check_clk       (clk_check),
+        .check_rst       (check_rst),
+        .in_valid        (b_flow_valid),
+        .in_data         (b_flow_data),
+        .in_ready        (b_flow_ready),
+        .clk             (clk_sys),
+        .clk_shifted     (clk_rgmii_tx),
+        .rst             (sys_rst),
+        .local_mac       (mac_address[95:48]),
+        .local_ip        (ip_address[63:32]),
+        .dest_mac        (dest_mac_address[95:48]),
+        .dest_ip         (dest_ip_address[63:32]),
+        .udp_ports       (udp_ports[63:32]),
+        .link_state      (b_link_code),
+        .request         (request[1]),
+        .request_write   (request_write[1]),
+        .request_address (request_address[31:16]),
+        .request_data    (request_data[63:32]),
+        .response        (response[1]),
+        .response_data   (response_data),
+        .response_status (response_status),
+        .rgmii_rxc       (eth_b_rxc),
+        .rgmii_rxd       (eth_b_rxd),
+        .rgmii_rx_ctl    (eth_b_rx_ctl),
+        .rgmii_txc       (eth_b_txc),
+        .rgmii_txd       (eth_b_txd),
+        .rgmii_tx_ctl    (eth_b_tx_ctl),
+        .events          (b_network_events),
+        .frame_aborted   (),
+        .framing_error   ()
+    );
+
+    assign network_events = {b_network_events, a_network_events};
+
+    // ========================================================================
+    // Management: camera I2C and PHY MDIO
+    // ========================================================================
+    wire       a_scl_low, a_sda_low, b_scl_low, b_sda_low;
+    wire [7:0] a_i2c_data, b_i2c_data;
+    wire       a_i2c_busy, b_i2c_busy, a_i2c_nack, b_i2c_nack;
+
+    i2c_master #(.QUARTER_CYCLES(I2C_QUARTER)) camera_a_i2c (
+        .clk       (clk_sys),
+        .rst       (sys_rst),
+        .start     (i2c_start[0]),
+        .command   (i2c_command[23:0]),
+        .busy      (a_i2c_busy),
+        .nack      (a_i2c_nack),
+        .read_data (a_i2c_data),
+        .scl_low   (a_scl_low),
+        .sda_low   (a_sda_low),
+        .scl_in    (cam_a_scl),
+        .sda_in    (cam_a_sda)
+    );
+
+    i2c_master #(.QUARTER_CYCLES(I2C_QUARTER)) camera_b_i2c (
+        .clk       (clk_sys),
+        .rst       (sys_rst),
+        .start     (i2c_start[1]),
+        .command   (i2c_command[55:32]),
+        .busy      (b_i2c_busy),
+        .nack      (b_i2c_nack),
+        .read_data (b_i2c_data),
+        .scl_low   (b_scl_low),
+        .sda_low   (b_sda_low),
+        .scl_in    (cam_b_scl),
+        .sda_in    (cam_b_sda)
+    );
+
+    assign cam_a_scl  = a_scl_low ? 1'b0 : 1'bz;
+    assign cam_a_sda  = a_sda_low ? 1'b0 : 1'bz;
+    assign cam_b_scl  = b_scl_low ? 1'b0 : 1'bz;
+    assign cam_b_sda  = b_sda_low ? 1'b0 : 1'bz;
+    assign i2c_status = {b_i2c_data, 6'd0, b_i2c_nack, b_i2c_busy,
+                         a_i2c_data, 6'd0, a_i2c_nack, a_i2c_busy};
+
+    wire        a_mdio_out, a_mdio_oe, b_mdio_out, b_mdio_oe;
+    wire        a_mdio_busy, b_mdio_busy;
+    wire [15:0] a_mdio_data, b_mdio_data;
+
+    mdio_master phy_a_mdio (
+        .clk       (clk_sys),
+        .rst       (sys_rst),
+        .start     (mdio_start[0]),
+        .command   (mdio_command[31:0]),
+        .busy      (a_mdio_busy),
+        .read_data (a_mdio_data),
+        .mdc       (eth_a_mdc),
+        .mdio_out  (a_mdio_out),
+        .mdio_oe   (a_mdio_oe),
+        .mdio_in   (eth_a_mdio)
+    );
+
+    mdio_master phy_b_mdio (
+        .clk       (clk_sys),
+        .rst       (sys_rst),
+        .start     (mdio_start[1]),
+        .command   (mdio_command[63:32]),
+        .busy      (b_mdio_busy),
+        .read_data (b_mdio_data),
+        .mdc       (eth_b_mdc),
+        .mdio_out  (b_mdio_out),
+        .mdio_oe   (b_mdio_oe),
+        .mdio_in   (eth_b_mdio)
+    );
+
+    assign eth_a_mdio    = a_mdio_oe ? a_mdio_out : 1'bz;
+    assign eth_b_mdio    = b_mdio_oe ? b_mdio_out : 1'bz;
+    assign mdio_status   = {b_mdio_data, 15'd0, b_mdio_busy, a_mdio_data, 15'd0, a_mdio_busy};
+    assign eth_a_reset_n = !(sys_rst || phy_reset[0]);
+    assign eth_b_reset_n = !(sys_rst || phy_reset[1]);
+
+    // ========================================================================
+    // Status LED
+    // ========================================================================
+    // Lit while the sys and core PLLs are locked and both links are up
+    assign led = sys_pll_lock && core_pll_lock && a_link_state[1:0] == 2'd0 && b_link_state[1:0] == 2'd0;
+
+endmodule
+
+`default_nettype wire

@@ -1,0 +1,667 @@
+// ============================================================================
+// search_path.v : per-camera census, stripes, row scheduler, result packing
+// ============================================================================
+
+`default_nettype none
+
+module search_path #(
+    parameter FRAME_LINES = 800
+) (
+    input  wire        clk,
+    input  wire        rst,
+
+    input  wire        frame_start,
+    input  wire [15:0] frame_number,
+    input  wire [7:0]  frame_flags,
+    input  wire        line_start,
+    input  wire [9:0]  line_number,
+    input  wire        line_pad,
+    input  wire        pix_valid,
+    input  wire [11:0] pix_data,
+    input  wire        line_end,
+    input  wire        frame_end,
+    input  wire [7:0]  frame_status,
+    input  wire        frame_missed,
+    output wire        line_ready,
+
+    output reg         wr_line_start,
+    output reg  [9:0]  wr_line,
+    output reg         wr_parity,
+    output reg         wr_pix_valid,
+    output reg  [11:0] wr_pix,
+    output reg         rd_req,
+    output reg  [9:0]  rd_line,
+    output reg         rd_parity,
+    input  wire        rd_pix_valid,
+    input  wire [11:0] rd_pix,
+    input  wire        rd_busy,
+
+    output reg         out_valid,
+    output reg  [35:0] out_data
+);
+
+    localparam [9:0]  LINES    = FRAME_LINES;
+    localparam [10:0] LINES11  = FRAME_LINES;
+    localparam [7:0]  LINES8   = LINES11[7:0];
+
+    localparam [1:0] KIND_PAIR  = 2'd0;
+    localparam [1:0] KIND_ROW   = 2'd1;
+    localparam [1:0] KIND_START = 2'd2;
+    localparam [1:0] KIND_END   = 2'd3;
+
+    localparam [1:0] EVENT_START  = 2'd0;
+    localparam [1:0] EVENT_END    = 2'd1;
+    localparam [1:0] EVENT_MISSED = 2'd2;
+
+    localparam [1:0] IDLE  = 2'd0;
+    localparam [1:0] WAIT  = 2'd1;
+    localparam [1:0] RUN   = 2'd2;
+    localparam [1:0] DRAIN = 2'd3;
+
+    localparam [9:0] LAST_SLOT = 10'd651;
+
+    // ------------------------------------------------------------------------
+    // live frame and frame store writes
+    // ------------------------------------------------------------------------
+
+    reg        live_parity;
+    reg [7:0]  line_virtual;
+    reg [9:0]  next_line;
+    reg [15:0] pad_flag;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            live_parity  <= 1'b0;
+            line_virtual <= 8'd0;
+            next_line    <= 10'd0;
+            pad_flag     <= 16'd0;
+        end else begin
+            if (frame_start) begin
+                live_parity <= frame_number[0];
+                next_line   <= 10'd0;
+            end
+            if (frame_end)
+                next_line <= 10'd0;
+            if (line_start) begin
+                line_virtual <= line_virtual + 8'd1;
+                next_line    <= line_number + 10'd1;
+                pad_flag[line_virtual[3:0]] <= line_pad;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            wr_line_start <= 1'b0;
+            wr_pix_valid  <= 1'b0;
+        end else begin
+            wr_line_start <= line_start;
+            wr_pix_valid  <= pix_valid;
+        end
+        wr_line   <= line_number;
+        wr_parity <= live_parity;
+        wr_pix    <= pix_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // census rows of both frames
+    // ------------------------------------------------------------------------
+
+    wire        live_busy;
+    wire        live_desc_valid;
+    wire        live_desc_last;
+    wire [15:0] live_desc;
+    wire        prev_busy;
+    wire        prev_desc_valid;
+    wire        prev_desc_last;
+    wire [15:0] prev_desc;
+    wire        prev_issue;
+    wire [9:0]  prev_line;
+    wire        permit_cur;
+    wire        permit_prev;
+
+    live_census #(.FRAME_LINES(FRAME_LINES)) u_live (
+        .clk          (clk),
+        .rst          (rst),
+        .line_start   (line_start),
+        .line_number  (line_number),
+        .pix_valid    (pix_valid),
+        .pix_data     (pix_data),
+        .flush_permit (permit_cur),
+        .busy         (live_busy),
+        .desc_valid   (live_desc_valid),
+        .desc_last    (live_desc_last),
+        .desc_data    (live_desc)
+    );
+
+    live_census #(.FRAME_LINES(FRAME_LINES)) u_prev (
+        .clk          (clk),
+        .rst          (rst),
+        .line_start   (prev_issue),
+        .line_number  (prev_line),
+        .pix_valid    (rd_pix_valid),
+        .pix_data     (rd_pix),
+        .flush_permit (permit_prev),
+        .busy         (prev_busy),
+        .desc_valid   (prev_desc_valid),
+        .desc_last    (prev_desc_last),
+        .desc_data    (prev_desc)
+    );
+
+    // ------------------------------------------------------------------------
+    // previous-line requests
+    // ------------------------------------------------------------------------
+
+    reg [10:0] request [0:3];
+    reg [1:0]  request_head;
+    reg [1:0]  request_tail;
+    reg [2:0]  request_count;
+
+    wire [10:0] request_next = request[request_head];
+    assign prev_line  = request_next[9:0];
+
+    // a line below 3 fills no stripe row, so it needs no credit
+    assign prev_issue = (request_count != 3'd0) && !prev_busy && !rd_busy
+                      && ((prev_line < 10'd3) || permit_prev);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            request_head  <= 2'd0;
+            request_tail  <= 2'd0;
+            request_count <= 3'd0;
+            rd_req        <= 1'b0;
+        end else begin
+            rd_req <= prev_issue;
+            if (line_start && request_count != 3'd4) begin
+                request[request_tail] <= {!live_parity, line_number};
+                request_tail <= request_tail + 2'd1;
+            end
+            if (prev_issue)
+                request_head <= request_head + 2'd1;
+            case ({line_start && request_count != 3'd4, prev_issue})
+                2'b10:   request_count <= request_count + 3'd1;
+                2'b01:   request_count <= request_count - 3'd1;
+                default: ;
+            endcase
+        end
+        if (prev_issue) begin
+            rd_line   <= request_next[9:0];
+            rd_parity <= request_next[10];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // census stripes
+    // ------------------------------------------------------------------------
+
+    wire [7:0]   rows_cur;
+    wire [7:0]   rows_prev;
+    wire [3:0]   slot_cur;
+    wire [3:0]   slot_prev;
+    wire [287:0] window_cur;
+    wire [287:0] window_prev;
+    wire [31:0]  ref_from_cur;
+    wire [31:0]  ref_from_prev;
+
+    reg        read_valid;
+    reg [2:0]  read_phase;
+    reg [9:0]  read_word;
+    reg [2:0]  half_even;
+    reg [2:0]  half_odd;
+    reg        read_swap;
+    wire       slot_start;
+
+    stripe_buffer u_stripe_cur (
+        .clk          (clk),
+        .rst          (rst),
+        .desc_valid   (live_desc_valid),
+        .desc_last    (live_desc_last),
+        .desc_data    (live_desc),
+        .rows_written (rows_cur),
+        .write_slot   (slot_cur),
+        .read_valid   (read_valid),
+        .read_phase   (read_phase),
+        .read_word    (read_word),
+        .half_even    (half_even),
+        .half_odd     (half_odd),
+        .read_swap    (read_swap),
+        .slot_start   (slot_start),
+        .window       (window_cur),
+        .centre_ref   (ref_from_cur)
+    );
+
+    stripe_buffer u_stripe_prev (
+        .clk          (clk),
+        .rst          (rst),
+        .desc_valid   (prev_desc_valid),
+        .desc_last    (prev_desc_last),
+        .desc_data    (prev_desc),
+        .rows_written (rows_prev),
+        .write_slot   (slot_prev),
+        .read_valid   (read_valid),
+        .read_phase   (read_phase),
+        .read_word    (read_word),
+        .half_even    (half_even),
+        .half_odd     (half_odd),
+        .read_swap    (read_swap),
+        .slot_start   (slot_start),
+        .window       (window_prev),
+        .centre_ref   (ref_from_prev)
+    );
+
+    // ------------------------------------------------------------------------
+    // frame events, kept in order
+    // ------------------------------------------------------------------------
+
+    reg [25:0] event_entry [0:3];
+    reg [1:0]  event_head;
+    reg [1:0]  event_tail;
+    reg [2:0]  event_count;
+    wire       event_pop;
+
+    wire        event_push = frame_start || frame_end || frame_missed;
+    wire [1:0]  event_kind = frame_start ? EVENT_START : frame_end ? EVENT_END : EVENT_MISSED;
+    // a missed frame is always MISSED and RECOVERING; frame_status is not
+    // sampled with frame_missed
+    wire [7:0]  event_byte = frame_start ? frame_flags : frame_end ? frame_status : 8'h24;
+    wire [25:0] event_next = event_entry[event_head];
+    wire        event_ready = (event_count != 3'd0);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            event_head  <= 2'd0;
+            event_tail  <= 2'd0;
+            event_count <= 3'd0;
+        end else begin
+            if (event_push && event_count != 3'd4) begin
+                event_entry[event_tail] <= {event_kind, frame_number, event_byte};
+                event_tail <= event_tail + 2'd1;
+            end
+            if (event_pop)
+                event_head <= event_head + 2'd1;
+            case ({event_push && event_count != 3'd4, event_pop})
+                2'b10:   event_count <= event_count + 3'd1;
+                2'b01:   event_count <= event_count - 3'd1;
+                default: ;
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // row scheduler
+    // ------------------------------------------------------------------------
+
+    reg        marker_hold;
+    reg [1:0]  state;
+    reg [2:0]  phase;
+    reg [9:0]  slot;
+    reg [9:0]  row;
+    reg [3:0]  row_slot;
+    reg [7:0]  frame_base;
+    reg [7:0]  searched;
+    reg [3:0]  drain_count;
+    reg [15:0] search_number;
+
+    // census row v may be written once search row v-6 is done; the census
+    // units stay busy one cycle past their row count, which covers this
+    // register
+    reg [7:0]  searched_ahead;
+    reg        permit_cur_q;
+    reg        permit_prev_q;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            searched_ahead <= 8'd5;
+            permit_cur_q   <= 1'b0;
+            permit_prev_q  <= 1'b0;
+        end else begin
+            searched_ahead <= searched + 8'd5;
+            permit_cur_q   <= (searched_ahead - rows_cur) < 8'd128;
+            permit_prev_q  <= (searched_ahead - rows_prev) < 8'd128;
+        end
+    end
+
+    assign permit_cur  = permit_cur_q;
+    assign permit_prev = permit_prev_q;
+
+    // row y needs census rows up to min(y+4, H-1) of both frames; three
+    // register stages, trusted only three cycles after row or frame moves
+    reg [7:0]  row_reach;
+    reg [7:0]  rows_needed;
+    reg        row_ready;
+    reg [1:0]  settle;
+
+    wire [10:0] reach_next = {1'b0, row} + ((state == RUN) ? 11'd6 : 11'd5);
+
+    always @(posedge clk) begin
+        row_reach   <= (reach_next > LINES11) ? LINES8 : reach_next[7:0];
+        rows_needed <= frame_base + row_reach;
+        row_ready   <= ((rows_cur - rows_needed) < 8'd128)
+                    && ((rows_prev - rows_needed) < 8'd128) && (settle == 2'd3);
+    end
+
+    wire row_done   = (state == RUN) && (phase == 3'd4) && (slot == LAST_SLOT);
+    wire frame_done = row_done && (row == LINES - 10'd1);
+
+    wire [1:0]  event_kind_next = event_next[25:24];
+    wire        drain_done = (state == DRAIN) && (phase == 3'd4) && (drain_count == 4'd11)
+                             && event_ready && (event_kind_next == EVENT_END) && !marker_hold;
+    wire        idle_take  = (state == IDLE) && event_ready && !marker_hold;
+
+    // a missed frame reported while a frame is open goes out ahead of its
+    // FRAME_END, so the queue never blocks
+    wire        drain_lone = (state == DRAIN) && (phase == 3'd4) && (drain_count == 4'd11)
+                             && event_ready && (event_kind_next == EVENT_MISSED) && !marker_hold;
+    assign event_pop = drain_done || idle_take || drain_lone;
+
+    always @(posedge clk) begin
+        if (rst || row_done || drain_done || idle_take)
+            settle <= 2'd0;
+        else if (settle != 2'd3)
+            settle <= settle + 2'd1;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            state         <= IDLE;
+            phase         <= 3'd0;
+            slot          <= 10'd0;
+            row           <= 10'd0;
+            row_slot      <= 4'd0;
+            frame_base    <= 8'd0;
+            searched      <= 8'd0;
+            drain_count   <= 4'd0;
+            search_number <= 16'd0;
+        end else begin
+            phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+
+            case (state)
+                IDLE: begin
+                    if (idle_take && event_kind_next == EVENT_START) begin
+                        state         <= WAIT;
+                        row           <= 10'd0;
+                        search_number <= event_next[23:8];
+                    end
+                end
+                WAIT: begin
+                    if (phase == 3'd4 && row_ready) begin
+                        state <= RUN;
+                        slot  <= 10'd0;
+                    end
+                end
+                RUN: begin
+                    if (phase == 3'd4) begin
+                        if (slot == LAST_SLOT) begin
+                            searched <= searched + 8'd1;
+                            row_slot <= (row_slot == 4'd9) ? 4'd0 : row_slot + 4'd1;
+                            row      <= row + 10'd1;
+                            slot     <= 10'd0;
+                            if (frame_done) begin
+                                state       <= DRAIN;
+                                drain_count <= 4'd0;
+                            end else if (!row_ready) begin
+                                state <= WAIT;
+                            end
+                        end else begin
+                            slot <= slot + 10'd1;
+                        end
+                    end
+                end
+                default: begin
+                    if (phase == 3'd4 && drain_count != 4'd11)
+                        drain_count <= drain_count + 4'd1;
+                    if (drain_done) begin
+                        state      <= IDLE;
+                        row        <= 10'd0;
+                        frame_base <= searched;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // stripe read schedule
+    // ------------------------------------------------------------------------
+
+    // window row 0 (dy = -4) sits six slots past the centre row's slot
+    wire [3:0] top_slot  = (row_slot >= 4'd4) ? row_slot - 4'd4 : row_slot + 4'd6;
+    wire [2:0] base_odd  = top_slot[3:1];
+    wire [2:0] base_even = !top_slot[0] ? base_odd : (base_odd == 3'd4) ? 3'd0 : base_odd + 3'd1;
+
+    function [2:0] add_mod5;
+        input [2:0] base;
+        input [2:0] step;
+        reg   [3:0] sum;
+        begin
+            sum = {1'b0, base} + {1'b0, step};
+            add_mod5 = (sum >= 4'd5) ? sum[2:0] - 3'd5 : sum[2:0];
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        if (rst)
+            read_valid <= 1'b0;
+        else
+            read_valid <= (state == RUN) && (slot >= 10'd6) && (slot <= 10'd645);
+        read_phase <= phase;
+        read_word  <= slot - 10'd6;
+        half_even  <= add_mod5(base_even, phase);
+        half_odd   <= add_mod5(base_odd, phase);
+        read_swap  <= top_slot[0];
+    end
+
+    // ------------------------------------------------------------------------
+    // engine slot controls
+    // ------------------------------------------------------------------------
+
+    // a slot read in phases 0..4 is complete in phase 4 of the next slot
+    reg        fetch_active,  engine_active;
+    reg        fetch_first,   engine_first;
+    reg        fetch_columns, engine_columns;
+    reg        fetch_refs,    engine_refs;
+    reg [8:0]  fetch_rows,    engine_rows;
+
+    // window row r holds image row y + r - 4
+    wire [8:0] rows_inside;
+    genvar r;
+    generate
+        for (r = 0; r < 9; r = r + 1) begin : window_row
+            localparam [10:0] HIGH = LINES11 + 11'd3 - r;
+            if (r < 4) begin : above
+                assign rows_inside[r] = ({1'b0, row} >= 11'd4 - r) && ({1'b0, row} <= HIGH);
+            end else begin : below
+                assign rows_inside[r] = ({1'b0, row} <= HIGH);
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst) begin
+            fetch_active  <= 1'b0;
+            engine_active <= 1'b0;
+        end else if (phase == 3'd0) begin
+            fetch_active  <= (state == RUN);
+            engine_active <= fetch_active;
+        end
+        if (phase == 3'd0) begin
+            fetch_first    <= (slot == 10'd0);
+            fetch_columns  <= (slot >= 10'd6) && (slot <= 10'd645);
+            fetch_refs     <= (slot >= 10'd12);
+            fetch_rows     <= rows_inside;
+            engine_first   <= fetch_first;
+            engine_columns <= fetch_columns;
+            engine_refs    <= fetch_refs;
+            engine_rows    <= fetch_rows;
+        end
+    end
+
+    assign slot_start = engine_active && (phase == 3'd4);
+
+    wire        row_start = slot_start && engine_first;
+    wire [17:0] cand_valid;
+    wire [1:0]  ref_valid = {2{engine_refs}};
+
+    generate
+        for (r = 0; r < 9; r = r + 1) begin : cand_row
+            assign cand_valid[2*r +: 2] = {2{engine_rows[r] && engine_columns}};
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // search engines
+    // ------------------------------------------------------------------------
+
+    wire        forward_valid,  backward_valid;
+    wire [1:0]  forward_mask,   backward_mask;
+    wire [17:0] forward_vector, backward_vector;
+    wire [9:0]  forward_margin;
+    // costs and backward margin are not carried to the checker
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [9:0]  forward_cost,   backward_cost,   backward_margin;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    search_engine u_forward (
+        .clk           (clk),
+        .rst           (rst),
+        .slot_start    (slot_start),
+        .row_start     (row_start),
+        .cand          (window_cur),
+        .cand_valid    (cand_valid),
+        .ref_desc      (ref_from_prev),
+        .ref_valid     (ref_valid),
+        .result_valid  (forward_valid),
+        .result_mask   (forward_mask),
+        .result_vector (forward_vector),
+        .result_cost   (forward_cost),
+        .result_margin (forward_margin)
+    );
+
+    search_engine u_backward (
+        .clk           (clk),
+        .rst           (rst),
+        .slot_start    (slot_start),
+        .row_start     (row_start),
+        .cand          (window_prev),
+        .cand_valid    (cand_valid),
+        .ref_desc      (ref_from_cur),
+        .ref_valid     (ref_valid),
+        .result_valid  (backward_valid),
+        .result_mask   (backward_mask),
+        .result_vector (backward_vector),
+        .result_cost   (backward_cost),
+        .result_margin (backward_margin)
+    );
+
+    // ------------------------------------------------------------------------
+    // checker stream
+    // ------------------------------------------------------------------------
+
+    reg [35:0] marker;
+    reg        odd_hold;
+    reg [35:0] odd_entry;
+
+    wire [35:0] pair_even = {KIND_PAIR, 11'd0, forward_margin[4:0],
+                             backward_vector[8:0], forward_vector[8:0]};
+    wire [35:0] pair_odd  = {KIND_PAIR, 11'd0, forward_margin[9:5],
+                             backward_vector[17:9], forward_vector[17:9]};
+
+    wire        row_mark   = (state == RUN) && (slot == 10'd10) && (phase == 3'd0);
+    wire [3:0]  row_virtual = frame_base[3:0] + row[3:0];
+    wire [35:0] row_entry   = {KIND_ROW, 23'd0, pad_flag[row_virtual], row};
+    wire [35:0] start_entry = {KIND_START, 10'd0, event_next[7:0], event_next[23:8]};
+    wire [35:0] end_entry   = {KIND_END, 2'd0, search_number, 7'd0, 1'b0, event_next[7:0]};
+    wire [35:0] lone_entry  = {KIND_END, 2'd0, event_next[23:8], 7'd0, 1'b1, event_next[7:0]};
+
+    wire        mark = row_mark || drain_done || idle_take || drain_lone;
+    wire [35:0] mark_entry = row_mark   ? row_entry
+                           : drain_done ? end_entry
+                           : (event_kind_next == EVENT_START) ? start_entry
+                           : (event_kind_next == EVENT_MISSED) ? lone_entry
+                           : end_entry;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            out_valid   <= 1'b0;
+            odd_hold    <= 1'b0;
+            marker_hold <= 1'b0;
+        end else begin
+            out_valid <= 1'b0;
+            if (mark) begin
+                marker_hold <= 1'b1;
+                marker      <= mark_entry;
+            end
+            if (forward_valid && forward_mask[0]) begin
+                out_valid <= 1'b1;
+                out_data  <= pair_even;
+                odd_hold  <= forward_mask[1];
+                odd_entry <= pair_odd;
+            end else if (forward_valid && forward_mask[1]) begin
+                out_valid <= 1'b1;
+                out_data  <= pair_odd;
+            end else if (odd_hold) begin
+                out_valid <= 1'b1;
+                out_data  <= odd_entry;
+                odd_hold  <= 1'b0;
+            end else if (marker_hold) begin
+                out_valid   <= 1'b1;
+                out_data    <= marker;
+                marker_hold <= mark;
+            end
+        end
+    end
+
+    // pad pacing: a whole line can be taken once its census row has a slot
+    assign line_ready = !rst && !live_busy && (request_count < 3'd3)
+                        && ((next_line < 10'd3) || permit_cur);
+
+    // ------------------------------------------------------------------------
+    // simulation checks
+    // ------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+    integer row_int, window_low, window_high, span, offset, cur_distance, prev_distance;
+
+    always @(*) begin
+        row_int       = {22'd0, row};
+        window_low    = (row_int >= 4) ? row_int - 4 : 0;
+        window_high   = (row_int + 4 <= FRAME_LINES - 1) ? row_int + 4 : FRAME_LINES - 1;
+        span          = window_high - window_low;
+        offset        = ({28'd0, row_slot} + window_low - row_int + 20) % 10;
+        cur_distance  = ({28'd0, slot_cur} - offset + 10) % 10;
+        prev_distance = ({28'd0, slot_prev} - offset + 10) % 10;
+    end
+
+    always @(posedge clk) begin
+        if (!rst) begin
+            // stripe writes against the rows of the active window
+            if (state == RUN && live_desc_valid && cur_distance <= span)
+                $display("ERROR %m: current stripe write to slot %0d inside the window of row %0d (t=%0t)",
+                         slot_cur, row, $time);
+            if (state == RUN && prev_desc_valid && prev_distance <= span)
+                $display("ERROR %m: previous stripe write to slot %0d inside the window of row %0d (t=%0t)",
+                         slot_prev, row, $time);
+
+            if (event_push && event_count == 3'd4)
+                $display("ERROR %m: frame event queue overflow (t=%0t)", $time);
+            if ((frame_start + frame_end + frame_missed) > 2'd1)
+                $display("ERROR %m: two frame events in one cycle (t=%0t)", $time);
+            if (line_start && request_count == 3'd4)
+                $display("ERROR %m: previous-line request queue overflow (t=%0t)", $time);
+            if (forward_valid != backward_valid || forward_mask != backward_mask)
+                $display("ERROR %m: forward and backward results out of step (t=%0t)", $time);
+            if (mark && marker_hold)
+                $display("ERROR %m: marker collision (t=%0t)", $time);
+            if (idle_take && event_kind_next == EVENT_END)
+                $display("ERROR %m: frame end without a searched frame (t=%0t)", $time);
+            if (state == DRAIN && event_ready && event_kind_next == EVENT_START)
+                $display("ERROR %m: frame start before the searched frame ended (t=%0t)", $time);
+            if (pix_valid && line_end)
+                $display("ERROR %m: pixel in the line_end cycle (t=%0t)", $time);
+        end
+    end
+`endif
+
+endmodule
+
+`default_nettype wire

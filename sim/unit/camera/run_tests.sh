@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_tests.sh : build and run the camera unit tests
+# ============================================================================
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+rtl=${CAMERA_RTL:-$root/rtl/camera}
+out=${CAMERA_SIM_OUT:-$root/build/camera/sim}
+mkdir -p "$out"
+rm -f "$out"/*.log "$out"/*.vvp
+
+sources=(
+    "$here/camera_tb.v" "$here/camera_head.v"
+    "$here/EHXPLLL.v" "$here/ECLKSYNCB.v" "$here/CLKDIVF.v" "$here/IDDR71B.v"
+    "$rtl/camera_phy.v" "$rtl/camera_rx.v" "$rtl/crc16.v" "$rtl/camera_fifo.v"
+    "$rtl/clock_monitor.v" "$rtl/link_check.v"
+    "$root/rtl/common/sync_bit.v" "$root/rtl/common/reset_sync.v"
+    "$root/rtl/common/gray_sync.v"
+)
+
+# Short lines for most tests, full-length lines for the timing limits
+iverilog -g2005 -Wall -Wno-timescale -s camera_tb -o "$out/short.vvp" "${sources[@]}" \
+    || { echo "0 passed, 1 failed (build)"; exit 1; }
+iverilog -g2005 -Wall -Wno-timescale -s camera_tb -o "$out/full.vvp" \
+    -P camera_tb.FRAME_LINES=10 -P camera_tb.LINE_PIXELS=1280 -P camera_tb.LINE_WORDS=1600 \
+    -P camera_tb.LINE_TIMEOUT=3200 -P camera_tb.SYNC_PERIOD=125000 "${sources[@]}" \
+    || { echo "0 passed, 1 failed (build)"; exit 1; }
+
+short_tests="clean crc_error tag_error sequence_error dropped_line short_line bad_code
+    stray_code dropped_frame line_timeout pad_refused loss_mid_line loss_mid_frame
+    loss_lock loss_window loss_blanking loss_after_last_line soft_reset search_reset head_reboot missed_sync"
+
+{
+    for test in $short_tests; do
+        echo "short $test $test"
+    done
+    echo "full late_early_limit late_early_limit +latency_us=20"
+    echo "full late_late_limit late_late_limit +latency_us=670"
+    echo "full timeout_full timeout_full"
+} | grep -E "${1:-.}" > "$out/list"
+
+run_one() {
+    read -r image log test extra <<< "$1"
+    vvp -n "$2/$image.vvp" "+test=$test" $extra > "$2/$log.log" 2>&1
+}
+export -f run_one
+
+tr '\n' '\0' < "$out/list" | xargs -0 -P "$(nproc)" -I{} bash -c 'run_one "$1" "$2"' _ {} "$out"
+
+passed=0
+failed=0
+while read -r image log test extra; do
+    if grep -q "^PASS $test\$" "$out/$log.log"; then
+        passed=$((passed + 1))
+        echo "PASS $test"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $test (see $out/$log.log)"
+    fi
+done < "$out/list"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,418 @@
+// ============================================================================
+// tb_async_fifo.v : async_fifo across unrelated clocks and resets
+// ============================================================================
+`timescale 1ps / 1ps
+
+module tb_async_fifo;
+
+    `include "tb_check.vh"
+
+    localparam WIDTH      = 32;
+    localparam DEPTH_LOG2 = 4;
+    localparam DEPTH      = 1 << DEPTH_LOG2;
+    localparam PROBE      = 31;     // data bit marking a first-cycle probe write
+
+    // ------------------------------------------------------------------------
+    // Clocks from plusargs, in ps
+    // ------------------------------------------------------------------------
+    real wr_period = 25000.0;
+    real rd_period = 11111.0;
+    reg  wr_clk = 1'b0;
+    reg  rd_clk = 1'b0;
+
+    initial begin
+        if (!$value$plusargs("wr_period=%f", wr_period)) wr_period = 25000.0;
+        if (!$value$plusargs("rd_period=%f", rd_period)) rd_period = 11111.0;
+        $display("write clock %0.3f MHz, read clock %0.3f MHz", 1.0e6 / wr_period, 1.0e6 / rd_period);
+        #(wr_period * 0.37);
+        forever #(wr_period / 2.0) wr_clk = ~wr_clk;
+    end
+
+    initial begin
+        #(rd_period * 0.71);
+        forever #(rd_period / 2.0) rd_clk = ~rd_clk;
+    end
+
+    // ------------------------------------------------------------------------
+    // Device under test
+    // ------------------------------------------------------------------------
+    reg                  wr_rst = 1'b1;
+    reg                  wr_en = 1'b0;
+    reg  [WIDTH-1:0]     wr_data = {WIDTH{1'b0}};
+    wire                 wr_full;
+    wire [DEPTH_LOG2:0]  wr_level;
+    wire                 wr_reset;
+    reg                  rd_rst = 1'b1;
+    reg                  rd_en = 1'b0;
+    wire [WIDTH-1:0]     rd_data;
+    wire                 rd_empty;
+    wire [DEPTH_LOG2:0]  rd_level;
+    wire                 rd_reset;
+
+    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
+        .wr_clk   (wr_clk),
+        .wr_rst   (wr_rst),
+        .wr_en    (wr_en),
+        .wr_data  (wr_data),
+        .wr_full  (wr_full),
+        .wr_level (wr_level),
+        .wr_reset (wr_reset),
+        .rd_clk   (rd_clk),
+        .rd_rst   (rd_rst),
+        .rd_en    (rd_en),
+        .rd_data  (rd_data),
+        .rd_empty (rd_empty),
+        .rd_level (rd_level),
+        .rd_reset (rd_reset)
+    );
+
+    // ------------------------------------------------------------------------
+    // Traffic control
+    // ------------------------------------------------------------------------
+    integer write_percent = 0;      // chance of wr_en per cycle
+    integer read_percent  = 0;      // chance of rd_en per cycle
+    integer write_limit   = 0;      // stop offering after this many accepts
+    reg     check_levels  = 1'b0;
+
+    // Scoreboard
+    integer next_seq        = 0;    // sequence of the next accepted write
+    integer expected_seq    = 0;    // sequence of the next read
+    integer reads           = 0;
+    integer writes          = 0;
+    integer floor_seq       = 0;    // first sequence after the latest reset seen by the writer
+    integer read_floor      = 0;    // least sequence legal to read now
+    reg     accepted_probe  [0:65535];
+    reg     reset_floor     [0:65535];
+    reg     wr_reset_before = 1'b1;
+    reg     rd_reset_before = 1'b1;
+    integer wr_rst_cycles   = 0;    // write cycles since rd_rst rose
+    integer rd_rst_cycles   = 0;
+    integer probes_offered  = 0;
+    integer probes_accepted = 0;
+
+    integer index;
+    initial
+        for (index = 0; index < 65536; index = index + 1) begin
+            accepted_probe[index] = 1'b0;
+            reset_floor[index]    = 1'b0;
+        end
+
+    // Writer
+    integer write_occupancy;
+    always @(posedge wr_clk) begin
+        write_occupancy = next_seq - expected_seq;
+        if (wr_en && !wr_full) begin
+            check(wr_data[15:0] == next_seq[15:0], "writer sequence");
+            accepted_probe[next_seq] = wr_data[PROBE];
+            if (wr_data[PROBE])
+                probes_accepted = probes_accepted + 1;
+            next_seq = next_seq + 1;
+            writes   = writes + 1;
+        end
+
+        // own reset blocks writes at once
+        if (wr_rst)
+            check(wr_full, "wr_full low while wr_rst is high");
+
+        // far reset reaches the write side within four cycles
+        if (rd_rst) begin
+            wr_rst_cycles = wr_rst_cycles + 1;
+            if (wr_rst_cycles > 4)
+                check(wr_full && wr_reset, "wr_full low while rd_rst is high");
+        end else begin
+            wr_rst_cycles = 0;
+        end
+
+        if (wr_reset && !wr_reset_before) begin
+            floor_seq = next_seq;
+            reset_floor[next_seq] = 1'b1;
+        end
+        wr_reset_before = wr_reset;
+
+        if (check_levels && !wr_reset) begin
+            check(wr_level <= DEPTH, "wr_level above depth");
+            check(wr_level >= write_occupancy,
+                  $sformatf("wr_level %0d below occupancy %0d", wr_level, write_occupancy));
+            check(wr_full == (wr_level == DEPTH), "wr_full disagrees with wr_level");
+        end
+
+        // inputs change just after the edge, so every simulator orders them alike
+        #1;
+        if (writes < write_limit && ($urandom % 100) < write_percent) begin
+            wr_en   = 1'b1;
+            wr_data = next_seq;
+        end else begin
+            wr_en   = 1'b0;
+            wr_data = 32'hDEAD0000 | (next_seq & 16'hFFFF);
+        end
+    end
+
+    // Reader
+    integer seq;
+    integer read_occupancy;
+    always @(posedge rd_clk) begin
+        read_occupancy = next_seq - expected_seq;
+        if (rd_en && !rd_empty) begin
+            seq   = rd_data[15:0];
+            reads = reads + 1;
+            if (seq == expected_seq) begin
+                expected_seq = seq + 1;
+            end else if (seq > expected_seq && reset_floor[seq]) begin
+                // entries before a reset may be lost, never those after it
+                expected_seq = seq + 1;
+            end else begin
+                check(1'b0, $sformatf("read sequence %0d, expected %0d", seq, expected_seq));
+                if (seq >= expected_seq)
+                    expected_seq = seq + 1;
+            end
+            check(seq >= read_floor, $sformatf("stale entry %0d read after reset (floor %0d)", seq, read_floor));
+            check(seq < next_seq, $sformatf("entry %0d read before it was written", seq));
+            check(rd_data[PROBE] == accepted_probe[seq], "probe bit disagrees with the accepted write");
+            check(rd_data[30:16] == 15'd0, "read data corrupted");
+        end
+
+        if (rd_rst)
+            check(rd_empty, "rd_empty low while rd_rst is high");
+
+        if (wr_rst) begin
+            rd_rst_cycles = rd_rst_cycles + 1;
+            if (rd_rst_cycles > 4)
+                check(rd_empty && rd_reset, "rd_empty low while wr_rst is high");
+        end else begin
+            rd_rst_cycles = 0;
+        end
+
+        if (!rd_reset && rd_reset_before)
+            read_floor = floor_seq;
+        rd_reset_before = rd_reset;
+
+        if (check_levels && !rd_reset) begin
+            check(rd_level <= DEPTH, "rd_level above depth");
+            check(rd_level <= read_occupancy,
+                  $sformatf("rd_level %0d above occupancy %0d", rd_level, read_occupancy));
+            check(rd_empty == (rd_level == 0), "rd_empty disagrees with rd_level");
+        end
+
+        #1;
+        rd_en = ($urandom % 100) < read_percent;
+    end
+
+    // ------------------------------------------------------------------------
+    // Reset helpers
+    // ------------------------------------------------------------------------
+    // Both sides must take transfers again within 1 us of the reset ending
+    reg check_release = 1'b1;
+    task automatic check_recovery(input string what);
+        realtime released;
+        begin
+            released = $realtime;
+            while ((wr_reset || rd_reset) && $realtime - released < 1_000_000)
+                #(1000);
+            if (check_release)
+                check(!wr_reset && !rd_reset,
+                      $sformatf("%s: FIFO still in reset %0t ps after release", what, $realtime - released));
+        end
+    endtask
+
+    task automatic pulse_write_reset(input integer cycles, input bit probe);
+        begin
+            @(posedge wr_clk);
+            #1 wr_rst = 1'b1;
+            repeat (cycles) @(posedge wr_clk);
+            // after the writer's own drive, so the probe lands in the first cycle
+            #2 wr_rst = 1'b0;
+            if (probe) begin
+                wr_en   = 1'b1;
+                wr_data = (1 << PROBE) | next_seq;
+                probes_offered = probes_offered + 1;
+            end
+            @(posedge wr_clk);
+            check_recovery("write reset");
+        end
+    endtask
+
+    task automatic pulse_read_reset(input integer cycles, input bit probe);
+        begin
+            @(posedge rd_clk);
+            #1 rd_rst = 1'b1;
+            repeat (cycles) @(posedge rd_clk);
+            #2 rd_rst = 1'b0;
+            if (probe)
+                rd_en = 1'b1;
+            @(posedge rd_clk);
+            check_recovery("read reset");
+        end
+    endtask
+
+    // Entries still owed to the reader; those before the latest reset may be lost
+    function automatic integer unread;
+        unread = next_seq - (expected_seq > floor_seq ? expected_seq : floor_seq);
+    endfunction
+
+    // Stop offering, let the reader take everything, and check the count
+    task automatic drain(input string what);
+        integer guard;
+        begin
+            write_limit  = writes;
+            read_percent = 100;
+            guard = 0;
+            while ((unread() != 0 || !rd_empty) && guard < 2000) begin
+                @(posedge rd_clk);
+                guard = guard + 1;
+            end
+            repeat (12) @(posedge rd_clk);
+            check(unread() == 0,
+                  $sformatf("%s: %0d entries written after the last reset not read", what, unread()));
+            check(rd_empty, $sformatf("%s: not empty after drain", what));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Tests
+    // ------------------------------------------------------------------------
+    integer accepted;
+    integer cycle;
+    integer round;
+
+    initial begin
+        // reset of both sides
+        test_begin("reset_both");
+        repeat (4) @(posedge wr_clk);
+        repeat (4) @(posedge rd_clk);
+        check(wr_full, "wr_full low in reset");
+        check(rd_empty, "rd_empty low in reset");
+        #1 wr_rst = 1'b0;
+        @(posedge rd_clk);
+        #1 rd_rst = 1'b0;
+        repeat (80) @(posedge wr_clk);
+        repeat (80) @(posedge rd_clk);
+        check(!wr_full, "wr_full after reset");
+        check(rd_empty, "rd_empty after reset");
+        check(wr_level == 0 && rd_level == 0, "levels after reset");
+        check(!wr_reset && !rd_reset, "reset flags after reset");
+        test_end;
+
+        // full and empty, levels settle
+        test_begin("fill_and_drain");
+        check_levels  = 1'b1;
+        read_percent  = 0;
+        write_percent = 100;
+        write_limit   = 1000;
+        repeat (DEPTH + 20) @(posedge wr_clk);
+        check(writes == DEPTH, $sformatf("accepted %0d writes into a depth of %0d", writes, DEPTH));
+        check(wr_full, "wr_full after filling");
+        check(wr_level == DEPTH, $sformatf("wr_level %0d when full", wr_level));
+        write_percent = 0;
+        repeat (10) @(posedge rd_clk);
+        check(rd_level == DEPTH, $sformatf("rd_level %0d when full", rd_level));
+        check(!rd_empty && rd_data[15:0] == 0, "head entry when full");
+        read_percent = 100;
+        repeat (DEPTH + 4) @(posedge rd_clk);
+        check(expected_seq == DEPTH, $sformatf("read %0d of %0d", expected_seq, DEPTH));
+        check(rd_empty && rd_level == 0, "empty after reading all");
+        repeat (10) @(posedge wr_clk);
+        check(wr_level == 0 && !wr_full, "write side sees the FIFO empty");
+        test_end;
+
+        // random traffic without resets
+        test_begin("random_traffic");
+        write_limit = writes + 4000;
+        for (round = 0; round < 8; round = round + 1) begin
+            write_percent = 10 + ($urandom % 91);
+            read_percent  = 10 + ($urandom % 91);
+            fork
+                repeat (400) @(posedge wr_clk);
+                repeat (400) @(posedge rd_clk);
+            join
+        end
+        drain("random_traffic");
+        check(reads >= 1000, $sformatf("only %0d reads", reads));
+        test_end;
+        check_levels = 1'b0;
+
+        // write side reset alone, mid-traffic, with a write in the first cycle after
+        test_begin("write_reset_mid_traffic");
+        write_limit = writes + 100000;
+        for (round = 0; round < 24; round = round + 1) begin
+            write_percent = 50 + ($urandom % 51);
+            read_percent  = 30 + ($urandom % 71);
+            repeat (20 + ($urandom % 60)) @(posedge wr_clk);
+            pulse_write_reset((round % 4 == 0) ? 1 : 1 + ($urandom % 20), 1'b1);
+        end
+        repeat (200) @(posedge wr_clk);
+        drain("write_reset_mid_traffic");
+        test_end;
+
+        // read side reset alone, mid-traffic, with a read in the first cycle after
+        test_begin("read_reset_mid_traffic");
+        write_limit = writes + 100000;
+        for (round = 0; round < 24; round = round + 1) begin
+            write_percent = 50 + ($urandom % 51);
+            read_percent  = 30 + ($urandom % 71);
+            repeat (20 + ($urandom % 60)) @(posedge rd_clk);
+            pulse_read_reset((round % 4 == 0) ? 1 : 1 + ($urandom % 20), 1'b1);
+        end
+        repeat (200) @(posedge rd_clk);
+        drain("read_reset_mid_traffic");
+        test_end;
+
+        // first cycle after reset with the FIFO full of old entries
+        test_begin("reset_when_full");
+        write_limit   = writes + 100000;
+        read_percent  = 0;
+        write_percent = 100;
+        repeat (DEPTH + 40) @(posedge wr_clk);
+        check(wr_full, "full before the read reset");
+        write_percent = 0;
+        pulse_read_reset(3, 1'b0);
+        repeat (20) @(posedge rd_clk);
+        check(rd_empty && rd_level == 0, "a reset of the read side empties the FIFO");
+        check(!wr_full && wr_level == 0, "write side sees the FIFO empty after a read reset");
+        write_percent = 100;
+        repeat (DEPTH + 40) @(posedge wr_clk);
+        check(wr_full, "full before the write reset");
+        write_percent = 0;
+        pulse_write_reset(2, 1'b0);
+        repeat (20) @(posedge rd_clk);
+        check(rd_empty && rd_level == 0, "a reset of the write side empties the FIFO");
+        check(!wr_full && wr_level == 0, "write side sees the FIFO empty after a write reset");
+        drain("reset_when_full");
+        test_end;
+
+        // both sides reset at random, overlapping
+        test_begin("overlapping_resets");
+        write_limit   = writes + 100000;
+        check_release = 1'b0;
+        fork
+            for (round = 0; round < 16; round = round + 1) begin
+                write_percent = 40 + ($urandom % 61);
+                repeat (10 + ($urandom % 90)) @(posedge wr_clk);
+                pulse_write_reset(1 + ($urandom % 8), 1'b1);
+            end
+            begin : read_side
+                integer read_round;
+                for (read_round = 0; read_round < 16; read_round = read_round + 1) begin
+                    read_percent = 40 + ($urandom % 61);
+                    repeat (10 + ($urandom % 90)) @(posedge rd_clk);
+                    pulse_read_reset(1 + ($urandom % 8), 1'b1);
+                end
+            end
+        join
+        repeat (200) @(posedge wr_clk);
+        drain("overlapping_resets");
+        check_release = 1'b1;
+        test_end;
+
+        $display("writes %0d, reads %0d, first-cycle writes offered %0d, taken %0d",
+                 writes, reads, probes_offered, probes_accepted);
+        report;
+    end
+
+    initial begin
+        #(400_000_000);
+        $display("time-out");
+        $display("%0d passed, %0d failed", tests_passed, tests_failed + 1);
+        $fatal(1, "time-out");
+    end
+
+endmodule

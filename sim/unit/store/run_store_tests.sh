@@ -1,0 +1,131 @@
+#!/bin/bash
+# ============================================================================
+# run_store_tests.sh : lint and simulate the frame store
+# ============================================================================
+# usage: run_store_tests.sh [faults]
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=$root/build/store
+mode=${1:-main}
+mkdir -p "$build/iverilog" "$build/logs"
+
+passed=0
+failed=0
+pass() { echo "PASS $1"; passed=$((passed + 1)); }
+fail() { echo "FAIL $1"; failed=$((failed + 1)); }
+
+rtl="$root/rtl/store/frame_store.v $root/rtl/store/store_port.v $root/rtl/store/sdram_ctrl.v \
+     $root/rtl/common/sync_bit.v"
+fifo=$root/rtl/common/async_fifo.v
+tb="$root/sim/unit/store/tb_frame_store.v $root/sim/unit/store/sdram_model.v"
+
+for tool in verilator iverilog vvp timeout; do
+    command -v "$tool" > /dev/null || fail "tool $tool not found"
+done
+if [ "$failed" -ne 0 ]; then
+    echo "store: $passed passed, $failed failed"
+    exit 1
+fi
+
+# ============================================================================
+# Lint
+# ============================================================================
+if verilator --lint-only -Wall --top-module frame_store $rtl "$fifo" \
+        > "$build/logs/lint.log" 2>&1; then
+    pass "lint"
+else
+    cat "$build/logs/lint.log"
+    fail "lint"
+fi
+
+# ============================================================================
+# Build
+# ============================================================================
+# iverilog rejects a use before declaration in the shared FIFO, so a build
+# copy declares rd_gray first and is otherwise unchanged.
+fifo_sim=$fifo
+if ! iverilog -g2005 -o /dev/null "$root/rtl/common/sync_bit.v" "$fifo" 2> /dev/null; then
+    fifo_sim=$build/iverilog/async_fifo.v
+    sed -e '/^    reg  \[PTR-1:0\] rd_gray;$/d' \
+        -e 's/^    reg  \[PTR-1:0\] wr_gray;$/    reg  [PTR-1:0] wr_gray;\n    reg  [PTR-1:0] rd_gray;/' \
+        "$fifo" > "$fifo_sim"
+    echo "NOTE using a copy of async_fifo.v with rd_gray declared before use"
+fi
+
+build_tb() {
+    local name=$1
+    shift
+    iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array -s tb_frame_store \
+        "$@" -o "$build/iverilog/$name.vvp" $tb $rtl "$fifo_sim" \
+        > "$build/logs/build_$name.log" 2>&1
+}
+
+# Runs one build and prints its closing count line, or nothing
+run_tb() {
+    local name=$1
+    shift
+    timeout 1800 vvp -n "$build/iverilog/$name.vvp" "$@" > "$build/logs/run_$name.log" 2>&1
+    grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/logs/run_$name.log" | tail -1
+}
+
+# ============================================================================
+# Main run
+# ============================================================================
+if build_tb main; then
+    summary=$(run_tb main)
+    grep -E '^(camera pace|full rate|read-back lines|refresh|sdram):' "$build/logs/run_main.log"
+    grep -E '^(FAIL|read-back mismatch)' "$build/logs/run_main.log"
+    echo "testbench: ${summary:-no closing line}"
+    if [ -z "$summary" ]; then
+        fail "main run ended without a closing line (see $build/logs/run_main.log)"
+    elif [[ "$summary" =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
+        pass "main run"
+    else
+        fail "main run"
+    fi
+else
+    cat "$build/logs/build_main.log"
+    fail "main build"
+fi
+
+# ============================================================================
+# Planted faults
+# ============================================================================
+# Each row: name, build options, run options, check that must fail.
+faults=(
+    "capture_delay|-Ptb_frame_store.READ_DELAY=4||every read-back pixel matches"
+    "clock_phase|-Ptb_frame_store.SDRAM_PHASE=3.0||every read-back pixel matches"
+    "refresh_interval|-Ptb_frame_store.REFRESH_INTERVAL=1000||refresh count at camera pace"
+    "model_trcd|-Ptb_frame_store.MODEL_T_RCD=4||SDRAM model timing and protocol"
+    "corrupt_word||+corrupt|every read-back pixel matches"
+)
+
+if [ "$mode" = faults ]; then
+    pids=()
+    for row in "${faults[@]}"; do
+        IFS='|' read -r name options plusargs expected <<< "$row"
+        (
+            if build_tb "$name" $options; then
+                run_tb "$name" $plusargs > "$build/logs/summary_$name.txt"
+            fi
+        ) &
+        pids+=($!)
+    done
+    wait "${pids[@]}"
+
+    for row in "${faults[@]}"; do
+        IFS='|' read -r name options plusargs expected <<< "$row"
+        summary=$(cat "$build/logs/summary_$name.txt" 2>/dev/null)
+        if [ -z "$summary" ]; then
+            fail "fault $name: no closing line (see $build/logs/run_$name.log)"
+        elif grep -q "^FAIL $expected at" "$build/logs/run_$name.log"; then
+            pass "fault $name caught by '$expected' ($summary)"
+        else
+            fail "fault $name not caught by '$expected' ($summary)"
+        fi
+    done
+fi
+
+echo "store: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

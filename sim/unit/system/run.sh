@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : build and run the system-unit testbenches
+# ============================================================================
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+out=$root/build/unittest/system
+simulators=${UNIT_SIMULATORS:-icarus verilator}
+mkdir -p "$out"
+rm -f "$out"/*.log
+
+source "$root/sim/unit/common/run_lib.sh"
+
+rtl=$root/rtl/system
+benches="register_bank frame_sync i2c_master mdio_master"
+
+if [[ " $simulators " == *" icarus "* ]]; then
+    for bench in $benches; do
+        build_icarus "$bench" "$here/tb_$bench.v" "$rtl/$bench.v" || continue
+        run_bench "icarus $bench" "$out/icarus_$bench.log" vvp -n "$out/tb_$bench.vvp"
+    done
+fi
+
+# The I2C slave model ends a bit wait with fork and disable, which Verilator's
+# timing mode does not schedule as Icarus does, so that bench runs in Icarus only.
+if [[ " $simulators " == *" verilator "* ]]; then
+    for bench in register_bank frame_sync mdio_master; do
+        build_verilator "$bench" "$here/tb_$bench.v" "$rtl/$bench.v" || continue
+        run_bench "verilator $bench" "$out/verilator_$bench.log" "$out/verilator/$bench/tb"
+    done
+fi
+
+finish_results

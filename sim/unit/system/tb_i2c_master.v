@@ -1,0 +1,339 @@
+// ============================================================================
+// tb_i2c_master.v : i2c_master against a camera-head I2C slave model
+// ============================================================================
+`timescale 1ns / 1ps
+
+module tb_i2c_master;
+
+    `include "tb_check.vh"
+
+    reg clk = 1'b0;
+    always #4 clk = ~clk;
+
+    reg         rst = 1'b1;
+    reg         start = 1'b0;
+    reg  [23:0] command = 24'd0;
+    wire        busy;
+    wire        nack;
+    wire [7:0]  read_data;
+    wire        scl_low;
+    wire        sda_low;
+
+    // open-drain lines with pull-ups
+    reg  slave_scl_low = 1'b0;
+    reg  slave_sda_low = 1'b0;
+    wire scl = !(scl_low || slave_scl_low);
+    wire sda = !(sda_low || slave_sda_low);
+
+    i2c_master dut (
+        .clk       (clk),
+        .rst       (rst),
+        .start     (start),
+        .command   (command),
+        .busy      (busy),
+        .nack      (nack),
+        .read_data (read_data),
+        .scl_low   (scl_low),
+        .sda_low   (sda_low),
+        .scl_in    (scl),
+        .sda_in    (sda)
+    );
+
+    // ------------------------------------------------------------------------
+    // Slave model: one device address, 256 byte registers
+    // ------------------------------------------------------------------------
+    localparam [6:0] DEVICE = 7'h3C;
+
+    reg [7:0] registers [0:255];
+    reg [7:0] pointer;
+    integer   starts = 0;
+    integer   stops = 0;
+    integer   scl_rises = 0;
+    integer   writes_done = 0;
+    integer   reads_done = 0;
+    integer   acks_sent = 0;
+    integer   master_acks = 0;   // acknowledge bits driven low by the master on a read
+    reg       in_transfer = 1'b0;
+    event     start_seen;
+    event     stop_seen;
+
+    always @(negedge sda) if (scl) begin
+        starts = starts + 1;
+        -> start_seen;
+    end
+    always @(posedge sda) if (scl) begin
+        stops = stops + 1;
+        -> stop_seen;
+    end
+    always @(posedge scl) scl_rises = scl_rises + 1;
+
+    // Receive eight bits on rising SCL; a START or STOP aborts
+    task automatic receive_byte(output [7:0] value, output bit aborted);
+        integer bit_index;
+        begin
+            aborted = 1'b0;
+            value = 8'd0;
+            for (bit_index = 7; bit_index >= 0 && !aborted; bit_index = bit_index - 1) begin
+                fork : wait_bit
+                    begin @(posedge scl); value[bit_index] = sda; disable wait_bit; end
+                    begin @(start_seen or stop_seen); aborted = 1'b1; disable wait_bit; end
+                join
+            end
+        end
+    endtask
+
+    // Drive an acknowledge (low) or leave SDA (high) for the ninth bit
+    task automatic acknowledge(input bit ack);
+        begin
+            @(negedge scl);
+            #300 slave_sda_low = ack;
+            @(negedge scl);
+            #300 slave_sda_low = 1'b0;
+        end
+    endtask
+
+    task automatic send_byte(input [7:0] value, output bit master_ack);
+        integer bit_index;
+        begin
+            for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1) begin
+                #300 slave_sda_low = !value[bit_index];
+                @(negedge scl);
+            end
+            #300 slave_sda_low = 1'b0;
+            @(posedge scl);
+            master_ack = !sda;
+            @(negedge scl);
+        end
+    endtask
+
+    reg [7:0] address_byte;
+    reg [7:0] data_byte;
+    bit       aborted;
+    bit       ack_bit;
+
+    // A START inside a transfer restarts the decoder at the address byte
+    reg restarted = 1'b0;
+
+    always @(start_seen) restarted = 1'b1;
+
+    integer register_index;
+    initial
+        for (register_index = 0; register_index < 256; register_index = register_index + 1)
+            registers[register_index] = register_index ^ 8'h5A;
+
+    always begin : slave
+        begin
+            if (!restarted)
+                @(start_seen);
+            restarted = 1'b0;
+            // address byte
+            @(negedge scl);
+            receive_byte(address_byte, aborted);
+            if (aborted) disable slave;
+            if (address_byte[7:1] != DEVICE) begin
+                acknowledge(1'b0);
+                disable slave;
+            end
+            acknowledge(1'b1);
+            acks_sent = acks_sent + 1;
+            if (address_byte[0]) begin
+                // read from the pointer
+                send_byte(registers[pointer], ack_bit);
+                if (ack_bit) master_acks = master_acks + 1;
+                reads_done = reads_done + 1;
+                disable slave;
+            end
+            // register pointer
+            receive_byte(data_byte, aborted);
+            if (aborted) disable slave;
+            pointer = data_byte;
+            acknowledge(1'b1);
+            acks_sent = acks_sent + 1;
+            // data, or a repeated START
+            receive_byte(data_byte, aborted);
+            if (aborted) disable slave;
+            registers[pointer] = data_byte;
+            acknowledge(1'b1);
+            acks_sent = acks_sent + 1;
+            writes_done = writes_done + 1;
+        end
+    end
+
+
+    // ------------------------------------------------------------------------
+    // Helpers
+    // ------------------------------------------------------------------------
+    task automatic issue(input [23:0] word);
+        begin
+            @(posedge clk);
+            #1;
+            command = word;
+            start = 1'b1;
+            @(posedge clk);
+            #1 start = 1'b0;
+        end
+    endtask
+
+    // Wait for the transaction to end, return its length in SCL rising edges
+    task automatic wait_done(output integer rises, output real duration_us);
+        integer first;
+        realtime began;
+        begin
+            first = scl_rises;
+            began = $realtime;
+            wait (busy);
+            while (busy && $realtime - began < 5_000_000.0)
+                @(posedge clk);
+            rises = scl_rises - first;
+            duration_us = ($realtime - began) / 1000.0;
+            check(!busy, "transaction did not end within 5 ms");
+        end
+    endtask
+
+    integer rises;
+    real    duration;
+    realtime rise_time;
+    realtime previous_rise;
+    real    period_min = 1.0e9;
+    reg     measure_period = 1'b0;
+
+    integer bit_periods = 0;
+
+    always @(posedge scl) begin
+        if (measure_period && previous_rise > 0) begin
+            if ($realtime - previous_rise < period_min) period_min = $realtime - previous_rise;
+            if ($realtime - previous_rise >= 9900.0 && $realtime - previous_rise <= 10100.0)
+                bit_periods = bit_periods + 1;
+        end
+        previous_rise = $realtime;
+    end
+
+    initial begin
+        previous_rise = 0;
+        repeat (4) @(posedge clk);
+        #1 rst = 1'b0;
+        repeat (10) @(posedge clk);
+
+        test_begin("idle_after_reset");
+        check(!busy && !nack && scl && sda, "idle with both lines released");
+        test_end;
+
+        // write: START, address, register, data, STOP
+        test_begin("write_transaction");
+        issue({8'hA7, 8'h21, DEVICE, 1'b0});
+        #1;
+        check(busy, "busy from the start");
+        measure_period = 1'b1;
+        wait_done(rises, duration);
+        measure_period = 1'b0;
+        check(registers[8'h21] == 8'hA7, $sformatf("register 0x21 holds %h", registers[8'h21]));
+        check(!nack, "no nack on an acknowledged write");
+        check(writes_done == 1, "one write seen by the slave");
+        check(duration >= 285.0 && duration <= 300.0, $sformatf("write took %0.1f us, expected 290", duration));
+        check(period_min >= 9900.0 && bit_periods >= 27,
+              $sformatf("SCL period from %0.0f ns, %0d bit periods within 1%% of 10 us", period_min, bit_periods));
+        check(scl && sda, "lines released after STOP");
+        test_end;
+
+        // nine recovery pulses and a STOP come before the first transaction
+        test_begin("bus_recovery_before_first");
+        check(rises == 27 + 9 + 2, $sformatf("first transaction took %0d SCL pulses, expected 9 + 29", rises));
+        test_end;
+
+        // read: START, address, register, repeated START, address, byte, NACK, STOP
+        test_begin("read_transaction");
+        registers[8'h42] = 8'hC3;
+        reads_done = 0;
+        master_acks = 0;
+        issue({8'h00, 8'h42, DEVICE, 1'b1});
+        wait_done(rises, duration);
+        check(read_data == 8'hC3, $sformatf("read data %h, expected c3", read_data));
+        check(!nack, "no nack on a good read");
+        check(reads_done == 1, "one read seen by the slave");
+        check(master_acks == 0, "master ends the read byte with a NACK");
+        check(duration >= 385.0 && duration <= 400.0, $sformatf("read took %0.1f us, expected 390", duration));
+        check(rises == 38, $sformatf("read took %0.0f SCL rising edges, expected 38 plus STOP", rises));
+        test_end;
+
+        // a device that does not answer
+        test_begin("nack_on_address");
+        writes_done = 0;
+        issue({8'h55, 8'h10, 7'h12, 1'b0});
+        wait_done(rises, duration);
+        check(nack, "nack set for an unanswered address");
+        check(writes_done == 0, "no write reached the slave");
+        check(duration < 120.0, $sformatf("STOP not sent at once: %0.1f us", duration));
+        check(scl && sda, "lines released after the nack");
+        // nack clears when the next transaction starts
+        issue({8'h66, 8'h11, DEVICE, 1'b0});
+        #1;
+        check(!nack, "nack cleared at the next start");
+        wait_done(rises, duration);
+        check(!nack && registers[8'h11] == 8'h66, "write after a nack");
+        test_end;
+
+        // a command while busy is ignored
+        test_begin("command_while_busy");
+        issue({8'h77, 8'h30, DEVICE, 1'b0});
+        repeat (1000) @(posedge clk);
+        issue({8'h88, 8'h31, DEVICE, 1'b0});
+        wait_done(rises, duration);
+        repeat (100) @(posedge clk);
+        check(!busy, "second command did not start after the first");
+        check(registers[8'h30] == 8'h77 && registers[8'h31] == (8'h31 ^ 8'h5A), "only the first command ran");
+        test_end;
+
+        // a head that holds SCL low: the master gives up after 1 ms
+        test_begin("stretch_timeout");
+        issue({8'h99, 8'h32, DEVICE, 1'b0});
+        repeat (3000) @(posedge clk);
+        @(negedge scl);
+        #500 slave_scl_low = 1'b1;
+        #2_000_000;
+        check(!busy, "master still busy 2 ms into a stretched clock");
+        check(nack, "nack set after the stretch timeout");
+        slave_scl_low = 1'b0;
+        repeat (100) @(posedge clk);
+        test_end;
+
+        // clean bus for the next test
+        @(posedge clk);
+        #1 rst = 1'b1;
+        slave_sda_low = 1'b0;
+        slave_scl_low = 1'b0;
+        repeat (3) @(posedge clk);
+        #1 rst = 1'b0;
+        repeat (100) @(posedge clk);
+
+        // reset mid-transaction, then a command in the first cycle after it
+        test_begin("reset_mid_transaction");
+        // cut while the head acknowledges, so it is left holding SDA low
+        issue({8'hAB, 8'h40, DEVICE, 1'b0});
+        wait (slave_sda_low);
+        #1000;
+        @(posedge clk);
+        #1 rst = 1'b1;
+        repeat (3) @(posedge clk);
+        #1;
+        check(!busy && !scl_low && !sda_low, "master releases both lines in reset");
+        rst = 1'b0;
+        command = {8'hCD, 8'h41, DEVICE, 1'b0};
+        start = 1'b1;
+        @(posedge clk);
+        #1 start = 1'b0;
+        check(busy, "command taken in the first cycle after reset");
+        wait_done(rises, duration);
+        check(registers[8'h41] == 8'hCD, $sformatf("register 0x41 holds %h after the reset", registers[8'h41]));
+        test_end;
+
+        report;
+    end
+
+    initial begin
+        #20_000_000;
+        $display("time-out");
+        $display("%0d passed, %0d failed", tests_passed, tests_failed + 1);
+        $fatal(1, "time-out");
+    end
+
+endmodule
