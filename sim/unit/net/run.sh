@@ -20,13 +20,7 @@ net_sources="$rtl/net/ethernet_port.v $rtl/net/flow_framer.v $rtl/net/mac_tx.v $
     $rtl/system/register_bank.v $here/ODDRX1F.v $here/IDDRX1F.v"
 
 if [[ " $simulators " == *" icarus "* ]]; then
-    # async_fifo.v does not elaborate in Icarus (rd_gray used before its
-    # declaration); the copy below only moves the two declarations up.
-    mkdir -p "$out/patched"
-    sed -e '/^    reg  \[PTR-1:0\] rd_pointer;$/d' -e '/^    reg  \[PTR-1:0\] rd_gray;$/d' \
-        -e 's/^    reg  \[PTR-1:0\] wr_gray;$/    reg  [PTR-1:0] wr_gray;\n    reg  [PTR-1:0] rd_pointer;\n    reg  [PTR-1:0] rd_gray;/' \
-        "$rtl/common/async_fifo.v" > "$out/patched/async_fifo.v"
-    if build_icarus ethernet_port "$here/tb_ethernet_port.v" $net_sources $common_cells "$out/patched/async_fifo.v"; then
+    if build_icarus ethernet_port "$here/tb_ethernet_port.v" $net_sources $common_cells "$rtl/common/async_fifo.v"; then
         run_bench "icarus ethernet_port" "$out/icarus_ethernet_port.log" vvp -n "$out/tb_ethernet_port.vvp"
     fi
 fi

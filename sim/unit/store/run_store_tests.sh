@@ -42,16 +42,7 @@ fi
 # ============================================================================
 # Build
 # ============================================================================
-# iverilog rejects a use before declaration in the shared FIFO, so a build
-# copy declares rd_gray first and is otherwise unchanged.
 fifo_sim=$fifo
-if ! iverilog -g2005 -o /dev/null "$root/rtl/common/sync_bit.v" "$fifo" 2> /dev/null; then
-    fifo_sim=$build/iverilog/async_fifo.v
-    sed -e '/^    reg  \[PTR-1:0\] rd_gray;$/d' \
-        -e 's/^    reg  \[PTR-1:0\] wr_gray;$/    reg  [PTR-1:0] wr_gray;\n    reg  [PTR-1:0] rd_gray;/' \
-        "$fifo" > "$fifo_sim"
-    echo "NOTE using a copy of async_fifo.v with rd_gray declared before use"
-fi
 
 build_tb() {
     local name=$1
