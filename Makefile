@@ -1,0 +1,198 @@
+# ============================================================================
+# Makefile : build flow, checks and release runs
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -euo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.SECONDARY:
+
+BUILD ?= build/flow
+TOP   ?= risnjak_top
+RTL   ?= $(sort $(shell find rtl -name '*.v'))
+LPF   ?= constraints/risnjak.lpf
+SEED  ?= 1
+SEEDS ?= 1 2 3 4
+
+# Every output of a stage sits next to a stamp (inputs.sha) that is rewritten
+# only when the content of the stage's inputs, its settings or the tool
+# version change. Stages therefore rerun on content, never on file dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; $(2); sha256sum /dev/null $(3); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all lint synth pack pnr pnr-seeds bitstream placement test full model clean FORCE
+all: synth
+
+# ----------------------------------------------------------------------------
+# Device
+# ----------------------------------------------------------------------------
+DEVICE := --85k --package CABGA554 --speed 7
+
+# ----------------------------------------------------------------------------
+# Lint
+# ----------------------------------------------------------------------------
+LINT_OPTIONS := --lint-only -Wall --default-language 1364-2005 --top-module $(TOP)
+LINT_WAIVERS := flow/lint.vlt
+ECP5_CELLS   := $(shell yosys-config --datdir 2> /dev/null)/ecp5/cells_bb.v
+
+lint: $(BUILD)/lint/lint.log
+
+$(BUILD)/lint/inputs.sha: FORCE
+	$(call stamp,$(LINT_OPTIONS),verilator --version,$(RTL) $(LINT_WAIVERS) $(ECP5_CELLS))
+
+$(BUILD)/lint/lint.log: $(BUILD)/lint/inputs.sha
+	verilator $(LINT_OPTIONS) $(LINT_WAIVERS) -v $(ECP5_CELLS) $(RTL) > $@.run 2>&1 || { cat $@.run; exit 1; }
+	mv $@.run $@
+	@echo "lint clean: $(words $(RTL)) files, top $(TOP)"
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+SYNTH_OPTIONS := -nowidelut -top $(TOP)
+SYNTH_JSON    := $(BUILD)/synth/risnjak.json
+
+synth: $(BUILD)/synth/utilization.txt
+
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_OPTIONS),yosys -V,$(RTL))
+
+$(SYNTH_JSON): $(BUILD)/synth/inputs.sha
+	yosys -q -l $(@D)/yosys.log -p 'read_verilog $(RTL); synth_ecp5 $(SYNTH_OPTIONS) -json $@.tmp; tee -q -o $(@D)/stat.txt stat' \
+	    > $(@D)/yosys.err 2>&1 || { grep -E '^ERROR' $(@D)/yosys.log || tail -n 20 $(@D)/yosys.err; exit 1; }
+	mv $@.tmp $@
+
+$(BUILD)/synth/utilization.txt: $(SYNTH_JSON) FORCE
+	python3 scripts/synth_summary.py $(<D)/stat.txt --top $(TOP) > $@.run
+	mv $@.run $@
+	@cat $@
+
+# ----------------------------------------------------------------------------
+# Packing for the device
+# ----------------------------------------------------------------------------
+PACK_OPTIONS := $(DEVICE) --lpf $(LPF) --pack-only
+
+pack: $(BUILD)/pack/packed.json
+
+$(BUILD)/pack/inputs.sha: $(SYNTH_JSON) FORCE
+	$(call stamp,$(PACK_OPTIONS),nextpnr-ecp5 --version 2>&1,$(LPF) $(SYNTH_JSON))
+
+$(BUILD)/pack/packed.json: $(BUILD)/pack/inputs.sha
+	nextpnr-ecp5 $(PACK_OPTIONS) --json $(SYNTH_JSON) --write $@.tmp --log $(@D)/nextpnr.log --quiet
+	python3 scripts/check_pack.py --log $(@D)/nextpnr.log --packed $@.tmp --lpf $(LPF) | tee $(@D)/check.txt
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
+# Place and route, release runs
+# ----------------------------------------------------------------------------
+PNR_OPTIONS := $(DEVICE) --lpf $(LPF) --placer static
+
+pnr: $(BUILD)/pnr/seed$(SEED)/timing.txt
+
+# A failing seed keeps its report and its log for the record.
+$(BUILD)/pnr/seed%/inputs.sha: $(SYNTH_JSON) FORCE
+	$(call stamp,$(PNR_OPTIONS) --seed $*,nextpnr-ecp5 --version 2>&1,$(LPF) $(SYNTH_JSON))
+
+$(BUILD)/pnr/seed%/timing.txt: $(BUILD)/pnr/seed%/inputs.sha
+	rm -f $@ $(@D)/report.json $(@D)/routed.json $(@D)/routed.config $(@D)/routed.sdf $(@D)/nextpnr.status
+	nextpnr-ecp5 $(PNR_OPTIONS) --seed $* --json $(SYNTH_JSON) \
+	    --write $(@D)/routed.json --textcfg $(@D)/routed.config --sdf $(@D)/routed.sdf \
+	    --report $(@D)/report.json --log $(@D)/nextpnr.log --quiet > /dev/null 2>&1 \
+	    && echo 0 > $(@D)/nextpnr.status || echo $$? > $(@D)/nextpnr.status
+	python3 scripts/timing_report.py $(@D) --lpf $(LPF) --seed $* > $(@D)/timing.run || { cat $(@D)/timing.run; exit 1; }
+	mv $(@D)/timing.run $@
+	@cat $@
+
+# Four seeds side by side, one core each. The committed seed must close, and
+# so must one of the other three.
+pnr-seeds:
+	$(MAKE) --no-print-directory -k -j4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/timing.txt) || true
+	python3 scripts/timing_report.py --seeds $(BUILD)/pnr --committed $(SEED) $(SEEDS) | tee $(BUILD)/pnr/seeds.txt
+
+bitstream: $(BUILD)/bitstream/risnjak.bit
+
+$(BUILD)/bitstream/risnjak.bit: $(BUILD)/pnr/seed$(SEED)/timing.txt
+	@mkdir -p $(@D)
+	ecppack $(<D)/routed.config $@
+
+placement: $(BUILD)/placement/risnjak_seed$(SEED).png
+
+$(BUILD)/placement/risnjak_seed$(SEED).png: $(BUILD)/pnr/seed$(SEED)/timing.txt scripts/placement_png.py
+	@mkdir -p $(@D)
+	python3 scripts/placement_png.py $(<D)/routed.json $@
+
+# ----------------------------------------------------------------------------
+# Protocol models, outside CI
+# ----------------------------------------------------------------------------
+model:
+	@command -v rumur > /dev/null || { echo "rumur not found (apt package rumur)"; exit 1; }
+	sh murphi/run.sh $(CURDIR)/$(BUILD)/murphi
+
+# ----------------------------------------------------------------------------
+# CI stages
+# ----------------------------------------------------------------------------
+UNIT_BENCHES := $(sort $(wildcard sim/unit/*/run.sh sim/unit/*/run_*tests.sh))
+UNIT_STAGES  := $(foreach bench,$(UNIT_BENCHES),unit-$(notdir $(patsubst %/,%,$(dir $(bench)))))
+$(foreach bench,$(UNIT_BENCHES),$(eval STAGE_unit-$(notdir $(patsubst %/,%,$(dir $(bench)))) := bash $(bench)))
+
+STAGE_pins        := python3 scripts/check_pins.py
+STAGE_pins-faults := env PINOUT_BUILD=$(BUILD)/pinout bash scripts/test_check_pins.sh
+STAGE_model-check := $(MAKE) -C model all check BUILD=$(CURDIR)/$(BUILD)/model
+STAGE_model-tests := $(MAKE) -C model/tests BUILD=$(CURDIR)/$(BUILD)/model
+STAGE_lint        := $(MAKE) --no-print-directory lint
+STAGE_top-bench   := bash sim/top/run.sh
+STAGE_synth       := $(MAKE) --no-print-directory synth
+STAGE_pack        := $(MAKE) --no-print-directory pack
+STAGE_mutation    := python3 scripts/mutate.py run --build $(BUILD)
+
+TEST_STAGES := pins pins-faults model-check model-tests $(UNIT_STAGES) lint top-bench synth pack mutation
+TEST_JOBS   ?= 8
+
+$(BUILD)/test/pack.result $(BUILD)/test/mutation.result: $(BUILD)/test/synth.result
+
+$(BUILD)/test/%.result: FORCE
+	@bash scripts/stage.sh $* $(@D) $(STAGE_$*)
+
+test:
+	@rm -rf $(BUILD)/test
+	@echo "test stages: $(TEST_STAGES)"
+	@$(MAKE) --no-print-directory -k -j$(TEST_JOBS) $(TEST_STAGES:%=$(BUILD)/test/%.result) || true
+	@bash scripts/stage.sh --summary $(BUILD)/test $(TEST_STAGES)
+
+# ----------------------------------------------------------------------------
+# Release runs, outside CI
+# ----------------------------------------------------------------------------
+# Hooks run when their script exists: the full-size top-level runs, coverage,
+# the gate-level smoke test and the four-state run.
+OOC_RUNS := $(sort $(wildcard flow/ooc/*/run_ooc.sh))
+OOC_STAGES := $(foreach run,$(OOC_RUNS),ooc-$(notdir $(patsubst %/,%,$(dir $(run)))))
+$(foreach run,$(OOC_RUNS),$(eval STAGE_ooc-$(notdir $(patsubst %/,%,$(dir $(run)))) := bash $(run)))
+
+STAGE_top-full     := bash sim/top/run.sh --full
+STAGE_coverage     := bash sim/top/coverage.sh
+STAGE_gate-smoke   := bash sim/top/gate_smoke.sh
+STAGE_four-state   := bash sim/top/four_state.sh
+STAGE_murphi       := $(MAKE) --no-print-directory model
+STAGE_pnr-seeds    := $(MAKE) --no-print-directory pnr-seeds
+STAGE_bitstream    := $(MAKE) --no-print-directory bitstream placement
+
+FULL_HOOKS  := $(foreach hook,coverage gate_smoke four_state,$(if $(wildcard sim/top/$(hook).sh),$(subst _,-,$(hook))))
+FULL_STAGES := top-full $(OOC_STAGES) $(FULL_HOOKS) murphi pnr-seeds bitstream
+FULL_JOBS   ?= 3
+
+$(BUILD)/full/bitstream.result: $(BUILD)/full/pnr-seeds.result
+
+$(BUILD)/full/%.result: FORCE
+	@STAGE_LIMIT=36000 bash scripts/stage.sh $* $(@D) $(STAGE_$*)
+
+full:
+	@rm -rf $(BUILD)/full
+	@echo "release stages: $(FULL_STAGES)"
+	@$(MAKE) --no-print-directory -k -j$(FULL_JOBS) $(FULL_STAGES:%=$(BUILD)/full/%.result) || true
+	@bash scripts/stage.sh --summary $(BUILD)/full $(FULL_STAGES)
+
+clean:
+	rm -rf $(BUILD)
