@@ -79,8 +79,10 @@ inputs use true differential pairs with the 100-ohm on-die termination. The
 I2C pins are open drain (OD) and need pull-up resistors on the board.
 
 While reset_n is low every domain is held in reset. The port states during a
-reset are given in section 7. The led is high when the sys and core PLLs are
-locked and both links are in link state 0 (up).
+reset are given in section 7. The led is high while the sys and core PLLs are
+locked and both links are in link state 0 (section 3.4). It is decoded from
+the PLL lock signals and the link states in the sys domain without a
+register.
 
 2. Camera Links
 ===============
@@ -96,15 +98,17 @@ cam_a_fsync and cam_b_fsync pulse together, high for 1,250 sys cycles
 (10 us) at the start of every period of SYNC_PERIOD sys cycles. The frame-sync
 count steps at the rising edge. Both pins are low while the sys domain is in
 reset, and the first pulse comes SYNC_PERIOD cycles after the sys domain
-leaves reset. A write to SYNC_PERIOD applies to the period that begins with
-the next pulse.
+leaves reset. Each period takes SYNC_PERIOD at its start, so a write applies
+to the period that begins with the next pulse. The first period after a reset
+follows the register until its pulse. A value below 2,500 is taken as 2,500,
+so the pin always returns low between pulses.
 
 2.2 Input Conditions and Outcomes
 ---------------------------------
 
 The outcome of each condition at a camera link is listed below. The status
 bits are those of section 3.4 and the counters those of section 4.2. Line
-numbers run from 0 to H-1.
+numbers run from 0 to H-1, and line n is the line that was due.
 
 +----------------------------------------------+----------------------------------------------------------+
 | Condition                                    | Outcome                                                  |
@@ -114,23 +118,26 @@ numbers run from 0 to H-1.
 | after the pulse, every line good and in      | set. FRAMES_GOOD or FRAMES_FLAGGED.                      |
 | sequence                                     |                                                          |
 +----------------------------------------------+----------------------------------------------------------+
-| CRC error in line n of an open frame         | Frame closed with ERROR, lines n to H-1 padded,          |
-|                                              | CRC_ERRORS, link state 1.                                |
+| CRC error in line n of an open frame         | Frame closed with ERROR. Line n keeps its pixels, lines  |
+|                                              | n+1 to H-1 are pad lines. CRC_ERRORS, link state 1.      |
 +----------------------------------------------+----------------------------------------------------------+
-| Length or code error in line n of an open    | As for a CRC error, with SEQUENCE_ERRORS.                |
-| frame                                        |                                                          |
+| Length or code error in line n of an open    | As for a CRC error, with the missing pixels of line n    |
+| frame                                        | sent as 0 and SEQUENCE_ERRORS instead.                   |
 +----------------------------------------------+----------------------------------------------------------+
-| Tag of line n differs from the tag latched   | As for a CRC error, with TAG_ERRORS.                     |
-| at the frame start                           |                                                          |
+| Tag of line n differs from the tag latched   | Frame closed with ERROR, lines n to H-1 padded,          |
+| at the frame start                           | TAG_ERRORS, link state 1.                                |
 +----------------------------------------------+----------------------------------------------------------+
-| Line number not the previous plus 1, H or    | As for a CRC error, with SEQUENCE_ERRORS.                |
-| more, or a line 0 while a frame is open      |                                                          |
+| Line number not the previous plus 1, H or    | Frame closed with ERROR, lines n to H-1 padded,          |
+| more, or a line 0 while a frame is open      | SEQUENCE_ERRORS, link state 1.                           |
 +----------------------------------------------+----------------------------------------------------------+
-| No header within 3,200 words of the previous | Frame closed with ERROR and padded from the missing line |
-| header of an open frame                      | on, LINE_TIMEOUTS.                                       |
+| No header within 3,200 words of the previous | Frame closed with ERROR, lines n to H-1 padded,          |
+| header of an open frame                      | LINE_TIMEOUTS, link state 1.                             |
 +----------------------------------------------+----------------------------------------------------------+
-| Good line 0 with a wrong tag while up and no | No frame, TAG_ERRORS, link state 1. The period ends with |
-| frame open                                   | a MISSED datagram.                                       |
+| Line 0 with a wrong tag while up and no      | No frame, TAG_ERRORS, link state 1. The period ends with |
+| frame open                                   | a MISSED datagram unless another frame start is accepted |
+|                                              | in it.                                                   |
++----------------------------------------------+----------------------------------------------------------+
+| Line other than 0 while up and no frame open | No frame, SEQUENCE_ERRORS, link state 1.                 |
 +----------------------------------------------+----------------------------------------------------------+
 | Two frame starts in successive periods in    | The second is accepted with the new offset               |
 | link state 1 with the same tag difference    | (LINK_STATE[11:8]).                                      |
@@ -138,18 +145,26 @@ numbers run from 0 to H-1.
 | Sync period with no accepted frame start     | End-of-frame datagram with MISSED and RECOVERING set and |
 |                                              | rows sent 0, MISSED_FRAMES.                              |
 +----------------------------------------------+----------------------------------------------------------+
-| Frame start while the previous frame is      | Dropped, not accepted.                                   |
+| Second frame start with the expected tag in  | Not accepted.                                            |
+| one sync period                              |                                                          |
++----------------------------------------------+----------------------------------------------------------+
+| Frame start while the previous frame is      | Dropped and recorded for offset learning, not accepted.  |
 | padded                                       |                                                          |
 +----------------------------------------------+----------------------------------------------------------+
 | Stray word outside a line (any word other    | Ignored, SEQUENCE_ERRORS once per run of stray words.    |
 | than IDLE and HEADER)                        |                                                          |
 +----------------------------------------------+----------------------------------------------------------+
-| Clock stopped or off rate, camera PLL        | Frame closed with CLOCK_LOST and padded, CLOCK_LOSSES,   |
-| unlocked, or clock pattern absent in 16      | link state 3 within 100 us.                              |
-| words                                        |                                                          |
+| Word whose framing lane does not read        | Skipped, not counted. Sixteen in succession are a clock  |
+| 1100011                                      | loss.                                                    |
 +----------------------------------------------+----------------------------------------------------------+
-| Clock back                                   | Link state 1 after 1,000 words with the clock pattern,   |
-|                                              | then recovery as for any error.                          |
+| Clock stopped or off rate, camera PLL        | Link state 3 within the detection time of the risnjak-of |
+| unlocked, or framing pattern lost            | Specification, section 11.9, and CLOCK_LOSSES. The       |
+|                                              | published lines are processed, then the open frame is    |
+|                                              | closed with CLOCK_LOST and padded.                       |
++----------------------------------------------+----------------------------------------------------------+
+| Clock back                                   | Link state 1 once the clock monitor finds the clock good |
+|                                              | (section 11.9 of the Specification), then recovery as    |
+|                                              | for any error.                                           |
 +----------------------------------------------+----------------------------------------------------------+
 | Line 0 outside the window                    | Not guaranteed, and can show as a tag error.             |
 +----------------------------------------------+----------------------------------------------------------+
@@ -214,7 +229,7 @@ Offset  Size  Type 1, row                                 Type 2, end of frame
 8       2     first column, 0 or 640                      0
 10      2     vector count, 640                           0
 12      1     flags at the frame start (provisional)      final status
-13      1     link state when the datagram is built       link state when the datagram is built
+13      1     link state when this byte is sent           link state when this byte is sent
 14      2     0                                           0
 16      1280  640 vector words                            none
 16      4     none                                        valid-pixel count, 0 in release 1
@@ -255,15 +270,16 @@ Bit  Name        Set when
 1    CLOCK_LOST  the link clock was lost during the frame or the missed period
 2    RECOVERING  the flag was set at any time from the frame start to its close
 3    UNPAIRED    the frame store did not hold the frame's immediate predecessor
-4    ABORTED     a domain reset cut the frame, and rows from rows sent on were
-                 not delivered
+4    ABORTED     a reset of the search or check domain cut the frame, and rows
+                 from rows sent on were not delivered
 5    MISSED      the sync period had no accepted frame (end of frame only)
 7:6  reserved    0
 ===  ==========  ==============================================================
 
 A frame is good when its final status is 0. In a row datagram only
 RECOVERING and UNPAIRED can be set, because rows leave before the frame ends.
-The final status is in the end-of-frame datagram.
+The final status is in the end-of-frame datagram. The status of an ABORTED
+frame is the flags of its frame start with ABORTED added.
 
 The link state byte and LINK_STATE[1:0] use the encoding below. When several
 apply, the first in the table is given.
@@ -271,15 +287,15 @@ apply, the first in the table is given.
 =====  ===========  ===================================================
 Value  Name         Meaning
 =====  ===========  ===================================================
-3      clock lost   the camera's clock is lost or not yet good
+3      clock lost   the camera's clock is lost or not yet good, or the
+                    camera domain is held by its CONTROL bit
 1      discard      records are dropped until a frame start is accepted
 2      recovering   up, with fewer than three clean frames
 0      up           up and clean
 =====  ===========  ===================================================
 
-The link state in a datagram is sampled when the datagram is built, so it
-depends on timing and is not compared with the model. The flags and status
-bytes are.
+The link state in a datagram is sampled when its byte is sent, so it depends
+on timing and is not compared with the model. The flags and status bytes are.
 
 3.5 Datagram Order
 ------------------
@@ -296,11 +312,13 @@ datagram, and the gap in frame numbers shows it.
 3.6 Transmit Order and Replies
 ------------------------------
 
-Flow datagrams take precedence over register replies. A reply is sent between
-two flow datagrams, at most one reply in each gap, and never interrupts a
-datagram. When no flow datagram is ready, replies go out in order. A reply
-that is the only one pending leaves within 15 us of the end of its command
-frame. A reply delays the next flow datagram by at most 0.67 us.
+A datagram in transmission is never interrupted. When the transmitter is
+free and both a reply and a flow datagram are ready, the reply goes first. A
+port serves one command at a time (section 3.7), so at most one reply stands
+between two flow datagrams. A command that finds no other command in service
+waits at most for the flow datagram in transmission, and its reply leaves
+within 15 us of the end of its command frame. A reply delays the next flow
+datagram by at most 0.67 us.
 
 3.7 Register Commands
 ---------------------
@@ -309,18 +327,22 @@ Register commands arrive as UDP datagrams on either port and are answered on
 the same port. A received frame is taken as a command when all of the
 following hold, and is dropped otherwise:
 
-- the FCS is good,
-- the destination MAC is the port's MAC or the broadcast address,
-- the EtherType is 0x0800, the IPv4 header has no options, is not fragmented
-  and carries protocol 17,
-- the destination IP is the port's IP or 255.255.255.255,
-- the UDP destination port is 50002 and the payload has at least 12 bytes,
+- the preamble bytes are 0x55 up to the start delimiter, no byte is marked as
+  an error by the PHY, and the FCS is good,
+- each byte of the destination MAC equals the byte of the port's MAC or 0xFF,
+- the EtherType is 0x0800, the IPv4 header byte is 0x45 (no options), the
+  fragment offset is 0 with MF clear, and the protocol is 17,
+- each byte of the destination IP equals the byte of the port's IP or 0xFF,
+- the UDP destination port is 50002,
+- the frame has at least 58 bytes from the destination MAC to the FCS, which
+  holds a 12-byte payload,
 - the magic is 0x5243 and the op is 1 or 2.
 
-The IPv4 and UDP checksums of a command are not checked, because the FCS
-covers the frame. The unit answers no ARP or ICMP, so the host needs a static
-ARP entry for the port's IP. PAUSE frames are counted in RX_FRAMES and
-otherwise ignored. The command and reply payloads are given below.
+The IPv4 and UDP checksums and lengths of a command are not checked, because
+the FCS covers the frame. Payload byte 5 is not checked. The unit answers no
+ARP or ICMP, so the host needs a static ARP entry for the port's IP. PAUSE
+frames are counted in RX_FRAMES and otherwise ignored. The command and reply
+payloads are given below.
 
 ======  ====  ===============================  ==========================================
 Offset  Size  Command                          Reply
@@ -333,16 +355,20 @@ Offset  Size  Command                          Reply
 8       4     write data (0 for a read)        read data, or the written value
 ======  ====  ===============================  ==========================================
 
-Commands of one port are executed in order of arrival, and each is answered
-by exactly one reply. Address bits [1:0] are ignored. An unmapped address
-reads 0, ignores a write and replies with status 1. A write to a read-only
-register has no effect and replies with status 0. Status 2 is kept for a
-register whose access waits on another clock domain. No register of this
-release does so, and the status is not returned. The command FIFO of a port
-holds at least four commands, and a command that finds it full is dropped
-without a reply. The host keeps one command outstanding per port and resends
-after 1 ms without a reply. A resent write is executed again, which matters
-only for counter clears and for I2C and MDIO commands.
+Each command is answered by exactly one reply, unless it is dropped. Address
+bits [1:0] are ignored. An unmapped address reads 0, ignores a write and
+replies with status 1. A write to a read-only register has no effect and
+replies with status 0. Status 2 is kept for a register whose access waits on
+another clock domain. No register of this release does so, and the status is
+not returned.
+
+A port holds one command for the register bank while it serves another, and
+it serves a command from its arrival until its reply has been sent. Commands
+of one port are therefore executed in order of arrival. A command that
+arrives while another is held is dropped without a reply and counted in
+RX_ERRORS. The host keeps one command outstanding per port and resends after
+1 ms without a reply. A resent write is executed again, which matters only
+for counter clears and for I2C and MDIO commands.
 
 4. Registers
 ============
@@ -351,8 +377,10 @@ only for counter clears and for I2C and MDIO commands.
 ----------------
 
 All registers are 32 bits wide and live in the sys domain. Unused bits read 0
-and ignore writes. The access types are ro (read only), rw (read and write)
-and wc (read, and any write clears). The global registers are listed below.
+and ignore writes, except I2C_COMMAND[30:24] and MDIO_COMMAND[15:11], which
+read back what was written. The access types are ro (read only), rw (read and
+write) and wc (read, and any write clears). The global registers are listed
+below.
 
 =======  ===========  ======  ==========  ==================================================
 Address  Name         Access  Reset       Content
@@ -378,7 +406,7 @@ Each camera has the block below at base 0x100 (camera A) or 0x200 (camera B).
 ======  ===============  ======  ==========  =================================================
 Offset  Name             Access  Reset       Content
 ======  ===============  ======  ==========  =================================================
-0x00    LINK_STATE       ro      0x00000013  [1:0] link state, [3:2] clean count, [4]
+0x00    LINK_STATE       ro      0x00000003  [1:0] link state, [3:2] clean count, [4]
                                              RECOVERING, [11:8] offset, [12] clock good
 0x04    FRAMES_GOOD      wc      0           counter
 0x08    FRAMES_FLAGGED   wc      0           counter
@@ -393,8 +421,14 @@ Offset  Name             Access  Reset       Content
 0x28    I2C_STATUS       ro      0x00000000  [0] busy, [1] nack, [15:8] read data
 ======  ===============  ======  ==========  =================================================
 
-LINK_STATE reads 0x00000013 until the clock monitor finds the camera's clock
-good, and 0x00001011 once it has (discard, RECOVERING, clock good).
+After a sys reset LINK_STATE reads 0x00000003 while the search domain is
+still in reset, 0x00000013 from its release until the clock monitor finds the
+camera's clock good, and 0x00001011 once it has (discard, RECOVERING, clock
+good). LINK_STATE[12:2] is the link check's state, copied from the search
+domain as one word. LINK_STATE[1:0] is set to 3 in the sys domain as soon as
+the clock monitor declares the clock lost, a few cycles before bit 12
+follows. While the search domain alone is held in reset, LINK_STATE reads
+0x00000000, or 0x00000003 when the clock is lost.
 
 Each Ethernet port has the block below at base 0x300 (port A) or 0x400
 (port B), where p is 0 for A and 1 for B.
@@ -425,34 +459,44 @@ Every other address is unmapped.
 ------------
 
 Every counter is 32 bits, wraps, and is cleared by any write. A read returns
-all 32 bits of one value. The event that increments each counter, and where it
-is counted, are listed below. A line is counted in at most one of CRC_ERRORS,
-TAG_ERRORS and SEQUENCE_ERRORS, in the order length or code, CRC, tag,
-sequence.
+all 32 bits of one value. The event that increments each counter, and where
+it is counted, are listed below. The receiver and the link check count
+independently, so a line with a wrong tag and a CRC error counts in both
+TAG_ERRORS and CRC_ERRORS. A receiver event and a link-check event of
+SEQUENCE_ERRORS that reach the sys domain in the same cycle count once.
 
 ===============  ===========  ==================================================================
 Counter          Counted in   Increments on
 ===============  ===========  ==================================================================
-FRAMES_GOOD      framer       each end-of-frame datagram with status 0
-FRAMES_FLAGGED   framer       each end-of-frame datagram with a non-zero status and MISSED clear
+FRAMES_GOOD      link check   each frame that the link check closes with status 0. A later
+                              ABORTED does not change the count, and a frame cut by a search
+                              reset is not counted.
+FRAMES_FLAGGED   link check   each frame that the link check closes with a non-zero status,
+                              MISSED periods not included
 CRC_ERRORS       receiver     each line with correct length and codes and a wrong CRC, in every
                               link state
-TAG_ERRORS       link check   each good line whose tag differs from the expected or latched
-                              tag, judged in link states 0 and 2
+TAG_ERRORS       link check   each LINE_START of an open frame whose tag differs from the
+                              latched tag, and each line 0 with a wrong tag while up with no
+                              frame open (link states 0 and 2)
 SEQUENCE_ERRORS  receiver,    each line with a length or code error and each run of stray
-                 link check   words outside a line (receiver, every state), and each good line
-                              with a line-number error or a good line other than a frame start
-                              while up with no frame open (link check, states 0 and 2)
+                 link check   words (receiver, every link state), and each LINE_START of an
+                              open frame with the latched tag and a wrong line number, and each
+                              line other than 0 while up with no frame open (link check, link
+                              states 0 and 2)
 LINE_TIMEOUTS    receiver     each line timeout, in every link state
-MISSED_FRAMES    link check   each sync period without an accepted frame start
-CLOCK_LOSSES     sys monitor  each change of the camera's clock from good to lost
-TX_DATAGRAMS     MAC          each datagram sent, of any type
-RX_FRAMES        MAC          each received frame with a good FCS
-RX_ERRORS        MAC          each received frame with a bad FCS, or shorter than 64 or longer
-                              than 1,522 bytes
+MISSED_FRAMES    link check   each sync period without an accepted frame start, except at the
+                              first step after a search reset
+CLOCK_LOSSES     sys monitor  each change of the camera's clock from good to lost, not at a sys
+                              reset and not for a soft reset
+TX_DATAGRAMS     MAC          each datagram sent complete, flow or reply
+RX_FRAMES        MAC          each received frame with a correct preamble, no PHY error, a
+                              good FCS and at least 64 bytes
+RX_ERRORS        MAC          each other received frame, and each command dropped because
+                              another was held (section 3.7)
 ===============  ===========  ==================================================================
 
-Events counted while the counting domain is in reset are lost.
+Events that occur while the counting domain is in reset are lost, and so are
+events that reach the sys domain while it is in reset.
 
 4.3 When Writes Take Effect
 ---------------------------
@@ -462,12 +506,17 @@ The time at which a write takes effect is given below.
 ==============================  ==============================================================
 Register                        Takes effect
 ==============================  ==============================================================
-CONTROL                         the target domain enters reset within four of its cycles, and
-                                leaves it three cycles after the bit is cleared
-SYNC_PERIOD                     from the period that begins with the next pulse
-THRESHOLD, FILL_MIN             from the next frame start of the check domain that follows
-                                the write by more than 16 check cycles (0.21 us)
-MAC, IP, DEST and PORTS         from the next datagram that begins on the port
+CONTROL[2], CONTROL[3]          the units of the search or check domain enter reset within
+                                five of its cycles and leave it seven cycles after the bit is
+                                cleared (two synchronizer, three release and two copy stages)
+CONTROL[0], CONTROL[1]          the camera domain enters reset one sys cycle after the write,
+                                and leaves it three word-clock cycles after the bit is
+                                cleared if its clock is good
+SYNC_PERIOD                     from the period that begins with the next pulse (section 2.1)
+THRESHOLD, FILL_MIN             from the next frame start of the checker that follows the
+                                write by more than 16 check cycles (0.21 us)
+MAC, IP, DEST and PORTS         from the next datagram that begins on the port. The command
+                                filter follows MAC and IP within 0.2 us.
 I2C_COMMAND, MDIO_COMMAND       a transaction starts when the master is idle (section 6)
 PHY_CONTROL                     at once
 Counters                        cleared at once (section 5)
@@ -482,16 +531,20 @@ the fact that the order is free, is given below.
 +------------------------------------+--------------------------------------------------------------+
 | Requests                           | Outcome                                                      |
 +====================================+==============================================================+
-| Writes to one register from the    | The register bank serves the two command FIFOs in round-     |
-| two Ethernet ports                 | robin order, one access per sys cycle. The order is free,    |
-|                                    | each access is atomic, and the value of the access served    |
-|                                    | last stays. Each reply echoes its own data.                  |
+| Writes to one register from the    | The register bank serves the two ports in round-robin order, |
+| two Ethernet ports                 | one access per sys cycle. The order is free, each access is  |
+|                                    | atomic, and the value of the access served last stays. Each  |
+|                                    | reply echoes its own data.                                   |
 +------------------------------------+--------------------------------------------------------------+
 | Read and write of one register     | The read returns the whole old or the whole new value.       |
 | from the two ports                 |                                                              |
 +------------------------------------+--------------------------------------------------------------+
+| Commands on one port that arrive   | The first is held until the one being served has sent its    |
+| while one is served                | reply. Another that arrives while one is held is dropped     |
+|                                    | without a reply and counted in RX_ERRORS (section 3.7).      |
++------------------------------------+--------------------------------------------------------------+
 | Write to THRESHOLD or FILL_MIN and | The copy takes the whole old or the whole new value. A write |
-| the checker's frame-boundary copy  | that arrives within 16 check cycles of a frame start may     |
+| the checker's frame-start copy     | that arrives within 16 check cycles of a frame start may     |
 |                                    | apply to that frame or to the next, never as a mix.          |
 +------------------------------------+--------------------------------------------------------------+
 | Counter increment and a clearing   | The clear is applied first and then the increment, so the    |
@@ -499,8 +552,9 @@ the fact that the order is free, is given below.
 +------------------------------------+--------------------------------------------------------------+
 | Counter increment and a read       | The read returns the value before or after the increment.    |
 +------------------------------------+--------------------------------------------------------------+
-| Change of link state and a read of | LINK_STATE is one consistent snapshot, never a mix of two    |
-| LINK_STATE                         | states.                                                      |
+| Change of link state and a read of | LINK_STATE[12:2] is one snapshot of the link check, never a  |
+| LINK_STATE                         | mix of two states. LINK_STATE[1:0] reads 3 as soon as the    |
+|                                    | clock is lost, a few cycles before bit 12 reads 0.           |
 +------------------------------------+--------------------------------------------------------------+
 | Write to a MAC or IP register and  | Each datagram uses the values at its first byte. A 48-bit    |
 | the start of a datagram            | address written as two registers can be half updated in      |
@@ -511,12 +565,12 @@ the fact that the order is free, is given below.
 | Checker lookup and a write to the  | Never the same bank, as shown below.                         |
 | backward ring                      |                                                              |
 +------------------------------------+--------------------------------------------------------------+
-| Four SDRAM streams and refresh     | The arbiter serves the streams with work in round-robin      |
-|                                    | order and is work-conserving, so the order between streams   |
-|                                    | is free and a stopped stream holds no other. Refresh goes    |
-|                                    | first once due, at the next burst boundary. Every line of    |
-|                                    | every stream is served within one line period (risnjak-of    |
-|                                    | Specification, section 7.2).                                 |
+| Four SDRAM streams and refresh     | At each burst boundary the controller takes a refresh that   |
+|                                    | is due, then a write burst, then a read burst. The two       |
+|                                    | cameras alternate within the writes and within the reads, so |
+|                                    | the order between cameras is free, and a stopped stream      |
+|                                    | holds no other. Every line of every stream is served within  |
+|                                    | one line period (risnjak-of Specification, section 7.2).     |
 +------------------------------------+--------------------------------------------------------------+
 | Second command to a busy I2C or    | The second command is ignored. The running transaction       |
 | MDIO master, from either port      | completes, the command register keeps the running command,   |
@@ -529,18 +583,18 @@ the fact that the order is free, is given below.
 | Soft reset and frames in flight    | risnjak-of Specification, section 12.                        |
 +------------------------------------+--------------------------------------------------------------+
 
-The backward ring of a checker has ten banks, one per row (bank = row modulo
-10). The checker starts forward row y only when backward row y+4 is complete,
-and its lookups for row y read rows y-4 to y+4. A row takes the checker at
-most 23.1 us, including any wait for the wire and two replies, and the search
-delivers a row in 36.2 us. The processing of row y therefore ends before
-backward row y+6 begins, and while backward row w is written the only row
-processed is w-5. Its lookups read rows w-9 to w-1, which are the nine banks
-other than w modulo 10. In the frame tail no row is written. The next frame's
-row r goes to bank r modulo 10 no sooner than r x 36.2 us after the tail
-begins, while the last tail row that reads that bank ends by r x 23.1 us. A
-lookup and a write therefore never meet in one bank, and the checker needs no
-arbitration.
+The backward ring of a checker has eleven banks, one per row, and row w of
+the running row count goes to bank w modulo 11. Pass p reads rows p-4 to p+4
+and starts only when row p+4 is complete, so every row it reads is older than
+the row being written. The writer opens row w only while at most six closed
+rows wait for their pass, and the rows of a pass are released only when its
+lookup pipeline is empty. A pass that runs while row w is written therefore
+has p of at least w-6 and at most w-5, and it reads rows w-10 to w-1. These
+lie in the ten banks other than w modulo 11. A lookup and a write never meet
+in one bank, whatever the timing, and the checker needs no arbitration. The
+writer waits for room only when the output has been held back for several
+rows, which the rates of the risnjak-of Specification, section 7.1 rule out
+in operation.
 
 6. Management Masters
 =====================
@@ -548,20 +602,22 @@ arbitration.
 6.1 I2C
 -------
 
-Each camera has an I2C master on its own pins in the sys domain, at 100 kHz.
-A write of I2C_COMMAND with bit 31 set starts a transaction when the master
-is idle. With [0] = 0 the master sends START, the address byte [7:0], the
-register [15:8], the data [23:16] and STOP, 29 SCL periods (290 us). With
-[0] = 1 it sends START, [7:1] with write, the register, a repeated START,
-[7:1] with read, reads one byte, answers NACK and sends STOP, 39 SCL periods
-(390 us). I2C_STATUS[0] is set from the start to the STOP.
+Each camera has an I2C master on its own pins in the sys domain. SCL runs at
+99.8 kHz, four quarters of 313 sys cycles. A write of I2C_COMMAND with bit 31
+set starts a transaction when the master is idle. With [0] = 0 the master
+sends START, the address byte [7:0], the register [15:8], the data [23:16]
+and STOP, 29 SCL periods (290 us). With [0] = 1 it sends START, [7:1] with
+write, the register, a repeated START, [7:1] with read, reads one byte,
+answers NACK and sends STOP, 39 SCL periods (390 us). I2C_STATUS[0] is set
+from the start to the STOP.
 
-When a byte is not acknowledged, the master sends STOP at once and sets
-I2C_STATUS[1], which stays set until the next transaction starts. The master
-waits at most 1 ms on a head that stretches SCL, and then releases both lines
-and sets I2C_STATUS[1]. After a read without a nack, I2C_STATUS[15:8] holds
-the byte read. Before its first transaction after reset the master sends nine
-SCL pulses and a STOP, which frees a head left holding SDA.
+When a byte is not acknowledged, the master sends STOP after the acknowledge
+bit and sets I2C_STATUS[1], which stays set until the next transaction
+starts. The master waits at most 1 ms on each stretch of SCL by a head. It
+then releases both lines without a STOP, sets I2C_STATUS[1] and clears
+I2C_STATUS[0]. After a read without a nack, I2C_STATUS[15:8] holds the byte
+read. Before its first transaction after reset the master sends nine SCL
+pulses with SDA released and a STOP, which frees a head left holding SDA.
 
 6.2 MDIO
 --------
@@ -577,10 +633,10 @@ read MDIO_STATUS[31:16] holds the data, sampled at the rising edge of MDC.
 6.3 PHY Reset
 -------------
 
-eth_x_reset_n is low while reset_n is low and while PHY_CONTROL[0] of the
-port is 1, and the RGMII receive domain of the port is held in reset during
-the same time. A sys reset alone leaves the PHYs running, because a PHY reset
-would restart link negotiation, which takes far longer than the sys reset.
+eth_x_reset_n is low while the sys domain is in reset and while PHY_CONTROL[0]
+of the port is 1. A sys reset therefore restarts the PHYs with the rest of the
+unit. The RGMII receive domain of the port is reset only with the sys domain,
+and it stays active while PHY_CONTROL[0] holds the PHY in reset.
 
 7. Resets at the Ports
 ======================
@@ -591,16 +647,18 @@ on frames in flight is given in the risnjak-of Specification, section 12.
 ==========  ===================================================================================
 Domain      At the ports
 ==========  ===================================================================================
-cam_x       link words of the camera are ignored, frame sync, I2C and the other camera go on
+cam_x       link words of the camera are ignored and not counted, link state 3, frame sync,
+            I2C and the other camera go on
 search      lines of both cameras are dropped after the receivers' checks and counts, open
-            frames end with ABORTED end-of-frame datagrams, frame sync goes on
+            frames end with ABORTED end-of-frame datagrams, the SDRAM is refreshed but not
+            written or read, frame sync goes on
 check       open frames end with ABORTED end-of-frame datagrams, nothing is sent until the
             next frame start reaches the checker
-sys         frame-sync pins low, Ethernet transmit stops (a frame in transmission ends with a
-            bad FCS), commands are dropped without reply, I2C and MDIO lines released with MDC
-            low, SDRAM deselected (sdram_cs_n high), link words of both cameras ignored until
-            about 35 us after release
-eth_x_rx    frames received on the port are dropped and not counted
+sys         every other domain is reset as well (risnjak-of Specification, section 12.4).
+            Frame-sync pins low, Ethernet transmit stops (a frame in transmission ends with a
+            bad FCS), eth_x_reset_n low, commands are dropped without reply, I2C and MDIO
+            lines released with MDC low, SDRAM CKE low with the command pins deselected and
+            DQM high, link words of both cameras ignored until about 40 us after release
 ==========  ===================================================================================
 
 A transfer offered in the first microsecond after a reset ends is either

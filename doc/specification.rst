@@ -29,7 +29,8 @@ row as two UDP datagrams and closes every frame with an end-of-frame datagram
 that carries its final status.
 
 The units, their clock domains and their budgets are listed below. The LUT and
-EBR figures are estimates that the measured figures replace.
+EBR figures are the budget. The measured EBR count of each unit is given in
+section 7.5.
 
 =============================================  =====  =============  =========  ========
 Unit                                           Count  Domain         LUTs each  EBR each
@@ -68,13 +69,14 @@ camera PLL.
 Lane 3 is the framing lane and carries the constant 1100011 as well. The
 clock pair cannot be deserialized, because an IDDR71B must be the only load of
 its pin and the pin feeds the PLL. No rotation of 1100011 other than the
-identity reproduces it, so the receiver slips the word boundary (ALIGNWD)
-until lane 3 reads 1100011, and the loss of that pattern is one of the three
-signs of a lost clock (section 11.9). The pattern reads the same in both bit
-orders, so alignment does not depend on the order of the deserializer's
-outputs. The data bit order assumes that output Q6 holds the first bit in
-time. This is taken from the project's simulation model of IDDR71B and has
-not been checked on hardware.
+identity reproduces it. After every release of the camera domain the receiver
+therefore slips the word boundary (ALIGNWD) one bit at a time until lane 3
+reads 1100011 in three successive words, and the loss of that pattern is one
+of the three signs of a lost clock (section 11.9). The pattern reads the same
+in both bit orders, so alignment does not depend on the order of the
+deserializer's outputs. The data bit order assumes that output Q6 holds the
+first bit in time. This is taken from the project's simulation model of
+IDDR71B and has not been checked on hardware.
 
 2.2 Words
 ---------
@@ -93,16 +95,21 @@ Code    Name     Payload
 others  invalid  none
 ======  =======  ============================================
 
+Payload bits [11:10] of a HEADER and [15:12] of a PIXEL are ignored. A word
+whose framing lane does not read 1100011 is skipped before it is parsed, and
+it neither counts towards a line nor towards the line timeout.
+
 2.3 Lines and CRC
 -----------------
 
 A line is one HEADER, exactly 1,280 PIXEL words and one TRAILER, followed by
-IDLE words up to a line period of 1,600 words (318 IDLE words). Any other
-sequence inside a line is a length error. This covers an IDLE, HEADER or
-TRAILER before the 1,280th pixel and a 1,281st pixel. A HEADER that cuts a
-line short also begins the next line. An invalid code inside a line is a code
-error. Outside a line every word other than IDLE and HEADER is a stray word,
-which is ignored and counted once per run.
+IDLE words up to a line period of 1,600 words (318 IDLE words). Inside a line
+the receiver expects a PIXEL until 1,280 have arrived and then the TRAILER.
+Any other word ends the line with a length or code error. A HEADER that ends a
+line this way is dropped with it, so the line it starts is lost as well.
+Outside a line every word other than IDLE and HEADER is a stray word, which is
+ignored. A run of stray words is counted once, and the words left over from a
+broken line belong to its error and start no run.
 
 The TRAILER carries a CRC-16 with polynomial 0x1021 and initial value 0xFFFF,
 without reflection or final XOR (CRC-16/CCITT-FALSE, check value 0x29B1 for
@@ -111,28 +118,32 @@ the 16-bit payloads of the HEADER and of the 1,280 PIXEL words, 1,281 x 16
 bits in all.
 
 A line is good when its length, codes and CRC are correct. The receiver writes
-each line into its camera FIFO as records (section 7.4) and makes the line
-visible to the search domain only when its LINE_END record has been written.
-A line that fails its checks therefore never reaches the census, the frame
-store or the search.
+each line into its camera FIFO as records (section 7.4) and publishes the
+records to the search domain only together with the line's LINE_END record or
+a line-timeout EVENT. Records that are not yet published are dropped when the
+camera domain is reset, so a line cut by a clock loss never reaches the search
+domain. The link check passes each pixel on as it reads it, before it reaches
+the line's LINE_END. The pixels of a published line that fails its length,
+code or CRC check therefore do reach the census and the frame store, and the
+link check then closes the frame with ERROR (section 11.8).
 
 2.4 Frames and Frame Sync
 -------------------------
 
 A frame is lines 0 to H-1 in order, with H = 800 (the parameter FRAME_LINES,
 reduced for short-frame tests). The unit pulses cam_a_fsync and cam_b_fsync
-together, active high and 10 us wide, every SYNC_PERIOD sys cycles. It keeps
-one 16-bit frame-sync count, which steps at the rising edge of every pulse. A
-head increments its own 4-bit frame tag on every pulse it receives and sends
-its next frame with the new tag. The expected tag of a camera is
-count[3:0] + offset (modulo 16), where the per-camera offset is 0 after reset
-and is learned as described in section 11.4.
+together every SYNC_PERIOD sys cycles (risnjak-of Interface, section 2.1). It
+keeps one 16-bit frame-sync count, which steps at the rising edge of every
+pulse. A head increments its own 4-bit frame tag on every pulse it receives
+and sends its next frame with the new tag. The expected tag of a camera is
+count[3:0] + offset (modulo 16), where the per-camera offset is 0 after a
+reset of the search domain and is learned as described in section 11.4.
 
 The HEADER of line 0 must begin between 20 us and (sync period - 0.33 ms)
 after the rising edge of the pulse that starts the frame, and both limits are
-tested. A frame start is judged once line 0 is complete, about 32 us after its
-header, and the latest limit keeps this judgement well before the next step
-of the count. The frame is thus judged against the count of its own
+tested. A frame start is judged once line 0 has been published, about 32 us
+after its header, and the latest limit keeps this judgement well before the
+next step of the count. The frame is thus judged against the count of its own
 sync period. A frame start outside the window can be judged against the wrong
 count, which shows as a tag error.
 
@@ -153,7 +164,7 @@ Line timeout                3,200 words, 80 us             two line periods
 ==========================  =============================  ==========================
 
 SYNC_PERIOD must be at least FRAME_LINES x 5,000 + 166,667 cycles, the frame
-time plus the 1.333 ms of vertical blanking for which sections 7 and 8 are
+time plus the 1.333 ms of vertical blanking for which sections 6 to 8 are
 derived. At H = 800 this minimum is the reset value.
 
 3. Census
@@ -169,7 +180,9 @@ position outside the image and an equal value both give 0. A pad line
 (section 11.8) is part of the image with L = 0.
 
 The current frame is censused as it arrives (live census), and the previous
-frame is censused the same way as it is read back from the SDRAM.
+frame is censused the same way as it is read back from the SDRAM. The census
+of line y is complete when line y+3 has been taken, and after line H-1 each
+census unit runs three flush lines of zeros to complete rows H-3 to H-1.
 
 4. Search
 =========
@@ -182,7 +195,8 @@ and the current-frame descriptors C(x + dx, y + dy) as candidates. The
 backward search takes C(x, y) as reference and P(x + dx, y + dy) as
 candidates. Both cover dx in -12 to 12 and dy in -4 to 4 (225 candidates),
 and a candidate outside the image is excluded. Every reference pixel has a
-winner, because the candidate (0, 0) is always inside.
+winner, because the candidate (0, 0) is always inside. An engine given no
+valid candidate would return (0, 0) with cost 31.
 
 The cost of a candidate is popcount(reference XOR candidate), 0 to 16. The
 winner is the candidate with the least pair (cost, rank). The rank orders all
@@ -204,7 +218,13 @@ reference pixels 2k-24 and 2k-23, which are valid when 0 or more. The window
 then spans the 26 columns 2k-36 to 2k-11, which hold the 25 candidate columns
 of each reference pixel. Slots 0 to 11 fill the window, and slots 12 to 651
 give the 1,280 results. A row takes 652 slots (3,260 cycles), and a result
-leaves at most four slots after the slot that completes it.
+leaves at most four slots after the slot that completes it. The two engines
+of a camera run in lock step on the same slots.
+
+Search row y needs census rows up to min(y + 4, H - 1) of both frames, so it
+starts once line min(y + 7, H + 2) of both frames has been taken, counting the
+flush lines of section 3. Rows follow each other without a gap while their census
+rows are ready.
 
 Two cycles per pixel would need 113 evaluators (225 / 2) and does not fit the
 6,000-LUT budget of an engine together with its control and the margin of the
@@ -221,7 +241,9 @@ The forward vector f = (dx, dy) at previous-frame pixel (x, y) ends at
 e = (x + dx, y + dy), which is always inside the image. The checker reads the
 backward vector b = (bx, by) at e and marks the pixel checked when
 \|dx + bx\| + \|dy + by\| <= THRESHOLD. THRESHOLD is a register (0 to 15,
-reset value 1).
+reset value 1). The checker also leaves a pixel unchecked when a vector code
+is out of range or the endpoint row was not received, although the search
+never produces either case.
 
 Output row y is the forward field of previous-frame row y. It is a pad row
 when line y of the current frame is a pad line. Every vector of a pad row is
@@ -241,8 +263,8 @@ as a neighbour. Each pixel, in raster order, gets one of three results:
 - Otherwise the pixel is invalid.
 
 FILL_MIN is a register (0 to 8, reset value 2), and 0 disables filling.
-THRESHOLD and FILL_MIN are copied into the checker domain at its frame start,
-so every frame is processed with one value of each.
+THRESHOLD and FILL_MIN are copied into the checker at its frame start, so
+every frame is processed with one value of each.
 
 5.3 Vector Word
 ---------------
@@ -256,7 +278,7 @@ Bits   Field   Value
 4:0    dx      two's complement, -12 to 12
 8:5    dy      two's complement, -4 to 4
 10:9   state   0 invalid, 1 checked, 2 filled, 3 reserved
-15:11  margin  0 in release 1 (section 13)
+15:11  margin  0 in release 1 (section 14)
 =====  ======  ==================================================
 
 6. Frame Store
@@ -268,10 +290,11 @@ Bits   Field   Value
 The SDRAM is 32 bits wide, with four banks of 8,192 rows of 512 columns.
 Camera A owns banks 0 and 1 and camera B banks 2 and 3. The current frame is
 written to bank 2 x cam + frame_number[0] (cam 0 for A, 1 for B), and the
-previous frame is read from the camera's other bank, so the line being written
-and the line being read never share a bank. Line n of a frame occupies row n.
-Pixel i of a line occupies bits [12i+11:12i] of a 15,360-bit line, and word j
-holds bits [32j+31:32j], which gives 480 words at columns 0 to 479. The frame
+previous frame is read from the camera's other bank, so each of the four
+streams has a bank of its own. Line n of a frame occupies row n (A[9:0] = n,
+A[12:10] = 0). Pixel i of a line occupies bits [12i+11:12i] of a 15,360-bit
+line, and word j holds bits [32j+31:32j], which gives 480 words at columns 0
+to 479. Burst k of a line (k = 0 to 59) covers columns 8k to 8k+7. The frame
 number is defined in section 11.2. Pad lines are written like other lines.
 
 The SDRAM runs on the 125 MHz sys clock with the parameters below, in clock
@@ -285,37 +308,65 @@ tRCD                            3
 tRP                             3
 tRAS                            6
 tRC                             8
+tRRD                            2
 tWR                             2
+tMRD                            2
 tRFC                            9
 Refresh interval              976  8,192 refreshes per 64 ms
 Burst length                    8  sequential, set in the mode register
 =========================  ======  ===================================
 
-After reset the controller waits 200 us, precharges all banks, issues eight
-AUTO REFRESH commands and loads the mode register. The frame store accepts no
-data before this sequence ends (section 12.4).
+During a sys reset the controller holds CKE low, the command pins deselected
+and DQM high. After the reset it waits 25,000 cycles (200 us), precharges all
+banks, issues two AUTO REFRESH commands and loads the mode register with
+0x033 (burst length 8, sequential, CAS latency 3). The frame store is ready
+from the cycle after the mode register is loaded, and until then its ports
+take no data (section 6.4).
 
 6.2 Arbitration and Refresh
 ---------------------------
 
 Four streams use the SDRAM (camera A write, camera A read, camera B write and
-camera B read). The arbiter serves the streams that have work in round-robin
-order. A grant is a run of bursts of eight words within one SDRAM row, at most
-one line (60 bursts). The arbiter is work-conserving, so a stream without work
-takes no time and a stream that stops never holds the others. Refresh has
-priority once it is due and is issued at the next burst boundary. The load is
-derived in section 7.2.
+camera B read). The controller moves one burst of eight words at a time. When
+no burst is in progress it chooses, in this order, a refresh that is due, a
+write burst and a read burst. The two cameras alternate among the eligible
+writes, and likewise among the eligible reads. Writes go ahead of reads
+because the camera side cannot wait. A write burst is eligible when its line
+is open and eight of its words are queued. A read burst is eligible when its
+line is open and the read FIFO has room for two bursts and one word, which
+covers what the registered fill level can miss. A stream without an eligible
+burst takes no time, so a stream that stops never holds the others.
+
+A write line opens with its header word and closes after 60 bursts or when
+the next header reaches the head of the FIFO. A header met inside a burst ends
+the line, the rest of that burst is masked with DQM, and the header opens the
+next line. A read line opens with its request and closes after 60 bursts.
+
+A bank's row stays open after a burst, and every stream has its own bank, so
+a row is opened about once per line and again after each refresh. A refresh
+first precharges all banks. The refresh timer runs freely at one refresh per
+976 cycles and keeps up to three refreshes due, so the average rate holds
+however long a refresh waits behind a burst. The load is derived in section
+7.2.
+
+When any FIFO of the frame store shows a reset (section 9.3), the controller
+drops its job and the open lines of both cameras, and it starts again with
+the next header and the next request. Refresh continues.
 
 6.3 Read Credit and Stripe Slack
 --------------------------------
 
-The read of previous-frame line n is requested when current line n begins in
-the search domain, and at most two reads per camera are outstanding. A request
-is issued only when the search domain returns a credit stating that the
-stripe row which the line's census will fill holds no row of an active search
-window. Without this interlock a fast read-back overwrites window row r-4
-while row r is still searched. An assertion checks that no stripe write, in
-either frame's stripe, lands in a row of an active window.
+The read of previous-frame line n is queued when current line n begins in the
+search domain, in a queue of four requests, and one read is outstanding at a
+time. The next request is issued when the previous-frame census has finished
+the line before, rd_busy is low and, for n of 3 or more, the stripe credit is
+given. Line n completes previous census row n-3, which goes into ring slot
+(n-3) mod 10 and replaces row n-13. The last search row that reads row n-13
+is row n-9, so the credit is given once search row n-9 is done. Lines 0 to 2
+complete no census row and need no credit. Without this interlock a fast
+read-back overwrites window row r-4 while row r is still searched. A
+simulation check in the search path reports any stripe write, in either
+frame's stripe, to a row of the active window.
 
 The current-frame stripe is written at the camera's pace and cannot be held
 back. Its slack is derived here. Current census row r replaces row r-10
@@ -324,6 +375,39 @@ reads row r-10 is row r-6. Row r-6 can start once line r+1 has been taken and
 ends at most 14.2 us (taking line r+1) plus 36.2 us (one search row) later.
 Line r+3 is taken 80 us after line r+1, which leaves 29.6 us of slack when the
 search is not held by a previous-frame line.
+
+The three flush lines of each census unit (section 3) take the same credit.
+The last flush of a frame ends about 7,800 search cycles (87 us) after the
+frame's last line has been taken, two search rows (2 x 3,260 cycles) and one
+flush line (1,288 cycles). The next frame's line 0 must not reach the search
+domain before that, and the vertical blanking of section 2.4 (1.333 ms)
+leaves a wide margin.
+
+6.4 Search-Side Ports
+---------------------
+
+Each camera has a write port and a read port in the search domain. Their
+signals are listed below.
+
+================================  ====  ==============================================================
+Signal                            Dir   Meaning
+================================  ====  ==============================================================
+wr_line_start                     in    pulse before a line's pixels, with wr_line[9:0] and wr_parity
+                                        (row and bank parity of the line)
+wr_pix_valid, wr_pix[11:0]        in    1,280 pixels, at most one per cycle, never stalled
+rd_req, rd_line[9:0], rd_parity   in    pulse, read one previous-frame line, ignored while rd_busy
+rd_pix_valid, rd_pix[11:0]        out   1,280 pixels per request, in request order, one per cycle
+                                        while words last
+rd_busy                           out   two requests outstanding, store not ready, read FIFO in reset
+                                        (and one cycle after) or request FIFO full
+================================  ====  ==============================================================
+
+A line is taken whole only if the store is ready and the write FIFO is not
+full at wr_line_start. Otherwise all of it is dropped. A line that fills the
+write FIFO midway is cut there, which the depths of section 7.4 rule out.
+The store's readiness reaches the search domain through a two-stage
+synchronizer. While the store is not ready, the port drops line writes,
+refuses requests and forgets its outstanding reads.
 
 7. Rates, Buffers and Memory
 ============================
@@ -339,15 +423,16 @@ Quantity                     Value             Derivation
 Search row time              36.2 us           652 slots x 5 cycles / 90 MHz
 Search slack per line        3.8 us (9.4%)     40.0 - 36.2 us
 Search rate within a row     35.3 Mpixel/s     1280 / 36.2 us, peak 36 Mpixel/s
-Checker row time             17.1 us           1,280 lookups, one per 75 MHz cycle
+Checker pass time            17.3 us           about 1,300 cycles at 75 MHz, 1,281 column
+                                               issues and the pipeline drain
 Checker row on the wire      21.8 us           two row datagrams (section 7.3)
-Checker margin               2.1               36.2 us / 17.1 us
+Checker margin               2.1               36.2 us / 17.3 us
 Search-to-checker entries    35.3 M/s          one entry per pixel with both vectors
 ===========================  ================  ==============================================
 
 The search never stalls the camera because its row time is shorter than the
-line period. The checker issues exactly one backward lookup per cycle, and its
-rate does not depend on the motion (the bank argument is in the
+line period. The checker issues exactly one backward lookup per cycle of a
+pass, and its rate does not depend on the motion (the bank argument is in the
 risnjak-of Interface, section 5). A checker row, including any wait for the
 Ethernet, takes at most 23.1 us (21.8 us of wire time and two replies of
 0.67 us) against 36.2 us for a search row. The checker therefore takes the
@@ -371,12 +456,14 @@ One row opening per line        about 2,020  40% of 5,000
 ==============================  ===========  ========================================
 
 A write burst costs at most 16 cycles (3 + 8 + 2 + 3) and a read burst 17
-(3 + 3 + 8 + 3), and the table uses 17 for both. Averaged over the frame the
-traffic is 4 x 30.72 Mpixel/s x 12 bits = 1,475 Mb/s, 53% of 2,800 Mb/s (the
-bus at 70% efficiency). While a frame is padded, one camera moves a line every
-36.2 us, and the worst case rises to about 4,350 cycles of 5,000 (87%). In
-every case the arbiter completes each line of each stream within one line
-period of its arrival.
+(3 + 3 + 8 + 3), and the table uses 17 for both. The controller keeps rows
+open (section 6.2), so the load in operation is close to the last line of the
+table. Averaged over the frame the traffic is
+4 x 30.72 Mpixel/s x 12 bits = 1,475 Mb/s, 53% of 2,800 Mb/s (the bus at 70%
+efficiency). While a frame is padded, one camera moves a line every 36.2 us,
+and the worst case rises to about 4,350 cycles of 5,000 (87%). In every case
+the controller completes each line of each stream within one line period of
+its arrival.
 
 7.3 Ethernet
 ------------
@@ -412,22 +499,29 @@ Camera FIFO                 2,048 x 18        a line of 1,282 records is drained
                                               next HEADER comes 8.0 us after the TRAILER, so 251
                                               records of the next line arrive during the drain.
                                               The peak is 1,533 records.
-Live luma rows              7 rows            six rows of the 7 x 7 window and the row being
-                                              written
+Live luma rows              6 x 427 x 36      rows y-3 to y+2 of the 7 x 7 window, three pixels a
+                                              word. Row y+3 is the line being taken.
+Previous luma rows          6 x 427 x 36      the same for the previous frame's read-back
 Stripe rows                 10 per frame      nine window rows (dy = -4 to 4) and the row being
                                               written, for the current and the previous frame
-Frame-store FIFOs           1,024 x 36 each   two lines of 480 words, for write and read of each
-                                              camera. Every line is served within one line period
-                                              (section 7.2), and two reads are outstanding at most.
+Frame-store write FIFO      512 x 33          one line of a header and 480 words (481 entries).
+                                              Every line is written within one line period
+                                              (section 7.2).
+Frame-store read FIFO       512 x 32          one line of 480 words, with one read outstanding
+Frame-store request FIFO    4 x 11            at most two requests outstanding at the port
+Search request queue        4 lines           requests wait there only while the credit or the
+                                              previous read holds them
 Search-to-checker FIFO      1,024 x 36        fills at 35.3 M/s and the checker takes an entry in
-                                              every cycle (section 7.1). An assertion checks that
-                                              it never reports full.
-Backward ring               10 rows           a lookup for row y reads rows y-4 to y+4 while row
-                                              y+5 is written
-Forward rows                6 rows            row y waits until backward row y+4 is complete while
-                                              row y+5 arrives
-Hole-fill rows              4 rows            rows y-1 to y+1 of the checked map while row y+2 is
-                                              written
+                                              every cycle (section 7.1). The checker testbench
+                                              checks that it never overflows.
+Backward ring               11 rows           a pass reads rows p-4 to p+4, and the writer runs
+                                              at most six closed rows ahead of the pass
+                                              (risnjak-of Interface, section 5)
+Forward rows                7 rows            row p is read by pass p while up to six later rows
+                                              are held or written
+Checked-map rows            2 rows            rows p-1 and p-2 of the checked map, while row p
+                                              streams from the lookup pipeline
+Checker output queue        32 x 36           columns are issued only against free entries
 Framer FIFO                 1,024 x 36        a checker row fills it at 75 M/s and the wire drains
                                               it at 58.7 M/s once 640 vectors are in. The peak in
                                               a row is about 780 entries. In the frame tail the
@@ -443,39 +537,99 @@ Kind  Name        Data
 0     PIXEL       {4'h0, pixel[11:0]}
 1     LINE_START  {tag[3:0], 2'b00, line[9:0]}
 2     LINE_END    [0] good, [1] CRC error, [2] length or code error
-3     EVENT       [3:0] event, 1 line timeout, 2 clock lost (inserted by the search side)
+3     EVENT       [3:0] event, 1 line timeout
 ====  ==========  ====================================================================
+
+A clock loss or a camera reset reaches the link check through the clock
+monitor's signals (section 11.9), not through a record. The camera FIFO drops
+a line whose records overflow it, at its LINE_END.
+
+The search-to-checker stream carries 36-bit entries {kind[1:0], data[33:0]},
+listed below. The search writes it without back-pressure.
+
+====  ===========  ==================================================================
+Kind  Name         Data
+====  ===========  ==================================================================
+0     PAIR         [8:0] forward vector, [17:9] backward vector, [22:18] margin (0)
+1     ROW          [9:0] row number, [10] pad row
+2     FRAME_START  [15:0] frame number, [23:16] flags
+3     FRAME_END    [7:0] status, [8] missed (no rows), [31:16] frame number
+====  ===========  ==================================================================
+
+The checker-to-framer stream has the same kinds, with a 16-bit vector word in
+[15:0] of kind 0. Its ROW records carry the checker's own count of the rows
+of the frame, and its FRAME_END records carry the status of section 11.8.
 
 7.5 EBR Organization
 --------------------
 
-The organization below follows from the depths of section 7.4. One DP16KD
-holds 1,024 x 18, 512 x 36 or 2,048 x 9 bits.
+One DP16KD holds 1,024 x 18, 512 x 36 or 2,048 x 9 bits. The EBR of each unit,
+as mapped by synth_ecp5 for each unit alone and for the whole design, are
+listed below.
 
-===================================  ======  =======  ====================================================
-Unit (per instance)                  Budget  Derived  Content
-===================================  ======  =======  ====================================================
-Camera link receiver                      2        2  camera FIFO, 2 x 1,024 x 18
-Live-frame line buffers and census        7        7  seven luma rows, 427 x 36 each (three pixels a word)
-Frame store                               8        8  four FIFOs of 1,024 x 36
-Search stripe buffers with census        34       32  seven previous-frame luma rows, and 20 descriptor
-                                                      rows of 20,480 bits (409,600 bits) in at least 25
-                                                      blocks of 16,384 useful bits
-Consistency checker and hole fill        24       22  input FIFO 2, backward ring 10 (640 x 18 each, two
-                                                      vectors a word), forward rows 6 (1,280 x 9), hole-fill
-                                                      rows 4 (1,280 x 9)
-Gigabit MAC, RGMII, flow framer           4        2  framer FIFO, 1,024 x 36
-Register bus, frame sync, counters        2        0  no buffer is required
-===================================  ======  =======  ====================================================
+===================================  ======  ========  ========================================================
+Unit (per instance)                  Budget  Measured  Content
+===================================  ======  ========  ========================================================
+Camera link receiver                      2         2  camera FIFO, 2,048 x 18
+Live-frame line buffers and census        7         6  six luma rows of 427 x 36
+Frame store                               8         4  write and read FIFO of each camera, 512 x 33 and
+                                                       512 x 32
+Search stripe buffers with census        34        34  two stripes of 14 (below) and six previous-frame luma
+                                                       rows of 427 x 36
+Consistency checker and hole fill        24        20  input FIFO 2, backward ring 11 (640 x 18 each, two
+                                                       vectors a word), forward rows 5 (8,960 x 9),
+                                                       checked-map rows 2 (1,280 x 9)
+Gigabit MAC, RGMII, flow framer           4         2  framer FIFO, 1,024 x 36
+Register bus, frame sync, counters        2         0  no buffer is required
+===================================  ======  ========  ========================================================
 
-The derived total is 138 of the 152 budgeted EBR. Each stripe must give the
-nine window words and one reference word of its frame in every slot of five
-cycles, ten reads per slot, while the census of its frame writes one word of
-two descriptors every two pixels.
+The measured total is 132 of the 152 budgeted EBR, and the synthesis of the
+whole design reports the same 132 DP16KD. The small queues (search request
+queue, frame-store request FIFOs, checker token and output queues) are built
+from distributed RAM.
 
-**Measured organization.** (measured figures pending) The stripe packing into
-EBR, the port schedule of the stripe reads and the measured EBR count of each
-unit are entered here from the units' synthesis reports.
+A stripe holds ten census rows of 1,280 descriptors, two descriptors to a
+32-bit word, so a row is 640 words. The ten ring slots are split by parity
+into an even bank (slots 0, 2, 4, 6, 8) and an odd bank (slots 1, 3, 5, 7, 9).
+Slot s lies in its bank at half h = s div 2 (0 to 4), from word address 640h,
+so a bank holds 3,200 words. A bank is built from six blocks of 512 x 32
+(addresses 0 to 3,071) and one of 128 x 32 (3,072 to 3,199), each in one
+DP16KD, which gives 14 EBR per stripe. A block that is not addressed returns
+zero, so the bank output is the OR of its seven blocks.
+
+Each block is a simple dual-port memory. The write port takes one word for
+every two descriptors from the census of the stripe's frame, into the slot
+that the credit of section 6.3 keeps outside the nine window rows. The read
+port follows the five-phase schedule of the search row. In slot k of a row
+(k = 6 to 645) word k-6 of every window row is read, which holds columns
+2k-12 and 2k-11. Window row r (dy = r-4) lies in ring slot (t + r) mod 10,
+where t is the slot of image row y-4. Neighbouring window rows therefore lie
+in different banks, and the two banks read one window row each per cycle, as
+listed below with a = t div 2 and halves counted modulo 5.
+
+=====  ===========  ==============  ==============  ==============  ==============
+Phase  Window rows  t even, even    t even, odd     t odd, even     t odd, odd
+                    bank            bank            bank            bank
+=====  ===========  ==============  ==============  ==============  ==============
+0      0, 1         row 0, half a   row 1, half a   row 1, a + 1    row 0, half a
+1      2, 3         row 2, a + 1    row 3, a + 1    row 3, a + 2    row 2, a + 1
+2      4, 5         row 4, a + 2    row 5, a + 2    row 5, a + 3    row 4, a + 2
+3      6, 7         row 6, a + 3    row 7, a + 3    row 7, a + 4    row 6, a + 3
+4      8            row 8, a + 4    spare, a + 4    spare, a + 5    row 8, a + 4
+=====  ===========  ==============  ==============  ==============  ==============
+
+Both read ports are busy in every cycle of slots 6 to
+645, and the spare read of phase 4 is discarded. A word passes an address
+register, the block's output register and a held register next to the block,
+and the nine window words of slot k are complete in phase 4 of slot k+1, when
+the engines load them. The reference of each engine is the centre window row
+(dy = 0) of the other frame's stripe, delayed by six slots, which gives
+columns 2k-24 and 2k-23. No read is spent on the references.
+
+The live and previous luma rows of a census unit are six blocks of 427 x 36,
+one per row age, each holding three 12-bit pixels a word. A word is read
+once per three pixels and written back one age older, so each block takes
+one read and one write every three pixels.
 
 8. Latency
 ==========
@@ -488,24 +642,34 @@ end-of-frame datagram is derived below.
 Step                                         Time      Derivation
 ===========================================  ========  =============================================
 Take line 799 into the search domain         14.2 us   1,282 records at 90 MHz
-Search rows 792 to 799                       289.8 us  8 x 36.2 us, forward row y needs line y+7
+Search rows 792 to 799                       289.8 us  8 x 36.2 us, search row y needs line y+7
+                                                       (section 4.2)
 Engine and crossing latency                  0.3 us    four slots and the FIFO pointers
 First 640 vectors of row 794 in the framer   8.5 us    640 lookups at 75 MHz
-Rows 794 to 799 on the wire                  130.8 us  12 x 10.9 us, the fill of row 794 needs
-                                                       checked row 795 and so waits for row 799
+Rows 794 to 799 on the wire                  130.8 us  12 x 10.9 us. Pass p fills row p-1 and needs
+                                                       backward rows up to p+4, so rows 794 to 799
+                                                       come from passes 795 to 800 after row 799.
 End-of-frame datagram                        0.7 us    section 7.3
 Total                                        0.44 ms   margin 1.56 ms against 2 ms
 ===========================================  ========  =============================================
 
+The census flush of section 3 does not hold the search tail, because each
+flush line is ready before the search row that needs it. The checker's tail
+is six passes of about 1,300 cycles each, and it was measured at 107 us. This
+is less than the wire time of its twelve datagrams, so the wire sets the
+tail. With the checker's output held back at random, the full-height checker
+testbench measured at most 8,581 checker cycles (114 us) from the last pair
+of a frame to its end record.
+
 A frame closed early meets the same bound, counted from when its last line was
 due, plus the time taken to close it. A line timeout closes the frame at most
-80 us after the last header, and pad lines then enter at the search row rate,
-which is faster than the line rate. The last pad line therefore enters at most
-36.2 us after the camera's last line was due. A clock loss is declared within
-100 us, and the last line is then padded in one search row. The worst case is
-about 0.44 + 0.14 = 0.58 ms. A reply that is sent between two datagrams delays
-the next one by 0.67 us (risnjak-of Interface, section 3.6), at most 8 us over
-the twelve datagrams of the tail.
+80 us after the last header. A clock loss is declared within 20 us (section
+11.9), and the link check drains the camera FIFO in at most 14.2 us more. Pad
+lines then enter at the search row rate, which is faster than the line rate,
+so the last pad line enters at most 36.2 us after the close. The worst case is
+the timeout, about 0.44 + 0.08 + 0.04 = 0.56 ms. A reply that is sent between
+two datagrams delays the next one by 0.67 us (risnjak-of Interface, section
+3.6), at most 8 us over the twelve datagrams of the tail.
 
 9. Clocks and Resets
 ====================
@@ -518,9 +682,11 @@ The logic clock domains are listed below.
 ==========  =======  ============================================  ==================================================
 Domain      Clock    Source                                        Contents
 ==========  =======  ============================================  ==================================================
-cam_a       40 MHz   upper-left PLL, 140 MHz edge clock / 3.5      receiver A, write side of camera FIFO A
-cam_b       40 MHz   upper-right PLL, as for cam_a                 receiver B, write side of camera FIFO B
-search      90 MHz   lower-right PLL                               link check, census, stripes, engines
+cam_a       40 MHz   upper-left PLL, 140 MHz edge clock / 3.5      receiver A, write side of camera FIFO A, edge
+                                                                   counter of clock monitor A
+cam_b       40 MHz   upper-right PLL, as for cam_a                 the same for camera B
+search      90 MHz   lower-right PLL                               link check, census, stripes, engines,
+                                                                   search side of the frame store
 check       75 MHz   lower-right PLL                               checkers and hole fill
 sys         125 MHz  lower-left PLL                                frame store, framers, MAC transmit, register bank,
                                                                    frame sync, counters, clock monitors, I2C, MDIO
@@ -545,96 +711,131 @@ PLL           Input                                    VCO                 Outpu
 ============  =======================================  ==================  ===============================================
 Upper left    camera A clock, C2 (bank 7)              560 MHz             140 MHz edge clock, 40 MHz through CLKDIVF
 Upper right   camera B clock, C25 (bank 2)             560 MHz             as for camera A
-Lower left    25 MHz oscillator, W2 (bank 6)           500 MHz             125 MHz sys, 125 MHz SDRAM clock phase,
-                                                                           125 MHz RGMII transmit phase, 25 MHz cascade
+Lower left    25 MHz oscillator, W2 (bank 6)           625 MHz             125 MHz sys (/5), 125 MHz SDRAM clock at
+                                                                           180 degrees, 125 MHz RGMII transmit clock at
+                                                                           90 degrees, 25 MHz cascade (/25)
 Lower right   25 MHz cascade from the lower left       450 MHz             90 MHz search (/5), 75 MHz check (/6)
 ============  =======================================  ==================  ===============================================
+
+The lower-right PLL is held in reset until the lower-left PLL is locked,
+because its reference is not stable before. The camera PLLs are held in reset
+while the sys domain is.
 
 9.3 Reset Plan
 --------------
 
 Every domain has its own reset, asserted asynchronously and released
-synchronously after three cycles of its own clock. The sources are listed
+synchronously after three cycles of its own clock. Each unit takes a
+registered copy of its domain's reset, which lags it by two cycles at both
+edges. The camera reset goes to the receiver directly. The sources are listed
 below.
 
 ==========  ==================================================  ==================================================
 Domain      Asserted by                                         Released when
 ==========  ==================================================  ==================================================
-cam_x       reset_n, CONTROL soft-reset bit, loss of the        all sources clear, PLL locked, last monitor window
-            camera's clock (section 11.9), sys reset            in range and 1,000 words with the clock pattern
+cam_x       sys reset, CONTROL[0] or [1], loss of the           the CONTROL bit is clear and the clock monitor
+            camera's clock (section 11.9)                       finds the clock good (section 11.9)
 search      reset_n, lower-right PLL lock, CONTROL[2]           all sources clear
 check       reset_n, lower-right PLL lock, CONTROL[3]           all sources clear
 sys         reset_n, lower-left PLL lock                        all sources clear
-eth_x_rx    reset_n, PHY_CONTROL[0] of the port                 all sources clear
+eth_x_rx    sys reset                                           sys released
 ==========  ==================================================  ==================================================
 
-The word aligner and the edge counter of the clock monitor run on the camera
-word clock but are reset only by reset_n and the camera PLL's lock, so they
-keep working while the rest of the camera domain is held in reset. The
-lower-right PLL takes its reference from the lower-left one, and a loss of
-lock in the lower-left PLL also resets the search and check domains.
+The CONTROL bits for the search and check domains pass a two-stage
+synchronizer first. A camera domain's reset follows the clock monitor's
+camera-down level, which is registered in the sys domain. A loss of lock in
+the lower-left PLL also drops the lock of the lower-right PLL, so a sys reset
+always comes with resets of the search, check, camera and Ethernet receive
+domains (section 12.4).
 
-No port accepts a transfer while the logic behind it is in reset. A FIFO
-whose sides are in different domains is held in reset while either side is,
-and leaves reset only after both sides have been reset, so a side whose clock
-has stopped keeps the FIFO empty to its reader and full to its writer. A port
-accepts transfers from the first cycle in which both of its sides are out of
-reset, and a transfer offered before that is refused as described for that
-port. Section 12 gives what a reset of one domain alone does to the frames in
+The edge counter of the clock monitor runs on the camera word clock and is
+cleared only by the sys reset, so it keeps counting while the camera domain
+is held in reset. The word aligner belongs to the receiver and restarts with
+the camera domain. After every lock of a camera PLL the clock monitor stops
+the edge clock, releases the word-clock divider and the deserializers from
+reset and restarts the edge clock, 64 sys cycles in all, so that the word
+clock and every deserializer start on the same edge.
+
+No port accepts a transfer while the logic behind it is in reset. Each side
+of an asynchronous FIFO stretches its own reset by 32 of its cycles and sees
+the other side's reset through two stages, while the pointers cross through
+four. The FIFO refuses writes (full) and shows nothing to read (empty) while
+either side is held, and it is empty when both holds end. A port therefore
+accepts transfers from the first cycle after both holds have ended and been
+seen. A write refused in that time is lost, and the writer acts as described
+for that port. Both clocks of an asynchronous FIFO must run for its reset to
+complete.
+
+The camera FIFO differs. Its write pointers are cleared by the sys reset
+only. A camera reset drops the line that is not yet published, and a search
+reset empties the FIFO by moving its read pointer to the last published line.
+Section 12 gives what a reset of one domain alone does to the frames in
 flight.
 
 10. Clock Crossings
 ===================
 
-All multi-bit data crosses in asynchronous FIFOs with Gray-coded pointers.
-Configuration is held in sys registers and copied by each domain at its own
-frame boundary, so a register access never waits on another domain. The routed
-delay of every crossing path, from its launching flop to the first
-synchronizer flop, is bounded by the shorter of the two clock periods. Every
-crossing is listed below (x stands for camera A and B).
+All multi-bit data crosses in FIFOs with Gray-coded pointers, or as a
+quasi-static word that a toggle handshake copies whole. Configuration is held
+in sys registers and copied by each domain at its own frame boundary, so a
+register access never waits on another domain. The routed delay of every
+crossing path, from its launching flop to the first synchronizer flop, is
+bounded by the shorter of the two clock periods. Every crossing is listed
+below (x stands for camera A and B).
 
 ==  ================  ================  =============================================  ==============================================  =======
 No  From              To                Content                                        Method                                          Bound
 ==  ================  ================  =============================================  ==============================================  =======
-1   cam_x             search            line records                                   camera FIFO, write pointer published at         11.1 ns
-                                                                                       each LINE_END
-2   search            sys               current luma, camera x                         async FIFO 1,024 x 36                           8.0 ns
-3   sys               search            previous luma, camera x                        async FIFO 1,024 x 36                           8.0 ns
-4   search            sys               previous-line read request (line, parity),     request FIFO in the frame store, two entries    8.0 ns
-                                        issued on the stripe credit
+1   cam_x             search            line records                                   camera FIFO 2,048 x 18, commit pointer          11.1 ns
+                                                                                       published at each LINE_END or EVENT
+2   search            sys               current luma, camera x                         async FIFO 512 x 33                             8.0 ns
+3   sys               search            previous luma, camera x                        async FIFO 512 x 32                             8.0 ns
+4   search            sys               previous-line read request (line, parity)      async FIFO 4 x 11 in the frame store            8.0 ns
 5   search            check             pairs, rows and frame records, camera x        async FIFO 1,024 x 36                           11.1 ns
 6   check             sys               vector words and frame records, camera x       async FIFO 1,024 x 36 in the framer             8.0 ns
-7   eth_x_rx          sys               register commands                              async FIFO of whole commands                    8.0 ns
-8   sys               check             THRESHOLD, FILL_MIN                            config_cdc, copied at the checker frame start   8.0 ns
-9   sys               search            frame-sync count                               gray_sync (steps by one), held while sys is     8.0 ns
-                                                                                       in reset
-10  search            sys               link state, clean count, offset                config_cdc, never torn                          8.0 ns
-11  cam_x             sys               receiver events (CRC, length or code,          pulse_sync, one toggle per event                8.0 ns
-                                        stray run, timeout)
-12  search            sys               link-check events (tag, sequence, missed)      pulse_sync, at most one event per line          8.0 ns
-13  cam_x             sys               word-clock edge count                          4-bit Gray counter outside the camera reset,    8.0 ns
-                                                                                       sampled every sys cycle, summed per 10 us
-14  cam_x             sys               PLL lock, clock-pattern flag                   sync_bit                                        8.0 ns
-15  sys               cam_x, search,    soft resets and clock-loss reset               reset_sync in the destination                   8.0 ns
-                      check, eth_x_rx
-16  search, check,    search, check     reset state of the other domain, for frame     sync_bit                                        8.0 ns
-    sys                                 closure and RECOVERING
+7   eth_x_rx          sys               register commands                              one held command, toggle handshake with three   8.0 ns
+                                                                                       stages each way
+8   sys               eth_x_rx          port MAC and IP for the command filter         config_cdc                                      8.0 ns
+9   sys               check             THRESHOLD, FILL_MIN                            config_cdc, copied at the checker frame start   8.0 ns
+10  sys               search            frame-sync count                               gray_sync (steps by one)                        8.0 ns
+11  search            sys               link state, clean count, offset                config_cdc, never torn                          8.0 ns
+12  cam_x             sys               receiver events (CRC, length or code, stray    pulse_sync, one toggle per event                8.0 ns
+                                        run, timeout)
+13  search            sys               link-check events (good, flagged, tag,         pulse_sync, at most one event per line          8.0 ns
+                                        sequence, missed)
+14  eth_x_rx          sys               receive events (good frame, error)             pulse_sync                                      8.0 ns
+15  cam_x             sys               word-clock edge count                          12-bit Gray counter outside the camera reset,   8.0 ns
+                                                                                       sampled every sys cycle, differenced per 10 us
+16  cam_x             sys               PLL lock, pattern-lost flag                    sync_bit, two stages                            8.0 ns
+17  sys               search            camera down, clock lost, store ready           sync_bit, two stages                            8.0 ns
+18  check             search            reset of the check domain                      pulse_sync of its rising edge                   11.1 ns
+19  sys               cam_x, search,    soft resets, camera down, sys reset            reset_sync in the destination, after a          8.0 ns
+                      check, eth_x_rx                                                  sync_bit for CONTROL[2] and [3]
+20  sys               cam_x             PLL reset, edge-clock stop, deserializer       asynchronous controls of the clock              8.0 ns
+                                        reset                                          primitives, changed while the edge clock is
+                                                                                       stopped
+21  search, check,    search, check,    reset state of the far side of each FIFO       sync_bit inside async_fifo                      8.0 ns
+    sys               sys
+22  cam_x, PLLs       sys               PLL lock bits of STATUS                        read into the reply register without a          8.0 ns
+                                                                                       synchronizer
 ==  ================  ================  =============================================  ==============================================  =======
 
-Crossing 11 counts every event even at one per word, because a 40 MHz event
-level lasts more than three sys cycles. Crossing 12 never merges two events,
-because the search domain raises at most one event per line. The search and
-check clocks come from one VCO but are treated as asynchronous.
+Crossing 12 counts every event even at one per word, because a 40 MHz event
+level lasts more than three sys cycles. Crossing 13 never merges two events,
+because the search domain raises at most one event per line. A pulse that
+arrives while its destination is in reset is lost. The search and check
+clocks come from one VCO but are treated as asynchronous.
 
-Every wait on another domain or on an outside device is bounded. The
-link check waits for a line at most 3,200 words (section 11.7), and a stopped
+Every wait on another domain or on an outside device is bounded. The link
+check waits for a line at most 3,200 words (section 11.7), and a stopped
 camera clock ends the wait through the clock monitor (section 11.9). The
-search waits for a previous-frame line only while sys is out of reset, and the
-arbiter serves every line within one line period (section 7.2). The checker
-waits on the framer only while the framer's side is out of reset, and the wire
-drains a row in 21.8 us. The framer waits for a datagram's vectors only while
-the check domain is out of reset. The I2C master waits on a stretched clock at
-most 1 ms (risnjak-of Interface, section 6.1).
+search waits for a previous-frame line only while the frame store is ready,
+and the controller serves every line within one line period (section 7.2).
+The checker waits on the framer only while the framer's side is out of reset,
+and the wire drains a row in 21.8 us. The framer waits for a datagram's
+vectors only while the check domain is out of reset. The I2C master waits at
+most 1 ms on each stretch of SCL by a head (risnjak-of Interface, section
+6.1).
 
 11. Link Errors and Recovery
 ============================
@@ -647,7 +848,8 @@ DISCARD. It keeps the flag RECOVERING with a clean-frame count of 0 to 3, the
 offset, and the expected tag of the open frame. Every frame record carries a
 status byte with the bits ERROR, CLOCK_LOST, RECOVERING, UNPAIRED, ABORTED
 and MISSED, whose positions are given in the risnjak-of Interface, section
-3.4. A frame is good when its final status is 0.
+3.4. A frame is good when its final status is 0. After a reset of the search
+domain the link check is in DISCARD with RECOVERING set and the offset at 0.
 
 The scheme detects a fault locally and recovers from it without resetting
 the camera head, as proposed in Ideas for Error Detection and Recovery in
@@ -657,32 +859,47 @@ error-recovery scheme".
 11.2 Frame Start, Frame Number and Expected Tag
 -----------------------------------------------
 
-A frame start is a good line 0. It is accepted when its tag equals the
-expected tag, the previous frame is fully closed (including its padding), no
-frame start has been accepted in the current sync period and the frame store
-is ready. At an accepted frame start the expected tag is latched, and every
-line of that frame is compared with the latched tag, even lines that arrive
-after the next step of the count. The frame number is the
-value of the frame-sync count at the accepted frame start and names the sync
-period of the frame.
+A frame start is the LINE_START record of line 0. The link check judges it
+when it reads the record, which is after the whole line has been published.
+It is accepted when all of the following hold:
+
+- its tag equals the expected tag, or the offset is learned from it
+  (section 11.4),
+- no frame is open in the link check, including its padding,
+- the camera domain is not held down (section 11.9),
+- no frame start has been accepted in the current sync period.
+
+At an accepted frame start the expected tag is latched, and every line of
+that frame is compared with the latched tag, even lines that arrive after the
+next step of the count. The frame number is the value of the frame-sync count
+at the accepted frame start and names the sync period of the frame. The frame
+start is judged before the line's LINE_END is read, so a line 0 that then
+fails its length, code or CRC check closes the accepted frame with ERROR.
+
+The frame store is not among the conditions. It is ready 0.2 ms after a sys
+reset (section 6.1), while the first frame-sync pulse comes a full sync
+period after the same reset, so no head starts a frame before the store is
+ready.
 
 11.3 Line Errors and Discard
 ----------------------------
 
-Each of the following is a line error:
+Each of the following is a line error of an open frame:
 
-- a line that is not good (length, code or CRC),
-- a tag that differs from the latched tag,
-- a line number that is not the previous one plus 1, or is H or more,
-- a line 0 while a frame is open,
-- a line timeout (section 11.7),
-- in UP with no frame open, a good line that is not an acceptable frame start.
+- a LINE_END that is not good (length, code or CRC),
+- a LINE_START whose tag differs from the latched tag,
+- a LINE_START whose line number is not the previous one plus 1, which
+  covers a number of H or more and a line 0 while the frame is open,
+- a line-timeout EVENT (section 11.7).
 
-On a line error the open frame is closed with ERROR and padded (section 11.8),
-the camera enters DISCARD, RECOVERING is set and the clean count restarts. In
-DISCARD every record is dropped until a frame start is accepted. Discarding
-until the tags agree at a frame start follows Ideas for Error Detection and
-Recovery in ATLAS Readout Systems, section "Comments on implementation".
+In UP with no frame open, every LINE_START that is not an accepted frame
+start is a line error as well, with no frame to close. On a line error the
+open frame is closed with ERROR and padded (section 11.8), the camera enters
+DISCARD, RECOVERING is set and the clean count restarts. In DISCARD every
+record is dropped until a frame start is accepted. Discarding until the tags
+agree at a frame start follows Ideas for Error Detection and Recovery in
+ATLAS Readout Systems, section "Comments on implementation". Which counter
+each error increments is given in the risnjak-of Interface, section 4.2.
 
 11.4 Offset Learning
 --------------------
@@ -691,12 +908,15 @@ A head that missed a sync pulse, or a unit reset while the heads kept
 running, leaves the head's tag at a constant distance from the count, and
 without learning the tags would never agree again. In DISCARD a frame start
 whose tag equals count[3:0] + offset is accepted, subject to the other
-conditions of section 11.2. Otherwise the difference
-d = tag - count[3:0] (modulo 16) is recorded with the count. When the
-previous recorded frame start was at count - 1 with the same d, the offset
-becomes d and this frame start is accepted. A frame start that caused the
-entry into DISCARD is the first recorded one, and a frame start that arrives
-while a frame is padded is recorded but not accepted.
+conditions of section 11.2. Any other line 0 that the link check reads while
+no frame is open and the camera is not held down, or while a frame is padded,
+is recorded with its difference d = tag - count[3:0] (modulo 16) and the
+count. When the previous recorded
+line 0 was at count - 1 with the same d, the offset becomes d and this frame
+start is accepted. The line 0 that moves an idle link from UP to DISCARD is
+the first recorded one. A line 0 that arrives while a frame is padded is
+recorded but not accepted, and a line 0 that closes an open frame with a
+sequence error is not recorded.
 
 Two successive frame starts are needed because a 4-bit tag agrees by chance
 once in 16 frames. An offset register and a match on consecutive low-order
@@ -707,20 +927,24 @@ section "Comments on implementation", and DCC2 Specification, section
 11.5 Clean Frames, RECOVERING and UNPAIRED
 ------------------------------------------
 
-A clean frame is an accepted frame that closes without ERROR, CLOCK_LOST or
-ABORTED. RECOVERING is set at power-up, by a line error, a missed frame, a
-clock loss and a reset of the search, check or sys domain, and each of these
-restarts the clean count. It is cleared when the clean count reaches 3 at a
-frame close. The RECOVERING bit of a status byte is set when the flag was set
-at any time from the frame start to the frame close, so exactly three clean
-frames after an error carry RECOVERING. Clearing the flag only after several
-clean events follows Ideas for Error Detection and Recovery in ATLAS Readout
-Systems, section "Comments on implementation".
+A clean frame is an accepted frame that the link check closes without ERROR
+or CLOCK_LOST. RECOVERING is set after a reset of the search domain, by a line
+error, a missed frame, a clock loss or camera reset, and a reset of the check
+domain, and each of these restarts the clean count. A sys reset resets the
+search domain as well. The flag is cleared when the clean count reaches 3 at
+a frame close. The RECOVERING bit of a status byte is set when the flag was
+set at the frame start or at the frame close. The flag is cleared only at a
+frame close, so this is the same as at any time from the frame start to its
+close, and exactly three clean frames after an error carry RECOVERING.
+Clearing the flag only after several clean events follows Ideas for Error
+Detection and Recovery in ATLAS Readout Systems, section "Comments on
+implementation".
 
 UNPAIRED is set for a frame when the frame store does not hold its immediate
 predecessor. This is the case when the previous accepted frame did not close
 clean or its frame number is not this frame number minus 1, and for the first
-frame after a reset.
+frame after a reset of the search domain. A reset of the check domain leaves
+the frame store intact and does not set UNPAIRED.
 
 11.6 Missed Frames
 ------------------
@@ -728,13 +952,14 @@ frame after a reset.
 A sync period without an accepted frame start is a link error. At each step of
 the frame-sync count, if no frame start was accepted since the previous step,
 MISSED_FRAMES increments, RECOVERING is set and the clean count restarts. A
-MISSED record with the number of the missed period goes down the pipe and
-becomes an end-of-frame datagram with status MISSED and no rows, and the next
-frame is UNPAIRED. The record also carries CLOCK_LOST when the camera's clock
-was lost during the period. With section 11.2 every sync period yields exactly
-one end-of-frame datagram per camera, in frame-number order, except across a
-domain reset (section 12). The first step after a reset of the search or sys
-domain does not count.
+MISSED record with the number of the missed period goes down the pipe once no
+frame is open in the link check. It becomes an end-of-frame datagram with
+MISSED and RECOVERING set and no rows, and the next frame is UNPAIRED. The
+record also carries CLOCK_LOST when the camera's clock was lost during the
+period. With section 11.2 every sync period yields exactly one end-of-frame
+datagram per camera, in frame-number order, except across a domain reset
+(section 12). The first step after a reset of the search domain does not
+count.
 
 11.7 Line Timeout
 -----------------
@@ -742,33 +967,45 @@ domain does not count.
 While a frame is open, the next line must begin within two line periods
 (3,200 words) of the previous header. Otherwise the receiver writes a
 line-timeout EVENT, and the link check closes the frame with ERROR and pads
-it. The receiver counts the words, and a frame is open for it from a header
-with a line number below H-1 to the next header. A frame start that arrives
-while the frame is padded is not accepted. Section 8 shows that a timed-out
-frame finishes within 2 ms of when its last line was due.
+it. The receiver counts the words that it parses, and a frame is open for it
+from a header with a line number below H-1 to the next header. The timeout is
+judged whatever the link state, and an EVENT read while no frame is open is
+ignored. A frame start that arrives while the frame is padded is not
+accepted. Section 8 shows that a timed-out frame finishes within 2 ms of when
+its last line was due.
 
 11.8 Padding and End-of-Frame Record
 ------------------------------------
 
 Every frame is closed in order by an end-of-frame record, which travels with
 the line records through the search, the checker and the framer and becomes
-the end-of-frame datagram. It carries the frame's final status. A frame that
-is closed early by a line error, a line timeout, a camera reset or a clock
-loss is completed by pad lines for its remaining line numbers, beginning with
-the first line that failed or did not arrive. A pad line has every pixel 0 and
-the pad flag. Pad lines are generated as fast as the stripe buffer takes them,
-and records that arrive from the camera meanwhile are read and dropped at
-once. Pad rows are sent like other rows. The frame therefore always finishes
-in time, and a frame already closed as good always completes. Padding a
-missing fragment with an empty block follows DCC2 Specification, section
-"Resynchronization Logic", and closing every event with a trailer follows its
-section "Operational Summary".
+the end-of-frame datagram. Its final status is the frame's start flags
+(RECOVERING, UNPAIRED), the close status (ERROR, CLOCK_LOST) and RECOVERING
+when the flag is set at the close.
 
-A frame cut by a domain reset is closed with ABORTED instead and is not
-padded. Its rows that were not delivered are not sent, and its end-of-frame
-datagram gives the number of rows sent. Padding such a frame would put up to
-800 rows, 17.4 ms of Ethernet time (section 7.3), in front of the next frame
-and break its 2 ms deadline.
+A frame that is closed early by a line error, a line timeout, a camera reset
+or a clock loss is completed by pad lines. A line whose LINE_END reports an
+error keeps the pixels that the link check has already passed on, its missing
+pixels are sent as 0, and it is not a pad line. Pad lines then follow for
+every remaining line number. After a tag or sequence error, a timeout or a
+loss they begin with the line that was due. A pad line has every pixel 0 and
+the pad flag. Pad lines are generated as fast as the search takes them
+(section 6.3), and records that arrive from the camera meanwhile are read and
+dropped at once. Pad rows are sent like other rows. The frame therefore
+always finishes in time, and a frame already closed as good always completes.
+Padding a missing fragment with an empty block follows DCC2 Specification,
+section "Resynchronization Logic", and closing every event with a trailer
+follows its section "Operational Summary".
+
+A frame cut by a reset of the search or check domain is closed with ABORTED
+instead and is not padded. After a search reset the checker closes its open
+frame when its input FIFO shows the reset, or when a frame start arrives while
+a frame is open. After a check reset the framer closes its open frame when its
+input FIFO shows the reset. The end-of-frame datagram of an ABORTED frame
+carries the flags of its frame start with ABORTED added, and it gives the
+number of rows sent. Rows that were not delivered are not sent. Padding such a
+frame would put up to 800 rows, 17.4 ms of Ethernet time (section 7.3), in
+front of the next frame and break its 2 ms deadline.
 
 11.9 Clock Loss
 ---------------
@@ -777,21 +1014,31 @@ Clock loss is judged in the sys domain from the camera word clock itself,
 because a PLL that loses its reference keeps running at a wrong rate. A
 camera is declared lost when any of the following holds:
 
-- a 10 us window (1,250 sys cycles) counts a number of word-clock edges
+- a window of 1,250 sys cycles (10 us) counts a number of word-clock edges
   outside 396 to 404 (400 plus or minus 1%),
-- the camera PLL drops lock,
-- the aligned framing lane shows a pattern other than 1100011 in 16 successive
-  words.
+- the camera PLL's lock, seen through two stages, is low,
+- the receiver reports the framing pattern lost. It does so after 16
+  successive aligned words without 1100011, or after 15 slips during
+  alignment without three successive matches.
 
-Loss is declared within 100 us, well inside the required 1 ms. It asserts the
-camera domain's reset and increments CLOCK_LOSSES. Camera FIFO writes stop,
-and the FIFO keeps its contents and its write pointer. The search domain
-drains the complete lines, and only then is the FIFO reset. If a frame is
-open, the search side then inserts a clock-lost EVENT, and the link check
-closes the frame with CLOCK_LOST, pads it and enters DISCARD. A partial line
-is lost with the FIFO reset and padded. A frame whose last line was complete
-before the loss closes as good. The camera domain is released as given in
-section 9.3, and the link recovers through DISCARD.
+A stopped clock is declared lost within two windows (20 us), well inside the
+required 1 ms. The loss increments CLOCK_LOSSES and holds the camera domain in
+reset. The receiver stops, and the camera FIFO drops the line that was not yet
+published and keeps the published lines. The link check reads the published
+lines as usual. Once it has seen the camera down for 15 cycles and found the
+FIFO empty, it closes an open frame with CLOCK_LOST, pads it and enters
+DISCARD. A frame whose last line was published before the loss therefore
+closes as good. A frame that is already being padded takes CLOCK_LOST in
+addition. A camera reset by its CONTROL bit takes the same path and closes
+the frame with ERROR instead.
+
+The camera domain is released once the windows with the PLL locked add up to
+1,000 word-clock edges, which takes three successive good windows (30 us). A
+bad window or a loss of lock restarts the sum. The receiver then realigns
+(section 2.1), and the link recovers through DISCARD. The framing pattern is
+not judged while the domain is held, so a link that has its clock but no
+framing pattern is released, declared lost and counted again every 30 to
+40 us.
 
 11.10 Counters
 --------------
@@ -808,28 +1055,35 @@ This section gives what a reset of one clock domain alone does. The other
 domains keep running, and the rules of section 9.3 apply to every port. A
 reset of a data domain leaves the registers unchanged, as for the data-path
 resynchronization of DCC2 Specification, section "TTC Broadcast Commands".
+The sys domain cannot be reset alone (section 12.4).
 
 12.1 Camera Domain
 ------------------
 
-A camera domain is reset by its CONTROL bit or by a clock loss. The receiver
-stops writing at once, and the search domain drains the complete lines of the
-camera FIFO before the FIFO is reset, as for a clock loss (section 11.9). The
-open frame is then closed with ERROR after a soft reset, or with CLOCK_LOST
-after a clock loss, and padded, and the camera enters DISCARD. After release
-the receiver realigns and the link recovers through DISCARD. The other camera
-is not affected.
+A camera domain is reset by its CONTROL bit or by a clock loss, and it is held
+while the bit is set or the clock is not yet good. The receiver stops at once,
+and the link check reads the published lines before it closes the open frame,
+with ERROR after a soft reset or CLOCK_LOST after a clock loss (section 11.9).
+The frame is padded and the camera enters DISCARD. While the domain is held,
+the link state is 3. After release the receiver realigns and the link
+recovers through DISCARD. A soft reset is not counted in CLOCK_LOSSES. The
+other camera is not affected.
 
 12.2 Search Domain
 ------------------
 
-The link checks, the census, the stripes and the engines of both cameras
-restart. The camera FIFOs and the frame-store ports of the search side refuse
-transfers, and the receivers' lines are dropped. The checker closes each frame
-that it has open with ABORTED, and the framer sends its end-of-frame datagram
-with the number of rows sent. After release each camera is in DISCARD with
-RECOVERING set and its offset at 0, and its next accepted frame is UNPAIRED.
-The first step of the count after release does not count as a missed frame.
+The link checks, the census units, the stripes, the engines and the search
+side of the frame store restart for both cameras. While the domain is held,
+the camera FIFOs drop every published line, and the receivers go on checking
+and counting. The FIFOs of the frame store show the reset, so the controller
+drops the lines being written and read, and refresh continues. The checker
+closes the frame it has open with ABORTED, and the framer sends that frame's
+end-of-frame datagram with the rows sent. While the domain is held, LINK_STATE
+reads 0, except that bits [1:0] read 3 when the camera's clock is lost.
+
+After release each camera is in DISCARD with RECOVERING set and its offset
+at 0, and its next accepted frame is UNPAIRED. The first step of the count
+after release does not count as a missed frame.
 
 12.3 Check Domain
 -----------------
@@ -837,42 +1091,43 @@ The first step of the count after release does not count as a missed frame.
 The check domain holds the checkers of both cameras. Its input FIFOs refuse
 the search's entries, which are dropped, and the search continues at the
 camera's pace. The framer of each camera closes the frame it has open with
-ABORTED and sends its end-of-frame datagram with the number of rows sent.
-RECOVERING is set on both cameras and the clean counts restart. After release
-each checker drops entries up to the next frame start and restarts there. A
-frame whose start reached neither the checker nor the framer produces no
-datagram, and the gap in frame numbers shows it.
+ABORTED when its input FIFO shows the reset, and it sends the end-of-frame
+datagram with the rows sent. RECOVERING is set on both cameras and the clean
+counts restart. After release each checker drops entries, MISSED records
+included, up to the next frame start and restarts there. A frame or missed
+period whose record reached neither the checker nor the framer produces no
+datagram, and the gap in frame numbers shows it. UNPAIRED of the next frame
+follows section 11.5.
 
 12.4 Sys Domain
 ---------------
 
-The registers return to their reset values, and the counters to 0. The
-frame-sync pins stay low, the count restarts at 0, and the first pulse comes
-one SYNC_PERIOD after release. The frame store reinitializes the SDRAM, and
-its contents are lost. The framers and MACs stop. A datagram in transmission
-is cut and shows as a frame with a bad FCS, and commands that arrive are
-dropped without reply. Each link check closes its open frame with ABORTED and
-without padding, the search drops the rest of that frame, and RECOVERING is
-set. The checkers' output is dropped while the framers are in reset, and the
-checkers keep pace with the search. The link check ignores the count while
-sys is in reset and treats the restart of the count as a new start, for which
-no missed frame is counted. The restarted count no longer matches the heads'
-tags, and the offset is relearned as in section 11.4. The first frame after
-release is UNPAIRED, and the framer sends nothing before the first frame
-start that reaches it.
+The sys domain is reset by reset_n or by a loss of lock in the lower-left
+PLL. Both also reset the search and check domains (section 9.3), and the
+clock monitors restart with the camera clocks lost, so a sys reset restarts
+the whole unit. The registers return to their reset values, and the counters
+to 0. The frame-sync pins stay low, the count restarts at 0, and the first
+pulse comes one SYNC_PERIOD after release. The frame store reinitializes the
+SDRAM, and its contents are lost. The PHYs are held in reset and the
+transmitters stop. A datagram in transmission is cut and shows as a frame
+with a bad FCS, and the frames in flight send no further datagram. Commands
+that arrive are dropped without reply.
 
-The clock monitors belong to the sys domain and restart with the camera
-clocks not yet good. A sys reset therefore also holds both camera domains in
-reset until their monitors find the clocks good again, one window and 1,000
-words (about 35 us) after release. This counts as no clock loss, and the
-frames in flight are already closed with ABORTED.
+The camera PLLs restart with the sys domain. Each camera domain is released
+when its clock monitor finds the clock good, which is three good windows after
+the first complete window, about 40 us after release once the PLL is locked.
+Each link check starts in DISCARD with RECOVERING set, and its first frame is
+UNPAIRED. The restarted count no longer matches tags of heads that kept
+running, and the offset is then relearned as in section 11.4. The framer sends
+nothing before the first frame start that reaches it.
 
 12.5 Ethernet Receive Domain
 ----------------------------
 
-A frame in reception is dropped. The command FIFO holds whole commands only,
-so no partial command reaches the register bank. Transmission on the port and
-the other port are not affected.
+The receive domain of a port is reset only with the sys domain. A frame in
+reception is then dropped, and a command that is held for the register bank
+is lost without reply. PHY_CONTROL resets the PHY but not this domain
+(risnjak-of Interface, section 6.3).
 
 13. Protocol Models
 ===================
@@ -917,6 +1172,12 @@ CREDIT_BEFORE_READ   A previous-frame line is requested only when its        A r
                      stripe slot is free (section 6.3).                      that the search still uses.
 ===================  ======================================================  =====================================
 
+The controller applies WHOLE_LINE_ONLY to each burst of eight words rather
+than to a whole line (section 6.2). A write burst starts only when its words
+are queued and a read burst only when the read FIFO has room for it, which
+keeps the property that the model checks, that no engine holds the bus while
+its FIFO stalls it.
+
 The model also decided that the pairing check belongs to the request, not to
 the frame open when the response arrives, because the reads of a frame's last
 lines can still be outstanding when the next frame starts. DRAIN_BEFORE_START
@@ -957,10 +1218,18 @@ GATE_ON_OLDEST_LOOKUP   The ring writer is gated by the oldest row still   The i
                                                                            and the writer overwrites that bank.
 ======================  =================================================  =====================================
 
-Each counterexample is a directed case in the checker testbench: frame
-heights that are not a multiple of ten, the last lookup of a row reaching
-back four rows at the moment the writer starts a new row, and output
-back-pressure during the frame tail.
+In the checker the check of row p and the hole fill of row p-1 run in one
+pass over the columns, so CHECK_WAITS_FOR_FILL holds by construction. The
+ring rows of a pass are released only when its lookup pipeline is empty,
+which is GATE_ON_OLDEST_LOOKUP, and the ring writer waits while six closed
+rows are ahead of the pass (risnjak-of Interface, section 5).
+
+The checker testbench runs the situations of these counterexamples: frames
+of 12 rows (not a multiple of the ring), pans with dy = -4 and +4 at full
+ring occupancy, and output back-pressure long enough to hold the input at the
+ring limit during the frame tail. The design keeps one more backward row (11)
+and forward row (7) than the rule requires, so a burst of input can run one
+row further ahead of the check.
 
 13.3 What the Models Leave Out
 ------------------------------
@@ -979,8 +1248,16 @@ valid-pixel count to each frame, on the same pins and clocks. The margin is
 the second least cost over the other valid candidates minus the best cost,
 saturated to 31, and 16 when only one candidate is valid. It fills bits
 15:11 of the vector word and travels as a 5-bit field with the forward vector.
-The valid-pixel count of a frame is the number of output vectors whose state
-is checked or filled, and it is sent in the end-of-frame datagram. The
-forward rows of the checker grow to 14 bits, which no single EBR shape holds
-for 1,280 entries, so the checker grows to about 26 EBR and each engine to
-about 5,700 LUTs.
+The engines already compute it behind the parameter MARGIN_ENABLE, which is 0
+in this release, and the search-to-checker entry already has its field. The
+valid-pixel count of a frame is the number of output vectors whose state is
+checked or filled, and it is sent in the end-of-frame datagram. The forward
+rows and checked-map rows of the checker grow to 14 bits, which no single EBR
+shape holds for 1,280 entries. The forward rows then take nine 1,024 x 18
+blocks instead of five, the checked-map rows two more, and the checker grows
+to about 26 EBR. This estimate has not been synthesized yet.
+
+One engine synthesized alone (synth_ecp5) maps to 3,925 LUT4 and 501 CCU2C in
+this release, 4,927 LUT4 cells with two cells to each CCU2C. With
+MARGIN_ENABLE set it maps to 4,941 LUT4 and 601 CCU2C, 6,143 cells, which is
+2.4% over the engine budget of 6,000 LUTs.

@@ -46,11 +46,26 @@ module camera_path #(
     output wire [35:0] flow_data,
     input  wire        flow_ready,
 
+    // Link clocks, brought out so that their constraints find them by name
+    output wire        edge_clock,
+    output wire        word_clock,
+
     // Status, system domain
     output wire        pll_lock,
     output wire [7:0]  events,          // clock, missed, timeout, sequence, tag, crc, flagged, good
     output wire [12:0] link_state
 );
+
+    // ========================================================================
+    // Reset copies
+    // ========================================================================
+    wire sys_reset;
+    wire search_reset;
+    wire check_reset_local;
+
+    reset_pipe sys_copy    (.clk(clk_sys),    .rst_in(sys_rst),    .rst(sys_reset));
+    reset_pipe search_copy (.clk(clk_search), .rst_in(search_rst), .rst(search_reset));
+    reset_pipe check_copy  (.clk(clk_check),  .rst_in(check_rst),  .rst(check_reset_local));
 
     // ========================================================================
     // Link PHY and clock monitor
@@ -73,13 +88,16 @@ module camera_path #(
     /* verilator lint_on SYNCASYNCNET */
     wire [2:0]  link_events;        // timeout, sequence, crc; camera domain
 
+    assign word_clock = word_clk;
+
     camera_phy phy (
         .clk_pin    (clk_pin),
         .data_pin   (data_pin),
-        .pll_reset  (sys_rst),
+        .pll_reset  (sys_reset),
         .phy_stop   (phy_stop),
         .phy_reset  (phy_reset),
         .pll_lock   (pll_lock),
+        .edge_clk   (edge_clock),
         .word_clk   (word_clk),
         .align      (align),
         .clock_lane (framing_lane),
@@ -88,7 +106,7 @@ module camera_path #(
 
     clock_monitor #(.GOOD_WORDS(LOCK_WORDS)) monitor (
         .sys_clk      (clk_sys),
-        .sys_rst      (sys_rst),
+        .sys_rst      (sys_reset),
         .soft_reset   (soft_reset),
         .word_clk     (word_clk),
         .pll_lock     (pll_lock),
@@ -130,13 +148,13 @@ module camera_path #(
 
     camera_fifo record_fifo (
         .wr_clk    (word_clk),
-        .wr_init   (sys_rst),
+        .wr_init   (sys_reset),
         .wr_rst    (camera_rst),
         .wr_en     (record_valid),
         .wr_data   (record),
         .wr_commit (record_commit),
         .rd_clk    (clk_search),
-        .rd_rst    (search_rst),
+        .rd_rst    (search_reset),
         .rd_pop    (fifo_pop),
         .rd_data   (fifo_data),
         .rd_valid  (fifo_valid),
@@ -164,7 +182,7 @@ module camera_path #(
 
     link_check #(.FRAME_LINES(FRAME_LINES)) link (
         .clk                 (clk_search),
-        .rst                 (search_rst),
+        .rst                 (search_reset),
         .record_valid        (fifo_valid),
         .record              (fifo_data),
         .record_empty        (fifo_empty),
@@ -202,7 +220,7 @@ module camera_path #(
 
     search_path #(.FRAME_LINES(FRAME_LINES)) search (
         .clk           (clk_search),
-        .rst           (search_rst),
+        .rst           (search_reset),
         .frame_start   (frame_start),
         .frame_number  (frame_number),
         .frame_flags   (frame_flags),
@@ -236,13 +254,13 @@ module camera_path #(
     // ========================================================================
     checker_path #(.FRAME_LINES(FRAME_LINES)) consistency (
         .search_clk    (clk_search),
-        .search_rst    (search_rst),
+        .search_rst    (search_reset),
         .in_valid      (search_valid),
         .in_data       (search_data),
         .in_full       (),
         .overflow      (),
         .clk           (clk_check),
-        .rst           (check_rst),
+        .rst           (check_reset_local),
         .threshold     (threshold),
         .fill_min      (fill_min),
         .out_valid     (flow_valid),
@@ -263,10 +281,10 @@ module camera_path #(
         for (index = 0; index < 5; index = index + 1) begin : search_event_crossing
             pulse_sync crossing (
                 .src_clk   (clk_search),
-                .src_rst   (search_rst),
+                .src_rst   (search_reset),
                 .src_pulse (search_events[index]),
                 .dst_clk   (clk_sys),
-                .dst_rst   (sys_rst),
+                .dst_rst   (sys_reset),
                 .dst_pulse (search_events_sys[index])
             );
         end
@@ -277,7 +295,7 @@ module camera_path #(
                 .src_rst   (camera_rst),
                 .src_pulse (link_events[index]),
                 .dst_clk   (clk_sys),
-                .dst_rst   (sys_rst),
+                .dst_rst   (sys_reset),
                 .dst_pulse (link_events_sys[index])
             );
         end
@@ -298,10 +316,10 @@ module camera_path #(
 
     config_cdc #(.WIDTH(13)) link_state_crossing (
         .src_clk  (clk_search),
-        .src_rst  (search_rst),
+        .src_rst  (search_reset),
         .src_data (link_state_search),
         .dst_clk  (clk_sys),
-        .dst_rst  (sys_rst),
+        .dst_rst  (sys_reset),
         .dst_data (link_state_copy)
     );
 

@@ -96,6 +96,21 @@ module risnjak_top #(
         .check_rst         (check_rst)
     );
 
+    // Reset copies, one per unit and domain
+    wire registers_rst, sync_rst, store_sys_rst, store_search_rst;
+    wire port_a_rst, port_b_rst, port_a_check_rst, port_b_check_rst;
+    wire management_rst;
+
+    reset_pipe registers_reset    (.clk(clk_sys),    .rst_in(sys_rst),    .rst(registers_rst));
+    reset_pipe sync_reset         (.clk(clk_sys),    .rst_in(sys_rst),    .rst(sync_rst));
+    reset_pipe store_sys_reset    (.clk(clk_sys),    .rst_in(sys_rst),    .rst(store_sys_rst));
+    reset_pipe store_search_reset (.clk(clk_search), .rst_in(search_rst), .rst(store_search_rst));
+    reset_pipe port_a_reset       (.clk(clk_sys),    .rst_in(sys_rst),    .rst(port_a_rst));
+    reset_pipe port_b_reset       (.clk(clk_sys),    .rst_in(sys_rst),    .rst(port_b_rst));
+    reset_pipe port_a_check_reset (.clk(clk_check),  .rst_in(check_rst),  .rst(port_a_check_rst));
+    reset_pipe port_b_check_reset (.clk(clk_check),  .rst_in(check_rst),  .rst(port_b_check_rst));
+    reset_pipe management_reset   (.clk(clk_sys),    .rst_in(sys_rst),    .rst(management_rst));
+
     // ========================================================================
     // Register bank and frame sync
     // ========================================================================
@@ -131,7 +146,7 @@ module risnjak_top #(
 
     register_bank registers (
         .clk              (clk_sys),
-        .rst              (sys_rst),
+        .rst              (registers_rst),
         .request          (request),
         .request_write    (request_write),
         .request_address  (request_address),
@@ -167,7 +182,7 @@ module risnjak_top #(
 
     frame_sync #(.PULSE_CYCLES(SYNC_PULSE_CYCLES)) sync_generator (
         .clk         (clk_sys),
-        .rst         (sys_rst),
+        .rst         (sync_rst),
         .sync_period (sync_period),
         .fsync       (fsync),
         .sync_count  (sync_count)
@@ -201,6 +216,11 @@ module risnjak_top #(
     // A checker reset damages the frames in flight on both cameras, so it
     // raises RECOVERING on both links.
     wire check_reset_event;
+    reg  check_rst_seen;
+    wire check_rst_rise = check_rst && !check_rst_seen;
+
+    always @(posedge clk_check)
+        check_rst_seen <= check_rst;
 
     pulse_sync check_reset_crossing (
         .src_clk   (clk_check),
@@ -210,12 +230,6 @@ module risnjak_top #(
         .dst_rst   (search_rst),
         .dst_pulse (check_reset_event)
     );
-
-    reg check_rst_seen;
-    wire check_rst_rise = check_rst && !check_rst_seen;
-
-    always @(posedge clk_check)
-        check_rst_seen <= check_rst;
 
     // ========================================================================
     // Frame store
@@ -236,9 +250,9 @@ module risnjak_top #(
 
     frame_store #(.INIT_WAIT(SDRAM_INIT_CYCLES)) store (
         .sys_clk             (clk_sys),
-        .sys_rst             (sys_rst),
+        .sys_rst             (store_sys_rst),
         .search_clk          (clk_search),
-        .search_rst          (search_rst),
+        .search_rst          (store_search_rst),
         .cam_a_wr_line_start (a_wr_line_start),
         .cam_a_wr_line       (a_wr_line),
         .cam_a_wr_parity     (a_wr_parity),
@@ -295,6 +309,12 @@ module risnjak_top #(
     wire [12:0] a_link_state, b_link_state;
     wire        a_pll_lock,   b_pll_lock;
 
+    // The link clocks carry the names that the clock constraints use
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        cam_a_clk_edge, cam_a_clk_word;
+    wire        cam_b_clk_edge, cam_b_clk_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+
     camera_path #(
         .FRAME_LINES (FRAME_LINES),
         .LOCK_WORDS  (CAMERA_LOCK_WORDS)
@@ -326,6 +346,8 @@ module risnjak_top #(
         .flow_valid     (a_flow_valid),
         .flow_data      (a_flow_data),
         .flow_ready     (a_flow_ready),
+        .edge_clock     (cam_a_clk_edge),
+        .word_clock     (cam_a_clk_word),
         .pll_lock       (a_pll_lock),
         .events         (a_events),
         .link_state     (a_link_state)
@@ -362,6 +384,8 @@ module risnjak_top #(
         .flow_valid     (b_flow_valid),
         .flow_data      (b_flow_data),
         .flow_ready     (b_flow_ready),
+        .edge_clock     (cam_b_clk_edge),
+        .word_clock     (cam_b_clk_word),
         .pll_lock       (b_pll_lock),
         .events         (b_events),
         .link_state     (b_link_state)
@@ -369,7 +393,19 @@ module risnjak_top #(
 
     assign camera_events  = {b_events, a_events};
     assign link_state_sys = {b_link_state, a_link_state};
-    assign pll_locks      = {b_pll_lock, a_pll_lock, core_pll_lock, sys_pll_lock};
+    // PLL locks are asynchronous to the register bank
+    wire [3:0] lock_raw = {b_pll_lock, a_pll_lock, core_pll_lock, sys_pll_lock};
+    genvar lock_index;
+    generate
+        for (lock_index = 0; lock_index < 4; lock_index = lock_index + 1) begin : lock_crossing
+            sync_bit lock_stage (
+                .clk (clk_sys),
+                .rst (registers_rst),
+                .d   (lock_raw[lock_index]),
+                .q   (pll_locks[lock_index])
+            );
+        end
+    endgenerate
 
     // ========================================================================
     // Ethernet ports
@@ -380,13 +416,13 @@ module risnjak_top #(
 
     ethernet_port port_a (
         .check_clk       (clk_check),
-        .check_rst       (check_rst),
+        .check_rst       (port_a_check_rst),
         .in_valid        (a_flow_valid),
         .in_data         (a_flow_data),
         .in_ready        (a_flow_ready),
         .clk             (clk_sys),
         .clk_shifted     (clk_rgmii_tx),
-        .rst             (sys_rst),
+        .rst             (port_a_rst),
         .local_mac       (mac_address[47:0]),
         .local_ip        (ip_address[31:0]),
         .dest_mac        (dest_mac_address[47:0]),
@@ -413,13 +449,13 @@ module risnjak_top #(
 
     ethernet_port port_b (
         .check_clk       (clk_check),
-        .check_rst       (check_rst),
+        .check_rst       (port_b_check_rst),
         .in_valid        (b_flow_valid),
         .in_data         (b_flow_data),
         .in_ready        (b_flow_ready),
         .clk             (clk_sys),
         .clk_shifted     (clk_rgmii_tx),
-        .rst             (sys_rst),
+        .rst             (port_b_rst),
         .local_mac       (mac_address[95:48]),
         .local_ip        (ip_address[63:32]),
         .dest_mac        (dest_mac_address[95:48]),
@@ -455,7 +491,7 @@ module risnjak_top #(
 
     i2c_master #(.QUARTER_CYCLES(I2C_QUARTER)) camera_a_i2c (
         .clk       (clk_sys),
-        .rst       (sys_rst),
+        .rst       (management_rst),
         .start     (i2c_start[0]),
         .command   (i2c_command[23:0]),
         .busy      (a_i2c_busy),
@@ -469,7 +505,7 @@ module risnjak_top #(
 
     i2c_master #(.QUARTER_CYCLES(I2C_QUARTER)) camera_b_i2c (
         .clk       (clk_sys),
-        .rst       (sys_rst),
+        .rst       (management_rst),
         .start     (i2c_start[1]),
         .command   (i2c_command[55:32]),
         .busy      (b_i2c_busy),
@@ -494,7 +530,7 @@ module risnjak_top #(
 
     mdio_master phy_a_mdio (
         .clk       (clk_sys),
-        .rst       (sys_rst),
+        .rst       (management_rst),
         .start     (mdio_start[0]),
         .command   (mdio_command[31:0]),
         .busy      (a_mdio_busy),
@@ -507,7 +543,7 @@ module risnjak_top #(
 
     mdio_master phy_b_mdio (
         .clk       (clk_sys),
-        .rst       (sys_rst),
+        .rst       (management_rst),
         .start     (mdio_start[1]),
         .command   (mdio_command[63:32]),
         .busy      (b_mdio_busy),

@@ -10,6 +10,7 @@ module camera_phy (
     input  wire        phy_stop,       // edge clock stop, asynchronous
     input  wire        phy_reset,      // divider and IDDR reset, asynchronous
     output wire        pll_lock,       // asynchronous
+    output wire        edge_clk,       // 140 MHz edge clock
     output wire        word_clk,       // 40 MHz camera domain clock
     input  wire        align,          // word_clk, one-cycle slip
     output wire [6:0]  clock_lane,     // word_clk, framing lane 3, first bit in [6]
@@ -68,7 +69,6 @@ module camera_phy (
     /* verilator lint_on PINCONNECTEMPTY */
 
     // Edge clock and word clock
-    wire edge_clk;
 
     ECLKSYNCB edge_sync (
         .ECLKI (pll_clkop),

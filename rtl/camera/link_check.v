@@ -208,7 +208,7 @@ module link_check #(
             event_missed        <= 1'b0;
             event_frame_good    <= 1'b0;
             event_frame_flagged <= 1'b0;
-            link_state          <= 13'd0;
+            link_state          <= 13'd1;
         end else begin
             frame_start         <= 1'b0;
             line_start          <= 1'b0;
@@ -240,9 +240,11 @@ module link_check #(
                     if (missed_pending && !step) begin
                         frame_missed   <= 1'b1;
                         frame_number   <= missed_number;
+                        frame_status   <= 8'h20 | RECOVERING | (lost_sync ? CLOCK_LOST : 8'd0);
                         missed_pending <= 1'b0;
                     end else if (record_in && kind == KIND_LINE_START && !down_sync) begin
-                        if (number == 10'd0 && (tag == expected || learned)) begin
+                        // One frame start per sync period
+                        if (number == 10'd0 && (tag == expected || learned) && !accepted) begin
                             // accepted frame start
                             if (!link_up && tag != expected)
                                 offset <= delta;

@@ -45,7 +45,11 @@ module command_rx #(
     );
 
     // Expected bytes at fixed offsets
+    // The comparison is registered and applied to match one byte later, so
+    // the offset decode and the compare take a cycle of their own.
     reg expected_ok;
+    reg compare_valid;
+    reg compare_ok;
 
     always @(*) begin
         expected_ok = 1'b1;
@@ -91,8 +95,14 @@ module command_rx #(
             frame_done     <= 1'b0;
             frame_good     <= 1'b0;
             frame_command  <= 1'b0;
+            compare_valid  <= 1'b0;
+            compare_ok     <= 1'b1;
         end else begin
-            frame_done <= 1'b0;
+            frame_done    <= 1'b0;
+            compare_valid <= rx_valid && seen_delimiter;
+            compare_ok    <= expected_ok;
+            if (compare_valid && !compare_ok)
+                match <= 1'b0;
 
             if (rx_valid) begin
                 in_frame <= 1'b1;
@@ -112,8 +122,6 @@ module command_rx #(
                     crc <= crc_next;
                     if (offset != 16'hFFFF)
                         offset <= offset + 1'b1;
-                    if (!expected_ok)
-                        match <= 1'b0;
 
                     // Field capture
                     case (offset)
@@ -145,7 +153,8 @@ module command_rx #(
                 // End of frame
                 frame_done     <= 1'b1;
                 frame_good     <= seen_delimiter && !frame_bad && crc == FCS_RESIDUE && offset >= 16'd64;
-                frame_command  <= seen_delimiter && !frame_bad && crc == FCS_RESIDUE && offset >= 16'd58 && match;
+                frame_command  <= seen_delimiter && !frame_bad && crc == FCS_RESIDUE && offset >= 16'd58 && match &&
+                                  !(compare_valid && !compare_ok);
                 in_frame       <= 1'b0;
                 seen_delimiter <= 1'b0;
                 frame_bad      <= 1'b0;

@@ -206,8 +206,10 @@ module flow_framer (
                             second_half <= 1'b1;
                             state       <= (fifo_was_reset || reset_cut) ? WAIT_ENTRY : WAIT_HALF;
                         end else begin
-                            rows_sent <= rows_sent + 1'b1;
-                            state     <= WAIT_ENTRY;
+                            // A row cut by a reset is not counted as sent
+                            if (!(fifo_was_reset || reset_cut))
+                                rows_sent <= rows_sent + 1'b1;
+                            state <= WAIT_ENTRY;
                         end
                     end
                 end

@@ -29,6 +29,16 @@ module mac_tx (
     output reg  [7:0]  tx_data
 );
 
+    // Request fields, held from the start so a register write during a
+    // datagram changes neither its header nor its checksum
+    reg [47:0] dest_mac_held;
+    reg [47:0] source_mac_held;
+    reg [31:0] source_ip_held;
+    reg [31:0] dest_ip_held;
+    reg [15:0] source_port_held;
+    reg [15:0] dest_port_held;
+    reg [15:0] payload_length_held;
+
     localparam [2:0] IDLE     = 3'd0,
                      CHECKSUM = 3'd1,
                      PREAMBLE = 3'd2,
@@ -48,9 +58,9 @@ module mac_tx (
     reg [15:0] ip_checksum;
     reg [2:0]  checksum_step;
 
-    wire [15:0] ip_length  = payload_length + 16'd28;
-    wire [15:0] udp_length = payload_length + 16'd8;
-    wire [15:0] pad_length = (payload_length < MIN_PAYLOAD) ? MIN_PAYLOAD - payload_length : 16'd0;
+    wire [15:0] ip_length  = payload_length_held + 16'd28;
+    wire [15:0] udp_length = payload_length_held + 16'd8;
+    wire [15:0] pad_length = (payload_length_held < MIN_PAYLOAD) ? MIN_PAYLOAD - payload_length_held : 16'd0;
 
     // ------------------------------------------------------------------------
     // Header bytes
@@ -59,18 +69,18 @@ module mac_tx (
 
     always @(*) begin
         case (count[5:0])
-            6'd0:  header_byte = dest_mac[47:40];
-            6'd1:  header_byte = dest_mac[39:32];
-            6'd2:  header_byte = dest_mac[31:24];
-            6'd3:  header_byte = dest_mac[23:16];
-            6'd4:  header_byte = dest_mac[15:8];
-            6'd5:  header_byte = dest_mac[7:0];
-            6'd6:  header_byte = source_mac[47:40];
-            6'd7:  header_byte = source_mac[39:32];
-            6'd8:  header_byte = source_mac[31:24];
-            6'd9:  header_byte = source_mac[23:16];
-            6'd10: header_byte = source_mac[15:8];
-            6'd11: header_byte = source_mac[7:0];
+            6'd0:  header_byte = dest_mac_held[47:40];
+            6'd1:  header_byte = dest_mac_held[39:32];
+            6'd2:  header_byte = dest_mac_held[31:24];
+            6'd3:  header_byte = dest_mac_held[23:16];
+            6'd4:  header_byte = dest_mac_held[15:8];
+            6'd5:  header_byte = dest_mac_held[7:0];
+            6'd6:  header_byte = source_mac_held[47:40];
+            6'd7:  header_byte = source_mac_held[39:32];
+            6'd8:  header_byte = source_mac_held[31:24];
+            6'd9:  header_byte = source_mac_held[23:16];
+            6'd10: header_byte = source_mac_held[15:8];
+            6'd11: header_byte = source_mac_held[7:0];
             6'd12: header_byte = 8'h08;
             6'd13: header_byte = 8'h00;
             6'd14: header_byte = 8'h45;
@@ -85,18 +95,18 @@ module mac_tx (
             6'd23: header_byte = 8'h11;
             6'd24: header_byte = ip_checksum[15:8];
             6'd25: header_byte = ip_checksum[7:0];
-            6'd26: header_byte = source_ip[31:24];
-            6'd27: header_byte = source_ip[23:16];
-            6'd28: header_byte = source_ip[15:8];
-            6'd29: header_byte = source_ip[7:0];
-            6'd30: header_byte = dest_ip[31:24];
-            6'd31: header_byte = dest_ip[23:16];
-            6'd32: header_byte = dest_ip[15:8];
-            6'd33: header_byte = dest_ip[7:0];
-            6'd34: header_byte = source_port[15:8];
-            6'd35: header_byte = source_port[7:0];
-            6'd36: header_byte = dest_port[15:8];
-            6'd37: header_byte = dest_port[7:0];
+            6'd26: header_byte = source_ip_held[31:24];
+            6'd27: header_byte = source_ip_held[23:16];
+            6'd28: header_byte = source_ip_held[15:8];
+            6'd29: header_byte = source_ip_held[7:0];
+            6'd30: header_byte = dest_ip_held[31:24];
+            6'd31: header_byte = dest_ip_held[23:16];
+            6'd32: header_byte = dest_ip_held[15:8];
+            6'd33: header_byte = dest_ip_held[7:0];
+            6'd34: header_byte = source_port_held[15:8];
+            6'd35: header_byte = source_port_held[7:0];
+            6'd36: header_byte = dest_port_held[15:8];
+            6'd37: header_byte = dest_port_held[7:0];
             6'd38: header_byte = udp_length[15:8];
             6'd39: header_byte = udp_length[7:0];
             default: header_byte = 8'h00;
@@ -148,6 +158,13 @@ module mac_tx (
                 IDLE: begin
                     tx_valid <= 1'b0;
                     if (start) begin
+                        dest_mac_held       <= dest_mac;
+                        source_mac_held     <= source_mac;
+                        source_ip_held      <= source_ip;
+                        dest_ip_held        <= dest_ip;
+                        source_port_held    <= source_port;
+                        dest_port_held      <= dest_port;
+                        payload_length_held <= payload_length;
                         busy          <= 1'b1;
                         state         <= CHECKSUM;
                         checksum_step <= 3'd0;
@@ -161,8 +178,8 @@ module mac_tx (
                     case (checksum_step)
                         3'd0: checksum_sum <= checksum_sum + {4'd0, ip_length};
                         3'd1: checksum_sum <= checksum_sum + {4'd0, identification};
-                        3'd2: checksum_sum <= checksum_sum + {4'd0, source_ip[31:16]} + {4'd0, source_ip[15:0]};
-                        3'd3: checksum_sum <= checksum_sum + {4'd0, dest_ip[31:16]} + {4'd0, dest_ip[15:0]};
+                        3'd2: checksum_sum <= checksum_sum + {4'd0, source_ip_held[31:16]} + {4'd0, source_ip_held[15:0]};
+                        3'd3: checksum_sum <= checksum_sum + {4'd0, dest_ip_held[31:16]} + {4'd0, dest_ip_held[15:0]};
                         3'd4: checksum_sum <= {4'd0, checksum_sum[15:0]} + {16'd0, checksum_sum[19:16]};
                         3'd5: checksum_sum <= {4'd0, checksum_sum[15:0]} + {16'd0, checksum_sum[19:16]};
                         default: begin
@@ -198,7 +215,7 @@ module mac_tx (
                     tx_data <= frame_byte;
                     crc     <= crc_next;
                     count   <= count + 1'b1;
-                    if (count + 1'b1 == payload_length) begin
+                    if (count + 1'b1 == payload_length_held) begin
                         state <= (pad_length != 0) ? PAD : FCS;
                         count <= 16'd0;
                     end

@@ -261,9 +261,7 @@ module search_path #(
 
     wire        event_push = frame_start || frame_end || frame_missed;
     wire [1:0]  event_kind = frame_start ? EVENT_START : frame_end ? EVENT_END : EVENT_MISSED;
-    // a missed frame is always MISSED and RECOVERING; frame_status is not
-    // sampled with frame_missed
-    wire [7:0]  event_byte = frame_start ? frame_flags : frame_end ? frame_status : 8'h24;
+    wire [7:0]  event_byte = frame_start ? frame_flags : frame_status;
     wire [25:0] event_next = event_entry[event_head];
     wire        event_ready = (event_count != 3'd0);
 

@@ -121,7 +121,8 @@ module i2c_master #(
                         2'd2: scl_low <= 1'b0;
                         2'd3: begin
                             if (bit_index == 4'd8) begin
-                                scl_low   <= 1'b1;
+                                // SCL stays high, so the STOP that follows
+                                // adds no short clock period
                                 bit_index <= 4'd0;
                                 clearing  <= 1'b1;
                                 state     <= STOP;

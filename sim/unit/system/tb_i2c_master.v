@@ -229,7 +229,9 @@ module tb_i2c_master;
         check(registers[8'h21] == 8'hA7, $sformatf("register 0x21 holds %h", registers[8'h21]));
         check(!nack, "no nack on an acknowledged write");
         check(writes_done == 1, "one write seen by the slave");
-        check(duration >= 285.0 && duration <= 300.0, $sformatf("write took %0.1f us, expected 290", duration));
+        // The first transaction after reset carries the nine recovery pulses
+        // and a STOP ahead of its own 29 SCL periods (bus_recovery_before_first)
+        check(duration >= 385.0 && duration <= 400.0, $sformatf("write took %0.1f us, expected 290 + 100 of recovery", duration));
         check(period_min >= 9900.0 && bit_periods >= 27,
               $sformatf("SCL period from %0.0f ns, %0d bit periods within 1%% of 10 us", period_min, bit_periods));
         check(scl && sda, "lines released after STOP");

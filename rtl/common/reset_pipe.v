@@ -1,0 +1,29 @@
+// ============================================================================
+// reset_pipe.v : local copy of a synchronous domain reset
+// ============================================================================
+`default_nettype none
+
+module reset_pipe #(
+    parameter STAGES = 2
+) (
+    input  wire clk,
+    input  wire rst_in,
+    output wire rst
+);
+
+    // Each unit takes its own copy, so the domain reset reaches it as a
+    // flip-flop to flip-flop path and fans out locally. A copy lags the
+    // domain reset by STAGES cycles at both edges.
+    // The power-up value holds the unit in reset until the first clocks
+    /* verilator lint_off PROCASSINIT */
+    (* keep = "true" *) reg [STAGES-1:0] stage = {STAGES{1'b1}};
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge clk)
+        stage <= {stage[STAGES-2:0], rst_in};
+
+    assign rst = stage[STAGES-1];
+
+endmodule
+
+`default_nettype wire
