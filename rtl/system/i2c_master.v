@@ -114,22 +114,21 @@ module i2c_master #(
             stretch_count <= 17'd0;
 
             case (state)
-                // Bus clear pulses with SDA released
+                // Bus clear pulses with SDA released, then SCL low for the
+                // STOP, so every SCL period stays a full bit period
                 CLEAR: begin
                     case (quarter)
-                        2'd0: scl_low <= 1'b1;
-                        2'd2: scl_low <= 1'b0;
-                        2'd3: begin
-                            if (bit_index == 4'd8) begin
-                                // SCL stays high, so the STOP that follows
-                                // adds no short clock period
+                        2'd0: begin
+                            scl_low <= 1'b1;
+                            if (bit_index == 4'd9) begin
                                 bit_index <= 4'd0;
                                 clearing  <= 1'b1;
+                                quarter   <= 2'd0;
                                 state     <= STOP;
-                            end else begin
-                                bit_index <= bit_index + 1'b1;
                             end
                         end
+                        2'd2: scl_low <= 1'b0;
+                        2'd3: bit_index <= bit_index + 1'b1;
                         default: ;
                     endcase
                 end

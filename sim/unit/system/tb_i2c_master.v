@@ -223,6 +223,9 @@ module tb_i2c_master;
         issue({8'hA7, 8'h21, DEVICE, 1'b0});
         #1;
         check(busy, "busy from the start");
+        // Periods are measured between rises inside the transaction only; the
+        // pull-up's rise at power-up is not a clock period
+        previous_rise  = 0;
         measure_period = 1'b1;
         wait_done(rises, duration);
         measure_period = 1'b0;
