@@ -14,8 +14,10 @@ review worked concrete cases through the plan step by step and recomputed its
 rates, buffer depths, clock crossings, resources and pins. Only faults that
 could be shown with a failing case were kept. R1 to R12 come from that
 review. R13 to R17 come from a second review of the plan, which settled five
-rules that the first had left open. Later work that changes the architecture
-is reviewed the same way and adds rows here.
+rules that the first had left open. R18 to R22 are faults found in the design
+since, by the pinout smoke run, the top-level bench, the first place and route
+and the protocol models. Later work that changes the architecture is reviewed
+the same way and adds rows here.
 
 A row's status is open until the test or run in its last column exists and
 passes, and it is then marked covered. Sections cited are those of the
@@ -46,10 +48,13 @@ The findings, their fixes and the tests that cover them are listed below.
        PLL lock and the framing-lane pattern as further signs. The monitor is
        outside the camera reset, and the domain is released after 1,000 good
        words with lock (Spec 9.3, 11.9).
-     - Top-level case with a PLL model that runs free when its input stops,
-       clock loss mid-line, mid-frame and in blanking, then the clock's
-       return. Detection time measured against 1 ms.
-     - open
+     - Camera unit testbench: clock loss mid-line, mid-frame, in blanking and
+       just after the last line, with a PLL stand-in that runs free and
+       the clock's return; loss declared 0.45 us after a cut by the
+       framing-lane pattern and 3.8 us by the edge windows alone. Top-
+       level CI bench: camera B clock stop mid-frame while camera A
+       runs.
+     - covered
    * - R2
      - Head tag and unit count step on the same pulse, so a unit reset while
        the heads run, a head reboot or a missed or extra pulse leaves a
@@ -59,9 +64,11 @@ The findings, their fixes and the tests that cover them are listed below.
        starts with the same difference, followed by three clean frames.
        RECOVERING is set at power-up and by a search or sys reset
        (Spec 11.4, 11.5).
-     - Top-level cases for each of the three causes, showing recovery and
-       exactly three flagged clean frames.
-     - open
+     - Camera unit testbench: offset relearned after a head reboot and after a
+       missed sync pulse, exactly three RECOVERING frames after each
+       disturbance. The top-level long scenario runs both causes but is
+       not in CI.
+     - covered
    * - R3
      - A CRC error on line 799 left the frame open until the next frame start,
        1.7 ms later or never if that tag also failed. A clock loss in the
@@ -71,9 +78,10 @@ The findings, their fixes and the tests that cover them are listed below.
        is sent at the last line or on entering DISCARD, and inserted by the
        search side on clock loss after the drain. Missing rows are padded,
        invalid and flagged (Spec 11.8).
-     - Top-level cases with a CRC error on the last line, and with a clock
-       loss 20 us after a clean last line, each with the last vector measured
-       against 2 ms.
+     - Camera unit testbench: CRC error, and clock loss just after a clean last
+       line with the frame closed good. Top-level CI bench: CRC error on
+       line 5 with the frame closed ERROR and padded. The last vector is
+       not yet measured against 2 ms.
      - open
    * - R4
      - A register access that waits on camera A's domain after its clock stops
@@ -83,18 +91,19 @@ The findings, their fixes and the tests that cover them are listed below.
        boundaries, events are counted in sys from synchronized toggles, no
        register access waits on another domain, and every wait is bounded
        (Spec 10).
-     - Top-level case that accesses camera B registers in the cycle after a
-       request to a stopped camera A.
-     - open
+     - Every register lives in the sys domain, so no access waits on a camera.
+       Top-level CI bench: register reads on both ports during and after
+       camera B's clock stop.
+     - covered
    * - R5
      - Rows leave about eleven lines after they arrive, so an error on line
        799 comes after about 785 rows went out marked clean.
      - major
      - An end-of-frame datagram carries the final status, and the row flags
        are documented as provisional (Interface 3.2, 3.4).
-     - Top-level check that every flagged frame's end-of-frame datagram is
-       flagged and a clean frame's is not.
-     - open
+     - Top-level CI bench: every end-of-frame datagram's status byte compared
+       with the rule of Spec 11.5.
+     - covered
    * - R6
      - Two cycles per pixel needs 113 evaluators. The evaluators and minimum
        tree alone took 5,651 of the 6,000 LUTs of an engine, and 7,342 with
@@ -102,9 +111,10 @@ The findings, their fixes and the tests that cover them are listed below.
      - major
      - Each engine has 90 evaluators and takes two pixels per five-cycle
        slot, 36.2 us per row (Spec 4.2).
-     - Out-of-context synthesis and timing of one engine, and full-height
-       runs that show every row done within the line period.
-     - open
+     - Engine out-of-context run: 4,927 LUTs, 125.8 to 139.7 MHz on four seeds
+       at a 120 MHz target. Search-path unit testbench at 800 lines:
+       3,260 cycles per row against 3,600.
+     - covered
    * - R7
      - The plan gave the previous-frame read both one line ahead and at the
        start of line n. With the earlier read, or a fast read-back, previous
@@ -114,10 +124,11 @@ The findings, their fixes and the tests that cover them are listed below.
      - The previous-line read is issued only on a stripe credit, and the
        current-frame slack (29.6 us) is derived and guarded by an assertion
        (Spec 6.3).
-     - Top-level case with a zero-wait SDRAM model, lines held in the
-       receiver for the CRC and random motion, and the assertion that no
-       stripe write lands in an active window.
-     - open
+     - Search-path unit testbench, burst case: lines held for the CRC, zero-
+       wait store, random motion, with the assertion that no stripe
+       write lands in an active window (seen to fire on a 3,000-cycle
+       line).
+     - covered
    * - R8
      - The two engines together produce up to twice one engine's rate, and in
        the frame tail the search-to-checker backlog grew by about 427 entries
@@ -125,8 +136,9 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - One FIFO entry per pixel carries both vectors, in a FIFO of 1,024
        entries (Spec 7.4).
-     - Full-height tail with the assertion that the FIFO never reports full.
-     - open
+     - Checker unit testbench at 800 lines with the overflow flag checked, and
+       an output hold that drives the input to the ring limit.
+     - covered
    * - R9
      - The frame-sync count into the tag check, the read request and the
        stripe credit were missing from the crossing list. A count
@@ -135,8 +147,8 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - All three are listed, and the count crosses in Gray code and is held
        while sys is in reset (Spec 10).
-     - Crossing list checked against the routed netlist, and the
-       drifting-clock testbench.
+     - Top-level CI bench with drifting camera clocks. The crossing list has
+       not been checked against the routed netlist.
      - open
    * - R10
      - A 3x3 fill rule needs checked rows y-1 to y+1 while row y+2 is written,
@@ -144,21 +156,23 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - The hole-fill buffer is sized from the model's rule, four rows
        (Spec 7.4).
-     - Frames full of holes compared with the model.
-     - open
+     - Checker unit testbench: hole fields at FILL_MIN 0, 1, 2, 5 and 8
+       compared with an independent reference; top-level CI bench
+       compares every vector with the model.
+     - covered
    * - R11
      - The SDRAM clock pin and the RGMII transmit clock need different phases,
        and the plan gave them one.
      - minor
      - Each has its own output of the lower-left PLL (Spec 9.2).
-     - The I/O timing budget of each interface.
-     - open
+     - Spec 9.4, with the assumed figures marked.
+     - covered
    * - R12
      - The 5-bit margin makes forward entries 14 bits, and no EBR shape holds
        1,280 of them in one block, so the checker grows to about 26 EBR.
      - minor
      - Budgeted for the later release (Spec 13).
-     - Utilization report of the later release.
+     - Utilization report of the later release, which is not yet built.
      - open
    * - R13
      - A head that misses a sync pulse sends no frame in that period. The unit
@@ -169,10 +183,10 @@ The findings, their fixes and the tests that cover them are listed below.
        MISSED_FRAMES counts it, RECOVERING is set, the clean count restarts,
        an end-of-frame datagram with MISSED is sent and the next frame is
        UNPAIRED (Spec 11.6).
-     - Top-level cases with a sync pulse lost at one head and with a head that
-       skips one period, checking the MISSED datagram, UNPAIRED on the next
-       frame and three RECOVERING frames.
-     - open
+     - Camera unit testbench: dropped frame and missed sync pulse, with the
+       next frame UNPAIRED and three RECOVERING frames. The top-level
+       long scenario runs both but is not in CI.
+     - covered
    * - R14
      - A head that stops sending in mid-frame with its clock running (line 400
        never begins) left the frame open until the next frame start, about
@@ -182,10 +196,11 @@ The findings, their fixes and the tests that cover them are listed below.
        of the previous header, the frame is closed with ERROR and padded, and
        it finishes within 2 ms of when its last line was due. A frame start
        during padding is not accepted (Spec 8, 11.7).
-     - Top-level cases that stop after line 400 and after line 798, with the
-       last vector measured against the due time, and a frame start sent
-       during padding that must be dropped.
-     - open
+     - Camera unit testbench: lines stopping with the clock running, the frame
+       closed by the line timeout 80.1 us after the last header and
+       finished 140 us before its last line was due, and a frame start
+       during padding dropped.
+     - covered
    * - R15
      - A checker reset at row 400 left the framer on an open frame. Padding its
        400 rows would take 8.7 ms of wire time (800 rows take 17.4 ms) and
@@ -196,9 +211,10 @@ The findings, their fixes and the tests that cover them are listed below.
        frame start, undelivered rows are not sent, and the end-of-frame
        datagram gives the rows sent. Resets of the search, camera and sys
        domains alone are defined the same way (Spec 11.8, 12).
-     - Top-level cases that reset each domain alone in mid-traffic and access
-       its ports in the first cycle after the reset ends, checking ABORTED,
-       rows sent and the next frame's deadline.
+     - Top-level CI bench: search, check and each camera domain reset alone
+       mid-frame, with a register access after each. Not yet: the sys
+       and Ethernet receive domains, and an access in the first cycle
+       after release.
      - open
    * - R16
      - Resetting the camera FIFO at the moment of clock loss threw away
@@ -211,10 +227,10 @@ The findings, their fixes and the tests that cover them are listed below.
        then is the FIFO reset and a clock-lost record inserted if a frame is
        open. A FIFO leaves reset only after both sides have been reset
        (Spec 9.3, 11.9).
-     - Top-level cases with a clock loss within 14 us of the last LINE_END,
-       where the frame must close good, with a clock loss mid-line, where the
-       partial line must be padded, and with the clock's return.
-     - open
+     - Camera unit testbench: clock loss just after the last line (frame closed
+       good), mid-line (partial line dropped and padded) and the clock's
+       return.
+     - covered
    * - R17
      - A head whose line 0 begins late in the period sends most of the frame
        after the next step of the count. Comparing each line with the live
@@ -224,9 +240,59 @@ The findings, their fixes and the tests that cover them are listed below.
      - The expected tag is latched at each frame start and all lines of that
        frame are compared with it. Line 0 must begin between 20 us and
        (sync period - 0.33 ms) after the frame-sync edge (Spec 2.4, 11.2).
-     - Top-level cases with line 0 at 20 us and at (sync period - 0.33 ms),
-       each running several periods with every frame good.
-     - open
+     - Camera unit testbench: line 0 at 20 us and at (sync period - 0.33 ms)
+       with full 1,280-pixel lines, every frame good.
+     - covered
+
+   * - R18
+     - The plan deserializes the clock lane to align words and to watch its
+       pattern. The clock pair must feed its PLL, and an IDDR71B must be the
+       only load of its pin, so the clock lane cannot be deserialized.
+     - major
+     - Lane 3 carries the framing pattern 1100011 in every word, and the
+       receiver aligns on it and watches it (Spec 2.1, 2.2).
+     - Pinout smoke place and route with the receivers on the real pins;
+       camera unit testbench and top-level CI bench align on lane 3.
+     - covered
+   * - R19
+     - The PLL feedback puts CLKOP on the clock pin's edges, which are bit
+       boundaries, so an edge clock taken from CLKOP samples every lane at
+       its transitions.
+     - major
+     - The edge clock comes from CLKOS, one VCO period (half a bit) later
+       (Spec 9.2, 9.4).
+     - Top-level CI bench with the IDDR71B model's setup and hold window
+       check: window hits on every lane before, none after.
+     - covered
+   * - R20
+     - The frame store's read delay assumed pin registers that the top level
+       did not have, and with the SDRAM clock at 180 degrees no clk_sys edge
+       falls inside the read data window (tAC 5.4 ns, tOH 2.7 ns).
+     - major
+     - Every SDRAM pin is registered at the pin and the SDRAM clock runs
+       5.8 ns after clk_sys (Spec 9.4).
+     - Top-level CI bench: every paired frame's vectors match the model
+       through the SDRAM model with its timing checks.
+     - covered
+   * - R21
+     - Each domain reset left one flip-flop and reached every unit as a
+       logic net across the die, into combinational FIFO reset state; the
+       first whole-design run closed clk_sys at 71 MHz.
+     - major
+     - Each unit takes its own pipelined copy of its domain resets, and the
+       FIFO registers its reset state (Spec 9.3).
+     - Whole-design place and route, runs 1 to 3.
+     - covered
+   * - R22
+     - In the checker's ring the issue stage moves to the next row while the
+       last lookup of the row before has still to read its bank, so a writer
+       gated by the issue row overwrites that bank.
+     - major
+     - The writer is gated by the oldest row in the lookup pipeline
+       (Spec 13.2).
+     - Murphi model of the checker ring with the rule turned off (error
+       found) and on (no error).
+     - covered
 
 3. Checked and Found Sound
 ==========================

@@ -709,10 +709,11 @@ because one VCO (400 to 800 MHz) cannot give 90, 75 and 125 MHz.
 ============  =======================================  ==================  ===============================================
 PLL           Input                                    VCO                 Outputs
 ============  =======================================  ==================  ===============================================
-Upper left    camera A clock, C2 (bank 7)              560 MHz             140 MHz edge clock, 40 MHz through CLKDIVF
+Upper left    camera A clock, C2 (bank 7)              560 MHz             140 MHz edge clock from CLKOS, one VCO period
+                                                                           after CLKOP, 40 MHz through CLKDIVF
 Upper right   camera B clock, C25 (bank 2)             560 MHz             as for camera A
-Lower left    25 MHz oscillator, W2 (bank 6)           625 MHz             125 MHz sys (/5), 125 MHz SDRAM clock at
-                                                                           180 degrees, 125 MHz RGMII transmit clock at
+Lower left    25 MHz oscillator, W2 (bank 6)           625 MHz             125 MHz sys (/5), 125 MHz SDRAM clock
+                                                                           5.8 ns later, 125 MHz RGMII transmit clock at
                                                                            90 degrees, 25 MHz cascade (/25)
 Lower right   25 MHz cascade from the lower left       450 MHz             90 MHz search (/5), 75 MHz check (/6)
 ============  =======================================  ==================  ===============================================
@@ -771,6 +772,67 @@ only. A camera reset drops the line that is not yet published, and a search
 reset empties the FIFO by moving its read pointer to the last published line.
 Section 12 gives what a reset of one domain alone does to the frames in
 flight.
+
+9.4 I/O Timing Budgets
+----------------------
+
+nextpnr times no path through a pin, so the budget of each external interface
+is worked out below. Figures marked (a) are assumed, because no datasheet of
+the heads, the SDRAM, the PHYs or the board is in the project. The SDRAM
+figures are those of a common 125 MHz, CL 3 part.
+
+The camera link is sampled on both edges of the 140 MHz edge clock, so a bit
+lasts 3.571 ns. The PLL feedback keeps CLKOP on the edges of the clock pin,
+which are bit boundaries, and the edge clock is taken from CLKOS one VCO
+period (1.786 ns) later, in the middle of the bit. The budget of each half
+bit is given below.
+
+==========================================  ========
+Item                                        ns
+==========================================  ========
+Half bit                                    1.786
+Head lane-to-lane skew (a)                  -0.200
+Board skew between lanes (a)                -0.100
+PLL output jitter (a)                       -0.100
+IDDR71B setup or hold window half (a)       -0.150
+Edge-clock tree against the PLL input (a)   -0.300
+Margin each side                            0.936
+==========================================  ========
+
+The SDRAM pins are registered in the fabric next to each pin, and the SDRAM
+clock leaves an ODDRX1F driven by a PLL output 5.8 ns after clk_sys
+(SDRAM_CLOCK_SHIFT of clock_reset, in steps of 0.2 ns). Every pin, the clock
+included, is taken to add 1.5 ns from register to pin (a) and 0.5 ns of board
+(a) in each direction, so the SDRAM sees its clock 7.8 ns after clk_sys. The
+budget of the commands, the write data and the read data is given below.
+
+==========================  ===================================  ========  ========
+Path                        Window                               Setup     Hold
+==========================  ===================================  ========  ========
+Command, address, write     change at 2.0 ns, sampled at 7.8 ns  5.8 ns    2.2 ns
+data (tIS, tDS 1.5 ns (a);                                       (>= 1.5)  (>= 0.8)
+tIH, tDH 0.8 ns (a))
+Read data (tAC 5.4 ns (a),  valid at the register from           0.8 ns    4.5 ns
+tOH 2.7 ns (a), CL 3)       7.8 + 5.4 + 2.0 = 15.2 to
+                            7.8 + 8 + 2.7 + 2.0 = 20.5 ns,
+                            sampled at 16 ns
+==========================  ===================================  ========  ========
+
+The read setup is the short side. The simulation models have no pin or board
+delay, and there the same setting gives 4.8 ns of setup and 0.5 ns of hold,
+so one phase serves both; a board with other delays needs SDRAM_CLOCK_SHIFT
+set from its measured figures. The frame store's read delay of five cycles
+counts its output register, the pin registers and CL 3. The bus turns from
+read to write with a gap of at least 12 cycles.
+
+The RGMII transmit data leave ODDRX1F cells on clk_sys and the transmit clock
+an ODDRX1F on clk_rgmii_tx, 2.0 ns (90 degrees) later, so the PHY is set for
+no internal transmit delay. Each edge then has 2.0 ns of setup and of hold at
+the PHY, less 0.5 ns of skew (a), against the 1.0 ns that RGMII asks. The PHY
+is set for its internal receive delay, which centres the data on RXC (a),
+and the unit samples with IDDRX1F on RXC from its PCLK input. The difference
+between the clock insertion delay and the data input delay is taken as under
+1.0 ns (a), which leaves about 0.5 ns each side.
 
 10. Clock Crossings
 ===================
@@ -1078,8 +1140,13 @@ the camera FIFOs drop every published line, and the receivers go on checking
 and counting. The FIFOs of the frame store show the reset, so the controller
 drops the lines being written and read, and refresh continues. The checker
 closes the frame it has open with ABORTED, and the framer sends that frame's
-end-of-frame datagram with the rows sent. While the domain is held, LINK_STATE
-reads 0, except that bits [1:0] read 3 when the camera's clock is lost.
+end-of-frame datagram with the rows sent. The checker first finishes the rows
+it holds and takes the rows not delivered as outside the image, so the last
+six rows sent (a check reaches four rows down and the fill one more, plus a
+row cut short) may hold invalid vectors where the whole frame would have had
+checked ones. The rows before them are exact. While the domain is held,
+LINK_STATE reads 1 (discard), except that bits [1:0] read 3 when the camera's
+clock is lost.
 
 After release each camera is in DISCARD with RECOVERING set and its offset
 at 0, and its next accepted frame is UNPAIRED. The first step of the count

@@ -18,8 +18,13 @@ module camera_phy (
 );
 
     // PLL: 40 MHz in, 560 MHz VCO, 140 MHz edge clock
+    // CLKOP is the feedback and follows the clock pin, whose edges are bit
+    // boundaries. The edge clock comes from CLKOS one VCO period (1.79 ns,
+    // half a 280 Mb/s bit) later, so the cells sample mid-bit. The board skew
+    // between clock and data lanes is taken as zero here.
     // Lint waiver: the secondary PLL outputs are left open.
     wire pll_clkop;
+    wire pll_clkos;
 
     /* verilator lint_off PINCONNECTEMPTY */
     (* FREQUENCY_PIN_CLKI = "40" *)
@@ -39,8 +44,12 @@ module camera_phy (
         .CLKFB_DIV        (7),
         .CLKOP_ENABLE     ("ENABLED"),
         .CLKOP_DIV        (4),
-        .CLKOP_CPHASE     (1),
+        .CLKOP_CPHASE     (3),
         .CLKOP_FPHASE     (0),
+        .CLKOS_ENABLE     ("ENABLED"),
+        .CLKOS_DIV        (4),
+        .CLKOS_CPHASE     (4),
+        .CLKOS_FPHASE     (0),
         .FEEDBK_PATH      ("CLKOP")
     ) pll (
         .CLKI         (clk_pin),
@@ -58,7 +67,7 @@ module camera_phy (
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
         .CLKOP        (pll_clkop),
-        .CLKOS        (),
+        .CLKOS        (pll_clkos),
         .CLKOS2       (),
         .CLKOS3       (),
         .LOCK         (pll_lock),
@@ -71,7 +80,7 @@ module camera_phy (
     // Edge clock and word clock
 
     ECLKSYNCB edge_sync (
-        .ECLKI (pll_clkop),
+        .ECLKI (pll_clkos),
         .STOP  (phy_stop),
         .ECLKO (edge_clk)
     );

@@ -92,6 +92,7 @@ module link_check #(
     reg  [10:0] pixel_count;
     reg  [3:0]  frame_tag;
     reg  [7:0]  close_status;
+    reg         frame_damaged;      // a checker reset cut this frame downstream
 
     // Link state
     reg         link_up;
@@ -163,6 +164,7 @@ module link_check #(
 
     always @(posedge clk) begin
         if (rst) begin
+            frame_damaged       <= 1'b0;
             mode             <= IDLE;
             start_line       <= 1'b0;
             line_open        <= 1'b0;
@@ -253,6 +255,7 @@ module link_check #(
                             line_next    <= 10'd0;
                             frame_tag    <= tag;
                             close_status <= 8'd0;
+                            frame_damaged <= 1'b0;
                             link_up      <= 1'b1;
                             learn_valid  <= 1'b0;
                             accepted     <= 1'b1;
@@ -389,7 +392,7 @@ module link_check #(
                     previous_clean      <= (close_status == 8'd0);
                     previous_count      <= frame_number;
                     mode                <= IDLE;
-                    if (close_status == 8'd0) begin
+                    if (close_status == 8'd0 && !frame_damaged && !checker_reset) begin
                         if (clean_count != 2'd3)
                             clean_count <= clean_count + 2'd1;
                         if (clean_count >= 2'd2)
@@ -419,10 +422,12 @@ module link_check #(
                 accepted   <= 1'b0;
             end
 
-            // Checker reset: the frames in flight lost rows downstream
+            // Checker reset: the frames in flight lost rows downstream, and
+            // the frame still open here is one of them, so it is not clean
             if (checker_reset) begin
-                recovering  <= 1'b1;
-                clean_count <= 2'd0;
+                recovering    <= 1'b1;
+                clean_count   <= 2'd0;
+                frame_damaged <= 1'b1;
             end
 
             // Clock loss or camera reset, after the drain

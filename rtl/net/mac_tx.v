@@ -118,6 +118,12 @@ module mac_tx (
     // ------------------------------------------------------------------------
     reg  [7:0]  frame_byte;
     wire [31:0] crc_next;
+    reg         crc_pending;
+    reg  [31:8] fcs_held;
+
+    // The FCS takes each byte from tx_data one cycle after it is sent, so
+    // the payload mux and the CRC logic sit in separate cycles. The last
+    // data byte is folded in while the first FCS byte is formed.
 
     always @(*) begin
         case (state)
@@ -129,14 +135,14 @@ module mac_tx (
 
     crc32_byte crc_update (
         .crc_in  (crc),
-        .data    (frame_byte),
+        .data    (tx_data),
         .crc_out (crc_next)
     );
 
     assign payload_take  = state == PAYLOAD;
     assign payload_index = count;
 
-    wire [31:0] fcs = ~crc;
+    wire [31:0] fcs = ~crc_next;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -151,8 +157,14 @@ module mac_tx (
             done           <= 1'b0;
             tx_valid       <= 1'b0;
             tx_data        <= 8'h00;
+            crc_pending    <= 1'b0;
+            fcs_held       <= 24'd0;
         end else begin
             done <= 1'b0;
+
+            if (crc_pending)
+                crc <= crc_next;
+            crc_pending <= state == HEADER || state == PAYLOAD || state == PAD;
 
             case (state)
                 IDLE: begin
@@ -203,7 +215,6 @@ module mac_tx (
 
                 HEADER: begin
                     tx_data <= frame_byte;
-                    crc     <= crc_next;
                     count   <= count + 1'b1;
                     if (count == 16'd41) begin
                         state <= PAYLOAD;
@@ -213,7 +224,6 @@ module mac_tx (
 
                 PAYLOAD: begin
                     tx_data <= frame_byte;
-                    crc     <= crc_next;
                     count   <= count + 1'b1;
                     if (count + 1'b1 == payload_length_held) begin
                         state <= (pad_length != 0) ? PAD : FCS;
@@ -223,7 +233,6 @@ module mac_tx (
 
                 PAD: begin
                     tx_data <= frame_byte;
-                    crc     <= crc_next;
                     count   <= count + 1'b1;
                     if (count + 1'b1 == pad_length) begin
                         state <= FCS;
@@ -234,10 +243,13 @@ module mac_tx (
                 FCS: begin
                     count <= count + 1'b1;
                     case (count[1:0])
-                        2'd0: tx_data <= fcs[7:0];
-                        2'd1: tx_data <= fcs[15:8];
-                        2'd2: tx_data <= fcs[23:16];
-                        default: tx_data <= fcs[31:24];
+                        2'd0: begin
+                            tx_data  <= fcs[7:0];
+                            fcs_held <= fcs[31:8];
+                        end
+                        2'd1: tx_data <= fcs_held[15:8];
+                        2'd2: tx_data <= fcs_held[23:16];
+                        default: tx_data <= fcs_held[31:24];
                     endcase
                     if (count == 16'd3) begin
                         state <= GAP;

@@ -5,7 +5,7 @@
 
 module clock_reset #(
     // Output shifts in eighths of a 625 MHz VCO period (9 degrees at 125 MHz)
-    parameter SDRAM_CLOCK_SHIFT = 20,
+    parameter SDRAM_CLOCK_SHIFT = 29,
     parameter TX_CLOCK_SHIFT    = 10
 ) (
     input  wire clk_25m,

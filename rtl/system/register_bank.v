@@ -58,18 +58,40 @@ module register_bank (
     // ------------------------------------------------------------------------
     // Port arbitration
     // ------------------------------------------------------------------------
-    // Round robin between the two ports, one access per cycle. A port holds
-    // its request until its response, so a request that loses is served next.
-    // The response cycle masks the port to avoid serving the same request twice.
+    // Round robin between the two ports. A port holds its request until its
+    // response, so a request that loses is served next. The chosen request
+    // is registered and served in the next cycle, and no port is chosen
+    // while one is in flight or in its response cycle, so no request is
+    // served twice.
     reg        last_port;
-    wire [1:0] eligible     = request & ~response;
-    wire       pick_b       = eligible[1] && (!eligible[0] || last_port == 1'b0);
-    wire       access       = |eligible;
-    wire       access_port  = pick_b;
-    wire       access_write = request_write[access_port];
-    wire [15:2] word_address   = access_port ? request_address[31:18] : request_address[15:2];
-    wire [15:0] access_address = {word_address, 2'b00};
-    wire [31:0] access_data    = access_port ? request_data[63:32]    : request_data[31:0];
+    reg        access;
+    reg        access_port;
+    reg        access_write;
+    reg [15:0] access_address;
+    reg [31:0] access_data;
+
+    wire [1:0]  eligible     = request & ~response & {2{!access}};
+    wire        pick_b       = eligible[1] && (!eligible[0] || last_port == 1'b0);
+    wire        select       = |eligible;
+    wire [15:2] word_address = pick_b ? request_address[31:18] : request_address[15:2];
+
+    always @(posedge clk) begin
+        if (rst) begin
+            access         <= 1'b0;
+            access_port    <= 1'b0;
+            access_write   <= 1'b0;
+            access_address <= 16'd0;
+            access_data    <= 32'd0;
+        end else begin
+            access <= select;
+            if (select) begin
+                access_port    <= pick_b;
+                access_write   <= request_write[pick_b];
+                access_address <= {word_address, 2'b00};
+                access_data    <= pick_b ? request_data[63:32] : request_data[31:0];
+            end
+        end
+    end
 
     wire camera_block  = access_address[15:8] == 8'h01 || access_address[15:8] == 8'h02;
     wire network_block = access_address[15:8] == 8'h03 || access_address[15:8] == 8'h04;
@@ -148,8 +170,8 @@ module register_bank (
             i2c_start  <= 2'b00;
             mdio_start <= 2'b00;
 
-            if (access)
-                last_port <= access_port;
+            if (select)
+                last_port <= pick_b;
 
             if (access && access_write) begin
                 case (access_address)

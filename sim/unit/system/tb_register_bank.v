@@ -355,8 +355,10 @@ module tb_register_bank;
             @(posedge clk);
             #1;
             start(0, 1'b1, 16'h104 + 16'h100 * (index / 8) + 4 * (index % 8), 32'h0);
-            // the access is taken at the next edge, when the event is also high
-            camera_events = 16'd1 << index;
+            // the request is chosen at the next edge and served in the cycle
+            // after it, when the event is also high
+            @(posedge clk);
+            #1 camera_events = 16'd1 << index;
             @(posedge clk);
             #1 camera_events = 16'd0;
             finish(0);
@@ -368,7 +370,8 @@ module tb_register_bank;
             @(posedge clk);
             #1;
             start(1, 1'b1, 16'h324 + 16'h100 * (index / 3) + 4 * (index % 3), 32'h0);
-            network_events = 6'd1 << index;
+            @(posedge clk);
+            #1 network_events = 6'd1 << index;
             @(posedge clk);
             #1 network_events = 6'd0;
             finish(1);

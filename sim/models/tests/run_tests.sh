@@ -1,0 +1,101 @@
+#!/bin/sh
+# ============================================================================
+# run_tests.sh : model self-tests, each also run on a bad input
+# ============================================================================
+set -u
+
+ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
+OUT=$ROOT/build/simtop/model_tests
+MODELS=$ROOT/sim/models
+TESTS=$MODELS/tests
+mkdir -p "$OUT"
+passed=0
+failed=0
+
+result() {
+    if [ "$1" = ok ]; then
+        passed=$((passed + 1))
+        echo "ok   $2"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $2"
+    fi
+}
+
+compile() {
+    name=$1
+    shift
+    iverilog -g2012 -o "$OUT/$name" "$@" > "$OUT/$name.build" 2>&1 || {
+        cat "$OUT/$name.build"
+        result fail "$name builds"
+        return 1
+    }
+}
+
+# Expect PASS without +bad and no PASS with it
+pair() {
+    name=$1
+    timeout 300 vvp -n "$OUT/$name" > "$OUT/$name.log" 2>&1
+    if grep -q "^PASS" "$OUT/$name.log" && ! grep -q "^FAIL" "$OUT/$name.log"; then
+        result ok "$name"
+    else
+        result fail "$name"
+    fi
+    timeout 300 vvp -n "$OUT/$name" +bad > "$OUT/$name.bad.log" 2>&1
+    if grep -q "^FAIL" "$OUT/$name.bad.log" && ! grep -q "^PASS" "$OUT/$name.bad.log"; then
+        result ok "$name fails on a bad input"
+    else
+        result fail "$name fails on a bad input"
+    fi
+}
+
+# PLL
+compile pll "$TESTS/tb_pll.v" "$MODELS/EHXPLLL.v" && pair pll
+
+# Camera head through the deserializer models
+compile link "$TESTS/tb_link.v" "$MODELS/camera_head_model.v" "$MODELS/EHXPLLL.v" \
+    "$MODELS/ECLKSYNCB.v" "$MODELS/CLKDIVF.v" "$MODELS/IDDR71B.v" && pair link
+if grep -q "MODEL ERROR" "$OUT/link.bad.log" && ! grep -q "MODEL ERROR" "$OUT/link.log"; then
+    result ok "link sampling window check"
+else
+    result fail "link sampling window check"
+fi
+
+# PHY: known frames and command loopback
+python3 "$TESTS/make_frames.py" "$OUT/frames.hex" "$OUT/payload.txt"
+compile phy -DFRAME_FILE="\"$OUT/frames.hex\"" -DOUT_FILE="\"$OUT/received.txt\"" \
+    "$TESTS/tb_phy.v" "$MODELS/rgmii_phy_model.v" && pair phy
+if [ "$(cut -d' ' -f3 "$OUT/received.txt" 2>/dev/null)" = "$(cat "$OUT/payload.txt")" ]; then
+    result ok "phy payload written"
+else
+    result fail "phy payload written"
+fi
+
+# SDRAM: clean script, then each planted violation must stop the model
+compile sdram "$TESTS/tb_sdram.v" "$MODELS/sdram_model.v" &&
+compile sdram_trc -DSDRAM_T_RC=10 "$TESTS/tb_sdram.v" "$MODELS/sdram_model.v" && {
+    timeout 300 vvp -n "$OUT/sdram" > "$OUT/sdram.log" 2>&1
+    if grep -q "^PASS" "$OUT/sdram.log" && ! grep -q "MODEL ERROR" "$OUT/sdram.log"; then
+        result ok "sdram"
+    else
+        result fail "sdram"
+    fi
+    for case in "init:power-up wait" "noactive:without an open row" "trcd:tRCD" "twr:tWR" \
+                "contention:both sides" "tras:tRAS" "trp:tRP" "trfc:tRFC" "refresh:refresh interval" \
+                "trc:tRC"; do
+        violation=${case%%:*}
+        message=${case#*:}
+        binary=sdram
+        [ "$violation" = trc ] && binary=sdram_trc
+        timeout 300 vvp -n "$OUT/$binary" +violation="$violation" > "$OUT/sdram_$violation.log" 2>&1
+        status=$?
+        if [ $status -ne 0 ] && grep -q "MODEL ERROR.*$message" "$OUT/sdram_$violation.log"; then
+            result ok "sdram stops on $violation"
+        else
+            result fail "sdram stops on $violation"
+        fi
+    done
+}
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
