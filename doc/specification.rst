@@ -281,6 +281,33 @@ Bits   Field   Value
 15:11  margin  0 in release 1 (section 14)
 =====  ======  ==================================================
 
+5.4 Measured Fractions
+----------------------
+
+The bit-exact model was run on three generated 1280x800 sequences of three
+frames each (``make -C model full``, commit 8b1a984, THRESHOLD 1, FILL_MIN
+2). Each frame pair gives the fractions of output vectors that are invalid,
+checked and filled, listed below with the fraction that equals the generator's
+true motion.
+
+==============================================  ====  =======  =======  ======  ==========
+Sequence (true motion per frame)                Pair  Invalid  Checked  Filled  True match
+==============================================  ====  =======  =======  ======  ==========
+pan_full, (5, -2) everywhere                    0     0.0025   0.9383   0.0592  0.8847
+                                                1     0.0024   0.9382   0.0594  0.8845
+shear_full, dx -12 to 12 over rows, dy -4 to    0     0.0060   0.6839   0.3101  0.4746
+4 over columns                                  1     0.0063   0.6835   0.3103  0.4758
+random_full, smooth field, peaks 15 and 5,      0     0.0066   0.6727   0.3208  0.4678
+4.6% of pixels beyond the search range          1     0.0103   0.6575   0.3322  0.4549
+==============================================  ====  =======  =======  ======  ==========
+
+The invalid fraction is small because the hole fill takes any unchecked
+vector with two checked neighbours. About 4% of the pixels of these textures
+are local extrema, whose descriptor is 0x0000 or 0xFFFF; their costs tie over
+many candidates, and the rank order then gives short vectors that the
+backward search often confirms, so 8.5% of the checked vectors of the pan are
+more than one pixel from the true motion.
+
 6. Frame Store
 ==============
 

@@ -252,6 +252,15 @@ module risnjak_top #(
     wire        store_cs_n, store_ras_n, store_cas_n, store_we_n, store_cke;
     wire [3:0]  store_dqm;
 
+    // SDRAM pin registers, loaded below the frame store
+    (* keep = "true" *) reg [12:0] a_q;
+    (* keep = "true" *) reg [1:0]  ba_q;
+    (* keep = "true" *) reg        cs_n_q, ras_n_q, cas_n_q, we_n_q, cke_q;
+    (* keep = "true" *) reg [3:0]  dqm_q;
+    (* keep = "true" *) reg [31:0] dq_out_q;
+    (* keep = "true" *) reg [31:0] dq_oe_q;
+    (* keep = "true" *) reg [31:0] dq_in_q;
+
     frame_store #(.INIT_WAIT(SDRAM_INIT_CYCLES)) store (
         .sys_clk             (clk_sys),
         .sys_rst             (store_sys_rst),
@@ -298,13 +307,6 @@ module risnjak_top #(
     // SDRAM clock runs 5.8 ns after clk_sys so that the read data window
     // (tAC 5.4 ns, tOH 2.7 ns, CL 3, assumed figures) holds a clk_sys edge
     // with and without the assumed pin and board delays.
-    (* keep = "true" *) reg [12:0] a_q;
-    (* keep = "true" *) reg [1:0]  ba_q;
-    (* keep = "true" *) reg        cs_n_q, ras_n_q, cas_n_q, we_n_q, cke_q;
-    (* keep = "true" *) reg [3:0]  dqm_q;
-    (* keep = "true" *) reg [31:0] dq_out_q;
-    (* keep = "true" *) reg [31:0] dq_oe_q;
-    (* keep = "true" *) reg [31:0] dq_in_q;
 
     always @(posedge clk_sys) begin
         a_q      <= store_a;
