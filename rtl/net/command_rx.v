@@ -32,6 +32,7 @@ module command_rx #(
     reg         in_frame;
     reg         seen_delimiter;
     reg  [15:0] offset;
+    reg         early;          // offset below 64, where every checked field lies
     reg  [31:0] crc;
     reg         frame_bad;
     reg         match;
@@ -53,28 +54,28 @@ module command_rx #(
 
     always @(*) begin
         expected_ok = 1'b1;
-        case (offset)
-            16'd0:  expected_ok = rx_data == local_mac[47:40] || rx_data == 8'hFF;
-            16'd1:  expected_ok = rx_data == local_mac[39:32] || rx_data == 8'hFF;
-            16'd2:  expected_ok = rx_data == local_mac[31:24] || rx_data == 8'hFF;
-            16'd3:  expected_ok = rx_data == local_mac[23:16] || rx_data == 8'hFF;
-            16'd4:  expected_ok = rx_data == local_mac[15:8]  || rx_data == 8'hFF;
-            16'd5:  expected_ok = rx_data == local_mac[7:0]   || rx_data == 8'hFF;
-            16'd12: expected_ok = rx_data == 8'h08;
-            16'd13: expected_ok = rx_data == 8'h00;
-            16'd14: expected_ok = rx_data == 8'h45;
-            16'd20: expected_ok = rx_data[5:0] == 6'd0;
-            16'd21: expected_ok = rx_data == 8'h00;
-            16'd23: expected_ok = rx_data == 8'h11;
-            16'd30: expected_ok = rx_data == local_ip[31:24] || rx_data == 8'hFF;
-            16'd31: expected_ok = rx_data == local_ip[23:16] || rx_data == 8'hFF;
-            16'd32: expected_ok = rx_data == local_ip[15:8] || rx_data == 8'hFF;
-            16'd33: expected_ok = rx_data == local_ip[7:0] || rx_data == 8'hFF;
-            16'd36: expected_ok = rx_data == COMMAND_PORT[15:8];
-            16'd37: expected_ok = rx_data == COMMAND_PORT[7:0];
-            16'd42: expected_ok = rx_data == 8'h52;
-            16'd43: expected_ok = rx_data == 8'h43;
-            16'd46: expected_ok = rx_data == 8'h01 || rx_data == 8'h02;
+        case ({early, offset[5:0]})
+            {1'b1, 6'd0}:  expected_ok = rx_data == local_mac[47:40] || rx_data == 8'hFF;
+            {1'b1, 6'd1}:  expected_ok = rx_data == local_mac[39:32] || rx_data == 8'hFF;
+            {1'b1, 6'd2}:  expected_ok = rx_data == local_mac[31:24] || rx_data == 8'hFF;
+            {1'b1, 6'd3}:  expected_ok = rx_data == local_mac[23:16] || rx_data == 8'hFF;
+            {1'b1, 6'd4}:  expected_ok = rx_data == local_mac[15:8]  || rx_data == 8'hFF;
+            {1'b1, 6'd5}:  expected_ok = rx_data == local_mac[7:0]   || rx_data == 8'hFF;
+            {1'b1, 6'd12}: expected_ok = rx_data == 8'h08;
+            {1'b1, 6'd13}: expected_ok = rx_data == 8'h00;
+            {1'b1, 6'd14}: expected_ok = rx_data == 8'h45;
+            {1'b1, 6'd20}: expected_ok = rx_data[5:0] == 6'd0;
+            {1'b1, 6'd21}: expected_ok = rx_data == 8'h00;
+            {1'b1, 6'd23}: expected_ok = rx_data == 8'h11;
+            {1'b1, 6'd30}: expected_ok = rx_data == local_ip[31:24] || rx_data == 8'hFF;
+            {1'b1, 6'd31}: expected_ok = rx_data == local_ip[23:16] || rx_data == 8'hFF;
+            {1'b1, 6'd32}: expected_ok = rx_data == local_ip[15:8] || rx_data == 8'hFF;
+            {1'b1, 6'd33}: expected_ok = rx_data == local_ip[7:0] || rx_data == 8'hFF;
+            {1'b1, 6'd36}: expected_ok = rx_data == COMMAND_PORT[15:8];
+            {1'b1, 6'd37}: expected_ok = rx_data == COMMAND_PORT[7:0];
+            {1'b1, 6'd42}: expected_ok = rx_data == 8'h52;
+            {1'b1, 6'd43}: expected_ok = rx_data == 8'h43;
+            {1'b1, 6'd46}: expected_ok = rx_data == 8'h01 || rx_data == 8'h02;
             default: expected_ok = 1'b1;
         endcase
     end
@@ -88,6 +89,7 @@ module command_rx #(
             in_frame       <= 1'b0;
             seen_delimiter <= 1'b0;
             offset         <= 16'd0;
+            early          <= 1'b0;
             crc            <= 32'hFFFFFFFF;
             frame_bad      <= 1'b0;
             match          <= 1'b0;
@@ -112,6 +114,7 @@ module command_rx #(
                 if (!seen_delimiter) begin
                     if (rx_data == 8'hD5) begin
                         seen_delimiter <= 1'b1;
+                        early          <= 1'b1;
                         offset         <= 16'd0;
                         crc            <= 32'hFFFFFFFF;
                         match          <= 1'b1;
@@ -122,30 +125,32 @@ module command_rx #(
                     crc <= crc_next;
                     if (offset != 16'hFFFF)
                         offset <= offset + 1'b1;
+                    if (offset[5:0] == 6'd63)
+                        early <= 1'b0;
 
                     // Field capture
-                    case (offset)
-                        16'd6:  fields[167:160] <= rx_data;
-                        16'd7:  fields[159:152] <= rx_data;
-                        16'd8:  fields[151:144] <= rx_data;
-                        16'd9:  fields[143:136] <= rx_data;
-                        16'd10: fields[135:128] <= rx_data;
-                        16'd11: fields[127:120] <= rx_data;
-                        16'd26: fields[119:112] <= rx_data;
-                        16'd27: fields[111:104] <= rx_data;
-                        16'd28: fields[103:96]  <= rx_data;
-                        16'd29: fields[95:88]   <= rx_data;
-                        16'd34: fields[87:80]   <= rx_data;
-                        16'd35: fields[79:72]   <= rx_data;
-                        16'd44: fields[71:64]   <= rx_data;
-                        16'd45: fields[63:56]   <= rx_data;
-                        16'd46: fields[55:48]   <= rx_data;
-                        16'd48: fields[47:40]   <= rx_data;
-                        16'd49: fields[39:32]   <= rx_data;
-                        16'd50: fields[31:24]   <= rx_data;
-                        16'd51: fields[23:16]   <= rx_data;
-                        16'd52: fields[15:8]    <= rx_data;
-                        16'd53: fields[7:0]     <= rx_data;
+                    case ({early, offset[5:0]})
+                        {1'b1, 6'd6}:  fields[167:160] <= rx_data;
+                        {1'b1, 6'd7}:  fields[159:152] <= rx_data;
+                        {1'b1, 6'd8}:  fields[151:144] <= rx_data;
+                        {1'b1, 6'd9}:  fields[143:136] <= rx_data;
+                        {1'b1, 6'd10}: fields[135:128] <= rx_data;
+                        {1'b1, 6'd11}: fields[127:120] <= rx_data;
+                        {1'b1, 6'd26}: fields[119:112] <= rx_data;
+                        {1'b1, 6'd27}: fields[111:104] <= rx_data;
+                        {1'b1, 6'd28}: fields[103:96]  <= rx_data;
+                        {1'b1, 6'd29}: fields[95:88]   <= rx_data;
+                        {1'b1, 6'd34}: fields[87:80]   <= rx_data;
+                        {1'b1, 6'd35}: fields[79:72]   <= rx_data;
+                        {1'b1, 6'd44}: fields[71:64]   <= rx_data;
+                        {1'b1, 6'd45}: fields[63:56]   <= rx_data;
+                        {1'b1, 6'd46}: fields[55:48]   <= rx_data;
+                        {1'b1, 6'd48}: fields[47:40]   <= rx_data;
+                        {1'b1, 6'd49}: fields[39:32]   <= rx_data;
+                        {1'b1, 6'd50}: fields[31:24]   <= rx_data;
+                        {1'b1, 6'd51}: fields[23:16]   <= rx_data;
+                        {1'b1, 6'd52}: fields[15:8]    <= rx_data;
+                        {1'b1, 6'd53}: fields[7:0]     <= rx_data;
                         default: ;
                     endcase
                 end

@@ -610,8 +610,20 @@ module search_path #(
     end
 
     // pad pacing: a whole line can be taken once its census row has a slot
-    assign line_ready = !rst && !live_busy && (request_count < 3'd3)
-                        && ((next_line < 10'd3) || permit_cur);
+    // Registered to keep the link check's decode off this path. Every term
+    // that can fall is moved by a line start, and line starts are at least a
+    // line apart, so a copy one cycle old is safe; it drops with line_start.
+    reg line_ready_q;
+
+    always @(posedge clk) begin
+        if (rst)
+            line_ready_q <= 1'b0;
+        else
+            line_ready_q <= !live_busy && (request_count < 3'd3)
+                            && ((next_line < 10'd3) || permit_cur) && !line_start;
+    end
+
+    assign line_ready = line_ready_q && !line_start;
 
     // ------------------------------------------------------------------------
     // simulation checks

@@ -42,6 +42,24 @@ module i2c_master #(
 
     wire tick = divider == 0;
 
+    // Bus lines are asynchronous to clk
+    wire scl_line;
+    wire sda_line;
+
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) scl_stage (
+        .clk (clk),
+        .rst (rst),
+        .d   (scl_in),
+        .q   (scl_line)
+    );
+
+    sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) sda_stage (
+        .clk (clk),
+        .rst (rst),
+        .d   (sda_in),
+        .q   (sda_line)
+    );
+
     // Byte to send for each position
     function [8:0] byte_word(input [1:0] position, input [23:1] word, input phase);
         case (position)
@@ -56,7 +74,7 @@ module i2c_master #(
 
     // Clock stretching: the high quarters wait while a head holds SCL low,
     // for at most STRETCH_LIMIT cycles
-    wire stretched    = (quarter >= 2'd2) && !scl_in && !scl_low;
+    wire stretched    = (quarter >= 2'd2) && !scl_line && !scl_low;
     wire stretch_over = stretched && stretch_count == STRETCH_LIMIT[16:0];
 
     always @(posedge clk) begin
@@ -155,8 +173,8 @@ module i2c_master #(
                         2'd0: sda_low <= !shift[8];
                         2'd1: scl_low <= 1'b0;
                         2'd2: begin
-                            shift <= {shift[7:0], sda_in};
-                            if (bit_index == 4'd8 && sda_in && !read_byte)
+                            shift <= {shift[7:0], sda_line};
+                            if (bit_index == 4'd8 && sda_line && !read_byte)
                                 nack <= 1'b1;
                         end
                         2'd3: begin

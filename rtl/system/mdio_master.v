@@ -22,6 +22,16 @@ module mdio_master #(
 );
 
     reg [63:0] frame;
+    wire       mdio_line;
+
+    // MDIO is asynchronous to clk; the PHY drives it half an MDC period
+    // ahead of the sampling edge, far more than the two-cycle delay
+    sync_bit #(.STAGES(2)) mdio_stage (
+        .clk (clk),
+        .rst (rst),
+        .d   (mdio_in),
+        .q   (mdio_line)
+    );
     reg [6:0]  bit_count;
     reg [7:0]  divider;
     reg        reading;
@@ -62,7 +72,7 @@ module mdio_master #(
             if (!mdc) begin
                 // Rising edge
                 if (reading && bit_count >= 7'd48)
-                    read_data <= {read_data[14:0], mdio_in};
+                    read_data <= {read_data[14:0], mdio_line};
             end else begin
                 // Falling edge
                 if (bit_count == 7'd64) begin

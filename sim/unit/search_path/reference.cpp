@@ -268,8 +268,8 @@ int main(int argc, char **argv)
     for (const Frame &f : s.frames) {
         if (f.missed) {
             std::fprintf(stim, "M %d %d %d\n", f.number, f.status, f.gap);
-            // MISSED and RECOVERING, whatever frame_status shows
-            stream.push_back((3ull << 34) | ((uint64_t)(f.number & 0xFFFF) << 16) | (1u << 8) | 0x24);
+            // the link check presents the missed record's status with it
+            stream.push_back((3ull << 34) | ((uint64_t)(f.number & 0xFFFF) << 16) | (1u << 8) | (f.status & 0xFF));
             continue;
         }
         std::fprintf(stim, "F %d %d %d %d %d %d\n", f.number, f.flags, f.good_lines, f.status, f.gap, f.abort);

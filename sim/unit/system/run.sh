@@ -18,7 +18,7 @@ benches="register_bank frame_sync i2c_master mdio_master"
 
 if [[ " $simulators " == *" icarus "* ]]; then
     for bench in $benches; do
-        build_icarus "$bench" "$here/tb_$bench.v" "$rtl/$bench.v" || continue
+        build_icarus "$bench" "$here/tb_$bench.v" "$rtl/$bench.v" "$root/rtl/common/sync_bit.v" || continue
         run_bench "icarus $bench" "$out/icarus_$bench.log" vvp -n "$out/tb_$bench.vvp"
     done
 fi
@@ -27,7 +27,7 @@ fi
 # timing mode does not schedule as Icarus does, so that bench runs in Icarus only.
 if [[ " $simulators " == *" verilator "* ]]; then
     for bench in register_bank frame_sync mdio_master; do
-        build_verilator "$bench" "$here/tb_$bench.v" "$rtl/$bench.v" || continue
+        build_verilator "$bench" "$here/tb_$bench.v" "$rtl/$bench.v" "$root/rtl/common/sync_bit.v" || continue
         run_bench "verilator $bench" "$out/verilator_$bench.log" "$out/verilator/$bench/tb"
     done
 fi
