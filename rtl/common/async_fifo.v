@@ -4,8 +4,9 @@
 `default_nettype none
 
 module async_fifo #(
-    parameter WIDTH      = 36,
-    parameter DEPTH_LOG2 = 9
+    parameter WIDTH       = 36,
+    parameter DEPTH_LOG2  = 9,
+    parameter FETCH_ON_POP = 1
 ) (
     input  wire                  wr_clk,
     input  wire                  wr_rst,
@@ -174,7 +175,11 @@ module async_fifo #(
     reg [WIDTH-1:0] out_word;
     wire            rd_accept = rd_en && !rd_empty;
     wire            advance   = ram_valid && (!out_valid || rd_accept);
-    wire            fetch     = !rd_in_reset && ram_pointer != wr_pointer_seen && (!ram_valid || advance);
+    // With FETCH_ON_POP 0 a fetch waits for a free stage instead of a pop, so
+    // the reader's rd_en does not reach the memory enable; a reader that pops
+    // every cycle then gets two words in three cycles.
+    wire            stage_free = FETCH_ON_POP ? (!ram_valid || advance) : (!ram_valid || !out_valid);
+    wire            fetch     = !rd_in_reset && ram_pointer != wr_pointer_seen && stage_free;
 
     assign rd_empty = rd_in_reset || !out_valid;
     assign rd_data  = out_word;

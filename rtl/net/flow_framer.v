@@ -54,7 +54,9 @@ module flow_framer (
     wire        fifo_reset;
     reg         pop;
 
-    async_fifo #(.WIDTH(36), .DEPTH_LOG2(10)) input_fifo (
+    // The framer pops at most every other cycle, so the FIFO's memory enable
+    // is kept off the pop path
+    async_fifo #(.WIDTH(36), .DEPTH_LOG2(10), .FETCH_ON_POP(0)) input_fifo (
         .wr_clk   (check_clk),
         .wr_rst   (check_rst),
         .wr_en    (in_valid),

@@ -60,17 +60,21 @@ module register_bank (
     // ------------------------------------------------------------------------
     // Round robin between the two ports. A port holds its request until its
     // response, so a request that loses is served next. The chosen request
-    // is registered and served in the next cycle, and no port is chosen
-    // while one is in flight or in its response cycle, so no request is
-    // served twice.
+    // is registered and served in the next cycle, its read value registered
+    // in the one after, and no port is chosen while one is in flight or in
+    // its response cycle, so no request is served twice.
     reg        last_port;
     reg        access;
     reg        access_port;
     reg        access_write;
     reg [15:0] access_address;
     reg [31:0] access_data;
+    reg        read_pending;
+    reg        read_port;
+    reg [31:0] read_q;
+    reg        mapped_q;
 
-    wire [1:0]  eligible     = request & ~response & {2{!access}};
+    wire [1:0]  eligible     = request & ~response & {2{!access && !read_pending}};
     wire        pick_b       = eligible[1] && (!eligible[0] || last_port == 1'b0);
     wire        select       = |eligible;
     wire [15:2] word_address = pick_b ? request_address[31:18] : request_address[15:2];
@@ -277,17 +281,30 @@ module register_bank (
     // ------------------------------------------------------------------------
     // Response
     // ------------------------------------------------------------------------
+    // The read value is registered before the response, so the address
+    // decode and the read mux take a cycle of their own.
     always @(posedge clk) begin
         if (rst) begin
+            read_pending    <= 1'b0;
+            read_port       <= 1'b0;
+            read_q          <= 32'd0;
+            mapped_q        <= 1'b0;
             response        <= 2'b00;
             response_data   <= 32'd0;
             response_status <= 2'd0;
         end else begin
-            response        <= 2'b00;
+            read_pending <= access;
             if (access) begin
-                response[access_port] <= 1'b1;
-                response_data         <= access_write ? access_data : read_value;
-                response_status       <= read_mapped ? 2'd0 : 2'd1;
+                read_port <= access_port;
+                read_q    <= access_write ? access_data : read_value;
+                mapped_q  <= read_mapped;
+            end
+
+            response <= 2'b00;
+            if (read_pending) begin
+                response[read_port] <= 1'b1;
+                response_data       <= read_q;
+                response_status     <= mapped_q ? 2'd0 : 2'd1;
             end
         end
     end
