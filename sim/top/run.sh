@@ -1,0 +1,124 @@
+#!/bin/sh
+# ============================================================================
+# run.sh : build the model, cases and top-level bench, run it
+# ============================================================================
+# Usage: sim/top/run.sh [ci|long|icarus|full MOTION|--full], FRAMES and PLUSARGS override
+set -eu
+
+ROOT=$(cd "$(dirname "$0")/../.." && pwd)
+MODE=${1:-ci}
+cd "$ROOT"
+
+# Release runs: the three motion types side by side, one build folder each
+if [ "$MODE" = --full ]; then
+    make -C model BUILD="$ROOT/build/model" >/dev/null
+    mkdir -p build/simfull
+    for motion in pan shear random; do
+        JOBS=${JOBS:-4} sh sim/top/run.sh full $motion > build/simfull/$motion.out 2>&1 &
+        eval "pid_$motion=$!"
+    done
+    passed=0
+    failed=0
+    for motion in pan shear random; do
+        eval "pid=\$pid_$motion"
+        code=0
+        wait "$pid" || code=$?
+        echo "=== $motion (exit $code)"
+        grep -E '^(@@ROWTIME|latency|run time)' build/simfull/$motion.out || true
+        grep -E '^FAIL' build/simfull/$motion.out | head -20 || true
+        counts=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' build/simfull/$motion.out | tail -n 1)
+        echo "$motion: ${counts:-no closing line}"
+        if [ -z "$counts" ]; then
+            failed=$((failed + 1))
+            continue
+        fi
+        passed=$((passed + ${counts%% passed*}))
+        run_failed=${counts#*passed, }
+        run_failed=${run_failed%% failed}
+        failed=$((failed + run_failed))
+        if [ "$code" -ne 0 ] && [ "$run_failed" -eq 0 ]; then
+            failed=$((failed + 1))
+        fi
+    done
+    echo "$passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+    exit $?
+fi
+
+# Frames, cases and bench settings of each mode
+CASES=tests/cases/top_ci_
+DEFINES=
+LIMIT=3000
+case $MODE in
+long)
+    OUT=$ROOT/build/simtop/$MODE${TAG:-}
+    FRAMES=${FRAMES:-28}
+    ;;
+full)
+    MOTION=${2:-}
+    case $MOTION in
+    pan|shear|random) ;;
+    *)
+        echo "run.sh full: motion must be pan, shear or random"
+        echo "0 passed, 1 failed"
+        exit 1
+        ;;
+    esac
+    OUT=$ROOT/build/simfull/$MOTION
+    FRAMES=${FRAMES:-3}
+    CASES=tests/cases/top_full_${MOTION}_
+    DEFINES="-DRELEASE_RUN -DFRAME_LINES=800 -DSYNC_PERIOD=4166667 -DSDRAM_INIT_CYCLES=25000 -DCAMERA_LOCK_WORDS=1000"
+    LIMIT=7200
+    ;;
+*)
+    OUT=$ROOT/build/simtop/$MODE${TAG:-}
+    FRAMES=${FRAMES:-14}
+    ;;
+esac
+JOBS=${JOBS:-8}
+mkdir -p "$OUT"
+START=$(date +%s)
+
+# Bit-exact model and camera frames
+make -C model BUILD="$ROOT/build/model" >/dev/null
+for camera in a b; do
+    build/model/risnjak_gen $CASES$camera.cfg --frames "$FRAMES" \
+        -o "$OUT/camera_$camera.seq" --hex "$OUT/camera_$camera.hex"
+done
+
+# RTL read as Verilog-2005, models and bench as SystemVerilog
+{
+    echo '`begin_keywords "1364-2005"'
+    find rtl -name '*.v' | sort | sed "s|.*|\`include \"$ROOT/&\"|"
+    echo '`end_keywords'
+} > "$OUT/rtl_all.v"
+rm -f "$OUT/received_a.txt" "$OUT/received_b.txt"
+
+case $MODE in
+icarus)
+    iverilog -g2012 -o "$OUT/tb_top_x" -DCASE_DIR="\"$OUT\"" -DFRAMES="$FRAMES" \
+        ${BENCH_DEFINES:-} -DXCHECK sim/models/*.v sim/top/tb_top.v "$OUT/rtl_all.v" \
+        > "$OUT/build.log" 2>&1 || { tail -20 "$OUT/build.log"; echo "0 passed, 1 failed"; exit 1; }
+    timeout 1800 vvp -n "$OUT/tb_top_x" > "$OUT/sim.log" 2>&1 || true
+    python3 sim/top/compare.py --log "$OUT/sim.log" --log-only
+    exit $?
+    ;;
+*)
+    verilator --binary --timing -O3 --timescale 1ps/1fs \
+        -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-WAITCONST \
+        --top-module tb_top -Mdir "$OUT/obj" -CFLAGS -O2 -j "$JOBS" \
+        -DCASE_DIR="\"$OUT\"" -DFRAMES="$FRAMES" $DEFINES ${BENCH_DEFINES:-} \
+        sim/models/*.v sim/top/tb_top.v "$OUT/rtl_all.v" -o tb_top > "$OUT/build.log" 2>&1 \
+        || { tail -20 "$OUT/build.log"; echo "0 passed, 1 failed"; exit 1; }
+    BUILT=$(date +%s)
+    timeout "$LIMIT" "$OUT/obj/tb_top" +scenario="$MODE" ${PLUSARGS:-} > "$OUT/sim.log" 2>&1 || true
+    FINISHED=$(date +%s)
+    ;;
+esac
+
+# Datagram comparison and the closing line
+if [ "$MODE" = full ]; then
+    echo "run time $MOTION: build $((BUILT - START)) s, simulation $((FINISHED - BUILT)) s"
+    grep -E '^- Verilator: \$finish' "$OUT/sim.log" || true
+fi
+python3 sim/top/compare.py --case "$OUT" --frames "$FRAMES" --log "$OUT/sim.log" --scenario "$MODE"
