@@ -10,6 +10,10 @@ module EHXPLLL #(
     parameter CLKOP_CPHASE    = 0,
     parameter CLKOP_FPHASE    = 0,
     parameter CLKOP_ENABLE    = "ENABLED",
+    parameter CLKOS_DIV       = 8,
+    parameter CLKOS_CPHASE    = 0,
+    parameter CLKOS_FPHASE    = 0,
+    parameter CLKOS_ENABLE    = "DISABLED",
     parameter FEEDBK_PATH     = "CLKOP",
     parameter PLLRST_ENA      = "DISABLED",
     parameter INTFB_WAKE      = "DISABLED",
@@ -50,7 +54,9 @@ module EHXPLLL #(
     real    free_ratio = 1.15;
     reg     lock_drops = 1'b0;
 
-    assign CLKOS    = 1'b0;
+    // The output edges below are already placed mid-bit, where the design's
+    // CLKOS puts the edge clock, so CLKOS follows CLKOP in this stand-in.
+    assign CLKOS    = (CLKOS_ENABLE == "ENABLED") ? CLKOP : 1'b0;
     assign CLKOS2   = 1'b0;
     assign CLKOS3   = 1'b0;
     assign INTLOCK  = LOCK;

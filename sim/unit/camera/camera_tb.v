@@ -213,6 +213,7 @@ module camera_tb;
         .record_pop          (fifo_pop),
         .sync_count          (search_count),
         .camera_down         (camera_down),
+        .checker_reset       (1'b0),
         .clock_lost          (clock_lost),
         .line_ready          (line_ready),
         .frame_start         (frame_start),
