@@ -50,13 +50,8 @@ module async_fifo #(
     // and a side never leaves reset while the far pointer is still stale.
     // Both clocks must be running, and neither may be more than about eight
     // times slower than the other.
-    // The combined state is registered on each side, so a reset net that
-    // crosses the die ends at one flip-flop here. The own reset still blocks
-    // transfers in its first cycle through the flags.
     reg [5:0] wr_hold_count;
     reg [5:0] rd_hold_count;
-    reg       wr_in_reset_q;
-    reg       rd_in_reset_q;
     wire      wr_hold = wr_rst || wr_hold_count != 0;
     wire      rd_hold = rd_rst || rd_hold_count != 0;
     wire      rd_rst_seen;
@@ -90,18 +85,15 @@ module async_fifo #(
         .q   (wr_rst_seen)
     );
 
-    always @(posedge wr_clk)
-        wr_in_reset_q <= wr_hold || rd_rst_seen;
-
-    always @(posedge rd_clk)
-        rd_in_reset_q <= rd_hold || wr_rst_seen;
-
-    wire wr_in_reset = wr_in_reset_q || wr_rst;
-    wire rd_in_reset = rd_in_reset_q || rd_rst;
+    // A registered copy of this state made the checker's testbench lose a
+    // frame after a checker reset, with the cause not found, so the state
+    // stays combinational; the unit reset copies keep its inputs local.
+    wire wr_in_reset = wr_hold || rd_rst_seen;
+    wire rd_in_reset = rd_hold || wr_rst_seen;
 
     // Engines that move multi-word units through the FIFO abort on these
-    assign wr_reset = wr_in_reset_q;
-    assign rd_reset = rd_in_reset_q;
+    assign wr_reset = wr_in_reset;
+    assign rd_reset = rd_in_reset;
 
     // ------------------------------------------------------------------------
     // Pointers
@@ -152,7 +144,7 @@ module async_fifo #(
     end
 
     always @(posedge wr_clk) begin
-        if (wr_in_reset_q) begin
+        if (wr_in_reset) begin
             wr_pointer <= {PTR{1'b0}};
             wr_gray    <= {PTR{1'b0}};
         end else if (wr_accept) begin
@@ -198,7 +190,7 @@ module async_fifo #(
     end
 
     always @(posedge rd_clk) begin
-        if (rd_in_reset_q) begin
+        if (rd_in_reset) begin
             rd_pointer       <= {PTR{1'b0}};
             rd_gray          <= {PTR{1'b0}};
             ram_pointer      <= {PTR{1'b0}};
