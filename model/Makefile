@@ -37,7 +37,8 @@ $(BUILD)/obj:
 # Test cases: check runs the short ones, full the 1280x800 ones
 # ----------------------------------------------------------------------------
 CASES       ?= ../tests/cases
-SHORT_LOGS  := $(patsubst $(CASES)/%.cfg,$(BUILD)/cases/%.log,$(filter-out %_full.cfg,$(wildcard $(CASES)/*.cfg)))
+# The top_* cases feed the top-level testbench and are run there
+SHORT_LOGS  := $(patsubst $(CASES)/%.cfg,$(BUILD)/cases/%.log,$(filter-out %_full.cfg $(CASES)/top_%.cfg,$(wildcard $(CASES)/*.cfg)))
 FULL_LOGS   := $(patsubst $(CASES)/%.cfg,$(BUILD)/cases/%.log,$(wildcard $(CASES)/*_full.cfg))
 
 check: $(SHORT_LOGS)

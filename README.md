@@ -1,0 +1,138 @@
+<!-- ======================================================================== -->
+<!-- README.md : risnjak-of census optical-flow unit                           -->
+<!-- ======================================================================== -->
+
+# risnjak-of
+
+risnjak-of is the production image of a two-camera census optical-flow unit on
+an LFE5U-85F, speed grade 7, in the CABGA554 package. Two 7:1 LVDS camera heads
+(1280x800, 12-bit, 30 frames/s) feed it. For each camera it censuses every
+frame with a 16-bit descriptor over a 7x7 window, runs a forward and a
+backward Hamming search over +/-12 by +/-4 pixels, checks each forward vector
+against the backward vector at its endpoint, fills holes from checked
+neighbours, and sends one checked forward flow field per camera as UDP
+datagrams on its own Gigabit Ethernet port (RGMII). The previous frame is held
+in a 32-bit SDR SDRAM. Everything is written in Verilog.
+
+The design is described in `doc/specification.rst`, what is seen at the ports
+and registers in `doc/interface.rst`, the pins in `doc/pinout.rst`, the flow in
+`doc/flow.rst` and the review of the plan in `doc/design_review.rst`.
+
+## 1. Build and Test
+
+The test command, which `.ci/run` calls, is:
+
+    make test
+
+It runs the pin check and its planted faults, the bit-exact model and its
+unit tests, every unit testbench, Verilator lint of the whole design, the
+top-level testbench against the model, synthesis with `synth_ecp5`, packing
+for the device with nextpnr-ecp5, and the planted-fault (mutation) rows of
+`tests/cases/mutations.tsv`. It ends with a line `N passed, N failed`.
+`.ci/run` installs what is missing from Debian's packages and checks that
+yosys, nextpnr-ecp5 and ecppack are on the path.
+
+The release runs are one target, run outside CI:
+
+    make full
+
+It runs the full-size 1280x800 top-level runs in Verilator for pan, shear and
+random motion, the out-of-context runs of the units under `flow/ooc/`, the
+protocol models, place and route on four seeds and the bitstream. Single
+stages are `make pnr SEED=n`, `make pnr-seeds`, `make bitstream`,
+`make placement` and `make model` (the Murphi models; needs Debian's `rumur`).
+
+`build/` may be a link to a folder outside the checkout; every stage redoes
+its work only when the content of its inputs changes. No bitstream, netlist or
+log is committed. `runs/` keeps a short record of each run that decided
+something.
+
+## 2. Repository
+
+| Path | Content |
+|---|---|
+| `rtl/` | the design; `risnjak_top.v` is the top level |
+| `constraints/risnjak.lpf` | pins, I/O standards and clocks of the board |
+| `model/` | bit-exact C++ model, sequence generator and their unit tests |
+| `tests/cases/` | generator configurations, hand-worked cases, mutation table |
+| `sim/models/` | simulation models of the ECP5 cells, SDRAM, PHY and camera head |
+| `sim/unit/`, `sim/top/` | unit testbenches and the top-level testbench |
+| `murphi/` | protocol models of the frame-store hand-over and the checker ring |
+| `flow/`, `scripts/` | lint waivers, out-of-context runs, report and pin checks |
+| `doc/` | specification, interface, pinout, flow and review |
+| `runs/` | records of place-and-route runs |
+
+## 3. Status
+
+The figures below come from commit 6dde519 and the runs named with them; the
+place-and-route figures come from run 5 (commit 46e5947), whose only RTL
+difference from 6dde519 is the asynchronous FIFO's registered reset state
+(section 4, item 3). Records of every run are under `runs/`.
+
+| Item | Result | Source |
+|---|---|---|
+| Pinout | 106 ports on 116 balls, banks, pairs, PLL and PCLK inputs checked against the package database | `scripts/check_pins.py`, first commit |
+| Bit-exact model | 1280x800 pairs of pan, shear and random motion: invalid 0.24-1.03%, checked 65.7-93.8% | `make -C model full`, specification 5.4 |
+| Protocol models | frame-store hand-over 21.4 million states, checker ring 15,224 states, no error; each design rule turned off is caught | `make model` |
+| Unit testbenches | camera 24/0, search engine 22,426/0 (full rows), search path 18/0, checker 1,627,284/0 (12 lines) and 2,049,609/0 (800 lines), frame store 22/0, common cells 31 runs/0, system 4 benches/0, Ethernet port 14/0, model 28/0 | `make test` stages |
+| Top-level bench, CI mode (16-line frames, faults, resets, both ports) | 873 passed, 0 failed | `sim/top/run.sh ci` |
+| Top-level bench, long mode (all link faults) | 1,660 passed, 0 failed | `sim/top/run.sh long`, commit 8b1a984 RTL |
+| Four-state run (Icarus), no unknown control output after reset | 7 passed, 0 failed | `sim/top/run.sh icarus` |
+| Full-size runs, 1280x800, three frames per camera, pan, shear and random | 28,995 passed, 0 failed; search row at most 3,285 cycles (36.5 us) against 3,600 (40 us); last vector 0.438 ms after the last line against 2 ms | `sim/top/run.sh full`, commit 8b1a984 RTL |
+| Synthesis | 36,428 LUTs (27,226 LUT4 and 4,601 CCU2C, 43.6%), 45,580 FFs, 132 of 208 EBR, 4 PLLs, 106 ports | `make synth`, commit 46e5947 |
+| Packing | every port on its ball and I/O type, 14 of 14 FREQUENCY statements applied | `make pack` |
+| Engine alone | 4,927 LUTs, 125.8-139.7 MHz against 120 MHz (four seeds) | `flow/ooc/search_engine` |
+| Checker alone | 1,793 LUTs, 20 EBR, 124.2-132.1 MHz against 100 MHz | `flow/ooc/checker` |
+| Whole design, seed 1 | clk_search 105.9, clk_check 103.1, eth_a_rxc 125.45, eth_b_rxc 129.4, word clocks 136.1 and 129.6 MHz all met; clk_sys 98.9 MHz against 125 MHz missed; hold met on every clock (worst +0.228 ns) | run 5 |
+| Bitstream | the routed seed 1 packs with ecppack | run 5 |
+
+Met: the pinout and its checks, the model and its fractions, the protocol
+models, every unit and top-level test listed above, the full-size rates and
+latency in simulation, synthesis and packing for the device, hold, and every
+clock of the committed seed except clk_sys. Open: clk_sys closure, and the
+items of section 4.
+
+## 4. Known Issues
+
+1. **clk_sys misses 125 MHz.** Best 102.4 MHz (run 4, seed 2); 98.9 MHz on the
+   committed seed (run 5). Four runs each removed a different cause (reset
+   nets across the die, the register bank's one-cycle read, the frame-sync
+   limit, unsynchronized bus pins, the framer's fetch). What remains is
+   routing: the register bank's read mux spans the die, because the sys units
+   sit along the top edge by the PHY pins and the frame store at the bottom.
+   Next: a two-cycle read tree split by block, placement regions for the sys
+   units. Other clocks meet on the committed seed but not on every seed
+   (clk_search 86.6 and eth_b_rxc 121.8 MHz on seeds 2 and 3 of run 5).
+2. **No place and route of the final RTL.** Run 5 used commit 46e5947. The
+   final RTL differs from it only in the FIFO reset state of item 3, which
+   has not been placed and routed.
+3. **Asynchronous FIFO reset state.** A registered version of the FIFO's
+   in-reset state made the checker testbench lose one frame after a checker
+   reset. The cause inside the checker was not found; the FIFO keeps the
+   combinational state of commit 4fe0a72.
+4. **I/O timing is budgeted by hand, with assumed figures** (specification
+   9.4). nextpnr times no pin path. The SDRAM read capture has 0.8 ns of
+   setup with the assumed pin and board delays; the camera sampling point
+   assumes no skew between clock and data lanes; the IDDR71B bit order (Q6
+   first in time) is taken from the project's own model.
+5. **Crossings not checked against the routed netlist** (design review R9).
+6. **Release checks not run:** line coverage of the testbench, the gate-level
+   smoke test on the synthesized netlist, and a release from a clean checkout
+   (`make full`).
+7. **Later release not built:** the best-to-second-best margin and the
+   valid-pixel count. The engine with `MARGIN_ENABLE=1` takes 6,143 LUTs,
+   143 over its 6,000 budget, and meets 120 MHz alone.
+8. **Out-of-context guideline (a third above the clock):** the frame store
+   reaches 144.9 MHz on clk_sys against 166 MHz; the search path 122.7-125.7
+   MHz against 120 MHz, with 0.2-0.4 ns to spare.
+9. **Frames cut by a search-domain reset:** the last six rows sent may hold
+   invalid vectors where their windows reached past the cut (specification
+   12.2); the top-level bench compares only their headers.
+10. **A line with a CRC error** reaches the census before its trailer is
+    checked; its frame is flagged ERROR and padded from the next line
+    (specification 2.3).
+11. **UNPAIRED frames** are compared by header only in the top-level bench,
+    because their vectors depend on what the store held.
+12. **Design review rows still open:** R3 (last vector of an error frame not
+    measured against 2 ms), R9, R12, R15 (sys and Ethernet receive resets,
+    and an access in the first cycle after a reset ends).
