@@ -75,10 +75,10 @@ difference from 6dde519 is the asynchronous FIFO's registered reset state
 | Bit-exact model | 1280x800 pairs of pan, shear and random motion: invalid 0.24-1.03%, checked 65.7-93.8% | `make -C model full`, specification 5.4 |
 | Protocol models | frame-store hand-over 21.4 million states, checker ring 15,224 states, no error; each design rule turned off is caught | `make model` |
 | Unit testbenches | camera 24/0, search engine 22,426/0 (full rows), search path 18/0, checker 1,627,284/0 (12 lines) and 2,049,609/0 (800 lines), frame store 22/0, common cells 31 runs/0, system 4 benches/0, Ethernet port 14/0, model 28/0 | `make test` stages |
-| Top-level bench, CI mode (16-line frames, faults, resets, both ports) | 873 passed, 0 failed | `sim/top/run.sh ci` |
+| Top-level bench, CI mode (16-line frames, faults, resets, both ports) | 873 passed, 0 failed | `sim/top/run.sh ci` in a `.ci/run` rehearsal on a clean clone of 6dde519: 17 stages passed, 789 s |
 | Top-level bench, long mode (all link faults) | 1,660 passed, 0 failed | `sim/top/run.sh long`, commit 8b1a984 RTL |
-| Four-state run (Icarus), no unknown control output after reset | 7 passed, 0 failed | `sim/top/run.sh icarus` |
-| Full-size runs, 1280x800, three frames per camera, pan, shear and random | 28,995 passed, 0 failed; search row at most 3,285 cycles (36.5 us) against 3,600 (40 us); last vector 0.438 ms after the last line against 2 ms | `sim/top/run.sh full`, commit 8b1a984 RTL |
+| Four-state run (Icarus), no unknown control output after reset | 7 passed, 0 failed | `sim/top/run.sh icarus`, commit 6fa20fb RTL |
+| Full-size runs, 1280x800, three frames per camera, pan, shear and random | 3 x 9,667 passed, 0 failed; search row at most 3,285 cycles (36.5 us) against 3,600 (40 us); last vector 0.438 ms after the last line against 2 ms; checker FIFO peak 6 of 1,024 | `sim/top/run.sh --full`, commit 46e5947 RTL (also passed on 8b1a984 and a634b19) |
 | Synthesis | 36,428 LUTs (27,226 LUT4 and 4,601 CCU2C, 43.6%), 45,580 FFs, 132 of 208 EBR, 4 PLLs, 106 ports | `make synth`, commit 46e5947 |
 | Packing | every port on its ball and I/O type, 14 of 14 FREQUENCY statements applied | `make pack` |
 | Engine alone | 4,927 LUTs, 125.8-139.7 MHz against 120 MHz (four seeds) | `flow/ooc/search_engine` |
