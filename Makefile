@@ -24,7 +24,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all lint synth pack pnr pnr-seeds bitstream placement test full model clean FORCE
+.PHONY: all lint synth pack pnr pnr-seeds routed-checks bitstream placement test full model clean FORCE
 all: synth
 
 # ----------------------------------------------------------------------------
@@ -112,6 +112,24 @@ pnr-seeds:
 	$(MAKE) --no-print-directory -k -j4 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/timing.txt) || true
 	python3 scripts/timing_report.py --seeds $(BUILD)/pnr --committed $(SEED) $(SEEDS) | tee $(BUILD)/pnr/seeds.txt
 
+# ----------------------------------------------------------------------------
+# Crossings and pin delays of the routed runs
+# ----------------------------------------------------------------------------
+# Both read the routed netlist and SDF that a seed left, whether or not its
+# timing closed.
+$(BUILD)/pnr/seed%/crossings.txt: FORCE
+	python3 scripts/crossing_check.py $(@D) > $@.run || { cat $@.run; exit 1; }
+	mv $@.run $@
+	@cat $@
+
+$(BUILD)/pnr/seed%/pin_delays.txt: FORCE
+	python3 scripts/io_delays.py $(@D) --lpf $(LPF) > $@.run || { cat $@.run; exit 1; }
+	mv $@.run $@
+	@cat $@
+
+routed-checks:
+	$(MAKE) --no-print-directory -k -j3 $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/crossings.txt $(BUILD)/pnr/seed$(seed)/pin_delays.txt)
+
 bitstream: $(BUILD)/bitstream/risnjak.bit
 
 $(BUILD)/bitstream/risnjak.bit: $(BUILD)/pnr/seed$(SEED)/timing.txt
@@ -147,8 +165,9 @@ STAGE_top-bench   := bash sim/top/run.sh
 STAGE_synth       := $(MAKE) --no-print-directory synth
 STAGE_pack        := $(MAKE) --no-print-directory pack
 STAGE_mutation    := python3 scripts/mutate.py run --build $(BUILD)
+STAGE_routed-faults := env ROUTED_CHECKS_BUILD=$(BUILD)/routed_checks bash scripts/test_routed_checks.sh
 
-TEST_STAGES := pins pins-faults model-check model-tests $(UNIT_STAGES) lint top-bench synth pack mutation
+TEST_STAGES := pins pins-faults routed-faults model-check model-tests $(UNIT_STAGES) lint top-bench synth pack mutation
 TEST_JOBS   ?= 8
 
 $(BUILD)/test/pack.result $(BUILD)/test/mutation.result: $(BUILD)/test/synth.result
@@ -177,13 +196,14 @@ STAGE_gate-smoke   := bash sim/top/gate_smoke.sh
 STAGE_four-state   := bash sim/top/four_state.sh
 STAGE_murphi       := $(MAKE) --no-print-directory model
 STAGE_pnr-seeds    := $(MAKE) --no-print-directory pnr-seeds
+STAGE_routed-checks := $(MAKE) --no-print-directory routed-checks
 STAGE_bitstream    := $(MAKE) --no-print-directory bitstream placement
 
 FULL_HOOKS  := $(foreach hook,coverage gate_smoke four_state,$(if $(wildcard sim/top/$(hook).sh),$(subst _,-,$(hook))))
-FULL_STAGES := top-full $(OOC_STAGES) $(FULL_HOOKS) murphi pnr-seeds bitstream
+FULL_STAGES := top-full $(OOC_STAGES) $(FULL_HOOKS) murphi pnr-seeds routed-checks bitstream
 FULL_JOBS   ?= 3
 
-$(BUILD)/full/bitstream.result: $(BUILD)/full/pnr-seeds.result
+$(BUILD)/full/bitstream.result $(BUILD)/full/routed-checks.result: $(BUILD)/full/pnr-seeds.result
 
 $(BUILD)/full/%.result: FORCE
 	@STAGE_LIMIT=36000 bash scripts/stage.sh $* $(@D) $(STAGE_$*)

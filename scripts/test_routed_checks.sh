@@ -1,0 +1,116 @@
+#!/usr/bin/env bash
+# ============================================================================
+# test_routed_checks.sh : planted faults for the crossing and pin checks
+# ============================================================================
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cases=$root/tests/cases/crossing
+work=${ROUTED_CHECKS_BUILD:-$root/build/routed_checks}
+crossing="python3 $root/scripts/crossing_check.py"
+pins="python3 $root/scripts/io_delays.py --only-listed"
+rm -rf "$work"
+mkdir -p "$work" || { echo "test_routed_checks: cannot create $work"; exit 1; }
+failures=0
+
+# Place and route of the test design, clean and with the planted path
+for variant in clean unsynchronized; do
+    mkdir -p "$work/$variant"
+    define=""
+    [ $variant = unsynchronized ] && define="-DUNSYNCHRONIZED"
+    yosys -q -l "$work/$variant/yosys.log" -p "read_verilog $define $cases/crossing_case.v; synth_ecp5 -nowidelut -top crossing_case -json $work/$variant/synth.json" \
+        > /dev/null 2>&1 || { echo "FAIL  synthesis of $variant"; exit 1; }
+    nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$cases/crossing_case.lpf" --placer static --seed 1 \
+        --json "$work/$variant/synth.json" --write "$work/$variant/routed.json" --sdf "$work/$variant/routed.sdf" \
+        --report "$work/$variant/report.json" --log "$work/$variant/nextpnr.log" --quiet > /dev/null 2>&1 \
+        || { echo "FAIL  place and route of $variant"; exit 1; }
+done
+
+# name, expected exit (pass or fail), expected line, command
+expect() {
+    local name=$1 outcome=$2 line=$3
+    shift 3
+    "$@" > "$work/$name.log" 2>&1
+    local status=$?
+    if [ $outcome = pass ] && [ $status -ne 0 ]; then
+        echo "FAIL  $name: exit $status on a clean input"
+        tail -n 5 "$work/$name.log" | sed 's/^/      /'
+        failures=$((failures + 1))
+    elif [ $outcome = fail ] && [ $status -eq 0 ]; then
+        echo "FAIL  $name: passed a faulty input"
+        failures=$((failures + 1))
+    elif ! grep -qF -- "$line" "$work/$name.log"; then
+        echo "FAIL  $name: exit $status without '$line'"
+        tail -n 5 "$work/$name.log" | sed 's/^/      /'
+        failures=$((failures + 1))
+    else
+        echo "ok    $name: exit $status, $(grep -F -m1 -- "$line" "$work/$name.log" | cut -c1-110)"
+    fi
+}
+
+# copy of the clean run, with one file changed by a sed script
+variant() {
+    local name=$1 file=$2 script=$3
+    cp -r "$work/clean" "$work/$name"
+    sed -i -e "$script" "$work/$name/$file"
+    cmp -s "$work/$name/$file" "$work/clean/$file" && echo "FAIL  $name: the planted fault changed nothing" \
+        && failures=$((failures + 1))
+}
+
+# table with one sed script applied
+table() {
+    sed -e "$2" "$cases/crossings.rst" > "$work/$1.rst"
+    cmp -s "$work/$1.rst" "$cases/crossings.rst" && echo "FAIL  $1: the planted fault changed nothing" \
+        && failures=$((failures + 1))
+}
+
+# ----------------------------------------------------------------------------
+# Crossing check
+# ----------------------------------------------------------------------------
+spec=$cases/crossings.rst
+expect crossing-clean pass "crossing check: pass" $crossing "$work/clean" --specification "$spec"
+expect crossing-unsynchronized fail "flag_direct_TRELLIS_FF_Q/DI: neither a synchronizer's first stage" \
+    $crossing "$work/unsynchronized" --specification "$spec"
+
+table tight 's/8\.0 ns/0.1 ns/'
+expect crossing-tight-bound fail "over the bound of 0.1 ns" $crossing "$work/clean" --specification "$work/tight.rst"
+table reversed 's/^1   eth_a_rx          eth_b_rx/1   eth_b_rx          eth_a_rx/'
+expect crossing-unknown-pair fail "eth_a_rx -> eth_b_rx: no row of the crossing table lists this pair" \
+    $crossing "$work/clean" --specification "$work/reversed.rst"
+table unparsed 's/8\.0 ns/8.0   /'
+expect crossing-unparsed-row fail "unparsed bound '8.0'" $crossing "$work/clean" --specification "$work/unparsed.rst"
+table domain 's/eth_b_rx    /eth_c_rx    /'
+expect crossing-unknown-domain fail "unknown domain 'eth_c_rx'" $crossing "$work/clean" --specification "$work/domain.rst"
+table untitled 's/Clock Crossings/Crossings/'
+expect crossing-no-section fail "section 'Clock Crossings' missing" $crossing "$work/clean" --specification "$work/untitled.rst"
+
+variant sdf-delay routed.sdf '/INTERCONNECT flag_TRELLIS_FF_Q\/Q flag_meta/d'
+expect crossing-missing-delay fail "no SDF delay from flag_TRELLIS_FF_Q/Q" $crossing "$work/sdf-delay" --specification "$spec"
+variant cell-type routed.json '0,/"type": "TRELLIS_FF"/s//"type": "TRELLIS_FF_SPARE"/'
+expect crossing-unknown-cell fail "unknown cell types TRELLIS_FF_SPARE" $crossing "$work/cell-type" --specification "$spec"
+variant longer report.json 's/"delay": \([0-9]\)/"delay": 1\1/g'
+expect crossing-nextpnr-longer fail "eth_a_rx -> eth_b_rx: nextpnr reports" $crossing "$work/longer" --specification "$spec"
+variant no-report nextpnr.log 's/^Info: Max delay/Info: Max delays/'
+rm "$work/no-report/report.json"
+expect crossing-missing-report fail "report.json missing" $crossing "$work/no-report" --specification "$spec"
+
+# ----------------------------------------------------------------------------
+# Pin delays
+# ----------------------------------------------------------------------------
+lpf=$cases/crossing_case.lpf
+expect pins-clean pass "pin delays: pass" $pins "$work/clean" --lpf "$lpf"
+variant pad-delay routed.sdf '/INTERCONNECT \S* led\\\$tr_io\/I /d'
+expect pins-missing-delay fail "no SDF delay from" $pins "$work/pad-delay" --lpf "$lpf"
+sed -e 's/"eth_a_rx_ctl"/"eth_a_rxd[3]"/' "$lpf" > "$work/renamed.lpf"
+expect pins-unplaced fail "pin eth_a_rxd[3] has no pad cell" $pins "$work/clean" --lpf "$work/renamed.lpf"
+sed -e 's/"led"/"status"/' "$lpf" > "$work/outside.lpf"
+expect pins-no-interface fail "pin status falls in 0 interfaces" $pins "$work/clean" --lpf "$work/outside.lpf"
+expect pins-all-interfaces fail "SDRAM: no pin measured" python3 "$root/scripts/io_delays.py" "$work/clean" --lpf "$lpf"
+
+echo
+if [ $failures -ne 0 ]; then
+    echo "routed checks: $failures cases wrong"
+    exit 1
+fi
+echo "routed checks: every case right"
