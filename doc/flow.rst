@@ -31,20 +31,21 @@ the command line to run a unit through the same stages (for example
 
 The targets and their outputs are listed in the following table.
 
-==============  =========================================================  =====
-Target          Output under ``build/flow/``                               In CI
-==============  =========================================================  =====
-``lint``        ``lint/lint.log``                                          yes
-``synth``       ``synth/risnjak.json``, ``synth/utilization.txt``          yes
-``pack``        ``pack/packed.json``, ``pack/check.txt``                   yes
-``test``        ``test/<stage>.log`` and ``test/<stage>.result``           yes
-``pnr``         ``pnr/seed<SEED>/``: routed netlist, SDF, report, log      no
-``pnr-seeds``   ``pnr/seed1/`` to ``pnr/seed4/``, ``pnr/seeds.txt``        no
-``bitstream``   ``bitstream/risnjak.bit``                                  no
-``placement``   ``placement/risnjak_seed<SEED>.png``                       no
-``full``        ``full/<stage>.log`` and ``full/<stage>.result``           no
-``model``       ``murphi/``: protocol model runs                           no
-==============  =========================================================  =====
+=================  =========================================================  =====
+Target             Output under ``build/flow/``                               In CI
+=================  =========================================================  =====
+``lint``           ``lint/lint.log``                                          yes
+``synth``          ``synth/risnjak.json``, ``synth/utilization.txt``          yes
+``pack``           ``pack/packed.json``, ``pack/check.txt``                   yes
+``test``           ``test/<stage>.log`` and ``test/<stage>.result``           yes
+``pnr``            ``pnr/seed<SEED>/``: routed netlist, SDF, report, log      no
+``pnr-seeds``      ``pnr/seed1/`` to ``pnr/seed4/``, ``pnr/seeds.txt``        no
+``routed-checks``  ``pnr/seed<N>/crossings.txt``, ``pin_delays.txt``          no
+``bitstream``      ``bitstream/risnjak.bit``                                  no
+``placement``      ``placement/risnjak_seed<SEED>.png``                       no
+``full``           ``full/<stage>.log`` and ``full/<stage>.result``           no
+``model``          ``murphi/``: protocol model runs                           no
+=================  =========================================================  =====
 
 ``lint`` runs ``verilator --lint-only -Wall`` on the whole design, with the
 ECP5 black boxes of the installed yosys read as a library. The waiver file
@@ -98,11 +99,176 @@ picture of a release run is kept under ``runs/``.
 same stage records and closing line as ``make test``. They are the full-size
 top-level runs (``sim/top/run.sh --full``), every out-of-context run found as
 ``flow/ooc/<unit>/run_ooc.sh``, the protocol models, the four seeds, the
-bitstream and the placement picture. Coverage (``sim/top/coverage.sh``), the
-gate-level smoke test (``sim/top/gate_smoke.sh``) and the four-state run
+routed checks of section 4, the bitstream and the placement picture. Coverage
+(``sim/top/coverage.sh``), the gate-level smoke test (``sim/top/gate_smoke.sh``) and the four-state run
 (``sim/top/four_state.sh``) join the list when their scripts exist.
 
-4. CI
+4. Crossings and Pin Delays
+===========================
+
+nextpnr treats every pair of clocks as unrelated and times no path through a
+pin, so two scripts read the routed netlist and the SDF of a seed directly.
+``make routed-checks`` runs both on every seed in ``SEEDS``, three at a time,
+and writes ``pnr/seed<N>/crossings.txt`` and ``pnr/seed<N>/pin_delays.txt``.
+A seed is checked whether or not its timing closed, and a failing check keeps
+its output as ``.txt.run``. ``make full`` runs the target after the four
+seeds. Both scripts take the netlist, the SDF and the map from clock net to
+domain from ``scripts/routed_netlist.py``, which is the only place that names
+the clock nets. A register on a clock net that the map does not name fails,
+and so does a net arc of the netlist with no delay in the SDF.
+
+4.1 Crossing Check
+------------------
+
+``scripts/crossing_check.py`` finds every path that starts at a flip-flop, a
+block RAM output, a written distributed RAM or a PLL lock output in one
+domain, and ends through logic alone at a register input (data, clock
+enable, set or reset, memory port) in another. The delay of a path is the sum
+of the greatest SDF values of its clock-to-output, net and cell delays. The
+domain pairs are matched to the crossing table of the specification (section
+10), which is read on every run. The check fails on:
+
+* a domain pair that no row lists;
+* an endpoint that is neither a synchronizer's first stage nor a register
+  that the method of one of the pair's rows guards;
+* a path longer than the bound of the row that accepts its endpoint;
+* a table row it cannot parse, an unknown domain in the table, a missing file
+  or report section, an unknown cell type or a combinational loop.
+
+A synchronizer's first stage is a flip-flop named ``stage`` or ``<name>_meta``
+as in the RTL's ``async_reg`` chains, fed straight from a flop of the other
+domain and driving only flops of its own domain. The registers that a method
+guards are listed in the following table. A rule applies when its word
+appears in the row's Method column.
+
+======================  =========================  ======================  ==============================================
+Kind                    Method word                Register                Reason
+======================  =========================  ======================  ==============================================
+FIFO read capture       ``FIFO``                   ``read_word`` of        a word is read only after its write pointer
+                                                   ``async_fifo``          has crossed the Gray synchronizer
+Held word capture       ``config_cdc``             ``dst_data``            the word is stable from the request toggle
+                                                                           until the acknowledge returns
+Command capture         ``handshake``              ``command`` of          the same, for the held command
+                                                   ``command_rx``
+Reset synchronizer      ``reset_sync``             every stage, reset pin  asserted asynchronously, released through
+                                                                           three stages
+Deserializer control    ``asynchronous controls``  camera IOLOGIC, reset   changed only while the edge clock is stopped
+Status reply            ``reply register``         ``read_value``          the lock bits are levels
+======================  =========================  ======================  ==============================================
+
+A block RAM written in one domain and read in another must sit in
+``async_fifo`` or ``camera_fifo``, and its pair must have a row whose method
+names a FIFO. Paths into the registers of the SDRAM clock and RGMII transmit
+clocks are pin paths, listed as ``pin clock`` with their delay, and a fabric
+register on one of those clocks fails. The worst delay of each pair is
+compared with nextpnr's own cross-domain paths in ``report.json`` and the
+log. A pair that nextpnr lists and the traversal misses fails, and so does a
+nextpnr path longer than the worst one found. The PLL lock outputs form a
+source domain of their own, which the table calls ``PLLs``.
+
+The SDF has no arc from the write clock of a distributed RAM to its output, so
+a path out of one starts at the RAM output. Global clock nets carry no delay
+in the SDF, so the bound covers the data path only.
+
+4.2 Pin Delays
+--------------
+
+``scripts/io_delays.py`` reads every ``LOCATE`` pin of the constraint file
+and sorts it into one of 14 interfaces by name. For each pin it follows the
+routed paths from the pad to every first register or clock input, and back
+from the pad to every last register, through logic and through IOLOGIC that
+is not in a register mode. An IOLOGIC in a register mode (``IDDRX1_ODDRX1``,
+``IREG_OREG``, ``IDDRXN``, ``ODDRXN``) is itself the first or last register,
+so fabric and IOLOGIC pin registers are both handled. The script prints, per
+interface, direction and clock, the least and greatest path delay over the
+pins and SDF corners and the insertion delay of the clock at the register. A
+pin driven by a constant is listed as such. The script fails on a pin that
+falls in no interface or in two, a pin with no pad cell or with no routed
+path, an interface with no pin, an unknown IOLOGIC mode and a missing SDF
+delay. ``--only-listed`` drops the last rule for test designs.
+
+The figures hold no input or output buffer delay, because the SDF gives the
+pad cells no arc, and no global clock net delay. An IOLOGIC register has no
+clock-to-pad arc or pad setup arc in the SDF, so its path ends or starts at
+the IOLOGIC pin.
+
+4.3 Self-Test
+-------------
+
+The ``routed-faults`` stage of ``make test`` runs
+``scripts/test_routed_checks.sh``. It synthesizes, places and routes the
+design in ``tests/cases/crossing/`` (one flag from ``eth_a_rxc`` into a
+two-stage synchronizer on ``eth_b_rxc``), once clean and once with a planted
+unsynchronized capture, in about 10 s. Both checks must pass on the clean run
+and its table (``crossings.rst``). Every case below must fail with its
+message.
+
+=========================  ==================================================
+Case                       Planted fault
+=========================  ==================================================
+crossing-unsynchronized    a second register takes the flag with no synchronizer
+crossing-tight-bound       the row's bound set to 0.1 ns
+crossing-unknown-pair      the row lists the pair the other way round
+crossing-unparsed-row      the bound without its unit
+crossing-unknown-domain    a domain name that the map does not hold
+crossing-no-section        the table's section title changed
+crossing-missing-delay     the SDF delay of the synchronizer's input net removed
+crossing-unknown-cell      one cell type renamed in the routed netlist
+crossing-nextpnr-longer    nextpnr's cross-domain path made longer than the SDF's
+crossing-missing-report    ``report.json`` removed
+pins-missing-delay         the SDF delay of the ``led`` pad net removed
+pins-unplaced              a constraint pin with no pad cell
+pins-no-interface          a constraint pin that no interface names
+pins-all-interfaces        the test design checked without ``--only-listed``
+=========================  ==================================================
+
+4.4 Results on Run 5
+--------------------
+
+Both scripts were run with ``make routed-checks`` on the four routed seeds of
+run 5 (commit 46e5947), in 158 s. The pin delays pass on every seed. The
+crossing check fails on every seed, with 219, 220, 219 and 219 problems. On
+each seed the worst delay of every pair equals nextpnr's own cross-domain
+path, and nextpnr lists no pair that the traversal misses. The results of
+seed 1 per pair are given below (ns).
+
+=========  ============  ==============  =========  =====  =======
+From       To            Rows            Endpoints  Worst  Verdict
+=========  ============  ==============  =========  =====  =======
+cam_a      search        1               12         1.295  pass
+cam_a      sys           12,15,16,22     16         1.313  pass
+check      search        18,21           25         3.766  fail
+check      sys           6,21            25         3.768  fail
+eth_a_rx   sys           7,14            172        1.528  pass
+pll        check         none            3          8.559  fail
+pll        search        none            3          7.844  fail
+pll        sys           22              7          7.595  fail
+search     cam_a         none            12         1.110  fail
+search     check         5,21            24         5.307  fail
+search     sys           2,4,11,13,21    106        3.964  fail
+sys        cam_a         19,20           103        3.902  fail
+sys        check         9,19,21         34         4.370  fail
+sys        eth_a_rx      8,19            85         3.883  pass
+sys        search        3,10,17,19,21   76         5.415  fail
+=========  ============  ==============  =========  =====  =======
+
+Camera B and port B give the same verdicts as A. The failures fall into four
+groups:
+
+* The table lists no row for the camera FIFO's read pointer back into the
+  camera domain (search to cam_x, 12 endpoints) and none for the PLL lock
+  into the search and check reset synchronizers. Row 22 covers the lock only
+  for the reply register, not for the sys reset synchronizer it also feeds.
+* The sys reset clears the camera FIFO's write side and the clock monitor's
+  edge counter asynchronously, with no reset synchronizer in the camera
+  domain (96 endpoints per camera). Rows 19 and 20 do not cover this.
+* The reset-state synchronizers inside ``async_fifo`` take
+  ``rd_rst || rd_hold_count != 0`` through one to three LUTs, so a glitch of
+  the decode can be captured (20 endpoints, every FIFO).
+* On seed 2 the PLL lock reaches the sys reply path in 8.016 ns, over the
+  8.0 ns bound of row 22.
+
+5. CI
 =====
 
 ``.ci/run`` checks that every tool it uses is present, installs missing Debian
@@ -125,6 +291,7 @@ Stage              Command                                                    Bu
 =================  =========================================================  ======
 ``pins``           ``scripts/check_pins.py``                                  10 s
 ``pins-faults``    ``scripts/test_check_pins.sh``                             1 min
+``routed-faults``  ``scripts/test_routed_checks.sh``                          1 min
 ``model-check``    ``make -C model all check``                                3 min
 ``model-tests``    ``make -C model/tests``                                    3 min
 ``unit-<name>``    ``sim/unit/<name>/run.sh`` or ``run_*tests.sh``, each      12 min
@@ -139,7 +306,7 @@ The unit benches, the top-level bench, synthesis and the mutation run proceed
 side by side, so the run time is that of the longest chain (synthesis, then
 packing and the mutation run, or the slowest bench).
 
-5. Planted Faults
+6. Planted Faults
 =================
 
 CI plants faults in copies of the tree and fails unless the row's check catches
@@ -194,7 +361,7 @@ leaves the table only through ``scripts/mutate.py prune``, which removes the
 rows whose line is gone or that no longer build. A fault shown to be equivalent
 stays in the table with its reason, and another row is drawn in its place.
 
-6. Measured Runs
+7. Measured Runs
 ================
 
 The stage times below come from one run of ``bash .ci/run`` with ``CI=true``,

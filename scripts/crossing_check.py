@@ -411,7 +411,7 @@ def check_run(directory, specification, limit):
             pairs[(source, domain)]["endpoints"].append((endpoint, delay))
 
     lines = [f"Clock crossings of {directory}", ""]
-    header = f"{'from':<9} {'to':<13} {'rows':<9} {'ends':>5} {'paths':>6} {'worst':>9} {'nextpnr':>9} {'bound':>8}  verdict"
+    header = f"{'from':<9} {'to':<13} {'rows':<14} {'ends':>5} {'paths':>6} {'worst':>9} {'nextpnr':>9} {'bound':>8}  verdict"
     lines.append(header)
     nextpnr = nextpnr_pairs(directory)
     for (source, target), entry in sorted(pairs.items()):
@@ -466,7 +466,7 @@ def check_run(directory, specification, limit):
         verdict = "pass" if not pair_problems else f"FAIL ({len(pair_problems)})"
         bound_text = f"{bound / 1000:.1f} ns" if bound is not None else "-"
         reference_text = f"{reference / 1000:.3f}" if reference is not None else "-"
-        lines.append(f"{source:<9} {target:<13} {row_text:<9} {len(entry['endpoints']):>5} {path_count:>6} "
+        lines.append(f"{source:<9} {target:<13} {row_text:<14} {len(entry['endpoints']):>5} {path_count:>6} "
                      f"{worst / 1000:>6.3f} ns {reference_text:>9} {bound_text:>8}  {verdict}")
         problems += pair_problems
 
