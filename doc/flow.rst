@@ -261,12 +261,13 @@ groups:
   for the reply register, not for the sys reset synchronizer it also feeds.
 * The sys reset clears the camera FIFO's write side and the clock monitor's
   edge counter asynchronously, with no reset synchronizer in the camera
-  domain (96 endpoints per camera). Rows 19 and 20 do not cover this.
+  domain (96 endpoints per camera, all but one in these two blocks). Rows
+  19 and 20 do not cover this.
 * The reset-state synchronizers inside ``async_fifo`` take
   ``rd_rst || rd_hold_count != 0`` through one to three LUTs, so a glitch of
   the decode can be captured (20 endpoints, every FIFO).
-* On seed 2 the PLL lock reaches the sys reply path in 8.016 ns, over the
-  8.0 ns bound of row 22.
+* On seed 2 the lock of the lower-right PLL reaches its synchronizer in
+  8.016 ns, over the 8.0 ns bound of row 22.
 
 5. CI
 =====
