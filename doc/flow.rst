@@ -215,6 +215,7 @@ crossing-no-section        the table's section title changed
 crossing-missing-delay     the SDF delay of the synchronizer's input net removed
 crossing-unknown-cell      one cell type renamed in the routed netlist
 crossing-nextpnr-longer    nextpnr's cross-domain path made longer than the SDF's
+crossing-nextpnr-extra     nextpnr's log names the pair the other way round
 crossing-missing-report    ``report.json`` removed
 pins-missing-delay         the SDF delay of the ``led`` pad net removed
 pins-unplaced              a constraint pin with no pad cell

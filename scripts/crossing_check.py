@@ -428,6 +428,9 @@ def check_run(directory, specification, limit):
             if target in IO_CLOCKS or entry["io"]:
                 if netlist.cells[endpoint[0]]["type"] not in ("IOLOGIC", "SIOLOGIC"):
                     pair_problems.append(f"{endpoint[0]}/{endpoint[1]}: fabric register on the pin clock {target}")
+                elif IO_CLOCKS[target] != source:
+                    pair_problems.append(f"{endpoint[0]}/{endpoint[1]}: {source} reaches the pin clock {target}, "
+                                         f"which is a copy of {IO_CLOCKS[target]}")
                 continue
             if not matching:
                 continue

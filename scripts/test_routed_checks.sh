@@ -91,6 +91,9 @@ variant cell-type routed.json '0,/"type": "TRELLIS_FF"/s//"type": "TRELLIS_FF_SP
 expect crossing-unknown-cell fail "unknown cell types TRELLIS_FF_SPARE" $crossing "$work/cell-type" --specification "$spec"
 variant longer report.json 's/"delay": \([0-9]\)/"delay": 1\1/g'
 expect crossing-nextpnr-longer fail "eth_a_rx -> eth_b_rx: nextpnr reports" $crossing "$work/longer" --specification "$spec"
+variant extra-pair nextpnr.log 's/Max delay posedge eth_a_rxc\(.*\)-> posedge eth_b_rxc/Max delay posedge eth_b_rxc\1-> posedge eth_a_rxc/'
+expect crossing-nextpnr-extra fail "eth_b_rx -> eth_a_rx: nextpnr lists a path that the traversal did not find" \
+    $crossing "$work/extra-pair" --specification "$spec"
 variant no-report nextpnr.log 's/^Info: Max delay/Info: Max delays/'
 rm "$work/no-report/report.json"
 expect crossing-missing-report fail "report.json missing" $crossing "$work/no-report" --specification "$spec"
