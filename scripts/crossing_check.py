@@ -10,7 +10,7 @@ import re
 import sys
 from collections import defaultdict, deque
 
-from routed_netlist import (CLOCK_DOMAINS, IO_CLOCKS, PLL_DOMAIN, LOGIC, PAD, CLOCK, REGISTER,
+from routed_netlist import (CLOCK_DOMAINS, IO_CLOCKS, PLL_DOMAIN, LOGIC, PAD, REGISTER,
                             NetlistError, RoutedDesign, clean_net)
 
 SPECIFICATION = "doc/specification.rst"
@@ -157,7 +157,6 @@ class Traversal:
         self.endpoints = {}
         self.io_endpoints = {}
         self.memories = []
-        self.notes = []
         self.classify()
 
     def classify(self):
@@ -233,7 +232,7 @@ class Traversal:
         for node in order:
             here = arrival.get(node, {})
             if node in self.sources:
-                domain, delay, launch = self.sources[node]
+                domain, delay, _ = self.sources[node]
                 if delay > here.get(domain, (-1.0,))[0]:
                     here[domain] = (delay, None)
                 arrival[node] = here
