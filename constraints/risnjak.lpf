@@ -13,6 +13,7 @@ FREQUENCY NET  "clk_sdram"           125.0 MHz;
 FREQUENCY NET  "clk_rgmii_tx"        125.0 MHz;
 FREQUENCY NET  "clk_search"           90.0 MHz;
 FREQUENCY NET  "clk_check"            75.0 MHz;
+FREQUENCY NET  "clk_reg"              50.0 MHz;
 
 # Oscillator on the lower-left PLL input
 LOCATE COMP "clk_25m"              SITE "W2";

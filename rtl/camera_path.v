@@ -11,9 +11,9 @@ module camera_path #(
     input  wire        clk_pin,
     input  wire [3:0]  data_pin,
 
-    // System domain
-    input  wire        clk_sys,
-    input  wire        sys_rst,
+    // Register domain
+    input  wire        clk_reg,
+    input  wire        reg_rst,
     input  wire        soft_reset,
 
     // Search domain
@@ -50,20 +50,21 @@ module camera_path #(
     output wire        edge_clock,
     output wire        word_clock,
 
-    // Status, system domain
+    // Status, register domain
     output wire        pll_lock,
-    output wire [7:0]  events,          // clock, missed, timeout, sequence, tag, crc, flagged, good
+    output wire [31:0] event_steps,     // 4 bits each: clock, missed, timeout, sequence, tag, crc,
+                                        // flagged, good
     output wire [12:0] link_state
 );
 
     // ========================================================================
     // Reset copies
     // ========================================================================
-    wire sys_reset;
+    wire reg_reset;
     wire search_reset;
     wire check_reset_local;
 
-    reset_pipe sys_copy    (.clk(clk_sys),    .rst_in(sys_rst),    .rst(sys_reset));
+    reset_pipe reg_copy    (.clk(clk_reg),    .rst_in(reg_rst),    .rst(reg_reset));
     reset_pipe search_copy (.clk(clk_search), .rst_in(search_rst), .rst(search_reset));
     reset_pipe check_copy  (.clk(clk_check),  .rst_in(check_rst),  .rst(check_reset_local));
 
@@ -93,7 +94,7 @@ module camera_path #(
     camera_phy phy (
         .clk_pin    (clk_pin),
         .data_pin   (data_pin),
-        .pll_reset  (sys_reset),
+        .pll_reset  (reg_reset),
         .phy_stop   (phy_stop),
         .phy_reset  (phy_reset),
         .pll_lock   (pll_lock),
@@ -105,8 +106,8 @@ module camera_path #(
     );
 
     clock_monitor #(.GOOD_WORDS(LOCK_WORDS)) monitor (
-        .sys_clk      (clk_sys),
-        .sys_rst      (sys_reset),
+        .reg_clk      (clk_reg),
+        .reg_rst      (reg_reset),
         .soft_reset   (soft_reset),
         .word_clk     (word_clk),
         .pll_lock     (pll_lock),
@@ -148,7 +149,7 @@ module camera_path #(
 
     camera_fifo record_fifo (
         .wr_clk    (word_clk),
-        .wr_init   (sys_reset),
+        .wr_init   (reg_reset),
         .wr_rst    (camera_rst),
         .wr_en     (record_valid),
         .wr_data   (record),
@@ -271,46 +272,45 @@ module camera_path #(
     );
 
     // ========================================================================
-    // Status into the system domain
+    // Status into the register domain
     // ========================================================================
-    wire [4:0] search_events_sys;
-    wire [2:0] link_events_sys;
+    // Events are counted beside their source and the count crosses in Gray
+    // code. A receiver can raise a sequence error every second word, closer
+    // than a toggle synchronizer at the reg clock can separate.
+    wire [19:0] search_steps;
+    wire [11:0] link_steps;
 
     genvar index;
     generate
         for (index = 0; index < 5; index = index + 1) begin : search_event_crossing
-            pulse_sync crossing (
+            event_sync crossing (
                 .src_clk   (clk_search),
-                .src_rst   (search_reset),
-                .src_pulse (search_events[index]),
-                .dst_clk   (clk_sys),
-                .dst_rst   (sys_reset),
-                .dst_pulse (search_events_sys[index])
+                .src_event (search_events[index]),
+                .dst_clk   (clk_reg),
+                .dst_step  (search_steps[4*index +: 4])
             );
         end
 
         for (index = 0; index < 3; index = index + 1) begin : link_event_crossing
-            pulse_sync crossing (
+            event_sync crossing (
                 .src_clk   (word_clk),
-                .src_rst   (camera_rst),
-                .src_pulse (link_events[index]),
-                .dst_clk   (clk_sys),
-                .dst_rst   (sys_reset),
-                .dst_pulse (link_events_sys[index])
+                .src_event (link_events[index]),
+                .dst_clk   (clk_reg),
+                .dst_step  (link_steps[4*index +: 4])
             );
         end
     endgenerate
 
-    // Counter order of the register bank. A receiver and a link-check
-    // sequence error in the same sys cycle count once.
-    assign events = {loss_event,
-                     search_events_sys[4],
-                     link_events_sys[2],
-                     link_events_sys[1] || search_events_sys[3],
-                     search_events_sys[2],
-                     link_events_sys[0],
-                     search_events_sys[1],
-                     search_events_sys[0]};
+    // Counter order of the register bank. Receiver and link-check sequence
+    // errors share one counter.
+    assign event_steps = {3'd0, loss_event,
+                          search_steps[19:16],
+                          link_steps[11:8],
+                          link_steps[7:4] + search_steps[15:12],
+                          search_steps[11:8],
+                          link_steps[3:0],
+                          search_steps[7:4],
+                          search_steps[3:0]};
 
     wire [12:0] link_state_copy;
 
@@ -318,12 +318,12 @@ module camera_path #(
         .src_clk  (clk_search),
         .src_rst  (search_reset),
         .src_data (link_state_search),
-        .dst_clk  (clk_sys),
-        .dst_rst  (sys_reset),
+        .dst_clk  (clk_reg),
+        .dst_rst  (reg_reset),
         .dst_data (link_state_copy)
     );
 
-    // Clock loss is known first in the system domain
+    // Clock loss is known first in the register domain
     assign link_state = {link_state_copy[12:2], clock_lost ? 2'd3 : link_state_copy[1:0]};
 
 endmodule

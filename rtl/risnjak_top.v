@@ -7,8 +7,8 @@ module risnjak_top #(
     parameter FRAME_LINES       = 800,
     parameter SDRAM_INIT_CYCLES = 25000,
     parameter CAMERA_LOCK_WORDS = 1000,
-    parameter SYNC_PULSE_CYCLES = 1250,
-    parameter I2C_QUARTER       = 312
+    parameter SYNC_PULSE_CYCLES = 500,
+    parameter I2C_QUARTER       = 123
 ) (
     // Board
     input  wire        clk_25m,
@@ -72,9 +72,11 @@ module risnjak_top #(
     wire clk_rgmii_tx;
     wire clk_search;
     wire clk_check;
+    wire clk_reg;
     wire sys_pll_lock;
     wire core_pll_lock;
     wire sys_rst;
+    wire reg_rst;
     wire search_rst;
     wire check_rst;
     wire [3:0] soft_reset;
@@ -89,30 +91,31 @@ module risnjak_top #(
         .clk_rgmii_tx      (clk_rgmii_tx),
         .clk_search        (clk_search),
         .clk_check         (clk_check),
+        .clk_reg           (clk_reg),
         .sys_pll_lock      (sys_pll_lock),
         .core_pll_lock     (core_pll_lock),
         .sys_rst           (sys_rst),
+        .reg_rst           (reg_rst),
         .search_rst        (search_rst),
         .check_rst         (check_rst)
     );
 
     // Reset copies, one per unit and domain
-    wire registers_rst, sync_rst, store_sys_rst, store_search_rst;
+    wire store_sys_rst, store_search_rst;
     wire port_a_rst, port_b_rst, port_a_check_rst, port_b_check_rst;
-    wire management_rst;
+    wire port_a_reg_rst, port_b_reg_rst;
 
-    reset_pipe registers_reset    (.clk(clk_sys),    .rst_in(sys_rst),    .rst(registers_rst));
-    reset_pipe sync_reset         (.clk(clk_sys),    .rst_in(sys_rst),    .rst(sync_rst));
     reset_pipe store_sys_reset    (.clk(clk_sys),    .rst_in(sys_rst),    .rst(store_sys_rst));
     reset_pipe store_search_reset (.clk(clk_search), .rst_in(search_rst), .rst(store_search_rst));
     reset_pipe port_a_reset       (.clk(clk_sys),    .rst_in(sys_rst),    .rst(port_a_rst));
     reset_pipe port_b_reset       (.clk(clk_sys),    .rst_in(sys_rst),    .rst(port_b_rst));
     reset_pipe port_a_check_reset (.clk(clk_check),  .rst_in(check_rst),  .rst(port_a_check_rst));
     reset_pipe port_b_check_reset (.clk(clk_check),  .rst_in(check_rst),  .rst(port_b_check_rst));
-    reset_pipe management_reset   (.clk(clk_sys),    .rst_in(sys_rst),    .rst(management_rst));
+    reset_pipe port_a_reg_reset   (.clk(clk_reg),    .rst_in(reg_rst),    .rst(port_a_reg_rst));
+    reset_pipe port_b_reg_reset   (.clk(clk_reg),    .rst_in(reg_rst),    .rst(port_b_reg_rst));
 
     // ========================================================================
-    // Register bank and frame sync
+    // Register bank, frame sync and management
     // ========================================================================
     wire [1:0]  request;
     wire [1:0]  request_write;
@@ -121,32 +124,27 @@ module risnjak_top #(
     wire [1:0]  response;
     wire [31:0] response_data;
     wire [1:0]  response_status;
-    wire [31:0] sync_period;
     wire [3:0]  threshold;
     wire [3:0]  fill_min;
-    wire [25:0] link_state_sys;
-    wire [15:0] camera_events;
-    /* verilator lint_off UNUSEDSIGNAL */
-    // I2C_COMMAND bits 30:24 are reserved
-    wire [63:0] i2c_command;
-    /* verilator lint_on UNUSEDSIGNAL */
-    wire [1:0]  i2c_start;
-    wire [31:0] i2c_status;
     wire [95:0] mac_address;
     wire [63:0] ip_address;
     wire [95:0] dest_mac_address;
     wire [63:0] dest_ip_address;
     wire [63:0] udp_ports;
-    wire [1:0]  phy_reset;
-    wire [63:0] mdio_command;
-    wire [1:0]  mdio_start;
-    wire [63:0] mdio_status;
-    wire [5:0]  network_events;
-    wire [3:0]  pll_locks;
+    wire [25:0] link_state_reg;
+    wire [63:0] camera_steps;
+    wire [23:0] network_steps;
+    wire [15:0] sync_count;
+    wire [15:0] sync_count_search;
+    wire [1:0]  scl_low, sda_low, mdio_out, mdio_oe;
+    wire        a_pll_lock, b_pll_lock;
 
-    register_bank registers (
-        .clk              (clk_sys),
-        .rst              (registers_rst),
+    register_domain #(
+        .SYNC_PULSE_CYCLES (SYNC_PULSE_CYCLES),
+        .I2C_QUARTER       (I2C_QUARTER)
+    ) registers (
+        .clk_reg          (clk_reg),
+        .reg_rst          (reg_rst),
         .request          (request),
         .request_write    (request_write),
         .request_address  (request_address),
@@ -155,45 +153,41 @@ module risnjak_top #(
         .response_data    (response_data),
         .response_status  (response_status),
         .soft_reset       (soft_reset),
-        .sync_period      (sync_period),
         .threshold        (threshold),
         .fill_min         (fill_min),
-        .pll_locks        (pll_locks),
-        .link_state       (link_state_sys),
-        .camera_events    (camera_events),
-        .i2c_command      (i2c_command),
-        .i2c_start        (i2c_start),
-        .i2c_status       (i2c_status),
         .mac_address      (mac_address),
         .ip_address       (ip_address),
         .dest_mac_address (dest_mac_address),
         .dest_ip_address  (dest_ip_address),
         .udp_ports        (udp_ports),
-        .phy_reset        (phy_reset),
-        .mdio_command     (mdio_command),
-        .mdio_start       (mdio_start),
-        .mdio_status      (mdio_status),
-        .network_events   (network_events)
+        .pll_locks        ({b_pll_lock, a_pll_lock, core_pll_lock, sys_pll_lock}),
+        .link_state       (link_state_reg),
+        .camera_steps     (camera_steps),
+        .network_steps    (network_steps),
+        .fsync            ({cam_b_fsync, cam_a_fsync}),
+        .sync_count       (sync_count),
+        .scl_low          (scl_low),
+        .sda_low          (sda_low),
+        .scl_in           ({cam_b_scl, cam_a_scl}),
+        .sda_in           ({cam_b_sda, cam_a_sda}),
+        .mdc              ({eth_b_mdc, eth_a_mdc}),
+        .mdio_out         (mdio_out),
+        .mdio_oe          (mdio_oe),
+        .mdio_in          ({eth_b_mdio, eth_a_mdio}),
+        .phy_reset_n      ({eth_b_reset_n, eth_a_reset_n})
     );
 
-    wire        fsync;
-    wire [15:0] sync_count;
-    wire [15:0] sync_count_search;
-
-    frame_sync #(.PULSE_CYCLES(SYNC_PULSE_CYCLES)) sync_generator (
-        .clk         (clk_sys),
-        .rst         (sync_rst),
-        .sync_period (sync_period),
-        .fsync       (fsync),
-        .sync_count  (sync_count)
-    );
-
-    assign cam_a_fsync = fsync;
-    assign cam_b_fsync = fsync;
+    // Open-drain and tristate pins
+    assign cam_a_scl  = scl_low[0] ? 1'b0 : 1'bz;
+    assign cam_a_sda  = sda_low[0] ? 1'b0 : 1'bz;
+    assign cam_b_scl  = scl_low[1] ? 1'b0 : 1'bz;
+    assign cam_b_sda  = sda_low[1] ? 1'b0 : 1'bz;
+    assign eth_a_mdio = mdio_oe[0] ? mdio_out[0] : 1'bz;
+    assign eth_b_mdio = mdio_oe[1] ? mdio_out[1] : 1'bz;
 
     gray_sync #(.WIDTH(16)) sync_count_crossing (
-        .src_clk   (clk_sys),
-        .src_rst   (sys_rst),
+        .src_clk   (clk_reg),
+        .src_rst   (reg_rst),
         .src_count (sync_count),
         .dst_clk   (clk_search),
         .dst_rst   (search_rst),
@@ -205,8 +199,8 @@ module risnjak_top #(
     wire [3:0] fill_min_check;
 
     config_cdc #(.WIDTH(8), .RESET_VALUE(8'h21)) checker_config (
-        .src_clk  (clk_sys),
-        .src_rst  (sys_rst),
+        .src_clk  (clk_reg),
+        .src_rst  (reg_rst),
         .src_data ({fill_min, threshold}),
         .dst_clk  (clk_check),
         .dst_rst  (check_rst),
@@ -353,9 +347,8 @@ module risnjak_top #(
     wire [35:0] a_flow_data,  b_flow_data;
     wire        a_flow_valid, b_flow_valid;
     wire        a_flow_ready, b_flow_ready;
-    wire [7:0]  a_events,     b_events;
+    wire [31:0] a_steps,      b_steps;
     wire [12:0] a_link_state, b_link_state;
-    wire        a_pll_lock,   b_pll_lock;
 
     // The link clocks carry the names that the clock constraints use
     /* verilator lint_off UNUSEDSIGNAL */
@@ -369,8 +362,8 @@ module risnjak_top #(
     ) camera_a (
         .clk_pin        (cam_a_clk_p),
         .data_pin       (cam_a_data_p),
-        .clk_sys        (clk_sys),
-        .sys_rst        (sys_rst),
+        .clk_reg        (clk_reg),
+        .reg_rst        (reg_rst),
         .soft_reset     (soft_reset[0]),
         .clk_search     (clk_search),
         .search_rst     (search_rst),
@@ -397,7 +390,7 @@ module risnjak_top #(
         .edge_clock     (cam_a_clk_edge),
         .word_clock     (cam_a_clk_word),
         .pll_lock       (a_pll_lock),
-        .events         (a_events),
+        .event_steps    (a_steps),
         .link_state     (a_link_state)
     );
 
@@ -407,8 +400,8 @@ module risnjak_top #(
     ) camera_b (
         .clk_pin        (cam_b_clk_p),
         .data_pin       (cam_b_data_p),
-        .clk_sys        (clk_sys),
-        .sys_rst        (sys_rst),
+        .clk_reg        (clk_reg),
+        .reg_rst        (reg_rst),
         .soft_reset     (soft_reset[1]),
         .clk_search     (clk_search),
         .search_rst     (search_rst),
@@ -435,30 +428,17 @@ module risnjak_top #(
         .edge_clock     (cam_b_clk_edge),
         .word_clock     (cam_b_clk_word),
         .pll_lock       (b_pll_lock),
-        .events         (b_events),
+        .event_steps    (b_steps),
         .link_state     (b_link_state)
     );
 
-    assign camera_events  = {b_events, a_events};
-    assign link_state_sys = {b_link_state, a_link_state};
-    // PLL locks are asynchronous to the register bank
-    wire [3:0] lock_raw = {b_pll_lock, a_pll_lock, core_pll_lock, sys_pll_lock};
-    genvar lock_index;
-    generate
-        for (lock_index = 0; lock_index < 4; lock_index = lock_index + 1) begin : lock_crossing
-            sync_bit lock_stage (
-                .clk (clk_sys),
-                .rst (registers_rst),
-                .d   (lock_raw[lock_index]),
-                .q   (pll_locks[lock_index])
-            );
-        end
-    endgenerate
+    assign camera_steps   = {b_steps, a_steps};
+    assign link_state_reg = {b_link_state, a_link_state};
 
     // ========================================================================
     // Ethernet ports
     // ========================================================================
-    wire [2:0] a_network_events, b_network_events;
+    wire [11:0] a_network_steps, b_network_steps;
     wire [1:0] a_link_code = a_link_state[1:0];
     wire [1:0] b_link_code = b_link_state[1:0];
 
@@ -471,6 +451,8 @@ module risnjak_top #(
         .clk             (clk_sys),
         .clk_shifted     (clk_rgmii_tx),
         .rst             (port_a_rst),
+        .reg_clk         (clk_reg),
+        .reg_rst         (port_a_reg_rst),
         .local_mac       (mac_address[47:0]),
         .local_ip        (ip_address[31:0]),
         .dest_mac        (dest_mac_address[47:0]),
@@ -490,7 +472,7 @@ module risnjak_top #(
         .rgmii_txc       (eth_a_txc),
         .rgmii_txd       (eth_a_txd),
         .rgmii_tx_ctl    (eth_a_tx_ctl),
-        .events          (a_network_events),
+        .event_steps     (a_network_steps),
         .frame_aborted   (),
         .framing_error   ()
     );
@@ -504,6 +486,8 @@ module risnjak_top #(
         .clk             (clk_sys),
         .clk_shifted     (clk_rgmii_tx),
         .rst             (port_b_rst),
+        .reg_clk         (clk_reg),
+        .reg_rst         (port_b_reg_rst),
         .local_mac       (mac_address[95:48]),
         .local_ip        (ip_address[63:32]),
         .dest_mac        (dest_mac_address[95:48]),
@@ -523,90 +507,12 @@ module risnjak_top #(
         .rgmii_txc       (eth_b_txc),
         .rgmii_txd       (eth_b_txd),
         .rgmii_tx_ctl    (eth_b_tx_ctl),
-        .events          (b_network_events),
+        .event_steps     (b_network_steps),
         .frame_aborted   (),
         .framing_error   ()
     );
 
-    assign network_events = {b_network_events, a_network_events};
-
-    // ========================================================================
-    // Management: camera I2C and PHY MDIO
-    // ========================================================================
-    wire       a_scl_low, a_sda_low, b_scl_low, b_sda_low;
-    wire [7:0] a_i2c_data, b_i2c_data;
-    wire       a_i2c_busy, b_i2c_busy, a_i2c_nack, b_i2c_nack;
-
-    i2c_master #(.QUARTER_CYCLES(I2C_QUARTER)) camera_a_i2c (
-        .clk       (clk_sys),
-        .rst       (management_rst),
-        .start     (i2c_start[0]),
-        .command   (i2c_command[23:0]),
-        .busy      (a_i2c_busy),
-        .nack      (a_i2c_nack),
-        .read_data (a_i2c_data),
-        .scl_low   (a_scl_low),
-        .sda_low   (a_sda_low),
-        .scl_in    (cam_a_scl),
-        .sda_in    (cam_a_sda)
-    );
-
-    i2c_master #(.QUARTER_CYCLES(I2C_QUARTER)) camera_b_i2c (
-        .clk       (clk_sys),
-        .rst       (management_rst),
-        .start     (i2c_start[1]),
-        .command   (i2c_command[55:32]),
-        .busy      (b_i2c_busy),
-        .nack      (b_i2c_nack),
-        .read_data (b_i2c_data),
-        .scl_low   (b_scl_low),
-        .sda_low   (b_sda_low),
-        .scl_in    (cam_b_scl),
-        .sda_in    (cam_b_sda)
-    );
-
-    assign cam_a_scl  = a_scl_low ? 1'b0 : 1'bz;
-    assign cam_a_sda  = a_sda_low ? 1'b0 : 1'bz;
-    assign cam_b_scl  = b_scl_low ? 1'b0 : 1'bz;
-    assign cam_b_sda  = b_sda_low ? 1'b0 : 1'bz;
-    assign i2c_status = {b_i2c_data, 6'd0, b_i2c_nack, b_i2c_busy,
-                         a_i2c_data, 6'd0, a_i2c_nack, a_i2c_busy};
-
-    wire        a_mdio_out, a_mdio_oe, b_mdio_out, b_mdio_oe;
-    wire        a_mdio_busy, b_mdio_busy;
-    wire [15:0] a_mdio_data, b_mdio_data;
-
-    mdio_master phy_a_mdio (
-        .clk       (clk_sys),
-        .rst       (management_rst),
-        .start     (mdio_start[0]),
-        .command   (mdio_command[31:0]),
-        .busy      (a_mdio_busy),
-        .read_data (a_mdio_data),
-        .mdc       (eth_a_mdc),
-        .mdio_out  (a_mdio_out),
-        .mdio_oe   (a_mdio_oe),
-        .mdio_in   (eth_a_mdio)
-    );
-
-    mdio_master phy_b_mdio (
-        .clk       (clk_sys),
-        .rst       (management_rst),
-        .start     (mdio_start[1]),
-        .command   (mdio_command[63:32]),
-        .busy      (b_mdio_busy),
-        .read_data (b_mdio_data),
-        .mdc       (eth_b_mdc),
-        .mdio_out  (b_mdio_out),
-        .mdio_oe   (b_mdio_oe),
-        .mdio_in   (eth_b_mdio)
-    );
-
-    assign eth_a_mdio    = a_mdio_oe ? a_mdio_out : 1'bz;
-    assign eth_b_mdio    = b_mdio_oe ? b_mdio_out : 1'bz;
-    assign mdio_status   = {b_mdio_data, 15'd0, b_mdio_busy, a_mdio_data, 15'd0, a_mdio_busy};
-    assign eth_a_reset_n = !(sys_rst || phy_reset[0]);
-    assign eth_b_reset_n = !(sys_rst || phy_reset[1]);
+    assign network_steps = {b_network_steps, a_network_steps};
 
     // ========================================================================
     // Status LED

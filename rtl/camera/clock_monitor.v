@@ -4,18 +4,18 @@
 `default_nettype none
 
 module clock_monitor #(
-    parameter WINDOW_CYCLES = 1250,
+    parameter WINDOW_CYCLES = 500,
     parameter MIN_EDGES     = 396,
     parameter MAX_EDGES     = 404,
     parameter GOOD_WORDS    = 1000
 ) (
-    input  wire sys_clk,
-    // Lint waiver: sys_rst is also the asynchronous clear of the word clock
+    input  wire reg_clk,
+    // Lint waiver: reg_rst is also the asynchronous clear of the word clock
     // edge counter, whose clock may be absent.
     /* verilator lint_off SYNCASYNCNET */
-    input  wire sys_rst,
+    input  wire reg_rst,
     /* verilator lint_on SYNCASYNCNET */
-    input  wire soft_reset,      // sys domain level
+    input  wire soft_reset,      // reg domain level
 
     // camera side
     input  wire word_clk,
@@ -25,20 +25,20 @@ module clock_monitor #(
     output reg  phy_reset,
     output wire camera_rst,      // word_clk domain
 
-    // status, sys domain
+    // status, reg domain
     output reg  camera_down,
     output reg  clock_lost,
     output reg  loss_event
 );
 
     // Word clock edge counter
-    // Cleared only by the sys reset, asynchronously, so that it runs through
+    // Cleared only by the reg reset, asynchronously, so that it runs through
     // every camera domain reset and starts even without a word clock.
     reg [11:0] edge_count;
     reg [11:0] edge_gray;
 
-    always @(posedge word_clk or posedge sys_rst) begin
-        if (sys_rst) begin
+    always @(posedge word_clk or posedge reg_rst) begin
+        if (reg_rst) begin
             edge_count <= 12'd0;
             edge_gray  <= 12'd0;
         end else begin
@@ -47,9 +47,9 @@ module clock_monitor #(
         end
     end
 
-    // Edge count into sys
+    // Edge count into reg
     // The Gray to binary conversion is split over two cycles to keep the
-    // XOR chain short at the sys clock.
+    // XOR chain short.
     (* async_reg = "true" *) reg [11:0] gray_meta;
     (* async_reg = "true" *) reg [11:0] gray_sync;
     reg [5:0]  upper_binary;
@@ -68,8 +68,8 @@ module clock_monitor #(
             lower_next[i] = lower_next[i+1] ^ lower_gray[i];
     end
 
-    always @(posedge sys_clk) begin
-        if (sys_rst) begin
+    always @(posedge reg_clk) begin
+        if (reg_rst) begin
             gray_meta    <= 12'd0;
             gray_sync    <= 12'd0;
             upper_binary <= 6'd0;
@@ -84,20 +84,20 @@ module clock_monitor #(
         end
     end
 
-    // Lock and pattern into sys
+    // Lock and pattern into reg
     wire lock_sync;
     wire pattern_lost_sync;
 
     sync_bit #(.STAGES(2)) lock_stage (
-        .clk (sys_clk),
-        .rst (sys_rst),
+        .clk (reg_clk),
+        .rst (reg_rst),
         .d   (pll_lock),
         .q   (lock_sync)
     );
 
     sync_bit #(.STAGES(2)) pattern_stage (
-        .clk (sys_clk),
-        .rst (sys_rst),
+        .clk (reg_clk),
+        .rst (reg_rst),
         .d   (pattern_lost),
         .q   (pattern_lost_sync)
     );
@@ -111,8 +111,8 @@ module clock_monitor #(
     reg [8:0]  window_edges;
     wire [11:0] edges_delta = edges_now - edges_last;
 
-    always @(posedge sys_clk) begin
-        if (sys_rst) begin
+    always @(posedge reg_clk) begin
+        if (reg_rst) begin
             window_timer <= 11'd0;
             edges_last   <= 12'd0;
             window_end   <= 1'b0;
@@ -139,8 +139,8 @@ module clock_monitor #(
     reg [10:0] good_words;
     wire       good_enough = (good_words >= GOOD_WORDS[10:0]);
 
-    always @(posedge sys_clk) begin
-        if (sys_rst) begin
+    always @(posedge reg_clk) begin
+        if (reg_rst) begin
             clock_lost  <= 1'b1;
             loss_event  <= 1'b0;
             good_words  <= 11'd0;
@@ -176,8 +176,8 @@ module clock_monitor #(
     // the word clock and every IDDR start on the same edge.
     reg [5:0] phy_step;
 
-    always @(posedge sys_clk) begin
-        if (sys_rst || !lock_sync) begin
+    always @(posedge reg_clk) begin
+        if (reg_rst || !lock_sync) begin
             phy_step  <= 6'd0;
             phy_stop  <= 1'b0;
             phy_reset <= 1'b1;

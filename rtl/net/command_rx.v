@@ -20,8 +20,8 @@ module command_rx #(
     input  wire         command_ready,
     output reg          command_valid,  // pulse, fields held until the next
     output reg  [167:0] command,        // {mac, ip, port, sequence, op, address, data}
-    output wire         frame_event,    // pulse: a frame with a good FCS
-    output wire         error_event     // pulse: bad FCS, PHY error or dropped command
+    output wire [3:0]   frame_step,     // frames with a good FCS, per clk cycle
+    output wire [3:0]   error_step      // bad FCS, PHY error or dropped command, per clk cycle
 );
 
     localparam [31:0] FCS_RESIDUE = 32'hDEBB20E3;
@@ -233,24 +233,22 @@ module command_rx #(
     end
 
     // Events
+    // Bad frames can end two cycles apart, so they are counted here and the
+    // count crosses in Gray code.
     wire bad_frame = frame_done && !frame_good;
 
-    pulse_sync frame_event_sync (
+    event_sync frame_event_sync (
         .src_clk   (rx_clk),
-        .src_rst   (rx_rst),
-        .src_pulse (good_pulse),
+        .src_event (good_pulse),
         .dst_clk   (clk),
-        .dst_rst   (rst),
-        .dst_pulse (frame_event)
+        .dst_step  (frame_step)
     );
 
-    pulse_sync error_event_sync (
+    event_sync error_event_sync (
         .src_clk   (rx_clk),
-        .src_rst   (rx_rst),
-        .src_pulse (bad_frame || dropped),
+        .src_event (bad_frame || dropped),
         .dst_clk   (clk),
-        .dst_rst   (rst),
-        .dst_pulse (error_event)
+        .dst_step  (error_step)
     );
 
 endmodule

@@ -18,7 +18,11 @@ module ethernet_port #(
     input  wire         clk_shifted,
     input  wire         rst,
 
-    // Configuration, system domain
+    // Register side
+    input  wire         reg_clk,
+    input  wire         reg_rst,
+
+    // Configuration, register domain
     input  wire [47:0]  local_mac,
     input  wire [31:0]  local_ip,
     input  wire [47:0]  dest_mac,
@@ -26,7 +30,7 @@ module ethernet_port #(
     input  wire [31:0]  udp_ports,      // {source, destination}
     input  wire [1:0]   link_state,
 
-    // Register bank port
+    // Register bank port, register domain
     output wire         request,
     output wire         request_write,
     output wire [15:0]  request_address,
@@ -43,11 +47,39 @@ module ethernet_port #(
     output wire [3:0]   rgmii_txd,
     output wire         rgmii_tx_ctl,
 
-    // Events: [0] tx datagram, [1] rx frame, [2] rx error
-    output wire [2:0]   events,
+    // Event counts per reg cycle, 4 bits each: [0] tx datagram, [1] rx frame, [2] rx error
+    output wire [11:0]  event_steps,
     output wire         frame_aborted,
     output wire         framing_error
 );
+
+    // ------------------------------------------------------------------------
+    // Configuration into the system domain
+    // ------------------------------------------------------------------------
+    wire [47:0] sys_local_mac;
+    wire [31:0] sys_local_ip;
+    wire [47:0] sys_dest_mac;
+    wire [31:0] sys_dest_ip;
+    wire [31:0] sys_udp_ports;
+    wire [1:0]  sys_link_state;
+
+    config_cdc #(.WIDTH(192)) address_sys_copy (
+        .src_clk  (reg_clk),
+        .src_rst  (reg_rst),
+        .src_data ({local_mac, local_ip, dest_mac, dest_ip, udp_ports}),
+        .dst_clk  (clk),
+        .dst_rst  (rst),
+        .dst_data ({sys_local_mac, sys_local_ip, sys_dest_mac, sys_dest_ip, sys_udp_ports})
+    );
+
+    config_cdc #(.WIDTH(2)) link_state_copy (
+        .src_clk  (reg_clk),
+        .src_rst  (reg_rst),
+        .src_data (link_state),
+        .dst_clk  (clk),
+        .dst_rst  (rst),
+        .dst_data (sys_link_state)
+    );
 
     // ------------------------------------------------------------------------
     // Flow framer
@@ -70,7 +102,7 @@ module ethernet_port #(
         .in_ready         (in_ready),
         .clk              (clk),
         .rst              (rst),
-        .link_state       (link_state),
+        .link_state       (sys_link_state),
         .datagram_request (flow_request),
         .datagram_length  (flow_length),
         .datagram_grant   (flow_grant),
@@ -95,9 +127,11 @@ module ethernet_port #(
     wire [167:0] command;
     wire        command_busy;
 
+    // The receive side also follows the reg reset, so that the command
+    // handshake restarts on both of its sides together.
     reset_sync rx_reset (
         .clk  (rgmii_rxc),
-        .arst (rst),
+        .arst (rst || reg_rst),
         .rst  (rx_rst)
     );
 
@@ -112,8 +146,8 @@ module ethernet_port #(
     );
 
     config_cdc #(.WIDTH(80)) address_copy (
-        .src_clk  (clk),
-        .src_rst  (rst),
+        .src_clk  (reg_clk),
+        .src_rst  (reg_rst),
         .src_data ({local_mac, local_ip}),
         .dst_clk  (rgmii_rxc),
         .dst_rst  (rx_rst),
@@ -128,25 +162,22 @@ module ethernet_port #(
         .rx_data       (rx_data),
         .local_mac     (rx_local_mac),
         .local_ip      (rx_local_ip),
-        .clk           (clk),
-        .rst           (rst),
+        .clk           (reg_clk),
+        .rst           (reg_rst),
         .command_ready (!command_busy),
         .command_valid (command_valid),
         .command       (command),
-        .frame_event   (events[1]),
-        .error_event   (events[2])
+        .frame_step    (event_steps[7:4]),
+        .error_step    (event_steps[11:8])
     );
 
-    wire        reply_request;
-    wire [47:0] reply_mac;
-    wire [31:0] reply_ip;
-    wire [15:0] reply_port;
-    wire [15:0] reply_source_port;
-    wire [7:0]  reply_byte;
+    wire         reply_toggle;
+    wire         reply_acknowledge;
+    wire [207:0] reply;
 
     reg_command #(.COMMAND_PORT(COMMAND_PORT)) command_unit (
-        .clk               (clk),
-        .rst               (rst),
+        .clk               (reg_clk),
+        .rst               (reg_rst),
         .command_valid     (command_valid),
         .command           (command),
         .request           (request),
@@ -156,17 +187,56 @@ module ethernet_port #(
         .response          (response),
         .response_data     (response_data),
         .response_status   (response_status),
-        .reply_request     (reply_request),
-        .reply_grant       (reply_grant),
-        .reply_done        (tx_done && owner_reply),
-        .reply_mac         (reply_mac),
-        .reply_ip          (reply_ip),
-        .reply_port        (reply_port),
-        .reply_source_port (reply_source_port),
-        .payload_index     (payload_index[3:0]),
-        .payload_byte      (reply_byte),
+        .reply_toggle      (reply_toggle),
+        .reply_acknowledge (reply_acknowledge),
+        .reply             (reply),
         .busy              (command_busy)
     );
+
+    // ------------------------------------------------------------------------
+    // Reply into the system domain
+    // ------------------------------------------------------------------------
+    // reply is stable from a toggle until its acknowledge, so it is copied
+    // here without a synchronizer. A reply is acknowledged when it has been
+    // sent, or at once while this side is in reset, so the command side
+    // never waits on a reset transmitter.
+    wire reply_toggle_sync;
+
+    sync_bit #(.STAGES(3)) reply_toggle_stage (
+        .clk (clk),
+        .rst (1'b0),
+        .d   (reply_toggle),
+        .q   (reply_toggle_sync)
+    );
+
+    /* verilator lint_off PROCASSINIT */
+    reg reply_seen = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+
+    sync_bit #(.STAGES(3)) reply_acknowledge_stage (
+        .clk (reg_clk),
+        .rst (1'b0),
+        .d   (reply_seen),
+        .q   (reply_acknowledge)
+    );
+
+    reg  [207:0] reply_copy;
+    reg          reply_active;
+    wire         reply_pending = reply_toggle_sync != reply_seen && !reply_active;
+    reg  [7:0]   reply_byte;
+    integer      byte_index;
+
+    always @(*) begin
+        reply_byte = 8'h00;
+        for (byte_index = 0; byte_index < 12; byte_index = byte_index + 1)
+            if (payload_index[3:0] == byte_index[3:0])
+                reply_byte = reply_copy[95 - 8 * byte_index -: 8];
+    end
+
+    always @(posedge clk) begin
+        if (rst || (reply_active && tx_done))
+            reply_seen <= reply_toggle_sync;
+    end
 
     // ------------------------------------------------------------------------
     // Transmit arbitration
@@ -178,19 +248,25 @@ module ethernet_port #(
 
     always @(posedge clk) begin
         if (rst) begin
-            owner_reply <= 1'b0;
-            tx_start    <= 1'b0;
-            flow_grant  <= 1'b0;
-            reply_grant <= 1'b0;
+            owner_reply  <= 1'b0;
+            reply_active <= 1'b0;
+            reply_copy   <= 208'd0;
+            tx_start     <= 1'b0;
+            flow_grant   <= 1'b0;
+            reply_grant  <= 1'b0;
         end else begin
             tx_start    <= 1'b0;
             flow_grant  <= 1'b0;
             reply_grant <= 1'b0;
+            if (reply_active && tx_done)
+                reply_active <= 1'b0;
             if (!tx_busy && !tx_start && !flow_grant && !reply_grant) begin
-                if (reply_request) begin
-                    owner_reply <= 1'b1;
-                    reply_grant <= 1'b1;
-                    tx_start    <= 1'b1;
+                if (reply_pending) begin
+                    owner_reply  <= 1'b1;
+                    reply_active <= 1'b1;
+                    reply_copy   <= reply;
+                    reply_grant  <= 1'b1;
+                    tx_start     <= 1'b1;
                 end else if (flow_request) begin
                     owner_reply <= 1'b0;
                     flow_grant  <= 1'b1;
@@ -207,12 +283,12 @@ module ethernet_port #(
         .clk            (clk),
         .rst            (rst),
         .start          (tx_start),
-        .dest_mac       (owner_reply ? reply_mac : dest_mac),
-        .source_mac     (local_mac),
-        .source_ip      (local_ip),
-        .dest_ip        (owner_reply ? reply_ip : dest_ip),
-        .source_port    (owner_reply ? reply_source_port : udp_ports[31:16]),
-        .dest_port      (owner_reply ? reply_port : udp_ports[15:0]),
+        .dest_mac       (owner_reply ? reply_copy[207:160] : sys_dest_mac),
+        .source_mac     (sys_local_mac),
+        .source_ip      (sys_local_ip),
+        .dest_ip        (owner_reply ? reply_copy[159:128] : sys_dest_ip),
+        .source_port    (owner_reply ? reply_copy[111:96] : sys_udp_ports[31:16]),
+        .dest_port      (owner_reply ? reply_copy[127:112] : sys_udp_ports[15:0]),
         .payload_length (owner_reply ? 16'd12 : flow_length),
         .busy           (tx_busy),
         .done           (tx_done),
@@ -223,7 +299,12 @@ module ethernet_port #(
         .tx_data        (tx_data)
     );
 
-    assign events[0] = tx_done;
+    event_sync transmit_event (
+        .src_clk   (clk),
+        .src_event (tx_done),
+        .dst_clk   (reg_clk),
+        .dst_step  (event_steps[3:0])
+    );
 
     rgmii_tx tx_phy (
         .clk          (clk),

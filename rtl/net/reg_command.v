@@ -20,26 +20,43 @@ module reg_command #(
     input  wire [31:0]  response_data,
     input  wire [1:0]   response_status,
 
-    // Reply datagram
-    output reg          reply_request,
-    input  wire         reply_grant,
-    input  wire         reply_done,
-    output reg  [47:0]  reply_mac,
-    output reg  [31:0]  reply_ip,
-    output reg  [15:0]  reply_port,
-    output wire [15:0]  reply_source_port,
-    input  wire [3:0]   payload_index,
-    output reg  [7:0]   payload_byte,
+    // Reply datagram, handed to the transmit side by a toggle
+    output reg          reply_toggle,
+    input  wire         reply_acknowledge,  // synchronized copy of the transmit side's toggle
+    output reg  [207:0] reply,              // {mac, ip, destination port, source port, 12 payload bytes}
     output reg          busy
 );
 
+    reg [47:0] reply_mac;
+    reg [31:0] reply_ip;
+    reg [15:0] reply_port;
     reg [15:0] sequence_number;
     reg [7:0]  operation;
     reg [31:0] result;
     reg [1:0]  status;
-    reg        sending;
+    reg        reply_ready;
 
-    assign reply_source_port = COMMAND_PORT;
+    // The reply word and its toggle take their power-up values only. A
+    // reply stays untouched from its toggle until the transmit side returns
+    // it, also across a reset of this side, so the transmit side never
+    // copies a torn reply.
+    /* verilator lint_off PROCASSINIT */
+    initial begin
+        reply_toggle = 1'b0;
+        reply        = 208'd0;
+    end
+    /* verilator lint_on PROCASSINIT */
+
+    wire reply_outstanding = reply_toggle != reply_acknowledge;
+
+    always @(posedge clk) begin
+        if (!reply_outstanding && reply_ready) begin
+            reply_toggle <= ~reply_toggle;
+            reply        <= {reply_mac, reply_ip, reply_port, COMMAND_PORT,
+                             8'h52, 8'h43, sequence_number, operation | 8'h80, 6'd0, status,
+                             request_address, result};
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -47,7 +64,6 @@ module reg_command #(
             request_write   <= 1'b0;
             request_address <= 16'd0;
             request_data    <= 32'd0;
-            reply_request   <= 1'b0;
             reply_mac       <= 48'd0;
             reply_ip        <= 32'd0;
             reply_port      <= 16'd0;
@@ -55,7 +71,7 @@ module reg_command #(
             operation       <= 8'd0;
             result          <= 32'd0;
             status          <= 2'd0;
-            sending         <= 1'b0;
+            reply_ready     <= 1'b0;
             busy            <= 1'b0;
         end else begin
             if (command_valid && !busy) begin
@@ -72,41 +88,18 @@ module reg_command #(
             end
 
             if (request && response) begin
-                request       <= 1'b0;
-                result        <= response_data;
-                status        <= response_status;
-                reply_request <= 1'b1;
+                request     <= 1'b0;
+                result      <= response_data;
+                status      <= response_status;
+                reply_ready <= 1'b1;
             end
 
-            if (reply_request && reply_grant) begin
-                reply_request <= 1'b0;
-                sending       <= 1'b1;
-            end
-
-            if (sending && reply_done) begin
-                sending <= 1'b0;
-                busy    <= 1'b0;
+            // The next command is taken while this reply is sent
+            if (!reply_outstanding && reply_ready) begin
+                reply_ready <= 1'b0;
+                busy        <= 1'b0;
             end
         end
-    end
-
-    // Reply payload
-    always @(*) begin
-        case (payload_index)
-            4'd0:    payload_byte = 8'h52;
-            4'd1:    payload_byte = 8'h43;
-            4'd2:    payload_byte = sequence_number[15:8];
-            4'd3:    payload_byte = sequence_number[7:0];
-            4'd4:    payload_byte = operation | 8'h80;
-            4'd5:    payload_byte = {6'd0, status};
-            4'd6:    payload_byte = request_address[15:8];
-            4'd7:    payload_byte = request_address[7:0];
-            4'd8:    payload_byte = result[31:24];
-            4'd9:    payload_byte = result[23:16];
-            4'd10:   payload_byte = result[15:8];
-            4'd11:   payload_byte = result[7:0];
-            default: payload_byte = 8'h00;
-        endcase
     end
 
 endmodule

@@ -10,19 +10,21 @@ module clock_reset #(
 ) (
     input  wire clk_25m,
     input  wire reset_n,             // board pin, asynchronous
-    input  wire search_soft_reset,   // clk_sys level
-    input  wire check_soft_reset,    // clk_sys level
+    input  wire search_soft_reset,   // clk_reg level
+    input  wire check_soft_reset,    // clk_reg level
 
     output wire clk_sys,
     output wire clk_sdram,
     output wire clk_rgmii_tx,
     output wire clk_search,
     output wire clk_check,
+    output wire clk_reg,
 
     output wire sys_pll_lock,        // asynchronous
     output wire core_pll_lock,       // asynchronous
 
     output wire sys_rst,
+    output wire reg_rst,
     output wire search_rst,
     output wire check_rst
 );
@@ -107,6 +109,7 @@ module clock_reset #(
     //   PFD 25 MHz, VCO 25 x 3 x 6 = 450 MHz
     //   CLKOP  /6  75 MHz  checker, feedback
     //   CLKOS  /5  90 MHz  search
+    //   CLKOS2 /9  50 MHz  register bus and management
     //
     // The cascade clock is not stable until the lower-left PLL locks, so this
     // PLL is held in reset until then.
@@ -134,7 +137,11 @@ module clock_reset #(
         .CLKOS_ENABLE     ("ENABLED"),
         .CLKOS_DIV        (5),
         .CLKOS_CPHASE     (4),
-        .CLKOS_FPHASE     (0)
+        .CLKOS_FPHASE     (0),
+        .CLKOS2_ENABLE    ("ENABLED"),
+        .CLKOS2_DIV       (9),
+        .CLKOS2_CPHASE    (8),
+        .CLKOS2_FPHASE    (0)
     ) core_pll (
         .CLKI         (clk_cascade),
         .CLKFB        (clk_check),
@@ -152,7 +159,7 @@ module clock_reset #(
         .ENCLKOS3     (1'b0),
         .CLKOP        (clk_check),
         .CLKOS        (clk_search),
-        .CLKOS2       (),
+        .CLKOS2       (clk_reg),
         .CLKOS3       (),
         .LOCK         (core_pll_lock),
         .INTLOCK      (),
@@ -189,6 +196,12 @@ module clock_reset #(
         .clk  (clk_sys),
         .arst (~reset_n | ~sys_pll_lock),
         .rst  (sys_rst)
+    );
+
+    reset_sync reg_reset (
+        .clk  (clk_reg),
+        .arst (~reset_n | ~core_pll_lock),
+        .rst  (reg_rst)
     );
 
     reset_sync search_reset (

@@ -4,7 +4,7 @@
 `default_nettype none
 
 module frame_sync #(
-    parameter PULSE_CYCLES = 1250
+    parameter PULSE_CYCLES = 500
 ) (
     input  wire        clk,
     input  wire        rst,

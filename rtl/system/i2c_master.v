@@ -4,8 +4,10 @@
 `default_nettype none
 
 module i2c_master #(
-    parameter QUARTER_CYCLES = 312,
-    parameter STRETCH_LIMIT  = 125000
+    // A bit takes four quarters of QUARTER_CYCLES + 1 and the four cycles in
+    // which a released SCL is read back, 500 cycles (100 kHz at 50 MHz).
+    parameter QUARTER_CYCLES = 123,
+    parameter STRETCH_LIMIT  = 50000
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -14,8 +16,8 @@ module i2c_master #(
     output reg         busy,
     output reg         nack,
     output reg  [7:0]  read_data,
-    output reg         scl_low,     // open drain: 1 pulls the line low
-    output reg         sda_low,
+    output wire        scl_pin_low, // open drain: 1 pulls the line low
+    output wire        sda_pin_low,
     input  wire        scl_in,
     input  wire        sda_in
 );
@@ -42,6 +44,28 @@ module i2c_master #(
 
     wire tick = divider == 0;
 
+    reg scl_low;
+    reg sda_low;
+
+    // Pin registers
+    // Each is placed in the pin's own I/O register, so it drives or samples
+    // the pad with no fabric routing in between. The output copies lag the
+    // state machine by one cycle, which the quarter timing absorbs.
+    (* syn_useioff *) reg scl_sample;
+    (* syn_useioff *) reg sda_sample;
+    (* syn_useioff *) reg scl_drive;
+    (* syn_useioff *) reg sda_drive;
+
+    always @(posedge clk) begin
+        scl_sample <= scl_in;
+        sda_sample <= sda_in;
+        scl_drive  <= scl_low;
+        sda_drive  <= sda_low;
+    end
+
+    assign scl_pin_low = scl_drive;
+    assign sda_pin_low = sda_drive;
+
     // Bus lines are asynchronous to clk
     wire scl_line;
     wire sda_line;
@@ -49,14 +73,14 @@ module i2c_master #(
     sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) scl_stage (
         .clk (clk),
         .rst (rst),
-        .d   (scl_in),
+        .d   (scl_sample),
         .q   (scl_line)
     );
 
     sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) sda_stage (
         .clk (clk),
         .rst (rst),
-        .d   (sda_in),
+        .d   (sda_sample),
         .q   (sda_line)
     );
 

@@ -4,7 +4,7 @@
 `default_nettype none
 
 module mdio_master #(
-    parameter HALF_CYCLES = 25
+    parameter HALF_CYCLES = 12
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -15,21 +15,42 @@ module mdio_master #(
     /* verilator lint_on UNUSEDSIGNAL */
     output reg         busy,
     output reg  [15:0] read_data,
-    output reg         mdc,
-    output reg         mdio_out,
-    output reg         mdio_oe,
+    output wire        mdc,
+    output wire        mdio_out,
+    output wire        mdio_oe,
     input  wire        mdio_in
 );
 
     reg [63:0] frame;
+    reg        clock_level;
+    reg        data_out;
+    reg        data_oe;
     wire       mdio_line;
 
-    // MDIO is asynchronous to clk; the PHY drives it half an MDC period
-    // ahead of the sampling edge, far more than the two-cycle delay
+    // Pin registers in the pins' own I/O registers
+    (* syn_useioff *) reg mdc_drive;
+    (* syn_useioff *) reg mdio_drive;
+    (* syn_useioff *) reg mdio_enable;
+    (* syn_useioff *) reg mdio_sample;
+
+    always @(posedge clk) begin
+        mdc_drive   <= clock_level;
+        mdio_drive  <= data_out;
+        mdio_enable <= data_oe;
+        mdio_sample <= mdio_in;
+    end
+
+    assign mdc      = mdc_drive;
+    assign mdio_out = mdio_drive;
+    assign mdio_oe  = mdio_enable;
+
+    // The PHY may drive read data up to 300 ns after the rising MDC edge at
+    // the pin. With 12 cycles a half period, the sample taken three cycles
+    // after the pad still lands 100 ns after that limit.
     sync_bit #(.STAGES(2)) mdio_stage (
         .clk (clk),
         .rst (rst),
-        .d   (mdio_in),
+        .d   (mdio_sample),
         .q   (mdio_line)
     );
     reg [6:0]  bit_count;
@@ -46,13 +67,13 @@ module mdio_master #(
             divider   <= 8'd0;
             reading   <= 1'b0;
             busy      <= 1'b0;
-            read_data <= 16'd0;
-            mdc       <= 1'b0;
-            mdio_out  <= 1'b1;
-            mdio_oe   <= 1'b0;
+            read_data   <= 16'd0;
+            clock_level <= 1'b0;
+            data_out    <= 1'b1;
+            data_oe     <= 1'b0;
         end else if (!busy) begin
-            mdc     <= 1'b0;
-            mdio_oe <= 1'b0;
+            clock_level <= 1'b0;
+            data_oe     <= 1'b0;
             if (start) begin
                 frame     <= {31'h7FFF_FFFF, 2'b01, command[10] ? 2'b10 : 2'b01,
                               command[4:0], command[9:5], 2'b10, command[31:16], 1'b0};
@@ -60,16 +81,16 @@ module mdio_master #(
                 bit_count <= 7'd1;
                 divider   <= HALF_CYCLES[7:0] - 1'b1;
                 busy      <= 1'b1;
-                mdio_oe   <= 1'b1;
-                mdio_out  <= 1'b1;
+                data_oe   <= 1'b1;
+                data_out  <= 1'b1;
             end
         end else if (divider != 0) begin
             divider <= divider - 1'b1;
         end else begin
-            divider <= HALF_CYCLES[7:0] - 1'b1;
-            mdc     <= ~mdc;
+            divider     <= HALF_CYCLES[7:0] - 1'b1;
+            clock_level <= ~clock_level;
 
-            if (!mdc) begin
+            if (!clock_level) begin
                 // Rising edge
                 if (reading && bit_count >= 7'd48)
                     read_data <= {read_data[14:0], mdio_line};
@@ -77,10 +98,10 @@ module mdio_master #(
                 // Falling edge
                 if (bit_count == 7'd64) begin
                     busy    <= 1'b0;
-                    mdio_oe <= 1'b0;
+                    data_oe <= 1'b0;
                 end else begin
-                    mdio_out  <= frame[63];
-                    mdio_oe   <= !(reading && bit_count >= 7'd46);
+                    data_out  <= frame[63];
+                    data_oe   <= !(reading && bit_count >= 7'd46);
                     frame     <= {frame[62:0], 1'b0};
                     bit_count <= bit_count + 1'b1;
                 end

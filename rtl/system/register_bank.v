@@ -28,7 +28,8 @@ module register_bank (
 
     // Camera link state and events
     input  wire [25:0] link_state,          // {camera B [12:0], camera A [12:0]}
-    input  wire [15:0] camera_events,       // per camera 8: clock, missed, timeout, sequence, tag, crc, flagged, good
+    input  wire [63:0] camera_steps,        // per counter 4 bits, per camera 8: clock, missed, timeout,
+                                            // sequence, tag, crc, flagged, good
 
     // Camera I2C
     output reg  [63:0] i2c_command,         // {camera B, camera A}
@@ -48,8 +49,8 @@ module register_bank (
     output reg  [1:0]  mdio_start,
     input  wire [63:0] mdio_status,         // per port {read data [31:16], busy [0]}
 
-    // Network events per port: [0] tx datagram, [1] rx frame, [2] rx error
-    input  wire [5:0]  network_events
+    // Network counts per port, 4 bits each: [0] tx datagram, [1] rx frame, [2] rx error
+    input  wire [23:0] network_steps
 );
 
     localparam [31:0] ID      = 32'h52464F31;
@@ -122,29 +123,31 @@ module register_bank (
 
     // Camera counter order inside a camera block:
     // 0 good, 1 flagged, 2 crc, 3 tag, 4 sequence, 5 timeout, 6 missed, 7 clock
-    integer index;
+    integer camera_index;
+    integer network_index;
 
-    // A clearing write and an event in the same cycle leave the counter at
-    // one, because the event is taken as following the clear.
+    // Each counter adds the events that reached the reg domain in this
+    // cycle. A clearing write keeps those of its own cycle, because they are
+    // taken as following the clear.
     always @(posedge clk) begin
-        for (index = 0; index < 16; index = index + 1) begin
+        for (camera_index = 0; camera_index < 16; camera_index = camera_index + 1) begin
             if (rst)
-                camera_counter[index] <= 32'd0;
-            else if (camera_counter_hit && index[3:0] == {block_select, camera_counter_index})
-                camera_counter[index] <= {31'd0, camera_events[index]};
-            else if (camera_events[index])
-                camera_counter[index] <= camera_counter[index] + 1'b1;
+                camera_counter[camera_index] <= 32'd0;
+            else if (camera_counter_hit && camera_index[3:0] == {block_select, camera_counter_index})
+                camera_counter[camera_index] <= {28'd0, camera_steps[4*camera_index +: 4]};
+            else
+                camera_counter[camera_index] <= camera_counter[camera_index] + {28'd0, camera_steps[4*camera_index +: 4]};
         end
     end
 
     always @(posedge clk) begin
-        for (index = 0; index < 6; index = index + 1) begin
+        for (network_index = 0; network_index < 6; network_index = network_index + 1) begin
             if (rst)
-                network_counter[index] <= 32'd0;
-            else if (network_counter_hit && index[2:0] == network_counter_index)
-                network_counter[index] <= {31'd0, network_events[index]};
-            else if (network_events[index])
-                network_counter[index] <= network_counter[index] + 1'b1;
+                network_counter[network_index] <= 32'd0;
+            else if (network_counter_hit && network_index[2:0] == network_counter_index)
+                network_counter[network_index] <= {28'd0, network_steps[4*network_index +: 4]};
+            else
+                network_counter[network_index] <= network_counter[network_index] + {28'd0, network_steps[4*network_index +: 4]};
         end
     end
 
@@ -156,7 +159,7 @@ module register_bank (
         if (rst) begin
             last_port        <= 1'b0;
             soft_reset       <= 4'd0;
-            sync_period      <= 32'd4166667;
+            sync_period      <= 32'd1666667;
             threshold        <= 4'd1;
             fill_min         <= 4'd2;
             i2c_command      <= 64'd0;

@@ -22,7 +22,7 @@
 `define FRAME_LINES 16
 `endif
 `ifndef SYNC_PERIOD
-`define SYNC_PERIOD 250000
+`define SYNC_PERIOD 100000
 `endif
 `ifndef SDRAM_INIT_CYCLES
 `define SDRAM_INIT_CYCLES 2000
@@ -343,7 +343,7 @@ module tb_top;
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
             scenario = "ci";
-        time_limit_ms = (SYNC_PERIOD / 125000.0) * (FRAMES + 2) + 1.0;
+        time_limit_ms = (SYNC_PERIOD / 50000.0) * (FRAMES + 2) + 1.0;
         #(time_limit_ms * 1.0e9);
         check(1'b0, "time-out", period, FRAMES);
         finish_run;

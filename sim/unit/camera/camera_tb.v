@@ -9,10 +9,10 @@ module camera_tb;
     parameter LINE_PIXELS  = 160;
     parameter LINE_WORDS   = 200;
     parameter LINE_TIMEOUT = 400;
-    parameter SYNC_PERIOD  = 12500;     // sys cycles
-    parameter FSYNC_WIDTH  = 1250;
+    parameter SYNC_PERIOD  = 5000;      // reg cycles
+    parameter FSYNC_WIDTH  = 500;
 
-    localparam real SYS_PERIOD    = 8000.0;
+    localparam real REG_PERIOD    = 20000.0;
     localparam real SEARCH_PERIOD = 11111.0;
     localparam real WORD_PERIOD   = 25000.0;
     localparam real LINE_TIME     = LINE_WORDS * WORD_PERIOD;
@@ -26,19 +26,19 @@ module camera_tb;
     // ------------------------------------------------------------------------
     // Clocks and resets
     // ------------------------------------------------------------------------
-    reg sys_clk    = 1'b0;
+    reg reg_clk    = 1'b0;
     reg search_clk = 1'b0;
     reg power_on     = 1'b1;
     reg soft_reset   = 1'b0;
     reg search_reset_request = 1'b0;
 
-    always #(SYS_PERIOD / 2.0)    sys_clk    = ~sys_clk;
+    always #(REG_PERIOD / 2.0)    reg_clk    = ~reg_clk;
     always #(SEARCH_PERIOD / 2.0) search_clk = ~search_clk;
 
-    wire sys_rst;
+    wire reg_rst;
     wire search_rst;
 
-    reset_sync sys_reset    (.clk(sys_clk),    .arst(power_on), .rst(sys_rst));
+    reset_sync reg_reset    (.clk(reg_clk),    .arst(power_on), .rst(reg_rst));
     reset_sync search_reset (.clk(search_clk), .arst(power_on || search_reset_request), .rst(search_rst));
 
     // ------------------------------------------------------------------------
@@ -49,8 +49,8 @@ module camera_tb;
     reg [15:0] sync_count  = 16'd0;
     reg        fsync       = 1'b0;
 
-    always @(posedge sys_clk) begin
-        if (sys_rst || !sync_enable) begin
+    always @(posedge reg_clk) begin
+        if (reg_rst || !sync_enable) begin
             sync_timer <= 32'd0;
             fsync      <= 1'b0;
         end else begin
@@ -67,8 +67,8 @@ module camera_tb;
     wire [15:0] search_count;
 
     gray_sync #(.WIDTH(16)) count_cross (
-        .src_clk   (sys_clk),
-        .src_rst   (sys_rst),
+        .src_clk   (reg_clk),
+        .src_rst   (reg_rst),
         .src_count (sync_count),
         .dst_clk   (search_clk),
         .dst_rst   (search_rst),
@@ -102,7 +102,7 @@ module camera_tb;
     camera_phy phy (
         .clk_pin    (clk_pin),
         .data_pin   (data_pin),
-        .pll_reset  (sys_rst),
+        .pll_reset  (reg_rst),
         .phy_stop   (phy_stop),
         .phy_reset  (phy_reset),
         .pll_lock   (pll_lock),
@@ -120,8 +120,8 @@ module camera_tb;
     wire pattern_lost;
 
     clock_monitor monitor (
-        .sys_clk      (sys_clk),
-        .sys_rst      (sys_rst),
+        .reg_clk      (reg_clk),
+        .reg_rst      (reg_rst),
         .soft_reset   (soft_reset),
         .word_clk     (word_clk),
         .pll_lock     (pll_lock),
@@ -168,7 +168,7 @@ module camera_tb;
 
     camera_fifo fifo (
         .wr_clk    (word_clk),
-        .wr_init   (sys_rst),
+        .wr_init   (reg_rst),
         .wr_rst    (camera_rst),
         .wr_en     (record_valid),
         .wr_data   (record),
@@ -381,7 +381,7 @@ module camera_tb;
         end
     end
 
-    always @(posedge sys_clk) begin
+    always @(posedge reg_clk) begin
         if (loss_event) begin
             count_loss = count_loss + 1;
             loss_time  = $realtime;
@@ -735,7 +735,7 @@ module camera_tb;
 
     // Watchdog
     initial begin
-        deadline = 40.0 * SYNC_PERIOD * SYS_PERIOD;
+        deadline = 40.0 * SYNC_PERIOD * REG_PERIOD;
         #(deadline);
         show_frames;
         $display("FAIL %0s (time-out)", test_name);

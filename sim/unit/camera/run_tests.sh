@@ -25,7 +25,7 @@ iverilog -g2005 -Wall -Wno-timescale -s camera_tb -o "$out/short.vvp" "${sources
     || { echo "0 passed, 1 failed (build)"; exit 1; }
 iverilog -g2005 -Wall -Wno-timescale -s camera_tb -o "$out/full.vvp" \
     -P camera_tb.FRAME_LINES=10 -P camera_tb.LINE_PIXELS=1280 -P camera_tb.LINE_WORDS=1600 \
-    -P camera_tb.LINE_TIMEOUT=3200 -P camera_tb.SYNC_PERIOD=125000 "${sources[@]}" \
+    -P camera_tb.LINE_TIMEOUT=3200 -P camera_tb.SYNC_PERIOD=50000 "${sources[@]}" \
     || { echo "0 passed, 1 failed (build)"; exit 1; }
 
 short_tests="clean crc_error tag_error sequence_error dropped_line short_line bad_code

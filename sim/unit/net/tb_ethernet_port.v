@@ -8,15 +8,18 @@ module tb_ethernet_port;
     `include "tb_check.vh"
 
     // ------------------------------------------------------------------------
-    // Clocks: check 75 MHz, sys 125 MHz with a 90 degree copy, PHY 125 MHz
+    // Clocks: check 75 MHz, sys 125 MHz with a 90 degree copy, PHY 125 MHz,
+    // reg 50 MHz
     // ------------------------------------------------------------------------
     reg check_clk = 1'b0;
     reg clk = 1'b0;
+    reg reg_clk = 1'b0;
     reg clk_shifted = 1'b0;
     reg rgmii_rxc = 1'b0;
 
     always #6.667 check_clk = ~check_clk;
     always #4 clk = ~clk;
+    always #10 reg_clk = ~reg_clk;
     always @(clk) clk_shifted <= #2 clk;
     initial begin
         #1.3;
@@ -37,7 +40,7 @@ module tb_ethernet_port;
     wire        rgmii_txc;
     wire [3:0]  rgmii_txd;
     wire        rgmii_tx_ctl;
-    wire [2:0]  events;
+    wire [11:0] event_steps;
     wire        frame_aborted;
     wire        framing_error;
 
@@ -65,6 +68,8 @@ module tb_ethernet_port;
         .clk             (clk),
         .clk_shifted     (clk_shifted),
         .rst             (rst),
+        .reg_clk         (reg_clk),
+        .reg_rst         (rst),
         .local_mac       (mac_address[47:0]),
         .local_ip        (ip_address[31:0]),
         .dest_mac        (dest_mac_address[47:0]),
@@ -84,14 +89,14 @@ module tb_ethernet_port;
         .rgmii_txc       (rgmii_txc),
         .rgmii_txd       (rgmii_txd),
         .rgmii_tx_ctl    (rgmii_tx_ctl),
-        .events          (events),
+        .event_steps     (event_steps),
         .frame_aborted   (frame_aborted),
         .framing_error   (framing_error)
     );
 
     // The bank counts per port {rx error, rx frame, tx datagram} from bit 2 down
     register_bank bank (
-        .clk              (clk),
+        .clk              (reg_clk),
         .rst              (rst),
         .request          ({1'b0, request}),
         .request_write    ({1'b0, request_write}),
@@ -106,7 +111,7 @@ module tb_ethernet_port;
         .fill_min         (),
         .pll_locks        (4'hF),
         .link_state       (26'd0),
-        .camera_events    (16'd0),
+        .camera_steps     (64'd0),
         .i2c_command      (),
         .i2c_start        (),
         .i2c_status       (32'd0),
@@ -119,7 +124,7 @@ module tb_ethernet_port;
         .mdio_command     (),
         .mdio_start       (),
         .mdio_status      (64'd0),
-        .network_events   ({3'd0, events})
+        .network_steps    ({12'd0, event_steps})
     );
 
     // ------------------------------------------------------------------------

@@ -21,6 +21,9 @@ if [[ " $simulators " == *" icarus "* ]]; then
         build_icarus "$bench" "$here/tb_$bench.v" "$rtl/$bench.v" "$root/rtl/common/sync_bit.v" || continue
         run_bench "icarus $bench" "$out/icarus_$bench.log" vvp -n "$out/tb_$bench.vvp"
     done
+    if build_icarus event_sync "$here/tb_event_sync.v" "$root/rtl/common/event_sync.v" "$root/rtl/common/pulse_sync.v"; then
+        run_bench "icarus event_sync" "$out/icarus_event_sync.log" vvp -n "$out/tb_event_sync.vvp"
+    fi
 fi
 
 # The I2C slave model ends a bit wait with fork and disable, which Verilator's
@@ -30,6 +33,9 @@ if [[ " $simulators " == *" verilator "* ]]; then
         build_verilator "$bench" "$here/tb_$bench.v" "$rtl/$bench.v" "$root/rtl/common/sync_bit.v" || continue
         run_bench "verilator $bench" "$out/verilator_$bench.log" "$out/verilator/$bench/tb"
     done
+    if build_verilator event_sync "$here/tb_event_sync.v" "$root/rtl/common/event_sync.v" "$root/rtl/common/pulse_sync.v"; then
+        run_bench "verilator event_sync" "$out/verilator_event_sync.log" "$out/verilator/event_sync/tb"
+    fi
 fi
 
 finish_results

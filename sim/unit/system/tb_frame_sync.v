@@ -8,10 +8,10 @@ module tb_frame_sync;
     `include "tb_check.vh"
 
     reg clk = 1'b0;
-    always #4 clk = ~clk;
+    always #10 clk = ~clk;
 
     reg         rst = 1'b1;
-    reg  [31:0] sync_period = 32'd4166667;
+    reg  [31:0] sync_period = 32'd1666667;
     wire        fsync;
     wire [15:0] sync_count;
 
@@ -98,7 +98,7 @@ module tb_frame_sync;
             check(period_seen == 5000, $sformatf("period %0d cycles", period_seen));
             repeat (1300) @(posedge clk);
             #2;
-            check(last_width == 1250, $sformatf("pulse %0d cycles wide", last_width));
+            check(last_width == 500, $sformatf("pulse %0d cycles wide", last_width));
         end
         check(sync_count == 6, $sformatf("count %0d after six pulses", sync_count));
         test_end;
@@ -134,14 +134,14 @@ module tb_frame_sync;
         // the reset value, 4,166,667 cycles, from a reset
         test_begin("reset_value_period");
         #1 rst = 1'b1;
-        sync_period = 32'd4166667;
+        sync_period = 32'd1666667;
         repeat (3) @(posedge clk);
         #1 rst = 1'b0;
         wait_rises(1);
-        check(period_seen == 4166667, $sformatf("first pulse %0d cycles after release", period_seen));
+        check(period_seen == 1666667, $sformatf("first pulse %0d cycles after release", period_seen));
         repeat (1300) @(posedge clk);
         #2;
-        check(last_width == 1250, $sformatf("pulse %0d cycles wide", last_width));
+        check(last_width == 500, $sformatf("pulse %0d cycles wide", last_width));
         test_end;
 
         report;

@@ -8,7 +8,7 @@ module tb_i2c_master;
     `include "tb_check.vh"
 
     reg clk = 1'b0;
-    always #4 clk = ~clk;
+    always #10 clk = ~clk;
 
     reg         rst = 1'b1;
     reg         start = 1'b0;
@@ -33,8 +33,8 @@ module tb_i2c_master;
         .busy      (busy),
         .nack      (nack),
         .read_data (read_data),
-        .scl_low   (scl_low),
-        .sda_low   (sda_low),
+        .scl_pin_low (scl_low),
+        .sda_pin_low (sda_low),
         .scl_in    (scl),
         .sda_in    (sda)
     );

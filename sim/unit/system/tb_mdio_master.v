@@ -8,7 +8,7 @@ module tb_mdio_master;
     `include "tb_check.vh"
 
     reg clk = 1'b0;
-    always #4 clk = ~clk;
+    always #10 clk = ~clk;
 
     reg         rst = 1'b1;
     reg         start = 1'b0;
@@ -19,7 +19,8 @@ module tb_mdio_master;
     wire        mdio_out;
     wire        mdio_oe;
 
-    // bus with a pull-up, PHY drive after the rising MDC edge
+    // bus with a pull-up, PHY drive 300 ns after the rising MDC edge (the most
+    // that clause 22 allows)
     reg  phy_drive = 1'b0;
     reg  phy_out = 1'b1;
     wire mdio = mdio_oe ? mdio_out : (phy_drive ? phy_out : 1'b1);
@@ -96,14 +97,14 @@ module tb_mdio_master;
             // read: release during the first turnaround bit, drive 0, then data
             data = phy_registers[register_address];
             @(posedge mdc);
-            #100 phy_drive = 1'b1;
+            #300 phy_drive = 1'b1;
             phy_out = 1'b0;
             for (index = 15; index >= 0; index = index - 1) begin
                 @(posedge mdc);
-                #100 phy_out = data[index];
+                #300 phy_out = data[index];
             end
             @(posedge mdc);
-            #100 phy_drive = 1'b0;
+            #300 phy_drive = 1'b0;
             phy_out = 1'b1;
         end else if (op == 2'b01) begin
             sample(start_bits[1]);
@@ -140,7 +141,7 @@ module tb_mdio_master;
         end
     endtask
 
-    // MDC period in sys cycles while busy
+    // MDC period in reg cycles while busy
     integer  high_cycles = 0;
     integer  low_cycles = 0;
     integer  period_min = 1000;
@@ -180,8 +181,8 @@ module tb_mdio_master;
         check(phy_registers[9] == 16'hBEEF, $sformatf("PHY register 9 holds %h", phy_registers[9]));
         check(phy_registers[8] == 16'h1008 && phy_registers[10] == 16'h100A, "neighbouring registers untouched");
         check(rises >= 64 && rises <= 65, $sformatf("%0d MDC periods, expected 64", rises));
-        check(period_min == 50 && period_max == 50, $sformatf("MDC period %0d to %0d sys cycles, expected 50", period_min, period_max));
-        check(duration >= 25.6 && duration <= 26.0, $sformatf("write took %0.2f us, expected 25.6", duration));
+        check(period_min == 24 && period_max == 24, $sformatf("MDC period %0d to %0d reg cycles, expected 24", period_min, period_max));
+        check(duration >= 30.72 && duration <= 31.2, $sformatf("write took %0.2f us, expected 30.72", duration));
         check(!mdio_oe && !mdc, "released and MDC low after the write");
         test_end;
 

@@ -8,7 +8,7 @@ module tb_register_bank;
     `include "tb_check.vh"
 
     reg clk = 1'b0;
-    always #4 clk = ~clk;
+    always #10 clk = ~clk;
 
     reg         rst = 1'b1;
     reg  [1:0]  request = 2'b00;
@@ -40,6 +40,24 @@ module tb_register_bank;
     reg  [63:0] mdio_status = {32'hBEEF_0000, 32'h1234_0001};
     reg  [5:0]  network_events = 6'd0;
 
+    // Single events as steps of one, and steps of several counts
+    reg  [63:0] camera_bursts  = 64'd0;
+    reg  [31:0] burst_base [0:1];
+    reg  [1:0]  burst_status;
+    reg  [23:0] network_bursts = 24'd0;
+    wire [63:0] camera_steps;
+    wire [23:0] network_steps;
+
+    genvar step_index;
+    generate
+        for (step_index = 0; step_index < 16; step_index = step_index + 1) begin : camera_step
+            assign camera_steps[4*step_index +: 4] = {3'd0, camera_events[step_index]} | camera_bursts[4*step_index +: 4];
+        end
+        for (step_index = 0; step_index < 6; step_index = step_index + 1) begin : network_step
+            assign network_steps[4*step_index +: 4] = {3'd0, network_events[step_index]} | network_bursts[4*step_index +: 4];
+        end
+    endgenerate
+
     register_bank dut (
         .clk              (clk),
         .rst              (rst),
@@ -56,7 +74,7 @@ module tb_register_bank;
         .fill_min         (fill_min),
         .pll_locks        (pll_locks),
         .link_state       (link_state),
-        .camera_events    (camera_events),
+        .camera_steps     (camera_steps),
         .i2c_command      (i2c_command),
         .i2c_start        (i2c_start),
         .i2c_status       (i2c_status),
@@ -69,7 +87,7 @@ module tb_register_bank;
         .mdio_command     (mdio_command),
         .mdio_start       (mdio_start),
         .mdio_status      (mdio_status),
-        .network_events   (network_events)
+        .network_steps    (network_steps)
     );
 
     // ------------------------------------------------------------------------
@@ -197,7 +215,7 @@ module tb_register_bank;
         add(16'h000, "ID", 1, 32'h52464F31, 0);
         add(16'h004, "VERSION", 1, 32'h00010000, 0);
         add(16'h008, "CONTROL", 0, 32'h0, 32'h0000000F);
-        add(16'h00C, "SYNC_PERIOD", 0, 32'd4166667, 32'hFFFFFFFF);
+        add(16'h00C, "SYNC_PERIOD", 0, 32'd1666667, 32'hFFFFFFFF);
         add(16'h010, "THRESHOLD", 0, 32'h1, 32'h0000000F);
         add(16'h014, "FILL_MIN", 0, 32'h2, 32'h0000000F);
         add(16'h018, "SCRATCH", 0, 32'h0, 32'hFFFFFFFF);
@@ -254,7 +272,7 @@ module tb_register_bank;
         expect_read(1, 16'h224, 32'h0, "I2C_COMMAND B");
         expect_read(0, 16'h31C, 32'h0, "MDIO_COMMAND A");
         expect_read(1, 16'h41C, 32'h0, "MDIO_COMMAND B");
-        check(soft_reset == 4'd0 && sync_period == 32'd4166667 && threshold == 4'd1 && fill_min == 4'd2,
+        check(soft_reset == 4'd0 && sync_period == 32'd1666667 && threshold == 4'd1 && fill_min == 4'd2,
               "global outputs at reset");
         check(mac_address == {48'h0252_4600_0001, 48'h0252_4600_0000}, "source MAC outputs at reset");
         check(ip_address == {32'hC0A8010B, 32'hC0A8010A}, "source IP outputs at reset");
@@ -337,6 +355,25 @@ module tb_register_bank;
         pulse_events(16'h0003, 6'd0);
         expect_write(0, 16'h104, 32'h0, 2'd0);
         expect_read(0, 16'h108, 32'd1, "FRAMES_FLAGGED A after clearing FRAMES_GOOD A");
+        test_end;
+
+        // a step of several events adds all of them
+        test_begin("counter_burst_steps");
+        access(0, 1'b0, 16'h11C, 32'd0, burst_base[0], burst_status);
+        access(1, 1'b0, 16'h42C, 32'd0, burst_base[1], burst_status);
+        @(posedge clk);
+        #1;
+        camera_bursts  = 64'h0000_0000_0F00_0000;
+        network_bursts = 24'h900000;
+        @(posedge clk);
+        #1;
+        camera_bursts  = 64'h0000_0000_0300_0000;
+        network_bursts = 24'h000000;
+        @(posedge clk);
+        #1;
+        camera_bursts  = 64'd0;
+        expect_read(0, 16'h11C, burst_base[0] + 32'd18, "MISSED_FRAMES A after steps of 15 and 3");
+        expect_read(1, 16'h42C, burst_base[1] + 32'd9, "RX_ERRORS B after a step of 9");
         test_end;
 
         // wrap at 32 bits
@@ -515,7 +552,7 @@ module tb_register_bank;
         finish(1);
         check(reply_data[1] == 32'h0 && reply_status[1] == 0, $sformatf("first access after reset read %h", reply_data[1]));
         expect_read(0, 16'h104, 32'h0, "FRAMES_GOOD A after reset");
-        expect_read(0, 16'h00C, 32'd4166667, "SYNC_PERIOD after reset");
+        expect_read(0, 16'h00C, 32'd1666667, "SYNC_PERIOD after reset");
         @(posedge clk);
         #1 start(0, 1'b1, 16'h018, 32'h600D_F00D);
         finish(0);
