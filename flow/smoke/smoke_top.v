@@ -58,9 +58,11 @@ module smoke_top (
     wire clk_rgmii_tx;
     wire clk_search;
     wire clk_check;
+    wire clk_reg;
     wire sys_pll_lock;
     wire core_pll_lock;
     wire sys_rst;
+    wire reg_rst;
     wire search_rst;
     wire check_rst;
     reg  [63:0] sys_state;
@@ -75,9 +77,11 @@ module smoke_top (
         .clk_rgmii_tx      (clk_rgmii_tx),
         .clk_search        (clk_search),
         .clk_check         (clk_check),
+        .clk_reg           (clk_reg),
         .sys_pll_lock      (sys_pll_lock),
         .core_pll_lock     (core_pll_lock),
         .sys_rst           (sys_rst),
+        .reg_rst           (reg_rst),
         .search_rst        (search_rst),
         .check_rst         (check_rst)
     );
@@ -189,9 +193,14 @@ module smoke_top (
     // ------------------------------------------------------------------------
     // Sys domain pattern source
     // ------------------------------------------------------------------------
+    reg reg_toggle;
+
+    always @(posedge clk_reg)
+        reg_toggle <= reg_rst ? 1'b0 : !reg_toggle;
+
     wire [31:0] sdram_dq_in = sdram_dq;
     wire        pin_inputs  = (^sdram_dq_in) ^ cam_a_scl ^ cam_a_sda ^ cam_b_scl ^
-                              cam_b_sda ^ eth_a_mdio ^ eth_b_mdio;
+                              cam_b_sda ^ eth_a_mdio ^ eth_b_mdio ^ reg_toggle;
 
     always @(posedge clk_sys)
         if (sys_rst)

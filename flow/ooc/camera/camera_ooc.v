@@ -43,8 +43,8 @@ module camera_ooc (
     wire pattern_lost;
 
     clock_monitor monitor (
-        .sys_clk      (sys_clk),
-        .sys_rst      (sys_rst),
+        .reg_clk      (sys_clk),
+        .reg_rst      (sys_rst),
         .soft_reset   (soft_reset),
         .word_clk     (word_clk),
         .pll_lock     (pll_lock),
