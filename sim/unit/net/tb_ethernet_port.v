@@ -28,6 +28,8 @@ module tb_ethernet_port;
 
     reg check_rst = 1'b1;
     reg rst = 1'b1;
+    reg reg_reset_request = 1'b0;
+    wire reg_rst = rst || reg_reset_request;
 
     // ------------------------------------------------------------------------
     // Device under test, with the register bank behind its command port
@@ -69,7 +71,7 @@ module tb_ethernet_port;
         .clk_shifted     (clk_shifted),
         .rst             (rst),
         .reg_clk         (reg_clk),
-        .reg_rst         (rst),
+        .reg_rst         (reg_rst),
         .local_mac       (mac_address[47:0]),
         .local_ip        (ip_address[31:0]),
         .dest_mac        (dest_mac_address[47:0]),
@@ -97,7 +99,7 @@ module tb_ethernet_port;
     // The bank counts per port {rx error, rx frame, tx datagram} from bit 2 down
     register_bank bank (
         .clk              (reg_clk),
-        .rst              (rst),
+        .rst              (reg_rst),
         .request          ({1'b0, request}),
         .request_write    ({1'b0, request_write}),
         .request_address  ({16'd0, request_address}),
@@ -646,6 +648,32 @@ module tb_ethernet_port;
             else
                 check_end(index, 16'h0200, 16'd1, 8'h00, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
         end
+        test_end;
+
+        // reset of the reg domain alone while a reply is on the wire: the
+        // reply handed over before the reset is sent whole, commands after
+        // release see the reset register values
+        test_begin("reg_reset_alone_mid_reply");
+        command(16'h0070, 8'h02, 16'h0018, 32'hA5A5_5A5A, 2'd0, value);
+        first_frame = frames_captured;
+        build_command(LOCAL_MAC, LOCAL_IP, 16'd50002, 16'h0071, 8'h01, 16'h0018, 32'h0, 1'b0);
+        send_frame;
+        wait (rgmii_tx_ctl);
+        @(posedge reg_clk);
+        #1 reg_reset_request = 1'b1;
+        repeat (10) @(posedge reg_clk);
+        #1 reg_reset_request = 1'b0;
+        wait_frames(first_frame + 1, 30.0);
+        check({payload_of(first_frame, 2), payload_of(first_frame, 3)} == 16'h0071 &&
+              {payload_of(first_frame, 8), payload_of(first_frame, 9),
+               payload_of(first_frame, 10), payload_of(first_frame, 11)} == 32'hA5A5_5A5A,
+              "reply on the wire during the reg reset is sent whole");
+        repeat (20) @(posedge reg_clk);
+        command(16'h0072, 8'h01, 16'h0018, 32'h0, 2'd0, value);
+        check(value == 32'h0, $sformatf("SCRATCH reads %h after the reg reset, expected 0", value));
+        command(16'h0073, 8'h01, 16'h0324, 32'h0, 2'd0, value);
+        // the reply on the wire ends after release and counts, as does that of 0x0072
+        check(value == 32'd2, $sformatf("TX_DATAGRAMS reads %0d after the reg reset, expected 2", value));
         test_end;
 
         report;
