@@ -136,7 +136,8 @@ module risnjak_top #(
     wire [23:0] network_steps;
     wire [15:0] sync_count;
     wire [15:0] sync_count_search;
-    wire [1:0]  scl_low, sda_low, mdio_out, mdio_oe;
+    wire [1:0]  scl_release, sda_release, mdio_out, mdio_release;
+    wire [1:0]  scl_in, sda_in, mdio_in;
     wire        a_pll_lock, b_pll_lock;
 
     register_domain #(
@@ -166,24 +167,28 @@ module risnjak_top #(
         .network_steps    (network_steps),
         .fsync            ({cam_b_fsync, cam_a_fsync}),
         .sync_count       (sync_count),
-        .scl_low          (scl_low),
-        .sda_low          (sda_low),
-        .scl_in           ({cam_b_scl, cam_a_scl}),
-        .sda_in           ({cam_b_sda, cam_a_sda}),
+        .scl_release      (scl_release),
+        .sda_release      (sda_release),
+        .scl_in           (scl_in),
+        .sda_in           (sda_in),
         .mdc              ({eth_b_mdc, eth_a_mdc}),
         .mdio_out         (mdio_out),
-        .mdio_oe          (mdio_oe),
-        .mdio_in          ({eth_b_mdio, eth_a_mdio}),
+        .mdio_release     (mdio_release),
+        .mdio_in          (mdio_in),
         .phy_reset_n      ({eth_b_reset_n, eth_a_reset_n})
     );
 
     // Open-drain and tristate pins
-    assign cam_a_scl  = scl_low[0] ? 1'b0 : 1'bz;
-    assign cam_a_sda  = sda_low[0] ? 1'b0 : 1'bz;
-    assign cam_b_scl  = scl_low[1] ? 1'b0 : 1'bz;
-    assign cam_b_sda  = sda_low[1] ? 1'b0 : 1'bz;
-    assign eth_a_mdio = mdio_oe[0] ? mdio_out[0] : 1'bz;
-    assign eth_b_mdio = mdio_oe[1] ? mdio_out[1] : 1'bz;
+    // The pad cells are placed by hand so that the release registers reach
+    // their T inputs directly. An inferred tristate takes an active-high
+    // enable, and the inverter before T would keep the register out of the
+    // I/O cell.
+    BB cam_a_scl_pad  (.I(1'b0),        .T(scl_release[0]),  .O(scl_in[0]),  .B(cam_a_scl));
+    BB cam_a_sda_pad  (.I(1'b0),        .T(sda_release[0]),  .O(sda_in[0]),  .B(cam_a_sda));
+    BB cam_b_scl_pad  (.I(1'b0),        .T(scl_release[1]),  .O(scl_in[1]),  .B(cam_b_scl));
+    BB cam_b_sda_pad  (.I(1'b0),        .T(sda_release[1]),  .O(sda_in[1]),  .B(cam_b_sda));
+    BB eth_a_mdio_pad (.I(mdio_out[0]), .T(mdio_release[0]), .O(mdio_in[0]), .B(eth_a_mdio));
+    BB eth_b_mdio_pad (.I(mdio_out[1]), .T(mdio_release[1]), .O(mdio_in[1]), .B(eth_b_mdio));
 
     gray_sync #(.WIDTH(16)) sync_count_crossing (
         .src_clk   (clk_reg),

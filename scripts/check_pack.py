@@ -100,8 +100,20 @@ def main():
         problems.append(f"packing read constraints {used_lpf!r}, expected {args.lpf}")
 
     # Pins and I/O standards
-    ios = {name[:-len("$tr_io")]: cell for name, cell in top.get("cells", {}).items()
-           if cell.get("type") == "TRELLIS_IO" and name.endswith("$tr_io")}
+    # An I/O cell belongs to the port bit on its pad net B, so that pad
+    # buffers placed in the RTL under their own names are found as well.
+    port_bits = {}
+    for port, info in top.get("ports", {}).items():
+        width = len(info.get("bits", []))
+        for index, bit in enumerate(info.get("bits", [])):
+            port_bits[bit] = port if width == 1 else f"{port}[{index}]"
+    ios = {}
+    for name, cell in top.get("cells", {}).items():
+        if cell.get("type") != "TRELLIS_IO":
+            continue
+        pad = cell.get("connections", {}).get("B", [None])[0]
+        if pad in port_bits:
+            ios[port_bits[pad]] = cell
     bits = 0
     for port, info in sorted(top.get("ports", {}).items()):
         width = len(info.get("bits", []))

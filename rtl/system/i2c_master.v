@@ -16,8 +16,8 @@ module i2c_master #(
     output reg         busy,
     output reg         nack,
     output reg  [7:0]  read_data,
-    output wire        scl_pin_low, // open drain: 1 pulls the line low
-    output wire        sda_pin_low,
+    output wire        scl_release, // open drain: 0 pulls the line low
+    output wire        sda_release,
     input  wire        scl_in,
     input  wire        sda_in
 );
@@ -49,22 +49,25 @@ module i2c_master #(
 
     // Pin registers
     // Each is placed in the pin's own I/O register, so it drives or samples
-    // the pad with no fabric routing in between. The output copies lag the
-    // state machine by one cycle, which the quarter timing absorbs.
+    // the pad with no fabric routing in between. The release registers feed
+    // the pad's tristate control, which is high for a released line, so
+    // they hold the inverted drive and no LUT sits before the pad. The
+    // output copies lag the state machine by one cycle, which the quarter
+    // timing absorbs.
     (* syn_useioff *) reg scl_sample;
     (* syn_useioff *) reg sda_sample;
-    (* syn_useioff *) reg scl_drive;
-    (* syn_useioff *) reg sda_drive;
+    (* syn_useioff *) reg scl_released;
+    (* syn_useioff *) reg sda_released;
 
     always @(posedge clk) begin
-        scl_sample <= scl_in;
-        sda_sample <= sda_in;
-        scl_drive  <= scl_low;
-        sda_drive  <= sda_low;
+        scl_sample   <= scl_in;
+        sda_sample   <= sda_in;
+        scl_released <= !scl_low;
+        sda_released <= !sda_low;
     end
 
-    assign scl_pin_low = scl_drive;
-    assign sda_pin_low = sda_drive;
+    assign scl_release = scl_released;
+    assign sda_release = sda_released;
 
     // Bus lines are asynchronous to clk
     wire scl_line;

@@ -17,7 +17,7 @@ module mdio_master #(
     output reg  [15:0] read_data,
     output wire        mdc,
     output wire        mdio_out,
-    output wire        mdio_oe,
+    output wire        mdio_release,    // pad tristate control, 1 releases the line
     input  wire        mdio_in
 );
 
@@ -28,21 +28,23 @@ module mdio_master #(
     wire       mdio_line;
 
     // Pin registers in the pins' own I/O registers
+    // The release register feeds the pad's tristate control directly, so it
+    // holds the inverted enable.
     (* syn_useioff *) reg mdc_drive;
     (* syn_useioff *) reg mdio_drive;
-    (* syn_useioff *) reg mdio_enable;
+    (* syn_useioff *) reg mdio_released;
     (* syn_useioff *) reg mdio_sample;
 
     always @(posedge clk) begin
-        mdc_drive   <= clock_level;
-        mdio_drive  <= data_out;
-        mdio_enable <= data_oe;
-        mdio_sample <= mdio_in;
+        mdc_drive     <= clock_level;
+        mdio_drive    <= data_out;
+        mdio_released <= !data_oe;
+        mdio_sample   <= mdio_in;
     end
 
-    assign mdc      = mdc_drive;
-    assign mdio_out = mdio_drive;
-    assign mdio_oe  = mdio_enable;
+    assign mdc          = mdc_drive;
+    assign mdio_out     = mdio_drive;
+    assign mdio_release = mdio_released;
 
     // The PHY may drive read data up to 300 ns after the rising MDC edge at
     // the pin. With 12 cycles a half period, the sample taken three cycles

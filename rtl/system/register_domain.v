@@ -39,14 +39,15 @@ module register_domain #(
     output wire [1:0]   fsync,              // pin copies {camera B, camera A}
     output wire [15:0]  sync_count,
 
-    // Camera I2C, PHY MDIO and PHY reset, {B, A}
-    output wire [1:0]   scl_low,
-    output wire [1:0]   sda_low,
+    // Camera I2C, PHY MDIO and PHY reset, {B, A}; a release is the pad's
+    // tristate control
+    output wire [1:0]   scl_release,
+    output wire [1:0]   sda_release,
     input  wire [1:0]   scl_in,
     input  wire [1:0]   sda_in,
     output wire [1:0]   mdc,
     output wire [1:0]   mdio_out,
-    output wire [1:0]   mdio_oe,
+    output wire [1:0]   mdio_release,
     input  wire [1:0]   mdio_in,
     output wire [1:0]   phy_reset_n
 );
@@ -132,13 +133,16 @@ module register_domain #(
     );
 
     // One register in each pin's I/O cell
+    // The two registers are kept apart, because synthesis would merge them
+    // into one that cannot sit in both I/O cells.
     (* syn_useioff *) reg fsync_a_pin;
     (* syn_useioff *) reg fsync_b_pin;
 
-    always @(posedge clk_reg) begin
+    (* keep *) always @(posedge clk_reg)
         fsync_a_pin <= sync_pulse;
+
+    (* keep *) always @(posedge clk_reg)
         fsync_b_pin <= sync_pulse;
-    end
 
     assign fsync = {fsync_b_pin, fsync_a_pin};
 
@@ -159,23 +163,23 @@ module register_domain #(
                 .busy        (i2c_busy[index]),
                 .nack        (i2c_nack[index]),
                 .read_data   (i2c_data[8*index +: 8]),
-                .scl_pin_low (scl_low[index]),
-                .sda_pin_low (sda_low[index]),
+                .scl_release (scl_release[index]),
+                .sda_release (sda_release[index]),
                 .scl_in      (scl_in[index]),
                 .sda_in      (sda_in[index])
             );
 
             mdio_master phy_mdio (
-                .clk       (clk_reg),
-                .rst       (management_rst),
-                .start     (mdio_start[index]),
-                .command   (mdio_command[32*index +: 32]),
-                .busy      (mdio_busy[index]),
-                .read_data (mdio_data[16*index +: 16]),
-                .mdc       (mdc[index]),
-                .mdio_out  (mdio_out[index]),
-                .mdio_oe   (mdio_oe[index]),
-                .mdio_in   (mdio_in[index])
+                .clk          (clk_reg),
+                .rst          (management_rst),
+                .start        (mdio_start[index]),
+                .command      (mdio_command[32*index +: 32]),
+                .busy         (mdio_busy[index]),
+                .read_data    (mdio_data[16*index +: 16]),
+                .mdc          (mdc[index]),
+                .mdio_out     (mdio_out[index]),
+                .mdio_release (mdio_release[index]),
+                .mdio_in      (mdio_in[index])
             );
 
             assign i2c_status[16*index +: 16]  = {i2c_data[8*index +: 8], 6'd0, i2c_nack[index], i2c_busy[index]};

@@ -16,8 +16,10 @@ module tb_i2c_master;
     wire        busy;
     wire        nack;
     wire [7:0]  read_data;
-    wire        scl_low;
-    wire        sda_low;
+    wire        scl_release;
+    wire        sda_release;
+    wire        scl_low = !scl_release;
+    wire        sda_low = !sda_release;
 
     // open-drain lines with pull-ups
     reg  slave_scl_low = 1'b0;
@@ -33,8 +35,8 @@ module tb_i2c_master;
         .busy      (busy),
         .nack      (nack),
         .read_data (read_data),
-        .scl_pin_low (scl_low),
-        .sda_pin_low (sda_low),
+        .scl_release (scl_release),
+        .sda_release (sda_release),
         .scl_in    (scl),
         .sda_in    (sda)
     );

@@ -17,7 +17,8 @@ module tb_mdio_master;
     wire [15:0] read_data;
     wire        mdc;
     wire        mdio_out;
-    wire        mdio_oe;
+    wire        mdio_release;
+    wire        mdio_oe = !mdio_release;
 
     // bus with a pull-up, PHY drive 300 ns after the rising MDC edge (the most
     // that clause 22 allows)
@@ -34,7 +35,7 @@ module tb_mdio_master;
         .read_data (read_data),
         .mdc       (mdc),
         .mdio_out  (mdio_out),
-        .mdio_oe   (mdio_oe),
+        .mdio_release (mdio_release),
         .mdio_in   (mdio)
     );
 
