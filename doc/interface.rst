@@ -81,8 +81,10 @@ I2C pins are open drain (OD) and need pull-up resistors on the board.
 While reset_n is low every domain is held in reset. The port states during a
 reset are given in section 7. The led is high while the sys and core PLLs are
 locked and both links are in link state 0 (section 3.4). It is decoded from
-the PLL lock signals and the link states in the sys domain without a
-register.
+the PLL lock signals and the link states in the reg domain without a
+register. The frame-sync, I2C, MDC and MDIO pins are driven and sampled by
+registers in their I/O cells, clocked at 50 MHz (risnjak-of Specification,
+section 9.4).
 
 2. Camera Links
 ===============
@@ -94,14 +96,14 @@ ports.
 2.1 Frame Sync
 --------------
 
-cam_a_fsync and cam_b_fsync pulse together, high for 1,250 sys cycles
-(10 us) at the start of every period of SYNC_PERIOD sys cycles. The frame-sync
-count steps at the rising edge. Both pins are low while the sys domain is in
-reset, and the first pulse comes SYNC_PERIOD cycles after the sys domain
-leaves reset. Each period takes SYNC_PERIOD at its start, so a write applies
-to the period that begins with the next pulse. The first period after a reset
-follows the register until its pulse. A value below 2,500 is taken as 2,500,
-so the pin always returns low between pulses.
+cam_a_fsync and cam_b_fsync pulse together, high for 500 reg cycles (10 us)
+at the start of every period of SYNC_PERIOD reg cycles (20 ns each). The
+frame-sync count steps one reg cycle before the pins rise. Both pins are low
+while the reg domain is in reset, and the first pulse comes SYNC_PERIOD
+cycles after the reg domain leaves reset. Each period takes SYNC_PERIOD at
+its start, so a write applies to the period that begins with the next pulse.
+The first period after a reset follows the register until its pulse. A value
+below 1,000 is taken as 1,000, so the pin always returns low between pulses.
 
 2.2 Input Conditions and Outcomes
 ---------------------------------
@@ -362,13 +364,63 @@ replies with status 0. Status 2 is kept for a register whose access waits on
 another clock domain. No register of this release does so, and the status is
 not returned.
 
-A port holds one command for the register bank while it serves another, and
-it serves a command from its arrival until its reply has been sent. Commands
-of one port are therefore executed in order of arrival. A command that
-arrives while another is held is dropped without a reply and counted in
-RX_ERRORS. The host keeps one command outstanding per port and resends after
-1 ms without a reply. A resent write is executed again, which matters only
-for counter clears and for I2C and MDIO commands.
+A port holds one command for the register bank while it serves another. It
+serves a command from its arrival until its reply has been handed to the
+transmit side, which holds one reply while it sends the one before. Commands
+of one port are therefore executed and answered in order of arrival. A
+command that arrives while another is held is dropped without a reply and
+counted in RX_ERRORS. The host keeps one command outstanding per port and
+resends after 1 ms without a reply. A resent write is executed again, which
+matters only for counter clears and for I2C and MDIO commands.
+
+3.8 Command Timing and Resets
+-----------------------------
+
+A command passes three clock domains: the receive clock of its port
+(eth_x_rx, 125 MHz), the reg clock (50 MHz), where the register bank is
+accessed, and the sys clock (125 MHz), on which the reply is sent. The cycles
+that a command takes from the end of its frame on the receive pins are given
+below.
+
+==========================================  ===========================  ==========================================
+Step                                        Cycles                       Note
+==========================================  ===========================  ==========================================
+Frame end to the held command               2 receive                    FCS and filter result registered
+Held command into the reg domain            4 to 5 reg                   three synchronizer stages and the take
+Register access to the reply word           6 reg                        request, access, read, response, reply;
+                                                                         3 more if the other port's access is in
+                                                                         flight
+Reply word to the transmit start            4 to 5 sys                   three synchronizer stages and the grant,
+                                                                         after a flow datagram in transmission
+Transmit start to the first reply byte      about 11 sys                 MAC and RGMII pipeline
+Reply on the wire                           72 sys                       preamble, 60 bytes and FCS
+==========================================  ===========================  ==========================================
+
+A write takes effect two reg cycles after the command's request reaches the
+register bank. Without a flow datagram in the way, the sum of the table is
+about 0.35 us from the end of the command frame to the start of the reply,
+which ends about 0.6 us later.
+
+What a command sees during and after a reset of each domain involved is
+given below. A reset of the search, check or camera domains does not touch
+commands.
+
+==========  ===================================================  ===================================================
+Reset       During the reset                                     After release
+==========  ===================================================  ===================================================
+reg         the port's receive side is held too, so arriving     registers hold their reset values and counters
+            commands are dropped without reply and a held        read 0. A command that reaches the register bank
+            command is lost. A reply already handed to the       in the first reg cycle after release is executed.
+            transmit side is still sent if the sys domain runs   The transmit side takes the reset MAC, IP and
+            (risnjak-of Specification, section 12.4).            ports within a round trip of its copy (under
+                                                                 0.3 us).
+sys         always with a reg reset. The transmitter stops, a    as for reg. The sys domain is released first, so
+            reply in transmission is cut with a bad FCS, and a   no reply waits when commands are taken again.
+            reply that waits is dropped.
+eth_x_rx    held while the port's sys or reg reset is, so it     a frame that begins after release is received
+            never occurs alone. A frame in reception and a       normally.
+            command held for the register bank are dropped.
+==========  ===================================================  ===================================================
 
 4. Registers
 ============
@@ -376,7 +428,7 @@ for counter clears and for I2C and MDIO commands.
 4.1 Register Map
 ----------------
 
-All registers are 32 bits wide and live in the sys domain. Unused bits read 0
+All registers are 32 bits wide and live in the reg domain. Unused bits read 0
 and ignore writes, except I2C_COMMAND[30:24] and MDIO_COMMAND[15:11], which
 read back what was written. The access types are ro (read only), rw (read and
 write) and wc (read, and any write clears). The global registers are listed
@@ -389,7 +441,7 @@ Address  Name         Access  Reset       Content
 0x004    VERSION      ro      0x00010000  release 1.0
 0x008    CONTROL      rw      0x00000000  soft resets, held while the bit is 1: [0] camera A,
                                           [1] camera B, [2] search, [3] check
-0x00C    SYNC_PERIOD  rw      0x003F940B  frame-sync period in sys cycles (4,166,667)
+0x00C    SYNC_PERIOD  rw      0x00196E6B  frame-sync period in reg cycles of 20 ns (1,666,667)
 0x010    THRESHOLD    rw      0x00000001  [3:0] consistency threshold
 0x014    FILL_MIN     rw      0x00000002  [3:0] hole-fill minimum neighbours, 0 to 8
 0x018    SCRATCH      rw      0x00000000  no function
@@ -421,11 +473,11 @@ Offset  Name             Access  Reset       Content
 0x28    I2C_STATUS       ro      0x00000000  [0] busy, [1] nack, [15:8] read data
 ======  ===============  ======  ==========  =================================================
 
-After a sys reset LINK_STATE reads 0x00000003 while the search domain is
+After a reg reset LINK_STATE reads 0x00000003 while the search domain is
 still in reset, 0x00000013 from its release until the clock monitor finds the
 camera's clock good, and 0x00001011 once it has (discard, RECOVERING, clock
 good). LINK_STATE[12:2] is the link check's state, copied from the search
-domain as one word. LINK_STATE[1:0] is set to 3 in the sys domain as soon as
+domain as one word. LINK_STATE[1:0] is set to 3 in the reg domain as soon as
 the clock monitor declares the clock lost, a few cycles before bit 12
 follows. While the search domain alone is held in reset, LINK_STATE reads
 0x00000000, or 0x00000003 when the clock is lost.
@@ -463,7 +515,10 @@ all 32 bits of one value. The event that increments each counter, and where
 it is counted, are listed below. The receiver and the link check count
 independently, so a line with a wrong tag and a CRC error counts in both
 TAG_ERRORS and CRC_ERRORS. A receiver event and a link-check event of
-SEQUENCE_ERRORS that reach the sys domain in the same cycle count once.
+SEQUENCE_ERRORS count twice, also when they reach the reg domain in the same
+cycle. Each event is counted once however close it follows another, because
+the count crosses into the reg domain whole (risnjak-of Specification,
+section 11.10).
 
 ===============  ===========  ==================================================================
 Counter          Counted in   Increments on
@@ -486,7 +541,7 @@ SEQUENCE_ERRORS  receiver,    each line with a length or code error and each run
 LINE_TIMEOUTS    receiver     each line timeout, in every link state
 MISSED_FRAMES    link check   each sync period without an accepted frame start, except at the
                               first step after a search reset
-CLOCK_LOSSES     sys monitor  each change of the camera's clock from good to lost, not at a sys
+CLOCK_LOSSES     reg monitor  each change of the camera's clock from good to lost, not at a reg
                               reset and not for a soft reset
 TX_DATAGRAMS     MAC          each datagram sent complete, flow or reply
 RX_FRAMES        MAC          each received frame with a correct preamble, no PHY error, a
@@ -496,7 +551,7 @@ RX_ERRORS        MAC          each other received frame, and each command droppe
 ===============  ===========  ==================================================================
 
 Events that occur while the counting domain is in reset are lost, and so are
-events that reach the sys domain while it is in reset.
+events that reach the reg domain while it is in reset.
 
 4.3 When Writes Take Effect
 ---------------------------
@@ -509,16 +564,17 @@ Register                        Takes effect
 CONTROL[2], CONTROL[3]          the units of the search or check domain enter reset within
                                 five of its cycles and leave it seven cycles after the bit is
                                 cleared (two synchronizer, three release and two copy stages)
-CONTROL[0], CONTROL[1]          the camera domain enters reset one sys cycle after the write,
+CONTROL[0], CONTROL[1]          the camera domain enters reset one reg cycle after the write,
                                 and leaves it three word-clock cycles after the bit is
                                 cleared if its clock is good
 SYNC_PERIOD                     from the period that begins with the next pulse (section 2.1)
 THRESHOLD, FILL_MIN             from the next frame start of the checker that follows the
-                                write by more than 16 check cycles (0.21 us)
-MAC, IP, DEST and PORTS         from the next datagram that begins on the port. The command
-                                filter follows MAC and IP within 0.2 us.
+                                write by more than 24 check cycles (0.32 us)
+MAC, IP, DEST and PORTS         from the next datagram that begins on the port more than
+                                0.3 us after the write. The command filter follows MAC and
+                                IP within 0.3 us.
 I2C_COMMAND, MDIO_COMMAND       a transaction starts when the master is idle (section 6)
-PHY_CONTROL                     at once
+PHY_CONTROL                     the pin follows one reg cycle after the write
 Counters                        cleared at once (section 5)
 ==============================  ==============================================================
 
@@ -532,23 +588,24 @@ the fact that the order is free, is given below.
 | Requests                           | Outcome                                                      |
 +====================================+==============================================================+
 | Writes to one register from the    | The register bank serves the two ports in round-robin order, |
-| two Ethernet ports                 | one access per sys cycle. The order is free, each access is  |
-|                                    | atomic, and the value of the access served last stays. Each  |
-|                                    | reply echoes its own data.                                   |
+| two Ethernet ports                 | one access every three reg cycles. The order is free, each   |
+|                                    | access is atomic, and the value of the access served last    |
+|                                    | stays. Each reply echoes its own data.                       |
 +------------------------------------+--------------------------------------------------------------+
 | Read and write of one register     | The read returns the whole old or the whole new value.       |
 | from the two ports                 |                                                              |
 +------------------------------------+--------------------------------------------------------------+
-| Commands on one port that arrive   | The first is held until the one being served has sent its    |
-| while one is served                | reply. Another that arrives while one is held is dropped     |
-|                                    | without a reply and counted in RX_ERRORS (section 3.7).      |
+| Commands on one port that arrive   | The first is held until the one being served has handed its  |
+| while one is served                | reply to the transmit side. Another that arrives while one   |
+|                                    | is held is dropped without a reply and counted in RX_ERRORS  |
+|                                    | (section 3.7).                                               |
 +------------------------------------+--------------------------------------------------------------+
 | Write to THRESHOLD or FILL_MIN and | The copy takes the whole old or the whole new value. A write |
 | the checker's frame-start copy     | that arrives within 16 check cycles of a frame start may     |
 |                                    | apply to that frame or to the next, never as a mix.          |
 +------------------------------------+--------------------------------------------------------------+
-| Counter increment and a clearing   | The clear is applied first and then the increment, so the    |
-| write in the same cycle            | counter reads 1 and no event is lost.                        |
+| Counter increment and a clearing   | The clear is applied first and then the events of that reg   |
+| write in the same cycle            | cycle are added, so no event is lost.                        |
 +------------------------------------+--------------------------------------------------------------+
 | Counter increment and a read       | The read returns the value before or after the increment.    |
 +------------------------------------+--------------------------------------------------------------+
@@ -602,8 +659,11 @@ in operation.
 6.1 I2C
 -------
 
-Each camera has an I2C master on its own pins in the sys domain. SCL runs at
-99.8 kHz, four quarters of 313 sys cycles. A write of I2C_COMMAND with bit 31
+Each camera has an I2C master on its own pins in the reg domain. SCL runs at
+100 kHz, four quarters of 124 reg cycles and the four cycles in which the
+released SCL is read back, 500 reg cycles. A slow SCL rise on the board
+lengthens the high phase, as a stretch by the head does. A write of
+I2C_COMMAND with bit 31
 set starts a transaction when the master is idle. With [0] = 0 the master
 sends START, the address byte [7:0], the register [15:8], the data [23:16]
 and STOP, 29 SCL periods (290 us). With [0] = 1 it sends START, [7:1] with
@@ -622,21 +682,25 @@ pulses with SDA released and a STOP, which frees a head left holding SDA.
 6.2 MDIO
 --------
 
-Each Ethernet port has a clause 22 MDIO master on its own pins in the sys
-domain, with MDC at 2.5 MHz (sys / 50). A write of MDIO_COMMAND starts a
+Each Ethernet port has a clause 22 MDIO master on its own pins in the reg
+domain, with MDC at 2.08 MHz (reg / 24). A write of MDIO_COMMAND starts a
 transaction when the master is idle. It sends a preamble of 32 ones, the
 start 01, op 10 for a read ([10] = 1) or 01 for a write, the PHY and register
 addresses and the turnaround, and then transfers 16 data bits, 64 MDC periods
-(25.6 us) in all. MDIO_STATUS[0] is set during the transaction, and after a
-read MDIO_STATUS[31:16] holds the data, sampled at the rising edge of MDC.
+(30.72 us) in all. MDIO_STATUS[0] is set during the transaction, and after a
+read MDIO_STATUS[31:16] holds the data, sampled at the rising edge of MDC. A
+PHY may drive read data up to 300 ns after the rising edge of MDC at its pin
+(risnjak-of Specification, section 9.4).
 
 6.3 PHY Reset
 -------------
 
-eth_x_reset_n is low while the sys domain is in reset and while PHY_CONTROL[0]
-of the port is 1. A sys reset therefore restarts the PHYs with the rest of the
-unit. The RGMII receive domain of the port is reset only with the sys domain,
-and it stays active while PHY_CONTROL[0] holds the PHY in reset.
+eth_x_reset_n is driven by a register of the reg domain. It is low while the
+reg domain is in reset and while PHY_CONTROL[0] of the port is 1, and low
+from power-up until the reg clock runs. A sys reset always comes with a reg
+reset, so it restarts the PHYs with the rest of the unit. The RGMII receive
+domain of the port is reset only with the sys or reg domain, and it stays
+active while PHY_CONTROL[0] holds the PHY in reset.
 
 7. Resets at the Ports
 ======================
@@ -654,16 +718,19 @@ search      lines of both cameras are dropped after the receivers' checks and co
             written or read, frame sync goes on
 check       open frames end with ABORTED end-of-frame datagrams, nothing is sent until the
             next frame start reaches the checker
-sys         every other domain is reset as well (risnjak-of Specification, section 12.4).
-            Frame-sync pins low, Ethernet transmit stops (a frame in transmission ends with a
-            bad FCS), eth_x_reset_n low, commands are dropped without reply, I2C and MDIO
-            lines released with MDC low, SDRAM CKE low with the command pins deselected and
-            DQM high, link words of both cameras ignored until about 40 us after release
+reg         the search, check and camera domains are reset as well (risnjak-of
+            Specification, section 12.4). Frame-sync pins low, eth_x_reset_n low, commands
+            are dropped without reply, I2C and MDIO lines released with MDC low, link words
+            of both cameras ignored until about 40 us after release. The SDRAM keeps its
+            contents and Ethernet transmit goes on with the frames in flight.
+sys         every other domain is reset as well (risnjak-of Specification, section 12.5).
+            As for reg, and in addition Ethernet transmit stops (a frame in transmission ends
+            with a bad FCS), SDRAM CKE low with the command pins deselected and DQM high
 ==========  ===================================================================================
 
 A transfer offered in the first microsecond after a reset ends is either
 taken whole or refused whole, and every later transfer is taken by the normal
 rules. A register command that arrives in that time is executed with its
 reply or dropped without one, never executed in part. A register access that
-reaches the register bank in the first sys cycle after its reset ends is
+reaches the register bank in the first reg cycle after its reset ends is
 executed.

@@ -42,7 +42,7 @@ Search stripe buffers with census                  2  search             2,000  
 Census Hamming search engine                       4  search             6,000         0
 Consistency checker and hole fill                  2  check              4,000        24
 Gigabit MAC, RGMII, flow framer                    2  sys, eth_x_rx      2,500         4
-Register bus, frame sync, counters                 1  sys                2,000         2
+Register bus, frame sync, counters                 1  reg                2,000         2
 Total                                                                   50,400       152
 =============================================  =====  =============  =========  ========
 
@@ -132,7 +132,7 @@ link check then closes the frame with ERROR (section 11.8).
 
 A frame is lines 0 to H-1 in order, with H = 800 (the parameter FRAME_LINES,
 reduced for short-frame tests). The unit pulses cam_a_fsync and cam_b_fsync
-together every SYNC_PERIOD sys cycles (risnjak-of Interface, section 2.1). It
+together every SYNC_PERIOD reg cycles (risnjak-of Interface, section 2.1). It
 keeps one 16-bit frame-sync count, which steps at the rising edge of every
 pulse. A head increments its own 4-bit frame tag on every pulse it receives
 and sends its next frame with the new tag. The expected tag of a camera is
@@ -155,7 +155,7 @@ Quantity                    Value                          Derivation
 Word clock                  40 MHz                         one pixel per word
 Line period                 1,600 words, 40.0 us           1,282 words of line, 318 IDLE
 Active frame                800 lines, 32.0 ms             800 x 40 us
-Sync period                 4,166,667 cycles, 33.333 ms    30 Hz at 125 MHz
+Sync period                 1,666,667 cycles, 33.333 ms    30 Hz at 50 MHz
 Vertical blanking           1.333 ms                       33.333 - 32.0 ms
 Average pixel rate          30.72 Mpixel/s                 1280 x 800 x 30
 Pixel rate within a line    32.0 Mpixel/s                  1280 / 40 us
@@ -163,7 +163,7 @@ Line 0 window               20 us to 33.0 ms               33.333 - 0.33 ms
 Line timeout                3,200 words, 80 us             two line periods
 ==========================  =============================  ==========================
 
-SYNC_PERIOD must be at least FRAME_LINES x 5,000 + 166,667 cycles, the frame
+SYNC_PERIOD must be at least FRAME_LINES x 2,000 + 66,667 cycles, the frame
 time plus the 1.333 ms of vertical blanking for which sections 6 to 8 are
 derived. At H = 800 this minimum is the reset value.
 
@@ -715,17 +715,27 @@ cam_b       40 MHz   upper-right PLL, as for cam_a                 the same for 
 search      90 MHz   lower-right PLL                               link check, census, stripes, engines,
                                                                    search side of the frame store
 check       75 MHz   lower-right PLL                               checkers and hole fill
-sys         125 MHz  lower-left PLL                                frame store, framers, MAC transmit, register bank,
-                                                                   frame sync, counters, clock monitors, I2C, MDIO
+sys         125 MHz  lower-left PLL                                frame store with the SDRAM pins, framers, MAC
+                                                                   transmit, RGMII transmit
+reg         50 MHz   lower-right PLL                               register bank, command execution, counters, frame
+                                                                   sync, reference side of the clock monitors, I2C,
+                                                                   MDIO, PHY reset, soft resets
 eth_a_rx    125 MHz  PHY A receive clock, A12 (PCLKT0_0)           RGMII and MAC receive A, command parser A
 eth_b_rx    125 MHz  PHY B receive clock, D13 (PCLKT1_0)           RGMII and MAC receive B, command parser B
 ==========  =======  ============================================  ==================================================
 
 The receiver's parallel port is timed on the divided word clock, and that
 clock, not the 140 MHz edge clock, goes with the data across the unit
-boundary. The SDRAM clock pin and the two RGMII transmit clocks are outputs of
-the lower-left PLL with their own phases. They form no clock domain of their
-own, and their timing is given by the I/O budgets of those interfaces.
+boundary. The SDRAM clock pin and the two RGMII transmit clocks are outputs
+of the lower-left PLL with their own phases. They form no clock domain of
+their own, and their timing is given by the I/O budgets of those interfaces.
+
+The sys domain keeps only what the SDRAM and the RGMII transmit ports need at
+125 MHz. The frame store sits by the SDRAM banks at the bottom and each
+port's framer and MAC by its PHY at the top, and no single-cycle sys path
+joins the frame store to a port or one port to the other. Every path that
+gathers from across the die, the register read in particular, runs at
+50 MHz in the reg domain.
 
 9.2 PLLs
 --------
@@ -742,12 +752,13 @@ Upper right   camera B clock, C25 (bank 2)             560 MHz             as fo
 Lower left    25 MHz oscillator, W2 (bank 6)           625 MHz             125 MHz sys (/5), 125 MHz SDRAM clock
                                                                            5.8 ns later, 125 MHz RGMII transmit clock at
                                                                            90 degrees, 25 MHz cascade (/25)
-Lower right   25 MHz cascade from the lower left       450 MHz             90 MHz search (/5), 75 MHz check (/6)
+Lower right   25 MHz cascade from the lower left       450 MHz             90 MHz search (/5), 75 MHz check (/6),
+                                                                           50 MHz reg (CLKOS2, /9)
 ============  =======================================  ==================  ===============================================
 
 The lower-right PLL is held in reset until the lower-left PLL is locked,
 because its reference is not stable before. The camera PLLs are held in reset
-while the sys domain is.
+while the reg domain is.
 
 9.3 Reset Plan
 --------------
@@ -761,27 +772,32 @@ below.
 ==========  ==================================================  ==================================================
 Domain      Asserted by                                         Released when
 ==========  ==================================================  ==================================================
-cam_x       sys reset, CONTROL[0] or [1], loss of the           the CONTROL bit is clear and the clock monitor
+cam_x       reg reset, CONTROL[0] or [1], loss of the           the CONTROL bit is clear and the clock monitor
             camera's clock (section 11.9)                       finds the clock good (section 11.9)
 search      reset_n, lower-right PLL lock, CONTROL[2]           all sources clear
 check       reset_n, lower-right PLL lock, CONTROL[3]           all sources clear
 sys         reset_n, lower-left PLL lock                        all sources clear
-eth_x_rx    sys reset                                           sys released
+reg         reset_n, lower-right PLL lock                       all sources clear
+eth_x_rx    sys reset, reg reset                                both released
 ==========  ==================================================  ==================================================
 
-The CONTROL bits for the search and check domains pass a two-stage
-synchronizer first. A camera domain's reset follows the clock monitor's
-camera-down level, which is registered in the sys domain. A loss of lock in
-the lower-left PLL also drops the lock of the lower-right PLL, so a sys reset
-always comes with resets of the search, check, camera and Ethernet receive
-domains (section 12.4).
+The CONTROL bits are registers of the reg domain. Those for the search and
+check domains pass a two-stage synchronizer first. A camera domain's reset
+follows the clock monitor's camera-down level, which is registered in the reg
+domain. A loss of lock in the lower-left PLL also drops the lock of the
+lower-right PLL, so a sys reset always comes with resets of the reg, search,
+check, camera and Ethernet receive domains (section 12.5). A loss of lock in
+the lower-right PLL alone resets the reg, search, check, camera and Ethernet
+receive domains and leaves the sys domain running (section 12.4). The
+Ethernet receive domain of a port follows both resets, so that the command
+handshake between it and the reg domain restarts on both sides together.
 
 The edge counter of the clock monitor runs on the camera word clock and is
-cleared only by the sys reset, so it keeps counting while the camera domain
+cleared only by the reg reset, so it keeps counting while the camera domain
 is held in reset. The word aligner belongs to the receiver and restarts with
 the camera domain. After every lock of a camera PLL the clock monitor stops
 the edge clock, releases the word-clock divider and the deserializers from
-reset and restarts the edge clock, 64 sys cycles in all, so that the word
+reset and restarts the edge clock, 64 reg cycles in all, so that the word
 clock and every deserializer start on the same edge.
 
 No port accepts a transfer while the logic behind it is in reset. Each side
@@ -794,7 +810,7 @@ seen. A write refused in that time is lost, and the writer acts as described
 for that port. Both clocks of an asynchronous FIFO must run for its reset to
 complete.
 
-The camera FIFO differs. Its write pointers are cleared by the sys reset
+The camera FIFO differs. Its write pointers are cleared by the reg reset
 only. A camera reset drops the line that is not yet published, and a search
 reset empties the FIFO by moving its read pointer to the last published line.
 Section 12 gives what a reset of one domain alone does to the frames in
@@ -861,12 +877,27 @@ and the unit samples with IDDRX1F on RXC from its PCLK input. The difference
 between the clock insertion delay and the data input delay is taken as under
 1.0 ns (a), which leaves about 0.5 ns each side.
 
+The frame-sync, I2C, MDC and MDIO pins are driven and sampled by registers in
+their own I/O cells on clk_reg, so no fabric routing lies between a register
+and its pad. The I2C and MDIO pads are BB cells placed in the RTL, and the
+register on their tristate control holds the release (1 for a released line)
+so that it reaches the T input without an inverter. Each output lags its
+state machine by one reg cycle, and each input reaches the state machine
+three reg cycles (60 ns) after the pad. MDC runs at 50 MHz / 24 (2.08 MHz).
+A PHY may drive read data up to 300 ns after the rising MDC edge at its pin.
+That edge leaves the pin 460 ns before the next internal rising edge, at
+which the data is taken as it stood at the pad 60 ns earlier, so 100 ns
+remain, less the board delay of MDC and MDIO. At 2.5 MHz only 20 ns would
+remain. The I2C bit period of 500 reg cycles includes the four cycles in
+which a released SCL is read back high, so a slow rising SCL on the board
+lengthens the high phase as a clock stretch does.
+
 10. Clock Crossings
 ===================
 
 All multi-bit data crosses in FIFOs with Gray-coded pointers, or as a
 quasi-static word that a toggle handshake copies whole. Configuration is held
-in sys registers and copied by each domain at its own frame boundary, so a
+in reg registers and copied by each domain at its own frame boundary, so a
 register access never waits on another domain. The routed delay of every
 crossing path, from its launching flop to the first synchronizer flop, is
 bounded by the shorter of the two clock periods. Every crossing is listed
@@ -882,38 +913,69 @@ No  From              To                Content                                 
 4   search            sys               previous-line read request (line, parity)      async FIFO 4 x 11 in the frame store            8.0 ns
 5   search            check             pairs, rows and frame records, camera x        async FIFO 1,024 x 36                           11.1 ns
 6   check             sys               vector words and frame records, camera x       async FIFO 1,024 x 36 in the framer             8.0 ns
-7   eth_x_rx          sys               register commands                              one held command, toggle handshake with three   8.0 ns
+7   eth_x_rx          reg               register commands                              one held command, toggle handshake with three   8.0 ns
                                                                                        stages each way
-8   sys               eth_x_rx          port MAC and IP for the command filter         config_cdc                                      8.0 ns
-9   sys               check             THRESHOLD, FILL_MIN                            config_cdc, copied at the checker frame start   8.0 ns
-10  sys               search            frame-sync count                               gray_sync (steps by one)                        8.0 ns
-11  search            sys               link state, clean count, offset                config_cdc, never torn                          8.0 ns
-12  cam_x             sys               receiver events (CRC, length or code, stray    pulse_sync, one toggle per event                8.0 ns
-                                        run, timeout)
-13  search            sys               link-check events (good, flagged, tag,         pulse_sync, at most one event per line          8.0 ns
+8   reg               eth_x_rx          port MAC and IP for the command filter         config_cdc                                      8.0 ns
+9   reg               check             THRESHOLD, FILL_MIN                            config_cdc, copied at the checker frame start   13.3 ns
+10  reg               search            frame-sync count                               gray_sync (steps by one)                        11.1 ns
+11  search            reg               link state, clean count, offset                config_cdc, never torn                          11.1 ns
+12  cam_x             reg               receiver events (CRC, length or code, stray    event_sync, 4-bit Gray count beside the         20.0 ns
+                                        run, timeout)                                  receiver
+13  search            reg               link-check events (good, flagged, tag,         event_sync                                      11.1 ns
                                         sequence, missed)
-14  eth_x_rx          sys               receive events (good frame, error)             pulse_sync                                      8.0 ns
-15  cam_x             sys               word-clock edge count                          12-bit Gray counter outside the camera reset,   8.0 ns
-                                                                                       sampled every sys cycle, differenced per 10 us
-16  cam_x             sys               PLL lock, pattern-lost flag                    sync_bit, two stages                            8.0 ns
-17  sys               search            camera down, clock lost, store ready           sync_bit, two stages                            8.0 ns
+14  eth_x_rx          reg               receive events (good frame, error)             event_sync                                      8.0 ns
+15  cam_x             reg               word-clock edge count                          12-bit Gray counter outside the camera reset,   20.0 ns
+                                                                                       sampled every reg cycle, differenced per 10 us
+16  cam_x             reg               PLL lock, pattern-lost flag                    sync_bit, two stages                            20.0 ns
+17  reg               search            camera down, clock lost                        sync_bit, two stages                            11.1 ns
 18  check             search            reset of the check domain                      pulse_sync of its rising edge                   11.1 ns
-19  sys               cam_x, search,    soft resets, camera down, sys reset            reset_sync in the destination, after a          8.0 ns
+19  reg, sys          cam_x, search,    soft resets, camera down, reg and sys resets   reset_sync in the destination, after a          8.0 ns
                       check, eth_x_rx                                                  sync_bit for CONTROL[2] and [3]
-20  sys               cam_x             PLL reset, edge-clock stop, deserializer       asynchronous controls of the clock              8.0 ns
+20  reg               cam_x             PLL reset, edge-clock stop, deserializer       asynchronous controls of the clock              20.0 ns
                                         reset                                          primitives, changed while the edge clock is
                                                                                        stopped
 21  search, check,    search, check,    reset state of the far side of each FIFO       sync_bit inside async_fifo                      8.0 ns
     sys               sys
-22  cam_x, PLLs       sys               PLL lock bits of STATUS                        read into the reply register without a          8.0 ns
-                                                                                       synchronizer
+22  cam_x, PLLs       reg               PLL lock bits of STATUS                        sync_bit, two stages, ahead of the register     20.0 ns
+                                                                                       bank
+23  sys               search            store ready                                    sync_bit, two stages                            8.0 ns
+24  reg               sys               port MAC, IP, destination and UDP ports        config_cdc, one per port                        8.0 ns
+25  reg               sys               camera link code for the framer's link-state   config_cdc, one per port                        8.0 ns
+                                        byte
+26  reg               sys               register reply (addresses, ports, payload)     one held reply, toggle handshake with three     8.0 ns
+                                                                                       stages each way, copied whole at the grant
+27  sys               reg               transmit-datagram events                       event_sync                                      8.0 ns
 ==  ================  ================  =============================================  ==============================================  =======
 
-Crossing 12 counts every event even at one per word, because a 40 MHz event
-level lasts more than three sys cycles. Crossing 13 never merges two events,
-because the search domain raises at most one event per line. A pulse that
-arrives while its destination is in reset is lost. The search and check
-clocks come from one VCO but are treated as asynchronous.
+Events are counted beside their source, and the count crosses. The source
+keeps a 4-bit count that never resets and crosses as Gray code through two
+stages. The reg side takes the difference of two successive samples each
+cycle and adds it to its 32-bit counter, so events closer together than the
+reg period are counted in full. A toggle synchronizer would not do at 50 MHz.
+Two toggles that fall into one reg sample cancel, which can happen whenever
+one event follows another within three reg cycles (60 ns), and the sources
+allow that. A receiver raises a sequence error on a broken line and again on
+a stray word after one IDLE, two words (50 ns) later. The link check can
+raise a tag or sequence error five search cycles (56 ns) after another, when
+a count step falls between a frame that closes at its last line and the next
+frame start. Two bad Ethernet frames can end two receive cycles (16 ns)
+apart. The other events are far apart (a CRC error or a timeout at least
+1,282 words, a good frame at least 72 receive cycles, a transmitted datagram
+at least 84 sys cycles), and they use the same cell for uniformity. Between
+two reg samples the count moves by at most six, well inside four bits.
+
+The reply of a register command goes from the reg domain to the transmit side
+of its port as a held word and a toggle. The word does not change until the
+sys side returns the toggle, which it does when the reply has been sent, or
+at once while the sys side is in reset. A reset of the reg side alone leaves
+both the word and the toggle as they are, so a reply is never copied torn and
+the command side never waits on a transmitter that is held.
+
+A pulse, event or reply that reaches its destination while that domain is in
+reset is lost. The search, check and reg clocks come from one VCO but are
+treated as asynchronous. The PHY reset pins are driven from a register of the
+reg domain, and the frame-sync, I2C, MDC and MDIO pins from registers of the
+reg domain in their I/O cells (section 9.4).
 
 Every wait on another domain or on an outside device is bounded. The link
 check waits for a line at most 3,200 words (section 11.7), and a stopped
@@ -922,9 +984,10 @@ search waits for a previous-frame line only while the frame store is ready,
 and the controller serves every line within one line period (section 7.2).
 The checker waits on the framer only while the framer's side is out of reset,
 and the wire drains a row in 21.8 us. The framer waits for a datagram's
-vectors only while the check domain is out of reset. The I2C master waits at
-most 1 ms on each stretch of SCL by a head (risnjak-of Interface, section
-6.1).
+vectors only while the check domain is out of reset. A register reply waits
+for the transmitter at most one flow datagram (about 11 us), and not at all while
+the sys domain is in reset. The I2C master waits at most 1 ms on each stretch
+of SCL by a head (risnjak-of Interface, section 6.1).
 
 11. Link Errors and Recovery
 ============================
@@ -1019,8 +1082,8 @@ section "Comments on implementation", and DCC2 Specification, section
 A clean frame is an accepted frame that the link check closes without ERROR
 or CLOCK_LOST. RECOVERING is set after a reset of the search domain, by a line
 error, a missed frame, a clock loss or camera reset, and a reset of the check
-domain, and each of these restarts the clean count. A sys reset resets the
-search domain as well. The flag is cleared when the clean count reaches 3 at
+domain, and each of these restarts the clean count. A sys or reg reset resets
+the search domain as well. The flag is cleared when the clean count reaches 3 at
 a frame close. The RECOVERING bit of a status byte is set when the flag was
 set at the frame start or at the frame close. The flag is cleared only at a
 frame close, so this is the same as at any time from the frame start to its
@@ -1099,11 +1162,11 @@ front of the next frame and break its 2 ms deadline.
 11.9 Clock Loss
 ---------------
 
-Clock loss is judged in the sys domain from the camera word clock itself,
+Clock loss is judged in the reg domain from the camera word clock itself,
 because a PLL that loses its reference keeps running at a wrong rate. A
 camera is declared lost when any of the following holds:
 
-- a window of 1,250 sys cycles (10 us) counts a number of word-clock edges
+- a window of 500 reg cycles (10 us) counts a number of word-clock edges
   outside 396 to 404 (400 plus or minus 1%),
 - the camera PLL's lock, seen through two stages, is low,
 - the receiver reports the framing pattern lost. It does so after 16
@@ -1137,6 +1200,13 @@ the data path, as in DCC2 Specification, section "Monitoring Counters". The
 counters and the point where each is counted are defined in the risnjak-of
 Interface, section 4.2.
 
+The counters are 32-bit registers of the reg domain. Each event is first
+counted beside its source in a 4-bit count that crosses in Gray code, and the
+reg side adds the difference every cycle (section 10), so two events are
+never merged however close they come. CLOCK_LOSSES is counted in the reg
+domain itself. Events that reach the reg domain while it is in reset are not
+counted, and a clearing write keeps the events that arrive in its own cycle.
+
 12. Reset of One Domain
 =======================
 
@@ -1144,7 +1214,9 @@ This section gives what a reset of one clock domain alone does. The other
 domains keep running, and the rules of section 9.3 apply to every port. A
 reset of a data domain leaves the registers unchanged, as for the data-path
 resynchronization of DCC2 Specification, section "TTC Broadcast Commands".
-The sys domain cannot be reset alone (section 12.4).
+A sys reset always comes with a reg reset (section 12.5), and a reg reset
+comes without a sys reset only through a loss of lock in the lower-right PLL
+(section 12.4).
 
 12.1 Camera Domain
 ------------------
@@ -1193,35 +1265,57 @@ period whose record reached neither the checker nor the framer produces no
 datagram, and the gap in frame numbers shows it. UNPAIRED of the next frame
 follows section 11.5.
 
-12.4 Sys Domain
+12.4 Reg Domain
+---------------
+
+The reg domain is reset by reset_n or by a loss of lock in the lower-right
+PLL, and both also reset the search and check domains (section 9.3). Only the
+loss of lock resets it without the sys domain. The registers return to their
+reset values, and the counters to 0. The frame-sync pins stay low, the count
+restarts at 0, and the first pulse comes one SYNC_PERIOD after release. The
+I2C and MDIO masters release their lines with MDC low, and a transaction in
+progress is cut. The PHYs are held in reset.
+
+The clock monitors restart with the camera clocks lost, and the camera PLLs
+restart with the domain. Each camera domain is released when its clock
+monitor finds the clock good, which is three good windows after the first
+complete window, about 40 us after release once the PLL is locked. Each link
+check starts in DISCARD with RECOVERING set, and its first frame is UNPAIRED.
+The restarted count no longer matches tags of heads that kept running, and
+the offset is then relearned as in section 11.4.
+
+The Ethernet receive domains are reset with the reg domain, so a frame in
+reception and a command held for the register bank are dropped, and
+commands that arrive are dropped without reply. A reply already handed to
+the transmit side is still sent, because the reply word and its toggle keep
+their values through the reset (section 10). The sys side of each port takes
+the reset values of the port configuration and link state 3 within a round
+trip of its copies. While the sys domain runs, the frame store keeps its
+contents and refresh, and the framers close the frames in flight as for a
+search reset (section 12.2).
+
+12.5 Sys Domain
 ---------------
 
 The sys domain is reset by reset_n or by a loss of lock in the lower-left
-PLL. Both also reset the search and check domains (section 9.3), and the
-clock monitors restart with the camera clocks lost, so a sys reset restarts
-the whole unit. The registers return to their reset values, and the counters
-to 0. The frame-sync pins stay low, the count restarts at 0, and the first
-pulse comes one SYNC_PERIOD after release. The frame store reinitializes the
-SDRAM, and its contents are lost. The PHYs are held in reset and the
-transmitters stop. A datagram in transmission is cut and shows as a frame
-with a bad FCS, and the frames in flight send no further datagram. Commands
-that arrive are dropped without reply.
+PLL. Both also reset the reg, search and check domains, because the
+lower-right PLL loses its reference (section 9.3), so a sys reset restarts
+the whole unit as in section 12.4. In addition, the frame store reinitializes
+the SDRAM, and its contents are lost. The transmitters stop. A datagram in
+transmission is cut and shows as a frame with a bad FCS, and the frames in
+flight send no further datagram. A reply that waits for the transmitter is
+returned at once without being sent. The framer sends nothing before the
+first frame start that reaches it. After a loss of lock the sys domain is
+released before the reg domain, because the lower-right PLL locks after the
+lower-left one.
 
-The camera PLLs restart with the sys domain. Each camera domain is released
-when its clock monitor finds the clock good, which is three good windows after
-the first complete window, about 40 us after release once the PLL is locked.
-Each link check starts in DISCARD with RECOVERING set, and its first frame is
-UNPAIRED. The restarted count no longer matches tags of heads that kept
-running, and the offset is then relearned as in section 11.4. The framer sends
-nothing before the first frame start that reaches it.
-
-12.5 Ethernet Receive Domain
+12.6 Ethernet Receive Domain
 ----------------------------
 
-The receive domain of a port is reset only with the sys domain. A frame in
-reception is then dropped, and a command that is held for the register bank
-is lost without reply. PHY_CONTROL resets the PHY but not this domain
-(risnjak-of Interface, section 6.3).
+The receive domain of a port is reset with the sys domain and with the reg
+domain. A frame in reception is then dropped, and a command that is held for
+the register bank is lost without reply. PHY_CONTROL resets the PHY but not
+this domain (risnjak-of Interface, section 6.3).
 
 13. Protocol Models
 ===================
