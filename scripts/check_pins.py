@@ -99,6 +99,7 @@ CLOCKS = [
     ("clk_rgmii_tx",   "NET",  125.0),
     ("clk_search",     "NET",  90.0),
     ("clk_check",      "NET",  75.0),
+    ("clk_reg",        "NET",  50.0),
     ("cam_a_clk_p",    "PORT", 40.0),
     ("cam_a_clk_edge", "NET",  140.0),
     ("cam_a_clk_word", "NET",  40.0),
