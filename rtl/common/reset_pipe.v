@@ -19,7 +19,10 @@ module reset_pipe #(
     (* keep = "true" *) reg [STAGES-1:0] stage = {STAGES{1'b1}};
     /* verilator lint_on PROCASSINIT */
 
-    always @(posedge clk)
+    // The attribute on the process keeps the copies of one domain apart.
+    // On the register alone, synthesis merges every copy of a domain into
+    // one flip-flop that drives all units across the die.
+    (* keep *) always @(posedge clk)
         stage <= {stage[STAGES-2:0], rst_in};
 
     assign rst = stage[STAGES-1];
