@@ -106,6 +106,10 @@ parser's field compare against the port address copy (2.12 ns logic,
 5.88 ns routing). They met in run 5 with 0.1 ns and more to spare, and the
 compare logic is unchanged, so placement spread is the likely cause.
 
+The placement of 6b (``placement.png``, drawn by ``scripts/placement_png.py``
+from the routed netlist) shows the reg-domain units between the two ports at
+the top edge and the frame store at the bottom.
+
 The clk_search miss of 6a lies inside the search path of camera B (state to
 the marker reset through slot and event_pop, 1.86 ns logic, 10.61 ns
 routing) and is not touched by this change.
