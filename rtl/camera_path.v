@@ -100,6 +100,7 @@ module camera_path #(
         .edge_clk   (edge_clock),
         .word_clk   (word_clk),
         .align      (align),
+        .bit_order  (1'b0),
         .clock_lane (framing_lane),
         .word       (word)
     );

@@ -13,6 +13,7 @@ module camera_phy (
     output wire        edge_clk,       // 140 MHz edge clock
     output wire        word_clk,       // 40 MHz camera domain clock
     input  wire        align,          // word_clk, one-cycle slip
+    input  wire        bit_order,      // asynchronous, quasi-static, 1: Q0 first in time
     output wire [6:0]  clock_lane,     // word_clk, framing lane 3, first bit in [6]
     output wire [27:0] word            // word_clk, lane k on [7k+6:7k]
 );
@@ -122,8 +123,33 @@ module camera_phy (
         end
     endgenerate
 
-    assign clock_lane = lane_bits[3];
-    assign word       = {lane_bits[3], lane_bits[2], lane_bits[1], lane_bits[0]};
+    // Bit order select
+    // The select is a configuration bit from another domain that changes only
+    // at bring-up, so two stages suffice and no reset is needed. A change on a
+    // running link lands on a word boundary and shows as ordinary link errors.
+    wire order_reversed;
+
+    sync_bit #(.STAGES(2)) order_sync (
+        .clk (word_clk),
+        .rst (1'b0),
+        .d   (bit_order),
+        .q   (order_reversed)
+    );
+
+    wire [6:0] lane_word [0:3];
+
+    genvar position;
+    generate
+        for (lane = 0; lane < 4; lane = lane + 1) begin : order
+            for (position = 0; position < 7; position = position + 1) begin : reverse
+                assign lane_word[lane][position] = order_reversed ? lane_bits[lane][6 - position]
+                                                                  : lane_bits[lane][position];
+            end
+        end
+    endgenerate
+
+    assign clock_lane = lane_word[3];
+    assign word       = {lane_word[3], lane_word[2], lane_word[1], lane_word[0]};
 
 endmodule
 

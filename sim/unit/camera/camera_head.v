@@ -26,17 +26,19 @@ module camera_head #(
     localparam FAULT_DROP_FRAME = 9;
 
     // Testbench knobs
-    real    latency     = 20.0e6;     // frame sync to line 0, ps
-    real    drift_limit = 1000.0e-6;  // word period drift bound
-    reg     link_cut    = 1'b0;       // all lanes held low
-    reg     skip_sync   = 1'b0;       // ignore the next frame sync pulse
-    integer fault_frame = -1;         // frame index (first frame is 1)
-    integer fault_line  = 0;
-    integer fault_kind  = FAULT_NONE;
+    real    latency       = 20.0e6;     // frame sync to line 0, ps
+    real    drift_limit   = 1000.0e-6;  // word period drift bound
+    reg     link_cut      = 1'b0;       // all lanes held low
+    reg     skip_sync     = 1'b0;       // ignore the next frame sync pulse
+    reg     send_reversed = 1'b0;       // bit 0 of each lane first in time
+    integer fault_frame   = -1;         // frame index (first frame is 1)
+    integer fault_line    = 0;
+    integer fault_kind    = FAULT_NONE;
 
     // Head state, visible to the testbench
     reg  [3:0] tag         = 4'd0;
     integer    frames_sent = 0;
+    integer    lines_sent  = 0;
     reg        in_frame    = 1'b0;
     integer    line        = 0;
     integer    position    = 0;
@@ -90,6 +92,7 @@ module camera_head #(
     real        drift;
     real        drift_step;
     integer     bit_index;
+    integer     lane_bit;
     integer     seed;
 
     initial begin
@@ -129,6 +132,7 @@ module camera_head #(
                     word        = {CLOCK_PATTERN, 1'b0, 4'h1, header};
                     crc         = crc_step(16'hFFFF, header);
                     last_header = $realtime;
+                    lines_sent  = lines_sent + 1;
                 end else if (position <= LINE_PIXELS
                              && !(faulty && fault_kind == FAULT_SHORT_LINE && position > LINE_PIXELS / 2)) begin
                     word = {CLOCK_PATTERN, 1'b0, 4'h2, 4'h0, pixel_value(frame_tag, line, position - 1)};
@@ -162,13 +166,14 @@ module camera_head #(
                 drift = -drift_limit;
             word_period = 25000.0 * (1.0 + drift);
 
-            // serialize, first bit in time is bit 6 of each lane
+            // serialize, first bit in time is bit 6 of each lane, or bit 0
             for (bit_index = 6; bit_index >= 0; bit_index = bit_index - 1) begin
+                lane_bit    = send_reversed ? 6 - bit_index : bit_index;
                 clk_pin     = link_cut ? 1'b0 : CLOCK_PATTERN[bit_index];
-                data_pin[0] = link_cut ? 1'b0 : word[bit_index];
-                data_pin[1] = link_cut ? 1'b0 : word[7 + bit_index];
-                data_pin[2] = link_cut ? 1'b0 : word[14 + bit_index];
-                data_pin[3] = link_cut ? 1'b0 : word[21 + bit_index];
+                data_pin[0] = link_cut ? 1'b0 : word[lane_bit];
+                data_pin[1] = link_cut ? 1'b0 : word[7 + lane_bit];
+                data_pin[2] = link_cut ? 1'b0 : word[14 + lane_bit];
+                data_pin[3] = link_cut ? 1'b0 : word[21 + lane_bit];
                 #(word_period / 7.0);
             end
         end

@@ -98,6 +98,7 @@ module camera_tb;
     wire        align;
     wire [6:0]  clock_lane;
     wire [27:0] word;
+    reg         bit_order;
 
     camera_phy phy (
         .clk_pin    (clk_pin),
@@ -108,6 +109,7 @@ module camera_tb;
         .pll_lock   (pll_lock),
         .word_clk   (word_clk),
         .align      (align),
+        .bit_order  (bit_order),
         .clock_lane (clock_lane),
         .word       (word)
     );
@@ -264,6 +266,7 @@ module camera_tb;
     integer    frames      = 0;
     integer    missed      = 0;
     integer    violations  = 0;
+    integer    pixels_out  = 0;
     reg [15:0] f_number    [0:127];
     reg [7:0]  f_flags     [0:127];
     reg [7:0]  f_status    [0:127];
@@ -335,6 +338,7 @@ module camera_tb;
             end
         end
         if (pix_valid) begin
+            pixels_out = pixels_out + 1;
             if (!in_line || column >= LINE_PIXELS) violation("pixel outside a line");
             if (this_pad && pix_data != 12'd0) violation("pad pixel not zero");
             if (!this_pad && pix_data != head.pixel_value(frame_tag, next_line, column))
@@ -685,6 +689,49 @@ module camera_tb;
                 check_recovery(4);
             end
 
+            // Order of the head and of the receiver set by the plusargs below
+            "order_mismatch": begin
+                check(head.send_reversed != bit_order, "head and receiver in the same order");
+                wait_head(6, 0, 50);
+                $display("  head lines %0d, missed periods %0d", head.lines_sent, count_missed);
+                check(frames == 0 && pixels_out == 0, "frame or pixel passed with the orders mismatched");
+                check(missed == count_missed && count_missed == head.frames_sent - 1,
+                      "every period before the last not missed");
+                check(count_sequence == head.lines_sent, "stray runs not one per line");
+                check(count_crc + count_tag + count_timeout == 0, "other error events");
+                check(count_loss == 0 && rx.aligned && !rx.pattern_lost, "mismatch seen as a clock loss");
+                check(link_state[1:0] == 2'd1 && link_state[12] == 1'b1, "link not in discard with a good clock");
+            end
+
+            "order_switch": begin
+                check(head.send_reversed != bit_order, "head and receiver in the same order");
+                wait_head(3, 2, 50);
+                bit_order = !bit_order;
+                wait_frames(4);
+                check(f_number[0] == 4, "first frame after the switch not frame 4");
+                check(f_flags[0] == (RECOVERING | UNPAIRED), "first frame not RECOVERING and UNPAIRED");
+                check_recovery(0);
+                check(count_missed == 3, "periods before the switch not missed");
+                check(count_loss == 0, "switch seen as a clock loss");
+            end
+
+            "order_upset": begin
+                check(head.send_reversed == bit_order, "head and receiver not in the same order");
+                wait_head(5, 3, 50);
+                bit_order = !bit_order;
+                wait_head(7, 1, 50);
+                bit_order = !bit_order;
+                wait_frames(9);
+                check(f_status[4] == (ERROR | RECOVERING), "upset frame status not ERROR and RECOVERING");
+                check(f_first_pad[4] == 4 && f_pads[4] == FRAME_LINES - 4, "pad lines not 4 onward");
+                check(count_missed == 2 && f_number[5] == f_number[4] + 3, "mismatched periods not missed");
+                check((f_flags[5] & UNPAIRED) != 0, "frame after the upset not UNPAIRED");
+                check_recovery(5);
+                check(count_crc + count_tag == 0 && count_timeout == 1 && count_sequence >= 1,
+                      "event counts");
+                check(count_loss == 0, "upset seen as a clock loss");
+            end
+
             "late_early_limit", "late_late_limit": begin
                 // set before the first sync pulse by the plusarg below
                 wait_frames(5);
@@ -731,6 +778,17 @@ module camera_tb;
     initial begin
         if ($value$plusargs("latency_us=%f", latency_arg))
             head.latency = latency_arg * 1.0e6;
+    end
+
+    // Bit order of the head and the receiver
+    integer order_arg;
+
+    initial begin
+        bit_order = 1'b0;
+        if ($value$plusargs("bit_order=%d", order_arg))
+            bit_order = order_arg[0];
+        if ($value$plusargs("head_order=%d", order_arg))
+            head.send_reversed = order_arg[0];
     end
 
     // Watchdog

@@ -30,6 +30,6 @@ lint camera_rx     "$rtl/camera_rx.v" "$rtl/crc16.v"
 lint camera_fifo   "$rtl/camera_fifo.v"
 lint clock_monitor "$rtl/clock_monitor.v" "$common/sync_bit.v" "$common/reset_sync.v"
 lint link_check    "$rtl/link_check.v" "$common/sync_bit.v"
-lint camera_phy    "$here/lint.vlt" "$cells" "$rtl/camera_phy.v"
+lint camera_phy    "$here/lint.vlt" "$cells" "$rtl/camera_phy.v" "$common/sync_bit.v"
 
 [ "$failed" -eq 0 ]

@@ -36,6 +36,14 @@ short_tests="clean crc_error tag_error sequence_error dropped_line short_line ba
     for test in $short_tests; do
         echo "short $test $test"
     done
+    echo "short clean_reversed clean +head_order=1 +bit_order=1"
+    echo "short loss_mid_line_reversed loss_mid_line +head_order=1 +bit_order=1"
+    echo "short order_mismatch_head order_mismatch +head_order=1"
+    echo "short order_mismatch_rx order_mismatch +bit_order=1"
+    echo "short order_switch order_switch +head_order=1"
+    echo "short order_switch_back order_switch +bit_order=1"
+    echo "short order_upset order_upset"
+    echo "short order_upset_reversed order_upset +head_order=1 +bit_order=1"
     echo "full late_early_limit late_early_limit +latency_us=20"
     echo "full late_late_limit late_late_limit +latency_us=670"
     echo "full timeout_full timeout_full"
@@ -47,17 +55,17 @@ run_one() {
 }
 export -f run_one
 
-tr '\n' '\0' < "$out/list" | xargs -0 -P "$(nproc)" -I{} bash -c 'run_one "$1" "$2"' _ {} "$out"
+tr '\n' '\0' < "$out/list" | xargs -0 -P "${JOBS:-$(nproc)}" -I{} bash -c 'run_one "$1" "$2"' _ {} "$out"
 
 passed=0
 failed=0
 while read -r image log test extra; do
     if grep -q "^PASS $test\$" "$out/$log.log"; then
         passed=$((passed + 1))
-        echo "PASS $test"
+        echo "PASS $log"
     else
         failed=$((failed + 1))
-        echo "FAIL $test (see $out/$log.log)"
+        echo "FAIL $log (see $out/$log.log)"
     fi
 done < "$out/list"
 
