@@ -60,6 +60,7 @@ module camera_head_model #(
     real    clock_stop_us;
     real    frame_delay_us;
     real    data_skew_ps;                    // data lanes later than the clock lane
+    reg     send_reversed;                   // bit 0 of each lane first in time
 
     initial begin
         crc_period        = 0;  crc_line        = 0;
@@ -74,6 +75,7 @@ module camera_head_model #(
         clock_stop_us     = 0.0;
         frame_delay_us    = FRAME_DELAY_US;
         data_skew_ps      = 0.0;
+        send_reversed     = 1'b0;
     end
 
     // ------------------------------------------------------------------------
@@ -263,6 +265,7 @@ module camera_head_model #(
     real    drift_phase;
     real    ppm_now;
     integer bit_index;
+    integer lane_bit;
 
     initial begin
         clk_p     = 1'b0;
@@ -293,14 +296,16 @@ module camera_head_model #(
                                                               : (3.0 - 4.0 * drift_phase));
         word_period = 25000.0 / (1.0 + ppm_now * 1.0e-6);
 
+        // Lane bits, bit 6 first in time unless sent reversed
         for (bit_index = 6; bit_index >= 0; bit_index = bit_index - 1) begin
+            lane_bit  = send_reversed ? 6 - bit_index : bit_index;
             clk_p     = CLOCK_PATTERN[bit_index];
             if (data_skew_ps > 0.0)
                 #(data_skew_ps);
-            data_p[0] = word[bit_index];
-            data_p[1] = word[7 + bit_index];
-            data_p[2] = word[14 + bit_index];
-            data_p[3] = word[21 + bit_index];
+            data_p[0] = word[lane_bit];
+            data_p[1] = word[7 + lane_bit];
+            data_p[2] = word[14 + lane_bit];
+            data_p[3] = word[21 + lane_bit];
             next_edge = next_edge + word_period / 7.0;
             #(next_edge - $realtime);
         end
