@@ -36,6 +36,7 @@ short_tests="clean crc_error tag_error sequence_error dropped_line short_line ba
     for test in $short_tests; do
         echo "short $test $test"
     done
+    # Head and receiver bit orders
     echo "short clean_reversed clean +head_order=1 +bit_order=1"
     echo "short loss_mid_line_reversed loss_mid_line +head_order=1 +bit_order=1"
     echo "short order_mismatch_head order_mismatch +head_order=1"
