@@ -38,14 +38,16 @@ DEVICE := --85k --package CABGA554 --speed 7
 LINT_OPTIONS := --lint-only -Wall --default-language 1364-2005 --top-module $(TOP)
 LINT_WAIVERS := flow/lint.vlt
 ECP5_CELLS   := $(shell yosys-config --datdir 2> /dev/null)/ecp5/cells_bb.v
+# The I/O buffer cells are missing from the black-box library
+LINT_MODELS  := sim/models/BB.v
 
 lint: $(BUILD)/lint/lint.log
 
 $(BUILD)/lint/inputs.sha: FORCE
-	$(call stamp,$(LINT_OPTIONS),verilator --version,$(RTL) $(LINT_WAIVERS) $(ECP5_CELLS))
+	$(call stamp,$(LINT_OPTIONS),verilator --version,$(RTL) $(LINT_WAIVERS) $(ECP5_CELLS) $(LINT_MODELS))
 
 $(BUILD)/lint/lint.log: $(BUILD)/lint/inputs.sha
-	verilator $(LINT_OPTIONS) $(LINT_WAIVERS) -v $(ECP5_CELLS) $(RTL) > $@.run 2>&1 || { cat $@.run; exit 1; }
+	verilator $(LINT_OPTIONS) $(LINT_WAIVERS) -v $(ECP5_CELLS) -v $(LINT_MODELS) $(RTL) > $@.run 2>&1 || { cat $@.run; exit 1; }
 	mv $@.run $@
 	@echo "lint clean: $(words $(RTL)) files, top $(TOP)"
 

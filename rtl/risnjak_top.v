@@ -251,15 +251,7 @@ module risnjak_top #(
     wire [1:0]  store_ba;
     wire        store_cs_n, store_ras_n, store_cas_n, store_we_n, store_cke;
     wire [3:0]  store_dqm;
-
-    // SDRAM pin registers, loaded below the frame store
-    (* keep = "true" *) reg [12:0] a_q;
-    (* keep = "true" *) reg [1:0]  ba_q;
-    (* keep = "true" *) reg        cs_n_q, ras_n_q, cas_n_q, we_n_q, cke_q;
-    (* keep = "true" *) reg [3:0]  dqm_q;
-    (* keep = "true" *) reg [31:0] dq_out_q;
-    (* keep = "true" *) reg [31:0] dq_oe_q;
-    (* keep = "true" *) reg [31:0] dq_in_q;
+    wire [31:0] store_dq_in;
 
     frame_store #(.INIT_WAIT(SDRAM_INIT_CYCLES)) store (
         .sys_clk             (clk_sys),
@@ -298,53 +290,34 @@ module risnjak_top #(
         .sdram_dqm           (store_dqm),
         .sdram_dq_out        (sdram_dq_out),
         .sdram_dq_oe         (sdram_dq_oe),
-        .sdram_dq_in         (dq_in_q)
+        .sdram_dq_in         (store_dq_in)
     );
 
-    // SDRAM pin registers
-    // Every output, each data bit's enable and each data input has its own
-    // register at the pin. The frame store's read delay counts both, and the
-    // SDRAM clock runs 5.8 ns after clk_sys so that the read data window
-    // (tAC 5.4 ns, tOH 2.7 ns, CL 3, assumed figures) holds a clk_sys edge
-    // with and without the assumed pin and board delays.
-
-    always @(posedge clk_sys) begin
-        a_q      <= store_a;
-        ba_q     <= store_ba;
-        cs_n_q   <= store_cs_n;
-        ras_n_q  <= store_ras_n;
-        cas_n_q  <= store_cas_n;
-        we_n_q   <= store_we_n;
-        cke_q    <= store_cke;
-        dqm_q    <= store_dqm;
-        dq_out_q <= sdram_dq_out;
-        dq_oe_q  <= {32{sdram_dq_oe}};
-        dq_in_q  <= sdram_dq;
-    end
-
-    assign sdram_a     = a_q;
-    assign sdram_ba    = ba_q;
-    assign sdram_cs_n  = cs_n_q;
-    assign sdram_ras_n = ras_n_q;
-    assign sdram_cas_n = cas_n_q;
-    assign sdram_we_n  = we_n_q;
-    assign sdram_cke   = cke_q;
-    assign sdram_dqm   = dqm_q;
-
-    genvar dq_index;
-    generate
-        for (dq_index = 0; dq_index < 32; dq_index = dq_index + 1) begin : dq_pin
-            assign sdram_dq[dq_index] = dq_oe_q[dq_index] ? dq_out_q[dq_index] : 1'bz;
-        end
-    endgenerate
-
-    // SDRAM clock from its own PLL phase through a DDR cell
-    ODDRX1F sdram_clock_cell (
-        .SCLK (clk_sdram),
-        .RST  (1'b0),
-        .D0   (1'b1),
-        .D1   (1'b0),
-        .Q    (sdram_clk)
+    // SDRAM pin registers and clock
+    sdram_pins pins (
+        .clk         (clk_sys),
+        .clk_sdram   (clk_sdram),
+        .a           (store_a),
+        .ba          (store_ba),
+        .cs_n        (store_cs_n),
+        .ras_n       (store_ras_n),
+        .cas_n       (store_cas_n),
+        .we_n        (store_we_n),
+        .cke         (store_cke),
+        .dqm         (store_dqm),
+        .dq_out      (sdram_dq_out),
+        .dq_oe       (sdram_dq_oe),
+        .dq_in       (store_dq_in),
+        .sdram_clk   (sdram_clk),
+        .sdram_a     (sdram_a),
+        .sdram_ba    (sdram_ba),
+        .sdram_cs_n  (sdram_cs_n),
+        .sdram_ras_n (sdram_ras_n),
+        .sdram_cas_n (sdram_cas_n),
+        .sdram_we_n  (sdram_we_n),
+        .sdram_cke   (sdram_cke),
+        .sdram_dqm   (sdram_dqm),
+        .sdram_dq    (sdram_dq)
     );
 
     // ========================================================================

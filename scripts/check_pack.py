@@ -48,6 +48,84 @@ def read_lpf(path, problems):
     return sites, io_types, clocks
 
 
+# SDRAM ports whose pins carry an output register, and the data pins, which
+# carry an output, a tristate and an input register each
+SDRAM_OUTPUTS = ("sdram_a", "sdram_ba", "sdram_cs_n", "sdram_ras_n", "sdram_cas_n", "sdram_we_n",
+                 "sdram_cke", "sdram_dqm")
+SDRAM_DATA = "sdram_dq"
+SDRAM_REGISTERS = 13 + 2 + 4 + 1 + 4 + 3 * 32
+
+# The controller addresses rows 0 to 1023 only and loads a mode word with
+# A[12:11] low, so synthesis removes these two registers and ties the pins low
+SDRAM_TIED_LOW = ("sdram_a[11]", "sdram_a[12]")
+CONSTANT_NETS = ("$PACKER_GND_NET", "$PACKER_VCC_NET")
+
+
+def check_sdram_registers(top, ios, problems):
+    """Count the SDRAM pin registers packed into IOLOGIC, report every miss."""
+    cells = top.get("cells", {})
+    net_names = {}
+    for name, net in top.get("netnames", {}).items():
+        for bit in net.get("bits", []):
+            net_names.setdefault(bit, name)
+    logic_at = {}
+    for name, cell in cells.items():
+        if cell.get("type") in ("IOLOGIC", "SIOLOGIC"):
+            site = cell.get("attributes", {}).get("BEL", "")
+            logic_at[re.sub(r"S?IOLOGIC(?=[A-D]$)", "PIO", site)] = (name, cell)
+
+    def net(cell, port):
+        bits = cell.get("connections", {}).get(port, [])
+        return bits[0] if len(bits) == 1 else None
+
+    pins = []
+    for port, info in top.get("ports", {}).items():
+        if port in SDRAM_OUTPUTS or port == SDRAM_DATA:
+            width = len(info.get("bits", []))
+            pins += [port] if width == 1 else [f"{port}[{i}]" for i in range(width)]
+    if len(pins) != 56:
+        problems.append(f"sdram: {len(pins)} register pins in the netlist, expected 56")
+
+    registers = 0
+    tied = []
+    clocks = set()
+    for pin in sorted(pins):
+        if pin not in ios:
+            continue
+        _, io = ios[pin]
+        parameters = io.get("parameters", {})
+        if pin in SDRAM_TIED_LOW and net_names.get(net(io, "I")) in CONSTANT_NETS:
+            tied.append(pin)
+            continue
+        site = io.get("attributes", {}).get("BEL", "")
+        if site not in logic_at:
+            problems.append(f"sdram pin {pin}: no IOLOGIC at {site}, its registers are in the fabric")
+            continue
+        _, logic = logic_at[site]
+        logic_parameters = logic.get("parameters", {})
+        clocks.add(net_names.get(net(logic, "CLK")))
+        wanted = [("output", "OUTREG.OUTREGMODE", "DATAMUX_OREG", "IOLDO")]
+        if pin.startswith(SDRAM_DATA + "["):
+            wanted.append(("tristate", "TSREG.OUTREGMODE", "TRIMUX_TSREG", "IOLTO"))
+        for kind, mode, mux, link in wanted:
+            if (logic_parameters.get(mode) == "FF" and parameters.get(mux) == link
+                    and net(io, link) is not None and net(io, link) == net(logic, link)):
+                registers += 1
+            else:
+                problems.append(f"sdram pin {pin}: {kind} register not in the IOLOGIC at {site}")
+        if pin.startswith(SDRAM_DATA + "["):
+            if (logic_parameters.get("FF.INREGMODE") == "FF" and net(logic, "INFF") is not None
+                    and net(io, "O") is not None and net(io, "O") == net(logic, "PADDI")):
+                registers += 1
+            else:
+                problems.append(f"sdram pin {pin}: input register not in the IOLOGIC at {site}")
+    if registers + len(tied) != SDRAM_REGISTERS:
+        problems.append(f"sdram: {registers} registers and {len(tied)} tied pins, expected {SDRAM_REGISTERS} in all")
+    if len(clocks) != 1 or not str(next(iter(clocks), "")).endswith("clk_sys"):
+        problems.append(f"sdram: pin registers clocked by {sorted(map(str, clocks))}, expected clk_sys alone")
+    return registers, tied
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True, help="nextpnr log of the packing run")
@@ -100,19 +178,24 @@ def main():
         problems.append(f"packing read constraints {used_lpf!r}, expected {args.lpf}")
 
     # Pins and I/O standards
-    ios = {name[:-len("$tr_io")]: cell for name, cell in top.get("cells", {}).items()
-           if cell.get("type") == "TRELLIS_IO" and name.endswith("$tr_io")}
+    cells = top.get("cells", {})
+    io_by_bit = {}
+    for name, cell in cells.items():
+        if cell.get("type") == "TRELLIS_IO":
+            for bit in cell.get("connections", {}).get("B", []):
+                io_by_bit[bit] = (name, cell)
+    ios = {}
     bits = 0
     for port, info in sorted(top.get("ports", {}).items()):
         width = len(info.get("bits", []))
         names = [port] if width == 1 else [f"{port}[{i}]" for i in range(width)]
-        for name in names:
+        for name, bit in zip(names, info.get("bits", [])):
             bits += 1
-            cell = ios.get(name)
-            if cell is None:
+            if bit not in io_by_bit:
                 problems.append(f"port {name} has no I/O cell")
                 continue
-            attributes = cell.get("attributes", {})
+            ios[name] = io_by_bit[bit]
+            attributes = io_by_bit[bit][1].get("attributes", {})
             if attributes.get("LOC") != sites.get(name):
                 problems.append(f"port {name}: packed on {attributes.get('LOC')}, LPF site {sites.get(name)}")
             if attributes.get("IO_TYPE") != io_types.get(name):
@@ -121,9 +204,14 @@ def main():
     if bits == 0:
         problems.append("packed netlist has no top-level ports")
 
+    # SDRAM pin registers
+    registers, tied = check_sdram_registers(top, ios, problems)
+
     print(f"device   {settings.get('arch.type')} {settings.get('arch.package')} speed {settings.get('arch.speed')}")
     print(f"pins     {bits} port bits checked against {len(sites)} LOCATE and {len(io_types)} IOBUF statements")
     print(f"clocks   {len(applied)} applied of {len(clocks)} FREQUENCY statements")
+    print(f"sdram    {registers} pin registers in IOLOGIC on clk_sys, "
+          f"{len(tied)} pins tied low ({', '.join(tied) or 'none'})")
     for problem in problems:
         print(f"FAIL     {problem}")
     if problems:

@@ -17,10 +17,12 @@ fail() { echo "FAIL $1"; failed=$((failed + 1)); }
 
 rtl="$root/rtl/store/frame_store.v $root/rtl/store/store_port.v $root/rtl/store/sdram_ctrl.v \
      $root/rtl/common/sync_bit.v"
+pins=$root/rtl/store/sdram_pins.v
+cells="$root/sim/models/BB.v $root/sim/models/ODDRX1F.v"
 fifo=$root/rtl/common/async_fifo.v
 tb="$root/sim/unit/store/tb_frame_store.v $root/sim/unit/store/sdram_model.v"
 
-for tool in verilator iverilog vvp timeout; do
+for tool in verilator iverilog vvp timeout yosys-config; do
     command -v "$tool" > /dev/null || fail "tool $tool not found"
 done
 if [ "$failed" -ne 0 ]; then
@@ -39,6 +41,16 @@ else
     fail "lint"
 fi
 
+# The pin module against the yosys black boxes, with the design-wide waivers
+if verilator --lint-only -Wall --top-module sdram_pins "$root/flow/lint.vlt" "$pins" \
+        -v "$(yosys-config --datdir)/ecp5/cells_bb.v" -v "$root/sim/models/BB.v" \
+        > "$build/logs/lint_pins.log" 2>&1; then
+    pass "lint of the pin module"
+else
+    cat "$build/logs/lint_pins.log"
+    fail "lint of the pin module"
+fi
+
 # ============================================================================
 # Build
 # ============================================================================
@@ -48,7 +60,7 @@ build_tb() {
     local name=$1
     shift
     iverilog -g2005 -Wall -Wno-timescale -Wno-sensitivity-entire-array -s tb_frame_store \
-        "$@" -o "$build/iverilog/$name.vvp" $tb $rtl "$fifo_sim" \
+        "$@" -o "$build/iverilog/$name.vvp" $tb $rtl "$fifo_sim" "$pins" $cells \
         > "$build/logs/build_$name.log" 2>&1
 }
 

@@ -10,7 +10,8 @@ module tb_frame_store;
     parameter integer REFRESH_INTERVAL = 976;
     parameter integer READ_DELAY       = 5;
     parameter integer MODEL_T_RCD      = 3;
-    parameter real    SDRAM_PHASE      = 6.5;
+    parameter real    SDRAM_PHASE      = 5.5;
+    parameter real    BOARD_DELAY      = 1.0;
 
     localparam integer LINE_CYCLES   = 3600;
     localparam integer LINE_PIXELS   = 1280;
@@ -62,7 +63,7 @@ module tb_frame_store;
     wire [3:0]  sdram_dqm;
     wire [31:0] sdram_dq_out;
     wire        sdram_dq_oe;
-    reg  [31:0] sdram_dq_in;
+    wire [31:0] sdram_dq_in;
 
     frame_store #(
         .INIT_WAIT        (INIT_WAIT),
@@ -109,52 +110,78 @@ module tb_frame_store;
     );
 
     // ========================================================================
-    // I/O cells and SDRAM
+    // Pin registers, board and SDRAM
     // ========================================================================
-    // Output, enable and input registers as the top level places them.
-    reg  [12:0] pin_a;
-    reg  [1:0]  pin_ba;
-    reg         pin_cs_n;
-    reg         pin_ras_n;
-    reg         pin_cas_n;
-    reg         pin_we_n;
-    reg         pin_cke;
-    reg  [3:0]  pin_dqm;
-    reg  [31:0] pin_dq_out;
-    reg         pin_dq_oe;
+    // The board adds BOARD_DELAY to every pin in each direction. Each
+    // direction of the data bus is delayed on its own, driven by the side
+    // whose buffer is on.
+    wire [12:0] pad_a;
+    wire [1:0]  pad_ba;
+    wire        pad_cs_n;
+    wire        pad_ras_n;
+    wire        pad_cas_n;
+    wire        pad_we_n;
+    wire        pad_cke;
+    wire [3:0]  pad_dqm;
+    wire [31:0] pad_dq;
+    wire        pad_clk;
     wire [31:0] dq;
 
-    initial begin
-        pin_cs_n  = 1'b1;
-        pin_ras_n = 1'b1;
-        pin_cas_n = 1'b1;
-        pin_we_n  = 1'b1;
-        pin_cke   = 1'b0;
-        pin_dq_oe = 1'b0;
-    end
+    sdram_pins pins (
+        .clk         (sys_clk),
+        .clk_sdram   (sdram_clk),
+        .a           (sdram_a),
+        .ba          (sdram_ba),
+        .cs_n        (sdram_cs_n),
+        .ras_n       (sdram_ras_n),
+        .cas_n       (sdram_cas_n),
+        .we_n        (sdram_we_n),
+        .cke         (sdram_cke),
+        .dqm         (sdram_dqm),
+        .dq_out      (sdram_dq_out),
+        .dq_oe       (sdram_dq_oe),
+        .dq_in       (sdram_dq_in),
+        .sdram_clk   (pad_clk),
+        .sdram_a     (pad_a),
+        .sdram_ba    (pad_ba),
+        .sdram_cs_n  (pad_cs_n),
+        .sdram_ras_n (pad_ras_n),
+        .sdram_cas_n (pad_cas_n),
+        .sdram_we_n  (pad_we_n),
+        .sdram_cke   (pad_cke),
+        .sdram_dqm   (pad_dqm),
+        .sdram_dq    (pad_dq)
+    );
 
-    always @(posedge sys_clk) begin
-        pin_a      <= #1.0 sdram_a;
-        pin_ba     <= #1.0 sdram_ba;
-        pin_cs_n   <= #1.0 sdram_cs_n;
-        pin_ras_n  <= #1.0 sdram_ras_n;
-        pin_cas_n  <= #1.0 sdram_cas_n;
-        pin_we_n   <= #1.0 sdram_we_n;
-        pin_cke    <= #1.0 sdram_cke;
-        pin_dqm    <= #1.0 sdram_dqm;
-        pin_dq_out <= #1.0 sdram_dq_out;
-        pin_dq_oe  <= #1.0 sdram_dq_oe;
-        sdram_dq_in <= dq;
-    end
+    wire        pin_dq_oe = !pins.dq_tristate_q[0];
+    wire [12:0] pin_a;
+    wire [1:0]  pin_ba;
+    wire        pin_cs_n;
+    wire        pin_ras_n;
+    wire        pin_cas_n;
+    wire        pin_we_n;
+    wire        pin_cke;
+    wire [3:0]  pin_dqm;
+    wire        pin_clk;
 
-    assign dq = pin_dq_oe ? pin_dq_out : 32'bz;
+    assign #(BOARD_DELAY) pin_a     = pad_a;
+    assign #(BOARD_DELAY) pin_ba    = pad_ba;
+    assign #(BOARD_DELAY) pin_cs_n  = pad_cs_n;
+    assign #(BOARD_DELAY) pin_ras_n = pad_ras_n;
+    assign #(BOARD_DELAY) pin_cas_n = pad_cas_n;
+    assign #(BOARD_DELAY) pin_we_n  = pad_we_n;
+    assign #(BOARD_DELAY) pin_cke   = pad_cke;
+    assign #(BOARD_DELAY) pin_dqm   = pad_dqm;
+    assign #(BOARD_DELAY) pin_clk   = pad_clk;
+    assign #(BOARD_DELAY) dq        = pin_dq_oe ? pad_dq : 32'bz;
+    assign #(BOARD_DELAY) pad_dq    = sdram.drive_en ? dq : 32'bz;
 
     sdram_model #(
         .ROWS     (64),
         .POWER_UP (INIT_WAIT),
         .T_RCD    (MODEL_T_RCD)
     ) sdram (
-        .clk   (sdram_clk),
+        .clk   (pin_clk),
         .cke   (pin_cke),
         .cs_n  (pin_cs_n),
         .ras_n (pin_ras_n),
