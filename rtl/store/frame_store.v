@@ -57,6 +57,20 @@ module frame_store #(
     localparam LEVEL_BITS      = DATA_DEPTH_LOG2 + 1;
 
     // ========================================================================
+    // Local resets
+    // ========================================================================
+    // Each domain reset is registered once more inside the store, and the
+    // registers are kept apart, because synthesis merges equal reset copies
+    // of different units into one register far from the store.
+    /* verilator lint_off PROCASSINIT */
+    reg sys_reset    = 1'b1;
+    reg search_reset = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always @(posedge sys_clk)    sys_reset    <= sys_rst;
+    (* keep *) always @(posedge search_clk) search_reset <= search_rst;
+
+    // ========================================================================
     // Ready and reset views
     // ========================================================================
     wire        store_ready_sys;
@@ -69,7 +83,7 @@ module frame_store #(
 
     sync_bit #(.STAGES(2), .RESET_VALUE(1'b0)) ready_to_search (
         .clk (search_clk),
-        .rst (search_rst),
+        .rst (search_reset),
         .d   (store_ready_sys),
         .q   (store_ready)
     );
@@ -89,7 +103,7 @@ module frame_store #(
 
     store_port port_a (
         .clk           (search_clk),
-        .rst           (search_rst),
+        .rst           (search_reset),
         .store_ready   (store_ready),
         .read_reset    (read_fifo_search_reset[0]),
         .wr_line_start (cam_a_wr_line_start),
@@ -116,7 +130,7 @@ module frame_store #(
 
     store_port port_b (
         .clk           (search_clk),
-        .rst           (search_rst),
+        .rst           (search_reset),
         .store_ready   (store_ready),
         .read_reset    (read_fifo_search_reset[1]),
         .wr_line_start (cam_b_wr_line_start),
@@ -165,14 +179,14 @@ module frame_store #(
             // Header and pixel words, one EBR
             async_fifo #(.WIDTH(33), .DEPTH_LOG2(DATA_DEPTH_LOG2)) write_fifo (
                 .wr_clk   (search_clk),
-                .wr_rst   (search_rst),
+                .wr_rst   (search_reset),
                 .wr_en    (write_push[camera]),
                 .wr_data  (write_push_entry[33*camera +: 33]),
                 .wr_full  (write_full[camera]),
                 .wr_level (),
                 .wr_reset (),
                 .rd_clk   (sys_clk),
-                .rd_rst   (sys_rst),
+                .rd_rst   (sys_reset),
                 .rd_en    (write_pop[camera]),
                 .rd_data  (write_head[33*camera +: 33]),
                 .rd_empty (write_empty[camera]),
@@ -183,14 +197,14 @@ module frame_store #(
             // Line requests, parity and line number
             async_fifo #(.WIDTH(11), .DEPTH_LOG2(2)) request_fifo (
                 .wr_clk   (search_clk),
-                .wr_rst   (search_rst),
+                .wr_rst   (search_reset),
                 .wr_en    (request_push[camera]),
                 .wr_data  (request_push_entry[11*camera +: 11]),
                 .wr_full  (request_full[camera]),
                 .wr_level (),
                 .wr_reset (),
                 .rd_clk   (sys_clk),
-                .rd_rst   (sys_rst),
+                .rd_rst   (sys_reset),
                 .rd_en    (request_pop[camera]),
                 .rd_data  (request_head[11*camera +: 11]),
                 .rd_empty (request_empty[camera]),
@@ -201,14 +215,14 @@ module frame_store #(
             // Read-back words, one EBR
             async_fifo #(.WIDTH(32), .DEPTH_LOG2(DATA_DEPTH_LOG2)) read_fifo (
                 .wr_clk   (sys_clk),
-                .wr_rst   (sys_rst),
+                .wr_rst   (sys_reset),
                 .wr_en    (read_push[camera]),
                 .wr_data  (read_word),
                 .wr_full  (read_full[camera]),
                 .wr_level (read_level[LEVEL_BITS*camera +: LEVEL_BITS]),
                 .wr_reset (read_fifo_reset[camera]),
                 .rd_clk   (search_clk),
-                .rd_rst   (search_rst),
+                .rd_rst   (search_reset),
                 .rd_en    (read_pop[camera]),
                 .rd_data  (read_head[32*camera +: 32]),
                 .rd_empty (read_empty[camera]),
@@ -229,7 +243,7 @@ module frame_store #(
         .LEVEL_BITS       (LEVEL_BITS)
     ) controller (
         .clk           (sys_clk),
-        .rst           (sys_rst),
+        .rst           (sys_reset),
         .abort         (abort),
         .ready         (store_ready_sys),
         .write_entry   (write_head),

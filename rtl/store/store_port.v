@@ -22,7 +22,7 @@ module store_port (
     input  wire        rd_parity,
     output reg         rd_pix_valid,
     output reg  [11:0] rd_pix,
-    output wire        rd_busy,
+    output reg         rd_busy,
 
     // Write FIFO
     output wire        write_push,
@@ -108,10 +108,11 @@ module store_port (
     reg  [10:0] pixel_count;
     reg         reset_seen;
 
-    // Busy also covers the cycle in which the registered reset view still
-    // clears the count after the FIFO has left reset
-    assign rd_busy       = outstanding == 2'd2 || !store_ready || read_reset || reset_seen
-                        || request_full;
+    // Busy is registered at the unit boundary and looks one cycle ahead at
+    // the outstanding count. A reset or not-ready flag that rises is seen
+    // one cycle late, and a request taken in that cycle is forgotten with
+    // the others. Busy also covers the cycle in which the registered reset
+    // view still clears the count after the FIFO has left reset.
     assign request_push  = rd_req && !rd_busy;
     assign request_entry = {rd_parity, rd_line};
 
@@ -141,6 +142,16 @@ module store_port (
     wire [42:0] joined    = shifted | ({11'd0, word} << left);
 
     assign read_pop = store_ready && has_line && (!word_valid || merging);
+
+    reg [1:0] outstanding_next;
+
+    always @* begin
+        case ({request_push, line_done})
+            2'b10:   outstanding_next = outstanding + 2'd1;
+            2'b01:   outstanding_next = outstanding - 2'd1;
+            default: outstanding_next = outstanding;
+        endcase
+    end
 
     always @(posedge clk) begin
         if (rst)
@@ -176,12 +187,15 @@ module store_port (
             rd_pix       <= hold[11:0];
             if (emit)
                 pixel_count <= line_done ? 11'd0 : pixel_count + 11'd1;
-            case ({request_push, line_done})
-                2'b10:   outstanding <= outstanding + 2'd1;
-                2'b01:   outstanding <= outstanding - 2'd1;
-                default: ;
-            endcase
+            outstanding <= outstanding_next;
         end
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            rd_busy <= 1'b1;
+        else
+            rd_busy <= outstanding_next == 2'd2 || !store_ready || read_reset || request_full;
     end
 
 endmodule
