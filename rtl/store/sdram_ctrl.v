@@ -63,6 +63,7 @@ module sdram_ctrl #(
     localparam [5:0]          LINE_BURSTS = 6'd60;
     localparam [LEVEL_BITS:0] DEPTH       = 1 << (LEVEL_BITS - 1);
     localparam [LEVEL_BITS:0] BURST_WORDS = BURST;
+    localparam                BURST_LOG2  = 3;
     localparam [LEVEL_BITS:0] ROOM_WORDS  = 2 * BURST + 1;
 
     localparam [3:0] CMD_NOP     = 4'b0111;
@@ -90,6 +91,8 @@ module sdram_ctrl #(
     reg  [2:0]  init_state;
     reg  [15:0] init_count;
     reg         halt;
+    reg         halt_command;
+    reg         halt_pop;
 
     reg  [3:0]  bank_open;
     reg  [9:0]  open_row [0:3];
@@ -171,18 +174,11 @@ module sdram_ctrl #(
     assign read_fill[0]  = read_level[LEVEL_BITS-1:0];
     assign read_fill[1]  = read_level[2*LEVEL_BITS-1:LEVEL_BITS];
 
+    // A stream is busy while its job waits or its burst runs. The flags are
+    // registered from the next state, so the FIFO pops that use them start
+    // at a register.
     reg  [1:0] write_busy;
     reg  [1:0] read_busy;
-
-    integer c;
-
-    always @* begin
-        for (c = 0; c < 2; c = c + 1) begin
-            write_busy[c] = (job_valid && !job_refresh && !job_read && job_camera == c[0])
-                         || (write_burst && beat_camera == c[0]);
-            read_busy[c]  = job_valid && !job_refresh && job_read && job_camera == c[0];
-        end
-    end
 
     // ========================================================================
     // Command decision
@@ -214,7 +210,7 @@ module sdram_ctrl #(
                     do_pre_all = open_pre_idle;
                 else
                     do_refresh = all_act_idle;
-            end else if (job_valid && !halt) begin
+            end else if (job_valid && !halt_command) begin
                 if (job_hit) begin
                     do_read  = rw_ready && job_read;
                     do_write = rw_ready && !job_read;
@@ -291,13 +287,18 @@ module sdram_ctrl #(
     end
 
     // The search side's FIFO reset flags arrive here one cycle late. The
-    // FIFOs themselves refuse transfers during that cycle.
+    // FIFOs themselves refuse transfers during that cycle. The command
+    // decision and the FIFO pops take their own kept copies of the flag to
+    // keep its fanout short.
     always @(posedge clk) begin
         if (rst)
             halt <= 1'b1;
         else
             halt <= abort;
     end
+
+    (* keep *) always @(posedge clk) halt_command <= rst || abort;
+    (* keep *) always @(posedge clk) halt_pop     <= rst || abort;
 
     // ========================================================================
     // Bank and bus timers
@@ -312,20 +313,21 @@ module sdram_ctrl #(
     reg [3:0] pre_load;
     reg [3:0] act_value [0:3];
     reg [3:0] pre_value [0:3];
+    integer   bank;
     integer   b;
 
     always @* begin
-        for (b = 0; b < 4; b = b + 1) begin
-            act_load[b]  = (do_active && job_bank == b[1:0]) || (do_pre && job_bank == b[1:0])
-                        || do_pre_all || do_refresh || do_mode;
-            pre_load[b]  = (do_active || do_read || do_write) && job_bank == b[1:0];
-            act_value[b] = do_active  ? T_RC - 1
-                         : do_refresh ? T_RFC - 1
-                         : do_mode    ? T_MRD - 1
-                         :              T_RP - 1;
-            pre_value[b] = do_active  ? T_RAS - 1
-                         : do_read    ? BURST - 1
-                         :              BURST + T_WR - 1;
+        for (bank = 0; bank < 4; bank = bank + 1) begin
+            act_load[bank]  = (do_active && job_bank == bank[1:0]) || (do_pre && job_bank == bank[1:0])
+                           || do_pre_all || do_refresh || do_mode;
+            pre_load[bank]  = (do_active || do_read || do_write) && job_bank == bank[1:0];
+            act_value[bank] = do_active  ? T_RC - 1
+                            : do_refresh ? T_RFC - 1
+                            : do_mode    ? T_MRD - 1
+                            :              T_RP - 1;
+            pre_value[bank] = do_active  ? T_RAS - 1
+                            : do_read    ? BURST - 1
+                            :              BURST + T_WR - 1;
         end
     end
 
@@ -406,9 +408,11 @@ module sdram_ctrl #(
     // room, and a stream is not eligible while its own job or burst runs.
     // Bank state changes only under a job, so the row hit flags are exact.
     // The head word is left out, because it comes late from the FIFO and a
-    // header met by a burst is handled there. The read room is taken from a
-    // registered sum that can miss one burst and one push, so two bursts and
-    // a word are asked for.
+    // header met by a burst is handled there. A burst is queued when a fill
+    // bit at or above BURST is set, which keeps the FIFO's level subtraction
+    // out of a second carry chain. The read room is taken from a registered
+    // sum that can miss one burst and one push, so two bursts and a word are
+    // asked for.
     integer e;
 
     always @(posedge clk) begin
@@ -424,7 +428,7 @@ module sdram_ctrl #(
             end else begin
                 write_eligible[e]  <= ready && !halt && write_open[e] && !write_cut[e]
                                    && write_column[e] != LINE_BURSTS && !write_busy[e]
-                                   && {1'b0, write_fill[e]} >= BURST_WORDS;
+                                   && write_fill[e][LEVEL_BITS-1:BURST_LOG2] != 0;
                 read_eligible[e]   <= ready && !halt && read_open[e] && !read_full[e]
                                    && read_column[e] != LINE_BURSTS && !read_busy[e]
                                    && read_committed[e] + ROOM_WORDS <= DEPTH;
@@ -452,6 +456,35 @@ module sdram_ctrl #(
                                       : {write_pick, write_parity[write_pick]};
     wire [9:0] pick_row   = pick_read ? read_row[read_pick] : write_row[write_pick];
 
+    reg job_valid_next;
+    reg job_refresh_next;
+    reg job_read_next;
+    reg job_camera_next;
+    reg job_take;
+
+    always @* begin
+        job_valid_next   = job_valid;
+        job_refresh_next = job_refresh;
+        job_read_next    = job_read;
+        job_camera_next  = job_camera;
+        job_take         = 1'b0;
+        if (job_valid) begin
+            if (do_refresh || do_read || do_write || (halt_command && !job_refresh))
+                job_valid_next = 1'b0;
+        end else if (ready) begin
+            if (refresh_pending != 2'd0) begin
+                job_valid_next   = 1'b1;
+                job_refresh_next = 1'b1;
+            end else if (write_eligible != 2'd0 || read_eligible != 2'd0) begin
+                job_valid_next   = 1'b1;
+                job_refresh_next = 1'b0;
+                job_read_next    = pick_read;
+                job_camera_next  = pick;
+                job_take         = 1'b1;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (rst) begin
             job_valid   <= 1'b0;
@@ -465,31 +498,26 @@ module sdram_ctrl #(
             job_hit     <= 1'b0;
             write_turn  <= 1'b0;
             read_turn   <= 1'b0;
-        end else if (job_valid) begin
-            if (do_refresh || do_read || do_write || (halt && !job_refresh))
-                job_valid <= 1'b0;
-            if (do_pre) begin
-                job_open <= 1'b0;
-                job_hit  <= 1'b0;
-            end
-            if (do_active) begin
-                job_open <= 1'b1;
-                job_hit  <= 1'b1;
-            end
-        end else if (ready) begin
-            if (refresh_pending != 2'd0) begin
-                job_valid   <= 1'b1;
-                job_refresh <= 1'b1;
-            end else if (write_eligible != 2'd0 || read_eligible != 2'd0) begin
-                job_valid   <= 1'b1;
-                job_refresh <= 1'b0;
-                job_read    <= pick_read;
-                job_camera  <= pick;
-                job_bank    <= pick_bank;
-                job_row     <= pick_row;
-                job_column  <= pick_read ? read_column[read_pick] : write_column[write_pick];
-                job_open    <= pick_read ? read_bank_open[read_pick] : write_bank_open[write_pick];
-                job_hit     <= pick_read ? read_row_hit[read_pick] : write_row_hit[write_pick];
+        end else begin
+            job_valid   <= job_valid_next;
+            job_refresh <= job_refresh_next;
+            job_read    <= job_read_next;
+            job_camera  <= job_camera_next;
+            if (job_valid) begin
+                if (do_pre) begin
+                    job_open <= 1'b0;
+                    job_hit  <= 1'b0;
+                end
+                if (do_active) begin
+                    job_open <= 1'b1;
+                    job_hit  <= 1'b1;
+                end
+            end else if (job_take) begin
+                job_bank   <= pick_bank;
+                job_row    <= pick_row;
+                job_column <= pick_read ? read_column[read_pick] : write_column[write_pick];
+                job_open   <= pick_read ? read_bank_open[read_pick] : write_bank_open[write_pick];
+                job_hit    <= pick_read ? read_row_hit[read_pick] : write_row_hit[write_pick];
                 if (pick_read)
                     read_turn  <= !read_pick;
                 else
@@ -509,10 +537,13 @@ module sdram_ctrl #(
     // short) is masked and held until the front end opens its line.
     wire        beat_source = beat_camera;
     wire [32:0] beat_head   = head[beat_source];
-    wire        beat_pop    = write_burst && !beat_cut && !halt;
+    wire        beat_pop    = write_burst && !beat_cut && !halt_pop;
     wire        beat_got    = beat_pop && !write_empty[beat_source];
     wire        beat_take   = beat_got && !beat_head[32];
     wire        beat_header = beat_got && beat_head[32];
+
+    wire write_burst_next = do_write || (write_burst && beat_count != 3'd7);
+    wire beat_camera_next = do_write ? job_camera : beat_camera;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -520,16 +551,31 @@ module sdram_ctrl #(
             beat_count  <= 3'd0;
             beat_camera <= 1'b0;
             beat_cut    <= 1'b0;
-        end else if (do_write) begin
-            write_burst <= 1'b1;
-            beat_count  <= 3'd0;
-            beat_camera <= job_camera;
-            beat_cut    <= 1'b0;
-        end else if (write_burst) begin
-            beat_count <= beat_count + 3'd1;
-            beat_cut   <= beat_cut || !beat_take;
-            if (beat_count == 3'd7)
-                write_burst <= 1'b0;
+        end else begin
+            write_burst <= write_burst_next;
+            beat_camera <= beat_camera_next;
+            if (do_write) begin
+                beat_count <= 3'd0;
+                beat_cut   <= 1'b0;
+            end else if (write_burst) begin
+                beat_count <= beat_count + 3'd1;
+                beat_cut   <= beat_cut || !beat_take;
+            end
+        end
+    end
+
+    integer c;
+
+    always @(posedge clk) begin
+        for (c = 0; c < 2; c = c + 1) begin
+            if (rst) begin
+                write_busy[c] <= 1'b0;
+                read_busy[c]  <= 1'b0;
+            end else begin
+                write_busy[c] <= (job_valid_next && !job_refresh_next && !job_read_next && job_camera_next == c[0])
+                              || (write_burst_next && beat_camera_next == c[0]);
+                read_busy[c]  <= job_valid_next && !job_refresh_next && job_read_next && job_camera_next == c[0];
+            end
         end
     end
 
@@ -545,8 +591,8 @@ module sdram_ctrl #(
 
     always @* begin
         for (f = 0; f < 2; f = f + 1) begin
-            write_front_pop[f]   = !ready || (!halt && !write_busy[f] && !write_open[f] && !header_held[f]);
-            request_front_pop[f] = !ready || (!halt && !read_busy[f] && !read_open[f]);
+            write_front_pop[f]   = !ready || (!halt_pop && !write_busy[f] && !write_open[f] && !header_held[f]);
+            request_front_pop[f] = !ready || (!halt_pop && !read_busy[f] && !read_open[f]);
         end
     end
 
@@ -662,16 +708,23 @@ module sdram_ctrl #(
         read_word <= sdram_dq_in;
     end
 
-    integer m;
+    // A burst's room is reserved one cycle after its READ, from a register,
+    // to keep the command decision out of the adder. Bursts are at least
+    // eight cycles apart, so the eligibility still misses one burst at most.
+    reg [1:0] read_issued;
+    integer   m;
 
     always @(posedge clk) begin
         for (m = 0; m < 2; m = m + 1) begin
-            if (rst || halt)
-                reserved[m] <= {LEVEL_BITS{1'b0}};
-            else
-                reserved[m] <= reserved[m]
-                             + ((do_read && job_camera == m[0]) ? BURST_WORDS[LEVEL_BITS-1:0] : {LEVEL_BITS{1'b0}})
-                             - {{(LEVEL_BITS-1){1'b0}}, read_push[m]};
+            if (rst || halt) begin
+                read_issued[m] <= 1'b0;
+                reserved[m]    <= {LEVEL_BITS{1'b0}};
+            end else begin
+                read_issued[m] <= do_read && job_camera == m[0];
+                reserved[m]    <= reserved[m]
+                                + (read_issued[m] ? BURST_WORDS[LEVEL_BITS-1:0] : {LEVEL_BITS{1'b0}})
+                                - {{(LEVEL_BITS-1){1'b0}}, read_push[m]};
+            end
         end
     end
 
