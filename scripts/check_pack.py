@@ -61,6 +61,12 @@ SDRAM_TIED_LOW = ("sdram_a[11]", "sdram_a[12]")
 CONSTANT_NETS = ("$PACKER_GND_NET", "$PACKER_VCC_NET")
 
 
+def bel_of(cell):
+    """Site of a cell, as packing (BEL) or placement (NEXTPNR_BEL) writes it."""
+    attributes = cell.get("attributes", {})
+    return attributes.get("BEL") or attributes.get("NEXTPNR_BEL") or ""
+
+
 def check_sdram_registers(top, ios, problems):
     """Count the SDRAM pin registers packed into IOLOGIC, report every miss."""
     cells = top.get("cells", {})
@@ -70,9 +76,8 @@ def check_sdram_registers(top, ios, problems):
             net_names.setdefault(bit, name)
     logic_at = {}
     for name, cell in cells.items():
-        if cell.get("type") in ("IOLOGIC", "SIOLOGIC"):
-            site = cell.get("attributes", {}).get("BEL", "")
-            logic_at[re.sub(r"S?IOLOGIC(?=[A-D]$)", "PIO", site)] = (name, cell)
+        if cell.get("type") in ("IOLOGIC", "SIOLOGIC") and bel_of(cell):
+            logic_at[re.sub(r"S?IOLOGIC(?=[A-D]$)", "PIO", bel_of(cell))] = (name, cell)
 
     def net(cell, port):
         bits = cell.get("connections", {}).get(port, [])
@@ -97,8 +102,8 @@ def check_sdram_registers(top, ios, problems):
         if pin in SDRAM_TIED_LOW and net_names.get(net(io, "I")) in CONSTANT_NETS:
             tied.append(pin)
             continue
-        site = io.get("attributes", {}).get("BEL", "")
-        if site not in logic_at:
+        site = bel_of(io)
+        if not site or site not in logic_at:
             problems.append(f"sdram pin {pin}: no IOLOGIC at {site}, its registers are in the fabric")
             continue
         _, logic = logic_at[site]
