@@ -436,6 +436,13 @@ The store's readiness reaches the search domain through a two-stage
 synchronizer. While the store is not ready, the port drops line writes,
 refuses requests and forgets its outstanding reads.
 
+Every output of the port is a register. rd_busy is loaded from the next
+outstanding count, so it is exact in normal operation. A reset or not-ready
+condition that begins is seen in rd_busy one cycle late, and a request
+taken in that cycle is forgotten with the outstanding ones. The store takes
+its own registered copy of the sys and search resets, one cycle behind the
+unit copies of section 9.3.
+
 7. Rates, Buffers and Memory
 ============================
 
@@ -826,31 +833,66 @@ Edge-clock tree against the PLL input (a)   -0.300
 Margin each side                            0.936
 ==========================================  ========
 
-The SDRAM pins are registered in the fabric next to each pin, and the SDRAM
-clock leaves an ODDRX1F driven by a PLL output 5.8 ns after clk_sys
-(SDRAM_CLOCK_SHIFT of clock_reset, in steps of 0.2 ns). Every pin, the clock
-included, is taken to add 1.5 ns from register to pin (a) and 0.5 ns of board
-(a) in each direction, so the SDRAM sees its clock 7.8 ns after clk_sys. The
-budget of the commands, the write data and the read data is given below.
+The SDRAM pins are registered in the IOLOGIC of each pin (sdram_pins): every
+output, the tristate control of each data pin (high for high impedance) and
+the first sample of each data input. Their delay to and from the pad
+therefore does not change with placement. The SDRAM clock leaves an ODDRX1F
+on clk_sdram, a PLL output SDRAM_CLOCK_SHIFT eighths of a VCO period (0.2 ns
+each) after clk_sys. The setting required by this budget is 17 (3.4 ns). The
+delays used are listed below. Unmarked figures are those of the routed SDF
+of the whole design (run record SDRAM Pin Registers in IOLOGIC, section 2).
+nextpnr models the global clock network without delay and the I/O buffers
+not at all, so those figures are assumed.
+
+===============================================  ===========
+Item                                             ns
+===============================================  ===========
+clk_sdram against clk_sys at the IOLOGIC         0 +/- 0.3 (a)
+IOLOGIC to pad cell, output and tristate         0.10, 0.05
+Output register and LVCMOS33 buffer to pad       2.40 (a)
+Pad cell to IOLOGIC, input                       0.05
+Input buffer to the input register               1.00 (a)
+Input register setup, hold                       0.50, 0.50 (a)
+Board, each way                                  0.50 (a)
+SDRAM tAC, tOH (CL 3)                            5.4, 2.7 (a)
+SDRAM tIS and tDS, tIH and tDH                   1.5, 0.8 (a)
+===============================================  ===========
+
+The clock pin and the command pins leave through the same kind of register
+and buffer, so the commands reach the SDRAM 3.0 ns after a clk_sys edge and
+the clock 3.4 ns later. A READ that is loaded into the pin registers at one
+clk_sys edge returns its first beat to the input registers from 16 + 5.4 +
+1.55 ns after the SDRAM clock edge that took it (the beat of CL 3), until 24
++ 2.7 + 1.55 ns after it, and the input register samples it four clk_sys
+cycles (32 ns) after the edge that loaded the READ. The windows are given
+below with the skew of 0.3 ns taken on each side.
 
 ==========================  ===================================  ========  ========
-Path                        Window                               Setup     Hold
+Path                        Window after the loading edge        Setup     Hold
 ==========================  ===================================  ========  ========
-Command, address, write     change at 2.0 ns, sampled at 7.8 ns  5.8 ns    2.2 ns
-data (tIS, tDS 1.5 ns (a);                                       (>= 1.5)  (>= 0.8)
-tIH, tDH 0.8 ns (a))
-Read data (tAC 5.4 ns (a),  valid at the register from           0.8 ns    4.5 ns
-tOH 2.7 ns (a), CL 3)       7.8 + 5.4 + 2.0 = 15.2 to
-                            7.8 + 8 + 2.7 + 2.0 = 20.5 ns,
-                            sampled at 16 ns
+Command, address, write     change at 3.0 ns, sampled at 6.4 ns  3.1 ns    4.3 ns
+data                                                             (>= 1.5)  (>= 0.8)
+Read data                   valid from 6.4 + 16 + 5.4 + 1.55 =   1.85 ns   1.85 ns
+                            29.35 ns to 6.4 + 24 + 2.7 + 1.55 =  (>= 0)    (>= 0)
+                            34.65 ns, sampled at 32 ns, setup
+                            and hold of the register 0.5 ns
 ==========================  ===================================  ========  ========
 
-The read setup is the short side. The simulation models have no pin or board
-delay, and there the same setting gives 4.8 ns of setup and 0.5 ns of hold,
-so one phase serves both; a board with other delays needs SDRAM_CLOCK_SHIFT
-set from its measured figures. The frame store's read delay of five cycles
-counts its output register, the pin registers and CL 3. The bus turns from
-read to write with a gap of at least 12 cycles.
+Both sides of the read window have 1.85 ns, so a round trip up to 1.85 ns
+longer or shorter than assumed still reads correctly. SDRAM_CLOCK_SHIFT moves
+both windows by 0.2 ns a step, and a board with other delays needs it set
+from its measured figures. The frame store's read delay (READ_DELAY) of five
+cycles gives the 32 ns: a READ decided in cycle d is loaded into the pin
+registers at edge d+3, its first beat is sampled at edge d+7 and leaves the
+input register in cycle d+7, and the controller pushes it one cycle later.
+The bus turns from read to write with a gap of at least 12 cycles.
+
+The simulation models have no pad or board delay. The SDRAM model returns
+its read data T_RETURN = 4.55 ns late, the clock's way out (0.10 + 2.40 +
+0.50 ns) and the data's way back (0.50 + 0.05 + 1.00 ns), so simulation sees
+the window above without the register's setup and hold and without skew:
+2.65 ns each side at a setting of 17, and 0.25 ns of setup and 5.05 ns of
+hold at the earlier setting of 29 (5.8 ns).
 
 The RGMII transmit data leave ODDRX1F cells on clk_sys and the transmit clock
 an ODDRX1F on clk_rgmii_tx, 2.0 ns (90 degrees) later, so the PHY is set for

@@ -20,6 +20,7 @@ module sdram_model #(
     parameter        REFRESH_OWED_MAX  = 8,      // refreshes that may be postponed
     parameter real   T_AC              = 5400.0, // clock to data out, ps
     parameter real   T_OH              = 2700.0, // data out hold after the next clock, ps
+    parameter real   T_RETURN          = 4550.0, // pad and board delay of the clock out and the data back, ps
     parameter real   T_IS              = 1500.0, // input setup, ps
     parameter real   T_IH              = 800.0,  // input hold, ps
     parameter [31:0] INIT_VALUE        = 32'd0,
@@ -193,10 +194,25 @@ module sdram_model #(
         driving_now  = 4'd0;
     end
 
-    assign dq[7:0]   = drive_enable[0] ? drive_value[7:0]   : 8'bz;
-    assign dq[15:8]  = drive_enable[1] ? drive_value[15:8]  : 8'bz;
-    assign dq[23:16] = drive_enable[2] ? drive_value[23:16] : 8'bz;
-    assign dq[31:24] = drive_enable[3] ? drive_value[31:24] : 8'bz;
+    // The bench drives the clock pin without delay, so the read data reach
+    // the net T_RETURN late, which stands for the clock's way out and the
+    // data's way back. The delay is a transport delay, so the scrambled word
+    // between two beats is never swallowed.
+    reg [31:0] net_value;
+    reg [3:0]  net_enable;
+
+    initial begin
+        net_value  = 32'd0;
+        net_enable = 4'd0;
+    end
+
+    always @(drive_value)  net_value  <= #(T_RETURN) drive_value;
+    always @(drive_enable) net_enable <= #(T_RETURN) drive_enable;
+
+    assign dq[7:0]   = net_enable[0] ? net_value[7:0]   : 8'bz;
+    assign dq[15:8]  = net_enable[1] ? net_value[15:8]  : 8'bz;
+    assign dq[23:16] = net_enable[2] ? net_value[23:16] : 8'bz;
+    assign dq[31:24] = net_enable[3] ? net_value[31:24] : 8'bz;
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -492,7 +508,7 @@ module sdram_model #(
     // Bus contention seen on the net
     // ------------------------------------------------------------------------
     always @(posedge clk)
-        if (driving_now != 4'd0 && ((dq ^ drive_value) & byte_mask(driving_now)) !== 32'd0)
+        if (net_enable != 4'd0 && ((dq ^ net_value) & byte_mask(net_enable)) !== 32'd0)
             fail("DQ driven by both sides: net differs from the read data");
 
 endmodule

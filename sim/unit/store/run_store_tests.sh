@@ -98,7 +98,7 @@ fi
 # Each row: name, build options, run options, check that must fail.
 faults=(
     "capture_delay|-Ptb_frame_store.READ_DELAY=4||every read-back pixel matches"
-    "clock_phase|-Ptb_frame_store.SDRAM_PHASE=3.0||every read-back pixel matches"
+    "clock_phase|-Ptb_frame_store.SDRAM_PHASE=7.5||every read-back pixel matches"
     "refresh_interval|-Ptb_frame_store.REFRESH_INTERVAL=1000||refresh count at camera pace"
     "model_trcd|-Ptb_frame_store.MODEL_T_RCD=4||SDRAM model timing and protocol"
     "corrupt_word||+corrupt|every read-back pixel matches"

@@ -10,8 +10,8 @@ module tb_frame_store;
     parameter integer REFRESH_INTERVAL = 976;
     parameter integer READ_DELAY       = 5;
     parameter integer MODEL_T_RCD      = 3;
-    parameter real    SDRAM_PHASE      = 5.5;
-    parameter real    BOARD_DELAY      = 1.0;
+    parameter real    SDRAM_PHASE      = 3.4;
+    parameter real    BOARD_DELAY      = 2.275;
 
     localparam integer LINE_CYCLES   = 3600;
     localparam integer LINE_PIXELS   = 1280;
@@ -112,9 +112,10 @@ module tb_frame_store;
     // ========================================================================
     // Pin registers, board and SDRAM
     // ========================================================================
-    // The board adds BOARD_DELAY to every pin in each direction. Each
-    // direction of the data bus is delayed on its own, driven by the side
-    // whose buffer is on.
+    // Every pin is delayed by BOARD_DELAY in each direction, which stands for
+    // the pad buffers and the board, so a read returns 2 x BOARD_DELAY late.
+    // Each direction of the data bus is delayed on its own, as a transport
+    // delay, driven by the side whose buffer is on.
     wire [12:0] pad_a;
     wire [1:0]  pad_ba;
     wire        pad_cs_n;
@@ -173,8 +174,14 @@ module tb_frame_store;
     assign #(BOARD_DELAY) pin_cke   = pad_cke;
     assign #(BOARD_DELAY) pin_dqm   = pad_dqm;
     assign #(BOARD_DELAY) pin_clk   = pad_clk;
-    assign #(BOARD_DELAY) dq        = pin_dq_oe ? pad_dq : 32'bz;
-    assign #(BOARD_DELAY) pad_dq    = sdram.drive_en ? dq : 32'bz;
+    reg [31:0] dq_to_sdram = 32'bz;
+    reg [31:0] dq_to_pins  = 32'bz;
+
+    always @(pin_dq_oe or pad_dq)      dq_to_sdram <= #(BOARD_DELAY) pin_dq_oe ? pad_dq : 32'bz;
+    always @(sdram.drive_en or dq)     dq_to_pins  <= #(BOARD_DELAY) sdram.drive_en ? dq : 32'bz;
+
+    assign dq     = dq_to_sdram;
+    assign pad_dq = dq_to_pins;
 
     sdram_model #(
         .ROWS     (64),
