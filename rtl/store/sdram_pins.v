@@ -41,13 +41,17 @@ module sdram_pins (
     // when one cannot be packed there. The registers take no reset and no
     // clock enable, because the input, output and tristate registers of a
     // DQ pin share both. Each bit is kept on its own, because the tristate
-    // and mask bits carry equal values and would otherwise be merged.
+    // and mask bits carry equal values and would otherwise be merged. The
+    // tristate registers power up set, so the data pins float from
+    // configuration to the first clock edge.
     localparam OUTPUTS = 88;
 
     wire [OUTPUTS-1:0] out_next = {{32{!dq_oe}}, dq_out, dqm, cke, we_n, cas_n, ras_n, cs_n, ba, a};
     wire [31:0]        dq_pad_in;
 
-    (* syn_useioff, ioff_dir = "output" *) reg [OUTPUTS-1:0] out_q;
+    /* verilator lint_off PROCASSINIT */
+    (* syn_useioff, ioff_dir = "output" *) reg [OUTPUTS-1:0] out_q = {{32{1'b1}}, 56'd0};
+    /* verilator lint_on PROCASSINIT */
     (* syn_useioff, ioff_dir = "input"  *) reg [31:0]        dq_in_q;
 
     genvar bit_index;
