@@ -269,8 +269,8 @@ The findings, their fixes and the tests that cover them are listed below.
        did not have, and with the SDRAM clock at 180 degrees no clk_sys edge
        falls inside the read data window (tAC 5.4 ns, tOH 2.7 ns).
      - major
-     - Every SDRAM pin is registered at the pin and the SDRAM clock runs
-       5.8 ns after clk_sys (Spec 9.4).
+     - Every SDRAM pin is registered in its IOLOGIC and the SDRAM clock
+       runs SDRAM_CLOCK_SHIFT after clk_sys, set from the budget (Spec 9.4).
      - Top-level CI bench: every paired frame's vectors match the model
        through the SDRAM model with its timing checks.
      - covered

@@ -83,6 +83,8 @@ difference from 6dde519 is the asynchronous FIFO's registered reset state
 | Packing | every port on its ball and I/O type, 14 of 14 FREQUENCY statements applied | `make pack` |
 | Engine alone | 4,927 LUTs, 125.8-139.7 MHz against 120 MHz (four seeds) | `flow/ooc/search_engine` |
 | Checker alone | 1,793 LUTs, 20 EBR, 124.2-132.1 MHz against 100 MHz | `flow/ooc/checker` |
+| Frame store alone | 2,425 LUT cells, 4 EBR placed; sys_clk 135.8-144.5 MHz against 166 MHz missed, search_clk 134.7-139.8 MHz against 120 MHz met (four seeds) | `flow/ooc/store`, commit dc01051 RTL, record SDRAM Pin Registers in IOLOGIC |
+| SDRAM pin registers | 118 of 120 in IOLOGIC, A[12:11] tied low; the check fails on a netlist without the attribute | `make pack`, commits 301e4dc and e0c81bd |
 | Whole design, seed 1 | clk_search 105.9, clk_check 103.1, eth_a_rxc 125.45, eth_b_rxc 129.4, word clocks 136.1 and 129.6 MHz all met; clk_sys 98.9 MHz against 125 MHz missed; hold met on every clock (worst +0.228 ns) | run 5 |
 | Bitstream | the routed seed 1 packs with ecppack | run 5 |
 
@@ -111,10 +113,12 @@ items of section 4.
    reset. The cause inside the checker was not found; the FIFO keeps the
    combinational state of commit 4fe0a72.
 4. **I/O timing is budgeted by hand, with assumed figures** (specification
-   9.4). nextpnr times no pin path. The SDRAM read capture has 0.8 ns of
-   setup with the assumed pin and board delays; the camera sampling point
-   assumes no skew between clock and data lanes; the IDDR71B bit order (Q6
-   first in time) is taken from the project's own model.
+   9.4). nextpnr times no pin path and models neither the global clock
+   network's delay nor the I/O buffers. The SDRAM read window has 1.85 ns on
+   each side only with SDRAM_CLOCK_SHIFT 17; clock_reset still holds 29,
+   which leaves no setup at the input register in that budget. The camera
+   sampling point assumes no skew between clock and data lanes; the IDDR71B
+   bit order (Q6 first in time) is taken from the project's own model.
 5. **Crossings not checked against the routed netlist** (design review R9).
 6. **Release checks not run:** line coverage of the testbench, the gate-level
    smoke test on the synthesized netlist, and a release from a clean checkout
@@ -123,8 +127,12 @@ items of section 4.
    valid-pixel count. The engine with `MARGIN_ENABLE=1` takes 6,143 LUTs,
    143 over its 6,000 budget, and meets 120 MHz alone.
 8. **Out-of-context guideline (a third above the clock):** the frame store
-   reaches 144.9 MHz on clk_sys against 166 MHz; the search path 122.7-125.7
-   MHz against 120 MHz, with 0.2-0.4 ns to spare.
+   reaches 135.8-144.5 MHz on clk_sys against 166 MHz (four seeds). Every
+   worst path starts in the asynchronous FIFO's combinational reset state;
+   with that state registered (an uncommitted copy), the four seeds reached
+   149.1-162.5 MHz, three of them then limited by the FIFO's block RAM read
+   into a fabric register (5.05 ns clock to output). The search path
+   reaches 122.7-125.7 MHz against 120 MHz, with 0.2-0.4 ns to spare.
 9. **Frames cut by a search-domain reset:** the last six rows sent may hold
    invalid vectors where their windows reached past the cut (specification
    12.2); the top-level bench compares only their headers.
