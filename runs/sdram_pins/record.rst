@@ -20,6 +20,14 @@ with a copy of the FIFO whose in-reset state is registered (the copy is not
 committed). ``make synth pack`` passed again on commit e0c81bd with the same
 118 registers in IOLOGIC.
 
+The benches ran on the RTL of commit 1c237d6, which differs from e0c81bd
+only in the power-up value of the tristate registers. The top-level bench
+in CI mode gave 873 passed, 0 failed, and the full-size pan run
+(``sim/top/run.sh full pan``) 9,667 passed, 0 failed, with a search row of
+at most 3,285 cycles and the last vector 0.438 ms after the last line. The
+store unit bench with its five planted faults gave 8 passed, 0 failed on
+e0c81bd.
+
 2. Pin Registers and SDF
 ========================
 
