@@ -26,7 +26,8 @@ in CI mode gave 873 passed, 0 failed, and the full-size pan run
 (``sim/top/run.sh full pan``) 9,667 passed, 0 failed, with a search row of
 at most 3,285 cycles and the last vector 0.438 ms after the last line. The
 store unit bench with its five planted faults gave 8 passed, 0 failed on
-e0c81bd.
+e0c81bd, and the four-state Icarus run (``sim/top/run.sh icarus``) 7
+passed, 0 failed there, with no unknown SDRAM control output after reset.
 
 2. Pin Registers and SDF
 ========================
