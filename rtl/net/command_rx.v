@@ -27,13 +27,42 @@ module command_rx #(
     localparam [31:0] FCS_RESIDUE = 32'hDEBB20E3;
 
     // ------------------------------------------------------------------------
+    // Boundary register
+    // ------------------------------------------------------------------------
+    // The start delimiter and preamble bytes are decoded here, so their
+    // compares stay off the wide fan-out of the frame start.
+    reg       byte_valid;
+    reg       byte_error;
+    reg [7:0] byte_data;
+    reg       byte_delimiter;
+    reg       byte_preamble;
+
+    always @(posedge rx_clk) begin
+        if (rx_rst) begin
+            byte_valid     <= 1'b0;
+            byte_error     <= 1'b0;
+            byte_data      <= 8'h00;
+            byte_delimiter <= 1'b0;
+            byte_preamble  <= 1'b0;
+        end else begin
+            byte_valid     <= rx_valid;
+            byte_error     <= rx_error;
+            byte_data      <= rx_data;
+            byte_delimiter <= rx_data == 8'hD5;
+            byte_preamble  <= rx_data == 8'h55;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Frame reception
     // ------------------------------------------------------------------------
     reg         in_frame;
     reg         seen_delimiter;
-    reg  [15:0] offset;
-    reg         early;          // offset below 64, where every checked field lies
+    reg  [5:0]  offset;         // bytes after the start delimiter, modulo 64
+    reg         early;          // below 64 bytes, where every checked field lies
+    reg         command_length; // 58 bytes or more
     reg  [31:0] crc;
+    reg         crc_residue;
     reg         frame_bad;
     reg         match;
     reg [167:0] fields;
@@ -41,45 +70,60 @@ module command_rx #(
 
     crc32_byte crc_update (
         .crc_in  (crc),
-        .data    (rx_data),
+        .data    (byte_data),
         .crc_out (crc_next)
     );
 
+    wire delimiter = byte_valid && !seen_delimiter && byte_delimiter;
+
     // Expected bytes at fixed offsets
-    // The comparison is registered and applied to match one byte later, so
-    // the offset decode and the compare take a cycle of their own.
-    reg expected_ok;
-    reg compare_valid;
-    reg compare_ok;
+    // The offset decode and the byte compare take a register stage each, so
+    // a mismatch clears match three cycles after its byte. The last checked
+    // byte (46) has settled long before the shortest command ends (58), and
+    // the delimiter flushes whatever is still in flight.
+    // Written as a select chain rather than a case, because yosys turns a
+    // case of constants into a ROM and moves the offset register behind it,
+    // which puts the offset increment in front of the decode.
+    wire        table_address  = offset == 6'd0  || offset == 6'd1  || offset == 6'd2  || offset == 6'd3  ||
+                                 offset == 6'd4  || offset == 6'd5  || offset == 6'd30 || offset == 6'd31 ||
+                                 offset == 6'd32 || offset == 6'd33;
+    wire        table_low_bits = offset == 6'd20;
+    wire [16:0] table_fixed    =            // {compared, expected, also accepted}
+        offset == 6'd12 ? {1'b1, 8'h08, 8'h08} :
+        offset == 6'd13 ? {1'b1, 8'h00, 8'h00} :
+        offset == 6'd14 ? {1'b1, 8'h45, 8'h45} :
+        offset == 6'd20 ? {1'b1, 8'h00, 8'h00} :
+        offset == 6'd21 ? {1'b1, 8'h00, 8'h00} :
+        offset == 6'd23 ? {1'b1, 8'h11, 8'h11} :
+        offset == 6'd36 ? {1'b1, COMMAND_PORT[15:8], COMMAND_PORT[15:8]} :
+        offset == 6'd37 ? {1'b1, COMMAND_PORT[7:0], COMMAND_PORT[7:0]} :
+        offset == 6'd42 ? {1'b1, 8'h52, 8'h52} :
+        offset == 6'd43 ? {1'b1, 8'h43, 8'h43} :
+        offset == 6'd46 ? {1'b1, 8'h01, 8'h02} :
+                          17'd0;
 
-    always @(*) begin
-        expected_ok = 1'b1;
-        case ({early, offset[5:0]})
-            {1'b1, 6'd0}:  expected_ok = rx_data == local_mac[47:40] || rx_data == 8'hFF;
-            {1'b1, 6'd1}:  expected_ok = rx_data == local_mac[39:32] || rx_data == 8'hFF;
-            {1'b1, 6'd2}:  expected_ok = rx_data == local_mac[31:24] || rx_data == 8'hFF;
-            {1'b1, 6'd3}:  expected_ok = rx_data == local_mac[23:16] || rx_data == 8'hFF;
-            {1'b1, 6'd4}:  expected_ok = rx_data == local_mac[15:8]  || rx_data == 8'hFF;
-            {1'b1, 6'd5}:  expected_ok = rx_data == local_mac[7:0]   || rx_data == 8'hFF;
-            {1'b1, 6'd12}: expected_ok = rx_data == 8'h08;
-            {1'b1, 6'd13}: expected_ok = rx_data == 8'h00;
-            {1'b1, 6'd14}: expected_ok = rx_data == 8'h45;
-            {1'b1, 6'd20}: expected_ok = rx_data[5:0] == 6'd0;
-            {1'b1, 6'd21}: expected_ok = rx_data == 8'h00;
-            {1'b1, 6'd23}: expected_ok = rx_data == 8'h11;
-            {1'b1, 6'd30}: expected_ok = rx_data == local_ip[31:24] || rx_data == 8'hFF;
-            {1'b1, 6'd31}: expected_ok = rx_data == local_ip[23:16] || rx_data == 8'hFF;
-            {1'b1, 6'd32}: expected_ok = rx_data == local_ip[15:8] || rx_data == 8'hFF;
-            {1'b1, 6'd33}: expected_ok = rx_data == local_ip[7:0] || rx_data == 8'hFF;
-            {1'b1, 6'd36}: expected_ok = rx_data == COMMAND_PORT[15:8];
-            {1'b1, 6'd37}: expected_ok = rx_data == COMMAND_PORT[7:0];
-            {1'b1, 6'd42}: expected_ok = rx_data == 8'h52;
-            {1'b1, 6'd43}: expected_ok = rx_data == 8'h43;
-            {1'b1, 6'd46}: expected_ok = rx_data == 8'h01 || rx_data == 8'h02;
-            default: expected_ok = 1'b1;
-        endcase
-    end
+    // The port's MAC and IP bytes in the order they arrive, shifted out one
+    // per address byte compared, so no mux selects among them by offset
+    reg [79:0] address_bytes;
 
+    reg       check_valid;
+    reg       check_address;
+    reg       check_low_bits;
+    reg [7:0] check_byte;
+    reg [7:0] check_other;
+    reg [7:0] check_data;
+    reg       compare_valid;
+    reg       compare_ok;
+
+    wire [7:0] expected     = check_address ? address_bytes[79:72] : check_byte;
+    wire       compare_high = check_low_bits || check_data[7:6] == expected[7:6];
+    wire       compare_low  = check_data[5:0] == expected[5:0];
+
+    // Verdict, one cycle after the last byte so that the residue compare of
+    // the finished CRC has a cycle of its own
+    reg frame_ending;
+    reg ending_good;
+    reg ending_command;
     reg frame_done;
     reg frame_good;
     reg frame_command;
@@ -88,83 +132,120 @@ module command_rx #(
         if (rx_rst) begin
             in_frame       <= 1'b0;
             seen_delimiter <= 1'b0;
-            offset         <= 16'd0;
+            offset         <= 6'd0;
             early          <= 1'b0;
+            command_length <= 1'b0;
             crc            <= 32'hFFFFFFFF;
+            crc_residue    <= 1'b0;
             frame_bad      <= 1'b0;
             match          <= 1'b0;
-            fields         <= 168'd0;
+            address_bytes  <= 80'd0;
+            check_valid    <= 1'b0;
+            check_address  <= 1'b0;
+            check_low_bits <= 1'b0;
+            check_byte     <= 8'h00;
+            check_other    <= 8'h00;
+            check_data     <= 8'h00;
+            compare_valid  <= 1'b0;
+            compare_ok     <= 1'b1;
+            frame_ending   <= 1'b0;
+            ending_good    <= 1'b0;
+            ending_command <= 1'b0;
             frame_done     <= 1'b0;
             frame_good     <= 1'b0;
             frame_command  <= 1'b0;
-            compare_valid  <= 1'b0;
-            compare_ok     <= 1'b1;
         end else begin
-            frame_done    <= 1'b0;
-            compare_valid <= rx_valid && seen_delimiter;
-            compare_ok    <= expected_ok;
-            if (compare_valid && !compare_ok)
+            // Field compare
+            check_valid    <= byte_valid && early && (table_address || table_fixed[16]);
+            check_address  <= table_address;
+            check_low_bits <= table_low_bits;
+            check_byte     <= table_fixed[15:8];
+            check_other    <= table_address ? 8'hFF : table_fixed[7:0];
+            if (check_valid && check_address)
+                address_bytes <= {address_bytes[71:0], 8'h00};
+            check_data     <= byte_data;
+            compare_valid  <= check_valid && !delimiter;
+            compare_ok     <= (compare_low && compare_high) || check_data == check_other;
+            if (compare_valid && !compare_ok && !delimiter)
                 match <= 1'b0;
 
-            if (rx_valid) begin
+            crc_residue <= crc == FCS_RESIDUE;
+
+            frame_ending  <= 1'b0;
+            frame_done    <= frame_ending;
+            frame_good    <= ending_good && crc_residue;
+            frame_command <= ending_command && crc_residue;
+
+            if (byte_valid) begin
                 in_frame <= 1'b1;
-                if (rx_error)
+                if (byte_error)
                     frame_bad <= 1'b1;
 
                 if (!seen_delimiter) begin
-                    if (rx_data == 8'hD5) begin
+                    if (delimiter) begin
                         seen_delimiter <= 1'b1;
                         early          <= 1'b1;
-                        offset         <= 16'd0;
+                        command_length <= 1'b0;
+                        offset         <= 6'd0;
                         crc            <= 32'hFFFFFFFF;
                         match          <= 1'b1;
-                    end else if (rx_data != 8'h55) begin
+                        address_bytes  <= {local_mac, local_ip};
+                    end else if (!byte_preamble) begin
                         frame_bad <= 1'b1;
                     end
                 end else begin
-                    crc <= crc_next;
-                    if (offset != 16'hFFFF)
-                        offset <= offset + 1'b1;
-                    if (offset[5:0] == 6'd63)
+                    crc    <= crc_next;
+                    offset <= offset + 1'b1;
+                    if (early && offset == 6'd57)
+                        command_length <= 1'b1;
+                    if (offset == 6'd63)
                         early <= 1'b0;
-
-                    // Field capture
-                    case ({early, offset[5:0]})
-                        {1'b1, 6'd6}:  fields[167:160] <= rx_data;
-                        {1'b1, 6'd7}:  fields[159:152] <= rx_data;
-                        {1'b1, 6'd8}:  fields[151:144] <= rx_data;
-                        {1'b1, 6'd9}:  fields[143:136] <= rx_data;
-                        {1'b1, 6'd10}: fields[135:128] <= rx_data;
-                        {1'b1, 6'd11}: fields[127:120] <= rx_data;
-                        {1'b1, 6'd26}: fields[119:112] <= rx_data;
-                        {1'b1, 6'd27}: fields[111:104] <= rx_data;
-                        {1'b1, 6'd28}: fields[103:96]  <= rx_data;
-                        {1'b1, 6'd29}: fields[95:88]   <= rx_data;
-                        {1'b1, 6'd34}: fields[87:80]   <= rx_data;
-                        {1'b1, 6'd35}: fields[79:72]   <= rx_data;
-                        {1'b1, 6'd44}: fields[71:64]   <= rx_data;
-                        {1'b1, 6'd45}: fields[63:56]   <= rx_data;
-                        {1'b1, 6'd46}: fields[55:48]   <= rx_data;
-                        {1'b1, 6'd48}: fields[47:40]   <= rx_data;
-                        {1'b1, 6'd49}: fields[39:32]   <= rx_data;
-                        {1'b1, 6'd50}: fields[31:24]   <= rx_data;
-                        {1'b1, 6'd51}: fields[23:16]   <= rx_data;
-                        {1'b1, 6'd52}: fields[15:8]    <= rx_data;
-                        {1'b1, 6'd53}: fields[7:0]     <= rx_data;
-                        default: ;
-                    endcase
                 end
             end else if (in_frame) begin
                 // End of frame
-                frame_done     <= 1'b1;
-                frame_good     <= seen_delimiter && !frame_bad && crc == FCS_RESIDUE && offset >= 16'd64;
-                frame_command  <= seen_delimiter && !frame_bad && crc == FCS_RESIDUE && offset >= 16'd58 && match &&
-                                  !(compare_valid && !compare_ok);
+                frame_ending   <= 1'b1;
+                ending_good    <= seen_delimiter && !frame_bad && !early;
+                ending_command <= seen_delimiter && !frame_bad && command_length && match;
                 in_frame       <= 1'b0;
                 seen_delimiter <= 1'b0;
                 frame_bad      <= 1'b0;
-                offset         <= 16'd0;
+                early          <= 1'b0;
+                offset         <= 6'd0;
             end
+        end
+    end
+
+    // Field capture
+    // early is set only after a start delimiter and cleared at the end of
+    // every frame, so it stands for seen_delimiter here too.
+    always @(posedge rx_clk) begin
+        if (rx_rst) begin
+            fields <= 168'd0;
+        end else if (byte_valid && early) begin
+            case (offset)
+                6'd6:  fields[167:160] <= byte_data;
+                6'd7:  fields[159:152] <= byte_data;
+                6'd8:  fields[151:144] <= byte_data;
+                6'd9:  fields[143:136] <= byte_data;
+                6'd10: fields[135:128] <= byte_data;
+                6'd11: fields[127:120] <= byte_data;
+                6'd26: fields[119:112] <= byte_data;
+                6'd27: fields[111:104] <= byte_data;
+                6'd28: fields[103:96]  <= byte_data;
+                6'd29: fields[95:88]   <= byte_data;
+                6'd34: fields[87:80]   <= byte_data;
+                6'd35: fields[79:72]   <= byte_data;
+                6'd44: fields[71:64]   <= byte_data;
+                6'd45: fields[63:56]   <= byte_data;
+                6'd46: fields[55:48]   <= byte_data;
+                6'd48: fields[47:40]   <= byte_data;
+                6'd49: fields[39:32]   <= byte_data;
+                6'd50: fields[31:24]   <= byte_data;
+                6'd51: fields[23:16]   <= byte_data;
+                6'd52: fields[15:8]    <= byte_data;
+                6'd53: fields[7:0]     <= byte_data;
+                default: ;
+            endcase
         end
     end
 

@@ -100,8 +100,15 @@ module flow_framer (
     // A reset of the checker side closes an open frame as aborted. The FIFO
     // reads as empty meanwhile, so vectors still owed to a datagram are sent
     // as invalid words.
+    //
+    // The FIFO's reset state and its half-row level are registered to keep
+    // the reset decode and the level subtraction off the frame state. The
+    // FIFO reads as empty from the first cycle of its reset, and a row that
+    // starts in the cycle of lag is cut like any row that a reset meets.
+    reg  reset_seen;
+    reg  half_queued;
     wire closing   = state == SEND_END || (state == WAIT_DONE && !row_datagram);
-    wire reset_cut = fifo_reset && frame_open && !closing;
+    wire reset_cut = reset_seen && frame_open && !closing;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -117,11 +124,15 @@ module flow_framer (
             datagram_request <= 1'b0;
             datagram_length  <= 16'd0;
             fifo_was_reset   <= 1'b0;
+            reset_seen       <= 1'b0;
+            half_queued      <= 1'b0;
             aborted          <= 1'b0;
             framing_error    <= 1'b0;
         end else begin
             aborted       <= 1'b0;
             framing_error <= 1'b0;
+            reset_seen    <= fifo_reset;
+            half_queued   <= head_level >= HALF_ROW[10:0];
 
             if (reset_cut)
                 fifo_was_reset <= 1'b1;
@@ -184,7 +195,7 @@ module flow_framer (
                 WAIT_HALF: begin
                     if (reset_cut) begin
                         state <= WAIT_ENTRY;
-                    end else if (head_level >= HALF_ROW[10:0]) begin
+                    end else if (half_queued) begin
                         row_datagram     <= 1'b1;
                         datagram_length  <= ROW_LENGTH;
                         datagram_request <= 1'b1;
@@ -222,48 +233,58 @@ module flow_framer (
     end
 
     // ------------------------------------------------------------------------
-    // Pop control
-    // ------------------------------------------------------------------------
-    wire vector_byte = row_datagram && state == WAIT_DONE && payload_take && payload_index >= 16'd16;
-
-    always @(*) begin
-        pop = 1'b0;
-        if (state == WAIT_ENTRY && !head_empty && !fifo_was_reset && !reset_cut &&
-            !(head_kind == KIND_START && frame_open))
-            pop = 1'b1;
-        if (vector_byte && payload_index[0] && !head_empty)
-            pop = 1'b1;
-    end
-
-    // ------------------------------------------------------------------------
     // Payload bytes
     // ------------------------------------------------------------------------
-    wire [15:0] vector_word = (head_empty || head_kind != KIND_VECTOR) ? 16'h0000 : head[15:0];
+    // The header is loaded when the datagram is granted and shifted out a
+    // byte per take, so the byte mux has two inputs
+    reg [127:0] header_bytes;
+    reg         in_vectors;
+
     wire [15:0] first_column = second_half ? HALF_ROW : 16'd0;
     wire [15:0] row_field    = row_datagram ? row_number : rows_sent;
 
-    always @(*) begin
-        if (row_datagram && payload_index >= 16'd16) begin
-            payload_byte = payload_index[0] ? vector_word[7:0] : vector_word[15:8];
-        end else begin
-            case (payload_index[4:0])
-                5'd0:  payload_byte = 8'h52;
-                5'd1:  payload_byte = 8'h46;
-                5'd2:  payload_byte = 8'h01;
-                5'd3:  payload_byte = row_datagram ? 8'h01 : 8'h02;
-                5'd4:  payload_byte = frame_number[15:8];
-                5'd5:  payload_byte = frame_number[7:0];
-                5'd6:  payload_byte = row_field[15:8];
-                5'd7:  payload_byte = row_field[7:0];
-                5'd8:  payload_byte = row_datagram ? first_column[15:8] : 8'h00;
-                5'd9:  payload_byte = row_datagram ? first_column[7:0] : 8'h00;
-                5'd10: payload_byte = row_datagram ? HALF_ROW[15:8] : 8'h00;
-                5'd11: payload_byte = row_datagram ? HALF_ROW[7:0] : 8'h00;
-                5'd12: payload_byte = row_datagram ? frame_flags : frame_status;
-                5'd13: payload_byte = {6'd0, link_state};
-                default: payload_byte = 8'h00;
-            endcase
+    always @(posedge clk) begin
+        if (rst) begin
+            header_bytes <= 128'd0;
+            in_vectors   <= 1'b0;
+        end else if ((state == SEND_ROW || state == SEND_END) && datagram_grant) begin
+            header_bytes <= {8'h52, 8'h46, 8'h01, row_datagram ? 8'h01 : 8'h02,
+                             frame_number, row_field,
+                             row_datagram ? first_column : 16'd0,
+                             row_datagram ? HALF_ROW : 16'd0,
+                             row_datagram ? frame_flags : frame_status,
+                             6'd0, link_state, 16'd0};
+            in_vectors   <= 1'b0;
+        end else if (payload_take) begin
+            header_bytes <= {header_bytes[119:0], 8'h00};
+            if (row_datagram && payload_index == 16'd15)
+                in_vectors <= 1'b1;
         end
+    end
+
+    wire [15:0] vector_word = (head_empty || head_kind != KIND_VECTOR) ? 16'h0000 : head[15:0];
+
+    always @(*) begin
+        if (in_vectors)
+            payload_byte = payload_index[0] ? vector_word[7:0] : vector_word[15:8];
+        else
+            payload_byte = header_bytes[127:120];
+    end
+
+    // ------------------------------------------------------------------------
+    // Pop control
+    // ------------------------------------------------------------------------
+    wire vector_byte = state == WAIT_DONE && payload_take && in_vectors;
+
+    // The FIFO takes no pop while it is empty, so head_empty and its reset
+    // decode are left out of the pop.
+    always @(*) begin
+        pop = 1'b0;
+        if (state == WAIT_ENTRY && !fifo_was_reset && !reset_cut &&
+            !(head_kind == KIND_START && frame_open))
+            pop = 1'b1;
+        if (vector_byte && payload_index[0])
+            pop = 1'b1;
     end
 
 endmodule

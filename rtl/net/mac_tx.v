@@ -19,25 +19,16 @@ module mac_tx (
     output reg         busy,
     output reg         done,
 
-    // Payload bytes, taken one per cycle while payload_take is high
-    output wire        payload_take,
-    output wire [15:0] payload_index,
+    // Payload bytes, taken one per cycle while payload_take is high and
+    // sent on the next cycle
+    output reg         payload_take,
+    output reg  [15:0] payload_index,
     input  wire [7:0]  payload_byte,
 
     // Byte stream to RGMII
     output reg         tx_valid,
     output reg  [7:0]  tx_data
 );
-
-    // Request fields, held from the start so a register write during a
-    // datagram changes neither its header nor its checksum
-    reg [47:0] dest_mac_held;
-    reg [47:0] source_mac_held;
-    reg [31:0] source_ip_held;
-    reg [31:0] dest_ip_held;
-    reg [15:0] source_port_held;
-    reg [15:0] dest_port_held;
-    reg [15:0] payload_length_held;
 
     localparam [2:0] IDLE     = 3'd0,
                      CHECKSUM = 3'd1,
@@ -51,114 +42,92 @@ module mac_tx (
     localparam [15:0] MIN_PAYLOAD = 16'd18;
 
     reg [2:0]  state;
-    reg [15:0] count;
+    reg [5:0]  count;
     reg [15:0] identification;
     reg [31:0] crc;
     reg [19:0] checksum_sum;
-    reg [15:0] ip_checksum;
-    reg [2:0]  checksum_step;
-
-    wire [15:0] ip_length  = payload_length_held + 16'd28;
-    wire [15:0] udp_length = payload_length_held + 16'd8;
-    wire [15:0] pad_length = (payload_length_held < MIN_PAYLOAD) ? MIN_PAYLOAD - payload_length_held : 16'd0;
+    reg [3:0]  checksum_step;
+    reg [15:0] payload_length_held;
+    reg [15:0] last_index;
+    reg [4:0]  last_pad;
+    reg        padded;
 
     // ------------------------------------------------------------------------
-    // Header bytes
+    // Header
     // ------------------------------------------------------------------------
-    reg [7:0] header_byte;
+    // The 42 header bytes are loaded at the start, so a register write during
+    // a datagram changes neither its header nor its checksum. The lengths and
+    // the checksum are written in while the checksum is summed, and the
+    // bytes are shifted out from the top.
+    reg [335:0] header;
 
-    always @(*) begin
-        case (count[5:0])
-            6'd0:  header_byte = dest_mac_held[47:40];
-            6'd1:  header_byte = dest_mac_held[39:32];
-            6'd2:  header_byte = dest_mac_held[31:24];
-            6'd3:  header_byte = dest_mac_held[23:16];
-            6'd4:  header_byte = dest_mac_held[15:8];
-            6'd5:  header_byte = dest_mac_held[7:0];
-            6'd6:  header_byte = source_mac_held[47:40];
-            6'd7:  header_byte = source_mac_held[39:32];
-            6'd8:  header_byte = source_mac_held[31:24];
-            6'd9:  header_byte = source_mac_held[23:16];
-            6'd10: header_byte = source_mac_held[15:8];
-            6'd11: header_byte = source_mac_held[7:0];
-            6'd12: header_byte = 8'h08;
-            6'd13: header_byte = 8'h00;
-            6'd14: header_byte = 8'h45;
-            6'd15: header_byte = 8'h00;
-            6'd16: header_byte = ip_length[15:8];
-            6'd17: header_byte = ip_length[7:0];
-            6'd18: header_byte = identification[15:8];
-            6'd19: header_byte = identification[7:0];
-            6'd20: header_byte = 8'h40;
-            6'd21: header_byte = 8'h00;
-            6'd22: header_byte = 8'h40;
-            6'd23: header_byte = 8'h11;
-            6'd24: header_byte = ip_checksum[15:8];
-            6'd25: header_byte = ip_checksum[7:0];
-            6'd26: header_byte = source_ip_held[31:24];
-            6'd27: header_byte = source_ip_held[23:16];
-            6'd28: header_byte = source_ip_held[15:8];
-            6'd29: header_byte = source_ip_held[7:0];
-            6'd30: header_byte = dest_ip_held[31:24];
-            6'd31: header_byte = dest_ip_held[23:16];
-            6'd32: header_byte = dest_ip_held[15:8];
-            6'd33: header_byte = dest_ip_held[7:0];
-            6'd34: header_byte = source_port_held[15:8];
-            6'd35: header_byte = source_port_held[7:0];
-            6'd36: header_byte = dest_port_held[15:8];
-            6'd37: header_byte = dest_port_held[7:0];
-            6'd38: header_byte = udp_length[15:8];
-            6'd39: header_byte = udp_length[7:0];
-            default: header_byte = 8'h00;
-        endcase
-    end
+    wire [15:0] header_identification = header[191:176];
+    wire [15:0] header_ip_length      = header[207:192];
+    wire [31:0] header_source_ip      = header[127:96];
+    wire [31:0] header_dest_ip        = header[95:64];
 
     // ------------------------------------------------------------------------
     // Frame sequencer
     // ------------------------------------------------------------------------
-    reg  [7:0]  frame_byte;
     wire [31:0] crc_next;
     reg         crc_pending;
     reg  [31:8] fcs_held;
+    reg  [7:0]  payload_held;
+    reg         payload_last;
 
     // The FCS takes each byte from tx_data one cycle after it is sent, so
     // the payload mux and the CRC logic sit in separate cycles. The last
     // data byte is folded in while the first FCS byte is formed.
-
-    always @(*) begin
-        case (state)
-            HEADER:  frame_byte = header_byte;
-            PAYLOAD: frame_byte = payload_byte;
-            default: frame_byte = 8'h00;
-        endcase
-    end
-
     crc32_byte crc_update (
         .crc_in  (crc),
         .data    (tx_data),
         .crc_out (crc_next)
     );
 
-    assign payload_take  = state == PAYLOAD;
-    assign payload_index = count;
-
     wire [31:0] fcs = ~crc_next;
+
+    // Payload fetch
+    // Each payload byte is taken a cycle before it is sent and held here,
+    // so the framer's byte mux has a cycle of its own.
+    always @(posedge clk) begin
+        if (rst) begin
+            payload_take  <= 1'b0;
+            payload_index <= 16'd0;
+            payload_held  <= 8'h00;
+            payload_last  <= 1'b0;
+        end else begin
+            payload_held <= payload_byte;
+            payload_last <= payload_take && payload_index == last_index;
+            if (state == HEADER && count == 6'd40) begin
+                payload_take  <= 1'b1;
+                payload_index <= 16'd0;
+            end else if (payload_take) begin
+                payload_index <= payload_index + 1'b1;
+                if (payload_index == last_index)
+                    payload_take <= 1'b0;
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (rst) begin
-            state          <= IDLE;
-            count          <= 16'd0;
-            identification <= 16'd0;
-            crc            <= 32'hFFFFFFFF;
-            checksum_sum   <= 20'd0;
-            ip_checksum    <= 16'd0;
-            checksum_step  <= 3'd0;
-            busy           <= 1'b0;
-            done           <= 1'b0;
-            tx_valid       <= 1'b0;
-            tx_data        <= 8'h00;
-            crc_pending    <= 1'b0;
-            fcs_held       <= 24'd0;
+            state               <= IDLE;
+            count               <= 6'd0;
+            identification      <= 16'd0;
+            crc                 <= 32'hFFFFFFFF;
+            checksum_sum        <= 20'd0;
+            checksum_step       <= 4'd0;
+            payload_length_held <= 16'd0;
+            last_index          <= 16'd0;
+            last_pad            <= 5'd0;
+            padded              <= 1'b0;
+            header              <= 336'd0;
+            busy                <= 1'b0;
+            done                <= 1'b0;
+            tx_valid            <= 1'b0;
+            tx_data             <= 8'h00;
+            crc_pending         <= 1'b0;
+            fcs_held            <= 24'd0;
         end else begin
             done <= 1'b0;
 
@@ -170,73 +139,78 @@ module mac_tx (
                 IDLE: begin
                     tx_valid <= 1'b0;
                     if (start) begin
-                        dest_mac_held       <= dest_mac;
-                        source_mac_held     <= source_mac;
-                        source_ip_held      <= source_ip;
-                        dest_ip_held        <= dest_ip;
-                        source_port_held    <= source_port;
-                        dest_port_held      <= dest_port;
+                        header <= {dest_mac, source_mac, 16'h0800,
+                                   16'h4500, 16'd0, identification, 16'h4000, 16'h4011,
+                                   16'd0, source_ip, dest_ip,
+                                   source_port, dest_port, 16'd0, 16'h0000};
                         payload_length_held <= payload_length;
                         busy          <= 1'b1;
                         state         <= CHECKSUM;
-                        checksum_step <= 3'd0;
+                        checksum_step <= 4'd0;
                         checksum_sum  <= 20'h0C511;   // fixed words 0x4500, 0x4000, 0x4011
                     end
                 end
 
                 // IPv4 header checksum over the variable words
                 CHECKSUM: begin
-                    checksum_step <= checksum_step + 1'b1;
+                    checksum_step  <= checksum_step + 1'b1;
+                    header[207:192] <= payload_length_held + 16'd28;
+                    header[31:16]   <= payload_length_held + 16'd8;
+                    last_index     <= payload_length_held - 1'b1;
+                    padded         <= payload_length_held < MIN_PAYLOAD;
+                    last_pad       <= MIN_PAYLOAD[4:0] - payload_length_held[4:0] - 1'b1;
                     case (checksum_step)
-                        3'd0: checksum_sum <= checksum_sum + {4'd0, ip_length};
-                        3'd1: checksum_sum <= checksum_sum + {4'd0, identification};
-                        3'd2: checksum_sum <= checksum_sum + {4'd0, source_ip_held[31:16]} + {4'd0, source_ip_held[15:0]};
-                        3'd3: checksum_sum <= checksum_sum + {4'd0, dest_ip_held[31:16]} + {4'd0, dest_ip_held[15:0]};
-                        3'd4: checksum_sum <= {4'd0, checksum_sum[15:0]} + {16'd0, checksum_sum[19:16]};
-                        3'd5: checksum_sum <= {4'd0, checksum_sum[15:0]} + {16'd0, checksum_sum[19:16]};
+                        4'd0: checksum_sum <= checksum_sum + {4'd0, header_identification};
+                        4'd1: checksum_sum <= checksum_sum + {4'd0, header_ip_length};
+                        4'd2: checksum_sum <= checksum_sum + {4'd0, header_source_ip[31:16]};
+                        4'd3: checksum_sum <= checksum_sum + {4'd0, header_source_ip[15:0]};
+                        4'd4: checksum_sum <= checksum_sum + {4'd0, header_dest_ip[31:16]};
+                        4'd5: checksum_sum <= checksum_sum + {4'd0, header_dest_ip[15:0]};
+                        4'd6: checksum_sum <= {4'd0, checksum_sum[15:0]} + {16'd0, checksum_sum[19:16]};
+                        4'd7: checksum_sum <= {4'd0, checksum_sum[15:0]} + {16'd0, checksum_sum[19:16]};
                         default: begin
-                            ip_checksum <= ~checksum_sum[15:0];
-                            state       <= PREAMBLE;
-                            count       <= 16'd0;
+                            header[143:128] <= ~checksum_sum[15:0];
+                            state           <= PREAMBLE;
+                            count           <= 6'd0;
                         end
                     endcase
                 end
 
                 PREAMBLE: begin
                     tx_valid <= 1'b1;
-                    tx_data  <= (count == 16'd7) ? 8'hD5 : 8'h55;
+                    tx_data  <= (count == 6'd7) ? 8'hD5 : 8'h55;
                     count    <= count + 1'b1;
                     crc      <= 32'hFFFFFFFF;
-                    if (count == 16'd7) begin
+                    if (count == 6'd7) begin
                         state <= HEADER;
-                        count <= 16'd0;
+                        count <= 6'd0;
                     end
                 end
 
                 HEADER: begin
-                    tx_data <= frame_byte;
+                    tx_data <= header[335:328];
+                    header  <= {header[327:0], 8'h00};
                     count   <= count + 1'b1;
-                    if (count == 16'd41) begin
+                    if (count == 6'd41) begin
                         state <= PAYLOAD;
-                        count <= 16'd0;
+                        count <= 6'd0;
                     end
                 end
 
                 PAYLOAD: begin
-                    tx_data <= frame_byte;
-                    count   <= count + 1'b1;
-                    if (count + 1'b1 == payload_length_held) begin
-                        state <= (pad_length != 0) ? PAD : FCS;
-                        count <= 16'd0;
+                    tx_data <= payload_held;
+                    if (payload_last) begin
+                        state <= padded ? PAD : FCS;
+                        count <= 6'd0;
                     end
                 end
 
                 PAD: begin
-                    tx_data <= frame_byte;
+                    tx_data <= 8'h00;
                     count   <= count + 1'b1;
-                    if (count + 1'b1 == pad_length) begin
+                    if (count[4:0] == last_pad) begin
                         state <= FCS;
-                        count <= 16'd0;
+                        count <= 6'd0;
                     end
                 end
 
@@ -251,16 +225,16 @@ module mac_tx (
                         2'd2: tx_data <= fcs_held[23:16];
                         default: tx_data <= fcs_held[31:24];
                     endcase
-                    if (count == 16'd3) begin
+                    if (count == 6'd3) begin
                         state <= GAP;
-                        count <= 16'd0;
+                        count <= 6'd0;
                     end
                 end
 
                 GAP: begin
                     tx_valid <= 1'b0;
                     count    <= count + 1'b1;
-                    if (count == 16'd11) begin
+                    if (count == 6'd11) begin
                         state          <= IDLE;
                         busy           <= 1'b0;
                         done           <= 1'b1;

@@ -418,27 +418,61 @@ module tb_ethernet_port;
         end
     endtask
 
-    // Nibbles centred on the receive clock edges, low nibble at the rising edge
-    task automatic send_byte_rgmii(input [7:0] value);
+    // Nibbles centred on the receive clock edges, low nibble at the rising edge.
+    // RX_CTL is DV at the rising edge and DV xor ER at the falling edge.
+    task automatic send_byte_rgmii(input [7:0] value, input bit error);
         begin
             @(negedge rgmii_rxc);
             #2 rgmii_rxd = value[3:0];
             rgmii_rx_ctl = 1'b1;
             @(posedge rgmii_rxc);
             #2 rgmii_rxd = value[7:4];
+            rgmii_rx_ctl = !error;
         end
     endtask
+
+    integer preamble_length = 7;
+    integer gap_cycles      = 12;
+    integer error_at        = -1;
 
     task automatic send_frame;
         integer index;
         begin
-            for (index = 0; index < 7; index = index + 1) send_byte_rgmii(8'h55);
-            send_byte_rgmii(8'hD5);
-            for (index = 0; index < tx_length; index = index + 1) send_byte_rgmii(tx_frame[index]);
+            for (index = 0; index < preamble_length; index = index + 1) send_byte_rgmii(8'h55, 1'b0);
+            send_byte_rgmii(8'hD5, 1'b0);
+            for (index = 0; index < tx_length; index = index + 1) send_byte_rgmii(tx_frame[index], index == error_at);
             @(negedge rgmii_rxc);
             #2 rgmii_rx_ctl = 1'b0;
             rgmii_rxd = 4'h0;
-            repeat (12) @(posedge rgmii_rxc);
+            repeat (gap_cycles) @(posedge rgmii_rxc);
+        end
+    endtask
+
+    // Cut the built command to a frame of length bytes with its own FCS
+    task automatic shorten_command(input integer length);
+        integer index;
+        reg [31:0] crc;
+        begin
+            crc = 32'hFFFFFFFF;
+            for (index = 0; index < length - 4; index = index + 1)
+                crc = crc_byte(crc, tx_frame[index]);
+            crc = ~crc;
+            tx_frame[length - 4] = crc[7:0];  tx_frame[length - 3] = crc[15:8];
+            tx_frame[length - 2] = crc[23:16];  tx_frame[length - 1] = crc[31:24];
+            tx_length = length;
+        end
+    endtask
+
+    // Send the built command and wait for the reply of its sequence number
+    task automatic expect_reply(input [15:0] sequence_number, input string what);
+        integer frames_before;
+        begin
+            frames_before = frames_captured;
+            send_frame;
+            wait_frames(frames_before + 1, 30.0);
+            check(frames_captured == frames_before + 1 &&
+                  {payload_of(frames_before, 2), payload_of(frames_before, 3)} == sequence_number,
+                  $sformatf("%s: no reply with sequence %h", what, sequence_number));
         end
     endtask
 
@@ -641,6 +675,46 @@ module tb_ethernet_port;
             else
                 check_end(index, 16'h0200, 16'd1, 8'h00, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
         end
+        test_end;
+
+        // a byte marked by the PHY drops the command and counts an error
+        test_begin("phy_error_byte");
+        command(16'h0070, 8'h01, 16'h032C, 32'h0, 2'd0, value);
+        build_command(LOCAL_MAC, LOCAL_IP, 16'd50002, 16'h0071, 8'h02, 16'h0018, 32'h5555_AAAA, 1'b0);
+        error_at = 20;
+        no_reply("PHY error in byte 20");
+        error_at = -1;
+        command(16'h0072, 8'h01, 16'h0018, 32'h0, 2'd0, tx_count);
+        check(tx_count == 32'hCAFE_F00D, $sformatf("SCRATCH %h after a PHY error", tx_count));
+        command(16'h0073, 8'h01, 16'h032C, 32'h0, 2'd0, tx_count);
+        check(tx_count == value + 1, $sformatf("RX_ERRORS went from %0d to %0d, expected one more", value, tx_count));
+        test_end;
+
+        // 58 bytes hold a command, 57 do not; both are short frames and count as errors
+        test_begin("command_length_limits");
+        command(16'h0080, 8'h01, 16'h032C, 32'h0, 2'd0, value);
+        build_command(LOCAL_MAC, LOCAL_IP, 16'd50002, 16'h0081, 8'h01, 16'h0000, 32'h0, 1'b0);
+        shorten_command(58);
+        expect_reply(16'h0081, "58-byte command");
+        build_command(LOCAL_MAC, LOCAL_IP, 16'd50002, 16'h0082, 8'h01, 16'h0000, 32'h0, 1'b0);
+        shorten_command(57);
+        no_reply("57-byte command");
+        command(16'h0083, 8'h01, 16'h032C, 32'h0, 2'd0, tx_count);
+        check(tx_count == value + 2, $sformatf("RX_ERRORS went from %0d to %0d, expected two more", value, tx_count));
+        test_end;
+
+        // a runt with a wrong address byte, then a command after one idle cycle
+        // and no preamble
+        test_begin("runt_then_command");
+        build_command(48'h0252_4600_FF00, LOCAL_IP, 16'd50002, 16'h0090, 8'h01, 16'h0000, 32'h0, 1'b0);
+        tx_length = 3;
+        gap_cycles = 1;
+        send_frame;
+        preamble_length = 0;
+        gap_cycles = 12;
+        build_command(LOCAL_MAC, LOCAL_IP, 16'd50002, 16'h0091, 8'h01, 16'h0000, 32'h0, 1'b0);
+        expect_reply(16'h0091, "command after a runt");
+        preamble_length = 7;
         test_end;
 
         report;
