@@ -46,6 +46,7 @@ module mac_tx (
     reg [15:0] identification;
     reg [31:0] crc;
     reg [19:0] checksum_sum;
+    reg [15:0] checksum_word;
     reg [3:0]  checksum_step;
     reg [15:0] payload_length_held;
     reg [15:0] last_index;
@@ -116,6 +117,7 @@ module mac_tx (
             identification      <= 16'd0;
             crc                 <= 32'hFFFFFFFF;
             checksum_sum        <= 20'd0;
+            checksum_word       <= 16'd0;
             checksum_step       <= 4'd0;
             payload_length_held <= 16'd0;
             last_index          <= 16'd0;
@@ -148,32 +150,39 @@ module mac_tx (
                         state         <= CHECKSUM;
                         checksum_step <= 4'd0;
                         checksum_sum  <= 20'h0C511;   // fixed words 0x4500, 0x4000, 0x4011
+                        checksum_word <= 16'd0;
                     end
                 end
 
                 // IPv4 header checksum over the variable words
                 CHECKSUM: begin
-                    checksum_step  <= checksum_step + 1'b1;
+                    checksum_step   <= checksum_step + 1'b1;
                     header[207:192] <= payload_length_held + 16'd28;
                     header[31:16]   <= payload_length_held + 16'd8;
-                    last_index     <= payload_length_held - 1'b1;
-                    padded         <= payload_length_held < MIN_PAYLOAD;
-                    last_pad       <= MIN_PAYLOAD[4:0] - payload_length_held[4:0] - 1'b1;
+                    last_index      <= payload_length_held - 1'b1;
+                    padded          <= payload_length_held < MIN_PAYLOAD;
+                    last_pad        <= MIN_PAYLOAD[4:0] - payload_length_held[4:0] - 1'b1;
+
+                    // Each word is registered a step before it is added, and
+                    // two folds take the carries back into the low 16 bits
                     case (checksum_step)
-                        4'd0: checksum_sum <= checksum_sum + {4'd0, header_identification};
-                        4'd1: checksum_sum <= checksum_sum + {4'd0, header_ip_length};
-                        4'd2: checksum_sum <= checksum_sum + {4'd0, header_source_ip[31:16]};
-                        4'd3: checksum_sum <= checksum_sum + {4'd0, header_source_ip[15:0]};
-                        4'd4: checksum_sum <= checksum_sum + {4'd0, header_dest_ip[31:16]};
-                        4'd5: checksum_sum <= checksum_sum + {4'd0, header_dest_ip[15:0]};
-                        4'd6: checksum_sum <= {4'd0, checksum_sum[15:0]} + {16'd0, checksum_sum[19:16]};
-                        4'd7: checksum_sum <= {4'd0, checksum_sum[15:0]} + {16'd0, checksum_sum[19:16]};
-                        default: begin
-                            header[143:128] <= ~checksum_sum[15:0];
-                            state           <= PREAMBLE;
-                            count           <= 6'd0;
-                        end
+                        4'd0:    checksum_word <= header_identification;
+                        4'd1:    checksum_word <= header_ip_length;
+                        4'd2:    checksum_word <= header_source_ip[31:16];
+                        4'd3:    checksum_word <= header_source_ip[15:0];
+                        4'd4:    checksum_word <= header_dest_ip[31:16];
+                        4'd5:    checksum_word <= header_dest_ip[15:0];
+                        default: checksum_word <= 16'd0;
                     endcase
+                    if (checksum_step == 4'd7 || checksum_step == 4'd8)
+                        checksum_sum <= {4'd0, checksum_sum[15:0]} + {16'd0, checksum_sum[19:16]};
+                    else
+                        checksum_sum <= checksum_sum + {4'd0, checksum_word};
+                    if (checksum_step == 4'd9) begin
+                        header[143:128] <= ~checksum_sum[15:0];
+                        state           <= PREAMBLE;
+                        count           <= 6'd0;
+                    end
                 end
 
                 PREAMBLE: begin
