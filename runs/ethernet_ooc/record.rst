@@ -16,14 +16,14 @@ control pins get pads on the balls of port B from the board constraints, so
 that the DDR cells pack into their I/O logic as in the whole design. The
 targets are a third above the running clocks: 166.7 MHz on ``rgmii_rxc``,
 ``clk`` and ``clk_shifted``, and 100 MHz on ``check_clk``. It was made on
-the RTL of commit 869de0b (before) and of commit bfa8825 (after), one or two
-seeds at a time.
+the RTL of commit 869de0b (before) and of commit a7471e3 (after), two seeds
+at a time.
 
 In run 5, eth_b_rxc missed 125 MHz on seed 3 at 121.83 MHz, on a
 command-parser path::
 
   port_b.receiver.rx_data[3] -> command_parser offset decode and byte
-  compare (seven LUTs) -> command_parser.compare_ok, 2.12 ns logic,
+  compare (eight LUTs) -> command_parser.compare_ok, 2.12 ns logic,
   6.08 ns routing
 
 2. Cause
@@ -57,8 +57,9 @@ decode. The FCS residue is compared a cycle after the last byte, and the
 CRC update is written as balanced parity trees.
 
 The transmitter loads the 42 header bytes into a shift register at the start
-and writes the lengths and the checksum into it while the checksum is summed,
-one addition per step. It takes each payload byte a cycle before sending it,
+and writes the lengths and the checksum into it while the checksum is summed.
+Each checksum word is registered a step before it is added, one word per
+step, so the checksum state takes 10 cycles instead of 7. It takes each payload byte a cycle before sending it,
 so the framer's and the reply's byte muxes have a cycle of their own. The
 framer shifts its 16 header bytes out the same way and registers the FIFO's
 reset state and half-row level.
@@ -67,35 +68,41 @@ reset state and half-row level.
 =========
 
 The figures of ``check_ooc.py`` are listed below (MHz). The synthesis of the
-unit went from 1,644 to 1,793 LUTs (budget 2,500) and from 1,612 to 1,976
+unit went from 1,644 to 1,683 LUTs (budget 2,500) and from 1,612 to 1,992
 flip-flops, with 2 EBR (budget 4).
 
 =========  ======  ======  ======  ======  ======  ======
 Clock      Target  RTL     Seed 1  Seed 2  Seed 3  Seed 4
 =========  ======  ======  ======  ======  ======  ======
 rgmii_rxc  166.7   before  169.84  163.72  165.26  160.46
-rgmii_rxc  166.7   after   177.56  191.86  179.95  188.75
+rgmii_rxc  166.7   after   184.60  185.22  174.95  203.92
 clk        166.7   before  124.42  116.05  126.23  116.97
-clk        166.7   after   161.60  155.76  165.37  160.41
+clk        166.7   after   161.19  161.08  162.15  155.23
 check_clk  100.0   before  167.98  145.39  163.77  160.72
-check_clk  100.0   after   171.09  200.96  187.09  186.74
+check_clk  100.0   after   178.60  181.29  180.67  182.62
 =========  ======  ======  ======  ======  ======  ======
 
 The receive clock now meets its target on every seed. ``clk`` misses by
-0.05 to 0.42 ns on every seed, and each of the four critical paths lies inside
-``async_fifo``, the framer's input FIFO::
+0.17 to 0.44 ns on every seed, and each of the four critical paths starts
+inside ``async_fifo``, the framer's input FIFO::
 
-  seeds 1, 3, 4: framer.input_fifo.memory (DP16KD, clock to output
-  5.05 ns) -> 1.00 to 1.19 ns routing -> input_fifo.out_word
-  seed 2: input_fifo.rd_hold_count -> read-side reset decode -> advance
-  -> input_fifo.out_word enable, 1.50 ns logic, 4.92 ns routing
+  seeds 1, 3: framer.input_fifo.memory (DP16KD, clock to output 5.05 ns)
+  -> 1.16 and 1.12 ns routing -> input_fifo.out_word
+  seed 2: input_fifo.rd_hold_count -> read-side reset decode (rd_empty)
+  -> framer vector word -> transmitter.payload_held, 1.50 ns logic,
+  4.71 ns routing
+  seed 4: input_fifo.rd_hold_count -> read-side reset decode -> advance
+  -> input_fifo.out_word enable, 1.50 ns logic, 4.94 ns routing
 
 The block RAM is read without its output register, whose clock to output
 leaves under 1 ns of the 6.0 ns period for routing and setup. Closing ``clk``
 out of context needs the output register of the DP16KD, with one more cycle
 of read latency in the FIFO's fetch stages, and a registered read-side reset
 state. Both are changes to ``async_fifo``, which serves every crossing FIFO of
-the design. At 125 MHz these paths have about 1.8 ns of slack.
+the design. At 125 MHz these paths have about 1.6 ns of slack. A scratch run
+of seeds 1 and 2, with the read-side reset state registered in a copy of
+``async_fifo`` that is not kept, reached 164.69 and 167.00 MHz on ``clk``,
+with the block RAM read as the only critical path left.
 
 5. Checks
 =========
@@ -103,19 +110,19 @@ the design. At 125 MHz these paths have about 1.8 ns of slack.
 The RGMII pad check (``check_rgmii_io.py``) passed on the synthesized port:
 each of the five receive pins feeds only its IDDRX1F, and each of the six
 transmit pins (data, control and clock) is driven only by its ODDRX1F. On
-the packed whole design of commit bfa8825 (``make pack``) it passed on the
+the packed whole design of commit a7471e3 (``make pack``) it passed on the
 22 pins of both ports, and on the routed netlist of run 5, seed 1, it also
 found each I/O logic cell on the site of its pad. It flags the four faulty
 pins of ``tests/cases/rgmii_io_faults.v`` in every run. The MDC, MDIO and
 PHY reset pins belong to the management logic and are not checked here.
 
-On commit bfa8825 the Ethernet unit bench passed 17 tests with both Icarus
+On commit a7471e3 the Ethernet unit bench passed 17 tests with both Icarus
 and Verilator, and ``sim/top/run.sh ci`` ended with 873 passed, 0 failed. With the command length limit moved from 58 to 57 bytes, the bench
 failed ``command_length_limits``, and with the PHY error ignored it failed
 ``phy_error_byte``.
 
-``make synth`` of the whole design on commit bfa8825 gave 36,739 LUT4,
-46,288 flip-flops and 132 DP16KD, and ``make lint`` and ``make pack`` passed.
+``make synth`` of the whole design on commit a7471e3 gave 36,539 LUT4,
+46,320 flip-flops and 132 DP16KD, and ``make lint`` and ``make pack`` passed.
 
 6. Not Checked
 ==============
@@ -124,7 +131,7 @@ Hold is not judged out of context. nextpnr routes the clocks on fabric there
 (global routing of an out-of-context design ended in a router assertion),
 so the skew it would judge is not that of the device. The whole design
 checks hold on global clocks. The receive clock enters as a port, not
-through its PCLK pad. The RTL of commit bfa8825 has not been placed and
+through its PCLK pad. The RTL of commit a7471e3 has not been placed and
 routed in the whole design.
 The other stages of ``make test`` (the other unit benches, the model and the
 planted-fault run) were not run on this RTL.

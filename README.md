@@ -74,7 +74,7 @@ difference from 6dde519 is the asynchronous FIFO's registered reset state
 | Pinout | 106 ports on 116 balls, banks, pairs, PLL and PCLK inputs checked against the package database | `scripts/check_pins.py`, first commit |
 | Bit-exact model | 1280x800 pairs of pan, shear and random motion: invalid 0.24-1.03%, checked 65.7-93.8% | `make -C model full`, specification 5.4 |
 | Protocol models | frame-store hand-over 21.4 million states, checker ring 15,224 states, no error; each design rule turned off is caught | `make model` |
-| Unit testbenches | camera 24/0, search engine 22,426/0 (full rows), search path 18/0, checker 1,627,284/0 (12 lines) and 2,049,609/0 (800 lines), frame store 22/0, common cells 31 runs/0, system 4 benches/0, Ethernet port 17/0 (commit bfa8825), model 28/0 | `make test` stages |
+| Unit testbenches | camera 24/0, search engine 22,426/0 (full rows), search path 18/0, checker 1,627,284/0 (12 lines) and 2,049,609/0 (800 lines), frame store 22/0, common cells 31 runs/0, system 4 benches/0, Ethernet port 17/0 (commit a7471e3), model 28/0 | `make test` stages |
 | Top-level bench, CI mode (16-line frames, faults, resets, both ports) | 873 passed, 0 failed | `sim/top/run.sh ci` in a `.ci/run` rehearsal on a clean clone of 6dde519: 17 stages passed, 789 s |
 | Top-level bench, long mode (all link faults) | 1,660 passed, 0 failed | `sim/top/run.sh long`, commit 8b1a984 RTL |
 | Four-state run (Icarus), no unknown control output after reset | 7 passed, 0 failed | `sim/top/run.sh icarus`, commit 6fa20fb RTL |
@@ -83,7 +83,7 @@ difference from 6dde519 is the asynchronous FIFO's registered reset state
 | Packing | every port on its ball and I/O type, 14 of 14 FREQUENCY statements applied | `make pack` |
 | Engine alone | 4,927 LUTs, 125.8-139.7 MHz against 120 MHz (four seeds) | `flow/ooc/search_engine` |
 | Checker alone | 1,793 LUTs, 20 EBR, 124.2-132.1 MHz against 100 MHz | `flow/ooc/checker` |
-| Ethernet port alone | 1,793 LUTs, 2 EBR; rgmii_rxc 177.6-191.9 MHz against 166.7 MHz met; clk 155.8-165.4 MHz against 166.7 MHz missed; check_clk 171.1-201.0 MHz against 100 MHz (four seeds); RGMII pins on their IDDRX1F and ODDRX1F cells only | `flow/ooc/ethernet_port`, commit bfa8825, `runs/ethernet_ooc` |
+| Ethernet port alone | 1,683 LUTs, 2 EBR; rgmii_rxc 175.0-203.9 MHz against 166.7 MHz met; clk 155.2-162.2 MHz against 166.7 MHz missed; check_clk 178.6-182.6 MHz against 100 MHz (four seeds); RGMII pins on their IDDRX1F and ODDRX1F cells only | `flow/ooc/ethernet_port`, commit a7471e3, `runs/ethernet_ooc` |
 | Whole design, seed 1 | clk_search 105.9, clk_check 103.1, eth_a_rxc 125.45, eth_b_rxc 129.4, word clocks 136.1 and 129.6 MHz all met; clk_sys 98.9 MHz against 125 MHz missed; hold met on every clock (worst +0.228 ns) | run 5 |
 | Bitstream | the routed seed 1 packs with ecppack | run 5 |
 
@@ -126,9 +126,10 @@ items of section 4.
 8. **Out-of-context guideline (a third above the clock):** the frame store
    reaches 144.9 MHz on clk_sys against 166 MHz; the search path 122.7-125.7
    MHz against 120 MHz, with 0.2-0.4 ns to spare. The Ethernet port's clk
-   reaches 155.8-165.4 MHz against 166.7 MHz, on paths inside the framer's
-   async_fifo: the block RAM read without its output register (5.05 ns clock
-   to output) and the read-side reset decode (`runs/ethernet_ooc`).
+   reaches 155.2-162.2 MHz against 166.7 MHz, on paths that start inside the
+   framer's async_fifo: the block RAM read without its output register
+   (5.05 ns clock to output) and the read-side reset decode
+   (`runs/ethernet_ooc`).
 9. **Frames cut by a search-domain reset:** the last six rows sent may hold
    invalid vectors where their windows reached past the cut (specification
    12.2); the top-level bench compares only their headers.
