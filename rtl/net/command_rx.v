@@ -77,11 +77,13 @@ module command_rx #(
     wire delimiter = byte_valid && !seen_delimiter && byte_delimiter;
 
     // Expected bytes at fixed offsets
+    //
     // The offset decode and the byte compare take a register stage each, so
     // a mismatch clears match three cycles after its byte. The last checked
     // byte (46) has settled long before the shortest command ends (58), and
     // the delimiter flushes whatever is still in flight.
-    // Written as a select chain rather than a case, because yosys turns a
+    //
+    // The decode is a select chain rather than a case, because yosys turns a
     // case of constants into a ROM and moves the offset register behind it,
     // which puts the offset increment in front of the decode.
     wire        table_address  = offset == 6'd0  || offset == 6'd1  || offset == 6'd2  || offset == 6'd3  ||
