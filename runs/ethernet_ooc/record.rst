@@ -117,7 +117,8 @@ pins of ``tests/cases/rgmii_io_faults.v`` in every run. The MDC, MDIO and
 PHY reset pins belong to the management logic and are not checked here.
 
 On commit a7471e3 the Ethernet unit bench passed 17 tests with both Icarus
-and Verilator, and ``sim/top/run.sh ci`` ended with 873 passed, 0 failed. With the command length limit moved from 58 to 57 bytes, the bench
+and Verilator, ``sim/top/run.sh ci`` ended with 873 passed, 0 failed, and
+the four-state run (``sim/top/run.sh icarus``) with 7 passed, 0 failed. With the command length limit moved from 58 to 57 bytes, the bench
 failed ``command_length_limits``, and with the PHY error ignored it failed
 ``phy_error_byte``.
 
