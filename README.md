@@ -74,7 +74,7 @@ difference from 6dde519 is the asynchronous FIFO's registered reset state
 | Pinout | 106 ports on 116 balls, banks, pairs, PLL and PCLK inputs checked against the package database | `scripts/check_pins.py`, first commit |
 | Bit-exact model | 1280x800 pairs of pan, shear and random motion: invalid 0.24-1.03%, checked 65.7-93.8% | `make -C model full`, specification 5.4 |
 | Protocol models | frame-store hand-over 21.4 million states, checker ring 15,224 states, no error; each design rule turned off is caught | `make model` |
-| Unit testbenches | camera 24/0, search engine 22,426/0 (full rows), search path 18/0, checker 1,627,284/0 (12 lines) and 2,049,609/0 (800 lines), frame store 22/0, common cells 31 runs/0, system 4 benches/0, Ethernet port 14/0, model 28/0 | `make test` stages |
+| Unit testbenches | camera 24/0, search engine 22,426/0 (full rows), search path 18/0, checker 1,627,284/0 (12 lines) and 2,049,609/0 (800 lines), frame store 22/0, common cells 31 runs/0, system 4 benches/0, Ethernet port 17/0 (commit a7471e3), model 28/0 | `make test` stages |
 | Top-level bench, CI mode (16-line frames, faults, resets, both ports) | 873 passed, 0 failed | `sim/top/run.sh ci` in a `.ci/run` rehearsal on a clean clone of 6dde519: 17 stages passed, 789 s |
 | Top-level bench, long mode (all link faults) | 1,660 passed, 0 failed | `sim/top/run.sh long`, commit 8b1a984 RTL |
 | Four-state run (Icarus), no unknown control output after reset | 7 passed, 0 failed | `sim/top/run.sh icarus`, commit 6fa20fb RTL |
@@ -85,6 +85,7 @@ difference from 6dde519 is the asynchronous FIFO's registered reset state
 | Checker alone | 1,793 LUTs, 20 EBR, 124.2-132.1 MHz against 100 MHz | `flow/ooc/checker` |
 | Frame store alone | 2,425 LUT cells, 4 EBR placed; sys_clk 135.8-144.5 MHz against 166 MHz missed, search_clk 134.7-139.8 MHz against 120 MHz met (four seeds) | `flow/ooc/store`, commit dc01051 RTL, record SDRAM Pin Registers in IOLOGIC |
 | SDRAM pin registers | 118 of 120 in IOLOGIC, A[12:11] tied low; the check fails on a netlist without the attribute | `make pack`, commits 301e4dc and e0c81bd |
+| Ethernet port alone | 1,683 LUTs, 2 EBR; rgmii_rxc 175.0-203.9 MHz against 166.7 MHz met; clk 155.2-162.2 MHz against 166.7 MHz missed; check_clk 178.6-182.6 MHz against 100 MHz (four seeds); RGMII pins on their IDDRX1F and ODDRX1F cells only | `flow/ooc/ethernet_port`, commit a7471e3, `runs/ethernet_ooc` |
 | Whole design, seed 1 | clk_search 105.9, clk_check 103.1, eth_a_rxc 125.45, eth_b_rxc 129.4, word clocks 136.1 and 129.6 MHz all met; clk_sys 98.9 MHz against 125 MHz missed; hold met on every clock (worst +0.228 ns) | run 5 |
 | Bitstream | the routed seed 1 packs with ecppack | run 5 |
 
@@ -133,6 +134,12 @@ items of section 4.
    149.1-162.5 MHz, three of them then limited by the FIFO's block RAM read
    into a fabric register (5.05 ns clock to output). The search path
    reaches 122.7-125.7 MHz against 120 MHz, with 0.2-0.4 ns to spare.
+   reaches 144.9 MHz on clk_sys against 166 MHz; the search path 122.7-125.7
+   MHz against 120 MHz, with 0.2-0.4 ns to spare. The Ethernet port's clk
+   reaches 155.2-162.2 MHz against 166.7 MHz, on paths that start inside the
+   framer's async_fifo: the block RAM read without its output register
+   (5.05 ns clock to output) and the read-side reset decode
+   (`runs/ethernet_ooc`).
 9. **Frames cut by a search-domain reset:** the last six rows sent may hold
    invalid vectors where their windows reached past the cut (specification
    12.2); the top-level bench compares only their headers.
