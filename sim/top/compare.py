@@ -26,7 +26,9 @@ WIDTH = 1280
 ROW_BYTES = 16 + 1280
 
 # Faults of each scenario, as the testbench sets them: a CRC error, a clock
-# stop, then soft resets of the search, check and camera domains mid-frame.
+# stop, then soft resets of the search, check and camera domains mid-frame,
+# and a sys reset after the last compared period (its frames are compared in
+# an epoch of their own).
 # A CRC error is known only at the end of its line, whose pixels have reached
 # the census by then, so padding starts at the next line (specification,
 # section 2.3); the other errors are seen at a line start.
@@ -45,11 +47,29 @@ SCENARIOS["long"] = {
     "b": {**SCENARIOS["ci"]["b"], 17: ("missed", 0), 21: ("missed", 0), 24: ("clock_blank", 0)},
 }
 
+# It then resets the search domain in the frame tail, camera B and the check
+# domain in the vertical blanking. A reset in the blanking cuts no frame and
+# only sets RECOVERING.
+SCENARIOS["long"]["a"].update({25: ("search_reset", 0), 27: ("reset_blank", 0)})
+SCENARIOS["long"]["b"].update({25: ("search_reset", 0), 26: ("reset_blank", 0), 27: ("reset_blank", 0)})
+
 # The release run has no faults: only the first frame is UNPAIRED.
 SCENARIOS["full"] = {"a": {}, "b": {}}
 
-# Vector deadline after a camera's last line
+# Full-size frames closed early (sim/top/latency_cases.vh): a CRC error on
+# the last line and a line timeout over it, a clock loss 20 us after a clean
+# last line and a dropped frame, and a clock loss inside the last line.
+SCENARIOS["full_close"] = {"a": {2: ("crc", 799)}, "b": {2: ("error", 799)}}
+SCENARIOS["full_loss"] = {"a": {2: ("clock_blank", 0)}, "b": {}}
+SCENARIOS["full_cut"] = {"a": {2: ("clock_lost", 799)}, "b": {}}
+
+# Vector deadline after a camera's last line, and the specification's own
+# bounds (section 8): 444.3 us for a frame closed at its last line, 0.56 ms
+# for a frame closed early, counted from when its last line was due
 LATENCY_LIMIT_MS = 2.0
+LATENCY_BOUND_US = {"good": 444.3, "crc": 444.3, "clock_blank": 444.3, "error": 560.0, "clock_lost": 560.0}
+WORD_NS = 25.0
+LINE_WORDS = 1600
 
 
 class Result:
@@ -121,16 +141,76 @@ def read_timed(path):
     return flow
 
 
-def read_received(path):
-    return [payload for _, payload in read_timed(path)]
+def read_store(path, height):
+    """Previous frame that the store returned for each frame, where whole.
+
+    Returns the frames whose every line came back exactly once, the lines
+    from line 0 up to the first gap of each frame, and the count of lines
+    that came back for each frame.
+    """
+    lines = {}
+    repeated = set()
+    with open(path) as handle:
+        for text in handle:
+            fields = text.split()
+            if len(fields) != 3 or len(fields[2]) != 3 * WIDTH:
+                raise ValueError("%s: unparsed line %r" % (path, text[:60]))
+            number, line = int(fields[0]), int(fields[1])
+            pixels = [int(fields[2][3 * i:3 * i + 3], 16) for i in range(WIDTH)]
+            if line in lines.setdefault(number, {}):
+                repeated.add(number)
+            lines[number][line] = pixels
+    whole = {}
+    partial = {}
+    for number, table in lines.items():
+        if number in repeated:
+            continue
+        if sorted(table) == list(range(height)):
+            whole[number] = [pixel for line in range(height) for pixel in table[line]]
+        count = 0
+        while count in table:
+            count += 1
+        partial[number] = [pixel for line in range(count) for pixel in table[line]]
+    return whole, partial, {number: len(table) for number, table in lines.items()}
 
 
-def sent_frames(log, name):
-    """Luma index of the frame that camera NAME sent in each sync period."""
+def sent_frames(log, name, first=0):
+    """Luma index and tag of the frame that camera NAME sent in each sync
+    period, numbered from the pin period FIRST + 1."""
     sent = {}
-    for match in re.finditer(r"^@@CAM %s .* FRAME period=(\d+) luma=(\d+)" % name.upper(), log, re.M):
-        sent[int(match.group(1))] = int(match.group(2))
-    return sent
+    tags = {}
+    pattern = r"^@@CAM %s .* FRAME period=(\d+) luma=(\d+) tag=(\d+)" % name.upper()
+    for match in re.finditer(pattern, log, re.M):
+        number = int(match.group(1)) - first
+        if number >= 1:
+            sent[number] = int(match.group(2))
+            tags[number] = int(match.group(3))
+    return sent, tags
+
+
+def restart_faults(tags, periods):
+    """Frames after a sys reset: the heads kept their tags while the count
+    restarted, so the offset is learned from two successive frame starts
+    with the same difference (specification, sections 11.4 and 12.4). The
+    checker drops MISSED records up to its first frame start after the
+    reset (section 12.3), so the periods before it send no datagram."""
+    faults = {}
+    offset = 0
+    recorded = None
+    started = False
+    for number in range(1, periods + 1):
+        difference = (tags[number] - number) % 16 if number in tags else None
+        if difference is not None and difference == offset:
+            recorded = None
+        elif difference is not None and recorded == (number - 1, difference):
+            offset = difference
+            recorded = None
+        else:
+            recorded = (number, difference) if difference is not None else None
+            faults[number] = ("missed", 0) if started else ("none", 0)
+            continue
+        started = True
+    return faults
 
 
 def missed_datagram(number, status):
@@ -156,8 +236,11 @@ def expected_frames(faults, periods, height, frames, sent):
         kind, pad = faults.get(number, ("good", height))
         if kind == "crc":
             kind, pad = "error", pad + 1
-        if number not in sent:
+        if number not in sent and kind != "none":
             kind = "missed"
+        if kind == "none":
+            outcomes[number] = (0, 0, 0, None, None, kind, 0xFF)
+            continue
         if kind == "missed":
             outcomes[number] = (0, MISSED | RECOVERING, 0, None, None, kind, 0xFF)
             clean_count = 0
@@ -167,7 +250,7 @@ def expected_frames(faults, periods, height, frames, sent):
         flags = RECOVERING if recovering else 0
         if previous_number != number - 1 or not previous_clean:
             flags |= UNPAIRED
-        if kind == "clock_blank":
+        if kind in ("clock_blank", "reset_blank"):
             pad = height
         status = flags
         mask = 0xFF
@@ -188,7 +271,7 @@ def expected_frames(faults, periods, height, frames, sent):
         # a search reset cuts the frame's store writes, so its bank is unknown
         store[number & 1] = None if kind == "search_reset" else current
         previous_number = number
-        if kind == "clock_blank":
+        if kind in ("clock_blank", "reset_blank"):
             previous_clean = True
             clean_count = 0
             recovering = True
@@ -208,10 +291,47 @@ def expected_frames(faults, periods, height, frames, sent):
 
 
 def compare_camera(result, name, case, faults, periods, workdir, log):
+    """Every frame of camera NAME, in the epochs that sys resets divide."""
     height, frames = read_sequence(os.path.join(case, "camera_%s.seq" % name))
-    received = read_received(os.path.join(case, "received_%s.txt" % name))
-    if not result.check(len(received) > 0, "camera %s datagrams received" % name):
-        return
+    timed = read_timed(os.path.join(case, "received_%s.txt" % name))
+    store = read_store(os.path.join(case, "previous_%s.txt" % name), height)
+    resets = [(float(time), int(number)) for time, number in
+              re.findall(r"^@@SYSRESET ([0-9.]+) ns period=(\d+)", log, re.M)]
+    if not resets:
+        sent, _ = sent_frames(log, name)
+        return compare_epoch(result, name, "", [payload for _, payload in timed], faults, periods,
+                             height, frames, sent, store, workdir)
+
+    # Before the sys reset: the scenario's frames, and the frame it cut
+    # sends no end datagram
+    reset_ns, reset_period = resets[0]
+    received = [payload for time, payload in timed if time < reset_ns]
+    sent, _ = sent_frames(log, name)
+    outcomes = compare_epoch(result, name, "", received, faults, periods, height, frames, sent,
+                             store, workdir)
+    cut = [payload for payload in received
+           if struct.unpack_from(">H", payload, 4)[0] == reset_period and payload[3] == 2]
+    result.check(not cut, "camera %s frame %d cut by the sys reset sends no end datagram" % (name, reset_period))
+
+    # After it: frame numbers restart with the count
+    match = re.search(r"^@@EPOCH periods=(\d+)", log, re.M)
+    if not result.check(match is not None, "camera %s periods after the sys reset" % name, "no @@EPOCH line"):
+        return outcomes
+    after = int(match.group(1))
+    received = [payload for time, payload in timed if time >= reset_ns]
+    sent, tags = sent_frames(log, name, reset_period)
+    restart = restart_faults(tags, after)
+    later = [{number - 65536: value for number, value in table.items() if number >= 65536} for table in store]
+    compare_epoch(result, name, "after the sys reset ", received, restart, after, height, frames, sent,
+                  later, workdir)
+    return outcomes
+
+
+def compare_epoch(result, name, epoch, received, faults, periods, height, frames, sent, store, workdir):
+    store_returned, store_partial, store_lines = store
+    outcomes = expected_frames(faults, periods, height, frames, sent)
+    if not result.check(len(received) > 0, "camera %s %sdatagrams received" % (name, epoch)):
+        return outcomes
 
     by_frame = {}
     order = []
@@ -220,27 +340,49 @@ def compare_camera(result, name, case, faults, periods, workdir, log):
         by_frame.setdefault(number, []).append(payload)
         if not order or order[-1] != number:
             order.append(number)
-    result.check(order == sorted(set(order)), "camera %s frames in order" % name, str(order))
+    result.check(order == sorted(set(order)), "camera %s %sframes in order" % (name, epoch), str(order))
 
-    outcomes = expected_frames(faults, periods, height, frames, sent_frames(log, name))
     unchecked = 0
     for number in range(1, periods + 1):
         flags, status, pad, previous, current, kind, mask = outcomes[number]
-        label = "camera %s frame %d" % (name, number)
+        label = "camera %s %sframe %d" % (name, epoch, number)
         got = by_frame.get(number, [])
+        if kind == "none":
+            result.check(not got, label + " sends no datagram", "%d datagrams" % len(got))
+            continue
         if kind == "missed":
             wanted = missed_datagram(number, status)
             result.check(len(got) == 1 and got[0][:13] + got[0][14:] == wanted[:13] + wanted[14:],
                          label + " MISSED datagram",
                          " ".join(payload[:20].hex() for payload in got) + ", expected " + wanted.hex())
             continue
-        # An UNPAIRED frame's vectors depend on what the store held, which
-        # the specification leaves open, so only its headers are compared.
-        vectors_known = previous is not None and not flags & UNPAIRED
+        # The model takes the frame that the store returned. Where the store
+        # held the predecessor, that frame must be the one expected.
+        returned = store_returned.get(number)
+        partial = store_partial.get(number, [])
+        if previous is not None and not flags & UNPAIRED:
+            lines = [y for y in range(height) if (returned is not None or y < len(partial) // WIDTH)
+                     and (returned or partial)[y * WIDTH:(y + 1) * WIDTH] != previous[y * WIDTH:(y + 1) * WIDTH]]
+            result.check(not lines, label + " store returned its predecessor",
+                         "%d lines differ, first %s" % (len(lines), lines[:1]))
+
+        # A frame cut by a search reset reads back only the lines before the
+        # cut. Row y depends on previous lines up to y + 12 (the search
+        # window, the backward search at its endpoints and the fill), so the
+        # rows below the lines returned less 12 are still compared.
+        vectors_known = returned is not None
+        known_rows = height
+        if not vectors_known and kind == "search_reset" and partial:
+            known_rows = len(partial) // WIDTH - 12
+            vectors_known = known_rows > 0
+            returned = partial + [0] * (len(current) - len(partial))
+            print("%s: the store returned %d of %d lines before the cut, rows below %d compared"
+                  % (label, len(partial) // WIDTH, height, max(known_rows, 0)))
         if not vectors_known:
             unchecked += 1
-        if previous is None:
-            previous = [0] * len(current)
+            print("%s: the store returned %d of %d lines, vectors not compared"
+                  % (label, store_lines.get(number, 0), height))
+        previous = returned if vectors_known else [0] * len(current)
         expected = model_datagrams(workdir, height, previous, current, number, flags, status, pad)
 
         # A frame cut by a reset: rows below rows sent, then its end datagram
@@ -268,14 +410,24 @@ def compare_camera(result, name, case, faults, periods, workdir, log):
 
         # After a search-domain reset the checker finishes the rows it holds
         # with the rows not delivered taken as outside the image, so the last
-        # six rows sent may differ from the whole frame's result
-        # (specification, section 12.2); only their headers are compared.
+        # six rows sent may hold invalid vectors where the whole frame has
+        # checked ones (specification, section 12.2). There a checked vector
+        # must equal the whole frame's, and the rest is left open.
         exact_rows = rows_sent - 6 if kind == "search_reset" else height
+        open_words = 0
 
         for index, (seen, wanted) in enumerate(zip(got, expected)):
             seen = seen[:12] + bytes([seen[12] & mask]) + b"\0" + seen[14:]
             wanted = wanted[:12] + bytes([wanted[12] & mask]) + b"\0" + wanted[14:]
-            if not vectors_known or index // 2 >= exact_rows:
+            if vectors_known and index // 2 >= exact_rows:
+                cut, whole = bytearray(seen), bytearray(wanted)
+                for offset in range(16, len(seen), 2):
+                    word = struct.unpack_from(">H", seen, offset)[0]
+                    if (word >> 9) & 3 != 1 and seen[offset:offset + 2] != wanted[offset:offset + 2]:
+                        cut[offset:offset + 2] = whole[offset:offset + 2] = b"\0\0"
+                        open_words += 1
+                seen, wanted = bytes(cut), bytes(whole)
+            if not vectors_known or index // 2 >= known_rows:
                 seen, wanted = seen[:16], wanted[:16]
             if seen != wanted:
                 detail = "datagram %d: header %s, expected %s" % (
@@ -288,15 +440,32 @@ def compare_camera(result, name, case, faults, periods, workdir, log):
                 result.check(False, label, detail)
             else:
                 result.check(True, label)
-    print("camera %s: %d frames compared in header only (UNPAIRED, or store cut by a reset)" % (name, unchecked))
+        if kind == "search_reset" and vectors_known:
+            print("%s: %d filled or invalid vectors of the last six rows differ from the whole frame"
+                  % (label, open_words))
+    print("camera %s %s: %d frames compared in header only (store read-back incomplete)" % (name, epoch, unchecked))
+    return outcomes
 
 
-def check_latency(result, name, case, periods, log):
-    """Last row datagram of each frame against the camera's last line."""
+def check_latency(result, name, case, periods, log, outcomes):
+    """Last row and end datagram of each frame against the camera's last line.
+
+    The last line ends where the head logs FRAME_END, or, for a frame whose
+    clock stopped before it, where the stopped line would have ended.
+    """
     ends = {}
     pattern = r"^@@CAM %s ([0-9.]+) ns FRAME_END period=(\d+)" % name.upper()
     for match in re.finditer(pattern, log, re.M):
         ends[int(match.group(2))] = float(match.group(1))
+    height = read_sequence(os.path.join(case, "camera_%s.seq" % name))[0]
+    pattern = r"^@@CAM %s ([0-9.]+) ns CLOCK_STOP period=(\d+) word=(\d+)" % name.upper()
+    for match in re.finditer(pattern, log, re.M):
+        number, word = int(match.group(2)), int(match.group(3))
+        if word < height * LINE_WORDS:
+            ends[number] = float(match.group(1)) + (height * LINE_WORDS - word) * WORD_NS
+    syncs = {}
+    for match in re.finditer(r"^@@SYNC ([0-9.]+) ns period=(\d+)", log, re.M):
+        syncs[int(match.group(2))] = float(match.group(1))
     last_row = {}
     last_end = {}
     for time, payload in read_timed(os.path.join(case, "received_%s.txt" % name)):
@@ -305,17 +474,26 @@ def check_latency(result, name, case, periods, log):
         table[number] = max(table.get(number, 0), time)
     for number in range(1, periods + 1):
         label = "latency camera %s frame %d" % (name, number)
+        kind = outcomes[number][5]
+        if kind == "missed":
+            if result.check(number in last_end and number + 1 in syncs, label + " MISSED datagram"):
+                print("%s: MISSED datagram %.1f us after the step that ended its period"
+                      % (label, (last_end[number] - syncs[number + 1]) / 1.0e3))
+            continue
         if not result.check(number in ends and number in last_row and number in last_end, label,
                             "no FRAME_END, row or end datagram"):
             continue
         row_us = (last_row[number] - ends[number]) / 1.0e3
         end_us = (last_end[number] - ends[number]) / 1.0e3
-        print("%s: last row %.1f us, end of frame %.1f us after the last line (limit %.0f us)"
-              % (label, row_us, end_us, LATENCY_LIMIT_MS * 1.0e3))
+        bound = LATENCY_BOUND_US[kind]
+        print("%s (%s): last row %.1f us, end of frame %.1f us after the last line (bound %.1f us, limit %.0f us)"
+              % (label, kind, row_us, end_us, bound, LATENCY_LIMIT_MS * 1.0e3))
         result.check(0.0 < row_us <= LATENCY_LIMIT_MS * 1.0e3, label, "last row %.1f us" % row_us)
+        result.check(0.0 < end_us <= bound, label + " within the specification's bound",
+                     "end of frame %.1f us, bound %.1f us" % (end_us, bound))
 
 
-def check_release(result, case, periods, log):
+def check_release(result, case, periods, log, outcomes):
     """Release run: RTL assertions, row times and the vector deadline."""
     assertions = [line for line in log.splitlines() if line.startswith("ERROR")]
     result.check(not assertions, "RTL assertions in the log",
@@ -325,7 +503,7 @@ def check_release(result, case, periods, log):
         print(line)
     result.check(len(row_times) == 2, "row times of both cameras", "%d lines" % len(row_times))
     for name in ("a", "b"):
-        check_latency(result, name, case, periods, log)
+        check_latency(result, name, case, periods, log, outcomes[name])
 
 
 def main():
@@ -356,12 +534,14 @@ def main():
         if not options.log_only:
             if options.case is None or options.frames is None:
                 raise ValueError("--case and --frames are needed")
+            outcomes = {}
             with tempfile.TemporaryDirectory() as workdir:
                 faults = SCENARIOS[options.scenario]
                 for name in ("a", "b"):
-                    compare_camera(result, name, options.case, faults[name], options.frames, workdir, log)
-            if options.scenario == "full":
-                check_release(result, options.case, options.frames, log)
+                    outcomes[name] = compare_camera(result, name, options.case, faults[name],
+                                                    options.frames, workdir, log)
+            if options.scenario.startswith("full"):
+                check_release(result, options.case, options.frames, log, outcomes)
     except (OSError, ValueError, KeyError, subprocess.CalledProcessError, struct.error) as error:
         result.check(False, "comparison could not run", str(error))
 

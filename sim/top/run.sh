@@ -2,7 +2,7 @@
 # ============================================================================
 # run.sh : build the model, cases and top-level bench, run it
 # ============================================================================
-# Usage: sim/top/run.sh [ci|long|icarus|full MOTION|--full], FRAMES and PLUSARGS override
+# Usage: sim/top/run.sh [ci|long|icarus|full MOTION [FAULTS]|--full], FRAMES and PLUSARGS override
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -49,6 +49,7 @@ fi
 CASES=tests/cases/top_ci_
 DEFINES=
 LIMIT=3000
+FAULTS=
 case $MODE in
 long)
     OUT=$ROOT/build/simtop/$MODE${TAG:-}
@@ -64,7 +65,8 @@ full)
         exit 1
         ;;
     esac
-    OUT=$ROOT/build/simfull/$MOTION
+    FAULTS=${3:-}
+    OUT=$ROOT/build/simfull/$MOTION${FAULTS:+_$FAULTS}
     FRAMES=${FRAMES:-3}
     CASES=tests/cases/top_full_${MOTION}_
     DEFINES="-DRELEASE_RUN -DFRAME_LINES=800 -DSYNC_PERIOD=4166667 -DSDRAM_INIT_CYCLES=25000 -DCAMERA_LOCK_WORDS=1000"
@@ -97,7 +99,7 @@ rm -f "$OUT/received_a.txt" "$OUT/received_b.txt"
 case $MODE in
 icarus)
     iverilog -g2012 -o "$OUT/tb_top_x" -DCASE_DIR="\"$OUT\"" -DFRAMES="$FRAMES" \
-        ${BENCH_DEFINES:-} -DXCHECK sim/models/*.v sim/top/tb_top.v "$OUT/rtl_all.v" \
+        ${BENCH_DEFINES:-} -DXCHECK -I sim/top sim/models/*.v sim/top/tb_top.v "$OUT/rtl_all.v" \
         > "$OUT/build.log" 2>&1 || { tail -20 "$OUT/build.log"; echo "0 passed, 1 failed"; exit 1; }
     timeout 1800 vvp -n "$OUT/tb_top_x" > "$OUT/sim.log" 2>&1 || true
     python3 sim/top/compare.py --log "$OUT/sim.log" --log-only
@@ -107,11 +109,12 @@ icarus)
     verilator --binary --timing -O3 --timescale 1ps/1fs \
         -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-WAITCONST \
         --top-module tb_top -Mdir "$OUT/obj" -CFLAGS -O2 -j "$JOBS" \
-        -DCASE_DIR="\"$OUT\"" -DFRAMES="$FRAMES" $DEFINES ${BENCH_DEFINES:-} \
-        sim/models/*.v sim/top/tb_top.v "$OUT/rtl_all.v" -o tb_top > "$OUT/build.log" 2>&1 \
+        -DCASE_DIR="\"$OUT\"" -DFRAMES="$FRAMES" $DEFINES ${BENCH_DEFINES:-} +incdir+sim/top \
+        sim/models/*.v sim/top/tb_top.v sim/top/port_watch.v "$OUT/rtl_all.v" -o tb_top > "$OUT/build.log" 2>&1 \
         || { tail -20 "$OUT/build.log"; echo "0 passed, 1 failed"; exit 1; }
     BUILT=$(date +%s)
-    timeout "$LIMIT" "$OUT/obj/tb_top" +scenario="$MODE" ${PLUSARGS:-} > "$OUT/sim.log" 2>&1 || true
+    timeout "$LIMIT" "$OUT/obj/tb_top" +scenario="$MODE" ${FAULTS:+"+faults=$FAULTS"} ${PLUSARGS:-} \
+        > "$OUT/sim.log" 2>&1 || true
     FINISHED=$(date +%s)
     ;;
 esac
@@ -121,4 +124,5 @@ if [ "$MODE" = full ]; then
     echo "run time $MOTION: build $((BUILT - START)) s, simulation $((FINISHED - BUILT)) s"
     grep -E '^- Verilator: \$finish' "$OUT/sim.log" || true
 fi
-python3 sim/top/compare.py --case "$OUT" --frames "$FRAMES" --log "$OUT/sim.log" --scenario "$MODE"
+python3 sim/top/compare.py --case "$OUT" --frames "$FRAMES" --log "$OUT/sim.log" \
+    --scenario "$MODE${FAULTS:+_$FAULTS}"

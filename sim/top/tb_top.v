@@ -295,7 +295,12 @@ module tb_top;
     reg [31:0] port_b_result;
     reg [7:0]  port_b_status;
 
-    initial port_b_busy = 1'b0;
+    real       port_b_lag;         // ps from the job to its command
+
+    initial begin
+        port_b_busy = 1'b0;
+        port_b_lag  = 0.0;
+    end
 
     task port_b_job;
         input [7:0]  op;
@@ -311,6 +316,7 @@ module tb_top;
 
     always begin
         wait (port_b_busy);
+        #(port_b_lag);
         phy_b.access(port_b_op, port_b_address, port_b_data, port_b_result, port_b_status);
         port_b_busy = 1'b0;
     end
@@ -338,12 +344,15 @@ module tb_top;
     reg [8*16-1:0] scenario;
     real           time_limit_ms;
     reg [31:0]     clock_stops;
+    integer        sys_reset_periods;
 
 `ifndef XCHECK
+`include "store_watch.vh"
+
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
             scenario = "ci";
-        time_limit_ms = (SYNC_PERIOD / 125000.0) * (FRAMES + 2) + 1.0;
+        time_limit_ms = (SYNC_PERIOD / 125000.0) * (FRAMES + 6) + 1.0;
         #(time_limit_ms * 1.0e9);
         check(1'b0, "time-out", period, FRAMES);
         finish_run;
@@ -369,11 +378,20 @@ module tb_top;
         end
     endtask
 
+    // Datagrams that a sys reset may cut, one per port
+    integer cut_a;
+    integer cut_b;
+
+    initial begin
+        cut_a = 0;
+        cut_b = 0;
+    end
+
     task finish_run;
         begin
             check(sdram.errors == 0, "SDRAM model errors", sdram.errors, 0);
-            check(phy_a.errors_total(0) == 0, "PHY A frame errors", phy_a.errors_total(0), 0);
-            check(phy_b.errors_total(0) == 0, "PHY B frame errors", phy_b.errors_total(0), 0);
+            check(phy_a.errors_total(0) == cut_a, "PHY A frame errors", phy_a.errors_total(0), cut_a);
+            check(phy_b.errors_total(0) == cut_b, "PHY B frame errors", phy_b.errors_total(0), cut_b);
             check(phy_a.flow_datagrams > 0, "PHY A received datagrams", phy_a.flow_datagrams, 1);
             check(phy_b.flow_datagrams > 0, "PHY B received datagrams", phy_b.flow_datagrams, 1);
             if ($test$plusargs("dump_sdram"))
@@ -561,6 +579,8 @@ module tb_top;
     integer frames_ended_a;
     integer frames_ended_b;
 
+`include "latency_cases.vh"
+
     initial begin
         reset_n = 1'b0;
         #(2.0e6);
@@ -581,8 +601,12 @@ module tb_top;
         frames_ended_a = camera_a.frames_sent - camera_a.in_frame;
         frames_ended_b = camera_b.frames_sent - camera_b.in_frame;
         dump_counters;
-        expect_counters(16'h0100, "A", frames_ended_a);
-        expect_counters(16'h0200, "B", frames_ended_b);
+        if (fault_set == "") begin
+            expect_counters(16'h0100, "A", frames_ended_a);
+            expect_counters(16'h0200, "B", frames_ended_b);
+        end else begin
+            expect_fault_counters;
+        end
         report_rows(0, "A");
         report_rows(1, "B");
         check(!dut.camera_a.consistency.overflow, "checker FIFO never full A",
@@ -592,21 +616,7 @@ module tb_top;
         finish_run;
     end
 `else
-    // Soft reset held 20 us from line 8 of camera A, released by port B
-    task soft_reset;
-        input integer        at_period;
-        input [3:0]          bits;
-        input [8*16-1:0]     name;
-        begin
-            wait_period(at_period, 30.0 + 8 * 40.0 + 20.0);
-            $display("@@RESET %0s period %0d at %0t", name, at_period, $realtime);
-            expect_write(1'b0, 16'h0008, {28'd0, bits}, "soft reset asserted");
-            #(20.0e6);
-            expect_write(1'b1, 16'h0008, 32'd0, "soft reset released");
-            expect_read(1'b1, 16'h0008, 32'd0, 32'hFFFFFFFF, "access after the soft reset");
-            expect_read(1'b0, 16'h0000, 32'h52464F31, 32'hFFFFFFFF, "other port after the soft reset");
-        end
-    endtask
+`include "reset_cases.vh"
 
     // Faults of the CI scenario, set after the models' own defaults
     real skew;
@@ -684,10 +694,15 @@ module tb_top;
         // Soft reset of each domain alone, mid-frame, each followed at once
         // by a register access
         if (FRAMES >= 14) begin
-            soft_reset(9, 4'b0100, "search");
-            soft_reset(11, 4'b1000, "check");
-            soft_reset(13, 4'b0001, "camera A");
-            soft_reset(14, 4'b0010, "camera B");
+            domain_reset(9, MID_FRAME_US, SEARCH, 62.0, "search");
+            domain_reset(11, MID_FRAME_US, CHECK, 68.0, "check");
+            domain_reset(13, MID_FRAME_US, CAMERA_A, 78.0, "camera A");
+            domain_reset(14, MID_FRAME_US, CAMERA_B, 98.0, "camera B");
+        end
+        if (scenario == "long") begin
+            domain_reset(25, TAIL_US, SEARCH, 62.0, "search, tail");
+            domain_reset(26, BLANKING_US, CAMERA_B, 98.0, "camera B, blanking");
+            domain_reset(27, BLANKING_US, CHECK, 68.0, "check, blanking");
         end
 
         // Link state and counters after the faults
@@ -699,7 +714,13 @@ module tb_top;
         expect_read(1'b1, 16'h010C, 32'd1, 32'hFFFFFFFF, "CRC_ERRORS A from port B");
         expect_read(1'b0, 16'h0220, clock_stops, 32'hFFFFFFFF, "CLOCK_LOSSES B from port A");
         expect_read(1'b0, 16'h0120, 32'd0, 32'hFFFFFFFF, "CLOCK_LOSSES A");
-        wait_period(FRAMES + 1, 1000.0);
+
+        // Sys reset mid-frame, by the pin in CI and by the PLL lock in the
+        // longer run, then the periods in which the links recover
+        sys_reset_periods = (scenario == "long") ? 3 : 2;
+        sys_reset_case(FRAMES + 1, MID_FRAME_US, scenario == "long");
+        wait_period(FRAMES + 1 + sys_reset_periods, 1200.0);
+        $display("@@EPOCH periods=%0d", sys_reset_periods);
         finish_run;
     end
 `endif
