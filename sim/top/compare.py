@@ -235,7 +235,7 @@ def expected_frames(faults, periods, height, frames, sent):
     for number in range(1, periods + 1):
         kind, pad = faults.get(number, ("good", height))
         if kind == "crc":
-            kind, pad = "error", pad + 1
+            pad += 1
         if number not in sent and kind != "none":
             kind = "missed"
         if kind == "none":
@@ -257,7 +257,7 @@ def expected_frames(faults, periods, height, frames, sent):
         if unpaired_open:
             mask &= ~UNPAIRED
             unpaired_open = False
-        if kind == "error":
+        if kind in ("error", "crc"):
             status |= ERROR | RECOVERING
         elif kind == "clock_lost":
             status |= CLOCK_LOST | RECOVERING

@@ -36,9 +36,16 @@
         end
     end
 
-    // Sync pulses on the pin, for the time of a MISSED datagram
-    always @(posedge cam_a_fsync)
-        $display("@@SYNC %0t period=%0d", $realtime, period);
+    // Sync pulses on the pin, for the time of a MISSED datagram. Pulse n
+    // starts period n, so it ends period n - 1.
+    integer sync_pulses;
+
+    initial sync_pulses = 0;
+
+    always @(posedge cam_a_fsync) begin
+        sync_pulses = sync_pulses + 1;
+        $display("@@SYNC %0t period=%0d", $realtime, sync_pulses);
+    end
 
     // Counters that each fault set must leave, in place of the clean ones
     task expect_fault_counters;

@@ -6,7 +6,7 @@
 // ----------------------------------------------------------------------------
 // Asynchronous FIFO
 // ----------------------------------------------------------------------------
-// Sampled on the falling edges, where each side's inputs are settled. A word
+// Sampled at the rising edges, before the registers there update. A word
 // must not be taken while either side is held, allowing the two synchronizer
 // stages through which a side sees the other's hold. Every word read must be
 // the oldest word written and not dropped by a reset.
@@ -64,7 +64,7 @@ module fifo_watch #(
     endtask
 
     // Write side
-    always @(negedge wr_clk) begin
+    always @(posedge wr_clk) begin
         far_read_held = rd_hold ? far_read_held + 1 : 0;
 
         // Words taken before the writer saw the reader's reset are dropped
@@ -97,7 +97,7 @@ module fifo_watch #(
     end
 
     // Read side
-    always @(negedge rd_clk) begin
+    always @(posedge rd_clk) begin
         far_write_held = wr_hold ? far_write_held + 1 : 0;
 
         if (rd_reset && !read_was_reset)
@@ -148,7 +148,7 @@ module reset_port_watch #(
         transfers  = 0;
     end
 
-    always @(negedge clk) begin
+    always @(posedge clk) begin
         if (transfer) begin
             transfers = transfers + 1;
             if (in_reset) begin

@@ -31,10 +31,42 @@
     always @(negedge dut.sys_rst)             released[SYS]      = $realtime;
     always @(negedge dut.port_a.rx_rst)       released[RECEIVE]  = $realtime;
 
-    // Port B accesses as the register bank serves them
-    always @(negedge dut.clk_sys)
+    // Edge at which the register bank executes a port B access
+    always @(posedge dut.clk_sys)
         if (dut.registers.access && dut.registers.access_port)
-            served_b = $realtime - SYS_CYCLE_NS * 500.0;
+            served_b = $realtime;
+
+    // ------------------------------------------------------------------------
+    // First-cycle write into the search-to-checker FIFO
+    // ------------------------------------------------------------------------
+    // After a check reset the top-level traffic rarely offers a pair in the
+    // first cycle in which the FIFO takes writes again, so one is forced
+    // there when the search offers none. The checker drops every entry up to
+    // its next frame start, so the probe changes no datagram, and the FIFO
+    // watch checks that it is taken and read back unchanged.
+    reg     probe_armed;
+    integer probes;
+
+    initial begin
+        probe_armed = 1'b0;
+        probes      = 0;
+    end
+
+    always @(negedge dut.camera_a.consistency.search_fifo.wr_reset) begin
+        if (probe_armed) begin
+            probe_armed = 1'b0;
+            if (!dut.camera_a.consistency.search_fifo.wr_en) begin
+                force dut.camera_a.consistency.search_fifo.wr_en   = 1'b1;
+                force dut.camera_a.consistency.search_fifo.wr_data = 36'h0_0000_1234;
+                @(posedge dut.clk_search);
+                #1;
+                release dut.camera_a.consistency.search_fifo.wr_en;
+                release dut.camera_a.consistency.search_fifo.wr_data;
+            end
+            probes = probes + 1;
+            $display("@@FIRST check: pair offered in the first write cycle at %0t", $realtime);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Data-domain resets by their CONTROL bits
@@ -87,6 +119,7 @@
             wait_period(at_period, at_us);
             $display("@@RESET %0s period %0d at %0t", name, at_period, $realtime);
             expect_write(1'b0, 16'h0008, {28'd0, bits}, "soft reset asserted");
+            probe_armed = (domain == CHECK);
             #(HOLD_US * 0.5e6);
             link_state_hold(domain);
             #(HOLD_US * 0.5e6);

@@ -6,8 +6,8 @@
     // previous_a.txt or previous_b.txt, so that the comparison can give the
     // model the frame that the store really held. The frame is numbered
     // epoch x 65536 + frame number, where epoch counts the sys resets.
-    // Requests are sampled on the falling edge, where the store port's
-    // inputs and flags are settled.
+    // The store port is sampled at the rising edge, before its registers
+    // update, and only in cycles with something to record.
     localparam STORE_LINE = 1280;
 
     integer    epoch;
@@ -68,7 +68,6 @@
                 store_queued[camera] = store_queued[camera] + 1;
             end
 
-            // A store that is not ready, or a read FIFO reset, forgets its reads
             if (flush) begin
                 store_queued[camera] = 0;
                 store_pixels[camera] = 0;
@@ -76,13 +75,18 @@
         end
     endtask
 
-    always @(negedge dut.clk_search) begin
+    // A store that is not ready, or whose read FIFO shows a reset, forgets its reads
+    wire [1:0] store_flush = {
+        dut.store.port_b.rst || !dut.store.port_b.store_ready || dut.store.port_b.reset_seen,
+        dut.store.port_a.rst || !dut.store.port_a.store_ready || dut.store.port_a.reset_seen};
+    wire [1:0] store_active = store_flush | {
+        dut.camera_b.frame_start || dut.store.port_b.request_push || dut.store.port_b.rd_pix_valid,
+        dut.camera_a.frame_start || dut.store.port_a.request_push || dut.store.port_a.rd_pix_valid};
+
+    always @(posedge dut.clk_search) if (store_active[0])
         store_watch(0, dut.camera_a.frame_start, dut.camera_a.frame_number, dut.store.port_a.request_push,
-                    dut.store.port_a.rd_line,
-                    dut.store.port_a.rst || !dut.store.port_a.store_ready || dut.store.port_a.reset_seen,
-                    dut.store.port_a.rd_pix_valid, dut.store.port_a.rd_pix);
+                    dut.store.port_a.rd_line, store_flush[0], dut.store.port_a.rd_pix_valid, dut.store.port_a.rd_pix);
+
+    always @(posedge dut.clk_search) if (store_active[1])
         store_watch(1, dut.camera_b.frame_start, dut.camera_b.frame_number, dut.store.port_b.request_push,
-                    dut.store.port_b.rd_line,
-                    dut.store.port_b.rst || !dut.store.port_b.store_ready || dut.store.port_b.reset_seen,
-                    dut.store.port_b.rd_pix_valid, dut.store.port_b.rd_pix);
-    end
+                    dut.store.port_b.rd_line, store_flush[1], dut.store.port_b.rd_pix_valid, dut.store.port_b.rd_pix);
