@@ -34,8 +34,8 @@ ROW_BYTES = 16 + 1280
 # section 2.3); the other errors are seen at a line start.
 SCENARIOS = {
     "ci": {
-        "a": {4: ("crc", 5), 9: ("search_reset", 0), 11: ("check_reset", 0), 13: ("error", 8)},
-        "b": {3: ("clock_lost", 6), 9: ("search_reset", 0), 11: ("check_reset", 0), 14: ("error", 8)},
+        "a": {4: ("crc", 5), 6: ("search_reset", 0), 8: ("check_reset", 0), 10: ("error", 8)},
+        "b": {3: ("clock_lost", 6), 6: ("search_reset", 0), 8: ("check_reset", 0), 11: ("error", 8)},
     },
 }
 
@@ -49,9 +49,11 @@ SCENARIOS["long"] = {
 
 # It then resets the search domain in the frame tail, camera B and the check
 # domain in the vertical blanking. A reset in the blanking cuts no frame and
-# only sets RECOVERING.
+# only sets RECOVERING. The search reset clears the offset that camera B
+# learned after its missed pulse and reboot, so B's next frame start is only
+# recorded, its period is MISSED, and the offset is learned again.
 SCENARIOS["long"]["a"].update({25: ("search_reset", 0), 27: ("reset_blank", 0)})
-SCENARIOS["long"]["b"].update({25: ("search_reset", 0), 26: ("reset_blank", 0), 27: ("reset_blank", 0)})
+SCENARIOS["long"]["b"].update({25: ("search_reset", 0), 26: ("missed", 0), 27: ("reset_blank", 0)})
 
 # The release run has no faults: only the first frame is UNPAIRED.
 SCENARIOS["full"] = {"a": {}, "b": {}}

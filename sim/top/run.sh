@@ -74,7 +74,7 @@ full)
     ;;
 *)
     OUT=$ROOT/build/simtop/$MODE${TAG:-}
-    FRAMES=${FRAMES:-14}
+    FRAMES=${FRAMES:-11}
     ;;
 esac
 JOBS=${JOBS:-8}

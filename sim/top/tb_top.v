@@ -693,11 +693,11 @@ module tb_top;
 
         // Soft reset of each domain alone, mid-frame, each followed at once
         // by a register access
-        if (FRAMES >= 14) begin
-            domain_reset(9, MID_FRAME_US, SEARCH, 50.0, "search");
-            domain_reset(11, MID_FRAME_US, CHECK, 56.0, "check");
-            domain_reset(13, MID_FRAME_US, CAMERA_A, 66.0, "camera A");
-            domain_reset(14, MID_FRAME_US, CAMERA_B, 86.0, "camera B");
+        if (FRAMES >= 11) begin
+            domain_reset(6, MID_FRAME_US, SEARCH, 50.0, "search");
+            domain_reset(8, MID_FRAME_US, CHECK, 56.0, "check");
+            domain_reset(10, MID_FRAME_US, CAMERA_A, 66.0, "camera A");
+            domain_reset(11, MID_FRAME_US, CAMERA_B, 86.0, "camera B");
         end
         if (scenario == "long") begin
             domain_reset(25, TAIL_US, SEARCH, 50.0, "search, tail");
