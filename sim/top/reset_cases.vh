@@ -5,9 +5,8 @@
     // ------------------------------------------------------------------------
     // Domains and their reset nets
     // ------------------------------------------------------------------------
-    // The sys domain holds the register bus, frame sync and counters in this
-    // release, so a command into those registers meets the sys reset. The
-    // SYS_REGISTERS name marks where a separate register domain would split.
+    // The register bus clock and reset are REG_CLOCK and REG_RESET of the
+    // bench, the sys domain in this release.
     localparam CAMERA_A = 0,
                CAMERA_B = 1,
                SEARCH   = 2,
@@ -15,26 +14,83 @@
                SYS      = 4,
                RECEIVE  = 5;
 
-    localparam real SYS_CYCLE_NS  = 8.0;
     localparam real MID_FRAME_US  = 30.0 + 8 * 40.0 + 20.0;   // camera A, line 8
     localparam real TAIL_US       = 30.0 + FRAME_LINES * 40.0 + 10.0;  // camera A done, B in its last line
     localparam real BLANKING_US   = 1500.0;
     localparam real HOLD_US       = 20.0;
 
-    real released [0:5];
-    real served_b;
+    // ------------------------------------------------------------------------
+    // Register access in the first register cycle after a reset ends
+    // ------------------------------------------------------------------------
+    // A command from the pins cannot be placed on one cycle, so a port B read
+    // is forced onto the register bank's request inputs from the end of the
+    // armed reset until the next register clock edge. Port B's command unit
+    // is idle then and ignores the response. The bank must choose the
+    // request at that edge, execute it at the next one and answer it.
+    integer bank_armed;
+    reg     bank_done;
+    reg     bank_in_time;
+    reg     [1:0]  bank_status;
+    reg     [31:0] bank_data;
 
-    always @(negedge dut.camera_a.camera_rst) released[CAMERA_A] = $realtime;
-    always @(negedge dut.camera_b.camera_rst) released[CAMERA_B] = $realtime;
-    always @(negedge dut.search_rst)          released[SEARCH]   = $realtime;
-    always @(negedge dut.check_rst)           released[CHECK]    = $realtime;
-    always @(negedge dut.sys_rst)             released[SYS]      = $realtime;
-    always @(negedge dut.port_a.rx_rst)       released[RECEIVE]  = $realtime;
+    initial begin
+        bank_armed = -1;
+        bank_done  = 1'b0;
+    end
 
-    // Edge at which the register bank executes a port B access
-    always @(posedge dut.clk_sys)
-        if (dut.registers.access && dut.registers.access_port)
-            served_b = $realtime;
+    task bank_first_cycle;
+        input [15:0] address;
+        integer      cycles;
+        begin
+            bank_armed   = -1;
+            bank_in_time = 1'b0;
+            #1;
+            force dut.request         = 2'b10;
+            force dut.request_write   = 2'b00;
+            force dut.request_address = {address, 16'd0};
+            @(posedge `REG_CLOCK);
+            #1;
+            release dut.request;
+            release dut.request_write;
+            release dut.request_address;
+            @(posedge `REG_CLOCK);
+            bank_in_time = dut.registers.access && dut.registers.access_port;
+            cycles = 0;
+            while (!dut.registers.response[1] && cycles < 8) begin
+                @(posedge `REG_CLOCK);
+                cycles = cycles + 1;
+            end
+            bank_status = dut.registers.response_status;
+            bank_data   = dut.registers.response_data;
+            bank_done   = 1'b1;
+        end
+    endtask
+
+    always @(negedge dut.camera_a.camera_rst) if (bank_armed == CAMERA_A) bank_first_cycle(16'h0100);
+    always @(negedge dut.camera_b.camera_rst) if (bank_armed == CAMERA_B) bank_first_cycle(16'h0200);
+    always @(negedge dut.search_rst)          if (bank_armed == SEARCH)   bank_first_cycle(16'h0100);
+    always @(negedge dut.check_rst)           if (bank_armed == CHECK)    bank_first_cycle(16'h0100);
+    always @(negedge dut.registers.rst)       if (bank_armed == SYS)      bank_first_cycle(16'h0000);
+
+    task bank_result;
+        input [8*24-1:0] name;
+        input integer    sys;
+        integer          waited;
+        begin
+            waited = 0;
+            while (!bank_done && waited < 100) begin
+                #(1.0e6);
+                waited = waited + 1;
+            end
+            check(bank_done, {"reset end seen, ", name}, waited, 0);
+            bank_armed = -1;
+            bank_done  = 1'b0;
+            $display("@@FIRST %0s: bank access from the first register cycle, status %0d, data %h",
+                     name, bank_status, bank_data);
+            check(bank_in_time && bank_status == 2'd0 && (!sys || bank_data == 32'h52464F31),
+                  {"bank access in the first cycle, ", name}, {bank_in_time, 29'd0, bank_status}, 0);
+        end
+    endtask
 
     // ------------------------------------------------------------------------
     // First-cycle write into the search-to-checker FIFO
@@ -72,9 +128,8 @@
     // Data-domain resets by their CONTROL bits
     // ------------------------------------------------------------------------
     // The bit is set on port A at the given time and cleared on port A after
-    // HOLD_US. Port B reads LINK_STATE of camera A so that it reaches the
-    // register bank about when the domain leaves reset (lag_ns after the
-    // clearing write is sent). The offset actually reached is logged.
+    // HOLD_US, and a register access is forced in the first register cycle
+    // after the domain's reset ends.
     task link_state_hold;
         input integer domain;
         reg   [31:0]  state_a;
@@ -108,12 +163,8 @@
         input integer        at_period;
         input real           at_us;
         input integer        domain;
-        input real           lag_ns;
-        input [8*16-1:0]     name;
+        input [8*24-1:0]     name;
         reg   [3:0]          bits;
-        reg   [31:0]         state;
-        reg   [7:0]          state_status;
-        real                 offset;
         begin
             bits = 4'b0001 << domain;
             wait_period(at_period, at_us);
@@ -124,18 +175,9 @@
             link_state_hold(domain);
             #(HOLD_US * 0.5e6);
 
-            served_b   = 0.0;
-            port_b_lag = lag_ns * 1000.0;
-            port_b_job(8'd1, 16'h0100, 32'd0);
+            bank_armed = domain;
             expect_write(1'b0, 16'h0008, 32'd0, "soft reset released");
-            wait (!port_b_busy);
-            port_b_lag   = 0.0;
-            state        = port_b_result;
-            state_status = port_b_status;
-            offset = (served_b - released[domain]) / (SYS_CYCLE_NS * 1000.0);
-            $display("@@FIRST %0s: port B access served %0.1f sys cycles after the reset ended, LINK_STATE A %h",
-                     name, offset, state);
-            check(state_status == 8'd0, "access as the reset ends", {24'd0, state_status}, 0);
+            bank_result(name, 0);
             expect_read(1'b1, 16'h0008, 32'd0, 32'hFFFFFFFF, "CONTROL clear after the soft reset");
             expect_read(1'b0, 16'h0000, 32'h52464F31, 32'hFFFFFFFF, "other port after the soft reset");
         end
@@ -181,6 +223,7 @@
             check(!eth_a_tx_ctl && !eth_b_tx_ctl, "transmit stopped in the sys reset",
                   {eth_a_tx_ctl, eth_b_tx_ctl}, 0);
             epoch = epoch + 1;
+            bank_armed = SYS;
             phy_a.expected_id = 16'd0;
             phy_b.expected_id = 16'd0;
             if (by_lock)
@@ -200,6 +243,7 @@
             read_register(1'b0, 16'h0018, readback, readback_status);
             $display("@@FIRST receive A: command from the first cycle after the reset, reply %h, SCRATCH %h",
                      reply, readback);
+            bank_result("sys", 1);
             check(readback_status == 0 && ((reply == 8'd0 && readback == 32'h5A5A_0001)
                                            || (reply == 8'hFF && readback == 32'd0)),
                   "command at the receive reset's end whole or dropped", readback, 32'h5A5A_0001);

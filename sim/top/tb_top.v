@@ -24,6 +24,17 @@
 `ifndef SYNC_PERIOD
 `define SYNC_PERIOD 250000
 `endif
+// Register bus: SYNC_PERIOD counts its cycles, and its domain's reset is
+// the one that a command meets. Both are the sys domain in this release.
+`ifndef REG_CYCLE_PS
+`define REG_CYCLE_PS 8000.0
+`endif
+`ifndef REG_CLOCK
+`define REG_CLOCK dut.clk_sys
+`endif
+`ifndef REG_RESET
+`define REG_RESET dut.sys_rst
+`endif
 `ifndef SDRAM_INIT_CYCLES
 `define SDRAM_INIT_CYCLES 2000
 `endif
@@ -37,6 +48,7 @@ module tb_top;
     localparam SDRAM_INIT_CYCLES = `SDRAM_INIT_CYCLES;
     localparam CAMERA_LOCK_WORDS = `CAMERA_LOCK_WORDS;
     localparam SYNC_PERIOD       = `SYNC_PERIOD;
+    localparam real REG_CYCLE_PS = `REG_CYCLE_PS;
     localparam FRAMES            = `FRAMES;
     localparam SDRAM_ROWS        = (FRAME_LINES > 32) ? FRAME_LINES : 32;
 
@@ -295,12 +307,7 @@ module tb_top;
     reg [31:0] port_b_result;
     reg [7:0]  port_b_status;
 
-    real       port_b_lag;         // ps from the job to its command
-
-    initial begin
-        port_b_busy = 1'b0;
-        port_b_lag  = 0.0;
-    end
+    initial port_b_busy = 1'b0;
 
     task port_b_job;
         input [7:0]  op;
@@ -316,7 +323,6 @@ module tb_top;
 
     always begin
         wait (port_b_busy);
-        #(port_b_lag);
         phy_b.access(port_b_op, port_b_address, port_b_data, port_b_result, port_b_status);
         port_b_busy = 1'b0;
     end
@@ -352,7 +358,7 @@ module tb_top;
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))
             scenario = "ci";
-        time_limit_ms = (SYNC_PERIOD / 125000.0) * (FRAMES + 6) + 1.0;
+        time_limit_ms = SYNC_PERIOD * REG_CYCLE_PS * 1.0e-9 * (FRAMES + 6) + 1.0;
         #(time_limit_ms * 1.0e9);
         check(1'b0, "time-out", period, FRAMES);
         finish_run;
@@ -694,15 +700,15 @@ module tb_top;
         // Soft reset of each domain alone, mid-frame, each followed at once
         // by a register access
         if (FRAMES >= 11) begin
-            domain_reset(6, MID_FRAME_US, SEARCH, 50.0, "search");
-            domain_reset(8, MID_FRAME_US, CHECK, 56.0, "check");
-            domain_reset(10, MID_FRAME_US, CAMERA_A, 66.0, "camera A");
-            domain_reset(11, MID_FRAME_US, CAMERA_B, 86.0, "camera B");
+            domain_reset(6, MID_FRAME_US, SEARCH, "search");
+            domain_reset(8, MID_FRAME_US, CHECK, "check");
+            domain_reset(10, MID_FRAME_US, CAMERA_A, "camera A");
+            domain_reset(11, MID_FRAME_US, CAMERA_B, "camera B");
         end
         if (scenario == "long") begin
-            domain_reset(25, TAIL_US, SEARCH, 50.0, "search, tail");
-            domain_reset(26, BLANKING_US, CAMERA_B, 86.0, "camera B, blanking");
-            domain_reset(27, BLANKING_US, CHECK, 56.0, "check, blanking");
+            domain_reset(25, TAIL_US, SEARCH, "search, tail");
+            domain_reset(26, BLANKING_US, CAMERA_B, "camera B, blanking");
+            domain_reset(27, BLANKING_US, CHECK, "check, blanking");
         end
 
         // Link state and counters after the faults
