@@ -480,7 +480,7 @@ good). LINK_STATE[12:2] is the link check's state, copied from the search
 domain as one word. LINK_STATE[1:0] is set to 3 in the reg domain as soon as
 the clock monitor declares the clock lost, a few cycles before bit 12
 follows. While the search domain alone is held in reset, LINK_STATE reads
-0x00000000, or 0x00000003 when the clock is lost.
+0x00000001 (discard), or 0x00000003 when the clock is lost.
 
 Each Ethernet port has the block below at base 0x300 (port A) or 0x400
 (port B), where p is 0 for A and 1 for B.

@@ -73,7 +73,7 @@ module camera_fifo #(
 
     wire full = (write_pointer[PTR-1] != read_seen[PTR-1])
              && (write_pointer[PTR-2:0] == read_seen[PTR-2:0]);
-    wire store = wr_en && !full && !dropping;
+    wire store = wr_en && !full && !dropping && !wr_rst;
     wire [PTR-1:0] write_next = write_pointer + {{(PTR-1){1'b0}}, store};
 
     always @(posedge wr_clk) begin

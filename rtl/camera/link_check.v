@@ -151,7 +151,7 @@ module link_check #(
         endcase
     end
 
-    assign record_pop = record_valid && take;
+    assign record_pop = record_valid && take && !rst;
     wire   record_in  = record_pop;
 
     // A frame start that arrives while a frame is padded is recorded only.
