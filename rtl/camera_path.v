@@ -15,6 +15,7 @@ module camera_path #(
     input  wire        clk_reg,
     input  wire        reg_rst,
     input  wire        soft_reset,
+    input  wire        bit_order,
 
     // Search domain
     input  wire        clk_search,
@@ -101,7 +102,7 @@ module camera_path #(
         .edge_clk   (edge_clock),
         .word_clk   (word_clk),
         .align      (align),
-        .bit_order  (1'b0),
+        .bit_order  (bit_order),
         .clock_lane (framing_lane),
         .word       (word)
     );

@@ -126,6 +126,7 @@ module risnjak_top #(
     wire [1:0]  response_status;
     wire [3:0]  threshold;
     wire [3:0]  fill_min;
+    wire [1:0]  link_control;
     wire [95:0] mac_address;
     wire [63:0] ip_address;
     wire [95:0] dest_mac_address;
@@ -156,6 +157,7 @@ module risnjak_top #(
         .soft_reset       (soft_reset),
         .threshold        (threshold),
         .fill_min         (fill_min),
+        .link_control     (link_control),
         .mac_address      (mac_address),
         .ip_address       (ip_address),
         .dest_mac_address (dest_mac_address),
@@ -343,6 +345,7 @@ module risnjak_top #(
         .clk_reg        (clk_reg),
         .reg_rst        (reg_rst),
         .soft_reset     (soft_reset[0]),
+        .bit_order      (link_control[0]),
         .clk_search     (clk_search),
         .search_rst     (search_rst),
         .clk_check      (clk_check),
@@ -381,6 +384,7 @@ module risnjak_top #(
         .clk_reg        (clk_reg),
         .reg_rst        (reg_rst),
         .soft_reset     (soft_reset[1]),
+        .bit_order      (link_control[1]),
         .clk_search     (clk_search),
         .search_rst     (search_rst),
         .clk_check      (clk_check),

@@ -32,6 +32,7 @@ module register_bank (
                                             // sequence, tag, crc, flagged, good
 
     // Camera I2C
+    output reg  [1:0]  link_control,        // deserializer bit order {camera B, camera A}
     output reg  [63:0] i2c_command,         // {camera B, camera A}
     output reg  [1:0]  i2c_start,
     input  wire [31:0] i2c_status,          // {camera B [15:0], camera A [15:0]}
@@ -162,6 +163,7 @@ module register_bank (
             sync_period      <= 32'd1666667;
             threshold        <= 4'd1;
             fill_min         <= 4'd2;
+            link_control     <= 2'b00;
             i2c_command      <= 64'd0;
             i2c_start        <= 2'b00;
             mac_address      <= {48'h0252_4600_0001, 48'h0252_4600_0000};
@@ -189,6 +191,9 @@ module register_bank (
                     16'h0018: scratch     <= access_data;
                     default: ;
                 endcase
+
+                if (camera_block && access_address[7:0] == 8'h2C)
+                    link_control[block_select] <= access_data[0];
 
                 // A command written while its master is busy is ignored
                 if (camera_block && access_address[7:0] == 8'h24 &&
@@ -256,6 +261,7 @@ module register_bank (
                                read_value = camera_counter[{block_select, camera_counter_index}];
                         8'h24: read_value = block_select ? i2c_command[63:32] : i2c_command[31:0];
                         8'h28: read_value = {16'd0, block_select ? i2c_status[31:16] : i2c_status[15:0]};
+                        8'h2C: read_value = {31'd0, link_control[block_select]};
                         default: read_mapped = 1'b0;
                     endcase
                 end else if (network_block) begin
