@@ -757,7 +757,7 @@ Upper left    camera A clock, C2 (bank 7)              560 MHz             140 M
                                                                            after CLKOP, 40 MHz through CLKDIVF
 Upper right   camera B clock, C25 (bank 2)             560 MHz             as for camera A
 Lower left    25 MHz oscillator, W2 (bank 6)           625 MHz             125 MHz sys (/5), 125 MHz SDRAM clock
-                                                                           5.8 ns later, 125 MHz RGMII transmit clock at
+                                                                           3.4 ns later, 125 MHz RGMII transmit clock at
                                                                            90 degrees, 25 MHz cascade (/25)
 Lower right   25 MHz cascade from the lower left       450 MHz             90 MHz search (/5), 75 MHz check (/6),
                                                                            50 MHz reg (CLKOS2, /9)

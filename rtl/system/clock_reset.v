@@ -5,7 +5,7 @@
 
 module clock_reset #(
     // Output shifts in eighths of a 625 MHz VCO period (9 degrees at 125 MHz)
-    parameter SDRAM_CLOCK_SHIFT = 29,
+    parameter SDRAM_CLOCK_SHIFT = 17,
     parameter TX_CLOCK_SHIFT    = 10
 ) (
     input  wire clk_25m,
@@ -41,7 +41,7 @@ module clock_reset #(
     //   CLKOS2 /5  125 MHz  RGMII transmit clock, shifted
     //   CLKOS3 /25  25 MHz  cascade to the lower-right PLL
     //
-    // A CPHASE of DIV - 1 is no shift. The SDRAM clock defaults to 180 degrees
+    // A CPHASE of DIV - 1 is no shift. The SDRAM clock defaults to 3.4 ns (153 degrees)
     // and the transmit clock to 90 degrees, both after sys.
     wire clk_cascade;
 
