@@ -785,14 +785,19 @@ reset and restarts the edge clock, 64 sys cycles in all, so that the word
 clock and every deserializer start on the same edge.
 
 No port accepts a transfer while the logic behind it is in reset. Each side
-of an asynchronous FIFO stretches its own reset by 32 of its cycles and sees
-the other side's reset through two stages, while the pointers cross through
-four. The FIFO refuses writes (full) and shows nothing to read (empty) while
-either side is held, and it is empty when both holds end. A port therefore
-accepts transfers from the first cycle after both holds have ended and been
-seen. A write refused in that time is lost, and the writer acts as described
-for that port. Both clocks of an asynchronous FIFO must run for its reset to
-complete.
+of an asynchronous FIFO stretches its own reset by 32 of its cycles and
+registers it before it crosses. The other side sees it through two
+synchronizer stages and its registered reset state, three cycles in all,
+while a zeroed pointer takes four. The flags and reset outputs of both sides
+come from registers, so they show a side's own reset one cycle after it is
+asserted, and the FIFO takes no write or read in that first cycle. The FIFO
+refuses writes (full) and shows nothing to read (empty) while either side is
+held, and it is empty when both holds end. A port therefore accepts transfers
+from the first cycle after both holds have ended and been seen. That cycle
+depends on the phase of the two clocks, so no writer may expect it at a fixed
+count of cycles. A write refused in that time is lost, and the writer acts as
+described for that port. Both clocks of an asynchronous FIFO must run for its
+reset to complete.
 
 The camera FIFO differs. Its write pointers are cleared by the sys reset
 only. A camera reset drops the line that is not yet published, and a search
@@ -1188,7 +1193,8 @@ camera's pace. The framer of each camera closes the frame it has open with
 ABORTED when its input FIFO shows the reset, and it sends the end-of-frame
 datagram with the rows sent. RECOVERING is set on both cameras and the clean
 counts restart. After release each checker drops entries, MISSED records
-included, up to the next frame start and restarts there. A frame or missed
+included, up to the next frame start and restarts there. A frame start that
+its input FIFO refuses is lost with the whole of its frame. A frame or missed
 period whose record reached neither the checker nor the framer produces no
 datagram, and the gap in frame numbers shows it. UNPAIRED of the next frame
 follows section 11.5.

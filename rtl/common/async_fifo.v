@@ -44,14 +44,18 @@ module async_fifo #(
     // ------------------------------------------------------------------------
     // Reset exchange
     // ------------------------------------------------------------------------
-    // Each side stretches its own reset for HOLD cycles and sees the other
-    // side's through two stages, while pointers cross through four. The
-    // other side's reset therefore arrives no later than its zeroed pointer,
-    // and a side never leaves reset while the far pointer is still stale.
-    // Both clocks must be running, and neither may be more than about eight
-    // times slower than the other.
+    // Each side stretches its own reset for HOLD cycles and registers it
+    // before it crosses, so no gate sits ahead of the synchronizer. The far
+    // side sees it through two stages and its registered state, three cycles
+    // in all, while a zeroed pointer takes four, so a side never runs on a
+    // stale far pointer. Both clocks must be running, and neither may be more
+    // than about eight times slower than the other.
     reg [5:0] wr_hold_count;
     reg [5:0] rd_hold_count;
+    reg       wr_held;
+    reg       rd_held;
+    reg       wr_in_reset;
+    reg       rd_in_reset;
     wire      wr_hold = wr_rst || wr_hold_count != 0;
     wire      rd_hold = rd_rst || rd_hold_count != 0;
     wire      rd_rst_seen;
@@ -71,27 +75,35 @@ module async_fifo #(
             rd_hold_count <= rd_hold_count - 1'b1;
     end
 
+    always @(posedge wr_clk) begin
+        wr_held     <= wr_hold;
+        wr_in_reset <= wr_hold || rd_rst_seen;
+    end
+
+    always @(posedge rd_clk) begin
+        rd_held     <= rd_hold;
+        rd_in_reset <= rd_hold || wr_rst_seen;
+    end
+
     sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) rd_reset_to_write (
         .clk (wr_clk),
         .rst (1'b0),
-        .d   (rd_hold),
+        .d   (rd_held),
         .q   (rd_rst_seen)
     );
 
     sync_bit #(.STAGES(2), .RESET_VALUE(1'b1)) wr_reset_to_read (
         .clk (rd_clk),
         .rst (1'b0),
-        .d   (wr_hold),
+        .d   (wr_held),
         .q   (wr_rst_seen)
     );
 
-    // A registered copy of this state made the checker's testbench lose a
-    // frame after a checker reset, with the cause not found, so the state
-    // stays combinational; the unit reset copies keep its inputs local.
-    wire wr_in_reset = wr_hold || rd_rst_seen;
-    wire rd_in_reset = rd_hold || wr_rst_seen;
-
-    // Engines that move multi-word units through the FIFO abort on these
+    // Flags and reset views come from registers only, so a reset reaches the
+    // units on either side as a flip-flop path. The own reset still stops
+    // transfers in its first cycle through the accept terms below, where the
+    // flags cannot show it yet; the unit on that side shares the reset, so
+    // nothing it offers then is owed.
     assign wr_reset = wr_in_reset;
     assign rd_reset = rd_in_reset;
 
@@ -126,7 +138,7 @@ module async_fifo #(
     // Write side
     // ------------------------------------------------------------------------
     wire [PTR-1:0] wr_used   = wr_pointer - rd_pointer_seen;
-    wire           wr_accept = wr_en && !wr_full;
+    wire           wr_accept = wr_en && !wr_full && !wr_rst;
 
     assign wr_full  = wr_in_reset || wr_used[DEPTH_LOG2];
     assign wr_level = wr_used;
@@ -165,7 +177,7 @@ module async_fifo #(
     reg             ram_valid;
     reg             out_valid;
     reg [WIDTH-1:0] out_word;
-    wire            rd_accept = rd_en && !rd_empty;
+    wire            rd_accept = rd_en && !rd_empty && !rd_rst;
     wire            advance   = ram_valid && (!out_valid || rd_accept);
     // With FETCH_ON_POP 0 a fetch waits for a free stage instead of a pop, so
     // the reader's rd_en does not reach the memory enable; a reader that pops

@@ -20,7 +20,8 @@ KIND_PAIR, KIND_ROW, KIND_START, KIND_END = 0, 1, 2, 3
 ABORTED = 0x10
 
 # stimulus commands
-WRITE, CONFIG, CHECKER_RESET, SEARCH_RESET, FINISH = 0, 1, 2, 3, 4
+WRITE, CONFIG, CHECKER_RESET, SEARCH_RESET, FINISH, REFUSED_WRITE, FREE_WRITE = 0, 1, 2, 3, 4, 5, 6
+MUST_WAIT = 1 << 40
 
 
 def encode(dx, dy):
@@ -277,6 +278,8 @@ def field(kind, height, rng):
 # ----------------------------------------------------------------------------
 class Stream:
     def __init__(self, lines, timing, rng):
+        self.reset_start = None
+        self.must_wait = 0
         self.lines = lines
         self.timing = timing
         self.rng = rng
@@ -306,13 +309,31 @@ class Stream:
     def checker_reset(self, cycles):
         self.commands.append((CHECKER_RESET, cycles, 0))
         self.reference.checker_reset()
+        self.reset_start = "free"
+
+    def refused_start(self):
+        # written while the port still refuses after a checker reset, so the
+        # checker never sees it and drops its frame
+        self.commands.append((REFUSED_WRITE, 0, entry(KIND_START, self.number)))
+        self.reference.drops += 1
+        self.reset_start = None
 
     def search_reset(self, cycles):
         self.commands.append((SEARCH_RESET, cycles, 0))
         self.reference.search_reset()
 
     def frame_start(self, flags=0):
-        self.write(entry(KIND_START, (flags << 16) | self.number), gap=40)
+        value = entry(KIND_START, (flags << 16) | self.number)
+        if getattr(self, "reset_start", None) == "free":
+            # The first frame start after a checker reset goes in the first
+            # cycle the port takes writes, never at a fixed gap, because the
+            # end of the reset window is the FIFO's and moves by a cycle.
+            self.commands.append((FREE_WRITE, 0, value | self.must_wait))
+            self.reference.write(value)
+        else:
+            self.write(value, gap=40)
+        self.reset_start = None
+        self.must_wait = 0
 
     def frame_end(self, status=0, missed=0):
         self.write(entry(KIND_END, (self.number << 16) | (missed << 8) | status), gap=20)
@@ -477,7 +498,30 @@ def build(name, lines, rng):
         s.search_reset(5)
         s.frame(("shear",))
         s.checker_reset(3)
+        s.must_wait = MUST_WAIT
         s.frame(("noise",))
+    elif name == "reset_start":
+        # frame starts at both ends of the window in which the port refuses
+        s.config(1, 2)
+        s.frame(("pan", 2, 0))
+        for cycles in (1, 3, 20):
+            s.checker_reset(cycles)
+            forward, backward = field(("random",), lines, rng)
+            s.refused_start()
+            for y in range(lines):
+                s.row(y, 0, forward[y], backward[y])
+            s.frame_end()
+            s.frame(("holes", -3, 1))
+            s.checker_reset(cycles)
+            s.must_wait = MUST_WAIT
+            s.frame(("noise",))
+        # reset mid row, then a start in the first free cycle
+        forward, backward = field(("random",), lines, rng)
+        s.frame_start()
+        s.row(0, 0, forward[0], backward[0], count=500)
+        s.checker_reset(2)
+        s.must_wait = MUST_WAIT
+        s.frame(("shear",))
     elif name == "full":
         s.config(1, 2)
         s.frame(("noise",))

@@ -15,6 +15,8 @@ module checker_path_tb;
     localparam [3:0] CHECKER_RESET = 4'd2;
     localparam [3:0] SEARCH_RESET  = 4'd3;
     localparam [3:0] FINISH        = 4'd4;
+    localparam [3:0] REFUSED_WRITE = 4'd5;
+    localparam [3:0] FREE_WRITE    = 4'd6;
 
     // ------------------------------------------------------------------------
     // Clocks and plusargs
@@ -262,6 +264,7 @@ module checker_path_tb;
     integer command;
     integer gap;
     integer refused = 0;
+    integer free_waits = 0;
     integer expected_drops = 0;
     integer wait_cycles;
     reg     finished = 1'b0;
@@ -350,8 +353,29 @@ module checker_path_tb;
                     wait_writable;
                 end
 
-                default: begin
+                // a frame start inside the window after a checker reset
+                REFUSED_WRITE: begin
+                    check(in_full === 1'b1, "port refuses while the checker reset is seen");
+                    write_entry(word[35:0]);
+                end
+
+                // a frame start in the first cycle the port takes writes
+                FREE_WRITE: begin
+                    if (word[40])
+                        check(in_full === 1'b1, "port still refusing before the free write");
+                    if (in_full)
+                        free_waits = free_waits + 1;
+                    wait_writable;
+                    check(in_full === 1'b0, "free write offered while the port takes writes");
+                    write_entry(word[35:0]);
+                end
+
+                FINISH: begin
                     expected_drops = word[31:0];
+                end
+
+                default: begin
+                    check(1'b0, "known stimulus command");
                 end
             endcase
         end
@@ -379,6 +403,7 @@ module checker_path_tb;
                  frame_ends_out, tail_worst);
         $display("input held for ring space %0d cycles, at most %0d rows ahead",
                  ring_waits, most_ahead);
+        $display("frame starts held for the first free cycle %0d", free_waits);
         if (ready_percent == 100)
             check(ring_waits == 0, "input never held for ring space with the output free");
         if (expect_ring_wait != 0)

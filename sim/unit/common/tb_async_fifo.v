@@ -89,6 +89,54 @@ module tb_async_fifo;
     integer rd_rst_cycles   = 0;
     integer probes_offered  = 0;
     integer probes_accepted = 0;
+    reg     wr_rst_sampled  = 1'b0;
+    reg     rd_rst_sampled  = 1'b0;
+    integer wr_far_bound;
+    integer rd_far_bound;
+
+    initial begin
+        #1;
+        wr_far_bound = 4 + $rtoi(rd_period / wr_period + 0.999);
+        rd_far_bound = 4 + $rtoi(wr_period / rd_period + 0.999);
+    end
+
+    // ------------------------------------------------------------------------
+    // Flag timing
+    // ------------------------------------------------------------------------
+    // Every output must change only on an edge of its own clock. A change at
+    // any other time means a combinational path from a reset or an input.
+    realtime wr_edge_time = -1.0;
+    realtime rd_edge_time = -1.0;
+    integer  write_flag_changes = 0;
+    integer  read_flag_changes  = 0;
+    integer  stray_changes      = 0;
+
+    always @(posedge wr_clk) wr_edge_time = $realtime;
+    always @(posedge rd_clk) rd_edge_time = $realtime;
+
+    always @(wr_full or wr_reset or wr_level) begin
+        if (wr_edge_time >= 0.0) begin
+            if ($realtime == wr_edge_time) begin
+                write_flag_changes = write_flag_changes + 1;
+            end else begin
+                stray_changes = stray_changes + 1;
+                if (stray_changes <= 8)
+                    $display("  stray write-side flag change at %0t", $realtime);
+            end
+        end
+    end
+
+    always @(rd_empty or rd_reset or rd_level or rd_data) begin
+        if (rd_edge_time >= 0.0) begin
+            if ($realtime == rd_edge_time) begin
+                read_flag_changes = read_flag_changes + 1;
+            end else begin
+                stray_changes = stray_changes + 1;
+                if (stray_changes <= 8)
+                    $display("  stray read-side flag change at %0t", $realtime);
+            end
+        end
+    end
 
     integer index;
     initial
@@ -110,14 +158,15 @@ module tb_async_fifo;
             writes   = writes + 1;
         end
 
-        // own reset blocks writes at once
-        if (wr_rst)
-            check(wr_full, "wr_full low while wr_rst is high");
+        // own reset shows in the registered flags one edge later
+        if (wr_rst_sampled)
+            check(wr_full && wr_reset, "wr_full low after wr_rst was sampled");
+        wr_rst_sampled = wr_rst;
 
-        // far reset reaches the write side within four cycles
+        // far reset: one far cycle to register it, then three own cycles
         if (rd_rst) begin
             wr_rst_cycles = wr_rst_cycles + 1;
-            if (wr_rst_cycles > 4)
+            if (wr_rst_cycles > wr_far_bound)
                 check(wr_full && wr_reset, "wr_full low while rd_rst is high");
         end else begin
             wr_rst_cycles = 0;
@@ -171,12 +220,13 @@ module tb_async_fifo;
             check(rd_data[30:16] == 15'd0, "read data corrupted");
         end
 
-        if (rd_rst)
-            check(rd_empty, "rd_empty low while rd_rst is high");
+        if (rd_rst_sampled)
+            check(rd_empty && rd_reset, "rd_empty low after rd_rst was sampled");
+        rd_rst_sampled = rd_rst;
 
         if (wr_rst) begin
             rd_rst_cycles = rd_rst_cycles + 1;
-            if (rd_rst_cycles > 4)
+            if (rd_rst_cycles > rd_far_bound)
                 check(rd_empty && rd_reset, "rd_empty low while wr_rst is high");
         end else begin
             rd_rst_cycles = 0;
@@ -401,6 +451,47 @@ module tb_async_fifo;
         repeat (200) @(posedge wr_clk);
         drain("overlapping_resets");
         check_release = 1'b1;
+        test_end;
+
+        // a write offered through the far reset is taken in the first free cycle
+        test_begin("first_write_after_read_reset");
+        drain("first_write_after_read_reset, before");
+        write_limit   = writes;
+        write_percent = 100;
+        read_percent  = 100;
+        for (round = 0; round < 8; round = round + 1) begin
+            @(posedge rd_clk);
+            #1 rd_rst = 1'b1;
+            repeat (1 + round * 3) @(posedge rd_clk);
+            #2 rd_rst = 1'b0;
+            while (!wr_full)
+                @(posedge wr_clk);
+            accepted    = next_seq;
+            write_limit = writes + 1;
+            cycle = 0;
+            while (next_seq == accepted && cycle < 400) begin
+                @(posedge wr_clk);
+                cycle = cycle + 1;
+            end
+            check(next_seq == accepted + 1, "write taken after the read reset");
+            cycle = 0;
+            while (expected_seq <= accepted && cycle < 200) begin
+                @(posedge rd_clk);
+                cycle = cycle + 1;
+            end
+            check(expected_seq == accepted + 1 && reads > 0,
+                  $sformatf("entry %0d offered through read reset %0d read back", accepted, round));
+            repeat (4) @(posedge rd_clk);
+            check(rd_empty, "nothing refused during the reset appears");
+        end
+        write_percent = 0;
+        drain("first_write_after_read_reset");
+        test_end;
+
+        test_begin("registered_flags");
+        check(write_flag_changes > 100 && read_flag_changes > 100,
+              $sformatf("flag changes seen: write %0d, read %0d", write_flag_changes, read_flag_changes));
+        check(stray_changes == 0, $sformatf("%0d flag changes away from a clock edge", stray_changes));
         test_end;
 
         $display("writes %0d, reads %0d, first-cycle writes offered %0d, taken %0d",
