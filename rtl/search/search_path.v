@@ -152,17 +152,31 @@ module search_path #(
     // previous-line requests
     // ------------------------------------------------------------------------
 
-    reg [10:0] request [0:3];
+    reg [11:0] request [0:3];
     reg [1:0]  request_head;
     reg [1:0]  request_tail;
     reg [2:0]  request_count;
 
-    wire [10:0] request_next = request[request_head];
+    wire [11:0] request_next = request[request_head];
     assign prev_line  = request_next[9:0];
 
-    // a line below 3 fills no stripe row, so it needs no credit
-    assign prev_issue = (request_count != 3'd0) && !prev_busy && !rd_busy
-                      && ((prev_line < 10'd3) || permit_prev);
+    // The store's busy is taken one cycle old, so the store's reset and
+    // ready logic ends at this register. Busy rises on its own only with a
+    // second outstanding line, which the census interlock never allows, and
+    // otherwise only with a store reset, which resets this domain as well.
+    reg rd_busy_q;
+
+    always @(posedge clk) begin
+        if (rst)
+            rd_busy_q <= 1'b1;
+        else
+            rd_busy_q <= rd_busy;
+    end
+
+    // A line below 3 fills no stripe row, so it needs no credit. That test
+    // is made as the request is queued, to keep a compare off the issue path.
+    assign prev_issue = (request_count != 3'd0) && !prev_busy && !rd_busy_q
+                      && (request_next[11] || permit_prev);
 
     always @(posedge clk) begin
         if (rst) begin
@@ -173,7 +187,7 @@ module search_path #(
         end else begin
             rd_req <= prev_issue;
             if (line_start && request_count != 3'd4) begin
-                request[request_tail] <= {!live_parity, line_number};
+                request[request_tail] <= {line_number < 10'd3, !live_parity, line_number};
                 request_tail <= request_tail + 2'd1;
             end
             if (prev_issue)
@@ -658,6 +672,8 @@ module search_path #(
                 $display("ERROR %m: two frame events in one cycle (t=%0t)", $time);
             if (line_start && request_count == 3'd4)
                 $display("ERROR %m: previous-line request queue overflow (t=%0t)", $time);
+            if (rd_req && rd_busy)
+                $display("ERROR %m: previous-line request refused by the store (t=%0t)", $time);
             if (forward_valid != backward_valid || forward_mask != backward_mask)
                 $display("ERROR %m: forward and backward results out of step (t=%0t)", $time);
             if (mark && marker_hold)

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : out-of-context synthesis and timing of search_path
+# run_ooc.sh : out-of-context synthesis and timing of search_path
 # ============================================================================
 
 set -euo pipefail
@@ -36,7 +36,7 @@ yosys -q -l "$out/synth_flat.log" -p "
 # place and route at 120 MHz
 # ----------------------------------------------------------------------------
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 7 --seed "$seed" \
+nextpnr-ecp5 --85k --package CABGA554 --speed 7 --placer static --seed "$seed" \
     --json "$out/search_path_ooc.json" --lpf "$lpf" \
     --textcfg "$out/search_path_ooc.config" --report "$out/report.json" \
     -l "$out/pnr.log"
@@ -52,4 +52,4 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 7 --seed "$seed" \
     grep -E "Max frequency for clock" "$out/pnr.log" | tail -1
 } | tee "$out/summary.txt"
 
-grep -q "Max frequency for clock" "$out/summary.txt"
+grep -q "PASS at 120.00 MHz" "$out/summary.txt"
