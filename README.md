@@ -104,12 +104,16 @@ items of section 4.
    units. Other clocks meet on the committed seed but not on every seed
    (clk_search 86.6 and eth_b_rxc 121.8 MHz on seeds 2 and 3 of run 5).
 2. **No place and route of the final RTL.** Run 5 used commit 46e5947. The
-   final RTL differs from it only in the FIFO reset state of item 3, which
-   has not been placed and routed.
-3. **Asynchronous FIFO reset state.** A registered version of the FIFO's
-   in-reset state made the checker testbench lose one frame after a checker
-   reset. The cause inside the checker was not found; the FIFO keeps the
-   combinational state of commit 4fe0a72.
+   final RTL differs from it in the FIFO reset state of item 3 and in the
+   search path's registered store busy (commit 9d4ff09), neither of which has
+   been placed and routed.
+3. **Asynchronous FIFO reset state not placed and routed.** The FIFO's
+   in-reset state and flags are registered again (commit dccf592). The frame
+   that the checker testbench lost with the earlier registered state came
+   from the testbench, which wrote a frame start at a fixed cycle count after
+   a checker reset, on the last cycle in which the FIFO refuses writes
+   (`runs/fifo_reset/record.rst`). No whole-design place and route includes
+   the registered state yet.
 4. **I/O timing is budgeted by hand, with assumed figures** (specification
    9.4). nextpnr times no pin path. The SDRAM read capture has 0.8 ns of
    setup with the assumed pin and board delays; the camera sampling point
@@ -123,8 +127,9 @@ items of section 4.
    valid-pixel count. The engine with `MARGIN_ENABLE=1` takes 6,143 LUTs,
    143 over its 6,000 budget, and meets 120 MHz alone.
 8. **Out-of-context guideline (a third above the clock):** the frame store
-   reaches 144.9 MHz on clk_sys against 166 MHz; the search path 122.7-125.7
-   MHz against 120 MHz, with 0.2-0.4 ns to spare.
+   reaches 144.9 MHz on clk_sys against 166 MHz. The search path reaches
+   150.4 and 152.0 MHz against 120 MHz on seeds 1 and 2 with the static
+   placer (commit 9d4ff09, `runs/search_path_ooc/record.rst`).
 9. **Frames cut by a search-domain reset:** the last six rows sent may hold
    invalid vectors where their windows reached past the cut (specification
    12.2); the top-level bench compares only their headers.
