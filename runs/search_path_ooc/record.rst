@@ -46,12 +46,21 @@ search_path TRELLIS_FF          324         325
 Whole harness LUT4              1,632       1,636
 Fmax, seed 1 (MHz)              138.12      150.42
 Fmax, seed 2 (MHz)              134.70      152.04
+Fmax, seed 3 (MHz)              127.94      157.58
+Fmax, seed 4 (MHz)              140.19      148.92
 ==============================  ==========  ==========
 
 The figure of 122.7 to 125.7 MHz given before came from the placer that
 nextpnr uses by default, not the static placer, so it does not compare with
 this table. The new critical path on seed 1 runs from the scheduler state
-through the window reach adder (``reach_next``).
+through the window reach adder (``reach_next``). The script fails when
+nextpnr does not report a pass at 120 MHz. Run with the clock constrained to
+200 MHz instead, it stopped with ``ERROR: Max frequency ... 150.42 MHz (FAIL
+at 200.00 MHz)`` and exit status 1.
+
+Whole-design synthesis (``make synth``) of commit ff00849 gives 36,432 LUT4
+and 45,602 flip-flops, against 36,428 and 45,580 for commit 46e5947, and
+``make pack`` passes.
 
 The benches on commit 9d4ff09 gave the results below. The full-size figures
 are those of run 5's RTL (3,285 cycles, 438.4 us, peak 6) to the cycle.
@@ -72,5 +81,12 @@ The pan and shear full-size runs were not repeated.
 3. Not Covered
 ==============
 
-Seeds 3 and 4 were not run. The whole design has not been placed and routed
-with this change, so the seed 2 path is not yet shown closed in place.
+The whole design has not been placed and routed with this change, so the
+seed 2 path is not yet shown closed in place. The top-level CI bench never
+holds a previous-line request against a high rd_busy: with the busy term
+removed from the issue condition it still passes (873 passed, 0 failed), so
+the one-cycle-old busy is covered by the reasoning of section 1 and by the
+search path's refusal check, not by a case that reaches it. That check was
+seen to fail once: with the census and busy terms both removed from the
+issue condition, the search path unit bench reported ``previous-line request
+refused by the store`` in its pad and fast cases (run stopped after them).

@@ -128,8 +128,8 @@ items of section 4.
    143 over its 6,000 budget, and meets 120 MHz alone.
 8. **Out-of-context guideline (a third above the clock):** the frame store
    reaches 144.9 MHz on clk_sys against 166 MHz. The search path reaches
-   150.4 and 152.0 MHz against 120 MHz on seeds 1 and 2 with the static
-   placer (commit 9d4ff09, `runs/search_path_ooc/record.rst`).
+   148.9-157.6 MHz against 120 MHz on four seeds with the static placer
+   (commit 9d4ff09, `runs/search_path_ooc/record.rst`).
 9. **Frames cut by a search-domain reset:** the last six rows sent may hold
    invalid vectors where their windows reached past the cut (specification
    12.2); the top-level bench compares only their headers.
