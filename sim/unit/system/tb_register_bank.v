@@ -231,6 +231,7 @@ module tb_register_bank;
             add(16'h11C + 16'h100 * camera, "MISSED_FRAMES", 2, 0, 0);
             add(16'h120 + 16'h100 * camera, "CLOCK_LOSSES", 2, 0, 0);
             add(16'h128 + 16'h100 * camera, "I2C_STATUS", 1, camera ? 32'h5A02 : 32'hC301, 0);
+            add(16'h12C + 16'h100 * camera, "LINK_CONTROL", 0, 0, 32'h1);
         end
         for (port = 0; port < 2; port = port + 1) begin
             add(16'h300 + 16'h100 * port, "MAC_HIGH", 0, 32'h0252, 32'h0000FFFF);
@@ -301,6 +302,7 @@ module tb_register_bank;
         expect_write(1, 16'h408, 32'h0A0B_0C0D, 2'd0);
         expect_write(1, 16'h418, 32'h1111_2222, 2'd0);
         expect_write(0, 16'h330, 32'h1, 2'd0);
+        expect_write(1, 16'h430, 32'h0, 2'd0);
         check(mac_address[47:0] == 48'h1122_3344_5566, "port A MAC output");
         check(ip_address[63:32] == 32'h0A0B_0C0D, "port B IP output");
         check(udp_ports[63:32] == 32'h1111_2222, "port B UDP ports output");
@@ -567,8 +569,8 @@ module tb_register_bank;
         reg [15:0] addresses [0:13];
         integer    item;
         begin
-            addresses[0]  = 16'h020;  addresses[1]  = 16'h0FC;  addresses[2]  = 16'h12C;
-            addresses[3]  = 16'h22C;  addresses[4]  = 16'h1FC;  addresses[5]  = 16'h334;
+            addresses[0]  = 16'h020;  addresses[1]  = 16'h0FC;  addresses[2]  = 16'h130;
+            addresses[3]  = 16'h230;  addresses[4]  = 16'h1FC;  addresses[5]  = 16'h334;
             addresses[6]  = 16'h434;  addresses[7]  = 16'h500;  addresses[8]  = 16'h800;
             addresses[9]  = 16'hFFFC; addresses[10] = 16'h3FC;  addresses[11] = 16'h080;
             addresses[12] = 16'h1100; addresses[13] = 16'h0300 + 16'h1000;
