@@ -88,23 +88,30 @@ $(BUILD)/pack/packed.json: $(BUILD)/pack/inputs.sha
 # ----------------------------------------------------------------------------
 # Place and route, release runs
 # ----------------------------------------------------------------------------
-PNR_OPTIONS := $(DEVICE) --lpf $(LPF) --placer static
+FLOORPLAN   := flow/floorplan.py
+PNR_OPTIONS := $(DEVICE) --lpf $(LPF) --placer static --pre-place $(FLOORPLAN)
 
 pnr: $(BUILD)/pnr/seed$(SEED)/timing.txt
 
 # A failing seed keeps its report and its log for the record.
 $(BUILD)/pnr/seed%/inputs.sha: $(SYNTH_JSON) FORCE
-	$(call stamp,$(PNR_OPTIONS) --seed $*,nextpnr-ecp5 --version 2>&1,$(LPF) $(SYNTH_JSON))
+	$(call stamp,$(PNR_OPTIONS) --seed $*,nextpnr-ecp5 --version 2>&1,$(LPF) $(SYNTH_JSON) $(FLOORPLAN))
 
+# A seed whose placement leaves its floorplan regions fails like one that
+# misses timing, and its verdict says so.
 $(BUILD)/pnr/seed%/timing.txt: $(BUILD)/pnr/seed%/inputs.sha
-	rm -f $@ $(@D)/report.json $(@D)/routed.json $(@D)/routed.config $(@D)/routed.sdf $(@D)/nextpnr.status
-	nextpnr-ecp5 $(PNR_OPTIONS) --seed $* --json $(SYNTH_JSON) \
+	rm -f $@ $(@D)/report.json $(@D)/routed.json $(@D)/routed.config $(@D)/routed.sdf $(@D)/nextpnr.status \
+	    $(@D)/floorplan.txt $(@D)/regions.txt
+	FLOORPLAN_REPORT=$(@D)/floorplan.txt nextpnr-ecp5 $(PNR_OPTIONS) --seed $* --json $(SYNTH_JSON) \
 	    --write $(@D)/routed.json --textcfg $(@D)/routed.config --sdf $(@D)/routed.sdf \
 	    --report $(@D)/report.json --log $(@D)/nextpnr.log --quiet > /dev/null 2>&1 \
 	    && echo 0 > $(@D)/nextpnr.status || echo $$? > $(@D)/nextpnr.status
-	python3 scripts/timing_report.py $(@D) --lpf $(LPF) --seed $* > $(@D)/timing.run || { cat $(@D)/timing.run; exit 1; }
+	python3 scripts/timing_report.py $(@D) --lpf $(LPF) --seed $* > $(@D)/timing.run && timing=0 || timing=1; \
+	python3 scripts/region_check.py $(@D)/routed.json --floorplan $(FLOORPLAN) > $(@D)/regions.txt 2>&1 \
+	    && regions=0 || { regions=1; echo "seed $*: fail, placement outside the floorplan" > $(@D)/verdict.txt; }; \
+	cat $(@D)/timing.run $(@D)/regions.txt $(@D)/floorplan.txt; \
+	[ $$timing -eq 0 ] && [ $$regions -eq 0 ]
 	mv $(@D)/timing.run $@
-	@cat $@
 
 # Four seeds side by side, one core each. The committed seed must close, and
 # so must one of the other three.
@@ -120,9 +127,9 @@ $(BUILD)/bitstream/risnjak.bit: $(BUILD)/pnr/seed$(SEED)/timing.txt
 
 placement: $(BUILD)/placement/risnjak_seed$(SEED).png
 
-$(BUILD)/placement/risnjak_seed$(SEED).png: $(BUILD)/pnr/seed$(SEED)/timing.txt scripts/placement_png.py
+$(BUILD)/placement/risnjak_seed$(SEED).png: $(BUILD)/pnr/seed$(SEED)/timing.txt scripts/placement_png.py $(FLOORPLAN)
 	@mkdir -p $(@D)
-	python3 scripts/placement_png.py $(<D)/routed.json $@
+	python3 scripts/placement_png.py $(<D)/routed.json $@ --floorplan $(FLOORPLAN)
 
 # ----------------------------------------------------------------------------
 # Protocol models, outside CI
@@ -140,6 +147,7 @@ $(foreach bench,$(UNIT_BENCHES),$(eval STAGE_unit-$(notdir $(patsubst %/,%,$(dir
 
 STAGE_pins        := python3 scripts/check_pins.py
 STAGE_pins-faults := env PINOUT_BUILD=$(BUILD)/pinout bash scripts/test_check_pins.sh
+STAGE_floorplan   := python3 scripts/test_region_check.py
 STAGE_model-check := $(MAKE) -C model all check BUILD=$(CURDIR)/$(BUILD)/model
 STAGE_model-tests := $(MAKE) -C model/tests BUILD=$(CURDIR)/$(BUILD)/model
 STAGE_lint        := $(MAKE) --no-print-directory lint
@@ -148,7 +156,7 @@ STAGE_synth       := $(MAKE) --no-print-directory synth
 STAGE_pack        := $(MAKE) --no-print-directory pack
 STAGE_mutation    := python3 scripts/mutate.py run --build $(BUILD)
 
-TEST_STAGES := pins pins-faults model-check model-tests $(UNIT_STAGES) lint top-bench synth pack mutation
+TEST_STAGES := pins pins-faults floorplan model-check model-tests $(UNIT_STAGES) lint top-bench synth pack mutation
 TEST_JOBS   ?= 8
 
 $(BUILD)/test/pack.result $(BUILD)/test/mutation.result: $(BUILD)/test/synth.result

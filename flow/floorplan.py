@@ -1,0 +1,156 @@
+# ============================================================================
+# floorplan.py : placement regions that follow the board pins
+# ============================================================================
+
+import collections
+import os
+import re
+
+# Regions in order of precedence. A tile claimed by an earlier region is left
+# out of every later one, so the camera halves close around the store, the
+# ports and the register bus. Rectangles are (x0, y0, x1, y1), inclusive.
+REGIONS = [
+    ("store",     ("store",),
+                  ((2, 83, 124, 93), (2, 71, 7, 82), (119, 71, 124, 82), (56, 82, 71, 82))),
+    ("port_a",    ("port_a",),
+                  ((48, 2, 65, 22),)),
+    ("port_b",    ("port_b",),
+                  ((66, 2, 85, 22),)),
+    ("registers", ("registers", "sync_generator", "camera_a_i2c", "camera_b_i2c", "phy_a_mdio",
+                   "phy_b_mdio", "sync_count_crossing", "lock_crossing", "checker_config",
+                   "check_reset_crossing"),
+                  ((48, 23, 85, 39),)),
+    ("camera_a",  ("camera_a",),
+                  ((2, 2, 61, 82),)),
+    ("camera_b",  ("camera_b",),
+                  ((62, 2, 124, 82),)),
+]
+
+# Cells with a fixed site (pins, I/O registers, PLLs, clock buffers) are never
+# constrained.
+FABRIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+
+# Longest walk back along a carry chain
+CHAIN_STEPS = 256
+
+
+def owner_of_tile(x, y):
+    for name, _, rectangles in REGIONS:
+        for x0, y0, x1, y1 in rectangles:
+            if x0 <= x <= x1 and y0 <= y <= y1:
+                return name
+    return None
+
+
+def instance_of_name(name):
+    if "." not in name:
+        return None
+    return re.sub(r"\[\d+\]$", "", name.lstrip("\\").split(".", 1)[0])
+
+
+def rule_of_name(name):
+    instance = instance_of_name(name)
+    for region, instances, _ in REGIONS:
+        if instance in instances:
+            return region
+    return None
+
+
+def carry_neighbour(cell, port):
+    try:
+        net = cell.ports[port].net
+    except KeyError:
+        return None
+    if net is None:
+        return None
+    if port == "FCI":
+        return net.driver.cell
+    return net.users[0].cell if len(net.users) == 1 else None
+
+
+def apply(ctx):
+    report_path = os.environ.get("FLOORPLAN_REPORT")
+
+    # Regions
+    capacity = collections.defaultdict(collections.Counter)
+    for name, _, _ in REGIONS:
+        ctx.createRectangularRegion(name, 0, 0, -1, -1)
+    for bel in ctx.getBels():
+        kind = str(ctx.getBelType(bel))
+        if kind not in FABRIC_TYPES:
+            continue
+        location = ctx.getBelLocation(bel)
+        owner = owner_of_tile(location.x, location.y)
+        if owner is not None:
+            ctx.addBelToRegion(owner, bel)
+            capacity[owner][kind] += 1
+
+    # Members by name
+    # The cell map's iterator is not itself iterable, so no comprehension
+    cells = {}
+    for name, cell in ctx.cells:
+        cells[name] = cell
+    members = {}
+    for name, cell in cells.items():
+        if cell.type in FABRIC_TYPES and cell.bel is None:
+            region = rule_of_name(name)
+            if region is not None:
+                members[name] = region
+
+    # A carry chain must lie in one region, so the feed-in and feed-out cells
+    # that the packer adds without a hierarchical name follow the nearest
+    # named cell of their chain.
+    for name, cell in cells.items():
+        if name in members or cell.type != "TRELLIS_COMB":
+            continue
+        for port in ("FCI", "FCO"):
+            current = cell
+            for _ in range(CHAIN_STEPS):
+                current = carry_neighbour(current, port)
+                if current is None or current.name in members:
+                    break
+            if current is not None:
+                members[name] = members[current.name]
+                break
+
+    # Every instance of the table must still exist
+    found = {instance_of_name(name) for name in members}
+    missing = [instance for _, instances, _ in REGIONS for instance in instances if instance not in found]
+    if missing:
+        raise RuntimeError("floorplan: no cell of instance " + ", ".join(missing))
+
+    # Constraints
+    used = collections.defaultdict(collections.Counter)
+    for name, region in members.items():
+        ctx.constrainCellToRegion(name, region)
+        cells[name].setAttr("FLOORPLAN_REGION", region)
+        used[region][cells[name].type] += 1
+    free = collections.Counter(cell.type for name, cell in cells.items()
+                               if cell.type in FABRIC_TYPES and name not in members)
+
+    # Utilization
+    lines = ["%-10s %-13s %7s %7s %6s" % ("region", "type", "cells", "bels", "fill")]
+    overfull = []
+    for region, _, _ in REGIONS:
+        for kind in FABRIC_TYPES:
+            if used[region][kind] == 0:
+                continue
+            fill = 100.0 * used[region][kind] / max(capacity[region][kind], 1)
+            lines.append("%-10s %-13s %7d %7d %5.1f%%" % (region, kind, used[region][kind],
+                                                         capacity[region][kind], fill))
+            if used[region][kind] > capacity[region][kind]:
+                overfull.append("%s %s" % (region, kind))
+    for kind in FABRIC_TYPES:
+        lines.append("%-10s %-13s %7d" % ("free", kind, free[kind]))
+    text = "\n".join(lines) + "\n"
+    if report_path:
+        with open(report_path, "w") as handle:
+            handle.write(text)
+    else:
+        print(text, end="")
+    if overfull:
+        raise RuntimeError("floorplan: region over capacity: " + ", ".join(overfull))
+
+
+if "ctx" in globals():
+    apply(ctx)

@@ -1,0 +1,124 @@
+#!/usr/bin/env python3
+# ============================================================================
+# region_check.py : routed cells against their floorplan regions
+# ============================================================================
+
+import argparse
+import collections
+import importlib.util
+import json
+import re
+import sys
+
+EXAMPLES = 10
+
+
+class CheckError(Exception):
+    pass
+
+
+def load_floorplan(path):
+    spec = importlib.util.spec_from_file_location("floorplan", path)
+    if spec is None:
+        raise CheckError(f"cannot load the floorplan {path}")
+    module = importlib.util.module_from_spec(spec)
+    try:
+        spec.loader.exec_module(module)
+    except OSError as error:
+        raise CheckError(f"cannot load the floorplan {path}: {error}")
+    for name in ("REGIONS", "FABRIC_TYPES", "owner_of_tile", "rule_of_name", "instance_of_name"):
+        if not hasattr(module, name):
+            raise CheckError(f"{path} defines no {name}")
+    return module
+
+
+def check(routed_path, floorplan):
+    try:
+        with open(routed_path) as handle:
+            design = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise CheckError(f"cannot read {routed_path}: {error}")
+    modules = list(design.get("modules", {}).values())
+    if len(modules) != 1:
+        raise CheckError(f"{routed_path} holds {len(modules)} modules, expected one")
+
+    faults = collections.defaultdict(list)
+    counts = collections.defaultdict(collections.Counter)
+    boxes = {}
+    instances = set()
+    for name, cell in modules[0].get("cells", {}).items():
+        kind = cell.get("type", "")
+        if kind not in floorplan.FABRIC_TYPES:
+            continue
+        attributes = cell.get("attributes", {})
+        region = attributes.get("FLOORPLAN_REGION")
+        by_name = floorplan.rule_of_name(name)
+        if by_name is not None:
+            instances.add(floorplan.instance_of_name(name))
+
+        # Every cell of a listed instance carries its region
+        if by_name is not None and region != by_name:
+            faults["not constrained to the region of its instance"].append(f"{name} ({region or 'none'})")
+            continue
+        if region is None:
+            counts["free"][kind] += 1
+            continue
+        if region not in [entry[0] for entry in floorplan.REGIONS]:
+            faults["constrained to an unknown region"].append(f"{name} ({region})")
+            continue
+
+        # Placement inside the region
+        bel = attributes.get("NEXTPNR_BEL", "")
+        match = re.fullmatch(r"X(\d+)/Y(\d+)/\S+", bel)
+        if not match:
+            faults["not placed, or its BEL cannot be parsed"].append(f"{name} ({bel or 'no BEL'})")
+            continue
+        x, y = int(match.group(1)), int(match.group(2))
+        owner = floorplan.owner_of_tile(x, y)
+        if owner != region:
+            faults["placed outside its region"].append(f"{name} in {region} at X{x}/Y{y} ({owner or 'no region'})")
+            continue
+        counts[region][kind] += 1
+        left, top, right, bottom = boxes.get(region, (x, y, x, y))
+        boxes[region] = (min(left, x), min(top, y), max(right, x), max(bottom, y))
+
+    for _, listed, _ in floorplan.REGIONS:
+        for instance in listed:
+            if instance not in instances:
+                faults["instance of the floorplan with no cell"].append(instance)
+    if not boxes:
+        faults["no cell carries a floorplan region"].append(routed_path)
+    return counts, boxes, faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("routed", help="routed netlist written by nextpnr")
+    parser.add_argument("--floorplan", default="flow/floorplan.py")
+    args = parser.parse_args()
+
+    try:
+        floorplan = load_floorplan(args.floorplan)
+        counts, boxes, faults = check(args.routed, floorplan)
+    except CheckError as error:
+        sys.exit(f"region_check: FAIL, {error}")
+
+    print(f"Floorplan regions of {args.routed}")
+    print()
+    print(f"{'region':<10} {'placed box':<22} " + " ".join(f"{kind:>13}" for kind in floorplan.FABRIC_TYPES))
+    for region, _, _ in floorplan.REGIONS:
+        box = "X{}-{} Y{}-{}".format(*(boxes[region][index] for index in (0, 2, 1, 3))) if region in boxes else "-"
+        print(f"{region:<10} {box:<22} " + " ".join(f"{counts[region][kind]:>13}" for kind in floorplan.FABRIC_TYPES))
+    print(f"{'free':<10} {'':<22} " + " ".join(f"{counts['free'][kind]:>13}" for kind in floorplan.FABRIC_TYPES))
+    print()
+    for fault, items in faults.items():
+        print(f"FAIL {fault}: {len(items)}")
+        for item in items[:EXAMPLES]:
+            print(f"     {item}")
+    if faults:
+        sys.exit(1)
+    print("region_check: pass, every constrained cell lies inside its region")
+
+
+if __name__ == "__main__":
+    main()
