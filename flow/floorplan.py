@@ -6,40 +6,38 @@ import collections
 import os
 import re
 
-# Regions in order of precedence. A tile claimed by an earlier region is left
-# out of every later one, so the camera halves close around the store, the
-# ports and the register bus. Rectangles are (x0, y0, x1, y1), inclusive.
+# Regions, each one or more rectangles (x0, y0, x1, y1) of tiles, inclusive.
+# Logic tiles belong to one region only. The block RAM rows 22 and 82 are
+# shared by the regions above and below them, because the ports and the frame
+# store need only a few blocks there.
 REGIONS = [
-    ("store",     ("store",),
-                  ((2, 83, 124, 93), (2, 71, 7, 82), (119, 71, 124, 82), (56, 82, 71, 82))),
-    ("port_a",    ("port_a",),
-                  ((48, 2, 65, 22),)),
-    ("port_b",    ("port_b",),
-                  ((66, 2, 85, 22),)),
     ("registers", ("registers", "sync_generator", "camera_a_i2c", "camera_b_i2c", "phy_a_mdio",
                    "phy_b_mdio", "sync_count_crossing", "lock_crossing", "checker_config",
                    "check_reset_crossing"),
-                  ((48, 23, 85, 39),)),
+                  ((16, 2, 47, 22),)),
+    ("port_a",    ("port_a",),
+                  ((48, 2, 65, 22),)),
+    ("port_b",    ("port_b",),
+                  ((66, 2, 83, 22),)),
     ("camera_a",  ("camera_a",),
-                  ((2, 2, 61, 82),)),
+                  ((2, 22, 61, 87),)),
     ("camera_b",  ("camera_b",),
-                  ((62, 2, 124, 82),)),
+                  ((62, 22, 124, 87),)),
+    ("store",     ("store",),
+                  ((2, 82, 124, 82), (2, 88, 124, 93))),
 ]
 
 # Cells with a fixed site (pins, I/O registers, PLLs, clock buffers) are never
 # constrained.
 FABRIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
-# Longest walk back along a carry chain
+# Longest walk along a carry chain
 CHAIN_STEPS = 256
 
 
-def owner_of_tile(x, y):
-    for name, _, rectangles in REGIONS:
-        for x0, y0, x1, y1 in rectangles:
-            if x0 <= x <= x1 and y0 <= y <= y1:
-                return name
-    return None
+def regions_of_tile(x, y):
+    return [name for name, _, rectangles in REGIONS
+            if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rectangles)]
 
 
 def instance_of_name(name):
@@ -73,6 +71,7 @@ def apply(ctx):
 
     # Regions
     capacity = collections.defaultdict(collections.Counter)
+    shared = set()
     for name, _, _ in REGIONS:
         ctx.createRectangularRegion(name, 0, 0, -1, -1)
     for bel in ctx.getBels():
@@ -80,10 +79,14 @@ def apply(ctx):
         if kind not in FABRIC_TYPES:
             continue
         location = ctx.getBelLocation(bel)
-        owner = owner_of_tile(location.x, location.y)
-        if owner is not None:
-            ctx.addBelToRegion(owner, bel)
-            capacity[owner][kind] += 1
+        regions = regions_of_tile(location.x, location.y)
+        if len(regions) > 1 and kind != "DP16KD":
+            shared.add("X%d/Y%d %s" % (location.x, location.y, "+".join(regions)))
+        for region in regions:
+            ctx.addBelToRegion(region, bel)
+            capacity[region][kind] += 1
+    if shared:
+        raise RuntimeError("floorplan: logic tiles in two regions: " + ", ".join(sorted(shared)[:5]))
 
     # Members by name
     # The cell map's iterator is not itself iterable, so no comprehension

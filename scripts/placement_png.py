@@ -80,13 +80,13 @@ def main():
     parser.add_argument("--floorplan", help="floorplan script whose regions are outlined")
     args = parser.parse_args()
 
-    owner_of_tile = None
+    regions = []
     if args.floorplan:
         spec = importlib.util.spec_from_file_location("floorplan", args.floorplan)
         floorplan = importlib.util.module_from_spec(spec)
         try:
             spec.loader.exec_module(floorplan)
-            owner_of_tile, regions = floorplan.owner_of_tile, floorplan.REGIONS
+            regions = floorplan.REGIONS
         except (OSError, AttributeError) as error:
             sys.exit(f"placement_png: cannot read the regions of {args.floorplan}: {error}")
 
@@ -151,24 +151,17 @@ def main():
         unit = counts.most_common(1)[0][0]
         box(MARGIN + column * TILE, MARGIN + row * TILE, TILE - 1, TILE - 1, colours[unit])
 
-    # Region outlines, drawn on every tile edge where the owner changes
-    if owner_of_tile:
-        owners = {(column, row): owner_of_tile(column, row) for column in range(COLUMNS) for row in range(ROWS)}
-        for (column, row), owner in owners.items():
-            left, top = MARGIN + column * TILE, MARGIN + row * TILE
-            if owner != owners.get((column + 1, row), owner) or (owner and column == COLUMNS - 1):
-                box(left + TILE - 1, top, 1, TILE, INK)
-            if owner != owners.get((column - 1, row), owner) or (owner and column == 0):
-                box(left - 1, top, 1, TILE, INK)
-            if owner != owners.get((column, row + 1), owner) or (owner and row == ROWS - 1):
-                box(left - 1, top + TILE - 1, TILE + 1, 1, INK)
-            if owner != owners.get((column, row - 1), owner) or (owner and row == 0):
-                box(left - 1, top - 1, TILE + 1, 1, INK)
-        for name, _, _ in regions:
-            tiles_owned = sorted((row, column) for (column, row), owner in owners.items() if owner == name)
-            if tiles_owned:
-                row, column = tiles_owned[0]
-                text(MARGIN + column * TILE + 3, MARGIN + row * TILE + 3, name)
+    # Region outlines and names
+    for name, _, rectangles in regions:
+        for x0, y0, x1, y1 in rectangles:
+            left, top = MARGIN + x0 * TILE - 1, MARGIN + y0 * TILE - 1
+            right, bottom = MARGIN + (x1 + 1) * TILE - 1, MARGIN + (y1 + 1) * TILE - 1
+            box(left, top, right - left + 1, 1, INK)
+            box(left, bottom, right - left + 1, 1, INK)
+            box(left, top, 1, bottom - top + 1, INK)
+            box(right, top, 1, bottom - top + 1, INK)
+        x0, y0 = rectangles[-1][0], rectangles[-1][1]
+        text(MARGIN + x0 * TILE + 3, MARGIN + y0 * TILE + 3 + (TILE if y0 in (22, 82) else 0), name)
 
     # Legend
     left = MARGIN * 2 + die_width

@@ -26,7 +26,7 @@ def load_floorplan(path):
         spec.loader.exec_module(module)
     except OSError as error:
         raise CheckError(f"cannot load the floorplan {path}: {error}")
-    for name in ("REGIONS", "FABRIC_TYPES", "owner_of_tile", "rule_of_name", "instance_of_name"):
+    for name in ("REGIONS", "FABRIC_TYPES", "regions_of_tile", "rule_of_name", "instance_of_name"):
         if not hasattr(module, name):
             raise CheckError(f"{path} defines no {name}")
     return module
@@ -74,9 +74,8 @@ def check(routed_path, floorplan):
             faults["not placed, or its BEL cannot be parsed"].append(f"{name} ({bel or 'no BEL'})")
             continue
         x, y = int(match.group(1)), int(match.group(2))
-        owner = floorplan.owner_of_tile(x, y)
-        if owner != region:
-            faults["placed outside its region"].append(f"{name} in {region} at X{x}/Y{y} ({owner or 'no region'})")
+        if region not in floorplan.regions_of_tile(x, y):
+            faults["placed outside its region"].append(f"{name} in {region} at X{x}/Y{y}")
             continue
         counts[region][kind] += 1
         left, top, right, bottom = boxes.get(region, (x, y, x, y))

@@ -25,9 +25,9 @@ def tile_of(region):
         for x0, y0, x1, y1 in rectangles:
             for x in range(x0, x1 + 1):
                 for y in range(y0, y1 + 1):
-                    if floorplan.owner_of_tile(x, y) == region:
+                    if floorplan.regions_of_tile(x, y) == [region]:
                         return x, y
-    raise SystemExit(f"test_region_check: region {region} owns no tile")
+    raise SystemExit(f"test_region_check: region {region} has no tile of its own")
 
 
 def good_design():
