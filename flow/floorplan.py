@@ -31,6 +31,9 @@ REGIONS = [
 # constrained.
 FABRIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
 
+# Region mark of a listed cell that is left free on purpose
+FREE = "none"
+
 # Longest walk along a carry chain
 CHAIN_STEPS = 256
 
@@ -54,16 +57,26 @@ def rule_of_name(name):
     return None
 
 
-def carry_neighbour(cell, port):
+def port_driver(cell, port):
     try:
         net = cell.ports[port].net
     except KeyError:
         return None
-    if net is None:
-        return None
+    return None if net is None else net.driver.cell
+
+
+def in_carry_chain(cell):
+    return port_driver(cell, "FCI") is not None or carry_neighbour(cell, "FCO") is not None
+
+
+def carry_neighbour(cell, port):
     if port == "FCI":
-        return net.driver.cell
-    return net.users[0].cell if len(net.users) == 1 else None
+        return port_driver(cell, "FCI")
+    try:
+        net = cell.ports["FCO"].net
+    except KeyError:
+        return None
+    return net.users[0].cell if net is not None and len(net.users) == 1 else None
 
 
 def apply(ctx):
@@ -94,6 +107,7 @@ def apply(ctx):
     for name, cell in ctx.cells:
         cells[name] = cell
     members = {}
+    unpaired = []
     for name, cell in cells.items():
         if cell.type in FABRIC_TYPES and cell.bel is None:
             region = rule_of_name(name)
@@ -116,6 +130,22 @@ def apply(ctx):
                 members[name] = members[current.name]
                 break
 
+    # The packer pairs a flip-flop with the cell that drives its DI input in
+    # one slice. Logic merged across instances can pair cells of two regions,
+    # which no placement satisfies, so such a flip-flop is left free. A free
+    # driver outside any carry chain joins its flip-flop instead.
+    for name, cell in cells.items():
+        if cell.type != "TRELLIS_FF":
+            continue
+        driver = port_driver(cell, "DI")
+        if driver is None or members.get(driver.name) == members.get(name):
+            continue
+        if driver.name not in members and name in members and not in_carry_chain(driver):
+            members[driver.name] = members[name]
+        elif name in members:
+            del members[name]
+            unpaired.append(name)
+
     # Every instance of the table must still exist
     found = {instance_of_name(name) for name in members}
     missing = [instance for _, instances, _ in REGIONS for instance in instances if instance not in found]
@@ -128,6 +158,8 @@ def apply(ctx):
         ctx.constrainCellToRegion(name, region)
         cells[name].setAttr("FLOORPLAN_REGION", region)
         used[region][cells[name].type] += 1
+    for name in unpaired:
+        cells[name].setAttr("FLOORPLAN_REGION", FREE)
     free = collections.Counter(cell.type for name, cell in cells.items()
                                if cell.type in FABRIC_TYPES and name not in members)
 
@@ -145,6 +177,7 @@ def apply(ctx):
                 overfull.append("%s %s" % (region, kind))
     for kind in FABRIC_TYPES:
         lines.append("%-10s %-13s %7d" % ("free", kind, free[kind]))
+    lines.append("%d flip-flops left free, paired with a cell of another region" % len(unpaired))
     text = "\n".join(lines) + "\n"
     if report_path:
         with open(report_path, "w") as handle:

@@ -26,7 +26,7 @@ def load_floorplan(path):
         spec.loader.exec_module(module)
     except OSError as error:
         raise CheckError(f"cannot load the floorplan {path}: {error}")
-    for name in ("REGIONS", "FABRIC_TYPES", "regions_of_tile", "rule_of_name", "instance_of_name"):
+    for name in ("REGIONS", "FABRIC_TYPES", "FREE", "regions_of_tile", "rule_of_name", "instance_of_name"):
         if not hasattr(module, name):
             raise CheckError(f"{path} defines no {name}")
     return module
@@ -42,11 +42,21 @@ def check(routed_path, floorplan):
     if len(modules) != 1:
         raise CheckError(f"{routed_path} holds {len(modules)} modules, expected one")
 
+    # Region of the cell driving each net bit
+    cells = modules[0].get("cells", {})
+    driver_region = {}
+    for cell in cells.values():
+        region = cell.get("attributes", {}).get("FLOORPLAN_REGION")
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) == "output":
+                for bit in bits:
+                    driver_region[bit] = region
+
     faults = collections.defaultdict(list)
     counts = collections.defaultdict(collections.Counter)
     boxes = {}
     instances = set()
-    for name, cell in modules[0].get("cells", {}).items():
+    for name, cell in cells.items():
         kind = cell.get("type", "")
         if kind not in floorplan.FABRIC_TYPES:
             continue
@@ -56,9 +66,19 @@ def check(routed_path, floorplan):
         if by_name is not None:
             instances.add(floorplan.instance_of_name(name))
 
+        # A listed flip-flop may be left free only when its DI partner lies
+        # in another region or in none
+        if region == floorplan.FREE:
+            bits = cell.get("connections", {}).get("DI", [])
+            if kind != "TRELLIS_FF" or not bits or driver_region.get(bits[0], "") in (by_name, ""):
+                faults["left free without a partner in another region"].append(name)
+            else:
+                counts["free"][kind] += 1
+            continue
+
         # Every cell of a listed instance carries its region
         if by_name is not None and region != by_name:
-            faults["not constrained to the region of its instance"].append(f"{name} ({region or 'none'})")
+            faults["not constrained to the region of its instance"].append(f"{name} ({region or 'no region'})")
             continue
         if region is None:
             counts["free"][kind] += 1

@@ -45,6 +45,17 @@ def good_design():
         "type": "TRELLIS_COMB",
         "attributes": {"NEXTPNR_BEL": f"X{x}/Y{y}/SLICEB", "FLOORPLAN_REGION": "camera_a"},
     }
+    x, y = tile_of("camera_a")
+    cells["camera_a.link.count_LUT4_Z"] = {
+        "type": "TRELLIS_COMB",
+        "attributes": {"NEXTPNR_BEL": f"X{x}/Y{y}/SLICEC", "FLOORPLAN_REGION": "camera_a"},
+        "port_directions": {"F": "output"}, "connections": {"F": [100]},
+    }
+    cells["camera_b.link.count_TRELLIS_FF_Q"] = {
+        "type": "TRELLIS_FF",
+        "attributes": {"NEXTPNR_BEL": f"X{x}/Y{y}/SLICEC", "FLOORPLAN_REGION": floorplan.FREE},
+        "port_directions": {"DI": "input"}, "connections": {"DI": [100]},
+    }
     cells["led_LUT4_Z"] = {"type": "TRELLIS_COMB", "attributes": {"NEXTPNR_BEL": "X64/Y50/SLICEC"}}
     cells["clk_25m$tr_io"] = {"type": "TRELLIS_IO", "attributes": {"NEXTPNR_BEL": "X0/Y92/PIOA"}}
     return {"modules": {"risnjak_top": {"cells": cells}}}
@@ -90,20 +101,26 @@ def no_floorplan_run(design):
         cell["attributes"].pop("FLOORPLAN_REGION", None)
 
 
+def free_without_partner(design):
+    attributes = design["modules"]["risnjak_top"]["cells"]["camera_a.link.count_LUT4_Z"]["attributes"]
+    attributes["FLOORPLAN_REGION"] = "camera_b"
+
+
 def two_modules(design):
     design["modules"]["other"] = {"cells": {}}
 
 
 FAULTS = [
-    ("moved",            moved,            "placed outside its region: 1"),
-    ("unconstrained",    unconstrained,    "not constrained to the region of its instance: 1"),
-    ("wrong_region",     wrong_region,     "not constrained to the region of its instance: 1"),
-    ("unplaced",         unplaced,         "not placed, or its BEL cannot be parsed: 1"),
-    ("unparsed_bel",     unparsed_bel,     "not placed, or its BEL cannot be parsed: 1"),
-    ("unknown_region",   unknown_region,   "constrained to an unknown region: 1"),
-    ("instance_gone",    instance_gone,    "instance of the floorplan with no cell: 1"),
-    ("no_floorplan_run", no_floorplan_run, "no cell carries a floorplan region"),
-    ("two_modules",      two_modules,      "holds 2 modules, expected one"),
+    ("moved",            moved,                "placed outside its region: 1"),
+    ("unconstrained",    unconstrained,        "not constrained to the region of its instance: 1"),
+    ("wrong_region",     wrong_region,         "not constrained to the region of its instance: 1"),
+    ("unplaced",         unplaced,             "not placed, or its BEL cannot be parsed: 1"),
+    ("unparsed_bel",     unparsed_bel,         "not placed, or its BEL cannot be parsed: 1"),
+    ("unknown_region",   unknown_region,       "constrained to an unknown region: 1"),
+    ("instance_gone",    instance_gone,        "instance of the floorplan with no cell: 1"),
+    ("no_floorplan_run", no_floorplan_run,     "no cell carries a floorplan region"),
+    ("free_no_partner",  free_without_partner, "left free without a partner in another region: 1"),
+    ("two_modules",      two_modules,          "holds 2 modules, expected one"),
 ]
 
 
