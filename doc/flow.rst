@@ -76,7 +76,10 @@ file, the JSON report and the log. ``scripts/timing_report.py`` then prints,
 per clock, the constraint, the Fmax and the setup slack, the hold results and
 the utilization. It fails when a clock misses, when a clock has no FREQUENCY
 statement, when nextpnr ended with an error, and when a file or report section
-it needs is missing or cannot be parsed.
+it needs is missing or cannot be parsed. Every run places within the regions
+of ``flow/floorplan.py``, given to nextpnr with ``--pre-place``, and
+``scripts/region_check.py`` fails the seed when a constrained cell lies
+outside its region (see the Floorplan document).
 
 nextpnr reports setup only. Hold is therefore checked from the routed SDF at
 the fast corner (least value of every delay triple) and at the slow corner
@@ -91,8 +94,9 @@ four in ``pnr/seeds.txt``, and fails unless the committed seed and at least one
 other seed close. ``make bitstream`` packs the routed configuration of the
 committed seed with ecppack. ``make placement`` draws the die with every tile
 coloured by the top-level instance that uses it most (``camera_a``, ``store``,
-``port_a`` and so on), using ``scripts/placement_png.py``. A copy of the
-picture of a release run is kept under ``runs/``.
+``port_a`` and so on), using ``scripts/placement_png.py``, and outlines the
+floorplan regions. A copy of the picture of a release run is kept under
+``runs/``.
 
 ``make full`` runs the release stages outside CI, three at a time, with the
 same stage records and closing line as ``make test``. They are the full-size
@@ -125,6 +129,7 @@ Stage              Command                                                    Bu
 =================  =========================================================  ======
 ``pins``           ``scripts/check_pins.py``                                  10 s
 ``pins-faults``    ``scripts/test_check_pins.sh``                             1 min
+``floorplan``      ``scripts/test_region_check.py``                           10 s
 ``model-check``    ``make -C model all check``                                3 min
 ``model-tests``    ``make -C model/tests``                                    3 min
 ``unit-<name>``    ``sim/unit/<name>/run.sh`` or ``run_*tests.sh``, each      12 min
