@@ -6,10 +6,11 @@ import collections
 import os
 import re
 
-# Regions, each one or more rectangles (x0, y0, x1, y1) of tiles, inclusive.
-# Logic tiles belong to one region only. The block RAM rows 22 and 82 are
-# shared by the regions above and below them, because the ports and the frame
-# store need only a few blocks there.
+# Regions, each a rectangle (x0, y0, x1, y1) of tiles, inclusive. Logic tiles
+# belong to one region only. Block RAM row 22 is shared by the top band and
+# the camera halves, because the ports need only a few blocks there. Keep
+# every region a single rectangle: a store region made of its block RAM row
+# and a separate band stalled the annealing refinement of both placers.
 REGIONS = [
     ("registers", ("registers", "sync_generator", "camera_a_i2c", "camera_b_i2c", "phy_a_mdio",
                    "phy_b_mdio", "sync_count_crossing", "lock_crossing", "checker_config",
@@ -20,11 +21,11 @@ REGIONS = [
     ("port_b",    ("port_b",),
                   ((66, 2, 83, 22),)),
     ("camera_a",  ("camera_a",),
-                  ((2, 22, 61, 87),)),
+                  ((2, 22, 61, 81),)),
     ("camera_b",  ("camera_b",),
-                  ((62, 22, 124, 87),)),
+                  ((62, 22, 124, 81),)),
     ("store",     ("store",),
-                  ((2, 82, 124, 82), (2, 88, 124, 93))),
+                  ((2, 82, 124, 93),)),
 ]
 
 # Cells with a fixed site (pins, I/O registers, PLLs, clock buffers) are never
