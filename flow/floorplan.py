@@ -102,11 +102,12 @@ def apply(ctx):
     if shared:
         raise RuntimeError("floorplan: logic tiles in two regions: " + ", ".join(sorted(shared)[:5]))
 
-    # Members by name
     # The cell map's iterator is not itself iterable, so no comprehension
     cells = {}
     for name, cell in ctx.cells:
         cells[name] = cell
+
+    # Members by name
     members = {}
     unpaired = []
     for name, cell in cells.items():

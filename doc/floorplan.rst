@@ -1,0 +1,228 @@
+.. ============================================================================
+.. floorplan.rst : placement regions of the units
+.. ============================================================================
+
+==========
+Floorplan
+==========
+
+1. Design
+=========
+
+The floorplan follows the pins of the board. Camera A enters on the left side
+and camera B on the right, the SDRAM takes the lower sides and the bottom edge,
+and both PHYs sit on the top edge. Each camera path (receiver, link check,
+census, stripes, both search engines and the checker) is therefore placed in
+its own half of the die, between the Ethernet ports above it and the frame
+store below it. Each Ethernet port lies under its PHY pins, and the register
+bus with frame sync, the I2C and MDIO masters and the small crossings of the
+top level lies beside port A. The frame store spans the bottom edge, because
+its pins occupy three sides of the lower die.
+
+The regions are made by ``flow/floorplan.py``, which nextpnr runs before
+placement (``--pre-place``) on every place-and-route run of the Makefile. The
+script holds the only table of regions and of the top-level instances that
+belong to each. The stamp of the ``pnr`` stage hashes the script, so a change
+of the table places and routes again.
+
+2. Device Grid and Pins
+=======================
+
+Tile coordinates are those of nextpnr, with X from 0 at the left edge to 126
+and Y from 0 at the top edge to 95. Logic tiles fill X 2 to 124 and Y 2 to
+93, and each holds eight LUT4 and eight flip-flops. Rows 22, 46, 70 and 82
+hold only block RAM (52 DP16KD each) and rows 10, 34 and 58 only multipliers,
+so on this device block RAM is found in rows, not in columns. The block RAM of
+a row stands in 52 columns from X 4 to 120, with 26 on each side of the split
+between X 61 and X 62.
+
+The pins of each interface lie at the tiles below (from the package database
+of the installed prjtrellis).
+
+==================  ====  ==================  ======================
+Interface           Bank  Edge                Tiles
+==================  ====  ==================  ======================
+Camera A            7     left                X 0, Y 11 to 35
+Camera B            2     right               X 126, Y 11 to 35
+PHY A               0     top                 Y 0, X 49 to 65
+PHY B               1     top                 Y 0, X 69 to 85
+SDRAM bytes 0, 1    6     left                X 0, Y 71 to 89
+SDRAM bytes 2, 3    3     right               X 126, Y 71 to 92
+SDRAM address       4     bottom              Y 95, X 107 to 121
+Oscillator, reset   6     left                X 0, Y 92
+==================  ====  ==================  ======================
+
+3. Regions
+==========
+
+Each region is one rectangle of tiles, and no logic tile belongs to two
+regions. Block RAM row 22 is shared by the top band and the camera halves,
+because the ports need only a few blocks there. The regions and their fill
+are listed below (cells of the packed netlist over the sites of the region,
+from the ``floorplan.txt`` report of run F1).
+
+=========  ==================================  ===============  =====  =====  =====  ========
+Region     Units                               Tiles            Logic  LUT    FF     EBR
+                                                                tiles  fill   fill
+=========  ==================================  ===============  =====  =====  =====  ========
+camera_a   camera path A                       X 2-61,          3,300  62.2%  73.0%  62 of 78
+                                               Y 22-81
+camera_b   camera path B                       X 62-124,        3,465  59.3%  69.3%  62 of 78
+                                               Y 22-81
+port_a     Ethernet port A                     X 48-65, Y 2-22    342  50.1%  58.8%  2 of 8
+port_b     Ethernet port B                     X 66-83, Y 2-22    342  37.7%  58.8%  2 of 7
+registers  register bank, frame sync, I2C      X 16-47, Y 2-22    608  61.5%  42.2%  none
+           and MDIO masters, top-level
+           crossings
+store      frame store                         X 2-124,         1,353  22.0%  15.3%  4 of 52
+                                               Y 82-93
+=========  ==================================  ===============  =====  =====  =====  ========
+
+The main sizes are derived as follows.
+
+* A camera path holds 19,259 flip-flops, more than its LUTs, so the
+  flip-flops size it. At 65% fill it needs 19,259 / (8 x 0.65) = 3,704 logic
+  tiles. Half the die width (60 columns for camera A, 63 for camera B) over
+  the 55 logic rows from Y 22 to 81 gives 3,300 and 3,465 tiles, so camera A
+  runs at 73.0%, above the 70% aimed at.
+* A camera path holds 62 block RAMs. A half row holds 26, so three rows (22,
+  46 and 70) are the least it can use, and they are 79.5% full. The stripe
+  buffers' 34 blocks are thereby spread over three rows 24 tiles apart, which
+  the search path's window registers must reach (specification 7.5).
+* An Ethernet port holds 1,610 flip-flops and needs 310 logic tiles at 65%.
+  18 columns over the 19 logic rows of the top band give 342 tiles, placed
+  under the port's PHY pins.
+* The register bus group holds 2,992 LUTs and needs 575 logic tiles at 65%.
+  32 columns of the top band give 608.
+* The frame store needs 457 logic tiles at 65%, but its pins lie on the left,
+  right and bottom edges, so it takes the full width below the camera paths.
+  It also takes block RAM row 82, because a region of two rectangles (that
+  row and a band under it) stalled the placers (section 6), which costs the
+  camera halves the five logic rows from 83 to 87.
+
+The top band left of X 16 and right of X 83 and the columns X 0, 1, 125 and
+126 belong to no region. They are left to the cells that no rule constrains.
+
+4. Membership
+=============
+
+A cell belongs to a region when the first part of its hierarchical name, with
+any generate index removed, is one of the region's instances. Only logic
+cells (TRELLIS_COMB, TRELLIS_FF, TRELLIS_RAMW and DP16KD) are constrained.
+Pins, I/O registers, PLLs and clock buffers keep the sites that the
+constraint file and the packer give them. Three rules extend or limit the
+name match, because the packer names and pairs cells on its own.
+
+* The feed-in and feed-out cells that the packer adds to a carry chain carry
+  no hierarchical name. Each follows the nearest named cell of its chain,
+  because a chain must lie in one region.
+* The packer puts a flip-flop in the slice of the cell that drives its DI
+  input. Synthesis merges identical logic of the two camera paths (the frame
+  tag counts of both link checks), so a chain of camera A can drive a
+  flip-flop of camera B. No placement meets both regions, so such a
+  flip-flop is left free and marked. A free LUT that drives the DI input of a
+  constrained flip-flop joins its region.
+* Cells that no rule matches are left free. In run F1 these are 1,144 LUTs
+  and 154 flip-flops: the SDRAM pin registers of the top level, which must
+  sit at their pins, 57 flip-flops freed as above, and LUTs of the register
+  bank's read logic that synthesis named after the status LED output.
+
+The script fails the run before placement when an instance of its table
+matches no cell (a renamed or removed instance), when a logic tile falls in
+two regions, or when a region holds more cells of a type than it has sites.
+New top-level instances, such as a register-domain block, must be added to
+the table, or they stay free.
+
+5. Checks
+=========
+
+``scripts/region_check.py`` reads the routed netlist of a seed and the table
+of ``flow/floorplan.py``, and the ``pnr`` stage fails when it fails. It
+applies the following rules.
+
+=========================  =================================================
+Rule                       Fault when
+=========================  =================================================
+Constraint                 a logic cell of a listed instance does not carry
+                           the region of its instance
+Placement                  a constrained cell lies outside its region's
+                           rectangles, or has no BEL that can be parsed
+Free mark                  a cell marked free is not a flip-flop whose DI
+                           partner lies in another region or in none
+Region names               a cell carries a region that the table lacks
+Instances                  an instance of the table has no cell, or no cell
+                           carries a region at all
+Inputs                     the netlist or the floorplan cannot be read, or
+                           the netlist holds other than one module
+=========================  =================================================
+
+``scripts/test_region_check.py`` (CI stage ``floorplan``) builds a small
+placed netlist that passes, plants one fault of each kind in a copy, and
+fails unless the check rejects every copy. The check also fails on the routed
+netlist of the run without a floorplan (run N1), in which 81,495 logic cells
+of listed instances carry no region.
+
+6. Placer
+=========
+
+The project places with ``--placer static``. The static placer honours the
+regions in the main but not strictly: the region check of run F1 finds 13 of
+the 86,236 constrained cells outside their regions, eleven of them one tile
+beyond the edge and two LUTs of port B inside port A's region. Three earlier
+floorplans could not be placed, and the outcomes are listed below. Each run is
+seed 1 on the netlist of run F1. The run without a floorplan (N1) was through
+legalisation in about 8 minutes.
+
+=====================================  ==========================================
+Floorplan                              Outcome
+=====================================  ==========================================
+Camera halves closed around the top    static: in strict legalisation when
+units, paired flip-flops constrained   stopped after 40 minutes; heap: gave up
+                                       on a camera A carry chain after 10,000
+                                       attempts
+Rectangles, paired flip-flops          the same for both placers
+constrained
+Rectangles, paired flip-flops free,    static and heap: legalised, then the
+store of two rectangles                annealing refinement stopped reporting
+                                       after its fifth iteration (static for
+                                       35 minutes, heap for 15, both stopped)
+One rectangle a region (run F1)        static: placed and routed, 13 cells
+                                       outside their regions
+=====================================  ==========================================
+
+The cause of the first two was the paired flip-flop of section 4, which
+tied a cell of camera B to a chain of camera A. Heap runs with camera A alone
+in half the die legalised, which pointed to the pairing. The cause of the
+third was not found inside the placer, whose source is not installed, and
+the single rectangles avoid it. The heap placer also needed
+``--placer-heap-cell-placement-timeout 0`` (no limit) with the third
+floorplan, because with the default limit it gave up on a flip-flop of camera
+B's checker (``frame_fill_min``) after 10,000 attempts.
+
+7. Results
+==========
+
+Run F1 (seed 1, static placer, the table of this document) and run N1 (the
+same netlist and seed without a floorplan) are recorded under
+``runs/floorplan1/``, with the placement picture of F1 in
+``runs/floorplan1/placement.png``. Their routed Fmax is compared below with
+run 5 (MHz).
+
+==================  ==========  ============  ======  ======
+Clock               Constraint  Run 5 seed 1  N1      F1
+==================  ==========  ============  ======  ======
+clk_sys             125         98.89         95.32   95.01
+clk_search          90          105.89        103.73  95.77
+clk_check           75          103.09        92.49   111.25
+eth_a_rxc           125         125.45        142.15  145.39
+eth_b_rxc           125         129.42        136.93  140.43
+cam_a_clk_word      40          136.13        134.14  128.62
+cam_b_clk_word      40          129.55        138.66  137.02
+==================  ==========  ============  ======  ======
+
+The floorplan separates the two camera paths and keeps the sys units in the
+top band, as the picture shows, but clk_sys still misses. Its critical path on
+F1 is the register bank's read mux inside the register bus region, whose LUTs
+match no rule and spread over the top band. The region check fails on F1,
+because the static placer left 13 constrained cells outside their regions,
+so the ``pnr`` stage fails on this floorplan until they are inside.
