@@ -108,8 +108,9 @@ $(BUILD)/pnr/seed%/timing.txt: $(BUILD)/pnr/seed%/inputs.sha
 	    && echo 0 > $(@D)/nextpnr.status || echo $$? > $(@D)/nextpnr.status
 	python3 scripts/timing_report.py $(@D) --lpf $(LPF) --seed $* > $(@D)/timing.run && timing=0 || timing=1; \
 	python3 scripts/region_check.py $(@D)/routed.json --floorplan $(FLOORPLAN) > $(@D)/regions.txt 2>&1 \
-	    && regions=0 || { regions=1; echo "seed $*: fail, placement outside the floorplan" > $(@D)/verdict.txt; }; \
-	cat $(@D)/timing.run $(@D)/regions.txt $(@D)/floorplan.txt; \
+	    && regions=0 || { regions=1; timing_verdict=$$(cat $(@D)/verdict.txt 2> /dev/null || true); \
+	    echo "seed $*: fail, placement outside the floorplan ($$timing_verdict)" > $(@D)/verdict.txt; }; \
+	cat $(@D)/timing.run $(@D)/regions.txt; cat $(@D)/floorplan.txt 2> /dev/null || true; \
 	[ $$timing -eq 0 ] && [ $$regions -eq 0 ]
 	mv $(@D)/timing.run $@
 
