@@ -208,17 +208,17 @@ same netlist and seed without a floorplan) are recorded under
 ``runs/floorplan1/placement.png``. Their routed Fmax is compared below with
 run 5 (MHz).
 
-==================  ==========  ============  ======  ======
-Clock               Constraint  Run 5 seed 1  N1      F1
-==================  ==========  ============  ======  ======
-clk_sys             125         98.89         95.32   95.01
-clk_search          90          105.89        103.73  95.77
-clk_check           75          103.09        92.49   111.25
-eth_a_rxc           125         125.45        142.15  145.39
-eth_b_rxc           125         129.42        136.93  140.43
-cam_a_clk_word      40          136.13        134.14  128.62
-cam_b_clk_word      40          129.55        138.66  137.02
-==================  ==========  ============  ======  ======
+==============  ==========  ============  ============  =========  =========  =========
+Clock           Constraint  Run 5 seed 1  Run 5 seed 2  N1 seed 1  F1 seed 1  F1 seed 2
+==============  ==========  ============  ============  =========  =========  =========
+clk_sys         125         98.89         95.03         95.32      95.01      96.25
+clk_search      90          105.89        86.57         103.73     95.77      93.17
+clk_check       75          103.09        113.31        92.49      111.25     104.61
+eth_a_rxc       125         125.45        125.90        142.15     145.39     136.17
+eth_b_rxc       125         129.42        139.84        136.93     140.43     134.79
+cam_a_clk_word  40          136.13        137.68        134.14     128.62     144.05
+cam_b_clk_word  40          129.55        127.76        138.66     137.02     138.75
+==============  ==========  ============  ============  =========  =========  =========
 
 The floorplan separates the two camera paths and keeps the sys units in the
 top band, as the picture shows, but clk_sys still misses. Its critical path on
