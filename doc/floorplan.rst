@@ -187,6 +187,8 @@ store of two rectangles                annealing refinement stopped reporting
                                        after its fifth iteration (static for
                                        35 minutes, heap for 15, both stopped)
 One rectangle a region (run F1)        static: placed and routed, 13 cells
+                                       outside their regions; heap (no attempt
+                                       limit): placed and routed, 12 cells
                                        outside their regions
 =====================================  ==========================================
 
@@ -197,7 +199,10 @@ third was not found inside the placer, whose source is not installed, and
 the single rectangles avoid it. The heap placer also needed
 ``--placer-heap-cell-placement-timeout 0`` (no limit) with the third
 floorplan, because with the default limit it gave up on a flip-flop of camera
-B's checker (``frame_fill_min``) after 10,000 attempts.
+B's checker (``frame_fill_min``) after 10,000 attempts. Both placers leave a
+few cells just outside their regions, so neither honours them strictly, and
+the heap run of F1 reached clk_sys 87.47 MHz against 95.01 MHz for the static
+one (recorded under ``runs/floorplan1/``).
 
 7. Results
 ==========

@@ -74,6 +74,14 @@ all) lies inside its region. The static placer therefore honours the regions
 in the main but not strictly. The check also fails on N1, where no cell
 carries a region.
 
+The heap placer, with ``--placer-heap-cell-placement-timeout 0`` and the same
+table on seed 1, gave clk_sys 87.47, clk_search 92.19, clk_check 110.01,
+eth_a_rxc 151.10, eth_b_rxc 141.14 and word clocks 134.90 and 127.53 MHz, hold
+worst +0.428 ns. It left 12 constrained cells outside their regions, among
+them two flip-flops of the checker reset crossing at X48/Y21 and read word
+registers of the frame store in row 81. Neither placer honours the regions
+strictly.
+
 4. Open
 =======
 
