@@ -200,8 +200,8 @@ the single rectangles avoid it. The heap placer also needed
 ``--placer-heap-cell-placement-timeout 0`` (no limit) with the third
 floorplan, because with the default limit it gave up on a flip-flop of camera
 B's checker (``frame_fill_min``) after 10,000 attempts. Both placers leave a
-few cells just outside their regions, so neither honours them strictly, and
-the heap run of F1 reached clk_sys 87.47 MHz against 95.01 MHz for the static
+few cells outside their regions, so neither honours them strictly, and the
+heap run of F1 reached clk_sys 87.47 MHz against 95.01 MHz for the static
 one (recorded under ``runs/floorplan1/``).
 
 7. Results
