@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import importlib.util
 import json
 import re
 import struct
@@ -76,7 +77,18 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("routed", help="routed netlist written by nextpnr")
     parser.add_argument("png")
+    parser.add_argument("--floorplan", help="floorplan script whose regions are outlined")
     args = parser.parse_args()
+
+    regions = []
+    if args.floorplan:
+        spec = importlib.util.spec_from_file_location("floorplan", args.floorplan)
+        floorplan = importlib.util.module_from_spec(spec)
+        try:
+            spec.loader.exec_module(floorplan)
+            regions = floorplan.REGIONS
+        except (OSError, AttributeError) as error:
+            sys.exit(f"placement_png: cannot read the regions of {args.floorplan}: {error}")
 
     with open(args.routed) as handle:
         design = json.load(handle)
@@ -138,6 +150,18 @@ def main():
     for (column, row), counts in tiles.items():
         unit = counts.most_common(1)[0][0]
         box(MARGIN + column * TILE, MARGIN + row * TILE, TILE - 1, TILE - 1, colours[unit])
+
+    # Region outlines and names
+    for name, _, rectangles in regions:
+        for x0, y0, x1, y1 in rectangles:
+            left, top = MARGIN + x0 * TILE - 1, MARGIN + y0 * TILE - 1
+            right, bottom = MARGIN + (x1 + 1) * TILE - 1, MARGIN + (y1 + 1) * TILE - 1
+            box(left, top, right - left + 1, 1, INK)
+            box(left, bottom, right - left + 1, 1, INK)
+            box(left, top, 1, bottom - top + 1, INK)
+            box(right, top, 1, bottom - top + 1, INK)
+        x0, y0 = rectangles[-1][0], rectangles[-1][1]
+        text(MARGIN + x0 * TILE + 3, MARGIN + y0 * TILE + 3 + (TILE if y0 in (22, 82) else 0), name)
 
     # Legend
     left = MARGIN * 2 + die_width

@@ -1,0 +1,192 @@
+# ============================================================================
+# floorplan.py : placement regions that follow the board pins
+# ============================================================================
+
+import collections
+import os
+import re
+
+# Regions, each a rectangle (x0, y0, x1, y1) of tiles, inclusive. Logic tiles
+# belong to one region only. Block RAM row 22 is shared by the top band and
+# the camera halves, because the ports need only a few blocks there. Keep
+# every region a single rectangle: a store region made of its block RAM row
+# and a separate band stalled the annealing refinement of both placers.
+REGIONS = [
+    ("registers", ("registers", "sync_count_crossing", "checker_config", "check_reset_crossing"),
+                  ((16, 2, 47, 22),)),
+    ("port_a",    ("port_a",),
+                  ((48, 2, 65, 22),)),
+    ("port_b",    ("port_b",),
+                  ((66, 2, 83, 22),)),
+    ("camera_a",  ("camera_a",),
+                  ((2, 22, 61, 81),)),
+    ("camera_b",  ("camera_b",),
+                  ((62, 22, 124, 81),)),
+    ("store",     ("store",),
+                  ((2, 82, 124, 93),)),
+]
+
+# Cells with a fixed site (pins, I/O registers, PLLs, clock buffers) are never
+# constrained.
+FABRIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD")
+
+# Region mark of a listed cell that is left free on purpose
+FREE = "none"
+
+# Longest walk along a carry chain
+CHAIN_STEPS = 256
+
+
+def regions_of_tile(x, y):
+    return [name for name, _, rectangles in REGIONS
+            if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in rectangles)]
+
+
+def instance_of_name(name):
+    if "." not in name:
+        return None
+    return re.sub(r"\[\d+\]$", "", name.lstrip("\\").split(".", 1)[0])
+
+
+def rule_of_name(name):
+    instance = instance_of_name(name)
+    for region, instances, _ in REGIONS:
+        if instance in instances:
+            return region
+    return None
+
+
+def port_driver(cell, port):
+    try:
+        net = cell.ports[port].net
+    except KeyError:
+        return None
+    return None if net is None else net.driver.cell
+
+
+def in_carry_chain(cell):
+    return port_driver(cell, "FCI") is not None or carry_neighbour(cell, "FCO") is not None
+
+
+def carry_neighbour(cell, port):
+    if port == "FCI":
+        return port_driver(cell, "FCI")
+    try:
+        net = cell.ports["FCO"].net
+    except KeyError:
+        return None
+    return net.users[0].cell if net is not None and len(net.users) == 1 else None
+
+
+def apply(ctx):
+    report_path = os.environ.get("FLOORPLAN_REPORT")
+
+    # Regions
+    capacity = collections.defaultdict(collections.Counter)
+    shared = set()
+    for name, _, _ in REGIONS:
+        ctx.createRectangularRegion(name, 0, 0, -1, -1)
+    for bel in ctx.getBels():
+        kind = str(ctx.getBelType(bel))
+        if kind not in FABRIC_TYPES:
+            continue
+        location = ctx.getBelLocation(bel)
+        regions = regions_of_tile(location.x, location.y)
+        if len(regions) > 1 and kind != "DP16KD":
+            shared.add("X%d/Y%d %s" % (location.x, location.y, "+".join(regions)))
+        for region in regions:
+            ctx.addBelToRegion(region, bel)
+            capacity[region][kind] += 1
+    if shared:
+        raise RuntimeError("floorplan: logic tiles in two regions: " + ", ".join(sorted(shared)[:5]))
+
+    # The cell map's iterator is not itself iterable, so no comprehension
+    cells = {}
+    for name, cell in ctx.cells:
+        cells[name] = cell
+
+    # Members by name
+    members = {}
+    unpaired = []
+    for name, cell in cells.items():
+        if cell.type in FABRIC_TYPES and cell.bel is None:
+            region = rule_of_name(name)
+            if region is not None:
+                members[name] = region
+
+    # A carry chain must lie in one region, so the feed-in and feed-out cells
+    # that the packer adds without a hierarchical name follow the nearest
+    # named cell of their chain.
+    for name, cell in cells.items():
+        if name in members or cell.type != "TRELLIS_COMB":
+            continue
+        for port in ("FCI", "FCO"):
+            current = cell
+            for _ in range(CHAIN_STEPS):
+                current = carry_neighbour(current, port)
+                if current is None or current.name in members:
+                    break
+            if current is not None:
+                members[name] = members[current.name]
+                break
+
+    # The packer pairs a flip-flop with the cell that drives its DI input in
+    # one slice. Logic merged across instances can pair cells of two regions,
+    # which no placement satisfies, so such a flip-flop is left free. A free
+    # driver outside any carry chain joins its flip-flop instead.
+    for name, cell in cells.items():
+        if cell.type != "TRELLIS_FF":
+            continue
+        driver = port_driver(cell, "DI")
+        if driver is None or members.get(driver.name) == members.get(name):
+            continue
+        if driver.name not in members and name in members and not in_carry_chain(driver):
+            members[driver.name] = members[name]
+        elif name in members:
+            del members[name]
+            unpaired.append(name)
+
+    # Every instance of the table must still exist
+    found = {instance_of_name(name) for name in members}
+    missing = [instance for _, instances, _ in REGIONS for instance in instances if instance not in found]
+    if missing:
+        raise RuntimeError("floorplan: no cell of instance " + ", ".join(missing))
+
+    # Constraints
+    used = collections.defaultdict(collections.Counter)
+    for name, region in members.items():
+        ctx.constrainCellToRegion(name, region)
+        cells[name].setAttr("FLOORPLAN_REGION", region)
+        used[region][cells[name].type] += 1
+    for name in unpaired:
+        cells[name].setAttr("FLOORPLAN_REGION", FREE)
+    free = collections.Counter(cell.type for name, cell in cells.items()
+                               if cell.type in FABRIC_TYPES and name not in members)
+
+    # Utilization
+    lines = ["%-10s %-13s %7s %7s %6s" % ("region", "type", "cells", "bels", "fill")]
+    overfull = []
+    for region, _, _ in REGIONS:
+        for kind in FABRIC_TYPES:
+            if used[region][kind] == 0:
+                continue
+            fill = 100.0 * used[region][kind] / max(capacity[region][kind], 1)
+            lines.append("%-10s %-13s %7d %7d %5.1f%%" % (region, kind, used[region][kind],
+                                                         capacity[region][kind], fill))
+            if used[region][kind] > capacity[region][kind]:
+                overfull.append("%s %s" % (region, kind))
+    for kind in FABRIC_TYPES:
+        lines.append("%-10s %-13s %7d" % ("free", kind, free[kind]))
+    lines.append("%d flip-flops left free, paired with a cell of another region" % len(unpaired))
+    text = "\n".join(lines) + "\n"
+    if report_path:
+        with open(report_path, "w") as handle:
+            handle.write(text)
+    else:
+        print(text, end="")
+    if overfull:
+        raise RuntimeError("floorplan: region over capacity: " + ", ".join(overfull))
+
+
+if "ctx" in globals():
+    apply(ctx)
