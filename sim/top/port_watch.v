@@ -7,9 +7,12 @@
 // Asynchronous FIFO
 // ----------------------------------------------------------------------------
 // Sampled at the rising edges, before the registers there update. A word
-// must not be taken while either side is held, allowing the two synchronizer
-// stages through which a side sees the other's hold. Every word read must be
-// the oldest word written and not dropped by a reset.
+// must not be taken while either side is held, allowing the two
+// synchronizer stages and the registered reset state through which a side
+// sees the other's registered hold (specification 9.3). In the first
+// cycle of a side's own reset its flags cannot show it yet, and the FIFO
+// takes nothing then, so a transfer counts only where the FIFO takes it.
+// Every word read must be the oldest word written and not dropped by a reset.
 module fifo_watch #(
     parameter WIDTH = 36
 ) (
@@ -19,6 +22,7 @@ module fifo_watch #(
     input wire [WIDTH-1:0] wr_data,
     input wire             wr_full,
     input wire             wr_hold,
+    input wire             wr_held,
     input wire             wr_reset,
     input wire             rd_clk,
     input wire             rd_rst,
@@ -26,10 +30,11 @@ module fifo_watch #(
     input wire [WIDTH-1:0] rd_data,
     input wire             rd_empty,
     input wire             rd_hold,
+    input wire             rd_held,
     input wire             rd_reset
 );
 
-    localparam SEEN_CYCLES = 3;
+    localparam SEEN_CYCLES = 4;
     localparam SLOTS       = 4096;
 
     reg [WIDTH-1:0] written [0:SLOTS-1];
@@ -65,7 +70,7 @@ module fifo_watch #(
 
     // Write side
     always @(posedge wr_clk) begin
-        far_read_held = rd_hold ? far_read_held + 1 : 0;
+        far_read_held = rd_held ? far_read_held + 1 : 0;
 
         // Words taken before the writer saw the reader's reset are dropped
         // with it. Words queued before a reset of the writer alone can still
@@ -76,14 +81,14 @@ module fifo_watch #(
             releases = releases + 1;
             if (wr_en)
                 first_offers = first_offers + 1;
-            if (wr_en && !wr_full)
+            if (wr_en && !wr_full && !wr_rst)
                 first_taken = first_taken + 1;
         end
 
-        if (wr_en && wr_full && wr_reset)
+        if (wr_en && (wr_full || wr_rst) && wr_reset)
             refused = refused + 1;
-        if (wr_en && !wr_full) begin
-            if (wr_rst || wr_hold)
+        if (wr_en && !wr_full && !wr_rst) begin
+            if (wr_hold)
                 violation("write taken in its own reset");
             if (far_read_held >= SEEN_CYCLES)
                 violation("write taken while the reader is held");
@@ -98,13 +103,13 @@ module fifo_watch #(
 
     // Read side
     always @(posedge rd_clk) begin
-        far_write_held = wr_hold ? far_write_held + 1 : 0;
+        far_write_held = wr_held ? far_write_held + 1 : 0;
 
         if (rd_reset && !read_was_reset)
             head = tail;
 
-        if (rd_en && !rd_empty) begin
-            if (rd_rst || rd_hold)
+        if (rd_en && !rd_empty && !rd_rst) begin
+            if (rd_hold)
                 violation("read taken in its own reset");
             if (far_write_held >= SEEN_CYCLES)
                 violation("read taken while the writer is held");
@@ -174,6 +179,7 @@ bind async_fifo fifo_watch #(.WIDTH(WIDTH)) reset_watch (
     .wr_data  (wr_data),
     .wr_full  (wr_full),
     .wr_hold  (wr_hold),
+    .wr_held  (wr_held),
     .wr_reset (wr_reset),
     .rd_clk   (rd_clk),
     .rd_rst   (rd_rst),
@@ -181,6 +187,7 @@ bind async_fifo fifo_watch #(.WIDTH(WIDTH)) reset_watch (
     .rd_data  (rd_data),
     .rd_empty (rd_empty),
     .rd_hold  (rd_hold),
+    .rd_held  (rd_held),
     .rd_reset (rd_reset)
 );
 

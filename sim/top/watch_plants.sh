@@ -18,7 +18,7 @@ awk '/^\/\/ Single-domain ports/{exit} {print}' sim/top/port_watch.v | sed '$d' 
 awk '/^bind async_fifo/,/^\);/' sim/top/port_watch.v >> "$OUT/fifo_watch.v"
 
 cp rtl/common/async_fifo.v "$OUT/async_fifo_good.v"
-sed 's/wire wr_in_reset = wr_hold || rd_rst_seen;/wire wr_in_reset = wr_hold;/' \
+sed 's/wr_in_reset <= wr_hold || rd_rst_seen;/wr_in_reset <= wr_hold;/' \
     rtl/common/async_fifo.v > "$OUT/async_fifo_writer.v"
 sed "s/            out_valid        <= 1'b0;/            out_valid        <= out_valid;/" \
     rtl/common/async_fifo.v > "$OUT/async_fifo_reader.v"
