@@ -24,7 +24,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all lint synth pack pnr pnr-seeds bitstream placement test full model clean FORCE
+.PHONY: all lint synth pack pnr pnr-seeds bitstream placement test full model coverage netlist-smoke clean FORCE
 all: synth
 
 # ----------------------------------------------------------------------------
@@ -132,6 +132,45 @@ model:
 	sh murphi/run.sh $(CURDIR)/$(BUILD)/murphi
 
 # ----------------------------------------------------------------------------
+# Line coverage of the top-level bench, outside CI
+# ----------------------------------------------------------------------------
+COVERAGE_BUILD := $(BUILD)/coverage
+COVERAGE_RUNS  := ci long
+
+coverage: $(COVERAGE_RUNS:%=$(COVERAGE_BUILD)/%.dat)
+	bash scripts/test_coverage_report.sh $(COVERAGE_BUILD)/faults $<
+	python3 scripts/coverage_report.py --rtl rtl $^ $(COVERAGE_RUNS:%=--bench-log $(COVERAGE_BUILD)/%.log) \
+	    | tee $(COVERAGE_BUILD)/report.txt
+
+# A run that crashes or times out writes no coverage file, and the report
+# fails on it. A run that fails its checks is reported by its closing line.
+$(COVERAGE_BUILD)/%.dat: FORCE
+	@mkdir -p $(@D)
+	rm -f $@
+	COVERAGE_FILE=$(CURDIR)/$@ TAG=_coverage JOBS=3 bash sim/top/run.sh $* > $(@D)/$*.log 2>&1 || true
+	@tail -n 1 $(@D)/$*.log
+
+# ----------------------------------------------------------------------------
+# Gate-level smoke test, outside CI
+# ----------------------------------------------------------------------------
+# The bench's frames have 16 lines, so the netlist is synthesized with the
+# bench's sizes. Synthesis folds them into constants, and the shell that
+# wrapper.py writes checks them against the values that the bench sets.
+GATE_BUILD      := $(BUILD)/gate
+GATE_PARAMETERS := FRAME_LINES=16 SDRAM_INIT_CYCLES=2000 CAMERA_LOCK_WORDS=100
+
+netlist-smoke: $(GATE_BUILD)/netlist.v
+	bash sim/gate/run.sh $(GATE_BUILD) $(GATE_PARAMETERS:%=--parameter %)
+
+$(GATE_BUILD)/inputs.sha: FORCE
+	$(call stamp,$(SYNTH_OPTIONS) $(GATE_PARAMETERS),yosys -V,$(RTL))
+
+$(GATE_BUILD)/netlist.v: $(GATE_BUILD)/inputs.sha
+	yosys -q -l $(@D)/yosys.log -p 'read_verilog $(RTL); chparam $(foreach setting,$(GATE_PARAMETERS),-set $(subst =, ,$(setting))) $(TOP); synth_ecp5 $(SYNTH_OPTIONS); rename $(TOP) risnjak_netlist; write_verilog -noexpr $@.tmp' \
+	    > $(@D)/yosys.err 2>&1 || { grep -E '^ERROR' $(@D)/yosys.log || tail -n 20 $(@D)/yosys.err; exit 1; }
+	mv $@.tmp $@
+
+# ----------------------------------------------------------------------------
 # CI stages
 # ----------------------------------------------------------------------------
 UNIT_BENCHES := $(sort $(wildcard sim/unit/*/run.sh sim/unit/*/run_*tests.sh))
@@ -165,22 +204,19 @@ test:
 # ----------------------------------------------------------------------------
 # Release runs, outside CI
 # ----------------------------------------------------------------------------
-# Hooks run when their script exists: the full-size top-level runs, coverage,
-# the gate-level smoke test and the four-state run.
 OOC_RUNS := $(sort $(wildcard flow/ooc/*/run_ooc.sh))
 OOC_STAGES := $(foreach run,$(OOC_RUNS),ooc-$(notdir $(patsubst %/,%,$(dir $(run)))))
 $(foreach run,$(OOC_RUNS),$(eval STAGE_ooc-$(notdir $(patsubst %/,%,$(dir $(run)))) := bash $(run)))
 
-STAGE_top-full     := bash sim/top/run.sh --full
-STAGE_coverage     := bash sim/top/coverage.sh
-STAGE_gate-smoke   := bash sim/top/gate_smoke.sh
-STAGE_four-state   := bash sim/top/four_state.sh
-STAGE_murphi       := $(MAKE) --no-print-directory model
-STAGE_pnr-seeds    := $(MAKE) --no-print-directory pnr-seeds
-STAGE_bitstream    := $(MAKE) --no-print-directory bitstream placement
+STAGE_top-full      := bash sim/top/run.sh --full
+STAGE_coverage      := $(MAKE) --no-print-directory -j2 coverage
+STAGE_netlist-smoke := $(MAKE) --no-print-directory netlist-smoke
+STAGE_four-state    := bash sim/top/four_state.sh
+STAGE_murphi        := $(MAKE) --no-print-directory model
+STAGE_pnr-seeds     := $(MAKE) --no-print-directory pnr-seeds
+STAGE_bitstream     := $(MAKE) --no-print-directory bitstream placement
 
-FULL_HOOKS  := $(foreach hook,coverage gate_smoke four_state,$(if $(wildcard sim/top/$(hook).sh),$(subst _,-,$(hook))))
-FULL_STAGES := top-full $(OOC_STAGES) $(FULL_HOOKS) murphi pnr-seeds bitstream
+FULL_STAGES := top-full $(OOC_STAGES) coverage netlist-smoke four-state murphi pnr-seeds bitstream
 FULL_JOBS   ?= 3
 
 $(BUILD)/full/bitstream.result: $(BUILD)/full/pnr-seeds.result

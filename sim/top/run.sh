@@ -3,6 +3,8 @@
 # run.sh : build the model, cases and top-level bench, run it
 # ============================================================================
 # Usage: sim/top/run.sh [ci|long|icarus|full MOTION|--full], FRAMES and PLUSARGS override
+# COVERAGE_FILE writes Verilator line coverage there, DESIGN_SOURCES replaces
+# the RTL (a netlist and its cell library)
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -64,7 +66,7 @@ full)
         exit 1
         ;;
     esac
-    OUT=$ROOT/build/simfull/$MOTION
+    OUT=$ROOT/build/simfull/$MOTION${TAG:-}
     FRAMES=${FRAMES:-3}
     CASES=tests/cases/top_full_${MOTION}_
     DEFINES="-DRELEASE_RUN -DFRAME_LINES=800 -DSYNC_PERIOD=4166667 -DSDRAM_INIT_CYCLES=25000 -DCAMERA_LOCK_WORDS=1000"
@@ -106,12 +108,13 @@ icarus)
 *)
     verilator --binary --timing -O3 --timescale 1ps/1fs \
         -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-WAITCONST \
-        --top-module tb_top -Mdir "$OUT/obj" -CFLAGS -O2 -j "$JOBS" \
+        --top-module tb_top -Mdir "$OUT/obj" -CFLAGS -O2 -j "$JOBS" ${COVERAGE_FILE:+--coverage-line} \
         -DCASE_DIR="\"$OUT\"" -DFRAMES="$FRAMES" $DEFINES ${BENCH_DEFINES:-} \
-        sim/models/*.v sim/top/tb_top.v "$OUT/rtl_all.v" -o tb_top > "$OUT/build.log" 2>&1 \
+        sim/models/*.v sim/top/tb_top.v ${DESIGN_SOURCES:-"$OUT/rtl_all.v"} -o tb_top > "$OUT/build.log" 2>&1 \
         || { tail -20 "$OUT/build.log"; echo "0 passed, 1 failed"; exit 1; }
     BUILT=$(date +%s)
-    timeout "$LIMIT" "$OUT/obj/tb_top" +scenario="$MODE" ${PLUSARGS:-} > "$OUT/sim.log" 2>&1 || true
+    timeout "$LIMIT" "$OUT/obj/tb_top" +scenario="$MODE" \
+        ${COVERAGE_FILE:+"+verilator+coverage+file+$COVERAGE_FILE"} ${PLUSARGS:-} > "$OUT/sim.log" 2>&1 || true
     FINISHED=$(date +%s)
     ;;
 esac
