@@ -31,20 +31,22 @@ the command line to run a unit through the same stages (for example
 
 The targets and their outputs are listed in the following table.
 
-==============  =========================================================  =====
-Target          Output under ``build/flow/``                               In CI
-==============  =========================================================  =====
-``lint``        ``lint/lint.log``                                          yes
-``synth``       ``synth/risnjak.json``, ``synth/utilization.txt``          yes
-``pack``        ``pack/packed.json``, ``pack/check.txt``                   yes
-``test``        ``test/<stage>.log`` and ``test/<stage>.result``           yes
-``pnr``         ``pnr/seed<SEED>/``: routed netlist, SDF, report, log      no
-``pnr-seeds``   ``pnr/seed1/`` to ``pnr/seed4/``, ``pnr/seeds.txt``        no
-``bitstream``   ``bitstream/risnjak.bit``                                  no
-``placement``   ``placement/risnjak_seed<SEED>.png``                       no
-``full``        ``full/<stage>.log`` and ``full/<stage>.result``           no
-``model``       ``murphi/``: protocol model runs                           no
-==============  =========================================================  =====
+=================  =========================================================  =====
+Target             Output under ``build/flow/``                               In CI
+=================  =========================================================  =====
+``lint``           ``lint/lint.log``                                          yes
+``synth``          ``synth/risnjak.json``, ``synth/utilization.txt``          yes
+``pack``           ``pack/packed.json``, ``pack/check.txt``                   yes
+``test``           ``test/<stage>.log`` and ``test/<stage>.result``           yes
+``pnr``            ``pnr/seed<SEED>/``: routed netlist, SDF, report, log      no
+``pnr-seeds``      ``pnr/seed1/`` to ``pnr/seed4/``, ``pnr/seeds.txt``        no
+``bitstream``      ``bitstream/risnjak.bit``                                  no
+``placement``      ``placement/risnjak_seed<SEED>.png``                       no
+``coverage``       ``coverage/``: coverage data, ``report.txt``               no
+``netlist-smoke``  ``gate/``: netlist, parameter shell, run logs              no
+``full``           ``full/<stage>.log`` and ``full/<stage>.result``           no
+``model``          ``murphi/``: protocol model runs                           no
+=================  =========================================================  =====
 
 ``lint`` runs ``verilator --lint-only -Wall`` on the whole design, with the
 ECP5 black boxes of the installed yosys read as a library. The waiver file
@@ -98,9 +100,10 @@ picture of a release run is kept under ``runs/``.
 same stage records and closing line as ``make test``. They are the full-size
 top-level runs (``sim/top/run.sh --full``), every out-of-context run found as
 ``flow/ooc/<unit>/run_ooc.sh``, the protocol models, the four seeds, the
-bitstream and the placement picture. Coverage (``sim/top/coverage.sh``), the
-gate-level smoke test (``sim/top/gate_smoke.sh``) and the four-state run
-(``sim/top/four_state.sh``) join the list when their scripts exist.
+bitstream and the placement picture, line coverage (``make coverage``), the
+smoke test on the synthesized netlist (``make netlist-smoke``) and the
+four-state run (``sim/top/four_state.sh``). The last three are described in
+the risnjak-of Release Checks.
 
 4. CI
 =====

@@ -121,7 +121,9 @@ def main():
     for name, counts in files.items():
         path = os.path.realpath(name)
         if path.startswith(rtl + os.sep):
-            measured.setdefault(path, {}).update(counts)
+            lines = measured.setdefault(path, {})
+            for row, count in counts.items():
+                lines[row] = lines.get(row, 0) + count
     structural = []
     for path in sorted(sources - set(measured)):
         name = os.path.join(options.rtl, os.path.relpath(path, rtl))
