@@ -66,11 +66,11 @@ with ``1 failed``.
 2.2 Result
 ----------
 
-The figures below come from the ``ci`` and ``long`` runs with coverage on the
-RTL of commit 869de0b (``COVERAGE_FILE=... TAG=_coverage bash sim/top/run.sh
-ci`` and ``long``, closing with 873 passed and 1,660 passed, 0 failed), then
-``scripts/coverage_report.py`` on both files. The total is 2,715 of 2,930
-lines, 92.7%, against the 90% needed. The ``ci`` run alone gives 91.2%.
+The figures below come from ``make -j2 coverage`` at commit 0c2a1e2, whose
+RTL is that of commit 869de0b. The ``ci`` and ``long`` runs closed with 873
+and 1,660 passed, 0 failed, the five bad inputs were all rejected, and the
+stage took 12 minutes 52 seconds. The total is 2,715 of 2,930 lines, 92.7%,
+against the 90% needed. The ``ci`` run alone gives 91.2%.
 Thirty-nine files are counted, and the 22 files at 100% are left out of the
 table.
 
@@ -319,7 +319,40 @@ camera A's ``|dx|`` sum in the consistency check (``abs_x [4]``) has its
 truth table inverted runs beside it, and it must fail on camera A's frame
 comparisons. The stage passes only when all four outcomes hold.
 
-NETLIST_RESULT
+3.3 Result
+----------
+
+The runs below used the steps of ``sim/gate/run.sh`` by hand, with the same
+commands, on the netlist of the RTL of commit 869de0b, while the machine
+carried other work. ``make netlist-smoke`` has not been run from start to end
+as one target. The netlist synthesis took 6 minutes 42 seconds. The
+Verilator build of the netlist bench took about 100 minutes, nearly all of it
+in the C++ compiler, and its simulation of 11 ms took 952 seconds (11.6 us
+per second). The stage is therefore not part of ``make test``.
+
+The outcomes are given in the following table.
+
+=======================================  ===============================================
+Run                                      Result
+=======================================  ===============================================
+DP16KD model against RTL memories        99,995 passed, 0 failed
+Same, two byte lanes crossed             44 passed, 99,951 failed
+Netlist, ``ci`` mode, four frames        299 passed, 0 failed; camera A three frames and
+                                         camera B two frames compared in full, the
+                                         others by header
+Netlist with ``abs_x [4]`` inverted      not completed, still running when these figures
+                                         were recorded, so this fault is not yet seen
+                                         caught
+=======================================  ===============================================
+
+The parameter guard of the shell was seen to fail once on a one-cell netlist
+built the same way: the shell written for ``FRAME_LINES`` 16 and a bench
+setting 17 ended with ``MODEL ERROR netlist built with FRAME_LINES = 16,
+bench sets 17``.
+
+The first netlist run read the installed ``cells_sim.v``. It sent no flow
+datagram, and every frame was counted missed, because every block RAM read
+zero. That run led to the DP16KD model above.
 
 4. Four-State Run
 =================
@@ -328,8 +361,8 @@ NETLIST_RESULT
 (``-g2012``) with ``XCHECK`` defined, so the bench keeps four-state values and
 no register starts at a known value unless the design resets it. The unit is
 held in reset for 2 us. From 8 us after ``reset_n`` rises, and for 60 us, the
-bench counts every change of the outputs below to a value that holds an X or a
-Z, and it reads ID on port A inside that window. No frame reaches the unit in
+bench flags any output below that holds an X or a Z, at the start of that
+window and at every change inside it, and it reads ID on port A in the window. No frame reaches the unit in
 the window, because the first frame-sync pulse comes one SYNC_PERIOD after
 reset.
 
