@@ -340,9 +340,9 @@ Same, two byte lanes crossed             44 passed, 99,951 failed
 Netlist, ``ci`` mode, four frames        299 passed, 0 failed; camera A three frames and
                                          camera B two frames compared in full, the
                                          others by header
-Netlist with ``abs_x [4]`` inverted      not completed, still running when these figures
-                                         were recorded, so this fault is not yet seen
-                                         caught
+Netlist with ``abs_x [4]`` inverted      223 passed, 76 failed, all 76 on camera A's
+                                         frames 2 to 4 (vector words that differ from
+                                         the model); camera B passes
 =======================================  ===============================================
 
 The parameter guard of the shell was seen to fail once on a one-cell netlist
@@ -362,9 +362,9 @@ zero. That run led to the DP16KD model above.
 no register starts at a known value unless the design resets it. The unit is
 held in reset for 2 us. From 8 us after ``reset_n`` rises, and for 60 us, the
 bench flags any output below that holds an X or a Z, at the start of that
-window and at every change inside it, and it reads ID on port A in the window. No frame reaches the unit in
-the window, because the first frame-sync pulse comes one SYNC_PERIOD after
-reset.
+window and at every change inside it, and it reads ID on port A in the
+window. No frame reaches the unit in the window, because the first frame-sync
+pulse comes one SYNC_PERIOD after reset.
 
 The outputs checked are listed in the following table. ``sdram_dq`` is left
 out, because the unit releases it to Z whenever it is not writing, and the
