@@ -43,6 +43,8 @@ Target             Output under ``build/flow/``                               In
 ``routed-checks``  ``pnr/seed<N>/crossings.txt``, ``pin_delays.txt``          no
 ``bitstream``      ``bitstream/risnjak.bit``                                  no
 ``placement``      ``placement/risnjak_seed<SEED>.png``                       no
+``coverage``       ``coverage/``: coverage data, ``report.txt``               no
+``netlist-smoke``  ``gate/``: netlist, parameter shell, run logs              no
 ``full``           ``full/<stage>.log`` and ``full/<stage>.result``           no
 ``model``          ``murphi/``: protocol model runs                           no
 =================  =========================================================  =====
@@ -103,9 +105,10 @@ floorplan regions. A copy of the picture of a release run is kept under
 same stage records and closing line as ``make test``. They are the full-size
 top-level runs (``sim/top/run.sh --full``), every out-of-context run found as
 ``flow/ooc/<unit>/run_ooc.sh``, the protocol models, the four seeds, the
-routed checks of section 4, the bitstream and the placement picture. Coverage
-(``sim/top/coverage.sh``), the gate-level smoke test (``sim/top/gate_smoke.sh``) and the four-state run
-(``sim/top/four_state.sh``) join the list when their scripts exist.
+routed checks of section 4, the bitstream and the placement picture, line
+coverage (``make coverage``), the smoke test on the synthesized netlist
+(``make netlist-smoke``) and the four-state run (``sim/top/four_state.sh``).
+The last three are described in the risnjak-of Release Checks.
 
 4. Crossings and Pin Delays
 ===========================
