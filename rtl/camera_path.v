@@ -69,6 +69,9 @@ module camera_path #(
     reset_pipe search_copy (.clk(clk_search), .rst_in(search_rst), .rst(search_reset));
     reset_pipe check_copy  (.clk(clk_check),  .rst_in(check_rst),  .rst(check_reset_local));
 
+    // The camera PLL reset and the camera-down flag take reg_rst itself,
+    // which is asserted while clk_reg is stopped, and not its copy.
+
     // ========================================================================
     // Link PHY and clock monitor
     // ========================================================================
@@ -95,7 +98,7 @@ module camera_path #(
     camera_phy phy (
         .clk_pin    (clk_pin),
         .data_pin   (data_pin),
-        .pll_reset  (reg_reset),
+        .pll_reset  (reg_rst),
         .phy_stop   (phy_stop),
         .phy_reset  (phy_reset),
         .pll_lock   (pll_lock),
@@ -110,6 +113,7 @@ module camera_path #(
     clock_monitor #(.GOOD_WORDS(LOCK_WORDS)) monitor (
         .reg_clk      (clk_reg),
         .reg_rst      (reg_reset),
+        .reg_arst     (reg_rst),
         .soft_reset   (soft_reset),
         .word_clk     (word_clk),
         .pll_lock     (pll_lock),

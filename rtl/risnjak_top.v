@@ -76,7 +76,11 @@ module risnjak_top #(
     wire sys_pll_lock;
     wire core_pll_lock;
     wire sys_rst;
+    // Lint waiver: reg_rst also clears the reg-domain pin registers
+    // asynchronously, as it must while clk_reg is stopped.
+    /* verilator lint_off SYNCASYNCNET */
     wire reg_rst;
+    /* verilator lint_on SYNCASYNCNET */
     wire search_rst;
     wire check_rst;
     wire [3:0] soft_reset;

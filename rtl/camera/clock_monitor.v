@@ -15,6 +15,7 @@ module clock_monitor #(
     /* verilator lint_off SYNCASYNCNET */
     input  wire reg_rst,
     /* verilator lint_on SYNCASYNCNET */
+    input  wire reg_arst,        // reg reset ahead of its copy, asynchronous
     input  wire soft_reset,      // reg domain level
 
     // camera side
@@ -26,7 +27,9 @@ module clock_monitor #(
     output wire camera_rst,      // word_clk domain
 
     // status, reg domain
-    output reg  camera_down,
+    /* verilator lint_off PROCASSINIT */
+    output reg  camera_down = 1'b1,
+    /* verilator lint_on PROCASSINIT */
     output reg  clock_lost,
     output reg  loss_event
 );
@@ -144,10 +147,8 @@ module clock_monitor #(
             clock_lost  <= 1'b1;
             loss_event  <= 1'b0;
             good_words  <= 11'd0;
-            camera_down <= 1'b1;
         end else begin
             loss_event  <= 1'b0;
-            camera_down <= clock_lost || soft_reset;
 
             if (clock_lost) begin
                 if (!lock_sync || (window_end && !window_good))
@@ -162,6 +163,18 @@ module clock_monitor #(
                 good_words <= 11'd0;
             end
         end
+    end
+
+    // Camera down
+    // Set by the reg reset directly, because reg_clk stops when the
+    // lower-left PLL loses its lock and its copy would never arrive.
+    always @(posedge reg_clk or posedge reg_arst) begin
+        if (reg_arst)
+            camera_down <= 1'b1;
+        else if (reg_rst)
+            camera_down <= 1'b1;
+        else
+            camera_down <= clock_lost || soft_reset;
     end
 
     // Camera domain reset

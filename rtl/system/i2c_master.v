@@ -11,6 +11,7 @@ module i2c_master #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        pin_rst,     // asynchronous, pin registers only
     input  wire        start,
     input  wire [23:0] command,     // [7:1] device, [0] read, [15:8] register, [23:16] write data
     output reg         busy,
@@ -54,16 +55,30 @@ module i2c_master #(
     // they hold the inverted drive and no LUT sits before the pad. The
     // output copies lag the state machine by one cycle, which the quarter
     // timing absorbs.
-    (* syn_useioff *) reg scl_sample;
-    (* syn_useioff *) reg sda_sample;
-    (* syn_useioff *) reg scl_released;
-    (* syn_useioff *) reg sda_released;
+    //
+    // pin_rst presets all four, so both lines are released from
+    // configuration on and whenever the clock has stopped in a reset. The
+    // sample registers take the preset too, because the registers of one
+    // I/O cell share its set and reset input.
+    /* verilator lint_off PROCASSINIT */
+    (* syn_useioff *) reg scl_sample   = 1'b1;
+    (* syn_useioff *) reg sda_sample   = 1'b1;
+    (* syn_useioff *) reg scl_released = 1'b1;
+    (* syn_useioff *) reg sda_released = 1'b1;
+    /* verilator lint_on PROCASSINIT */
 
-    always @(posedge clk) begin
-        scl_sample   <= scl_in;
-        sda_sample   <= sda_in;
-        scl_released <= !scl_low;
-        sda_released <= !sda_low;
+    always @(posedge clk or posedge pin_rst) begin
+        if (pin_rst) begin
+            scl_sample   <= 1'b1;
+            sda_sample   <= 1'b1;
+            scl_released <= 1'b1;
+            sda_released <= 1'b1;
+        end else begin
+            scl_sample   <= scl_in;
+            sda_sample   <= sda_in;
+            scl_released <= !scl_low;
+            sda_released <= !sda_low;
+        end
     end
 
     assign scl_release = scl_released;

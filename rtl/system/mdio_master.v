@@ -8,6 +8,7 @@ module mdio_master #(
 ) (
     input  wire        clk,
     input  wire        rst,
+    input  wire        pin_rst,     // asynchronous, pin registers only
     input  wire        start,
     /* verilator lint_off UNUSEDSIGNAL */
     // Bits 15:11 of the command register are reserved
@@ -29,17 +30,33 @@ module mdio_master #(
 
     // Pin registers in the pins' own I/O registers
     // The release register feeds the pad's tristate control directly, so it
-    // holds the inverted enable.
-    (* syn_useioff *) reg mdc_drive;
-    (* syn_useioff *) reg mdio_drive;
-    (* syn_useioff *) reg mdio_released;
-    (* syn_useioff *) reg mdio_sample;
+    // holds the inverted enable. pin_rst clears MDC and presets the others,
+    // which share the set and reset input of the MDIO pin's I/O cell, so the
+    // line is released even while the clock is stopped.
+    /* verilator lint_off PROCASSINIT */
+    (* syn_useioff *) reg mdc_drive     = 1'b0;
+    (* syn_useioff *) reg mdio_drive    = 1'b1;
+    (* syn_useioff *) reg mdio_released = 1'b1;
+    (* syn_useioff *) reg mdio_sample   = 1'b1;
+    /* verilator lint_on PROCASSINIT */
 
-    always @(posedge clk) begin
-        mdc_drive     <= clock_level;
-        mdio_drive    <= data_out;
-        mdio_released <= !data_oe;
-        mdio_sample   <= mdio_in;
+    always @(posedge clk or posedge pin_rst) begin
+        if (pin_rst)
+            mdc_drive <= 1'b0;
+        else
+            mdc_drive <= clock_level;
+    end
+
+    always @(posedge clk or posedge pin_rst) begin
+        if (pin_rst) begin
+            mdio_drive    <= 1'b1;
+            mdio_released <= 1'b1;
+            mdio_sample   <= 1'b1;
+        end else begin
+            mdio_drive    <= data_out;
+            mdio_released <= !data_oe;
+            mdio_sample   <= mdio_in;
+        end
     end
 
     assign mdc          = mdc_drive;

@@ -137,14 +137,29 @@ module register_domain #(
     // One register in each pin's I/O cell
     // The two registers are kept apart, because synthesis would merge them
     // into one that cannot sit in both I/O cells.
-    (* syn_useioff *) reg fsync_a_pin;
-    (* syn_useioff *) reg fsync_b_pin;
+    //
+    // Every pin register of this domain is cleared or preset by reg_rst
+    // itself, asynchronously, and not by a pipelined copy. A loss of lock in
+    // the lower-left PLL stops clk_reg, and a synchronous reset would leave
+    // the pins as they stood until the PLL locks again.
+    /* verilator lint_off PROCASSINIT */
+    (* syn_useioff *) reg fsync_a_pin = 1'b0;
+    (* syn_useioff *) reg fsync_b_pin = 1'b0;
+    /* verilator lint_on PROCASSINIT */
 
-    (* keep *) always @(posedge clk_reg)
-        fsync_a_pin <= sync_pulse;
+    (* keep *) always @(posedge clk_reg or posedge reg_rst) begin
+        if (reg_rst)
+            fsync_a_pin <= 1'b0;
+        else
+            fsync_a_pin <= sync_pulse;
+    end
 
-    (* keep *) always @(posedge clk_reg)
-        fsync_b_pin <= sync_pulse;
+    (* keep *) always @(posedge clk_reg or posedge reg_rst) begin
+        if (reg_rst)
+            fsync_b_pin <= 1'b0;
+        else
+            fsync_b_pin <= sync_pulse;
+    end
 
     assign fsync = {fsync_b_pin, fsync_a_pin};
 
@@ -160,6 +175,7 @@ module register_domain #(
             i2c_master #(.QUARTER_CYCLES(I2C_QUARTER)) camera_i2c (
                 .clk         (clk_reg),
                 .rst         (management_rst),
+                .pin_rst     (reg_rst),
                 .start       (i2c_start[index]),
                 .command     (i2c_command[32*index +: 24]),
                 .busy        (i2c_busy[index]),
@@ -174,6 +190,7 @@ module register_domain #(
             mdio_master phy_mdio (
                 .clk          (clk_reg),
                 .rst          (management_rst),
+                .pin_rst      (reg_rst),
                 .start        (mdio_start[index]),
                 .command      (mdio_command[32*index +: 32]),
                 .busy         (mdio_busy[index]),
@@ -192,13 +209,17 @@ module register_domain #(
     // PHY resets
     // A sys reset always comes with a reg reset, because the lower-right PLL
     // loses its lock with the lower-left one, so the reg reset alone holds
-    // the PHYs.
+    // the PHYs. The register sits in the fabric.
     /* verilator lint_off PROCASSINIT */
     reg [1:0] phy_reset_n_pin = 2'b00;
     /* verilator lint_on PROCASSINIT */
 
-    always @(posedge clk_reg)
-        phy_reset_n_pin <= ~({2{management_rst}} | phy_reset);
+    always @(posedge clk_reg or posedge reg_rst) begin
+        if (reg_rst)
+            phy_reset_n_pin <= 2'b00;
+        else
+            phy_reset_n_pin <= ~({2{management_rst}} | phy_reset);
+    end
 
     assign phy_reset_n = phy_reset_n_pin;
 

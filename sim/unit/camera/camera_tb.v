@@ -124,6 +124,7 @@ module camera_tb;
     clock_monitor monitor (
         .reg_clk      (reg_clk),
         .reg_rst      (reg_rst),
+        .reg_arst     (reg_rst),
         .soft_reset   (soft_reset),
         .word_clk     (word_clk),
         .pll_lock     (pll_lock),

@@ -16,7 +16,15 @@ source "$root/sim/unit/common/run_lib.sh"
 rtl=$root/rtl/system
 benches="register_bank frame_sync i2c_master mdio_master"
 
+# The register domain with its clock tree and a clock monitor
+domain_sources="$root/sim/models/EHXPLLL.v $rtl/clock_reset.v $rtl/register_domain.v $rtl/register_bank.v
+    $rtl/frame_sync.v $rtl/i2c_master.v $rtl/mdio_master.v $root/rtl/camera/clock_monitor.v
+    $root/rtl/common/sync_bit.v $root/rtl/common/reset_sync.v $root/rtl/common/reset_pipe.v"
+
 if [[ " $simulators " == *" icarus "* ]]; then
+    if build_icarus register_domain "$here/tb_register_domain.v" $domain_sources; then
+        run_bench "icarus register_domain" "$out/icarus_register_domain.log" vvp -n "$out/tb_register_domain.vvp"
+    fi
     for bench in $benches; do
         build_icarus "$bench" "$here/tb_$bench.v" "$rtl/$bench.v" "$root/rtl/common/sync_bit.v" || continue
         run_bench "icarus $bench" "$out/icarus_$bench.log" vvp -n "$out/tb_$bench.vvp"
@@ -29,6 +37,9 @@ fi
 # The I2C slave model ends a bit wait with fork and disable, which Verilator's
 # timing mode does not schedule as Icarus does, so that bench runs in Icarus only.
 if [[ " $simulators " == *" verilator "* ]]; then
+    if build_verilator register_domain "$here/tb_register_domain.v" $domain_sources; then
+        run_bench "verilator register_domain" "$out/verilator_register_domain.log" "$out/verilator/register_domain/tb"
+    fi
     for bench in register_bank frame_sync mdio_master; do
         build_verilator "$bench" "$here/tb_$bench.v" "$rtl/$bench.v" "$root/rtl/common/sync_bit.v" || continue
         run_bench "verilator $bench" "$out/verilator_$bench.log" "$out/verilator/$bench/tb"

@@ -30,6 +30,7 @@ module tb_i2c_master;
     i2c_master dut (
         .clk       (clk),
         .rst       (rst),
+        .pin_rst   (rst),
         .start     (start),
         .command   (command),
         .busy      (busy),

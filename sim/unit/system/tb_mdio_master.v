@@ -29,6 +29,7 @@ module tb_mdio_master;
     mdio_master dut (
         .clk       (clk),
         .rst       (rst),
+        .pin_rst   (rst),
         .start     (start),
         .command   (command),
         .busy      (busy),
