@@ -256,16 +256,21 @@ module command_rx #(
     // ------------------------------------------------------------------------
     // One command is held at a time. A command that arrives before the
     // previous one is taken is dropped and counted as an error.
-    reg [167:0] held;
-    reg         request;
+    //
+    // The held command and its request toggle take their power-up values
+    // only, and the reg side takes the request level as acknowledged while
+    // it is in reset. A reset of either side therefore neither repeats the
+    // last command nor makes one up, also when rx_clk stops in a reset.
+    /* verilator lint_off PROCASSINIT */
+    reg [167:0] held    = 168'd0;
+    reg         request = 1'b0;
+    /* verilator lint_on PROCASSINIT */
     wire        acknowledge_sync;
     reg         dropped;
     reg         good_pulse;
 
     always @(posedge rx_clk) begin
         if (rx_rst) begin
-            held       <= 168'd0;
-            request    <= 1'b0;
             dropped    <= 1'b0;
             good_pulse <= 1'b0;
         end else begin
@@ -287,14 +292,14 @@ module command_rx #(
 
     sync_bit #(.STAGES(3)) request_stage (
         .clk (clk),
-        .rst (rst),
+        .rst (1'b0),
         .d   (request),
         .q   (request_sync)
     );
 
     sync_bit #(.STAGES(3)) acknowledge_stage (
         .clk (rx_clk),
-        .rst (rx_rst),
+        .rst (1'b0),
         .d   (acknowledge),
         .q   (acknowledge_sync)
     );
@@ -302,7 +307,7 @@ module command_rx #(
     // held is stable between a request toggle and its acknowledge
     always @(posedge clk) begin
         if (rst) begin
-            acknowledge   <= 1'b0;
+            acknowledge   <= request_sync;
             command_valid <= 1'b0;
             command       <= 168'd0;
         end else begin

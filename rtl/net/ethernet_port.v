@@ -127,8 +127,8 @@ module ethernet_port #(
     wire [167:0] command;
     wire        command_busy;
 
-    // The receive side also follows the reg reset, so that the command
-    // handshake restarts on both of its sides together.
+    // The receive side also follows the reg reset, which drops a frame in
+    // reception. The command handshake keeps its toggles through both.
     reset_sync rx_reset (
         .clk  (rgmii_rxc),
         .arst (rst || reg_rst),

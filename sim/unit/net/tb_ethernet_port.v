@@ -16,6 +16,7 @@ module tb_ethernet_port;
     reg reg_clk = 1'b0;
     reg clk_shifted = 1'b0;
     reg rgmii_rxc = 1'b0;
+    reg rxc_running = 1'b1;
 
     always #6.667 check_clk = ~check_clk;
     always #4 clk = ~clk;
@@ -23,7 +24,7 @@ module tb_ethernet_port;
     always @(clk) clk_shifted <= #2 clk;
     initial begin
         #1.3;
-        forever #4.0002 rgmii_rxc = ~rgmii_rxc;
+        forever #4.0002 if (rxc_running) rgmii_rxc = ~rgmii_rxc;
     end
 
     reg check_rst = 1'b1;
@@ -748,6 +749,28 @@ module tb_ethernet_port;
         command(16'h0073, 8'h01, 16'h0324, 32'h0, 2'd0, value);
         // the reply on the wire ends after release and counts, as does that of 0x0072
         check(value == 32'd2, $sformatf("TX_DATAGRAMS reads %0d after the reg reset, expected 2", value));
+        test_end;
+
+        // A PHY held in reset may stop RXC. A reg reset with RXC stopped
+        // must neither execute the last command again nor take a command
+        // that was never received, before or after RXC returns.
+        test_begin("reg_reset_with_rxc_stopped");
+        command(16'h0001, 8'h02, 16'h0018, 32'hAAAA_0001, 2'd0, value);
+        check(value == 32'hAAAA_0001, $sformatf("write reply echoes %h", value));
+        first_frame = frames_captured;
+        #5000;
+        rxc_running = 1'b0;
+        #100 reg_reset_request = 1'b1;
+        #5000 reg_reset_request = 1'b0;
+        #20_000;
+        check(frames_captured == first_frame,
+              $sformatf("%0d replies with RXC stopped after the reg reset, expected none", frames_captured - first_frame));
+        rxc_running = 1'b1;
+        #20_000;
+        check(frames_captured == first_frame,
+              $sformatf("%0d replies once RXC runs again, expected none", frames_captured - first_frame));
+        command(16'h0002, 8'h01, 16'h0018, 32'h0, 2'd0, value);
+        check(value == 32'h0, $sformatf("SCRATCH reads %h after the reg reset, expected 0", value));
         test_end;
 
         report;
