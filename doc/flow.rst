@@ -150,6 +150,8 @@ Held word capture       ``config_cdc``             ``dst_data``            the w
                                                                            until the acknowledge returns
 Command capture         ``handshake``              ``command`` of          the same, for the held command
                                                    ``command_rx``
+Reply capture           ``handshake``              ``reply_copy`` of       the held reply is stable from its toggle
+                                                   ``ethernet_port``       until the transmit side returns it
 Reset synchronizer      ``reset_sync``             every stage, reset pin  asserted asynchronously, released through
                                                                            three stages
 Deserializer control    ``asynchronous controls``  camera IOLOGIC, reset   changed only while the edge clock is stopped
@@ -198,10 +200,13 @@ the IOLOGIC pin.
 The ``routed-faults`` stage of ``make test`` runs
 ``scripts/test_routed_checks.sh``. It synthesizes, places and routes the
 design in ``tests/cases/crossing/`` (one flag from ``eth_a_rxc`` into a
-two-stage synchronizer on ``eth_b_rxc``), once clean and once with a planted
-unsynchronized capture, in about 10 s. Both checks must pass on the clean run
-and its table (``crossings.rst``). Every case below must fail with its
-message.
+two-stage synchronizer on ``eth_b_rxc``), once clean, once with a planted
+unsynchronized capture and once with a held reply copied whole after its
+toggle has crossed, in about 20 s. Both checks must pass on the clean run and
+its table (``crossings.rst``). The reply run must pass with its own table
+(``reply_crossings.rst``) once every cell's source is set to
+``rtl/net/ethernet_port.v``, which is where the reply capture rule applies.
+Every case below must fail with its message.
 
 =========================  ==================================================
 Case                       Planted fault
@@ -217,6 +222,9 @@ crossing-unknown-cell      one cell type renamed in the routed netlist
 crossing-nextpnr-longer    nextpnr's cross-domain path made longer than the SDF's
 crossing-nextpnr-extra     nextpnr's log names the pair the other way round
 crossing-missing-report    ``report.json`` removed
+crossing-reply-other-file  the reply capture left in the test design's own file
+crossing-reply-renamed     the reply capture register renamed
+crossing-reply-method      the reply row's method without the word handshake
 pins-missing-delay         the SDF delay of the ``led`` pad net removed
 pins-unplaced              a constraint pin with no pad cell
 pins-no-interface          a constraint pin that no interface names

@@ -15,10 +15,11 @@ mkdir -p "$work" || { echo "test_routed_checks: cannot create $work"; exit 1; }
 failures=0
 
 # Place and route of the test design, clean and with the planted path
-for variant in clean unsynchronized; do
+for variant in clean unsynchronized reply; do
     mkdir -p "$work/$variant"
     define=""
     [ $variant = unsynchronized ] && define="-DUNSYNCHRONIZED"
+    [ $variant = reply ] && define="-DREPLY"
     yosys -q -l "$work/$variant/yosys.log" -p "read_verilog $define $cases/crossing_case.v; synth_ecp5 -nowidelut -top crossing_case -json $work/$variant/synth.json" \
         > /dev/null 2>&1 || { echo "FAIL  synthesis of $variant"; exit 1; }
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$cases/crossing_case.lpf" --placer static --seed 1 \
@@ -49,12 +50,12 @@ expect() {
     fi
 }
 
-# copy of the clean run, with one file changed by a sed script
+# copy of a run (clean unless named), with one file changed by a sed script
 variant() {
-    local name=$1 file=$2 script=$3
-    cp -r "$work/clean" "$work/$name"
+    local name=$1 file=$2 script=$3 base=${4:-clean}
+    cp -r "$work/$base" "$work/$name"
     sed -i -e "$script" "$work/$name/$file"
-    cmp -s "$work/$name/$file" "$work/clean/$file" && echo "FAIL  $name: the planted fault changed nothing" \
+    cmp -s "$work/$name/$file" "$work/$base/$file" && echo "FAIL  $name: the planted fault changed nothing" \
         && failures=$((failures + 1))
 }
 
@@ -97,6 +98,23 @@ expect crossing-nextpnr-extra fail "eth_b_rx -> eth_a_rx: nextpnr lists a path t
 variant no-report nextpnr.log 's/^Info: Max delay/Info: Max delays/'
 rm "$work/no-report/report.json"
 expect crossing-missing-report fail "report.json missing" $crossing "$work/no-report" --specification "$spec"
+
+# A held reply captured without a synchronizer is guarded only in the
+# Ethernet port's own file and only under its own register name. Every
+# cell's source is set to that file for the guarded case.
+reply_spec=$cases/reply_crossings.rst
+variant reply-port routed.json 's#"src": "[^"|]*crossing_case\.v#"src": "rtl/net/ethernet_port.v#g' reply
+expect crossing-reply-guarded pass "crossing check: pass" $crossing "$work/reply-port" --specification "$reply_spec"
+expect crossing-reply-other-file fail "nor guarded by rows 1,2 (from reply_TRELLIS_FF_Q" $crossing "$work/reply" --specification "$reply_spec"
+variant reply-renamed routed.json 's/reply_copy_TRELLIS_FF_Q/reply_held_TRELLIS_FF_Q/g' reply-port
+sed -i -e 's/reply_copy_TRELLIS_FF_Q/reply_held_TRELLIS_FF_Q/g' "$work/reply-renamed/routed.sdf"
+expect crossing-reply-renamed fail "reply_held_TRELLIS_FF_Q" \
+    $crossing "$work/reply-renamed" --specification "$reply_spec"
+sed -e 's/handshake, copied whole/exchange, copied whole /' "$reply_spec" > "$work/reply_method.rst"
+cmp -s "$work/reply_method.rst" "$reply_spec" && echo "FAIL  reply_method: the planted fault changed nothing" \
+    && failures=$((failures + 1))
+expect crossing-reply-method fail "nor guarded by rows 1,2 (from reply_TRELLIS_FF_Q" \
+    $crossing "$work/reply-port" --specification "$work/reply_method.rst"
 
 # ----------------------------------------------------------------------------
 # Pin delays

@@ -35,6 +35,32 @@ module crossing_case (
         flag_direct <= ~flag;
 
     assign led = flag_seen ^ flag_direct;
+`elsif REPLY
+    // Held reply, copied whole once its toggle has crossed
+    reg [7:0] reply = 8'd0;
+    reg       reply_toggle = 1'b0;
+
+    always @(posedge eth_a_rxc) begin
+        if (eth_a_rx_ctl) begin
+            reply        <= reply + 8'd1;
+            reply_toggle <= ~reply_toggle;
+        end
+    end
+
+    (* async_reg = "true" *) reg toggle_meta = 1'b0;
+    (* async_reg = "true" *) reg toggle_sync = 1'b0;
+    reg       toggle_seen = 1'b0;
+    reg [7:0] reply_copy = 8'd0;
+
+    always @(posedge eth_b_rxc) begin
+        toggle_meta <= reply_toggle;
+        toggle_sync <= toggle_meta;
+        toggle_seen <= toggle_sync;
+        if (toggle_sync != toggle_seen)
+            reply_copy <= reply;
+    end
+
+    assign led = flag_seen ^ (^reply_copy);
 `else
     assign led = flag_seen;
 `endif
