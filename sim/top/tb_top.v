@@ -767,6 +767,8 @@ module tb_top;
         end
     end
 
+`include "oscillator_cases.vh"
+
     initial begin
         reset_n = 1'b0;
         #(2.0e6);
