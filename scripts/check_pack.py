@@ -67,21 +67,72 @@ def bel_of(cell):
     return attributes.get("BEL") or attributes.get("NEXTPNR_BEL") or ""
 
 
-def check_sdram_registers(top, ios, problems):
-    """Count the SDRAM pin registers packed into IOLOGIC, report every miss."""
-    cells = top.get("cells", {})
+# Reg-domain pins, with the value that the reg reset gives each register of
+# the pin's IOLOGIC: frame sync and MDC clear, the I2C and MDIO registers set.
+# A stopped clk_reg must not hold a pin, so the reset is asynchronous.
+REG_PINS = {
+    "cam_a_fsync": {"output": "RESET"},
+    "cam_b_fsync": {"output": "RESET"},
+    "eth_a_mdc":   {"output": "RESET"},
+    "eth_b_mdc":   {"output": "RESET"},
+    "cam_a_scl":   {"tristate": "SET", "input": "SET"},
+    "cam_a_sda":   {"tristate": "SET", "input": "SET"},
+    "cam_b_scl":   {"tristate": "SET", "input": "SET"},
+    "cam_b_sda":   {"tristate": "SET", "input": "SET"},
+    "eth_a_mdio":  {"output": "SET", "tristate": "SET", "input": "SET"},
+    "eth_b_mdio":  {"output": "SET", "tristate": "SET", "input": "SET"},
+}
+REG_RESET_NET = "reg_rst"
+
+# Register mode, pad link and reset value of each kind of IOLOGIC register
+KINDS = {
+    "output":   ("OUTREG.OUTREGMODE", "DATAMUX_OREG", "IOLDO", "OUTREG.REGSET"),
+    "tristate": ("TSREG.OUTREGMODE", "TRIMUX_TSREG", "IOLTO", "TSREG.REGSET"),
+    "input":    ("FF.INREGMODE", None, None, "FF.REGSET"),
+}
+
+
+def single_net(cell, port):
+    bits = cell.get("connections", {}).get(port, [])
+    return bits[0] if len(bits) == 1 else None
+
+
+def packed_layout(top):
+    """Net names by bit, and each IOLOGIC by the site of its pad."""
     net_names = {}
     for name, net in top.get("netnames", {}).items():
         for bit in net.get("bits", []):
             net_names.setdefault(bit, name)
     logic_at = {}
-    for name, cell in cells.items():
+    for name, cell in top.get("cells", {}).items():
         if cell.get("type") in ("IOLOGIC", "SIOLOGIC") and bel_of(cell):
             logic_at[re.sub(r"S?IOLOGIC(?=[A-D]$)", "PIO", bel_of(cell))] = (name, cell)
+    return net_names, logic_at
 
-    def net(cell, port):
-        bits = cell.get("connections", {}).get(port, [])
-        return bits[0] if len(bits) == 1 else None
+
+def packed_kinds(io, logic, kinds):
+    """Kinds of register that sit in the IOLOGIC and reach the pad."""
+    found = []
+    io_parameters = io.get("parameters", {})
+    logic_parameters = logic.get("parameters", {})
+    for kind in kinds:
+        mode, mux, link, _ = KINDS[kind]
+        if logic_parameters.get(mode) != "FF":
+            continue
+        if link is None:
+            linked = (single_net(logic, "INFF") is not None and single_net(io, "O") is not None
+                      and single_net(io, "O") == single_net(logic, "PADDI"))
+        else:
+            linked = (io_parameters.get(mux) == link and single_net(io, link) is not None
+                      and single_net(io, link) == single_net(logic, link))
+        if linked:
+            found.append(kind)
+    return found
+
+
+def check_sdram_registers(top, ios, problems):
+    """Count the SDRAM pin registers packed into IOLOGIC, report every miss."""
+    net_names, logic_at = packed_layout(top)
 
     pins = []
     for port, info in top.get("ports", {}).items():
@@ -98,8 +149,7 @@ def check_sdram_registers(top, ios, problems):
         if pin not in ios:
             continue
         _, io = ios[pin]
-        parameters = io.get("parameters", {})
-        if pin in SDRAM_TIED_LOW and net_names.get(net(io, "I")) in CONSTANT_NETS:
+        if pin in SDRAM_TIED_LOW and net_names.get(single_net(io, "I")) in CONSTANT_NETS:
             tied.append(pin)
             continue
         site = bel_of(io)
@@ -107,28 +157,55 @@ def check_sdram_registers(top, ios, problems):
             problems.append(f"sdram pin {pin}: no IOLOGIC at {site}, its registers are in the fabric")
             continue
         _, logic = logic_at[site]
-        logic_parameters = logic.get("parameters", {})
-        clocks.add(net_names.get(net(logic, "CLK")))
-        wanted = [("output", "OUTREG.OUTREGMODE", "DATAMUX_OREG", "IOLDO")]
-        if pin.startswith(SDRAM_DATA + "["):
-            wanted.append(("tristate", "TSREG.OUTREGMODE", "TRIMUX_TSREG", "IOLTO"))
-        for kind, mode, mux, link in wanted:
-            if (logic_parameters.get(mode) == "FF" and parameters.get(mux) == link
-                    and net(io, link) is not None and net(io, link) == net(logic, link)):
-                registers += 1
-            else:
+        clocks.add(net_names.get(single_net(logic, "CLK")))
+        wanted = ["output", "tristate", "input"] if pin.startswith(SDRAM_DATA + "[") else ["output"]
+        found = packed_kinds(io, logic, wanted)
+        registers += len(found)
+        for kind in wanted:
+            if kind not in found:
                 problems.append(f"sdram pin {pin}: {kind} register not in the IOLOGIC at {site}")
-        if pin.startswith(SDRAM_DATA + "["):
-            if (logic_parameters.get("FF.INREGMODE") == "FF" and net(logic, "INFF") is not None
-                    and net(io, "O") is not None and net(io, "O") == net(logic, "PADDI")):
-                registers += 1
-            else:
-                problems.append(f"sdram pin {pin}: input register not in the IOLOGIC at {site}")
     if registers + len(tied) != SDRAM_REGISTERS:
         problems.append(f"sdram: {registers} registers and {len(tied)} tied pins, expected {SDRAM_REGISTERS} in all")
     if len(clocks) != 1 or not str(next(iter(clocks), "")).endswith("clk_sys"):
         problems.append(f"sdram: pin registers clocked by {sorted(map(str, clocks))}, expected clk_sys alone")
     return registers, tied
+
+
+def check_reg_registers(top, ios, problems):
+    """Reg-domain pin registers in IOLOGIC on clk_reg, reset asynchronously by reg_rst."""
+    net_names, logic_at = packed_layout(top)
+    registers = 0
+    for pin, wanted in sorted(REG_PINS.items()):
+        if pin not in ios:
+            problems.append(f"reg pin {pin}: not in the packed netlist")
+            continue
+        _, io = ios[pin]
+        site = bel_of(io)
+        if not site or site not in logic_at:
+            problems.append(f"reg pin {pin}: no IOLOGIC at {site}, its registers are in the fabric")
+            continue
+        _, logic = logic_at[site]
+        parameters = logic.get("parameters", {})
+        found = packed_kinds(io, logic, wanted)
+        for kind, value in wanted.items():
+            if kind not in found:
+                problems.append(f"reg pin {pin}: {kind} register not in the IOLOGIC at {site}")
+            elif parameters.get(KINDS[kind][3]) != value:
+                problems.append(f"reg pin {pin}: {kind} register resets to {parameters.get(KINDS[kind][3])}, "
+                                f"expected {value}")
+            else:
+                registers += 1
+        clock = str(net_names.get(single_net(logic, "CLK")))
+        reset = net_names.get(single_net(logic, "LSR"))
+        if not clock.endswith("clk_reg"):
+            problems.append(f"reg pin {pin}: IOLOGIC clocked by {clock}, expected clk_reg")
+        if reset != REG_RESET_NET or parameters.get("SRMODE") != "ASYNC" or parameters.get("LSRMUX") != "LSR":
+            problems.append(f"reg pin {pin}: IOLOGIC reset {reset} in mode {parameters.get('SRMODE')}, "
+                            f"expected {REG_RESET_NET} asynchronous")
+    expected = sum(len(kinds) for kinds in REG_PINS.values())
+    if registers != expected:
+        problems.append(f"reg: {registers} pin registers as required, expected {expected}")
+    return registers
 
 
 def main():
@@ -209,14 +286,16 @@ def main():
     if bits == 0:
         problems.append("packed netlist has no top-level ports")
 
-    # SDRAM pin registers
+    # Pin registers of the SDRAM and the reg domain
     registers, tied = check_sdram_registers(top, ios, problems)
+    reg_registers = check_reg_registers(top, ios, problems)
 
     print(f"device   {settings.get('arch.type')} {settings.get('arch.package')} speed {settings.get('arch.speed')}")
     print(f"pins     {bits} port bits checked against {len(sites)} LOCATE and {len(io_types)} IOBUF statements")
     print(f"clocks   {len(applied)} applied of {len(clocks)} FREQUENCY statements")
     print(f"sdram    {registers} pin registers in IOLOGIC on clk_sys, "
           f"{len(tied)} pins tied low ({', '.join(tied) or 'none'})")
+    print(f"reg      {reg_registers} pin registers in IOLOGIC on clk_reg, reset asynchronously by {REG_RESET_NET}")
     for problem in problems:
         print(f"FAIL     {problem}")
     if problems:
