@@ -16,8 +16,10 @@ could be shown with a failing case were kept. R1 to R12 come from that
 review. R13 to R17 come from a second review of the plan, which settled five
 rules that the first had left open. R18 to R22 are faults found in the design
 since, by the pinout smoke run, the top-level bench, the first place and route
-and the protocol models. Later work that changes the architecture is reviewed
-the same way and adds rows here.
+and the protocol models. R23 to R27 come from the review of the change that
+moved the register bus, frame sync, management masters and clock monitors
+into their own 50 MHz reg domain. Later work that changes the architecture
+is reviewed the same way and adds rows here.
 
 A row's status is open until the test or run in its last column exists and
 passes, and it is then marked covered. Sections cited are those of the
@@ -292,6 +294,78 @@ The findings, their fixes and the tests that cover them are listed below.
        (Spec 13.2).
      - Murphi model of the checker ring with the rule turned off (error
        found) and on (no error).
+     - covered
+   * - R23
+     - SYNC_PERIOD at 1,000, the oscillator stopped 2 us into a frame-sync
+       pulse. The lower-left PLL loses its lock and holds the lower-right
+       PLL in reset, so clk_reg stops, and every reg-domain pin register
+       keeps its level for as long as the oscillator is gone: frame sync
+       high, eth_x_reset_n released, MDC, I2C and MDIO as they stood. The
+       camera PLL resets and camera-down flags, which took a pipelined copy
+       of the reg reset, never assert.
+     - major
+     - Every reg-domain pin register is cleared or preset asynchronously by
+       the reg reset level itself, as are the camera PLL resets and the
+       camera-down flags. The I/O-cell registers keep their placement with
+       a shared asynchronous set or reset (Spec 9.3, 9.4).
+     - System unit testbench (register domain): oscillator stopped 2 us
+       into a pulse with an MDIO frame and an I2C bus clear running, every
+       pin and the camera-down flag checked each microsecond for 200 us
+       without a clk_reg edge. Four-state top-level run (Icarus, not in
+       CI): the same stop for 10 us, with the camera PLL resets and camera
+       domain resets checked too. Both fail on the earlier RTL.
+     - covered
+   * - R24
+     - The I2C and MDIO release registers had no initial value. A gate-level
+       run of the register domain with the ECP5 cell models showed
+       cam_a_scl, cam_a_sda and eth_a_mdio driven to 0 with the reg reset
+       asserted and no clk_reg edge, so the pads were pulled low from
+       configuration until clk_reg ran.
+     - minor
+     - Every reg-domain pin register powers up at its reset value, and the
+       release registers are preset by the reg reset (Spec 9.4).
+     - System unit testbench (register domain) and four-state top-level
+       run: every pin checked before the first clk_reg edge, unknown in
+       Icarus and low in Verilator on the earlier RTL. No gate-level run of
+       the new RTL.
+     - covered
+   * - R25
+     - Write SCRATCH 0xAAAA0001 with sequence 1 and take the reply, stop RXC
+       (a PHY in reset may), reset the reg domain for 5 us. The receive side
+       cleared its request toggle and held command only on RXC edges while
+       the reg side cleared its acknowledge, so after release the reg side
+       executed the write again and replied with sequence 1 again. When RXC
+       returned, the receive reset cleared the toggle, and an all-zero
+       command was executed and answered to MAC 00:00:00:00:00:00.
+     - major
+     - The held command and its request toggle take power-up values only,
+       the reg-side request synchronizer is not reset, and the reg side
+       takes the request as acknowledged while it is in reset (Spec 9.3).
+     - Ethernet port testbench, reset with RXC stopped: no reply while RXC
+       is stopped or after it returns, and SCRATCH reads its reset value.
+       It fails on the earlier RTL with both replies.
+     - covered
+   * - R26
+     - The crossing check had no rule for the sys-side capture of the
+       register reply (reply_copy of the Ethernet port, crossing row 26), so
+       every routed seed would report reg to sys faults.
+     - minor
+     - A reply capture rule, with its reason, beside the other guards in
+       the crossing check (Spec 10).
+     - Routed-check self-test: a held-reply design passes only with the
+       rule, and fails when the capture lies in another file, is renamed or
+       its row does not name the handshake. No routed run of the whole
+       design has been checked with the rule yet.
+     - covered
+   * - R27
+     - The time for THRESHOLD and FILL_MIN to reach the checker was given as
+       24 check cycles (0.32 us) in Interface 4.3 and as 16 in Interface 5,
+       neither derived.
+     - minor
+     - One figure, derived from the handshake round trip, the transfer and
+       the copy cycle: 17 check cycles (0.23 us), stated in Interface 4.3
+       and referred to from section 5.
+     - Derivation in Interface 4.3. No simulation measures the bound.
      - covered
 
 3. Checked and Found Sound

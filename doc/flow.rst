@@ -65,8 +65,11 @@ unknown to it on purpose, because they appear only when ``-nowidelut`` is lost.
 and speed grade must be those of the specification, the constraint file must
 be the project's, every top-level port bit must sit on its LPF ball with its
 LPF I/O standard, and every FREQUENCY statement must have been applied to a
-net. No option that lets timing fail or leaves I/O unconstrained is used
-anywhere in the flow.
+net. The pin registers must sit in the IOLOGIC of their pins: 118 SDRAM
+registers on clk_sys, and 18 registers of the frame-sync, MDC, I2C and MDIO
+pins on clk_reg, each with reg_rst as its asynchronous reset and the reset
+value of the risnjak-of Specification, section 9.4. No option that lets
+timing fail or leaves I/O unconstrained is used anywhere in the flow.
 
 3. Place and Route
 ==================

@@ -99,9 +99,11 @@ ports.
 cam_a_fsync and cam_b_fsync pulse together, high for 500 reg cycles (10 us)
 at the start of every period of SYNC_PERIOD reg cycles (20 ns each). The
 frame-sync count steps one reg cycle before the pins rise. Both pins are low
-while the reg domain is in reset, and the first pulse comes SYNC_PERIOD
-cycles after the reg domain leaves reset. Each period takes SYNC_PERIOD at
-its start, so a write applies to the period that begins with the next pulse.
+from configuration and while the reg domain is in reset. A reset takes them
+low at once, in mid-pulse too, also when the loss of the oscillator has
+stopped the reg clock. The first pulse comes SYNC_PERIOD cycles after the reg
+domain leaves reset. Each period takes SYNC_PERIOD at its start, so a write
+applies to the period that begins with the next pulse.
 The first period after a reset follows the register until its pulse. A value
 below 1,000 is taken as 1,000, so the pin always returns low between pulses.
 
@@ -569,7 +571,7 @@ CONTROL[0], CONTROL[1]          the camera domain enters reset one reg cycle aft
                                 cleared if its clock is good
 SYNC_PERIOD                     from the period that begins with the next pulse (section 2.1)
 THRESHOLD, FILL_MIN             from the next frame start of the checker that follows the
-                                write by more than 24 check cycles (0.32 us)
+                                write by more than 17 check cycles (0.23 us), derived below
 MAC, IP, DEST and PORTS         from the next datagram that begins on the port more than
                                 0.3 us after the write. The command filter follows MAC and
                                 IP within 0.3 us.
@@ -577,6 +579,27 @@ I2C_COMMAND, MDIO_COMMAND       a transaction starts when the master is idle (se
 PHY_CONTROL                     the pin follows one reg cycle after the write
 Counters                        cleared at once (section 5)
 ==============================  ==============================================================
+
+THRESHOLD and FILL_MIN reach the checker through a held word with a toggle
+handshake, which sends the word again after every acknowledge, and the
+checker copies them at its frame start. In the worst case the write just
+misses a round, which must end before the new value is sent. Each crossing
+is counted with up to one cycle before its first stage and one more for
+that stage to resolve. The steps are listed below, with a check cycle of
+13.3 ns and a reg cycle of 20 ns.
+
+==============================================  ===========  ==========
+Step                                            Cycles       ns
+==============================================  ===========  ==========
+Round in progress, request into the check       5 check      66.7
+domain (first stage, resolution, two more
+stages, capture)
+Acknowledge back and new word loaded (first     4 reg        80.0
+stage, resolution, one more stage, load)
+New word into the check domain                  5 check      66.7
+Frame-start copy in the checker                 1 check      13.3
+Total                                           17 check     226.7
+==============================================  ===========  ==========
 
 5. Requests That Meet
 =====================
@@ -601,8 +624,9 @@ the fact that the order is free, is given below.
 |                                    | (section 3.7).                                               |
 +------------------------------------+--------------------------------------------------------------+
 | Write to THRESHOLD or FILL_MIN and | The copy takes the whole old or the whole new value. A write |
-| the checker's frame-start copy     | that arrives within 16 check cycles of a frame start may     |
-|                                    | apply to that frame or to the next, never as a mix.          |
+| the checker's frame-start copy     | that precedes a frame start by no more than the time of      |
+|                                    | section 4.3 may apply to that frame or to the next, never as |
+|                                    | a mix.                                                       |
 +------------------------------------+--------------------------------------------------------------+
 | Counter increment and a clearing   | The clear is applied first and then the events of that reg   |
 | write in the same cycle            | cycle are added, so no event is lost.                        |
@@ -695,9 +719,10 @@ PHY may drive read data up to 300 ns after the rising edge of MDC at its pin
 6.3 PHY Reset
 -------------
 
-eth_x_reset_n is driven by a register of the reg domain. It is low while the
-reg domain is in reset and while PHY_CONTROL[0] of the port is 1, and low
-from power-up until the reg clock runs. A sys reset always comes with a reg
+eth_x_reset_n is driven by a register of the reg domain. It is low from
+configuration, while the reg domain is in reset and while PHY_CONTROL[0] of
+the port is 1. A reg reset takes it low at once, also when the loss of the
+oscillator has stopped the reg clock. A sys reset always comes with a reg
 reset, so it restarts the PHYs with the rest of the unit. The RGMII receive
 domain of the port is reset only with the sys or reg domain, and it stays
 active while PHY_CONTROL[0] holds the PHY in reset.
@@ -721,7 +746,8 @@ check       open frames end with ABORTED end-of-frame datagrams, nothing is sent
 reg         the search, check and camera domains are reset as well (risnjak-of
             Specification, section 12.4). Frame-sync pins low, eth_x_reset_n low, commands
             are dropped without reply, I2C and MDIO lines released with MDC low, link words
-            of both cameras ignored until about 40 us after release. The SDRAM keeps its
+            of both cameras ignored until about 40 us after release. These pin states
+            follow the reset at once, with or without the reg clock. The SDRAM keeps its
             contents and Ethernet transmit goes on with the frames in flight.
 sys         every other domain is reset as well (risnjak-of Specification, section 12.5).
             As for reg, and in addition Ethernet transmit stops (a frame in transmission ends

@@ -796,8 +796,20 @@ lower-right PLL, so a sys reset always comes with resets of the reg, search,
 check, camera and Ethernet receive domains (section 12.5). A loss of lock in
 the lower-right PLL alone resets the reg, search, check, camera and Ethernet
 receive domains and leaves the sys domain running (section 12.4). The
-Ethernet receive domain of a port follows both resets, so that the command
-handshake between it and the reg domain restarts on both sides together.
+Ethernet receive domain of a port follows both resets, which drops a frame in
+reception. The command handshake between that domain and the reg domain is
+not restarted by either reset. Its held command and request toggle keep their
+values, and the reg side takes the request toggle as acknowledged while it is
+held in reset. A command is therefore never executed twice and none appears
+from a reset, also when the PHY stops its receive clock while it is held in
+reset, and a command that is held when a reset begins is lost.
+
+The reg reset is asserted asynchronously at the output of its synchronizer.
+Every pin register of the reg domain is cleared or preset by that output
+itself, not by a pipelined copy (section 9.4), and so are the camera PLL
+resets and the camera-down flags. A loss of lock in the lower-left PLL holds
+the lower-right PLL in reset and stops clk_reg, and the pins and the camera
+domains still reach their reset states at once.
 
 The edge counter of the clock monitor runs on the camera word clock and is
 cleared only by the reg reset, so it keeps counting while the camera domain
@@ -926,9 +938,14 @@ between the clock insertion delay and the data input delay is taken as under
 
 The frame-sync, I2C, MDC and MDIO pins are driven and sampled by registers in
 their own I/O cells on clk_reg, so no fabric routing lies between a register
-and its pad. The I2C and MDIO pads are BB cells placed in the RTL, and the
-register on their tristate control holds the release (1 for a released line)
-so that it reaches the T input without an inverter. Each output lags its
+and its pad. The reg reset clears or presets them asynchronously, and their
+power-up values are the same (frame sync and MDC low, every I2C and MDIO line
+released), so no pin is driven low from configuration until clk_reg runs.
+The registers of one I/O cell share its set and reset input, so the input
+registers of the I2C and MDIO pins are preset as well. The I2C and MDIO pads
+are BB cells placed in the RTL, and the register on their tristate control
+holds the release (1 for a released line) so that it reaches the T input
+without an inverter. Each output lags its
 state machine by one reg cycle, and each input reaches the state machine
 three reg cycles (60 ns) after the pad. MDC runs at 50 MHz / 24 (2.08 MHz).
 A PHY may drive read data up to 300 ns after the rising MDC edge at its pin.
@@ -1022,7 +1039,8 @@ A pulse, event or reply that reaches its destination while that domain is in
 reset is lost. The search, check and reg clocks come from one VCO but are
 treated as asynchronous. The PHY reset pins are driven from a register of the
 reg domain, and the frame-sync, I2C, MDC and MDIO pins from registers of the
-reg domain in their I/O cells (section 9.4).
+reg domain in their I/O cells (section 9.4). The reg reset reaches all of them
+asynchronously.
 
 Every wait on another domain or on an outside device is bounded. The link
 check waits for a line at most 3,200 words (section 11.7), and a stopped
@@ -1322,7 +1340,9 @@ loss of lock resets it without the sys domain. The registers return to their
 reset values, and the counters to 0. The frame-sync pins stay low, the count
 restarts at 0, and the first pulse comes one SYNC_PERIOD after release. The
 I2C and MDIO masters release their lines with MDC low, and a transaction in
-progress is cut. The PHYs are held in reset.
+progress is cut. The PHYs are held in reset. These pin states are reached as
+soon as the reset is asserted, without a clk_reg edge, so they hold also
+while clk_reg is stopped by a loss of lock in the lower-left PLL (section 9.3).
 
 The clock monitors restart with the camera clocks lost, and the camera PLLs
 restart with the domain. Each camera domain is released when its clock
