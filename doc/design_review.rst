@@ -313,7 +313,9 @@ The findings, their fixes and the tests that cover them are listed below.
        pin and the camera-down flag checked each microsecond for 200 us
        without a clk_reg edge. Four-state top-level run (Icarus, not in
        CI): the same stop for 10 us, with the camera PLL resets and camera
-       domain resets checked too. Both fail on the earlier RTL.
+       domain resets checked too. Both fail on the earlier RTL. The pack
+       check finds the 18 pin registers in IOLOGIC with the reset as their
+       asynchronous set or reset.
      - covered
    * - R24
      - The I2C and MDIO release registers had no initial value. A gate-level
@@ -324,10 +326,11 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - Every reg-domain pin register powers up at its reset value, and the
        release registers are preset by the reg reset (Spec 9.4).
-     - System unit testbench (register domain) and four-state top-level
-       run: every pin checked before the first clk_reg edge, unknown in
-       Icarus and low in Verilator on the earlier RTL. No gate-level run of
-       the new RTL.
+     - System unit testbench (register domain), on the RTL and on its
+       synthesized netlist with the ECP5 cell models, and the four-state
+       top-level run: every pin checked before the first clk_reg edge. On
+       the earlier RTL the releases read unknown in Icarus, low in
+       Verilator and low in the netlist.
      - covered
    * - R25
      - Write SCRATCH 0xAAAA0001 with sequence 1 and take the reply, stop RXC

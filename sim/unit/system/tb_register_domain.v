@@ -59,10 +59,8 @@ module tb_register_domain;
     wire [1:0]  mdc, mdio_out, mdio_release;
     wire [1:0]  phy_reset_n;
 
-    register_domain #(
-        .SYNC_PULSE_CYCLES (500),
-        .I2C_QUARTER       (123)
-    ) dut (
+    // Default parameters, so that the synthesized netlist can stand in
+    register_domain dut (
         .clk_reg          (clk_reg),
         .reg_rst          (reg_rst),
         .request          (request),
