@@ -172,10 +172,29 @@ numbers run from 0 to H-1, and line n is the line that was due.
 +----------------------------------------------+----------------------------------------------------------+
 | Line 0 outside the window                    | Not guaranteed, and can show as a tag error.             |
 +----------------------------------------------+----------------------------------------------------------+
+| Head bit order opposite to LINK_CONTROL[0]   | No frame start is recognized and no pixel is output.     |
+|                                              | Every line counts once in SEQUENCE_ERRORS and every      |
+|                                              | period in MISSED_FRAMES, link state 1 with the clock     |
+|                                              | good.                                                    |
++----------------------------------------------+----------------------------------------------------------+
+| LINK_CONTROL[0] changed while a frame is     | The line in flight ends with a code error, its pixels    |
+| open                                         | after the change in the wrong order. The frame is closed |
+|                                              | with ERROR and padded, then as in the row above until    |
+|                                              | the orders agree, and recovery as for any error.         |
++----------------------------------------------+----------------------------------------------------------+
 
 A frame that is accepted clean after an error carries RECOVERING in its
 status, and exactly three clean frames do so before status 0 returns. The
 link words are never acknowledged, and the unit never resets a camera head.
+
+The order of the seven bits of each lane within a word depends on the head
+and is not shown by word alignment, because the framing pattern 1100011
+reads the same in both orders. LINK_CONTROL[0] selects it and is set at
+bring-up. With the heads running, a link whose state stays 1 while
+MISSED_FRAMES rises by one a period and SEQUENCE_ERRORS by about H a period
+has the other order. After LINK_CONTROL[0] is written, the next frame start
+is accepted with RECOVERING and UNPAIRED, and status 0 returns after three
+clean frames. The order is not changed while a link runs.
 
 3. Ethernet
 ===========
@@ -473,6 +492,8 @@ Offset  Name             Access  Reset       Content
 0x24    I2C_COMMAND      rw      0x00000000  [7:1] device, [0] read, [15:8] register,
                                              [23:16] write data, [31] start (reads 0)
 0x28    I2C_STATUS       ro      0x00000000  [0] busy, [1] nack, [15:8] read data
+0x2C    LINK_CONTROL     rw      0x00000000  [0] deserializer bit order, 0 Q6 first in time,
+                                             1 Q0 first
 ======  ===============  ======  ==========  =================================================
 
 After a reg reset LINK_STATE reads 0x00000003 while the search domain is
@@ -577,6 +598,9 @@ MAC, IP, DEST and PORTS         from the next datagram that begins on the port m
                                 IP within 0.3 us.
 I2C_COMMAND, MDIO_COMMAND       a transaction starts when the master is idle (section 6)
 PHY_CONTROL                     the pin follows one reg cycle after the write
+LINK_CONTROL[0]                 the receiver sees words in the new order within three
+                                word-clock cycles. A write while the clock is stopped applies
+                                when it returns, and a camera soft reset keeps the setting
 Counters                        cleared at once (section 5)
 ==============================  ==============================================================
 

@@ -1009,6 +1009,7 @@ No  From              To                Content                                 
 26  reg               sys               register reply (addresses, ports, payload)     one held reply, toggle handshake with three     8.0 ns
                                                                                        stages each way, copied whole at the grant
 27  sys               reg               transmit-datagram events                       event_sync                                      8.0 ns
+28  reg               cam_x             LINK_CONTROL bit order                         sync_bit, two stages, in camera_phy             20.0 ns
 ==  ================  ================  =============================================  ==============================================  =======
 
 Events are counted beside their source, and the count crosses. The source

@@ -13,11 +13,11 @@ import re
 # and a separate band stalled the annealing refinement of both placers.
 REGIONS = [
     ("registers", ("registers", "sync_count_crossing", "checker_config", "check_reset_crossing"),
-                  ((16, 2, 47, 22),)),
+                  ((2, 2, 35, 22),)),
     ("port_a",    ("port_a",),
-                  ((48, 2, 65, 22),)),
+                  ((36, 2, 67, 22),)),
     ("port_b",    ("port_b",),
-                  ((66, 2, 83, 22),)),
+                  ((68, 2, 99, 22),)),
     ("camera_a",  ("camera_a",),
                   ((2, 22, 61, 81),)),
     ("camera_b",  ("camera_b",),

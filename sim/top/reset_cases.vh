@@ -251,7 +251,10 @@
             wait (!port_b_busy);
             check(port_b_status == 8'hFF, "command in the sys reset dropped", {24'd0, port_b_status}, 32'hFF);
 
-            // Registers at their reset values, the period set again
+            // Registers at their reset values, camera A's bit order and the
+            // period set again
+            expect_read(1'b1, 16'h012C, 32'd0, 32'hFFFFFFFF, "LINK_CONTROL A after the sys reset");
+            expect_write(1'b0, 16'h012C, 32'd1, "LINK_CONTROL A, bit 0 first, after the sys reset");
             expect_write(1'b0, 16'h000C, SYNC_PERIOD, "write SYNC_PERIOD after the sys reset");
             expect_read(1'b1, 16'h0010, 32'd1, 32'hFFFFFFFF, "THRESHOLD after the sys reset");
             expect_read(1'b1, 16'h0014, 32'd2, 32'hFFFFFFFF, "FILL_MIN after the sys reset");

@@ -130,6 +130,11 @@ module tb_top;
     // ------------------------------------------------------------------------
     // Models
     // ------------------------------------------------------------------------
+`ifndef RELEASE_RUN
+    // Camera A's head sends each lane bit 0 first (LINK_CONTROL A set to 1)
+    initial #1 camera_a.send_reversed = 1'b1;
+`endif
+
     camera_head_model #(
         .NAME            ("A"),
         .FRAME_LINES     (FRAME_LINES),
@@ -665,8 +670,13 @@ module tb_top;
         #(2.0e6);
         reset_n = 1'b1;
 
-        // Registers after reset, short sync period
+        // Registers after reset, short sync period. Camera A's head sends
+        // each lane bit 0 first, so LINK_CONTROL A selects that order before
+        // the first frame; camera B keeps the reset order.
         #(10.0e6);
+        expect_write(1'b0, 16'h012C, 32'd1, "LINK_CONTROL A, bit 0 first");
+        expect_read(1'b1, 16'h012C, 32'd1, 32'hFFFFFFFF, "LINK_CONTROL A on port B");
+        expect_read(1'b1, 16'h022C, 32'd0, 32'hFFFFFFFF, "LINK_CONTROL B at reset");
         expect_write(1'b0, 16'h000C, SYNC_PERIOD, "write SYNC_PERIOD");
         expect_read(1'b0, 16'h0000, 32'h52464F31, 32'hFFFFFFFF, "ID on port A");
         expect_read(1'b1, 16'h0004, 32'h00010000, 32'hFFFFFFFF, "VERSION on port B");
