@@ -102,53 +102,162 @@ module register_bank (
     wire camera_block  = access_address[15:8] == 8'h01 || access_address[15:8] == 8'h02;
     wire network_block = access_address[15:8] == 8'h03 || access_address[15:8] == 8'h04;
     wire block_select  = access_address[15:8] == 8'h02 || access_address[15:8] == 8'h04;
-    reg  [31:0] scratch;
 
     // ------------------------------------------------------------------------
-    // Counters
+    // Register memory
     // ------------------------------------------------------------------------
-    reg [31:0] camera_counter  [0:15];
-    reg [31:0] network_counter [0:5];
+    // One block RAM holds the counters and a copy of the wide rw registers,
+    // whose flops drive the outputs. Words 0 to 15 are the camera counters
+    // (camera B from 8, in address order from FRAMES_GOOD), 16 to 21 the
+    // network counters (port B from 19), 32 to 47 the network registers from
+    // MAC_HIGH to MDIO_COMMAND (port B from 40), 48 and 49 I2C_COMMAND, 54
+    // SCRATCH and 55 SYNC_PERIOD.
+    //
+    // Each counter has a free-running accumulator of its events, and its word
+    // holds the count and the accumulator value that the count includes.
+    // Every cycle one word is read, and in the next cycle the accumulator's
+    // growth since that value is added and the word written back. A register
+    // access to the memory takes that cycle, and the sweep of the counters
+    // waits.
+    localparam COUNTERS          = 22;
+    localparam ACCUMULATOR_WIDTH = 6;
 
-    wire [2:0] camera_counter_index  = access_address[4:2] - 3'd1;
-    wire       camera_counter_hit    = access && access_write &&
-                                       (access_address[15:8] == 8'h01 || access_address[15:8] == 8'h02) &&
-                                       access_address[7:0] >= 8'h04 && access_address[7:0] <= 8'h20;
-    wire [2:0] network_counter_index = (access_address[15:8] == 8'h04 ? 3'd3 : 3'd0) +
-                                       (access_address[7:0] == 8'h24 ? 3'd0 :
-                                        access_address[7:0] == 8'h28 ? 3'd1 : 3'd2);
-    wire       network_counter_hit   = access && access_write &&
-                                       (access_address[15:8] == 8'h03 || access_address[15:8] == 8'h04) &&
-                                       (access_address[7:0] == 8'h24 || access_address[7:0] == 8'h28 ||
-                                        access_address[7:0] == 8'h2C);
+    wire [4*COUNTERS-1:0] steps = {network_steps, camera_steps};
 
-    // Camera counter order inside a camera block:
-    // 0 good, 1 flagged, 2 crc, 3 tag, 4 sequence, 5 timeout, 6 missed, 7 clock
-    integer camera_index;
-    integer network_index;
+    // Word of the access
+    wire       camera_counter_address  = camera_block && access_address[7:0] >= 8'h04 &&
+                                         access_address[7:0] <= 8'h20;
+    wire       network_counter_address = network_block && (access_address[7:0] == 8'h24 ||
+                                         access_address[7:0] == 8'h28 || access_address[7:0] == 8'h2C);
+    wire       network_copy_address    = network_block && access_address[7:5] == 3'd0;
+    wire       i2c_copy_address        = camera_block && access_address[7:0] == 8'h24;
+    wire       global_copy_address     = access_address == 16'h000C || access_address == 16'h0018;
+    wire       counter_address         = camera_counter_address || network_counter_address;
+    wire       memory_access           = access && (counter_address || network_copy_address ||
+                                                    i2c_copy_address || global_copy_address);
 
-    // Each counter adds the events that reached the reg domain in this
-    // cycle. A clearing write keeps those of its own cycle, because they are
-    // taken as following the clear.
+    wire [2:0] network_counter_offset = access_address[7:0] == 8'h24 ? 3'd0 :
+                                        access_address[7:0] == 8'h28 ? 3'd1 : 3'd2;
+    reg  [5:0] access_index;
+
+    always @(*) begin
+        if (camera_counter_address)
+            access_index = {2'b00, block_select, access_address[4:2] - 3'd1};
+        else if (network_counter_address)
+            access_index = 6'd16 + (block_select ? 6'd3 : 6'd0) + {3'd0, network_counter_offset};
+        else if (network_copy_address)
+            access_index = {2'b10, block_select, access_address[4:2]};
+        else if (i2c_copy_address)
+            access_index = {5'b11000, block_select};
+        else
+            access_index = {4'b1101, access_address[3:2]};
+    end
+
+    // A command written while its master is busy is ignored
+    wire command_busy = i2c_copy_address ? (block_select ? i2c_status[16] : i2c_status[0]) :
+                        access_address[4:2] == 3'd7 && (block_select ? mdio_status[32] : mdio_status[0]);
+    wire copy_store   = access_write && !counter_address && !command_busy;
+    wire narrow       = network_copy_address && (access_address[4:2] == 3'd0 || access_address[4:2] == 3'd3);
+    wire [31:0] store_value = {access_data[31] && !narrow && !i2c_copy_address,
+                               access_data[30:16] & {15{!narrow}}, access_data[15:0]};
+
+    function [31:0] reset_value(input [5:0] index);
+        case (index)
+            6'd32, 6'd40: reset_value = 32'h00000252;
+            6'd33:        reset_value = 32'h46000000;
+            6'd41:        reset_value = 32'h46000001;
+            6'd34:        reset_value = 32'hC0A8010A;
+            6'd42:        reset_value = 32'hC0A8010B;
+            6'd35, 6'd43: reset_value = 32'h0000FFFF;
+            6'd36, 6'd44,
+            6'd37, 6'd45: reset_value = 32'hFFFFFFFF;
+            6'd38, 6'd46: reset_value = 32'hC350C351;
+            6'd55:        reset_value = 32'd1666667;
+            default:      reset_value = 32'd0;
+        endcase
+    endfunction
+
+    // Read stage
+    reg  [4:0]  sweep_index;
+    reg  [63:0] unwritten;
+    reg  [ACCUMULATOR_WIDTH-1:0] accumulator [0:COUNTERS-1];
+
+    wire [5:0] operation_index   = memory_access ? access_index : {1'b0, sweep_index};
+    wire       operation_counter = !memory_access || counter_address;
+    wire       operation_clear   = memory_access && counter_address && access_write;
+
+    // Write stage
+    reg         write_valid;
+    reg  [5:0]  write_index;
+    reg         write_read;
+    reg         write_count;
+    reg         write_initial;
+    reg         write_bypass;
+    reg  [31:0] initial_value;
+    reg  [ACCUMULATOR_WIDTH-1:0] taken;
+    reg  [ACCUMULATOR_WIDTH+31:0] last_word;
+    reg  [ACCUMULATOR_WIDTH+31:0] memory_q;
+
+    wire        same_index = write_valid && write_index == operation_index;
+    wire [ACCUMULATOR_WIDTH+31:0] stored = write_bypass ? last_word : memory_q;
+    wire [ACCUMULATOR_WIDTH-1:0]  growth = taken - (write_initial ? {ACCUMULATOR_WIDTH{1'b0}} : stored[ACCUMULATOR_WIDTH+31:32]);
+    wire [31:0] sum = (write_initial ? initial_value : stored[31:0]) +
+                      {{(32-ACCUMULATOR_WIDTH){1'b0}}, write_count ? growth : {ACCUMULATOR_WIDTH{1'b0}}};
+
+    // A read of the word written at the same edge has no defined value, so
+    // the write stage takes the previous word instead.
+    (* ram_style = "block", no_rw_check *) reg [ACCUMULATOR_WIDTH+31:0] register_memory [0:63];
+
     always @(posedge clk) begin
-        for (camera_index = 0; camera_index < 16; camera_index = camera_index + 1) begin
+        memory_q <= register_memory[operation_index];
+        if (write_valid)
+            register_memory[write_index] <= {taken, sum};
+    end
+
+    // Accumulators
+    integer counter;
+
+    always @(posedge clk) begin
+        for (counter = 0; counter < COUNTERS; counter = counter + 1) begin
             if (rst)
-                camera_counter[camera_index] <= 32'd0;
-            else if (camera_counter_hit && camera_index[3:0] == {block_select, camera_counter_index})
-                camera_counter[camera_index] <= {28'd0, camera_steps[4*camera_index +: 4]};
+                accumulator[counter] <= {ACCUMULATOR_WIDTH{1'b0}};
             else
-                camera_counter[camera_index] <= camera_counter[camera_index] + {28'd0, camera_steps[4*camera_index +: 4]};
+                accumulator[counter] <= accumulator[counter] + {{(ACCUMULATOR_WIDTH-4){1'b0}}, steps[4*counter +: 4]};
         end
     end
 
+    // After a reset a word holds its reset value until it is first written.
+    // A clear starts the count from the accumulator value of its own cycle,
+    // so the events of that cycle follow the clear.
     always @(posedge clk) begin
-        for (network_index = 0; network_index < 6; network_index = network_index + 1) begin
-            if (rst)
-                network_counter[network_index] <= 32'd0;
-            else if (network_counter_hit && network_index[2:0] == network_counter_index)
-                network_counter[network_index] <= {28'd0, network_steps[4*network_index +: 4]};
-            else
-                network_counter[network_index] <= network_counter[network_index] + {28'd0, network_steps[4*network_index +: 4]};
+        if (rst) begin
+            sweep_index   <= 5'd0;
+            unwritten     <= {64{1'b1}};
+            write_valid   <= 1'b0;
+            write_index   <= 6'd0;
+            write_read    <= 1'b0;
+            write_count   <= 1'b0;
+            write_initial <= 1'b0;
+            write_bypass  <= 1'b0;
+            initial_value <= 32'd0;
+            taken         <= {ACCUMULATOR_WIDTH{1'b0}};
+            last_word     <= {(ACCUMULATOR_WIDTH+32){1'b0}};
+        end else begin
+            if (!memory_access)
+                sweep_index <= sweep_index == COUNTERS - 1 ? 5'd0 : sweep_index + 5'd1;
+
+            unwritten[operation_index] <= 1'b0;
+            write_valid   <= 1'b1;
+            write_index   <= operation_index;
+            write_read    <= memory_access && !access_write;
+            write_count   <= operation_counter && !operation_clear;
+            write_initial <= operation_clear || (memory_access && copy_store) ||
+                             (unwritten[operation_index] && !same_index);
+            write_bypass  <= same_index;
+            initial_value <= operation_clear ? 32'd0 :
+                             memory_access && copy_store ? store_value : reset_value(operation_index);
+            taken         <= operation_counter ? accumulator[operation_index[4:0]] : {ACCUMULATOR_WIDTH{1'b0}};
+            last_word     <= {taken, sum};
         end
     end
 
@@ -174,7 +283,6 @@ module register_bank (
             phy_reset        <= 2'b00;
             mdio_command     <= 64'd0;
             mdio_start       <= 2'b00;
-            scratch          <= 32'd0;
         end else begin
             i2c_start  <= 2'b00;
             mdio_start <= 2'b00;
@@ -188,7 +296,6 @@ module register_bank (
                     16'h000C: sync_period <= access_data;
                     16'h0010: threshold   <= access_data[3:0];
                     16'h0014: fill_min    <= access_data[3:0];
-                    16'h0018: scratch     <= access_data;
                     default: ;
                 endcase
 
@@ -246,10 +353,10 @@ module register_bank (
             16'h0000: read_value = ID;
             16'h0004: read_value = VERSION;
             16'h0008: read_value = {28'd0, soft_reset};
-            16'h000C: read_value = sync_period;
+            16'h000C: ;
             16'h0010: read_value = {28'd0, threshold};
             16'h0014: read_value = {28'd0, fill_min};
-            16'h0018: read_value = scratch;
+            16'h0018: ;
             16'h001C: read_value = {28'd0, pll_locks};
             default: begin
                 read_mapped = 1'b0;
@@ -257,9 +364,7 @@ module register_bank (
                     read_mapped = 1'b1;
                     case (access_address[7:0])
                         8'h00: read_value = {19'd0, camera_link};
-                        8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20:
-                               read_value = camera_counter[{block_select, camera_counter_index}];
-                        8'h24: read_value = block_select ? i2c_command[63:32] : i2c_command[31:0];
+                        8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20, 8'h24: ;
                         8'h28: read_value = {16'd0, block_select ? i2c_status[31:16] : i2c_status[15:0]};
                         8'h2C: read_value = {31'd0, link_control[block_select]};
                         default: read_mapped = 1'b0;
@@ -267,18 +372,9 @@ module register_bank (
                 end else if (network_block) begin
                     read_mapped = 1'b1;
                     case (access_address[7:0])
-                        8'h00: read_value = {16'd0, block_select ? mac_address[95:80] : mac_address[47:32]};
-                        8'h04: read_value = block_select ? mac_address[79:48] : mac_address[31:0];
-                        8'h08: read_value = block_select ? ip_address[63:32] : ip_address[31:0];
-                        8'h0C: read_value = {16'd0, block_select ? dest_mac_address[95:80] : dest_mac_address[47:32]};
-                        8'h10: read_value = block_select ? dest_mac_address[79:48] : dest_mac_address[31:0];
-                        8'h14: read_value = block_select ? dest_ip_address[63:32] : dest_ip_address[31:0];
-                        8'h18: read_value = block_select ? udp_ports[63:32] : udp_ports[31:0];
-                        8'h1C: read_value = block_select ? mdio_command[63:32] : mdio_command[31:0];
+                        8'h00, 8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18, 8'h1C,
+                        8'h24, 8'h28, 8'h2C: ;
                         8'h20: read_value = block_select ? mdio_status[63:32] : mdio_status[31:0];
-                        8'h24: read_value = network_counter[block_select ? 3 : 0];
-                        8'h28: read_value = network_counter[block_select ? 4 : 1];
-                        8'h2C: read_value = network_counter[block_select ? 5 : 2];
                         8'h30: read_value = {31'd0, phy_reset[block_select]};
                         default: read_mapped = 1'b0;
                     endcase
@@ -291,7 +387,8 @@ module register_bank (
     // Response
     // ------------------------------------------------------------------------
     // The read value is registered before the response, so the address
-    // decode and the read mux take a cycle of their own.
+    // decode and the read mux take a cycle of their own. A read of the
+    // memory takes the sum of its write stage instead, in the same cycle.
     always @(posedge clk) begin
         if (rst) begin
             read_pending    <= 1'b0;
@@ -312,7 +409,7 @@ module register_bank (
             response <= 2'b00;
             if (read_pending) begin
                 response[read_port] <= 1'b1;
-                response_data       <= read_q;
+                response_data       <= write_read ? sum : read_q;
                 response_status     <= mapped_q ? 2'd0 : 2'd1;
             end
         end

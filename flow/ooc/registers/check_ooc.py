@@ -8,6 +8,7 @@ import re
 import sys
 
 LUT_BUDGET = 2000
+EBR_BUDGET = 2
 TARGET_MHZ = 66.7
 
 out = pathlib.Path(sys.argv[1])
@@ -36,10 +37,16 @@ except (OSError, ValueError) as error:
 if report is not None:
     used = {name: value["used"] for name, value in report["utilization"].items()}
     comb = used.get("TRELLIS_COMB", 0)
-    print(f"placed: {comb} TRELLIS_COMB, {used.get('TRELLIS_FF', 0)} TRELLIS_FF")
+    print(f"placed: {comb} TRELLIS_COMB, {used.get('TRELLIS_FF', 0)} TRELLIS_FF, "
+          f"{used.get('DP16KD', 0)} DP16KD")
     checks += 1
     if comb > LUT_BUDGET:
         failures.append(f"{comb} LUTs over the budget of {LUT_BUDGET}")
+    checks += 1
+    if "DP16KD" not in used:
+        failures.append("no DP16KD figure in the utilization report")
+    elif used["DP16KD"] > EBR_BUDGET:
+        failures.append(f"{used['DP16KD']} EBR over the budget of {EBR_BUDGET}")
 
     clock = report.get("fmax", {}).get("clk_reg")
     checks += 1

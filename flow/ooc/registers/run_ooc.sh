@@ -7,8 +7,8 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out=$root/build/registers/ooc
 seed=${1:-1}
+out=$root/build/registers/ooc/seed$seed
 mkdir -p "$out"
 rm -f "$out"/*.json "$out"/stat.txt "$out"/pnr.log "$out"/summary.txt
 

@@ -26,6 +26,7 @@ module tb_register_bank;
     reg  [3:0]  pll_locks = 4'b1010;
     reg  [25:0] link_state = {13'h1011, 13'h0013};
     reg  [15:0] camera_events = 16'd0;
+    wire [1:0]  link_control;
     wire [63:0] i2c_command;
     wire [1:0]  i2c_start;
     reg  [31:0] i2c_status = {16'h5A02, 16'hC301};
@@ -45,16 +46,22 @@ module tb_register_bank;
     reg  [31:0] burst_base [0:1];
     reg  [1:0]  burst_status;
     reg  [23:0] network_bursts = 24'd0;
+    reg         rate_on = 1'b0;
+    reg  [1:0]  rate_phase [0:21];
+    reg  [63:0] rate_camera  = 64'd0;
+    reg  [23:0] rate_network = 24'd0;
     wire [63:0] camera_steps;
     wire [23:0] network_steps;
 
     genvar step_index;
     generate
         for (step_index = 0; step_index < 16; step_index = step_index + 1) begin : camera_step
-            assign camera_steps[4*step_index +: 4] = {3'd0, camera_events[step_index]} | camera_bursts[4*step_index +: 4];
+            assign camera_steps[4*step_index +: 4] = {3'd0, camera_events[step_index]} | camera_bursts[4*step_index +: 4] |
+                                                     rate_camera[4*step_index +: 4];
         end
         for (step_index = 0; step_index < 6; step_index = step_index + 1) begin : network_step
-            assign network_steps[4*step_index +: 4] = {3'd0, network_events[step_index]} | network_bursts[4*step_index +: 4];
+            assign network_steps[4*step_index +: 4] = {3'd0, network_events[step_index]} | network_bursts[4*step_index +: 4] |
+                                                      rate_network[4*step_index +: 4];
         end
     endgenerate
 
@@ -75,6 +82,7 @@ module tb_register_bank;
         .pll_locks        (pll_locks),
         .link_state       (link_state),
         .camera_steps     (camera_steps),
+        .link_control     (link_control),
         .i2c_command      (i2c_command),
         .i2c_start        (i2c_start),
         .i2c_status       (i2c_status),
@@ -183,6 +191,149 @@ module tb_register_bank;
         end
     endtask
 
+
+    // ------------------------------------------------------------------------
+    // Counter reference
+    // ------------------------------------------------------------------------
+    // Every counter read is compared with a 32-bit counter per event source,
+    // cleared in the cycle in which the bank serves the write and counting the
+    // events of that cycle. A read returns the count before the events of the
+    // cycle in which it is served.
+    reg  [31:0] model [0:21];
+    wire [87:0] all_steps = {network_steps, camera_steps};
+    reg         expect_valid   = 1'b0;
+    reg         expect_valid_2 = 1'b0;
+    reg  [31:0] expect_value;
+    reg  [31:0] expect_value_2;
+    reg  [4:0]  expect_index;
+    reg  [4:0]  expect_index_2;
+    integer     counter_reads = 0;
+    integer     model_index;
+
+    function integer counter_of(input [15:0] address);
+        begin
+            counter_of = -1;
+            if ((address[15:8] == 8'h01 || address[15:8] == 8'h02) && address[7:0] >= 8'h04 && address[7:0] <= 8'h20)
+                counter_of = (address[15:8] - 1) * 8 + address[7:2] - 1;
+            else if ((address[15:8] == 8'h03 || address[15:8] == 8'h04) && address[7:0] >= 8'h24 && address[7:0] <= 8'h2C)
+                counter_of = 16 + (address[15:8] - 3) * 3 + address[7:2] - 9;
+        end
+    endfunction
+
+    integer served_counter;
+
+    always @(posedge clk) begin
+        served_counter = dut.access ? counter_of(dut.access_address) : -1;
+        if (rst) begin
+            for (model_index = 0; model_index < 22; model_index = model_index + 1)
+                model[model_index] <= 32'd0;
+            expect_valid   <= 1'b0;
+            expect_valid_2 <= 1'b0;
+        end else begin
+            for (model_index = 0; model_index < 22; model_index = model_index + 1)
+                model[model_index] <= (served_counter == model_index && dut.access_write ? 32'd0 : model[model_index]) +
+                                      {28'd0, all_steps[4*model_index +: 4]};
+            expect_valid   <= served_counter >= 0 && !dut.access_write;
+            expect_value   <= served_counter >= 0 ? model[served_counter] : 32'd0;
+            expect_index   <= served_counter[4:0];
+            expect_valid_2 <= expect_valid;
+            expect_value_2 <= expect_value;
+            expect_index_2 <= expect_index;
+            if (expect_valid_2) begin
+                counter_reads = counter_reads + 1;
+                check(response != 2'b00 && response_data === expect_value_2,
+                      $sformatf("counter %0d read %h, reference %h", expect_index_2, response_data, expect_value_2));
+            end
+        end
+    end
+
+    // Longest gap between two visits of one counter's word, and the reads
+    // and clears that met an update of their counter still in flight
+    integer last_visit [0:21];
+    integer visit_index;
+    integer longest_gap    = 0;
+    integer cycle          = 0;
+    integer in_flight_read = 0;
+    integer in_flight_clear = 0;
+    integer sweeps          = 0;
+
+    always @(posedge clk) begin
+        cycle = cycle + 1;
+        if (rst) begin
+            for (visit_index = 0; visit_index < 22; visit_index = visit_index + 1)
+                last_visit[visit_index] = cycle;
+        end else if (dut.operation_counter) begin
+            if (cycle - last_visit[dut.operation_index] > longest_gap)
+                longest_gap = cycle - last_visit[dut.operation_index];
+            last_visit[dut.operation_index] = cycle;
+            if (!dut.memory_access && dut.sweep_index == 5'd21)
+                sweeps = sweeps + 1;
+            if (dut.memory_access && dut.same_index && !dut.access_write)
+                in_flight_read = in_flight_read + 1;
+            if (dut.memory_access && dut.same_index && dut.access_write)
+                in_flight_clear = in_flight_clear + 1;
+        end
+    end
+
+    // Steps at the highest event rate of the specification, 62.5 million per
+    // second against 50 million reg cycles per second: five events in every
+    // four cycles, as runs of 1, 1, 1 and 2 in a random phase per counter.
+    integer rate_index;
+
+    initial
+        for (rate_index = 0; rate_index < 22; rate_index = rate_index + 1)
+            rate_phase[rate_index] = $urandom;
+
+    always @(posedge clk) begin
+        #1;
+        for (rate_index = 0; rate_index < 22; rate_index = rate_index + 1) begin
+            rate_phase[rate_index] = rate_phase[rate_index] + 2'd1;
+            if (rate_index < 16)
+                rate_camera[4*rate_index +: 4] = rate_on ? (rate_phase[rate_index] == 2'd3 ? 4'd2 : 4'd1) : 4'd0;
+            else
+                rate_network[4*(rate_index-16) +: 4] = rate_on ? (rate_phase[rate_index] == 2'd3 ? 4'd2 : 4'd1) : 4'd0;
+        end
+    end
+
+    // Byte address of counter 0 to 21
+    function [15:0] counter_address(input integer index);
+        counter_address = index < 16 ? 16'h104 + 16'h100 * (index / 8) + 4 * (index % 8) :
+                                       16'h324 + 16'h100 * ((index - 16) / 3) + 4 * ((index - 16) % 3);
+    endfunction
+
+    // Return in a cycle in which the sweep visits the given counter, so that
+    // a request started then is served while that update is in flight
+    task automatic wait_for_sweep(input integer index);
+        begin
+            @(posedge clk);
+            #1;
+            while (dut.sweep_index != index) begin
+                @(posedge clk);
+                #1;
+            end
+        end
+    endtask
+
+    // Random steps of 0 and 1 on every counter, at most one event per cycle
+    reg noise_on          = 1'b0;
+    reg noise_on_previous = 1'b0;
+
+    always @(posedge clk) begin
+        #1;
+        if (noise_on) begin
+            camera_bursts  = {$urandom, $urandom} & {16{4'h1}};
+            network_bursts = $urandom & {6{4'h1}};
+        end else if (noise_on_previous) begin
+            camera_bursts  = 64'd0;
+            network_bursts = 24'd0;
+        end
+        noise_on_previous = noise_on;
+    end
+
+    integer clears_before;
+    integer reads_before;
+    integer sweeps_before;
+
     // ------------------------------------------------------------------------
     // Register table
     // ------------------------------------------------------------------------
@@ -231,6 +382,7 @@ module tb_register_bank;
             add(16'h11C + 16'h100 * camera, "MISSED_FRAMES", 2, 0, 0);
             add(16'h120 + 16'h100 * camera, "CLOCK_LOSSES", 2, 0, 0);
             add(16'h128 + 16'h100 * camera, "I2C_STATUS", 1, camera ? 32'h5A02 : 32'hC301, 0);
+            add(16'h12C + 16'h100 * camera, "LINK_CONTROL", 0, 0, 32'h00000001);
         end
         for (port = 0; port < 2; port = port + 1) begin
             add(16'h300 + 16'h100 * port, "MAC_HIGH", 0, 32'h0252, 32'h0000FFFF);
@@ -304,7 +456,7 @@ module tb_register_bank;
         check(mac_address[47:0] == 48'h1122_3344_5566, "port A MAC output");
         check(ip_address[63:32] == 32'h0A0B_0C0D, "port B IP output");
         check(udp_ports[63:32] == 32'h1111_2222, "port B UDP ports output");
-        check(phy_reset == 2'b01, "PHY reset output");
+        check(phy_reset[0] == 1'b1, "PHY reset output");
         expect_write(0, 16'h008, 32'h0, 2'd0);
         expect_write(0, 16'h330, 32'h0, 2'd0);
         test_end;
@@ -378,8 +530,17 @@ module tb_register_bank;
 
         // wrap at 32 bits
         test_begin("counter_wrap");
+        // set CRC_ERRORS A to all ones in its word while the sweep is elsewhere
         @(posedge clk);
-        #1 dut.camera_counter[2] = 32'hFFFF_FFFF;
+        #1;
+        while (dut.sweep_index != 5'd12) begin
+            @(posedge clk);
+            #1;
+        end
+        dut.register_memory[2] = {dut.accumulator[2], 32'hFFFF_FFFF};
+        dut.unwritten[2]       = 1'b0;
+        model[2]               = 32'hFFFF_FFFF;
+        expect_read(0, 16'h10C, 32'hFFFF_FFFF, "CRC_ERRORS A set to all ones");
         pulse_events(16'h0004, 6'd0);
         expect_read(0, 16'h10C, 32'h0, "CRC_ERRORS A wraps to 0");
         test_end;
@@ -415,6 +576,82 @@ module tb_register_bank;
             expect_read(0, 16'h324 + 16'h100 * (index / 3) + 4 * (index % 3), 32'd1,
                         $sformatf("network counter %0d after a clear with an event", index));
         end
+        test_end;
+
+        // clears and reads of counters that count every cycle, some of them
+        // served while the sweep's update of the same counter is in flight
+        test_begin("counter_clear_during_counts");
+        clears_before = in_flight_clear;
+        noise_on = 1'b1;
+        for (round = 0; round < 4; round = round + 1)
+            for (index = 0; index < 22; index = index + 1) begin
+                if (round < 2)
+                    wait_for_sweep((index + 22 - round) % 22);
+                else
+                    repeat ($urandom_range(0, 30)) @(posedge clk);
+                #1;
+                start(round % 2, 1'b1, counter_address(index), $urandom);
+                finish(round % 2);
+                access((round + 1) % 2, 1'b0, counter_address(index), 32'd0, value, status);
+                access(round % 2, 1'b0, counter_address(index), 32'd0, value, status);
+            end
+        noise_on = 1'b0;
+        repeat (40) @(posedge clk);
+        for (index = 0; index < 22; index = index + 1)
+            access(index % 2, 1'b0, counter_address(index), 32'd0, value, status);
+        check(in_flight_clear - clears_before >= 22,
+              $sformatf("%0d clears met an update in flight", in_flight_clear - clears_before));
+        test_end;
+
+        // reads served with the sweep's update of their counter in flight, and
+        // one and two cycles after it
+        test_begin("counter_read_in_flight");
+        reads_before = in_flight_read;
+        noise_on = 1'b1;
+        for (round = 0; round < 3; round = round + 1)
+            for (index = 0; index < 22; index = index + 1) begin
+                wait_for_sweep((index + 22 - round) % 22);
+                #1;
+                start(index % 2, 1'b0, counter_address(index), 32'd0);
+                finish(index % 2);
+            end
+        noise_on = 1'b0;
+        check(in_flight_read - reads_before == 22,
+              $sformatf("%0d of 22 reads met an update in flight", in_flight_read - reads_before));
+        test_end;
+
+        // every counter at the highest event rate while both ports keep the
+        // bank busy, over some hundreds of sweeps
+        test_begin("counters_highest_rate");
+        longest_gap = 0;
+        sweeps_before = sweeps;
+        reads_before = counter_reads;
+        rate_on = 1'b1;
+        fork
+            for (round = 0; round < 1200; round = round + 1) begin : rate_port_a
+                @(posedge clk);
+                #1 start(0, round % 16 == 5, counter_address($urandom_range(0, 21)), 32'd0);
+                finish(0);
+            end
+            begin : rate_port_b
+                integer b_round;
+                for (b_round = 0; b_round < 1200; b_round = b_round + 1) begin
+                    @(posedge clk);
+                    #1 start(1, b_round % 16 == 11, counter_address($urandom_range(0, 21)), 32'd0);
+                    finish(1);
+                end
+            end
+        join
+        repeat (2000) @(posedge clk);
+        rate_on = 1'b0;
+        repeat (4) @(posedge clk);
+        for (index = 0; index < 22; index = index + 1)
+            access(index % 2, 1'b0, counter_address(index), 32'd0, value, status);
+        $display("  %0d counter reads compared over %0d sweeps, longest gap between updates %0d cycles",
+                 counter_reads - reads_before, sweeps - sweeps_before, longest_gap);
+        check(longest_gap <= 33, $sformatf("a counter waited %0d cycles for its update", longest_gap));
+        check(longest_gap >= 30, $sformatf("the sweep was never held back (longest gap %0d)", longest_gap));
+        check(counter_reads - reads_before >= 2000, "too few counter reads compared");
         test_end;
 
         // two ports in the same cycle: both served in turn with their own data
@@ -567,8 +804,8 @@ module tb_register_bank;
         reg [15:0] addresses [0:13];
         integer    item;
         begin
-            addresses[0]  = 16'h020;  addresses[1]  = 16'h0FC;  addresses[2]  = 16'h12C;
-            addresses[3]  = 16'h22C;  addresses[4]  = 16'h1FC;  addresses[5]  = 16'h334;
+            addresses[0]  = 16'h020;  addresses[1]  = 16'h0FC;  addresses[2]  = 16'h130;
+            addresses[3]  = 16'h230;  addresses[4]  = 16'h1FC;  addresses[5]  = 16'h334;
             addresses[6]  = 16'h434;  addresses[7]  = 16'h500;  addresses[8]  = 16'h800;
             addresses[9]  = 16'hFFFC; addresses[10] = 16'h3FC;  addresses[11] = 16'h080;
             addresses[12] = 16'h1100; addresses[13] = 16'h0300 + 16'h1000;
