@@ -517,8 +517,11 @@ independently, so a line with a wrong tag and a CRC error counts in both
 TAG_ERRORS and CRC_ERRORS. A receiver event and a link-check event of
 SEQUENCE_ERRORS count twice, also when they reach the reg domain in the same
 cycle. Each event is counted once however close it follows another, because
-the count crosses into the reg domain whole (risnjak-of Specification,
-section 11.10).
+the count crosses into the reg domain whole, and no event is lost at the event
+rates of the risnjak-of Specification, section 11.10. A read returns the
+count of the events that reached the reg domain up to the cycle before the
+bank serves it, and it takes as many reg cycles as a read of any other
+register (section 3.8).
 
 ===============  ===========  ==================================================================
 Counter          Counted in   Increments on

@@ -614,11 +614,12 @@ Consistency checker and hole fill        24        20  input FIFO 2, backward ri
                                                        vectors a word), forward rows 5 (8,960 x 9),
                                                        checked-map rows 2 (1,280 x 9)
 Gigabit MAC, RGMII, flow framer           4         2  framer FIFO, 1,024 x 36
-Register bus, frame sync, counters        2         0  no buffer is required
+Register bus, frame sync, counters        2         2  counters and register copies, 64 x 38 (section
+                                                       11.10)
 ===================================  ======  ========  ========================================================
 
-The measured total is 132 of the 152 budgeted EBR, and the synthesis of the
-whole design reports the same 132 DP16KD. The small queues (search request
+The measured total is 134 of the 152 budgeted EBR, and the synthesis of the
+whole design (``make synth``) reports the same 134 DP16KD. The small queues (search request
 queue, frame-store request FIFOs, checker token and output queues) are built
 from distributed RAM.
 
@@ -1247,12 +1248,68 @@ the data path, as in DCC2 Specification, section "Monitoring Counters". The
 counters and the point where each is counted are defined in the risnjak-of
 Interface, section 4.2.
 
-The counters are 32-bit registers of the reg domain. Each event is first
-counted beside its source in a 4-bit count that crosses in Gray code, and the
-reg side adds the difference every cycle (section 10), so two events are
-never merged however close they come. CLOCK_LOSSES is counted in the reg
-domain itself. Events that reach the reg domain while it is in reset are not
-counted, and a clearing write keeps the events that arrive in its own cycle.
+Each event is first counted beside its source in a 4-bit count that crosses
+in Gray code, and the reg side takes the difference every cycle as a step of
+0 to 15 events (section 10), so two events are never merged however close
+they come. CLOCK_LOSSES is counted in the reg domain itself. Events that reach
+the reg domain while it is in reset are not counted.
+
+The 22 counters are held in a block RAM of the register bank, one word per
+counter. Each counter also has a 6-bit accumulator in fabric, which adds the
+counter's step every cycle and is never cleared. A word holds the 32-bit count
+and the accumulator value that the count includes, and the counter's value is
+the count plus the accumulator's growth since that value, modulo 64. A sweep
+visits one word per reg cycle in a fixed order. A visit reads the word and
+takes the accumulator in one cycle, and in the next it adds the growth to the
+count and writes back the count with the accumulator value taken.
+
+A register access to a counter is a visit of its own and takes the cycle in
+which the bank serves it, so the sweep waits for one cycle. A read returns the
+sum of its visit, which is the count of the events up to the cycle before the
+access is served. A clearing write stores a count of 0 with the accumulator
+value of its own cycle, so the events of that cycle follow the clear. When a
+visit reads a word that the previous visit writes at the same edge, the block
+RAM returns no defined value, and the visit takes the previous visit's word
+instead. After a reset every counter reads as 0 until its word is first
+written.
+
+The word of a counter must be visited before its accumulator grows by 64. The
+sweep visits each of the 22 words once in 22 cycles. The bank serves at most
+one access in three reg cycles (risnjak-of Interface, section 5), so at most
+11 of any 33 cycles go to accesses, and two visits of one counter are at most
+33 cycles (660 ns) apart. The events that one counter can gain in that time
+at the highest rates of section 10 are listed below.
+
+===================  ================================================  ==============  ===============
+Counter              Closest events                                    Rate            Events in 33
+                                                                                       cycles, at most
+===================  ================================================  ==============  ===============
+RX_ERRORS            a one-byte frame ended by one idle cycle, every   62.5 per us     42
+                     second receive cycle
+SEQUENCE_ERRORS      a stray run every second word at 40.4 MHz, and    20.2 per us     16
+                     two link-check errors 56 ns apart
+TAG_ERRORS           two link-check errors 56 ns apart, then DISCARD   two at a time   2
+RX_FRAMES            a good frame every 72 receive cycles              1.74 per us     2
+TX_DATAGRAMS         a datagram every 84 sys cycles                    1.49 per us     2
+others               at least 1,282 words apart                        below 0.04      1
+                                                                       per us
+===================  ================================================  ==============  ===============
+
+The accumulator therefore needs 6 bits (up to 63 events), and 5 bits would not
+hold RX_ERRORS. A source that exceeded 63 events in 660 ns (a receive clock
+above 190 MHz carrying one-byte frames) would lose counts, which no event rate
+of this specification allows. The unit bench drives every counter at the
+RX_ERRORS rate while both ports keep the bank busy, and checks every read
+against a 32-bit reference count.
+
+The same block RAM holds a copy of the wide rw registers (SYNC_PERIOD,
+I2C_COMMAND and the network registers from MAC_HIGH to MDIO_COMMAND), which
+the bank writes together with the register's flops and reads through the same
+visits. The flops drive the outputs, and the copy replaces their read mux.
+SCRATCH drives nothing and is held in the block RAM alone. Until its first
+write after a reset, a word reads as the register's reset value. A command
+that its master ignores because it is busy leaves the copy as it is. The
+memory is 64 words of 38 bits, which synthesis maps to two DP16KD.
 
 12. Reset of One Domain
 =======================
