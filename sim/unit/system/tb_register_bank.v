@@ -239,11 +239,17 @@ module tb_register_bank;
             expect_valid_2 <= expect_valid;
             expect_value_2 <= expect_value;
             expect_index_2 <= expect_index;
-            if (expect_valid_2) begin
-                counter_reads = counter_reads + 1;
-                check(response != 2'b00 && response_data === expect_value_2,
-                      $sformatf("counter %0d read %h, reference %h", expect_index_2, response_data, expect_value_2));
-            end
+        end
+    end
+
+    // The response is compared before the bench's own steps at 1 ns, so it
+    // counts in the test that made the read
+    always @(posedge clk) begin
+        #0.5;
+        if (!rst && expect_valid_2) begin
+            counter_reads = counter_reads + 1;
+            check(response != 2'b00 && response_data === expect_value_2,
+                  $sformatf("counter %0d read %h, reference %h", expect_index_2, response_data, expect_value_2));
         end
     end
 
