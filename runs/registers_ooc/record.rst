@@ -64,6 +64,25 @@ RTL        Seed    TRELLIS_COMB   TRELLIS_FF  DP16KD  clk_reg (target 66.7)
 43857ca    4       1,946          1,513       2       82.12 MHz
 =========  ======  =============  ==========  ======  ========================
 
+The register bank bench (``sim/unit/system/run.sh``) passes 16 of 16 tests
+in Icarus and in Verilator on the RTL of commit 43857ca. Its highest-rate test compared
+2,272 counter reads over 313 sweeps and saw a longest gap of 33 cycles between
+two visits of one counter. Copies of the RTL with one fault each were run in
+Icarus against the same bench, and each failed the tests listed below.
+
+===================================================  ==================================================
+Fault in the copy                                    Tests that failed
+===================================================  ==================================================
+5-bit accumulators                                   counters_highest_rate
+previous word not forwarded (read of the word        counters, clear_and_event_same_cycle,
+written at the same edge)                            counter_clear_during_counts, counter_read_in_flight,
+                                                     counters_highest_rate
+a clear that keeps the old count                     counters, counter_burst_steps,
+                                                     clear_and_event_same_cycle,
+                                                     counter_clear_during_counts, counter_read_in_flight,
+                                                     counters_highest_rate
+===================================================  ==================================================
+
 After the change the worst path on seed 1 runs from the block RAM's read data
 through the 32-bit sum into ``response_data``. The
 margin under the LUT budget is 54 cells. ``check_ooc.py`` was also run on the
