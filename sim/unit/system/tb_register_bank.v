@@ -257,9 +257,9 @@ module tb_register_bank;
     // and clears that met an update of their counter still in flight
     integer last_visit [0:21];
     integer visit_index;
-    integer longest_gap    = 0;
-    integer cycle          = 0;
-    integer in_flight_read = 0;
+    integer longest_gap     = 0;
+    integer cycle           = 0;
+    integer in_flight_read  = 0;
     integer in_flight_clear = 0;
     integer sweeps          = 0;
 
