@@ -87,4 +87,16 @@ After the change the worst path on seed 1 runs from the block RAM's read data
 through the 32-bit sum into ``response_data``. The
 margin under the LUT budget is 54 cells. ``check_ooc.py`` was also run on the
 seed 1 report with the DP16KD count set to 3 and with it removed, and it
-failed both. The whole design was not placed and routed with this change.
+failed both.
+
+On the RTL of commit 43857ca, ``make lint synth pack`` passes, and the whole
+design synthesizes to 36,374 LUT4 and 134 DP16KD. The four-state run
+(``sim/top/run.sh icarus``) gives 7 passed, 0 failed. The top-level bench
+(``sim/top/run.sh ci``) gives 814 passed, 4 failed, and its output is the same
+line for line on commit 5350d07, before the change. The failures are three
+reset-order violations at camera A's checker input FIFO and their summary::
+
+  FAIL bench tb_top.dut.camera_a.consistency.search_fifo.reset_watch.violation:
+  read taken in its own reset at 16375879.143 ns
+
+The whole design was not placed and routed with this change.
