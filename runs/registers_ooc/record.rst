@@ -31,8 +31,8 @@ A synthesis of the register bank alone with the hierarchy kept gave 1,694
 LUT4 and 355 CCU2C, against about 870 LUT cells for the frame sync and the
 four management masters together. The 22 counters were 32-bit registers,
 each with its own adder, clear mux and a place in a 32-bit read mux, and the
-read mux also selected among the 14 network registers, SYNC_PERIOD, SCRATCH
-and both I2C commands.
+read mux also selected among the network registers of both ports,
+SYNC_PERIOD, SCRATCH and the I2C and MDIO commands.
 
 3. Fix
 ======
