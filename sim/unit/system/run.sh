@@ -37,7 +37,7 @@ if [[ " $simulators " == *" icarus "* ]]; then
             > /dev/null 2>&1; then
         record_result "gate register_domain synthesis" 1 "see $out/register_domain_synth.log"
     elif iverilog -g2012 -Wno-timescale -I "$root/sim/unit/common" -I "$cells" -o "$out/tb_register_domain_gate.vvp" \
-            "$here/tb_register_domain.v" "$out/register_domain_net.v" "$out/ecp5_cells.v" "$root/sim/models/EHXPLLL.v" \
+            "$here/tb_register_domain.v" "$out/register_domain_net.v" "$out/ecp5_cells.v" "$root/sim/models/EHXPLLL.v" "$root/sim/gate/DP16KD.v" \
             "$rtl/clock_reset.v" "$root/rtl/camera/clock_monitor.v" "$root/rtl/common/sync_bit.v" \
             "$root/rtl/common/reset_sync.v" "$root/rtl/common/reset_pipe.v" > "$out/gate_register_domain_build.log" 2>&1; then
         run_bench "gate register_domain" "$out/gate_register_domain.log" vvp -n "$out/tb_register_domain_gate.vvp"
