@@ -92,7 +92,7 @@ def unknown_region(design):
 
 def instance_gone(design):
     cells = design["modules"]["risnjak_top"]["cells"]
-    for name in [name for name in cells if name.startswith("phy_b_mdio.")]:
+    for name in [name for name in cells if name.startswith("checker_config.")]:
         del cells[name]
 
 
