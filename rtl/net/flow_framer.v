@@ -274,17 +274,40 @@ module flow_framer (
     // ------------------------------------------------------------------------
     // Pop control
     // ------------------------------------------------------------------------
-    wire vector_byte = state == WAIT_DONE && payload_take && in_vectors;
+    // Both pop terms are registered a cycle ahead, so the pop is one gate
+    // from registers. entry_ready mirrors state == WAIT_ENTRY with no cut
+    // pending. reset_cut is left out because the FIFO reads as empty in
+    // every cycle that reset_seen is high. The takes of a datagram run
+    // unbroken up to its last byte, and a row datagram has an even length,
+    // so a vector take at an even index is always followed by the odd take
+    // that ends its word. The testbench compares the pop with its decoded
+    // form on every cycle.
+    reg entry_ready;
+    reg vector_odd;
+    wire cut_pending = fifo_was_reset || reset_cut;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            entry_ready <= 1'b1;
+            vector_odd  <= 1'b0;
+        end else begin
+            case (state)
+                WAIT_ENTRY: entry_ready <= !cut_pending && (head_empty || head_kind == KIND_VECTOR
+                                                            || (!frame_open && head_kind != KIND_END));
+                WAIT_DONE:  entry_ready <= !cut_pending && datagram_done && (!row_datagram || second_half);
+                WAIT_HALF,
+                SEND_ROW,
+                SEND_END:   entry_ready <= 1'b0;
+                default:    entry_ready <= !cut_pending;
+            endcase
+            vector_odd <= state == WAIT_DONE && in_vectors && payload_take && !payload_index[0];
+        end
+    end
 
     // The FIFO takes no pop while it is empty, so head_empty and its reset
     // decode are left out of the pop.
     always @(*) begin
-        pop = 1'b0;
-        if (state == WAIT_ENTRY && !fifo_was_reset && !reset_cut &&
-            !(head_kind == KIND_START && frame_open))
-            pop = 1'b1;
-        if (vector_byte && payload_index[0])
-            pop = 1'b1;
+        pop = (entry_ready && !(head_kind == KIND_START && frame_open)) || vector_odd;
     end
 
 endmodule

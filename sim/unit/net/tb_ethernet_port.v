@@ -178,6 +178,23 @@ module tb_ethernet_port;
         end
     end
 
+    // Framer pop terms against their decoded form
+    integer pop_mismatches = 0;
+    wire    framer_entry_decoded = dut.framer.state == 3'd0 && !dut.framer.fifo_was_reset;
+    wire    framer_pop_decoded   = (framer_entry_decoded && !dut.framer.reset_cut
+                                    && !(dut.framer.head_kind == 2'd2 && dut.framer.frame_open))
+                                || (dut.framer.state == 3'd4 && dut.framer.in_vectors
+                                    && dut.framer.payload_take && dut.framer.payload_index[0]);
+
+    always @(posedge clk) begin
+        if (!rst && (dut.framer.entry_ready !== framer_entry_decoded
+                     || (dut.framer.pop && !dut.framer.head_empty) !== (framer_pop_decoded && !dut.framer.head_empty))) begin
+            pop_mismatches = pop_mismatches + 1;
+            if (pop_mismatches <= 3)
+                $display("  framer pop term differs from its decoded form at %0t", $time);
+        end
+    end
+
     function automatic [7:0] byte_of(input integer frame, input integer offset);
         byte_of = frame_byte[(frame % FRAMES) * BYTES + offset];
     endfunction
@@ -748,6 +765,10 @@ module tb_ethernet_port;
         command(16'h0073, 8'h01, 16'h0324, 32'h0, 2'd0, value);
         // the reply on the wire ends after release and counts, as does that of 0x0072
         check(value == 32'd2, $sformatf("TX_DATAGRAMS reads %0d after the reg reset, expected 2", value));
+        test_end;
+
+        test_begin("framer_pop_terms");
+        check(pop_mismatches == 0, $sformatf("%0d cycles with a framer pop term off its decoded form", pop_mismatches));
         test_end;
 
         report;
