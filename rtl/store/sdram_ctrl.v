@@ -600,7 +600,21 @@ module sdram_ctrl #(
     assign write_pop[1] = write_front_pop[1] || (beat_pop && beat_source);
     assign request_pop  = request_front_pop;
 
-    integer k;
+    // A column is counted from a register the cycle after its WRITE, to keep
+    // the command decision off the column enables. The burst holds
+    // write_busy for eight cycles, so nothing reads the column meanwhile.
+    // The beat branch and the line branch are exclusive for the same
+    // reason (a burst of camera k holds write_busy[k]), so neither is
+    // placed behind the other. The testbench asserts both.
+    reg [1:0] write_issued;
+    integer   k;
+
+    always @(posedge clk) begin
+        if (rst)
+            write_issued <= 2'd0;
+        else
+            write_issued <= {do_write && job_camera, do_write && !job_camera};
+    end
 
     always @(posedge clk) begin
         if (rst) begin
@@ -620,18 +634,21 @@ module sdram_ctrl #(
             end
         end else begin
             for (k = 0; k < 2; k = k + 1) begin
-                // Write line
-                if (!ready || halt) begin
-                    write_open[k]  <= 1'b0;
-                    write_cut[k]   <= 1'b0;
-                    header_held[k] <= 1'b0;
-                end else if (write_burst && beat_source == k[0] && !beat_take) begin
+                // Write beats
+                if (write_burst && beat_source == k[0] && !beat_take) begin
                     write_cut[k] <= 1'b1;
                     if (beat_header) begin
                         header_held[k] <= 1'b1;
                         held_parity[k] <= beat_head[10];
                         held_row[k]    <= beat_head[9:0];
                     end
+                end
+
+                // Write line
+                if (!ready || halt) begin
+                    write_open[k]  <= 1'b0;
+                    write_cut[k]   <= 1'b0;
+                    header_held[k] <= 1'b0;
                 end else if (!write_busy[k]) begin
                     if (write_open[k]) begin
                         if (write_column[k] == LINE_BURSTS || write_cut[k]
@@ -640,20 +657,23 @@ module sdram_ctrl #(
                             write_cut[k]  <= 1'b0;
                         end
                     end else if (header_held[k]) begin
-                        write_open[k]   <= 1'b1;
-                        write_parity[k] <= held_parity[k];
-                        write_row[k]    <= held_row[k];
-                        write_column[k] <= 6'd0;
-                        header_held[k]  <= 1'b0;
+                        write_open[k]  <= 1'b1;
+                        header_held[k] <= 1'b0;
                     end else if (!write_empty[k] && head[k][32]) begin
-                        write_open[k]   <= 1'b1;
-                        write_parity[k] <= head[k][10];
-                        write_row[k]    <= head[k][9:0];
-                        write_column[k] <= 6'd0;
+                        write_open[k] <= 1'b1;
                     end
                 end
-                if (do_write && job_camera == k[0])
+
+                // Line fields follow the next header while the line is
+                // closed, so they hold its values when it opens and the open
+                // decision drives no field enable.
+                if (!write_open[k]) begin
+                    write_parity[k] <= header_held[k] ? held_parity[k] : head[k][10];
+                    write_row[k]    <= header_held[k] ? held_row[k] : head[k][9:0];
+                    write_column[k] <= 6'd0;
+                end else if (write_issued[k]) begin
                     write_column[k] <= write_column[k] + 6'd1;
+                end
 
                 // Read line
                 if (!ready || halt) begin

@@ -478,6 +478,7 @@ module tb_frame_store;
     integer busy_max = 0;
     integer data_total = 0;
     integer busy_total = 0;
+    integer write_busy_gaps = 0;
     integer cycles_total = 0;
     integer windows = 0;
     reg     measure = 1'b0;
@@ -497,6 +498,11 @@ module tb_frame_store;
 
         if (dut.controller.beat_header === 1'b1)
             headers_in_burst = headers_in_burst + 1;
+
+        // A burst and a counted column each hold their camera's write_busy
+        if (!sys_rst && ((dut.controller.write_burst && !dut.controller.write_busy[dut.controller.beat_camera])
+                         || (dut.controller.write_issued & ~dut.controller.write_busy) != 2'd0))
+            write_busy_gaps = write_busy_gaps + 1;
 
         if (!sys_rst && !sys_was_reset) begin
             if (^{sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_cke,
@@ -720,6 +726,7 @@ module tb_frame_store;
         check(contention == 0, "no data bus contention");
         check(sdram.refresh_gap_max <= 976 + REFRESH_SLACK, "refresh gap");
         check(unknown_outputs == 0, "no unknown control output after reset");
+        check(write_busy_gaps == 0, "write_busy held over every burst and column count");
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
