@@ -10,7 +10,7 @@ out, seeds = sys.argv[1], sys.argv[2:]
 failures = []
 
 # Targets, a third above the running clocks
-TARGETS = {"rgmii_rxc": 166.7, "clk": 166.7, "clk_shifted": 166.7, "check_clk": 100.0}
+TARGETS = {"rgmii_rxc": 166.7, "clk": 166.7, "clk_shifted": 166.7, "check_clk": 100.0, "reg_clk": 66.7}
 REQUIRED = ("rgmii_rxc", "clk", "check_clk")
 LUT_BUDGET = 2500
 EBR_BUDGET = 4

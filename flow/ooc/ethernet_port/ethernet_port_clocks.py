@@ -38,3 +38,6 @@ ctx.addClock("clk_shifted", 166.7)
 
 # check domain, 75 MHz
 ctx.addClock("check_clk", 100.0)
+
+# reg domain, 50 MHz
+ctx.addClock("reg_clk", 66.7)
