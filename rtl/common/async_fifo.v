@@ -177,8 +177,12 @@ module async_fifo #(
     reg             ram_valid;
     reg             out_valid;
     reg [WIDTH-1:0] out_word;
-    wire            rd_accept = rd_en && !rd_empty && !rd_rst;
-    wire            advance   = ram_valid && (!out_valid || rd_accept);
+    // read_ready is kept as its own net, so that synthesis leaves the reader's
+    // rd_en one gate ahead of the output stage enables instead of merging it
+    // into the reset and valid decode.
+    (* keep *) wire read_ready = out_valid && !rd_in_reset && !rd_rst;
+    wire            rd_accept  = rd_en && read_ready;
+    wire            advance    = ram_valid && (!out_valid || rd_accept);
     // With FETCH_ON_POP 0 a fetch waits for a free stage instead of a pop, so
     // the reader's rd_en does not reach the memory enable; a reader that pops
     // every cycle then gets two words in three cycles.

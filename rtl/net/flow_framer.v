@@ -274,40 +274,48 @@ module flow_framer (
     // ------------------------------------------------------------------------
     // Pop control
     // ------------------------------------------------------------------------
-    // Both pop terms are registered a cycle ahead, so the pop is one gate
-    // from registers. entry_ready mirrors state == WAIT_ENTRY with no cut
-    // pending. reset_cut is left out because the FIFO reads as empty in
-    // every cycle that reset_seen is high. The takes of a datagram run
-    // unbroken up to its last byte, and a row datagram has an even length,
-    // so a vector take at an even index is always followed by the odd take
-    // that ends its word. The testbench compares the pop with its decoded
-    // form on every cycle.
-    reg entry_ready;
-    reg vector_odd;
+    // The pop is decided a cycle ahead, so that it is one gate from
+    // registers: pop_armed covers WAIT_ENTRY with no cut pending and the
+    // odd take of a vector word, and start_blocked marks WAIT_ENTRY in an
+    // open frame, where a start entry stays at the head. reset_cut is left
+    // out because the FIFO reads as empty in every cycle that reset_seen is
+    // high. The takes of a datagram run unbroken up to its last byte, and a
+    // row datagram has an even length, so a vector take at an even index is
+    // always followed by the odd take that ends its word. The testbench
+    // compares the pop with its decoded form on every cycle.
+    reg  pop_armed;
+    reg  start_blocked;
+    reg  entry_next;
     wire cut_pending = fifo_was_reset || reset_cut;
+    wire vector_next = state == WAIT_DONE && in_vectors && payload_take && !payload_index[0];
+    wire open_next   = state == WAIT_ENTRY ? frame_open || (!head_empty && head_kind == KIND_START)
+                     : state == WAIT_DONE  ? frame_open && row_datagram
+                     :                       frame_open;
+
+    always @(*) begin
+        case (state)
+            WAIT_ENTRY: entry_next = !cut_pending && (head_empty || head_kind == KIND_VECTOR
+                                                      || (!frame_open && head_kind != KIND_END));
+            WAIT_DONE:  entry_next = !cut_pending && datagram_done && (!row_datagram || second_half);
+            WAIT_HALF,
+            SEND_ROW,
+            SEND_END:   entry_next = 1'b0;
+            default:    entry_next = !cut_pending;
+        endcase
+    end
 
     always @(posedge clk) begin
         if (rst) begin
-            entry_ready <= 1'b1;
-            vector_odd  <= 1'b0;
+            pop_armed     <= 1'b1;
+            start_blocked <= 1'b0;
         end else begin
-            case (state)
-                WAIT_ENTRY: entry_ready <= !cut_pending && (head_empty || head_kind == KIND_VECTOR
-                                                            || (!frame_open && head_kind != KIND_END));
-                WAIT_DONE:  entry_ready <= !cut_pending && datagram_done && (!row_datagram || second_half);
-                WAIT_HALF,
-                SEND_ROW,
-                SEND_END:   entry_ready <= 1'b0;
-                default:    entry_ready <= !cut_pending;
-            endcase
-            vector_odd <= state == WAIT_DONE && in_vectors && payload_take && !payload_index[0];
+            pop_armed     <= entry_next || vector_next;
+            start_blocked <= entry_next && open_next;
         end
     end
 
-    // The FIFO takes no pop while it is empty, so head_empty and its reset
-    // decode are left out of the pop.
     always @(*) begin
-        pop = (entry_ready && !(head_kind == KIND_START && frame_open)) || vector_odd;
+        pop = pop_armed && !(head_kind == KIND_START && start_blocked);
     end
 
 endmodule

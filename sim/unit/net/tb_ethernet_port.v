@@ -187,7 +187,7 @@ module tb_ethernet_port;
                                     && dut.framer.payload_take && dut.framer.payload_index[0]);
 
     always @(posedge clk) begin
-        if (!rst && (dut.framer.entry_ready !== framer_entry_decoded
+        if (!rst && (dut.framer.start_blocked !== (framer_entry_decoded && dut.framer.frame_open)
                      || (dut.framer.pop && !dut.framer.head_empty) !== (framer_pop_decoded && !dut.framer.head_empty))) begin
             pop_mismatches = pop_mismatches + 1;
             if (pop_mismatches <= 3)
