@@ -179,6 +179,23 @@ module tb_ethernet_port;
         end
     end
 
+    // Framer pop terms against their decoded form
+    integer pop_mismatches = 0;
+    wire    framer_entry_decoded = dut.framer.state == 3'd0 && !dut.framer.fifo_was_reset;
+    wire    framer_pop_decoded   = (framer_entry_decoded && !dut.framer.reset_cut
+                                    && !(dut.framer.head_kind == 2'd2 && dut.framer.frame_open))
+                                || (dut.framer.state == 3'd4 && dut.framer.in_vectors
+                                    && dut.framer.payload_take && dut.framer.payload_index[0]);
+
+    always @(posedge clk) begin
+        if (!rst && (dut.framer.start_blocked !== (framer_entry_decoded && dut.framer.frame_open)
+                     || (dut.framer.pop && !dut.framer.head_empty) !== (framer_pop_decoded && !dut.framer.head_empty))) begin
+            pop_mismatches = pop_mismatches + 1;
+            if (pop_mismatches <= 3)
+                $display("  framer pop term differs from its decoded form at %0t", $time);
+        end
+    end
+
     function automatic [7:0] byte_of(input integer frame, input integer offset);
         byte_of = frame_byte[(frame % FRAMES) * BYTES + offset];
     endfunction
@@ -771,6 +788,10 @@ module tb_ethernet_port;
               $sformatf("%0d replies once RXC runs again, expected none", frames_captured - first_frame));
         command(16'h0002, 8'h01, 16'h0018, 32'h0, 2'd0, value);
         check(value == 32'h0, $sformatf("SCRATCH reads %h after the reg reset, expected 0", value));
+        test_end;
+
+        test_begin("framer_pop_terms");
+        check(pop_mismatches == 0, $sformatf("%0d cycles with a framer pop term off its decoded form", pop_mismatches));
         test_end;
 
         report;
