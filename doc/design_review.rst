@@ -18,7 +18,8 @@ rules that the first had left open. R18 to R22 are faults found in the design
 since, by the pinout smoke run, the top-level bench, the first place and route
 and the protocol models. R23 to R27 come from the review of the change that
 moved the register bus, frame sync, management masters and clock monitors
-into their own 50 MHz reg domain. Later work that changes the architecture
+into their own 50 MHz reg domain, and R28 to R35 are faults found in the
+design since, by the testbenches, the routed checks and place and route. Later work that changes the architecture
 is reviewed the same way and adds rows here.
 
 A row's status is open until the test or run in its last column exists and
@@ -82,9 +83,14 @@ The findings, their fixes and the tests that cover them are listed below.
        invalid and flagged (Spec 11.8).
      - Camera unit testbench: CRC error, and clock loss just after a clean last
        line with the frame closed good. Top-level CI bench: CRC error on
-       line 5 with the frame closed ERROR and padded. The last vector is
-       not yet measured against 2 ms.
-     - open
+       line 5 with the frame closed ERROR and padded. Full-size runs
+       (``sim/top/run.sh full pan close``, ``loss`` and ``cut``, commit
+       3421620): the last end-of-frame datagram 438.4 us after line 799
+       with a CRC error in it, 446.4 us with a line timeout over it,
+       438.4 us and 434.7 us with a clock loss after and inside it, and
+       438.4 us for the frame after a missed one, against the derived
+       bounds of Spec 8 and the 2 ms limit.
+     - covered
    * - R4
      - A register access that waits on camera A's domain after its clock stops
        never completes, so command handling on both ports, I2C and MDIO stop.
@@ -213,11 +219,16 @@ The findings, their fixes and the tests that cover them are listed below.
        frame start, undelivered rows are not sent, and the end-of-frame
        datagram gives the rows sent. Resets of the search, camera and sys
        domains alone are defined the same way (Spec 11.8, 12).
-     - Top-level CI bench: search, check and each camera domain reset alone
-       mid-frame, with a register access after each. Not yet: the sys
-       and Ethernet receive domains, and an access in the first cycle
-       after release.
-     - open
+     - Top-level CI bench: each camera, search and check domain reset alone
+       mid-frame through CONTROL, the board reset (reg, sys and Ethernet
+       receive domains together, Spec 12.4 to 12.6) mid-frame, and in long
+       mode the sys PLL's lock taken away. The other camera is compared
+       with the model throughout, a register read is forced into the first
+       reg cycle after each reset ends, a command starts in the first
+       receive cycle after the receive reset, and every FIFO and port is
+       watched for a transfer taken in reset (``sim/top/port_watch.v``).
+       The reg domain alone is reset in the Ethernet port unit testbench.
+     - covered
    * - R16
      - Resetting the camera FIFO at the moment of clock loss threw away
        complete lines that had already arrived, so a frame whose last line
@@ -369,6 +380,95 @@ The findings, their fixes and the tests that cover them are listed below.
        the copy cycle: 17 check cycles (0.23 us), stated in Interface 4.3
        and referred to from section 5.
      - Derivation in Interface 4.3. No simulation measures the bound.
+     - covered
+
+   * - R28
+     - With the FIFO's reset state registered, the checker testbench lost a
+       frame after a checker reset. The bench wrote that frame's start in
+       the last cycle in which the FIFO still refused writes, 40 search
+       cycles after the reset, and the checker dropped the whole frame.
+     - minor
+     - The bench writes the first frame start in the first cycle the port
+       takes writes. The FIFO registers its reset state on both sides, each
+       side's stretched reset passes a register before it crosses, and the
+       FIFO takes nothing in the first cycle of its own reset (Spec 9.3).
+     - Common cell testbench: registered flags and first write after a read
+       reset. Checker testbench: reset_start, a frame start refused and one
+       in the first free cycle after resets of 1, 2, 3 and 20 cycles.
+     - covered
+   * - R29
+     - The camera FIFO stored a record on the first edge of a camera reset,
+       and the link check popped one on the first edge of a search reset,
+       because both took their valid from the other side of the reset.
+     - minor
+     - The store and the pop are gated by the side's own reset.
+     - Top-level CI bench with the port watches, at the camera and search
+       resets and the board reset.
+     - covered
+   * - R30
+     - yosys merged identical reset copies of one domain across units, so one
+       clk_sys flip-flop drove the frame store and both ports, and clk_sys
+       closed at 75 MHz.
+     - major
+     - The process of each reset copy carries the keep attribute, so each
+       unit keeps its own copy.
+     - Whole-design place and route, run 7 (the synthesized netlist holds a
+       reset copy per unit).
+     - covered
+   * - R31
+     - The Interface said LINK_STATE reads 0 while the search domain is
+       held, and the Specification and the RTL give 1 (discard).
+     - minor
+     - The Interface gives 1, or 3 when the clock is lost (Interface 4.1).
+     - Top-level CI bench: LINK_STATE of both cameras read during the
+       search reset.
+     - covered
+   * - R32
+     - The deserializer's bit order comes from the project's own model, and
+       the framing pattern 1100011 reads the same in both orders, so word
+       alignment cannot show a reversed order. A head of the other order
+       gives no frame at all.
+     - major
+     - LINK_CONTROL[0] selects the order, with the present order as reset
+       value, and the bring-up procedure is given (Interface 2.2, 4.1).
+     - Camera unit testbench: both settings against a head of each order.
+       Top-level CI bench: camera A's head sends bit 0 first with
+       LINK_CONTROL A set, camera B the reset order.
+     - covered
+   * - R33
+     - One 125 MHz domain held the frame store at the bottom edge, the
+       framers and MACs at the top edge and the register bank's
+       single-cycle read mux over counters, configuration and status from
+       everywhere; four runs each removed a path and clk_sys stayed at 94 to
+       102 MHz.
+     - major
+     - The register bus, counters, frame sync, I2C, MDIO, clock monitors and
+       soft resets run in their own 50 MHz reg domain, and clk_sys holds
+       only the frame store and each port's framer and MAC (Spec 9, 10).
+       R23 to R27 came from the review of this change.
+     - Whole-design place and route, run 7.
+     - covered
+   * - R34
+     - The SDRAM pin registers sat in the fabric, so their delay to the pad
+       changed with every placement: 1.0 to 4.8 ns to the pad and up to
+       7.3 ns on an output enable in run 5, against 1.5 ns in the budget.
+     - major
+     - Every SDRAM output, output-enable and input register is placed in
+       its pin's IOLOGIC, and the SDRAM clock shift is set from the new
+       budget (Spec 9.4).
+     - Pack check: every SDRAM pin register in IOLOGIC, failing on a
+       netlist built without the attribute. Pin-delay check on the routed
+       run.
+     - covered
+   * - R35
+     - The register bus, frame sync and counters took 3,388 LUTs against
+       their budget of 2,000, most of it in 22 32-bit counters.
+     - minor
+     - The counters live in block RAM, swept one word a cycle with a 6-bit
+       accumulator per counter (Spec 11.10).
+     - Register bank testbench: counts at the highest event rate, a clear
+       during counts, a read while the same word is written. Out of
+       context: 1,946 LUTs and 2 EBR.
      - covered
 
 3. Checked and Found Sound

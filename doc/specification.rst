@@ -1011,6 +1011,14 @@ No  From              To                Content                                 
                                                                                        stages each way, copied whole at the grant
 27  sys               reg               transmit-datagram events                       event_sync                                      8.0 ns
 28  reg               cam_x             LINK_CONTROL bit order                         sync_bit, two stages, in camera_phy             20.0 ns
+29  search            cam_x             camera FIFO read pointer                       Gray code, two stages in the camera FIFO        11.1 ns
+30  check             reg               acknowledge of the checker configuration copy  sync_bit inside config_cdc                      13.3 ns
+31  PLLs              reg               PLL lock into the reg reset                    reset_sync, asserted asynchronously             20.0 ns
+32  PLLs              sys               PLL lock into the sys reset                    reset_sync, asserted asynchronously             8.0 ns
+33  PLLs              search            PLL lock into the search reset                 reset_sync, asserted asynchronously             11.1 ns
+34  PLLs              check             PLL lock into the check reset                  reset_sync, asserted asynchronously             13.3 ns
+35  reg               cam_x             camera FIFO write pointers and the word-clock  asynchronous clear by the reg reset, released   20.0 ns
+                                        edge counter                                   while the camera domain is held
 ==  ================  ================  =============================================  ==============================================  =======
 
 Events are counted beside their source, and the count crosses. The source
