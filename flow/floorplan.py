@@ -12,19 +12,23 @@ import re
 # every region a single rectangle: a store region made of its block RAM row
 # and a separate band stalled the annealing refinement of both placers.
 REGIONS = [
-    ("registers", ("registers", "sync_count_crossing", "checker_config", "check_reset_crossing"),
-                  ((2, 2, 35, 22),)),
-    ("port_a",    ("port_a",),
-                  ((36, 2, 67, 22),)),
-    ("port_b",    ("port_b",),
-                  ((68, 2, 99, 22),)),
     ("camera_a",  ("camera_a",),
                   ((2, 22, 61, 81),)),
     ("camera_b",  ("camera_b",),
                   ((62, 22, 124, 81),)),
-    ("store",     ("store",),
+    ("store",     ("store", "clocks"),
                   ((2, 82, 124, 93),)),
 ]
+
+# RTL files of each listed instance. synth_ecp5 names a merged or moved cell
+# after a net of any instance it touches, so a cell whose source lies in
+# none of its instance's files is left free.
+SOURCES = {
+    "camera_a": ("rtl/camera_path.v", "rtl/camera/", "rtl/search/", "rtl/checker/", "rtl/common/"),
+    "camera_b": ("rtl/camera_path.v", "rtl/camera/", "rtl/search/", "rtl/checker/", "rtl/common/"),
+    "store":    ("rtl/store/", "rtl/common/"),
+    "clocks":   ("rtl/system/clock_reset.v", "rtl/common/"),
+}
 
 # Cells with a fixed site (pins, I/O registers, PLLs, clock buffers) are never
 # constrained.
@@ -54,6 +58,48 @@ def rule_of_name(name):
         if instance in instances:
             return region
     return None
+
+
+def rule_of_cell(name, source):
+    region = rule_of_name(name)
+    files = [part.split(":")[0] for part in (source or "").split("|") if part.startswith("rtl/")]
+    allowed = SOURCES.get(instance_of_name(name), ())
+    if region is not None and files and not any(f.startswith(allowed) for f in files):
+        return None
+    return region
+
+
+def rule_of_logic(name, source, sink_names):
+    """Region of a cell, also given the names of the cells its F and OFX
+    outputs drive. A cell mapped by synthesis with no source of its own
+    (a LUT of merged logic) is left free when it drives a cell of another
+    instance's rule, because its name may be that of a net it only reads."""
+    region = rule_of_cell(name, source)
+    if region is None or any(part.startswith("rtl/") for part in (source or "").split("|")):
+        return region
+    if any(rule_of_name(sink) != region for sink in sink_names):
+        return None
+    return region
+
+
+def sinks_of(cell):
+    names = []
+    for port in ("F", "OFX"):
+        try:
+            net = cell.ports[port].net
+        except KeyError:
+            continue
+        if net is not None:
+            users = net.users
+            names.extend(users[index].cell.name for index in range(len(users)))
+    return names
+
+
+def source_of(cell):
+    for key, value in cell.attrs:
+        if str(key) == "src":
+            return str(value)
+    return ""
 
 
 def port_driver(cell, port):
@@ -110,7 +156,7 @@ def apply(ctx):
     unpaired = []
     for name, cell in cells.items():
         if cell.type in FABRIC_TYPES and cell.bel is None:
-            region = rule_of_name(name)
+            region = rule_of_logic(name, source_of(cell), sinks_of(cell))
             if region is not None:
                 members[name] = region
 

@@ -26,7 +26,7 @@ def load_floorplan(path):
         spec.loader.exec_module(module)
     except OSError as error:
         raise CheckError(f"cannot load the floorplan {path}: {error}")
-    for name in ("REGIONS", "FABRIC_TYPES", "FREE", "regions_of_tile", "rule_of_name", "instance_of_name"):
+    for name in ("REGIONS", "FABRIC_TYPES", "FREE", "regions_of_tile", "rule_of_name", "rule_of_logic", "instance_of_name"):
         if not hasattr(module, name):
             raise CheckError(f"{path} defines no {name}")
     return module
@@ -42,9 +42,16 @@ def check(routed_path, floorplan):
     if len(modules) != 1:
         raise CheckError(f"{routed_path} holds {len(modules)} modules, expected one")
 
-    # Region of the cell driving each net bit
+    # Region of the cell driving each net bit, and the cells each F or OFX
+    # output drives
     cells = modules[0].get("cells", {})
     driver_region = {}
+    readers = collections.defaultdict(list)
+    for name, cell in cells.items():
+        for port, bits in cell.get("connections", {}).items():
+            if cell.get("port_directions", {}).get(port) == "input":
+                for bit in bits:
+                    readers[bit].append(name)
     for cell in cells.values():
         region = cell.get("attributes", {}).get("FLOORPLAN_REGION")
         for port, bits in cell.get("connections", {}).items():
@@ -62,8 +69,11 @@ def check(routed_path, floorplan):
             continue
         attributes = cell.get("attributes", {})
         region = attributes.get("FLOORPLAN_REGION")
-        by_name = floorplan.rule_of_name(name)
-        if by_name is not None:
+        connections = cell.get("connections", {})
+        sinks = [reader for port in ("F", "OFX") for bit in connections.get(port, [])
+                 for reader in readers[bit]]
+        by_name = floorplan.rule_of_logic(name, attributes.get("src", ""), sinks)
+        if floorplan.rule_of_name(name) is not None:
             instances.add(floorplan.instance_of_name(name))
 
         # A listed flip-flop may be left free only when its DI partner lies

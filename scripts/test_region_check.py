@@ -68,16 +68,16 @@ def moved(design):
 
 
 def unconstrained(design):
-    del design["modules"]["risnjak_top"]["cells"]["port_b.logic_TRELLIS_COMB"]["attributes"]["FLOORPLAN_REGION"]
+    del design["modules"]["risnjak_top"]["cells"]["clocks.logic_TRELLIS_COMB"]["attributes"]["FLOORPLAN_REGION"]
 
 
 def wrong_region(design):
     attributes = design["modules"]["risnjak_top"]["cells"]["store.logic_TRELLIS_FF"]["attributes"]
-    attributes["FLOORPLAN_REGION"] = "registers"
+    attributes["FLOORPLAN_REGION"] = "camera_a"
 
 
 def unplaced(design):
-    del design["modules"]["risnjak_top"]["cells"]["registers.logic_TRELLIS_FF"]["attributes"]["NEXTPNR_BEL"]
+    del design["modules"]["risnjak_top"]["cells"]["clocks.logic_TRELLIS_FF"]["attributes"]["NEXTPNR_BEL"]
 
 
 def unparsed_bel(design):
@@ -92,7 +92,7 @@ def unknown_region(design):
 
 def instance_gone(design):
     cells = design["modules"]["risnjak_top"]["cells"]
-    for name in [name for name in cells if name.startswith("checker_config.")]:
+    for name in [name for name in cells if name.startswith("clocks.")]:
         del cells[name]
 
 

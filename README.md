@@ -15,8 +15,10 @@ datagrams on its own Gigabit Ethernet port (RGMII). The previous frame is held
 in a 32-bit SDR SDRAM. Everything is written in Verilog.
 
 The design is described in `doc/specification.rst`, what is seen at the ports
-and registers in `doc/interface.rst`, the pins in `doc/pinout.rst`, the flow in
-`doc/flow.rst` and the review of the plan in `doc/design_review.rst`.
+and registers in `doc/interface.rst`, the pins in `doc/pinout.rst`, the
+placement regions in `doc/floorplan.rst`, the flow in `doc/flow.rst`, the
+release checks in `doc/verification.rst` and the review of the plan in
+`doc/design_review.rst`.
 
 ## 1. Build and Test
 
@@ -24,10 +26,12 @@ The test command, which `.ci/run` calls, is:
 
     make test
 
-It runs the pin check and its planted faults, the bit-exact model and its
-unit tests, every unit testbench, Verilator lint of the whole design, the
-top-level testbench against the model, synthesis with `synth_ecp5`, packing
-for the device with nextpnr-ecp5, and the planted-fault (mutation) rows of
+It runs the pin check and its planted faults, the self-tests of the routed
+crossing, pin-delay and region checks on small planted inputs, the bit-exact
+model and its unit tests, every unit testbench, Verilator lint of the whole
+design, the top-level testbench against the model, synthesis with
+`synth_ecp5`, packing for the device with nextpnr-ecp5 (with the checks of
+the pin registers in IOLOGIC), and the planted-fault (mutation) rows of
 `tests/cases/mutations.tsv`. It ends with a line `N passed, N failed`.
 `.ci/run` installs what is missing from Debian's packages and checks that
 yosys, nextpnr-ecp5 and ecppack are on the path.
@@ -37,8 +41,10 @@ The release runs are one target, run outside CI:
     make full
 
 It runs the full-size 1280x800 top-level runs in Verilator for pan, shear and
-random motion, the out-of-context runs of the units under `flow/ooc/`, the
-protocol models, place and route on four seeds and the bitstream. Single
+random motion, the out-of-context runs of the units under `flow/ooc/`, line
+coverage, the netlist smoke test, the four-state run, the protocol models,
+place and route on four seeds with the floorplan, the routed crossing and
+pin-delay checks of every seed, and the bitstream. Single
 stages are `make pnr SEED=n`, `make pnr-seeds`, `make bitstream`,
 `make placement` and `make model` (the Murphi models; needs Debian's `rumur`).
 
@@ -57,10 +63,11 @@ something.
 | `tests/cases/` | generator configurations, hand-worked cases, mutation table |
 | `sim/models/` | simulation models of the ECP5 cells, SDRAM, PHY and camera head |
 | `sim/unit/`, `sim/top/` | unit testbenches and the top-level testbench |
+| `sim/gate/` | netlist smoke test and its block RAM model |
 | `murphi/` | protocol models of the frame-store hand-over and the checker ring |
-| `flow/`, `scripts/` | lint waivers, out-of-context runs, report and pin checks |
-| `doc/` | specification, interface, pinout, flow and review |
-| `runs/` | records of place-and-route runs |
+| `flow/`, `scripts/` | lint waivers, floorplan, out-of-context runs, report, pin, crossing and region checks |
+| `doc/` | specification, interface, pinout, floorplan, flow, verification and review |
+| `runs/` | records of place-and-route and out-of-context runs |
 
 ## 3. Status
 
