@@ -89,9 +89,16 @@ def sinks_of(cell):
             net = cell.ports[port].net
         except KeyError:
             continue
-        if net is not None:
-            users = net.users
-            names.extend(users[index].cell.name for index in range(len(users)))
+        if net is None:
+            continue
+        # The user list's iterator has __next__ but no __iter__, and its
+        # index skips removed entries, so it is stepped by hand.
+        users = net.users.__iter__()
+        while True:
+            try:
+                names.append(users.__next__().cell.name)
+            except StopIteration:
+                break
     return names
 
 
