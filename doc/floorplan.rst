@@ -13,11 +13,11 @@ The floorplan follows the pins of the board. Camera A enters on the left side
 and camera B on the right, the SDRAM takes the lower sides and the bottom edge,
 and both PHYs sit on the top edge. Each camera path (receiver, link check,
 census, stripes, both search engines and the checker) is therefore placed in
-its own half of the die, between the Ethernet ports above it and the frame
-store below it. Each Ethernet port lies under its PHY pins, and the register
-bus with frame sync, the I2C and MDIO masters and the small crossings of the
-top level lies beside port A. The frame store spans the bottom edge, because
-its pins occupy three sides of the lower die.
+its own half of the die, and the frame store with the clock and reset block
+in the band below them, beside the SDRAM pins and the two lower PLLs. The
+Ethernet ports and the register domain have no region: they take the top
+band above the camera halves, where their pins are, because regions for them
+stopped the placer (section 6).
 
 The regions are made by ``flow/floorplan.py``, which nextpnr runs before
 placement (``--pre-place``) on every place-and-route run of the Makefile. The
@@ -56,52 +56,41 @@ Oscillator, reset   6     left                X 0, Y 92
 ==========
 
 Each region is one rectangle of tiles, and no logic tile belongs to two
-regions. Block RAM row 22 is shared by the top band and the camera halves,
-because the ports need only a few blocks there. The regions and their fill
-are listed below (cells of the packed netlist over the sites of the region,
-from the ``floorplan.txt`` report of run F1).
+regions. The regions and their fill are listed below (cells of the packed
+netlist over the sites of the region, from the ``floorplan.txt`` report of
+run 8, seed 1).
 
 =========  ==================================  ===============  =====  =====  =====  ========
 Region     Units                               Tiles            Logic  LUT    FF     EBR
                                                                 tiles  fill   fill
 =========  ==================================  ===============  =====  =====  =====  ========
-camera_a   camera path A                       X 2-61,          3,300  62.2%  73.0%  62 of 78
+camera_a   camera path A                       X 2-61,          3,300  63.9%  73.6%  62 of 78
                                                Y 22-81
-camera_b   camera path B                       X 62-124,        3,465  59.3%  69.3%  62 of 78
+camera_b   camera path B                       X 62-124,        3,465  60.5%  70.1%  62 of 78
                                                Y 22-81
-port_a     Ethernet port A                     X 48-65, Y 2-22    342  50.1%  58.8%  2 of 8
-port_b     Ethernet port B                     X 66-83, Y 2-22    342  37.7%  58.8%  2 of 7
-registers  register bank, frame sync, I2C      X 16-47, Y 2-22    608  61.5%  42.2%  none
-           and MDIO masters, top-level
-           crossings
-store      frame store                         X 2-124,         1,353  22.0%  15.3%  4 of 52
+store      frame store, clocks and resets      X 2-124,         1,353  21.5%  15.7%  4 of 52
                                                Y 82-93
 =========  ==================================  ===============  =====  =====  =====  ========
 
 The main sizes are derived as follows.
 
-* A camera path holds 19,259 flip-flops, more than its LUTs, so the
-  flip-flops size it. At 65% fill it needs 19,259 / (8 x 0.65) = 3,704 logic
+* A camera path holds about 19,400 flip-flops, more than its LUTs, so the
+  flip-flops size it. At 65% fill it needs 19,400 / (8 x 0.65) = 3,731 logic
   tiles. Half the die width (60 columns for camera A, 63 for camera B) over
   the 55 logic rows from Y 22 to 81 gives 3,300 and 3,465 tiles, so camera A
-  runs at 73.0%, above the 70% aimed at.
+  runs above the 70% aimed at.
 * A camera path holds 62 block RAMs. A half row holds 26, so three rows (22,
   46 and 70) are the least it can use, and they are 79.5% full. The stripe
   buffers' 34 blocks are thereby spread over three rows 24 tiles apart, which
   the search path's window registers must reach (specification 7.5).
-* An Ethernet port holds 1,610 flip-flops and needs 310 logic tiles at 65%.
-  18 columns over the 19 logic rows of the top band give 342 tiles, placed
-  under the port's PHY pins.
-* The register bus group holds 2,992 LUTs and needs 575 logic tiles at 65%.
-  32 columns of the top band give 608.
-* The frame store needs 457 logic tiles at 65%, but its pins lie on the left,
-  right and bottom edges, so it takes the full width below the camera paths.
-  It also takes block RAM row 82, because a region of two rectangles (that
-  row and a band under it) stalled the placers (section 6), which costs the
-  camera halves the five logic rows from 83 to 87.
-
-The top band left of X 16 and right of X 83 and the columns X 0, 1, 125 and
-126 belong to no region. They are left to the cells that no rule constrains.
+* The frame store needs about 460 logic tiles at 65%, but its pins lie on the
+  left, right and bottom edges, so it takes the full width below the camera
+  paths, with block RAM row 82. A region of two rectangles (that row and a
+  band under it) stalled the placers (section 6), which costs the camera
+  halves the five logic rows from 83 to 87.
+* The top band, Y 2 to 21, holds the two Ethernet ports (about 1,800 LUTs and
+  2,800 flip-flops each) and the register domain (about 2,000 LUTs and 2,000
+  flip-flops): about 760 of its 2,300 logic tiles at 65%.
 
 4. Membership
 =============
@@ -122,10 +111,16 @@ name match, because the packer names and pairs cells on its own.
   flip-flop of camera B. No placement meets both regions, so such a
   flip-flop is left free and marked. A free LUT that drives the DI input of a
   constrained flip-flop joins its region.
-* Cells that no rule matches are left free. In run F1 these are 1,144 LUTs
-  and 154 flip-flops: the SDRAM pin registers of the top level, which must
-  sit at their pins, 57 flip-flops freed as above, and LUTs of the register
-  bank's read logic that synthesis named after the status LED output.
+* Synthesis names a merged or moved cell after a net of any instance that
+  it touches, so a name can point to the wrong instance. A cell whose source
+  attribute names RTL files, none of them files of its instance (table
+  SOURCES of the script), is left free. A LUT with no source file of its own
+  that drives a cell of another instance's rule is left free as well. In run
+  7e, before this rule, 23 to 31 such LUTs a seed were placed outside the
+  region of their name, for example ``camera_a.search.wr_pix_valid_LUT4_B``,
+  which drives the frame store's fill logic.
+* Cells that no rule matches are left free: the ports, the register domain,
+  the SDRAM pin registers of their I/O cells, and the cells freed as above.
 
 The script fails the run before placement when an instance of its table
 matches no cell (a renamed or removed instance), when a logic tile falls in
@@ -203,6 +198,13 @@ B's checker (``frame_fill_min``) after 10,000 attempts. Both placers leave a
 few cells outside their regions, so neither honours them strictly, and the
 heap run of F1 reached clk_sys 87.47 MHz against 95.01 MHz for the static
 one (recorded under ``runs/floorplan1/``).
+
+With the table of run 7 (regions for both ports and the register domain as
+well, run 7b), the ports outgrew their 18 columns (102.6% of the
+flip-flops) and the script stopped the run. With the ports widened to 32
+columns (run 7c) the static placer stayed in strict legalisation for over 20
+minutes on all four seeds and the runs were stopped. The camera halves and
+the store band alone (run 7e, and this table) place in the usual time.
 
 7. Results
 ==========

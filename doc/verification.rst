@@ -66,13 +66,12 @@ with ``1 failed``.
 2.2 Result
 ----------
 
-The figures below come from ``make -j2 coverage`` at commit 0c2a1e2, whose
-RTL is that of commit 869de0b. The ``ci`` and ``long`` runs closed with 873
-and 1,660 passed, 0 failed, the five bad inputs were all rejected, and the
-stage took 12 minutes 52 seconds. The total is 2,715 of 2,930 lines, 92.7%,
-against the 90% needed. The ``ci`` run alone gives 91.2%.
-Thirty-nine files are counted, and the 22 files at 100% are left out of the
-table.
+The figures below come from ``make coverage`` at commit 09db267. The ``ci``
+and ``long`` runs closed with 820 and 1,864 passed, 0 failed, and the five bad
+inputs were all rejected. The total is 2,899 of 3,112 lines, 93.2%,
+against the 90% needed. Forty-four files are counted, and the 26 files at
+100% are left out of the table. The earlier figure, 2,715 of 2,930 lines (92.7%),
+came from commit 0c2a1e2, whose RTL is that of commit 869de0b.
 
 ========================================  =====  =======  ======
 File                                      Lines  Covered  Share
@@ -82,23 +81,24 @@ File                                      Lines  Covered  Share
 ``rtl/camera/link_check.v``                 232      227   97.8%
 ``rtl/checker/checker_path.v``                6        5   83.3%
 ``rtl/checker/consistency_checker.v``       360      346   96.1%
-``rtl/net/command_rx.v``                    122      117   95.9%
-``rtl/net/flow_framer.v``                   117      105   89.7%
-``rtl/net/mac_tx.v``                        144      143   99.3%
+``rtl/net/command_rx.v``                    154      149   96.8%
+``rtl/net/crc32_byte.v``                      6        0    0.0%
+``rtl/net/flow_framer.v``                   133      120   90.2%
+``rtl/net/mac_tx.v``                        124      123   99.2%
 ``rtl/search/live_census.v``                102      100   98.0%
 ``rtl/search/search_engine.v``              181      135   74.6%
 ``rtl/search/search_engine_tree.v``          19        7   36.8%
-``rtl/search/search_path.v``                226      211   93.4%
-``rtl/store/sdram_ctrl.v``                  338      326   96.4%
-``rtl/store/store_port.v``                   66       64   97.0%
-``rtl/system/i2c_master.v``                 121      109   90.1%
-``rtl/system/mdio_master.v``                 40       15   37.5%
-``rtl/system/register_bank.v``              150      108   72.0%
-Total                                     2,930    2,715   92.7%
+``rtl/search/search_path.v``                232      216   93.1%
+``rtl/store/sdram_ctrl.v``                  363      357   98.3%
+``rtl/store/store_port.v``                   72       70   97.2%
+``rtl/system/i2c_master.v``                 136      124   91.2%
+``rtl/system/mdio_master.v``                 57       32   56.1%
+``rtl/system/register_bank.v``              188      150   79.8%
+Total                                     3,112    2,899   93.2%
 ========================================  =====  =======  ======
 
-A full-size run adds no line. The ``full random`` run with coverage on the
-same RTL (``COVERAGE_FILE=... TAG=_coverage bash sim/top/run.sh full random``,
+A full-size run added no line at commit 0c2a1e2. The ``full random`` run with
+coverage on that RTL (``COVERAGE_FILE=... TAG=_coverage bash sim/top/run.sh full random``,
 9,667 passed, 0 failed, 3,469 s of simulation) covers 2,503 lines alone, and
 merged with ``ci`` and ``long`` it leaves the total at 2,715 lines and the
 same 61 uncovered blocks. ``make coverage`` therefore runs ``ci`` and ``long``
@@ -107,7 +107,12 @@ only. The ``pan`` and ``shear`` full-size runs were not run with coverage.
 2.3 Uncovered Blocks
 --------------------
 
-Every uncovered block of the run above is listed below with the condition
+The reasons below were given for the 61 uncovered blocks of commit 0c2a1e2.
+The run at commit 09db267 leaves 62 blocks uncovered (``build/flow/coverage/
+report.txt`` lists them); the blocks of the RTL changed since have not yet
+been given a reason here.
+
+Every uncovered block of that run is listed below with the condition
 that reaches it. Where the bench can reach it, the last column names the
 test that would. The line numbers are those of commit 869de0b.
 
@@ -354,6 +359,14 @@ The first netlist run read the installed ``cells_sim.v``. It sent no flow
 datagram, and every frame was counted missed, because every block RAM read
 zero. That run led to the DP16KD model above.
 
+``make netlist-smoke`` at commit 09db267 fails: the netlist bench no longer
+builds, because the reset cases of the ``ci`` mode force and read nets inside
+the unit (the register bank's request and response, ``dut.clk_reg``) that the
+flattened netlist does not have under those names. The DP16KD model checks
+passed again (99,995 passed, 0 failed, and 99,951 failed with two byte lanes
+crossed). The smoke case must leave those cases out before the netlist runs
+again.
+
 4. Four-State Run
 =================
 
@@ -393,6 +406,8 @@ on the RTL of commit 869de0b, 5 minutes for both runs).
 ==========================  ======================================================
 Run                         Result
 ==========================  ======================================================
+RTL, commit 09db267         59 passed, 0 failed, with the oscillator stop and the
+                            pins before the first clk_reg edge
 RTL                         7 passed, 0 failed
 Phase reset removed         fails: ``@@X misc outputs 0xx1111 at 10000.000 ns``,
                             both frame-sync pins unknown from the first cycle
