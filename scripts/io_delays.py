@@ -166,9 +166,24 @@ def measure(directory, lpf, only_listed=False):
     paths = PinPaths(design)
     rows = defaultdict(lambda: {"pins": set(), "path": [], "insertion": []})
     problems = []
+
+    # Pad cells by the port bit on their pad net B, so that pad buffers placed
+    # in the RTL under their own names are found as well
+    port_bits = {}
+    for port, info in netlist.ports.items():
+        bits = info.get("bits", [])
+        for index, bit in enumerate(bits):
+            port_bits[bit] = port if len(bits) == 1 else f"{port}[{index}]"
+    pads = {}
+    for name, cell in netlist.cells.items():
+        if cell["type"] == "TRELLIS_IO":
+            for bit in cell.get("connections", {}).get("B", []):
+                if bit in port_bits:
+                    pads[port_bits[bit]] = name
+
     for pin in read_pins(lpf):
         interface = interface_of(pin)
-        pad = f"{pin}$tr_io"
+        pad = pads.get(pin, f"{pin}$tr_io")
         if pad not in netlist.cells or netlist.cells[pad]["type"] != "TRELLIS_IO":
             problems.append(f"{interface}: pin {pin} has no pad cell in the routed netlist")
             continue
