@@ -155,9 +155,11 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - All three are listed, and the count crosses in Gray code and is held
        while sys is in reset (Spec 10).
-     - Top-level CI bench with drifting camera clocks. The crossing list has
-       not been checked against the routed netlist.
-     - open
+     - Top-level CI bench with drifting camera clocks. Routed crossing check
+       (``scripts/crossing_check.py``) on run 8: every pair of domains that
+       the routed netlist connects is listed, ends at a synchronizer or a
+       guarded register, and is within its row's bound.
+     - covered
    * - R10
      - A 3x3 fill rule needs checked rows y-1 to y+1 while row y+2 is written,
        four rows and not two.
@@ -412,8 +414,8 @@ The findings, their fixes and the tests that cover them are listed below.
      - major
      - The process of each reset copy carries the keep attribute, so each
        unit keeps its own copy.
-     - Whole-design place and route, run 7 (the synthesized netlist holds a
-       reset copy per unit).
+     - Whole-design place and route, runs 6 and 8 (the synthesized netlist
+       holds a reset copy per unit).
      - covered
    * - R31
      - The Interface said LINK_STATE reads 0 while the search domain is
@@ -446,7 +448,8 @@ The findings, their fixes and the tests that cover them are listed below.
        soft resets run in their own 50 MHz reg domain, and clk_sys holds
        only the frame store and each port's framer and MAC (Spec 9, 10).
        R23 to R27 came from the review of this change.
-     - Whole-design place and route, run 7.
+     - Whole-design place and route, run 8: clk_sys 126.5 to 130.7 MHz on
+       four seeds.
      - covered
    * - R34
      - The SDRAM pin registers sat in the fabric, so their delay to the pad
