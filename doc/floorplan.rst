@@ -209,27 +209,19 @@ the store band alone (run 7e, and this table) place in the usual time.
 7. Results
 ==========
 
-Run F1 (seed 1, static placer, the table of this document) and run N1 (the
-same netlist and seed without a floorplan) are recorded under
-``runs/floorplan1/``, with the placement picture of F1 in
-``runs/floorplan1/placement.png``. Their routed Fmax is compared below with
-run 5 (MHz).
+Run 8 (commit 6bba1e7, four seeds, static placer, the table of this
+document) is recorded under ``runs/run8/``, with the placement picture of
+seed 1 in ``runs/run8/placement.png``. Every clock and hold is met on all
+four seeds; clk_sys reaches 130.67, 126.47, 129.40 and 128.02 MHz and
+clk_search 100.50, 99.65, 95.23 and 103.62 MHz. The earlier floorplan runs
+F1 and N1 (commit 869de0b) are recorded under ``runs/floorplan1/`` and the
+variants of run 7 under ``runs/run7/``.
 
-==============  ==========  ============  ============  =========  =========  =========
-Clock           Constraint  Run 5 seed 1  Run 5 seed 2  N1 seed 1  F1 seed 1  F1 seed 2
-==============  ==========  ============  ============  =========  =========  =========
-clk_sys         125         98.89         95.03         95.32      95.01      96.25
-clk_search      90          105.89        86.57         103.73     95.77      93.17
-clk_check       75          103.09        113.31        92.49      111.25     104.61
-eth_a_rxc       125         125.45        125.90        142.15     145.39     136.17
-eth_b_rxc       125         129.42        139.84        136.93     140.43     134.79
-cam_a_clk_word  40          136.13        137.68        134.14     128.62     144.05
-cam_b_clk_word  40          129.55        127.76        138.66     137.02     138.75
-==============  ==========  ============  ============  =========  =========  =========
-
-The floorplan separates the two camera paths and keeps the sys units in the
-top band, as the picture shows, but clk_sys still misses. Its critical path on
-F1 is the register bank's read mux inside the register bus region, whose LUTs
-match no rule and spread over the top band. The region check fails on F1,
-because the static placer left 13 constrained cells outside their regions,
-so the ``pnr`` stage fails on this floorplan until they are inside.
+The region check fails on every seed of run 8: 27, 31, 17 and 32 of about
+78,000 constrained cells lie outside their regions. Most are LUTs of the
+register bank's decode that synthesis named after the soft-reset and
+bit-order nets of a camera path. They have no source file of their own and
+drive only other LUTs of the same name, so the rule of section 4 does not
+free them, and the placer puts them beside the register bank in the top band.
+The rest lie one tile past a region's edge. The static placer therefore
+keeps the regions for all but a few dozen cells, not strictly.

@@ -851,10 +851,10 @@ figures are those of a common 125 MHz, CL 3 part.
 
 The device's share of each budget is read from the routed SDF by
 ``scripts/io_delays.py``, which fails when a pin of an interface has no
-delay there. Its figures on run 8 (seed 2) are given below. Every registered
-pin of the camera links, the SDRAM, the RGMII ports and the I2C and MDIO
-lines has its register in the pin's IOLOGIC, so its path does not change
-with placement. The SDF gives the global clock networks no delay and the
+delay there. Its figures on run 8 (seed 1, the committed seed) are given
+below. Every registered pin of the camera links, the SDRAM, the RGMII ports
+and the I2C and MDIO lines has its register in the pin's IOLOGIC, so its
+path does not change with placement. The SDF gives the global clock networks no delay and the
 I/O buffers no arc, so the clock insertion below covers only the routing to
 the global buffer, and every buffer delay in the budgets that follow is
 assumed (a).
@@ -869,7 +869,7 @@ SDRAM clock (ODDRX1F on clk_sdram)     IOLOGIC    0.10                 0.15
 RGMII receive, A and B                 IDDRX1F    0.05                 0.25
 RGMII transmit data and clock          ODDRX1F    0.10                 0.15
 I2C, MDIO, MDC, frame sync             IOLOGIC    0.05 to 0.10         0.15
-PHY reset                              fabric     1.88 to 2.54         0.15
+PHY reset                              fabric     1.92 to 2.47         0.15
 =====================================  =========  ===================  ==============
 
 The camera link is sampled on both edges of the 140 MHz edge clock, so a bit

@@ -71,97 +71,101 @@ something.
 
 ## 3. Status
 
-The figures below come from commit 6dde519 and the runs named with them; the
-place-and-route figures come from run 5 (commit 46e5947), whose only RTL
-difference from 6dde519 is the asynchronous FIFO's registered reset state
-(section 4, item 3). Records of every run are under `runs/`.
+Release 1.0 is not yet made: its release run from a clean checkout has not
+been run (section 4). The figures below come from commit 6bba1e7 and the
+runs named with them, unless a row names another commit. Commits 09db267,
+b4dc697, 7128c69 and 82c393a have the same RTL and bench as 6bba1e7. Records of every
+run are under `runs/`.
 
 | Item | Result | Source |
 |---|---|---|
 | Pinout | 106 ports on 116 balls, banks, pairs, PLL and PCLK inputs checked against the package database | `scripts/check_pins.py`, first commit |
 | Bit-exact model | 1280x800 pairs of pan, shear and random motion: invalid 0.24-1.03%, checked 65.7-93.8% | `make -C model full`, specification 5.4 |
-| Protocol models | frame-store hand-over 21.4 million states, checker ring 15,224 states, no error; each design rule turned off is caught | `make model` |
-| Unit testbenches | camera 24/0, search engine 22,426/0 (full rows), search path 18/0, checker 1,627,284/0 (12 lines) and 2,049,609/0 (800 lines), frame store 22/0, common cells 31 runs/0, system 4 benches/0, Ethernet port 17/0 (commit a7471e3), model 28/0 | `make test` stages |
-| Top-level bench, CI mode (16-line frames, faults, resets, both ports) | 873 passed, 0 failed | `sim/top/run.sh ci` in a `.ci/run` rehearsal on a clean clone of 6dde519: 17 stages passed, 789 s |
-| Top-level bench, long mode (all link faults) | 1,660 passed, 0 failed | `sim/top/run.sh long`, commit 8b1a984 RTL |
-| Four-state run (Icarus), no unknown control output after reset | 7 passed, 0 failed | `sim/top/run.sh icarus`, commit 6fa20fb RTL |
-| Full-size runs, 1280x800, three frames per camera, pan, shear and random | 3 x 9,667 passed, 0 failed; search row at most 3,285 cycles (36.5 us) against 3,600 (40 us); last vector 0.438 ms after the last line against 2 ms; checker FIFO peak 6 of 1,024 | `sim/top/run.sh --full`, commit 46e5947 RTL (also passed on 8b1a984 and a634b19) |
-| Synthesis | 36,428 LUTs (27,226 LUT4 and 4,601 CCU2C, 43.6%), 45,580 FFs, 132 of 208 EBR, 4 PLLs, 106 ports | `make synth`, commit 46e5947 |
-| Packing | every port on its ball and I/O type, 14 of 14 FREQUENCY statements applied | `make pack` |
+| Protocol models | frame-store hand-over 21.4 million states, checker ring 15,224 states, no error; each design rule turned off is caught | `make model`, commit 6dde519 |
+| Unit testbenches | camera 32/0, search engine 22,426/0 (full rows), search path 18/0, checker 1,767,652/0, frame store 3 benches/0, common cells 31 runs/0, system 12 runs/0 (register domain also on its netlist), Ethernet port 19/0 in each simulator | `make test` in a `.ci/run` rehearsal on a clean clone of 82c393a |
+| Top-level bench, CI mode (16-line frames, faults, each reset alone, both ports, camera A bit order reversed) | 820 passed, 0 failed | `.ci/run` rehearsal on a clean clone of 82c393a, 19 stages passed, 982 s |
+| Top-level bench, long mode (all link faults, sys PLL lock loss) | 1,864 passed, 0 failed | `make coverage`, commit 09db267 |
+| Line coverage | 2,899 of 3,112 RTL lines, 93.2%, against 90% | `make coverage`, commit 09db267, `doc/verification.rst` |
+| Four-state run (Icarus), no unknown control output after reset or before the first clk_reg edge | 59 passed, 0 failed; a copy without the frame-sync phase reset fails | `sim/top/four_state.sh`, commit 09db267 |
+| Full-size runs, 1280x800, three frames per camera | pan 9,698 passed, 0 failed on commit b4dc697 (RTL of 6bba1e7): search row at most 3,285 cycles (36.5 us) against 3,600 (40 us), last vector 438.7 us after the last line against 2 ms, checker FIFO peak 6 of 1,024; random 9,667/0 on commit 9d4ff09 RTL; shear 9,667/0 on commit 46e5947 | `sim/top/run.sh full pan` |
+| Latency of frames closed early, full size | 434.7-446.4 us from the last line against 2 ms (CRC error on line 799, line timeout, clock loss, frame after a missed one) | `sim/top/run.sh full pan` with the faults close, loss and cut, commit 3421620, design review R3 |
+| Synthesis | 36,334 LUT4 (43.4%, 8,540 in carry chains), 47,932 FFs, 134 of 208 EBR, 4 PLLs, 106 ports | `make synth`, 6bba1e7 |
+| Packing | every port on its ball and I/O type, 15 of 15 FREQUENCY statements applied, 118 SDRAM and 18 reg-domain pin registers in IOLOGIC | `make pack` |
+| Register domain alone | 1,946 LUT cells, 2 EBR against 2,000 and 2; clk_reg 81.3-82.4 MHz against 66.7 MHz (four seeds) | `flow/ooc/registers`, `runs/registers_ooc` |
+| Search path alone | 148.9-157.6 MHz against 120 MHz (four seeds) | `flow/ooc/search_path`, commit 9d4ff09 |
 | Engine alone | 4,927 LUTs, 125.8-139.7 MHz against 120 MHz (four seeds) | `flow/ooc/search_engine` |
 | Checker alone | 1,793 LUTs, 20 EBR, 124.2-132.1 MHz against 100 MHz | `flow/ooc/checker` |
-| Frame store alone | 2,425 LUT cells, 4 EBR placed; sys_clk 135.8-144.5 MHz against 166 MHz missed, search_clk 134.7-139.8 MHz against 120 MHz met (four seeds) | `flow/ooc/store`, commit dc01051 RTL, record SDRAM Pin Registers in IOLOGIC |
-| SDRAM pin registers | 118 of 120 in IOLOGIC, A[12:11] tied low; the check fails on a netlist without the attribute | `make pack`, commits 301e4dc and e0c81bd |
-| Ethernet port alone | 1,683 LUTs, 2 EBR; rgmii_rxc 175.0-203.9 MHz against 166.7 MHz met; clk 155.2-162.2 MHz against 166.7 MHz missed; check_clk 178.6-182.6 MHz against 100 MHz (four seeds); RGMII pins on their IDDRX1F and ODDRX1F cells only | `flow/ooc/ethernet_port`, commit a7471e3, `runs/ethernet_ooc` |
-| Whole design, seed 1 | clk_search 105.9, clk_check 103.1, eth_a_rxc 125.45, eth_b_rxc 129.4, word clocks 136.1 and 129.6 MHz all met; clk_sys 98.9 MHz against 125 MHz missed; hold met on every clock (worst +0.228 ns) | run 5 |
-| Bitstream | the routed seed 1 packs with ecppack | run 5 |
+| Frame store alone | sys_clk 162.8 and 158.4 MHz against 166 MHz missed (seeds 1 and 2), search_clk met | `flow/ooc/store`, `runs/sys_logic_depth` |
+| Ethernet port alone | rgmii_rxc 175.0-203.9 MHz met; clk 161.8 and 167.0 MHz against 166.7 MHz (seeds 1 and 2) | `flow/ooc/ethernet_port`, `runs/ethernet_ooc`, `runs/sys_logic_depth` |
+| Whole design, four seeds | every clock and hold met on all four seeds: clk_sys 130.67, 126.47, 129.40 and 128.02 MHz against 125; clk_search 100.50, 99.65, 95.23, 103.62 against 90; clk_check at least 108.2 against 75; clk_reg at least 79.7 against 50; receive clocks at least 146.6 against 125; word clocks at least 114.6 against 40; worst hold +0.228 ns. The region check fails on each seed (17 to 32 cells outside their regions) | run 8 |
+| Crossings in the routed delays | every pair of domains listed, synchronized and within its bound on all four seeds, 0 problems (35 table rows, 31 domain pairs, 16 dual-clock memories) | `scripts/crossing_check.py` (`make routed-checks`), run 8 |
+| Pin delays in the routed SDF | every pin of every interface has its delay, 0 problems, on all four seeds; figures in specification 9.4 | `scripts/io_delays.py` (`make routed-checks`), run 8 |
+| Bitstream | the routed seed 1 packs with ecppack (6 s) | run 8 |
 
 Met: the pinout and its checks, the model and its fractions, the protocol
-models, every unit and top-level test listed above, the full-size rates and
-latency in simulation, synthesis and packing for the device, hold, and every
-clock of the committed seed except clk_sys. Open: clk_sys closure, and the
+models, every unit and top-level test listed above, the full-size rate and
+latency in simulation, line coverage, the four-state run, synthesis and
+packing for the device with the pin registers in IOLOGIC, every clock and
+hold on all four seeds of run 8, and the routed crossing and pin-delay
+checks. Open: the release run, the region check of the floorplan, and the
 items of section 4.
 
 ## 4. Known Issues
 
-1. **clk_sys misses 125 MHz.** Best 102.4 MHz (run 4, seed 2); 98.9 MHz on the
-   committed seed (run 5). Four runs each removed a different cause (reset
-   nets across the die, the register bank's one-cycle read, the frame-sync
-   limit, unsynchronized bus pins, the framer's fetch). What remains is
-   routing: the register bank's read mux spans the die, because the sys units
-   sit along the top edge by the PHY pins and the frame store at the bottom.
-   Next: a two-cycle read tree split by block, placement regions for the sys
-   units. Other clocks meet on the committed seed but not on every seed
-   (clk_search 86.6 and eth_b_rxc 121.8 MHz on seeds 2 and 3 of run 5).
-2. **No place and route of the final RTL.** Run 5 used commit 46e5947. The
-   final RTL differs from it in the FIFO reset state of item 3 and in the
-   search path's registered store busy (commit 9d4ff09), neither of which has
-   been placed and routed.
-3. **Asynchronous FIFO reset state not placed and routed.** The FIFO's
-   in-reset state and flags are registered again (commit dccf592). The frame
-   that the checker testbench lost with the earlier registered state came
-   from the testbench, which wrote a frame start at a fixed cycle count after
-   a checker reset, on the last cycle in which the FIFO refuses writes
-   (`runs/fifo_reset/record.rst`). No whole-design place and route includes
-   the registered state yet.
-4. **I/O timing is budgeted by hand, with assumed figures** (specification
-   9.4). nextpnr times no pin path and models neither the global clock
-   network's delay nor the I/O buffers. The SDRAM read window has 1.85 ns on
-   each side only with SDRAM_CLOCK_SHIFT 17; clock_reset still holds 29,
-   which leaves no setup at the input register in that budget. The camera
-   sampling point assumes no skew between clock and data lanes; the IDDR71B
-   bit order (Q6 first in time) is taken from the project's own model.
-5. **Crossings not checked against the routed netlist** (design review R9).
-6. **Release checks not run:** line coverage of the testbench, the gate-level
-   smoke test on the synthesized netlist, and a release from a clean checkout
-   (`make full`).
-7. **Later release not built:** the best-to-second-best margin and the
+1. **Release 1.0 not made.** `make full` has not been run from a clean
+   checkout of one commit. Its stages were run one by one on commits whose
+   RTL and bench are those of run 8 (section 3), except the shear and random
+   full-size runs, the out-of-context runs of the search engine and the
+   checker, and the protocol models, which date from earlier RTL.
+2. **The static placer does not keep every cell in its region.** On run 8,
+   17 to 32 of about 78,000 constrained cells per seed lie outside their
+   regions, so the `pnr` stage counts every seed as failed although nextpnr
+   meets every clock and hold on all four. Most are LUTs of the register
+   bank's decode that synthesis named after a camera path's soft-reset and
+   bit-order nets; the rest lie one tile past a region's edge
+   (`runs/run8/record.rst`). For the same reason `make bitstream` does not
+   take seed 1 as closed, and runs it again; the bitstream of run 8 was
+   packed with ecppack from the routed seed 1 directly.
+3. **I/O timing is budgeted with assumed device figures** (specification
+   9.4). nextpnr's SDF writes no arcs for the I/O buffers and gives the global
+   clock network no delay, so those parts of every interface budget stay
+   assumed; the pad-to-IOLOGIC links come from the routed SDF. The SDRAM
+   read window has 1.85 ns on each side with SDRAM_CLOCK_SHIFT 17 in that
+   budget. The camera sampling point assumes no skew between clock and data
+   lanes.
+4. **Netlist smoke test does not build with the present bench.** The reset
+   cases of the `ci` mode force and read nets inside the unit that the
+   flattened netlist does not have. It last passed (299 passed, 0 failed,
+   four frames) on the RTL of commit 869de0b (`doc/verification.rst`,
+   section 3.3).
+5. **Uncovered blocks without a reason.** Line coverage is 93.2%, but the
+   reasons of `doc/verification.rst` section 2.3 were given for the 61
+   uncovered blocks of commit 0c2a1e2; the run at 09db267 leaves 62, whose
+   changed blocks have no reason or test yet.
+6. **Out-of-context guideline (a third above the clock) missed on clk_sys:**
+   the frame store reaches 158.4-162.8 MHz and the Ethernet port's clk
+   161.8-167.0 MHz against 166 MHz. Both are limited by the block RAM read of
+   the asynchronous FIFO without the block's own output register (5.05 ns
+   clock to output); using that register needs another read stage in the
+   FIFO (`runs/sys_logic_depth`).
+7. **Floorplan without the ports and the register domain.** Regions for them
+   made the ports overflow (run 7b) or kept the static placer in strict
+   legalisation for over 20 minutes on every seed (run 7c); only the camera
+   halves and the store band are constrained (`doc/floorplan.rst`).
+8. **Later release not built:** the best-to-second-best margin and the
    valid-pixel count. The engine with `MARGIN_ENABLE=1` takes 6,143 LUTs,
-   143 over its 6,000 budget, and meets 120 MHz alone.
-8. **Out-of-context guideline (a third above the clock):** the frame store
-   reaches 135.8-144.5 MHz on clk_sys against 166 MHz (four seeds). Every
-   worst path starts in the asynchronous FIFO's combinational reset state;
-   with that state registered (an uncommitted copy), the four seeds reached
-   149.1-162.5 MHz, three of them then limited by the FIFO's block RAM read
-   into a fabric register (5.05 ns clock to output). The search path
-   reaches 122.7-125.7 MHz against 120 MHz, with 0.2-0.4 ns to spare.
-   reaches 144.9 MHz on clk_sys against 166 MHz; the search path 122.7-125.7
-   MHz against 120 MHz, with 0.2-0.4 ns to spare. The Ethernet port's clk
-   reaches 155.2-162.2 MHz against 166.7 MHz, on paths that start inside the
-   framer's async_fifo: the block RAM read without its output register
-   (5.05 ns clock to output) and the read-side reset decode
-   (`runs/ethernet_ooc`).
-   reaches 144.9 MHz on clk_sys against 166 MHz. The search path reaches
-   148.9-157.6 MHz against 120 MHz on four seeds with the static placer
-   (commit 9d4ff09, `runs/search_path_ooc/record.rst`).
-9. **Frames cut by a search-domain reset:** the last six rows sent may hold
-   invalid vectors where their windows reached past the cut (specification
-   12.2); the top-level bench compares only their headers.
+   143 over its 6,000 budget, and meets 120 MHz alone; the checker would need
+   about 26 EBR (design review R12).
+9. **Frames cut by a search-domain reset:** in the last six rows sent, the
+    filled and invalid vectors depend on how many backward rows reached the
+    checker before the cut, which specification 12.2 leaves undefined; the
+    top-level bench compares the checked vectors there and the rows before
+    them in full.
 10. **A line with a CRC error** reaches the census before its trailer is
     checked; its frame is flagged ERROR and padded from the next line
-    (specification 2.3).
-11. **UNPAIRED frames** are compared by header only in the top-level bench,
-    because their vectors depend on what the store held.
-12. **Design review rows still open:** R3 (last vector of an error frame not
-    measured against 2 ms), R9, R12, R15 (sys and Ethernet receive resets,
-    and an access in the first cycle after a reset ends).
+    (specification 2.3). A LINK_CONTROL change while a link runs sends the
+    rest of the line in flight in the wrong order the same way.
+11. **CI time.** The top-level bench takes about 14 minutes of the CI run
+    (982 s in all on 82c393a), over the four minutes aimed at for that
+    stage.
+12. **Design review row still open:** R12 (later release).
