@@ -91,20 +91,22 @@ $(BUILD)/pack/packed.json: $(BUILD)/pack/inputs.sha
 # Place and route, release runs
 # ----------------------------------------------------------------------------
 FLOORPLAN   := flow/floorplan.py
-PNR_OPTIONS := $(DEVICE) --lpf $(LPF) --placer static --pre-place $(FLOORPLAN)
+REPAIR      := flow/region_repair.py
+PNR_OPTIONS := $(DEVICE) --lpf $(LPF) --placer static --pre-place $(FLOORPLAN) --pre-route $(REPAIR)
 
 pnr: $(BUILD)/pnr/seed$(SEED)/timing.txt
 
 # A failing seed keeps its report and its log for the record.
 $(BUILD)/pnr/seed%/inputs.sha: $(SYNTH_JSON) FORCE
-	$(call stamp,$(PNR_OPTIONS) --seed $*,nextpnr-ecp5 --version 2>&1,$(LPF) $(SYNTH_JSON) $(FLOORPLAN))
+	$(call stamp,$(PNR_OPTIONS) --seed $*,nextpnr-ecp5 --version 2>&1,$(LPF) $(SYNTH_JSON) $(FLOORPLAN) $(REPAIR))
 
 # A seed whose placement leaves its floorplan regions fails like one that
 # misses timing, and its verdict says so.
 $(BUILD)/pnr/seed%/timing.txt: $(BUILD)/pnr/seed%/inputs.sha
 	rm -f $@ $(@D)/report.json $(@D)/routed.json $(@D)/routed.config $(@D)/routed.sdf $(@D)/nextpnr.status \
-	    $(@D)/floorplan.txt $(@D)/regions.txt
-	FLOORPLAN_REPORT=$(@D)/floorplan.txt nextpnr-ecp5 $(PNR_OPTIONS) --seed $* --json $(SYNTH_JSON) \
+	    $(@D)/floorplan.txt $(@D)/repair.txt $(@D)/regions.txt
+	FLOORPLAN_REPORT=$(@D)/floorplan.txt REGION_REPAIR_REPORT=$(@D)/repair.txt FLOORPLAN_DIR=$(dir $(FLOORPLAN)) \
+	    nextpnr-ecp5 $(PNR_OPTIONS) --seed $* --json $(SYNTH_JSON) \
 	    --write $(@D)/routed.json --textcfg $(@D)/routed.config --sdf $(@D)/routed.sdf \
 	    --report $(@D)/report.json --log $(@D)/nextpnr.log --quiet > /dev/null 2>&1 \
 	    && echo 0 > $(@D)/nextpnr.status || echo $$? > $(@D)/nextpnr.status
@@ -112,7 +114,7 @@ $(BUILD)/pnr/seed%/timing.txt: $(BUILD)/pnr/seed%/inputs.sha
 	python3 scripts/region_check.py $(@D)/routed.json --floorplan $(FLOORPLAN) > $(@D)/regions.txt 2>&1 \
 	    && regions=0 || { regions=1; timing_verdict=$$(cat $(@D)/verdict.txt 2> /dev/null || true); \
 	    echo "seed $*: fail, placement outside the floorplan ($$timing_verdict)" > $(@D)/verdict.txt; }; \
-	cat $(@D)/timing.run $(@D)/regions.txt; cat $(@D)/floorplan.txt 2> /dev/null || true; \
+	cat $(@D)/timing.run $(@D)/regions.txt; cat $(@D)/floorplan.txt $(@D)/repair.txt 2> /dev/null || true; \
 	[ $$timing -eq 0 ] && [ $$regions -eq 0 ]
 	mv $(@D)/timing.run $@
 

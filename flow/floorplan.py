@@ -75,11 +75,40 @@ def rule_of_logic(name, source, sink_names):
     (a LUT of merged logic) is left free when it drives a cell of another
     instance's rule, because its name may be that of a net it only reads."""
     region = rule_of_cell(name, source)
-    if region is None or any(part.startswith("rtl/") for part in (source or "").split("|")):
+    if region is None or has_source(source):
         return region
     if any(rule_of_name(sink) != region for sink in sink_names):
         return None
     return region
+
+
+def has_source(source):
+    return any(part.startswith("rtl/") for part in (source or "").split("|"))
+
+
+def logic_regions(cells):
+    """Region by name of every logic cell, given each cell's type, source and
+    sink names. Mapped logic with no source of its own whose output reaches
+    a cell left free is left free as well, to a fixed point, because such a
+    LUT belongs to the logic that it feeds, not to the net it is named
+    after."""
+    regions = {name: rule_of_logic(name, source, sinks)
+               for name, (kind, source, sinks) in cells.items() if kind in FABRIC_TYPES}
+    pending = [name for name, region in regions.items()
+               if region is not None and not has_source(cells[name][1])]
+    changed = True
+    while changed:
+        changed = False
+        for name in pending:
+            region = regions[name]
+            if region is None:
+                continue
+            for sink in cells[name][2]:
+                if (regions[sink] if sink in regions else rule_of_name(sink)) != region:
+                    regions[name] = None
+                    changed = True
+                    break
+    return regions
 
 
 def sinks_of(cell):
@@ -159,13 +188,10 @@ def apply(ctx):
         cells[name] = cell
 
     # Members by name
-    members = {}
+    unplaced = {name: (str(cell.type) if cell.bel is None else "placed", source_of(cell), sinks_of(cell))
+                for name, cell in cells.items()}
+    members = {name: region for name, region in logic_regions(unplaced).items() if region is not None}
     unpaired = []
-    for name, cell in cells.items():
-        if cell.type in FABRIC_TYPES and cell.bel is None:
-            region = rule_of_logic(name, source_of(cell), sinks_of(cell))
-            if region is not None:
-                members[name] = region
 
     # A carry chain must lie in one region, so the feed-in and feed-out cells
     # that the packer adds without a hierarchical name follow the nearest

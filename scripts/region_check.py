@@ -26,7 +26,7 @@ def load_floorplan(path):
         spec.loader.exec_module(module)
     except OSError as error:
         raise CheckError(f"cannot load the floorplan {path}: {error}")
-    for name in ("REGIONS", "FABRIC_TYPES", "FREE", "regions_of_tile", "rule_of_name", "rule_of_logic", "instance_of_name"):
+    for name in ("REGIONS", "FABRIC_TYPES", "FREE", "regions_of_tile", "rule_of_name", "logic_regions", "instance_of_name"):
         if not hasattr(module, name):
             raise CheckError(f"{path} defines no {name}")
     return module
@@ -59,6 +59,15 @@ def check(routed_path, floorplan):
                 for bit in bits:
                     driver_region[bit] = region
 
+    # Region by name, with the same rules as the floorplan script
+    logic = {}
+    for name, cell in cells.items():
+        connections = cell.get("connections", {})
+        sinks = [reader for port in ("F", "OFX") for bit in connections.get(port, [])
+                 for reader in readers[bit]]
+        logic[name] = (cell.get("type", ""), cell.get("attributes", {}).get("src", ""), sinks)
+    by_rule = floorplan.logic_regions(logic)
+
     faults = collections.defaultdict(list)
     counts = collections.defaultdict(collections.Counter)
     boxes = {}
@@ -69,10 +78,7 @@ def check(routed_path, floorplan):
             continue
         attributes = cell.get("attributes", {})
         region = attributes.get("FLOORPLAN_REGION")
-        connections = cell.get("connections", {})
-        sinks = [reader for port in ("F", "OFX") for bit in connections.get(port, [])
-                 for reader in readers[bit]]
-        by_name = floorplan.rule_of_logic(name, attributes.get("src", ""), sinks)
+        by_name = by_rule.get(name)
         if floorplan.rule_of_name(name) is not None:
             instances.add(floorplan.instance_of_name(name))
 
