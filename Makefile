@@ -210,6 +210,7 @@ $(foreach bench,$(UNIT_BENCHES),$(eval STAGE_unit-$(notdir $(patsubst %/,%,$(dir
 STAGE_pins        := python3 scripts/check_pins.py
 STAGE_pins-faults := env PINOUT_BUILD=$(BUILD)/pinout bash scripts/test_check_pins.sh
 STAGE_floorplan   := python3 scripts/test_region_check.py
+STAGE_region-repair := python3 scripts/test_region_repair.py
 STAGE_model-check := $(MAKE) -C model all check BUILD=$(CURDIR)/$(BUILD)/model
 STAGE_model-tests := $(MAKE) -C model/tests BUILD=$(CURDIR)/$(BUILD)/model
 STAGE_lint        := $(MAKE) --no-print-directory lint
@@ -219,7 +220,7 @@ STAGE_pack        := $(MAKE) --no-print-directory pack
 STAGE_mutation    := python3 scripts/mutate.py run --build $(BUILD)
 STAGE_routed-faults := env ROUTED_CHECKS_BUILD=$(BUILD)/routed_checks bash scripts/test_routed_checks.sh
 
-TEST_STAGES := pins pins-faults routed-faults floorplan model-check model-tests $(UNIT_STAGES) lint top-bench synth pack mutation
+TEST_STAGES := pins pins-faults routed-faults floorplan region-repair model-check model-tests $(UNIT_STAGES) lint top-bench synth pack mutation
 TEST_JOBS   ?= 8
 
 $(BUILD)/test/pack.result $(BUILD)/test/mutation.result: $(BUILD)/test/synth.result

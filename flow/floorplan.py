@@ -160,8 +160,17 @@ def carry_neighbour(cell, port):
     return net.users[0].cell if net is not None and len(net.users) == 1 else None
 
 
+def write_report(variable, lines):
+    text = "\n".join(lines) + "\n"
+    path = os.environ.get(variable)
+    if path:
+        with open(path, "w") as handle:
+            handle.write(text)
+    else:
+        print(text, end="")
+
+
 def apply(ctx):
-    report_path = os.environ.get("FLOORPLAN_REPORT")
 
     # Regions
     capacity = collections.defaultdict(collections.Counter)
@@ -257,12 +266,7 @@ def apply(ctx):
     for kind in FABRIC_TYPES:
         lines.append("%-10s %-13s %7d" % ("free", kind, free[kind]))
     lines.append("%d flip-flops left free, paired with a cell of another region" % len(unpaired))
-    text = "\n".join(lines) + "\n"
-    if report_path:
-        with open(report_path, "w") as handle:
-            handle.write(text)
-    else:
-        print(text, end="")
+    write_report("FLOORPLAN_REPORT", lines)
     if overfull:
         raise RuntimeError("floorplan: region over capacity: " + ", ".join(overfull))
 

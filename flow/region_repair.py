@@ -68,7 +68,7 @@ def in_carry_chain(cell):
     return False
 
 
-def try_move(ctx, group, targets):
+def try_move(ctx, group, targets, strength):
     """Bind each cell of group to its target; keep it only if every slice
     involved stays valid."""
     old = [cell.bel for cell in group]
@@ -77,18 +77,17 @@ def try_move(ctx, group, targets):
     for cell, bel in zip(group, old):
         ctx.unbindBel(bel)
     for cell, bel in zip(group, targets):
-        ctx.bindBel(bel, cell, STRENGTH_WEAK)
+        ctx.bindBel(bel, cell, strength)
     if all(ctx.isBelLocationValid(bel, False) for bel in old + targets):
         return True
     for cell, bel in zip(group, targets):
         ctx.unbindBel(bel)
     for cell, bel in zip(group, old):
-        ctx.bindBel(bel, cell, STRENGTH_WEAK)
+        ctx.bindBel(bel, cell, strength)
     return False
 
 
-def apply(ctx):
-    report_path = os.environ.get("REGION_REPAIR_REPORT")
+def apply(ctx, strength):
     rectangles = {name: boxes for name, _, boxes in floorplan.REGIONS}
 
     def inside(region, location):
@@ -136,7 +135,7 @@ def apply(ctx):
                 for member in group:
                     kind = "K" if member.type == "TRELLIS_COMB" else "FF"
                     targets.append(f"{slice_name}.{kind}{position}")
-                if try_move(ctx, group, targets):
+                if try_move(ctx, group, targets, strength):
                     moved = targets
                     break
             if moved:
@@ -151,13 +150,8 @@ def apply(ctx):
     lines.append(f"{len(strays)} cells outside their regions after placement, "
                  f"{len(lines)} moved, {len(stuck)} left")
     lines.extend(f"left {item}" for item in stuck)
-    text = "\n".join(lines) + "\n"
-    if report_path:
-        with open(report_path, "w") as handle:
-            handle.write(text)
-    else:
-        print(text, end="")
+    floorplan.write_report("REGION_REPAIR_REPORT", lines)
 
 
 if "ctx" in globals():
-    apply(ctx)
+    apply(ctx, STRENGTH_WEAK)
