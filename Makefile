@@ -250,8 +250,9 @@ STAGE_pnr-seeds     := $(MAKE) --no-print-directory pnr-seeds
 STAGE_routed-checks := $(MAKE) --no-print-directory routed-checks
 STAGE_bitstream     := $(MAKE) --no-print-directory bitstream placement
 
-FULL_STAGES := top-full $(OOC_STAGES) coverage netlist-smoke four-state murphi pnr-seeds routed-checks bitstream
-FULL_JOBS   ?= 3
+# Longest stages first, so that they start together
+FULL_STAGES := netlist-smoke pnr-seeds top-full coverage $(OOC_STAGES) four-state murphi routed-checks bitstream
+FULL_JOBS   ?= 4
 
 $(BUILD)/full/bitstream.result $(BUILD)/full/routed-checks.result: $(BUILD)/full/pnr-seeds.result
 
