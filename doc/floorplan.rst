@@ -115,10 +115,16 @@ name match, because the packer names and pairs cells on its own.
   it touches, so a name can point to the wrong instance. A cell whose source
   attribute names RTL files, none of them files of its instance (table
   SOURCES of the script), is left free. A LUT with no source file of its own
-  that drives a cell of another instance's rule is left free as well. In run
-  7e, before this rule, 23 to 31 such LUTs a seed were placed outside the
-  region of their name, for example ``camera_a.search.wr_pix_valid_LUT4_B``,
-  which drives the frame store's fill logic.
+  that drives a cell of another instance's rule, or a cell that is itself
+  left free, is left free as well, and the rule is applied again until no
+  cell changes. In run 7e, before the first part of this rule, 23 to 31 such
+  LUTs a seed were placed outside the region of their name, for example
+  ``camera_a.search.wr_pix_valid_LUT4_B``, which drives the frame store's
+  fill logic. In run 8, before the repeated part, 17 to 32 a seed were, most
+  of them LUTs of the register bank's read and write decode named after a
+  camera path's soft-reset and bit-order nets, which drive a LUT of the same
+  name that in turn drives the register bank. The repeated rule frees 115
+  cells of the run 8 netlist.
 * Cells that no rule matches are left free: the ports, the register domain,
   the SDRAM pin registers of their I/O cells, and the cells freed as above.
 
@@ -128,8 +134,19 @@ two regions, or when a region holds more cells of a type than it has sites.
 New top-level instances, such as a register-domain block, must be added to
 the table, or they stay free.
 
-5. Checks
-=========
+5. Repair and Checks
+====================
+
+The static placer does not hold every cell to its region (section 6). After
+placement, and before routing, ``flow/region_repair.py`` (``--pre-route``)
+moves each constrained cell that lies outside its region to the nearest free
+site of that region at which every slice involved stays valid. A LUT and the
+flip-flop on its F-to-DI link move together to the same position of one
+slice, because nextpnr cannot route that link between slices. Cells of a
+carry chain, block RAM and distributed RAM are not moved, and the report
+lists them as left, so the region check then fails. The moves of each seed
+are written to ``repair.txt`` beside its routed netlist.
+
 
 ``scripts/region_check.py`` reads the routed netlist of a seed and the table
 of ``flow/floorplan.py``, and the ``pnr`` stage fails when it fails. It
@@ -150,6 +167,13 @@ Instances                  an instance of the table has no cell, or no cell
 Inputs                     the netlist or the floorplan cannot be read, or
                            the netlist holds other than one module
 =========================  =================================================
+
+``scripts/test_region_repair.py`` (CI stage ``region-repair``) places a
+design of four small counters named like the units of the table, moves camera
+A's cells into the top band after placement (``tests/cases/region_repair_plant.py``)
+and requires that the region check rejects that placement, and that with the
+repair after the plant every moved cell returns, the design routes, and the
+check passes. With the repair made a no-op the test fails.
 
 ``scripts/test_region_check.py`` (CI stage ``floorplan``) builds a small
 placed netlist that passes, plants one fault of each kind in a copy, and

@@ -11,25 +11,28 @@ ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 MODE=${1:-ci}
 cd "$ROOT"
 
-# Release runs: the three motion types side by side, one build folder each
+# Release runs: the three motion types, and pan with the frames closed early,
+# side by side, one build folder each
 if [ "$MODE" = --full ]; then
     make -C model BUILD="$ROOT/build/model" >/dev/null
     mkdir -p build/simfull
-    for motion in pan shear random; do
-        JOBS=${JOBS:-4} sh sim/top/run.sh full $motion > build/simfull/$motion.out 2>&1 &
-        eval "pid_$motion=$!"
+    RUNS="pan shear random pan_close pan_loss pan_cut"
+    for run in $RUNS; do
+        JOBS=${JOBS:-3} sh sim/top/run.sh full ${run%%_*} $(echo "$run" | sed -n 's/^[a-z]*_//p') \
+            > build/simfull/$run.out 2>&1 &
+        eval "pid_$run=$!"
     done
     passed=0
     failed=0
-    for motion in pan shear random; do
-        eval "pid=\$pid_$motion"
+    for run in $RUNS; do
+        eval "pid=\$pid_$run"
         code=0
         wait "$pid" || code=$?
-        echo "=== $motion (exit $code)"
-        grep -E '^(@@ROWTIME|latency|run time)' build/simfull/$motion.out || true
-        grep -E '^FAIL' build/simfull/$motion.out | head -20 || true
-        counts=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' build/simfull/$motion.out | tail -n 1)
-        echo "$motion: ${counts:-no closing line}"
+        echo "=== $run (exit $code)"
+        grep -E '^(@@ROWTIME|latency|run time)' build/simfull/$run.out || true
+        grep -E '^FAIL' build/simfull/$run.out | head -20 || true
+        counts=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' build/simfull/$run.out | tail -n 1)
+        echo "$run: ${counts:-no closing line}"
         if [ -z "$counts" ]; then
             failed=$((failed + 1))
             continue
