@@ -103,7 +103,9 @@ from configuration and while the reg domain is in reset. A reset takes them
 low at once, in mid-pulse too, also when the loss of the oscillator has
 stopped the reg clock. The first pulse comes SYNC_PERIOD cycles after the reg
 domain leaves reset. Each period takes SYNC_PERIOD at its start, so a write
-applies to the period that begins with the next pulse.
+applies to the period that begins with the next pulse. The value passes two
+registers before the period counter, so a write that the register bank applies
+less than two reg cycles before the count steps takes effect one pulse later.
 The first period after a reset follows the register until its pulse. A value
 below 1,000 is taken as 1,000, so the pin always returns low between pulses.
 
@@ -431,10 +433,11 @@ Reset       During the reset                                     After release
 ==========  ===================================================  ===================================================
 reg         the port's receive side is held too, so arriving     registers hold their reset values and counters
             commands are dropped without reply and a held        read 0. A command that reaches the register bank
-            command is lost. A reply already handed to the       in the first reg cycle after release is executed.
-            transmit side is still sent if the sys domain runs   The transmit side takes the reset MAC, IP and
-            (risnjak-of Specification, section 12.4).            ports within a round trip of its copy (under
-                                                                 0.3 us).
+            command is lost. A command in execution is lost      in the first reg cycle after release is executed.
+            without reply, and a write that it made takes its    The transmit side takes the reset MAC, IP and
+            reset value. A reply already handed to the transmit  ports within a round trip of its copy (under
+            side is still sent if the sys domain runs            0.3 us).
+            (risnjak-of Specification, section 12.4).
 sys         always with a reg reset. The transmitter stops, a    as for reg. The sys domain is released first, so
             reply in transmission is cut with a bad FCS, and a   no reply waits when commands are taken again.
             reply that waits is dropped.
@@ -668,10 +671,28 @@ the fact that the order is free, is given below.
 | the start of a datagram            | address written as two registers can be half updated in      |
 |                                    | datagrams that start between the two writes.                 |
 +------------------------------------+--------------------------------------------------------------+
-| Write to SYNC_PERIOD and a pulse   | The period in progress keeps the old value.                  |
+| Write to SYNC_PERIOD and a pulse   | The period in progress keeps the old value. A write applied  |
+|                                    | less than two reg cycles before the count steps takes effect |
+|                                    | one pulse later (section 2.1).                               |
++------------------------------------+--------------------------------------------------------------+
+| Write to LINK_CONTROL while the    | The receiver switches order within three word-clock cycles,  |
+| link runs                          | in mid-line if a line is open. The frame in flight is closed |
+|                                    | with ERROR and padded, and the link recovers as section 2.2  |
+|                                    | gives. A write while the camera clock is stopped applies     |
+|                                    | when it returns.                                             |
++------------------------------------+--------------------------------------------------------------+
+| Register command and a reset of    | Section 3.8. A reset of a camera, the search or the check    |
+| any domain                         | domain neither delays nor changes a command, because every   |
+|                                    | register lives in the reg domain and no access waits on      |
+|                                    | another domain.                                              |
 +------------------------------------+--------------------------------------------------------------+
 | Checker lookup and a write to the  | Never the same bank, as shown below.                         |
 | backward ring                      |                                                              |
++------------------------------------+--------------------------------------------------------------+
+| Stripe write and the search window | Never the same row slot. A previous-frame line is read from  |
+| reads                              | the SDRAM only on the stripe credit, and the current-frame   |
+|                                    | ring has 29.6 us of slack (risnjak-of Specification, section |
+|                                    | 6.3).                                                        |
 +------------------------------------+--------------------------------------------------------------+
 | Four SDRAM streams and refresh     | At each burst boundary the controller takes a refresh that   |
 |                                    | is due, then a write burst, then a read burst. The two       |
@@ -679,6 +700,12 @@ the fact that the order is free, is given below.
 |                                    | the order between cameras is free, and a stopped stream      |
 |                                    | holds no other. Every line of every stream is served within  |
 |                                    | one line period (risnjak-of Specification, section 7.2).     |
++------------------------------------+--------------------------------------------------------------+
+| SDRAM write and read of one camera | Never the same address. The current frame is written to the  |
+|                                    | camera's bank of the frame-number parity and the previous    |
+|                                    | frame is read from its other bank (risnjak-of                |
+|                                    | Specification, section 6.1). Lines of one stream are served  |
+|                                    | in request order.                                            |
 +------------------------------------+--------------------------------------------------------------+
 | Second command to a busy I2C or    | The second command is ignored. The running transaction       |
 | MDIO master, from either port      | completes, the command register keeps the running command,   |
