@@ -51,7 +51,7 @@ eth_x_rx_ctl            1  in      LVCMOS25           0, 1          RGMII receiv
 eth_x_txc               1  out     LVCMOS25           0, 1          RGMII transmit clock, 125 MHz
 eth_x_txd               4  out     LVCMOS25           0, 1          RGMII transmit data
 eth_x_tx_ctl            1  out     LVCMOS25           0, 1          RGMII transmit control
-eth_x_mdc               1  out     LVCMOS25           0, 1          MDIO clock, 2.5 MHz
+eth_x_mdc               1  out     LVCMOS25           0, 1          MDIO clock, 2.08 MHz
 eth_x_mdio              1  inout   LVCMOS25           0, 1          MDIO data
 eth_x_reset_n           1  out     LVCMOS25           0, 1          PHY reset, active low
 ==================  =====  ======  =================  ============  =======================================
@@ -602,7 +602,8 @@ THRESHOLD, FILL_MIN             from the next frame start of the checker that fo
 MAC, IP, DEST and PORTS         from the next datagram that begins on the port more than
                                 0.3 us after the write. The command filter follows MAC and
                                 IP within 0.3 us.
-I2C_COMMAND, MDIO_COMMAND       a transaction starts when the master is idle (section 6)
+I2C_COMMAND, MDIO_COMMAND       a write to an idle master starts its transaction in the next
+                                reg cycle. A write to a busy master is ignored (section 5).
 PHY_CONTROL                     the pin follows one reg cycle after the write
 LINK_CONTROL[0]                 the receiver sees words in the new order within three
                                 word-clock cycles. A write while the clock is stopped applies
