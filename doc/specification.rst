@@ -749,24 +749,35 @@ gathers from across the die, the register read in particular, runs at
 --------
 
 The four PLLs are used as below. Two PLLs serve the 25 MHz oscillator,
-because one VCO (400 to 800 MHz) cannot give 90, 75 and 125 MHz.
+because one VCO (400 to 800 MHz) cannot give 90, 75 and 125 MHz. Each output
+is listed with its divider and the net that the clock constraints name.
 
-============  =======================================  ==================  ===============================================
-PLL           Input                                    VCO                 Outputs
-============  =======================================  ==================  ===============================================
-Upper left    camera A clock, C2 (bank 7)              560 MHz             140 MHz edge clock from CLKOS, one VCO period
-                                                                           after CLKOP, 40 MHz through CLKDIVF
-Upper right   camera B clock, C25 (bank 2)             560 MHz             as for camera A
-Lower left    25 MHz oscillator, W2 (bank 6)           625 MHz             125 MHz sys (/5), 125 MHz SDRAM clock
-                                                                           3.4 ns later, 125 MHz RGMII transmit clock at
-                                                                           90 degrees, 25 MHz cascade (/25)
-Lower right   25 MHz cascade from the lower left       450 MHz             90 MHz search (/5), 75 MHz check (/6),
-                                                                           50 MHz reg (CLKOS2, /9)
-============  =======================================  ==================  ===============================================
+===========  ==================  =======  =======  ====  ==============  ===  ==================================
+PLL          Input               VCO      Output   Div   Net             MHz  Use
+===========  ==================  =======  =======  ====  ==============  ===  ==================================
+Upper left   camera A clock, C2  560 MHz  CLKOP    4     (feedback)      140  on the clock pin's edges
+             (bank 7)                     CLKOS    4     cam_a_clk_edge  140  edge clock through ECLKSYNCB, one
+                                                                              VCO period (1.786 ns) after CLKOP
+                                          CLKDIVF  3.5   cam_a_clk_word  40   word clock, from the edge clock
+Upper right  camera B clock,     560 MHz                                      as for camera A, with
+             C25 (bank 2)                                                     cam_b_clk_edge and cam_b_clk_word
+Lower left   oscillator, W2      625 MHz  CLKOP    5     clk_sys         125  sys domain, feedback
+             (bank 6)                     CLKOS    5     clk_sdram       125  SDRAM clock pin, 3.4 ns after
+                                                                              clk_sys (SDRAM_CLOCK_SHIFT 17)
+                                          CLKOS2   5     clk_rgmii_tx    125  RGMII transmit clocks, 2.0 ns
+                                                                              (90 degrees) after clk_sys
+                                                                              (TX_CLOCK_SHIFT 10)
+                                          CLKOS3   25    (cascade)       25   reference of the lower-right PLL
+Lower right  cascade from the    450 MHz  CLKOP    6     clk_check       75   check domain, feedback
+             lower left                   CLKOS    5     clk_search      90   search domain
+                                          CLKOS2   9     clk_reg         50   reg domain
+===========  ==================  =======  =======  ====  ==============  ===  ==================================
 
-The lower-right PLL is held in reset until the lower-left PLL is locked,
-because its reference is not stable before. The camera PLLs are held in reset
-while the reg domain is.
+The phase shifts are set in eighths of a VCO period (0.2 ns at 625 MHz). The
+camera PLLs divide their 40 MHz input by 2, so their PFD runs at 20 MHz. The
+lower-right PLL is held in reset until the lower-left PLL is locked, because
+its reference is not stable before. The camera PLLs are held in reset while
+the reg domain is.
 
 9.3 Reset Plan
 --------------
@@ -804,6 +815,19 @@ values, and the reg side takes the request toggle as acknowledged while it is
 held in reset. A command is therefore never executed twice and none appears
 from a reset, also when the PHY stops its receive clock while it is held in
 reset, and a command that is held when a reset begins is lost.
+
+The domains leave reset in a fixed order. The sys domain is released three
+clk_sys cycles after reset_n is high and the lower-left PLL is locked. The
+reg, search and check domains are released three cycles of their own clocks
+after reset_n is high and the lower-right PLL is locked, in no fixed order
+among them. The lower-right PLL can lock only after the lower-left one, and
+three reg cycles (60 ns) outlast three sys cycles, so the sys domain always
+leaves reset first. The
+Ethernet receive domain of each port follows the later of the sys and reg
+resets through its own synchronizer on the receive clock. The camera domains
+come last, once the clock monitor in the reg domain finds the camera clock
+good (section 12.4). The frame store takes data only after its SDRAM
+initialization (section 6.1), about 200 us after the sys release.
 
 The reg reset is asserted asynchronously at the output of its synchronizer.
 Every pin register of the reg domain is cleared or preset by that output
