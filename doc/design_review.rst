@@ -19,12 +19,16 @@ since, by the pinout smoke run, the top-level bench, the first place and route
 and the protocol models. R23 to R27 come from the review of the change that
 moved the register bus, frame sync, management masters and clock monitors
 into their own 50 MHz reg domain, and R28 to R35 are faults found in the
-design since, by the testbenches, the routed checks and place and route. Later work that changes the architecture
-is reviewed the same way and adds rows here.
+design since, by the testbenches, the routed checks and place and route.
+Later work that changes the architecture is reviewed the same way and adds
+rows here.
 
 A row's status is open until the test or run in its last column exists and
-passes, and it is then marked covered. Sections cited are those of the
-risnjak-of Specification (Spec) and the risnjak-of Interface (Interface).
+passes, and it is then marked covered. A test is named by its script and,
+where the script runs several, by its case. The unit testbenches run in
+``make test``, and so do the cases of the top-level bench in CI mode
+(``sim/top/run.sh ci``). Sections cited are those of the risnjak-of
+Specification (Spec) and the risnjak-of Interface (Interface).
 
 2. Findings
 ===========
@@ -47,16 +51,19 @@ The findings, their fixes and the tests that cover them are listed below.
        loss. Once the camera reset held the monitor, the loss could never
        clear.
      - major
-     - Word-clock edges are counted in 10 us windows of the sys clock, with
-       PLL lock and the framing-lane pattern as further signs. The monitor is
-       outside the camera reset, and the domain is released after 1,000 good
-       words with lock (Spec 9.3, 11.9).
-     - Camera unit testbench: clock loss mid-line, mid-frame, in blanking and
-       just after the last line, with a PLL stand-in that runs free and
-       the clock's return; loss declared 0.45 us after a cut by the
-       framing-lane pattern and 3.8 us by the edge windows alone. Top-
-       level CI bench: camera B clock stop mid-frame while camera A
-       runs.
+     - Word-clock edges are counted in 10 us windows of the reg clock (500
+       cycles), with PLL lock and the framing-lane pattern as further
+       signs. The monitor is outside the camera reset, and the domain is
+       released after 1,000 good words with lock (Spec 9.3, 11.9).
+     - Camera unit testbench (``sim/unit/camera/run_tests.sh``), cases
+       loss_mid_line, loss_mid_frame, loss_blanking, loss_after_last_line,
+       loss_lock and loss_window, with a PLL stand-in that runs free and
+       the clock's return. On the RTL of commit 70676f5 (32 passed, 0
+       failed) the loss is declared 0.51 to 0.52 us after a cut by the
+       framing-lane pattern, 0.13 us after a loss of lock and 3.83 us
+       after a cut by the edge windows alone. Top-level CI bench: camera B
+       clock stop mid-frame while camera A runs, CLOCK_LOSSES B read as 1
+       on both ports.
      - covered
    * - R2
      - Head tag and unit count step on the same pulse, so a unit reset while
@@ -67,10 +74,10 @@ The findings, their fixes and the tests that cover them are listed below.
        starts with the same difference, followed by three clean frames.
        RECOVERING is set at power-up and by a search or sys reset
        (Spec 11.4, 11.5).
-     - Camera unit testbench: offset relearned after a head reboot and after a
-       missed sync pulse, exactly three RECOVERING frames after each
-       disturbance. The top-level long scenario runs both causes but is
-       not in CI.
+     - Camera unit testbench, cases head_reboot and missed_sync: offset
+       relearned, exactly three RECOVERING frames after each disturbance.
+       The top-level long scenario (``sim/top/run.sh long``) runs both
+       causes but is not in CI.
      - covered
    * - R3
      - A CRC error on line 799 left the frame open until the next frame start,
@@ -81,9 +88,9 @@ The findings, their fixes and the tests that cover them are listed below.
        is sent at the last line or on entering DISCARD, and inserted by the
        search side on clock loss after the drain. Missing rows are padded,
        invalid and flagged (Spec 11.8).
-     - Camera unit testbench: CRC error, and clock loss just after a clean last
-       line with the frame closed good. Top-level CI bench: CRC error on
-       line 5 with the frame closed ERROR and padded. Full-size runs
+     - Camera unit testbench, cases crc_error and loss_after_last_line (the
+       frame closed good). Top-level CI bench: CRC error on line 5 of
+       camera A with the frame closed ERROR and padded. Full-size runs
        (``sim/top/run.sh full pan close``, ``loss`` and ``cut``, commit
        3421620): the last end-of-frame datagram 438.4 us after line 799
        with a CRC error in it, 446.4 us with a line timeout over it,
@@ -95,13 +102,14 @@ The findings, their fixes and the tests that cover them are listed below.
      - A register access that waits on camera A's domain after its clock stops
        never completes, so command handling on both ports, I2C and MDIO stop.
      - major
-     - Camera settings are held in sys registers and copied at frame
-       boundaries, events are counted in sys from synchronized toggles, no
-       register access waits on another domain, and every wait is bounded
-       (Spec 10).
-     - Every register lives in the sys domain, so no access waits on a camera.
-       Top-level CI bench: register reads on both ports during and after
-       camera B's clock stop.
+     - Camera settings are held in reg registers and copied at frame
+       boundaries, events are counted in the reg domain from synchronized
+       counts, no register access waits on another domain, and every wait
+       is bounded (Spec 10).
+     - Top-level CI bench: LINK_STATE of both cameras read on both ports
+       while camera A, and then camera B, is held in reset by CONTROL
+       (check "LINK_STATE read in a domain reset"), and the counters of
+       both cameras read on both ports after camera B's clock stop.
      - covered
    * - R5
      - Rows leave about eleven lines after they arrive, so an error on line
@@ -109,8 +117,9 @@ The findings, their fixes and the tests that cover them are listed below.
      - major
      - An end-of-frame datagram carries the final status, and the row flags
        are documented as provisional (Interface 3.2, 3.4).
-     - Top-level CI bench: every end-of-frame datagram's status byte compared
-       with the rule of Spec 11.5.
+     - Top-level CI bench: ``sim/top/compare.py`` compares every end-of-frame
+       datagram, status byte included, with the outcome that the rule of
+       Spec 11.5 gives for its frame.
      - covered
    * - R6
      - Two cycles per pixel needs 113 evaluators. The evaluators and minimum
@@ -119,9 +128,14 @@ The findings, their fixes and the tests that cover them are listed below.
      - major
      - Each engine has 90 evaluators and takes two pixels per five-cycle
        slot, 36.2 us per row (Spec 4.2).
-     - Engine out-of-context run: 4,927 LUTs, 125.8 to 139.7 MHz on four seeds
-       at a 120 MHz target. Search-path unit testbench at 800 lines:
-       3,260 cycles per row against 3,600.
+     - Engine out-of-context run (``flow/ooc/search_engine/run.sh``): 4,927
+       LUTs, 125.8 to 139.7 MHz on four seeds at a 120 MHz target, on RTL
+       older than run 8. Search-path unit testbench
+       (``sim/unit/search_path/run.sh``, 16 lines): rows of 3,260 cycles
+       against 3,600 (run record Search Path Out of Context). Full-size
+       pan run (``sim/top/run.sh full pan``, commit b4dc697): every row
+       within 3,285 cycles. The 800-line case of the search-path bench
+       (``FULL_HEIGHT=1``) has no recorded result.
      - covered
    * - R7
      - The plan gave the previous-frame read both one line ahead and at the
@@ -132,10 +146,10 @@ The findings, their fixes and the tests that cover them are listed below.
      - The previous-line read is issued only on a stripe credit, and the
        current-frame slack (29.6 us) is derived and guarded by an assertion
        (Spec 6.3).
-     - Search-path unit testbench, burst case: lines held for the CRC, zero-
-       wait store, random motion, with the assertion that no stripe
-       write lands in an active window (seen to fire on a 3,000-cycle
-       line).
+     - Search-path unit testbench, case burst: lines held for the CRC,
+       zero-wait store, random motion, with the assertion that no stripe
+       write lands in an active window. Case overrun-detected shows the
+       assertion fire on a 3,000-cycle line.
      - covered
    * - R8
      - The two engines together produce up to twice one engine's rate, and in
@@ -144,8 +158,12 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - One FIFO entry per pixel carries both vectors, in a FIFO of 1,024
        entries (Spec 7.4).
-     - Checker unit testbench at 800 lines with the overflow flag checked, and
-       an output hold that drives the input to the ring limit.
+     - Checker unit testbench (``sim/unit/checker/run_checker_tests.sh``),
+       case hold: an output hold that drives the input to the ring limit.
+       Full-size pan run (commit b4dc697): check "checker FIFO never full"
+       on both cameras, peak 6 of 1,024 entries. The 800-line checker case
+       (``run_checker_tests.sh full``) is outside CI and has no recorded
+       result.
      - covered
    * - R9
      - The frame-sync count into the tag check, the read request and the
@@ -153,8 +171,8 @@ The findings, their fixes and the tests that cover them are listed below.
        synchronized bit by bit can read 0111 to 1000 wrongly for a cycle and
        discard a camera for three frames.
      - minor
-     - All three are listed, and the count crosses in Gray code and is held
-       while sys is in reset (Spec 10).
+     - All three are listed, and the count crosses from the reg domain in
+       Gray code (Spec 10).
      - Top-level CI bench with drifting camera clocks. Routed crossing check
        (``scripts/crossing_check.py``) on run 8: every pair of domains that
        the routed netlist connects is listed, ends at a synchronizer or a
@@ -166,16 +184,21 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - The hole-fill buffer is sized from the model's rule, four rows
        (Spec 7.4).
-     - Checker unit testbench: hole fields at FILL_MIN 0, 1, 2, 5 and 8
-       compared with an independent reference; top-level CI bench
-       compares every vector with the model.
+     - Checker unit testbench, cases holes and random: hole fields at
+       FILL_MIN 0, 1, 2, 5 and 8 compared with the bench's own reference.
+       Top-level CI bench: every vector compared with the model.
      - covered
    * - R11
      - The SDRAM clock pin and the RGMII transmit clock need different phases,
        and the plan gave them one.
      - minor
      - Each has its own output of the lower-left PLL (Spec 9.2).
-     - Spec 9.4, with the assumed figures marked.
+     - I/O budgets of Spec 9.4, with the assumed figures marked and the
+       device delays from the pin-delay check (``scripts/io_delays.py``)
+       on run 8. Top-level CI bench: the SDRAM model's setup, hold and
+       read-window checks at SDRAM_CLOCK_SHIFT 17. No simulation checks
+       the RGMII transmit clock phase, because the PHY model has no setup
+       or hold check.
      - covered
    * - R12
      - The 5-bit margin makes forward entries 14 bits, and no EBR shape holds
@@ -193,7 +216,7 @@ The findings, their fixes and the tests that cover them are listed below.
        MISSED_FRAMES counts it, RECOVERING is set, the clean count restarts,
        an end-of-frame datagram with MISSED is sent and the next frame is
        UNPAIRED (Spec 11.6).
-     - Camera unit testbench: dropped frame and missed sync pulse, with the
+     - Camera unit testbench, cases dropped_frame and missed_sync, with the
        next frame UNPAIRED and three RECOVERING frames. The top-level
        long scenario runs both but is not in CI.
      - covered
@@ -206,10 +229,12 @@ The findings, their fixes and the tests that cover them are listed below.
        of the previous header, the frame is closed with ERROR and padded, and
        it finishes within 2 ms of when its last line was due. A frame start
        during padding is not accepted (Spec 8, 11.7).
-     - Camera unit testbench: lines stopping with the clock running, the frame
-       closed by the line timeout 80.1 us after the last header and
-       finished 140 us before its last line was due, and a frame start
-       during padding dropped.
+     - Camera unit testbench, cases line_timeout and timeout_full (lines
+       stopping with the clock running, the frame closed by the line
+       timeout 80.15 us after the last header and finished 140 us
+       before its last line was due, on the RTL of commit 70676f5), and
+       case pad_refused (a frame start during
+       padding dropped).
      - covered
    * - R15
      - A checker reset at row 400 left the framer on an open frame. Padding its
@@ -229,7 +254,8 @@ The findings, their fixes and the tests that cover them are listed below.
        reg cycle after each reset ends, a command starts in the first
        receive cycle after the receive reset, and every FIFO and port is
        watched for a transfer taken in reset (``sim/top/port_watch.v``).
-       The reg domain alone is reset in the Ethernet port unit testbench.
+       The reg domain alone is reset in the Ethernet port unit testbench
+       (``sim/unit/net/run.sh``).
      - covered
    * - R16
      - Resetting the camera FIFO at the moment of clock loss threw away
@@ -242,9 +268,9 @@ The findings, their fixes and the tests that cover them are listed below.
        then is the FIFO reset and a clock-lost record inserted if a frame is
        open. A FIFO leaves reset only after both sides have been reset
        (Spec 9.3, 11.9).
-     - Camera unit testbench: clock loss just after the last line (frame closed
-       good), mid-line (partial line dropped and padded) and the clock's
-       return.
+     - Camera unit testbench, cases loss_after_last_line (frame closed good)
+       and loss_mid_line (partial line dropped and padded), each with the
+       clock's return.
      - covered
    * - R17
      - A head whose line 0 begins late in the period sends most of the frame
@@ -255,8 +281,9 @@ The findings, their fixes and the tests that cover them are listed below.
      - The expected tag is latched at each frame start and all lines of that
        frame are compared with it. Line 0 must begin between 20 us and
        (sync period - 0.33 ms) after the frame-sync edge (Spec 2.4, 11.2).
-     - Camera unit testbench: line 0 at 20 us and at (sync period - 0.33 ms)
-       with full 1,280-pixel lines, every frame good.
+     - Camera unit testbench, cases late_early_limit (line 0 at 20 us) and
+       late_late_limit (at sync period - 0.33 ms), with full 1,280-pixel
+       lines, every frame good.
      - covered
 
    * - R18
@@ -266,8 +293,9 @@ The findings, their fixes and the tests that cover them are listed below.
      - major
      - Lane 3 carries the framing pattern 1100011 in every word, and the
        receiver aligns on it and watches it (Spec 2.1, 2.2).
-     - Pinout smoke place and route with the receivers on the real pins;
-       camera unit testbench and top-level CI bench align on lane 3.
+     - Pinout smoke place and route (``flow/smoke/run.sh``) with the
+       receivers on the real pins, outside CI. Camera unit testbench and
+       top-level CI bench align on lane 3.
      - covered
    * - R19
      - The PLL feedback puts CLKOP on the clock pin's edges, which are bit
@@ -277,7 +305,8 @@ The findings, their fixes and the tests that cover them are listed below.
      - The edge clock comes from CLKOS, one VCO period (half a bit) later
        (Spec 9.2, 9.4).
      - Top-level CI bench with the IDDR71B model's setup and hold window
-       check: window hits on every lane before, none after.
+       check, which ``sim/top/compare.py`` fails on any MODEL ERROR line:
+       window hits on every lane before, none after.
      - covered
    * - R20
      - The frame store's read delay assumed pin registers that the top level
@@ -305,8 +334,9 @@ The findings, their fixes and the tests that cover them are listed below.
      - major
      - The writer is gated by the oldest row in the lookup pipeline
        (Spec 13.2).
-     - Murphi model of the checker ring with the rule turned off (error
-       found) and on (no error).
+     - Murphi model of the checker ring (``make model``, which runs
+       ``murphi/run.sh``) with GATE_ON_OLDEST_LOOKUP turned off (error
+       found) and on (no error), outside CI.
      - covered
    * - R23
      - SYNC_PERIOD at 1,000, the oscillator stopped 2 us into a frame-sync
@@ -321,14 +351,16 @@ The findings, their fixes and the tests that cover them are listed below.
        the reg reset level itself, as are the camera PLL resets and the
        camera-down flags. The I/O-cell registers keep their placement with
        a shared asynchronous set or reset (Spec 9.3, 9.4).
-     - System unit testbench (register domain): oscillator stopped 2 us
-       into a pulse with an MDIO frame and an I2C bus clear running, every
-       pin and the camera-down flag checked each microsecond for 200 us
-       without a clk_reg edge. Four-state top-level run (Icarus, not in
+     - System unit testbench (``sim/unit/system/run.sh``, register
+       domain): oscillator stopped 2 us into a pulse with an MDIO frame
+       and an I2C bus clear running, every pin and the camera-down flag
+       checked each microsecond for 200 us without a clk_reg edge.
+       Four-state top-level run (``sim/top/four_state.sh``, Icarus, not in
        CI): the same stop for 10 us, with the camera PLL resets and camera
-       domain resets checked too. Both fail on the earlier RTL. The pack
-       check finds the 18 pin registers in IOLOGIC with the reset as their
-       asynchronous set or reset.
+       domain resets checked too. Both fail on the earlier RTL. The pack check
+       (``scripts/check_pack.py`` in ``make pack``) finds the 18 pin
+       registers in IOLOGIC with the reset as their asynchronous set or
+       reset.
      - covered
    * - R24
      - The I2C and MDIO release registers had no initial value. A gate-level
@@ -357,8 +389,9 @@ The findings, their fixes and the tests that cover them are listed below.
      - The held command and its request toggle take power-up values only,
        the reg-side request synchronizer is not reset, and the reg side
        takes the request as acknowledged while it is in reset (Spec 9.3).
-     - Ethernet port testbench, reset with RXC stopped: no reply while RXC
-       is stopped or after it returns, and SCRATCH reads its reset value.
+     - Ethernet port testbench (``sim/unit/net/run.sh``), reset with RXC
+       stopped: no reply while RXC is stopped or after it returns, and
+       SCRATCH reads its reset value.
        It fails on the earlier RTL with both replies.
      - covered
    * - R26
@@ -368,10 +401,11 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - A reply capture rule, with its reason, beside the other guards in
        the crossing check (Spec 10).
-     - Routed-check self-test: a held-reply design passes only with the
-       rule, and fails when the capture lies in another file, is renamed or
-       its row does not name the handshake. No routed run of the whole
-       design has been checked with the rule yet.
+     - Routed-check self-test (``scripts/test_routed_checks.sh``): a
+       held-reply design passes only with the rule, and fails when the
+       capture lies in another file, is renamed or its row does not name
+       the handshake. Routed crossing check on run 8: 0 problems on all
+       four seeds.
      - covered
    * - R27
      - The time for THRESHOLD and FILL_MIN to reach the checker was given as
@@ -381,8 +415,9 @@ The findings, their fixes and the tests that cover them are listed below.
      - One figure, derived from the handshake round trip, the transfer and
        the copy cycle: 17 check cycles (0.23 us), stated in Interface 4.3
        and referred to from section 5.
-     - Derivation in Interface 4.3. No simulation measures the bound.
-     - covered
+     - Derivation in Interface 4.3 only. No testbench or run measures the
+       bound, so the derived figure is not yet checked.
+     - open
 
    * - R28
      - With the FIFO's reset state registered, the checker testbench lost a
@@ -394,9 +429,11 @@ The findings, their fixes and the tests that cover them are listed below.
        takes writes. The FIFO registers its reset state on both sides, each
        side's stretched reset passes a register before it crosses, and the
        FIFO takes nothing in the first cycle of its own reset (Spec 9.3).
-     - Common cell testbench: registered flags and first write after a read
-       reset. Checker testbench: reset_start, a frame start refused and one
-       in the first free cycle after resets of 1, 2, 3 and 20 cycles.
+     - Common cell testbench (``sim/unit/common/run.sh``, async_fifo):
+       registered flags and first write after a read reset. Checker
+       testbench, case reset_start: a frame start refused and one in the
+       first free cycle after resets of 1, 2, 3 and 20 cycles (run record
+       Lost Frame After a Checker Reset).
      - covered
    * - R29
      - The camera FIFO stored a record on the first edge of a camera reset,
@@ -404,8 +441,8 @@ The findings, their fixes and the tests that cover them are listed below.
        because both took their valid from the other side of the reset.
      - minor
      - The store and the pop are gated by the side's own reset.
-     - Top-level CI bench with the port watches, at the camera and search
-       resets and the board reset.
+     - Top-level CI bench with the port watches (``sim/top/port_watch.v``),
+       at the camera and search resets and the board reset.
      - covered
    * - R30
      - yosys merged identical reset copies of one domain across units, so one
@@ -423,7 +460,8 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - The Interface gives 1, or 3 when the clock is lost (Interface 4.1).
      - Top-level CI bench: LINK_STATE of both cameras read during the
-       search reset.
+       search reset (check "LINK_STATE 1 in a search reset (interface
+       4.1)").
      - covered
    * - R32
      - The deserializer's bit order comes from the project's own model, and
@@ -433,7 +471,9 @@ The findings, their fixes and the tests that cover them are listed below.
      - major
      - LINK_CONTROL[0] selects the order, with the present order as reset
        value, and the bring-up procedure is given (Interface 2.2, 4.1).
-     - Camera unit testbench: both settings against a head of each order.
+     - Camera unit testbench, cases clean_reversed, order_mismatch_head,
+       order_mismatch_rx, order_switch, order_switch_back, order_upset and
+       order_upset_reversed: both settings against a head of each order.
        Top-level CI bench: camera A's head sends bit 0 first with
        LINK_CONTROL A set, camera B the reset order.
      - covered
@@ -459,9 +499,10 @@ The findings, their fixes and the tests that cover them are listed below.
      - Every SDRAM output, output-enable and input register is placed in
        its pin's IOLOGIC, and the SDRAM clock shift is set from the new
        budget (Spec 9.4).
-     - Pack check: every SDRAM pin register in IOLOGIC, failing on a
-       netlist built without the attribute. Pin-delay check on the routed
-       run.
+     - Pack check (``scripts/check_pack.py`` in ``make pack``): every SDRAM
+       pin register in IOLOGIC, failing on a netlist built without the
+       attribute (run record SDRAM Pin Registers in IOLOGIC). Pin-delay
+       check (``scripts/io_delays.py``) on the four seeds of run 8.
      - covered
    * - R35
      - The register bus, frame sync and counters took 3,388 LUTs against
@@ -469,9 +510,11 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - The counters live in block RAM, swept one word a cycle with a 6-bit
        accumulator per counter (Spec 11.10).
-     - Register bank testbench: counts at the highest event rate, a clear
-       during counts, a read while the same word is written. Out of
-       context: 1,946 LUTs and 2 EBR.
+     - Register bank testbench (``sim/unit/system/run.sh``,
+       register_bank): counts at the highest event rate, a clear during
+       counts, a read while the same word is written. Out of context
+       (``flow/ooc/registers/run_ooc.sh``, run record Reg Domain Out of
+       Context): 1,946 LUTs and 2 EBR.
      - covered
 
 3. Checked and Found Sound
