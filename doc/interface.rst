@@ -657,7 +657,11 @@ the fact that the order is free, is given below.
 | Write to THRESHOLD or FILL_MIN and | The copy takes the whole old or the whole new value. A write |
 | the checker's frame-start copy     | that precedes a frame start by no more than the time of      |
 |                                    | section 4.3 may apply to that frame or to the next, never as |
-|                                    | a mix.                                                       |
+|                                    | a mix. Each checker copies at its own frame start, so the    |
+|                                    | two cameras can change over at different frame numbers.      |
+|                                    | THRESHOLD and FILL_MIN are written by two commands, so a     |
+|                                    | frame that starts between them takes one new and one old     |
+|                                    | value.                                                       |
 +------------------------------------+--------------------------------------------------------------+
 | Counter increment and a clearing   | The clear is applied first and then the events of that reg   |
 | write in the same cycle            | cycle are added, so no event is lost.                        |
