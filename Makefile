@@ -242,6 +242,8 @@ OOC_STAGES := $(foreach run,$(OOC_RUNS),ooc-$(notdir $(patsubst %/,%,$(dir $(run
 $(foreach run,$(OOC_RUNS),$(eval STAGE_ooc-$(notdir $(patsubst %/,%,$(dir $(run)))) := bash $(run)))
 
 STAGE_top-full      := bash sim/top/run.sh --full
+STAGE_checker-full  := bash sim/unit/checker/run_checker_tests.sh verilator full
+STAGE_search-full   := env FULL_HEIGHT=1 bash sim/unit/search_path/run.sh
 STAGE_coverage      := $(MAKE) --no-print-directory -j2 coverage
 STAGE_netlist-smoke := $(MAKE) --no-print-directory netlist-smoke
 STAGE_four-state    := bash sim/top/four_state.sh
@@ -251,7 +253,8 @@ STAGE_routed-checks := $(MAKE) --no-print-directory routed-checks
 STAGE_bitstream     := $(MAKE) --no-print-directory bitstream placement
 
 # Longest stages first, so that they start together
-FULL_STAGES := netlist-smoke pnr-seeds top-full coverage $(OOC_STAGES) four-state murphi routed-checks bitstream
+FULL_STAGES := netlist-smoke pnr-seeds top-full coverage $(OOC_STAGES) checker-full search-full four-state murphi \
+               routed-checks bitstream
 FULL_JOBS   ?= 4
 
 $(BUILD)/full/bitstream.result $(BUILD)/full/routed-checks.result: $(BUILD)/full/pnr-seeds.result
