@@ -564,13 +564,6 @@ module sdram_ctrl #(
         end
     end
 
-    // A data job held in the next cycle, as job_valid_next && !job_refresh_next
-    // but without the refresh decision, whose open-bank checks made the
-    // longest clk_sys path through these flags.
-    wire init_refresh  = !ready && (init_state == INIT_REFRESH_1 || init_state == INIT_REFRESH_2) && all_act_idle;
-    wire data_job_next = job_valid ? !(job_refresh || do_read || do_write || halt_command || init_refresh)
-                                   : ready && refresh_pending == 2'd0 && (write_eligible != 2'd0 || read_eligible != 2'd0);
-
     integer c;
 
     always @(posedge clk) begin
@@ -579,9 +572,9 @@ module sdram_ctrl #(
                 write_busy[c] <= 1'b0;
                 read_busy[c]  <= 1'b0;
             end else begin
-                write_busy[c] <= (data_job_next && !job_read_next && job_camera_next == c[0])
+                write_busy[c] <= (job_valid_next && !job_refresh_next && !job_read_next && job_camera_next == c[0])
                               || (write_burst_next && beat_camera_next == c[0]);
-                read_busy[c]  <= data_job_next && job_read_next && job_camera_next == c[0];
+                read_busy[c]  <= job_valid_next && !job_refresh_next && job_read_next && job_camera_next == c[0];
             end
         end
     end
