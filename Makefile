@@ -12,7 +12,7 @@ BUILD ?= build/flow
 TOP   ?= risnjak_top
 RTL   ?= $(sort $(shell find rtl -name '*.v'))
 LPF   ?= constraints/risnjak.lpf
-SEED  ?= 1
+SEED  ?= 2
 SEEDS ?= 1 2 3 4
 
 # Every output of a stage sits next to a stamp (inputs.sha) that is rewritten

@@ -97,8 +97,10 @@ here.
 
 ``make pnr-seeds`` runs seeds 1 to 4 side by side, one core each, records all
 four in ``pnr/seeds.txt``, and fails unless the committed seed and at least one
-other seed close. ``make bitstream`` packs the routed configuration of the
-committed seed with ecppack. ``make placement`` draws the die with every tile
+other seed close. The committed seed is 2 (``SEED`` in the Makefile). It was
+1 until run 9, on which seed 1 missed clk_sys by 0.259 ns and seeds 2 to 4
+closed. ``make bitstream`` packs the routed configuration of the committed
+seed with ecppack. ``make placement`` draws the die with every tile
 coloured by the top-level instance that uses it most (``camera_a``, ``store``,
 ``port_a`` and so on), using ``scripts/placement_png.py``, and outlines the
 floorplan regions. A copy of the picture of a release run is kept under

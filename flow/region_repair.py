@@ -12,7 +12,7 @@ import floorplan  # noqa: E402
 # Nearest sites tried for each stray cell
 CANDIDATES = 4000
 
-MOVABLE = ("TRELLIS_COMB", "TRELLIS_FF")
+MOVABLE = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD")
 
 
 def region_of(cell):
@@ -94,14 +94,19 @@ def apply(ctx, strength):
         return any(x0 <= location.x <= x1 and y0 <= location.y <= y1
                    for x0, y0, x1, y1 in rectangles[region])
 
-    # Slices of each region, by name
+    # Slices and block RAM sites of each region
     slices = collections.defaultdict(set)
+    memories = collections.defaultdict(list)
     for bel in ctx.getBels():
-        if str(ctx.getBelType(bel)) != "TRELLIS_COMB":
+        kind = str(ctx.getBelType(bel))
+        if kind not in ("TRELLIS_COMB", "DP16KD"):
             continue
         location = ctx.getBelLocation(bel)
         for region in floorplan.regions_of_tile(location.x, location.y):
-            slices[region].add(site_of(bel)[0])
+            if kind == "DP16KD":
+                memories[region].append(bel)
+            else:
+                slices[region].add(site_of(bel)[0])
 
     strays = []
     for name, cell in ctx.cells:
@@ -123,23 +128,20 @@ def apply(ctx, strength):
             stuck.append(f"{name} at X{origin.x}/Y{origin.y}, not movable")
             continue
 
-        # Nearest slices of the region first
-        def distance(slice_name):
-            x, y = (int(part[1:]) for part in slice_name.split("/")[:2])
-            return abs(x - origin.x) + abs(y - origin.y)
+        # Nearest sites of the region first, ties by name, because the order
+        # of a set of names changes from one run to the next
+        def distance(site):
+            x, y = (int(part[1:]) for part in site.split("/")[:2])
+            return abs(x - origin.x) + abs(y - origin.y), site
 
-        moved = None
-        for slice_name in sorted(slices[region], key=distance)[:CANDIDATES]:
-            for position in ("0", "1"):
-                targets = []
-                for member in group:
-                    kind = "K" if member.type == "TRELLIS_COMB" else "FF"
-                    targets.append(f"{slice_name}.{kind}{position}")
-                if try_move(ctx, group, targets, strength):
-                    moved = targets
-                    break
-            if moved:
-                break
+        if cell.type == "DP16KD":
+            candidates = ([bel] for bel in sorted(memories[region], key=distance))
+        else:
+            candidates = ([f"{slice_name}.{'K' if member.type == 'TRELLIS_COMB' else 'FF'}{position}"
+                           for member in group]
+                          for slice_name in sorted(slices[region], key=distance)[:CANDIDATES]
+                          for position in ("0", "1"))
+        moved = next((targets for targets in candidates if try_move(ctx, group, targets, strength)), None)
         if moved is None:
             stuck.append(f"{name} at X{origin.x}/Y{origin.y}, no free valid site in {region}")
             continue

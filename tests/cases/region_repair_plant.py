@@ -1,5 +1,5 @@
 # ============================================================================
-# region_repair_plant.py : move placed camera A cells into the top band
+# region_repair_plant.py : move placed camera A cells out of their region
 # ============================================================================
 
 import os
@@ -29,4 +29,16 @@ for name, cell in camera_a:
         if region_repair.try_move(ctx, group, targets, STRENGTH_WEAK):
             moved += len(group)
             break
-print(f"planted: {moved} camera A cells moved to Y 5")
+# Its block RAM goes to a free site in camera B's half
+memories = []
+for bel in ctx.getBels():
+    if str(ctx.getBelType(bel)) == "DP16KD" and ctx.getBelLocation(bel).x >= 70 and ctx.checkBelAvail(bel):
+        memories.append(bel)
+for name, cell in camera_a:
+    if not name.startswith("camera_a.") or cell.type != "DP16KD" or cell.bel is None:
+        continue
+    for bel in memories:
+        if region_repair.try_move(ctx, [cell], [bel], STRENGTH_WEAK):
+            moved += 1
+            break
+print(f"planted: {moved} camera A cells moved to Y 5 and camera B's half")

@@ -7,12 +7,19 @@ module region_repair_unit (
     input  wire [7:0] load,
     output wire [7:0] value
 );
-    reg [7:0] state;
+    reg [7:0]  state;
+    reg [17:0] memory [0:511];
+    reg [17:0] word;
 
     always @(posedge clk)
         state <= {state[6:0], state[7] ^ state[5] ^ state[4] ^ state[3]} ^ load;
 
-    assign value = state;
+    always @(posedge clk) begin
+        memory[{1'b0, state}] <= {2{load, state[0]}};
+        word <= memory[{1'b1, load}];
+    end
+
+    assign value = state ^ word[7:0] ^ word[16:9];
 endmodule
 
 module region_repair_top (
