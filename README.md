@@ -27,7 +27,8 @@ The test command, which `.ci/run` calls, is:
     make test
 
 It runs the pin check and its planted faults, the self-tests of the routed
-crossing, pin-delay and region checks on small planted inputs, the bit-exact
+crossing, pin-delay and region checks on small planted inputs, the region
+repair on a small placed design with planted stray cells, the bit-exact
 model and its unit tests, every unit testbench, Verilator lint of the whole
 design, the top-level testbench against the model, synthesis with
 `synth_ecp5`, packing for the device with nextpnr-ecp5 (with the checks of
@@ -40,13 +41,17 @@ The release runs are one target, run outside CI:
 
     make full
 
-It runs the full-size 1280x800 top-level runs in Verilator for pan, shear and
-random motion, the out-of-context runs of the units under `flow/ooc/`, line
-coverage, the netlist smoke test, the four-state run, the protocol models,
-place and route on four seeds with the floorplan, the routed crossing and
-pin-delay checks of every seed, and the bitstream. Single
-stages are `make pnr SEED=n`, `make pnr-seeds`, `make bitstream`,
-`make placement` and `make model` (the Murphi models; needs Debian's `rumur`).
+It runs the netlist smoke test, place and route on four seeds with the
+floorplan, the full-size 1280x800 top-level runs in Verilator (pan, shear and
+random motion, and pan with frames closed early by a CRC error, a line
+timeout, a clock loss and a missed frame), line coverage, the out-of-context
+runs of the units under `flow/ooc/`, the 800-line checker case, the
+full-height search path run, the four-state run, the protocol models, the
+routed crossing and pin-delay checks of every seed, and the bitstream of the
+committed seed (2). `FULL_JOBS` (default 4) sets how many stages run at
+once. Single stages are `make pnr SEED=n`, `make pnr-seeds`,
+`make bitstream`, `make placement` and `make model` (the Murphi models; needs
+Debian's `rumur`).
 
 `build/` may be a link to a folder outside the checkout; every stage redoes
 its work only when the content of its inputs changes. No bitstream, netlist or
