@@ -15,20 +15,25 @@ class CoverageError(Exception):
     pass
 
 
-def check_data_file(path):
-    """Counts the points of one coverage.dat file, failing on any odd line."""
+def read_points(path):
+    """Points of one coverage.dat file as (fields, count), failing on any odd line."""
     if not os.path.isfile(path):
         raise CoverageError(f"{path}: coverage file missing")
-    points = 0
     with open(path, errors="replace") as handle:
         lines = handle.read().splitlines()
     if not lines or lines[0] != "# SystemC::Coverage-3":
         raise CoverageError(f"{path}: not a Verilator coverage file")
+    points = []
     for number, line in enumerate(lines[1:], 2):
-        if not re.fullmatch(r"C '[^']*' \d+", line):
+        match = re.fullmatch(r"C '\x01([^']*)' (\d+)", line)
+        pairs = [field.split("\x02", 1) for field in match.group(1).split("\x01")] if match else []
+        if not match or any(len(pair) != 2 for pair in pairs):
             raise CoverageError(f"{path}: line {number}: unparsed line: {line[:80]!r}")
-        points += 1
-    if points == 0:
+        fields = dict(pairs)
+        if "f" not in fields or not re.fullmatch(r"\d+(-\d+)?(,\d+(-\d+)?)*", fields.get("S", "0")):
+            raise CoverageError(f"{path}: line {number}: unparsed line: {line[:80]!r}")
+        points.append((fields, int(match.group(2))))
+    if not points:
         raise CoverageError(f"{path}: no coverage points")
     return points
 
@@ -72,10 +77,41 @@ def parse_info(text):
 
 
 def procedural(path):
-    """True when a source holds an always or initial block."""
+    """True when a source holds a block that carries line points."""
     with open(path, errors="replace") as handle:
         text = re.sub(r"//[^\n]*|/\*.*?\*/", "", handle.read(), flags=re.S)
-    return re.search(r"\b(always\w*|initial)\b", text) is not None
+    return re.search(r"\b(always\w*|initial|function|task)\b", text) is not None
+
+
+def line_span(spec):
+    rows = []
+    for part in spec.split(","):
+        first, _, last = part.partition("-")
+        rows += range(int(first), int(last or first) + 1)
+    return rows
+
+
+def hidden_blocks(points, measured):
+    """Statement blocks that never ran, on lines that other blocks cover.
+
+    Arms of a ?: expression are not blocks, and an else without statements
+    carries no lines, so neither is listed."""
+    totals = {}
+    for fields, count in points:
+        if "S" not in fields or fields.get("o", "").startswith("cond_"):
+            continue
+        key = (os.path.realpath(fields["f"]), fields["S"], fields.get("o", ""),
+               fields.get("l", ""), fields.get("n", ""))
+        totals[key] = totals.get(key, 0) + count
+    hidden = set()
+    for (path, spec, kind, _, _), count in totals.items():
+        counts = measured.get(path)
+        if count or counts is None:
+            continue
+        rows = line_span(spec)
+        if all(counts.get(row, 0) > 0 for row in rows):
+            hidden.add((path, rows[0], rows[-1], kind))
+    return sorted(hidden)
 
 
 def uncovered_blocks(counts):
@@ -103,10 +139,12 @@ def main():
     options = parser.parse_args()
 
     failures = []
+    points = []
     try:
         for path in options.data:
-            points = check_data_file(path)
-            print(f"{path}: {points} points")
+            file_points = read_points(path)
+            points += file_points
+            print(f"{path}: {len(file_points)} points")
         files = parse_info(merged_info(options.data))
     except CoverageError as error:
         print(f"coverage could not be measured: {error}")
@@ -158,6 +196,14 @@ def main():
     print(f"Uncovered blocks: {len(blocks)}")
     for name, first, last in blocks:
         print(f"  {name}: {first}" + (f"-{last}" if last != first else ""))
+
+    # A block on a line shared with a block that ran counts as covered
+    hidden = hidden_blocks(points, measured)
+    print()
+    print(f"Blocks not run on covered lines: {len(hidden)}")
+    for path, first, last, kind in hidden:
+        name = os.path.join(options.rtl, os.path.relpath(path, rtl))
+        print(f"  {name}: {first}" + (f"-{last}" if last != first else "") + f" ({kind})")
 
     # Bench runs that produced the data
     for log in options.bench_log:

@@ -628,6 +628,7 @@ module tb_top;
     end
 `else
 `include "reset_cases.vh"
+`include "register_cases.vh"
 
     // Faults of the CI scenario, set after the models' own defaults
     real skew;
@@ -706,6 +707,10 @@ module tb_top;
         expect_write(1'b0, 16'h0224, 32'h8000_037B, "I2C read camera B");
         #(500.0e6);
         expect_read(1'b0, 16'h0228, {16'd0, 8'hA3, 8'h00}, 32'h0000FF03, "I2C read data");
+
+        // Register map, MDIO and bad command frames
+        if (scenario == "long")
+            register_cases;
 
         // Soft reset of each domain alone, mid-frame, each followed at once
         // by a register access
