@@ -46,32 +46,40 @@ modes side by side. ``scripts/coverage_report.py`` merges the two files with
 The report prints each file's covered and total lines, the total, and every
 uncovered block (file and lines). It fails when the total is below 90%, when
 a coverage file is missing, is not a Verilator coverage file or holds a line
-it cannot parse, when a file of ``rtl/`` with an ``always`` or ``initial``
-block has no line points (so it was not built into the bench), and when a
-bench log does not close with ``0 failed``.
+it cannot parse, when a file of ``rtl/`` with an ``always``, ``initial``,
+``function`` or ``task`` has no line points (so it was not built into the
+bench), and when a bench log does not close with ``0 failed``.
 
-Verilator places line points in procedural blocks only. Continuous
-assignments and instances carry none, so ``camera_phy.v``, ``camera_path.v``,
-``frame_store.v`` and ``clock_reset.v`` have no lines to count. Code that
-elaboration leaves out (a generate branch not built) has no points either.
-Constant functions that elaboration evaluates keep their points and count as
-uncovered.
+A block that never ran can share its lines with a block that did, as in an
+``if`` written on one line with its statement. Its lines count as covered, so
+the report also reads the points of the data files and lists every such
+block under "Blocks not run on covered lines". The arms of a ``?:`` operator
+are not blocks and are not listed.
 
-Before the report, ``scripts/test_coverage_report.sh`` feeds it five bad
-inputs derived from the ``ci`` data, and each must fail with its own message:
-a missing file, a file cut in mid-line, the same data with every count set to
-zero, an RTL copy with one extra procedural file, and a bench log closing
-with ``1 failed``.
+Verilator places line points in procedural blocks and functions only.
+Continuous assignments and instances carry none, so ``camera_path.v`` and
+``clock_reset.v`` have no lines to count. Code that elaboration leaves out (a
+generate branch not built) has no points either. Constant functions that
+elaboration evaluates keep their points and count as uncovered.
+
+Before the report, ``scripts/test_coverage_report.sh`` feeds it seven bad
+inputs derived from the ``ci`` data, and each must be caught with its own
+message: a missing file, a file cut in mid-line, the same data with every
+count set to zero, an RTL copy with one extra file holding an ``always``
+block, the same with one holding only a function, the data with one one-line
+``if`` set to zero while its line stays covered, and a bench log closing with
+``1 failed``. The report of commit 70676f5 passed the function-only file and
+did not list the hidden ``if``, and both faults were added for that reason.
 
 2.2 Result
 ----------
 
-The figures below come from ``make coverage`` at commit 09db267. The ``ci``
-and ``long`` runs closed with 820 and 1,864 passed, 0 failed, and the five bad
-inputs were all rejected. The total is 2,899 of 3,112 lines, 93.2%,
-against the 90% needed. Forty-four files are counted, and the 26 files at
-100% are left out of the table. The earlier figure, 2,715 of 2,930 lines (92.7%),
-came from commit 0c2a1e2, whose RTL is that of commit 869de0b.
+The figures below come from ``make -j2 coverage BUILD=build/flow`` at commit
+10fe5d4, whose RTL is that of commit 09db267. The ``ci`` and ``long`` runs
+closed with 820 and 1,943 passed, 0 failed, and the seven bad inputs were
+all caught. The total is 2,976 of 3,112 lines, 95.6%, against the 90%
+needed, and 48 blocks are left uncovered. Forty-four files are counted,
+and the 28 files at 100% are left out of the table.
 
 ========================================  =====  =======  ======
 File                                      Lines  Covered  Share
@@ -81,7 +89,7 @@ File                                      Lines  Covered  Share
 ``rtl/camera/link_check.v``                 232      227   97.8%
 ``rtl/checker/checker_path.v``                6        5   83.3%
 ``rtl/checker/consistency_checker.v``       360      346   96.1%
-``rtl/net/command_rx.v``                    154      149   96.8%
+``rtl/net/command_rx.v``                    154      153   99.4%
 ``rtl/net/crc32_byte.v``                      6        0    0.0%
 ``rtl/net/flow_framer.v``                   133      120   90.2%
 ``rtl/net/mac_tx.v``                        124      123   99.2%
@@ -91,11 +99,61 @@ File                                      Lines  Covered  Share
 ``rtl/search/search_path.v``                232      216   93.1%
 ``rtl/store/sdram_ctrl.v``                  363      357   98.3%
 ``rtl/store/store_port.v``                   72       70   97.2%
-``rtl/system/i2c_master.v``                 136      124   91.2%
-``rtl/system/mdio_master.v``                 57       32   56.1%
-``rtl/system/register_bank.v``              188      150   79.8%
-Total                                     3,112    2,899   93.2%
+``rtl/system/i2c_master.v``                 136      134   98.5%
+Total                                     3,112    2,976   95.6%
 ========================================  =====  =======  ======
+
+The same target at commit 70676f5, before the ``long`` mode had the cases
+below, gave 2,899 of 3,112 lines (93.2%) and 62 uncovered blocks, the
+figures of commit 09db267, with 820 and 1,864 passed, 0 failed. There the
+``long`` run was started again alone with the target's command, because the
+first start failed when the two runs built the model at the same time. The
+earlier figure, 2,715 of 2,930 lines (92.7%), came from commit 0c2a1e2,
+whose RTL is that of commit 869de0b.
+
+The ``long`` mode runs the cases of ``sim/top/register_cases.vh`` after the
+I2C accesses. They are listed in the following table with the blocks that
+they reach and the planted fault that each was seen to fail on. The seven
+faults were planted together in a copy of the tree, and ``FRAMES=4 bash
+sim/top/run.sh long`` ran there and in the unchanged tree. The unchanged tree
+failed only its time-out (402 passed, 1 failed), because the ``long`` mode
+needs 28 frames, and the copy failed the nine checks named below as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 24 46
+
+   * - Case
+     - Blocks reached
+     - Planted fault, failing check
+   * - reset value, write and read back of THRESHOLD, FILL_MIN and every
+       port register of both ports, STATUS, an unmapped offset in a camera
+       and a port block
+     - ``register_bank.v`` writes, reads and reset values
+     - PORTS reset value 0xC350C350 in the register memory: ``reset value
+       0318`` and ``0418``
+   * - MDIO write on port A and read on port B, busy during the frame
+     - ``mdio_master.v`` 97-125
+     - read data shifted in as 0: ``MDIO done 0400``
+   * - I2C write to the absent address 0x50 on camera A
+     - ``i2c_master.v`` 220, 231-232
+     - NACK never set: ``I2C NACK, not busy``
+   * - camera B's SCL held low for 1.1 ms during an I2C write
+     - ``i2c_master.v`` 141-148
+     - stretch limit never reached: ``I2C stretch timeout``
+   * - the last command sent again with a destination MAC byte changed and
+       its FCS made good
+     - ``command_rx.v`` 172
+     - a field mismatch leaves the frame matched: ``no reply to another MAC``
+   * - the last command sent again with 0x5A in its preamble
+     - ``command_rx.v`` 196
+     - preamble not checked: ``no reply to a bad preamble``, ``RX_ERRORS A,
+       bad preamble``
+   * - six reads back to back on port A while a flow datagram leaves it,
+       RX_ERRORS cleared by a write
+     - ``command_rx.v`` 283-284, counter clear of ``register_bank.v``
+     - a dropped command not counted: ``command burst, dropped ones
+       counted`` (3 replies, 0 dropped counted)
 
 A full-size run added no line at commit 0c2a1e2. The ``full random`` run with
 coverage on that RTL (``COVERAGE_FILE=... TAG=_coverage bash sim/top/run.sh full random``,
@@ -107,156 +165,208 @@ only. The ``pan`` and ``shear`` full-size runs were not run with coverage.
 2.3 Uncovered Blocks
 --------------------
 
-The reasons below were given for the 61 uncovered blocks of commit 0c2a1e2.
-The run at commit 09db267 leaves 62 blocks uncovered (``build/flow/coverage/
-report.txt`` lists them); the blocks of the RTL changed since have not yet
-been given a reason here.
+Every block that the run of section 2.2 leaves uncovered is listed below with
+the condition that reaches it and the reason that the bench does not. The
+blocks are grouped by reason, and the line numbers are those of commit
+10fe5d4, whose RTL is that of commit 09db267. The run lists no block as not
+run on a covered line.
 
-Every uncovered block of that run is listed below with the condition
-that reaches it. Where the bench can reach it, the last column names the
-test that would. The line numbers are those of commit 869de0b.
+The first group is code that runs at elaboration only, or only under a
+parameter setting that this release does not use.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 34 30
+   :widths: 24 14 32 30
 
    * - File
      - Lines
      - Condition
-     - Reason or test
+     - Reason
    * - ``search/search_engine.v``
      - 42-113
      - constant functions of the evaluator geometry
-     - evaluated at elaboration only, never at run time
+     - evaluated at elaboration only
    * - ``search/search_engine_tree.v``
      - 26-40
-     - constant functions of the tree levels
+     - constant functions of the tree level sizes and offsets
      - evaluated at elaboration only
+   * - ``net/crc32_byte.v``
+     - 13-18
+     - serial CRC-32 function that gives the parity taps
+     - evaluated at elaboration only, in the tap parameters
    * - ``search/search_engine.v``
      - 452-453, 483-484
      - match margin output, ``MARGIN_ENABLE`` set
      - parameter of the later release, 0 in this one
+
+The second group is the simulation checks inside ``ifndef SYNTHESIS``, which
+print an error only on a design fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 32 30
+
+   * - File
+     - Lines
+     - Condition
+     - Reason
    * - ``search/live_census.v``
      - 285, 287
-     - error messages of the census line checks
-     - simulation-only checks, printed only on a design fault
+     - line start while busy, pixel outside a line
+     - printed only on a design fault
    * - ``search/search_path.v``
-     - 649-670 (10 blocks)
-     - error messages of the stripe window, event queue and result checks
-     - simulation-only checks, printed only on a design fault
+     - 663-664, 666-667, 670, 672, 674, 676, 678, 680, 682, 684, 686
+       (11 blocks)
+     - stripe writes inside an active window, event and request queue
+       overflow, results out of step, marker collision, frame events out of
+       order, pixel in a line-end cycle
+     - printed only on a design fault
+
+The third group is defensive branches that the logic around them cannot
+reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 32 30
+
+   * - File
+     - Lines
+     - Condition
+     - Reason
    * - ``search/search_path.v``
-     - 597-599
+     - 611-613
      - a result pair with only its odd pixel valid
-     - not reachable, both bits of ``ref_valid`` are one signal
-   * - ``checker/consistency_checker.v``,
-       ``net/flow_framer.v``, ``net/mac_tx.v``,
+     - both bits of ``ref_valid`` are ``engine_refs``
+   * - ``net/mac_tx.v``
+     - 254
+     - ``default`` of the state case
+     - the case names all eight state values
+   * - ``checker/consistency_checker.v``, ``net/flow_framer.v``,
        ``system/i2c_master.v``
-     - 569; 219; 271; 69, 227
-     - ``default`` branch of a case whose values are all decoded
-     - not reachable
-   * - ``checker/checker_path.v``
-     - 69
-     - checker input FIFO full, sets the overflow flag
-     - not reachable at the search rate (specification, section 7); the
-       full-size run checks that the flag stays clear
+     - 569; 230, 303; 269
+     - ``default`` of a state case
+     - the state register is loaded with named states only (7, 5 and 6 of 8
+       values)
+   * - ``system/i2c_master.v``
+     - 111
+     - ``byte_word`` at position 3
+     - called with positions 0 to 2 only, because byte 2 ends in STOP
+   * - ``store/store_port.v``
+     - 180
+     - a read word waits while no line is outstanding
+     - a word is popped only while a line is outstanding, and each request
+       returns the 480 words that its 1,280 pixels take exactly
+
+The fourth group is records out of the order that the unit upstream sends.
+Each is reachable only by driving the unit's input directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 32 30
+
+   * - File
+     - Lines
+     - Condition
+     - Reason
    * - ``checker/consistency_checker.v``
      - 200-201, 224-226, 229-231, 237-240, 246
-     - input records out of the search path's order: a record other than a
-       start or MISSED end between frames, a pair outside a row, a row past
-       the last line, a start or a MISSED end inside an open frame
-     - the search path never sends them; reachable only by driving the
-       checker's input directly
+     - a record other than a start or a MISSED end between frames, a pair
+       outside a row, a row past the last line, a start or a MISSED end
+       inside an open frame
+     - the search path closes every frame with an end record before the
+       next start, and sends pairs inside rows only
    * - ``net/flow_framer.v``
-     - 145-150, 163-164, 178
-     - a start inside an open frame, a row with no frame open, an unknown
-       record
-     - the checker closes every frame before the next start and sends only
-       known records; reachable only by driving the framer's input directly
-   * - ``net/flow_framer.v``
-     - 185-186
-     - check-domain reset while the framer waits for half a row
-     - test: a check-domain soft reset timed inside a row's queueing, while
-       camera traffic runs
+     - 156-161, 174-175, 189
+     - a start inside an open frame, a row with no frame open, a vector word
+       where a start, row or end is expected
+     - the checker ends every frame before the next start and sends the
+       1,280 vectors of a row after its row entry; a check-domain reset
+       empties the FIFO and closes the frame in the framer itself
+
+The fifth group is overflows that the rates exclude.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 32 30
+
+   * - File
+     - Lines
+     - Condition
+     - Reason
    * - ``camera/camera_fifo.v``
      - 96-97, 106
      - camera FIFO overflow, the line is dropped at its commit
-     - not reachable while the search domain runs, because it reads faster
-       than a camera writes and its reset empties the FIFO
+     - a committed line is drained at one record per 90 MHz cycle, so the
+       peak is 1,533 of 2,048 records (specification, section 7.4), and the
+       FIFO is held in reset with the search domain
+   * - ``checker/checker_path.v``
+     - 69
+     - checker input FIFO full, sets the overflow flag
+     - the checker takes an entry in every 75 MHz cycle against 35.3 M/s
+       from the search (specification, section 7.4), and the full-size runs
+       check that the flag stays clear
+   * - ``store/store_port.v``
+     - 95
+     - store write FIFO full at a word boundary, the line is abandoned
+     - the FIFO holds a whole line (481 of 512 entries) and every line is
+       written within one line period (specification, section 7.4)
+   * - ``store/sdram_ctrl.v``
+     - 641-643, 659-661
+     - a write burst meets the header of the next line, so the line is cut
+       and the header held for the next line
+     - follows only from a line abandoned at ``store_port.v`` 95, because
+       the link check fills every cut line to 1,280 pixels and a search
+       reset empties the write FIFO
+
+The last group is faults and timings that the bench does not make. The link
+and receive faults need a fault that the camera head or PHY model does not
+have, and the framer case needs a reset timed against the framer's state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 32 30
+
+   * - File
+     - Lines
+     - Condition
+     - Test needed
    * - ``camera/camera_rx.v``
      - 82
      - word alignment gives up after 16 slips
-     - test: a head whose clock lane never shows 1100011
+     - a head whose clock lane never shows 1100011
    * - ``camera/camera_rx.v``
      - 93
      - an aligned link sees 16 words without the clock-lane pattern
-     - test: clock-lane pattern corrupted for 16 words with the clock running
+     - clock-lane pattern corrupted for 16 words with the clock running
    * - ``camera/camera_rx.v``
      - 179-183
-     - a line ends on a word other than its trailer after a full line
-     - test: a line cut short by the next line's header
-   * - ``store/sdram_ctrl.v``
-     - 582-587, 596-601
-     - a write burst meets the next line's header, so the line is cut and the
-       header held for the next line
-     - expected from the same cut line as ``camera_rx.v`` 179-183, if the cut
-       line reaches the store (not confirmed)
+     - a line ends on a word other than its trailer, or its trailer comes
+       early
+     - a line cut short by the next header or by idle words; the head model
+       sends every line whole or stops it (line timeout)
    * - ``camera/link_check.v``
      - 274
      - a line other than line 0 arrives where a frame start is expected,
        with the link up
-     - test: a head that drops line 0 of a frame
+     - a head that drops line 0 of a frame (the model's line skip on line 0)
    * - ``camera/link_check.v``
      - 405-407
      - line 0 arrives while the previous frame is still being padded
-     - test: a frame cut near its start, followed by the next frame before
-       its pad rows are out (a head that restarts at once)
+     - a frame cut near its start, followed by the next frame before its
+       pad rows are out
    * - ``camera/link_check.v``
      - 451
      - clock loss or camera reset while a cut frame is being padded
-     - test: clock stop within the pad time of a frame cut by an error
-   * - ``store/store_port.v``
-     - 95
-     - store write FIFO full at a word boundary, the line is abandoned
-     - not reachable at the bench's SDRAM load; needs the SDRAM writes held
-       off longer than the FIFO lasts
-   * - ``store/store_port.v``
-     - 169
-     - a read word merged while the read side is not ready or the line has
-       ended
-     - no test identified
+     - clock stop within the pad time of a frame cut by an error
    * - ``net/command_rx.v``
-     - 107, 112, 122
-     - received frame not addressed to the unit, with RX_ER, or with a bad
-       preamble
-     - test: the PHY model sending such frames between commands
-   * - ``net/command_rx.v``
-     - 195-196
-     - a command arrives while the previous one is still held for the
-       register bank, and is dropped
-     - test: two commands on one port back to back, without waiting for the
-       reply
-   * - ``system/i2c_master.v``
-     - 99-106, 178, 189-190
-     - SCL held low past the stretch limit; a head that does not acknowledge
-     - test: a head model that stretches SCL too long, and an I2C access to
-       an absent device
-   * - ``system/mdio_master.v``
-     - 57-85
-     - every MDIO frame
-     - test: MDIO write and read on each port through MDIO_COMMAND, with a
-       PHY model that answers MDIO
-   * - ``system/register_bank.v``
-     - 184-185, 199-220, 242-243, 245, 256, 261-269, 273-274
-     - writes of THRESHOLD, FILL_MIN and every port register, reads of
-       THRESHOLD, FILL_MIN, STATUS and the port registers, an unmapped
-       offset in a camera or port block
-     - test: write and read back every rw register (THRESHOLD and FILL_MIN
-       at their reset values, so the model still holds), read STATUS and one
-       unmapped offset per block
-   * - ``system/register_bank.v``
-     - 133-134, 144-145
-     - a write that clears a camera or port counter
-     - test: clear a counter by a write and read 0 back
+     - 184
+     - a received frame with RX_ER
+     - a PHY model that signals a receive error
+   * - ``net/flow_framer.v``
+     - 196-197
+     - check-domain reset while the framer waits for half a row
+     - a check-domain soft reset timed against the framer's state, while
+       camera traffic runs
 
 3. Netlist Smoke Test
 =====================
