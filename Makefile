@@ -24,7 +24,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all lint synth pack pnr pnr-seeds routed-checks bitstream placement test full model coverage netlist-smoke clean FORCE
+.PHONY: all lint synth pack pnr pnr-seeds routed-checks bitstream placement test full model sim-model coverage netlist-smoke clean FORCE
 all: synth
 
 # ----------------------------------------------------------------------------
@@ -162,6 +162,14 @@ model:
 	sh murphi/run.sh $(CURDIR)/$(BUILD)/murphi
 
 # ----------------------------------------------------------------------------
+# Model and generator of the top-level bench
+# ----------------------------------------------------------------------------
+# Every run of sim/top/run.sh makes them in build/model. Runs started side by
+# side would link the same files at once, so they are made first.
+sim-model:
+	$(MAKE) --no-print-directory -C model BUILD=$(CURDIR)/build/model > /dev/null
+
+# ----------------------------------------------------------------------------
 # Line coverage of the top-level bench, outside CI
 # ----------------------------------------------------------------------------
 COVERAGE_BUILD := $(BUILD)/coverage
@@ -174,7 +182,7 @@ coverage: $(COVERAGE_RUNS:%=$(COVERAGE_BUILD)/%.dat)
 
 # A run that crashes or times out writes no coverage file, and the report
 # fails on it. A run that fails its checks is reported by its closing line.
-$(COVERAGE_BUILD)/%.dat: FORCE
+$(COVERAGE_BUILD)/%.dat: FORCE | sim-model
 	@mkdir -p $(@D)
 	rm -f $@
 	COVERAGE_FILE=$(CURDIR)/$@ TAG=_coverage JOBS=3 bash sim/top/run.sh $* > $(@D)/$*.log 2>&1 || true
@@ -264,6 +272,7 @@ $(BUILD)/full/%.result: FORCE
 
 full:
 	@rm -rf $(BUILD)/full
+	@$(MAKE) --no-print-directory sim-model
 	@echo "release stages: $(FULL_STAGES)"
 	@$(MAKE) --no-print-directory -k -j$(FULL_JOBS) $(FULL_STAGES:%=$(BUILD)/full/%.result) || true
 	@bash scripts/stage.sh --summary $(BUILD)/full $(FULL_STAGES)
