@@ -21,7 +21,8 @@ python3 sim/gate/plant.py "$GATE/netlist.v" --net "$PLANTED_NET" -o "$GATE/plant
 # stands in. The bench's own sim/models supply EHXPLLL, ECLKSYNCB, CLKDIVF,
 # IDDR71B, IDDRX1F and ODDRX1F, which yosys has no simulation model for.
 SHARE=$(yosys-config --datdir)
-LIBRARY="-I$SHARE/ecp5 -v $SHARE/ecp5/common_sim.vh -v $SHARE/ecp5/ccu2c_sim.vh -v $SHARE/simcells.v $ROOT/sim/gate/DP16KD.v"
+LIBRARY="-I$SHARE/ecp5 -v $SHARE/ecp5/common_sim.vh -v $SHARE/ecp5/ccu2c_sim.vh -v $SHARE/simcells.v \
+    $ROOT/sim/gate/DP16KD.v $ROOT/sim/gate/TRELLIS_IO.v"
 
 # DP16KD stand-in against RTL memories, then with two byte lanes crossed
 yosys -q -l "$GATE/ram_shapes.log" -p "read_verilog sim/gate/ram_shapes.v; synth_ecp5 -nowidelut -top ram_shapes; \
@@ -42,7 +43,7 @@ echo "DP16KD stand-in against RTL memories: $ram_line; with two byte lanes cross
 # Shortest CI case on both netlists, side by side
 for netlist in netlist planted; do
     DESIGN_SOURCES="$LIBRARY $GATE/$netlist.v $GATE/netlist_top.v" TAG=_gate_$netlist \
-        FRAMES=${FRAMES:-4} JOBS=2 sh sim/top/run.sh ci > "$GATE/$netlist.log" 2>&1 &
+        FRAMES=${FRAMES:-4} JOBS=3 sh sim/top/run.sh ci > "$GATE/$netlist.log" 2>&1 &
     eval "pid_$netlist=\$!"
 done
 netlist_code=0

@@ -4,7 +4,8 @@
 # ============================================================================
 # Usage: sim/top/run.sh [ci|long|icarus|full MOTION [FAULTS]|--full], FRAMES and PLUSARGS override
 # COVERAGE_FILE writes Verilator line coverage there, DESIGN_SOURCES replaces
-# the RTL (a netlist and its cell library) and drops the RTL port watches
+# the RTL (a netlist and its cell library), drops the RTL port watches and
+# defines NETLIST
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
@@ -108,9 +109,16 @@ icarus)
     exit $?
     ;;
 *)
+    # Netlist bench: the cases that reach inside the unit are left out. gcc
+    # takes about 20 times longer at -O2 than at -O1 on the netlist's code,
+    # so its evaluation is built at -O1 and its run-once code at -O0.
+    BUILD_OPTIONS="-CFLAGS -O2"
+    if [ -n "${DESIGN_SOURCES:-}" ]; then
+        BUILD_OPTIONS="-DNETLIST +incdir+sim/gate -MAKEFLAGS OPT_FAST=-O1 -MAKEFLAGS OPT_SLOW=-O0"
+    fi
     verilator --binary --timing -O3 --timescale 1ps/1fs \
         -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-WAITCONST \
-        --top-module tb_top -Mdir "$OUT/obj" -CFLAGS -O2 -j "$JOBS" ${COVERAGE_FILE:+--coverage-line} \
+        --top-module tb_top -Mdir "$OUT/obj" $BUILD_OPTIONS -j "$JOBS" ${COVERAGE_FILE:+--coverage-line} \
         -DCASE_DIR="\"$OUT\"" -DFRAMES="$FRAMES" $DEFINES ${BENCH_DEFINES:-} +incdir+sim/top \
         sim/models/*.v sim/top/tb_top.v ${DESIGN_SOURCES:-sim/top/port_watch.v "$OUT/rtl_all.v"} -o tb_top \
         > "$OUT/build.log" 2>&1 || { tail -20 "$OUT/build.log"; echo "0 passed, 1 failed"; exit 1; }

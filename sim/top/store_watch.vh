@@ -75,6 +75,9 @@
         end
     endtask
 
+`ifdef NETLIST
+`include "store_nets.vh"
+`else
     // A store that is not ready, or whose read FIFO shows a reset, forgets its reads
     wire [1:0] store_flush = {
         dut.store.port_b.rst || !dut.store.port_b.store_ready || dut.store.port_b.reset_seen,
@@ -90,3 +93,4 @@
     always @(posedge dut.clk_search) if (store_active[1])
         store_watch(1, dut.camera_b.frame_start, dut.camera_b.frame_number, dut.store.port_b.request_push,
                     dut.store.port_b.rd_line, store_flush[1], dut.store.port_b.rd_pix_valid, dut.store.port_b.rd_pix);
+`endif
