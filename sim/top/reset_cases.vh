@@ -38,6 +38,7 @@
         bank_done  = 1'b0;
     end
 
+`ifndef NETLIST
     task bank_first_cycle;
         input [15:0] address;
         integer      cycles;
@@ -71,6 +72,7 @@
     always @(negedge dut.search_rst)          if (bank_armed == SEARCH)   bank_first_cycle(16'h0100);
     always @(negedge dut.check_rst)           if (bank_armed == CHECK)    bank_first_cycle(16'h0100);
     always @(negedge dut.registers.registers.rst)       if (bank_armed == SYS)      bank_first_cycle(16'h0000);
+`endif
 
     task bank_result;
         input [8*24-1:0] name;
@@ -108,6 +110,7 @@
         probes      = 0;
     end
 
+`ifndef NETLIST
     always @(negedge dut.camera_a.consistency.search_fifo.wr_reset) begin
         if (probe_armed) begin
             probe_armed = 1'b0;
@@ -123,6 +126,7 @@
             $display("@@FIRST check: pair offered in the first write cycle at %0t", $realtime);
         end
     end
+`endif
 
     // ------------------------------------------------------------------------
     // Data-domain resets by their CONTROL bits
@@ -178,7 +182,9 @@
 
             bank_armed = domain;
             expect_write(1'b0, 16'h0008, 32'd0, "soft reset released");
+`ifndef NETLIST
             bank_result(name, 0);
+`endif
             expect_read(1'b1, 16'h0008, 32'd0, 32'hFFFFFFFF, "CONTROL clear after the soft reset");
             expect_read(1'b0, 16'h0000, 32'h52464F31, 32'hFFFFFFFF, "other port after the soft reset");
         end
@@ -211,9 +217,11 @@
 
             // A command that arrives in the reset is dropped without reply
             port_b_job(8'd2, 16'h0018, 32'hDEAD_0001);
+`ifndef NETLIST
             if (by_lock)
                 force dut.clocks.sys_pll.LOCK = 1'b0;
             else
+`endif
                 reset_n = 1'b0;
             #(2.0e6);
             check(!cam_a_fsync && !cam_b_fsync, "frame sync low in the sys reset", {cam_a_fsync, cam_b_fsync}, 0);
@@ -227,16 +235,20 @@
             bank_armed = SYS;
             phy_a.expected_id = 16'd0;
             phy_b.expected_id = 16'd0;
+`ifndef NETLIST
             if (by_lock)
                 release dut.clocks.sys_pll.LOCK;
             else
+`endif
                 reset_n = 1'b1;
 
             // A command whose frame starts in the first receive cycle after
             // the port's reset ends is executed with its reply or dropped
             // whole
+`ifndef NETLIST
             @(negedge dut.port_a.rx_rst);
             @(posedge eth_a_rxc);
+`endif
             cut_a = phy_a.errors_total(0) - errors_a;
             cut_b = phy_b.errors_total(0) - errors_b;
             check(cut_a <= 1 && cut_b <= 1, "at most one datagram cut per port", {cut_a[15:0], cut_b[15:0]}, 0);
@@ -244,7 +256,9 @@
             read_register(1'b0, 16'h0018, readback, readback_status);
             $display("@@FIRST receive A: command from the first cycle after the reset, reply %h, SCRATCH %h",
                      reply, readback);
+`ifndef NETLIST
             bank_result("sys", 1);
+`endif
             check(readback_status == 0 && ((reply == 8'd0 && readback == 32'h5A5A_0001)
                                            || (reply == 8'hFF && readback == 32'd0)),
                   "command at the receive reset's end whole or dropped", readback, 32'h5A5A_0001);

@@ -627,9 +627,7 @@ module tb_top;
         finish_run;
     end
 `else
-`ifndef NETLIST
 `include "reset_cases.vh"
-`endif
 
     // Faults of the CI scenario, set after the models' own defaults
     real skew;
@@ -709,7 +707,6 @@ module tb_top;
         #(500.0e6);
         expect_read(1'b0, 16'h0228, {16'd0, 8'hA3, 8'h00}, 32'h0000FF03, "I2C read data");
 
-`ifndef NETLIST
         // Soft reset of each domain alone, mid-frame, each followed at once
         // by a register access
         if (FRAMES >= 11) begin
@@ -723,7 +720,6 @@ module tb_top;
             domain_reset(26, BLANKING_US, CAMERA_B, "camera B, blanking");
             domain_reset(27, BLANKING_US, CHECK, "check, blanking");
         end
-`endif
 
         // Link state and counters after the faults
         wait_period(FRAMES, 900.0);
@@ -735,17 +731,12 @@ module tb_top;
         expect_read(1'b0, 16'h0220, clock_stops, 32'hFFFFFFFF, "CLOCK_LOSSES B from port A");
         expect_read(1'b0, 16'h0120, 32'd0, 32'hFFFFFFFF, "CLOCK_LOSSES A");
 
-`ifndef NETLIST
         // Sys reset mid-frame, by the pin in CI and by the PLL lock in the
         // longer run, then the periods in which the links recover
         sys_reset_periods = (scenario == "long") ? 3 : 2;
         sys_reset_case(FRAMES + 1, MID_FRAME_US, scenario == "long");
         wait_period(FRAMES + 1 + sys_reset_periods, 1200.0);
         $display("@@EPOCH periods=%0d", sys_reset_periods);
-`else
-        // Last datagrams of the last frame
-        wait_period(FRAMES + 1, 1000.0);
-`endif
         finish_run;
     end
 `endif
