@@ -279,18 +279,22 @@ writes a ``risnjak_top`` shell with the three parameters around it. The shell
 ends the run with a ``MODEL ERROR`` when the bench sets a value other than
 the one synthesized.
 
-The cells of the netlist and their simulation models are listed in the
-following table. Every model of the installed yosys is read in place from its
-share folder. Its ECP5 ``cells_sim.v`` is not read, because the DP16KD in it
-declares the ports and parameters only, so every block RAM would read zero.
+The cells of the netlist of commit f069eb6 and their simulation models are
+listed in the following table. The models of the installed yosys are read in
+place from its share folder. Its ECP5 ``cells_sim.v`` is not read, because
+the DP16KD in it declares the ports and parameters only, so every block RAM
+would read zero. Its TRELLIS_IO compares the T input with z, which the
+Verilator build takes for a tristate top-level port and rejects, so
+``sim/gate/TRELLIS_IO.v`` is read as a source file and takes precedence over
+the library copy.
 
 =====================================  ======  =============================================
 Cell                                   Count   Model
 =====================================  ======  =============================================
-LUT4, TRELLIS_FF, TRELLIS_DPR16X4      72,877  yosys ``ecp5/common_sim.vh``
-CCU2C                                   4,597  yosys ``ecp5/ccu2c_sim.vh``
-``$_TBUF_`` (I2C, MDIO, SDRAM data)        38  yosys ``simcells.v``
-DP16KD                                    132  ``sim/gate/DP16KD.v``
+LUT4, TRELLIS_FF, TRELLIS_DPR16X4      75,779  yosys ``ecp5/common_sim.vh``
+CCU2C                                   4,266  yosys ``ecp5/ccu2c_sim.vh``
+TRELLIS_IO (I2C, MDIO, SDRAM data)         38  ``sim/gate/TRELLIS_IO.v``
+DP16KD                                    134  ``sim/gate/DP16KD.v``
 EHXPLLL, ECLKSYNCB, CLKDIVF                 8  ``sim/models``
 IDDR71B, IDDRX1F, ODDRX1F                  31  ``sim/models``
 =====================================  ======  =============================================
@@ -304,6 +308,14 @@ ends the run with a ``MODEL ERROR``. The specify blocks of the yosys models
 are ignored by Verilator, so the run is zero-delay and checks function, not
 timing.
 
+The netlist bench is built with ``NETLIST`` defined, which ``sim/top/run.sh``
+sets whenever ``DESIGN_SOURCES`` replaces the RTL. Its C++ is compiled at
+``-O1`` and its run-once code at ``-O0``, in three jobs for each of the two
+benches that run side by side, where the RTL bench uses ``-O2``. gcc 12 is
+superlinear at ``-O2`` on the netlist's long evaluation functions: one 2.7 MB
+file of the bench generated from commit f069eb6 took 707 s at ``-O2``, 38 s
+at ``-O1`` and 15 s at ``-O0``.
+
 3.2 Checks
 ----------
 
@@ -314,41 +326,119 @@ before write). It is synthesized the same way, and ``tb_ram_shapes.v``
 compares the netlist with the RTL on 100,000 cycles of random traffic. A
 copy of the model with two byte lanes crossed must fail the same comparison.
 
-The smoke case is the ``ci`` mode with four frames (``FRAMES=4``): both
-cameras through the link, census, search, checker and framer to datagrams
-compared with the model, register access on both ports, two writes at once,
-I2C on both heads, a CRC error on camera A in period 4 and a clock stop on
-camera B in period 3. The soft resets of the ``ci`` mode need 14 frames and
-are not part of it. A copy of the netlist in which the LUT4 driving bit 4 of
-camera A's ``|dx|`` sum in the consistency check (``abs_x [4]``) has its
-truth table inverted runs beside it, and it must fail on camera A's frame
-comparisons. The stage passes only when all four outcomes hold.
+The smoke case is the ``ci`` mode with four frames (``FRAMES=4``). Both
+cameras run through the link, census, search, checker and framer, and every
+datagram is compared with the model. Camera A's head sends each lane bit 0
+first, with LINK_CONTROL A set over port A before the first frame. The case
+also contains register access on both ports and to an unmapped address, two
+writes at once, I2C on both heads, a CRC error on camera A in period 4, a
+clock stop on camera B in period 3, and the counters read after those faults.
+A sys reset by the pin follows in the middle of period 5. The outputs are
+checked in the reset, a command sent in it must be dropped, a command sent
+as the pin is released must be executed whole or dropped, and the registers
+must read their reset values afterwards. The frames of the two periods after
+the reset are compared in an epoch of their own. The soft resets of single
+domains need 11 frames and do not run in this case.
+
+The comparison gives the model the previous frame that the store returned,
+which the bench records from the store's read port. In the netlist the same
+nets are read under their flattened names (``sim/gate/store_nets.vh``).
+Synthesis merged the port's ``request_push`` into LUTs, so it is formed again
+from ``rd_req`` and ``rd_busy`` as in ``store_port.v``. A net that a later
+synthesis renames stops the build, and a missing record fails the comparison.
+
+``NETLIST`` leaves out the parts of the bench listed in the following table,
+because they force or read nets inside the unit that the flat netlist does
+not have under their RTL names. The reset cases keep every check that uses
+only the unit's ports.
+
+=====================================  ===================================================
+Left out                               Nets inside the unit
+=====================================  ===================================================
+Register read in the first register    a port B read forced onto the register bank's
+cycle after each reset, and its two    request inputs (``dut.request``), the bank's
+checks (reset end seen, access in      response, ``dut.clk_reg`` and each domain's reset
+the first cycle)
+Write into the search-to-checker       the write port of camera A's
+FIFO in its first cycle after a check  ``consistency.search_fifo``, forced
+reset
+Command timed to the first receive     the receive reset ``dut.port_a.rx_rst``; the
+clock edge after port A's receive      command is sent as the pin is released instead
+reset
+Sys reset by the sys PLL's lock        the lock output ``dut.clocks.sys_pll.LOCK``,
+(``long`` mode)                        forced; the pin is used instead
+Reset assertions at every crossing     bound to ``async_fifo``, ``camera_fifo``,
+port (``sim/top/port_watch.v``)        ``store_port``, ``register_bank`` and
+                                       ``command_rx``, which the flat netlist no longer
+                                       contains as modules
+=====================================  ===================================================
+
+A copy of the netlist in which the LUT4 driving bit 4 of camera A's ``|dx|``
+sum in the consistency check (``abs_x [4]``) has its truth table inverted
+runs beside it, and it must fail on camera A's frame comparisons. The stage
+passes only when all four outcomes hold.
 
 3.3 Result
 ----------
 
-The runs below used the steps of ``sim/gate/run.sh`` by hand, with the same
-commands, on the netlist of the RTL of commit 869de0b, while the machine
-carried other work. ``make netlist-smoke`` has not been run from start to end
-as one target. The netlist synthesis took 6 minutes 42 seconds. The
-Verilator build of the netlist bench took about 100 minutes, nearly all of it
-in the C++ compiler, and its simulation of 11 ms took 952 seconds (11.6 us
-per second). The stage is therefore not part of ``make test``.
+The stage was run twice while the machine carried other work (load average
+7 to 36 on 15 cores), on the RTL of commit 70676f5. The netlist was
+synthesized by the stage's own rule (``make build/flow/gate/netlist.v
+BUILD=build/flow``), and ``make netlist-smoke BUILD=build/flow`` then ran to
+the end on it each time. The first run, on the files of commit f069eb6, left
+the whole sys reset case out and ended 1 ms into period 5. The second, on
+the files of commit 8d9e33b, runs the smoke case of section 3.2. Both
+benches are built and run side by side. The times are given in the following
+table, beside those of the earlier run on the RTL of commit 869de0b, whose
+steps were run by hand with two build jobs for each bench and ``-O2``.
 
-The outcomes are given in the following table.
+=============================  ===============  ================  ================
+Step                           Commit 869de0b   Commit f069eb6    Commit 8d9e33b
+=============================  ===============  ================  ================
+Netlist synthesis              6 min 42 s       7 min 11 s        same netlist
+DP16KD model checks            not recorded     38 s              5 s (objects kept)
+Verilator build, each bench    about 100 min    12 min 58 s       14 min 46 s
+Simulation, each bench         952 s (11 ms)    1,253 s (11 ms)   1,628 s (16 ms)
+``make netlist-smoke``         not run          34 min 42 s       42 min 2 s
+=============================  ===============  ================  ================
+
+The outcomes of commit 8d9e33b are given in the following table.
 
 =======================================  ===============================================
 Run                                      Result
 =======================================  ===============================================
 DP16KD model against RTL memories        99,995 passed, 0 failed
 Same, two byte lanes crossed             44 passed, 99,951 failed
-Netlist, ``ci`` mode, four frames        299 passed, 0 failed; camera A three frames and
-                                         camera B two frames compared in full, the
-                                         others by header
-Netlist with ``abs_x [4]`` inverted      223 passed, 76 failed, all 76 on camera A's
-                                         frames 2 to 4 (vector words that differ from
-                                         the model); camera B passes
+Netlist, ``ci`` mode, four frames        400 passed, 0 failed; every frame of both
+                                         cameras, before and after the sys reset,
+                                         compared in full
+Netlist with ``abs_x [4]`` inverted      260 passed, 140 failed, all 140 on vector
+                                         words of camera A (frames 1 to 4, and frame 2
+                                         after the sys reset); camera B passes
 =======================================  ===============================================
+
+The store read-back of every frame was whole on both ports, so no frame
+was compared by its header only. The command sent as the pin was released
+was dropped whole (reply 0xFF, SCRATCH still 0), which the check allows. End
+to end, with the synthesis, the stage took 49 minutes 13 seconds, against
+about 123 minutes summed from the steps of the earlier run.
+
+The first run gave 307 passed, 0 failed on the netlist, and 199 passed, 108
+failed on the planted copy, all 108 on vector words of camera A's frames 1
+to 4. The RTL bench with the same four frames and the sys reset
+(``FRAMES=4 sh sim/top/run.sh ci``, commit 8d9e33b) gave 423 passed, 0
+failed. The 23 checks more than on the netlist are the two first-cycle
+checks of the sys reset and the 21 port watches that ``NETLIST`` leaves out,
+and every datagram check is the same in both.
+
+The Verilator build warns of circular logic (UNOPTFLAT) on six multi-bit nets
+of the netlist (``phase_line`` of both forward engines, ``table_fixed`` and
+``reply`` of both command units), and of the duplicate TRELLIS_IO and BB
+modules. The cause of the UNOPTFLAT warnings was not examined. Simulation
+was slower than on commit 869de0b (8.8 and 9.6 us per second on commits
+f069eb6 and 8d9e33b, against 11.6). The runs at ``-O1`` carried a
+heavier load, so the share of the optimization level in that figure is not
+known.
 
 The parameter guard of the shell was seen to fail once on a one-cell netlist
 built the same way: the shell written for ``FRAME_LINES`` 16 and a bench
@@ -359,13 +449,11 @@ The first netlist run read the installed ``cells_sim.v``. It sent no flow
 datagram, and every frame was counted missed, because every block RAM read
 zero. That run led to the DP16KD model above.
 
-``make netlist-smoke`` at commit 09db267 fails: the netlist bench no longer
-builds, because the reset cases of the ``ci`` mode force and read nets inside
-the unit (the register bank's request and response, ``dut.clk_reg``) that the
-flattened netlist does not have under those names. The DP16KD model checks
-passed again (99,995 passed, 0 failed, and 99,951 failed with two byte lanes
-crossed). The smoke case must leave those cases out before the netlist runs
-again.
+At commit 09db267 the netlist bench did not build, because the reset cases
+added to the ``ci`` mode force and read nets inside the unit. With those
+cases left out, the build stopped again on the installed TRELLIS_IO model,
+which the RTL's pad buffers now map to. Both are fixed as described above.
+The stage is not part of ``make test``, because it takes about 50 minutes.
 
 4. Four-State Run
 =================
