@@ -234,7 +234,7 @@ module tb_top;
 
     task check;
         input         condition;
-        input [8*48-1:0] name;
+        input [8*96-1:0] name;
         input [31:0]  seen;
         input [31:0]  wanted;
         begin
@@ -286,7 +286,7 @@ module tb_top;
         input  [15:0] address;
         input  [31:0] wanted;
         input  [31:0] mask;
-        input  [8*48-1:0] name;
+        input  [8*96-1:0] name;
         begin
             read_register(port, address, result, status);
             check(status == 8'd0 && (result & mask) == (wanted & mask), name, result, wanted);
@@ -297,7 +297,7 @@ module tb_top;
         input         port;
         input  [15:0] address;
         input  [31:0] value;
-        input  [8*48-1:0] name;
+        input  [8*96-1:0] name;
         begin
             write_register(port, address, value, status);
             check(status == 8'd0, name, {24'd0, status}, 32'd0);
