@@ -23,9 +23,18 @@ module tb_config_cdc;
         forever #(src_period / 2.0) src_clk = ~src_clk;
     end
 
+    // A phase step stretches one low phase of the destination clock
+    realtime dst_phase_step = 0;
+
     initial begin
         #(dst_period * 0.77);
-        forever #(dst_period / 2.0) dst_clk = ~dst_clk;
+        forever begin
+            #(dst_period / 2.0) dst_clk = ~dst_clk;
+            if (!dst_clk && dst_phase_step > 0) begin
+                #(dst_phase_step);
+                dst_phase_step = 0;
+            end
+        end
     end
 
     // The source word is a register of the source domain with its own reset
@@ -93,6 +102,26 @@ module tb_config_cdc;
                   $sformatf("hold captured %0t ps after it changed", $realtime - hold_changed));
 
     // ------------------------------------------------------------------------
+    // Frame-start copy
+    // ------------------------------------------------------------------------
+    // The checker copies the crossing's output on the check edge that takes a
+    // frame start, and a frame start can fall on any edge. A copy on every
+    // edge therefore changes at the first frame start that sees a new word.
+    reg [WIDTH-1:0] frame_copy = RESET_WORD;
+    realtime        frame_copy_changed = 0;
+    realtime        hold_loaded = 0;
+
+    always @(posedge dst_clk) begin
+        if (dst_data !== frame_copy)
+            frame_copy_changed = $realtime;
+        frame_copy <= dst_data;
+    end
+
+    always @(posedge src_clk)
+        if (dut.request == dut.acknowledge_sync)
+            hold_loaded = $realtime;
+
+    // ------------------------------------------------------------------------
     // Helpers
     // ------------------------------------------------------------------------
     task automatic set_word(input [WIDTH-1:0] value);
@@ -118,8 +147,68 @@ module tb_config_cdc;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // Write to frame-start copy
+    // ------------------------------------------------------------------------
+    // The write is the source edge at which the register takes its new value.
+    // The clocks come from one VCO in a fixed ratio, so every trial draws the
+    // destination phase again and a random write edge, and the bound holds
+    // for every trial. The trials in which the write just misses a round carry
+    // the worst case, and enough of them must occur.
+    localparam COPY_TRIALS = 2000;
+
+    task automatic copy_latency(input integer bound_cycles);
+        realtime        bound;
+        realtime        written;
+        realtime        latency;
+        realtime        worst = 0;
+        realtime        worst_missed = 0;
+        integer         missed = 0;
+        integer         trial;
+        reg             missed_round;
+        reg [WIDTH-1:0] value;
+        begin
+            bound = bound_cycles * dst_period;
+            for (trial = 0; trial < COPY_TRIALS; trial = trial + 1) begin
+                dst_phase_step = $urandom_range(0, $rtoi(dst_period) - 1);
+                wait (dst_phase_step == 0);
+                repeat (2 + $urandom % 16) @(posedge src_clk);
+
+                value = src_word ^ (32'd1 << ($urandom % WIDTH));
+                written = $realtime;
+                #1;
+                src_word = value;
+                missed_round = hold_loaded == written;
+
+                while (frame_copy !== value && $realtime - written < 2.0 * bound)
+                    @(posedge dst_clk);
+                #1;
+                latency = frame_copy_changed - written;
+                check(frame_copy === value && latency > 0 && latency <= bound,
+                      $sformatf("trial %0d: copy %h, written %h, after %0t ps against %0t ps",
+                                trial, frame_copy, value, latency, bound));
+
+                if (latency > worst)
+                    worst = latency;
+                if (missed_round) begin
+                    missed = missed + 1;
+                    if (latency > worst_missed)
+                        worst_missed = latency;
+                end
+            end
+
+            check(missed >= COPY_TRIALS / 50,
+                  $sformatf("a write just missed a round in %0d of %0d trials", missed, COPY_TRIALS));
+            $display("  copy latency over %0d trials: worst %0t ps (%0.2f check cycles), bound %0t ps (%0d)",
+                     COPY_TRIALS, worst, worst / dst_period, bound, bound_cycles);
+            $display("  writes that just missed a round: %0d, worst %0t ps (%0.2f check cycles)",
+                     missed, worst_missed, worst_missed / dst_period);
+        end
+    endtask
+
     integer round;
     integer transfers;
+    integer copy_bound;
 
     initial begin
         repeat (4) @(posedge src_clk);
@@ -129,6 +218,14 @@ module tb_config_cdc;
         @(posedge dst_clk);
         #1;
         dst_rst = 1'b0;
+
+        if ($value$plusargs("copy_bound=%d", copy_bound)) begin
+            test_begin("write_to_copy_latency");
+            follows("reset value");
+            copy_latency(copy_bound);
+            test_end;
+            report;
+        end
 
         test_begin("reset_value_then_follow");
         repeat (12) @(posedge dst_clk);
