@@ -414,10 +414,17 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - One figure, derived from the handshake round trip, the transfer and
        the copy cycle: 17 check cycles (0.23 us), stated in Interface 4.3
-       and referred to from section 5.
-     - Derivation in Interface 4.3 only. No testbench or run measures the
-       bound, so the derived figure is not yet checked.
-     - open
+       and referred to from section 5. The second cycle of each crossing is
+       counted for its routed delay (Spec 10), not for resolution.
+     - Common cell testbench (``sim/unit/common/run.sh``, case
+       write_to_copy_latency, commit 95563e8): 2,000 writes at 50 and
+       75 MHz, each at a new check phase, worst 12.50 check cycles in
+       Icarus and Verilator, and 14.99 with 13.2 ns of routed delay on
+       every crossing (Icarus), against 17. One more request stage planted
+       in the delayed copy gives 17.49 and fails the case. The checker's
+       frame-start copy is one register in the bench, as in the RTL, and the
+       checker itself is not simulated there.
+     - covered
 
    * - R28
      - With the FIFO's reset state registered, the checker testbench lost a

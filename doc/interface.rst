@@ -615,22 +615,29 @@ THRESHOLD and FILL_MIN reach the checker through a held word with a toggle
 handshake, which sends the word again after every acknowledge, and the
 checker copies them at its frame start. In the worst case the write just
 misses a round, which must end before the new value is sent. Each crossing
-is counted with up to one cycle before its first stage and one more for
-that stage to resolve. The steps are listed below, with a check cycle of
-13.3 ns and a reg cycle of 20 ns.
+is counted with one cycle of the receiving clock for its routed delay, which
+the risnjak-of Specification, section 10, bounds by 13.3 ns in both
+directions, and up to one more before its first stage samples it. A first
+stage that goes metastable takes the new level at the next edge at the
+latest, so metastability adds no cycle of its own. The steps are listed
+below, with a check cycle of 13.3 ns and a reg cycle of 20 ns.
 
 ==============================================  ===========  ==========
 Step                                            Cycles       ns
 ==============================================  ===========  ==========
 Round in progress, request into the check       5 check      66.7
-domain (first stage, resolution, two more
+domain (routed delay, first stage, two more
 stages, capture)
-Acknowledge back and new word loaded (first     4 reg        80.0
-stage, resolution, one more stage, load)
+Acknowledge back and new word loaded (routed    4 reg        80.0
+delay, first stage, one more stage, load)
 New word into the check domain                  5 check      66.7
 Frame-start copy in the checker                 1 check      13.3
 Total                                           17 check     226.7
 ==============================================  ===========  ==========
+
+The routed delay of the acknowledge is counted as a whole reg cycle, so the
+exact sum is 220.0 ns (16.5 check cycles). Without routed delay it is
+180.0 ns (13.5 check cycles).
 
 5. Requests That Meet
 =====================
