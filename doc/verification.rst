@@ -26,10 +26,13 @@ Mode        Content                                                    Simulator
 ``ci``      14 frames of 16 lines, CRC error, clock stop, four soft    Verilator
             resets, I2C, two commands at once
 ``long``    28 frames, adds tag and sequence errors, a dropped frame,  Verilator
-            lines that stop, a missed sync pulse, a head reboot and a
-            clock stop in blanking
+            lines that stop, a missed sync pulse, a head reboot, a
+            clock stop in blanking, the sys PLL lock loss, and the
+            register, MDIO, I2C fault and bad command cases of
+            ``register_cases.vh``
 ``icarus``  reset and one register read, no frames                     Icarus
-``full``    three 1280x800 frames per camera, no faults                Verilator
+``full``    three 1280x800 frames per camera, without faults or with   Verilator
+            the frames closed early (``close``, ``loss``, ``cut``)
 ==========  =========================================================  ===========
 
 2. Line Coverage

@@ -70,7 +70,7 @@ something.
 | `sim/unit/`, `sim/top/` | unit testbenches and the top-level testbench |
 | `sim/gate/` | netlist smoke test and its block RAM model |
 | `murphi/` | protocol models of the frame-store hand-over and the checker ring |
-| `flow/`, `scripts/` | lint waivers, floorplan, out-of-context runs, report, pin, crossing and region checks |
+| `flow/`, `scripts/` | lint waivers, floorplan and region repair, out-of-context runs, report, pin, crossing and region checks |
 | `doc/` | specification, interface, pinout, floorplan, flow, verification and review |
 | `runs/` | records of place-and-route and out-of-context runs |
 
