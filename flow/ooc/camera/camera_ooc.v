@@ -10,6 +10,7 @@ module camera_ooc (
     input  wire        sys_rst,
     input  wire        search_rst,
     input  wire        soft_reset,
+    input  wire        checker_reset,
     input  wire        pll_lock,
     input  wire [6:0]  clock_lane,
     input  wire [27:0] word,
@@ -45,6 +46,7 @@ module camera_ooc (
     clock_monitor monitor (
         .reg_clk      (sys_clk),
         .reg_rst      (sys_rst),
+        .reg_arst     (sys_rst),
         .soft_reset   (soft_reset),
         .word_clk     (word_clk),
         .pll_lock     (pll_lock),
@@ -108,6 +110,7 @@ module camera_ooc (
         .camera_down         (camera_down),
         .clock_lost          (clock_lost),
         .line_ready          (line_ready),
+        .checker_reset       (checker_reset),
         .frame_start         (frame_start),
         .frame_number        (frame_number),
         .frame_flags         (frame_flags),
