@@ -875,8 +875,10 @@ figures are those of a common 125 MHz, CL 3 part.
 
 The device's share of each budget is read from the routed SDF by
 ``scripts/io_delays.py``, which fails when a pin of an interface has no
-delay there. Its figures on run 8 (seed 1, the committed seed) are given
-below. Every registered pin of the camera links, the SDRAM, the RGMII ports
+delay there. Its figures on run 8 (seed 1) are given below. The release
+run of release 1.0 (seed 2, the committed seed) gives the same figures for
+every registered pin; only pins driven by a constant or by logic outside
+IOLOGIC (the camera sideband, the LED, the resets) move with placement. Every registered pin of the camera links, the SDRAM, the RGMII ports
 and the I2C and MDIO lines has its register in the pin's IOLOGIC, so its
 path does not change with placement. The SDF gives the global clock networks no delay and the
 I/O buffers no arc, so the clock insertion below covers only the routing to
