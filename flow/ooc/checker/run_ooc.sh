@@ -25,10 +25,12 @@ yosys -q -l "$build/synth.log" -p "
 # ---------------------------------------------------------------------------
 # Place and route, seeds side by side
 # ---------------------------------------------------------------------------
+# The static placer did not converge here on three seeds of four (block RAM
+# overlap held at 15% after 19,600 iterations), so this unit uses heap.
 for seed in $seeds; do
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --out-of-context \
         --json "$build/checker_path.json" --sdc "$flow/checker_clocks.sdc" \
-        --placer static --seed "$seed" --threads 2 \
+        --placer heap --seed "$seed" --threads 2 \
         --report "$build/report_$seed.json" --log "$build/pnr_$seed.log" \
         > /dev/null 2>&1 &
 done
