@@ -91,12 +91,13 @@ The findings, their fixes and the tests that cover them are listed below.
      - Camera unit testbench, cases crc_error and loss_after_last_line (the
        frame closed good). Top-level CI bench: CRC error on line 5 of
        camera A with the frame closed ERROR and padded. Full-size runs
-       (``sim/top/run.sh full pan close``, ``loss`` and ``cut``, commit
-       3421620): the last end-of-frame datagram 438.4 us after line 799
-       with a CRC error in it, 446.4 us with a line timeout over it,
-       438.4 us and 434.7 us with a clock loss after and inside it, and
-       438.4 us for the frame after a missed one, against the derived
-       bounds of Spec 8 and the 2 ms limit.
+       (``sim/top/run.sh full pan close``, ``loss`` and ``cut``, release
+       run of release 1.0): the last end-of-frame datagram 438.7 us after
+       line 799 with a CRC error in it, 446.7 us with a line timeout over
+       it, 438.7 us and 435.0 us with a clock loss after and inside it,
+       MISSED 1.0 us after a dropped frame's period, and 438.7 us for the
+       frame after it, against the derived bounds of Spec 8 and the 2 ms
+       limit.
      - covered
    * - R4
      - A register access that waits on camera A's domain after its clock stops
@@ -128,14 +129,13 @@ The findings, their fixes and the tests that cover them are listed below.
      - major
      - Each engine has 90 evaluators and takes two pixels per five-cycle
        slot, 36.2 us per row (Spec 4.2).
-     - Engine out-of-context run (``flow/ooc/search_engine/run.sh``): 4,927
-       LUTs, 125.8 to 139.7 MHz on four seeds at a 120 MHz target, on RTL
-       older than run 8. Search-path unit testbench
-       (``sim/unit/search_path/run.sh``, 16 lines): rows of 3,260 cycles
-       against 3,600 (run record Search Path Out of Context). Full-size
-       pan run (``sim/top/run.sh full pan``, commit b4dc697): every row
-       within 3,285 cycles. The 800-line case of the search-path bench
-       (``FULL_HEIGHT=1``) has no recorded result.
+     - Engine out-of-context run (``flow/ooc/search_engine/run_ooc.sh``,
+       release run of release 1.0): 4,927 LUTs, 125.8 to 139.7 MHz on four
+       seeds at a 120 MHz target. Search-path unit testbench
+       (``sim/unit/search_path/run.sh``) at 16 lines in CI and at 800
+       lines (``FULL_HEIGHT=1``, release run): rows of 3,260 cycles against
+       3,600. Full-size pan, shear and random runs (release run): every row
+       within 3,285 cycles.
      - covered
    * - R7
      - The plan gave the previous-frame read both one line ahead and at the
@@ -160,10 +160,10 @@ The findings, their fixes and the tests that cover them are listed below.
        entries (Spec 7.4).
      - Checker unit testbench (``sim/unit/checker/run_checker_tests.sh``),
        case hold: an output hold that drives the input to the ring limit.
-       Full-size pan run (commit b4dc697): check "checker FIFO never full"
-       on both cameras, peak 6 of 1,024 entries. The 800-line checker case
-       (``run_checker_tests.sh full``) is outside CI and has no recorded
-       result.
+       Full-size pan, shear and random runs (release run of release 1.0):
+       check "checker FIFO never full" on both cameras, peak 6 of 1,024
+       entries. The 800-line checker case (``run_checker_tests.sh
+       verilator full``, release run): 2,049,609 passed, 0 failed.
      - covered
    * - R9
      - The frame-sync count into the tag check, the read request and the

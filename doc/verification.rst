@@ -82,7 +82,8 @@ The figures below come from ``make -j2 coverage BUILD=build/flow`` at commit
 closed with 820 and 1,943 passed, 0 failed, and the seven bad inputs were
 all caught. The total is 2,976 of 3,112 lines, 95.6%, against the 90%
 needed, and 48 blocks are left uncovered. Forty-four files are counted,
-and the 28 files at 100% are left out of the table.
+and the 28 files at 100% are left out of the table. The release run of
+release 1.0 (commit 4747b51) gave the same totals, blocks and counts.
 
 ========================================  =====  =======  ======
 File                                      Lines  Covered  Share
@@ -535,6 +536,13 @@ was compared by its header only. The command sent as the pin was released
 was dropped whole (reply 0xFF, SCRATCH still 0), which the check allows. End
 to end, with the synthesis, the stage took 49 minutes 13 seconds, against
 about 123 minutes summed from the steps of the earlier run.
+
+The release run of release 1.0 (``make full`` on a clean clone of commit
+4747b51, with the other release stages beside it) gave the same outcomes:
+99,995 passed and 99,951 failed on the two DP16KD models, 400 passed, 0
+failed on the netlist, and 260 passed, 140 failed on the planted copy, 108
+of them camera A frame comparisons. The stage took 3,689 seconds there,
+synthesis included, and its simulations 1,407 and 1,338 seconds.
 
 The first run gave 307 passed, 0 failed on the netlist, and 199 passed, 108
 failed on the planted copy, all 108 on vector words of camera A's frames 1

@@ -76,87 +76,102 @@ something.
 
 ## 3. Status
 
-Release 1.0 is not yet made: its release run from a clean checkout has not
-been run (section 4). The figures below come from commit 6bba1e7 and the
-runs named with them, unless a row names another commit. Commits 09db267,
-b4dc697, 7128c69 and 82c393a have the same RTL and bench as 6bba1e7. Records of every
-run are under `runs/`.
+Release 1.0 is commit 4747b51. Its release run, `make full` on a clean clone
+of that commit with `build/` empty, passed 14 of its 17 stages in 62 minutes;
+the three that failed are out-of-context guideline stages (section 4). Unless
+a row names another source, the figures below come from that run, recorded
+in `runs/release1_0/record.rst`. Later commits change documents, the
+out-of-context tops and placer of two units, and one unit testbench (CI
+rows). Records of every run are under `runs/`.
 
 | Item | Result | Source |
 |---|---|---|
-| Pinout | 106 ports on 116 balls, banks, pairs, PLL and PCLK inputs checked against the package database | `scripts/check_pins.py`, first commit |
+| Pinout | 106 ports on 116 balls, banks, pairs, PLL and PCLK inputs checked against the package database | `scripts/check_pins.py`, in CI |
 | Bit-exact model | 1280x800 pairs of pan, shear and random motion: invalid 0.24-1.03%, checked 65.7-93.8% | `make -C model full`, specification 5.4 |
-| Protocol models | frame-store hand-over 21.4 million states, checker ring 15,224 states, no error; each design rule turned off is caught | `make model`, commit 6dde519 |
-| Unit testbenches | camera 32/0, search engine 22,426/0 (full rows), search path 18/0, checker 1,767,652/0, frame store 3 benches/0, common cells 31 runs/0, system 12 runs/0 (register domain also on its netlist), Ethernet port 19/0 in each simulator | `make test` in a `.ci/run` rehearsal on a clean clone of 82c393a |
-| Top-level bench, CI mode (16-line frames, faults, each reset alone, both ports, camera A bit order reversed) | 820 passed, 0 failed | `.ci/run` rehearsal on a clean clone of 82c393a, 19 stages passed, 982 s |
-| Top-level bench, long mode (all link faults, sys PLL lock loss) | 1,864 passed, 0 failed | `make coverage`, commit 09db267 |
-| Line coverage | 2,899 of 3,112 RTL lines, 93.2%, against 90% | `make coverage`, commit 09db267, `doc/verification.rst` |
-| Four-state run (Icarus), no unknown control output after reset or before the first clk_reg edge | 59 passed, 0 failed; a copy without the frame-sync phase reset fails | `sim/top/four_state.sh`, commit 09db267 |
-| Full-size runs, 1280x800, three frames per camera | pan 9,698 passed, 0 failed on commit b4dc697 (RTL of 6bba1e7): search row at most 3,285 cycles (36.5 us) against 3,600 (40 us), last vector 438.7 us after the last line against 2 ms, checker FIFO peak 6 of 1,024; random 9,667/0 on commit 9d4ff09 RTL; shear 9,667/0 on commit 46e5947 | `sim/top/run.sh full pan` |
-| Latency of frames closed early, full size | 434.7-446.4 us from the last line against 2 ms (CRC error on line 799, line timeout, clock loss, frame after a missed one) | `sim/top/run.sh full pan` with the faults close, loss and cut, commit 3421620, design review R3 |
-| Synthesis | 36,334 LUT4 (43.4%, 8,540 in carry chains), 47,932 FFs, 134 of 208 EBR, 4 PLLs, 106 ports | `make synth`, 6bba1e7 |
-| Packing | every port on its ball and I/O type, 15 of 15 FREQUENCY statements applied, 118 SDRAM and 18 reg-domain pin registers in IOLOGIC | `make pack` |
-| Register domain alone | 1,946 LUT cells, 2 EBR against 2,000 and 2; clk_reg 81.3-82.4 MHz against 66.7 MHz (four seeds) | `flow/ooc/registers`, `runs/registers_ooc` |
-| Search path alone | 148.9-157.6 MHz against 120 MHz (four seeds) | `flow/ooc/search_path`, commit 9d4ff09 |
-| Engine alone | 4,927 LUTs, 125.8-139.7 MHz against 120 MHz (four seeds) | `flow/ooc/search_engine` |
-| Checker alone | 1,793 LUTs, 20 EBR, 124.2-132.1 MHz against 100 MHz | `flow/ooc/checker` |
-| Frame store alone | sys_clk 162.8 and 158.4 MHz against 166 MHz missed (seeds 1 and 2), search_clk met | `flow/ooc/store`, `runs/sys_logic_depth` |
-| Ethernet port alone | rgmii_rxc 175.0-203.9 MHz met; clk 161.8 and 167.0 MHz against 166.7 MHz (seeds 1 and 2) | `flow/ooc/ethernet_port`, `runs/ethernet_ooc`, `runs/sys_logic_depth` |
-| Whole design, four seeds | every clock and hold met on all four seeds: clk_sys 130.67, 126.47, 129.40 and 128.02 MHz against 125; clk_search 100.50, 99.65, 95.23, 103.62 against 90; clk_check at least 108.2 against 75; clk_reg at least 79.7 against 50; receive clocks at least 146.6 against 125; word clocks at least 114.6 against 40; worst hold +0.228 ns. The region check fails on each seed (17 to 32 cells outside their regions) | run 8 |
-| Crossings in the routed delays | every pair of domains listed, synchronized and within its bound on all four seeds, 0 problems (35 table rows, 31 domain pairs, 16 dual-clock memories) | `scripts/crossing_check.py` (`make routed-checks`), run 8 |
-| Pin delays in the routed SDF | every pin of every interface has its delay, 0 problems, on all four seeds; figures in specification 9.4 | `scripts/io_delays.py` (`make routed-checks`), run 8 |
-| Bitstream | the routed seed 1 packs with ecppack (6 s) | run 8 |
+| Protocol models | frame-store hand-over 21,368,318 states, checker ring 15,224 states, no error; each design rule turned off is caught | release run, `murphi` |
+| Unit testbenches | UNIT_ROW | CI_SOURCE |
+| Top-level bench, CI mode (16-line frames, faults, each reset alone, both ports, camera A bit order reversed) | 820 passed, 0 failed | release run (`coverage`), and CI_SOURCE |
+| Top-level bench, long mode (all link faults, sys PLL lock loss, register, MDIO, I2C fault and bad command cases) | 1,943 passed, 0 failed | release run, `coverage` |
+| Line coverage | 2,976 of 3,112 RTL lines, 95.6%, against 90%; 48 uncovered blocks, each with its reason | release run, `coverage`, `doc/verification.rst` 2 |
+| Netlist smoke test | netlist 400 passed, 0 failed (four frames, sys reset by the pin); copy with one LUT inverted fails 140 checks; DP16KD model 99,995/0 and its crossed copy caught | release run, `netlist-smoke`, `doc/verification.rst` 3 |
+| Four-state run (Icarus), no unknown control output after reset or before the first clk_reg edge | 59 passed, 0 failed; a copy without the frame-sync phase reset fails | release run, `four-state` |
+| Full-size runs, 1280x800, three frames per camera | pan, shear and random 9,698 passed, 0 failed each; search row at most 3,285 cycles (36.5 us) against 3,600 (40 us); last vector 438.7 us after the last line against 2 ms; checker FIFO peak 6 of 1,024 | release run, `top-full` |
+| Latency of frames closed early, full size | 438.7 us with a CRC error on line 799, 446.7 us with a line timeout over it, 438.7 us with a clock loss after it and 435.0 us inside it, MISSED sent 1.0 us after a dropped frame's period and the next frame 438.7 us, against 2 ms (pan close 9,682/0, loss 8,079/0, cut 9,690/0) | release run, `top-full`, design review R3 |
+| Checker, 800 lines | 2,049,609 passed, 0 failed | release run, `checker-full` |
+| Search path, full height | 19 passed, 0 failed; rows of 3,260 cycles against 3,600 | release run, `search-full` |
+| Synthesis | 36,334 LUT4 (43.4%, 8,540 in carry chains), 47,932 FFs, 134 of 208 EBR, 4 PLLs, 106 ports | release run, `make synth` |
+| Packing | every port on its ball and I/O type, 15 of 15 FREQUENCY statements applied, 118 SDRAM and 18 reg-domain pin registers in IOLOGIC | `make pack`, in CI |
+| Register domain alone | 1,939 LUT cells, 2 EBR against 2,000 and 2; clk_reg 79.57 MHz against 66.7 MHz (seed 1) | release run, `ooc-registers` |
+| Search path alone | 150.42 MHz against 120 MHz (seed 1) | release run, `ooc-search_path` |
+| Engine alone | 4,927 LUTs; 133.83, 139.66, 137.51 and 125.77 MHz against 120 MHz | release run, `ooc-search_engine` |
+| Camera path alone | word_clk 145.4, search_clk 140.6, monitor register side 181.4 MHz against 53.4, 120 and 166.7 MHz (seed 1) | `flow/ooc/camera`, commit 3facd37 (the release run timed it with two ports undriven) |
+| Checker alone | 1,751 LUT cells, 20 EBR; clk 123.98, 126.97, 135.59 and 119.96 MHz against 100, search_clk 165.0-189.5 against 120 (heap placer) | `flow/ooc/checker`, commit fefcd1e; the release run's static placer did not converge on seeds 1 to 3 |
+| Frame store alone | sys_clk 162.76, 158.40, 159.31 and 160.08 MHz against the 166 MHz guideline, missed; search_clk met | release run, `ooc-store` |
+| Ethernet port alone | clk 162.92, 166.83, 161.39 and 165.48 MHz against the 166.7 MHz guideline, one seed met; rgmii_rxc 181.4-207.4 MHz met | release run, `ooc-ethernet_port` |
+| Whole design, four seeds | every clock and hold met on all four seeds, the committed seed 2 among them: clk_sys 125.82, 139.37, 138.72 and 128.47 MHz against 125; clk_search 100.25, 96.25, 94.83 and 101.00 against 90; clk_check at least 109.1 against 75; clk_reg at least 79.3 against 50; receive clocks at least 150.0 against 125; word clocks at least 112.4 against 40; worst hold +0.228 ns | release run, `pnr-seeds` |
+| Floorplan regions | every constrained cell in its region on all four seeds, after the repair step moved 3, 0, 1 and 0 cells | release run, `scripts/region_check.py` |
+| Crossings in the routed delays | every pair of domains listed, synchronized and within its bound on all four seeds, 0 problems (35 table rows, 31 domain pairs, 16 dual-clock memories) | release run, `routed-checks` |
+| Pin delays in the routed SDF | every pin of every interface has its delay, 0 problems, on all four seeds; figures in specification 9.4 | release run, `routed-checks` |
+| Bitstream | the routed seed 2 packs with ecppack | release run, `bitstream` |
 
 Met: the pinout and its checks, the model and its fractions, the protocol
 models, every unit and top-level test listed above, the full-size rate and
-latency in simulation, line coverage, the four-state run, synthesis and
-packing for the device with the pin registers in IOLOGIC, every clock and
-hold on all four seeds of run 8, and the routed crossing and pin-delay
-checks. Open: the release run, the region check of the floorplan, and the
-items of section 4.
+latency in simulation with frames closed early, line coverage, the netlist
+smoke test, the four-state run, synthesis and packing for the device with
+the pin registers in IOLOGIC, every clock and hold on all four seeds with the
+floorplan held, the routed crossing and pin-delay checks, and the bitstream.
+Open: the out-of-context guideline of the frame store and the Ethernet port,
+the later release, and the other items of section 4.
 
 ## 4. Known Issues
 
-1. **Release 1.0 not made.** `make full` has not been run from a clean
-   checkout of one commit. Its stages were run one by one on commits whose
-   RTL and bench are those of run 8 (section 3), except the shear and random
-   full-size runs, the out-of-context runs of the search engine and the
-   checker, and the protocol models, which date from earlier RTL.
-2. **The static placer does not keep every cell in its region.** On run 8,
-   17 to 32 of about 78,000 constrained cells per seed lie outside their
-   regions, so the `pnr` stage counts every seed as failed although nextpnr
-   meets every clock and hold on all four. Most are LUTs of the register
-   bank's decode that synthesis named after a camera path's soft-reset and
-   bit-order nets; the rest lie one tile past a region's edge
-   (`runs/run8/record.rst`). For the same reason `make bitstream` does not
-   take seed 1 as closed, and runs it again; the bitstream of run 8 was
-   packed with ecppack from the routed seed 1 directly.
+1. **Little clk_sys and clk_search margin on some placements.** The release
+   run closes every clock on all four seeds, but seed 1 closes clk_sys by
+   0.052 ns, and runs 9 to 11 gave clk_sys 117.5 to 139.4 MHz and clk_search
+   86.1 to 101.5 MHz over nine placements of the same or a proven-equal RTL.
+   The longest logic is the SDRAM controller's command decision (seven to
+   ten LUT levels from the bank flags and timers to the next job and timer
+   loads) and camera B's link-check frame counts in clk_search. Run 9 missed
+   clk_sys on seed 1 at 121.08 MHz, so the committed seed became 2; run 10,
+   with the controller's busy flags rewritten (proven equal), closed one seed
+   of four and was returned (`runs/run9`, `runs/run10`, `runs/run11`).
+2. **Out-of-context guideline (a third above the clock) missed on clk_sys:**
+   the frame store reaches 158.40-162.76 MHz and the Ethernet port's clk
+   161.39-166.83 MHz against 166 MHz in the release run. Both are limited by
+   the block RAM read of the asynchronous FIFO without the block's own output
+   register (5.05 ns clock to output); using that register needs another read
+   stage in the FIFO (`runs/sys_logic_depth`). The release run's
+   `ooc-checker` stage also failed, because the static placer did not
+   converge on three seeds of the checker alone; the stage uses the heap
+   placer since commit fefcd1e and meets on all four, which the release run
+   did not include.
 3. **I/O timing is budgeted with assumed device figures** (specification
    9.4). nextpnr's SDF writes no arcs for the I/O buffers and gives the global
    clock network no delay, so those parts of every interface budget stay
    assumed; the pad-to-IOLOGIC links come from the routed SDF. The SDRAM
    read window has 1.85 ns on each side with SDRAM_CLOCK_SHIFT 17 in that
    budget. The camera sampling point assumes no skew between clock and data
-   lanes.
-4. **Netlist smoke test does not build with the present bench.** The reset
-   cases of the `ci` mode force and read nets inside the unit that the
-   flattened netlist does not have. It last passed (299 passed, 0 failed,
-   four frames) on the RTL of commit 869de0b (`doc/verification.rst`,
-   section 3.3).
-5. **Uncovered blocks without a reason.** Line coverage is 93.2%, but the
-   reasons of `doc/verification.rst` section 2.3 were given for the 61
-   uncovered blocks of commit 0c2a1e2; the run at 09db267 leaves 62, whose
-   changed blocks have no reason or test yet.
-6. **Out-of-context guideline (a third above the clock) missed on clk_sys:**
-   the frame store reaches 158.4-162.8 MHz and the Ethernet port's clk
-   161.8-167.0 MHz against 166 MHz. Both are limited by the block RAM read of
-   the asynchronous FIFO without the block's own output register (5.05 ns
-   clock to output); using that register needs another read stage in the
-   FIFO (`runs/sys_logic_depth`).
-7. **Floorplan without the ports and the register domain.** Regions for them
+   lanes. No simulation checks the RGMII transmit clock phase (design review
+   R11).
+4. **The static placer leaves a few cells outside their regions.** The
+   pre-route repair step moves them back (1 to 6 cells a seed in runs 9 to
+   11), after which they are routed like other cells. Cells of a carry chain
+   and distributed RAM are not moved; none strayed in those runs.
+5. **Floorplan without the ports and the register domain.** Regions for them
    made the ports overflow (run 7b) or kept the static placer in strict
    legalisation for over 20 minutes on every seed (run 7c); only the camera
    halves and the store band are constrained (`doc/floorplan.rst`).
+6. **Netlist smoke test is short.** It runs four 16-line frames and the sys
+   reset by the pin. The domain soft resets need 11 frames and are not run on
+   the netlist, and the forced first-cycle register accesses, the FIFO probe,
+   the sys PLL lock force and the receive-reset wait reach inside the unit,
+   so the netlist bench leaves them out (`doc/verification.rst` 3). Verilator
+   reports circular logic on six multi-bit nets of the netlist, not examined.
+7. **Uncovered blocks that need a model fault.** Eight of the 48 uncovered
+   blocks (in `camera_rx.v`, `link_check.v`, `command_rx.v` and
+   `flow_framer.v`) need faults that the camera head or PHY model cannot
+   make, or a check-domain reset timed against the framer; their reasons
+   are read from the code (`doc/verification.rst` 2.3).
 8. **Later release not built:** the best-to-second-best margin and the
    valid-pixel count. The engine with `MARGIN_ENABLE=1` takes 6,143 LUTs,
    143 over its 6,000 budget, and meets 120 MHz alone; the checker would need
@@ -171,6 +186,6 @@ items of section 4.
     (specification 2.3). A LINK_CONTROL change while a link runs sends the
     rest of the line in flight in the wrong order the same way.
 11. **CI time.** The top-level bench takes about 14 minutes of the CI run
-    (982 s in all on 82c393a), over the four minutes aimed at for that
-    stage.
-12. **Design review row still open:** R12 (later release).
+    (CI_TIME), over the four minutes aimed at for that stage.
+12. **Design review:** R12 (later release) is open, and R11 (RGMII transmit
+    clock phase) rests on the budget alone.
