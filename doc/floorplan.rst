@@ -187,7 +187,8 @@ of listed instances carry no region.
 The project places with ``--placer static``. The static placer honours the
 regions in the main but not strictly: the region check of run F1 finds 13 of
 the 86,236 constrained cells outside their regions, eleven of them one tile
-beyond the edge and two LUTs of port B inside port A's region. Three earlier
+beyond the edge and two LUTs of port B inside port A's region. The repair
+step of section 5 moves such cells back before routing. Three earlier
 floorplans could not be placed, and the outcomes are listed below. Each run is
 seed 1 on the netlist of run F1. The run without a floorplan (N1) was through
 legalisation in about 8 minutes.
@@ -233,19 +234,16 @@ the store band alone (run 7e, and this table) place in the usual time.
 7. Results
 ==========
 
-Run 8 (commit 6bba1e7, four seeds, static placer, the table of this
-document) is recorded under ``runs/run8/``, with the placement picture of
-seed 1 in ``runs/run8/placement.png``. Every clock and hold is met on all
-four seeds; clk_sys reaches 130.67, 126.47, 129.40 and 128.02 MHz and
-clk_search 100.50, 99.65, 95.23 and 103.62 MHz. The earlier floorplan runs
-F1 and N1 (commit 869de0b) are recorded under ``runs/floorplan1/`` and the
-variants of run 7 under ``runs/run7/``.
-
-The region check fails on every seed of run 8: 27, 31, 17 and 32 of about
-78,000 constrained cells lie outside their regions. Most are LUTs of the
-register bank's decode that synthesis named after the soft-reset and
-bit-order nets of a camera path. They have no source file of their own and
-drive only other LUTs of the same name, so the rule of section 4 does not
-free them, and the placer puts them beside the register bank in the top band.
-The rest lie one tile past a region's edge. The static placer therefore
-keeps the regions for all but a few dozen cells, not strictly.
+Run 8 (commit 6bba1e7, four seeds, static placer, the regions of this
+document) met every clock and hold on all four seeds, but the region check
+failed on each: 27, 31, 17 and 32 of about 78,000 constrained cells lay
+outside their regions, most of them the register-bank LUTs that the repeated
+rule of section 4 now frees. Run 9 added that rule and the repair step, and
+the region check passed on every seed after 3, 0, 1 and 0 cells were moved.
+Runs 10 and 11 and the release run of release 1.0 (commit 4747b51) passed it
+on every seed as well. In the release run every clock and hold closes on all
+four seeds, with clk_sys at 125.82, 139.37, 138.72 and 128.47 MHz and
+clk_search at 100.25, 96.25, 94.83 and 101.00 MHz. The placement picture of
+its committed seed is ``runs/release1_0/placement.png``, and the earlier
+runs are recorded under ``runs/run8/`` to ``runs/run11/``, ``runs/run7/``
+and ``runs/floorplan1/``.
