@@ -83,8 +83,10 @@ per clock, the constraint, the Fmax and the setup slack, the hold results and
 the utilization. It fails when a clock misses, when a clock has no FREQUENCY
 statement, when nextpnr ended with an error, and when a file or report section
 it needs is missing or cannot be parsed. Every run places within the regions
-of ``flow/floorplan.py``, given to nextpnr with ``--pre-place``, and
-``scripts/region_check.py`` fails the seed when a constrained cell lies
+of ``flow/floorplan.py``, given to nextpnr with ``--pre-place``.
+``flow/region_repair.py`` (``--pre-route``) moves any constrained cell that
+the placer left outside its region back in before routing, and
+``scripts/region_check.py`` fails the seed when a constrained cell still lies
 outside its region (see the Floorplan document).
 
 nextpnr reports setup only. Hold is therefore checked from the routed SDF at
@@ -106,14 +108,19 @@ coloured by the top-level instance that uses it most (``camera_a``, ``store``,
 floorplan regions. A copy of the picture of a release run is kept under
 ``runs/``.
 
-``make full`` runs the release stages outside CI, three at a time, with the
-same stage records and closing line as ``make test``. They are the full-size
-top-level runs (``sim/top/run.sh --full``), every out-of-context run found as
-``flow/ooc/<unit>/run_ooc.sh``, the protocol models, the four seeds, the
-routed checks of section 4, the bitstream and the placement picture, line
-coverage (``make coverage``), the smoke test on the synthesized netlist
-(``make netlist-smoke``) and the four-state run (``sim/top/four_state.sh``).
-The last three are described in the risnjak-of Release Checks.
+``make full`` runs the release stages outside CI, four at a time
+(``FULL_JOBS``), with the same stage records and closing line as ``make
+test``. It first makes the top-level bench's model once, because the runs
+side by side would link it at the same moment. The stages are the smoke test
+on the synthesized netlist (``make netlist-smoke``), the four seeds, the
+full-size top-level runs (``sim/top/run.sh --full``: pan, shear and random
+motion, and pan with frames closed early), line coverage (``make
+coverage``), every out-of-context run found as
+``flow/ooc/<unit>/run_ooc.sh``, the 800-line checker case, the full-height
+search path run, the four-state run (``sim/top/four_state.sh``), the
+protocol models, the routed checks of section 4, the bitstream and the
+placement picture. The longest come first, so that they start together. The
+simulation stages are described in the risnjak-of Release Checks.
 
 4. Crossings and Pin Delays
 ===========================
@@ -315,6 +322,7 @@ Stage              Command                                                    Bu
 ``pins-faults``    ``scripts/test_check_pins.sh``                             1 min
 ``routed-faults``  ``scripts/test_routed_checks.sh``                          1 min
 ``floorplan``      ``scripts/test_region_check.py``                           10 s
+``region-repair``  ``scripts/test_region_repair.py``                          2 min
 ``model-check``    ``make -C model all check``                                3 min
 ``model-tests``    ``make -C model/tests``                                    3 min
 ``unit-<name>``    ``sim/unit/<name>/run.sh`` or ``run_*tests.sh``, each      12 min
