@@ -89,8 +89,8 @@ rows). Records of every run are under `runs/`.
 | Pinout | 106 ports on 116 balls, banks, pairs, PLL and PCLK inputs checked against the package database | `scripts/check_pins.py`, in CI |
 | Bit-exact model | 1280x800 pairs of pan, shear and random motion: invalid 0.24-1.03%, checked 65.7-93.8% | `make -C model full`, specification 5.4 |
 | Protocol models | frame-store hand-over 21,368,318 states, checker ring 15,224 states, no error; each design rule turned off is caught | release run, `murphi` |
-| Unit testbenches | UNIT_ROW | CI_SOURCE |
-| Top-level bench, CI mode (16-line frames, faults, each reset alone, both ports, camera A bit order reversed) | 820 passed, 0 failed | release run (`coverage`), and CI_SOURCE |
+| Unit testbenches | camera 32/0, search engine 22,426/0 (full rows), search path 18/0, checker 1,767,652/0, frame store 3 benches/0, common cells 35 runs/0 (with the THRESHOLD and FILL_MIN copy time), system 12 runs/0 (register domain also on its netlist), Ethernet port 20/0 in each simulator | `.ci/run` rehearsal on a clean clone of fefcd1e, 20 stages passed, 994 s |
+| Top-level bench, CI mode (16-line frames, faults, each reset alone, both ports, camera A bit order reversed) | 820 passed, 0 failed | release run (`coverage`), and the `.ci/run` rehearsal of fefcd1e |
 | Top-level bench, long mode (all link faults, sys PLL lock loss, register, MDIO, I2C fault and bad command cases) | 1,943 passed, 0 failed | release run, `coverage` |
 | Line coverage | 2,976 of 3,112 RTL lines, 95.6%, against 90%; 48 uncovered blocks, each with its reason | release run, `coverage`, `doc/verification.rst` 2 |
 | Netlist smoke test | netlist 400 passed, 0 failed (four frames, sys reset by the pin); copy with one LUT inverted fails 140 checks; DP16KD model 99,995/0 and its crossed copy caught | release run, `netlist-smoke`, `doc/verification.rst` 3 |
@@ -186,6 +186,6 @@ the later release, and the other items of section 4.
     (specification 2.3). A LINK_CONTROL change while a link runs sends the
     rest of the line in flight in the wrong order the same way.
 11. **CI time.** The top-level bench takes about 14 minutes of the CI run
-    (CI_TIME), over the four minutes aimed at for that stage.
+    (853 of 994 s in the rehearsal of fefcd1e), over the four minutes aimed at for that stage.
 12. **Design review:** R12 (later release) is open, and R11 (RGMII transmit
     clock phase) rests on the budget alone.
