@@ -80,9 +80,10 @@ Release 1.0 is commit 4747b51. Its release run, `make full` on a clean clone
 of that commit with `build/` empty, passed 14 of its 17 stages in 62 minutes;
 the three that failed are out-of-context guideline stages (section 4). Unless
 a row names another source, the figures below come from that run, recorded
-in `runs/release1_0/record.rst`. Later commits change documents, the
-out-of-context tops and placer of two units, and one unit testbench (CI
-rows). Records of every run are under `runs/`.
+in `runs/release1_0/record.rst`. Later commits leave the RTL as it is. They
+change documents, the camera path's out-of-context top, the placer of the
+checker's out-of-context run and the common-cell testbench, and the rows
+that rest on them name their commit. Records of every run are under `runs/`.
 
 | Item | Result | Source |
 |---|---|---|
