@@ -174,7 +174,8 @@ The findings, their fixes and the tests that cover them are listed below.
      - All three are listed, and the count crosses from the reg domain in
        Gray code (Spec 10).
      - Top-level CI bench with drifting camera clocks. Routed crossing check
-       (``scripts/crossing_check.py``) on run 8: every pair of domains that
+       (``scripts/crossing_check.py``) on run 8 and on the release run of
+       release 1.0: every pair of domains that
        the routed netlist connects is listed, ends at a synchronizer or a
        guarded register, and is within its row's bound.
      - covered
@@ -496,7 +497,8 @@ The findings, their fixes and the tests that cover them are listed below.
        only the frame store and each port's framer and MAC (Spec 9, 10).
        R23 to R27 came from the review of this change.
      - Whole-design place and route, run 8: clk_sys 126.5 to 130.7 MHz on
-       four seeds.
+       four seeds. Release run of release 1.0: 125.82 to 139.37 MHz on four
+       seeds.
      - covered
    * - R34
      - The SDRAM pin registers sat in the fabric, so their delay to the pad
@@ -509,7 +511,8 @@ The findings, their fixes and the tests that cover them are listed below.
      - Pack check (``scripts/check_pack.py`` in ``make pack``): every SDRAM
        pin register in IOLOGIC, failing on a netlist built without the
        attribute (run record SDRAM Pin Registers in IOLOGIC). Pin-delay
-       check (``scripts/io_delays.py``) on the four seeds of run 8.
+       check (``scripts/io_delays.py``) on the four seeds of run 8 and of the
+       release run of release 1.0.
      - covered
    * - R35
      - The register bus, frame sync and counters took 3,388 LUTs against
