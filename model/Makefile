@@ -6,7 +6,7 @@ CXX      ?= g++
 CXXFLAGS ?= -std=c++17 -O2 -Wall -Wextra -Wno-unknown-pragmas -ffp-contract=off
 OPENMP   := $(shell echo 'int main(){}' | $(CXX) -fopenmp -x c++ - -o /dev/null 2>/dev/null && echo -fopenmp)
 
-LIBRARY_SOURCES := census.cpp search.cpp checker.cpp datagram.cpp flow.cpp files.cpp case_file.cpp
+LIBRARY_SOURCES := census.cpp search.cpp checker.cpp datagram.cpp flow.cpp files.cpp case_file.cpp score.cpp
 LIBRARY_OBJECTS := $(addprefix $(BUILD)/obj/,$(LIBRARY_SOURCES:.cpp=.o))
 LIBRARY         := $(BUILD)/librisnjak_model.a
 MODEL           := $(BUILD)/risnjak_model
@@ -48,8 +48,11 @@ full: $(FULL_LOGS)
 $(BUILD)/cases/%.seq $(BUILD)/cases/%.truth: $(CASES)/%.cfg $(GENERATOR) | $(BUILD)/cases
 	$(GENERATOR) $< -o $(BUILD)/cases/$*.seq --truth $(BUILD)/cases/$*.truth
 
+# A short case that requests no check could never fail, so it fails here
+$(SHORT_LOGS): REQUIRE_CHECKS := --require-checks
+
 $(BUILD)/cases/%.log: $(BUILD)/cases/%.seq $(BUILD)/cases/%.truth $(CASES)/%.cfg $(MODEL)
-	$(MODEL) --case $(CASES)/$*.cfg --truth $(BUILD)/cases/$*.truth $< > $@.run || { cat $@.run; exit 1; }
+	$(MODEL) --case $(CASES)/$*.cfg --truth $(BUILD)/cases/$*.truth $(REQUIRE_CHECKS) $< > $@.run || { cat $@.run; exit 1; }
 	mv $@.run $@
 	cat $@
 

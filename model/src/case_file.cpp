@@ -163,12 +163,18 @@ CaseConfig read_case(const std::string& path)
             config.threshold = reader.ranged(reader.fields(line, 1, key)[0], 0, 15);
         } else if (key == "fill_min") {
             config.fill_min = reader.ranged(reader.fields(line, 1, key)[0], 0, 15);
-        } else if (key == "margin") {
-            config.margin = reader.ranged(reader.fields(line, 1, key)[0], 0, 1) != 0;
         } else if (key == "min_truth") {
             config.min_truth = reader.real(reader.fields(line, 1, key)[0]);
             if (config.min_truth < 0 || config.min_truth > 1)
                 reader.fail("min_truth outside 0..1");
+        } else if (key == "max_beyond") {
+            config.max_beyond = reader.real(reader.fields(line, 1, key)[0]);
+            if (config.max_beyond < 0 || config.max_beyond > 1)
+                reader.fail("max_beyond outside 0..1");
+        } else if (key == "max_mean_margin") {
+            config.max_mean_margin = reader.real(reader.fields(line, 1, key)[0]);
+            if (config.max_mean_margin < 0 || config.max_mean_margin > 16)
+                reader.fail("max_mean_margin outside 0..16");
         } else if (key == "pad") {
             const auto v = reader.fields(line, 2, key);
             config.pads.push_back({reader.ranged(v[0], 0, 9999), reader.ranged(v[1], 0, 1024)});

@@ -2,8 +2,8 @@
 // case_file.h : test case configuration reader
 // ============================================================================
 // One "key value..." per line, # starts a comment. Motion keys feed the
-// generator, the model keys (threshold, fill_min, margin, pad, expect,
-// min_truth) the model.
+// generator, the model keys (threshold, fill_min, pad, expect, min_truth,
+// max_beyond, max_mean_margin) the model.
 #pragma once
 
 #include <string>
@@ -50,8 +50,9 @@ struct CaseConfig {
     // model settings
     int threshold = 1;
     int fill_min = 2;
-    bool margin = false;
-    double min_truth = -1;  // least truth match per pair, -1: not checked
+    double min_truth = -1;        // least truth match per pair, -1: not checked
+    double max_beyond = -1;       // most match of true motion beyond the range, -1: not checked
+    double max_mean_margin = -1;  // most mean margin of the checked words, -1: not checked
     std::vector<PadSetting> pads;
     std::vector<Expectation> expectations;
 };

@@ -5,6 +5,8 @@
 
 #include <stdexcept>
 
+#include "checker.h"
+
 namespace risnjak {
 
 namespace {
@@ -55,6 +57,21 @@ Payload end_datagram(uint16_t frame_number, uint16_t rows_sent, uint8_t status,
     return out;
 }
 
+uint32_t valid_count(const VectorWords& words, int rows)
+{
+    if (rows < 0 || rows > words.height)
+        throw std::invalid_argument("valid_count: rows outside the frame");
+
+    uint32_t count = 0;
+    for (int y = 0; y < rows; ++y) {
+        for (int x = 0; x < words.width; ++x) {
+            const int state = decode_word(words.at(x, y)).state;
+            count += state == kChecked || state == kFilled;
+        }
+    }
+    return count;
+}
+
 std::vector<Payload> frame_datagrams(const VectorWords& words, const FrameHeader& header)
 {
     if (words.width % 2 != 0)
@@ -74,7 +91,7 @@ std::vector<Payload> frame_datagrams(const VectorWords& words, const FrameHeader
         }
     }
     out.push_back(end_datagram(header.frame_number, static_cast<uint16_t>(rows),
-                               header.final_status, header.link_state, header.valid_count));
+                               header.final_status, header.link_state, valid_count(words, rows)));
     return out;
 }
 

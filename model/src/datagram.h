@@ -10,7 +10,7 @@
 namespace risnjak {
 
 constexpr uint16_t kDatagramMagic = 0x5246;
-constexpr uint8_t kDatagramVersion = 1;
+constexpr uint8_t kDatagramVersion = 2;
 constexpr uint8_t kTypeRow = 1;
 constexpr uint8_t kTypeEndOfFrame = 2;
 constexpr int kHeaderBytes = 16;
@@ -37,9 +37,11 @@ struct FrameHeader {
     uint8_t start_flags = 0;
     uint8_t final_status = 0;
     uint8_t link_state = kLinkUp;
-    uint32_t valid_count = 0;
     int rows_sent = -1;  // -1: every row of the frame
 };
+
+// Checked and filled words of rows 0 to rows - 1
+uint32_t valid_count(const VectorWords& words, int rows);
 
 // Big-endian payloads. A row datagram carries count words from first_column.
 Payload row_datagram(uint16_t frame_number, uint16_t row, uint16_t first_column,
@@ -48,7 +50,7 @@ Payload end_datagram(uint16_t frame_number, uint16_t rows_sent, uint8_t status,
                      uint8_t link_state, uint32_t valid_count);
 
 // Two row datagrams per row (halves of the width) for the first rows_sent rows,
-// then the end-of-frame datagram.
+// then the end-of-frame datagram with the valid count of those rows.
 std::vector<Payload> frame_datagrams(const VectorWords& words, const FrameHeader& header);
 
 }  // namespace risnjak

@@ -36,8 +36,8 @@ PairResult run_pair(const Luma& previous, const Luma& current, const FlowOptions
     PairResult result;
     result.previous_census = census(previous);
     result.current_census = census(padded);
-    result.forward = search(result.previous_census, result.current_census, options.margin);
-    result.backward = search(result.current_census, result.previous_census, options.margin);
+    result.forward = search(result.previous_census, result.current_census);
+    result.backward = search(result.current_census, result.previous_census);
     result.checked = check(result.forward, result.backward, options.threshold, options.first_pad_row);
     result.words = fill(result.forward, result.checked, options.fill_min, options.first_pad_row);
     result.stats = count_states(result.words);

@@ -14,7 +14,6 @@ struct FlowOptions {
     int threshold = 1;          // 0..15
     int fill_min = 2;           // 0..15; 0 and 9..15 fill nothing
     int first_pad_row = kNoPad; // pad rows of the current frame
-    bool margin = false;        // release 2
 };
 
 struct FlowStats {

@@ -218,10 +218,13 @@ VectorWords make_truth(const CaseConfig& config, const Motion& motion, int k, Tr
 
             const long rx = std::lround(vx);
             const long ry = std::lround(vy);
-            const bool in_range = std::labs(rx) <= kRangeX && std::labs(ry) <= kRangeY;
-            if (!in_range)
+            if (std::labs(rx) > kRangeX || std::labs(ry) > kRangeY)
                 ++stats.outside;
-            if (!in_range || !truth.inside(static_cast<int>(x + rx), static_cast<int>(y + ry)))
+
+            // Motion beyond the search range is kept where the word's fields
+            // hold it, so that a case can check that no vector matches it.
+            const bool fits = rx >= -16 && rx <= 15 && ry >= -8 && ry <= 7;
+            if (!fits || !truth.inside(static_cast<int>(x + rx), static_cast<int>(y + ry)))
                 continue;
             if (near_flat(config, x, y, guard) ||
                 near_flat(config, static_cast<int>(x + rx), static_cast<int>(y + ry), guard))

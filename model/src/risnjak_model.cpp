@@ -1,6 +1,8 @@
 // ============================================================================
 // risnjak_model.cpp : bit-exact flow model command line
 // ============================================================================
+#include <algorithm>
+#include <array>
 #include <chrono>
 #include <cstdio>
 #include <cstdlib>
@@ -13,6 +15,7 @@
 #include "case_file.h"
 #include "files.h"
 #include "flow.h"
+#include "score.h"
 
 using namespace risnjak;
 
@@ -29,7 +32,6 @@ void usage()
                  "  --luma-hex FILE      input luma, one per line\n"
                  "  --threshold N        consistency threshold 0..15 (1)\n"
                  "  --fill-min N         hole-fill minimum neighbours 0..8 (2)\n"
-                 "  --margin             release 2 margin and valid-pixel count\n"
                  "  --pad P              rows from P on are pad in every frame\n"
                  "  --pad-frame K:P      rows from P on are pad in frame K\n"
                  "  --first-frame N      frame number of the first frame (0)\n"
@@ -41,6 +43,7 @@ void usage()
                  "  --compare FILE       compare with a vector file, exit 1 on a difference\n"
                  "  --truth FILE         score against a generator truth file\n"
                  "  --min-truth F        exit 1 when a pair's truth match is below F\n"
+                 "  --require-checks     exit 1 when no check is requested\n"
                  "  --dump K:X,Y         print the search of pixel (X,Y) in pair K\n");
 }
 
@@ -49,13 +52,13 @@ struct Options {
     std::string case_path, compare, truth;
     std::optional<int> threshold, fill_min, pad_all;
     std::vector<PadSetting> pads;
-    bool margin = false;
     int first_frame = 0;
     int flags = 0;
     std::optional<int> status;
     int link_state = 0;
     int pairs = -1;
     double min_truth = -1;
+    bool require_checks = false;
     bool dump = false;
     int dump_pair = 0, dump_x = 0, dump_y = 0;
 };
@@ -92,7 +95,6 @@ Options parse(int argc, char** argv)
         else if (arg == "--luma-hex") o.luma_hex = value();
         else if (arg == "--threshold") o.threshold = parse_int(value(), arg, 0, 15);
         else if (arg == "--fill-min") o.fill_min = parse_int(value(), arg, 0, 15);
-        else if (arg == "--margin") o.margin = true;
         else if (arg == "--pad") o.pad_all = parse_int(value(), arg, 0, 1 << 20);
         else if (arg == "--pad-frame") {
             const std::string text = value();
@@ -121,6 +123,7 @@ Options parse(int argc, char** argv)
             if (used == 0 || used != text.size() || o.min_truth < 0 || o.min_truth > 1)
                 throw std::runtime_error("--min-truth: expected a fraction in 0..1, got '" + text + "'");
         }
+        else if (arg == "--require-checks") o.require_checks = true;
         else if (arg == "--dump") {
             const std::string text = value();
             const std::size_t colon = text.find(':');
@@ -149,10 +152,10 @@ Options parse(int argc, char** argv)
 // ---------------------------------------------------------------------------
 
 void print_search(const char* name, const Descriptors& reference, const Descriptors& candidates, int x,
-                  int y, bool margin)
+                  int y)
 {
     std::vector<Candidate> detail;
-    const Match match = search_pixel(reference, candidates, x, y, margin, &detail);
+    const Match match = search_pixel(reference, candidates, x, y, &detail);
 
     std::printf("%s search at (%d,%d), reference 0x%04x\n", name, x, y, reference.at(x, y));
     std::printf("  rank   dx   dy  candidate  cost\n");
@@ -173,8 +176,8 @@ void dump_pixel(const PairResult& result, const Options& o, const FlowOptions& f
         throw std::runtime_error("--dump: pixel outside the frame");
 
     std::printf("pair %d pixel (%d,%d)\n\n", o.dump_pair, x, y);
-    print_search("forward", result.previous_census, result.current_census, x, y, flow.margin);
-    print_search("backward", result.current_census, result.previous_census, x, y, flow.margin);
+    print_search("forward", result.previous_census, result.current_census, x, y);
+    print_search("backward", result.current_census, result.previous_census, x, y);
 
     const Match& f = result.forward.at(x, y);
     const Match& b = result.backward.at(x + f.dx, y + f.dy);
@@ -191,39 +194,79 @@ void dump_pixel(const PairResult& result, const Options& o, const FlowOptions& f
 }
 
 // ---------------------------------------------------------------------------
-// Truth score
+// Scores
 // ---------------------------------------------------------------------------
-
-struct TruthScore {
-    long truth_pixels = 0;
-    long matched = 0;
-    long checked = 0;
-    long checked_wrong = 0;
-};
-
-TruthScore score(const VectorWords& words, const VectorWords& truth)
-{
-    TruthScore s;
-    for (std::size_t i = 0; i < words.data.size(); ++i) {
-        const VectorFields out = decode_word(words.data[i]);
-        const VectorFields want = decode_word(truth.data[i]);
-        if (want.state == kInvalid)
-            continue;
-        ++s.truth_pixels;
-        if (out.state != kInvalid && out.dx == want.dx && out.dy == want.dy)
-            ++s.matched;
-        if (out.state == kChecked) {
-            ++s.checked;
-            if (std::abs(out.dx - want.dx) > 1 || std::abs(out.dy - want.dy) > 1)
-                ++s.checked_wrong;
-        }
-    }
-    return s;
-}
 
 double ratio(long part, long whole)
 {
     return whole > 0 ? static_cast<double>(part) / static_cast<double>(whole) : 0.0;
+}
+
+// ---------------------------------------------------------------------------
+// Margin distribution
+// ---------------------------------------------------------------------------
+
+struct MarginHistogram {
+    std::array<long, 32> checked{};
+    std::array<long, 32> filled{};
+};
+
+MarginHistogram margin_histogram(const VectorWords& words)
+{
+    MarginHistogram histogram;
+    for (uint16_t word : words.data) {
+        const VectorFields fields = decode_word(word);
+        if (fields.state == kChecked)
+            ++histogram.checked[fields.margin];
+        else if (fields.state == kFilled)
+            ++histogram.filled[fields.margin];
+    }
+    return histogram;
+}
+
+// A quantile q is the least margin m whose cumulative count reaches q * words.
+void print_margin_row(int pair, const char* state, const std::array<long, 32>& counts)
+{
+    long words = 0, sum = 0;
+    int highest = kLoneMargin;
+    for (int m = 0; m < 32; ++m) {
+        words += counts[m];
+        sum += counts[m] * m;
+        if (counts[m])
+            highest = std::max(highest, m);
+    }
+
+    std::printf("%4d  %-7s  %9ld", pair, state, words);
+    if (words == 0) {
+        std::printf("       -    -    -    -    -    -\n");
+        return;
+    }
+    std::printf("  %6.3f", static_cast<double>(sum) / static_cast<double>(words));
+    for (double q : {0.10, 0.25, 0.50, 0.75, 0.90}) {
+        long cumulative = 0;
+        int m = 0;
+        while (m < 31 && static_cast<double>(cumulative + counts[m]) < q * static_cast<double>(words))
+            cumulative += counts[m++];
+        std::printf("  %3d", m);
+    }
+    std::printf(" ");
+    for (int m = 0; m <= highest; ++m)
+        std::printf(" %ld", counts[m]);
+    std::printf("\n");
+}
+
+void print_margins(const std::vector<MarginHistogram>& margins)
+{
+    std::printf("\nmargin of checked and filled words\n");
+    std::printf("pair  state        words    mean  p10  p25  p50  p75  p90  words of margin 0, 1, 2, ...\n");
+    for (std::size_t k = 0; k < margins.size(); ++k) {
+        std::array<long, 32> both{};
+        for (int m = 0; m < 32; ++m)
+            both[m] = margins[k].checked[m] + margins[k].filled[m];
+        print_margin_row(static_cast<int>(k), "checked", margins[k].checked);
+        print_margin_row(static_cast<int>(k), "filled", margins[k].filled);
+        print_margin_row(static_cast<int>(k), "both", both);
+    }
 }
 
 // ---------------------------------------------------------------------------
@@ -241,10 +284,9 @@ int run(int argc, char** argv)
     FlowOptions flow;
     flow.threshold = o.threshold.value_or(config.threshold);
     flow.fill_min = o.fill_min.value_or(config.fill_min);
-    flow.margin = o.margin || config.margin;
     const double min_truth = o.min_truth >= 0 ? o.min_truth : config.min_truth;
-    if (min_truth >= 0 && o.truth.empty())
-        throw std::runtime_error("a least truth match needs --truth");
+    if ((min_truth >= 0 || config.max_beyond >= 0) && o.truth.empty())
+        throw std::runtime_error("a truth match check needs --truth");
 
     std::vector<Luma> frames = read_sequence(o.sequence);
     if (frames.size() < 2)
@@ -311,12 +353,13 @@ int run(int argc, char** argv)
     open(datagrams, o.datagrams, true);
     open(datagrams_hex, o.datagrams_hex, false);
 
-    std::printf("%s: %dx%d, %zu frames, threshold %d, fill_min %d, margin %s\n", o.sequence.c_str(), width,
-                height, frames.size(), flow.threshold, flow.fill_min, flow.margin ? "on" : "off");
-    std::printf("pair  frames   first_pad  invalid   checked   filled    seconds%s\n",
-                truth.empty() ? "" : "  truth_match  checked_wrong");
+    std::printf("%s: %dx%d, %zu frames, threshold %d, fill_min %d\n", o.sequence.c_str(), width, height,
+                frames.size(), flow.threshold, flow.fill_min);
+    std::printf("pair  frames   first_pad  invalid   checked   filled    valid_count  seconds%s\n",
+                truth.empty() ? "" : "  truth_match  checked_wrong  beyond_match");
 
     std::vector<VectorWords> outputs;
+    std::vector<MarginHistogram> margins;
     int failures = 0;
     for (int k = 0; k < pairs; ++k) {
         const auto start = std::chrono::steady_clock::now();
@@ -329,18 +372,42 @@ int run(int argc, char** argv)
         char pad_text[16] = "-";
         if (flow.first_pad_row < height)
             std::snprintf(pad_text, sizeof pad_text, "%d", flow.first_pad_row);
-        std::printf("%4d  %3d-%-3d  %9s  %.6f  %.6f  %.6f  %7.2f", k, k, k + 1, pad_text,
-                    ratio(s.invalid, s.pixels), ratio(s.checked, s.pixels), ratio(s.filled, s.pixels), seconds);
+        std::printf("%4d  %3d-%-3d  %9s  %.6f  %.6f  %.6f  %11u  %7.2f", k, k, k + 1, pad_text,
+                    ratio(s.invalid, s.pixels), ratio(s.checked, s.pixels), ratio(s.filled, s.pixels),
+                    valid_count(result.words, height), seconds);
         if (!truth.empty()) {
-            const TruthScore t = score(result.words, truth[k]);
+            const TruthScore t = score_truth(result.words, truth[k]);
             const double match = ratio(t.matched, t.truth_pixels);
+            const double beyond = ratio(t.beyond_matched, t.beyond_pixels);
             std::printf("  %11.6f  %13.6f", match, ratio(t.checked_wrong, t.checked));
+            if (t.beyond_pixels > 0)
+                std::printf("  %12.6f", beyond);
+            else
+                std::printf("  %12s", "-");
             if (match < min_truth) {
                 std::printf("  below %.4f", min_truth);
                 ++failures;
             }
+            if (config.max_beyond >= 0 && t.beyond_pixels == 0) {
+                std::printf("  no true motion beyond the range");
+                ++failures;
+            } else if (config.max_beyond >= 0 && beyond > config.max_beyond) {
+                std::printf("  beyond match above %.4f", config.max_beyond);
+                ++failures;
+            }
+        }
+        if (config.max_mean_margin >= 0) {
+            const MarginMean margin = checked_margin(result.words);
+            if (margin.words == 0) {
+                std::printf("  no checked word");
+                ++failures;
+            } else if (margin.mean > config.max_mean_margin) {
+                std::printf("  mean checked margin %.3f above %.3f", margin.mean, config.max_mean_margin);
+                ++failures;
+            }
         }
         std::printf("\n");
+        margins.push_back(margin_histogram(result.words));
 
         // expectations of the case file
         for (const Expectation& expect : config.expectations) {
@@ -397,7 +464,6 @@ int run(int argc, char** argv)
             const bool padded = flow.first_pad_row < height;
             header.final_status = static_cast<uint8_t>(o.status.value_or(o.flags | (padded ? kFlagError : 0)));
             header.link_state = static_cast<uint8_t>(o.link_state);
-            header.valid_count = flow.margin ? static_cast<uint32_t>(s.checked + s.filled) : 0;
             for (const Payload& payload : frame_datagrams(result.words, header)) {
                 if (datagrams.is_open())
                     datagrams.write(reinterpret_cast<const char*>(payload.data()),
@@ -411,6 +477,8 @@ int run(int argc, char** argv)
             outputs.push_back(std::move(result.words));
     }
 
+    print_margins(margins);
+
     if (!o.output.empty())
         write_vectors(o.output, outputs);
     for (std::ofstream* stream : {&hex, &datagrams, &datagrams_hex})
@@ -421,10 +489,17 @@ int run(int argc, char** argv)
         std::printf("FAIL: %d check(s) failed\n", failures);
         return 1;
     }
-    if (!config.expectations.empty() || !compare.empty() || min_truth >= 0)
+    const bool requested = !config.expectations.empty() || !compare.empty() || min_truth >= 0 ||
+                           config.max_beyond >= 0 || config.max_mean_margin >= 0;
+    if (requested) {
         std::printf("PASS\n");
-    else
-        std::printf("no checks requested\n");
+        return 0;
+    }
+    if (o.require_checks) {
+        std::printf("FAIL: no checks requested\n");
+        return 1;
+    }
+    std::printf("no checks requested\n");
     return 0;
 }
 

@@ -13,6 +13,7 @@ namespace risnjak {
 namespace {
 
 constexpr int kColumns = 2 * kRangeX + 1;
+constexpr int kNoCost = 255;
 
 struct RankTable {
     std::array<uint8_t, kCandidates> rank{};
@@ -52,14 +53,15 @@ inline int hamming(uint16_t a, uint16_t b)
 }
 
 // Winner key is cost * 256 + rank, so one compare gives the (cost, rank) order.
-template <bool WithMargin>
+// The margin needs only the two least costs of all candidates, whatever their
+// ranks, so they are kept without branches beside the key.
 Match search_one(const Descriptors& reference, const Descriptors& candidates, int x, int y,
                  const RankTable& table)
 {
     const uint16_t ref = reference.at(x, y);
     int best_key = 1 << 30;
-    int best_cost = 255;
-    int second_cost = 255;
+    int best_cost = kNoCost;
+    int second_cost = kNoCost;
 
     const int dx_low = std::max(-kRangeX, -x);
     const int dx_high = std::min(kRangeX, candidates.width - 1 - x);
@@ -71,18 +73,9 @@ Match search_one(const Descriptors& reference, const Descriptors& candidates, in
         const uint8_t* ranks = &table.rank[(dy + kRangeY) * kColumns + kRangeX];
         for (int dx = dx_low; dx <= dx_high; ++dx) {
             const int cost = hamming(ref, cand[dx]);
-            const int key = (cost << 8) | ranks[dx];
-            if (WithMargin) {
-                if (key < best_key) {
-                    second_cost = std::min(second_cost, best_cost);
-                    best_key = key;
-                    best_cost = cost;
-                } else {
-                    second_cost = std::min(second_cost, cost);
-                }
-            } else if (key < best_key) {
-                best_key = key;
-            }
+            best_key = std::min(best_key, (cost << 8) | ranks[dx]);
+            second_cost = std::min(second_cost, std::max(best_cost, cost));
+            best_cost = std::min(best_cost, cost);
         }
     }
 
@@ -90,9 +83,8 @@ Match search_one(const Descriptors& reference, const Descriptors& candidates, in
     const int best_rank = best_key & 0xff;
     match.dx = table.dx[best_rank];
     match.dy = table.dy[best_rank];
-    match.cost = static_cast<uint8_t>(best_key >> 8);
-    if (WithMargin)
-        match.margin = static_cast<uint8_t>(second_cost == 255 ? 16 : std::min(second_cost - best_cost, 31));
+    match.cost = static_cast<uint8_t>(best_cost);
+    match.margin = static_cast<uint8_t>(second_cost == kNoCost ? kLoneMargin : second_cost - best_cost);
     return match;
 }
 
@@ -122,7 +114,7 @@ void rank_offset(int rank, int& dx, int& dy)
 }
 
 Match search_pixel(const Descriptors& reference, const Descriptors& candidates, int x, int y,
-                   bool with_margin, std::vector<Candidate>* detail)
+                   std::vector<Candidate>* detail)
 {
     check_sizes(reference, candidates);
     if (!reference.inside(x, y))
@@ -143,11 +135,10 @@ Match search_pixel(const Descriptors& reference, const Descriptors& candidates, 
             }
         }
     }
-    return with_margin ? search_one<true>(reference, candidates, x, y, table)
-                       : search_one<false>(reference, candidates, x, y, table);
+    return search_one(reference, candidates, x, y, table);
 }
 
-Plane<Match> search(const Descriptors& reference, const Descriptors& candidates, bool with_margin)
+Plane<Match> search(const Descriptors& reference, const Descriptors& candidates)
 {
     check_sizes(reference, candidates);
     const RankTable& table = rank_table();
@@ -156,8 +147,7 @@ Plane<Match> search(const Descriptors& reference, const Descriptors& candidates,
 #pragma omp parallel for schedule(dynamic, 4)
     for (int y = 0; y < reference.height; ++y) {
         for (int x = 0; x < reference.width; ++x) {
-            out.at(x, y) = with_margin ? search_one<true>(reference, candidates, x, y, table)
-                                       : search_one<false>(reference, candidates, x, y, table);
+            out.at(x, y) = search_one(reference, candidates, x, y, table);
         }
     }
     return out;

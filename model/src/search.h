@@ -13,6 +13,9 @@ constexpr int kRangeX = 12;
 constexpr int kRangeY = 4;
 constexpr int kCandidates = (2 * kRangeX + 1) * (2 * kRangeY + 1);
 
+// Margin of a reference pixel with a single valid candidate
+constexpr int kLoneMargin = 16;
+
 struct Match {
     int8_t dx = 0;
     int8_t dy = 0;
@@ -37,11 +40,10 @@ void rank_offset(int rank, int& dx, int& dy);
 
 // One reference pixel. detail, when given, receives all 225 candidates in rank order.
 Match search_pixel(const Descriptors& reference, const Descriptors& candidates, int x, int y,
-                   bool with_margin, std::vector<Candidate>* detail = nullptr);
+                   std::vector<Candidate>* detail = nullptr);
 
 // Whole frame. Forward: reference = previous census, candidates = current census.
-// Backward: the other way round. Margin stays 0 unless with_margin.
-Plane<Match> search(const Descriptors& reference, const Descriptors& candidates,
-                    bool with_margin = false);
+// Backward: the other way round.
+Plane<Match> search(const Descriptors& reference, const Descriptors& candidates);
 
 }  // namespace risnjak

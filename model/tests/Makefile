@@ -8,18 +8,18 @@ SOURCE   := ../src
 
 # The model's library sources are compiled here so that the tests never
 # write into another build area.
-MODEL_SOURCES := census.cpp search.cpp checker.cpp datagram.cpp flow.cpp files.cpp case_file.cpp
+MODEL_SOURCES := census.cpp search.cpp checker.cpp datagram.cpp flow.cpp files.cpp case_file.cpp score.cpp
 TEST_SOURCES  := $(wildcard test_*.cpp)
 OBJECTS       := $(addprefix $(BUILD)/model/,$(MODEL_SOURCES:.cpp=.o)) \
                  $(addprefix $(BUILD)/tests/,$(TEST_SOURCES:.cpp=.o))
 RUNNER        := $(BUILD)/model_tests
 
-.PHONY: all check clean
-
-all: $(RUNNER)
+.PHONY: check all clean
 
 check: $(RUNNER)
 	$(RUNNER)
+
+all: $(RUNNER)
 
 $(RUNNER): $(OBJECTS)
 	$(CXX) $(CXXFLAGS) $^ -o $@

@@ -262,6 +262,73 @@ TEST(pair_fill_min_above_eight)
 }
 
 // ----------------------------------------------------------------------------
+// Margin in the vector words
+// ----------------------------------------------------------------------------
+// Checked (1,1) and (4,1), row 3 a pad row with a checked-looking (1,3).
+// Every pixel keeps a margin of its own, so a filled or invalid word that
+// took it would show.
+TEST(fill_word_margins)
+{
+    const int width = 8, height = 4;
+    Plane<Match> forward(width, height);
+    Plane<uint8_t> checked(width, height, 0);
+    for (int y = 0; y < height; ++y)
+        for (int x = 0; x < width; ++x) {
+            forward.at(x, y) = vector_at(x - 4, y - 2);
+            forward.at(x, y).margin = static_cast<uint8_t>(1 + (x + y) % 9);
+        }
+    forward.at(1, 1) = vector_at(2, -1);
+    forward.at(1, 1).margin = 13;
+    forward.at(4, 1) = vector_at(-3, 2);
+    forward.at(4, 1).margin = 11;
+    forward.at(1, 3).margin = 6;
+    checked.at(1, 1) = 1;
+    checked.at(4, 1) = 1;
+    checked.at(1, 3) = 1;
+
+    struct Case { int x, y, state, own_margin, word_margin; uint16_t word; };
+    const Case cases[] = {
+        {1, 1, kChecked, 13, 13, 0x6BE2},
+        {4, 1, kChecked, 11, 11, 0x5A5D},
+        {0, 1, kFilled,   2, 13, 0x6DE2},
+        {2, 1, kFilled,   4, 13, 0x6DE2},
+        {3, 1, kFilled,   5, 11, 0x5C5D},
+        {5, 1, kFilled,   7, 11, 0x5C5D},
+        {0, 0, kFilled,   1, 13, 0x6DE2},
+        {3, 0, kFilled,   4, 11, 0x5C5D},
+        {1, 2, kFilled,   4, 13, 0x6DE2},
+        {7, 1, kInvalid,  9,  0, 0x0000},
+        {6, 2, kInvalid,  9,  0, 0x0000},
+        {1, 3, kInvalid,  6,  0, 0x0000},
+        {4, 3, kInvalid,  8,  0, 0x0000},
+    };
+    const VectorWords words = fill(forward, checked, 1, 3);
+    for (const Case& c : cases) {
+        CHECK_EQ(forward.at(c.x, c.y).margin, c.own_margin);
+        CHECK_EQ(words.at(c.x, c.y), c.word);
+        const VectorFields fields = decode_word(words.at(c.x, c.y));
+        CHECK_EQ(fields.state, c.state);
+        CHECK_EQ(fields.margin, c.word_margin);
+    }
+    for (int x = 0; x < width; ++x)
+        CHECK_EQ(words.at(x, 3), 0x0000u);
+}
+
+// A 1x1 pair: both descriptors 0x0000, one valid candidate each way, (0,0)
+// checked with margin 16.
+TEST(pair_single_pixel)
+{
+    const Luma frame(1, 1, 0x123);
+    const PairResult result = run_pair(frame, frame, FlowOptions());
+    CHECK_EQ(result.previous_census.at(0, 0), 0x0000u);
+    CHECK_EQ(result.forward.at(0, 0).cost, 0);
+    CHECK_EQ(result.forward.at(0, 0).margin, 16);
+    CHECK_EQ(result.backward.at(0, 0).margin, 16);
+    CHECK_EQ(result.words.at(0, 0), 0x8200u);
+    CHECK_EQ(result.stats.checked, 1);
+}
+
+// ----------------------------------------------------------------------------
 // Vector word
 // ----------------------------------------------------------------------------
 //   (-12,-4) checked: 0x14 | 0xC << 5 (0x180) | 0x200            = 0x0394

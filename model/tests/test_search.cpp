@@ -20,6 +20,21 @@ Descriptors plane(int width, int height, uint16_t value)
     return Descriptors(width, height, value);
 }
 
+// Reference 0x0000 at (16,6) of 40x16, candidates 0xFFFF but the placed ones
+struct Placed { int dx, dy; uint16_t value; };
+
+struct PlacedSearch {
+    Descriptors reference = plane(40, 16, 0xFFFF);
+    Descriptors candidates = plane(40, 16, 0xFFFF);
+
+    explicit PlacedSearch(const std::vector<Placed>& placed)
+    {
+        reference.at(16, 6) = 0x0000;
+        for (const Placed& p : placed)
+            candidates.at(16 + p.dx, 6 + p.dy) = p.value;
+    }
+};
+
 const Candidate* find(const std::vector<Candidate>& detail, int dx, int dy)
 {
     for (const Candidate& c : detail)
@@ -48,7 +63,7 @@ TEST(search_hamming_cost)
         Descriptors candidates = plane(32, 12, c.cand);
         reference.at(16, 6) = c.ref;
         std::vector<Candidate> detail;
-        const Match match = search_pixel(reference, candidates, 16, 6, false, &detail);
+        const Match match = search_pixel(reference, candidates, 16, 6, &detail);
         for (const Candidate& cand : detail) {
             CHECK(cand.valid);
             CHECK_EQ(cand.cost, c.cost);
@@ -127,7 +142,6 @@ TEST(search_rank_total_order)
 // positions. The least cost wins, and between equal costs the lower rank.
 TEST(search_tie_break)
 {
-    struct Placed { int dx, dy; uint16_t value; };
     struct Case {
         std::vector<Placed> placed;
         int dx, dy, cost;
@@ -147,18 +161,14 @@ TEST(search_tie_break)
         {{{12, 4, 0x0007}, {-12, -4, 0x0700}}, -12, -4, 3},
     };
     for (const Case& c : cases) {
-        Descriptors reference = plane(40, 16, 0xFFFF);
-        Descriptors candidates = plane(40, 16, 0xFFFF);
-        reference.at(16, 6) = 0x0000;
-        for (const Placed& p : c.placed)
-            candidates.at(16 + p.dx, 6 + p.dy) = p.value;
-        const Match match = search_pixel(reference, candidates, 16, 6, false);
+        const PlacedSearch placed(c.placed);
+        const Match match = search_pixel(placed.reference, placed.candidates, 16, 6);
         CHECK_EQ(match.dx, c.dx);
         CHECK_EQ(match.dy, c.dy);
         CHECK_EQ(match.cost, c.cost);
 
         // the whole-frame search agrees
-        const Plane<Match> all = search(reference, candidates);
+        const Plane<Match> all = search(placed.reference, placed.candidates);
         CHECK_EQ(all.at(16, 6).dx, c.dx);
         CHECK_EQ(all.at(16, 6).dy, c.dy);
     }
@@ -191,7 +201,7 @@ TEST(search_excludes_outside_candidates)
                 if (!(x == c.x && y == c.y) && (!c.column_only || x == c.x))
                     candidates.at(x, y) = 0x7FFF;
         std::vector<Candidate> detail;
-        const Match match = search_pixel(reference, candidates, c.x, c.y, false, &detail);
+        const Match match = search_pixel(reference, candidates, c.x, c.y, &detail);
         CHECK_EQ(match.dx, c.dx);
         CHECK_EQ(match.dy, c.dy);
         CHECK_EQ(match.cost, 15);
@@ -212,7 +222,7 @@ TEST(search_valid_candidate_counts)
     const Case cases[] = {{0, 0, 65}, {29, 11, 65}, {0, 6, 117}, {3, 2, 112}, {15, 6, 225}};
     for (const Case& c : cases) {
         std::vector<Candidate> detail;
-        search_pixel(reference, candidates, c.x, c.y, false, &detail);
+        search_pixel(reference, candidates, c.x, c.y, &detail);
         int valid = 0;
         for (const Candidate& cand : detail)
             valid += cand.valid ? 1 : 0;
@@ -246,35 +256,116 @@ TEST(search_endpoints_inside)
 }
 
 // ----------------------------------------------------------------------------
-// Margin (later release)
+// Match margin
 // ----------------------------------------------------------------------------
-//   best cost 1 at (2,0), next 3 at (-5,1), rest 16      -> margin 2
-//   two candidates at cost 1                             -> margin 0
-//   1x1 image, only (0,0) valid                          -> margin 16
-//   margin off                                           -> 0
-TEST(search_margin)
+TEST(search_margin_interior)
 {
-    Descriptors reference = plane(40, 16, 0xFFFF);
-    Descriptors candidates = plane(40, 16, 0xFFFF);
-    reference.at(16, 6) = 0x0000;
-    candidates.at(18, 6) = 0x0010;
-    candidates.at(11, 7) = 0x0700;
-    Match match = search_pixel(reference, candidates, 16, 6, true);
-    CHECK_EQ(match.dx, 2);
-    CHECK_EQ(match.margin, 2);
-    match = search_pixel(reference, candidates, 16, 6, false);
-    CHECK_EQ(match.margin, 0);
+    struct Case {
+        std::vector<Placed> placed;
+        int dx, dy, cost, second, margin;
+    };
+    const Case cases[] = {
+        {{},                                         0,  0, 16, 16,  0},
+        {{{2, 0, 0x0010}, {-5, 1, 0x0100}},          2,  0,  1,  1,  0},
+        {{{0, 0, 0x0000}, {-1, 0, 0x0000}},          0,  0,  0,  0,  0},
+        {{{-5, 1, 0x0300}, {2, 0, 0x0010}},          2,  0,  1,  2,  1},
+        {{{2, 0, 0x0010}, {-5, 1, 0x0700}},          2,  0,  1,  3,  2},
+        {{{12, 4, 0x0000}, {0, 0, 0x001F}},         12,  4,  0,  5,  5},
+        {{{3, -2, 0x0000}},                          3, -2,  0, 16, 16},
+        {{{-12, -4, 0x0FF0}, {12, 4, 0x7FFF}},     -12, -4,  8, 15,  7},
+    };
+    for (const Case& c : cases) {
+        const PlacedSearch placed(c.placed);
+        std::vector<Candidate> detail;
+        const Match match = search_pixel(placed.reference, placed.candidates, 16, 6, &detail);
+        CHECK_EQ(match.dx, c.dx);
+        CHECK_EQ(match.dy, c.dy);
+        CHECK_EQ(match.cost, c.cost);
+        CHECK_EQ(match.margin, c.margin);
+        CHECK_EQ(c.second - c.cost, c.margin);
 
-    candidates.at(11, 7) = 0x0100;
-    match = search_pixel(reference, candidates, 16, 6, true);
-    CHECK_EQ(match.margin, 0);
-    CHECK_EQ(match.dx, 2);
+        int others = 0;
+        for (const Candidate& cand : detail)
+            if (cand.valid && cand.cost == c.second && !(cand.dx == c.dx && cand.dy == c.dy))
+                ++others;
+        CHECK(others > 0);
 
-    const Descriptors one_ref = plane(1, 1, 0x00F0);
-    const Descriptors one_cand = plane(1, 1, 0x00F1);
-    match = search_pixel(one_ref, one_cand, 0, 0, true);
+        const Plane<Match> all = search(placed.reference, placed.candidates);
+        CHECK_EQ(all.at(16, 6).margin, c.margin);
+    }
+}
+
+// Candidates outside the image take no part, even where a zero descriptor
+// (cost 2) or a read that wraps to the far end of a row (cost 1) would cost
+// less than the second best inside.
+TEST(search_margin_borders)
+{
+    const int width = 30, height = 12;
+    struct Case {
+        int x, y, second_dx, second_dy;
+        uint16_t second_value;
+        int valid, second, margin;
+    };
+    const Case cases[] = {
+        {0,          0,           12,  4, 0x00FC,  65,  8,  8},
+        {0,          0,            1,  0, 0xFFFC,  65, 16, 16},
+        {width - 1,  height - 1, -12, -4, 0x001C,  65,  5,  5},
+        {width - 1,  0,           -1,  1, 0x0F0F,  65,  6,  6},
+        {0,          height - 1,   5, -3, 0x0003,  65,  0,  0},
+        {0,          6,            3, -4, 0x0F03, 117,  4,  4},
+        {width - 1,  6,          -12,  4, 0x3FFC, 117, 14, 14},
+        {15,         0,            0,  4, 0x07F3, 125,  7,  7},
+        {15,         height - 1,  -7, -1, 0x00F3, 125,  4,  4},
+    };
+    for (const Case& c : cases) {
+        Descriptors reference = plane(width, height, 0xFFFF);
+        Descriptors candidates = plane(width, height, 0xFFFC);
+        reference.at(c.x, c.y) = 0x0003;
+        candidates.at(c.x, c.y) = 0x0003;
+        candidates.at(c.x + c.second_dx, c.y + c.second_dy) = c.second_value;
+
+        int wrap_first = -1;
+        if (c.x == 0)
+            wrap_first = width - kRangeX;
+        else if (c.x == width - 1)
+            wrap_first = 0;
+        if (wrap_first >= 0)
+            for (int y = 0; y < height; ++y)
+                for (int x = wrap_first; x < wrap_first + kRangeX; ++x)
+                    candidates.at(x, y) = 0x0001;
+
+        std::vector<Candidate> detail;
+        const Match match = search_pixel(reference, candidates, c.x, c.y, &detail);
+        int valid = 0;
+        for (const Candidate& cand : detail)
+            valid += cand.valid ? 1 : 0;
+        CHECK_EQ(valid, c.valid);
+        CHECK_EQ(match.dx, 0);
+        CHECK_EQ(match.dy, 0);
+        CHECK_EQ(match.cost, 0);
+        CHECK_EQ(match.margin, c.margin);
+        CHECK_EQ(c.second, c.margin);
+
+        const Plane<Match> all = search(reference, candidates);
+        CHECK_EQ(all.at(c.x, c.y).margin, c.margin);
+    }
+}
+
+TEST(search_margin_single_candidate)
+{
+    const Descriptors reference = plane(1, 1, 0x00F0);
+    const Descriptors candidates = plane(1, 1, 0x00F1);
+    std::vector<Candidate> detail;
+    const Match match = search_pixel(reference, candidates, 0, 0, &detail);
+    int valid = 0;
+    for (const Candidate& cand : detail)
+        valid += cand.valid ? 1 : 0;
+    CHECK_EQ(valid, 1);
+    CHECK_EQ(match.dx, 0);
+    CHECK_EQ(match.dy, 0);
     CHECK_EQ(match.cost, 1);
     CHECK_EQ(match.margin, 16);
+    CHECK_EQ(search(reference, candidates).at(0, 0).margin, 16);
 }
 
 // ----------------------------------------------------------------------------
