@@ -60,7 +60,9 @@ def relational_swap(line):
     return results
 
 
-LITERAL = re.compile(r"(?<![\w$'.])(?:(\d+)?'([sS]?)([bBoOdDhH])([0-9a-fA-F_]+)|(\d+))(?![\w.'{])")
+# A digit after a wildcard or unknown digit belongs to a casez pattern and is
+# left alone, so that no step gives a literal that does not parse.
+LITERAL = re.compile(r"(?<![\w$'.?])(?:(\d+)?'([sS]?)([bBoOdDhH])([0-9a-fA-F_]+)|(\d+))(?![\w.'{?])")
 BASES = {"b": 2, "o": 8, "d": 10, "h": 16}
 
 
@@ -354,19 +356,30 @@ def draw(args):
     next_number = max(numbers, default=0) + 1
     generator = random.Random(args.seed)
 
+    # A draw may be held to one file of the class, and to its lines that
+    # match a pattern. The line is still drawn at random among those.
+    files = class_files(args.kind)
+    if args.file is not None:
+        if args.file not in files:
+            sys.exit(f"mutate: {args.file} is not a file of class {args.kind}")
+        files = [args.file]
+    pattern = re.compile(args.match) if args.match is not None else None
+
     candidates = []
-    for path in class_files(args.kind):
+    for path in files:
         in_comment = False
         for number, text in enumerate(read_lines(ROOT, path), 1):
             starts_comment = "/*" in text and "*/" not in text
-            if drawable(args.kind, text, in_comment) and (path, text) not in taken:
+            if drawable(args.kind, text, in_comment) and (path, text) not in taken \
+                    and (pattern is None or pattern.search(text)):
                 candidates.append((path, number, text))
             if starts_comment:
                 in_comment = True
             if "*/" in text:
                 in_comment = False
     if not candidates:
-        sys.exit(f"mutate: no lines to draw in class {args.kind}")
+        where = args.file or f"class {args.kind}"
+        sys.exit(f"mutate: no lines to draw in {where}" + (f" matching {args.match!r}" if pattern else ""))
 
     added = []
     attempts = 0
@@ -389,7 +402,7 @@ def draw(args):
         taken.add((path, text))
         next_number += 1
     if len(added) < args.count:
-        sys.exit(f"mutate: only {len(added)} of {args.count} rows could be drawn in class {args.kind}")
+        sys.exit(f"mutate: only {len(added)} of {args.count} rows could be drawn from {len(candidates)} lines")
     write_table(rows + added)
     for row in added:
         print(f"{row['id']}  {row['file']}:{row['line']}  {row['operator']}  check: {row['check']}")
@@ -475,6 +488,10 @@ def run(args):
     rows = read_table()
     planted = [row for row in rows if row["status"] == "planted"]
     equivalent = [row for row in rows if row["status"] != "planted"]
+    if args.rows:
+        unknown = set(args.rows) - {row["id"] for row in rows}
+        if unknown:
+            sys.exit(f"mutate: no row {' '.join(sorted(unknown))} in {TABLE}")
     base = os.path.join(ROOT, "build", "mutation")
     os.makedirs(base, exist_ok=True)
     files = tree_files()
@@ -488,6 +505,9 @@ def run(args):
     # Pristine copies give each check's baseline, which must pass
     jobs = []
     baselines = {}
+    # --rows runs the named rows alone, with the baselines of their checks
+    if args.rows:
+        planted = [row for row in planted if row["id"] in args.rows]
     for number, command in enumerate(sorted({row["check"] for row in planted})):
         root = os.path.join(base, f"baseline{number}", "tree")
         copy_tree(root, files, args.build)
@@ -522,6 +542,8 @@ def run(args):
     results = []
     print(f"{'id':<6} {'outcome':<10} {'time':>7}  {'operator':<22} {'place':<40} check")
     for row in rows:
+        if args.rows and row["id"] not in args.rows:
+            continue
         place = f"{row['file']}:{row['line']}"
         if row["status"] != "planted":
             outcome, seconds = "equivalent", 0.0
@@ -572,16 +594,24 @@ def main():
     parser = argparse.ArgumentParser(prog="mutate.py")
     commands = parser.add_subparsers(dest="command", required=True)
     drawing = commands.add_parser("draw", help="append seeded rows to the table")
-    drawing.add_argument("--class", dest="kind", choices=sorted(OPERATORS), required=True)
+    drawing.add_argument("--class", dest="kind", choices=sorted(OPERATORS),
+                         help="class of the lines; taken from --file when left out")
+    drawing.add_argument("--file", help="draw from this file only, a path from the top of the tree")
+    drawing.add_argument("--match", help="draw only lines in which this regular expression is found")
     drawing.add_argument("--count", type=int, default=1)
     drawing.add_argument("--seed", type=int, required=True)
     running = commands.add_parser("run", help="plant each row in a copy and run its check")
     running.add_argument("--jobs", type=int, default=4)
     running.add_argument("--limit", type=int, default=1500, help="time limit of one check in seconds")
     running.add_argument("--build", default="build/flow")
+    running.add_argument("--rows", nargs="+", metavar="ID", help="run these rows only")
     pruning = commands.add_parser("prune", help="remove rows whose line is gone or that do not build")
     pruning.add_argument("--build", default="build/flow")
     args = parser.parse_args()
+    if args.command == "draw" and args.kind is None:
+        if args.file is None or class_of(args.file) is None:
+            parser.error("draw needs --class, or a --file of a known class")
+        args.kind = class_of(args.file)
     {"draw": draw, "run": run, "prune": prune}[args.command](args)
 
 

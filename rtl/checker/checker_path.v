@@ -79,6 +79,7 @@ module checker_path #(
     wire        col_checked;
     wire [10:0] col_x;
     wire [8:0]  col_vector;
+    wire [4:0]  col_margin;
     wire        pass_top_ok;
     wire        pass_center_pad;
     wire [3:0]  frame_fill_min;
@@ -105,6 +106,7 @@ module checker_path #(
         .col_checked     (col_checked),
         .col_x           (col_x),
         .col_vector      (col_vector),
+        .col_margin      (col_margin),
         .pass_top_ok     (pass_top_ok),
         .pass_center_pad (pass_center_pad),
         .frame_fill_min  (frame_fill_min),
@@ -126,6 +128,7 @@ module checker_path #(
         .col_checked  (col_checked),
         .col_x        (col_x),
         .col_vector   (col_vector),
+        .col_margin   (col_margin),
         .top_ok       (pass_top_ok),
         .center_pad   (pass_center_pad),
         .fill_min     (frame_fill_min),

@@ -28,6 +28,7 @@ module consistency_checker #(
     output reg         col_checked,
     output reg  [10:0] col_x,
     output reg  [8:0]  col_vector,
+    output reg  [4:0]  col_margin,
     output reg         pass_top_ok,
     output reg         pass_center_pad,
     output reg  [3:0]  frame_fill_min,
@@ -47,6 +48,8 @@ module consistency_checker #(
     localparam AHEAD         = 6;
     localparam FORWARD_DEPTH = FORWARD_ROWS * WIDTH;
     localparam CREDITS       = 32;
+
+    localparam FORWARD_BLOCKS = (FORWARD_DEPTH + 1023) / 1024;
 
     localparam [1:0] KIND_PAIR  = 2'd0;
     localparam [1:0] KIND_ROW   = 2'd1;
@@ -322,7 +325,7 @@ module consistency_checker #(
     // ========================================================================
     reg         forward_we;
     reg  [13:0] forward_write_addr;
-    reg  [8:0]  forward_write_data;
+    reg  [13:0] forward_write_data;
     reg  [8:0]  backward_even;
     reg         backward_we;
     reg  [3:0]  backward_write_bank;
@@ -338,7 +341,7 @@ module consistency_checker #(
             backward_we <= accept_pair && in_x[0];
         end
         forward_write_addr  <= in_forward_base + {3'd0, in_x};
-        forward_write_data  <= skid_head[8:0];
+        forward_write_data  <= {skid_head[22:18], skid_head[8:0]};
         if (accept_pair && !in_x[0])
             backward_even <= skid_head[17:9];
         backward_write_bank <= in_bank;
@@ -346,17 +349,23 @@ module consistency_checker #(
         backward_write_data <= {skid_head[17:9], backward_even};
     end
 
-    reg  [13:0] forward_read_addr;
-    wire [8:0]  forward_q;
+    // forward entries {margin, dy, dx}, in blocks of 1,024
+    wire [9:0]                   forward_read_addr;
+    wire [14*FORWARD_BLOCKS-1:0] forward_q;
 
-    checker_ram #(.WIDTH(9), .DEPTH(FORWARD_DEPTH), .ADDR_BITS(14)) forward_ring (
-        .clk     (clk),
-        .wr_en   (forward_we),
-        .wr_addr (forward_write_addr),
-        .wr_data (forward_write_data),
-        .rd_addr (forward_read_addr),
-        .rd_data (forward_q)
-    );
+    genvar block;
+    generate
+        for (block = 0; block < FORWARD_BLOCKS; block = block + 1) begin : forward_ring
+            checker_ram #(.WIDTH(14), .DEPTH(1024), .ADDR_BITS(10)) row_block (
+                .clk     (clk),
+                .wr_en   (forward_we && forward_write_addr[13:10] == block),
+                .wr_addr (forward_write_addr[9:0]),
+                .wr_data (forward_write_data),
+                .rd_addr (forward_read_addr),
+                .rd_data (forward_q[14*block +: 14])
+            );
+        end
+    endgenerate
 
     reg  [9:0]        backward_read_addr;
     wire [18*BANKS-1:0] bank_q;
@@ -590,6 +599,11 @@ module consistency_checker #(
     // issue
     reg        i_valid, i_lookup, i_emit, i_first, i_last;
     reg [10:0] i_x;
+    reg [3:0]  i_block;
+
+    // The blocks take the issue address itself, so their words are out a
+    // cycle early and have that cycle to pass their select.
+    assign forward_read_addr = issue_addr[9:0];
 
     always @(posedge clk) begin
         if (rst)
@@ -601,29 +615,35 @@ module consistency_checker #(
         i_emit            <= issue_emit;
         i_first           <= issue_x == 11'd0;
         i_last            <= issue_x == END_X;
-        forward_read_addr <= issue_addr;
+        i_block           <= issue_addr[13:10];
     end
 
-    // forward read
+    // forward words held, one per block
     reg        s0_valid, s0_lookup, s0_emit, s0_first, s0_last;
     reg [10:0] s0_x;
+    reg [3:0]  s0_block;
+    reg [14*FORWARD_BLOCKS-1:0] block_word;
 
     always @(posedge clk) begin
         if (rst)
             s0_valid <= 1'b0;
         else
             s0_valid <= i_valid;
-        s0_lookup <= i_lookup;
-        s0_emit   <= i_emit;
-        s0_first  <= i_first;
-        s0_last   <= i_last;
-        s0_x      <= i_x;
+        s0_lookup  <= i_lookup;
+        s0_emit    <= i_emit;
+        s0_first   <= i_first;
+        s0_last    <= i_last;
+        s0_x       <= i_x;
+        s0_block   <= i_block;
+        block_word <= forward_q;
     end
+
+    wire [13:0] forward_entry = block_word[14*s0_block +: 14];
 
     // endpoint
     reg        s1_valid, s1_lookup, s1_emit, s1_first, s1_last;
     reg [10:0] s1_x;
-    reg [8:0]  s1_forward;
+    reg [13:0] s1_forward;
 
     always @(posedge clk) begin
         if (rst)
@@ -635,7 +655,7 @@ module consistency_checker #(
         s1_first   <= s0_first;
         s1_last    <= s0_last;
         s1_x       <= s0_x;
-        s1_forward <= forward_q;
+        s1_forward <= forward_entry;
     end
 
     wire signed [4:0]  forward_dx = s1_forward[4:0];
@@ -649,7 +669,7 @@ module consistency_checker #(
 
     reg        s2_valid, s2_ok, s2_emit, s2_first, s2_last, s2_half;
     reg [10:0] s2_x;
-    reg [8:0]  s2_forward;
+    reg [13:0] s2_forward;
     reg [3:0]  s2_bank;
 
     always @(posedge clk) begin
@@ -671,7 +691,7 @@ module consistency_checker #(
     // bank read
     reg        s3_valid, s3_ok, s3_emit, s3_first, s3_last, s3_half;
     reg [10:0] s3_x;
-    reg [8:0]  s3_forward;
+    reg [13:0] s3_forward;
     reg [3:0]  s3_bank;
 
     always @(posedge clk) begin
@@ -695,7 +715,7 @@ module consistency_checker #(
     reg [BANKS-1:0]   bank_hot;
     reg        s4_valid, s4_ok, s4_emit, s4_first, s4_last;
     reg [10:0] s4_x;
-    reg [8:0]  s4_forward;
+    reg [13:0] s4_forward;
     integer    capture;
     integer    select;
 
@@ -726,7 +746,7 @@ module consistency_checker #(
 
     reg        s5_valid, s5_ok, s5_emit, s5_first, s5_last;
     reg [10:0] s5_x;
-    reg [8:0]  s5_forward;
+    reg [13:0] s5_forward;
     reg [8:0]  s5_backward;
 
     always @(posedge clk) begin
@@ -755,7 +775,7 @@ module consistency_checker #(
 
     reg        s6_valid, s6_ok, s6_emit, s6_first, s6_last;
     reg [10:0] s6_x;
-    reg [8:0]  s6_forward;
+    reg [13:0] s6_forward;
     reg [5:0]  s6_abs_x;
     reg [4:0]  s6_abs_y;
 
@@ -788,7 +808,8 @@ module consistency_checker #(
         col_emit    <= s6_emit;
         col_x       <= s6_x;
         col_checked <= checked;
-        col_vector  <= checked ? s6_forward : INVALID;
+        col_vector  <= checked ? s6_forward[8:0] : INVALID;
+        col_margin  <= checked ? s6_forward[13:9] : 5'd0;
     end
 
     assign pipe_busy = i_valid || s0_valid || s1_valid || s2_valid || s3_valid || s4_valid

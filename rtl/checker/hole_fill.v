@@ -17,6 +17,7 @@ module hole_fill #(
     input  wire        col_checked,
     input  wire [10:0] col_x,
     input  wire [8:0]  col_vector,
+    input  wire [4:0]  col_margin,
 
     // pass and frame settings
     input  wire        top_ok,
@@ -36,20 +37,21 @@ module hole_fill #(
     // ------------------------------------------------------------------------
     // Row c-1 sits in the near RAM and row c-2 in the far RAM. Each column
     // reads both, then writes row c into the near RAM and the old row c-1
-    // into the far RAM at the same address.
+    // into the far RAM at the same address. An entry is {margin, vector},
+    // so a filled vector takes its neighbour's margin with it.
     reg        h1_valid;
     reg        h1_first;
     reg        h1_last;
     reg        h1_emit;
     reg        h1_checked;
     reg [10:0] h1_x;
-    reg [8:0]  h1_vector;
+    reg [13:0] h1_vector;
 
-    wire [8:0] near_q;
-    wire [8:0] far_q;
-    wire       row_write = h1_valid && !h1_last;
+    wire [13:0] near_q;
+    wire [13:0] far_q;
+    wire        row_write = h1_valid && !h1_last;
 
-    checker_ram #(.WIDTH(9), .DEPTH(WIDTH), .ADDR_BITS(11)) near_row (
+    checker_ram #(.WIDTH(14), .DEPTH(WIDTH), .ADDR_BITS(11)) near_row (
         .clk     (clk),
         .wr_en   (row_write),
         .wr_addr (h1_x),
@@ -58,7 +60,7 @@ module hole_fill #(
         .rd_data (near_q)
     );
 
-    checker_ram #(.WIDTH(9), .DEPTH(WIDTH), .ADDR_BITS(11)) far_row (
+    checker_ram #(.WIDTH(14), .DEPTH(WIDTH), .ADDR_BITS(11)) far_row (
         .clk     (clk),
         .wr_en   (row_write),
         .wr_addr (h1_x),
@@ -77,18 +79,18 @@ module hole_fill #(
         h1_emit    <= col_emit;
         h1_checked <= col_checked;
         h1_x       <= col_x;
-        h1_vector  <= col_vector;
+        h1_vector  <= {col_margin, col_vector};
     end
 
     // row outputs registered straight from the RAMs
-    reg       h2_valid;
-    reg       h2_first;
-    reg       h2_last;
-    reg       h2_emit;
-    reg       h2_checked;
-    reg [8:0] h2_vector;
-    reg [8:0] near_word;
-    reg [8:0] far_word;
+    reg        h2_valid;
+    reg        h2_first;
+    reg        h2_last;
+    reg        h2_emit;
+    reg        h2_checked;
+    reg [13:0] h2_vector;
+    reg [13:0] near_word;
+    reg [13:0] far_word;
 
     always @(posedge clk) begin
         if (rst)
@@ -107,17 +109,17 @@ module hole_fill #(
     // ------------------------------------------------------------------------
     // 3x3 window
     // ------------------------------------------------------------------------
-    wire new_top_ok    = top_ok && !h2_last && far_word != INVALID;
-    wire new_middle_ok = !h2_last && near_word != INVALID;
+    wire new_top_ok    = top_ok && !h2_last && far_word[8:0] != INVALID;
+    wire new_middle_ok = !h2_last && near_word[8:0] != INVALID;
 
-    reg       w_valid;
-    reg       w_emit;
-    reg [2:0] top_ok_bits;
-    reg [2:0] middle_ok_bits;
-    reg [2:0] bottom_ok_bits;
-    reg [8:0] top_left,    top_middle,    top_right;
-    reg [8:0] middle_left, middle_middle, middle_right;
-    reg [8:0] bottom_left, bottom_middle, bottom_right;
+    reg        w_valid;
+    reg        w_emit;
+    reg [2:0]  top_ok_bits;
+    reg [2:0]  middle_ok_bits;
+    reg [2:0]  bottom_ok_bits;
+    reg [13:0] top_left,    top_middle,    top_right;
+    reg [13:0] middle_left, middle_middle, middle_right;
+    reg [13:0] bottom_left, bottom_middle, bottom_right;
 
     always @(posedge clk) begin
         if (rst)
@@ -159,7 +161,7 @@ module hole_fill #(
                                bottom_ok_bits[1], top_ok_bits[1],
                                middle_ok_bits[2], middle_ok_bits[0]};
 
-    reg [8:0] first_vector;
+    reg [13:0] first_vector;
     always @(*) begin
         casez (neighbour_ok)
             8'b???????1: first_vector = middle_left;
@@ -178,11 +180,11 @@ module hole_fill #(
                                + {3'd0, neighbour_ok[4]} + {3'd0, neighbour_ok[5]}
                                + {3'd0, neighbour_ok[6]} + {3'd0, neighbour_ok[7]};
 
-    reg       h3_valid;
-    reg       h3_center_ok;
-    reg [8:0] h3_center;
-    reg [8:0] h3_first;
-    reg [3:0] h3_count;
+    reg        h3_valid;
+    reg        h3_center_ok;
+    reg [13:0] h3_center;
+    reg [13:0] h3_first;
+    reg [3:0]  h3_count;
 
     always @(posedge clk) begin
         if (rst)
@@ -209,9 +211,9 @@ module hole_fill #(
         if (center_pad)
             vector_word <= 16'h0000;
         else if (h3_center_ok)
-            vector_word <= {5'd0, 2'b01, h3_center};
+            vector_word <= {h3_center[13:9], 2'b01, h3_center[8:0]};
         else if (fill)
-            vector_word <= {5'd0, 2'b10, h3_first};
+            vector_word <= {h3_first[13:9], 2'b10, h3_first[8:0]};
         else
             vector_word <= 16'h0000;
     end

@@ -37,6 +37,8 @@ module flow_framer (
 
     localparam [7:0] STATUS_ABORTED = 8'h10;
 
+    localparam [7:0] VERSION = 8'h02;
+
     localparam [15:0] ROW_LENGTH = 16'd1296,
                       END_LENGTH = 16'd20,
                       HALF_ROW   = 16'd640;
@@ -45,8 +47,8 @@ module flow_framer (
     // Input FIFO
     // ------------------------------------------------------------------------
     wire        fifo_full;
+    // bits 33:32 are unused by every kind
     /* verilator lint_off UNUSEDSIGNAL */
-    // Bits 33:32 carry the valid-pixel count entry of the next release
     wire [35:0] head;
     /* verilator lint_on UNUSEDSIGNAL */
     wire        head_empty;
@@ -96,6 +98,9 @@ module flow_framer (
     reg        second_half;
     reg        row_datagram;
     reg        fifo_was_reset;
+    reg        word_counted;
+    reg [10:0] row_valid;
+    reg [19:0] frame_valid;
 
     // A reset of the checker side closes an open frame as aborted. The FIFO
     // reads as empty meanwhile, so vectors still owed to a datagram are sent
@@ -124,6 +129,8 @@ module flow_framer (
             datagram_request <= 1'b0;
             datagram_length  <= 16'd0;
             fifo_was_reset   <= 1'b0;
+            row_valid        <= 11'd0;
+            frame_valid      <= 20'd0;
             reset_seen       <= 1'b0;
             half_queued      <= 1'b0;
             aborted          <= 1'b0;
@@ -136,6 +143,9 @@ module flow_framer (
 
             if (reset_cut)
                 fifo_was_reset <= 1'b1;
+
+            if (word_counted)
+                row_valid <= row_valid + 1'b1;
 
             case (state)
                 WAIT_ENTRY: begin
@@ -164,12 +174,14 @@ module flow_framer (
                                     frame_number <= head[15:0];
                                     frame_flags  <= head[23:16];
                                     rows_sent    <= 16'd0;
+                                    frame_valid  <= 20'd0;
                                 end
                             end
                             KIND_ROW: begin
                                 if (frame_open) begin
                                     row_number  <= {6'd0, head[9:0]};
                                     second_half <= 1'b0;
+                                    row_valid   <= 11'd0;
                                     state       <= WAIT_HALF;
                                 end else begin
                                     framing_error <= 1'b1;
@@ -180,6 +192,7 @@ module flow_framer (
                                 if (head[8]) begin
                                     frame_number <= head[31:16];
                                     rows_sent    <= 16'd0;
+                                    frame_valid  <= 20'd0;
                                 end
                                 row_datagram     <= 1'b0;
                                 datagram_length  <= END_LENGTH;
@@ -219,9 +232,12 @@ module flow_framer (
                             second_half <= 1'b1;
                             state       <= (fifo_was_reset || reset_cut) ? WAIT_ENTRY : WAIT_HALF;
                         end else begin
-                            // A row cut by a reset is not counted as sent
-                            if (!(fifo_was_reset || reset_cut))
-                                rows_sent <= rows_sent + 1'b1;
+                            // A row cut by a reset is not counted as sent,
+                            // nor are its valid words
+                            if (!(fifo_was_reset || reset_cut)) begin
+                                rows_sent   <= rows_sent + 1'b1;
+                                frame_valid <= frame_valid + {9'd0, row_valid};
+                            end
                             state <= WAIT_ENTRY;
                         end
                     end
@@ -236,8 +252,10 @@ module flow_framer (
     // Payload bytes
     // ------------------------------------------------------------------------
     // The header is loaded when the datagram is granted and shifted out a
-    // byte per take, so the byte mux has two inputs
-    reg [127:0] header_bytes;
+    // byte per take, so the byte mux has two inputs. The valid-pixel count
+    // follows the header in both types, because a row datagram sends vector
+    // words from byte 16 on and never reaches it.
+    reg [159:0] header_bytes;
     reg         in_vectors;
 
     wire [15:0] first_column = second_half ? HALF_ROW : 16'd0;
@@ -245,18 +263,19 @@ module flow_framer (
 
     always @(posedge clk) begin
         if (rst) begin
-            header_bytes <= 128'd0;
+            header_bytes <= 160'd0;
             in_vectors   <= 1'b0;
         end else if ((state == SEND_ROW || state == SEND_END) && datagram_grant) begin
-            header_bytes <= {8'h52, 8'h46, 8'h01, row_datagram ? 8'h01 : 8'h02,
+            header_bytes <= {8'h52, 8'h46, VERSION, row_datagram ? 8'h01 : 8'h02,
                              frame_number, row_field,
                              row_datagram ? first_column : 16'd0,
                              row_datagram ? HALF_ROW : 16'd0,
                              row_datagram ? frame_flags : frame_status,
-                             6'd0, link_state, 16'd0};
+                             6'd0, link_state, 16'd0,
+                             12'd0, frame_valid};
             in_vectors   <= 1'b0;
         end else if (payload_take) begin
-            header_bytes <= {header_bytes[119:0], 8'h00};
+            header_bytes <= {header_bytes[151:0], 8'h00};
             if (row_datagram && payload_index == 16'd15)
                 in_vectors <= 1'b1;
         end
@@ -268,7 +287,21 @@ module flow_framer (
         if (in_vectors)
             payload_byte = payload_index[0] ? vector_word[7:0] : vector_word[15:8];
         else
-            payload_byte = header_bytes[127:120];
+            payload_byte = header_bytes[159:152];
+    end
+
+    // ------------------------------------------------------------------------
+    // Valid-pixel count
+    // ------------------------------------------------------------------------
+    // A word is counted at the take of its high byte, which holds the state
+    // bits (1 checked, 2 filled). The row sum is added to the frame's total
+    // when the row counts in rows sent, well after this flop has settled.
+    always @(posedge clk) begin
+        if (rst)
+            word_counted <= 1'b0;
+        else
+            word_counted <= in_vectors && payload_take && !payload_index[0]
+                         && (vector_word[10] ^ vector_word[9]);
     end
 
     // ------------------------------------------------------------------------

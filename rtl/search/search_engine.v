@@ -4,9 +4,7 @@
 
 `default_nettype none
 
-module search_engine #(
-    parameter MARGIN_ENABLE = 0
-) (
+module search_engine (
     input  wire          clk,
     input  wire          rst,
     input  wire          slot_start,
@@ -282,8 +280,7 @@ module search_engine #(
 
             search_engine_tree #(
                 .LEAVES        (SIZE),
-                .LEVELS        (5),
-                .MARGIN_ENABLE (MARGIN_ENABLE)
+                .LEVELS        (5)
             ) tree (
                 .clk           (clk),
                 .leaf_cost     (leaf_cost),
@@ -479,11 +476,8 @@ module search_engine #(
         if (out_last) begin
             result_vector <= staged_vector;
             result_cost   <= staged_cost;
-            if (MARGIN_ENABLE != 0)
-                result_margin <= {margin_of(staged_cost[9:5], odd_second),
-                                  margin_of(staged_cost[4:0], even_second)};
-            else
-                result_margin <= 10'd0;
+            result_margin <= {margin_of(staged_cost[9:5], odd_second),
+                              margin_of(staged_cost[4:0], even_second)};
         end
     end
 

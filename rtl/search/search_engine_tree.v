@@ -9,9 +9,8 @@
 // ranks, so a tie goes left and no rank is compared. The winner's position
 // is built one bit per level.
 module search_engine_tree #(
-    parameter LEAVES        = 27,
-    parameter LEVELS        = 5,
-    parameter MARGIN_ENABLE = 0
+    parameter LEAVES = 27,
+    parameter LEVELS = 5
 ) (
     input  wire               clk,
     input  wire [5*LEAVES-1:0] leaf_cost,
@@ -45,10 +44,9 @@ module search_engine_tree #(
 
     wire [5*NODES-1:0] node_cost;
     wire [5*NODES-1:0] node_position;
-    // without the margin only the top entry of node_second is read
-    /* verilator lint_off UNUSEDSIGNAL */
-    wire [5*NODES-1:0] node_second;
-    /* verilator lint_on UNUSEDSIGNAL */
+
+    // second costs exist from level 1 up, so their index starts after the leaves
+    wire [5*(NODES-LEAVES)-1:0] node_second;
 
     // ------------------------------------------------------------------------
     // Leaves
@@ -58,7 +56,6 @@ module search_engine_tree #(
         for (index = 0; index < LEAVES; index = index + 1) begin : leaf
             assign node_cost[5*index +: 5]     = leaf_cost[5*index +: 5];
             assign node_position[5*index +: 5] = 5'd0;
-            assign node_second[5*index +: 5]   = 5'd31;
         end
     endgenerate
 
@@ -94,39 +91,42 @@ module search_engine_tree #(
                     // The second cost is the least loser along the winner's
                     // path. It trails the best cost by one cycle so that no
                     // stage holds two compares in series.
-                    if (MARGIN_ENABLE != 0) begin : margin
-                        reg        take_q;
-                        reg  [4:0] loser_q;
-                        reg  [4:0] second_q;
-                        wire [4:0] kept = take_q ? node_second[5*RIGHT +: 5]
-                                                 : node_second[5*LEFT +: 5];
-                        always @(posedge clk) begin
-                            take_q  <= take_right;
-                            loser_q <= take_right ? cost_left : cost_right;
-                        end
+                    reg [4:0] loser_q;
+                    reg [4:0] second_q;
+
+                    always @(posedge clk)
+                        loser_q <= take_right ? cost_left : cost_right;
+
+                    if (level == 1) begin : first
                         always @(posedge clk)
-                            if (level == 1)
-                                second_q <= loser_q;
-                            else
-                                second_q <= (loser_q < kept) ? loser_q : kept;
-                        assign node_second[5*SELF +: 5] = second_q;
-                    end else begin : no_margin
-                        assign node_second[5*SELF +: 5] = 5'd31;
+                            second_q <= loser_q;
+                    end else begin : inner
+                        reg        take_q;
+                        wire [4:0] kept = take_q ? node_second[5*(RIGHT-LEAVES) +: 5]
+                                                 : node_second[5*(LEFT-LEAVES) +: 5];
+                        always @(posedge clk) begin
+                            take_q   <= take_right;
+                            second_q <= (loser_q < kept) ? loser_q : kept;
+                        end
                     end
+
+                    assign node_second[5*(SELF-LEAVES) +: 5] = second_q;
                 end else begin : pass
                     always @(posedge clk) begin
                         cost_q     <= node_cost[5*LEFT +: 5];
                         position_q <= node_position[5*LEFT +: 5];
                     end
 
-                    if (MARGIN_ENABLE != 0) begin : margin
-                        reg [4:0] second_q;
+                    // a lone leaf has no other candidate
+                    reg [4:0] second_q;
+                    if (level == 1) begin : first
                         always @(posedge clk)
-                            second_q <= node_second[5*LEFT +: 5];
-                        assign node_second[5*SELF +: 5] = second_q;
-                    end else begin : no_margin
-                        assign node_second[5*SELF +: 5] = 5'd31;
+                            second_q <= 5'd31;
+                    end else begin : inner
+                        always @(posedge clk)
+                            second_q <= node_second[5*(LEFT-LEAVES) +: 5];
                     end
+                    assign node_second[5*(SELF-LEAVES) +: 5] = second_q;
                 end
             end
         end
@@ -136,7 +136,7 @@ module search_engine_tree #(
 
     assign best_cost     = node_cost[5*TOP +: 5];
     assign best_position = node_position[5*TOP +: 5];
-    assign second_cost   = node_second[5*TOP +: 5];
+    assign second_cost   = node_second[5*(TOP-LEAVES) +: 5];
 
 endmodule
 

@@ -55,7 +55,7 @@ module register_bank (
 );
 
     localparam [31:0] ID      = 32'h52464F31;
-    localparam [31:0] VERSION = 32'h00010000;
+    localparam [31:0] VERSION = 32'h00020000;
 
     // ------------------------------------------------------------------------
     // Port arbitration

@@ -6,9 +6,13 @@
 
 The expected flags of each frame follow the link rules of the risnjak-of
 Specification (sections 11 and 12) applied to the faults that the testbench
-injects. The release run adds the search row times that the testbench
-reports and the time from each camera's last line to the frame's last row
-datagram. Exits 1 on any failure and when a check cannot run.
+injects. Every datagram must carry version 2, and every end-of-frame
+datagram's valid-pixel count must equal the checked and filled words of its
+frame's row datagrams below rows sent (section 5.5), and the model's count
+where the model defines the frame. The release run adds the search row
+times that the testbench reports and the time from each camera's last line
+to the frame's last row datagram. Exits 1 on any failure and when a check
+cannot run.
 """
 import argparse
 import os
@@ -24,6 +28,7 @@ MODEL = os.path.join(ROOT, "build", "model", "risnjak_model")
 ERROR, CLOCK_LOST, RECOVERING, UNPAIRED, ABORTED, MISSED = 1, 2, 4, 8, 16, 32
 WIDTH = 1280
 ROW_BYTES = 16 + 1280
+VERSION = 2
 
 # Faults of each scenario, as the testbench sets them: a CRC error, a clock
 # stop, then soft resets of the search, check and camera domains mid-frame,
@@ -216,7 +221,43 @@ def restart_faults(tags, periods):
 
 
 def missed_datagram(number, status):
-    return b"RF" + bytes([1, 2]) + struct.pack(">HHHHBBHI", number, 0, 0, 0, status, 0, 0, 0)
+    return b"RF" + bytes([VERSION, 2]) + struct.pack(">HHHHBBHI", number, 0, 0, 0, status, 0, 0, 0)
+
+
+def valid_words(payload):
+    """Words of a row datagram with state checked (1) or filled (2); the
+    state is bits 10:9, bits 2:1 of each word's first byte."""
+    return sum(1 for high in payload[16::2] if (high >> 1) & 3 in (1, 2))
+
+
+def valid_count(payload):
+    return struct.unpack_from(">I", payload, 16)[0]
+
+
+def check_counts(result, name, epoch, received):
+    """Each end-of-frame datagram's valid-pixel count against the row
+    datagrams of its frame that came before it, over the rows below its rows
+    sent (specification, section 5.5). A row datagram at or beyond rows sent
+    adds nothing, even when it was sent whole."""
+    rows = {}
+    ends = 0
+    for payload in received:
+        number = struct.unpack_from(">H", payload, 4)[0]
+        if payload[3] == 1:
+            rows.setdefault(number, []).append(payload)
+            continue
+        label = "camera %s %send datagram of frame %d" % (name, epoch, number)
+        if not result.check(payload[3] == 2 and len(payload) >= 20, label + " type and length",
+                            "type %d, %d bytes" % (payload[3], len(payload))):
+            continue
+        ends += 1
+        rows_sent = struct.unpack_from(">H", payload, 6)[0]
+        counted = [row for row in rows.pop(number, []) if struct.unpack_from(">H", row, 6)[0] < rows_sent]
+        words = sum(valid_words(row) for row in counted)
+        result.check(valid_count(payload) == words, label + " valid-pixel count equals its row datagrams",
+                     "count %d, %d checked or filled words in %d row datagrams below row %d"
+                     % (valid_count(payload), words, len(counted), rows_sent))
+    print("camera %s %s: %d end datagrams, valid-pixel counts checked against their rows" % (name, epoch, ends))
 
 
 def expected_frames(faults, periods, height, frames, sent):
@@ -343,12 +384,20 @@ def compare_epoch(result, name, epoch, received, faults, periods, height, frames
         if not order or order[-1] != number:
             order.append(number)
     result.check(order == sorted(set(order)), "camera %s %sframes in order" % (name, epoch), str(order))
+    versions = [payload[2] for payload in received]
+    result.check(versions.count(VERSION) == len(versions), "camera %s %sdatagrams carry version %d"
+                 % (name, epoch, VERSION), "%d of %d with another version, first %d"
+                 % (len(versions) - versions.count(VERSION), len(versions),
+                    next((version for version in versions if version != VERSION), 0)))
+    check_counts(result, name, epoch, received)
 
     unchecked = 0
+    model_counts = 0
     for number in range(1, periods + 1):
         flags, status, pad, previous, current, kind, mask = outcomes[number]
         label = "camera %s %sframe %d" % (name, epoch, number)
         got = by_frame.get(number, [])
+        sent_datagrams = list(got)
         if kind == "none":
             result.check(not got, label + " sends no datagram", "%d datagrams" % len(got))
             continue
@@ -357,6 +406,7 @@ def compare_epoch(result, name, epoch, received, faults, periods, height, frames
             result.check(len(got) == 1 and got[0][:13] + got[0][14:] == wanted[:13] + wanted[14:],
                          label + " MISSED datagram",
                          " ".join(payload[:20].hex() for payload in got) + ", expected " + wanted.hex())
+            model_counts += check_model_count(result, label, sent_datagrams, 0)
             continue
         # The model takes the frame that the store returned. Where the store
         # held the predecessor, that frame must be the one expected.
@@ -445,8 +495,25 @@ def compare_epoch(result, name, epoch, received, faults, periods, height, frames
         if kind == "search_reset" and vectors_known:
             print("%s: %d filled or invalid vectors of the last six rows differ from the whole frame"
                   % (label, open_words))
-    print("camera %s %s: %d frames compared in header only (store read-back incomplete)" % (name, epoch, unchecked))
+
+        # The model defines the count of a frame whose previous frame the
+        # store returned whole, and of a check-reset frame over the rows below
+        # rows sent. After a search reset the last six rows sent are open.
+        if vectors_known and kind == "check_reset":
+            model_counts += check_model_count(result, label, sent_datagrams,
+                                              sum(valid_words(row) for row in expected))
+        elif vectors_known and kind != "search_reset":
+            model_counts += check_model_count(result, label, sent_datagrams, valid_count(expected[-1]))
+    print("camera %s %s: %d frames compared in header only (store read-back incomplete), %d valid-pixel counts "
+          "equal to the model's" % (name, epoch, unchecked, model_counts))
     return outcomes
+
+
+def check_model_count(result, label, datagrams, count):
+    ends = [payload for payload in datagrams if payload[3] == 2 and len(payload) >= 20]
+    return result.check(len(ends) == 1 and valid_count(ends[0]) == count,
+                        label + " valid-pixel count equals the model's",
+                        "counts %s, model %d" % ([valid_count(payload) for payload in ends], count))
 
 
 def check_latency(result, name, case, periods, log, outcomes):

@@ -39,8 +39,13 @@ def decode(code):
 
 
 def in_range(code):
-    dx, dy = decode(code)
+    dx, dy = decode(code & 0x1FF)
     return -12 <= dx <= 12 and -4 <= dy <= 4
+
+
+def word(state, forward):
+    """Output word of a forward entry {margin[13:9], vector[8:0]}."""
+    return ((forward >> 9) & 0x1F) << 11 | state << 9 | (forward & 0x1FF)
 
 
 def entry(kind, data):
@@ -50,8 +55,22 @@ def entry(kind, data):
 # ----------------------------------------------------------------------------
 # Reference: consistency check and hole fill
 # ----------------------------------------------------------------------------
+# Words of each kind in the expected output, and the words that only the
+# right margin source gets right: a filled word whose own margin or whose
+# other checked neighbours' margins differ from the one it takes, and an
+# invalid or pad word whose input margin is not 0
+MARGIN_STATS = dict.fromkeys(["checked", "filled", "filled, own margin differs",
+                              "filled, another neighbour's margin differs", "invalid, input margin set",
+                              "pad, input margin set"], 0)
+
+
 def check_frame(rows, threshold, fill_min, out_rows=None):
-    """rows: list of (pad, forward[WIDTH], backward[WIDTH]); returns words."""
+    """rows: list of (pad, forward[WIDTH], backward[WIDTH]); returns words.
+
+    A forward entry holds the margin above its 9-bit vector. A checked word
+    carries its own margin, a filled word the margin of the neighbour whose
+    vector it takes, and an invalid or pad word is 0.
+    """
     height = len(rows)
     if out_rows is None:
         out_rows = height
@@ -63,7 +82,7 @@ def check_frame(rows, threshold, fill_min, out_rows=None):
                 f = forward[x]
                 if not in_range(f):
                     continue
-                dx, dy = decode(f)
+                dx, dy = decode(f & 0x1FF)
                 ex, ey = x + dx, y + dy
                 if not (0 <= ex < WIDTH and 0 <= ey < height):
                     continue
@@ -81,23 +100,29 @@ def check_frame(rows, threshold, fill_min, out_rows=None):
         pad = rows[y][0]
         line = []
         for x in range(WIDTH):
+            own_margin = rows[y][1][x] >> 9 if x < len(rows[y][1]) else 0
             if pad:
+                MARGIN_STATS["pad, input margin set"] += own_margin != 0
                 line.append(0)
                 continue
             if checked[y][x] is not None:
-                line.append((1 << 9) | checked[y][x])
+                MARGIN_STATS["checked"] += 1
+                line.append(word(1, checked[y][x]))
                 continue
-            count = 0
-            first = None
+            neighbours = []
             for ox, oy in order:
                 nx, ny = x + ox, y + oy
                 if 0 <= nx < WIDTH and 0 <= ny < height and checked[ny][nx] is not None:
-                    count += 1
-                    if first is None:
-                        first = checked[ny][nx]
-            if fill_min != 0 and count >= fill_min:
-                line.append((2 << 9) | first)
+                    neighbours.append(checked[ny][nx])
+            if fill_min != 0 and len(neighbours) >= fill_min:
+                first = neighbours[0]
+                MARGIN_STATS["filled"] += 1
+                MARGIN_STATS["filled, own margin differs"] += first >> 9 != own_margin
+                MARGIN_STATS["filled, another neighbour's margin differs"] += \
+                    any(other >> 9 != first >> 9 for other in neighbours[1:])
+                line.append(word(2, first))
             else:
+                MARGIN_STATS["invalid, input margin set"] += own_margin != 0
                 line.append(0)
         words.append((pad, line))
     return words
@@ -162,7 +187,7 @@ class Reference:
             # in a frame
             if self.row is not None:
                 if kind == KIND_PAIR:
-                    self.row[1].append(value & 0x1FF)
+                    self.row[1].append(((value >> 18) & 0x1F) << 9 | (value & 0x1FF))
                     self.row[2].append((value >> 9) & 0x1FF)
                     if len(self.row[1]) == WIDTH:
                         self.close_row(False)
@@ -270,6 +295,10 @@ def field(kind, height, rng):
                                         clamp(-dy + rng.randint(-2, 2), -4, 4))
     else:
         raise ValueError("unknown field %r" % (kind,))
+
+    # every forward vector gets a margin of 0 to 16 above its 9 bits
+    for y in range(height):
+        forward[y] = [code | rng.randint(0, 16) << 9 for code in forward[y]]
     return forward, backward
 
 
@@ -343,7 +372,8 @@ class Stream:
         line_gap = {"line": 3600 - 1 - (WIDTH // 2) * 5, "burst": 3600 - 1 - WIDTH}.get(self.timing, 0)
         self.write(entry(KIND_ROW, (pad << 10) | y), gap=max(line_gap, 0) if y else 2)
         for x in range(count):
-            self.write((backward[x] << 9) | forward[x], gap=self.gap_for(x))
+            margin, vector = forward[x] >> 9, forward[x] & 0x1FF
+            self.write(margin << 18 | backward[x] << 9 | vector, gap=self.gap_for(x))
 
     def frame(self, kind, pads=None, flags=0, rows=None, status=0, cut=None):
         height = self.lines if rows is None else rows
@@ -523,9 +553,10 @@ def build(name, lines, rng):
         s.must_wait = MUST_WAIT
         s.frame(("shear",))
     elif name == "full":
+        # the second frame is closed early, so its last ten rows are pad rows
         s.config(1, 2)
         s.frame(("noise",))
-        s.frame(("pan", 7, -3))
+        s.frame(("pan", 7, -3), pads=[0] * (lines - 10) + [1] * 10, status=0x05)
     else:
         raise ValueError("unknown case " + name)
     s.finish()
@@ -564,6 +595,9 @@ def main():
         f.write("case %s\nlines %d\nseed %d\ncommands %d\nexpected %d\nsegments %d\ndrops %d\n"
                 % (args.case, args.lines, args.seed, len(s.commands), len(expected),
                    segments, s.reference.drops))
+        for name, count in MARGIN_STATS.items():
+            f.write("words %s: %d\n" % (name, count))
+    print("margins: " + ", ".join("%s %d" % item for item in MARGIN_STATS.items()))
     return 0
 
 

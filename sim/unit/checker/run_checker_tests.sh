@@ -86,6 +86,7 @@ for case in $cases; do
         status=1
         continue
     fi
+    grep '^margins' "$build/logs/gen_$case.log"
     ready=90
     extra=""
     case $case in
@@ -123,6 +124,20 @@ for case in $cases; do
             echo "pass $case $sim: $result, $(grep -E '^frame ends' "$log")"
         fi
     done
+done
+
+# The cases together must hold every margin source: a checked word, a
+# filled word whose own or other neighbours' margins differ from the one it
+# takes, and invalid and pad words whose input margin is not 0
+for kind in "checked" "filled, own margin differs" "filled, another neighbour's margin differs" \
+            "invalid, input margin set" "pad, input margin set"; do
+    words=$(for case in $cases; do cat "$build/cases/$case/case.txt"; done 2> /dev/null | awk -F': ' -v kind="words $kind" \
+        '$1 == kind { sum += $2 } END { print sum + 0 }')
+    if [ "$words" -eq 0 ]; then
+        echo "FAIL no expected word in the cases run: $kind"
+        status=1
+        total_failed=$((total_failed + 1))
+    fi
 done
 
 echo "total: $total_passed passed, $total_failed failed"

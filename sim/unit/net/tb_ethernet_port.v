@@ -323,8 +323,54 @@ module tb_ethernet_port;
         end
     endtask
 
+    // The first words of a row, then a check-domain reset of 20 cycles
+    task automatic push_partial_row(input [15:0] row, input integer words);
+        integer column;
+        begin
+            push({2'd1, 23'd0, 1'b0, row[9:0]});
+            for (column = 0; column < words; column = column + 1)
+                push({2'd0, 18'd0, vector_word(column, row)});
+        end
+    endtask
+
+    task automatic pulse_check_reset;
+        begin
+            @(posedge check_clk);
+            #1 check_rst = 1'b1;
+            repeat (20) @(posedge check_clk);
+            #1 check_rst = 1'b0;
+        end
+    endtask
+
+    // Words of every state but the reserved 3, which the reserved_state test
+    // sends on its own. The first 37 * (row mod 11) words are invalid, so
+    // rows differ in their counts.
+    reg reserved_words = 1'b0;
+
     function automatic [15:0] vector_word(input integer column, input integer row);
-        vector_word = (row * 16'h1357) ^ (column * 16'h0101) ^ 16'h2400;
+        begin
+            vector_word = (row * 16'h1357) ^ (column * 16'h0101) ^ 16'h2400;
+            if (column < 37 * (row % 11))
+                vector_word[10:9] = 2'd0;
+            if (reserved_words)
+                vector_word[10:9] = 2'd3;
+            else if (vector_word[10:9] == 2'd3)
+                vector_word[10] = 1'b0;
+        end
+    endfunction
+
+    // Checked (1) and filled (2) words of a row as pushed
+    function automatic integer row_valid(input integer row, input bit pad);
+        integer column;
+        reg [15:0] word;
+        begin
+            row_valid = 0;
+            for (column = 0; column < 1280; column = column + 1) begin
+                word = vector_word(column, row);
+                if (!pad && (word[10:9] == 2'd1 || word[10:9] == 2'd2))
+                    row_valid = row_valid + 1;
+            end
+        end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -344,7 +390,7 @@ module tb_ethernet_port;
         begin
             what = $sformatf("row %0d first %0d", row, first);
             check_frame(frame, dest_mac, LOCAL_MAC, LOCAL_IP, dest_ip, 16'd50000, dest_port, 1296, what);
-            header[0] = 8'h52;  header[1] = 8'h46;  header[2] = 8'h01;  header[3] = 8'h01;
+            header[0] = 8'h52;  header[1] = 8'h46;  header[2] = 8'h02;  header[3] = 8'h01;
             header[4] = frame_number[15:8];  header[5] = frame_number[7:0];
             header[6] = row[15:8];  header[7] = row[7:0];
             header[8] = first[15:8];  header[9] = first[7:0];
@@ -367,18 +413,30 @@ module tb_ethernet_port;
         end
     endtask
 
+    // Both datagrams of a row to the broadcast destination
+    task automatic check_broadcast_row(input integer frame, input [15:0] frame_number, input [15:0] row,
+                                       input [7:0] flags, input bit pad);
+        begin
+            check_row(frame, frame_number, row, 16'd0, flags, pad, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+            check_row(frame + 1, frame_number, row, 16'd640, flags, pad, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        end
+    endtask
+
     task automatic check_end(input integer frame, input [15:0] frame_number, input [15:0] rows_sent,
-                             input [7:0] status, input [47:0] dest_mac, input [31:0] dest_ip, input [15:0] dest_port);
+                             input [7:0] status, input [31:0] count,
+                             input [47:0] dest_mac, input [31:0] dest_ip, input [15:0] dest_port);
         integer index;
         reg [7:0] expected [0:19];
         begin
             check_frame(frame, dest_mac, LOCAL_MAC, LOCAL_IP, dest_ip, 16'd50000, dest_port, 20, "end of frame");
-            expected[0] = 8'h52;  expected[1] = 8'h46;  expected[2] = 8'h01;  expected[3] = 8'h02;
+            expected[0] = 8'h52;  expected[1] = 8'h46;  expected[2] = 8'h02;  expected[3] = 8'h02;
             expected[4] = frame_number[15:8];  expected[5] = frame_number[7:0];
             expected[6] = rows_sent[15:8];  expected[7] = rows_sent[7:0];
             for (index = 8; index < 20; index = index + 1) expected[index] = 8'h00;
             expected[12] = status;
             expected[13] = {6'd0, link_state};
+            expected[16] = count[31:24];  expected[17] = count[23:16];
+            expected[18] = count[15:8];   expected[19] = count[7:0];
             for (index = 0; index < 20; index = index + 1)
                 check(payload_of(frame, index) == expected[index],
                       $sformatf("end of frame: payload byte %0d is %h, expected %h", index, payload_of(frame, index), expected[index]));
@@ -576,7 +634,8 @@ module tb_ethernet_port;
         check_row(first_frame + 1, 16'h0123, 16'd0, 16'd640, 8'h0C, 1'b0, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
         check_row(first_frame + 2, 16'h0123, 16'd1, 16'd0,   8'h0C, 1'b0, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
         check_row(first_frame + 3, 16'h0123, 16'd1, 16'd640, 8'h0C, 1'b0, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
-        check_end(first_frame + 4, 16'h0123, 16'd2, 8'h08, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        check_end(first_frame + 4, 16'h0123, 16'd2, 8'h08, row_valid(0, 1'b0) + row_valid(1, 1'b0),
+                  48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
         check(control_errors == 0, $sformatf("%0d TX_CTL changes inside a byte", control_errors));
         test_end;
 
@@ -585,7 +644,91 @@ module tb_ethernet_port;
         first_frame = frames_captured;
         push({2'd3, 2'd0, 16'h0124, 7'd0, 1'b1, 8'h24});
         wait_frames(first_frame + 1, 20.0);
-        check_end(first_frame, 16'h0124, 16'd0, 8'h24, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        check_end(first_frame, 16'h0124, 16'd0, 8'h24, 32'd0, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        test_end;
+
+        // the count restarts with the next frame, and a pad row adds nothing
+        test_begin("valid_count_next_frame");
+        first_frame = frames_captured;
+        push({2'd2, 10'd0, 8'h00, 16'h0126});
+        push_row(16'd2, 1'b0);
+        push_row(16'd3, 1'b1);
+        push_row(16'd5, 1'b0);
+        push({2'd3, 2'd0, 16'h0126, 7'd0, 1'b0, 8'h01});
+        wait_frames(first_frame + 7, 300.0);
+        check_broadcast_row(first_frame + 0, 16'h0126, 16'd2, 8'h00, 1'b0);
+        check_broadcast_row(first_frame + 2, 16'h0126, 16'd3, 8'h00, 1'b1);
+        check_broadcast_row(first_frame + 4, 16'h0126, 16'd5, 8'h00, 1'b0);
+        check_end(first_frame + 6, 16'h0126, 16'd3, 8'h01, row_valid(2, 1'b0) + row_valid(5, 1'b0),
+                  48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        test_end;
+
+        // reserved state 3 is neither checked nor filled
+        test_begin("reserved_state_not_counted");
+        first_frame = frames_captured;
+        push({2'd2, 10'd0, 8'h00, 16'h0127});
+        reserved_words = 1'b1;
+        push_row(16'd0, 1'b0);
+        reserved_words = 1'b0;
+        push_row(16'd1, 1'b0);
+        push({2'd3, 2'd0, 16'h0127, 7'd0, 1'b0, 8'h00});
+        wait_frames(first_frame + 5, 200.0);
+        reserved_words = 1'b1;
+        check_broadcast_row(first_frame + 0, 16'h0127, 16'd0, 8'h00, 1'b0);
+        reserved_words = 1'b0;
+        check_end(first_frame + 4, 16'h0127, 16'd2, 8'h00, row_valid(1, 1'b0),
+                  48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        test_end;
+
+        // A check-domain reset between the halves of row 1 closes the frame
+        // as ABORTED with row 0 sent. Row 1's first datagram left whole but
+        // does not count.
+        test_begin("check_reset_between_halves");
+        first_frame = frames_captured;
+        push({2'd2, 10'd0, 8'h04, 16'h0128});
+        push_row(16'd0, 1'b0);
+        push_partial_row(16'd1, 700);
+        wait_frames(first_frame + 3, 200.0);
+        pulse_check_reset;
+        wait_frames(first_frame + 4, 50.0);
+        check_broadcast_row(first_frame + 0, 16'h0128, 16'd0, 8'h04, 1'b0);
+        check_row(first_frame + 2, 16'h0128, 16'd1, 16'd0,   8'h04, 1'b0, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        check_end(first_frame + 3, 16'h0128, 16'd1, 8'h14, row_valid(0, 1'b0),
+                  48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        test_end;
+
+        // A check-domain reset inside row 0's first datagram: its remaining
+        // words go out as 0, and the frame ends with no row sent and count 0
+        test_begin("check_reset_inside_a_datagram");
+        first_frame = frames_captured;
+        push({2'd2, 10'd0, 8'h00, 16'h0129});
+        push_partial_row(16'd0, 700);
+        wait (rgmii_tx_ctl);
+        #2000;
+        check(frames_captured == first_frame, "reset meets the first datagram of the frame");
+        pulse_check_reset;
+        wait_frames(first_frame + 2, 50.0);
+        check_frame(first_frame, 48'hFFFF_FFFF_FFFF, LOCAL_MAC, LOCAL_IP, 32'hFFFF_FFFF, 16'd50000, 16'd50001, 1296,
+                    "row datagram cut by the reset");
+        check_end(first_frame + 1, 16'h0129, 16'd0, 8'h10, 32'd0, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        test_end;
+
+        // A frame start inside an open frame, as after a search-domain reset,
+        // closes it as ABORTED with its rows sent counted
+        test_begin("start_inside_a_frame");
+        first_frame = frames_captured;
+        push({2'd2, 10'd0, 8'h08, 16'h012A});
+        push_row(16'd4, 1'b0);
+        push({2'd2, 10'd0, 8'h00, 16'h012B});
+        push_row(16'd6, 1'b0);
+        push({2'd3, 2'd0, 16'h012B, 7'd0, 1'b0, 8'h00});
+        wait_frames(first_frame + 6, 300.0);
+        check_broadcast_row(first_frame + 0, 16'h012A, 16'd4, 8'h08, 1'b0);
+        check_end(first_frame + 2, 16'h012A, 16'd1, 8'h18, row_valid(4, 1'b0),
+                  48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        check_broadcast_row(first_frame + 3, 16'h012B, 16'd6, 8'h00, 1'b0);
+        check_end(first_frame + 5, 16'h012B, 16'd1, 8'h00, row_valid(6, 1'b0),
+                  48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
         test_end;
 
         // register commands
@@ -622,7 +765,7 @@ module tb_ethernet_port;
         first_frame = frames_captured;
         push({2'd3, 2'd0, 16'h0125, 7'd0, 1'b1, 8'h20});
         wait_frames(first_frame + 1, 20.0);
-        check_end(first_frame, 16'h0125, 16'd0, 8'h20, 48'hA1B2_C3D4_E5F6, 32'hC0A8_0199, 16'hD000);
+        check_end(first_frame, 16'h0125, 16'd0, 8'h20, 32'd0, 48'hA1B2_C3D4_E5F6, 32'hC0A8_0199, 16'hD000);
         test_end;
 
         // a frame with a bad FCS is not executed and counts an error
@@ -698,7 +841,7 @@ module tb_ethernet_port;
                 check_row(index, 16'h0200, 16'd7, (payload_of(index, 8) == 8'h02) ? 16'd640 : 16'd0, 8'h00, 1'b1,
                           48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
             else
-                check_end(index, 16'h0200, 16'd1, 8'h00, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+                check_end(index, 16'h0200, 16'd1, 8'h00, 32'd0, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
         end
         test_end;
 

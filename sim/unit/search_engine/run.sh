@@ -18,43 +18,46 @@ check() {
         echo "PASS  $name: $(grep -E '^[0-9]+ passed' "$log")"
     else
         echo "FAIL  $name: $(grep -E '^[0-9]+ passed' "$log" || echo 'no result line')"
+        grep -m 5 -A 1 '^FAIL' "$log"
         status=1
     fi
+    grep -E '^[0-9]+ margins compared' "$log" | sed 's/^/      /'
 }
 
-for margin in 0 1; do
-    # lint
-    if verilator --lint-only -Wall -GMARGIN_ENABLE=$margin $rtl --top-module search_engine \
-        > "$out/lint_$margin.log" 2>&1; then
-        echo "PASS  lint margin $margin"
-    else
-        echo "FAIL  lint margin $margin"
-        status=1
-    fi
+# lint
+if verilator --lint-only -Wall $rtl --top-module search_engine > "$out/lint.log" 2>&1; then
+    echo "PASS  lint"
+else
+    echo "FAIL  lint"
+    head -20 "$out/lint.log"
+    status=1
+fi
 
-    # Icarus
-    if iverilog -g2005 -Ptb_search_engine.MARGIN_ENABLE=$margin -s tb_search_engine \
-        -o "$out/icarus_$margin.vvp" "$bench" $rtl > "$out/icarus_build_$margin.log" 2>&1; then
-        vvp -n "$out/icarus_$margin.vvp" +seed=1 +rows=12 > "$out/icarus_$margin.log" 2>&1
-    else
-        echo "build failed" > "$out/icarus_$margin.log"
-    fi
-    check "icarus margin $margin" "$out/icarus_$margin.log"
+# Icarus
+if iverilog -g2005 -s tb_search_engine -o "$out/icarus.vvp" "$bench" $rtl > "$out/icarus_build.log" 2>&1; then
+    vvp -n "$out/icarus.vvp" +seed=1 +rows=14 > "$out/icarus.log" 2>&1
+else
+    echo "build failed" > "$out/icarus.log"
+fi
+check "icarus" "$out/icarus.log"
 
-    # Verilator
-    if verilator --binary -Wno-fatal -Wno-lint -Wno-style -GMARGIN_ENABLE=$margin \
-        --top-module tb_search_engine --Mdir "$out/verilator_$margin" -o tb -j 4 \
-        "$bench" $rtl > "$out/verilator_build_$margin.log" 2>&1; then
-        for seed in 1 2 3; do
-            "$out/verilator_$margin/tb" +seed=$seed +rows=36 > "$out/verilator_${margin}_$seed.log" 2>&1
-            check "verilator margin $margin seed $seed" "$out/verilator_${margin}_$seed.log"
-        done
-        "$out/verilator_$margin/tb" +seed=9 +rows=6 +width=1280 > "$out/verilator_${margin}_full.log" 2>&1
-        check "verilator margin $margin full rows" "$out/verilator_${margin}_full.log"
-    else
-        echo "FAIL  verilator build margin $margin"
-        status=1
-    fi
-done
+# Verilator: short rows of every mode, then full 1,280-pixel rows of an
+# 800-line image (top, middle and bottom rows)
+if verilator --binary -Wno-fatal -Wno-lint -Wno-style \
+    --top-module tb_search_engine --Mdir "$out/verilator" -o tb -j 4 \
+    "$bench" $rtl > "$out/verilator_build.log" 2>&1; then
+    for seed in 1 2 3; do
+        "$out/verilator/tb" +seed=$seed +rows=42 > "$out/verilator_$seed.log" 2>&1
+        check "verilator seed $seed" "$out/verilator_$seed.log"
+    done
+    "$out/verilator/tb" +seed=9 +rows=7 +width=1280 > "$out/verilator_full.log" 2>&1
+    check "verilator full rows" "$out/verilator_full.log"
+    "$out/verilator/tb" +seed=11 +rows=48 +width=1280 +image_height=800 > "$out/verilator_image.log" 2>&1
+    check "verilator full rows of an 800-line image" "$out/verilator_image.log"
+else
+    echo "FAIL  verilator build"
+    tail -20 "$out/verilator_build.log"
+    status=1
+fi
 
 exit $status

@@ -198,7 +198,8 @@ static std::vector<Candidate> ranked_candidates()
     return list;
 }
 
-// best vector for every reference pixel, searched over the candidate frame
+// best vector for every reference pixel, searched over the candidate frame,
+// with the match margin in bits 13:9
 static std::vector<int> search(const std::vector<uint16_t> &ref, const std::vector<uint16_t> &cand,
                                int lines, const std::vector<Candidate> &ranked)
 {
@@ -206,18 +207,22 @@ static std::vector<int> search(const std::vector<uint16_t> &ref, const std::vect
     for (int y = 0; y < lines; y++) {
         for (int x = 0; x < kWidth; x++) {
             uint16_t r = ref[y * kWidth + x];
-            int best = 99, vector = 0;
+            int best = 99, second = 99, vector = 0;
             for (const Candidate &c : ranked) {
                 int xx = x + c.dx, yy = y + c.dy;
                 if (xx < 0 || xx >= kWidth || yy < 0 || yy >= lines)
                     continue;
                 int cost = __builtin_popcount((unsigned)(r ^ cand[yy * kWidth + xx]));
                 if (cost < best) {
+                    second = best;
                     best = cost;
                     vector = ((c.dy & 0xF) << 5) | (c.dx & 0x1F);
+                } else if (cost < second) {
+                    second = cost;
                 }
             }
-            out[y * kWidth + x] = vector;
+            int margin = second == 99 ? 16 : second - best;
+            out[y * kWidth + x] = (margin << 9) | vector;
         }
     }
     return out;
@@ -298,7 +303,9 @@ int main(int argc, char **argv)
             int pad = (y >= f.good_lines) ? 1 : 0;
             stream.push_back((1ull << 34) | ((uint64_t)pad << 10) | (uint64_t)y);
             for (int x = 0; x < kWidth; x++)
-                stream.push_back(((uint64_t)backward[y * kWidth + x] << 9) | (uint64_t)forward[y * kWidth + x]);
+                stream.push_back(((uint64_t)(forward[y * kWidth + x] >> 9) << 18)
+                                 | ((uint64_t)(backward[y * kWidth + x] & 0x1FF) << 9)
+                                 | (uint64_t)(forward[y * kWidth + x] & 0x1FF));
         }
         stream.push_back((3ull << 34) | ((uint64_t)(f.number & 0xFFFF) << 16) | (f.status & 0xFF));
 

@@ -74,16 +74,18 @@ module search_engine #(
         end
     endfunction
 
-    // best candidate for the reference at window column offset 0 or 1
+    // best candidate and margin for the reference at window column offset 0 or 1
     task best_of;
         input  [15:0] reference;
         input  integer first_column;
         output [8:0]  vector;
         output [4:0]  cost;
-        integer best_cost, best_rank, this_cost, this_rank, dx, dy;
+        output [4:0]  margin;
+        integer best_cost, best_rank, second_cost, this_cost, this_rank, dx, dy;
         begin
-            best_cost = 99;
-            best_rank = 999;
+            best_cost   = 99;
+            best_rank   = 999;
+            second_cost = 99;
             vector = 9'd0;
             for (r = 0; r < 9; r = r + 1) begin
                 for (c = 0; c < 25; c = c + 1) begin
@@ -93,14 +95,23 @@ module search_engine #(
                         this_cost = {27'd0, popcount(reference ^ desc[r * 26 + first_column + c])};
                         this_rank = rank[(dy + 4) * 25 + dx + 12];
                         if (this_cost < best_cost || (this_cost == best_cost && this_rank < best_rank)) begin
+                            if (best_cost < second_cost)
+                                second_cost = best_cost;
                             best_cost = this_cost;
                             best_rank = this_rank;
                             vector    = {dy[3:0], dx[4:0]};
+                        end else if (this_cost < second_cost) begin
+                            second_cost = this_cost;
                         end
                     end
                 end
             end
-            cost = best_cost[4:0];
+
+            // no other valid candidate gives 16, no valid candidate cost 31
+            if (best_cost == 99)
+                best_cost = 31;
+            cost   = best_cost[4:0];
+            margin = (second_cost == 99) ? 5'd16 : second_cost[4:0] - best_cost[4:0];
         end
     endtask
 
@@ -109,9 +120,11 @@ module search_engine #(
     reg [1:0]  line_mask   [0:LATENCY-1];
     reg [17:0] line_vector [0:LATENCY-1];
     reg [9:0]  line_cost   [0:LATENCY-1];
+    reg [9:0]  line_margin [0:LATENCY-1];
 
     reg [8:0] even_vector, odd_vector;
     reg [4:0] even_cost, odd_cost;
+    reg [4:0] even_margin, odd_margin;
     integer k;
 
     // the window is shifted and searched within the same slot, so it is
@@ -134,24 +147,26 @@ module search_engine #(
                     valid[r * 26 + 24] = cand_valid[2 * r];
                     valid[r * 26 + 25] = cand_valid[2 * r + 1];
                 end
-                best_of(ref_desc[15:0], 0, even_vector, even_cost);
-                best_of(ref_desc[31:16], 1, odd_vector, odd_cost);
+                best_of(ref_desc[15:0], 0, even_vector, even_cost, even_margin);
+                best_of(ref_desc[31:16], 1, odd_vector, odd_cost, odd_margin);
             end
             line_valid[0]  <= slot_start && (ref_valid != 2'b00);
             line_mask[0]   <= ref_valid;
             line_vector[0] <= {odd_vector, even_vector};
             line_cost[0]   <= {odd_cost, even_cost};
+            line_margin[0] <= {odd_margin, even_margin};
             for (k = 1; k < LATENCY; k = k + 1) begin
                 line_valid[k]  <= line_valid[k - 1];
                 line_mask[k]   <= line_mask[k - 1];
                 line_vector[k] <= line_vector[k - 1];
                 line_cost[k]   <= line_cost[k - 1];
+                line_margin[k] <= line_margin[k - 1];
             end
             result_valid  <= line_valid[LATENCY - 1];
             result_mask   <= line_mask[LATENCY - 1];
             result_vector <= line_vector[LATENCY - 1];
             result_cost   <= line_cost[LATENCY - 1];
-            result_margin <= 10'd0;
+            result_margin <= line_margin[LATENCY - 1];
         end
     end
     /* verilator lint_on BLKSEQ */

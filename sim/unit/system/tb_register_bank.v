@@ -370,7 +370,7 @@ module tb_register_bank;
 
     initial begin
         add(16'h000, "ID", 1, 32'h52464F31, 0);
-        add(16'h004, "VERSION", 1, 32'h00010000, 0);
+        add(16'h004, "VERSION", 1, 32'h00020000, 0);
         add(16'h008, "CONTROL", 0, 32'h0, 32'h0000000F);
         add(16'h00C, "SYNC_PERIOD", 0, 32'd1666667, 32'hFFFFFFFF);
         add(16'h010, "THRESHOLD", 0, 32'h1, 32'h0000000F);
@@ -677,7 +677,7 @@ module tb_register_bank;
             join
             #2;
             check(reply_data[0] == 32'h52464F31 && reply_status[0] == 0, $sformatf("port A read %h", reply_data[0]));
-            check(reply_data[1] == 32'h00010000 && reply_status[1] == 0, $sformatf("port B read %h", reply_data[1]));
+            check(reply_data[1] == 32'h00020000 && reply_status[1] == 0, $sformatf("port B read %h", reply_data[1]));
         end
         check(response_pulses[0] == 8 && response_pulses[1] == 8,
               $sformatf("responses %0d and %0d to 8 requests each", response_pulses[0], response_pulses[1]));
