@@ -38,9 +38,8 @@ module camera_fifo #(
         input [PTR-1:0] gray;
         integer i;
         begin
-            to_binary[PTR-1] = gray[PTR-1];
-            for (i = PTR - 2; i >= 0; i = i - 1)
-                to_binary[i] = to_binary[i+1] ^ gray[i];
+            for (i = 0; i < PTR; i = i + 1)
+                to_binary[i] = ^(gray >> i);
         end
     endfunction
 
@@ -113,10 +112,12 @@ module camera_fifo #(
     (* async_reg = "true" *) reg [PTR-1:0] commit_gray_sync;
     reg [PTR-1:0] commit_seen;
 
+    wire [PTR-1:0] commit_next = to_binary(commit_gray_sync);
+
     always @(posedge rd_clk) begin
         commit_gray_meta <= commit_gray;
         commit_gray_sync <= commit_gray_meta;
-        commit_seen      <= to_binary(commit_gray_sync);
+        commit_seen      <= commit_next;
     end
 
     // Read side, first word fall-through
@@ -125,7 +126,7 @@ module camera_fifo #(
     reg  [PTR-1:0]   read_pointer;
     reg  [WIDTH-1:0] memory_q;
     reg              memory_valid;
-    wire             pointers_equal = (read_pointer == commit_seen);
+    reg              pointers_equal;
     wire             load_output    = memory_valid && (!rd_valid || rd_pop);
     wire             fetch          = !pointers_equal && (!memory_valid || load_output);
 
@@ -138,6 +139,18 @@ module camera_fifo #(
             rd_data <= memory_q;
     end
 
+    // The pointer compare is registered from the next values of both
+    // pointers, so that the fetch, which enables the block RAM, is one LUT
+    // from registers. Run 13 placed the fetch by the block RAM, 33 columns
+    // from the compare.
+    wire [PTR-1:0] read_step  = read_pointer + {{(PTR-1){1'b0}}, 1'b1};
+    wire           equal_hold = read_pointer == commit_next;
+    wire           equal_step = read_step == commit_next;
+    wire           equal_load = commit_seen == commit_next;
+
+    always @(posedge rd_clk)
+        pointers_equal <= rd_rst ? equal_load : fetch ? equal_step : equal_hold;
+
     always @(posedge rd_clk) begin
         if (rd_rst) begin
             read_pointer <= commit_seen;
@@ -146,8 +159,8 @@ module camera_fifo #(
             rd_valid     <= 1'b0;
         end else begin
             if (fetch) begin
-                read_pointer <= read_pointer + {{(PTR-1){1'b0}}, 1'b1};
-                read_gray    <= to_gray(read_pointer + {{(PTR-1){1'b0}}, 1'b1});
+                read_pointer <= read_step;
+                read_gray    <= to_gray(read_step);
             end
 
             if (fetch)

@@ -49,6 +49,7 @@ module link_check #(
     localparam [1:0] KIND_PIXEL      = 2'd0;
     localparam [1:0] KIND_LINE_START = 2'd1;
     localparam [1:0] KIND_LINE_END   = 2'd2;
+    localparam [1:0] KIND_EVENT      = 2'd3;
 
     localparam [3:0] EVENT_TIMEOUT = 4'd1;
 
@@ -60,11 +61,12 @@ module link_check #(
     localparam [9:0]  LAST_LINE  = FRAME_LINES[9:0] - 10'd1;
     localparam [10:0] LINE_WIDTH = LINE_PIXELS[10:0];
 
-    localparam [2:0] IDLE     = 3'd0;
-    localparam [2:0] PASS     = 3'd1;
-    localparam [2:0] FILL     = 3'd2;
-    localparam [2:0] PAD_WAIT = 3'd3;
-    localparam [2:0] FINISH   = 3'd4;
+    // Sequencer states, one flip-flop each
+    localparam integer IDLE     = 0;
+    localparam integer PASS     = 1;
+    localparam integer FILL     = 2;
+    localparam integer PAD_WAIT = 3;
+    localparam integer FINISH   = 4;
 
     // Camera status into search
     wire down_sync;
@@ -84,12 +86,17 @@ module link_check #(
         .q   (lost_sync)
     );
 
-    // Sequencer state
-    reg  [2:0]  mode;
+    // ------------------------------------------------------------------------
+    // State
+    // ------------------------------------------------------------------------
+    // Sequencer
+    reg  [4:0]  mode;
     reg         start_line;
     reg         line_open;
     reg  [9:0]  line_next;
+    reg         line_last;          // line_next == LAST_LINE
     reg  [10:0] pixel_count;
+    reg         pixel_full;         // pixel_count == LINE_WIDTH
     reg  [3:0]  frame_tag;
     reg  [7:0]  close_status;
     reg         frame_damaged;      // a checker reset cut this frame downstream
@@ -110,6 +117,7 @@ module link_check #(
     reg         previous_valid;
     reg         previous_clean;
     reg  [15:0] previous_count;
+    reg         unpaired;
 
     // Frame sync steps
     reg  [15:0] count_now;
@@ -124,54 +132,145 @@ module link_check #(
     reg  [3:0]  drain_wait;
     reg         loss_done;
 
-    // Record fields
-    wire [1:0]  kind       = record[17:16];
-    wire [3:0]  tag        = record[15:12];
-    wire [9:0]  number     = record[9:0];
-    wire        end_good   = record[0] && (pixel_count == LINE_WIDTH);
-    wire [3:0]  expected   = count_now[3:0] + offset;
-    wire [3:0]  delta      = tag - count_now[3:0];
-    wire        learned    = !link_up && learn_valid && (learn_delta == delta)
-                             && learn_count_match;
-    wire        unpaired   = !previous_valid || !previous_clean
-                             || (count_now != previous_count + 16'd1);
+    // LINE_START held for its compares
+    reg         pending;
+    reg  [3:0]  pending_tag;
+    reg  [9:0]  pending_number;
+    reg         count_moved;
+    reg         judge_zero;
+    reg         judge_expected;
+    reg         judge_learned;
+    reg         judge_frame_tag;
+    reg         judge_line_next;
 
-    // RECOVERING counts when set at any time during the frame.
-    wire [7:0]  final_status = frame_flags | close_status | (recovering ? RECOVERING : 8'd0);
+    wire in_idle   = mode[IDLE];
+    wire in_pass   = mode[PASS];
+    wire in_fill   = mode[FILL];
+    wire in_pad    = mode[PAD_WAIT];
+    wire in_finish = mode[FINISH];
 
-    // Records are taken on registered state only, for a short pop path.
-    reg take;
+    // ------------------------------------------------------------------------
+    // Records
+    // ------------------------------------------------------------------------
+    // Records are taken on registered state only, for a short pop path. A
+    // LINE_START is popped into the pending register and acted on one cycle
+    // later from registered compares, so that no tag or number compare lies
+    // between the FIFO and the sequencer state. The next record waits for it.
+    wire [1:0] kind = record[17:16];
 
-    always @(*) begin
-        case (mode)
-            IDLE:     take = !missed_pending && !step;
-            PASS:     take = !start_line;
-            FINISH:   take = 1'b0;
-            default:  take = 1'b1;
-        endcase
+    wire take = (in_idle && !missed_pending && !step) || (in_pass && !start_line)
+                || in_fill || in_pad;
+
+    assign record_pop = record_valid && take && !pending && !rst;
+
+    wire record_in = record_pop && kind != KIND_LINE_START;
+    wire start_in  = pending && take && !count_moved && !rst;
+
+    // LINE_START compares
+    // They are formed from the record entering the pending register or from
+    // the one held there. Only a step of the count changes their operands
+    // while a LINE_START waits, and start_in waits out the cycle after it.
+    wire [3:0] judge_tag    = pending ? pending_tag : record[15:12];
+    wire [9:0] judge_number = pending ? pending_number : record[9:0];
+
+    always @(posedge clk) begin
+        judge_zero      <= (judge_number == 10'd0);
+        judge_expected  <= (judge_tag == count_now[3:0] + offset);
+        judge_learned   <= (judge_tag - count_now[3:0] == learn_delta);
+        judge_frame_tag <= (judge_tag == frame_tag);
+        judge_line_next <= (judge_number == line_next);
+        count_moved     <= rst || (sync_count != count_now);
     end
-
-    assign record_pop = record_valid && take && !rst;
-    wire   record_in  = record_pop;
-
-    // A frame start that arrives while a frame is padded is recorded only.
-    wire   padded_start = record_in && (mode == FILL || mode == PAD_WAIT)
-                          && kind == KIND_LINE_START && number == 10'd0;
-
-    wire drained   = down_sync && (drain_wait == 4'd0) && !record_valid && record_empty;
-    wire loss_now  = drained && !loss_done && (mode != FINISH);
-    wire [7:0] loss_cause = lost_sync ? CLOCK_LOST : ERROR;
 
     always @(posedge clk) begin
         if (rst) begin
-            frame_damaged       <= 1'b0;
-            mode             <= IDLE;
+            pending <= 1'b0;
+        end else if (record_pop && kind == KIND_LINE_START) begin
+            pending        <= 1'b1;
+            pending_tag    <= record[15:12];
+            pending_number <= record[9:0];
+        end else if (start_in) begin
+            pending <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Events of this cycle
+    // ------------------------------------------------------------------------
+    wire [3:0] delta   = pending_tag - count_now[3:0];
+    wire       learned = !link_up && learn_valid && judge_learned && learn_count_match;
+
+    // frame start, one per sync period
+    wire missed_emit  = in_idle && missed_pending && !step;
+    wire idle_start   = in_idle && start_in && !down_sync;
+    wire start_good   = judge_zero && (judge_expected || learned) && !accepted;
+    wire frame_accept = idle_start && start_good;
+    wire idle_reject  = idle_start && !start_good;
+    wire idle_fault   = idle_reject && link_up;
+
+    // lines of an accepted frame
+    wire pass_begin  = in_pass && start_line;
+    wire pass_start  = in_pass && start_in;
+    wire start_ok    = !line_open && judge_frame_tag && judge_line_next;
+    wire line_begin  = pass_start && start_ok;
+    wire start_error = pass_start && !start_ok;
+    wire pass_record = in_pass && record_in;
+    wire pixel_take  = pass_record && kind == KIND_PIXEL && line_open && !pixel_full;
+    wire end_seen    = pass_record && kind == KIND_LINE_END && line_open;
+    wire end_ok      = end_seen && record[0] && pixel_full;
+    wire end_error   = end_seen && !(record[0] && pixel_full);
+    wire timeout     = pass_record && kind == KIND_EVENT && record[3:0] == EVENT_TIMEOUT;
+    wire line_fault  = start_error || end_error || timeout;
+
+    // padding
+    wire fill_pixel = in_fill && !pixel_full;
+    wire fill_end   = in_fill && pixel_full;
+    wire pad_begin  = in_pad && line_ready;
+
+    // A frame start that arrives while a frame is padded is recorded only.
+    wire padded_start = start_in && (in_fill || in_pad) && judge_zero;
+    wire recorded     = (idle_reject && judge_zero) || padded_start;
+
+    // line ends
+    wire line_done  = end_ok || fill_end;
+    wire pixel_last = (pixel_count == LINE_WIDTH - 11'd1);
+    wire pixel_step = pixel_take || fill_pixel;
+    wire pixel_zero = pass_begin || line_begin || pad_begin;
+
+    // frame sync step without a frame start
+    wire missed_step = step && step_armed && !accepted;
+
+    // clock loss or camera reset, after the drain
+    wire drained    = down_sync && (drain_wait == 4'd0) && !pending && !record_valid
+                      && record_empty;
+    wire loss_now   = drained && !loss_done && !in_finish;
+    wire [7:0] loss_cause = lost_sync ? CLOCK_LOST : ERROR;
+
+    // frame close
+    // RECOVERING counts when set at any time during the frame.
+    wire [7:0] final_status = frame_flags | close_status | (recovering ? RECOVERING : 8'd0);
+    wire       clean_close  = in_finish && close_status == 8'd0 && !frame_damaged
+                              && !checker_reset;
+
+    // A missed frame's restart wins over a clean frame end in the same cycle.
+    wire restart = idle_fault || line_fault || missed_step || checker_reset || loss_now;
+    wire leave   = line_fault || loss_now;
+
+    // ------------------------------------------------------------------------
+    // Sequencer and link state
+    // ------------------------------------------------------------------------
+    always @(posedge clk) begin
+        if (rst) begin
+            mode             <= 5'd1 << IDLE;
             start_line       <= 1'b0;
             line_open        <= 1'b0;
             line_next        <= 10'd0;
+            line_last        <= (LAST_LINE == 10'd0);
             pixel_count      <= 11'd0;
+            pixel_full       <= 1'b0;
             frame_tag        <= 4'd0;
             close_status     <= 8'd0;
+            frame_damaged    <= 1'b0;
             link_up          <= 1'b0;
             recovering       <= 1'b1;
             clean_count      <= 2'd0;
@@ -179,20 +278,155 @@ module link_check #(
             learn_valid      <= 1'b0;
             learn_delta      <= 4'd0;
             learn_next_count <= 16'd0;
-            learn_count_match <= 1'b0;
             previous_valid   <= 1'b0;
             previous_clean   <= 1'b0;
             previous_count   <= 16'd0;
-            count_now        <= 16'd0;
-            step             <= 1'b0;
-            settle           <= 4'd0;
-            step_armed       <= 1'b0;
-            accepted         <= 1'b0;
-            missed_pending   <= 1'b0;
-            missed_number    <= 16'd0;
-            drain_wait       <= 4'd15;
-            loss_done        <= 1'b0;
+        end else begin
+            // mode
+            mode[IDLE]     <= (in_idle && !frame_accept) || in_finish;
+            mode[PASS]     <= frame_accept || (in_pass && !leave && !(end_ok && line_last));
+            mode[FILL]     <= (in_pass && line_open && leave) || fill_pixel || pad_begin;
+            mode[PAD_WAIT] <= (in_pass && !line_open && leave) || (fill_end && !line_last)
+                              || (in_pad && !line_ready);
+            mode[FINISH]   <= (end_ok && line_last && !loss_now) || (fill_end && line_last);
 
+            // lines
+            start_line <= frame_accept;
+            line_open  <= pass_begin || line_begin || pad_begin || (line_open && !line_done);
+
+            if (frame_accept || pass_begin) begin
+                line_next <= 10'd0;
+                line_last <= (LAST_LINE == 10'd0);
+            end else if (line_done && !line_last) begin
+                line_next <= line_next + 10'd1;
+                line_last <= (line_next == LAST_LINE - 10'd1);
+            end
+
+            if (pixel_zero) begin
+                pixel_count <= 11'd0;
+                pixel_full  <= 1'b0;
+            end else if (pixel_step) begin
+                pixel_count <= pixel_count + 11'd1;
+                pixel_full  <= pixel_last;
+            end
+
+            // frame
+            if (frame_accept)
+                frame_tag <= pending_tag;
+
+            if (loss_now && !in_idle)
+                close_status <= close_status | loss_cause;
+            else if (frame_accept)
+                close_status <= 8'd0;
+            else if (line_fault)
+                close_status <= ERROR;
+
+            if (checker_reset)
+                frame_damaged <= 1'b1;
+            else if (frame_accept)
+                frame_damaged <= 1'b0;
+
+            // link
+            link_up <= !idle_fault && !leave && (frame_accept || link_up);
+
+            recovering <= restart || (recovering && !(clean_close && clean_count[1]));
+
+            if (restart)
+                clean_count <= 2'd0;
+            else if (clean_close && clean_count != 2'd3)
+                clean_count <= clean_count + 2'd1;
+
+            if (frame_accept && !link_up && !judge_expected)
+                offset <= delta;
+
+            // offset learning
+            learn_valid <= recorded || (learn_valid && !frame_accept);
+            if (recorded) begin
+                learn_delta      <= delta;
+                learn_next_count <= count_now + 16'd1;
+            end
+
+            // predecessor
+            if (in_finish) begin
+                previous_valid <= 1'b1;
+                previous_clean <= (close_status == 8'd0);
+                previous_count <= frame_number;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Frame sync steps
+    // ------------------------------------------------------------------------
+    // The count is reloaded for a few cycles after reset, so the jump of the
+    // synchronized count out of its own reset is no step.
+    always @(posedge clk) begin
+        if (rst) begin
+            count_now         <= 16'd0;
+            learn_count_match <= 1'b0;
+            settle            <= 4'd0;
+            step              <= 1'b0;
+            step_armed        <= 1'b0;
+            accepted          <= 1'b0;
+            missed_pending    <= 1'b0;
+            missed_number     <= 16'd0;
+        end else begin
+            count_now         <= sync_count;
+            learn_count_match <= (learn_next_count == count_now);
+            if (settle != 4'd15) begin
+                settle <= settle + 4'd1;
+                step   <= 1'b0;
+            end else begin
+                step <= (sync_count != count_now);
+            end
+
+            if (step) begin
+                step_armed <= 1'b1;
+                accepted   <= 1'b0;
+            end else if (frame_accept) begin
+                accepted <= 1'b1;
+            end
+
+            missed_pending <= missed_step || (missed_pending && !missed_emit);
+            if (missed_step)
+                missed_number <= count_now - 16'd1;
+        end
+    end
+
+    // Pairing with the predecessor, from the next values of its operands
+    always @(posedge clk) begin
+        if (rst)
+            unpaired <= 1'b1;
+        else if (in_finish)
+            unpaired <= (close_status != 8'd0) || (sync_count != frame_number + 16'd1);
+        else
+            unpaired <= !previous_valid || !previous_clean
+                        || (sync_count != previous_count + 16'd1);
+    end
+
+    // Clock loss drain
+    always @(posedge clk) begin
+        if (rst) begin
+            drain_wait <= 4'd15;
+            loss_done  <= 1'b0;
+        end else begin
+            if (!down_sync) begin
+                drain_wait <= 4'd15;
+                loss_done  <= 1'b0;
+            end else begin
+                if (drain_wait != 4'd0)
+                    drain_wait <= drain_wait - 4'd1;
+                if (loss_now)
+                    loss_done <= 1'b1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Line stream and events
+    // ------------------------------------------------------------------------
+    always @(posedge clk) begin
+        if (rst) begin
             frame_start         <= 1'b0;
             frame_number        <= 16'd0;
             frame_flags         <= 8'd0;
@@ -212,247 +446,44 @@ module link_check #(
             event_frame_flagged <= 1'b0;
             link_state          <= 13'd1;
         end else begin
-            frame_start         <= 1'b0;
-            line_start          <= 1'b0;
-            pix_valid           <= 1'b0;
-            line_end            <= 1'b0;
-            frame_end           <= 1'b0;
-            frame_missed        <= 1'b0;
-            event_tag           <= 1'b0;
-            event_sequence      <= 1'b0;
-            event_missed        <= 1'b0;
-            event_frame_good    <= 1'b0;
-            event_frame_flagged <= 1'b0;
-
-            // Frame sync steps
-            // The count is reloaded for a few cycles after reset, so the
-            // jump of the synchronized count out of its own reset is no step.
-            count_now         <= sync_count;
-            learn_count_match <= (learn_next_count == count_now);
-            if (settle != 4'd15) begin
-                settle    <= settle + 4'd1;
-                step      <= 1'b0;
-            end else begin
-                step <= (sync_count != count_now);
+            frame_start  <= frame_accept;
+            frame_missed <= missed_emit;
+            if (frame_accept) begin
+                frame_number <= count_now;
+                frame_flags  <= (recovering ? RECOVERING : 8'd0) | (unpaired ? UNPAIRED : 8'd0);
+            end else if (missed_emit) begin
+                frame_number <= missed_number;
             end
 
-            case (mode)
-                // no frame open, frame start check
-                IDLE: begin
-                    if (missed_pending && !step) begin
-                        frame_missed   <= 1'b1;
-                        frame_number   <= missed_number;
-                        frame_status   <= 8'h20 | RECOVERING | (lost_sync ? CLOCK_LOST : 8'd0);
-                        missed_pending <= 1'b0;
-                    end else if (record_in && kind == KIND_LINE_START && !down_sync) begin
-                        // One frame start per sync period
-                        if (number == 10'd0 && (tag == expected || learned) && !accepted) begin
-                            // accepted frame start
-                            if (!link_up && tag != expected)
-                                offset <= delta;
-                            mode         <= PASS;
-                            start_line   <= 1'b1;
-                            line_next    <= 10'd0;
-                            frame_tag    <= tag;
-                            close_status <= 8'd0;
-                            frame_damaged <= 1'b0;
-                            link_up      <= 1'b1;
-                            learn_valid  <= 1'b0;
-                            accepted     <= 1'b1;
-                            frame_start  <= 1'b1;
-                            frame_number <= count_now;
-                            frame_flags  <= (recovering ? RECOVERING : 8'd0)
-                                          | (unpaired ? UNPAIRED : 8'd0);
-                        end else begin
-                            if (link_up) begin
-                                link_up     <= 1'b0;
-                                recovering  <= 1'b1;
-                                clean_count <= 2'd0;
-                                if (number == 10'd0)
-                                    event_tag      <= 1'b1;
-                                else
-                                    event_sequence <= 1'b1;
-                            end
-                            if (number == 10'd0) begin
-                                learn_valid      <= 1'b1;
-                                learn_delta      <= delta;
-                                learn_next_count <= count_now + 16'd1;
-                            end
-                        end
-                    end
-                end
+            line_start <= pixel_zero;
+            if (line_begin)
+                line_number <= pending_number;
+            else if (pad_begin)
+                line_number <= line_next;
+            else if (pass_begin)
+                line_number <= 10'd0;
+            if (pixel_zero)
+                line_pad <= pad_begin;
 
-                // accepted frame, records passed on
-                PASS: begin
-                    if (start_line) begin
-                        start_line  <= 1'b0;
-                        line_open   <= 1'b1;
-                        line_next   <= 10'd0;
-                        pixel_count <= 11'd0;
-                        line_start  <= 1'b1;
-                        line_number <= 10'd0;
-                        line_pad    <= 1'b0;
-                    end else if (record_in) begin
-                        case (kind)
-                            KIND_PIXEL: begin
-                                if (line_open && pixel_count != LINE_WIDTH) begin
-                                    pix_valid   <= 1'b1;
-                                    pix_data    <= record[11:0];
-                                    pixel_count <= pixel_count + 11'd1;
-                                end
-                            end
+            pix_valid <= pixel_step;
+            if (pixel_take)
+                pix_data <= record[11:0];
+            else if (fill_pixel)
+                pix_data <= 12'd0;
 
-                            KIND_LINE_START: begin
-                                if (!line_open && tag == frame_tag && number == line_next) begin
-                                    line_open   <= 1'b1;
-                                    pixel_count <= 11'd0;
-                                    line_start  <= 1'b1;
-                                    line_number <= number;
-                                    line_pad    <= 1'b0;
-                                end else begin
-                                    if (tag != frame_tag)
-                                        event_tag      <= 1'b1;
-                                    else
-                                        event_sequence <= 1'b1;
-                                    close_status <= ERROR;
-                                    link_up      <= 1'b0;
-                                    recovering   <= 1'b1;
-                                    clean_count  <= 2'd0;
-                                    mode         <= line_open ? FILL : PAD_WAIT;
-                                end
-                            end
+            line_end  <= line_done;
+            frame_end <= in_finish;
+            if (in_finish)
+                frame_status <= final_status;
+            else if (missed_emit)
+                frame_status <= 8'h20 | RECOVERING | (lost_sync ? CLOCK_LOST : 8'd0);
 
-                            KIND_LINE_END: begin
-                                if (line_open && end_good) begin
-                                    line_open <= 1'b0;
-                                    line_end  <= 1'b1;
-                                    if (line_next == LAST_LINE)
-                                        mode <= FINISH;
-                                    else
-                                        line_next <= line_next + 10'd1;
-                                end else if (line_open) begin
-                                    close_status <= ERROR;
-                                    link_up      <= 1'b0;
-                                    recovering   <= 1'b1;
-                                    clean_count  <= 2'd0;
-                                    mode         <= FILL;
-                                end
-                            end
+            event_tag           <= (idle_fault && judge_zero) || (start_error && !judge_frame_tag);
+            event_sequence      <= (idle_fault && !judge_zero) || (start_error && judge_frame_tag);
+            event_missed        <= missed_step;
+            event_frame_good    <= in_finish && final_status == 8'd0;
+            event_frame_flagged <= in_finish && final_status != 8'd0;
 
-                            default: begin
-                                if (record[3:0] == EVENT_TIMEOUT) begin
-                                    close_status  <= ERROR;
-                                    link_up       <= 1'b0;
-                                    recovering    <= 1'b1;
-                                    clean_count   <= 2'd0;
-                                    mode          <= line_open ? FILL : PAD_WAIT;
-                                end
-                            end
-                        endcase
-                    end
-                end
-
-                // zero pixels to the end of the line
-                FILL: begin
-                    if (pixel_count != LINE_WIDTH) begin
-                        pix_valid   <= 1'b1;
-                        pix_data    <= 12'd0;
-                        pixel_count <= pixel_count + 11'd1;
-                    end else begin
-                        line_open <= 1'b0;
-                        line_end  <= 1'b1;
-                        if (line_next == LAST_LINE) begin
-                            mode <= FINISH;
-                        end else begin
-                            line_next <= line_next + 10'd1;
-                            mode      <= PAD_WAIT;
-                        end
-                    end
-                end
-
-                // next pad line
-                PAD_WAIT: begin
-                    if (line_ready) begin
-                        line_open   <= 1'b1;
-                        pixel_count <= 11'd0;
-                        line_start  <= 1'b1;
-                        line_number <= line_next;
-                        line_pad    <= 1'b1;
-                        mode        <= FILL;
-                    end
-                end
-
-                // frame end
-                default: begin
-                    frame_end           <= 1'b1;
-                    frame_status        <= final_status;
-                    event_frame_good    <= (final_status == 8'd0);
-                    event_frame_flagged <= (final_status != 8'd0);
-                    previous_valid      <= 1'b1;
-                    previous_clean      <= (close_status == 8'd0);
-                    previous_count      <= frame_number;
-                    mode                <= IDLE;
-                    if (close_status == 8'd0 && !frame_damaged && !checker_reset) begin
-                        if (clean_count != 2'd3)
-                            clean_count <= clean_count + 2'd1;
-                        if (clean_count >= 2'd2)
-                            recovering <= 1'b0;
-                    end
-                end
-            endcase
-
-            if (padded_start) begin
-                learn_valid      <= 1'b1;
-                learn_delta      <= delta;
-                learn_next_count <= count_now + 16'd1;
-            end
-
-            // Missed frame
-            // Placed after the sequencer so that its recovery restart wins
-            // over a clean frame end in the same cycle.
-            if (step) begin
-                if (step_armed && !accepted) begin
-                    missed_pending <= 1'b1;
-                    missed_number  <= count_now - 16'd1;
-                    event_missed   <= 1'b1;
-                    recovering     <= 1'b1;
-                    clean_count    <= 2'd0;
-                end
-                step_armed <= 1'b1;
-                accepted   <= 1'b0;
-            end
-
-            // Checker reset: the frames in flight lost rows downstream, and
-            // the frame still open here is one of them, so it is not clean
-            if (checker_reset) begin
-                recovering    <= 1'b1;
-                clean_count   <= 2'd0;
-                frame_damaged <= 1'b1;
-            end
-
-            // Clock loss or camera reset, after the drain
-            if (!down_sync) begin
-                drain_wait <= 4'd15;
-                loss_done  <= 1'b0;
-            end else if (drain_wait != 4'd0) begin
-                drain_wait <= drain_wait - 4'd1;
-            end
-
-            if (loss_now) begin
-                loss_done   <= 1'b1;
-                link_up     <= 1'b0;
-                recovering  <= 1'b1;
-                clean_count <= 2'd0;
-                if (mode == PASS) begin
-                    close_status <= close_status | loss_cause;
-                    start_line   <= 1'b0;
-                    mode         <= line_open ? FILL : PAD_WAIT;
-                end else if (mode != IDLE) begin
-                    close_status <= close_status | loss_cause;
-                end
-            end
-
-            // Link state
             link_state <= {!lost_sync, offset, 3'b000, recovering, clean_count,
                            down_sync ? 2'd3 : !link_up ? 2'd1 : recovering ? 2'd2 : 2'd0};
         end

@@ -32,12 +32,14 @@ module async_fifo #(
         to_gray = value ^ (value >> 1);
     endfunction
 
+    // Each bit is the parity of the bits above it, written as a reduction so
+    // that synthesis builds a tree. The running form mapped to a chain of
+    // nine LUTs in the whole design.
     function [PTR-1:0] to_binary(input [PTR-1:0] value);
         integer bit_index;
         begin
-            to_binary[PTR-1] = value[PTR-1];
-            for (bit_index = PTR - 2; bit_index >= 0; bit_index = bit_index - 1)
-                to_binary[bit_index] = to_binary[bit_index+1] ^ value[bit_index];
+            for (bit_index = 0; bit_index < PTR; bit_index = bit_index + 1)
+                to_binary[bit_index] = ^(value >> bit_index);
         end
     endfunction
 
@@ -131,8 +133,20 @@ module async_fifo #(
     // ------------------------------------------------------------------------
     // Storage
     // ------------------------------------------------------------------------
+    // A FIFO of 512 or 1,024 words is built from DP16KD blocks of 1,024 x 18
+    // in synthesis, so that the output stage is the block's own output
+    // register, which synth_ecp5 never infers. The 512 x 36 shape is not
+    // used, because there the read reset also reaches port A, which runs on
+    // the write clock.
+`ifdef SYNTHESIS
+    localparam PRIMITIVE = DEPTH_LOG2 == 9 || DEPTH_LOG2 == 10;
+`else
+    localparam PRIMITIVE = 0;
+`endif
+
     reg [WIDTH-1:0] memory [0:DEPTH-1];
     reg [WIDTH-1:0] read_word;
+    reg [WIDTH-1:0] out_word;
 
     // ------------------------------------------------------------------------
     // Write side
@@ -142,11 +156,6 @@ module async_fifo #(
 
     assign wr_full  = wr_in_reset || wr_used[DEPTH_LOG2];
     assign wr_level = wr_used;
-
-    always @(posedge wr_clk) begin
-        if (wr_accept)
-            memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
-    end
 
     always @(posedge wr_clk) begin
         rd_gray_meta    <= rd_gray;
@@ -176,7 +185,6 @@ module async_fifo #(
     // so rd_empty and rd_level agree.
     reg             ram_valid;
     reg             out_valid;
-    reg [WIDTH-1:0] out_word;
     // read_ready is kept as its own net, so that synthesis leaves the reader's
     // rd_en one gate ahead of the output stage enables instead of merging it
     // into the reset and valid decode.
@@ -190,7 +198,6 @@ module async_fifo #(
     wire            fetch     = !rd_in_reset && ram_pointer != wr_pointer_seen && stage_free;
 
     assign rd_empty = rd_in_reset || !out_valid;
-    assign rd_data  = out_word;
     assign rd_level = rd_in_reset ? {PTR{1'b0}} : wr_pointer_later - rd_pointer;
 
     always @(posedge rd_clk) begin
@@ -198,11 +205,6 @@ module async_fifo #(
         wr_gray_mid     <= wr_gray_meta;
         wr_gray_sync    <= wr_gray_mid;
         wr_pointer_seen <= to_binary(wr_gray_sync);
-    end
-
-    always @(posedge rd_clk) begin
-        if (fetch)
-            read_word <= memory[ram_pointer[DEPTH_LOG2-1:0]];
     end
 
     always @(posedge rd_clk) begin
@@ -214,7 +216,6 @@ module async_fifo #(
             wr_pointer_later <= {PTR{1'b0}};
             ram_valid        <= 1'b0;
             out_valid        <= 1'b0;
-            out_word         <= {WIDTH{1'b0}};
         end else begin
             wr_pointer_late  <= wr_pointer_seen;
             wr_pointer_later <= wr_pointer_late;
@@ -232,14 +233,105 @@ module async_fifo #(
             else if (advance)
                 ram_valid <= 1'b0;
 
-            if (advance) begin
-                out_word  <= read_word;
+            if (advance)
                 out_valid <= 1'b1;
-            end else if (rd_accept) begin
+            else if (rd_accept)
                 out_valid <= 1'b0;
-            end
         end
     end
+
+    // ------------------------------------------------------------------------
+    // Memory and its two read stages
+    // ------------------------------------------------------------------------
+    generate
+        if (PRIMITIVE) begin : blocks
+            localparam BLOCKS = (WIDTH + 17) / 18;
+
+            wire [18*BLOCKS-1:0] write_word = wr_data;
+            wire [18*BLOCKS-1:0] block_word;
+            wire [9:0]           write_slot = wr_pointer[DEPTH_LOG2-1:0];
+            wire [9:0]           read_slot  = ram_pointer[DEPTH_LOG2-1:0];
+            // Word address on pins 13 to 4, both byte enables on 1 and 0
+            wire [13:0]          write_pins = {write_slot, 4'b0011};
+            wire [13:0]          read_pins  = {read_slot, 4'b0000};
+            // Enabled in reset as well, so the clear does not rest on
+            // whether the block gates its reset with the enable
+            wire                 out_load   = advance || rd_in_reset;
+
+            genvar block;
+            for (block = 0; block < BLOCKS; block = block + 1) begin : slice
+                wire [17:0] data = write_word[18*block +: 18];
+                wire [17:0] word;
+
+                assign block_word[18*block +: 18] = word;
+
+                DP16KD #(
+                    .DATA_WIDTH_A        (18),
+                    .DATA_WIDTH_B        (18),
+                    .REGMODE_A           ("NOREG"),
+                    .REGMODE_B           ("OUTREG"),
+                    .RESETMODE           ("SYNC"),
+                    .ASYNC_RESET_RELEASE ("SYNC"),
+                    .CSDECODE_A          ("0b000"),
+                    .CSDECODE_B          ("0b000"),
+                    .WRITEMODE_A         ("NORMAL"),
+                    .WRITEMODE_B         ("NORMAL"),
+                    .GSR                 ("AUTO")
+                ) ram (
+                    .CLKA (wr_clk), .CEA (wr_accept), .WEA (wr_accept), .OCEA (1'b1), .RSTA (1'b0),
+                    .CSA2 (1'b0), .CSA1 (1'b0), .CSA0 (1'b0),
+                    .ADA13 (write_pins[13]), .ADA12 (write_pins[12]), .ADA11 (write_pins[11]),
+                    .ADA10 (write_pins[10]), .ADA9  (write_pins[9]),  .ADA8  (write_pins[8]),
+                    .ADA7  (write_pins[7]),  .ADA6  (write_pins[6]),  .ADA5  (write_pins[5]),
+                    .ADA4  (write_pins[4]),  .ADA3  (write_pins[3]),  .ADA2  (write_pins[2]),
+                    .ADA1  (write_pins[1]),  .ADA0  (write_pins[0]),
+                    .DIA17 (data[17]), .DIA16 (data[16]), .DIA15 (data[15]), .DIA14 (data[14]),
+                    .DIA13 (data[13]), .DIA12 (data[12]), .DIA11 (data[11]), .DIA10 (data[10]),
+                    .DIA9  (data[9]),  .DIA8  (data[8]),  .DIA7  (data[7]),  .DIA6  (data[6]),
+                    .DIA5  (data[5]),  .DIA4  (data[4]),  .DIA3  (data[3]),  .DIA2  (data[2]),
+                    .DIA1  (data[1]),  .DIA0  (data[0]),
+
+                    .CLKB (rd_clk), .CEB (fetch), .WEB (1'b0), .OCEB (out_load), .RSTB (rd_in_reset),
+                    .CSB2 (1'b0), .CSB1 (1'b0), .CSB0 (1'b0),
+                    .ADB13 (read_pins[13]), .ADB12 (read_pins[12]), .ADB11 (read_pins[11]),
+                    .ADB10 (read_pins[10]), .ADB9  (read_pins[9]),  .ADB8  (read_pins[8]),
+                    .ADB7  (read_pins[7]),  .ADB6  (read_pins[6]),  .ADB5  (read_pins[5]),
+                    .ADB4  (read_pins[4]),  .ADB3  (read_pins[3]),  .ADB2  (read_pins[2]),
+                    .ADB1  (read_pins[1]),  .ADB0  (read_pins[0]),
+                    .DIB17 (1'b0), .DIB16 (1'b0), .DIB15 (1'b0), .DIB14 (1'b0), .DIB13 (1'b0),
+                    .DIB12 (1'b0), .DIB11 (1'b0), .DIB10 (1'b0), .DIB9  (1'b0), .DIB8  (1'b0),
+                    .DIB7  (1'b0), .DIB6  (1'b0), .DIB5  (1'b0), .DIB4  (1'b0), .DIB3  (1'b0),
+                    .DIB2  (1'b0), .DIB1  (1'b0), .DIB0  (1'b0),
+                    .DOB17 (word[17]), .DOB16 (word[16]), .DOB15 (word[15]), .DOB14 (word[14]),
+                    .DOB13 (word[13]), .DOB12 (word[12]), .DOB11 (word[11]), .DOB10 (word[10]),
+                    .DOB9  (word[9]),  .DOB8  (word[8]),  .DOB7  (word[7]),  .DOB6  (word[6]),
+                    .DOB5  (word[5]),  .DOB4  (word[4]),  .DOB3  (word[3]),  .DOB2  (word[2]),
+                    .DOB1  (word[1]),  .DOB0  (word[0])
+                );
+            end
+
+            assign rd_data = block_word[WIDTH-1:0];
+        end else begin : fabric
+            always @(posedge wr_clk) begin
+                if (wr_accept)
+                    memory[wr_pointer[DEPTH_LOG2-1:0]] <= wr_data;
+            end
+
+            always @(posedge rd_clk) begin
+                if (fetch)
+                    read_word <= memory[ram_pointer[DEPTH_LOG2-1:0]];
+            end
+
+            always @(posedge rd_clk) begin
+                if (rd_in_reset)
+                    out_word <= {WIDTH{1'b0}};
+                else if (advance)
+                    out_word <= read_word;
+            end
+
+            assign rd_data = out_word;
+        end
+    endgenerate
 
 endmodule
 

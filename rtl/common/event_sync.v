@@ -38,9 +38,8 @@ module event_sync #(
     function [WIDTH-1:0] to_binary(input [WIDTH-1:0] code);
         integer bit_index;
         begin
-            to_binary[WIDTH-1] = code[WIDTH-1];
-            for (bit_index = WIDTH - 2; bit_index >= 0; bit_index = bit_index - 1)
-                to_binary[bit_index] = to_binary[bit_index+1] ^ code[bit_index];
+            for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1)
+                to_binary[bit_index] = ^(code >> bit_index);
         end
     endfunction
 

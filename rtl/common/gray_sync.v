@@ -39,13 +39,15 @@ module gray_sync #(
     end
 
     // Gray to binary
+    // Each bit is the parity of the bits above it, written as a reduction so
+    // that synthesis builds a tree. The running form mapped to a chain of
+    // nine LUTs in the whole design.
     integer bit_index;
     reg [WIDTH-1:0] binary;
 
     always @(*) begin
-        binary[WIDTH-1] = gray_sync_q[WIDTH-1];
-        for (bit_index = WIDTH - 2; bit_index >= 0; bit_index = bit_index - 1)
-            binary[bit_index] = binary[bit_index+1] ^ gray_sync_q[bit_index];
+        for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1)
+            binary[bit_index] = ^(gray_sync_q >> bit_index);
     end
 
     always @(posedge dst_clk) begin

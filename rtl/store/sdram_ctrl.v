@@ -85,6 +85,11 @@ module sdram_ctrl #(
         step = (current == 4'd0) ? 4'd0 : current - 4'd1;
     endfunction
 
+    // Count at most one in the next cycle
+    function clear_next(input load, input [3:0] value, input [3:0] current);
+        clear_next = load ? value <= 4'd1 : current <= 4'd2;
+    endfunction
+
     // ========================================================================
     // State
     // ========================================================================
@@ -102,12 +107,12 @@ module sdram_ctrl #(
     reg  [3:0]  burst_wait;
     reg  [3:0]  turn_wait;
     reg  [3:0]  rrd_wait;
-    reg  [3:0]  act_idle;
-    reg  [3:0]  pre_idle;
-    reg         rcd_idle;
-    reg         burst_idle;
-    reg         turn_idle;
-    reg         rrd_idle;
+    reg  [3:0]  act_clear;
+    reg  [3:0]  pre_clear;
+    reg         rcd_clear;
+    reg         burst_clear;
+    reg         turn_clear;
+    reg         rrd_clear;
 
     reg  [11:0] refresh_timer;
     reg  [1:0]  refresh_pending;
@@ -175,61 +180,73 @@ module sdram_ctrl #(
     assign read_fill[1]  = read_level[2*LEVEL_BITS-1:LEVEL_BITS];
 
     // A stream is busy while its job waits or its burst runs. The flags are
-    // registered from the next state, so the FIFO pops that use them start
-    // at a register.
-    reg  [1:0] write_busy;
-    reg  [1:0] read_busy;
+    // decoded from the job and burst registers, which keeps the job choice
+    // out of their cones. Only register inputs and the request pops use them.
+    wire [1:0] write_busy;
+    wire [1:0] read_busy;
+    wire [1:0] job_data = {2{job_valid && !job_refresh}} & {job_camera, !job_camera};
+
+    assign write_busy = (job_data & {2{!job_read}}) | ({2{write_burst}} & {beat_camera, !beat_camera});
+    assign read_busy  = job_data & {2{job_read}};
 
     // ========================================================================
     // Command decision
     // ========================================================================
-    wire all_act_idle  = &act_idle;
-    wire open_pre_idle = &(~bank_open | pre_idle);
-    wire rw_ready      = burst_idle && rcd_idle && (job_read || turn_idle);
+    // Every command is decided a cycle ahead into an issue flag, so the
+    // command and all that it loads start at a register. The decision
+    // assumes that nothing is issued in the current cycle. That holds
+    // whenever it matters, because a command either ends its job or loads
+    // a wait of two cycles or more, so a cycle with a command decides
+    // nothing. A job therefore issues nothing in its first cycle. Each
+    // clear flag says that its count is at most one, so the wait is over in
+    // the next cycle unless a command reloads it.
+    reg issue_active;
+    reg issue_pre;
+    reg issue_read;
+    reg issue_write;
+    reg issue_pre_all;
+    reg issue_refresh;
+    reg issue_mode;
 
-    reg do_active;
-    reg do_pre;
-    reg do_pre_all;
-    reg do_read;
-    reg do_write;
-    reg do_refresh;
-    reg do_mode;
+    wire data_quiet     = !(issue_active || issue_pre || issue_read || issue_write);
+    wire data_next      = ready && job_valid && !job_refresh && !halt_command && data_quiet;
+    wire refresh_next   = ready && job_valid && job_refresh && !issue_pre_all && !issue_refresh;
+    wire init_quiet     = !(issue_refresh || issue_mode);
+    wire init_refresh   = init_state == INIT_REFRESH_1 || init_state == INIT_REFRESH_2;
+    wire all_act_clear  = &act_clear;
+    wire open_pre_clear = &(~bank_open | pre_clear);
+    wire rw_clear       = burst_clear && rcd_clear;
 
-    always @* begin
-        do_active  = 1'b0;
-        do_pre     = 1'b0;
-        do_pre_all = 1'b0;
-        do_read    = 1'b0;
-        do_write   = 1'b0;
-        do_refresh = 1'b0;
-        do_mode    = 1'b0;
-
-        if (ready) begin
-            if (job_valid && job_refresh) begin
-                if (bank_open != 4'd0)
-                    do_pre_all = open_pre_idle;
-                else
-                    do_refresh = all_act_idle;
-            end else if (job_valid && !halt_command) begin
-                if (job_hit) begin
-                    do_read  = rw_ready && job_read;
-                    do_write = rw_ready && !job_read;
-                end else if (job_open) begin
-                    do_pre = pre_idle[job_bank];
-                end else begin
-                    do_active = act_idle[job_bank] && rrd_idle;
-                end
-            end
+    always @(posedge clk) begin
+        if (rst) begin
+            issue_active  <= 1'b0;
+            issue_pre     <= 1'b0;
+            issue_read    <= 1'b0;
+            issue_write   <= 1'b0;
+            issue_pre_all <= 1'b0;
+            issue_refresh <= 1'b0;
+            issue_mode    <= 1'b0;
         end else begin
-            case (init_state)
-                INIT_PRECHARGE: do_pre_all = 1'b1;
-                INIT_REFRESH_1,
-                INIT_REFRESH_2: do_refresh = all_act_idle;
-                INIT_MODE:      do_mode    = all_act_idle;
-                default: ;
-            endcase
+            issue_active  <= data_next && !job_hit && !job_open && act_clear[job_bank] && rrd_clear;
+            issue_pre     <= data_next && !job_hit && job_open && pre_clear[job_bank];
+            issue_read    <= data_next && job_hit && job_read && rw_clear;
+            issue_write   <= data_next && job_hit && !job_read && rw_clear && turn_clear;
+            issue_pre_all <= ready ? refresh_next && bank_open != 4'd0 && open_pre_clear
+                                   : init_state == INIT_WAITING && init_count == 16'd0;
+            issue_refresh <= ready ? refresh_next && bank_open == 4'd0 && all_act_clear
+                                   : init_quiet && init_refresh && all_act_clear;
+            issue_mode    <= !ready && init_quiet && init_state == INIT_MODE && all_act_clear;
         end
     end
+
+    // A halt drops the data job with its command
+    wire do_active  = issue_active && !halt_command;
+    wire do_pre     = issue_pre && !halt_command;
+    wire do_read    = issue_read && !halt_command;
+    wire do_write   = issue_write && !halt_command;
+    wire do_pre_all = issue_pre_all;
+    wire do_refresh = issue_refresh;
+    wire do_mode    = issue_mode;
 
     reg [3:0]  command;
     reg [12:0] command_address;
@@ -304,13 +321,18 @@ module sdram_ctrl #(
     // Bank and bus timers
     // ========================================================================
     // A constraint of N cycles loads N-1 into its counter when the command
-    // is decided, and a registered idle flag follows each counter. A load
+    // is issued, and a registered clear flag follows each counter. A load
     // replaces the count. That is safe for these timings, because tRC is
     // no more than tRAS + tRP and every later wait on a bank outlasts what
     // is left of the earlier one. One tRCD count serves all banks, because
     // the READ or WRITE after an ACTIVE belongs to the job that opened it.
-    reg [3:0] act_load;
-    reg [3:0] pre_load;
+    //
+    // The loads are kept as nets of their own, so that synthesis does not
+    // fold the bank decode into every counter bit. The values are taken from
+    // the issue flags without the halt, because a halted command loads
+    // nothing.
+    (* keep *) reg [3:0] act_load;
+    (* keep *) reg [3:0] pre_load;
     reg [3:0] act_value [0:3];
     reg [3:0] pre_value [0:3];
     integer   bank;
@@ -321,13 +343,13 @@ module sdram_ctrl #(
             act_load[bank]  = (do_active && job_bank == bank[1:0]) || (do_pre && job_bank == bank[1:0])
                            || do_pre_all || do_refresh || do_mode;
             pre_load[bank]  = (do_active || do_read || do_write) && job_bank == bank[1:0];
-            act_value[bank] = do_active  ? T_RC - 1
-                            : do_refresh ? T_RFC - 1
-                            : do_mode    ? T_MRD - 1
-                            :              T_RP - 1;
-            pre_value[bank] = do_active  ? T_RAS - 1
-                            : do_read    ? BURST - 1
-                            :              BURST + T_WR - 1;
+            act_value[bank] = issue_active  ? T_RC - 1
+                            : issue_refresh ? T_RFC - 1
+                            : issue_mode    ? T_MRD - 1
+                            :                 T_RP - 1;
+            pre_value[bank] = issue_active  ? T_RAS - 1
+                            : issue_read    ? BURST - 1
+                            :                 BURST + T_WR - 1;
         end
     end
 
@@ -337,13 +359,13 @@ module sdram_ctrl #(
             burst_wait <= 4'd0;
             turn_wait  <= 4'd0;
             rrd_wait   <= 4'd0;
-            act_idle   <= 4'hF;
-            pre_idle   <= 4'hF;
-            rcd_idle   <= 1'b1;
-            rcd_wait   <= 4'd0;
-            burst_idle <= 1'b1;
-            turn_idle  <= 1'b1;
-            rrd_idle   <= 1'b1;
+            act_clear   <= 4'hF;
+            pre_clear   <= 4'hF;
+            rcd_clear   <= 1'b1;
+            rcd_wait    <= 4'd0;
+            burst_clear <= 1'b1;
+            turn_clear  <= 1'b1;
+            rrd_clear   <= 1'b1;
             for (b = 0; b < 4; b = b + 1) begin
                 open_row[b] <= 10'd0;
                 act_wait[b] <= 4'd0;
@@ -351,20 +373,20 @@ module sdram_ctrl #(
             end
         end else begin
             for (b = 0; b < 4; b = b + 1) begin
-                act_wait[b] <= act_load[b] ? act_value[b] : step(act_wait[b]);
-                pre_wait[b] <= pre_load[b] ? pre_value[b] : step(pre_wait[b]);
-                act_idle[b] <= !act_load[b] && act_wait[b] <= 4'd1;
-                pre_idle[b] <= !pre_load[b] && pre_wait[b] <= 4'd1;
+                act_wait[b]  <= act_load[b] ? act_value[b] : step(act_wait[b]);
+                pre_wait[b]  <= pre_load[b] ? pre_value[b] : step(pre_wait[b]);
+                act_clear[b] <= clear_next(act_load[b], act_value[b], act_wait[b]);
+                pre_clear[b] <= clear_next(pre_load[b], pre_value[b], pre_wait[b]);
             end
 
-            burst_wait <= (do_read || do_write) ? BURST - 1   : step(burst_wait);
-            turn_wait  <= do_read               ? CAS + BURST : step(turn_wait);
-            rrd_wait   <= do_active             ? T_RRD - 1   : step(rrd_wait);
-            rcd_wait   <= do_active             ? T_RCD - 1   : step(rcd_wait);
-            rcd_idle   <= !do_active && rcd_wait <= 4'd1;
-            burst_idle <= !(do_read || do_write) && burst_wait <= 4'd1;
-            turn_idle  <= !do_read && turn_wait <= 4'd1;
-            rrd_idle   <= !do_active && rrd_wait <= 4'd1;
+            burst_wait  <= (do_read || do_write) ? BURST - 1   : step(burst_wait);
+            turn_wait   <= do_read               ? CAS + BURST : step(turn_wait);
+            rrd_wait    <= do_active             ? T_RRD - 1   : step(rrd_wait);
+            rcd_wait    <= do_active             ? T_RCD - 1   : step(rcd_wait);
+            burst_clear <= clear_next(do_read || do_write, BURST - 1, burst_wait);
+            turn_clear  <= clear_next(do_read, CAS + BURST, turn_wait);
+            rrd_clear   <= clear_next(do_active, T_RRD - 1, rrd_wait);
+            rcd_clear   <= clear_next(do_active, T_RCD - 1, rcd_wait);
 
             if (do_active) begin
                 bank_open[job_bank] <= 1'b1;
@@ -406,13 +428,20 @@ module sdram_ctrl #(
     // Each flag is one cycle old when a job is chosen. It never overstates,
     // because only this controller pops a write FIFO or reserves read FIFO
     // room, and a stream is not eligible while its own job or burst runs.
-    // Bank state changes only under a job, so the row hit flags are exact.
+    // Bank state changes only under a job, and never in the cycle before a
+    // job ends, so the row hit flags are exact.
     // The head word is left out, because it comes late from the FIFO and a
     // header met by a burst is handled there. A burst is queued when a fill
     // bit at or above BURST is set, which keeps the FIFO's level subtraction
     // out of a second carry chain. The read room is taken from a registered
     // sum that can miss one burst and one push, so two bursts and a word are
     // asked for.
+    // Both banks of a camera are compared and the parity picks one, which
+    // keeps the bank mux out of the row compare.
+    function row_hit(input camera, input parity, input [9:0] row);
+        row_hit = bank_open[{camera, parity}] && open_row[{camera, parity}] == row;
+    endfunction
+
     integer e;
 
     always @(posedge clk) begin
@@ -434,11 +463,11 @@ module sdram_ctrl #(
                                    && read_committed[e] + ROOM_WORDS <= DEPTH;
                 read_committed[e]  <= {1'b0, read_fill[e]} + {1'b0, reserved[e]};
                 write_bank_open[e] <= bank_open[{e[0], write_parity[e]}];
-                write_row_hit[e]   <= bank_open[{e[0], write_parity[e]}]
-                                   && open_row[{e[0], write_parity[e]}] == write_row[e];
+                write_row_hit[e]   <= write_parity[e] ? row_hit(e[0], 1'b1, write_row[e])
+                                                      : row_hit(e[0], 1'b0, write_row[e]);
                 read_bank_open[e]  <= bank_open[{e[0], read_parity[e]}];
-                read_row_hit[e]    <= bank_open[{e[0], read_parity[e]}]
-                                   && open_row[{e[0], read_parity[e]}] == read_row[e];
+                read_row_hit[e]    <= read_parity[e] ? row_hit(e[0], 1'b1, read_row[e])
+                                                     : row_hit(e[0], 1'b0, read_row[e]);
             end
         end
     end
@@ -447,43 +476,29 @@ module sdram_ctrl #(
     // Job selection
     // ========================================================================
     // Refresh first once due, then writes, then reads, each pair in turn.
-    // Writes go ahead of reads because the camera side cannot wait.
-    wire       write_pick = write_eligible[write_turn] ? write_turn : !write_turn;
-    wire       read_pick  = read_eligible[read_turn] ? read_turn : !read_turn;
-    wire       pick       = (write_eligible != 2'd0) ? write_pick : read_pick;
-    wire       pick_read  = write_eligible == 2'd0;
-    wire [1:0] pick_bank  = pick_read ? {read_pick, read_parity[read_pick]}
-                                      : {write_pick, write_parity[write_pick]};
-    wire [9:0] pick_row   = pick_read ? read_row[read_pick] : write_row[write_pick];
+    // Writes go ahead of reads because the camera side cannot wait. The next
+    // job is taken in the cycle in which the last one issues its READ, WRITE
+    // or REFRESH, so that its first command can still come two cycles after
+    // that one. The refresh being issued is still counted as due in that
+    // cycle, so a second one is taken only if more than one is due.
+    wire       write_pick  = write_eligible[write_turn] ? write_turn : !write_turn;
+    wire       read_pick   = read_eligible[read_turn] ? read_turn : !read_turn;
+    wire       pick        = (write_eligible != 2'd0) ? write_pick : read_pick;
+    wire       pick_read   = write_eligible == 2'd0;
+    wire [1:0] pick_bank   = pick_read ? {read_pick, read_parity[read_pick]}
+                                       : {write_pick, write_parity[write_pick]};
+    wire [9:0] pick_row    = pick_read ? read_row[read_pick] : write_row[write_pick];
 
-    reg job_valid_next;
-    reg job_refresh_next;
-    reg job_read_next;
-    reg job_camera_next;
-    reg job_take;
+    wire job_free     = !job_valid || (!halt_command && (issue_read || issue_write || issue_refresh));
+    wire refresh_due  = refresh_pending[1] || (refresh_pending[0] && !issue_refresh);
+    wire take_refresh = ready && job_free && refresh_due;
+    wire job_take     = ready && job_free && !refresh_due && (write_eligible != 2'd0 || read_eligible != 2'd0);
 
-    always @* begin
-        job_valid_next   = job_valid;
-        job_refresh_next = job_refresh;
-        job_read_next    = job_read;
-        job_camera_next  = job_camera;
-        job_take         = 1'b0;
-        if (job_valid) begin
-            if (do_refresh || do_read || do_write || (halt_command && !job_refresh))
-                job_valid_next = 1'b0;
-        end else if (ready) begin
-            if (refresh_pending != 2'd0) begin
-                job_valid_next   = 1'b1;
-                job_refresh_next = 1'b1;
-            end else if (write_eligible != 2'd0 || read_eligible != 2'd0) begin
-                job_valid_next   = 1'b1;
-                job_refresh_next = 1'b0;
-                job_read_next    = pick_read;
-                job_camera_next  = pick;
-                job_take         = 1'b1;
-            end
-        end
-    end
+    // The job holds until its last command or, for a data job, a halt. The
+    // fields of the next job are loaded whenever the current one does not
+    // hold, taken or not, so that their enables stay off the job choice.
+    wire job_hold = job_valid && (job_refresh ? !issue_refresh
+                                              : !(halt_command || issue_read || issue_write));
 
     always @(posedge clk) begin
         if (rst) begin
@@ -499,29 +514,31 @@ module sdram_ctrl #(
             write_turn  <= 1'b0;
             read_turn   <= 1'b0;
         end else begin
-            job_valid   <= job_valid_next;
-            job_refresh <= job_refresh_next;
-            job_read    <= job_read_next;
-            job_camera  <= job_camera_next;
-            if (job_valid) begin
-                if (do_pre) begin
-                    job_open <= 1'b0;
-                    job_hit  <= 1'b0;
-                end
-                if (do_active) begin
-                    job_open <= 1'b1;
-                    job_hit  <= 1'b1;
-                end
-            end else if (job_take) begin
+            job_valid <= job_hold || take_refresh || job_take;
+            if (!job_hold)
+                job_refresh <= !job_take;
+
+            if (job_take) begin
+                if (pick_read)
+                    read_turn  <= !read_pick;
+                else
+                    write_turn <= !write_pick;
+            end
+
+            if (!job_hold) begin
+                job_read   <= pick_read;
+                job_camera <= pick;
                 job_bank   <= pick_bank;
                 job_row    <= pick_row;
                 job_column <= pick_read ? read_column[read_pick] : write_column[write_pick];
                 job_open   <= pick_read ? read_bank_open[read_pick] : write_bank_open[write_pick];
                 job_hit    <= pick_read ? read_row_hit[read_pick] : write_row_hit[write_pick];
-                if (pick_read)
-                    read_turn  <= !read_pick;
-                else
-                    write_turn <= !write_pick;
+            end else if (do_pre) begin
+                job_open <= 1'b0;
+                job_hit  <= 1'b0;
+            end else if (do_active) begin
+                job_open <= 1'b1;
+                job_hit  <= 1'b1;
             end
         end
     end
@@ -531,7 +548,7 @@ module sdram_ctrl #(
     // ========================================================================
     // The command leaves through one more register than the beats, so a
     // beat is popped from registered state in the cycle after the WRITE is
-    // decided and still meets it at the pins. The pop looks at neither the
+    // issued and still meets it at the pins. The pop looks at neither the
     // empty flag nor the head word, which come late from the FIFO: the FIFO
     // ignores a pop when empty, and a header popped in a burst (a line cut
     // short) is masked and held until the front end opens its line.
@@ -542,7 +559,8 @@ module sdram_ctrl #(
     wire        beat_take   = beat_got && !beat_head[32];
     wire        beat_header = beat_got && beat_head[32];
 
-    wire write_burst_next = do_write || (write_burst && beat_count != 3'd7);
+    wire beat_last        = beat_count == 3'd7;
+    wire write_burst_next = do_write || (write_burst && !beat_last);
     wire beat_camera_next = do_write ? job_camera : beat_camera;
 
     always @(posedge clk) begin
@@ -564,41 +582,50 @@ module sdram_ctrl #(
         end
     end
 
-    integer c;
-
-    always @(posedge clk) begin
-        for (c = 0; c < 2; c = c + 1) begin
-            if (rst) begin
-                write_busy[c] <= 1'b0;
-                read_busy[c]  <= 1'b0;
-            end else begin
-                write_busy[c] <= (job_valid_next && !job_refresh_next && !job_read_next && job_camera_next == c[0])
-                              || (write_burst_next && beat_camera_next == c[0]);
-                read_busy[c]  <= job_valid_next && !job_refresh_next && job_read_next && job_camera_next == c[0];
-            end
-        end
-    end
-
     // ========================================================================
     // Stream front ends
     // ========================================================================
     // Until initialization ends every entry is drained and dropped. While
     // the search side is in reset nothing is popped, because its FIFOs are
     // being emptied.
-    reg [1:0] write_front_pop;
+    //
+    // A write FIFO is popped from flags armed a cycle ahead, so its read
+    // enable is one gate from registers. The front end is armed only while
+    // its stream is neither busy nor eligible, because only an eligible
+    // stream can become busy. That can hold a pop back by a cycle, only when
+    // a line closes on a header while still eligible, and never adds one.
+    // The testbench compares the pops with their decoded form.
+    reg [1:0] front_armed;
+    reg [1:0] beat_armed;
     reg [1:0] request_front_pop;
     integer   f;
 
-    always @* begin
+    wire [1:0] header_at_head = ~write_empty & {head[1][32], head[0][32]};
+    wire [1:0] line_full      = {write_column[1] == LINE_BURSTS, write_column[0] == LINE_BURSTS};
+    wire [1:0] line_close     = line_full | write_cut | header_at_head;
+
+    always @(posedge clk) begin
         for (f = 0; f < 2; f = f + 1) begin
-            write_front_pop[f]   = !ready || (!halt_pop && !write_busy[f] && !write_open[f] && !header_held[f]);
-            request_front_pop[f] = !ready || (!halt_pop && !read_busy[f] && !read_open[f]);
+            if (rst) begin
+                front_armed[f] <= 1'b0;
+                beat_armed[f]  <= 1'b0;
+            end else begin
+                front_armed[f] <= !write_busy[f] && !write_eligible[f]
+                               && (!ready || halt || (!header_held[f]
+                                   && (write_open[f] ? line_close[f] : !header_at_head[f])));
+                beat_armed[f]  <= do_write ? job_camera == f[0]
+                                           : beat_armed[f] && !beat_last && beat_take;
+            end
         end
     end
 
-    assign write_pop[0] = write_front_pop[0] || (beat_pop && !beat_source);
-    assign write_pop[1] = write_front_pop[1] || (beat_pop && beat_source);
-    assign request_pop  = request_front_pop;
+    always @* begin
+        for (f = 0; f < 2; f = f + 1)
+            request_front_pop[f] = !ready || (!halt_pop && !read_busy[f] && !read_open[f]);
+    end
+
+    assign write_pop   = {2{!ready}} | ({2{!halt_pop}} & (front_armed | beat_armed));
+    assign request_pop = request_front_pop;
 
     // A column is counted from a register the cycle after its WRITE, to keep
     // the command decision off the column enables. The burst holds
@@ -651,15 +678,14 @@ module sdram_ctrl #(
                     header_held[k] <= 1'b0;
                 end else if (!write_busy[k]) begin
                     if (write_open[k]) begin
-                        if (write_column[k] == LINE_BURSTS || write_cut[k]
-                            || (!write_empty[k] && head[k][32])) begin
+                        if (line_close[k]) begin
                             write_open[k] <= 1'b0;
                             write_cut[k]  <= 1'b0;
                         end
                     end else if (header_held[k]) begin
                         write_open[k]  <= 1'b1;
                         header_held[k] <= 1'b0;
-                    end else if (!write_empty[k] && head[k][32]) begin
+                    end else if (header_at_head[k]) begin
                         write_open[k] <= 1'b1;
                     end
                 end
@@ -698,7 +724,7 @@ module sdram_ctrl #(
     // ========================================================================
     // Read capture
     // ========================================================================
-    // A READ decided in cycle d is at the pin registers' inputs in cycle
+    // A READ issued in cycle d is at the pin registers' inputs in cycle
     // d+2. Its first beat is on sdram_dq_in READ_DELAY cycles after that
     // and is pushed one cycle later.
     wire read_beat = read_beats != 4'd0;

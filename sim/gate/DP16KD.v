@@ -5,8 +5,10 @@
 
 // Covers the shapes that the yosys block RAM mapping writes: both ports 9 or
 // 18 bits wide, or 36 bits written on port A and read on port B, no output
-// register and chip selects unused. Any other setting is reported and ends
-// the run, because the installed ECP5 library has no DP16KD behaviour.
+// register and chip selects unused. The 9- and 18-bit shapes may also have
+// the output register (OUTREG), as async_fifo instantiates it. Any other
+// setting is reported and ends the run, because the installed ECP5 library
+// has no DP16KD behaviour.
 module DP16KD #(
     parameter DATA_WIDTH_A        = 18,
     parameter DATA_WIDTH_B        = 18,
@@ -109,11 +111,15 @@ module DP16KD #(
     wire        wide       = DATA_WIDTH_A == 36;
     reg  [35:0] data_out_a;
     reg  [35:0] data_out_b;
+    reg  [35:0] register_a;
+    reg  [35:0] register_b;
+    wire [35:0] port_a     = (REGMODE_A == "OUTREG") ? register_a : data_out_a;
+    wire [35:0] port_b     = (REGMODE_B == "OUTREG") ? register_b : data_out_b;
 
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0}
-        = wide ? data_out_b[17:0] : data_out_a[17:0];
+        = wide ? data_out_b[17:0] : port_a[17:0];
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0}
-        = wide ? data_out_b[35:18] : data_out_b[17:0];
+        = wide ? data_out_b[35:18] : port_b[17:0];
 
     // Storage in 9-bit bytes, loaded as 1,024 words of 18 bits
     localparam [20479:0] INIT = {INITVAL_3F, INITVAL_3E, INITVAL_3D, INITVAL_3C, INITVAL_3B, INITVAL_3A, INITVAL_39, INITVAL_38,
@@ -135,9 +141,12 @@ module DP16KD #(
         end
         data_out_a = 36'd0;
         data_out_b = 36'd0;
+        register_a = 36'd0;
+        register_b = 36'd0;
         if (!((DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36)
               || (DATA_WIDTH_A == DATA_WIDTH_B && (DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18)))
-            || REGMODE_A != "NOREG" || REGMODE_B != "NOREG"
+            || !(REGMODE_A == "NOREG" || (REGMODE_A == "OUTREG" && !wide))
+            || !(REGMODE_B == "NOREG" || (REGMODE_B == "OUTREG" && !wide))
             || CSDECODE_A != "0b000" || CSDECODE_B != "0b000") begin
             $display("MODEL ERROR: %m DP16KD widths %0d and %0d, %0s %0s, %0s %0s are not modelled",
                      DATA_WIDTH_A, DATA_WIDTH_B, REGMODE_A, REGMODE_B, CSDECODE_A, CSDECODE_B);
@@ -199,32 +208,31 @@ module DP16KD #(
                        : (WEB && !wide && WRITEMODE_B == "WRITETHROUGH") ? write_b
                        : word_at(address_b);
 
-    generate
-        if (RESETMODE == "ASYNC") begin : reset_async
-            always @(posedge clock_a or posedge RSTA)
-                if (RSTA)
-                    data_out_a <= 36'd0;
-                else if (CEA && selected_a)
-                    data_out_a <= next_a;
+    // The output register takes the array output on OCE and is cleared with
+    // it by RST. A reset in ASYNC mode also acts between clock edges.
+    wire event_a = RESETMODE == "ASYNC" && RSTA;
+    wire event_b = RESETMODE == "ASYNC" && RSTB;
 
-            always @(posedge clock_b or posedge RSTB)
-                if (RSTB)
-                    data_out_b <= 36'd0;
-                else if (CEB && selected_b)
-                    data_out_b <= next_b;
-        end else begin : reset_sync
-            always @(posedge clock_a)
-                if (RSTA)
-                    data_out_a <= 36'd0;
-                else if (CEA && selected_a)
-                    data_out_a <= next_a;
-
-            always @(posedge clock_b)
-                if (RSTB)
-                    data_out_b <= 36'd0;
-                else if (CEB && selected_b)
-                    data_out_b <= next_b;
+    always @(posedge clock_a or posedge event_a)
+        if (RSTA) begin
+            data_out_a <= 36'd0;
+            register_a <= 36'd0;
+        end else begin
+            if (CEA && selected_a)
+                data_out_a <= next_a;
+            if (OCEA)
+                register_a <= data_out_a;
         end
-    endgenerate
+
+    always @(posedge clock_b or posedge event_b)
+        if (RSTB) begin
+            data_out_b <= 36'd0;
+            register_b <= 36'd0;
+        end else begin
+            if (CEB && selected_b)
+                data_out_b <= next_b;
+            if (OCEB)
+                register_b <= data_out_b;
+        end
 
 endmodule

@@ -12,7 +12,10 @@ module rgmii_phy_model #(
     parameter [15:0] HOST_PORT     = 16'd50100,
     parameter [47:0] UNIT_MAC      = 48'h02_52_46_00_00_00,
     parameter [31:0] UNIT_IP       = 32'hC0A8010A,
-    parameter real   REPLY_WAIT_US = 200.0
+    parameter real   REPLY_WAIT_US = 200.0,
+    parameter real   TX_SETUP      = 1000.0,              // at the PHY pins, ps
+    parameter real   TX_HOLD       = 1000.0,              // at the PHY pins, ps
+    parameter real   TX_SKEW       = 500.0                // data against txc on the way, assumed, ps
 ) (
     input  wire       txc,
     input  wire [3:0] txd,
@@ -110,6 +113,73 @@ module rgmii_phy_model #(
                 crc32_byte = crc32_byte[0] ? ((crc32_byte >> 1) ^ 32'hEDB88320) : (crc32_byte >> 1);
         end
     endfunction
+
+    // ========================================================================
+    // Transmit setup and hold at the PHY pins
+    // ========================================================================
+    // txc and the data leave the unit through the same ODDRX1F and buffer and
+    // run beside each other to the PHY, so their common delay cancels. The
+    // skew between them can move the data either way, so it is added to both
+    // limits, and the times are measured at the unit's pins.
+    localparam real TX_SETUP_NEEDED = TX_SETUP + TX_SKEW;
+    localparam real TX_HOLD_NEEDED  = TX_HOLD + TX_SKEW;
+    localparam      TIMING_SHOWN    = 4;
+
+    integer tx_setup_errors;
+    integer tx_hold_errors;
+    integer txc_edges;
+    real    txc_edge_time;
+    real    tx_change_time;
+    reg     txc_level;
+
+    initial begin
+        tx_setup_errors = 0;
+        tx_hold_errors  = 0;
+        txc_edges       = 0;
+        txc_edge_time   = -1.0e9;
+        tx_change_time  = -1.0e9;
+        txc_level       = 1'bx;
+    end
+
+    function integer tx_timing_errors;
+        input dummy;
+        begin
+            tx_timing_errors = tx_setup_errors + tx_hold_errors;
+        end
+    endfunction
+
+    task timing_error;
+        input [8*5-1:0] limit;
+        input integer   count;
+        input real      seen;
+        input real      needed;
+        begin
+            if (count <= TIMING_SHOWN)
+                $display("MODEL ERROR: %m port %0s transmit %0s %0.3f ns at the unit's pins, %0.3f ns needed",
+                         NAME, limit, seen / 1000.0, needed / 1000.0);
+        end
+    endtask
+
+    // Only a change between 0 and 1 is a clock edge
+    always @(txc) begin
+        if ((txc === 1'b1 && txc_level === 1'b0) || (txc === 1'b0 && txc_level === 1'b1)) begin
+            txc_edges = txc_edges + 1;
+            if ($realtime - tx_change_time < TX_SETUP_NEEDED) begin
+                tx_setup_errors = tx_setup_errors + 1;
+                timing_error("setup", tx_setup_errors, $realtime - tx_change_time, TX_SETUP_NEEDED);
+            end
+            txc_edge_time = $realtime;
+        end
+        txc_level = txc;
+    end
+
+    always @(txd or tx_ctl) begin
+        if ($realtime - txc_edge_time < TX_HOLD_NEEDED) begin
+            tx_hold_errors = tx_hold_errors + 1;
+            timing_error("hold", tx_hold_errors, $realtime - txc_edge_time, TX_HOLD_NEEDED);
+        end
+        tx_change_time = $realtime;
+    end
 
     // ========================================================================
     // Receive: the unit's transmit

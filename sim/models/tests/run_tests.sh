@@ -5,7 +5,7 @@
 set -u
 
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
-OUT=$ROOT/build/simtop/model_tests
+OUT=${MODEL_TESTS_BUILD:-$ROOT/build/simtop/model_tests}
 MODELS=$ROOT/sim/models
 TESTS=$MODELS/tests
 mkdir -p "$OUT"
@@ -73,12 +73,21 @@ fi
 
 # SDRAM: clean script, then each planted violation must stop the model
 compile sdram "$TESTS/tb_sdram.v" "$MODELS/sdram_model.v" &&
-compile sdram_trc -DSDRAM_T_RC=10 "$TESTS/tb_sdram.v" "$MODELS/sdram_model.v" && {
+compile sdram_trc -DSDRAM_T_RC=10 "$TESTS/tb_sdram.v" "$MODELS/sdram_model.v" &&
+compile sdram_return -DSDRAM_T_RETURN=4350.0 "$TESTS/tb_sdram.v" "$MODELS/sdram_model.v" && {
     timeout 300 vvp -n "$OUT/sdram" > "$OUT/sdram.log" 2>&1
-    if grep -q "^PASS" "$OUT/sdram.log" && ! grep -q "MODEL ERROR" "$OUT/sdram.log"; then
+    if grep -q "^PASS" "$OUT/sdram.log" && ! grep -q "^FAIL\|MODEL ERROR" "$OUT/sdram.log"; then
         result ok "sdram"
     else
         result fail "sdram"
+    fi
+
+    # A return delay 0.2 ns short moves the read window off the bench's probes
+    timeout 300 vvp -n "$OUT/sdram_return" > "$OUT/sdram_return.log" 2>&1
+    if grep -q "^FAIL read beat" "$OUT/sdram_return.log" && ! grep -q "^PASS" "$OUT/sdram_return.log"; then
+        result ok "sdram read window moved"
+    else
+        result fail "sdram read window moved"
     fi
     for case in "init:power-up wait" "noactive:without an open row" "trcd:tRCD" "twr:tWR" \
                 "contention:both sides" "tras:tRAS" "trp:tRP" "trfc:tRFC" "refresh:refresh interval" \

@@ -5,6 +5,9 @@
 `ifndef SDRAM_T_RC
 `define SDRAM_T_RC 8
 `endif
+`ifndef SDRAM_T_RETURN
+`define SDRAM_T_RETURN 4550.0
+`endif
 
 module tb_sdram;
 
@@ -26,7 +29,8 @@ module tb_sdram;
         .INIT_WAIT_CYCLES (100),
         .INIT_REFRESHES   (8),
         .ROWS_STORED      (16),
-        .T_RC             (`SDRAM_T_RC)
+        .T_RC             (`SDRAM_T_RC),
+        .T_RETURN         (`SDRAM_T_RETURN)
     ) sdram (
         .clk   (clk),
         .cke   (cke),
@@ -70,10 +74,28 @@ module tb_sdram;
         end
     endtask
 
+    // The design samples read data on clk_sys, which leads the SDRAM clock by
+    // SDRAM_CLOCK_SHIFT 17 (3.4 ns), so 4.6 ns after each edge from CL 3 on.
+    // T_RETURN leaves each beat on the net for 2.65 ns either side of that.
+    localparam real SAMPLE = 4600.0;
+    localparam real SIDE   = 2650.0;
+
     reg [8*16-1:0] violation;
     integer        errors;
     integer        beat;
-    reg [31:0]     seen;
+    reg [31:0]     expected;
+
+    task probe;
+        input       in_window;
+        input real  offset;
+        begin
+            if ((dq === expected) !== in_window) begin
+                errors = errors + 1;
+                $display("FAIL read beat %0d at %0.2f ns after its edge: %h, %0s the window", beat,
+                         offset / 1000.0, dq, in_window ? "inside" : "outside");
+            end
+        end
+    endtask
 
     initial begin
         if (!$value$plusargs("violation=%s", violation))
@@ -130,7 +152,7 @@ module tb_sdram;
         dqm   = 4'h0;
         idle(1);
 
-        // Read it back, data valid at the edge CAS latency after READ
+        // Read it back, each beat inside its window and not beyond it
         issue(READ, 2'd1, 13'd8);
         issue(NOP, 2'd0, 13'd0);
         if (violation == "contention") begin
@@ -142,11 +164,12 @@ module tb_sdram;
         @(posedge clk);
         for (beat = 0; beat < 8; beat = beat + 1) begin
             @(posedge clk);
-            seen = dq;
-            if (seen !== 32'h1000_0000 * beat + 32'h0102_0304 - ((beat == 2) ? 32'h04 : 32'h0)) begin
-                errors = errors + 1;
-                $display("FAIL read beat %0d: %h", beat, seen);
-            end
+            expected = 32'h1000_0000 * beat + 32'h0102_0304 - ((beat == 2) ? 32'h04 : 32'h0);
+            #(SAMPLE - SIDE - 50.0) probe(1'b0, SAMPLE - SIDE - 50.0);
+            #(100.0)                probe(1'b1, SAMPLE - SIDE + 50.0);
+            #(SIDE - 50.0)          probe(1'b1, SAMPLE);
+            #(SIDE - 50.0)          probe(1'b1, SAMPLE + SIDE - 50.0);
+            #(100.0)                probe(1'b0, SAMPLE + SIDE + 50.0);
         end
         idle(1);
 

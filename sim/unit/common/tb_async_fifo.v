@@ -3,14 +3,20 @@
 // ============================================================================
 `timescale 1ps / 1ps
 
-module tb_async_fifo;
+module tb_async_fifo #(
+    parameter WIDTH        = 32,    // 32 or more
+    parameter DEPTH_LOG2   = 4,
+    parameter FETCH_ON_POP = 1
+);
 
     `include "tb_check.vh"
 
-    localparam WIDTH      = 32;
-    localparam DEPTH_LOG2 = 4;
-    localparam DEPTH      = 1 << DEPTH_LOG2;
-    localparam PROBE      = 31;     // data bit marking a first-cycle probe write
+    localparam DEPTH = 1 << DEPTH_LOG2;
+    localparam PROBE = 31;          // data bit marking a first-cycle probe write
+
+    // Read latency of the design, in edges of the far clock
+    localparam FIRST_WORD_EDGES = 6;    // write edge to rd_empty low and rd_level 1
+    localparam FREED_EDGES      = 4;    // pop to wr_level down and wr_full low
 
     // ------------------------------------------------------------------------
     // Clocks from plusargs, in ps
@@ -49,7 +55,7 @@ module tb_async_fifo;
     wire [DEPTH_LOG2:0]  rd_level;
     wire                 rd_reset;
 
-    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) dut (
+    async_fifo #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2), .FETCH_ON_POP(FETCH_ON_POP)) dut (
         .wr_clk   (wr_clk),
         .wr_rst   (wr_rst),
         .wr_en    (wr_en),
@@ -65,6 +71,23 @@ module tb_async_fifo;
         .rd_level (rd_level),
         .rd_reset (rd_reset)
     );
+
+    // ------------------------------------------------------------------------
+    // Entry content
+    // ------------------------------------------------------------------------
+    // Sequence in bits 15 to 0, the probe mark in bit 31, and a hash of the
+    // sequence in every other bit, so that each bit of every block is used.
+    function automatic [WIDTH-1:0] entry(input integer number, input bit probe);
+        reg [31:0] low;
+        reg [31:0] high;
+        begin
+            low          = 32'h85EBCA6B * (number + 1);
+            high         = 32'h9E3779B9 * number;
+            entry        = {high, low};
+            entry[15:0]  = number[15:0];
+            entry[PROBE] = probe;
+        end
+    endfunction
 
     // ------------------------------------------------------------------------
     // Traffic control
@@ -93,6 +116,26 @@ module tb_async_fifo;
     reg     rd_rst_sampled  = 1'b0;
     integer wr_far_bound;
     integer rd_far_bound;
+
+    // Latency monitors
+    // A monitor is armed by the next transfer and counts edges of the far
+    // clock after it. Values sampled at an edge are those of the cycle that
+    // the edge ends, so the change shows one edge after the one that made
+    // it. An edge at the instant of the transfer is not counted, because the
+    // far side samples the old pointer there.
+    localparam IDLE = 0, ARMED = 1, COUNTING = 2;
+    integer  word_state   = IDLE;   // first-word monitor, armed for the next write
+    realtime word_since   = 0.0;
+    integer  word_edges   = 0;
+    integer  word_result  = -1;     // read edges until rd_empty fell
+    integer  free_state   = IDLE;   // free-entry monitor, armed for the next pop
+    realtime free_since   = 0.0;
+    integer  free_edges   = 0;
+    integer  free_level   = 0;      // wr_level before the pop is seen
+    integer  free_result  = -1;     // write edges until wr_level fell
+    reg      fresh_read   = 1'b0;   // no pop yet since the read side left reset
+    integer  fresh_seq    = -1;     // first entry popped after it
+    integer  fresh_write  = -1;     // first entry written after the write side left reset
 
     initial begin
         #1;
@@ -149,13 +192,29 @@ module tb_async_fifo;
     integer write_occupancy;
     always @(posedge wr_clk) begin
         write_occupancy = next_seq - expected_seq;
+        if (!wr_reset && wr_reset_before)
+            fresh_write = -1;
         if (wr_en && !wr_full) begin
-            check(wr_data[15:0] == next_seq[15:0], "writer sequence");
+            check(wr_data == entry(next_seq, wr_data[PROBE]), "writer sequence");
             accepted_probe[next_seq] = wr_data[PROBE];
             if (wr_data[PROBE])
                 probes_accepted = probes_accepted + 1;
+            if (word_state == ARMED) begin
+                word_state = COUNTING;
+                word_since = $realtime;
+            end
+            if (fresh_write < 0)
+                fresh_write = next_seq;
             next_seq = next_seq + 1;
             writes   = writes + 1;
+        end
+
+        if (free_state == COUNTING && $realtime > free_since) begin
+            free_edges = free_edges + 1;
+            if (wr_level < free_level) begin
+                free_result = free_edges - 1;
+                free_state  = IDLE;
+            end
         end
 
         // own reset shows in the registered flags one edge later
@@ -189,10 +248,10 @@ module tb_async_fifo;
         #1;
         if (writes < write_limit && ($urandom % 100) < write_percent) begin
             wr_en   = 1'b1;
-            wr_data = next_seq;
+            wr_data = entry(next_seq, 1'b0);
         end else begin
             wr_en   = 1'b0;
-            wr_data = 32'hDEAD0000 | (next_seq & 16'hFFFF);
+            wr_data = ~entry(next_seq, 1'b0);
         end
     end
 
@@ -204,6 +263,14 @@ module tb_async_fifo;
         if (rd_en && !rd_empty) begin
             seq   = rd_data[15:0];
             reads = reads + 1;
+            if (free_state == ARMED) begin
+                free_state = COUNTING;
+                free_since = $realtime;
+            end
+            if (fresh_read) begin
+                fresh_read = 1'b0;
+                fresh_seq  = seq;
+            end
             if (seq == expected_seq) begin
                 expected_seq = seq + 1;
             end else if (seq > expected_seq && reset_floor[seq]) begin
@@ -217,7 +284,7 @@ module tb_async_fifo;
             check(seq >= read_floor, $sformatf("stale entry %0d read after reset (floor %0d)", seq, read_floor));
             check(seq < next_seq, $sformatf("entry %0d read before it was written", seq));
             check(rd_data[PROBE] == accepted_probe[seq], "probe bit disagrees with the accepted write");
-            check(rd_data[30:16] == 15'd0, "read data corrupted");
+            check(rd_data == entry(seq, accepted_probe[seq]), "read data corrupted");
         end
 
         if (rd_rst_sampled)
@@ -232,15 +299,31 @@ module tb_async_fifo;
             rd_rst_cycles = 0;
         end
 
-        if (!rd_reset && rd_reset_before)
+        if (!rd_reset && rd_reset_before) begin
             read_floor = floor_seq;
+            fresh_read = 1'b1;
+        end
         rd_reset_before = rd_reset;
+
+        if (word_state == COUNTING && $realtime > word_since) begin
+            word_edges = word_edges + 1;
+            if (!rd_empty) begin
+                word_result = word_edges - 1;
+                word_state  = IDLE;
+                check(rd_level == 1, $sformatf("rd_level %0d with the first word", rd_level));
+            end
+        end
 
         if (check_levels && !rd_reset) begin
             check(rd_level <= DEPTH, "rd_level above depth");
             check(rd_level <= read_occupancy,
                   $sformatf("rd_level %0d above occupancy %0d", rd_level, read_occupancy));
-            check(rd_empty == (rd_level == 0), "rd_empty disagrees with rd_level");
+            // FETCH_ON_POP 0 leaves the output stage empty for a cycle after
+            // two pops in a row, while rd_level still counts the next word
+            if (FETCH_ON_POP)
+                check(rd_empty == (rd_level == 0), "rd_empty disagrees with rd_level");
+            else
+                check(rd_empty || rd_level != 0, "a word shown at rd_level 0");
         end
 
         #1;
@@ -273,7 +356,7 @@ module tb_async_fifo;
             #2 wr_rst = 1'b0;
             if (probe) begin
                 wr_en   = 1'b1;
-                wr_data = (1 << PROBE) | next_seq;
+                wr_data = entry(next_seq, 1'b1);
                 probes_offered = probes_offered + 1;
             end
             @(posedge wr_clk);
@@ -318,11 +401,101 @@ module tb_async_fifo;
     endtask
 
     // ------------------------------------------------------------------------
+    // Monitor and first-cycle helpers
+    // ------------------------------------------------------------------------
+    integer accepted;       // sequence of the write that write_one offers
+
+    // Offers one write and waits up to LIMIT write cycles for it to be taken
+    task automatic write_one(input integer limit, input string what);
+        integer waited;
+        begin
+            accepted    = next_seq;
+            write_limit = writes + 1;
+            waited      = 0;
+            while (next_seq == accepted && waited < limit) begin
+                @(posedge wr_clk);
+                waited = waited + 1;
+            end
+            check(next_seq == accepted + 1, what);
+        end
+    endtask
+
+    // Waits for the first-word monitor (0) or the free-entry monitor (1)
+    task automatic wait_for_monitor(input bit free);
+        integer guard;
+        begin
+            guard = 0;
+            while ((free ? free_result : word_result) < 0 && guard < 200) begin
+                @(posedge wr_clk);
+                guard = guard + 1;
+            end
+            check((free ? free_result : word_result) >= 0, "latency monitor never saw the change");
+        end
+    endtask
+
+    // Waits for one side's reset view to rise and fall, up to the edge that
+    // ends its first cycle out of reset
+    task automatic pass_reset_view(input bit read_side);
+        integer guard;
+        begin
+            guard = 0;
+            while (guard < 2000 && (guard == 0 || (read_side ? !rd_reset : !wr_reset))) begin
+                if (read_side) @(posedge rd_clk); else @(posedge wr_clk);
+                guard = guard + 1;
+            end
+            while (guard < 2000 && (read_side ? rd_reset : wr_reset)) begin
+                if (read_side) @(posedge rd_clk); else @(posedge wr_clk);
+                guard = guard + 1;
+            end
+            check(guard < 2000, $sformatf("%0s side never went through its reset", read_side ? "read" : "write"));
+        end
+    endtask
+
+    // The first write cycle after the write side's reset view ends takes the
+    // write offered in it
+    task automatic check_first_write;
+        begin
+            pass_reset_view(1'b0);
+            check(wr_en && !wr_full && wr_level == 0,
+                  $sformatf("first write cycle after reset: wr_en %0d, wr_full %0d, wr_level %0d",
+                            wr_en, wr_full, wr_level));
+            #1;
+            check(fresh_write == next_seq - 1, "write in the first cycle after reset not taken");
+        end
+    endtask
+
+    // The first read cycle after the read side's reset view ends shows an
+    // empty FIFO, and its pop takes nothing. The first entry popped after it
+    // is the first one written after the reset.
+    task automatic check_first_read;
+        integer guard;
+        integer reads_before;
+        begin
+            pass_reset_view(1'b1);
+            reads_before = reads;
+            check(rd_en && rd_empty && rd_level == 0,
+                  $sformatf("first read cycle after reset: rd_en %0d, rd_empty %0d, rd_level %0d",
+                            rd_en, rd_empty, rd_level));
+            #1;
+            check(reads == reads_before, "a pop taken in the first cycle after reset");
+            guard = 0;
+            while (fresh_read && guard < 2000) begin
+                @(posedge rd_clk);
+                guard = guard + 1;
+            end
+            #1;
+            check(!fresh_read && fresh_seq == fresh_write,
+                  $sformatf("first entry popped after reset %0d, first written %0d", fresh_seq, fresh_write));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Tests
     // ------------------------------------------------------------------------
-    integer accepted;
     integer cycle;
     integer round;
+    integer first_pop;
+    integer pop_cycles;
 
     initial begin
         // reset of both sides
@@ -347,7 +520,7 @@ module tb_async_fifo;
         check_levels  = 1'b1;
         read_percent  = 0;
         write_percent = 100;
-        write_limit   = 1000;
+        write_limit   = DEPTH + 1000;
         repeat (DEPTH + 20) @(posedge wr_clk);
         check(writes == DEPTH, $sformatf("accepted %0d writes into a depth of %0d", writes, DEPTH));
         check(wr_full, "wr_full after filling");
@@ -357,11 +530,85 @@ module tb_async_fifo;
         check(rd_level == DEPTH, $sformatf("rd_level %0d when full", rd_level));
         check(!rd_empty && rd_data[15:0] == 0, "head entry when full");
         read_percent = 100;
-        repeat (DEPTH + 4) @(posedge rd_clk);
+        repeat ((FETCH_ON_POP ? DEPTH : DEPTH * 3 / 2) + 4) @(posedge rd_clk);
         check(expected_seq == DEPTH, $sformatf("read %0d of %0d", expected_seq, DEPTH));
         check(rd_empty && rd_level == 0, "empty after reading all");
         repeat (10) @(posedge wr_clk);
         check(wr_level == 0 && !wr_full, "write side sees the FIFO empty");
+        test_end;
+
+        // one word into an empty FIFO, then its pop back to the writer
+        test_begin("first_word_latency");
+        write_limit   = writes;
+        read_percent  = 0;
+        write_percent = 100;
+        for (round = 0; round < 24; round = round + 1) begin
+            repeat (8 + ($urandom % 13)) @(posedge wr_clk);
+            word_result = -1;
+            word_edges  = 0;
+            word_state  = ARMED;
+            write_one(100, "single write into the empty FIFO taken");
+            wait_for_monitor(1'b0);
+            check(word_result == FIRST_WORD_EDGES,
+                  $sformatf("word %0d shown %0d read edges after its write, not %0d",
+                            accepted, word_result, FIRST_WORD_EDGES));
+            repeat ($urandom % 5) @(posedge rd_clk);
+            check(!rd_empty && rd_data == entry(accepted, 1'b0), "head holds the word");
+            free_result  = -1;
+            free_edges   = 0;
+            free_level   = 1;
+            free_state   = ARMED;
+            read_percent = 100;
+            cycle = 0;
+            while (expected_seq != accepted + 1 && cycle < 100) begin
+                @(posedge rd_clk);
+                cycle = cycle + 1;
+            end
+            read_percent = 0;
+            check(expected_seq == accepted + 1, $sformatf("word %0d not popped", accepted));
+            wait_for_monitor(1'b1);
+            check(free_result == FREED_EDGES,
+                  $sformatf("pop of word %0d seen by the writer %0d write edges later, not %0d",
+                            accepted, free_result, FREED_EDGES));
+        end
+        test_end;
+
+        // pops in every cycle from a full FIFO, and the first entry freed
+        test_begin("back_to_back_pops");
+        write_limit   = writes + DEPTH;
+        write_percent = 100;
+        read_percent  = 0;
+        cycle = 0;
+        while (!(rd_level == DEPTH && wr_full) && cycle < 4 * DEPTH + 100) begin
+            @(posedge rd_clk);
+            cycle = cycle + 1;
+        end
+        check(rd_level == DEPTH && wr_full, "FIFO full before the pops");
+        first_pop   = expected_seq;
+        free_result = -1;
+        free_edges  = 0;
+        free_level  = DEPTH;
+        free_state  = ARMED;
+        @(posedge rd_clk);
+        #1;
+        read_percent = 100;
+        rd_en        = 1'b1;
+        pop_cycles   = 0;
+        while (expected_seq < first_pop + DEPTH && pop_cycles < 4 * DEPTH) begin
+            @(posedge rd_clk);
+            pop_cycles = pop_cycles + 1;
+            #1;
+        end
+        // FETCH_ON_POP 0 moves two words in three cycles
+        check(pop_cycles == (FETCH_ON_POP ? DEPTH : DEPTH * 3 / 2 - 1),
+              $sformatf("%0d pops took %0d read cycles", DEPTH, pop_cycles));
+        wait_for_monitor(1'b1);
+        check(free_result == FREED_EDGES,
+              $sformatf("first pop from full freed an entry %0d write edges later, not %0d",
+                        free_result, FREED_EDGES));
+        read_percent = 0;
+        repeat (20) @(posedge wr_clk);
+        check(rd_empty && rd_level == 0 && wr_level == 0 && !wr_full, "empty after the pops");
         test_end;
 
         // random traffic without resets
@@ -429,6 +676,25 @@ module tb_async_fifo;
         drain("reset_when_full");
         test_end;
 
+        // transfers offered in every cycle through each reset alone
+        test_begin("first_cycle_after_reset");
+        write_limit   = writes + 100000;
+        write_percent = 100;
+        read_percent  = 100;
+        for (round = 0; round < 24; round = round + 1) begin
+            repeat (10 + ($urandom % 40)) @(posedge wr_clk);
+            fork
+                if (round % 3 == 1)
+                    pulse_read_reset(1 + ($urandom % 6), 1'b0);
+                else
+                    pulse_write_reset(1 + ($urandom % 6), 1'b0);
+                check_first_write;
+                check_first_read;
+            join
+        end
+        drain("first_cycle_after_reset");
+        test_end;
+
         // both sides reset at random, overlapping
         test_begin("overlapping_resets");
         write_limit   = writes + 100000;
@@ -466,14 +732,7 @@ module tb_async_fifo;
             #2 rd_rst = 1'b0;
             while (!wr_full)
                 @(posedge wr_clk);
-            accepted    = next_seq;
-            write_limit = writes + 1;
-            cycle = 0;
-            while (next_seq == accepted && cycle < 400) begin
-                @(posedge wr_clk);
-                cycle = cycle + 1;
-            end
-            check(next_seq == accepted + 1, "write taken after the read reset");
+            write_one(400, "write taken after the read reset");
             cycle = 0;
             while (expected_seq <= accepted && cycle < 200) begin
                 @(posedge rd_clk);
@@ -500,7 +759,7 @@ module tb_async_fifo;
     end
 
     initial begin
-        #(400_000_000);
+        #(400_000_000 + DEPTH * 400_000);
         $display("time-out");
         $display("%0d passed, %0d failed", tests_passed, tests_failed + 1);
         $fatal(1, "time-out");

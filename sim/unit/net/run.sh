@@ -31,4 +31,23 @@ if [[ " $simulators " == *" verilator "* ]]; then
     fi
 fi
 
+# Transmit clock shift: the design's own and two at the window's edges pass,
+# one step outside each edge and no shift must be caught by the PHY model
+models=$root/sim/models
+phase_sources="$here/tb_rgmii_phase.v $models/EHXPLLL.v $models/ODDRX1F.v $models/rgmii_phy_model.v
+    $rtl/system/clock_reset.v $rtl/common/reset_sync.v $rtl/common/reset_pipe.v $rtl/common/sync_bit.v
+    $rtl/net/rgmii_tx.v"
+
+if [[ " $simulators " == *" icarus "* ]]; then
+    if build_icarus rgmii_phase $phase_sources; then
+        run_bench "icarus rgmii_phase" "$out/icarus_rgmii_phase.log" vvp -n "$out/tb_rgmii_phase.vvp"
+    fi
+fi
+
+if [[ " $simulators " == *" verilator "* ]]; then
+    if build_verilator rgmii_phase $phase_sources; then
+        run_bench "verilator rgmii_phase" "$out/verilator_rgmii_phase.log" "$out/verilator/rgmii_phase/tb"
+    fi
+fi
+
 finish_results

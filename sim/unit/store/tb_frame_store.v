@@ -479,6 +479,10 @@ module tb_frame_store;
     integer data_total = 0;
     integer busy_total = 0;
     integer write_busy_gaps = 0;
+    integer pops_extra = 0;
+    integer pops_held = 0;
+    reg [1:0] pop_decoded;
+    integer pop_camera;
     integer cycles_total = 0;
     integer windows = 0;
     reg     measure = 1'b0;
@@ -503,6 +507,21 @@ module tb_frame_store;
         if (!sys_rst && ((dut.controller.write_burst && !dut.controller.write_busy[dut.controller.beat_camera])
                          || (dut.controller.write_issued & ~dut.controller.write_busy) != 2'd0))
             write_busy_gaps = write_busy_gaps + 1;
+
+        // Write pops against their decoded form
+        for (pop_camera = 0; pop_camera < 2; pop_camera = pop_camera + 1)
+            pop_decoded[pop_camera] = !dut.controller.ready
+                            || (!dut.controller.halt_pop
+                                && ((!dut.controller.write_busy[pop_camera] && !dut.controller.write_open[pop_camera]
+                                     && !dut.controller.header_held[pop_camera])
+                                    || (dut.controller.write_burst && !dut.controller.beat_cut
+                                        && dut.controller.beat_camera == pop_camera)));
+        if (!sys_rst) begin
+            if ((dut.controller.write_pop & ~pop_decoded) != 2'd0)
+                pops_extra = pops_extra + 1;
+            if ((pop_decoded & ~dut.controller.write_pop) != 2'd0)
+                pops_held = pops_held + 1;
+        end
 
         if (!sys_rst && !sys_was_reset) begin
             if (^{sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_cke,
@@ -727,6 +746,8 @@ module tb_frame_store;
         check(sdram.refresh_gap_max <= 976 + REFRESH_SLACK, "refresh gap");
         check(unknown_outputs == 0, "no unknown control output after reset");
         check(write_busy_gaps == 0, "write_busy held over every burst and column count");
+        $display("sdram: write pops beyond the decoded form in %0d cycles, held back in %0d", pops_extra, pops_held);
+        check(pops_extra == 0, "no write pop beyond its decoded form");
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
