@@ -221,6 +221,7 @@ STAGE_floorplan   := python3 scripts/test_region_check.py
 STAGE_region-repair := python3 scripts/test_region_repair.py
 STAGE_model-check := $(MAKE) -C model all check BUILD=$(CURDIR)/$(BUILD)/model
 STAGE_model-tests := $(MAKE) -C model/tests BUILD=$(CURDIR)/$(BUILD)/model
+STAGE_sim-models  := env MODEL_TESTS_BUILD=$(BUILD)/model_tests sh sim/models/tests/run_tests.sh
 STAGE_lint        := $(MAKE) --no-print-directory lint
 STAGE_top-bench   := bash sim/top/run.sh
 STAGE_synth       := $(MAKE) --no-print-directory synth
@@ -228,7 +229,8 @@ STAGE_pack        := $(MAKE) --no-print-directory pack
 STAGE_mutation    := python3 scripts/mutate.py run --build $(BUILD)
 STAGE_routed-faults := env ROUTED_CHECKS_BUILD=$(BUILD)/routed_checks bash scripts/test_routed_checks.sh
 
-TEST_STAGES := pins pins-faults routed-faults floorplan region-repair model-check model-tests $(UNIT_STAGES) lint top-bench synth pack mutation
+TEST_STAGES := pins pins-faults routed-faults floorplan region-repair model-check model-tests sim-models $(UNIT_STAGES) lint \
+               top-bench synth pack mutation
 TEST_JOBS   ?= 8
 
 $(BUILD)/test/pack.result $(BUILD)/test/mutation.result: $(BUILD)/test/synth.result

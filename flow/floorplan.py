@@ -7,15 +7,15 @@ import os
 import re
 
 # Regions, each a rectangle (x0, y0, x1, y1) of tiles, inclusive. Logic tiles
-# belong to one region only. Block RAM row 22 is shared by the top band and
-# the camera halves, because the ports need only a few blocks there. Keep
-# every region a single rectangle: a store region made of its block RAM row
-# and a separate band stalled the annealing refinement of both placers.
+# belong to one region only. Block RAM rows are not logic tiles, so a row
+# inside a region can still take a port's blocks. Keep every region a single
+# rectangle: a store region made of its block RAM row and a separate band
+# stalled the annealing refinement of both placers.
 REGIONS = [
     ("camera_a",  ("camera_a",),
-                  ((2, 22, 61, 81),)),
+                  ((2, 17, 61, 81),)),
     ("camera_b",  ("camera_b",),
-                  ((62, 22, 124, 81),)),
+                  ((62, 17, 124, 81),)),
     ("store",     ("store", "clocks"),
                   ((2, 82, 124, 93),)),
 ]

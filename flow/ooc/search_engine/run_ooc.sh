@@ -1,14 +1,13 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : out-of-context synthesis and timing of one search engine
+# run_ooc.sh : out-of-context synthesis and timing of one search engine
 # ============================================================================
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/flow/ooc/search_engine
-margin=${MARGIN_ENABLE:-0}
 seeds=${SEEDS:-"1 2 3 4"}
-out=$root/build/engine/ooc/margin$margin
+out=$root/build/engine/ooc
 mkdir -p "$out"
 
 # synthesis
@@ -16,7 +15,6 @@ yosys -q -l "$out/synth.log" -p "
 read_verilog $root/rtl/search/search_engine_eval.v
 read_verilog $root/rtl/search/search_engine_tree.v
 read_verilog $root/rtl/search/search_engine.v
-chparam -set MARGIN_ENABLE $margin search_engine
 synth_ecp5 -nowidelut -top search_engine -json $out/search_engine.json
 tee -q -o $out/stat.txt stat"
 
