@@ -20,8 +20,12 @@ and the protocol models. R23 to R27 come from the review of the change that
 moved the register bus, frame sync, management masters and clock monitors
 into their own 50 MHz reg domain, and R28 to R35 are faults found in the
 design since, by the testbenches, the routed checks and place and route.
-Later work that changes the architecture is reviewed the same way and adds
-rows here.
+R36 to R50 come from the review of the release 2 definitions of the match
+margin, the valid-pixel count and the datagram version. R36 to R40 are
+faults, and R41 to R50 are the cases that review worked through and found
+to hold, each kept with the test that covers it. The tests and their
+results are in the risnjak-of Release Checks, section 7. Later work that
+changes the architecture is reviewed the same way and adds rows here.
 
 A row's status is open until the test or run in its last column exists and
 passes, and it is then marked covered. A test is named by its script and,
@@ -197,17 +201,20 @@ The findings, their fixes and the tests that cover them are listed below.
      - I/O budgets of Spec 9.4, with the assumed figures marked and the
        device delays from the pin-delay check (``scripts/io_delays.py``)
        on run 8. Top-level CI bench: the SDRAM model's setup, hold and
-       read-window checks at SDRAM_CLOCK_SHIFT 17. No simulation checks
-       the RGMII transmit clock phase, because the PHY model has no setup
-       or hold check.
+       read-window checks at SDRAM_CLOCK_SHIFT 17, and the PHY model's
+       transmit setup and hold checks on both ports (1.0 ns plus 0.5 ns of
+       assumed skew) at TX_CLOCK_SHIFT 10. Ethernet port unit testbench
+       (``sim/unit/net/run.sh``), bench ``rgmii_phase``: settings 8 and 12
+       pass, and 7, 13 and 0 are caught.
      - covered
    * - R12
      - The 5-bit margin makes forward entries 14 bits, and no EBR shape holds
        1,280 of them in one block, so the checker grows to about 26 EBR.
      - minor
-     - Budgeted for the later release (Spec 13).
-     - Utilization report of the later release, which is not yet built.
-     - open
+     - Release 2 (Spec 7.5 and 14).
+     - Checker out-of-context run of the release run of release 2
+       (``ooc-checker``): 26 EBR, listed as a missed figure (R36).
+     - covered
    * - R13
      - A head that misses a sync pulse sends no frame in that period. The unit
        sent nothing for the period, the next frame was paired with a frame
@@ -525,6 +532,224 @@ The findings, their fixes and the tests that cover them are listed below.
        counts, a read while the same word is written. Out of context
        (``flow/ooc/registers/run_ooc.sh``, run record Reg Domain Out of
        Context): 1,946 LUTs and 2 EBR.
+     - covered
+
+   * - R36
+     - The 14-bit forward and checked-map rows of Spec 14 in 1,024 x 18
+       blocks. The forward rows (7 x 1,280 = 8,960 entries) take 9 blocks
+       (8,960 / 1,024 = 8.75) instead of 5, and each of the two
+       checked-map rows takes 2 (1,280 entries) instead of 1. With the
+       input FIFO (2) and the backward ring (11), a checker needs 26 EBR
+       against its budget of 24, and the two checkers 52 against 48. The
+       design total rises from 134 to 146, inside the 152 budgeted and the
+       device's 208, but the checker's own line is missed by 2. Spec 14
+       gives no count, and Spec 7.5 still lists rows of 8,960 x 9 and
+       1,280 x 9. This recomputes R12.
+     - minor
+     - Spec 7.5 and 14 give the release 2 organization and its count. The
+       checker is brought to 24, for example with both checked-map rows of
+       a column in one 36-bit word written with byte enables (3 blocks of
+       512 x 36) and a search-to-checker FIFO of 512 x 36 if Spec 7.4 can
+       derive that depth (R8 saw a peak of 6 entries). Otherwise the 26 EBR
+       stand as a missed target with this cause.
+     - Whole-design synthesis of release 2 (``make synth``): DP16KD of each
+       checker and of the design. Checker out-of-context run
+       (``flow/ooc/checker/run_ooc.sh``).
+     - covered
+   * - R37
+     - One search engine with the margin, synthesized alone. The last
+       figure in the Specification (Spec 14 as written at commit f470988,
+       removed by 4543e64) is 4,941 LUT4 and 601 CCU2C, 6,143 LUT cells
+       against the engine budget of 6,000. That is 2.4% over, 24,572
+       against 24,000 for the four engines, and 24.7% above the 4,927 of
+       release 1.0, where the requirements expect growth under a tenth.
+       Spec 14 now describes the tree without a figure, so the miss is no
+       longer stated.
+     - minor
+     - The engine with the tree of Spec 14 is synthesized out of context
+       and its figure is given in Spec 14. Above 6,000 it is listed as a
+       missed target with its cause. Only the forward margin leaves the
+       search (Spec 4.3), so the backward engines need not compute one.
+     - Engine out-of-context run (``flow/ooc/search_engine/run_ooc.sh``)
+       on the release 2 RTL.
+     - covered
+   * - R38
+     - The first frame after power-up, closed without a line error. By
+       Spec 11.5 it is clean, and it is UNPAIRED because it follows a reset
+       of the search domain. The first item of Spec 5.5 makes its count the
+       model's count, and the fourth says that the model does not define
+       its vectors. The frame after a MISSED period meets the same
+       contradiction, and so does an UNPAIRED frame closed early by a CRC
+       error with the second item.
+     - minor
+     - Spec 5.5 says that the count of every frame that is not UNPAIRED
+       equals the model's count over its rows sent, and that the count of
+       an UNPAIRED frame is checked against its own row datagrams only.
+     - Top-level bench: the end-of-frame count of every frame against the
+       checked and filled words of its row datagrams, and against the model
+       for every frame that is not UNPAIRED, the first frame of the run
+       included.
+     - covered
+   * - R39
+     - A forward result with margin 7. The PAIR row of the search-to-checker
+       table in Spec 7.4 still gives bits 22:18 as "margin (0)", while Spec
+       14 carries the forward margin there, so a checker bench written from
+       Spec 7.4 drives 0 and never exercises the margin path. Spec 4.2
+       still refers to the margin of "the later release".
+     - minor
+     - The PAIR row reads "[22:18] forward margin, 0 to 16 (section 4.3)",
+       and Spec 4.2 refers to section 4.3.
+     - Checker bench with PAIR margins from 0 to 16, compared as whole
+       vector words, and its 800-line case. Search engine bench, margin
+       compared on full rows.
+     - covered
+   * - R40
+     - A reference pixel whose only valid candidate is (0, 0), at cost 0.
+       Spec 4.3 gives margin 16, but the tree of Spec 14 has no rest at its
+       root. If an excluded candidate enters the tree with the cost 31 that
+       Spec 4.1 gives for no valid candidate, the tree gives 31, outside 0
+       to 16, and a clamp at 16 still gives 15 for a lone candidate of cost
+       16. An engine given no valid candidate returns cost 31 with no
+       margin defined.
+     - minor
+     - Spec 14 states that an excluded candidate enters the tree with
+       cost 31 and that a second cost of 31 gives the margin 16, and Spec
+       4.3 gives 16 with no other valid candidate and with none (cost
+       31).
+     - Model unit case (``model/tests``, test_search) for the rule. No image
+       reaches it, because every pixel of a 1,280-wide image has at least
+       13 valid candidates (65 from a height of 5). The search engine
+       bench drives one valid candidate through all nine window rows and
+       compares its margin of 16. An engine with no valid candidate is not
+       driven by any bench, so that case is unchecked in the RTL.
+     - covered
+   * - R41
+     - Ties at the best cost and a second best equal to the best. In a flat
+       region where every descriptor is 0x0000, all 225 candidates cost 0,
+       the winner is (0, 0) by rank and the margin is 0 (word 0x0200 when
+       checked). With cost 3 at (0, 0), 2 at (-1, 0) and (1, 0) and at
+       least 4 elsewhere, the winner is (-1, 0) by rank and the margin is
+       0. The tree agrees, since the pair of (0, 0) and (-1, 0) keeps 2 with
+       a rest of 3, and merging (1, 0) keeps a rest of min(2, 3) = 2.
+     - none
+     - None, because the definition and the tree give 0 whatever the ranks.
+     - Model unit case (test_search) for both ties. Search engine bench,
+       margin compared on full rows, a flat row included.
+     - covered
+   * - R42
+     - Corner and edge pixels. The corner pixel (0, 0) has dx 0 to 12 and dy
+       0 to 4 inside the image, 65 valid candidates. A top-edge pixel has
+       125, a left-edge pixel 117 and an interior pixel 225, so the
+       lone-candidate 16 never occurs. A real 16 does. A pixel one code
+       darker than a flat patch of at least 31 x 15 pixels (or brighter,
+       depending on the sense of the census comparison) has the complement
+       of every other descriptor in its search range. In a static scene its
+       winner (0, 0) costs 0 and every other candidate 16, so the margin
+       is 16 and the checked word is 0x8200. The margin is 0 to 16, the
+       5-bit field holds it, 17 to 31 never occur, and no saturation is
+       left in the definitions.
+     - none
+     - None, because the range, the field and the cases agree.
+     - Model unit case (test_search) with the odd pixel in a flat patch at
+       a corner, an edge and the interior. Search engine bench on full
+       rows, rows 0 and H-1 included. Checker 800-line case, compared as
+       whole vector words.
+     - covered
+   * - R43
+     - A filled vector. Pixel (x, y) is unchecked and its W neighbour is
+       checked with vector (3, -1) and margin 5. The pixel takes that
+       vector and that margin with state filled, word 0x2DE3. The
+       neighbour's margin travels with its vector through the 14-bit
+       checked map, and a neighbour in row y+1 comes from the lookup
+       stream, which carries the same 14 bits.
+     - none
+     - None, because the margin and the vector always come from one
+       checked neighbour.
+     - Checker bench, cases holes and random at FILL_MIN 0, 1, 2, 5 and 8,
+       compared as whole vector words, and its 800-line case.
+     - covered
+   * - R44
+     - An invalid vector and a pad row. An invalid vector is 0x0000 with
+       margin 0. A pad-row pixel below two checked pixels would be filled
+       by Spec 5.2 alone, but Spec 5.1 and 5.3 make every vector of a pad
+       row 0x0000, so a pad row adds 0 to the count.
+     - none
+     - None, because Spec 5.1, 5.3 and 5.5 agree.
+     - Top-level bench, CRC error on line 5 of camera A: every vector word
+       of the padded frame and its count compared with the model.
+     - covered
+   * - R45
+     - A frame closed early by a CRC error on line 5. Line 5 keeps its
+       pixels and is not a pad line, and lines 6 to 799 are pad lines.
+       Rows sent is 800, rows 0 to 5 give their checked and filled words,
+       and rows 6 to 799 give none, which is the model's count for the
+       padded frame.
+     - none
+     - None, apart from the UNPAIRED case of R38.
+     - Top-level bench, the same case as R44, count compared with the row
+       datagrams and the model.
+     - covered
+   * - R46
+     - A reset of the check domain during the second datagram of row 400.
+       The datagram is completed with 0 words, rows sent is 400, and row
+       400 adds nothing, its first datagram included, because the count
+       covers only the rows in rows sent. A check reset between the two
+       datagrams of row 400 gives the same. A search reset during a row
+       datagram leaves the framer running, the datagram completes, and its
+       row counts only if the checker delivered both halves. The count is
+       kept in the framer's clk_sys domain, which neither reset touches.
+     - none
+     - None. The framer holds a row's count until the row's second
+       datagram ends.
+     - Top-level bench: check reset during the second datagram of a row
+       and between its two datagrams, search reset during a row datagram,
+       each with the count compared with the row datagrams below rows
+       sent and with the model.
+     - covered
+   * - R47
+     - A MISSED period. Its end-of-frame datagram has rows sent 0, a count
+       of 0 and version 2, and its payload stays at 20 bytes.
+     - none
+     - None, because Spec 5.5 and Interface 3.2 agree.
+     - Top-level long scenario, the dropped frame of R13 (not in CI).
+       Model unit case (test_datagram) for the MISSED datagram.
+     - covered
+   * - R48
+     - A full frame. Its 1,024,000 vectors need 20 bits, since 2^19 is
+       524,288 and 2^20 is 1,048,576, and the count reaches 1,024,000 when
+       every vector is checked or filled. The 4-byte field at offset 16
+       holds it, and the end-of-frame datagram stays at 20 payload bytes
+       and 66 on the wire.
+     - none
+     - None, because the field is wider than the count.
+     - Model unit case (test_datagram) with a count of 1,024,000.
+       Full-size pan run (``sim/top/run.sh full``), whose count of about
+       1,021,440 (the fractions of Spec 5.4, commit 8b1a984) exceeds 2^19
+       and fails a 19-bit counter.
+     - covered
+   * - R49
+     - A receiver given datagrams of both releases. Release 1.0 sends
+       version 1 with margin and count 0, release 2 sends version 2 in
+       every row and end-of-frame datagram, and VERSION reads 0x00020000
+       instead of 0x00010000.
+     - none
+     - None, because every datagram carries its version byte.
+     - Top-level bench: version byte 2 in every flow datagram and VERSION
+       read as 0x00020000.
+     - covered
+   * - R50
+     - The rates with the margin. The checker reads each forward row entry
+       and checked-map entry in the same access as before, now 14 bits
+       wide. The framer counts a word's state bits while its two bytes are
+       sent, and the tree keeps the rest's cost beside the winner in each
+       node. Nothing new costs a cycle per vector, and the row and
+       end-of-frame datagrams keep their sizes, so the 523 Mb/s of Spec
+       7.3 stands.
+     - none
+     - None.
+     - Full-size pan, shear and random runs (release run): row times and
+       the checker FIFO peak. Search-path bench at 800 lines
+       (``FULL_HEIGHT=1``). Checker 800-line case.
      - covered
 
 3. Checked and Found Sound

@@ -58,29 +58,33 @@ Oscillator, reset   6     left                X 0, Y 92
 Each region is one rectangle of tiles, and no logic tile belongs to two
 regions. The regions and their fill are listed below (cells of the packed
 netlist over the sites of the region, from the ``floorplan.txt`` report of
-run 8, seed 1).
+the release run of release 2, seed 2).
 
 =========  ==================================  ===============  =====  =====  =====  ========
 Region     Units                               Tiles            Logic  LUT    FF     EBR
                                                                 tiles  fill   fill
 =========  ==================================  ===============  =====  =====  =====  ========
-camera_a   camera path A                       X 2-61,          3,300  63.9%  73.6%  62 of 78
-                                               Y 22-81
-camera_b   camera path B                       X 62-124,        3,465  60.5%  70.1%  62 of 78
-                                               Y 22-81
-store      frame store, clocks and resets      X 2-124,         1,353  21.5%  15.7%  4 of 52
+camera_a   camera path A                       X 2-61,          3,600  63.7%  71.8%  68 of 78
+                                               Y 17-81
+camera_b   camera path B                       X 62-124,        3,780  60.6%  68.3%  68 of 78
+                                               Y 17-81
+store      frame store, clocks and resets      X 2-124,         1,353  21.2%  14.5%  8 of 52
                                                Y 82-93
 =========  ==================================  ===============  =====  =====  =====  ========
 
 The main sizes are derived as follows.
 
-* A camera path holds about 19,400 flip-flops, more than its LUTs, so the
-  flip-flops size it. At 65% fill it needs 19,400 / (8 x 0.65) = 3,731 logic
-  tiles. Half the die width (60 columns for camera A, 63 for camera B) over
-  the 55 logic rows from Y 22 to 81 gives 3,300 and 3,465 tiles, so camera A
-  runs above the 70% aimed at.
-* A camera path holds 62 block RAMs. A half row holds 26, so three rows (22,
-  46 and 70) are the least it can use, and they are 79.5% full. The stripe
+* A camera path of release 2 holds about 20,700 flip-flops, more than its
+  LUTs, so the flip-flops size it. At 65% fill it needs 20,700 / (8 x 0.65)
+  = 3,981 logic tiles. Half the die width (60 columns for camera A, 63 for
+  camera B) over the 60 logic rows from Y 17 to 81 gives 3,600 and 3,780
+  tiles, so camera A runs at 71.8%. Release 1.0 began the regions at Y 22,
+  and with release 2 camera A's flip-flops filled 78.2% of that region (run
+  12), at which two seeds of four stayed in the static placer's strict
+  legalisation for more than 45 minutes. From Y 17 every seed of run 13 and
+  of the release run left it within minutes.
+* A camera path holds 68 block RAMs. A half row holds 26, so three rows (22,
+  46 and 70) are the least it can use, and they are 87.2% full. The stripe
   buffers' 34 blocks are thereby spread over three rows 24 tiles apart, which
   the search path's window registers must reach (specification 7.5).
 * The frame store needs about 460 logic tiles at 65%, but its pins lie on the
@@ -88,9 +92,9 @@ The main sizes are derived as follows.
   paths, with block RAM row 82. A region of two rectangles (that row and a
   band under it) stalled the placers (section 6), which costs the camera
   halves the five logic rows from 83 to 87.
-* The top band, Y 2 to 21, holds the two Ethernet ports (about 1,800 LUTs and
-  2,800 flip-flops each) and the register domain (about 2,000 LUTs and 2,000
-  flip-flops): about 760 of its 2,300 logic tiles at 65%.
+* The top band, Y 2 to 16, holds the two Ethernet ports (about 1,850 LUTs and
+  2,850 flip-flops each) and the register domain (about 2,000 LUTs and 1,500
+  flip-flops): about 800 of its 1,722 logic tiles at 65%.
 
 4. Membership
 =============

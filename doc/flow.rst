@@ -325,6 +325,7 @@ Stage              Command                                                    Bu
 ``region-repair``  ``scripts/test_region_repair.py``                          2 min
 ``model-check``    ``make -C model all check``                                3 min
 ``model-tests``    ``make -C model/tests``                                    3 min
+``sim-models``     ``sim/models/tests/run_tests.sh``                          1 min
 ``unit-<name>``    ``sim/unit/<name>/run.sh`` or ``run_*tests.sh``, each      12 min
 ``lint``           ``make lint``                                              1 min
 ``top-bench``      ``sim/top/run.sh``                                         12 min
@@ -347,9 +348,12 @@ the columns ``id``, ``file``, ``line``, ``original``, ``operator``,
 ``equivalent:`` followed by the reason the fault cannot change behaviour.
 
 ``scripts/mutate.py draw --class CLASS --count N --seed S`` draws seeded random
-lines from the files of one class and appends rows. The operator of each row is
-drawn from the fixed list below among those that apply to the line, and its
-check is the fastest one that covers the file: the pin check for the
+lines from the files of one class and appends rows. With ``--file PATH`` the
+lines are drawn from that file alone, and ``--match PATTERN`` keeps only its
+lines in which the regular expression is found, so a changed unit can get a row
+of its own. The line is still drawn at random among those left. The operator of
+each row is drawn from the fixed list below among those that apply to the line,
+and its check is the fastest one that covers the file: the pin check for the
 constraints, ``make pack`` or ``make synth`` for the flow settings of those
 stages, the unit bench whose script names the file, or else the top-level
 bench. A line that no check covers is not drawn.
@@ -380,7 +384,8 @@ flow         ``yosys_option_changed``    ``-nowidelut`` dropped
 planted row, plants the fault, and checks that the file still builds (yosys
 parses a Verilog file, make reads a changed Makefile). It first runs each
 distinct check on an unchanged copy, which must pass, and then every row's
-check on its copy, four at a time. A row is caught when its check fails or runs
+check on its copy, four at a time (``--rows ID ...`` runs the named rows alone,
+with the baselines of their checks). A row is caught when its check fails or runs
 past its time limit. The run fails when a planted row is missed, when a row's
 line is gone or no longer builds, when a baseline fails, when fewer than three
 rows are planted, and when no planted row lies in the constraints or the flow

@@ -247,7 +247,7 @@ offsets from the start of the UDP payload.
 Offset  Size  Type 1, row                                 Type 2, end of frame
 ======  ====  ==========================================  ==========================================
 0       2     magic 0x5246 ("RF")                         magic 0x5246
-2       1     version 1                                   version 1
+2       1     version 2                                   version 2
 3       1     type 1                                      type 2
 4       2     frame number                                frame number
 6       2     row, 0 to H-1                               rows sent
@@ -257,8 +257,15 @@ Offset  Size  Type 1, row                                 Type 2, end of frame
 13      1     link state when this byte is sent           link state when this byte is sent
 14      2     0                                           0
 16      1280  640 vector words                            none
-16      4     none                                        valid-pixel count, 0 in release 1
+16      4     none                                        valid-pixel count
 ======  ====  ==========================================  ==========================================
+
+The version byte is 2 in release 2, whose vector words carry the match margin
+and whose end-of-frame datagrams carry the valid-pixel count. Release 1.0 sent
+version 1 with both fields 0. The valid-pixel count is the number of vector
+words with state checked or filled in the frame's row datagrams, over the rows
+counted in rows sent, and is defined in the risnjak-of Specification, section
+5.5. It is 0 in a MISSED datagram.
 
 A row datagram has 1,296 payload bytes (1,342 bytes on the wire) and an
 end-of-frame datagram 20 (66 bytes on the wire). The vector words are
@@ -462,7 +469,7 @@ below.
 Address  Name         Access  Reset       Content
 =======  ===========  ======  ==========  ==================================================
 0x000    ID           ro      0x52464F31  "RFO1"
-0x004    VERSION      ro      0x00010000  release 1.0
+0x004    VERSION      ro      0x00020000  release 2
 0x008    CONTROL      rw      0x00000000  soft resets, held while the bit is 1: [0] camera A,
                                           [1] camera B, [2] search, [3] check
 0x00C    SYNC_PERIOD  rw      0x00196E6B  frame-sync period in reg cycles of 20 ns (1,666,667)

@@ -227,9 +227,21 @@ flush lines of section 3. Rows follow each other without a gap while their censu
 rows are ready.
 
 Two cycles per pixel would need 113 evaluators (225 / 2) and does not fit the
-6,000-LUT budget of an engine together with its control and the margin of the
-later release. Three cycles per pixel would take 42.7 us per row and cannot
+6,000-LUT budget of an engine together with its control and the match margin
+(section 4.3). Three cycles per pixel would take 42.7 us per row and cannot
 keep up with the camera.
+
+4.3 Match Margin
+----------------
+
+The margin of a search result is the least cost over the other valid
+candidates minus the winner's cost, 0 to 16. A candidate whose cost equals
+the winner's gives a margin of 0, whatever the ranks. With only one valid
+candidate the margin is 16, and so it is with none, when the cost is 31
+(section 4.1). Neither can happen inside a 1280x800 image, where a corner
+pixel has 65 valid candidates, and they are defined only so that the engine's
+output is never undefined. Both engines compute the margin, and
+only the forward margin is carried to the checker.
 
 5. Consistency Check and Hole Fill
 ==================================
@@ -278,28 +290,36 @@ Bits   Field   Value
 4:0    dx      two's complement, -12 to 12
 8:5    dy      two's complement, -4 to 4
 10:9   state   0 invalid, 1 checked, 2 filled, 3 reserved
-15:11  margin  0 in release 1 (section 14)
+15:11  margin  forward match margin, 0 to 16 (section 4.3)
 =====  ======  ==================================================
 
-5.4 Measured Fractions
-----------------------
+A checked vector carries the margin of its own forward search result. A
+filled vector carries the margin of the neighbour whose forward vector it
+takes, because the margin belongs to that match and the two travel together
+through the checked map. The pixel's own forward result was rejected, so its
+margin describes no vector that is sent. An invalid vector, and so every
+vector of a pad row, is 16'h0000 with margin 0.
+
+5.4 Measured Fractions and Margins
+----------------------------------
 
 The bit-exact model was run on three generated 1280x800 sequences of three
-frames each (``make -C model full``, commit 8b1a984, THRESHOLD 1, FILL_MIN
+frames each (``make -C model full``, commit c7e0cce, THRESHOLD 1, FILL_MIN
 2). Each frame pair gives the fractions of output vectors that are invalid,
-checked and filled, listed below with the fraction that equals the generator's
-true motion.
+checked and filled, its valid-pixel count (section 5.5) and the fraction that
+equals the generator's true motion, listed below. The fractions are the same
+as those of commit 8b1a984, because the margin changes no vector.
 
-==============================================  ====  =======  =======  ======  ==========
-Sequence (true motion per frame)                Pair  Invalid  Checked  Filled  True match
-==============================================  ====  =======  =======  ======  ==========
-pan_full, (5, -2) everywhere                    0     0.0025   0.9383   0.0592  0.8847
-                                                1     0.0024   0.9382   0.0594  0.8845
-shear_full, dx -12 to 12 over rows, dy -4 to    0     0.0060   0.6839   0.3101  0.4746
-4 over columns                                  1     0.0063   0.6835   0.3103  0.4758
-random_full, smooth field, peaks 15 and 5,      0     0.0066   0.6727   0.3208  0.4678
-4.6% of pixels beyond the search range          1     0.0103   0.6575   0.3322  0.4549
-==============================================  ====  =======  =======  ======  ==========
+==============================================  ====  =======  =======  ======  ===========  ==========
+Sequence (true motion per frame)                Pair  Invalid  Checked  Filled  Valid count  True match
+==============================================  ====  =======  =======  ======  ===========  ==========
+pan_full, (5, -2) everywhere                    0     0.0025   0.9383   0.0592    1,021,463  0.8847
+                                                1     0.0024   0.9382   0.0594    1,021,518  0.8845
+shear_full, dx -12 to 12 over rows, dy -4 to    0     0.0060   0.6839   0.3101    1,017,856  0.4746
+4 over columns                                  1     0.0063   0.6835   0.3103    1,017,595  0.4758
+random_full, smooth field, peaks 15 and 5,      0     0.0066   0.6727   0.3208    1,017,283  0.4678
+4.6% of pixels beyond the search range          1     0.0103   0.6575   0.3322    1,013,445  0.4549
+==============================================  ====  =======  =======  ======  ===========  ==========
 
 The invalid fraction is small because the hole fill takes any unchecked
 vector with two checked neighbours. About 4% of the pixels of these textures
@@ -307,6 +327,54 @@ are local extrema, whose descriptor is 0x0000 or 0xFFFF; their costs tie over
 many candidates, and the rank order then gives short vectors that the
 backward search often confirms, so 8.5% of the checked vectors of the pan are
 more than one pixel from the true motion.
+
+The margins of the same runs are listed below. The mean is given for the
+checked and the filled vectors apart. Columns 0 to 5 give the fraction of the
+checked and filled vectors together that has that margin, and p50 and p90 are
+the least margins whose cumulative fraction reaches 0.5 and 0.9.
+
+===========  ====  ============  ===========  ======  ======  ======  ======  ======  ======  ===  ===
+Sequence     Pair  Mean checked  Mean filled  0       1       2       3       4       5       p50  p90
+===========  ====  ============  ===========  ======  ======  ======  ======  ======  ======  ===  ===
+pan_full     0     1.680         1.405        0.1596  0.2891  0.3178  0.1958  0.0371  0.0006  2    3
+             1     1.680         1.398        0.1599  0.2888  0.3177  0.1957  0.0371  0.0006  2    3
+shear_full   0     0.894         0.849        0.3828  0.4077  0.1614  0.0430  0.0050  0.0001  1    2
+             1     0.897         0.851        0.3816  0.4083  0.1612  0.0438  0.0050  0.0001  1    2
+random_full  0     0.836         0.811        0.4041  0.4081  0.1479  0.0359  0.0039  0.0001  1    2
+             1     0.818         0.792        0.4123  0.4072  0.1433  0.0334  0.0037  0.0001  1    2
+===========  ====  ============  ===========  ======  ======  ======  ======  ======  ======  ===  ===
+
+No vector of the six pairs has a margin above 5. A candidate whose descriptor
+is independent of the reference costs 3 or less with a probability of
+697/65,536 (1.1%), so about 2.4 of the 224 other candidates are expected at
+such a cost, and the least of them is usually 2 or 3. The pan moves by whole
+pixels without noise, so its true match costs 0 and its median margin is 2.
+The shear and the random field move by fractions of a pixel, so their true
+match seldom has the reference's descriptor, and their margins are smaller.
+
+5.5 Valid-Pixel Count
+---------------------
+
+The valid-pixel count of a frame is the number of vector words with state
+checked or filled that the frame's row datagrams carried, over the rows
+counted in rows sent (risnjak-of Interface, section 3.2). The framer counts
+the words as it sends them and gives the count in the end-of-frame datagram.
+A frame has 1,024,000 vectors, so the count needs 20 bits, and it is sent as
+a 32-bit field. The count of each kind of frame follows from the rule:
+
+- A clean frame counts every checked and filled vector of its 800 rows.
+- A frame closed early counts the rows before its pad rows, and pad rows add
+  nothing.
+- An ABORTED frame counts only the rows in rows sent. A row datagram cut by a
+  reset of the check domain does not count, not even the words that left
+  before the cut.
+- An UNPAIRED frame is counted like any other. Its vectors are matched against
+  whatever the frame store holds, so the model does not define them.
+- A MISSED datagram has no rows and a count of 0.
+
+For a frame that is neither UNPAIRED nor ABORTED, clean or closed early, the
+count equals the model's count for the frame, pad rows included. For the
+others it is defined by the row datagrams alone.
 
 6. Frame Store
 ==============
@@ -354,15 +422,24 @@ take no data (section 6.4).
 ---------------------------
 
 Four streams use the SDRAM (camera A write, camera A read, camera B write and
-camera B read). The controller moves one burst of eight words at a time. When
-no burst is in progress it chooses, in this order, a refresh that is due, a
-write burst and a read burst. The two cameras alternate among the eligible
-writes, and likewise among the eligible reads. Writes go ahead of reads
-because the camera side cannot wait. A write burst is eligible when its line
-is open and eight of its words are queued. A read burst is eligible when its
-line is open and the read FIFO has room for two bursts and one word, which
-covers what the registered fill level can miss. A stream without an eligible
-burst takes no time, so a stream that stops never holds the others.
+camera B read). The controller moves one burst of eight words at a time. It
+chooses the next job in the cycle in which the current job issues its READ,
+WRITE or REFRESH, or while it holds no job. A refresh that is due comes
+first, then a write burst and then a read burst. The two cameras alternate
+among the eligible writes, and likewise among the eligible reads. Writes go
+ahead of reads because the camera side cannot wait. A write burst is
+eligible when its line is open and eight of its words are queued. A read
+burst is eligible when its line is open and the read FIFO has room for two
+bursts and one word, which covers what the registered fill level can miss. A
+stream without an eligible burst takes no time, so a stream that stops never
+holds the others.
+
+Every command is decided one cycle before it is issued, from registered job
+and timer state, so a job issues its first command no earlier than two cycles
+after it is chosen. While the controller is busy, that command can therefore
+follow the last command of the job before by two cycles, as in release 1.0. A
+job chosen by an idle controller issues its first command one cycle later than
+in release 1.0. The timings of section 6.1 are kept in both cases.
 
 A write line opens with its header word and closes after 60 bursts or when
 the next header reaches the head of the FIFO. A header met inside a burst ends
@@ -499,6 +576,27 @@ and the worst case rises to about 4,350 cycles of 5,000 (87%). In every case
 the controller completes each line of each stream within one line period of
 its arrival.
 
+The command decision of section 6.2 delays only the first command of a job
+chosen by an idle controller, which adds no load, so the figures above are
+unchanged. The store testbench (``sim/unit/store/run_store_tests.sh``) gives
+the figures below for the store of release 1.0 (commit 4747b51) and of commit
+cb6a958, as the average and the peak over windows of 5,000 cycles. Busy
+counts the cycles in which the controller holds a job or a burst.
+
+=======================  ==============  ==============
+Quantity                 Release 1.0     Commit cb6a958
+=======================  ==============  ==============
+Data beats, camera pace  1,698 / 2,520   1,698 / 2,520
+Busy, camera pace        38.0% / 56.7%   39.2% / 58.2%
+Data beats, full rate    3,004 / 3,800   3,004 / 3,800
+Busy, full rate          70.4% / 86.9%   70.6% / 87.3%
+=======================  ==============  ==============
+
+The read latency at camera pace is 14.55 us on average and 16.26 us at most
+(14.54 us and 16.26 us in release 1.0), and at full rate it is 29.58 us at
+most in both. The one extra cycle per job from idle shows only in the busy
+time.
+
 7.3 Ethernet
 ------------
 
@@ -584,7 +682,7 @@ listed below. The search writes it without back-pressure.
 ====  ===========  ==================================================================
 Kind  Name         Data
 ====  ===========  ==================================================================
-0     PAIR         [8:0] forward vector, [17:9] backward vector, [22:18] margin (0)
+0     PAIR         [8:0] forward vector, [17:9] backward vector, [22:18] forward margin
 1     ROW          [9:0] row number, [10] pad row
 2     FRAME_START  [15:0] frame number, [23:16] flags
 3     FRAME_END    [7:0] status, [8] missed (no rows), [31:16] frame number
@@ -599,29 +697,46 @@ of the frame, and its FRAME_END records carry the status of section 11.8.
 
 One DP16KD holds 1,024 x 18, 512 x 36 or 2,048 x 9 bits. The EBR of each unit,
 as mapped by synth_ecp5 for each unit alone and for the whole design, are
-listed below.
+listed below. The checker's count is that of its out-of-context synthesis
+(``flow/ooc/checker/run_ooc.sh``) at commit 106416e, with the 14-bit forward
+and checked-map rows of release 2, and the FIFO blocks are those of commit
+025d8c0.
 
 ===================================  ======  ========  ========================================================
 Unit (per instance)                  Budget  Measured  Content
 ===================================  ======  ========  ========================================================
 Camera link receiver                      2         2  camera FIFO, 2,048 x 18
 Live-frame line buffers and census        7         6  six luma rows of 427 x 36
-Frame store                               8         4  write and read FIFO of each camera, 512 x 33 and
-                                                       512 x 32
+Frame store                               8         8  write and read FIFO of each camera, 512 x 33 and
+                                                       512 x 32, two blocks each
 Search stripe buffers with census        34        34  two stripes of 14 (below) and six previous-frame luma
                                                        rows of 427 x 36
-Consistency checker and hole fill        24        20  input FIFO 2, backward ring 11 (640 x 18 each, two
-                                                       vectors a word), forward rows 5 (8,960 x 9),
-                                                       checked-map rows 2 (1,280 x 9)
+Consistency checker and hole fill        24        26  input FIFO 2, backward ring 11 (640 x 18 each, two
+                                                       vectors a word), forward rows 9 (8,960 x 14, nine
+                                                       blocks of 1,024 x 18), checked-map rows 4 (1,280 x
+                                                       14 each, two 2,048 x 9 blocks side by side)
 Gigabit MAC, RGMII, flow framer           4         2  framer FIFO, 1,024 x 36
 Register bus, frame sync, counters        2         2  counters and register copies, 64 x 38 (section
                                                        11.10)
 ===================================  ======  ========  ========================================================
 
-The measured total is 134 of the 152 budgeted EBR, and the synthesis of the
-whole design (``make synth``) reports the same 134 DP16KD. The small queues (search request
+The measured total is 150 of the 152 budgeted EBR, and the synthesis of the
+whole design with both changes (run 12) reports the same 150 DP16KD. The
+checker takes two EBR more than its budget of 24, because no block shape holds
+1,280 entries of 14 bits (section 14). The small queues (search request
 queue, frame-store request FIFOs, checker token and output queues) are built
 from distributed RAM.
+
+The asynchronous FIFOs of 512 and 1,024 words (frame store, search-to-checker
+and framer) are built from blocks of 1,024 x 18 whose read port uses the
+block's output register (REGMODE_B OUTREG). The FIFO's output stage then
+lies inside the block, and the word at the head leaves the block 0.81 ns
+after the read clock instead of 5.05 ns (nextpnr's timing data for speed
+grade 7). synth_ecp5 maps memories only without that register, so
+``async_fifo`` instantiates the blocks itself in synthesis. A frame-store
+FIFO would fit one block as 512 x 36, but nextpnr connects the read reset of
+that shape to port A as well, which runs on the write clock, so each of them
+takes two blocks. The whole design has 16 such blocks.
 
 A stripe holds ten census rows of 1,280 descriptors, two descriptors to a
 32-bit word, so a row is 640 words. The ten ring slots are split by parity
@@ -980,7 +1095,11 @@ hold at the earlier setting of 29 (5.8 ns).
 The RGMII transmit data leave ODDRX1F cells on clk_sys and the transmit clock
 an ODDRX1F on clk_rgmii_tx, 2.0 ns (90 degrees) later, so the PHY is set for
 no internal transmit delay. Each edge then has 2.0 ns of setup and of hold at
-the PHY, less 0.5 ns of skew (a), against the 1.0 ns that RGMII asks. The PHY
+the PHY, less 0.5 ns of skew (a), against the 1.0 ns that RGMII asks. The
+clock and the data take the same pad delay, buffer and clock insertion, so
+only the skew is counted. A TX_CLOCK_SHIFT of s gives 0.2s ns of setup and
+4.0 - 0.2s ns of hold at the unit's pins, and both must be at least 1.5 ns,
+so settings 8 to 12 meet the budget. The PHY
 is set for its internal receive delay, which centres the data on RXC (a),
 and the unit samples with IDDRX1F on RXC from its PCLK input. The difference
 between the clock insertion delay and the data input delay is taken as under
@@ -1069,6 +1188,31 @@ No  From              To                Content                                 
 35  reg               cam_x             camera FIFO write pointers and the word-clock  asynchronous clear by the reg reset, released   20.0 ns
                                         edge counter                                   while the camera domain is held
 ==  ================  ================  =============================================  ==============================================  =======
+
+An asynchronous FIFO reads in two stages, the memory's address register and
+an output register that holds the word at the head (rd_data). A FIFO of 512
+or 1,024 words uses the EBR's own output register for the second stage
+(section 7.5). The flags follow a transfer after the edges of the far clock
+listed below. They are counted from the first far edge after the transfer,
+because an edge at the same instant samples the old pointer.
+
+=================================  ===========  ====================================================
+Transfer                           Far edges    Shown
+=================================  ===========  ====================================================
+Write into an empty FIFO           6 read       rd_empty low and rd_level 1 after the sixth edge
+                                                (three synchronizer stages, the pointer decode and
+                                                the two read stages)
+Pop                                4 write      wr_level one lower and wr_full low after the fourth
+                                                edge (three synchronizer stages and the decode)
+=================================  ===========  ====================================================
+
+A write shows in wr_level and a pop in rd_level at their own edge. A reader
+that pops in every cycle takes one word per cycle, and rd_empty is low
+exactly when rd_level is not zero. The framer's FIFO fetches a word only into
+a free stage, so that the framer's pop does not reach the memory enable. A
+reader that pops in every cycle then takes two words in three cycles, and
+rd_empty can be high for one cycle while rd_level is not zero. The framer
+pops at most every other cycle.
 
 Events are counted beside their source, and the count crosses. The source
 keeps a 4-bit count that never resets and crosses as Gray code through two
@@ -1611,24 +1755,61 @@ the consistency rule are left out of the ring model, which checks addresses
 and ownership only. The frame-store model has one camera in full and no
 refresh, and it shortens frames to two lines of two words.
 
-14. Later Release
-=================
+14. Release 2
+=============
 
-The later release adds the best-to-second-best margin to each vector and a
-valid-pixel count to each frame, on the same pins and clocks. The margin is
-the second least cost over the other valid candidates minus the best cost,
-saturated to 31, and 16 when only one candidate is valid. It fills bits
-15:11 of the vector word and travels as a 5-bit field with the forward vector.
-The engines already compute it behind the parameter MARGIN_ENABLE, which is 0
-in this release, and the search-to-checker entry already has its field. The
-valid-pixel count of a frame is the number of output vectors whose state is
-checked or filled, and it is sent in the end-of-frame datagram. The forward
-rows and checked-map rows of the checker grow to 14 bits, which no single EBR
-shape holds for 1,280 entries. The forward rows then take nine 1,024 x 18
-blocks instead of five, the checked-map rows two more, and the checker grows
-to about 26 EBR. This estimate has not been synthesized yet.
+Release 2 adds the match margin to every vector (section 4.3) and the
+valid-pixel count to every end-of-frame datagram (section 5.5), on the pins
+and clocks of release 1.0. Release 1.0 sent 0 in both fields. A receiver
+tells the two formats apart by the version byte of every flow datagram, 1 in
+release 1.0 and 2 in release 2, and the VERSION register reads 0x00020000.
 
-One engine synthesized alone (synth_ecp5) maps to 3,925 LUT4 and 501 CCU2C in
-this release, 4,927 LUT4 cells with two cells to each CCU2C. With
-MARGIN_ENABLE set it maps to 4,941 LUT4 and 601 CCU2C, 6,143 cells, which is
-2.4% over the engine budget of 6,000 LUTs.
+The engines compute the margin in the comparison tree beside the winner. For
+each pair of nodes the tree keeps the winner and the least cost of the rest,
+which is the lesser of the losing side's best cost and the winning side's
+second cost. The forward
+margin rides in bits 22:18 of the search-to-checker PAIR entry. Candidates
+outside the image enter the tree with cost 31, and a second cost of 31 gives
+the margin 16. In the checker
+it is stored with the forward vector, so the forward rows and the checked-map
+rows grow from 9 to 14 bits. No single EBR shape holds 1,280 entries of 14
+bits, so these rows take 1,024 x 18 blocks.
+
+The second cost trails the best cost by one cycle in every tree node and in
+every merge after the trees, and the output stage subtracts two registered
+costs, so no stage holds two compares in series and a result leaves at the
+time given in section 4.2. The margin does not limit the engine's clock. The
+figures of one engine, synthesized with synth_ecp5 alone and placed and
+routed out of context at 120 MHz (``flow/ooc/search_engine/run_ooc.sh``),
+are listed below. Release 1.0 is its release run, and release 2 the run of
+commit fc14260.
+
+==============================  ===========  ===========
+Figure                          Release 1.0  Release 2
+==============================  ===========  ===========
+LUT4                            3,925        4,943
+CCU2C                           501          601
+LUTs (LUT4 + 2 x CCU2C)         4,927        6,145
+Flip-flops                      7,009        8,007
+Fmax, seed 1 (MHz)              133.83       135.65
+Fmax, seed 2 (MHz)              139.66       142.65
+Fmax, seed 3 (MHz)              137.51       124.24
+Fmax, seed 4 (MHz)              125.77       136.87
+==============================  ===========  ===========
+
+An engine with the margin exceeds the 6,000-LUT budget of section 1 by 145
+LUTs, and the script reports the excess as a failure. On every seed of
+release 2 the critical path runs from a reference register into the half
+count of an evaluator.
+
+The link check acts on a LINE_START record one cycle after it leaves the
+camera FIFO, from tag and number compares registered in that cycle, and the
+next record waits meanwhile. A LINE_START read one cycle later is the same as
+one that reaches the head of the FIFO a cycle later, so every outcome of
+section 11 is unchanged. This takes the record compares out of the paths
+into the link state, which limited clk_search in release 1.0. The search
+path alone (``flow/ooc/search_path/run_ooc.sh``, with a port load in place
+of the engines) gives 150.42, 152.04, 157.58 and 148.92 MHz on seeds 1 to 4
+at commit fc14260, and the whole design of commit 0cf386b closes clk_search
+at 98.95, 104.87, 107.27 and 111.47 MHz on the same seeds (``make
+pnr-seeds``), against 100.25, 96.25, 94.83 and 101.00 MHz in run 11.

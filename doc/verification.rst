@@ -1,5 +1,5 @@
 .. ============================================================================
-.. verification.rst : coverage, netlist smoke test and four-state run
+.. verification.rst : release checks, margin and count tests
 .. ============================================================================
 
 =============================
@@ -77,51 +77,62 @@ did not list the hidden ``if``, and both faults were added for that reason.
 2.2 Result
 ----------
 
-The figures below come from ``make -j2 coverage BUILD=build/flow`` at commit
-10fe5d4, whose RTL is that of commit 09db267. The ``ci`` and ``long`` runs
-closed with 820 and 1,943 passed, 0 failed, and the seven bad inputs were
-all caught. The total is 2,976 of 3,112 lines, 95.6%, against the 90%
-needed, and 48 blocks are left uncovered. Forty-four files are counted,
-and the 28 files at 100% are left out of the table. The release run of
-release 1.0 (commit 4747b51) gave the same totals, blocks and counts.
+The figures below come from the release run of release 2, ``make full`` on a
+clean clone of commit 6268cd9, whose coverage stage runs ``make -j2
+coverage``. The ``ci`` and ``long`` runs closed with 896 and 2,125 passed, 0
+failed, and the seven bad inputs were all caught. The total is 2,971 of 3,098
+lines, 95.9%, against the 90% needed. Forty-three blocks are left uncovered,
+and no block is listed as not run on a covered line. Forty-four files are
+counted.
 
-========================================  =====  =======  ======
-File                                      Lines  Covered  Share
-========================================  =====  =======  ======
-``rtl/camera/camera_fifo.v``                 68       65   95.6%
-``rtl/camera/camera_rx.v``                   95       89   93.7%
-``rtl/camera/link_check.v``                 232      227   97.8%
-``rtl/checker/checker_path.v``                6        5   83.3%
-``rtl/checker/consistency_checker.v``       360      346   96.1%
-``rtl/net/command_rx.v``                    154      153   99.4%
-``rtl/net/crc32_byte.v``                      6        0    0.0%
-``rtl/net/flow_framer.v``                   133      120   90.2%
-``rtl/net/mac_tx.v``                        124      123   99.2%
-``rtl/search/live_census.v``                102      100   98.0%
-``rtl/search/search_engine.v``              181      135   74.6%
-``rtl/search/search_engine_tree.v``          19        7   36.8%
-``rtl/search/search_path.v``                232      216   93.1%
-``rtl/store/sdram_ctrl.v``                  363      357   98.3%
-``rtl/store/store_port.v``                   72       70   97.2%
-``rtl/system/i2c_master.v``                 136      134   98.5%
-Total                                     3,112    2,976   95.6%
-========================================  =====  =======  ======
+The files below 100% are listed in the following table beside their figures
+in the release run of release 1.0 (commit 4747b51). ``link_check.v`` is
+listed as well, because it was below 100% in release 1.0. The other 28 files
+are at 100% in both runs.
 
-The same target at commit 70676f5, before the ``long`` mode had the cases
-below, gave 2,899 of 3,112 lines (93.2%) and 62 uncovered blocks, the
-figures of commit 09db267, with 820 and 1,864 passed, 0 failed. There the
-``long`` run was started again alone with the target's command, because the
-first start failed when the two runs built the model at the same time. The
-earlier figure, 2,715 of 2,930 lines (92.7%), came from commit 0c2a1e2,
-whose RTL is that of commit 869de0b.
+========================================  =====  =======  ======  ==============
+File                                      Lines  Covered  Share   Release 1.0
+========================================  =====  =======  ======  ==============
+``rtl/camera/camera_fifo.v``                 67       64   95.5%  65 of 68
+``rtl/camera/camera_rx.v``                   95       89   93.7%  89 of 95
+``rtl/camera/link_check.v``                 191      191  100.0%  227 of 232
+``rtl/checker/checker_path.v``                6        5   83.3%  5 of 6
+``rtl/checker/consistency_checker.v``       363      349   96.1%  346 of 360
+``rtl/net/command_rx.v``                    154      153   99.4%  153 of 154
+``rtl/net/crc32_byte.v``                      6        0    0.0%  0 of 6
+``rtl/net/flow_framer.v``                   147      134   91.2%  120 of 133
+``rtl/net/mac_tx.v``                        124      123   99.2%  123 of 124
+``rtl/search/live_census.v``                102      100   98.0%  100 of 102
+``rtl/search/search_engine.v``              179      137   76.5%  135 of 181
+``rtl/search/search_engine_tree.v``          32       20   62.5%  7 of 19
+``rtl/search/search_path.v``                232      216   93.1%  216 of 232
+``rtl/store/sdram_ctrl.v``                  363      357   98.3%  357 of 363
+``rtl/store/store_port.v``                   72       70   97.2%  70 of 72
+``rtl/system/i2c_master.v``                 136      134   98.5%  134 of 136
+Total                                     3,098    2,971   95.9%  2,976 of 3,112
+========================================  =====  =======  ======  ==============
+
+The release 1.0 run gave 48 uncovered blocks, with 820 and 1,943 passed, 0
+failed. The change of the total comes from six files. The link check was
+rewritten with flat state updates (commit 0cf386b) and has 41 lines fewer,
+all of its lines now covered. The second-cost logic of the tree, the margin
+words of the checker's forward rows and the valid-pixel count of the framer
+add 13, 3 and 14 lines. The engine lost the ``MARGIN_ENABLE`` branch, and the
+camera FIFO's Gray decode is one line shorter. Every line that carries a point and was added or changed since
+release 1.0 ran in the ``ci`` or the ``long`` run.
 
 The ``long`` mode runs the cases of ``sim/top/register_cases.vh`` after the
-I2C accesses. They are listed in the following table with the blocks that
-they reach and the planted fault that each was seen to fail on. The seven
-faults were planted together in a copy of the tree, and ``FRAMES=4 bash
-sim/top/run.sh long`` ran there and in the unchanged tree. The unchanged tree
-failed only its time-out (402 passed, 1 failed), because the ``long`` mode
-needs 28 frames, and the copy failed the nine checks named below as well.
+I2C accesses. They were added in release 1.0, when they took the RTL of
+commit 09db267 from 62 uncovered blocks (2,899 of 3,112 lines, 93.2%, at
+commit 70676f5) to 48. They are listed in the following table with the
+blocks that they reach and the planted fault that each was seen to fail on.
+The files that they reach are unchanged since release 1.0 apart from one
+line of ``register_bank.v``, so the line numbers hold at commit 6268cd9. The
+seven faults were planted together in a copy of the tree, and
+``FRAMES=4 bash sim/top/run.sh long`` ran there and in the unchanged tree.
+The unchanged tree failed only its time-out (402 passed, 1 failed), because
+the ``long`` mode needs 28 frames, and the copy failed the nine checks named
+below as well. This planted-fault run is that of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -162,9 +173,11 @@ needs 28 frames, and the copy failed the nine checks named below as well.
 A full-size run added no line at commit 0c2a1e2. The ``full random`` run with
 coverage on that RTL (``COVERAGE_FILE=... TAG=_coverage bash sim/top/run.sh full random``,
 9,667 passed, 0 failed, 3,469 s of simulation) covers 2,503 lines alone, and
-merged with ``ci`` and ``long`` it leaves the total at 2,715 lines and the
-same 61 uncovered blocks. ``make coverage`` therefore runs ``ci`` and ``long``
-only. The ``pan`` and ``shear`` full-size runs were not run with coverage.
+merged with ``ci`` and ``long`` it leaves the total at 2,715 of 2,930 lines
+and the same 61 uncovered blocks. ``make coverage`` therefore runs ``ci`` and
+``long`` only. The release run of release 2 measured these two modes only, so
+no full-size run counts toward its figures. The ``pan`` and ``shear`` full-size runs were not
+run with coverage.
 
 2.3 Uncovered Blocks
 --------------------
@@ -172,11 +185,13 @@ only. The ``pan`` and ``shear`` full-size runs were not run with coverage.
 Every block that the run of section 2.2 leaves uncovered is listed below with
 the condition that reaches it and the reason that the bench does not. The
 blocks are grouped by reason, and the line numbers are those of commit
-10fe5d4, whose RTL is that of commit 09db267. The run lists no block as not
-run on a covered line.
+6268cd9. ``camera_fifo.v`` has changed since (commit 24390a0), so its lines
+must be read at commit 6268cd9. All 43 blocks are code of release 1.0, moved
+by the lines added or removed above them, and each keeps its release 1.0
+reason. None lies in the code that release 2 added for the margin or the
+valid-pixel count.
 
-The first group is code that runs at elaboration only, or only under a
-parameter setting that this release does not use.
+The first group (three blocks) is code that runs at elaboration only.
 
 .. list-table::
    :header-rows: 1
@@ -187,24 +202,20 @@ parameter setting that this release does not use.
      - Condition
      - Reason
    * - ``search/search_engine.v``
-     - 42-113
-     - constant functions of the evaluator geometry
+     - 40-111
+     - constant functions of the evaluator geometry and the leaf order
      - evaluated at elaboration only
    * - ``search/search_engine_tree.v``
-     - 26-40
+     - 25-39
      - constant functions of the tree level sizes and offsets
      - evaluated at elaboration only
    * - ``net/crc32_byte.v``
      - 13-18
      - serial CRC-32 function that gives the parity taps
      - evaluated at elaboration only, in the tap parameters
-   * - ``search/search_engine.v``
-     - 452-453, 483-484
-     - match margin output, ``MARGIN_ENABLE`` set
-     - parameter of the later release, 0 in this one
 
-The second group is the simulation checks inside ``ifndef SYNTHESIS``, which
-print an error only on a design fault.
+The second group (13 blocks) is the simulation checks inside ``ifndef
+SYNTHESIS``, which print an error only on a design fault.
 
 .. list-table::
    :header-rows: 1
@@ -222,12 +233,13 @@ print an error only on a design fault.
      - 663-664, 666-667, 670, 672, 674, 676, 678, 680, 682, 684, 686
        (11 blocks)
      - stripe writes inside an active window, event and request queue
-       overflow, results out of step, marker collision, frame events out of
-       order, pixel in a line-end cycle
+       overflow, two frame events in one cycle, a read request refused by
+       the store, results out of step, marker collision, frame events out
+       of order, pixel in a line-end cycle
      - printed only on a design fault
 
-The third group is defensive branches that the logic around them cannot
-reach.
+The third group (eight blocks) is defensive branches that the logic around
+them cannot reach.
 
 .. list-table::
    :header-rows: 1
@@ -247,8 +259,8 @@ reach.
      - the case names all eight state values
    * - ``checker/consistency_checker.v``, ``net/flow_framer.v``,
        ``system/i2c_master.v``
-     - 569; 230, 303; 269
-     - ``default`` of a state case
+     - 578; 246, 336; 269
+     - ``default`` of a case on the state register
      - the state register is loaded with named states only (7, 5 and 6 of 8
        values)
    * - ``system/i2c_master.v``
@@ -261,8 +273,8 @@ reach.
      - a word is popped only while a line is outstanding, and each request
        returns the 480 words that its 1,280 pixels take exactly
 
-The fourth group is records out of the order that the unit upstream sends.
-Each is reachable only by driving the unit's input directly.
+The fourth group (eight blocks) is records out of the order that the unit
+upstream sends. Each is reachable only by driving the unit's input directly.
 
 .. list-table::
    :header-rows: 1
@@ -273,21 +285,22 @@ Each is reachable only by driving the unit's input directly.
      - Condition
      - Reason
    * - ``checker/consistency_checker.v``
-     - 200-201, 224-226, 229-231, 237-240, 246
+     - 203-204, 227-229, 232-234, 240-243, 249
      - a record other than a start or a MISSED end between frames, a pair
        outside a row, a row past the last line, a start or a MISSED end
        inside an open frame
      - the search path closes every frame with an end record before the
        next start, and sends pairs inside rows only
    * - ``net/flow_framer.v``
-     - 156-161, 174-175, 189
+     - 166-171, 186-187, 202
      - a start inside an open frame, a row with no frame open, a vector word
        where a start, row or end is expected
      - the checker ends every frame before the next start and sends the
-       1,280 vectors of a row after its row entry; a check-domain reset
-       empties the FIFO and closes the frame in the framer itself
+       1,280 vectors of a row after its row entry. A check-domain reset
+       empties the FIFO and closes the frame in the framer itself.
 
-The fifth group is overflows that the rates exclude.
+The fifth group (six blocks) is overflows that the rates exclude. The depths
+and rates are those of the risnjak-of Specification, section 7.4.
 
 .. list-table::
    :header-rows: 1
@@ -298,22 +311,22 @@ The fifth group is overflows that the rates exclude.
      - Condition
      - Reason
    * - ``camera/camera_fifo.v``
-     - 96-97, 106
+     - 95-96, 105
      - camera FIFO overflow, the line is dropped at its commit
      - a committed line is drained at one record per 90 MHz cycle, so the
-       peak is 1,533 of 2,048 records (specification, section 7.4), and the
-       FIFO is held in reset with the search domain
+       peak is 1,533 of 2,048 records, and the read side follows the
+       commit pointer for as long as the search domain is held in reset
    * - ``checker/checker_path.v``
      - 69
      - checker input FIFO full, sets the overflow flag
      - the checker takes an entry in every 75 MHz cycle against 35.3 M/s
-       from the search (specification, section 7.4), and the full-size runs
-       check that the flag stays clear
+       from the search, and the full-size runs check that the flag stays
+       clear
    * - ``store/store_port.v``
      - 95
      - store write FIFO full at a word boundary, the line is abandoned
      - the FIFO holds a whole line (481 of 512 entries) and every line is
-       written within one line period (specification, section 7.4)
+       written within one line period
    * - ``store/sdram_ctrl.v``
      - 641-643, 659-661
      - a write burst meets the header of the next line, so the line is cut
@@ -322,9 +335,10 @@ The fifth group is overflows that the rates exclude.
        the link check fills every cut line to 1,280 pixels and a search
        reset empties the write FIFO
 
-The last group is faults and timings that the bench does not make. The link
-and receive faults need a fault that the camera head or PHY model does not
-have, and the framer case needs a reset timed against the framer's state.
+The last group (five blocks) is faults and timings that the bench does not
+make. The receive faults need a fault that the camera head or PHY model does
+not have, and the framer case needs a reset timed against the framer's
+state.
 
 .. list-table::
    :header-rows: 1
@@ -346,31 +360,67 @@ have, and the framer case needs a reset timed against the framer's state.
      - 179-183
      - a line ends on a word other than its trailer, or its trailer comes
        early
-     - a line cut short by the next header or by idle words; the head model
-       sends every line whole or stops it (line timeout)
-   * - ``camera/link_check.v``
-     - 274
-     - a line other than line 0 arrives where a frame start is expected,
-       with the link up
-     - a head that drops line 0 of a frame (the model's line skip on line 0)
-   * - ``camera/link_check.v``
-     - 405-407
-     - line 0 arrives while the previous frame is still being padded
-     - a frame cut near its start, followed by the next frame before its
-       pad rows are out
-   * - ``camera/link_check.v``
-     - 451
-     - clock loss or camera reset while a cut frame is being padded
-     - clock stop within the pad time of a frame cut by an error
+     - a line cut short by the next header or by idle words. The head
+       model sends every line whole or stops it (line timeout).
    * - ``net/command_rx.v``
      - 184
      - a received frame with RX_ER
      - a PHY model that signals a receive error
    * - ``net/flow_framer.v``
-     - 196-197
+     - 209-210
      - check-domain reset while the framer waits for half a row
      - a check-domain soft reset timed against the framer's state, while
        camera traffic runs
+
+2.4 Blocks of Release 1.0 No Longer Listed
+------------------------------------------
+
+Five blocks of the release 1.0 run are not in the list above. They are given
+in the following table with their release 1.0 lines (commit 09db267) and the
+code that holds them at commit 6268cd9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 32 30
+
+   * - File
+     - Release 1.0
+     - Condition
+     - Release 2
+   * - ``search/search_engine.v``
+     - 452-453
+     - ``margin_of``, the match margin of one pixel
+     - covered at 449-451, called for every result
+   * - ``search/search_engine.v``
+     - 483-484
+     - margin output under ``MARGIN_ENABLE``
+     - covered at 479-480, because the parameter was removed and the
+       margin is always sent
+   * - ``camera/link_check.v``
+     - 274
+     - a line other than line 0 where a frame start is expected, with the
+       link up
+     - a term of the assignment to ``event_sequence`` at 482
+   * - ``camera/link_check.v``
+     - 405-407
+     - line 0 while the previous frame is still being padded
+     - the term ``padded_start`` of ``recorded`` at 231-232, whose block at
+       344-347 also runs for a line 0 refused while idle
+   * - ``camera/link_check.v``
+     - 451
+     - clock loss or camera reset while a cut frame is being padded
+     - the block at 317-318, whose condition holds for a loss in every
+       state but idle
+
+The three link check blocks are gone, because
+the rewritten link check holds their conditions in expressions that line
+coverage does not split. Their lines run in other cases, so line coverage
+cannot show whether the top-level bench makes these three cases. The tests
+that release 1.0 named for them would show it: a head that drops line 0 of a
+frame, a frame cut near its start followed by the next frame before its pad
+rows are out, and a clock stop within the pad time of a frame cut by an
+error.
+
 
 3. Netlist Smoke Test
 =====================
@@ -417,8 +467,13 @@ IDDR71B, IDDRX1F, ODDRX1F                  31  ``sim/models``
 writes: both ports 9 or 18 bits wide with byte enables on the low address
 pins, or 36 bits written on port A and read on both output groups of port B,
 without output register, with a synchronous or asynchronous read reset and
-the NORMAL, WRITETHROUGH or READBEFOREWRITE write mode. Any other setting
-ends the run with a ``MODEL ERROR``. The specify blocks of the yosys models
+the NORMAL, WRITETHROUGH or READBEFOREWRITE write mode. The 9- and 18-bit
+shapes may also use the output register (OUTREG), which loads on OCE and is
+cleared by RST, as in the blocks that ``async_fifo`` instantiates. Any other
+setting ends the run with a ``MODEL ERROR``. The common-cell testbench runs
+the FIFO bench on the synthesized FIFO of each of its block RAM shapes with
+this model, and a copy of the model whose output register ignores OCE must
+fail there. The specify blocks of the yosys models
 are ignored by Verilator, so the run is zero-delay and checks function, not
 timing.
 
@@ -434,11 +489,12 @@ at ``-O1`` and 15 s at ``-O0``.
 ----------
 
 The stage first checks the DP16KD model. ``sim/gate/ram_shapes.v`` holds one
-memory of each shape that the design uses (1,024 x 18 on one clock, 512 x 36
-written and read on two clocks with a reset read register, and 2,048 x 9 read
-before write). It is synthesized the same way, and ``tb_ram_shapes.v``
-compares the netlist with the RTL on 100,000 cycles of random traffic. A
-copy of the model with two byte lanes crossed must fail the same comparison.
+memory of each shape that synth_ecp5 infers in the design (1,024 x 18 on one
+clock, 512 x 36 written and read on two clocks with a reset read register,
+and 2,048 x 9 read before write). It is synthesized the same way, and
+``tb_ram_shapes.v`` compares the netlist with the RTL on 100,000 cycles of
+random traffic. A copy of the model with two byte lanes crossed must fail the
+same comparison.
 
 The smoke case is the ``ci`` mode with four frames (``FRAMES=4``). Both
 cameras run through the link, census, search, checker and framer, and every
@@ -544,6 +600,13 @@ failed on the netlist, and 260 passed, 140 failed on the planted copy, 108
 of them camera A frame comparisons. The stage took 3,689 seconds there,
 synthesis included, and its simulations 1,407 and 1,338 seconds.
 
+The release run of release 2 (commit 6268cd9) gave 99,995 passed and 99,951
+failed on the two DP16KD models, 436 passed, 0 failed on the netlist, whose
+datagrams are compared by ``compare.py`` with the margin, the version byte
+and the valid-pixel count, and 291 passed, 145 failed on the planted copy,
+112 of them camera A frame comparisons. The stage took 5,586 seconds on a
+loaded machine.
+
 The first run gave 307 passed, 0 failed on the netlist, and 199 passed, 108
 failed on the planted copy, all 108 on vector words of camera A's frames 1
 to 4. The RTL bench with the same four frames and the sys reset
@@ -555,7 +618,8 @@ and every datagram check is the same in both.
 The Verilator build warns of circular logic (UNOPTFLAT) on six multi-bit nets
 of the netlist (``phase_line`` of both forward engines, ``table_fixed`` and
 ``reply`` of both command units), and of the duplicate TRELLIS_IO and BB
-modules. The cause of the UNOPTFLAT warnings was not examined. Simulation
+modules. The UNOPTFLAT warnings come from no combinational loop (section
+3.4). Simulation
 was slower than on commit 869de0b (8.8 and 9.6 us per second on commits
 f069eb6 and 8d9e33b, against 11.6). The runs at ``-O1`` carried a
 heavier load, so the share of the optimization level in that figure is not
@@ -575,6 +639,97 @@ added to the ``ci`` mode force and read nets inside the unit. With those
 cases left out, the build stopped again on the installed TRELLIS_IO model,
 which the RTL's pad buffers now map to. Both are fixed as described above.
 The stage is not part of ``make test``, because it takes about 50 minutes.
+
+3.4 Circular Logic Warnings
+---------------------------
+
+The six UNOPTFLAT warnings were traced in the netlist that the stage's own
+rule writes (``make build/flow/gate/netlist.v``, RTL of commit 4543e64),
+whose verilation with Verilator 5.046 gives the same six warnings. For each net Verilator
+names a single continuous assignment as the whole loop. Yosys writes that
+assignment when it has merged bits of a named RTL vector into other nets:
+flip-flops that always hold the same value become one, bits that never
+leave their power-up value become constants, and the RTL name is kept on
+bits whose logic now runs under other names. The assignment then gives some
+bits of the vector the value of other bits of the same vector. Verilator
+orders a vector as one variable, so it takes a vector read on the right of
+its own assignment for a loop, although no bit depends on itself.
+
+Each bit of the six vectors was followed through every assignment of the
+netlist to the cell output or constant that drives it. Every chain ends
+after one step at a flip-flop, a LUT or a constant, and no bit reaches
+itself. The findings are given in the following table. The nets of camera B
+and port B are built like those of camera A and port A, bit for bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 46 20
+
+   * - Net (RTL file)
+     - Bits
+     - Drivers in the netlist
+     - Finding
+   * - ``camera_a.search.u_forward.phase_line`` and the same in camera B
+       (``search/search_engine.v``)
+     - 55
+     - A delay line of the phase tags, which are themselves a shift of
+       ``slot_loaded``, so taps of equal delay are equal. 10 bits are
+       flip-flops of the net, 33 bits take the value of those, 6 bits that
+       of the flip-flops of ``phase``, and 6 bits that of flip-flops of the
+       backward engine (``delayed_down``, ``phase_line [54]``), which runs
+       on the same slot starts.
+     - false loop, bits independent
+   * - ``port_a.command_parser.table_fixed`` and the same in port B
+       (``net/command_rx.v``)
+     - 17
+     - Bit 3 is a LUT of ``offset``, and bit 11 takes its value. Bits 5 and
+       13 are constant 0 and bits 8 and 9 constant x. Eleven bits are driven
+       by nothing, directly or through one step. Only bit 3 is read by a
+       cell, because the compare registers were rebuilt from ``offset``
+       under other names.
+     - false loop, bits independent
+   * - ``port_a.command_unit.reply`` and the same in port B
+       (``net/reg_command.v``)
+     - 208
+     - 169 bits are flip-flops of the net. The 13 bits that are 1 in every
+       reply (in the source port, the magic word and the top bit of the op
+       code) load the same value as ``reply [111]`` and take its value. 26
+       bits are 0 in every reply and are constant.
+     - false loop, bits independent
+   * - all six
+     -
+     - yosys ``scc -specify`` finds no loop in the whole netlist (below)
+     - no RTL change
+   * - planted: LUT of ``table_fixed [3]`` fed back to its own input
+     -
+     - yosys ``scc -specify`` finds exactly one loop, that LUT
+     - caught
+
+The whole netlist was checked with yosys 0.69 as shown below. The arcs are
+those of the specify blocks of the installed ECP5 models: LUT4 and CCU2C
+from every input to their outputs, and TRELLIS_DPR16X4 from its read
+address. TRELLIS_FF is replaced by a module with its ports and parameters
+and no arcs (``ff.v``), and TRELLIS_IO by one with arcs from I and T to O
+(``io.v``, ``specify (I => O) = 0; (T => O) = 0; endspecify``). The PLL,
+DDR and block RAM cells have no arcs.
+
+::
+
+    read_verilog -lib -specify +/ecp5/cells_sim.v
+    read_verilog -lib +/ecp5/cells_bb.v
+    read_verilog -lib -overwrite ff.v
+    read_verilog -lib -specify -overwrite io.v
+    read_verilog build/flow/gate/netlist.v
+    hierarchy -top risnjak_netlist
+    scc -specify
+
+It found 0 loops in 25 s. With the library's own TRELLIS_FF, which has an
+arc from LSR to Q, it found 22 loops. Each of them closes through the LSR
+input of flip-flops in the synchronous LSR_OVER_CE mode (143 flip-flops in
+all), where that arc does not hold, because the library gives it for
+SRMODE ASYNC only. The warnings stay in the build log, and they cost only
+evaluation time. The check and the bit tracing were run once by hand and
+are not part of the stage.
 
 4. Four-State Run
 =================
@@ -622,3 +777,362 @@ Phase reset removed         fails: ``@@X misc outputs 0xx1111 at 10000.000 ns``,
                             both frame-sync pins unknown from the first cycle
                             watched
 ==========================  ======================================================
+
+5. Transmit Clock Phase
+=======================
+
+5.1 Check
+---------
+
+The PHY model (``sim/models/rgmii_phy_model.v``) checks every change of TXD
+and TX_CTL against both edges of TXC at the unit's pins, with the figures of
+the RGMII transmit budget (risnjak-of Specification, section 9.4). The clock
+and the data take the same pad delay, buffer and board path, so their common
+delay cancels, and the skew between them can move the data either way. The
+model therefore asks for the PHY's setup and hold plus the skew on each
+side. Its parameters are listed in the following table.
+
+================  ==========  ================================================
+Parameter         Value       Source
+================  ==========  ================================================
+``TX_SETUP``      1.0 ns      RGMII, at the PHY's pins
+``TX_HOLD``       1.0 ns      RGMII, at the PHY's pins
+``TX_SKEW``       0.5 ns      data against TXC, either way, assumed (a)
+Needed            1.5 ns      setup and hold at the unit's pins
+================  ==========  ================================================
+
+Only a change between 0 and 1 counts as a TXC edge. A violation is counted
+in ``tx_setup_errors`` or ``tx_hold_errors`` and printed as a ``MODEL
+ERROR`` line, the first four of each kind on each port. Every run of the
+top-level bench ends with the checks ``PHY A transmit setup and hold`` and
+``PHY B transmit setup and hold``, which fail on any violation and on a port
+whose TXC never toggled. ``compare.py`` fails every run whose log holds a
+``MODEL ERROR`` line, so the netlist and four-state runs count a violation
+too. The models have no delay, so TXD changes on the edges of clk_sys and
+TXC follows TX_CLOCK_SHIFT eighths of a VCO period (0.2 ns each) later.
+Settings 8 to 12 meet the budget (risnjak-of Specification, section 9.4).
+
+5.2 Wrong Settings
+------------------
+
+``sim/unit/net/tb_rgmii_phase.v`` runs in ``sim/unit/net/run.sh``, in
+Icarus and Verilator, and so in every ``make test``. It holds six transmit
+paths fed by one 25 MHz oscillator. Each path has ``clock_reset`` with both
+PLL models, the port's reset copy, ``rgmii_tx`` with the ODDRX1F model and
+the PHY model, and sends four 64-byte flow datagrams in which every data
+bit toggles. One path keeps the design's TX_CLOCK_SHIFT, and the others
+override it. Each path measures its TXC delay after clk_sys, so a setting
+that does not reach the PLL fails the bench. The cases are listed in the
+following table.
+
+========  =============  =============  ==========================================
+Setting   Setup at pins  Hold at pins   Must
+========  =============  =============  ==========================================
+own, 10   2.0 ns         2.0 ns         pass, with every datagram received whole
+8         1.6 ns         2.4 ns         pass, with every datagram received whole
+12        2.4 ns         1.6 ns         pass, with every datagram received whole
+7         1.4 ns         2.6 ns         fail setup, and hold not
+13        2.6 ns         1.4 ns         fail hold, and setup not
+0         0              0              fail
+========  =============  =============  ==========================================
+
+At a setting of 0 the data and TXC change in the same instant, so the PHY
+model also samples wrong bytes and rejects every frame. At 7 and 13 the
+model still samples every byte right, because it has no delay, so only the
+setup and hold check can fail those settings.
+
+5.3 Results
+-----------
+
+The results are given in the following table. The copy with a setting of 7
+is a copy of ``rtl/``, ``sim/``, ``model/`` and ``tests/`` in which only the
+default of TX_CLOCK_SHIFT in ``clock_reset.v`` was changed, run with four
+frames like the netlist smoke case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - ``JOBS=3 sh sim/top/run.sh ci``, commit c367c31
+     - 822 passed, 0 failed, with both transmit checks passing and no
+       ``MODEL ERROR`` line, in 15.5 minutes
+   * - ``UNIT_SIMULATORS=icarus bash sim/unit/net/run.sh``, commit c367c31
+     - ``rgmii_phase`` 6 passed, 0 failed, and ``ethernet_port`` 20 passed,
+       0 failed, in 11 s
+   * - The same bench in Verilator with the options of ``run_lib.sh`` and
+       ``-j 3``, commit c367c31
+     - 6 passed, 0 failed, built in 21 s and run in 0.07 s
+   * - The same bench with ``TX_SKEW`` set to 0 in the model (Icarus,
+       commit c367c31)
+     - 4 passed, 2 failed: settings 7 and 13 are not caught, which shows
+       that the skew is applied
+   * - ``FRAMES=4 sh sim/top/run.sh ci`` on the copy with TX_CLOCK_SHIFT 7,
+       commit cdda233
+     - 422 passed, 3 failed: ``PHY A transmit setup and hold`` (3,745,834
+       violations), ``PHY B transmit setup and hold`` (3,645,336) and the
+       ``MODEL ERROR`` lines (setup 1.400 ns against 1.500 ns). Every
+       datagram compared equal.
+   * - ``bash sim/top/four_state.sh``, commit cdda233
+     - RTL 59 passed, 0 failed, without a ``MODEL ERROR`` line, and the copy
+       without the phase reset caught, in 2 minutes
+
+The netlist smoke test, the ``long`` mode, the full-size runs and line
+coverage were not run with the check.
+
+6. Simulation Model Self-Tests
+==============================
+
+6.1 Tests
+---------
+
+The models that the benches use in place of the board (``sim/models/``) are
+tested on their own by ``sim/models/tests/run_tests.sh``, which is the CI
+stage ``sim-models``. Every test is also run on a bad input, and the stage
+fails unless each good run passes and each bad run fails. The tests are
+listed in the following table.
+
+=======================  ===============================================  ==============================================
+Model                    Good run                                         Bad runs, each must fail
+=======================  ===============================================  ==============================================
+PLL                      25 MHz in, output frequencies, phases, lock      26 MHz in
+Camera head through      lines aligned on lane 3, CRC check value of      lanes sampled on the unshifted clock, which
+the deserializer         ``123456789``                                    must also raise the sampling window check
+PHY                      known frames, a bad FCS dropped, command         the command's FCS spoiled
+                         loopback, payload written to a file
+SDRAM                    initialization, masked write burst, read         ten protocol and timing violations, each
+                         back, refresh for 30 intervals                   stopping the model with its own message, and
+                                                                          the return delay 0.2 ns short
+=======================  ===============================================  ==============================================
+
+6.2 SDRAM Read Window
+---------------------
+
+The SDRAM model returns its read data T_RETURN = 4.55 ns late, so a beat of
+CL 3 is on the net from 5.4 + 4.55 - 8 = 1.95 ns to 2.7 + 4.55 = 7.25 ns
+after its SDRAM clock edge (tAC and tOH of the risnjak-of Specification,
+section 9.4). No edge of the model's own clock falls inside that window. The
+design samples on clk_sys, which leads the SDRAM clock by SDRAM_CLOCK_SHIFT
+17 (3.4 ns), so at 4.6 ns after the edge, with 2.65 ns each side. The bench
+checks every beat of the read burst at 2.0, 4.6 and 7.2 ns, where it must
+hold the written word, and at 1.9 and 7.3 ns, where it must not. With the
+return delay set 0.2 ns short, the window starts before the 1.9 ns probe and
+ends before the 7.2 ns probe, and the bench fails.
+
+6.3 Results
+-----------
+
+The results are given in the following table. The planted fault was run in a
+copy of commit c6839e3 (``git archive``) under ``build/plant/tree``, with
+``make build/flow/test/sim-models.result``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Run
+     - Result
+   * - ``sh sim/models/tests/run_tests.sh``, commit 9efd1d8
+     - 18 passed, 1 failed: ``sdram``, every read beat taken at the CL 3
+       edge, beat 0 as Z and the others as the previous beat scrambled
+   * - The bench of commit 9efd1d8 with T_RETURN set to 0 in the model
+     - passes, so the bench had been written for a model without the
+       return delay
+   * - ``sh sim/models/tests/run_tests.sh``, commit f890f75
+     - 20 passed, 0 failed, in 14 s
+   * - Stage ``sim-models`` (``make build/flow/test/sim-models.result``),
+       commit c6839e3
+     - pass, in 13 s
+   * - Stage ``sim-models`` on the copy with the tRP check of ACTIVE eased
+       to ``T_RP - 2`` in ``sdram_model.v``
+     - fail in 14 s, 19 passed, 1 failed: ``sdram stops on trp``
+
+7. Match Margin and Valid-Pixel Count
+=====================================
+
+7.1 Tests
+---------
+
+The margin (risnjak-of Specification, sections 4.3 and 5.3) and the
+valid-pixel count (section 5.5) are checked in each unit that makes or carries
+them, and again end to end. Every test compares whole 16-bit vector words, so
+a word with a wrong margin fails like one with a wrong vector. The tests are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 34 42
+
+   * - Test
+     - Rule checked
+     - Reference and stimulus
+   * - ``sim/unit/search_engine``
+     - margin of every engine result, ties at the best cost (margin 0), one
+       valid candidate (16)
+     - a brute-force search in the bench, whose margin is the least cost of a
+       second pass over every valid candidate but the winner; short rows of
+       seven descriptor modes, and 48 rows of 1,280 pixels of an 800-line
+       image (rows 0 to 4, 399, 400 and 795 to 799, every column). A margin
+       with no valid candidate is not defined and is not compared.
+   * - ``sim/unit/checker``
+     - a checked word carries its own margin, a filled word the margin of
+       the first checked neighbour (W, E, N, S, NW, NE, SW, SE), an invalid
+       or pad word is 0x0000
+     - ``checker_cases.py``, which gives every forward vector a random
+       margin of 0 to 16 in PAIR bits 22:18; all 14 short cases and the
+       800-line case
+   * - ``sim/unit/net/tb_ethernet_port.v``
+     - version 2 in every flow datagram, and each end-of-frame count against
+       the checked and filled words pushed below rows sent
+     - a count that restarts with the next frame, a pad row, reserved state 3,
+       a check-domain reset between a row's halves and inside its first
+       datagram, a frame start inside an open frame, MISSED
+   * - ``sim/unit/system/tb_register_bank.v``, ``sim/top/tb_top.v``
+     - VERSION reads 0x00020000
+     - register reads on both ports
+   * - ``sim/top/compare.py``
+     - every vector word against the model, every datagram's version byte,
+       every end-of-frame count against its frame's row datagrams below rows
+       sent, and against the model's count where the model defines the frame
+     - the ``ci``, ``long`` and ``full`` modes of the top-level bench
+
+The model defines the count of a frame whose previous frame the store
+returned whole (clean frames, frames closed early and UNPAIRED frames), of a
+check-reset frame over its rows below rows sent, and of a MISSED datagram (0).
+After a search-domain reset the last six rows sent are open (section 12.2),
+so such a frame is checked against its own rows only.
+
+Each test fails when it did not meet the cases that it is meant for. The
+engine bench requires ties at the best cost and margins of 16, and in the
+image run pixels with all nine window rows and corner pixels. The checker run
+requires, over its cases, a checked word, a filled word whose own margin
+differs from the one it takes, a filled word with another checked neighbour
+of a different margin, and invalid and pad words whose input margin is not
+0.
+
+The netlist smoke test (section 3) runs the same ``run.sh`` and
+``compare.py``, so the margins and counts of the netlist are compared in the
+same way.
+
+7.2 Results
+-----------
+
+The runs below were made on commit 2a9d85e, which merges the checker,
+framer and VERSION register of commit 153288d, the model of commit d0c81b2
+and the engine of commit 8be6739, except where a row names another commit.
+Their results are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Run
+     - Result
+   * - ``bash sim/unit/search_engine/run.sh`` (commit ab531dc)
+     - lint clean; Icarus 3,621 passed, 0 failed; Verilator seeds 1 to 3
+       10,325 passed, 0 failed each; seven full rows 25,629 passed, 0
+       failed; 48 image rows 156,831 passed, 0 failed, with 62,730 margins
+       compared, 39,368 ties at the best cost and 198 margins of 16
+   * - ``bash sim/unit/checker/run_checker_tests.sh`` (commit c25a814, same
+       checker)
+     - 1,767,652 passed, 0 failed over the 14 cases in both simulators,
+       12 min 21 s
+   * - ``bash sim/unit/checker/run_checker_tests.sh verilator full``
+       (commit 2d5896a, same checker)
+     - 2,049,609 passed, 0 failed; 1,023,160 checked, 13,605 filled
+       (12,868 whose own margin differs), 939,852 invalid and 12,024 pad
+       words with an input margin set
+   * - ``bash sim/unit/net/run.sh``
+     - 25 passed, 0 failed in Icarus and in Verilator
+   * - ``bash sim/unit/system/run.sh``
+     - 12 passed, 0 failed, ``register_bank`` 16 passed, 0 failed in each
+       simulator
+   * - ``bash sim/top/run.sh ci``
+     - 894 passed, 0 failed; every end datagram of both cameras (11, and 1
+       after the sys reset) checked against its rows, and 10 and 1 of them
+       against the model's count
+   * - ``bash sim/top/run.sh ci`` (commit 556e13e, with the link check of
+       commit 863371f)
+     - 894 passed, 0 failed
+   * - ``bash sim/top/run.sh long``
+     - 2,123 passed, 0 failed; 28 and 2 end datagrams of each camera checked
+       against their rows, and 26 and 2 against the model's count. Over
+       both cameras they include 23 frames whose status holds at most
+       RECOVERING, 7 frames closed early, 6 ABORTED and 18 UNPAIRED frames,
+       and 6 MISSED datagrams.
+
+Each new check was seen to fail on a bad input. On the release 1.0 RTL and
+model (commit 788a07b before the merges), ``bash sim/top/run.sh ci`` gave 869
+passed, 25 failed: VERSION, the version byte of both ports in both epochs,
+and the count of each of the 20 frames whose rows held a checked or filled
+word. With the checker, framer and model of release 2 and the release 1.0
+engine, whose margin output is 0 (commit 2d5896a), it gave 438 passed, 456
+failed, every failure a vector word whose margin differs from the model's.
+A copy of the CI run of commit 2a9d85e with one count raised by one failed
+both count checks of that frame. On the release 1.0 RTL the engine bench failed every
+margin check with ``MARGIN_ENABLE`` at 0 and passed with it forced to 1, the
+checker cases failed on the margin bits of their words, and the port and
+register benches failed only on the version byte, the count bytes and
+VERSION.
+
+Before these checks the comparison of an end-of-frame datagram stopped at
+byte 16, so its count was not compared with the model.
+
+7.3 Planted Faults
+------------------
+
+Each unit changed by release 2 has planted rows in
+``tests/cases/mutations.tsv``, drawn with ``scripts/mutate.py draw --file``
+and ``--match`` and committed before they were run
+(``scripts/mutate.py run --rows``). They are listed in the following table.
+
+====  ===================================  ===============================  =================
+Id    Place                                Fault                            Outcome
+====  ===================================  ===============================  =================
+M005  ``checker/hole_fill.v`` 167          ``8'b???????2``                  does not build,
+                                                                            pruned
+M006  ``net/flow_framer.v`` 147            row sum steps in every cycle     caught by the
+                                           without a counted word           port bench
+M007  ``checker/hole_fill.v`` 169          N is never taken first           caught by the
+                                                                            checker cases
+M008  ``search/search_engine_tree.v`` 124  lone leaf's second cost 30       caught by the
+                                                                            engine bench
+M009  ``search/search_engine_tree.v`` 109  ``<`` becomes ``<=`` in the      equivalent
+                                           least of two second costs
+M010  ``search/search_engine.v`` 425       the even pixel's second cost     caught by the
+                                           accumulated in the wrong phases  engine bench
+====  ===================================  ===============================  =================
+
+M008 passed the engine bench of commit f461b83, whose one valid candidate
+was always in the centre window row. The fault reaches the margin only when
+the one valid candidate is the last leaf of a 27-leaf class, at dy = 4. The
+candidate now steps through all nine window rows, and three short runs and
+the full-row run fail on the margin. M009 was proved equal to the unchanged
+tree for 27 and 18 leaves with yosys (``equiv_make``, ``equiv_simple -seq
+2``, ``equiv_induct``), a proof that fails on the tree of M008. No other
+line of the tree's second-cost update takes an operator, so M010 was drawn
+from the engine's accumulation of the second cost.
+
+The whole table was run once (``python3 scripts/mutate.py run --build
+build/flow --jobs 2``, commit 2a9d85e). M006, M007, M008 and M010 were
+caught, and so were the four rows of release 1.0, but the run failed,
+because the baseline of ``sim/unit/search_path/run.sh`` fails on the
+unchanged tree (7 passed, 11 failed). That bench's reference still expects
+a margin of 0 in every PAIR entry, which the engine now fills. The
+reference gives the margin since commit afdeb31, and the bench passes 18 of
+18. In the CI rehearsal of commit 4d1df0d (``.ci/run`` on a clean clone, 22
+stages passed, 0 failed) the stage ``mutation`` passed in 452 s: every
+baseline passed, M001 to M004, M006, M007, M008 and M010 were caught, and
+M009 is listed as equivalent.
+
+7.4 Not Run
+-----------
+
+The release run of release 2 (``make full`` on commit 6268cd9) ran these
+checks at full size. The six full-size runs passed 56,681 checks with 0
+failed, every vector word compared with its margin and every end-of-frame
+count against its row datagrams and the model, and they keep the row time
+and the 2 ms latency checks of release 1.0. Line coverage of that run is
+given in section 2. The netlist smoke test goes through ``compare.py`` as
+well, so it compares the same vector words, version bytes and counts.
