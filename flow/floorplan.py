@@ -20,6 +20,26 @@ REGIONS = [
                   ((2, 82, 124, 93),)),
 ]
 
+# Block RAM regions: the memories whose read side is timed through the block
+# RAM itself are held to part of block RAM row 22, near the pins and the
+# logic of their unit. Each entry is a region name, the hierarchical name
+# prefixes of its block RAM cells, and its rectangles, which lie in row 22
+# only and so hold no logic tile. Without them the static placer put camera
+# B's record FIFO block 43 columns from its fetch logic (clk_search) and port
+# B's framer FIFO blocks in camera A's half, where they drew the port's
+# transmit grant (clk_sys).
+RAM_REGIONS = [
+    ("fifo_a",    ("camera_a.record_fifo.",),
+                  ((4, 22, 26, 22),)),
+    ("fifo_b",    ("camera_b.record_fifo.",),
+                  ((98, 22, 120, 22),)),
+    ("framer_a",  ("port_a.framer.input_fifo.",),
+                  ((40, 22, 61, 22),)),
+    ("framer_b",  ("port_b.framer.input_fifo.",),
+                  ((62, 22, 84, 22),)),
+]
+REGIONS = REGIONS + [(name, (), rectangles) for name, _, rectangles in RAM_REGIONS]
+
 # RTL files of each listed instance. synth_ecp5 names a merged or moved cell
 # after a net of any instance it touches, so a cell whose source lies in
 # none of its instance's files is left free.
@@ -50,6 +70,14 @@ def instance_of_name(name):
     if "." not in name:
         return None
     return re.sub(r"\[\d+\]$", "", name.lstrip("\\").split(".", 1)[0])
+
+
+def ram_region_of_name(name):
+    bare = name.lstrip("\\")
+    for region, prefixes, _ in RAM_REGIONS:
+        if any(bare.startswith(prefix) for prefix in prefixes):
+            return region
+    return None
 
 
 def rule_of_name(name):
@@ -92,7 +120,8 @@ def logic_regions(cells):
     a cell left free is left free as well, to a fixed point, because such a
     LUT belongs to the logic that it feeds, not to the net it is named
     after."""
-    regions = {name: rule_of_logic(name, source, sinks)
+    regions = {name: (ram_region_of_name(name) if kind == "DP16KD" else None)
+               or rule_of_logic(name, source, sinks)
                for name, (kind, source, sinks) in cells.items() if kind in FABRIC_TYPES}
     pending = [name for name, region in regions.items()
                if region is not None and not has_source(cells[name][1])]
@@ -237,8 +266,10 @@ def apply(ctx):
     # Every instance of the table must still exist
     found = {instance_of_name(name) for name in members}
     missing = [instance for _, instances, _ in REGIONS for instance in instances if instance not in found]
+    found = set(members.values())
+    missing += [region for region, _, _ in RAM_REGIONS if region not in found]
     if missing:
-        raise RuntimeError("floorplan: no cell of instance " + ", ".join(missing))
+        raise RuntimeError("floorplan: no cell of instance or block RAM region " + ", ".join(missing))
 
     # Constraints
     used = collections.defaultdict(collections.Counter)

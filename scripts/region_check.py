@@ -26,7 +26,8 @@ def load_floorplan(path):
         spec.loader.exec_module(module)
     except OSError as error:
         raise CheckError(f"cannot load the floorplan {path}: {error}")
-    for name in ("REGIONS", "FABRIC_TYPES", "FREE", "regions_of_tile", "rule_of_name", "logic_regions", "instance_of_name"):
+    for name in ("REGIONS", "RAM_REGIONS", "FABRIC_TYPES", "FREE", "regions_of_tile", "rule_of_name", "logic_regions",
+                 "instance_of_name"):
         if not hasattr(module, name):
             raise CheckError(f"{path} defines no {name}")
     return module
@@ -121,6 +122,9 @@ def check(routed_path, floorplan):
         for instance in listed:
             if instance not in instances:
                 faults["instance of the floorplan with no cell"].append(instance)
+    for region, _, _ in floorplan.RAM_REGIONS:
+        if counts[region]["DP16KD"] == 0:
+            faults["block RAM region with no cell"].append(region)
     if not boxes:
         faults["no cell carries a floorplan region"].append(routed_path)
     return counts, boxes, faults

@@ -32,7 +32,15 @@ def tile_of(region):
 
 def good_design():
     cells = {}
+    for region, prefixes, rectangles in floorplan.RAM_REGIONS:
+        x0, y0, _, _ = rectangles[0]
+        cells[f"{prefixes[0]}memory.0.0"] = {
+            "type": "DP16KD",
+            "attributes": {"NEXTPNR_BEL": f"X{x0}/Y{y0}/EBR", "FLOORPLAN_REGION": region},
+        }
     for region, instances, _ in floorplan.REGIONS:
+        if not instances:
+            continue
         x, y = tile_of(region)
         for instance in instances:
             for kind in ("TRELLIS_COMB", "TRELLIS_FF"):
@@ -106,6 +114,26 @@ def free_without_partner(design):
     attributes["FLOORPLAN_REGION"] = "camera_b"
 
 
+def ram_of(design, region):
+    prefix = next(prefixes[0] for name, prefixes, _ in floorplan.RAM_REGIONS if name == region)
+    return design["modules"]["risnjak_top"]["cells"][f"{prefix}memory.0.0"]
+
+
+def ram_moved(design):
+    # camera B's record FIFO block in the far half of its camera's region
+    ram_of(design, "fifo_b")["attributes"]["NEXTPNR_BEL"] = "X70/Y46/EBR"
+
+
+def ram_in_instance_region(design):
+    ram_of(design, "fifo_a")["attributes"]["FLOORPLAN_REGION"] = "camera_a"
+
+
+def ram_gone(design):
+    cells = design["modules"]["risnjak_top"]["cells"]
+    prefix = next(prefixes[0] for name, prefixes, _ in floorplan.RAM_REGIONS if name == "framer_b")
+    del cells[f"{prefix}memory.0.0"]
+
+
 def two_modules(design):
     design["modules"]["other"] = {"cells": {}}
 
@@ -121,6 +149,9 @@ FAULTS = [
     ("no_floorplan_run", no_floorplan_run,     "no cell carries a floorplan region"),
     ("free_no_partner",  free_without_partner, "left free without a partner in another region: 1"),
     ("two_modules",      two_modules,          "holds 2 modules, expected one"),
+    ("ram_moved",        ram_moved,            "placed outside its region: 1"),
+    ("ram_in_instance",  ram_in_instance_region, "not constrained to the region of its instance: 1"),
+    ("ram_gone",         ram_gone,             "block RAM region with no cell: 1"),
 ]
 
 
