@@ -1136,3 +1136,24 @@ count against its row datagrams and the model, and they keep the row time
 and the 2 ms latency checks of release 1.0. Line coverage of that run is
 given in section 2. The netlist smoke test goes through ``compare.py`` as
 well, so it compares the same vector words, version bytes and counts.
+
+8. Commit Names Outside the History
+===================================
+
+Some runs recorded in this document, in the specification, in the design
+review and under ``runs/`` name commits that are not in the repository's
+history. Their changes were committed again, without the intermediate
+history, as the six commits from 514166b to 027bdb0 (the model's margin and
+count, the release 2 function with its benches, the closure changes of the
+FIFO, link check, camera FIFO and SDRAM controller with their benches, the
+flow, the documents, and the run records). A figure that names one of these
+commits was made on that commit and was not repeated on the new ones, except
+where a later run names a commit of the history. The commits concerned are
+025d8c0, 0cf386b, 0e8f0de, 106416e, 153288d, 23c19ac, 24390a0, 280202a,
+2a9d85e, 2d5896a, 4543e64, 4d1df0d, 556e13e, 5aa33c7, 5d1495f, 6268cd9,
+788a07b, 7a7b6ff, 863371f, 89934a3, 8be6739, 8dd8451, 8fd7ced,
+9efd1d8, aa39959, ab531dc, afdeb31, be44050, c25a814, c367c31, c6839e3,
+c7e0cce, cb6a958, cdda233, d0c81b2, eda24bc, f461b83, f728c53, f890f75 and
+fc14260. In particular the first release run of release 2 (commit 6268cd9,
+``runs/release2_first``) is not release 2.0: release 2.0 is the commit that
+the README names, with its own release run.

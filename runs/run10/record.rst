@@ -67,7 +67,7 @@ clean-frame count, with 2.56 ns of routing on its first net::
   2.96 ns logic, 8.66 ns routing
 
 Both paths were there in run 9, with enough slack on its seeds. The change
-brought no margin of its own, so commit 66d7974 returns the controller to its
+brought no margin of its own, so commit 921e8cd returns the controller to its
 form of run 8 and run 9. The repair step now moves block RAM, and seed 2,
 which closed on run 9, becomes the committed seed (commit b62b1f4). The
 command decision of the controller and the link check's frame counts remain

@@ -1,10 +1,14 @@
 .. ============================================================================
-.. record.rst : release run of release 2
+.. record.rst : first release run of the release 2 function
 .. ============================================================================
 
-=========================
-Release 2: Release Run
-=========================
+=================================================
+Release 2 Function: First Release Run
+=================================================
+
+Commit 6268cd9 is not in the repository's history; its changes are in
+commits 514166b to 027bdb0 (risnjak-of Release Checks, section 8). This run
+did not close seed 1 and is not the release run of release 2.0.
 
 1. Run
 ======
