@@ -72,6 +72,28 @@ store      frame store, clocks and resets      X 2-124,         1,353  21.2%  14
                                                Y 82-93
 =========  ==================================  ===============  =====  =====  =====  ========
 
+Four block RAM regions lie in block RAM row 22 alone, so they hold no logic
+tile and overlap the camera regions only in block RAM sites. Each holds the
+blocks of one memory whose read side is timed through the block itself, near
+the pins and the logic of its unit.
+
+==========  ===================================  ===============  ========
+Region      Blocks                               Sites            Blocks
+==========  ===================================  ===============  ========
+fifo_a      camera A's record FIFO               X 4-26, Y 22     2 of 11
+fifo_b      camera B's record FIFO               X 98-120, Y 22   2 of 11
+framer_a    port A's framer input FIFO           X 40-61, Y 22    2 of 10
+framer_b    port B's framer input FIFO           X 62-84, Y 22    2 of 10
+==========  ===================================  ===============  ========
+
+Without them, in the release runs of the release 2 function and in run 14,
+seed 1 placed camera B's record FIFO blocks in row 46 at X 70, 43 columns
+from the FIFO's pointer logic by camera B's pins, and the fetch LUT beside
+them (clk_search 87.34 and 87.50 MHz), and placed port B's framer FIFO
+blocks in camera A's half, which drew the port's transmit grant flip-flop to
+X 24 (clk_sys 122.47 and 117.51 MHz). A camera record FIFO holds 2,048 words
+of 18 bits in two blocks; a framer FIFO holds 1,024 words of 36 bits in two.
+
 The main sizes are derived as follows.
 
 * A camera path of release 2 holds about 20,700 flip-flops, more than its
@@ -129,11 +151,16 @@ name match, because the packer names and pairs cells on its own.
   camera path's soft-reset and bit-order nets, which drive a LUT of the same
   name that in turn drives the register bank. The repeated rule frees 115
   cells of the run 8 netlist.
+* A block RAM cell whose hierarchical name begins with a prefix of the
+  block RAM table (for example ``camera_b.record_fifo.``) belongs to that
+  table's region, before the rules above; a port's block RAM is held this
+  way although the port's logic is free.
 * Cells that no rule matches are left free: the ports, the register domain,
   the SDRAM pin registers of their I/O cells, and the cells freed as above.
 
 The script fails the run before placement when an instance of its table
-matches no cell (a renamed or removed instance), when a logic tile falls in
+matches no cell (a renamed or removed instance), when a block RAM region
+gets no cell, when a logic tile falls in
 two regions, or when a region holds more cells of a type than it has sites.
 New top-level instances, such as a register-domain block, must be added to
 the table, or they stay free.
@@ -166,15 +193,18 @@ Placement                  a constrained cell lies outside its region's
 Free mark                  a cell marked free is not a flip-flop whose DI
                            partner lies in another region or in none
 Region names               a cell carries a region that the table lacks
-Instances                  an instance of the table has no cell, or no cell
-                           carries a region at all
+Instances                  an instance of the table has no cell, a block
+                           RAM region has no block, or no cell carries a
+                           region at all
 Inputs                     the netlist or the floorplan cannot be read, or
                            the netlist holds other than one module
 =========================  =================================================
 
 ``scripts/test_region_repair.py`` (CI stage ``region-repair``) places a
-design of four small counters named like the units of the table, moves camera
-A's cells into the top band after placement (``tests/cases/region_repair_plant.py``)
+design of four small counters named like the units of the table and two
+ports, each with a block RAM named like the memories of the block RAM table,
+moves camera A's logic into the top band and its record FIFO block into
+camera B's half after placement (``tests/cases/region_repair_plant.py``)
 and requires that the region check rejects that placement, and that with the
 repair after the plant every moved cell returns, the design routes, and the
 check passes. With the repair made a no-op the test fails.
