@@ -142,14 +142,20 @@ module camera_fifo #(
     // The pointer compare is registered from the next values of both
     // pointers, so that the fetch, which enables the block RAM, is one LUT
     // from registers. Run 13 placed the fetch by the block RAM, 33 columns
-    // from the compare.
+    // from the compare. The next value for each value of the fetch is kept
+    // as a net of its own, so that synthesis takes the fetch, which arrives
+    // late from the link check's pop, only into the last LUT before
+    // pointers_equal. Without the keep it selected the read pointer by the
+    // fetch and compared after it, five LUTs from the fetch (run 15, seed 3).
     wire [PTR-1:0] read_step  = read_pointer + {{(PTR-1){1'b0}}, 1'b1};
     wire           equal_hold = read_pointer == commit_next;
     wire           equal_step = read_step == commit_next;
     wire           equal_load = commit_seen == commit_next;
+    (* keep = "true" *) wire next_if_fetch = rd_rst ? equal_load : equal_step;
+    (* keep = "true" *) wire next_if_held  = rd_rst ? equal_load : equal_hold;
 
     always @(posedge rd_clk)
-        pointers_equal <= rd_rst ? equal_load : fetch ? equal_step : equal_hold;
+        pointers_equal <= fetch ? next_if_fetch : next_if_held;
 
     always @(posedge rd_clk) begin
         if (rd_rst) begin

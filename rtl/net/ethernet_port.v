@@ -223,15 +223,15 @@ module ethernet_port #(
     reg  [207:0] reply_copy;
     reg          reply_active;
     wire         reply_pending = reply_toggle_sync != reply_seen && !reply_active;
-    reg  [7:0]   reply_byte;
-    integer      byte_index;
-
-    always @(*) begin
-        reply_byte = 8'h00;
-        for (byte_index = 0; byte_index < 12; byte_index = byte_index + 1)
-            if (payload_index[3:0] == byte_index[3:0])
-                reply_byte = reply_copy[95 - 8 * byte_index -: 8];
-    end
+    // The reply's 12 payload bytes leave a shift register, loaded with the
+    // reply at its grant and moved on at each take, so that the payload byte
+    // is one mux from registers. A mux of the 12 bytes by the payload index
+    // put six LUTs between the index and the transmitter's held byte, the
+    // worst clk_sys path of two seeds of run 15. The takes of a datagram
+    // start at index 0 and run unbroken, so the byte at the head is the byte
+    // of the index, and 0 after the last take.
+    reg  [95:0]  reply_shift;
+    wire [7:0]   reply_byte = reply_shift[95:88];
 
     always @(posedge clk) begin
         if (rst || (reply_active && tx_done))
@@ -251,6 +251,7 @@ module ethernet_port #(
             owner_reply  <= 1'b0;
             reply_active <= 1'b0;
             reply_copy   <= 208'd0;
+            reply_shift  <= 96'd0;
             tx_start     <= 1'b0;
             flow_grant   <= 1'b0;
             reply_grant  <= 1'b0;
@@ -258,6 +259,8 @@ module ethernet_port #(
             tx_start    <= 1'b0;
             flow_grant  <= 1'b0;
             reply_grant <= 1'b0;
+            if (payload_take)
+                reply_shift <= {reply_shift[87:0], 8'h00};
             if (reply_active && tx_done)
                 reply_active <= 1'b0;
             if (!tx_busy && !tx_start && !flow_grant && !reply_grant) begin
@@ -265,6 +268,7 @@ module ethernet_port #(
                     owner_reply  <= 1'b1;
                     reply_active <= 1'b1;
                     reply_copy   <= reply;
+                    reply_shift  <= reply[95:0];
                     reply_grant  <= 1'b1;
                     tx_start     <= 1'b1;
                 end else if (flow_request) begin
