@@ -114,10 +114,13 @@ module camera_fifo #(
 
     wire [PTR-1:0] commit_next = to_binary(commit_gray_sync);
 
+    reg [PTR-1:0] commit_gray_seen;
+
     always @(posedge rd_clk) begin
         commit_gray_meta <= commit_gray;
         commit_gray_sync <= commit_gray_meta;
         commit_seen      <= commit_next;
+        commit_gray_seen <= commit_gray_sync;
     end
 
     // Read side, first word fall-through
@@ -142,31 +145,38 @@ module camera_fifo #(
     // The pointer compare is registered from the next values of both
     // pointers, so that the fetch, which enables the block RAM, is one LUT
     // from registers. Run 13 placed the fetch by the block RAM, 33 columns
-    // from the compare. The next value for each value of the fetch is kept
-    // as a net of its own, so that synthesis takes the fetch, which arrives
-    // late from the link check's pop, only into the last LUT before
-    // pointers_equal. Without the keep it selected the read pointer by the
-    // fetch and compared after it, five LUTs from the fetch (run 15, seed 3).
+    // from the compare. The compares are made on Gray codes held in
+    // registers, since two pointers are equal exactly when their Gray codes
+    // are: read_gray is the code of read_pointer, read_step_gray that of the
+    // pointer after it, and commit_gray_seen that of commit_seen. Each
+    // compare is then two levels of LUTs from registers, with no Gray decode
+    // and no carry chain before it (run 16: 20 levels with both). Each is
+    // kept as a net of its own, so that synthesis takes the fetch, which
+    // arrives late from the link check's pop, and the read reset only into
+    // the last LUTs before pointers_equal. Without the keep it selected the
+    // read pointer by the fetch and compared after it, five LUTs from the
+    // fetch (run 15, seed 3).
+    reg  [PTR-1:0] read_step_gray;
     wire [PTR-1:0] read_step  = read_pointer + {{(PTR-1){1'b0}}, 1'b1};
-    wire           equal_hold = read_pointer == commit_next;
-    wire           equal_step = read_step == commit_next;
-    wire           equal_load = commit_seen == commit_next;
-    (* keep = "true" *) wire next_if_fetch = rd_rst ? equal_load : equal_step;
-    (* keep = "true" *) wire next_if_held  = rd_rst ? equal_load : equal_hold;
+    (* keep = "true" *) wire equal_hold = read_gray == commit_gray_sync;
+    (* keep = "true" *) wire equal_step = read_step_gray == commit_gray_sync;
+    (* keep = "true" *) wire equal_load = commit_gray_seen == commit_gray_sync;
 
     always @(posedge rd_clk)
-        pointers_equal <= fetch ? next_if_fetch : next_if_held;
+        pointers_equal <= rd_rst ? equal_load : fetch ? equal_step : equal_hold;
 
     always @(posedge rd_clk) begin
         if (rd_rst) begin
-            read_pointer <= commit_seen;
-            read_gray    <= to_gray(commit_seen);
-            memory_valid <= 1'b0;
-            rd_valid     <= 1'b0;
+            read_pointer   <= commit_seen;
+            read_gray      <= to_gray(commit_seen);
+            read_step_gray <= to_gray(commit_seen + {{(PTR-1){1'b0}}, 1'b1});
+            memory_valid   <= 1'b0;
+            rd_valid       <= 1'b0;
         end else begin
             if (fetch) begin
-                read_pointer <= read_step;
-                read_gray    <= to_gray(read_step);
+                read_pointer   <= read_step;
+                read_gray      <= to_gray(read_step);
+                read_step_gray <= to_gray(read_step + {{(PTR-1){1'b0}}, 1'b1});
             end
 
             if (fetch)
@@ -180,6 +190,26 @@ module camera_fifo #(
                 rd_valid <= 1'b0;
         end
     end
+
+    // ------------------------------------------------------------------------
+    // simulation checks
+    // ------------------------------------------------------------------------
+    // The Gray compares stand for the binary ones of the pointers: after the
+    // first read reset, pointers_equal must equal the binary compare of the
+    // read pointer with the commit pointer seen in the same cycle.
+`ifndef SYNTHESIS
+    reg reset_seen;
+
+    initial reset_seen = 1'b0;
+
+    always @(posedge rd_clk) begin
+        if (rd_rst)
+            reset_seen <= 1'b1;
+        if (reset_seen && !rd_rst && pointers_equal !== (read_pointer == commit_seen))
+            $display("ERROR %m: pointers_equal %b against read pointer %h and commit %h (t=%0t)",
+                     pointers_equal, read_pointer, commit_seen, $time);
+    end
+`endif
 
 endmodule
 

@@ -220,7 +220,7 @@ module ethernet_port #(
         .q   (reply_acknowledge)
     );
 
-    reg  [207:0] reply_copy;
+    reg  [207:96] reply_copy;   // addresses and ports; the payload is in reply_shift
     reg          reply_active;
     wire         reply_pending = reply_toggle_sync != reply_seen && !reply_active;
     // The reply's 12 payload bytes leave a shift register, loaded with the
@@ -250,7 +250,7 @@ module ethernet_port #(
         if (rst) begin
             owner_reply  <= 1'b0;
             reply_active <= 1'b0;
-            reply_copy   <= 208'd0;
+            reply_copy   <= 112'd0;
             reply_shift  <= 96'd0;
             tx_start     <= 1'b0;
             flow_grant   <= 1'b0;
@@ -267,7 +267,7 @@ module ethernet_port #(
                 if (reply_pending) begin
                     owner_reply  <= 1'b1;
                     reply_active <= 1'b1;
-                    reply_copy   <= reply;
+                    reply_copy   <= reply[207:96];
                     reply_shift  <= reply[95:0];
                     reply_grant  <= 1'b1;
                     tx_start     <= 1'b1;

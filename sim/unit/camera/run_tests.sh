@@ -61,7 +61,9 @@ tr '\n' '\0' < "$out/list" | xargs -0 -P "${JOBS:-$(nproc)}" -I{} bash -c 'run_o
 passed=0
 failed=0
 while read -r image log test extra; do
-    if grep -q "^PASS $test\$" "$out/$log.log"; then
+    # A line beginning with ERROR is an assertion of the RTL (the camera
+    # FIFO's pointer compare), and fails the test that printed it.
+    if grep -q "^PASS $test\$" "$out/$log.log" && ! grep -q "^ERROR" "$out/$log.log"; then
         passed=$((passed + 1))
         echo "PASS $log"
     else
