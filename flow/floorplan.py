@@ -18,25 +18,28 @@ REGIONS = [
                   ((62, 17, 124, 81),)),
     ("store",     ("store", "clocks"),
                   ((2, 82, 124, 93),)),
+    ("top",       ("port_a", "port_b", "registers"),
+                  ((2, 2, 124, 16),)),
 ]
 
-# Block RAM regions: the memories whose read side is timed through the block
-# RAM itself are held to part of block RAM row 22, near the pins and the
-# logic of their unit. Each entry is a region name, the hierarchical name
-# prefixes of its block RAM cells, and its rectangles, which lie in row 22
-# only and so hold no logic tile. Without them the static placer put camera
-# B's record FIFO block 43 columns from its fetch logic (clk_search) and port
-# B's framer FIFO blocks in camera A's half, where they drew the port's
-# transmit grant (clk_sys).
+# Block RAM regions: block RAM cells held to part of block RAM row 22, the
+# nearest row to the pins and the logic of their unit. Each entry is a region
+# name, the hierarchical name prefixes of its block RAM cells, and its
+# rectangles, which lie in row 22 only and so hold no logic tile; their sites
+# are shared with the camera regions. The camera record FIFOs' blocks stay by
+# their camera's pins, where the FIFO's write side is. The top band holds no
+# block RAM, so the blocks of its units (the port framer FIFOs and the
+# register domain's counters) go to row 22. Without these, the static placer
+# put camera B's record FIFO block 43 columns from its fetch logic
+# (clk_search) and port B's framer FIFO blocks in camera A's half, where they
+# drew the port's transmit grant (clk_sys).
 RAM_REGIONS = [
     ("fifo_a",    ("camera_a.record_fifo.",),
                   ((4, 22, 26, 22),)),
     ("fifo_b",    ("camera_b.record_fifo.",),
                   ((98, 22, 120, 22),)),
-    ("framer_a",  ("port_a.framer.input_fifo.",),
-                  ((40, 22, 61, 22),)),
-    ("framer_b",  ("port_b.framer.input_fifo.",),
-                  ((62, 22, 84, 22),)),
+    ("top_ram",   ("port_a.", "port_b.", "registers."),
+                  ((4, 22, 120, 22),)),
 ]
 REGIONS = REGIONS + [(name, (), rectangles) for name, _, rectangles in RAM_REGIONS]
 
@@ -48,6 +51,9 @@ SOURCES = {
     "camera_b": ("rtl/camera_path.v", "rtl/camera/", "rtl/search/", "rtl/checker/", "rtl/common/"),
     "store":    ("rtl/store/", "rtl/common/"),
     "clocks":   ("rtl/system/clock_reset.v", "rtl/common/"),
+    "port_a":   ("rtl/net/", "rtl/common/"),
+    "port_b":   ("rtl/net/", "rtl/common/"),
+    "registers": ("rtl/system/", "rtl/common/"),
 }
 
 # Cells with a fixed site (pins, I/O registers, PLLs, clock buffers) are never

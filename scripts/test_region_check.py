@@ -130,7 +130,7 @@ def ram_in_instance_region(design):
 
 def ram_gone(design):
     cells = design["modules"]["risnjak_top"]["cells"]
-    prefix = next(prefixes[0] for name, prefixes, _ in floorplan.RAM_REGIONS if name == "framer_b")
+    prefix = next(prefixes[0] for name, prefixes, _ in floorplan.RAM_REGIONS if name == "top_ram")
     del cells[f"{prefix}memory.0.0"]
 
 

@@ -63,7 +63,7 @@ module region_repair_top (
     input  wire [7:0] load,
     output wire [7:0] value
 );
-    wire [7:0] a, b, c, d, e, f;
+    wire [7:0] a, b, c, d, e, f, g;
 
     region_repair_unit camera_a (.clk(clk), .load(load),      .value(a));
     region_repair_unit camera_b (.clk(clk), .load(a),         .value(b));
@@ -72,6 +72,7 @@ module region_repair_top (
 
     region_repair_port port_a   (.clk(clk), .load(d),         .value(e));
     region_repair_port port_b   (.clk(clk), .load(e),         .value(f));
+    region_repair_unit registers (.clk(clk), .load(f),        .value(g));
 
-    assign value = f;
+    assign value = g;
 endmodule
