@@ -22,22 +22,18 @@ REGIONS = [
                   ((2, 2, 124, 16),)),
 ]
 
-# Block RAM regions: block RAM cells held to part of block RAM row 22, the
-# nearest row to the pins and the logic of their unit. Each entry is a region
-# name, the hierarchical name prefixes of its block RAM cells, and its
-# rectangles, which lie in row 22 only and so hold no logic tile; their sites
-# are shared with the camera regions. The camera record FIFOs' blocks stay by
-# their camera's pins, where the FIFO's write side is. The top band holds no
-# block RAM, so the blocks of its units (the port framer FIFOs and the
-# register domain's counters) go to row 22. Without these, the static placer
-# put camera B's record FIFO block 43 columns from its fetch logic
-# (clk_search) and port B's framer FIFO blocks in camera A's half, where they
-# drew the port's transmit grant (clk_sys).
+# Block RAM regions: block RAM cells held to block RAM row 22, the nearest
+# row to the top band. Each entry is a region name, the hierarchical name
+# prefixes of its block RAM cells, and its rectangles, which lie in row 22
+# only and so hold no logic tile; their sites are shared with the camera
+# regions. The top band holds no block RAM, so the blocks of its units (the
+# port framer FIFOs and the register domain's counters) go to row 22. Without
+# a region, the static placer put port B's framer FIFO blocks in camera A's
+# half, where they drew the port's transmit grant (clk_sys, run 14). Regions
+# for the camera record FIFOs' blocks by their camera's pins (run 15) moved
+# the FIFO's read side away from the link check, and run 17 closed more seeds
+# without them.
 RAM_REGIONS = [
-    ("fifo_a",    ("camera_a.record_fifo.",),
-                  ((4, 22, 26, 22),)),
-    ("fifo_b",    ("camera_b.record_fifo.",),
-                  ((98, 22, 120, 22),)),
     ("top_ram",   ("port_a.", "port_b.", "registers."),
                   ((4, 22, 120, 22),)),
 ]

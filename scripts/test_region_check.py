@@ -120,12 +120,12 @@ def ram_of(design, region):
 
 
 def ram_moved(design):
-    # camera B's record FIFO block in the far half of its camera's region
-    ram_of(design, "fifo_b")["attributes"]["NEXTPNR_BEL"] = "X70/Y46/EBR"
+    # a port's block in a block RAM row below row 22
+    ram_of(design, "top_ram")["attributes"]["NEXTPNR_BEL"] = "X70/Y46/EBR"
 
 
 def ram_in_instance_region(design):
-    ram_of(design, "fifo_a")["attributes"]["FLOORPLAN_REGION"] = "camera_a"
+    ram_of(design, "top_ram")["attributes"]["FLOORPLAN_REGION"] = "top"
 
 
 def ram_gone(design):
