@@ -15,9 +15,9 @@ and both PHYs sit on the top edge. Each camera path (receiver, link check,
 census, stripes, both search engines and the checker) is therefore placed in
 its own half of the die, and the frame store with the clock and reset block
 in the band below them, beside the SDRAM pins and the two lower PLLs. The
-Ethernet ports and the register domain have no region: they take the top
-band above the camera halves, where their pins are, because regions for them
-stopped the placer (section 6).
+Ethernet ports and the register domain share the top band above the camera
+halves, where the PHY pins are, and their block RAM lies in the nearest block
+RAM row (row 22), because the band holds none.
 
 The regions are made by ``flow/floorplan.py``, which nextpnr runs before
 placement (``--pre-place``) on every place-and-route run of the Makefile. The
@@ -58,41 +58,37 @@ Oscillator, reset   6     left                X 0, Y 92
 Each region is one rectangle of tiles, and no logic tile belongs to two
 regions. The regions and their fill are listed below (cells of the packed
 netlist over the sites of the region, from the ``floorplan.txt`` report of
-the release run of release 2, seed 2).
+the release run of release 2.0, seed 2).
 
 =========  ==================================  ===============  =====  =====  =====  ========
 Region     Units                               Tiles            Logic  LUT    FF     EBR
                                                                 tiles  fill   fill
 =========  ==================================  ===============  =====  =====  =====  ========
-camera_a   camera path A                       X 2-61,          3,600  63.7%  71.8%  68 of 78
+camera_a   camera path A                       X 2-61,          3,600  63.8%  71.8%  68 of 78
                                                Y 17-81
-camera_b   camera path B                       X 62-124,        3,780  60.6%  68.3%  68 of 78
+camera_b   camera path B                       X 62-124,        3,780  61.0%  68.4%  68 of 78
                                                Y 17-81
-store      frame store, clocks and resets      X 2-124,         1,353  21.2%  14.5%  8 of 52
+store      frame store, clocks and resets      X 2-124,         1,353  21.7%  14.5%  8 of 52
                                                Y 82-93
+top        Ethernet ports A and B, register    X 2-124,         1,722  40.6%  51.7%  none
+           domain                              Y 2-16
+top_ram    block RAM of the top region's       X 4-120, Y 22    none   none   none   6 of 52
+           units
 =========  ==================================  ===============  =====  =====  =====  ========
 
-Four block RAM regions lie in block RAM row 22 alone, so they hold no logic
-tile and overlap the camera regions only in block RAM sites. Each holds the
-blocks of one memory whose read side is timed through the block itself, near
-the pins and the logic of its unit.
-
-==========  ===================================  ===============  ========
-Region      Blocks                               Sites            Blocks
-==========  ===================================  ===============  ========
-fifo_a      camera A's record FIFO               X 4-26, Y 22     2 of 11
-fifo_b      camera B's record FIFO               X 98-120, Y 22   2 of 11
-framer_a    port A's framer input FIFO           X 40-61, Y 22    2 of 10
-framer_b    port B's framer input FIFO           X 62-84, Y 22    2 of 10
-==========  ===================================  ===============  ========
-
-Without them, in the release runs of the release 2 function and in run 14,
-seed 1 placed camera B's record FIFO blocks in row 46 at X 70, 43 columns
-from the FIFO's pointer logic by camera B's pins, and the fetch LUT beside
-them (clk_search 87.34 and 87.50 MHz), and placed port B's framer FIFO
-blocks in camera A's half, which drew the port's transmit grant flip-flop to
-X 24 (clk_sys 122.47 and 117.51 MHz). A camera record FIFO holds 2,048 words
-of 18 bits in two blocks; a framer FIFO holds 1,024 words of 36 bits in two.
+The block RAM region ``top_ram`` lies in block RAM row 22 alone, so it holds
+no logic tile and shares only block RAM sites with the camera regions. It
+holds the blocks of the top region's units (each port's framer input FIFO,
+1,024 words of 36 bits in two blocks, and the register domain's counters),
+because the top band has no block RAM. Before the top region, in the first
+release run of the release 2 function and in run 14, seed 1 placed port B's
+framer FIFO blocks in camera A's half, which drew the port's transmit grant
+flip-flop to X 24 (clk_sys 122.47 and 117.51 MHz), and port A's command
+parser had cells in camera A's region at Y 23 to 26 (eth_a_rxc within 0.06
+ns on run 15, seed 3). Regions that held each camera's record FIFO blocks by
+its pins (runs 15 to 17a) pulled the FIFO's read side and the link check to
+the camera's corner, away from the search path, and closed fewer seeds on
+clk_search than the floorplan without them (run 17).
 
 The main sizes are derived as follows.
 
@@ -114,9 +110,14 @@ The main sizes are derived as follows.
   paths, with block RAM row 82. A region of two rectangles (that row and a
   band under it) stalled the placers (section 6), which costs the camera
   halves the five logic rows from 83 to 87.
-* The top band, Y 2 to 16, holds the two Ethernet ports (about 1,850 LUTs and
-  2,850 flip-flops each) and the register domain (about 2,000 LUTs and 1,500
-  flip-flops): about 800 of its 1,722 logic tiles at 65%.
+* The top band, Y 2 to 16, holds the two Ethernet ports (about 1,900 LUT
+  cells and 2,860 flip-flops each) and the register domain (about 1,500 LUT
+  cells and 1,500 flip-flops): 7,123 flip-flops and 5,589 LUTs over its
+  1,722 logic tiles (row 10 holds only multipliers), 51.7% and 40.6%. Its
+  regions of run 7b and 7c were columns of 18 and 32 tiles, one a unit, at
+  which the ports overflowed or the static placer stayed in strict
+  legalisation; the full-width band left strict legalisation within ten minutes
+  on every seed of runs 16a, 17 and the release run.
 
 4. Membership
 =============
@@ -152,11 +153,13 @@ name match, because the packer names and pairs cells on its own.
   name that in turn drives the register bank. The repeated rule frees 115
   cells of the run 8 netlist.
 * A block RAM cell whose hierarchical name begins with a prefix of the
-  block RAM table (for example ``camera_b.record_fifo.``) belongs to that
-  table's region, before the rules above; a port's block RAM is held this
-  way although the port's logic is free.
-* Cells that no rule matches are left free: the ports, the register domain,
-  the SDRAM pin registers of their I/O cells, and the cells freed as above.
+  block RAM table (``port_a.``, ``port_b.`` or ``registers.``) belongs to
+  that table's region, before the rules above.
+* Cells that no rule matches are left free: the small crossing and reset
+  blocks of the top level (``sync_count_crossing``, ``checker_config``,
+  ``check_reset_crossing`` and the reset flip-flops of each port and of the
+  store), the SDRAM pin registers of their I/O cells, and the cells freed as
+  above.
 
 The script fails the run before placement when an instance of its table
 matches no cell (a renamed or removed instance), when a block RAM region
@@ -263,7 +266,10 @@ well, run 7b), the ports outgrew their 18 columns (102.6% of the
 flip-flops) and the script stopped the run. With the ports widened to 32
 columns (run 7c) the static placer stayed in strict legalisation for over 20
 minutes on all four seeds and the runs were stopped. The camera halves and
-the store band alone (run 7e, and this table) place in the usual time.
+the store band alone (run 7e) placed in the usual time, and so does this
+table, whose top region is one full-width band for the ports and the register
+domain together (runs 16a and 17, each seed out of strict legalisation
+within ten minutes).
 
 7. Results
 ==========

@@ -304,8 +304,9 @@ vector of a pad row, is 16'h0000 with margin 0.
 ----------------------------------
 
 The bit-exact model was run on three generated 1280x800 sequences of three
-frames each (``make -C model full``, commit c7e0cce, THRESHOLD 1, FILL_MIN
-2). Each frame pair gives the fractions of output vectors that are invalid,
+frames each (``make -C model full``, commit 73c0312, whose model is that of
+commit 514166b, THRESHOLD 1, FILL_MIN 2; commit c7e0cce gave the same
+figures). Each frame pair gives the fractions of output vectors that are invalid,
 checked and filled, its valid-pixel count (section 5.5) and the fraction that
 equals the generator's true motion, listed below. The fractions are the same
 as those of commit 8b1a984, because the margin changes no vector.
