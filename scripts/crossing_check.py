@@ -39,7 +39,7 @@ GUARDED = [
      "register": r"^command$", "pins": ("DI", "M"),
      "reason": "the held command is stable from its request toggle until the acknowledge returns"},
     {"kind": "reply capture", "method": r"\bhandshake\b", "source": "rtl/net/ethernet_port.v",
-     "register": r"^reply_copy$", "pins": ("DI", "M"),
+     "register": r"^reply_(copy|shift)$", "pins": ("DI", "M"),
      "reason": "the held reply is stable from its toggle until the transmit side returns it"},
     {"kind": "reset synchronizer", "method": r"\breset_sync\b", "source": "rtl/common/reset_sync.v",
      "register": r"", "pins": ("LSR",),
