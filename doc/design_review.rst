@@ -212,8 +212,9 @@ The findings, their fixes and the tests that cover them are listed below.
        1,280 of them in one block, so the checker grows to about 26 EBR.
      - minor
      - Release 2 (Spec 7.5 and 14).
-     - Checker out-of-context run of the release run of release 2
-       (``ooc-checker``): 26 EBR, listed as a missed figure (R36).
+     - Checker out-of-context run of the release run of release 2.0
+       (``ooc-checker``, ``runs/release2_0``): 26 EBR, listed as a missed
+       figure (R36).
      - covered
    * - R13
      - A head that misses a sync pulse sends no frame in that period. The unit

@@ -287,3 +287,19 @@ clk_search at 100.25, 96.25, 94.83 and 101.00 MHz. The placement picture of
 its committed seed is ``runs/release1_0/placement.png``, and the earlier
 runs are recorded under ``runs/run8/`` to ``runs/run11/``, ``runs/run7/``
 and ``runs/floorplan1/``.
+
+Release 2 added logic to every camera path, and its first release run
+(commit 6268cd9) closed three seeds of four: seed 1 placed camera B's record
+FIFO blocks 43 columns from the FIFO's logic and port B's framer FIFO blocks
+in camera A's half (``runs/release2_first``, run 14). Run 15 held those
+blocks to parts of row 22 and closed seed 1, but not seed 3; run 16 tried
+the top band beside the floorplan without it, and run 17 the top band with
+and without block RAM regions for the camera FIFOs (``runs/run15`` to
+``runs/run17``). The floorplan of this document, the top band with the top
+units' blocks in row 22 and no region for the camera FIFOs' blocks, closed
+every clock and hold on all four seeds in run 17b and in the release run of
+release 2.0 (commit 67a82ad), with clk_sys at 138.14, 134.39, 126.79 and
+137.02 MHz and clk_search at 95.86, 94.76, 104.16 and 97.13 MHz, and the
+region check passed on every seed after the repair step moved 1, 0, 0 and 1
+cells. The placement picture of its committed seed is
+``runs/release2_0/placement.png``.

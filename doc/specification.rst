@@ -580,12 +580,13 @@ its arrival.
 The command decision of section 6.2 delays only the first command of a job
 chosen by an idle controller, which adds no load, so the figures above are
 unchanged. The store testbench (``sim/unit/store/run_store_tests.sh``) gives
-the figures below for the store of release 1.0 (commit 4747b51) and of commit
-cb6a958, as the average and the peak over windows of 5,000 cycles. Busy
+the figures below for the store of release 1.0 (commit 4747b51) and of
+release 2.0 (commit 67a82ad, the CI rehearsal of that commit; commit cb6a958
+gave the same), as the average and the peak over windows of 5,000 cycles. Busy
 counts the cycles in which the controller holds a job or a burst.
 
 =======================  ==============  ==============
-Quantity                 Release 1.0     Commit cb6a958
+Quantity                 Release 1.0     Release 2.0
 =======================  ==============  ==============
 Data beats, camera pace  1,698 / 2,520   1,698 / 2,520
 Busy, camera pace        38.0% / 56.7%   39.2% / 58.2%
@@ -699,9 +700,9 @@ of the frame, and its FRAME_END records carry the status of section 11.8.
 One DP16KD holds 1,024 x 18, 512 x 36 or 2,048 x 9 bits. The EBR of each unit,
 as mapped by synth_ecp5 for each unit alone and for the whole design, are
 listed below. The checker's count is that of its out-of-context synthesis
-(``flow/ooc/checker/run_ooc.sh``) at commit 106416e, with the 14-bit forward
-and checked-map rows of release 2, and the FIFO blocks are those of commit
-025d8c0.
+(``flow/ooc/checker/run_ooc.sh``) in the release run of release 2.0 (commit
+67a82ad), with the 14-bit forward and checked-map rows of release 2, and the
+FIFO blocks are those of that commit.
 
 ===================================  ======  ========  ========================================================
 Unit (per instance)                  Budget  Measured  Content
@@ -992,9 +993,11 @@ figures are those of a common 125 MHz, CL 3 part.
 The device's share of each budget is read from the routed SDF by
 ``scripts/io_delays.py``, which fails when a pin of an interface has no
 delay there. Its figures on run 8 (seed 1) are given below. The release
-run of release 1.0 (seed 2, the committed seed) gives the same figures for
-every registered pin; only pins driven by a constant or by logic outside
-IOLOGIC (the camera sideband, the LED, the resets) move with placement. Every registered pin of the camera links, the SDRAM, the RGMII ports
+run of release 1.0 (seed 2, the committed seed) and that of release 2.0
+(commit 67a82ad, seed 2) give the same figures for every registered pin;
+only pins driven by a constant or by logic outside IOLOGIC (the camera
+sideband, the LED, the resets) move with placement, and the PHY reset takes
+1.46 to 3.39 ns in the release 2.0 run. Every registered pin of the camera links, the SDRAM, the RGMII ports
 and the I2C and MDIO lines has its register in the pin's IOLOGIC, so its
 path does not change with placement. The SDF gives the global clock networks no delay and the
 I/O buffers no arc, so the clock insertion below covers only the routing to
@@ -1783,7 +1786,8 @@ time given in section 4.2. The margin does not limit the engine's clock. The
 figures of one engine, synthesized with synth_ecp5 alone and placed and
 routed out of context at 120 MHz (``flow/ooc/search_engine/run_ooc.sh``),
 are listed below. Release 1.0 is its release run, and release 2 the run of
-commit fc14260.
+commit fc14260; the release run of release 2.0 (commit 67a82ad) gave the
+same figures.
 
 ==============================  ===========  ===========
 Figure                          Release 1.0  Release 2

@@ -77,13 +77,17 @@ did not list the hidden ``if``, and both faults were added for that reason.
 2.2 Result
 ----------
 
-The figures below come from the release run of release 2, ``make full`` on a
-clean clone of commit 6268cd9, whose coverage stage runs ``make -j2
+The figures below come from the release run of release 2.0, ``make full``
+on a clean clone of commit 67a82ad, whose coverage stage runs ``make -j2
 coverage``. The ``ci`` and ``long`` runs closed with 896 and 2,125 passed, 0
-failed, and the seven bad inputs were all caught. The total is 2,971 of 3,098
-lines, 95.9%, against the 90% needed. Forty-three blocks are left uncovered,
+failed, and the seven bad inputs were all caught. The total is 2,957 of 3,086
+lines, 95.8%, against the 90% needed. Forty-four blocks are left uncovered,
 and no block is listed as not run on a covered line. Forty-four files are
-counted.
+counted. The first release run of the release 2 function (commit 6268cd9)
+gave 2,971 of 3,098 lines and 43 blocks; the SDRAM controller's command
+decision a cycle ahead has 23 lines fewer, and the camera FIFO's registered
+Gray compares and its simulation check 12 more, two of them the check's
+error print, the one block added.
 
 The files below 100% are listed in the following table beside their figures
 in the release run of release 1.0 (commit 4747b51). ``link_check.v`` is
@@ -93,7 +97,7 @@ are at 100% in both runs.
 ========================================  =====  =======  ======  ==============
 File                                      Lines  Covered  Share   Release 1.0
 ========================================  =====  =======  ======  ==============
-``rtl/camera/camera_fifo.v``                 67       64   95.5%  65 of 68
+``rtl/camera/camera_fifo.v``                 79       74   93.7%  65 of 68
 ``rtl/camera/camera_rx.v``                   95       89   93.7%  89 of 95
 ``rtl/camera/link_check.v``                 191      191  100.0%  227 of 232
 ``rtl/checker/checker_path.v``                6        5   83.3%  5 of 6
@@ -106,10 +110,10 @@ File                                      Lines  Covered  Share   Release 1.0
 ``rtl/search/search_engine.v``              179      137   76.5%  135 of 181
 ``rtl/search/search_engine_tree.v``          32       20   62.5%  7 of 19
 ``rtl/search/search_path.v``                232      216   93.1%  216 of 232
-``rtl/store/sdram_ctrl.v``                  363      357   98.3%  357 of 363
+``rtl/store/sdram_ctrl.v``                  340      334   98.2%  357 of 363
 ``rtl/store/store_port.v``                   72       70   97.2%  70 of 72
 ``rtl/system/i2c_master.v``                 136      134   98.5%  134 of 136
-Total                                     3,098    2,971   95.9%  2,976 of 3,112
+Total                                     3,086    2,957   95.8%  2,976 of 3,112
 ========================================  =====  =======  ======  ==============
 
 The release 1.0 run gave 48 uncovered blocks, with 820 and 1,943 passed, 0
@@ -127,7 +131,7 @@ commit 09db267 from 62 uncovered blocks (2,899 of 3,112 lines, 93.2%, at
 commit 70676f5) to 48. They are listed in the following table with the
 blocks that they reach and the planted fault that each was seen to fail on.
 The files that they reach are unchanged since release 1.0 apart from one
-line of ``register_bank.v``, so the line numbers hold at commit 6268cd9. The
+line of ``register_bank.v``, so the line numbers hold at commit 67a82ad. The
 seven faults were planted together in a copy of the tree, and
 ``FRAMES=4 bash sim/top/run.sh long`` ran there and in the unchanged tree.
 The unchanged tree failed only its time-out (402 passed, 1 failed), because
@@ -175,7 +179,7 @@ coverage on that RTL (``COVERAGE_FILE=... TAG=_coverage bash sim/top/run.sh full
 9,667 passed, 0 failed, 3,469 s of simulation) covers 2,503 lines alone, and
 merged with ``ci`` and ``long`` it leaves the total at 2,715 of 2,930 lines
 and the same 61 uncovered blocks. ``make coverage`` therefore runs ``ci`` and
-``long`` only. The release run of release 2 measured these two modes only, so
+``long`` only. The release run of release 2.0 measured these two modes only, so
 no full-size run counts toward its figures. The ``pan`` and ``shear`` full-size runs were not
 run with coverage.
 
@@ -185,10 +189,10 @@ run with coverage.
 Every block that the run of section 2.2 leaves uncovered is listed below with
 the condition that reaches it and the reason that the bench does not. The
 blocks are grouped by reason, and the line numbers are those of commit
-6268cd9. ``camera_fifo.v`` has changed since (commit 24390a0), so its lines
-must be read at commit 6268cd9. All 43 blocks are code of release 1.0, moved
-by the lines added or removed above them, and each keeps its release 1.0
-reason. None lies in the code that release 2 added for the margin or the
+67a82ad (release 2.0). Forty-three blocks are code of release 1.0, moved by
+the lines added or removed above them, and each keeps its release 1.0
+reason. The one other is the error print of the camera FIFO's simulation
+check. None lies in the code that release 2 added for the margin or the
 valid-pixel count.
 
 The first group (three blocks) is code that runs at elaboration only.
@@ -214,7 +218,7 @@ The first group (three blocks) is code that runs at elaboration only.
      - serial CRC-32 function that gives the parity taps
      - evaluated at elaboration only, in the tap parameters
 
-The second group (13 blocks) is the simulation checks inside ``ifndef
+The second group (14 blocks) is the simulation checks inside ``ifndef
 SYNTHESIS``, which print an error only on a design fault.
 
 .. list-table::
@@ -225,6 +229,13 @@ SYNTHESIS``, which print an error only on a design fault.
      - Lines
      - Condition
      - Reason
+   * - ``camera/camera_fifo.v``
+     - 209-210
+     - the registered pointer compare differs from the binary compare of
+       the read and commit pointers
+     - printed only on a design fault; a copy whose next read code is left
+       unchanged at a fetch prints it and fails 30 of the camera bench's 32
+       tests
    * - ``search/live_census.v``
      - 285, 287
      - line start while busy, pixel outside a line
@@ -328,7 +339,7 @@ and rates are those of the risnjak-of Specification, section 7.4.
      - the FIFO holds a whole line (481 of 512 entries) and every line is
        written within one line period
    * - ``store/sdram_ctrl.v``
-     - 641-643, 659-661
+     - 668-670, 685-687
      - a write burst meets the header of the next line, so the line is cut
        and the header held for the next line
      - follows only from a line abandoned at ``store_port.v`` 95, because
@@ -377,7 +388,7 @@ state.
 
 Five blocks of the release 1.0 run are not in the list above. They are given
 in the following table with their release 1.0 lines (commit 09db267) and the
-code that holds them at commit 6268cd9.
+code that holds them at commit 67a82ad.
 
 .. list-table::
    :header-rows: 1
@@ -1129,8 +1140,9 @@ M009 is listed as equivalent.
 7.4 Not Run
 -----------
 
-The release run of release 2 (``make full`` on commit 6268cd9) ran these
-checks at full size. The six full-size runs passed 56,681 checks with 0
+The release run of release 2.0 (``make full`` on commit 67a82ad) ran these
+checks at full size, with the same counts as the first release run of the
+release 2 function (commit 6268cd9). The six full-size runs passed 56,681 checks with 0
 failed, every vector word compared with its margin and every end-of-frame
 count against its row datagrams and the model, and they keep the row time
 and the 2 ms latency checks of release 1.0. Line coverage of that run is
