@@ -616,7 +616,8 @@ failed on the two DP16KD models, 436 passed, 0 failed on the netlist, whose
 datagrams are compared by ``compare.py`` with the margin, the version byte
 and the valid-pixel count, and 291 passed, 145 failed on the planted copy,
 112 of them camera A frame comparisons. The stage took 5,586 seconds on a
-loaded machine.
+loaded machine. The release run of release 2.0 (commit 67a82ad) gave the
+same counts on every part, in 3,872 seconds.
 
 The first run gave 307 passed, 0 failed on the netlist, and 199 passed, 108
 failed on the planted copy, all 108 on vector words of camera A's frames 1

@@ -29,7 +29,8 @@ The test command, which `.ci/run` calls, is:
 It runs the pin check and its planted faults, the self-tests of the routed
 crossing, pin-delay and region checks on small planted inputs, the region
 repair on a small placed design with planted stray cells, the bit-exact
-model and its unit tests, every unit testbench, Verilator lint of the whole
+model and its unit tests, the self-tests of the simulation models in
+`sim/models/`, every unit testbench, Verilator lint of the whole
 design, the top-level testbench against the model, synthesis with
 `synth_ecp5`, packing for the device with nextpnr-ecp5 (with the checks of
 the pin registers in IOLOGIC), and the planted-fault (mutation) rows of
@@ -76,117 +77,133 @@ something.
 
 ## 3. Status
 
-Release 1.0 is commit 4747b51. Its release run, `make full` on a clean clone
-of that commit with `build/` empty, passed 14 of its 17 stages in 62 minutes;
-the three that failed are out-of-context guideline stages (section 4). Unless
-a row names another source, the figures below come from that run, recorded
-in `runs/release1_0/record.rst`. Later commits leave the RTL as it is. They
-change documents, the camera path's out-of-context top, the placer of the
-checker's out-of-context run and the common-cell testbench, and the rows
-that rest on them name their commit. Records of every run are under `runs/`.
+Release 2.0 is commit 67a82ad, and release 1.0 is commit 4747b51. Release
+2.0 adds the best-to-second-best match margin to every vector word and the
+valid-pixel count to every end-of-frame datagram (datagram version 2,
+VERSION 0x00020000), on the pins and clocks of release 1.0 (the constraint
+file is unchanged). Its release run, `make full` on a clean clone of 67a82ad
+with `build/` empty, passed 14 of its 17 stages in 65 minutes. It closed
+every clock and hold on all four seeds with every constrained cell in its
+region; the stages that failed are out-of-context figures against the
+requirements table and the guideline (section 4). Unless a row names another source, the figures below
+come from that run, recorded in `runs/release2_0/record.rst`. Later commits
+change documents and run records only. Records of every run are under
+`runs/`; runs that name a commit outside the history are explained in
+`doc/verification.rst` 8.
 
 | Item | Result | Source |
 |---|---|---|
-| Pinout | 106 ports on 116 balls, banks, pairs, PLL and PCLK inputs checked against the package database | `scripts/check_pins.py`, in CI |
-| Bit-exact model | 1280x800 pairs of pan, shear and random motion: invalid 0.24-1.03%, checked 65.7-93.8% | `make -C model full`, specification 5.4 |
+| Pinout | 106 ports on 116 balls, banks, pairs, PLL and PCLK inputs checked against the package database; constraint file identical to release 1.0 | `scripts/check_pins.py`, in CI |
+| Bit-exact model | 1280x800 pairs of pan, shear and random motion: invalid 0.24-1.03%, checked 65.7-93.8%, valid-pixel count 1,013,445-1,021,518, mean checked margin 0.82-1.68 | `make -C model full` on commit 73c0312, specification 5.4 |
 | Protocol models | frame-store hand-over 21,368,318 states, checker ring 15,224 states, no error; each design rule turned off is caught | release run, `murphi` |
-| Unit testbenches | camera 32/0, search engine 22,426/0 (full rows), search path 18/0, checker 1,767,652/0, frame store 3 benches/0, common cells 35 runs/0 (with the THRESHOLD and FILL_MIN copy time), system 12 runs/0 (register domain also on its netlist), Ethernet port 20/0 in each simulator | `.ci/run` rehearsal on a clean clone of fefcd1e, 20 stages passed, 994 s |
-| Top-level bench, CI mode (16-line frames, faults, each reset alone, both ports, camera A bit order reversed) | 820 passed, 0 failed | release run (`coverage`), and the `.ci/run` rehearsal of fefcd1e |
-| Top-level bench, long mode (all link faults, sys PLL lock loss, register, MDIO, I2C fault and bad command cases) | 1,943 passed, 0 failed | release run, `coverage` |
-| Line coverage | 2,976 of 3,112 RTL lines, 95.6%, against 90%; 48 uncovered blocks, each with its reason | release run, `coverage`, `doc/verification.rst` 2 |
-| Netlist smoke test | netlist 400 passed, 0 failed (four frames, sys reset by the pin); copy with one LUT inverted fails 140 checks; DP16KD model 99,995/0 and its crossed copy caught | release run, `netlist-smoke`, `doc/verification.rst` 3 |
-| Four-state run (Icarus), no unknown control output after reset or before the first clk_reg edge | 59 passed, 0 failed; a copy without the frame-sync phase reset fails | release run, `four-state` |
-| Full-size runs, 1280x800, three frames per camera | pan, shear and random 9,698 passed, 0 failed each; search row at most 3,285 cycles (36.5 us) against 3,600 (40 us); last vector 438.7 us after the last line against 2 ms; checker FIFO peak 6 of 1,024 | release run, `top-full` |
-| Latency of frames closed early, full size | 438.7 us with a CRC error on line 799, 446.7 us with a line timeout over it, 438.7 us with a clock loss after it and 435.0 us inside it, MISSED sent 1.0 us after a dropped frame's period and the next frame 438.7 us, against 2 ms (pan close 9,682/0, loss 8,079/0, cut 9,690/0) | release run, `top-full`, design review R3 |
-| Checker, 800 lines | 2,049,609 passed, 0 failed | release run, `checker-full` |
-| Search path, full height | 19 passed, 0 failed; rows of 3,260 cycles against 3,600 | release run, `search-full` |
-| Synthesis | 36,334 LUT4 (43.4%, 8,540 in carry chains), 47,932 FFs, 134 of 208 EBR, 4 PLLs, 106 ports | release run, `make synth` |
-| Packing | every port on its ball and I/O type, 15 of 15 FREQUENCY statements applied, 118 SDRAM and 18 reg-domain pin registers in IOLOGIC | `make pack`, in CI |
-| Register domain alone | 1,939 LUT cells, 2 EBR against 2,000 and 2; clk_reg 79.57 MHz against 66.7 MHz (seed 1) | release run, `ooc-registers` |
+| CI rehearsal | `.ci/run` on a clean clone of 67a82ad with an empty HOME: 22 stages passed, 0 failed, 1,837 s beside the release run (top-level bench 1,549 s); 1,222 s for 0d797c2, the same RTL, beside eight place-and-route runs | `.ci/run`, commit 67a82ad |
+| Top-level bench, CI mode | 896 passed, 0 failed, every vector word with its margin, every end-of-frame count against its rows and the model | release run, `coverage` |
+| Top-level bench, long mode | 2,125 passed, 0 failed, with ABORTED, UNPAIRED and MISSED datagrams | release run, `coverage` |
+| Line coverage | 2,957 of 3,086 RTL lines, 95.8%, against 90%; 44 uncovered blocks, each with its reason | release run, `coverage`, `doc/verification.rst` 2 |
+| Netlist smoke test | netlist 436 passed, 0 failed (four frames, sys reset by the pin, margins and counts compared); copy with one LUT inverted fails 145 checks; DP16KD model 99,995/0 and its crossed copy caught | release run, `netlist-smoke`, `doc/verification.rst` 3 |
+| Four-state run (Icarus) | 59 passed, 0 failed; a copy without the frame-sync phase reset fails | release run, `four-state` |
+| Full-size runs, 1280x800, three frames per camera | pan, shear and random 9,720 passed, 0 failed each; search row at most 3,285 cycles (36.5 us) against 3,600 (40 us); last end-of-frame datagram 438.8 us after the last line against 2 ms; checker FIFO peak 6 of 1,024 | release run, `top-full` |
+| Latency of frames closed early, full size | 438.7 us with a CRC error on line 799, 446.7 us with a line timeout, 435.0 us with a clock loss inside line 799, MISSED sent 1.0 us after a dropped frame's period (pan close 9,704/0, loss 8,105/0, cut 9,712/0) | release run, `top-full` |
+| Search path, full height | 19 passed, 0 failed; rows of 3,260 cycles against 3,600, margins compared | release run, `search-full` |
+| Checker, 800 lines | 2,049,609 passed, 0 failed, a frame closed early among them | release run, `checker-full` |
+| Synthesis | 39,527 LUT4 (47.3%, 9,084 in carry chains), 50,468 FFs, 150 of 208 EBR, 4 PLLs, 106 ports | release run, `pnr-seeds` |
+| Engine alone | 6,145 LUTs against 6,000; 135.65, 142.65, 124.24 and 136.87 MHz against 120 | release run, `ooc-search_engine` |
+| Checker alone | 1,838 LUT cells, 26 EBR against 24; clk 131.34-142.53 MHz against 100, search_clk 166.75-179.69 against 120 | release run, `ooc-checker` |
 | Search path alone | 150.42 MHz against 120 MHz (seed 1) | release run, `ooc-search_path` |
-| Engine alone | 4,927 LUTs; 133.83, 139.66, 137.51 and 125.77 MHz against 120 MHz | release run, `ooc-search_engine` |
-| Camera path alone | word_clk 145.4, search_clk 140.6, monitor register side 181.4 MHz against 53.4, 120 and 166.7 MHz (seed 1) | `flow/ooc/camera`, commit 3facd37 (the release run timed it with two ports undriven) |
-| Checker alone | 1,751 LUT cells, 20 EBR; clk 123.98, 126.97, 135.59 and 119.96 MHz against 100, search_clk 165.0-189.5 against 120 (heap placer) | `flow/ooc/checker`, commit fefcd1e; the release run's static placer did not converge on seeds 1 to 3 |
-| Frame store alone | sys_clk 162.76, 158.40, 159.31 and 160.08 MHz against the 166 MHz guideline, missed; search_clk met | release run, `ooc-store` |
-| Ethernet port alone | clk 162.92, 166.83, 161.39 and 165.48 MHz against the 166.7 MHz guideline, one seed met; rgmii_rxc 181.4-207.4 MHz met | release run, `ooc-ethernet_port` |
-| Whole design, four seeds | every clock and hold met on all four seeds, the committed seed 2 among them: clk_sys 125.82, 139.37, 138.72 and 128.47 MHz against 125; clk_search 100.25, 96.25, 94.83 and 101.00 against 90; clk_check at least 109.1 against 75; clk_reg at least 79.3 against 50; receive clocks at least 150.0 against 125; word clocks at least 112.4 against 40; worst hold +0.228 ns | release run, `pnr-seeds` |
-| Floorplan regions | every constrained cell in its region on all four seeds, after the repair step moved 3, 0, 1 and 0 cells | release run, `scripts/region_check.py` |
-| Crossings in the routed delays | every pair of domains listed, synchronized and within its bound on all four seeds, 0 problems (35 table rows, 31 domain pairs, 16 dual-clock memories) | release run, `routed-checks` |
+| Camera path alone | word_clk 147.4, search_clk 147.2, sys_clk 184.8 MHz against 53.4, 120 and 166.7 MHz | release run, `ooc-camera` |
+| Register domain alone | 1,949 LUT cells, 2 EBR; clk_reg 79.52 MHz against 66.7 MHz | release run, `ooc-registers` |
+| Frame store alone | sys_clk 179.44, 164.58, 179.79 and 145.75 MHz against 166, seeds 2 and 4 missed; search_clk met | release run, `ooc-store` |
+| Ethernet port alone | clk 174.16-181.03, rgmii_rxc 192.16-211.01 MHz against 166.7, check_clk at least 197.55 against 100, all met; 1,955 LUTs, 2 EBR | release run, `ooc-ethernet_port` |
+| Whole design, four seeds | every clock and hold met on all four seeds, the committed seed 2 among them: clk_sys 138.14, 134.39, 126.79 and 137.02 MHz against 125; clk_search 95.86, 94.76, 104.16 and 97.13 against 90; clk_check at least 111.16 against 75; clk_reg at least 77.83 against 50; receive clocks at least 140.83 against 125; word clocks at least 121.37 against 40; worst hold +0.228 ns | release run, `pnr-seeds` |
+| Floorplan regions | every constrained cell in its region on all four seeds, after the repair step moved 1, 0, 0 and 1 cells | release run, `scripts/region_check.py` |
+| Crossings in the routed delays | every pair of domains listed, synchronized and within its bound on all four seeds, 0 problems (35 table rows, 31 domain pairs, 20 dual-clock memories) | release run, `routed-checks` |
 | Pin delays in the routed SDF | every pin of every interface has its delay, 0 problems, on all four seeds; figures in specification 9.4 | release run, `routed-checks` |
 | Bitstream | the routed seed 2 packs with ecppack | release run, `bitstream` |
 
-Met: the pinout and its checks, the model and its fractions, the protocol
-models, every unit and top-level test listed above, the full-size rate and
-latency in simulation with frames closed early, line coverage, the netlist
-smoke test, the four-state run, synthesis and packing for the device with
-the pin registers in IOLOGIC, every clock and hold on all four seeds with the
-floorplan held, the routed crossing and pin-delay checks, and the bitstream.
-Open: the out-of-context guideline of the frame store and the Ethernet port,
-the later release, and the other items of section 4.
+Met: the pinout and its checks, the model with the margin and count, the
+protocol models, the top-level tests with every vector word and count
+compared, the full-size rate and latency in simulation with frames closed
+early, line coverage, the netlist smoke test, the four-state run, synthesis,
+every clock and hold on all four seeds with the floorplan held, the routed
+crossing and pin-delay checks, and the bitstream. Open: the engine's LUT and
+the checker's EBR figures against the requirements table, the frame store's
+out-of-context guideline, and the other items of section 4.
 
 ## 4. Known Issues
 
-1. **Little clk_sys and clk_search margin on some placements.** The release
-   run closes every clock on all four seeds, but seed 1 closes clk_sys by
-   0.052 ns, and runs 9 to 11 gave clk_sys 117.5 to 139.4 MHz and clk_search
-   86.1 to 101.5 MHz over nine placements of the same or a proven-equal RTL.
-   The longest logic is the SDRAM controller's command decision (seven to
-   ten LUT levels from the bank flags and timers to the next job and timer
-   loads) and camera B's link-check frame counts in clk_search. Run 9 missed
-   clk_sys on seed 1 at 121.08 MHz, so the committed seed became 2; run 10,
-   with the controller's busy flags rewritten (proven equal), closed one seed
-   of four and was returned (`runs/run9`, `runs/run10`, `runs/run11`).
-2. **Out-of-context guideline (a third above the clock) missed on clk_sys:**
-   the frame store reaches 158.40-162.76 MHz and the Ethernet port's clk
-   161.39-166.83 MHz against 166 MHz in the release run. Both are limited by
-   the block RAM read of the asynchronous FIFO without the block's own output
-   register (5.05 ns clock to output); using that register needs another read
-   stage in the FIFO (`runs/sys_logic_depth`). The release run's
-   `ooc-checker` stage also failed, because the static placer did not
-   converge on three seeds of the checker alone; the stage uses the heap
-   placer since commit fefcd1e and meets on all four, which the release run
-   did not include.
-3. **I/O timing is budgeted with assumed device figures** (specification
+1. **Thin margin on two clocks of some placements.** Release 2.0 closes
+   every clock on four seeds, but clk_sys reaches 126.79 MHz on seed 3
+   (0.113 ns) and clk_search 94.76 MHz on seed 2 against 90. The worst
+   clk_sys paths run from a port's sys reset flip-flop to its framer FIFO's
+   block enable across the top band (5.9 to 6.4 ns of routing), and the worst
+   clk_search paths are the search path's frame-event queue, whose hops
+   cross a camera region (3.3 to 4.0 ns), and the search reset into the
+   link check. Over runs 15 to 17 (20 placements of four RTL and floorplan
+   states) clk_search ranged 85.23 to 104.16 MHz (`runs/run15` to
+   `runs/run17`).
+2. **Requirements-table figures missed, as measured.** One engine takes 6,145
+   LUTs against 6,000 with the margin, and each checker 26 EBR against 24,
+   because no block shape holds 1,280 entries of 14 bits (specification 7.5
+   and 14, design review R36 and R37). The `ooc-search_engine` and
+   `ooc-checker` stages fail on these figures while their clocks are met.
+   The whole design takes 150 of the 152 EBR budgeted.
+3. **Out-of-context guideline (a third above the clock) missed on clk_sys**
+   by the frame store on two seeds of four (164.58 and 145.75 MHz against
+   166), with the FIFO blocks' output register in use
+   (`runs/fifo_output_register`). The Ethernet port meets it on all four
+   seeds since its reply bytes come from a shift register.
+4. **I/O timing is budgeted with assumed device figures** (specification
    9.4). nextpnr's SDF writes no arcs for the I/O buffers and gives the global
    clock network no delay, so those parts of every interface budget stay
-   assumed; the pad-to-IOLOGIC links come from the routed SDF. The SDRAM
-   read window has 1.85 ns on each side with SDRAM_CLOCK_SHIFT 17 in that
-   budget. The camera sampling point assumes no skew between clock and data
-   lanes. No simulation checks the RGMII transmit clock phase (design review
-   R11).
-4. **The static placer leaves a few cells outside their regions.** The
-   pre-route repair step moves them back (1 to 6 cells a seed in runs 9 to
-   11), after which they are routed like other cells. Cells of a carry chain
-   and distributed RAM are not moved; none strayed in those runs.
-5. **Floorplan without the ports and the register domain.** Regions for them
-   made the ports overflow (run 7b) or kept the static placer in strict
-   legalisation for over 20 minutes on every seed (run 7c); only the camera
-   halves and the store band are constrained (`doc/floorplan.rst`).
+   assumed; the pad-to-IOLOGIC links come from the routed SDF. The camera
+   sampling point assumes no skew between clock and data lanes. The PHY model
+   checks the RGMII transmit clock phase against that budget's figures, with
+   its assumed skew (design review R11).
+5. **The static placer leaves a few cells outside their regions.** The
+   pre-route repair step moves them back (0 to 1 cells a seed in the release
+   run). Cells of a carry chain and distributed RAM are not moved; none
+   strayed in that run. A block RAM whose region's sites are all taken
+   cannot be moved back: in run 16 two framer FIFO blocks held to parts of
+   row 22 failed the region check that way, and the release floorplan gives
+   the top units' blocks the whole row.
 6. **Netlist smoke test is short.** It runs four 16-line frames and the sys
    reset by the pin. The domain soft resets need 11 frames and are not run on
    the netlist, and the forced first-cycle register accesses, the FIFO probe,
    the sys PLL lock force and the receive-reset wait reach inside the unit,
-   so the netlist bench leaves them out (`doc/verification.rst` 3). Verilator
-   reports circular logic on six multi-bit nets of the netlist, not examined.
-7. **Uncovered blocks that need a model fault.** Eight of the 48 uncovered
-   blocks (in `camera_rx.v`, `link_check.v`, `command_rx.v` and
-   `flow_framer.v`) need faults that the camera head or PHY model cannot
-   make, or a check-domain reset timed against the framer; their reasons
-   are read from the code (`doc/verification.rst` 2.3).
-8. **Later release not built:** the best-to-second-best margin and the
-   valid-pixel count. The engine with `MARGIN_ENABLE=1` takes 6,143 LUTs,
-   143 over its 6,000 budget, and meets 120 MHz alone; the checker would need
-   about 26 EBR (design review R12).
-9. **Frames cut by a search-domain reset:** in the last six rows sent, the
+   so the netlist bench leaves them out (`doc/verification.rst` 3). Verilator's
+   circular-logic warnings on six multi-bit nets of the netlist are false
+   loops (`doc/verification.rst` 3.4).
+7. **Uncovered blocks that need a model fault.** Some uncovered blocks (in
+   `camera_rx.v`, `command_rx.v` and `flow_framer.v`) need faults that the
+   camera head or PHY model cannot make, or a check-domain reset timed
+   against the framer; their reasons are read from the code
+   (`doc/verification.rst` 2.3).
+8. **Frames cut by a search-domain reset:** in the last six rows sent, the
     filled and invalid vectors depend on how many backward rows reached the
     checker before the cut, which specification 12.2 leaves undefined; the
     top-level bench compares the checked vectors there and the rows before
-    them in full.
-10. **A line with a CRC error** reaches the census before its trailer is
+    them in full. The valid-pixel count of such a frame is checked against
+    its row datagrams only.
+9. **A line with a CRC error** reaches the census before its trailer is
     checked; its frame is flagged ERROR and padded from the next line
     (specification 2.3). A LINK_CONTROL change while a link runs sends the
     rest of the line in flight in the wrong order the same way.
-11. **CI time.** The top-level bench takes about 14 minutes of the CI run
-    (853 of 994 s in the rehearsal of fefcd1e), over the four minutes aimed at for that stage.
-12. **Design review:** R12 (later release) is open, and R11 (RGMII transmit
-    clock phase) rests on the budget alone.
+10. **CI time.** The top-level bench is the longest CI stage. The
+    rehearsals of this release took 1,086 s (027bdb0, beside four
+    place-and-route runs), 1,222 s (0d797c2, beside eight), 1,709 s
+    (73c0312) and 1,837 s (67a82ad, each beside a release run), of which the
+    top-level bench took 969 to 1,549 s, so the run is near twenty minutes
+    only on a lightly loaded machine.
+11. **The full-size model cases request no checks.** `pan_full`, `shear_full`
+    and `random_full` are measurements for specification 5.4 and print "no
+    checks requested"; the short cases must request a check.
+12. **Runs named by commits outside the history.** Some records and figures
+    name commits that are not in the repository's history; their changes
+    are in commits 514166b to 027bdb0, and those runs were not repeated
+    unless a later run names a commit of the history (`doc/verification.rst`
+    8). The figures of this README come from runs of commits in the history.
+13. **The camera FIFO's Gray compare rests on a simulation check.** The
+    registered compares equal the binary ones only while the read codes
+    match the read pointer, which holds from the first read reset on; no
+    proof covers it, and the check runs in every bench that holds the FIFO
+    (the camera bench fails on a planted fault that breaks it).
