@@ -138,7 +138,7 @@ out-of-context guideline, and the other items of section 4.
    block enable across the top band (5.9 to 6.4 ns of routing), and the worst
    clk_search paths are the search path's frame-event queue, whose hops
    cross a camera region (3.3 to 4.0 ns), and the search reset into the
-   link check. Over runs 15 to 17 (20 placements of four RTL and floorplan
+   link check. Over runs 15 to 17 (20 placements of five RTL and floorplan
    states) clk_search ranged 85.23 to 104.16 MHz (`runs/run15` to
    `runs/run17`).
 2. **Requirements-table figures missed, as measured.** One engine takes 6,145
