@@ -96,7 +96,7 @@ change documents and run records only. Records of every run are under
 | Pinout | 106 ports on 116 balls, banks, pairs, PLL and PCLK inputs checked against the package database; constraint file identical to release 1.0 | `scripts/check_pins.py`, in CI |
 | Bit-exact model | 1280x800 pairs of pan, shear and random motion: invalid 0.24-1.03%, checked 65.7-93.8%, valid-pixel count 1,013,445-1,021,518, mean checked margin 0.82-1.68 | `make -C model full` on commit 73c0312, specification 5.4 |
 | Protocol models | frame-store hand-over 21,368,318 states, checker ring 15,224 states, no error; each design rule turned off is caught | release run, `murphi` |
-| CI rehearsal | `.ci/run` on a clean clone of 67a82ad with an empty HOME: 22 stages passed, 0 failed, 1,837 s beside the release run (top-level bench 1,549 s); 1,222 s for 0d797c2, the same RTL, beside eight place-and-route runs | `.ci/run`, commit 67a82ad |
+| CI rehearsal | `.ci/run` on a clean clone of 67a82ad with an empty HOME: 22 stages passed, 0 failed, 1,837 s beside the release run (top-level bench 1,549 s); on 31aa75c (documents changed only) 22 passed, 0 failed, 906 s on an otherwise idle machine (top-level bench 791 s) | `.ci/run`, commits 67a82ad and 31aa75c |
 | Top-level bench, CI mode | 896 passed, 0 failed, every vector word with its margin, every end-of-frame count against its rows and the model | release run, `coverage` |
 | Top-level bench, long mode | 2,125 passed, 0 failed, with ABORTED, UNPAIRED and MISSED datagrams | release run, `coverage` |
 | Line coverage | 2,957 of 3,086 RTL lines, 95.8%, against 90%; 44 uncovered blocks, each with its reason | release run, `coverage`, `doc/verification.rst` 2 |
@@ -191,9 +191,9 @@ out-of-context guideline, and the other items of section 4.
 10. **CI time.** The top-level bench is the longest CI stage. The
     rehearsals of this release took 1,086 s (027bdb0, beside four
     place-and-route runs), 1,222 s (0d797c2, beside eight), 1,709 s
-    (73c0312) and 1,837 s (67a82ad, each beside a release run), of which the
-    top-level bench took 969 to 1,549 s, so the run is near twenty minutes
-    only on a lightly loaded machine.
+    (73c0312) and 1,837 s (67a82ad, each beside a release run), and 906 s
+    (31aa75c, alone), of which the top-level bench took 791 to 1,549 s, so
+    the run is within twenty minutes only on a lightly loaded machine.
 11. **The full-size model cases request no checks.** `pan_full`, `shear_full`
     and `random_full` are measurements for specification 5.4 and print "no
     checks requested"; the short cases must request a check.
