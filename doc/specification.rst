@@ -1818,3 +1818,178 @@ of the engines) gives 150.42, 152.04, 157.58 and 148.92 MHz on seeds 1 to 4
 at commit fc14260, and the whole design of commit 0cf386b closes clk_search
 at 98.95, 104.87, 107.27 and 111.47 MHz on the same seeds (``make
 pnr-seeds``), against 100.25, 96.25, 94.83 and 101.00 MHz in run 11.
+
+15. Release 2.1: Frame-Store Integrity
+======================================
+
+Release 2.1 checks the SDRAM, the one link of release 2.0 that carried data
+without a check. An open or shorted DQ, DQM, address or bank line corrupts the
+previous frame, and the search then matches against wrong data with no sign
+beyond a poor flow. Two mechanisms close the gap: an interface test after
+every initialization, and a check word on every stored line. Both report
+through the status bit STORE_FAULT (bit 6 of the end-of-frame status), a
+per-camera counter and two status registers (risnjak-of Interface, sections
+3.4 and 4). The pins, clocks and datagram fields of release 2.0 are kept, and
+no figure of the bit-exact model changes, because the check word never reaches
+the search.
+
+15.1 Interface Test
+-------------------
+
+The controller runs the interface test after every initialization, from the
+cycle after the mode register is loaded (section 6.1). The store stays not
+ready during the test and becomes ready when it ends, whether it passed or
+failed. A failed test does not stop the store. Every access of the test opens
+its own row with ACTIVE, moves one burst of eight words and closes the row
+with PRECHARGE, within the timings of section 6.1. The test is run by a
+sequencer of its own, which drives the command, address, DQ and DQM registers
+while the store is not ready, so the job logic and its command decision
+(section 6.2) are unchanged. The test is made in three steps, each writing all
+of its bursts before reading them back.
+
+===========  ========================================  ==========================================
+Step         Bursts written, then read                 Word j of each burst
+===========  ========================================  ==========================================
+DQ           bank 0, row 0, columns 0 to 63, eight     word i of 64: 1 << i for i below 32 (walking
+             bursts                                    one), ~(1 << (i - 32)) above (walking zero)
+DQM          bank 0, row 0, columns 64 + 8m, for       first 0xFFFFFFFF with DQM 0, then 0 with DQM
+             m = 0 to 3, two writes and one read each  line m high on all beats; read back as 0xFF
+                                                       in byte lane m and 0 elsewhere
+Address      the base (bank 0, row 0, column 128) and  {8'hA5, bank[1:0], row[12:0], column[8:0]}
+             21 addresses that differ from it in one   of the word's own address (column of the
+             line: row lines A0 to A12, column lines   burst + j)
+             A3 to A8, bank lines BA0 and BA1
+===========  ========================================  ==========================================
+
+The addresses of the address step are written base first, in the order of the
+table, and read back in the same order. The result is formed as below.
+
+- A DQ line fails when any word of the DQ step reads back with that bit wrong.
+- A DQM line fails when any bit of its byte lane reads back wrong in the DQM
+  step, not counting bits whose DQ line failed.
+- In the address step, a word that reads back wrong, not counting bits whose
+  DQ line failed or whose byte lane has a failing DQM line, marks lines as
+  below. If its bits 31:24 read 0xA5, it holds
+  the word of another test address, and each line in which that address
+  differs from the word's own marks as failing (row bits as A0 to A12, column
+  bits as A0 to A8, bank bits as BA0 and BA1). Otherwise the line for which
+  its test address was made is marked, and nothing for the base.
+- The test passes when no line fails.
+
+Each test address holds its own address, and every one is read back, so two
+addresses that land on one location show as a wrong word at the address
+written first. A line stuck at either level makes the base and its own test
+address meet, and the base reads the later word. Two bridged address lines
+make the two test addresses meet, and the first of them reads a word that
+differs from its own in both lines. The fault classes and what the test
+reports are listed below.
+
+=====================================  =========================================================
+Fault                                  Reported
+=====================================  =========================================================
+DQ line stuck at 0 or 1                that line
+Two DQ lines bridged (wired AND or     both lines. Where one line drives the other, only the
+wired OR)                              line that follows.
+Open DQ line                           that line, as a stuck line. The open input holds the last
+                                       level that the controller drove on it, which is constant
+                                       through the read-back.
+DQM line stuck at 0 or 1               that line. A line stuck at 1 also masks the first write
+                                       of its own burst, which leaves the lane as it was.
+Address or bank line stuck at 0 or 1   that line
+Two address or bank lines bridged      both lines
+=====================================  =========================================================
+
+The test cannot tell an open line from a stuck one, and it cannot see a fault
+that appears after it has run or comes and goes, such as a joint that cracks
+under thermal cycling. The line check of section 15.2 covers those while
+frames are paired. Column lines A0 to A2 are not tested on their own. Every
+access is an aligned burst, so the controller drives 0 on them and the
+device's burst counter forms the low column bits. A low column line stuck at
+1 rotates every write burst and every read burst alike and leaves the stored
+line intact. A bridge of such a line to a higher column line is seen on the
+higher line. An open address or DQM line is seen only when the device takes
+its floating input as a fixed level. A fault on a DQ or DQM line also corrupts the
+words of the later steps, so the DQM result leaves out the bits of failing DQ
+lines, and the address result those of failing DQ lines and of byte lanes with
+a failing DQM line. A data fault is therefore never reported as an address
+fault.
+
+The result (done, pass and the failing DQ, DQM, address and bank lines) is held
+in sys-domain registers. They are cleared by the sys reset, when an
+initialization starts, and loaded once when the test ends. A reset of the reg
+domain alone therefore keeps the result, and the registers STORE_TEST and
+STORE_TEST_DQ read it through a synchronized done bit (section 10). While the
+result says failed, every end-of-frame datagram of both cameras carries
+STORE_FAULT.
+
+15.2 Line Check
+---------------
+
+Every stored line holds a check word in column 480, after its 480 data words.
+The word is a CRC-32 with the polynomial 0x04C11DB7 (IEEE 802.3), initial
+value 0xFFFFFFFF and no final inversion, taken most significant bit first over
+481 words: the descriptor {frame[15:0], 4'b0000, bank[1:0], line[9:0]} and
+the 480 data words in column order. Frame is the number of the frame that the
+line belongs to, bank is {camera, frame[0]}, the bank that holds the line,
+and line is its line number. The word is a full bus word, so a 32-bit CRC
+costs no more bus time than a shorter one. It detects every error of up to
+three bits in a line of 15,392 bits, every burst of up to 32 bits, and misses
+a line replaced by unrelated data, such as a stale line or a line of the
+other camera, with a probability of 2^-32.
+
+Both CRCs are computed in the search domain, in the store's search-side port.
+On the write side the port adds the check word to the write FIFO after the
+line's 480th word, and the controller writes it as burst 60 of the line,
+columns 480 to 487, with DQM high on beats 2 to 8, so only column 480 is
+written. On the read side the controller reads 61 bursts and passes all 488
+words to the read FIFO. The port unpacks words 0 to 479 into pixels as before,
+compares word 480 with the CRC of the expected descriptor and the words read,
+and drops words 481 to 487.
+
+The read request carries the frame number that the line must hold, the
+previous frame's number (the current number minus 1), and a check-enable bit.
+The search path sets the bit for a paired frame and clears it for an UNPAIRED
+frame, whose previous bank does not hold a complete predecessor (section
+11.5). A mismatch with the bit set is a line-check error. It is counted in
+the camera's STORE_ERRORS counter and marks the frame as described in section
+15.3. A mismatch with the bit clear is neither flagged nor counted.
+
+A line cut short (section 6.4) gets no check word, and a line that is never
+written keeps the word of an earlier frame of its bank, a test word or the
+power-up contents. Either fails its check if a paired frame reads it, which
+is right, because its data is not that of the predecessor. Pad lines are
+written like other lines and get their check word. The check word covers
+the bank, so a line written to the wrong bank, for example through a bank line
+that failed after initialization, fails in the camera that reads it.
+
+15.3 STORE_FAULT
+----------------
+
+STORE_FAULT is bit 6 of the end-of-frame status. It is set in every
+end-of-frame datagram of both cameras, MISSED and ABORTED ones included,
+that is formed while the interface test of the current initialization has
+failed. It is also set for a frame whose search has a line-check error. Such
+an error is charged to the frame whose search requested the line. The search
+path holds a store-fault flag for its current frame, cleared when the frame
+starts and set by a line-check error. The flag rides in bit 11 of every ROW
+record of the search-to-checker and checker-to-framer streams and sets bit 6
+of the frame's FRAME_END status. The checker and the framer each OR the ROW
+bit into the flags of their open frame, so a frame that a reset of the
+search or check domain closes as ABORTED keeps STORE_FAULT once a ROW record
+written after the error has reached that unit. Row datagrams carry the flags
+of the frame start, and bit 6 is never set in them.
+
+The attribution is exact because a frame's reads end before its last search
+row (search row 799 needs the previous frame's line 799), and the next
+frame's reads begin with its line 0, which reaches the search domain after
+the last flush of the frame before (section 6.3). A line-check error in the
+reads of frame N therefore sets STORE_FAULT in frame N alone, and the
+corrupted line is overwritten by frame N + 1 of the same bank.
+
+15.4 Version
+------------
+
+The datagram version byte is 3 in release 2.1, so that a receiver can tell
+that status bit 6 has a meaning. The layout of every datagram is that of
+release 2 (risnjak-of Interface, section 3.2). The VERSION register reads
+0x00020100.
