@@ -24,8 +24,11 @@ R36 to R50 come from the review of the release 2 definitions of the match
 margin, the valid-pixel count and the datagram version. R36 to R40 are
 faults, and R41 to R50 are the cases that review worked through and found
 to hold, each kept with the test that covers it. The tests and their
-results are in the risnjak-of Release Checks, section 7. Later work that
-changes the architecture is reviewed the same way and adds rows here.
+results are in the risnjak-of Release Checks, section 7. R51 to R55 come
+from the review of the release 2.1 plan for the SDRAM interface test and the
+line check word (Spec 15), and R56 to R65 from the review of its first
+definition in the specification. Later work that changes the architecture is
+reviewed the same way and adds rows here.
 
 A row's status is open until the test or run in its last column exists and
 passes, and it is then marked covered. A test is named by its script and,
@@ -752,6 +755,175 @@ The findings, their fixes and the tests that cover them are listed below.
        the checker FIFO peak. Search-path bench at 800 lines
        (``FULL_HEIGHT=1``). Checker 800-line case.
      - covered
+   * - R51
+     - The line check flags every UNPAIRED frame. After power-up, any reset
+       or a MISSED period the first frame reads a bank that holds power-up
+       contents, test words or frame N-3, every check word mismatches, and
+       STORE_FAULT fires on every healthy board at start-up and in the
+       commonest link-error cases.
+     - serious
+     - The read request carries a check-enable bit, low for an UNPAIRED
+       frame, whose mismatches are neither flagged nor counted (Spec 15.2).
+     - Top-level CI bench: power-up, every reset case and the MISSED and
+       UNPAIRED cases with a healthy SDRAM model show no STORE_FAULT and a
+       STORE_ERRORS count of 0.
+     - open
+   * - R52
+     - The check word does not identify the camera. Both cameras share the
+       frame number, and line n is row n for both. With BA1 shorted to
+       ground after the power-up test, camera B overwrites camera A's rows
+       with its own valid check words, and camera A's search runs against
+       B's image unflagged.
+     - serious
+     - The bank, camera and frame parity, enters the CRC, and the read side
+       expects its own (Spec 15.2).
+     - Frame-store bench and top-level CI bench: an SDRAM model fault that
+       maps one bank onto another after initialization, flagged.
+     - open
+   * - R53
+     - The address test reads back only the base. With row lines A3 and A4
+       bridged, the writes meant for rows 8 and 16 both land in row 24, row
+       0 is never touched, and a base-only read-back passes.
+     - minor
+     - Every test address holds its own address and every one is read back
+       (Spec 15.1).
+     - Frame-store bench: two bridged address lines in the SDRAM model,
+       reported with both lines.
+     - open
+   * - R54
+     - The test result is lost on a reset of the reg domain alone. A lock
+       loss of the lower-right PLL resets the reg domain while the sys
+       domain runs on, and a result held in reg registers would read as not
+       done and stop STORE_FAULT.
+     - minor
+     - The result lives in the sys domain and is cleared only when an
+       initialization starts (Spec 15.1).
+     - Top-level CI bench: a failed interface test, then a reg-domain reset
+       alone, with the result and STORE_FAULT unchanged.
+     - open
+   * - R55
+     - ABORTED frames lose the line-check result. A stored line is corrupt
+       and a search or check reset cuts the frame later. The ABORTED status
+       is built from the frame-start flags, so STORE_FAULT never reaches the
+       datagram although rows near the bad line were sent.
+     - minor
+     - A store-fault bit travels with the ROW records and is ORed into the
+       status, ABORTED included (Spec 15.3).
+     - Top-level CI bench: a corrupt stored line followed by a search-domain
+       reset, with STORE_FAULT in the ABORTED end-of-frame status.
+     - open
+   * - R56
+     - A stuck or bridged A3, A4 or A5 line is reported as DQ lines. With A3
+       stuck at 0 the DQ step's bursts for columns 8, 24, 40 and 56 land on
+       those for 0, 16, 32 and 48, both walking patterns read back wrong on
+       every line, all 32 DQ lines fail, and the later steps, which leave
+       out failing DQ bits, report no address line. 6 of the 30 stuck
+       address and bank cases and 38 of the 156 bridges fail this way.
+     - serious
+     - The DQ and DQM steps use one location and read each burst back
+       before the next is written. Before every read burst the controller
+       drives 0 on DQ, so a burst sent to an unopened bank reads back
+       without the tag (Spec 15.1).
+     - Frame-store bench: every stuck address and bank line, and bridged
+       pairs among them, reported with exactly their lines.
+     - open
+   * - R57
+     - A DQM line stuck at 1 never lets its lane be written, so the lane
+       reads back constant, its eight DQ lines fail, and the DQM step, which
+       leaves out failing DQ bits, reports no DQM line.
+     - minor
+     - A DQM line also fails when all eight DQ lines of its lane fail, and
+       the table of Spec 15.1 gives that outcome.
+     - Frame-store bench: DQM line stuck at 1.
+     - open
+   * - R58
+     - The test result would reach the framers over a single-cycle clk_sys
+       path from the store band at the bottom to the top band, more than 66
+       tile rows, which Spec 9.1 rules out.
+     - serious
+     - The failure bit reaches each framer through one register per region
+       crossing. It is static after the test, and the first frame follows
+       a sync period later.
+     - Routed timing and region check on all four seeds.
+     - open
+   * - R59
+     - At power-up the search domain can still be in reset during the whole
+       interface test, because the lower-right PLL locks after the
+       lower-left one at no bounded time. The search side's FIFO resets then
+       hold the store's abort, which clears the read capture, and a test
+       built on that capture reads no data and fails on a healthy board.
+     - serious
+     - The test and its read capture depend on the sys reset alone and
+       ignore the FIFO reset view until the store is ready (Spec 15.1).
+     - Frame-store bench: interface test with the search reset held
+       through the test, passing on a healthy model.
+     - open
+   * - R60
+     - The check burst would wait for eight queued words, like any other
+       burst, but it has one. Line n's check word then waits for line n+1's
+       header and six words, and line 799's for the next frame, or for ever
+       when the camera stops.
+     - minor
+     - The check burst of a line is eligible when one entry is queued.
+     - Frame-store bench: every line's check word written before the next
+       header is taken, and a lone last line written completely.
+     - open
+   * - R61
+     - A MISSED datagram inherits the previous frame's STORE_FAULT. The
+       flag set by frame 100's line-check error is cleared only at the next
+       frame start, so the MISSED record of period 101 carries it.
+     - minor
+     - The flags are kept per frame parity and taken into a frame's
+       FRAME_END only, and a MISSED record never carries the line-check
+       flag (Spec 15.3).
+     - Top-level bench: a corrupted stored line in frame N followed by a
+       missed period.
+     - open
+   * - R62
+     - The next frame's line 0 may reach the search domain 87 us after the
+       last line, while FRAME_END of the older frame is written about
+       339 us after its last header. A single flag cleared at the new
+       frame start loses the older frame's STORE_FAULT.
+     - minor
+     - One flag per frame parity, the parity returned with each line-check
+       error, and the checker and framer OR their frame's flag into every
+       FRAME_END (Spec 15.3).
+     - Top-level bench: a corrupted line read late in frame N with frame
+       N + 1 starting early.
+     - open
+   * - R63
+     - The address step opens rows up to 4,096 (A12), and the simulation
+       models of the SDRAM hold only the rows that frames use, so they stop
+       on the first test access to a higher row.
+     - minor
+     - The models keep rows beyond their frame rows in a side store.
+     - Top-level CI run and frame-store bench reaching ready with the test
+       passed.
+     - open
+   * - R64
+     - The frame-number comparison that sets UNPAIRED wraps at 2^16. A
+       camera that returns after exactly 65,536 sync periods with its first
+       frame numbered one above its last clean frame is taken as paired,
+       and the line check cannot see it, because the stored descriptor
+       matches.
+     - minor
+     - The previous frame is forgotten at every missed step and at a clock
+       loss.
+     - Link-check bench: frame-sync count stepped by 65,536 between two
+       frames.
+     - open
+   * - R65
+     - Three claims of the first definition were wrong: a failed BA0 merges a
+       camera's two banks, which the check sees only where the current
+       write reaches a row before its read; a DQM line stuck at 0 after the
+       test is never seen; and the test takes microseconds, not tens of
+       them. The documents also lacked the new crossing, counters,
+       registers, version and load figures.
+     - minor
+     - Spec 15 states each, and Spec 6, 7, 10 and 11.10 and Interface 3 and
+       4 carry the change.
+     - Documents.
+     - open
 
 3. Checked and Found Sound
 ==========================

@@ -1844,29 +1844,38 @@ its own row with ACTIVE, moves one burst of eight words and closes the row
 with PRECHARGE, within the timings of section 6.1. The test is run by a
 sequencer of its own, which drives the command, address, DQ and DQM registers
 while the store is not ready, so the job logic and its command decision
-(section 6.2) are unchanged. The test is made in three steps, each writing all
-of its bursts before reading them back.
+(section 6.2) are unchanged. The test and its read capture depend on the sys
+reset alone and ignore the reset state of the search side's FIFOs, because
+at power-up the search domain can still be in reset during the whole test.
+The test is made in three steps.
 
 ===========  ========================================  ==========================================
-Step         Bursts written, then read                 Word j of each burst
+Step         Bursts                                    Words
 ===========  ========================================  ==========================================
-DQ           bank 0, row 0, columns 0 to 63, eight     word i of 64: 1 << i for i below 32 (walking
-             bursts                                    one), ~(1 << (i - 32)) above (walking zero)
-DQM          bank 0, row 0, columns 64 + 8m, for       first 0xFFFFFFFF with DQM 0, then 0 with DQM
-             m = 0 to 3, two writes and one read each  line m high on all beats; read back as 0xFF
-                                                       in byte lane m and 0 elsewhere
-Address      the base (bank 0, row 0, column 128) and  {8'hA5, bank[1:0], row[12:0], column[8:0]}
-             21 addresses that differ from it in one   of the word's own address (column of the
-             line: row lines A0 to A12, column lines   burst + j)
-             A3 to A8, bank lines BA0 and BA1
+DQ           bank 0, row 0, column 0, eight bursts,    word i of 64: 1 << i for i below 32 (walking
+             each written and read back before the     one), ~(1 << (i - 32)) above (walking zero)
+             next
+DQM          bank 0, row 0, column 0, for m = 0 to 3   first 0xFFFFFFFF with DQM 0, then 0 with DQM
+             two writes and a read                     line m high on all beats. Read back as 0xFF
+                                                       in byte lane m and 0 elsewhere.
+Address      the base (bank 0, row 0, column 128) and  word j: {8'hA5, bank[1:0], row[12:0],
+             21 addresses that differ from it in one   column[8:0]} of the word's own address
+             line: row lines A0 to A12, column lines   (column of the burst + j)
+             A3 to A8, bank lines BA0 and BA1, all
+             written, then all read back
 ===========  ========================================  ==========================================
 
-The addresses of the address step are written base first, in the order of the
-table, and read back in the same order. The result is formed as below.
+The DQ and DQM steps use one location, so a fault on an address line cannot
+make their bursts overwrite each other. The addresses of the address step are
+written base first, in the order of the table, and read back in the same
+order. Before every read burst the controller drives 0 on DQ for a cycle, so a
+read that the device does not answer returns a word without the tag 0xA5. The
+result is formed as below.
 
 - A DQ line fails when any word of the DQ step reads back with that bit wrong.
 - A DQM line fails when any bit of its byte lane reads back wrong in the DQM
-  step, not counting bits whose DQ line failed.
+  step, not counting bits whose DQ line failed, and when all eight DQ lines of
+  its byte lane failed.
 - In the address step, a word that reads back wrong, not counting bits whose
   DQ line failed or whose byte lane has a failing DQM line, marks lines as
   below. If its bits 31:24 read 0xA5, it holds
@@ -1893,10 +1902,13 @@ wired OR)                              line that follows.
 Open DQ line                           that line, as a stuck line. The open input holds the last
                                        level that the controller drove on it, which is constant
                                        through the read-back.
-DQM line stuck at 0 or 1               that line. A line stuck at 1 also masks the first write
-                                       of its own burst, which leaves the lane as it was.
+DQM line stuck at 0                    that line
+DQM line stuck at 1                    that line and the eight DQ lines of its byte lane, which
+                                       is never written and reads back constant
 Address or bank line stuck at 0 or 1   that line
-Two address or bank lines bridged      both lines
+Two address or bank lines bridged      both lines. Where a bridge sends a burst to a bank that
+                                       was not opened, the word read has no tag, and the line of
+                                       that test address is reported.
 =====================================  =========================================================
 
 The test cannot tell an open line from a stuck one, and it cannot see a fault
@@ -1908,7 +1920,9 @@ device's burst counter forms the low column bits. A low column line stuck at
 1 rotates every write burst and every read burst alike and leaves the stored
 line intact. A bridge of such a line to a higher column line is seen on the
 higher line. An open address or DQM line is seen only when the device takes
-its floating input as a fixed level. A fault on a DQ or DQM line also corrupts the
+its floating input as a fixed level. A DQM line that sticks at 0 after the
+test writes the masked beats of check bursts into columns 481 to 487, which
+are never used, and is not seen. A fault on a DQ or DQM line also corrupts the
 words of the later steps, so the DQM result leaves out the bits of failing DQ
 lines, and the address result those of failing DQ lines and of byte lanes with
 a failing DQM line. A data fault is therefore never reported as an address
@@ -1959,8 +1973,12 @@ written keeps the word of an earlier frame of its bank, a test word or the
 power-up contents. Either fails its check if a paired frame reads it, which
 is right, because its data is not that of the predecessor. Pad lines are
 written like other lines and get their check word. The check word covers
-the bank, so a line written to the wrong bank, for example through a bank line
-that failed after initialization, fails in the camera that reads it.
+the bank, so when BA1 fails after initialization, a line that lands in the
+other camera's bank fails in the camera that reads it. A failed BA0 merges
+a camera's two banks instead, and each line then holds the later frame's
+data with its own descriptor. A read finds the wrong frame, and fails, only
+where the current frame's write of that line reaches it first, so this
+fault is seen on some lines of a frame, not on all of them.
 
 15.3 STORE_FAULT
 ----------------
@@ -1969,22 +1987,28 @@ STORE_FAULT is bit 6 of the end-of-frame status. It is set in every
 end-of-frame datagram of both cameras, MISSED and ABORTED ones included,
 that is formed while the interface test of the current initialization has
 failed. It is also set for a frame whose search has a line-check error. Such
-an error is charged to the frame whose search requested the line. The search
-path holds a store-fault flag for its current frame, cleared when the frame
-starts and set by a line-check error. The flag rides in bit 11 of every ROW
-record of the search-to-checker and checker-to-framer streams and sets bit 6
-of the frame's FRAME_END status. The checker and the framer each OR the ROW
-bit into the flags of their open frame, so a frame that a reset of the
-search or check domain closes as ABORTED keeps STORE_FAULT once a ROW record
-written after the error has reached that unit. Row datagrams carry the flags
-of the frame start, and bit 6 is never set in them.
+an error is charged to the frame whose search requested the line. Each read
+request carries its frame number and check-enable bit from the time it is
+queued, and the store returns a line-check error with the frame parity of
+its request. The search path keeps one store-fault flag per frame parity. A
+flag is cleared when a frame of its parity starts, set by a line-check error
+of that parity, and taken into bit 6 of that frame's FRAME_END status. Every
+ROW record of the frame carries the flag in bit 11, on the search-to-checker
+and the checker-to-framer streams. The checker and the framer each OR the
+ROW bit into the flags of their open frame and into every FRAME_END status
+they pass on, so a frame that a reset of the search or check domain closes
+as ABORTED keeps STORE_FAULT once a ROW record written after the error has
+reached that unit. A MISSED record never carries the line-check flag. Row
+datagrams carry the flags of the frame start, and bit 6 is never set in
+them.
 
-The attribution is exact because a frame's reads end before its last search
-row (search row 799 needs the previous frame's line 799), and the next
-frame's reads begin with its line 0, which reaches the search domain after
-the last flush of the frame before (section 6.3). A line-check error in the
-reads of frame N therefore sets STORE_FAULT in frame N alone, and the
-corrupted line is overwritten by frame N + 1 of the same bank.
+The next frame's line 0 may reach the search domain while the frame before
+still has search rows to go (section 6.3 asks only that the last flush ends
+first), and its frame start then comes before the older frame's FRAME_END.
+The two frames have different parities, so the per-parity flags keep their
+errors apart. A line-check error in the reads of frame N therefore sets
+STORE_FAULT in frame N alone, and the corrupted line, in the bank of frame
+N - 1, is overwritten by frame N + 1.
 
 15.4 Version
 ------------
