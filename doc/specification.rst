@@ -1367,7 +1367,9 @@ implementation".
 UNPAIRED is set for a frame when the frame store does not hold its immediate
 predecessor. This is the case when the previous accepted frame did not close
 clean or its frame number is not this frame number minus 1, and for the first
-frame after a reset of the search domain. A reset of the check domain leaves
+frame after a reset of the search domain. A missed step (section 11.6) also
+makes the link check forget the previous frame, because the frame-number
+comparison wraps at 2^16 and would pair a frame with one 65,536 periods older. A reset of the check domain leaves
 the frame store intact and does not set UNPAIRED.
 
 11.6 Missed Frames

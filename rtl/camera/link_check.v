@@ -352,6 +352,11 @@ module link_check #(
                 previous_clean <= (close_status == 8'd0);
                 previous_count <= frame_number;
             end
+
+            // A missed period is forgotten here rather than by the count
+            // compare, which wraps after 65,536 periods
+            if (missed_step)
+                previous_valid <= 1'b0;
         end
     end
 
