@@ -1,16 +1,24 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : link check against release 1.0, cycle by cycle
+# run.sh : link check against release 1.0, and directed cases
 # ============================================================================
 set -uo pipefail
+
+for tool in git iverilog vvp timeout; do
+    if ! command -v "$tool" > /dev/null; then
+        echo "FAIL  $tool not found"
+        exit 1
+    fi
+done
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${LINK_CHECK_SIM:-$root/build/link_check/sim}
 cycles=${CYCLES:-300000}
 jobs=${JOBS:-4}
+limit=${RUN_LIMIT:-900}
 mkdir -p "$out"
-rm -f "$out"/*.log
+rm -f "$out"/*.log "$out"/*.exit
 
 # reference from the release 1.0 commit
 release=4747b51
@@ -21,24 +29,39 @@ if ! git -C "$root" show "$release:rtl/camera/link_check.v" \
     exit 1
 fi
 
-# builds, the second without the line number check, which the comparison must find
+# builds, the second without the line number check, which the comparison must find.
+# The directed bench runs on the link check, on a copy that keeps the previous
+# frame over a missed step and on release 1.0, and the last two must fail it.
 build() {
     iverilog -g2005 -Wall -Wno-timescale -s tb_link_check -o "$out/$1.vvp" \
         "$here/tb_link_check.v" "$out/link_check_release.v" "$2" \
         "$root/rtl/common/sync_bit.v" > "$out/build_$1.log" 2>&1
 }
 
+build_wrap() {
+    iverilog -g2012 -Wall -Wno-timescale -I "$root/sim/unit/common" -s tb_link_wrap \
+        -o "$out/$1.vvp" "$here/tb_link_wrap.v" "$2" "$root/rtl/common/sync_bit.v" \
+        > "$out/build_$1.log" 2>&1
+}
+
 sed 's/start_ok    = !line_open \&\& judge_frame_tag \&\& judge_line_next;/start_ok    = !line_open \&\& judge_frame_tag;/' \
     "$root/rtl/camera/link_check.v" > "$out/link_check_planted.v"
+sed "/if (missed_step)\$/{N;/previous_valid <= 1'b0;/d}" \
+    "$root/rtl/camera/link_check.v" > "$out/link_check_keep.v"
+git -C "$root" show "$release:rtl/camera/link_check.v" > "$out/link_check_1_0.v"
 status=0
 if ! build tb "$root/rtl/camera/link_check.v" || ! build planted "$out/link_check_planted.v" \
-        || cmp -s "$root/rtl/camera/link_check.v" "$out/link_check_planted.v"; then
-    echo "FAIL  build (see $out/build_*.log), or the fault was not planted"
+        || ! build_wrap wrap "$root/rtl/camera/link_check.v" \
+        || ! build_wrap wrap_keep "$out/link_check_keep.v" \
+        || ! build_wrap wrap_release "$out/link_check_1_0.v" \
+        || cmp -s "$root/rtl/camera/link_check.v" "$out/link_check_planted.v" \
+        || cmp -s "$root/rtl/camera/link_check.v" "$out/link_check_keep.v"; then
+    echo "FAIL  build (see $out/build_*.log), or a fault was not planted"
     exit 1
 fi
 
 # seeds with fault rates from 1 to 1/40 of the base rates
-runs=""
+runs="wrap:0:1 wrap_keep:0:1 wrap_release:0:1"
 for seed in 1 2 3 4 5 6 7 8; do
     quiet=$(( seed % 4 == 1 ? 1 : seed % 4 == 2 ? 3 : seed % 4 == 3 ? 10 : 40 ))
     runs="$runs tb:$seed:$quiet"
@@ -47,11 +70,12 @@ runs="$runs planted:1:3"
 
 run_one() {
     IFS=: read -r image seed quiet <<< "$1"
-    vvp -n "$2/$image.vvp" +seed="$seed" +quiet="$quiet" +cycles="$3" \
+    timeout -k 10 "$4" vvp -n "$2/$image.vvp" +seed="$seed" +quiet="$quiet" +cycles="$3" \
         > "$2/${image}_$seed.log" 2>&1
+    echo $? > "$2/${image}_$seed.exit"
 }
 export -f run_one
-echo $runs | tr ' ' '\n' | xargs -P "$jobs" -I{} bash -c 'run_one "$1" "$2" "$3"' _ {} "$out" "$cycles"
+echo $runs | tr ' ' '\n' | xargs -P "$jobs" -I{} bash -c 'run_one "$1" "$2" "$3" "$4"' _ {} "$out" "$cycles" "$limit"
 
 # every run equal, with clean and faulty frames among them
 totals=(0 0 0 0 0)
@@ -83,5 +107,26 @@ else
     echo "FAIL  planted fault not found"
     status=1
 fi
+
+# directed cases, and the wrap case alone failing without the fix
+exit_code() {
+    cat "$out/$1_0.exit" 2> /dev/null || echo none
+}
+if [ "$(exit_code wrap)" = 0 ] && grep -qx '3 passed, 0 failed' "$out/wrap_0.log"; then
+    echo "PASS  directed: $(grep -E '^PASS ' "$out/wrap_0.log" | cut -c6- | paste -sd, - | sed 's/,/, /g')"
+else
+    echo "FAIL  directed, exit $(exit_code wrap): $(grep -E '^ *FAIL ' "$out/wrap_0.log" | head -3 | tr -s ' ' | tr '\n' ' ')"
+    status=1
+fi
+for image in wrap_keep wrap_release; do
+    code=$(exit_code $image)
+    if [ "$code" = 1 ] && grep -qx '2 passed, 1 failed' "$out/${image}_0.log" \
+            && grep -q '^FAIL unpaired_after_65536_missed_periods ' "$out/${image}_0.log"; then
+        echo "PASS  $image fails: $(grep -m1 'paired with frame' "$out/${image}_0.log" | sed 's/^ *FAIL //')"
+    else
+        echo "FAIL  $image, exit $code, does not fail the wrap case alone (see $out/${image}_0.log)"
+        status=1
+    fi
+done
 
 exit $status
