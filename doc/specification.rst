@@ -1369,7 +1369,9 @@ predecessor. This is the case when the previous accepted frame did not close
 clean or its frame number is not this frame number minus 1, and for the first
 frame after a reset of the search domain. A missed step (section 11.6) also
 makes the link check forget the previous frame, because the frame-number
-comparison wraps at 2^16 and would pair a frame with one 65,536 periods older. A reset of the check domain leaves
+comparison wraps at 2^16 and would pair a frame with a predecessor 65,537
+periods older, whose number is again one below its own. The link-check bench
+checks both this case and a single missed period. A reset of the check domain leaves
 the frame store intact and does not set UNPAIRED.
 
 11.6 Missed Frames
