@@ -228,9 +228,10 @@ STAGE_synth       := $(MAKE) --no-print-directory synth
 STAGE_pack        := $(MAKE) --no-print-directory pack
 STAGE_mutation    := python3 scripts/mutate.py run --build $(BUILD)
 STAGE_routed-faults := env ROUTED_CHECKS_BUILD=$(BUILD)/routed_checks bash scripts/test_routed_checks.sh
+STAGE_camera-fifo-proof := env FORMAL_BUILD=$(BUILD)/formal bash formal/camera_fifo/run.sh
 
 TEST_STAGES := pins pins-faults routed-faults floorplan region-repair model-check model-tests sim-models $(UNIT_STAGES) lint \
-               top-bench synth pack mutation
+               camera-fifo-proof top-bench synth pack mutation
 TEST_JOBS   ?= 8
 
 $(BUILD)/test/pack.result $(BUILD)/test/mutation.result: $(BUILD)/test/synth.result

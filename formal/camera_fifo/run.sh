@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh : camera FIFO compare proof, and its planted fault
+# ============================================================================
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+build=${FORMAL_BUILD:-$root/build/formal}/camera_fifo
+limit=${FORMAL_LIMIT:-300}
+rm -rf "$build"
+mkdir -p "$build" || { echo "camera_fifo proof: cannot create $build"; exit 1; }
+
+for tool in sby yosys yosys-smtbmc yices-smt2 timeout; do
+    command -v "$tool" > /dev/null || { echo "camera_fifo proof: $tool not found"; exit 1; }
+done
+
+failures=0
+
+# One sby task in a folder holding camera_fifo.sby, expected PASS or FAIL
+prove() {
+    local name=$1 folder=$2 task=$3 expect=$4
+    local work=$build/$name
+    local log=$build/$name.log
+    local start=$(date +%s)
+    (cd "$folder" && timeout -k 10 "$limit" sby -f camera_fifo.sby "$task" -d "$work") > "$log" 2>&1
+    local status=$?
+    local seconds=$(( $(date +%s) - start ))
+    local result
+    result=$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' "$log" | tail -n 1)
+    [ $status -eq 124 ] || [ $status -eq 137 ] && result="time-out after $limit s"
+    [ -n "$result" ] || result="error (exit $status)"
+    if [ "$result" = FAIL ] && ! { grep -q "failed assertion camera_fifo_proof.compare at .* step [0-9]" "$log" \
+        && ls "$work"/engine_0/trace*.vcd > /dev/null 2>&1; }; then
+        result="FAIL without a base-case counterexample of compare"
+    fi
+
+    if [ "$expect" = PASS ] && [ $status -eq 0 ] && [ "$result" = PASS ]; then
+        echo "ok    $name: PASS in $seconds s"
+        grep -m1 "successful proof" "$log" | sed 's/^.*summary: /      /'
+    elif [ "$expect" = FAIL ] && [ "$result" = FAIL ]; then
+        echo "ok    $name: FAIL in $seconds s, as it must"
+        grep "failed assertion camera_fifo_proof.compare at .* step" "$log" | sed 's/^.*summary: */      /'
+    else
+        echo "FAIL  $name: $result, where $expect is expected (see $log)"
+        tail -n 15 "$log" | sed 's/^/      | /'
+        failures=$((failures + 1))
+    fi
+}
+
+# RTL as committed
+prove as_built "$here" as_built PASS
+prove free_capture "$here" free_capture PASS
+
+# Planted copy: the next read code is left unchanged at a fetch
+tree=$build/planted_tree
+mkdir -p "$tree/rtl/camera" "$tree/rtl/common" "$tree/formal/camera_fifo"
+cp "$root/rtl/camera/camera_fifo.v" "$tree/rtl/camera/"
+cp "$root/rtl/common/reset_pipe.v" "$tree/rtl/common/"
+cp "$here/camera_fifo.sby" "$here/camera_fifo_proof.sv" "$tree/formal/camera_fifo/"
+sed -i '/^ *read_step_gray <= to_gray(read_step + /d' "$tree/rtl/camera/camera_fifo.v"
+removed=$(diff "$root/rtl/camera/camera_fifo.v" "$tree/rtl/camera/camera_fifo.v" | grep -c '^<')
+if [ "$removed" -eq 1 ]; then
+    prove planted "$tree/formal/camera_fifo" as_built FAIL
+else
+    echo "FAIL  planted: the substitution removed $removed lines, not 1"
+    failures=$((failures + 1))
+fi
+
+echo "$((3 - failures)) passed, $failures failed"
+[ $failures -eq 0 ]
