@@ -1170,3 +1170,122 @@ c7e0cce, cb6a958, cdda233, d0c81b2, eda24bc, f461b83, f728c53, f890f75 and
 fc14260. In particular the first release run of release 2 (commit 6268cd9,
 ``runs/release2_first``) is not release 2.0: release 2.0 is the commit that
 the README names, with its own release run.
+
+9. Camera FIFO Pointer Compare
+==============================
+
+9.1 Property
+------------
+
+The camera FIFO fetches from its block RAM while ``pointers_equal`` is low.
+That register is loaded from compares of Gray codes held in registers (the
+codes of the read pointer, of the pointer after it and of the seen commit
+pointer, each against the synchronized commit code), not from the binary
+pointers. The simulation check of ``camera_fifo.v`` requires that, after the
+first read reset and outside it, ``pointers_equal`` equals the binary compare
+of ``read_pointer`` with ``commit_seen``. The proof shows the same in every
+reachable state of the FIFO at its built size (18-bit words, 2,048 entries,
+12-bit pointers). It is the CI stage ``camera-fifo-proof`` of ``make test``.
+
+9.2 Method
+----------
+
+``formal/camera_fifo/run.sh`` runs SymbiYosys on ``camera_fifo.sby`` in
+``mode prove``, which is k-induction with yosys-smtbmc and the yices solver,
+at depth 12. The script reads the RTL and the harness
+``camera_fifo_proof.sv`` with ``read_slang`` and ``SYNTHESIS`` defined, so the
+simulation check itself is not in the model. The harness reaches the FIFO's
+registers by hierarchical names.
+
+Both clock domains are modelled with ``multiclock on``. The write and read
+clocks are free inputs, so either can rise in any step, alone or with the
+other, and ``wr_init`` can change in any step. Every register of the FIFO
+starts at any value, and every input is free. The harness holds no
+assumption. The read reset comes through ``reset_pipe``, connected as in
+``camera_path.v``, and its power-up value holds the reset over the first two
+read clock edges. The block RAM and the read data are outside the cone of the
+assertions and drop out of the model.
+
+The assertions are listed in the following table. The first is the property,
+and the others make it inductive. Each is proved, none is assumed.
+
+=============  ====================================  ===============================================
+Assertion      Checked                               Content
+=============  ====================================  ===============================================
+compare        after the first read reset edge,      ``pointers_equal`` equals ``read_pointer ==
+               while the read reset is low           commit_seen`` (the simulation check)
+power_up       before the first read clock edge      reset copy at its power-up value, no reset seen
+held           until a read reset edge after the     read reset high
+               first read clock edge (loaded)
+commit_code    after the first read clock edge       ``commit_gray_seen`` is the code of
+                                                     ``commit_seen``
+read_code,     after loaded                          ``read_gray`` and ``read_step_gray`` are the
+step_code                                            codes of ``read_pointer`` and of
+                                                     ``read_pointer + 1``
+registered     after loaded                          as ``compare``, in every state
+=============  ====================================  ===============================================
+
+Every assertion is checked in every step. A read clock edge can follow any
+step, so every state that the simulation check could sample is covered.
+
+The ``.sby`` file holds two tasks. ``as_built`` is the FIFO unchanged.
+``free_capture`` makes the first stage of the commit synchronizer a cut point
+(``cutpoint``) that takes any value in every step, so the search domain can
+capture any code, as it can when a commit changes several code bits at once
+or a stage resolves late. The runner runs both on the RTL, and each must
+report PASS. It then copies ``camera_fifo.v``, ``reset_pipe.v`` and the
+harness to ``camera_fifo/planted_tree`` in its build folder, deletes the
+line that loads ``read_step_gray`` at a fetch with ``sed``, and runs
+``as_built`` there. That run must report FAIL with a base-case
+counterexample of ``compare``. This is the planted fault of section 2.3, for which the camera
+bench fails 30 of its 32 tests. A missing tool, an undecided proof, an error
+or a run past 300 s (``FORMAL_LIMIT``) fails the stage.
+
+9.3 Results
+-----------
+
+The runs of this proof are given in the following table. Times are wall
+clock on a machine shared with other jobs (load average 14 on 15 cores).
+
+===================================  =========================================================
+Run                                  Result
+===================================  =========================================================
+``as_built``, RTL                    PASS, successful proof by k-induction, 1 to 2 s
+``free_capture``, RTL                PASS, successful proof by k-induction, 2 s
+``as_built``, planted copy           FAIL in 1 to 2 s, ``compare`` at step 7, ``step_code``
+                                     at step 5 and ``registered`` at step 7
+``bash formal/camera_fifo/run.sh``   3 passed, 0 failed in 6.4 to 6.5 s
+Stage ``camera-fifo-proof``          pass in 6 s (``make test`` with
+                                     ``TEST_STAGES`` set to it and ``pins``)
+Camera bench on the planted copy     2 passed, 30 failed (``CAMERA_RTL`` set to the copy)
+===================================  =========================================================
+
+In the counterexample the read side fetches at two read clock edges in a row
+after its reset. At the second fetch the next read code keeps the value of
+the pointer before, so at step 7 the read pointer equals the commit pointer
+while ``pointers_equal`` stays low, so the FIFO can fetch past the commit
+pointer.
+The base case covers 12 steps, up to six rising edges of each clock. The
+invariants are inductive at depth 1 (both tasks pass there), so the depth is
+set by the base case, which must reach this counterexample. At depth 7 the
+planted copy fails on ``step_code`` only.
+
+The runner was also seen to fail on its own faults. Without ``sby`` on the
+path it stops with ``sby not found``. With ``FORMAL_LIMIT=1`` all three runs
+fail as time-outs. With the ``power_up`` assertion reduced to true, both
+tasks on the RTL end UNKNOWN (induction fails on ``registered``) and the
+stage fails.
+
+9.4 Limits
+----------
+
+The proof holds for the FIFO behind the reset copy of ``camera_path.v``. The
+seen commit registers take no reset, so a read reset at the first read clock
+edge alone can load a compare that does not match the pointers. With the
+read reset taken as a free input instead, ``compare`` fails at step 1.
+
+The proof covers the compare only. It does not show that a captured commit
+code is one that the write side held, and it says nothing of the data order.
+It is made on the RTL as ``read_slang`` reads it, where synthesis reads the
+RTL with ``read_verilog``, and not on the netlist. The simulation check stays
+in the RTL and runs in every bench that holds the FIFO.

@@ -31,12 +31,14 @@ crossing, pin-delay and region checks on small planted inputs, the region
 repair on a small placed design with planted stray cells, the bit-exact
 model and its unit tests, the self-tests of the simulation models in
 `sim/models/`, every unit testbench, Verilator lint of the whole
-design, the top-level testbench against the model, synthesis with
+design, the SymbiYosys proof of the camera FIFO's pointer compare and its
+planted fault, the top-level testbench against the model, synthesis with
 `synth_ecp5`, packing for the device with nextpnr-ecp5 (with the checks of
 the pin registers in IOLOGIC), and the planted-fault (mutation) rows of
 `tests/cases/mutations.tsv`. It ends with a line `N passed, N failed`.
 `.ci/run` installs what is missing from Debian's packages and checks that
-yosys, nextpnr-ecp5 and ecppack are on the path.
+yosys, nextpnr-ecp5 and ecppack are on the path. The proof stage fails when
+sby, yosys-smtbmc or yices-smt2 is missing.
 
 The release runs are one target, run outside CI:
 
@@ -202,8 +204,3 @@ out-of-context guideline, and the other items of section 4.
     are in commits 514166b to 027bdb0, and those runs were not repeated
     unless a later run names a commit of the history (`doc/verification.rst`
     8). The figures of this README come from runs of commits in the history.
-13. **The camera FIFO's Gray compare rests on a simulation check.** The
-    registered compares equal the binary ones only while the read codes
-    match the read pointer, which holds from the first read reset on; no
-    proof covers it, and the check runs in every bench that holds the FIFO
-    (the camera bench fails on a planted fault that breaks it).
