@@ -1482,7 +1482,7 @@ in Gray code, and the reg side takes the difference every cycle as a step of
 they come. CLOCK_LOSSES is counted in the reg domain itself. Events that reach
 the reg domain while it is in reset are not counted.
 
-The 22 counters are held in a block RAM of the register bank, one word per
+The 24 counters are held in a block RAM of the register bank, one word per
 counter. Each counter also has a 6-bit accumulator in fabric, which adds the
 counter's step every cycle and is never cleared. A word holds the 32-bit count
 and the accumulator value that the count includes, and the counter's value is
@@ -1502,19 +1502,19 @@ instead. After a reset every counter reads as 0 until its word is first
 written.
 
 The word of a counter must be visited before its accumulator grows by 64. The
-sweep visits each of the 22 words once in 22 cycles. The bank serves at most
+sweep visits each of the 24 words once in 24 cycles. The bank serves at most
 one access in three reg cycles (risnjak-of Interface, section 5), so at most
-11 of any 33 cycles go to accesses, and two visits of one counter are at most
-33 cycles (660 ns) apart. The events that one counter can gain in that time
+12 of any 36 cycles go to accesses, and two visits of one counter are at most
+36 cycles (720 ns) apart. The events that one counter can gain in that time
 at the highest rates of section 10 are listed below.
 
 ===================  ================================================  ==============  ===============
-Counter              Closest events                                    Rate            Events in 33
+Counter              Closest events                                    Rate            Events in 36
                                                                                        cycles, at most
 ===================  ================================================  ==============  ===============
-RX_ERRORS            a one-byte frame ended by one idle cycle, every   62.5 per us     42
+RX_ERRORS            a one-byte frame ended by one idle cycle, every   62.5 per us     45
                      second receive cycle
-SEQUENCE_ERRORS      a stray run every second word at 40.4 MHz, and    20.2 per us     16
+SEQUENCE_ERRORS      a stray run every second word at 40.4 MHz, and    20.2 per us     17
                      two link-check errors 56 ns apart
 TAG_ERRORS           two link-check errors 56 ns apart, then DISCARD   two at a time   2
 RX_FRAMES            a good frame every 72 receive cycles              1.74 per us     2
@@ -1524,8 +1524,8 @@ others               at least 1,282 words apart                        below 0.0
 ===================  ================================================  ==============  ===============
 
 The accumulator therefore needs 6 bits (up to 63 events), and 5 bits would not
-hold RX_ERRORS. A source that exceeded 63 events in 660 ns (a receive clock
-above 190 MHz carrying one-byte frames) would lose counts, which no event rate
+hold RX_ERRORS. A source that exceeded 63 events in 720 ns (a receive clock
+above 175 MHz carrying one-byte frames) would lose counts, which no event rate
 of this specification allows. The unit bench drives every counter at the
 RX_ERRORS rate while both ports keep the bank busy, and checks every read
 against a 32-bit reference count.
