@@ -1,5 +1,5 @@
 // ============================================================================
-// sdram_model.v : 32-bit SDR SDRAM with timing and protocol checks
+// sdram_model.v : 32-bit SDR SDRAM with checks and pin faults
 // ============================================================================
 `timescale 1ps/1fs
 
@@ -7,6 +7,7 @@ module sdram_model #(
     parameter        INIT_WAIT_CYCLES  = 25000,  // power-up wait before the first command
     parameter        INIT_REFRESHES    = 8,      // AUTO REFRESH needed before MODE
     parameter        ROWS_STORED       = 1024,   // rows 0 .. ROWS_STORED-1 of each bank
+    parameter        SPARE_ROWS        = 64,     // other rows, taken as they are opened
     parameter        CAS_LATENCY       = 3,
     parameter        T_RCD             = 3,
     parameter        T_RP              = 3,
@@ -24,6 +25,7 @@ module sdram_model #(
     parameter real   T_IS              = 1500.0, // input setup, ps
     parameter real   T_IH              = 800.0,  // input hold, ps
     parameter [31:0] INIT_VALUE        = 32'd0,
+    parameter        OPEN_LEVEL        = 1'b1,   // device input of an open DQ line
     parameter        STOP_ON_ERROR     = 1
 ) (
     input  wire        clk,
@@ -39,7 +41,7 @@ module sdram_model #(
 );
 
     localparam COLUMNS = 512;
-    localparam WORDS   = 4 * ROWS_STORED * COLUMNS;
+    localparam WORDS   = (4 * ROWS_STORED + SPARE_ROWS) * COLUMNS;
 
     // ------------------------------------------------------------------------
     // Storage and counters
@@ -67,15 +69,271 @@ module sdram_model #(
         refreshes = 0;
     end
 
+    // An address or bank fault breaks the command rules by itself, so while
+    // one acts a broken rule is counted as its effect and the model goes on.
+    integer fault_effects;
+    reg     address_fault_on;
+
+    initial begin
+        fault_effects    = 0;
+        address_fault_on = 1'b0;
+    end
+
     task fail;
         input [8*96-1:0] message;
         begin
-            errors = errors + 1;
-            $display("MODEL ERROR: %m sdram cycle %0d at %0.3f ns: %0s", cycle, $realtime / 1000.0, message);
-            if (STOP_ON_ERROR)
-                $fatal(1, "sdram_model stopped on a protocol or timing error");
+            if (address_fault_on) begin
+                fault_effects = fault_effects + 1;
+                if (fault_effects <= 4)
+                    $display("@@SDRAM fault effect, cycle %0d at %0.3f ns: %0s", cycle, $realtime / 1000.0, message);
+            end else begin
+                errors = errors + 1;
+                $display("MODEL ERROR: %m sdram cycle %0d at %0.3f ns: %0s", cycle, $realtime / 1000.0, message);
+                if (STOP_ON_ERROR)
+                    $fatal(1, "sdram_model stopped on a protocol or timing error");
+            end
         end
     endtask
+
+    // ------------------------------------------------------------------------
+    // Pin faults
+    // ------------------------------------------------------------------------
+    // Address lines are numbered 0 to 12 for A0 to A12, and 13 and 14 for
+    // BA0 and BA1. A stuck or bridged line acts on both sides of the pin.
+    // An open DQ line gives the device OPEN_LEVEL, and the controller the
+    // level it drove last, in the last write beat. While a DQ or DQM fault
+    // acts, every read beat drives all four lanes, and a lane that the
+    // device masks shows the controller's last write beat.
+    localparam FAULT_NONE      = 0,
+               FAULT_DQ_STUCK0 = 1,
+               FAULT_DQ_STUCK1 = 2,
+               FAULT_DQ_AND    = 3,
+               FAULT_DQ_OR     = 4,
+               FAULT_DQ_OPEN   = 5,
+               FAULT_DQM_STUCK0 = 6,
+               FAULT_DQM_STUCK1 = 7,
+               FAULT_ADDRESS_STUCK0 = 8,
+               FAULT_ADDRESS_STUCK1 = 9,
+               FAULT_ADDRESS_AND    = 10,
+               FAULT_ADDRESS_OR     = 11;
+
+    integer    fault_kind;
+    integer    fault_line;
+    integer    fault_other;
+    real       fault_from;
+    reg        fault_on;
+    reg [31:0] last_driven;
+
+    integer    drop_bank;
+    integer    drop_row;
+    integer    drop_column;
+    real       drop_from;
+    reg        drop_armed;
+    reg        burst_dropped;
+    integer    drops;
+    integer    flips;
+
+    initial begin
+        fault_kind    = FAULT_NONE;
+        fault_line    = 0;
+        fault_other   = 0;
+        fault_from    = 0.0;
+        fault_on      = 1'b0;
+        last_driven   = 32'd0;
+        drop_bank     = 0;
+        drop_row      = 0;
+        drop_column   = 0;
+        drop_from     = 0.0;
+        drop_armed    = 1'b0;
+        burst_dropped = 1'b0;
+        drops         = 0;
+        flips         = 0;
+    end
+
+    function integer fault_code;
+        input [8*16-1:0] name;
+        begin
+            case (name)
+                "none":           fault_code = FAULT_NONE;
+                "dq_stuck0":      fault_code = FAULT_DQ_STUCK0;
+                "dq_stuck1":      fault_code = FAULT_DQ_STUCK1;
+                "dq_and":         fault_code = FAULT_DQ_AND;
+                "dq_or":          fault_code = FAULT_DQ_OR;
+                "dq_open":        fault_code = FAULT_DQ_OPEN;
+                "dqm_stuck0":     fault_code = FAULT_DQM_STUCK0;
+                "dqm_stuck1":     fault_code = FAULT_DQM_STUCK1;
+                "address_stuck0", "bank_stuck0": fault_code = FAULT_ADDRESS_STUCK0;
+                "address_stuck1", "bank_stuck1": fault_code = FAULT_ADDRESS_STUCK1;
+                "address_and",    "bank_and":    fault_code = FAULT_ADDRESS_AND;
+                "address_or",     "bank_or":     fault_code = FAULT_ADDRESS_OR;
+                default:          fault_code = -1;
+            endcase
+        end
+    endfunction
+
+    // Bank faults name their lines 0 and 1
+    task inject;
+        input [8*16-1:0] name;
+        input integer    line;
+        input integer    other;
+        input real       from_ps;
+        integer          offset;
+        begin
+            offset = (name == "bank_stuck0" || name == "bank_stuck1" || name == "bank_and"
+                      || name == "bank_or") ? 13 : 0;
+            fault_kind  = fault_code(name);
+            fault_line  = line + offset;
+            fault_other = other + offset;
+            fault_from  = from_ps;
+            if (fault_kind < 0)
+                fail("unknown fault name");
+            $display("@@SDRAM fault %0s, line %0d, other %0d, from %0.3f us", name, line, other, from_ps / 1.0e6);
+        end
+    endtask
+
+    task flip_bit;
+        input integer bank;
+        input integer row;
+        input integer column;
+        input integer bit_index;
+        integer       base;
+        begin
+            find_row(bank, row, base);
+            memory[base + column] = memory[base + column] ^ (32'd1 << bit_index);
+            flips = flips + 1;
+            $display("@@SDRAM flipped bank %0d row %0d column %0d bit %0d at %0.3f us",
+                     bank, row, column, bit_index, $realtime / 1.0e6);
+        end
+    endtask
+
+    // The next write burst to this bank, row and column, at or after the
+    // given time, is not stored
+    task drop_write;
+        input integer bank;
+        input integer row;
+        input integer column;
+        input real    from_ps;
+        begin
+            drop_bank   = bank;
+            drop_row    = row;
+            drop_column = column;
+            drop_from   = from_ps;
+            drop_armed  = 1'b1;
+        end
+    endtask
+
+    function [31:0] pair_level;
+        input [31:0] value;
+        input integer kind;
+        input integer line;
+        input integer other;
+        reg          level;
+        begin
+            pair_level = value;
+            level = (kind == FAULT_DQ_AND || kind == FAULT_ADDRESS_AND) ? value[line] & value[other]
+                                                                        : value[line] | value[other];
+            pair_level[line]  = level;
+            pair_level[other] = level;
+        end
+    endfunction
+
+    // Data that the device takes in a write beat
+    function [31:0] device_data;
+        input [31:0] value;
+        begin
+            device_data = value;
+            case (fault_kind)
+                FAULT_DQ_STUCK0: device_data[fault_line] = 1'b0;
+                FAULT_DQ_STUCK1: device_data[fault_line] = 1'b1;
+                FAULT_DQ_AND, FAULT_DQ_OR: device_data = pair_level(value, fault_kind, fault_line, fault_other);
+                FAULT_DQ_OPEN:   device_data[fault_line] = OPEN_LEVEL;
+                default: ;
+            endcase
+        end
+    endfunction
+
+    // Data that the controller sees in a read beat
+    function [31:0] controller_data;
+        input [31:0] value;
+        input [3:0]  lanes;
+        begin
+            controller_data = (value & byte_mask(lanes)) | (last_driven & ~byte_mask(lanes));
+            case (fault_kind)
+                FAULT_DQ_STUCK0: controller_data[fault_line] = 1'b0;
+                FAULT_DQ_STUCK1: controller_data[fault_line] = 1'b1;
+                FAULT_DQ_AND, FAULT_DQ_OR:
+                    controller_data = pair_level(controller_data, fault_kind, fault_line, fault_other);
+                FAULT_DQ_OPEN:   controller_data[fault_line] = last_driven[fault_line];
+                default: ;
+            endcase
+        end
+    endfunction
+
+    function [3:0] device_mask;
+        input [3:0] mask;
+        begin
+            device_mask = mask;
+            if (fault_kind == FAULT_DQM_STUCK0)
+                device_mask[fault_line] = 1'b0;
+            if (fault_kind == FAULT_DQM_STUCK1)
+                device_mask[fault_line] = 1'b1;
+        end
+    endfunction
+
+    // Bank and address lines as {BA1, BA0, A12 .. A0}
+    function [14:0] device_address;
+        input [14:0] pins;
+        begin
+            device_address = pins;
+            case (fault_kind)
+                FAULT_ADDRESS_STUCK0: device_address[fault_line] = 1'b0;
+                FAULT_ADDRESS_STUCK1: device_address[fault_line] = 1'b1;
+                FAULT_ADDRESS_AND, FAULT_ADDRESS_OR:
+                    device_address = pair_level({17'd0, pins}, fault_kind, fault_line, fault_other);
+                default: ;
+            endcase
+        end
+    endfunction
+
+    // Faults from plusargs: +sdram_fault=NAME +sdram_line=N +sdram_other=M
+    // +sdram_fault_us=T, +sdram_flip=BANK,ROW,COLUMN,BIT +sdram_flip_us=T,
+    // +sdram_drop=BANK,ROW,COLUMN +sdram_drop_us=T
+    reg [8*16-1:0] plus_name;
+    reg [8*40-1:0] plus_text;
+    integer        plus_line;
+    integer        plus_other;
+    real           plus_us;
+    integer        plus_bank;
+    integer        plus_row;
+    integer        plus_column;
+    integer        plus_bit;
+
+    initial begin
+        if ($value$plusargs("sdram_fault=%s", plus_name)) begin
+            if (!$value$plusargs("sdram_line=%d", plus_line))
+                plus_line = 0;
+            if (!$value$plusargs("sdram_other=%d", plus_other))
+                plus_other = plus_line;
+            if (!$value$plusargs("sdram_fault_us=%f", plus_us))
+                plus_us = 0.0;
+            inject(plus_name, plus_line, plus_other, plus_us * 1.0e6);
+        end
+        if ($value$plusargs("sdram_drop=%s", plus_text)) begin
+            if ($sscanf(plus_text, "%d,%d,%d", plus_bank, plus_row, plus_column) != 3)
+                fail("unparsed +sdram_drop");
+            if (!$value$plusargs("sdram_drop_us=%f", plus_us))
+                plus_us = 0.0;
+            drop_write(plus_bank, plus_row, plus_column, plus_us * 1.0e6);
+        end
+        if ($value$plusargs("sdram_flip=%s", plus_text)) begin
+            if ($sscanf(plus_text, "%d,%d,%d,%d", plus_bank, plus_row, plus_column, plus_bit) != 4)
+                fail("unparsed +sdram_flip");
+            if (!$value$plusargs("sdram_flip_us=%f", plus_us))
+                plus_us = 0.0;
+            #(plus_us * 1.0e6);
+            flip_bit(plus_bank, plus_row, plus_column, plus_bit);
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Input setup and hold
@@ -108,6 +366,7 @@ module sdram_model #(
     // ------------------------------------------------------------------------
     reg        bank_active [0:3];
     integer    bank_row    [0:3];
+    integer    bank_base   [0:3];
     integer    last_active [0:3];
     integer    last_precharge [0:3];
     integer    last_write_beat [0:3];
@@ -127,6 +386,7 @@ module sdram_model #(
         for (i = 0; i < 4; i = i + 1) begin
             bank_active[i]     = 1'b0;
             bank_row[i]        = 0;
+            bank_base[i]       = 0;
             last_active[i]     = -1000;
             last_precharge[i]  = -1000;
             last_write_beat[i] = -1000;
@@ -217,14 +477,41 @@ module sdram_model #(
     // ------------------------------------------------------------------------
     // Helpers
     // ------------------------------------------------------------------------
-    function integer address_of;
-        input integer bank;
-        input integer row;
-        input integer column;
+    // Rows from ROWS_STORED up take a spare row when first opened
+    integer spare_key [0:SPARE_ROWS-1];
+    integer spares_used;
+
+    initial begin
+        spares_used = 0;
+        for (i = 0; i < SPARE_ROWS; i = i + 1)
+            spare_key[i] = -1;
+    end
+
+    task find_row;
+        input  integer bank;
+        input  integer row;
+        output integer base;
+        integer        slot;
         begin
-            address_of = (bank * ROWS_STORED + row) * COLUMNS + column;
+            if (row < ROWS_STORED) begin
+                base = (bank * ROWS_STORED + row) * COLUMNS;
+            end else begin
+                slot = 0;
+                while (slot < spares_used && spare_key[slot] != bank * 8192 + row)
+                    slot = slot + 1;
+                if (slot == spares_used) begin
+                    if (spares_used == SPARE_ROWS) begin
+                        fail("row beyond the modelled store and its spare rows");
+                        slot = SPARE_ROWS - 1;
+                    end else begin
+                        spare_key[slot] = bank * 8192 + row;
+                        spares_used     = spares_used + 1;
+                    end
+                end
+                base = (4 * ROWS_STORED + slot) * COLUMNS;
+            end
         end
-    endfunction
+    endtask
 
     function integer beat_column;
         input integer start;
@@ -266,6 +553,8 @@ module sdram_model #(
     integer    column;
     integer    address;
     reg [31:0] write_mask;
+    reg [14:0] pins_seen;
+    reg [3:0]  mask_seen;
     integer    k;
 
     localparam [3:0] CMD_MODE      = 4'b0000;
@@ -284,7 +573,11 @@ module sdram_model #(
             fail("control input setup time");
 
         command = (!cke || cs_n) ? CMD_NOP : {1'b0, ras_n, cas_n, we_n};
-        bank    = ba;
+        fault_on = fault_kind != FAULT_NONE && $realtime >= fault_from;
+        address_fault_on = fault_on && fault_kind >= FAULT_ADDRESS_STUCK0;
+        pins_seen = address_fault_on ? device_address({ba, a}) : {ba, a};
+        mask_seen = fault_on ? device_mask(dqm) : dqm;
+        bank      = pins_seen[14:13];
 
         // Auto precharge that falls due
         if (auto_precharge_at == cycle) begin
@@ -338,10 +631,9 @@ module sdram_model #(
                     fail("tRC: ACTIVE too soon after ACTIVE, same bank");
                 if (cycle - last_active_any < T_RRD)
                     fail("tRRD: ACTIVE too soon after ACTIVE, other bank");
-                if (a >= ROWS_STORED)
-                    fail("row beyond the modelled store");
                 bank_active[bank] = 1'b1;
-                bank_row[bank]    = a;
+                bank_row[bank]    = pins_seen[12:0];
+                find_row(bank, pins_seen[12:0], bank_base[bank]);
                 last_active[bank] = cycle;
                 last_active_any   = cycle;
             end
@@ -357,7 +649,16 @@ module sdram_model #(
                     fail("auto precharge with a full-page burst");
                 burst_kind           = (command == CMD_READ) ? READING : WRITING;
                 burst_bank           = bank;
-                burst_start_column   = a[8:0];
+                burst_start_column   = pins_seen[8:0];
+                burst_dropped        = 1'b0;
+                if (command == CMD_WRITE && drop_armed && $realtime >= drop_from && bank == drop_bank
+                        && bank_row[bank] == drop_row && pins_seen[8:0] == drop_column) begin
+                    burst_dropped = 1'b1;
+                    drop_armed    = 1'b0;
+                    drops         = drops + 1;
+                    $display("@@SDRAM dropped the write burst to bank %0d row %0d column %0d at %0.3f us",
+                             bank, bank_row[bank], drop_column, $realtime / 1.0e6);
+                end
                 burst_index          = 0;
                 burst_total          = (command == CMD_WRITE && single_write) ? 1 : burst_length;
                 burst_auto_precharge = a[10];
@@ -436,14 +737,17 @@ module sdram_model #(
         write_beat_taken = 1'b0;
         if (burst_kind == WRITING) begin
             column  = beat_column(burst_start_column, burst_index, burst_total);
-            address = address_of(burst_bank, bank_row[burst_bank], column);
+            address = bank_base[burst_bank] + column;
             if ($realtime - data_change < T_IS)
                 fail("write data setup time");
             if (driving_now != 4'd0)
                 fail("DQ driven by both sides: write data while read data is out");
-            write_mask = ~byte_mask(dqm);
-            memory[address] = (memory[address] & ~write_mask) | (dq & write_mask);
-            if (dqm != 4'hF)
+            write_mask = ~byte_mask(mask_seen);
+            if (!burst_dropped)
+                memory[address] = (memory[address] & ~write_mask)
+                                  | ((fault_on ? device_data(dq) : dq) & write_mask);
+            last_driven = dq;
+            if (mask_seen != 4'hF)
                 last_write_beat[burst_bank] = cycle;
             write_beat_taken = 1'b1;
             burst_index      = burst_index + 1;
@@ -460,7 +764,7 @@ module sdram_model #(
         if (burst_kind == READING) begin
             column        = beat_column(burst_start_column, burst_index, burst_total);
             pipe_valid[0] = 1'b1;
-            pipe_data[0]  = memory[address_of(burst_bank, bank_row[burst_bank], column)];
+            pipe_data[0]  = memory[bank_base[burst_bank] + column];
             burst_index   = burst_index + 1;
             if (burst_index >= burst_total)
                 burst_kind = IDLE;
@@ -474,12 +778,16 @@ module sdram_model #(
         // Read DQM acts two edges later
         dqm_history[2] = dqm_history[1];
         dqm_history[1] = dqm_history[0];
-        dqm_history[0] = dqm;
+        dqm_history[0] = mask_seen;
 
         // Beat for the next edge: valid from T_AC after this edge to T_OH
         // after the next one. In between the bus shows a scrambled word.
         next_value  = pipe_data[CAS_LATENCY-1];
         next_enable = pipe_valid[CAS_LATENCY-1] ? ~dqm_history[1] : 4'd0;
+        if (fault_on && !address_fault_on && pipe_valid[CAS_LATENCY-1]) begin
+            next_value  = controller_data(next_value, next_enable);
+            next_enable = 4'hF;
+        end
         if (driving_now != 4'd0 && T_OH < T_AC) begin
             #(T_OH);
             drive_value = drive_value ^ 32'h5A5A_C3C3;

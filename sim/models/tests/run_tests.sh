@@ -106,5 +106,57 @@ compile sdram_return -DSDRAM_T_RETURN=4350.0 "$TESTS/tb_sdram.v" "$MODELS/sdram_
     done
 }
 
+# SDRAM pin and stored-word faults. Each case must show its effect, must
+# fail when the healthy read-back is expected, and its expected read-back
+# must fail on a healthy model.
+fault_cases="
+dq_stuck0|dq|+sdram_fault=dq_stuck0 +sdram_line=5
+dq_stuck1|dq|+sdram_fault=dq_stuck1 +sdram_line=30
+dq_and|dq|+sdram_fault=dq_and +sdram_line=3 +sdram_other=17
+dq_or|dq|+sdram_fault=dq_or +sdram_line=3 +sdram_other=17
+dq_open|dq|+sdram_fault=dq_open +sdram_line=12
+dqm_stuck0|dqm|+sdram_fault=dqm_stuck0 +sdram_line=2
+dqm_stuck1|dqm|+sdram_fault=dqm_stuck1 +sdram_line=1
+address_stuck0|address|+sdram_fault=address_stuck0 +sdram_line=4
+address_stuck1|address|+sdram_fault=address_stuck1 +sdram_line=12
+address_stuck1|address|+sdram_fault=address_stuck1 +sdram_line=4 +column_lines
+address_and|address|+sdram_fault=address_and +sdram_line=3 +sdram_other=4
+address_or|address|+sdram_fault=address_or +sdram_line=3 +sdram_other=4
+bank_stuck1|address|+sdram_fault=bank_stuck1 +sdram_line=0 +bank_lines
+bank_or|address|+sdram_fault=bank_or +sdram_line=0 +sdram_other=1 +bank_lines
+remap|remap|+sdram_fault=bank_stuck0 +sdram_line=1 +sdram_fault_us=20
+flip|flip|+sdram_flip=0,3,16,9 +sdram_flip_us=20
+drop|drop|+sdram_drop=0,4,8 +sdram_drop_us=20
+"
+
+verdict() {
+    log=$1
+    grep -q "^$2" "$log" && ! grep -q "^$3" "$log"
+}
+
+if compile sdram_faults "$TESTS/tb_sdram_faults.v" "$MODELS/sdram_model.v"; then
+    for step in dq dqm address remap flip drop; do
+        timeout 60 vvp -n "$OUT/sdram_faults" +step=$step > "$OUT/sdram_healthy_$step.log" 2>&1
+        verdict "$OUT/sdram_healthy_$step.log" PASS FAIL && result ok "sdram healthy, $step step" ||
+            result fail "sdram healthy, $step step"
+    done
+    number=0
+    echo "$fault_cases" | grep -v '^$' > "$OUT/sdram_fault_cases.txt"
+    while IFS='|' read -r effect step arguments; do
+        number=$((number + 1))
+        name="sdram fault $effect ($arguments)"
+        lines=$(echo "$arguments" | tr ' ' '\n' | grep -E '^\+(sdram_line|sdram_other|column_lines|bank_lines)' | tr '\n' ' ')
+        log=$OUT/sdram_fault_$number
+        timeout 60 vvp -n "$OUT/sdram_faults" +step=$step +expect=$effect $arguments > "$log.log" 2>&1
+        verdict "$log.log" PASS FAIL && result ok "$name" || result fail "$name"
+        timeout 60 vvp -n "$OUT/sdram_faults" +step=$step +expect=none $arguments > "$log.acts.log" 2>&1
+        verdict "$log.acts.log" FAIL PASS && result ok "$name changes the read-back" ||
+            result fail "$name changes the read-back"
+        timeout 60 vvp -n "$OUT/sdram_faults" +step=$step +expect=$effect $lines > "$log.healthy.log" 2>&1
+        verdict "$log.healthy.log" FAIL PASS && result ok "$name expected read-back fails on a healthy model" ||
+            result fail "$name expected read-back fails on a healthy model"
+    done < "$OUT/sdram_fault_cases.txt"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
