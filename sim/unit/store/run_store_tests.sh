@@ -73,6 +73,38 @@ run_tb() {
 }
 
 # ============================================================================
+# Interface test and line check against SDRAM faults, beside the main run
+# ============================================================================
+# The expected result of each pin fault comes from the specification's rules
+# (interface_reference.py). The bench must also fail with one expected
+# result changed, and with the flipped bit left out of the line check.
+faults_tb="$root/sim/unit/store/tb_store_faults.v $root/sim/models/sdram_model.v"
+
+run_faults_tb() {
+    local name=$1
+    shift
+    timeout 1800 vvp -n "$build/iverilog/store_faults.vvp" "$@" > "$build/logs/run_$name.log" 2>&1
+    grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/logs/run_$name.log" | tail -1
+}
+
+(
+    rm -f "$build/logs/summary_store_faults"*.txt
+    python3 "$root/sim/unit/store/interface_reference.py" "$root/sim/unit/store/interface_faults.txt" \
+        "$build/interface_cases.txt" > "$build/logs/interface_reference.log" 2>&1 || exit 0
+    awk 'NR == 3 { $6 = "00000001" } { print }' "$build/interface_cases.txt" > "$build/interface_cases_wrong.txt"
+    iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array -s tb_store_faults \
+        -o "$build/iverilog/store_faults.vvp" $faults_tb $rtl "$fifo" "$pins" $cells \
+        > "$build/logs/build_store_faults.log" 2>&1 || exit 0
+    run_faults_tb store_faults "+cases=$build/interface_cases.txt" > "$build/logs/summary_store_faults.txt" &
+    run_faults_tb store_faults_wrong "+cases=$build/interface_cases_wrong.txt" +interface_only \
+        > "$build/logs/summary_store_faults_wrong.txt" &
+    run_faults_tb store_faults_no_flip "+cases=$build/interface_cases.txt" +skip_flip \
+        > "$build/logs/summary_store_faults_no_flip.txt" &
+    wait
+) &
+faults_pid=$!
+
+# ============================================================================
 # Main run
 # ============================================================================
 if build_tb main; then
@@ -90,6 +122,32 @@ if build_tb main; then
 else
     cat "$build/logs/build_main.log"
     fail "main build"
+fi
+
+wait "$faults_pid"
+summary=$(cat "$build/logs/summary_store_faults.txt" 2>/dev/null)
+grep -E '^(interface test:|line check|sdram:)' "$build/logs/run_store_faults.log" 2>/dev/null
+grep -E '^FAIL' "$build/logs/run_store_faults.log" 2>/dev/null
+echo "fault bench: ${summary:-no closing line}"
+if [ -z "$summary" ]; then
+    cat "$build/logs/build_store_faults.log" "$build/logs/interface_reference.log" 2>/dev/null | tail -20
+    fail "interface test and line check ended without a closing line (see $build/logs/run_store_faults.log)"
+elif [[ "$summary" =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
+    pass "interface test and line check"
+else
+    fail "interface test and line check"
+fi
+wrong_case=$(sed -n 3p "$build/interface_cases.txt" 2>/dev/null | cut -d' ' -f1-3)
+if grep -q "^FAIL interface test result, $wrong_case at" "$build/logs/run_store_faults_wrong.log" 2>/dev/null \
+        && [ "$(grep -c '^FAIL' "$build/logs/run_store_faults_wrong.log")" -eq 1 ]; then
+    pass "interface test result fails on a wrong expected DQ mask ($wrong_case)"
+else
+    fail "interface test result fails on a wrong expected DQ mask ($wrong_case)"
+fi
+if grep -q "^FAIL flipped bit at" "$build/logs/run_store_faults_no_flip.log" 2>/dev/null; then
+    pass "line check fails when the flipped bit is left out"
+else
+    fail "line check fails when the flipped bit is left out"
 fi
 
 # ============================================================================

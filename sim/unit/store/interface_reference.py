@@ -1,0 +1,188 @@
+#!/usr/bin/env python3
+# ============================================================================
+# interface_reference.py : expected SDRAM interface-test result per pin fault
+# ============================================================================
+"""Expected result of the SDRAM interface test for each pin fault.
+
+The test's bursts are played against a device with the fault, as the SDRAM
+model acts it, and the result is formed by the rules of the risnjak-of
+Specification, section 15.1. Writes a case file with one line per fault:
+name, line, other line, then done, pass, DQ, DQM, address and bank masks in
+hexadecimal, as the frame-store fault bench reads them.
+"""
+import argparse
+import sys
+
+NAMES = ["none", "dq_stuck0", "dq_stuck1", "dq_and", "dq_or", "dq_open", "dqm_stuck0", "dqm_stuck1",
+         "address_stuck0", "address_stuck1", "address_and", "address_or",
+         "bank_stuck0", "bank_stuck1", "bank_and", "bank_or"]
+
+# Device input of an open DQ line, the model's OPEN_LEVEL
+OPEN_LEVEL = 1
+
+
+class Device:
+    """Storage behind faulty pins. Address lines are 0 to 12 for A0 to A12
+    and 13, 14 for BA0, BA1. Address faults act on the row of ACTIVE and the
+    column of READ and WRITE. The controller drives 0 on A9 to A12 in READ
+    and WRITE, which no case here depends on."""
+
+    def __init__(self, name, line, other):
+        self.kind = name
+        self.line = line
+        self.other = other
+        if name.startswith("bank_"):
+            self.kind = "address_" + name[len("bank_"):]
+            self.line += 13
+            self.other += 13
+        self.memory = {}
+        self.last_driven = 0
+
+    def pair(self, value, line, other, wired_and):
+        level = ((value >> line) & (value >> other) if wired_and else (value >> line) | (value >> other)) & 1
+        value &= ~((1 << line) | (1 << other))
+        return value | (level << line) | (level << other)
+
+    def force(self, value, level):
+        return (value & ~(1 << self.line)) | (level << self.line)
+
+    def pins(self, value):
+        if self.kind == "address_stuck0":
+            return self.force(value, 0)
+        if self.kind == "address_stuck1":
+            return self.force(value, 1)
+        if self.kind in ("address_and", "address_or"):
+            return self.pair(value, self.line, self.other, self.kind == "address_and")
+        return value
+
+    def mask(self, dqm):
+        if self.kind == "dqm_stuck0":
+            return dqm & ~(1 << self.line)
+        if self.kind == "dqm_stuck1":
+            return dqm | (1 << self.line)
+        return dqm
+
+    def data_in(self, value):
+        if self.kind == "dq_stuck0":
+            return self.force(value, 0)
+        if self.kind == "dq_stuck1":
+            return self.force(value, 1)
+        if self.kind in ("dq_and", "dq_or"):
+            return self.pair(value, self.line, self.other, self.kind == "dq_and")
+        if self.kind == "dq_open":
+            return self.force(value, OPEN_LEVEL)
+        return value
+
+    def data_out(self, value, lanes):
+        lane_bits = sum(0xFF << (8 * lane) for lane in range(4) if lanes >> lane & 1)
+        value = (value & lane_bits) | (self.last_driven & ~lane_bits & 0xFFFFFFFF)
+        if self.kind == "dq_stuck0":
+            return self.force(value, 0)
+        if self.kind == "dq_stuck1":
+            return self.force(value, 1)
+        if self.kind in ("dq_and", "dq_or"):
+            return self.pair(value, self.line, self.other, self.kind == "dq_and")
+        if self.kind == "dq_open":
+            return self.force(value, (self.last_driven >> self.line) & 1)
+        return value
+
+    def location(self, bank, row, column):
+        active = self.pins(bank << 13 | row)
+        command = self.pins(bank << 13 | column)
+        return active >> 13, active & 0x1FFF, command & 0x1FF
+
+    def write(self, bank, row, column, words, dqm):
+        bank, row, start = self.location(bank, row, column)
+        for beat, word in enumerate(words):
+            address = (bank, row, (start & ~7) | ((start + beat) & 7))
+            keep = sum(0xFF << (8 * lane) for lane in range(4) if self.mask(dqm) >> lane & 1)
+            self.memory[address] = (self.memory.get(address, 0) & keep) | (self.data_in(word) & ~keep & 0xFFFFFFFF)
+            self.last_driven = word
+
+    def read(self, bank, row, column):
+        bank, row, start = self.location(bank, row, column)
+        lanes = ~self.mask(0) & 0xF
+        return [self.data_out(self.memory.get((bank, row, (start & ~7) | ((start + beat) & 7)), 0), lanes)
+                for beat in range(8)]
+
+
+def lane_mask(lanes):
+    return sum(0xFF << (8 * lane) for lane in range(4) if lanes >> lane & 1)
+
+
+def expected_result(name, line, other):
+    """(done, pass, dq, dqm, address, bank) by the rules of section 15.1."""
+    device = Device(name, line, other)
+
+    # DQ: walking one, then walking zero
+    words = [1 << i for i in range(32)] + [~(1 << i) & 0xFFFFFFFF for i in range(32)]
+    for burst in range(8):
+        device.write(0, 0, 8 * burst, words[8 * burst:8 * burst + 8], 0)
+    dq_fail = 0
+    for burst in range(8):
+        for beat, word in enumerate(device.read(0, 0, 8 * burst)):
+            dq_fail |= word ^ words[8 * burst + beat]
+
+    # DQM: all ones, then zero with line m high, read back as lane m only
+    for lane in range(4):
+        device.write(0, 0, 64 + 8 * lane, [0xFFFFFFFF] * 8, 0)
+        device.write(0, 0, 64 + 8 * lane, [0] * 8, 1 << lane)
+    dqm_fail = 0
+    for lane in range(4):
+        for word in device.read(0, 0, 64 + 8 * lane):
+            difference = (word ^ (0xFF << (8 * lane))) & ~dq_fail
+            dqm_fail |= sum(1 << j for j in range(4) if difference >> (8 * j) & 0xFF)
+
+    # Address: the base, row lines, column lines A3 to A8, bank lines
+    addresses = [(0, 0, 128, None)]
+    addresses += [(0, 1 << k, 128, k) for k in range(13)]
+    addresses += [(0, 0, 128 ^ (1 << k), k) for k in range(3, 9)]
+    addresses += [(1 << k, 0, 128, 13 + k) for k in range(2)]
+
+    def own(bank, row, column, beat):
+        return 0xA5 << 24 | bank << 22 | row << 9 | (column + beat)
+
+    for bank, row, column, _ in addresses:
+        device.write(bank, row, column, [own(bank, row, column, beat) for beat in range(8)], 0)
+    ignore = dq_fail | lane_mask(dqm_fail)
+    lines = 0
+    for bank, row, column, made_for in addresses:
+        for beat, word in enumerate(device.read(bank, row, column)):
+            wanted = own(bank, row, column, beat)
+            if not (word ^ wanted) & ~ignore:
+                continue
+            if (word ^ wanted) & ~ignore & 0xFF000000 == 0:
+                field = (word ^ wanted) & ~ignore & 0xFFFFFF
+                lines |= (field >> 9 & 0x1FFF) | (field & 0x1FF) | (field >> 22 & 3) << 13
+            elif made_for is not None:
+                lines |= 1 << made_for
+    address_fail = lines & 0x1FFF
+    bank_fail = lines >> 13
+    passed = int(dq_fail == 0 and dqm_fail == 0 and address_fail == 0 and bank_fail == 0)
+    return 1, passed, dq_fail, dqm_fail, address_fail, bank_fail
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", help="file of faults, one 'name line other' a line")
+    parser.add_argument("output", help="case file for the bench")
+    options = parser.parse_args()
+    rows = []
+    with open(options.cases) as handle:
+        for text in handle:
+            fields = text.split("#", 1)[0].split()
+            if not fields:
+                continue
+            name, line, other = fields[0], int(fields[1]), int(fields[2])
+            if name not in NAMES:
+                sys.exit("interface_reference: unknown fault %s" % name)
+            result = expected_result(name, line, other)
+            rows.append("%s %d %d %d %d %08x %x %04x %x" % ((name, line, other) + result))
+    with open(options.output, "w") as handle:
+        handle.write("\n".join(rows) + "\n")
+    for row in rows:
+        print(row)
+
+
+if __name__ == "__main__":
+    main()
