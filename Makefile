@@ -173,7 +173,7 @@ sim-model:
 # Line coverage of the top-level bench, outside CI
 # ----------------------------------------------------------------------------
 COVERAGE_BUILD := $(BUILD)/coverage
-COVERAGE_RUNS  := ci long
+COVERAGE_RUNS  := ci long store_check store_test
 
 coverage: $(COVERAGE_RUNS:%=$(COVERAGE_BUILD)/%.dat)
 	bash scripts/test_coverage_report.sh $(COVERAGE_BUILD)/faults $<
@@ -223,7 +223,7 @@ STAGE_model-check := $(MAKE) -C model all check BUILD=$(CURDIR)/$(BUILD)/model
 STAGE_model-tests := $(MAKE) -C model/tests BUILD=$(CURDIR)/$(BUILD)/model
 STAGE_sim-models  := env MODEL_TESTS_BUILD=$(BUILD)/model_tests sh sim/models/tests/run_tests.sh
 STAGE_lint        := $(MAKE) --no-print-directory lint
-STAGE_top-bench   := bash sim/top/run.sh
+STAGE_top-bench   := bash sim/top/run.sh --ci
 STAGE_synth       := $(MAKE) --no-print-directory synth
 STAGE_pack        := $(MAKE) --no-print-directory pack
 STAGE_mutation    := python3 scripts/mutate.py run --build $(BUILD)

@@ -6,7 +6,8 @@
 
 The expected flags of each frame follow the link rules of the risnjak-of
 Specification (sections 11 and 12) applied to the faults that the testbench
-injects. Every datagram must carry version 2, and every end-of-frame
+injects, and STORE_FAULT follows the frame-store faults of section 15.
+Every datagram must carry version 3, and every end-of-frame
 datagram's valid-pixel count must equal the checked and filled words of its
 frame's row datagrams below rows sent (section 5.5), and the model's count
 where the model defines the frame. The release run adds the search row
@@ -24,11 +25,13 @@ import tempfile
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 MODEL = os.path.join(ROOT, "build", "model", "risnjak_model")
+sys.path.insert(0, os.path.join(ROOT, "sim", "unit", "store"))
+import interface_reference  # noqa: E402
 
-ERROR, CLOCK_LOST, RECOVERING, UNPAIRED, ABORTED, MISSED = 1, 2, 4, 8, 16, 32
+ERROR, CLOCK_LOST, RECOVERING, UNPAIRED, ABORTED, MISSED, STORE_FAULT = 1, 2, 4, 8, 16, 32, 64
 WIDTH = 1280
 ROW_BYTES = 16 + 1280
-VERSION = 2
+VERSION = 3
 
 # Faults of each scenario, as the testbench sets them: a CRC error, a clock
 # stop, then soft resets of the search, check and camera domains mid-frame,
@@ -59,6 +62,22 @@ SCENARIOS["long"] = {
 # recorded, its period is MISSED, and the offset is learned again.
 SCENARIOS["long"]["a"].update({25: ("search_reset", 0), 27: ("reset_blank", 0)})
 SCENARIOS["long"]["b"].update({25: ("search_reset", 0), 26: ("missed", 0), 27: ("reset_blank", 0)})
+
+# Frame-store cases. A stored line corrupted before a paired frame reads it,
+# and a search reset after one, with healthy pins; then DQ 7 stuck at 1, a
+# MISSED period on camera B and a reg reset alone in the last compared frame.
+SCENARIOS["store_check"] = {"a": {6: ("search_reset", 0)}, "b": {6: ("search_reset", 0)}}
+SCENARIOS["store_test"] = {"a": {}, "b": {2: ("missed", 0)}}
+
+# Frame-store faults of each scenario: the pin fault of the interface test
+# (model fault name, line, other line), and the stored bits flipped before a
+# period, by camera and period as (line, word, bit), as the testbench sets
+# them. Every other scenario has healthy pins and no flipped bit.
+STORE = {
+    "store_check": {"pins": None, "flips": {"a": {4: (3, 100, 5)}, "b": {6: (1, 200, 11)}}},
+    "store_test": {"pins": ("dq_stuck1", 7, 7), "flips": {}},
+}
+HEALTHY_STORE = {"pins": None, "flips": {}}
 
 # The release run has no faults: only the first frame is UNPAIRED.
 SCENARIOS["full"] = {"a": {}, "b": {}}
@@ -124,12 +143,14 @@ def model_datagrams(workdir, height, previous, current, number, flags, status, p
     subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
     with open(output, "rb") as handle:
         data = handle.read()
+    # The model writes the datagram layout of release 2, the same in 2.1
+    # but for the version byte
     datagrams = []
     offset = 0
     while offset < len(data):
         kind = data[offset + 3]
         size = ROW_BYTES if kind == 1 else 20
-        datagrams.append(data[offset:offset + size])
+        datagrams.append(data[offset:offset + 2] + bytes([VERSION]) + data[offset + 3:offset + size])
         offset += size
     return datagrams
 
@@ -220,6 +241,39 @@ def restart_faults(tags, periods):
     return faults
 
 
+def stored_bits(word, bit):
+    """Pixel and pixel bit that a bit of a stored word holds (specification,
+    section 6.1): pixel i is bits 12i+11:12i of the line, word j bits
+    32j+31:32j."""
+    position = 32 * word + bit
+    return position // 12, position % 12
+
+
+def stored_frame(frame, height, pins, flip):
+    """The frame as read back through the pin fault, with the flipped bit."""
+    frame = list(frame)
+    if pins is not None and pins[0] in ("dq_stuck0", "dq_stuck1"):
+        level = 1 if pins[0] == "dq_stuck1" else 0
+        for word in range(WIDTH * 12 // 32):
+            pixel, bit = stored_bits(word, pins[1])
+            for line in range(height):
+                index = line * WIDTH + pixel
+                frame[index] = (frame[index] & ~(1 << bit)) | (level << bit)
+    elif pins is not None:
+        raise ValueError("no read-back model for the pin fault %s" % pins[0])
+    if flip is not None:
+        line, word, bit = flip
+        pixel, pixel_bit = stored_bits(word, bit)
+        frame[line * WIDTH + pixel] ^= 1 << pixel_bit
+    return frame
+
+
+def interface_result(pins):
+    """Interface-test result (done, pass, DQ, DQM, address, bank) that the
+    rules of section 15.1 give for a pin fault, or for healthy pins."""
+    return interface_reference.expected_result(*(pins or ("none", 0, 0)))
+
+
 def missed_datagram(number, status):
     return b"RF" + bytes([VERSION, 2]) + struct.pack(">HHHHBBHI", number, 0, 0, 0, status, 0, 0, 0)
 
@@ -260,14 +314,18 @@ def check_counts(result, name, epoch, received):
     print("camera %s %s: %d end datagrams, valid-pixel counts checked against their rows" % (name, epoch, ends))
 
 
-def expected_frames(faults, periods, height, frames, sent):
-    """Frame outcomes by the rules of the risnjak-of Specification, sections 11 and 12.
+def expected_frames(faults, periods, height, frames, sent, store_faults):
+    """Frame outcomes by the rules of the risnjak-of Specification, sections 11, 12 and 15.
 
     Each outcome is (start flags, final status, pad row, previous luma, current
     luma, kind). The previous luma is None when the store holds a frame that
     a reset cut, and mask clears the bits that the specification leaves
-    open for that frame.
+    open for that frame. A failed interface test sets STORE_FAULT in every
+    end-of-frame status, and a flipped stored bit in that of the paired
+    frame that reads it.
     """
+    pins, flips = store_faults["pins"], store_faults["flips"]
+    test_failed = not interface_result(pins)[1]
     outcomes = {}
     recovering = True
     clean_count = 0
@@ -285,7 +343,8 @@ def expected_frames(faults, periods, height, frames, sent):
             outcomes[number] = (0, 0, 0, None, None, kind, 0xFF)
             continue
         if kind == "missed":
-            outcomes[number] = (0, MISSED | RECOVERING, 0, None, None, kind, 0xFF)
+            outcomes[number] = (0, MISSED | RECOVERING | (STORE_FAULT if test_failed else 0), 0, None, None,
+                                kind, 0xFF)
             clean_count = 0
             recovering = True
             continue
@@ -310,9 +369,14 @@ def expected_frames(faults, periods, height, frames, sent):
         current = list(luma)
         for index in range(pad * WIDTH, height * WIDTH):
             current[index] = 0
-        outcomes[number] = (flags, status, pad, store[(number - 1) & 1], current, kind, mask)
+        if test_failed or (number in flips and not flags & UNPAIRED):
+            status |= STORE_FAULT
+        previous = store[(number - 1) & 1]
+        if previous is not None and (pins is not None or number in flips):
+            previous = stored_frame(previous, height, pins, flips.get(number))
+        outcomes[number] = (flags, status, pad, previous, current, kind, mask)
         # a search reset cuts the frame's store writes, so its bank is unknown
-        store[number & 1] = None if kind == "search_reset" else current
+        store[number & 1] = None if kind in ("search_reset", "reg_reset") else current
         previous_number = number
         if kind in ("clock_blank", "reset_blank"):
             previous_clean = True
@@ -333,46 +397,64 @@ def expected_frames(faults, periods, height, frames, sent):
     return outcomes
 
 
-def compare_camera(result, name, case, faults, periods, workdir, log):
-    """Every frame of camera NAME, in the epochs that sys resets divide."""
+def compare_camera(result, name, case, faults, periods, workdir, log, store_faults, epochs):
+    """Every frame of camera NAME, in the epochs that sys or reg resets
+    divide. The outcomes and the store read-back of each epoch are added to
+    EPOCHS as (first pin period, outcomes, lines returned per frame)."""
     height, frames = read_sequence(os.path.join(case, "camera_%s.seq" % name))
     timed = read_timed(os.path.join(case, "received_%s.txt" % name))
     store = read_store(os.path.join(case, "previous_%s.txt" % name), height)
-    resets = [(float(time), int(number)) for time, number in
-              re.findall(r"^@@SYSRESET ([0-9.]+) ns period=(\d+)", log, re.M)]
+    resets = [(float(time), int(number), kind) for kind, time, number in
+              re.findall(r"^@@(SYS|REG)RESET ([0-9.]+) ns period=(\d+)", log, re.M)]
     if not resets:
         sent, _ = sent_frames(log, name)
-        return compare_epoch(result, name, "", [payload for _, payload in timed], faults, periods,
-                             height, frames, sent, store, workdir)
+        outcomes = compare_epoch(result, name, "", [payload for _, payload in timed], faults, periods,
+                                 height, frames, sent, store, workdir, store_faults)
+        epochs.append((0, outcomes, store[2]))
+        return outcomes
 
-    # Before the sys reset: the scenario's frames, and the frame it cut
-    # sends no end datagram
-    reset_ns, reset_period = resets[0]
+    # Before a sys reset: the scenario's frames, and the frame it cut sends
+    # no end datagram. A reg reset alone closes the frame that it cuts as
+    # ABORTED, and the checker with it.
+    reset_ns, reset_period, reset_kind = resets[0]
     received = [payload for time, payload in timed if time < reset_ns]
     sent, _ = sent_frames(log, name)
+    if reset_kind == "REG":
+        faults = dict(faults)
+        faults[reset_period] = ("reg_reset", 0)
+        periods = reset_period
     outcomes = compare_epoch(result, name, "", received, faults, periods, height, frames, sent,
-                             store, workdir)
-    cut = [payload for payload in received
-           if struct.unpack_from(">H", payload, 4)[0] == reset_period and payload[3] == 2]
-    result.check(not cut, "camera %s frame %d cut by the sys reset sends no end datagram" % (name, reset_period))
+                             store, workdir, store_faults)
+    epochs.append((0, outcomes, store[2]))
+    if reset_kind == "SYS":
+        cut = [payload for payload in received
+               if struct.unpack_from(">H", payload, 4)[0] == reset_period and payload[3] == 2]
+        result.check(not cut, "camera %s frame %d cut by the sys reset sends no end datagram"
+                     % (name, reset_period))
 
     # After it: frame numbers restart with the count
+    label = "after the %s reset " % reset_kind.lower()
     match = re.search(r"^@@EPOCH periods=(\d+)", log, re.M)
-    if not result.check(match is not None, "camera %s periods after the sys reset" % name, "no @@EPOCH line"):
+    if not result.check(match is not None, "camera %s periods %s" % (name, label), "no @@EPOCH line"):
         return outcomes
     after = int(match.group(1))
     received = [payload for time, payload in timed if time >= reset_ns]
     sent, tags = sent_frames(log, name, reset_period)
     restart = restart_faults(tags, after)
     later = [{number - 65536: value for number, value in table.items() if number >= 65536} for table in store]
-    compare_epoch(result, name, "after the sys reset ", received, restart, after, height, frames, sent,
-                  later, workdir)
+    if reset_kind == "SYS":
+        store_faults = HEALTHY_STORE
+    else:
+        store_faults = {"pins": store_faults["pins"], "flips": {}}
+    epochs.append((reset_period, compare_epoch(result, name, label, received, restart, after, height, frames,
+                                               sent, later, workdir, store_faults), later[2]))
     return outcomes
 
 
-def compare_epoch(result, name, epoch, received, faults, periods, height, frames, sent, store, workdir):
+def compare_epoch(result, name, epoch, received, faults, periods, height, frames, sent, store, workdir,
+                  store_faults):
     store_returned, store_partial, store_lines = store
-    outcomes = expected_frames(faults, periods, height, frames, sent)
+    outcomes = expected_frames(faults, periods, height, frames, sent, store_faults)
     if not result.check(len(received) > 0, "camera %s %sdatagrams received" % (name, epoch)):
         return outcomes
 
@@ -390,6 +472,19 @@ def compare_epoch(result, name, epoch, received, faults, periods, height, frames
                  % (len(versions) - versions.count(VERSION), len(versions),
                     next((version for version in versions if version != VERSION), 0)))
     check_counts(result, name, epoch, received)
+
+    # STORE_FAULT only where the rules of section 15.3 put it, and never in a
+    # row datagram
+    flagged = [struct.unpack_from(">H", payload, 4)[0] for payload in received
+               if payload[3] == 2 and payload[12] & STORE_FAULT]
+    wanted = [number for number in range(1, periods + 1)
+              if outcomes[number][5] != "none" and outcomes[number][1] & STORE_FAULT]
+    result.check(flagged == wanted, "camera %s %sSTORE_FAULT in exactly the expected end datagrams" % (name, epoch),
+                 "frames %s, expected %s" % (flagged, wanted))
+    result.check(not any(payload[3] == 1 and payload[12] & STORE_FAULT for payload in received),
+                 "camera %s %sno STORE_FAULT in a row datagram" % (name, epoch))
+    print("camera %s %s: STORE_FAULT in %d end datagrams, expected in frames %s"
+          % (name, epoch, len(flagged), wanted))
 
     unchecked = 0
     model_counts = 0
@@ -424,7 +519,7 @@ def compare_epoch(result, name, epoch, received, faults, periods, height, frames
         # rows below the lines returned less 12 are still compared.
         vectors_known = returned is not None
         known_rows = height
-        if not vectors_known and kind == "search_reset" and partial:
+        if not vectors_known and kind in ("search_reset", "reg_reset") and partial:
             known_rows = len(partial) // WIDTH - 12
             vectors_known = known_rows > 0
             returned = partial + [0] * (len(current) - len(partial))
@@ -499,14 +594,57 @@ def compare_epoch(result, name, epoch, received, faults, periods, height, frames
         # The model defines the count of a frame whose previous frame the
         # store returned whole, and of a check-reset frame over the rows below
         # rows sent. After a search reset the last six rows sent are open.
-        if vectors_known and kind == "check_reset":
+        if vectors_known and (kind == "check_reset" or (kind == "reg_reset" and rows_sent <= known_rows)):
             model_counts += check_model_count(result, label, sent_datagrams,
                                               sum(valid_words(row) for row in expected))
-        elif vectors_known and kind != "search_reset":
+        elif vectors_known and kind not in ("search_reset", "reg_reset"):
             model_counts += check_model_count(result, label, sent_datagrams, valid_count(expected[-1]))
     print("camera %s %s: %d frames compared in header only (store read-back incomplete), %d valid-pixel counts "
           "equal to the model's" % (name, epoch, unchecked, model_counts))
     return outcomes
+
+
+def check_store_registers(result, log, scenario, epochs):
+    """STORE_TEST, STORE_TEST_DQ and STORE_ERRORS at each read of the bench.
+
+    The interface-test word is the result that the rules give for the
+    scenario's pins. A line-check error is counted for each line that a
+    paired frame reads and that was stored wrong: every line through a
+    stuck DQ line, the line of a flipped bit. The count at a read holds the
+    frames of its epoch up to the pin period of the read, which the bench
+    makes in a blanking interval, and a reg reset clears it.
+    """
+    store_faults = STORE.get(scenario, HEALTHY_STORE)
+    reads = re.findall(r"^@@STORE tag=(.*) period=(\d+) epoch=(\d+) test=([0-9a-f]+) dq=([0-9a-f]+) "
+                       r"errors_a=(\d+) errors_b=(\d+)", log, re.M)
+    if not result.check(reads, "STORE_TEST and STORE_ERRORS read", "no @@STORE line"):
+        return
+    sys_resets = len(re.findall(r"^@@SYSRESET ", log, re.M))
+    for tag, period, epoch, test, dq, errors_a, errors_b in reads:
+        period, epoch = int(period), int(epoch)
+        pins = store_faults["pins"] if not (sys_resets and epoch) else None
+        done, passed, dq_fail, dqm_fail, address_fail, bank_fail = interface_result(pins)
+        word = done | passed << 1 | bank_fail << 4 | dqm_fail << 8 | address_fail << 16
+        result.check(int(test, 16) == word and int(dq, 16) == dq_fail, "STORE_TEST and STORE_TEST_DQ, %s" % tag,
+                     "read %s %s, expected %08x %08x" % (test, dq, word, dq_fail))
+        for name, seen in (("a", int(errors_a)), ("b", int(errors_b))):
+            if epoch >= len(epochs[name]):
+                result.check(False, "STORE_ERRORS %s, %s" % (name.upper(), tag), "no epoch %d compared" % epoch)
+                continue
+            first, outcomes, lines = epochs[name][epoch]
+            flips = store_faults["flips"].get(name, {}) if epoch == 0 else {}
+            wanted = 0
+            for number, outcome in outcomes.items():
+                if number > period - first or outcome[5] in ("none", "missed") or outcome[0] & UNPAIRED:
+                    continue
+                if pins is not None and pins[0].startswith("dq_stuck"):
+                    wanted += lines.get(epoch * 65536 + number, lines.get(number, 0))
+                elif number in flips:
+                    wanted += 1
+            result.check(seen == wanted, "STORE_ERRORS %s, %s" % (name.upper(), tag),
+                         "read %d, expected %d" % (seen, wanted))
+        print("@@STORE %s: STORE_TEST %s, STORE_TEST_DQ %s, STORE_ERRORS A %s, B %s" % (tag, test, dq, errors_a,
+                                                                                       errors_b))
 
 
 def check_model_count(result, label, datagrams, count):
@@ -604,11 +742,15 @@ def main():
             if options.case is None or options.frames is None:
                 raise ValueError("--case and --frames are needed")
             outcomes = {}
+            epochs = {"a": [], "b": []}
+            store_faults = STORE.get(options.scenario, HEALTHY_STORE)
             with tempfile.TemporaryDirectory() as workdir:
                 faults = SCENARIOS[options.scenario]
                 for name in ("a", "b"):
+                    camera_store = {"pins": store_faults["pins"], "flips": store_faults["flips"].get(name, {})}
                     outcomes[name] = compare_camera(result, name, options.case, faults[name],
-                                                    options.frames, workdir, log)
+                                                    options.frames, workdir, log, camera_store, epochs[name])
+            check_store_registers(result, log, options.scenario, epochs)
             if options.scenario.startswith("full"):
                 check_release(result, options.case, options.frames, log, outcomes)
     except (OSError, ValueError, KeyError, subprocess.CalledProcessError, struct.error) as error:

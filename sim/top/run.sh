@@ -2,7 +2,8 @@
 # ============================================================================
 # run.sh : build the model, cases and top-level bench, run it
 # ============================================================================
-# Usage: sim/top/run.sh [ci|long|icarus|full MOTION [FAULTS]|--full], FRAMES and PLUSARGS override
+# Usage: sim/top/run.sh [ci|long|store_check|store_test|icarus|full MOTION [FAULTS]|--ci|--full],
+# FRAMES and PLUSARGS override
 # COVERAGE_FILE writes Verilator line coverage there, DESIGN_SOURCES replaces
 # the RTL (a netlist and its cell library), drops the RTL port watches and
 # defines NETLIST
@@ -46,6 +47,75 @@ if [ "$MODE" = --full ]; then
             failed=$((failed + 1))
         fi
     done
+    echo "$passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+    exit $?
+fi
+
+# Periods compared in the first epoch of each CI scenario. The store
+# scenarios run with the CI frames and stop after their own periods.
+compared() {
+    case $1 in
+    store_check) echo 8 ;;
+    store_test) echo 5 ;;
+    *) echo "$FRAMES" ;;
+    esac
+}
+
+# CI: the CI scenario and the two store scenarios side by side on one build.
+# The bench takes its files from the folder it runs in.
+if [ "$MODE" = --ci ]; then
+    make -C model BUILD="$ROOT/build/model" >/dev/null
+    OUT=$ROOT/build/simtop/ci_side${TAG:-}
+    FRAMES=${FRAMES:-11}
+    RUNS="ci store_check store_test"
+    mkdir -p "$OUT"
+    START=$(date +%s)
+    for camera in a b; do
+        build/model/risnjak_gen tests/cases/top_ci_$camera.cfg --frames "$FRAMES" \
+            -o "$OUT/camera_$camera.seq" --hex "$OUT/camera_$camera.hex"
+    done
+    {
+        echo '`begin_keywords "1364-2005"'
+        find rtl -name '*.v' | sort | sed "s|.*|\`include \"$ROOT/&\"|"
+        echo '`end_keywords'
+    } > "$OUT/rtl_all.v"
+    verilator --binary --timing -O3 --timescale 1ps/1fs \
+        -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-WAITCONST \
+        --top-module tb_top -Mdir "$OUT/obj" -CFLAGS -O2 -j "${JOBS:-8}" \
+        -DCASE_DIR='"."' -DFRAMES="$FRAMES" ${BENCH_DEFINES:-} +incdir+sim/top \
+        sim/models/*.v sim/top/tb_top.v sim/top/port_watch.v "$OUT/rtl_all.v" -o tb_top \
+        > "$OUT/build.log" 2>&1 || { tail -20 "$OUT/build.log"; echo "0 passed, 1 failed"; exit 1; }
+    BUILT=$(date +%s)
+    for run in $RUNS; do
+        mkdir -p "$OUT/$run"
+        rm -f "$OUT/$run/received_a.txt" "$OUT/$run/received_b.txt"
+        for file in camera_a.seq camera_a.hex camera_b.seq camera_b.hex; do
+            ln -sf "../$file" "$OUT/$run/$file"
+        done
+        (cd "$OUT/$run" && timeout 3000 "$OUT/obj/tb_top" +scenario="$run" ${PLUSARGS:-} > sim.log 2>&1) &
+        eval "pid_$run=$!"
+    done
+    passed=0
+    failed=0
+    for run in $RUNS; do
+        eval "pid=\$pid_$run"
+        wait "$pid" || true
+        echo "=== $run, simulation ended $(( $(date +%s) - BUILT )) s after the build"
+        python3 sim/top/compare.py --case "$OUT/$run" --frames "$(compared "$run")" --log "$OUT/$run/sim.log" \
+            --scenario "$run" > "$OUT/$run/compare.log" 2>&1 || true
+        grep -E '^(FAIL|@@STORE)' "$OUT/$run/compare.log" | head -40 || true
+        counts=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$OUT/$run/compare.log" | tail -n 1)
+        echo "$run: ${counts:-no closing line}"
+        if [ -z "$counts" ]; then
+            failed=$((failed + 1))
+            continue
+        fi
+        passed=$((passed + ${counts%% passed*}))
+        run_failed=${counts#*passed, }
+        failed=$((failed + ${run_failed%% failed}))
+    done
+    echo "run time: build $((BUILT - START)) s, simulations $(( $(date +%s) - BUILT )) s"
     echo "$passed passed, $failed failed"
     [ "$failed" -eq 0 ]
     exit $?
@@ -137,5 +207,5 @@ if [ "$MODE" = full ]; then
     echo "run time $MOTION: build $((BUILT - START)) s, simulation $((FINISHED - BUILT)) s"
     grep -E '^- Verilator: \$finish' "$OUT/sim.log" || true
 fi
-python3 sim/top/compare.py --case "$OUT" --frames "$FRAMES" --log "$OUT/sim.log" \
+python3 sim/top/compare.py --case "$OUT" --frames "$(compared "$MODE")" --log "$OUT/sim.log" \
     --scenario "$MODE${FAULTS:+_$FAULTS}"

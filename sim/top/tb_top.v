@@ -389,6 +389,42 @@ module tb_top;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // Interface-test result and line-check counters
+    // ------------------------------------------------------------------------
+    // Every read is logged for the comparison, which holds the expected
+    // values of each scenario. STORE_TEST reads 0 until the synchronized done
+    // bit is seen, so a read that should find the result waits for done.
+    reg [31:0] store_test_word;
+    reg [31:0] store_test_dq;
+    reg [31:0] store_errors_a;
+    reg [31:0] store_errors_b;
+    reg [7:0]  store_status_a;
+    reg [7:0]  store_status_b;
+
+    task store_status;
+        input [8*24-1:0] tag;
+        integer          tries;
+        begin
+            tries = 0;
+            read_register(1'b0, 16'h0020, store_test_word, store_status_a);
+            while (store_status_a == 8'd0 && !store_test_word[0] && tries < 20) begin
+                #(10.0e6);
+                read_register(1'b0, 16'h0020, store_test_word, store_status_a);
+                tries = tries + 1;
+            end
+            read_register(1'b1, 16'h0024, store_test_dq, store_status_b);
+            check(store_status_a == 8'd0 && store_status_b == 8'd0 && store_test_word[0],
+                  {"STORE_TEST done, ", tag}, store_test_word, 32'd1);
+            read_register(1'b0, 16'h0130, store_errors_a, store_status_a);
+            read_register(1'b1, 16'h0230, store_errors_b, store_status_b);
+            check(store_status_a == 8'd0 && store_status_b == 8'd0, {"STORE_ERRORS read, ", tag},
+                  {store_status_a, store_status_b}, 32'd0);
+            $display("@@STORE tag=%0s period=%0d epoch=%0d test=%h dq=%h errors_a=%0d errors_b=%0d at %0t",
+                     tag, period, epoch, store_test_word, store_test_dq, store_errors_a, store_errors_b, $realtime);
+        end
+    endtask
+
     // Datagrams that a sys reset may cut, one per port
     integer cut_a;
     integer cut_b;
@@ -604,7 +640,7 @@ module tb_top;
         #(10.0e6);
         expect_write(1'b0, 16'h000C, SYNC_PERIOD, "write SYNC_PERIOD");
         expect_read(1'b0, 16'h0000, 32'h52464F31, 32'hFFFFFFFF, "ID on port A");
-        expect_read(1'b1, 16'h0004, 32'h00020000, 32'hFFFFFFFF, "VERSION on port B");
+        expect_read(1'b1, 16'h0004, 32'h00020100, 32'hFFFFFFFF, "VERSION on port B");
         expect_read(1'b1, 16'h000C, SYNC_PERIOD, 32'hFFFFFFFF, "SYNC_PERIOD on port B");
 
         // Every frame of both cameras, then the last datagrams
@@ -622,6 +658,10 @@ module tb_top;
         end else begin
             expect_fault_counters;
         end
+        store_status("end");
+        check(store_test_word == 32'h3 && store_test_dq == 32'd0, "interface test passed", store_test_word, 32'h3);
+        check(store_errors_a == 32'd0 && store_errors_b == 32'd0, "no line-check error",
+              store_errors_a + store_errors_b, 0);
         report_rows(0, "A");
         report_rows(1, "B");
         check(!dut.camera_a.consistency.overflow, "checker FIFO never full A",
@@ -633,6 +673,7 @@ module tb_top;
 `else
 `include "reset_cases.vh"
 `include "register_cases.vh"
+`include "store_cases.vh"
 
     // Faults of the CI scenario, set after the models' own defaults
     real skew;
@@ -644,13 +685,21 @@ module tb_top;
             camera_a.data_skew_ps = skew;
             camera_b.data_skew_ps = skew;
         end
-        // camera A: CRC error on line 5 of period 4
-        camera_a.crc_period = 4;
-        camera_a.crc_line   = 5;
-        // camera B: clock stop mid-frame in period 3, line 6, for 300 us
-        camera_b.clock_stop_period = 3;
-        camera_b.clock_stop_word   = 6 * 1600 + 700;
-        camera_b.clock_stop_us     = 300.0;
+
+        // Store test: camera B misses the sync pulse of period 1, so its
+        // period 2 is MISSED
+        if (scenario == "store_test")
+            camera_b.miss_sync_period = 1;
+
+        if (scenario == "ci" || scenario == "long") begin
+            // camera A: CRC error on line 5 of period 4
+            camera_a.crc_period = 4;
+            camera_a.crc_line   = 5;
+            // camera B: clock stop mid-frame in period 3, line 6, for 300 us
+            camera_b.clock_stop_period = 3;
+            camera_b.clock_stop_word   = 6 * 1600 + 700;
+            camera_b.clock_stop_us     = 300.0;
+        end
 
         // Longer run: the other link faults
         if (scenario == "long") begin
@@ -674,6 +723,10 @@ module tb_top;
         reset_n = 1'b0;
         #(2.0e6);
         reset_n = 1'b1;
+        if (scenario == "store_check")
+            store_check_run;
+        if (scenario == "store_test")
+            store_test_run;
 
         // Registers after reset, short sync period. Camera A's head sends
         // each lane bit 0 first, so LINK_CONTROL A selects that order before
@@ -684,10 +737,11 @@ module tb_top;
         expect_read(1'b1, 16'h022C, 32'd0, 32'hFFFFFFFF, "LINK_CONTROL B at reset");
         expect_write(1'b0, 16'h000C, SYNC_PERIOD, "write SYNC_PERIOD");
         expect_read(1'b0, 16'h0000, 32'h52464F31, 32'hFFFFFFFF, "ID on port A");
-        expect_read(1'b1, 16'h0004, 32'h00020000, 32'hFFFFFFFF, "VERSION on port B");
+        expect_read(1'b1, 16'h0004, 32'h00020100, 32'hFFFFFFFF, "VERSION on port B");
         expect_read(1'b1, 16'h000C, SYNC_PERIOD, 32'hFFFFFFFF, "SYNC_PERIOD on port B");
         read_register(1'b0, 16'h0FF0, result, status);
         check(status == 8'd1 && result == 32'd0, "unmapped address", {status, result[23:0]}, 32'h01000000);
+        store_status("power-up");
 
         // Two commands at once on the two ports
         wait_period(2, 300.0);
@@ -720,19 +774,25 @@ module tb_top;
         // by a register access
         if (FRAMES >= 11) begin
             domain_reset(6, MID_FRAME_US, SEARCH, "search");
+            store_status("after the search reset");
             domain_reset(8, MID_FRAME_US, CHECK, "check");
+            store_status("after the check reset");
             domain_reset(10, MID_FRAME_US, CAMERA_A, "camera A");
+            store_status("after the camera A reset");
             domain_reset(11, MID_FRAME_US, CAMERA_B, "camera B");
+            store_status("after the camera B reset");
         end
         if (scenario == "long") begin
             domain_reset(25, TAIL_US, SEARCH, "search, tail");
             domain_reset(26, BLANKING_US, CAMERA_B, "camera B, blanking");
             domain_reset(27, BLANKING_US, CHECK, "check, blanking");
+            store_status("after the long run's resets");
         end
 
         // Link state and counters after the faults
         wait_period(FRAMES, 900.0);
         dump_counters;
+        store_status("end");
         clock_stops = (scenario == "long") ? 2 : 1;
         expect_read(1'b0, 16'h010C, 32'd1, 32'hFFFFFFFF, "CRC_ERRORS A");
         expect_read(1'b1, 16'h0220, clock_stops, 32'hFFFFFFFF, "CLOCK_LOSSES B");
@@ -745,6 +805,7 @@ module tb_top;
         sys_reset_periods = (scenario == "long") ? 3 : 2;
         sys_reset_case(FRAMES + 1, MID_FRAME_US, scenario == "long");
         wait_period(FRAMES + 1 + sys_reset_periods, 1200.0);
+        store_status("end, after the sys reset");
         $display("@@EPOCH periods=%0d", sys_reset_periods);
         finish_run;
     end
