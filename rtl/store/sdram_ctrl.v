@@ -60,7 +60,8 @@ module sdram_ctrl #(
     localparam BURST  = 8;
 
     localparam [12:0]         MODE        = 13'h033;
-    localparam [5:0]          LINE_BURSTS = 6'd60;
+    localparam [5:0]          LINE_BURSTS = 6'd61;
+    localparam [5:0]          CHECK_BURST = 6'd60;
     localparam [LEVEL_BITS:0] DEPTH       = 1 << (LEVEL_BITS - 1);
     localparam [LEVEL_BITS:0] BURST_WORDS = BURST;
     localparam                BURST_LOG2  = 3;
@@ -155,6 +156,7 @@ module sdram_ctrl #(
     reg  [2:0]  beat_count;
     reg         beat_camera;
     reg         beat_cut;
+    reg         beat_check;
 
     reg  [3:0]  read_beats;
     reg         read_beat_camera;
@@ -433,7 +435,7 @@ module sdram_ctrl #(
     // The head word is left out, because it comes late from the FIFO and a
     // header met by a burst is handled there. A burst is queued when a fill
     // bit at or above BURST is set, which keeps the FIFO's level subtraction
-    // out of a second carry chain. The read room is taken from a registered
+    // out of a second carry chain. The check burst needs one entry. The read room is taken from a registered
     // sum that can miss one burst and one push, so two bursts and a word are
     // asked for.
     // Both banks of a camera are compared and the parity picks one, which
@@ -457,7 +459,8 @@ module sdram_ctrl #(
             end else begin
                 write_eligible[e]  <= ready && !halt && write_open[e] && !write_cut[e]
                                    && write_column[e] != LINE_BURSTS && !write_busy[e]
-                                   && write_fill[e][LEVEL_BITS-1:BURST_LOG2] != 0;
+                                   && (write_column[e] == CHECK_BURST ? write_fill[e] != 0
+                                       : write_fill[e][LEVEL_BITS-1:BURST_LOG2] != 0);
                 read_eligible[e]   <= ready && !halt && read_open[e] && !read_full[e]
                                    && read_column[e] != LINE_BURSTS && !read_busy[e]
                                    && read_committed[e] + ROOM_WORDS <= DEPTH;
@@ -552,6 +555,8 @@ module sdram_ctrl #(
     // empty flag nor the head word, which come late from the FIFO: the FIFO
     // ignores a pop when empty, and a header popped in a burst (a line cut
     // short) is masked and held until the front end opens its line.
+    // The check burst (burst 60 of a line) pops its first beat only and
+    // masks the other seven, so column 480 alone is written.
     wire        beat_source = beat_camera;
     wire [32:0] beat_head   = head[beat_source];
     wire        beat_pop    = write_burst && !beat_cut && !halt_pop;
@@ -569,15 +574,17 @@ module sdram_ctrl #(
             beat_count  <= 3'd0;
             beat_camera <= 1'b0;
             beat_cut    <= 1'b0;
+            beat_check  <= 1'b0;
         end else begin
             write_burst <= write_burst_next;
             beat_camera <= beat_camera_next;
             if (do_write) begin
                 beat_count <= 3'd0;
                 beat_cut   <= 1'b0;
+                beat_check <= job_column == CHECK_BURST;
             end else if (write_burst) begin
                 beat_count <= beat_count + 3'd1;
-                beat_cut   <= beat_cut || !beat_take;
+                beat_cut   <= beat_cut || !beat_take || beat_check;
             end
         end
     end
@@ -614,7 +621,7 @@ module sdram_ctrl #(
                                && (!ready || halt || (!header_held[f]
                                    && (write_open[f] ? line_close[f] : !header_at_head[f])));
                 beat_armed[f]  <= do_write ? job_camera == f[0]
-                                           : beat_armed[f] && !beat_last && beat_take;
+                                           : beat_armed[f] && !beat_last && beat_take && !beat_check;
             end
         end
     end

@@ -3,7 +3,9 @@
 // ============================================================================
 `default_nettype none
 
-module store_port (
+module store_port #(
+    parameter CAMERA = 0
+) (
     input  wire        clk,
     input  wire        rst,
     input  wire        store_ready,
@@ -13,6 +15,7 @@ module store_port (
     input  wire        wr_line_start,
     input  wire [9:0]  wr_line,
     input  wire        wr_parity,
+    input  wire [15:0] wr_frame,
     input  wire        wr_pix_valid,
     input  wire [11:0] wr_pix,
 
@@ -20,9 +23,12 @@ module store_port (
     input  wire        rd_req,
     input  wire [9:0]  rd_line,
     input  wire        rd_parity,
+    input  wire [15:0] rd_frame,
+    input  wire        rd_check,
     output reg         rd_pix_valid,
     output reg  [11:0] rd_pix,
     output reg         rd_busy,
+    output reg         rd_check_error,
 
     // Write FIFO
     output wire        write_push,
@@ -40,8 +46,28 @@ module store_port (
     output wire        read_pop
 );
 
-    localparam [8:0]  LINE_WORDS  = 9'd480;
-    localparam [10:0] LAST_PIXEL  = 11'd1279;
+    localparam [8:0]  LINE_WORDS = 9'd480;
+    localparam [10:0] LAST_PIXEL = 11'd1279;
+    localparam [31:0] CRC_POLY   = 32'h04C1_1DB7;
+    localparam [31:0] CRC_START  = 32'hFFFF_FFFF;
+
+    // ========================================================================
+    // Line check word
+    // ========================================================================
+    function [31:0] crc_next(input [31:0] crc, input [31:0] data);
+        integer i;
+        reg [31:0] value;
+        begin
+            value = crc;
+            for (i = 31; i >= 0; i = i - 1)
+                value = {value[30:0], 1'b0} ^ ((value[31] ^ data[i]) ? CRC_POLY : 32'd0);
+            crc_next = value;
+        end
+    endfunction
+
+    function [31:0] descriptor(input [15:0] frame, input [9:0] line);
+        descriptor = {frame, 4'b0000, CAMERA[0], frame[0], line};
+    endfunction
 
     // ========================================================================
     // Packing
@@ -66,12 +92,26 @@ module store_port (
     wire [5:0]  fill_sum    = {1'b0, fill_base} + 6'd12;
     wire        word_done   = pixel_taken && fill_sum[5];
 
+    // Write CRC, one step behind the words
+    // The check word leaves in the cycle after the last data word, from the
+    // last step taken combinationally, because a line start can follow the
+    // last pixel by two cycles. A line start in that cycle wins, and the
+    // line is left without its check word like a cut line.
+    reg         check_due;
+    reg  [31:0] crc_word;
+    reg         crc_fresh;
+    reg  [31:0] write_crc;
+
+    wire [31:0] write_crc_next = crc_next(write_crc, crc_word);
+    wire        check_push     = check_due && !wr_line_start;
+
     // The first pixel of a line never completes a word
-    assign write_push  = (wr_line_start && store_ready)
+    assign write_push  = (wr_line_start && store_ready) || check_push
                       || (wr_pix_valid && !wr_line_start && line_open
                           && word_count != LINE_WORDS && fill_sum[5]);
     assign write_entry = wr_line_start ? {1'b1, 21'd0, wr_parity, wr_line}
-                                       : {1'b0, merged[31:0]};
+                       : check_due     ? {1'b0, write_crc_next}
+                       :                 {1'b0, merged[31:0]};
 
     always @(posedge clk) begin
         if (rst || !store_ready) begin
@@ -79,6 +119,8 @@ module store_port (
             fill       <= 5'd0;
             spare      <= 28'd0;
             word_count <= 9'd0;
+            check_due  <= 1'b0;
+            crc_fresh  <= 1'b0;
         end else begin
             if (wr_line_start) begin
                 line_open  <= start_taken;
@@ -98,6 +140,20 @@ module store_port (
                     spare <= merged[27:0];
                 end
             end
+
+            check_due <= word_done && !write_full && count_base == LINE_WORDS - 9'd1;
+
+            if (start_taken) begin
+                crc_word  <= descriptor(wr_frame, wr_line);
+                crc_fresh <= 1'b1;
+                write_crc <= CRC_START;
+            end else begin
+                if (word_done)
+                    crc_word <= merged[31:0];
+                crc_fresh <= word_done;
+                if (crc_fresh)
+                    write_crc <= write_crc_next;
+            end
         end
     end
 
@@ -116,6 +172,19 @@ module store_port (
     assign request_push  = rd_req && !rd_busy;
     assign request_entry = {rd_parity, rd_line};
 
+    // Check enable and CRC start of each outstanding request, oldest first
+    reg  [32:0] slot [0:1];
+    reg         slot_head;
+    reg         slot_tail;
+
+    wire        head_check = slot[slot_head][32];
+    wire [31:0] head_start = slot[slot_head][31:0];
+
+    always @(posedge clk) begin
+        if (request_push)
+            slot[slot_tail] <= {rd_check, crc_next(CRC_START, descriptor(rd_frame, rd_line))};
+    end
+
     // ========================================================================
     // Unpacking
     // ========================================================================
@@ -124,12 +193,23 @@ module store_port (
     // held whenever fewer than one pixel remains, so one pixel leaves every
     // cycle while words last. The thresholds are kept as flags to keep the
     // pop short.
+    //
+    // A line arrives as 488 words. Words 480 to 487 (the tail) are popped
+    // without waiting for the unpacking. Word 480 is the stored check word,
+    // the others are dropped, and the request retires with word 487, so a
+    // line stays outstanding until its tail is read.
     reg  [31:0] word;
     reg         word_valid;
     reg  [42:0] hold;
     reg  [5:0]  held;
     reg         held_one;
     reg         held_two;
+
+    reg  [8:0]  word_index;
+    reg         at_start;
+    reg         at_check;
+    reg         at_end;
+    reg         tail;
 
     wire        has_line  = outstanding != 2'd0;
     wire        emit      = held_one && has_line;
@@ -141,17 +221,27 @@ module store_port (
     wire [5:0]  held_next = merging ? left + 6'd32 : left;
     wire [42:0] joined    = shifted | ({11'd0, word} << left);
 
-    assign read_pop = store_ready && has_line && (!word_valid || merging);
+    assign read_pop = store_ready && has_line && (tail || !word_valid || merging);
+
+    wire popped = read_pop && !read_empty;
+    wire retire = popped && at_end;
 
     reg [1:0] outstanding_next;
 
     always @* begin
-        case ({request_push, line_done})
+        case ({request_push, retire})
             2'b10:   outstanding_next = outstanding + 2'd1;
             2'b01:   outstanding_next = outstanding - 2'd1;
             default: outstanding_next = outstanding;
         endcase
     end
+
+    // Read CRC, one step behind the pops
+    reg         crc_step;
+    reg         crc_first;
+    reg  [31:0] read_crc;
+    reg  [31:0] check_word;
+    reg         compare_due;
 
     always @(posedge clk) begin
         if (rst)
@@ -162,18 +252,29 @@ module store_port (
 
     always @(posedge clk) begin
         if (rst || !store_ready || reset_seen) begin
-            word         <= 32'd0;
-            word_valid   <= 1'b0;
-            hold         <= 43'd0;
-            held         <= 6'd0;
-            held_one     <= 1'b0;
-            held_two     <= 1'b0;
-            outstanding  <= 2'd0;
-            pixel_count  <= 11'd0;
-            rd_pix_valid <= 1'b0;
-            rd_pix       <= 12'd0;
+            word           <= 32'd0;
+            word_valid     <= 1'b0;
+            hold           <= 43'd0;
+            held           <= 6'd0;
+            held_one       <= 1'b0;
+            held_two       <= 1'b0;
+            outstanding    <= 2'd0;
+            slot_head      <= 1'b0;
+            slot_tail      <= 1'b0;
+            pixel_count    <= 11'd0;
+            word_index     <= 9'd0;
+            at_start       <= 1'b1;
+            at_check       <= 1'b0;
+            at_end         <= 1'b0;
+            tail           <= 1'b0;
+            crc_step       <= 1'b0;
+            crc_first      <= 1'b0;
+            compare_due    <= 1'b0;
+            rd_pix_valid   <= 1'b0;
+            rd_pix         <= 12'd0;
+            rd_check_error <= 1'b0;
         end else begin
-            if (read_pop) begin
+            if (read_pop && !tail) begin
                 word       <= read_word;
                 word_valid <= !read_empty;
             end else if (merging) begin
@@ -188,6 +289,29 @@ module store_port (
             if (emit)
                 pixel_count <= line_done ? 11'd0 : pixel_count + 11'd1;
             outstanding <= outstanding_next;
+            if (request_push)
+                slot_tail <= !slot_tail;
+            if (retire)
+                slot_head <= !slot_head;
+
+            // Word position in the line
+            if (popped) begin
+                word_index <= at_end ? 9'd0 : word_index + 9'd1;
+                at_start   <= at_end;
+                at_check   <= word_index == LINE_WORDS - 9'd1;
+                at_end     <= word_index == LINE_WORDS + 9'd6;
+                tail       <= word_index == LINE_WORDS - 9'd1 || (tail && !at_end);
+            end
+
+            // Check
+            crc_step    <= popped && !tail;
+            crc_first   <= popped && at_start;
+            if (crc_step)
+                read_crc <= crc_next(crc_first ? head_start : read_crc, word);
+            if (popped && at_check)
+                check_word <= read_word;
+            compare_due    <= popped && at_check;
+            rd_check_error <= compare_due && head_check && read_crc != check_word;
         end
     end
 

@@ -77,7 +77,7 @@ run_tb() {
 # ============================================================================
 if build_tb main; then
     summary=$(run_tb main)
-    grep -E '^(camera pace|full rate|read-back lines|refresh|sdram):' "$build/logs/run_main.log"
+    grep -E '^(camera pace|full rate|read-back lines|line check|refresh|sdram):' "$build/logs/run_main.log"
     grep -E '^(FAIL|read-back mismatch)' "$build/logs/run_main.log"
     echo "testbench: ${summary:-no closing line}"
     if [ -z "$summary" ]; then
@@ -102,6 +102,7 @@ faults=(
     "refresh_interval|-Ptb_frame_store.REFRESH_INTERVAL=1000||refresh count at camera pace"
     "model_trcd|-Ptb_frame_store.MODEL_T_RCD=4||SDRAM model timing and protocol"
     "corrupt_word||+corrupt|every read-back pixel matches"
+    "corrupt_word_check||+corrupt|no line check error on lines written whole"
 )
 
 if [ "$mode" = faults ]; then

@@ -44,14 +44,18 @@ module tb_frame_store;
     reg  [1:0]  wr_line_start;
     reg  [9:0]  wr_line [0:1];
     reg  [1:0]  wr_parity;
+    reg  [15:0] wr_frame [0:1];
     reg  [1:0]  wr_pix_valid;
     reg  [11:0] wr_pix [0:1];
     reg  [1:0]  rd_req;
     reg  [9:0]  rd_line [0:1];
     reg  [1:0]  rd_parity;
+    reg  [15:0] rd_frame [0:1];
+    reg  [1:0]  rd_check;
     wire [1:0]  rd_pix_valid;
     wire [11:0] rd_pix [0:1];
     wire [1:0]  rd_busy;
+    wire [1:0]  rd_check_error;
 
     wire [12:0] sdram_a;
     wire [1:0]  sdram_ba;
@@ -70,43 +74,51 @@ module tb_frame_store;
         .REFRESH_INTERVAL (REFRESH_INTERVAL),
         .READ_DELAY       (READ_DELAY)
     ) dut (
-        .sys_clk             (sys_clk),
-        .sys_rst             (sys_rst),
-        .search_clk          (search_clk),
-        .search_rst          (search_rst),
-        .cam_a_wr_line_start (wr_line_start[0]),
-        .cam_a_wr_line       (wr_line[0]),
-        .cam_a_wr_parity     (wr_parity[0]),
-        .cam_a_wr_pix_valid  (wr_pix_valid[0]),
-        .cam_a_wr_pix        (wr_pix[0]),
-        .cam_a_rd_req        (rd_req[0]),
-        .cam_a_rd_line       (rd_line[0]),
-        .cam_a_rd_parity     (rd_parity[0]),
-        .cam_a_rd_pix_valid  (rd_pix_valid[0]),
-        .cam_a_rd_pix        (rd_pix[0]),
-        .cam_a_rd_busy       (rd_busy[0]),
-        .cam_b_wr_line_start (wr_line_start[1]),
-        .cam_b_wr_line       (wr_line[1]),
-        .cam_b_wr_parity     (wr_parity[1]),
-        .cam_b_wr_pix_valid  (wr_pix_valid[1]),
-        .cam_b_wr_pix        (wr_pix[1]),
-        .cam_b_rd_req        (rd_req[1]),
-        .cam_b_rd_line       (rd_line[1]),
-        .cam_b_rd_parity     (rd_parity[1]),
-        .cam_b_rd_pix_valid  (rd_pix_valid[1]),
-        .cam_b_rd_pix        (rd_pix[1]),
-        .cam_b_rd_busy       (rd_busy[1]),
-        .sdram_a             (sdram_a),
-        .sdram_ba            (sdram_ba),
-        .sdram_cs_n          (sdram_cs_n),
-        .sdram_ras_n         (sdram_ras_n),
-        .sdram_cas_n         (sdram_cas_n),
-        .sdram_we_n          (sdram_we_n),
-        .sdram_cke           (sdram_cke),
-        .sdram_dqm           (sdram_dqm),
-        .sdram_dq_out        (sdram_dq_out),
-        .sdram_dq_oe         (sdram_dq_oe),
-        .sdram_dq_in         (sdram_dq_in)
+        .sys_clk              (sys_clk),
+        .sys_rst              (sys_rst),
+        .search_clk           (search_clk),
+        .search_rst           (search_rst),
+        .cam_a_wr_line_start  (wr_line_start[0]),
+        .cam_a_wr_line        (wr_line[0]),
+        .cam_a_wr_parity      (wr_parity[0]),
+        .cam_a_wr_frame       (wr_frame[0]),
+        .cam_a_wr_pix_valid   (wr_pix_valid[0]),
+        .cam_a_wr_pix         (wr_pix[0]),
+        .cam_a_rd_req         (rd_req[0]),
+        .cam_a_rd_line        (rd_line[0]),
+        .cam_a_rd_parity      (rd_parity[0]),
+        .cam_a_rd_frame       (rd_frame[0]),
+        .cam_a_rd_check       (rd_check[0]),
+        .cam_a_rd_pix_valid   (rd_pix_valid[0]),
+        .cam_a_rd_pix         (rd_pix[0]),
+        .cam_a_rd_busy        (rd_busy[0]),
+        .cam_a_rd_check_error (rd_check_error[0]),
+        .cam_b_wr_line_start  (wr_line_start[1]),
+        .cam_b_wr_line        (wr_line[1]),
+        .cam_b_wr_parity      (wr_parity[1]),
+        .cam_b_wr_frame       (wr_frame[1]),
+        .cam_b_wr_pix_valid   (wr_pix_valid[1]),
+        .cam_b_wr_pix         (wr_pix[1]),
+        .cam_b_rd_req         (rd_req[1]),
+        .cam_b_rd_line        (rd_line[1]),
+        .cam_b_rd_parity      (rd_parity[1]),
+        .cam_b_rd_frame       (rd_frame[1]),
+        .cam_b_rd_check       (rd_check[1]),
+        .cam_b_rd_pix_valid   (rd_pix_valid[1]),
+        .cam_b_rd_pix         (rd_pix[1]),
+        .cam_b_rd_busy        (rd_busy[1]),
+        .cam_b_rd_check_error (rd_check_error[1]),
+        .sdram_a              (sdram_a),
+        .sdram_ba             (sdram_ba),
+        .sdram_cs_n           (sdram_cs_n),
+        .sdram_ras_n          (sdram_ras_n),
+        .sdram_cas_n          (sdram_cas_n),
+        .sdram_we_n           (sdram_we_n),
+        .sdram_cke            (sdram_cke),
+        .sdram_dqm            (sdram_dqm),
+        .sdram_dq_out         (sdram_dq_out),
+        .sdram_dq_oe          (sdram_dq_oe),
+        .sdram_dq_in          (sdram_dq_in)
     );
 
     // ========================================================================
@@ -252,6 +264,7 @@ module tb_frame_store;
     // Pending requests, not yet taken by the port
     integer pend_line [0:1][0:7];
     integer pend_parity [0:1][0:7];
+    integer pend_frame [0:1][0:7];
     integer pend_count [0:1];
 
     // Requests taken, in order
@@ -269,6 +282,8 @@ module tb_frame_store;
     integer lines_cut = 0;
     integer busy_with_two = 0;
     integer busy_with_two_seen = 0;
+    integer check_errors = 0;
+    integer checks_on = 0;
     integer refused = 0;
     real    latency_max = 0.0;
     real    latency_sum = 0.0;
@@ -279,10 +294,11 @@ module tb_frame_store;
     integer x;
     integer prev;
 
-    task queue_request(input integer c, input integer n, input integer p);
+    task queue_request(input integer c, input integer n, input integer f);
         begin
             pend_line[c][pend_count[c]]   = n;
-            pend_parity[c][pend_count[c]] = p;
+            pend_parity[c][pend_count[c]] = f % 2;
+            pend_frame[c][pend_count[c]]  = f;
             pend_count[c] = pend_count[c] + 1;
         end
     endtask
@@ -321,10 +337,13 @@ module tb_frame_store;
         wr_pix_valid  = 2'd0;
         rd_req        = 2'd0;
         rd_parity     = 2'd0;
+        rd_check      = 2'd0;
         for (cam = 0; cam < 2; cam = cam + 1) begin
-            wr_line[cam] = 10'd0;
-            wr_pix[cam]  = 12'd0;
-            rd_line[cam] = 10'd0;
+            wr_line[cam]  = 10'd0;
+            wr_frame[cam] = 16'd0;
+            wr_pix[cam]   = 12'd0;
+            rd_line[cam]  = 10'd0;
+            rd_frame[cam] = 16'd0;
         end
     end
 
@@ -353,11 +372,16 @@ module tb_frame_store;
                 for (q = 0; q < 7; q = q + 1) begin
                     pend_line[cam][q]   = pend_line[cam][q+1];
                     pend_parity[cam][q] = pend_parity[cam][q+1];
+                    pend_frame[cam][q]  = pend_frame[cam][q+1];
                 end
                 pend_count[cam] = pend_count[cam] - 1;
                 if (out_count[cam] == 2)
                     busy_with_two_seen = busy_with_two_seen + 1;
             end
+
+            // Line check result
+            if (rd_check_error[cam] && !search_rst)
+                check_errors = check_errors + 1;
 
             // Read-back pixel
             if (rd_pix_valid[cam]) begin
@@ -408,18 +432,19 @@ module tb_frame_store;
                     wr_line_start[cam] <= 1'b1;
                     wr_line[cam]       <= line[cam];
                     wr_parity[cam]     <= frame[cam] % 2;
+                    wr_frame[cam]      <= frame[cam];
                     column[cam]        = 0;
                     pace[cam]          = 0;
                     line_clean[cam]    = !line_dropped[cam];
                     if (!line_dropped[cam])
                         written[cam][frame[cam] % 2][line[cam]] = -1;
                     if (frame[cam] >= 1) begin
-                        queue_request(cam, line[cam], (frame[cam] + 1) % 2);
+                        queue_request(cam, line[cam], frame[cam] - 1);
                         if (double_req)
-                            queue_request(cam, (line[cam] + 1) % FRAME_LINES, (frame[cam] + 1) % 2);
+                            queue_request(cam, (line[cam] + 1) % FRAME_LINES, frame[cam] - 1);
                     end
                 end else if (busy_probe && phase[cam] == 100) begin
-                    queue_request(cam, (line[cam] + 2) % FRAME_LINES, (frame[cam] + 1) % 2);
+                    queue_request(cam, (line[cam] + 2) % FRAME_LINES, frame[cam] - 1);
                 end
                 if (phase[cam] != 0 && column[cam] < LINE_PIXELS) begin
                     pace[cam] = pace[cam] + 4;
@@ -447,6 +472,10 @@ module tb_frame_store;
                     rd_req[cam]    <= 1'b1;
                     rd_line[cam]   <= pend_line[cam][0];
                     rd_parity[cam] <= pend_parity[cam][0];
+                    rd_frame[cam]  <= pend_frame[cam][0];
+                    // The check is asked for only where the bench knows the
+                    // line was written whole by that frame
+                    rd_check[cam]  <= written[cam][pend_parity[cam][0]][pend_line[cam][0]] == pend_frame[cam][0];
                 end
 
                 phase[cam] = phase[cam] + 1;
@@ -561,8 +590,12 @@ module tb_frame_store;
     end
 
     always @(posedge search_clk) begin
-        if (!search_rst && ^{rd_busy, rd_pix_valid} === 1'bx)
+        if (!search_rst && ^{rd_busy, rd_pix_valid, rd_check_error} === 1'bx)
             unknown_outputs = unknown_outputs + 1;
+        if (!search_rst && dut.port_a.compare_due && dut.port_a.head_check)
+            checks_on = checks_on + 1;
+        if (!search_rst && dut.port_b.compare_due && dut.port_b.head_check)
+            checks_on = checks_on + 1;
     end
 
     // ========================================================================
@@ -736,7 +769,10 @@ module tb_frame_store;
         $display("refresh: %0d in normal operation, largest gap %0d cycles", sdram.refreshes, sdram.refresh_gap_max);
         $display("sdram: %0d activates, %0d write beats, %0d read beats, %0d model errors",
                  sdram.activates, sdram.write_beats, sdram.read_beats, sdram.errors);
+        $display("line check: %0d lines compared with the check on, %0d errors", checks_on, check_errors);
         check(lines_bad == 0, "every read-back pixel matches");
+        check(check_errors == 0, "no line check error on lines written whole");
+        check(checks_on >= 2 * 8 * FRAME_LINES, "enough lines compared with the check on");
         check(lines_checked >= 2 * 8 * FRAME_LINES, "enough lines checked");
         check(unexpected_pixels == 0, "no pixel without a request");
         check(out_count[0] == 0 && out_count[1] == 0 && pend_count[0] == 0 && pend_count[1] == 0,
