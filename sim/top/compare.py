@@ -67,7 +67,7 @@ SCENARIOS["long"]["b"].update({25: ("search_reset", 0), 26: ("missed", 0), 27: (
 # and a search reset after one, with healthy pins; then DQ 7 stuck at 1, a
 # MISSED period on camera B and a reg reset alone in the last compared frame.
 SCENARIOS["store_check"] = {"a": {6: ("search_reset", 0)}, "b": {6: ("search_reset", 0)}}
-SCENARIOS["store_test"] = {"a": {}, "b": {2: ("missed", 0)}}
+SCENARIOS["store_test"] = {"a": {}, "b": {3: ("missed", 0)}}
 
 # Frame-store faults of each scenario: the pin fault of the interface test
 # (model fault name, line, other line), and the stored bits flipped before a

@@ -686,10 +686,10 @@ module tb_top;
             camera_b.data_skew_ps = skew;
         end
 
-        // Store test: camera B misses the sync pulse of period 1, so its
-        // period 2 is MISSED
+        // Store test: camera B misses the sync pulse of period 2, and its
+        // tag is one behind after it, so periods 2 and 3 are MISSED
         if (scenario == "store_test")
-            camera_b.miss_sync_period = 1;
+            camera_b.miss_sync_period = 2;
 
         if (scenario == "ci" || scenario == "long") begin
             // camera A: CRC error on line 5 of period 4
