@@ -57,7 +57,8 @@ module consistency_checker #(
     localparam [1:0] KIND_END   = 2'd3;
 
     localparam [8:0] INVALID = 9'h010;
-    localparam [7:0] ABORTED = 8'h10;
+    localparam [7:0] ABORTED     = 8'h10;
+    localparam [7:0] STORE_FAULT = 8'h40;
 
     localparam [10:0] LAST_X        = WIDTH - 1;
     localparam [10:0] END_X         = WIDTH;
@@ -151,8 +152,13 @@ module consistency_checker #(
     reg  [13:0]      in_forward_base;
     reg  [15:0]      open_number;
     reg  [7:0]       open_flags;
+    reg              open_fault;
     reg  [BANKS-1:0] pad_flag;
     wire             release_row;
+
+    wire [7:0]  aborted_status = open_flags | ABORTED | (open_fault ? STORE_FAULT : 8'h00);
+    wire [35:0] aborted_end    = {KIND_END, 2'b00, open_number, 7'd0, 1'b0, aborted_status};
+    wire [35:0] row_close      = {KIND_ROW, 22'd0, open_fault, 11'd0};
 
     // rows written or being written whose ring slots are still in use
     wire       ring_room  = rows_ahead <= AHEAD_ROWS;
@@ -214,13 +220,13 @@ module consistency_checker #(
                             if (in_x == LAST_X) begin
                                 close_row  = 1'b1;
                                 token_push = 1'b1;
-                                token_data = {KIND_ROW, 34'd0};
+                                token_data = row_close;
                             end
                         end else if (skid_has || source_cut) begin
                             // row cut short, closed as a pad row
                             close_row  = 1'b1;
                             token_push = 1'b1;
-                            token_data = {KIND_ROW, 34'd0};
+                            token_data = row_close;
                         end
                     end else if (skid_has) begin
                         case (head_kind)
@@ -240,13 +246,13 @@ module consistency_checker #(
                             KIND_START: begin
                                 end_frame  = 1'b1;
                                 token_push = 1'b1;
-                                token_data = {KIND_END, 2'b00, open_number, 7'd0, 1'b0, open_flags | ABORTED};
+                                token_data = aborted_end;
                             end
                             default: begin
                                 end_frame  = 1'b1;
                                 token_push = 1'b1;
                                 if (head_missed)
-                                    token_data = {KIND_END, 2'b00, open_number, 7'd0, 1'b0, open_flags | ABORTED};
+                                    token_data = aborted_end;
                                 else
                                     take_r = 1'b1;
                             end
@@ -254,7 +260,7 @@ module consistency_checker #(
                     end else if (source_cut) begin
                         end_frame  = 1'b1;
                         token_push = 1'b1;
-                        token_data = {KIND_END, 2'b00, open_number, 7'd0, 1'b0, open_flags | ABORTED};
+                        token_data = aborted_end;
                     end
                 end
             endcase
@@ -273,6 +279,7 @@ module consistency_checker #(
             rows_ahead      <= 4'd0;
             in_bank         <= 4'd0;
             in_forward_base <= 14'd0;
+            open_fault      <= 1'b0;
             source_cut      <= 1'b0;
             dropped_entry   <= 1'b0;
             dropped_row     <= 1'b0;
@@ -292,6 +299,7 @@ module consistency_checker #(
                 frame_rows  <= 11'd0;
                 open_number <= skid_head[15:0];
                 open_flags  <= skid_head[23:16];
+                open_fault  <= 1'b0;
             end
             if (end_frame)
                 in_state <= IN_IDLE;
@@ -301,6 +309,8 @@ module consistency_checker #(
                 in_x              <= 11'd0;
                 frame_rows        <= frame_rows + 1'b1;
                 pad_flag[in_bank] <= skid_head[10];
+                if (skid_head[11])
+                    open_fault <= 1'b1;
             end
             if (accept_pair)
                 in_x <= in_x + 1'b1;
@@ -404,6 +414,7 @@ module consistency_checker #(
     reg  [10:0] rows_ready;
     reg  [11:0] headroom;
     reg         end_seen;
+    reg         pass_fault;
     reg  [35:0] end_record;
     reg  [3:0]  bank_c;
     reg  [13:0] forward_base_c;
@@ -480,6 +491,7 @@ module consistency_checker #(
             rows_ready     <= 11'd0;
             headroom       <= 12'd0;
             end_seen       <= 1'b0;
+            pass_fault     <= 1'b0;
             bank_c         <= 4'd0;
             forward_base_c <= 14'd0;
             record_valid   <= 1'b0;
@@ -488,6 +500,8 @@ module consistency_checker #(
 
             if (row_token)
                 rows_ready <= rows_ready + 1'b1;
+            if (row_token && token_head[11])
+                pass_fault <= 1'b1;
             case ({row_token, pass_step})
                 2'b10: headroom <= headroom + 1'b1;
                 2'b01: headroom <= headroom - 1'b1;
@@ -509,6 +523,7 @@ module consistency_checker #(
                             rows_ready      <= 11'd0;
                             headroom        <= 12'd0;
                             end_seen        <= 1'b0;
+                            pass_fault      <= 1'b0;
                             frame_threshold <= threshold;
                             frame_fill_min  <= fill_min;
                         end
@@ -538,7 +553,7 @@ module consistency_checker #(
                 SQ_RECORD: begin
                     if (credit) begin
                         record_valid <= 1'b1;
-                        record_data  <= {KIND_ROW, 23'd0, pass_center_pad, pass[9:0] - 10'd1};
+                        record_data  <= {KIND_ROW, 22'd0, pass_fault, pass_center_pad, pass[9:0] - 10'd1};
                         sq_state     <= SQ_COLUMN;
                     end
                 end

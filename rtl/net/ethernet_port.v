@@ -17,6 +17,7 @@ module ethernet_port #(
     input  wire         clk,
     input  wire         clk_shifted,
     input  wire         rst,
+    input  wire         store_test_failed,
 
     // Register side
     input  wire         reg_clk,
@@ -84,6 +85,17 @@ module ethernet_port #(
     // ------------------------------------------------------------------------
     // Flow framer
     // ------------------------------------------------------------------------
+    // The interface test result comes from the frame store at the far edge
+    // of the die, so it takes one more register here, beside the framer.
+    reg store_failed_q;
+
+    always @(posedge clk) begin
+        if (rst)
+            store_failed_q <= 1'b0;
+        else
+            store_failed_q <= store_test_failed;
+    end
+
     wire        flow_request;
     wire [15:0] flow_length;
     wire [7:0]  flow_byte;
@@ -95,23 +107,24 @@ module ethernet_port #(
     reg         owner_reply;
 
     flow_framer framer (
-        .check_clk        (check_clk),
-        .check_rst        (check_rst),
-        .in_valid         (in_valid),
-        .in_data          (in_data),
-        .in_ready         (in_ready),
-        .clk              (clk),
-        .rst              (rst),
-        .link_state       (sys_link_state),
-        .datagram_request (flow_request),
-        .datagram_length  (flow_length),
-        .datagram_grant   (flow_grant),
-        .datagram_done    (tx_done && !owner_reply),
-        .payload_take     (payload_take && !owner_reply),
-        .payload_index    (payload_index),
-        .payload_byte     (flow_byte),
-        .aborted          (frame_aborted),
-        .framing_error    (framing_error)
+        .check_clk         (check_clk),
+        .check_rst         (check_rst),
+        .in_valid          (in_valid),
+        .in_data           (in_data),
+        .in_ready          (in_ready),
+        .clk               (clk),
+        .rst               (rst),
+        .link_state        (sys_link_state),
+        .store_test_failed (store_failed_q),
+        .datagram_request  (flow_request),
+        .datagram_length   (flow_length),
+        .datagram_grant    (flow_grant),
+        .datagram_done     (tx_done && !owner_reply),
+        .payload_take      (payload_take && !owner_reply),
+        .payload_index     (payload_index),
+        .payload_byte      (flow_byte),
+        .aborted           (frame_aborted),
+        .framing_error     (framing_error)
     );
 
     // ------------------------------------------------------------------------

@@ -15,6 +15,7 @@ module flow_framer (
     input  wire        clk,
     input  wire        rst,
     input  wire [1:0]  link_state,
+    input  wire        store_test_failed,
 
     // Datagram request to the transmitter
     output reg         datagram_request,
@@ -35,9 +36,10 @@ module flow_framer (
                      KIND_START  = 2'd2,
                      KIND_END    = 2'd3;
 
-    localparam [7:0] STATUS_ABORTED = 8'h10;
+    localparam [7:0] STATUS_ABORTED     = 8'h10;
+    localparam [7:0] STATUS_STORE_FAULT = 8'h40;
 
-    localparam [7:0] VERSION = 8'h02;
+    localparam [7:0] VERSION = 8'h03;
 
     localparam [15:0] ROW_LENGTH = 16'd1296,
                       END_LENGTH = 16'd20,
@@ -92,6 +94,7 @@ module flow_framer (
     reg        frame_open;
     reg [15:0] frame_number;
     reg [7:0]  frame_flags;
+    reg        frame_fault;
     reg [7:0]  frame_status;
     reg [15:0] row_number;
     reg [15:0] rows_sent;
@@ -115,12 +118,15 @@ module flow_framer (
     wire closing   = state == SEND_END || (state == WAIT_DONE && !row_datagram);
     wire reset_cut = reset_seen && frame_open && !closing;
 
+    wire [7:0] aborted_status = frame_flags | STATUS_ABORTED | (frame_fault ? STATUS_STORE_FAULT : 8'h00);
+
     always @(posedge clk) begin
         if (rst) begin
             state            <= WAIT_ENTRY;
             frame_open       <= 1'b0;
             frame_number     <= 16'd0;
             frame_flags      <= 8'd0;
+            frame_fault      <= 1'b0;
             frame_status     <= 8'd0;
             row_number       <= 16'd0;
             rows_sent        <= 16'd0;
@@ -152,7 +158,7 @@ module flow_framer (
                     if (fifo_was_reset || reset_cut) begin
                         // Close the cut frame
                         fifo_was_reset   <= 1'b0;
-                        frame_status     <= frame_flags | STATUS_ABORTED;
+                        frame_status     <= aborted_status;
                         row_datagram     <= 1'b0;
                         datagram_length  <= END_LENGTH;
                         datagram_request <= 1'b1;
@@ -163,7 +169,7 @@ module flow_framer (
                             KIND_START: begin
                                 if (frame_open) begin
                                     // A start inside a frame means the search side was reset
-                                    frame_status     <= frame_flags | STATUS_ABORTED;
+                                    frame_status     <= aborted_status;
                                     row_datagram     <= 1'b0;
                                     datagram_length  <= END_LENGTH;
                                     datagram_request <= 1'b1;
@@ -173,12 +179,15 @@ module flow_framer (
                                     frame_open   <= 1'b1;
                                     frame_number <= head[15:0];
                                     frame_flags  <= head[23:16];
+                                    frame_fault  <= 1'b0;
                                     rows_sent    <= 16'd0;
                                     frame_valid  <= 20'd0;
                                 end
                             end
                             KIND_ROW: begin
                                 if (frame_open) begin
+                                    if (head[11])
+                                        frame_fault <= 1'b1;
                                     row_number  <= {6'd0, head[9:0]};
                                     second_half <= 1'b0;
                                     row_valid   <= 11'd0;
@@ -261,6 +270,10 @@ module flow_framer (
     wire [15:0] first_column = second_half ? HALF_ROW : 16'd0;
     wire [15:0] row_field    = row_datagram ? row_number : rows_sent;
 
+    // A failed interface test marks every end of frame, MISSED and ABORTED
+    // included, until an initialization passes. Row flags never carry it.
+    wire [7:0]  final_status = frame_status | (store_test_failed ? STATUS_STORE_FAULT : 8'h00);
+
     always @(posedge clk) begin
         if (rst) begin
             header_bytes <= 160'd0;
@@ -270,7 +283,7 @@ module flow_framer (
                              frame_number, row_field,
                              row_datagram ? first_column : 16'd0,
                              row_datagram ? HALF_ROW : 16'd0,
-                             row_datagram ? frame_flags : frame_status,
+                             row_datagram ? frame_flags : final_status,
                              6'd0, link_state, 16'd0,
                              12'd0, frame_valid};
             in_vectors   <= 1'b0;

@@ -26,12 +26,16 @@ module search_path #(
 
     output reg         wr_line_start,
     output reg  [9:0]  wr_line,
+    output reg  [15:0] wr_frame,
     output reg         wr_parity,
     output reg         wr_pix_valid,
     output reg  [11:0] wr_pix,
     output reg         rd_req,
     output reg  [9:0]  rd_line,
+    output reg  [15:0] rd_frame,
     output reg         rd_parity,
+    output reg         rd_check,
+    input  wire        rd_check_error,
     input  wire        rd_pix_valid,
     input  wire [11:0] rd_pix,
     input  wire        rd_busy,
@@ -65,20 +69,31 @@ module search_path #(
     // ------------------------------------------------------------------------
 
     reg        live_parity;
+    reg [15:0] live_frame;
+    reg [15:0] previous_frame;
+    reg        live_check;
     reg [7:0]  line_virtual;
     reg [9:0]  next_line;
     reg [15:0] pad_flag;
 
+    // A frame marked UNPAIRED reads a bank without its predecessor, so its
+    // line checks are turned off.
     always @(posedge clk) begin
         if (rst) begin
-            live_parity  <= 1'b0;
-            line_virtual <= 8'd0;
-            next_line    <= 10'd0;
-            pad_flag     <= 16'd0;
+            live_parity    <= 1'b0;
+            live_frame     <= 16'd0;
+            previous_frame <= 16'hFFFF;
+            live_check     <= 1'b0;
+            line_virtual   <= 8'd0;
+            next_line      <= 10'd0;
+            pad_flag       <= 16'd0;
         end else begin
             if (frame_start) begin
-                live_parity <= frame_number[0];
-                next_line   <= 10'd0;
+                live_parity    <= frame_number[0];
+                live_frame     <= frame_number;
+                previous_frame <= frame_number - 16'd1;
+                live_check     <= !frame_flags[3];
+                next_line      <= 10'd0;
             end
             if (frame_end)
                 next_line <= 10'd0;
@@ -99,6 +114,7 @@ module search_path #(
             wr_pix_valid  <= pix_valid;
         end
         wr_line   <= line_number;
+        wr_frame  <= live_frame;
         wr_parity <= live_parity;
         wr_pix    <= pix_data;
     end
@@ -152,12 +168,12 @@ module search_path #(
     // previous-line requests
     // ------------------------------------------------------------------------
 
-    reg [11:0] request [0:3];
+    reg [28:0] request [0:3];
     reg [1:0]  request_head;
     reg [1:0]  request_tail;
     reg [2:0]  request_count;
 
-    wire [11:0] request_next = request[request_head];
+    wire [28:0] request_next = request[request_head];
     assign prev_line  = request_next[9:0];
 
     // The store's busy is taken one cycle old, so the store's reset and
@@ -187,7 +203,8 @@ module search_path #(
         end else begin
             rd_req <= prev_issue;
             if (line_start && request_count != 3'd4) begin
-                request[request_tail] <= {line_number < 10'd3, !live_parity, line_number};
+                request[request_tail] <= {live_check, previous_frame, line_number < 10'd3, !live_parity,
+                                          line_number};
                 request_tail <= request_tail + 2'd1;
             end
             if (prev_issue)
@@ -201,6 +218,31 @@ module search_path #(
         if (prev_issue) begin
             rd_line   <= request_next[9:0];
             rd_parity <= request_next[10];
+        end
+
+        // Frame and check enable are valid with rd_req only, so they load
+        // without the issue enable, which stays at its present fanout.
+        rd_frame <= request_next[27:12];
+        rd_check <= request_next[28];
+    end
+
+    // ------------------------------------------------------------------------
+    // store fault of the live frame
+    // ------------------------------------------------------------------------
+
+    reg check_error_q;
+    reg store_fault;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            check_error_q <= 1'b0;
+            store_fault   <= 1'b0;
+        end else begin
+            check_error_q <= rd_check_error;
+            if (frame_start)
+                store_fault <= 1'b0;
+            else if (check_error_q)
+                store_fault <= 1'b1;
         end
     end
 
@@ -580,9 +622,10 @@ module search_path #(
 
     wire        row_mark   = (state == RUN) && (slot == 10'd10) && (phase == 3'd0);
     wire [3:0]  row_virtual = frame_base[3:0] + row[3:0];
-    wire [35:0] row_entry   = {KIND_ROW, 23'd0, pad_flag[row_virtual], row};
+    wire [35:0] row_entry   = {KIND_ROW, 22'd0, store_fault, pad_flag[row_virtual], row};
     wire [35:0] start_entry = {KIND_START, 10'd0, event_next[7:0], event_next[23:8]};
-    wire [35:0] end_entry   = {KIND_END, 2'd0, search_number, 7'd0, 1'b0, event_next[7:0]};
+    wire [35:0] end_entry   = {KIND_END, 2'd0, search_number, 7'd0, 1'b0,
+                               event_next[7], store_fault, event_next[5:0]};
     wire [35:0] lone_entry  = {KIND_END, 2'd0, event_next[23:8], 7'd0, 1'b1, event_next[7:0]};
 
     wire        mark = row_mark || drain_done || idle_take || drain_lone;
@@ -684,6 +727,10 @@ module search_path #(
                 $display("ERROR %m: frame start before the searched frame ended (t=%0t)", $time);
             if (pix_valid && line_end)
                 $display("ERROR %m: pixel in the line_end cycle (t=%0t)", $time);
+            if (wr_line_start && wr_parity != wr_frame[0])
+                $display("ERROR %m: write parity differs from the frame number (t=%0t)", $time);
+            if (rd_req && rd_parity != rd_frame[0])
+                $display("ERROR %m: read parity differs from the frame number (t=%0t)", $time);
         end
     end
 `endif

@@ -30,6 +30,12 @@ module register_bank (
     input  wire [25:0] link_state,          // {camera B [12:0], camera A [12:0]}
     input  wire [63:0] camera_steps,        // per counter 4 bits, per camera 8: clock, missed, timeout,
                                             // sequence, tag, crc, flagged, good
+    input  wire [7:0]  store_steps,         // line check failures {camera B, camera A}
+
+    // Frame store interface test. The result is a sys-domain word, stable
+    // while the synchronized done is high.
+    input  wire        store_test_done,
+    input  wire [51:0] store_test_result,  // {DQ [31:0], address A12..A0, DQM [3:0], bank [1:0], pass}
 
     // Camera I2C
     output reg  [1:0]  link_control,        // deserializer bit order {camera B, camera A}
@@ -55,7 +61,7 @@ module register_bank (
 );
 
     localparam [31:0] ID      = 32'h52464F31;
-    localparam [31:0] VERSION = 32'h00020000;
+    localparam [31:0] VERSION = 32'h00020100;
 
     // ------------------------------------------------------------------------
     // Port arbitration
@@ -109,9 +115,9 @@ module register_bank (
     // One block RAM holds the counters and a copy of the wide rw registers,
     // whose flops drive the outputs. Words 0 to 15 are the camera counters
     // (camera B from 8, in address order from FRAMES_GOOD), 16 to 21 the
-    // network counters (port B from 19), 32 to 47 the network registers from
-    // MAC_HIGH to MDIO_COMMAND (port B from 40), 48 and 49 I2C_COMMAND, 54
-    // SCRATCH and 55 SYNC_PERIOD.
+    // network counters (port B from 19), 22 and 23 STORE_ERRORS of camera A
+    // and B, 32 to 47 the network registers from MAC_HIGH to MDIO_COMMAND
+    // (port B from 40), 48 and 49 I2C_COMMAND, 54 SCRATCH and 55 SYNC_PERIOD.
     //
     // Each counter has a free-running accumulator of its events, and its word
     // holds the count and the accumulator value that the count includes.
@@ -119,10 +125,11 @@ module register_bank (
     // growth since that value is added and the word written back. A register
     // access to the memory takes that cycle, and the sweep of the counters
     // waits.
-    localparam COUNTERS          = 22;
+    localparam COUNTERS          = 24;
     localparam ACCUMULATOR_WIDTH = 6;
+    localparam [63:0] WORDS_USED = 64'h00C3_FFFF_00FF_FFFF;
 
-    wire [4*COUNTERS-1:0] steps = {network_steps, camera_steps};
+    wire [4*COUNTERS-1:0] steps = {store_steps, network_steps, camera_steps};
 
     // Word of the access
     wire       camera_counter_address  = camera_block && access_address[7:0] >= 8'h04 &&
@@ -130,9 +137,11 @@ module register_bank (
     wire       network_counter_address = network_block && (access_address[7:0] == 8'h24 ||
                                          access_address[7:0] == 8'h28 || access_address[7:0] == 8'h2C);
     wire       network_copy_address    = network_block && access_address[7:5] == 3'd0;
+    wire       store_counter_address   = camera_block && access_address[7:0] == 8'h30;
     wire       i2c_copy_address        = camera_block && access_address[7:0] == 8'h24;
     wire       global_copy_address     = access_address == 16'h000C || access_address == 16'h0018;
-    wire       counter_address         = camera_counter_address || network_counter_address;
+    wire       counter_address         = camera_counter_address || network_counter_address ||
+                                         store_counter_address;
     wire       memory_access           = access && (counter_address || network_copy_address ||
                                                     i2c_copy_address || global_copy_address);
 
@@ -145,6 +154,8 @@ module register_bank (
             access_index = {2'b00, block_select, access_address[4:2] - 3'd1};
         else if (network_counter_address)
             access_index = 6'd16 + (block_select ? 6'd3 : 6'd0) + {3'd0, network_counter_offset};
+        else if (store_counter_address)
+            access_index = {5'b01011, block_select};
         else if (network_copy_address)
             access_index = {2'b10, block_select, access_address[4:2]};
         else if (i2c_copy_address)
@@ -180,6 +191,10 @@ module register_bank (
     // Read stage
     reg  [4:0]  sweep_index;
     reg  [63:0] unwritten;
+
+    // Flags of the words that no access reaches are left without a load,
+    // so synthesis drops them.
+    wire [63:0] unwritten_used = unwritten & WORDS_USED;
     reg  [ACCUMULATOR_WIDTH-1:0] accumulator [0:COUNTERS-1];
 
     wire [5:0] operation_index   = memory_access ? access_index : {1'b0, sweep_index};
@@ -252,7 +267,7 @@ module register_bank (
             write_read    <= memory_access && !access_write;
             write_count   <= operation_counter && !operation_clear;
             write_initial <= operation_clear || (memory_access && copy_store) ||
-                             (unwritten[operation_index] && !same_index);
+                             (unwritten_used[operation_index] && !same_index);
             write_bypass  <= same_index;
             initial_value <= operation_clear ? 32'd0 :
                              memory_access && copy_store ? store_value : reset_value(operation_index);
@@ -358,13 +373,14 @@ module register_bank (
             16'h0014: read_value = {28'd0, fill_min};
             16'h0018: ;
             16'h001C: read_value = {28'd0, pll_locks};
+            16'h0020, 16'h0024: ;
             default: begin
                 read_mapped = 1'b0;
                 if (camera_block) begin
                     read_mapped = 1'b1;
                     case (access_address[7:0])
                         8'h00: read_value = {19'd0, camera_link};
-                        8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20, 8'h24: ;
+                        8'h04, 8'h08, 8'h0C, 8'h10, 8'h14, 8'h18, 8'h1C, 8'h20, 8'h24, 8'h30: ;
                         8'h28: read_value = {16'd0, block_select ? i2c_status[31:16] : i2c_status[15:0]};
                         8'h2C: read_value = {31'd0, link_control[block_select]};
                         default: read_mapped = 1'b0;
@@ -381,6 +397,25 @@ module register_bank (
                 end
             end
         endcase
+    end
+
+    // ------------------------------------------------------------------------
+    // Interface test words
+    // ------------------------------------------------------------------------
+    // The result word crosses here. It is sampled only while the synchronized
+    // done is high, when the sys side has held it for at least two reg
+    // cycles, and a sys reset that clears it always comes with a reg reset.
+    // The words join the reply beside read_q and stay 0 for any other
+    // access, which keeps 53 inputs out of the read mux.
+    wire [31:0] store_test_word = {3'd0, store_test_result[19:7], 4'd0, store_test_result[6:3],
+                                   2'd0, store_test_result[2:1], 2'd0, store_test_result[0], 1'b1};
+    reg  [31:0] store_read;
+
+    always @(posedge clk) begin
+        if (rst || !(access && !access_write && access_address[15:3] == 13'h0004 && store_test_done))
+            store_read <= 32'd0;
+        else
+            store_read <= access_address[2] ? store_test_result[51:20] : store_test_word;
     end
 
     // ------------------------------------------------------------------------
@@ -409,7 +444,7 @@ module register_bank (
             response <= 2'b00;
             if (read_pending) begin
                 response[read_port] <= 1'b1;
-                response_data       <= write_read ? sum : read_q;
+                response_data       <= write_read ? sum : read_q | store_read;
                 response_status     <= mapped_q ? 2'd0 : 2'd1;
             end
         end

@@ -35,6 +35,11 @@ module register_domain #(
     input  wire [25:0]  link_state,
     input  wire [63:0]  camera_steps,
     input  wire [23:0]  network_steps,
+    input  wire [7:0]   store_steps,
+
+    // Frame store interface test, sys domain, quasi-static
+    input  wire         store_test_done,
+    input  wire [51:0]  store_test_result,  // {DQ [31:0], address A12..A0, DQM [3:0], bank [1:0], pass}
 
     // Frame sync
     output wire [1:0]   fsync,              // pin copies {camera B, camera A}
@@ -59,6 +64,20 @@ module register_domain #(
     reset_pipe registers_reset  (.clk(clk_reg), .rst_in(reg_rst), .rst(registers_rst));
     reset_pipe sync_reset       (.clk(clk_reg), .rst_in(reg_rst), .rst(sync_rst));
     reset_pipe management_reset (.clk(clk_reg), .rst_in(reg_rst), .rst(management_rst));
+
+    // ------------------------------------------------------------------------
+    // Interface test result
+    // ------------------------------------------------------------------------
+    // The result lives in the sys domain, so its synchronizer takes no reset
+    // and a reg reset alone leaves it readable from the first access on.
+    wire store_done_sync;
+
+    sync_bit store_done_crossing (
+        .clk (clk_reg),
+        .rst (1'b0),
+        .d   (store_test_done),
+        .q   (store_done_sync)
+    );
 
     // ------------------------------------------------------------------------
     // Register bank
@@ -93,6 +112,9 @@ module register_domain #(
         .pll_locks        (locks_sync),
         .link_state       (link_state),
         .camera_steps     (camera_steps),
+        .store_steps      (store_steps),
+        .store_test_done  (store_done_sync),
+        .store_test_result (store_test_result),
         .link_control     (link_control),
         .i2c_command      (i2c_command),
         .i2c_start        (i2c_start),

@@ -18,6 +18,12 @@ WIDTH = 1280
 INVALID = 0x010
 KIND_PAIR, KIND_ROW, KIND_START, KIND_END = 0, 1, 2, 3
 ABORTED = 0x10
+STORE_FAULT = 0x40
+
+# Expected-word marks above the 36-bit entry: a reset segment boundary, and
+# a ROW record whose store fault bit may take either value
+SEGMENT = 1 << 36
+FAULT_FREE = 1 << 37
 
 # stimulus commands
 WRITE, CONFIG, CHECKER_RESET, SEARCH_RESET, FINISH, REFUSED_WRITE, FREE_WRITE = 0, 1, 2, 3, 4, 5, 6
@@ -139,22 +145,34 @@ class Reference:
         self.threshold = 1
         self.fill_min = 2
         self.frame = None
+        self.faults = []
 
     def emit_frame(self, end_entry, complete=True):
         fs, rows, threshold, fill_min = self.frame
         out_rows = len(rows) if complete else max(0, len(rows) - 5)
         self.expected.append(fs)
         for y, (pad, line) in enumerate(check_frame(rows, threshold, fill_min, out_rows)):
-            self.expected.append(entry(KIND_ROW, (pad << 10) | y))
+            self.expected.append(entry(KIND_ROW, (self.fault_bit(y) << 11) | (pad << 10) | y)
+                                 | (FAULT_FREE if self.fault_free(y) else 0))
             self.expected.extend(line)
         if complete:
             self.expected.append(end_entry)
+
+    # The checker ORs the fault of every row record it has taken into the
+    # frame's flag. The record of output row y is written in pass y + 1,
+    # which has taken rows up to y + 5 at least and y + 7 at most.
+    def fault_bit(self, y):
+        return int(bool(self.faults) and min(self.faults) <= y + 5)
+
+    def fault_free(self, y):
+        return bool(self.faults) and y + 5 < min(self.faults) <= y + 7
 
     def abort_entry(self):
         fs = self.frame[0]
         number = fs & 0xFFFF
         flags = (fs >> 16) & 0xFF
-        return entry(KIND_END, (number << 16) | (flags | ABORTED))
+        fault = STORE_FAULT if self.faults else 0
+        return entry(KIND_END, (number << 16) | (flags | ABORTED | fault))
 
     def close_row(self, cut):
         rows = self.frame[1]
@@ -201,6 +219,8 @@ class Reference:
                 if len(self.frame[1]) == self.lines:
                     self.drops += 1
                 else:
+                    if (value >> 11) & 1:
+                        self.faults.append(len(self.frame[1]))
                     self.row = ((value >> 10) & 1, [], [])
                 return
             if kind == KIND_START or missed:
@@ -215,6 +235,7 @@ class Reference:
 
     def start(self, value):
         self.frame = (value, [], self.threshold, self.fill_min)
+        self.faults = []
         self.row = None
         self.state = "frame"
 
@@ -368,14 +389,14 @@ class Stream:
         self.write(entry(KIND_END, (self.number << 16) | (missed << 8) | status), gap=20)
         self.number = (self.number + 1) & 0xFFFF
 
-    def row(self, y, pad, forward, backward, count=WIDTH):
+    def row(self, y, pad, forward, backward, count=WIDTH, fault=0):
         line_gap = {"line": 3600 - 1 - (WIDTH // 2) * 5, "burst": 3600 - 1 - WIDTH}.get(self.timing, 0)
-        self.write(entry(KIND_ROW, (pad << 10) | y), gap=max(line_gap, 0) if y else 2)
+        self.write(entry(KIND_ROW, (fault << 11) | (pad << 10) | y), gap=max(line_gap, 0) if y else 2)
         for x in range(count):
             margin, vector = forward[x] >> 9, forward[x] & 0x1FF
             self.write(margin << 18 | backward[x] << 9 | vector, gap=self.gap_for(x))
 
-    def frame(self, kind, pads=None, flags=0, rows=None, status=0, cut=None):
+    def frame(self, kind, pads=None, flags=0, rows=None, status=0, cut=None, faults=()):
         height = self.lines if rows is None else rows
         forward, backward = field(kind, height, self.rng)
         self.frame_start(flags)
@@ -384,7 +405,7 @@ class Stream:
             count = WIDTH
             if cut and cut[0] == y:
                 count = cut[1]
-            self.row(y, pad, forward[y], backward[y], count)
+            self.row(y, pad, forward[y], backward[y], count, fault=int(y in faults))
         self.frame_end(status)
 
     def missed(self):
@@ -552,6 +573,26 @@ def build(name, lines, rng):
         s.checker_reset(2)
         s.must_wait = MUST_WAIT
         s.frame(("shear",))
+    elif name == "fault":
+        # store faults on row records: the flag reaches the later row
+        # records of its frame and an ABORTED status, and a frame start
+        # clears it
+        s.config(1, 2)
+        s.frame(("noise",), faults=(7,), status=STORE_FAULT)
+        s.frame(("holes", 2, 1))
+        s.frame(("noise",), faults=(0, 9), flags=0x04, status=0x44)
+        forward, backward = field(("pan", 1, 0), lines, rng)
+        s.frame_start(0x08)
+        for y in range(6):
+            s.row(y, 0, forward[y], backward[y], fault=int(y == 2))
+        s.row(6, 0, forward[6], backward[6], count=400)
+        s.search_reset(10)
+        s.frame(("pan", -2, 1))
+        forward, backward = field(("pan", 0, 2), lines, rng)
+        s.frame_start(0x02)
+        for y in range(4):
+            s.row(y, 0, forward[y], backward[y], fault=int(y == 3))
+        s.frame(("random",))
     elif name == "full":
         # the second frame is closed early, so its last ten rows are pad rows
         s.config(1, 2)
@@ -584,12 +625,12 @@ def main():
     with open(os.path.join(args.out, "expected.hex"), "w") as f:
         for value in expected:
             if value is None:
-                f.write("%010x\n" % (1 << 36))
+                f.write("%010x\n" % SEGMENT)
                 segments += 1
             else:
                 f.write("%010x\n" % value)
         if not expected:
-            f.write("%010x\n" % (1 << 36))
+            f.write("%010x\n" % SEGMENT)
 
     with open(os.path.join(args.out, "case.txt"), "w") as f:
         f.write("case %s\nlines %d\nseed %d\ncommands %d\nexpected %d\nsegments %d\ndrops %d\n"

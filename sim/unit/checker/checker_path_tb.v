@@ -182,6 +182,7 @@ module checker_path_tb;
     reg     jump_pending = 1'b0;
     reg     rst_held = 1'b0;
     reg     reset_jump = 1'b0;
+    reg [35:0] compare_mask;
 
     // frame-end timing, by frame number
     reg [63:0] last_pair_time [0:4095];
@@ -234,10 +235,12 @@ module checker_path_tb;
                     check(1'b0, "output beyond the expected stream");
                     $display("  got %09h", out_data);
                 end else begin
-                    if (out_data !== expected[out_index][35:0] && reported < 20)
+                    // bit 37 leaves a row record's store fault bit free
+                    compare_mask = expected[out_index][37] ? ~(36'd1 << 11) : {36{1'b1}};
+                    if ((out_data & compare_mask) !== (expected[out_index][35:0] & compare_mask) && reported < 20)
                         $display("  entry %0d: got %09h expected %09h", out_index, out_data,
                                  expected[out_index][35:0]);
-                    check(out_data === expected[out_index][35:0], "output entry");
+                    check((out_data & compare_mask) === (expected[out_index][35:0] & compare_mask), "output entry");
                     out_index = out_index + 1;
                 end
                 if (out_data[35:34] == 2'd3 && !out_data[8] && !out_data[4]) begin

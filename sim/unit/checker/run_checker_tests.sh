@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/checker
 simulator=${1:-both}
 shift || true
-cases=${*:-"pan shear random wide holes noise pad dense burst stall hold malformed reset reset_start"}
+cases=${*:-"pan shear random wide holes noise pad dense burst stall hold malformed reset reset_start fault"}
 mkdir -p "$build/cases" "$build/iverilog" "$build/verilator" "$build/logs"
 
 rtl="$root/rtl/checker/checker_ram.v $root/rtl/checker/checker_out_fifo.v \

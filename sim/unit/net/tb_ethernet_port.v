@@ -61,6 +61,7 @@ module tb_ethernet_port;
     wire [63:0] dest_ip_address;
     wire [63:0] udp_ports;
     wire [1:0]  link_state = 2'd2;
+    reg         store_test_failed = 1'b0;
 
     ethernet_port dut (
         .check_clk       (check_clk),
@@ -71,6 +72,7 @@ module tb_ethernet_port;
         .clk             (clk),
         .clk_shifted     (clk_shifted),
         .rst             (rst),
+        .store_test_failed (store_test_failed),
         .reg_clk         (reg_clk),
         .reg_rst         (reg_rst),
         .local_mac       (mac_address[47:0]),
@@ -115,6 +117,9 @@ module tb_ethernet_port;
         .pll_locks        (4'hF),
         .link_state       (26'd0),
         .camera_steps     (64'd0),
+        .store_steps      (8'd0),
+        .store_test_done  (1'b0),
+        .store_test_result (52'd0),
         .i2c_command      (),
         .i2c_start        (),
         .i2c_status       (32'd0),
@@ -323,6 +328,16 @@ module tb_ethernet_port;
         end
     endtask
 
+    // A row whose record carries the store fault bit
+    task automatic push_fault_row(input [15:0] row);
+        integer column;
+        begin
+            push({2'd1, 22'd0, 1'b1, 1'b0, row[9:0]});
+            for (column = 0; column < 1280; column = column + 1)
+                push({2'd0, 18'd0, vector_word(column, row)});
+        end
+    endtask
+
     // The first words of a row, then a check-domain reset of 20 cycles
     task automatic push_partial_row(input [15:0] row, input integer words);
         integer column;
@@ -390,7 +405,7 @@ module tb_ethernet_port;
         begin
             what = $sformatf("row %0d first %0d", row, first);
             check_frame(frame, dest_mac, LOCAL_MAC, LOCAL_IP, dest_ip, 16'd50000, dest_port, 1296, what);
-            header[0] = 8'h52;  header[1] = 8'h46;  header[2] = 8'h02;  header[3] = 8'h01;
+            header[0] = 8'h52;  header[1] = 8'h46;  header[2] = 8'h03;  header[3] = 8'h01;
             header[4] = frame_number[15:8];  header[5] = frame_number[7:0];
             header[6] = row[15:8];  header[7] = row[7:0];
             header[8] = first[15:8];  header[9] = first[7:0];
@@ -429,7 +444,7 @@ module tb_ethernet_port;
         reg [7:0] expected [0:19];
         begin
             check_frame(frame, dest_mac, LOCAL_MAC, LOCAL_IP, dest_ip, 16'd50000, dest_port, 20, "end of frame");
-            expected[0] = 8'h52;  expected[1] = 8'h46;  expected[2] = 8'h02;  expected[3] = 8'h02;
+            expected[0] = 8'h52;  expected[1] = 8'h46;  expected[2] = 8'h03;  expected[3] = 8'h02;
             expected[4] = frame_number[15:8];  expected[5] = frame_number[7:0];
             expected[6] = rows_sent[15:8];  expected[7] = rows_sent[7:0];
             for (index = 8; index < 20; index = index + 1) expected[index] = 8'h00;
@@ -731,6 +746,58 @@ module tb_ethernet_port;
                   48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
         test_end;
 
+        // A row record with the store fault bit marks the frame's ABORTED
+        // status, and row flags never carry it
+        test_begin("store_fault_in_aborted");
+        first_frame = frames_captured;
+        push({2'd2, 10'd0, 8'h08, 16'h012C});
+        push_fault_row(16'd0);
+        push_row(16'd1, 1'b0);
+        push({2'd2, 10'd0, 8'h00, 16'h012D});
+        push({2'd3, 2'd0, 16'h012D, 7'd0, 1'b0, 8'h40});
+        wait_frames(first_frame + 6, 300.0);
+        check_broadcast_row(first_frame + 0, 16'h012C, 16'd0, 8'h08, 1'b0);
+        check_broadcast_row(first_frame + 2, 16'h012C, 16'd1, 8'h08, 1'b0);
+        check_end(first_frame + 4, 16'h012C, 16'd2, 8'h58, row_valid(0, 1'b0) + row_valid(1, 1'b0),
+                  48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        check_end(first_frame + 5, 16'h012D, 16'd0, 8'h40, 32'd0, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        test_end;
+
+        // The flag is cleared at the next frame start, so a frame cut later
+        // without a fault row is ABORTED alone
+        test_begin("store_fault_cleared_at_start");
+        first_frame = frames_captured;
+        push({2'd2, 10'd0, 8'h00, 16'h012E});
+        push_row(16'd0, 1'b0);
+        push({2'd2, 10'd0, 8'h00, 16'h012F});
+        push({2'd3, 2'd0, 16'h012F, 7'd0, 1'b0, 8'h00});
+        wait_frames(first_frame + 4, 200.0);
+        check_end(first_frame + 2, 16'h012E, 16'd1, 8'h10, row_valid(0, 1'b0),
+                  48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        check_end(first_frame + 3, 16'h012F, 16'd0, 8'h00, 32'd0, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        test_end;
+
+        // A failed interface test marks every end-of-frame status, MISSED
+        // included, and no row flags
+        test_begin("store_test_failed");
+        store_test_failed = 1'b1;
+        first_frame = frames_captured;
+        push({2'd2, 10'd0, 8'h04, 16'h0130});
+        push_row(16'd2, 1'b0);
+        push({2'd3, 2'd0, 16'h0130, 7'd0, 1'b0, 8'h04});
+        push({2'd3, 2'd0, 16'h0131, 7'd0, 1'b1, 8'h24});
+        wait_frames(first_frame + 4, 200.0);
+        check_broadcast_row(first_frame + 0, 16'h0130, 16'd2, 8'h04, 1'b0);
+        check_end(first_frame + 2, 16'h0130, 16'd1, 8'h44, row_valid(2, 1'b0),
+                  48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        check_end(first_frame + 3, 16'h0131, 16'd0, 8'h64, 32'd0, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        store_test_failed = 1'b0;
+        first_frame = frames_captured;
+        push({2'd3, 2'd0, 16'h0132, 7'd0, 1'b1, 8'h20});
+        wait_frames(first_frame + 1, 20.0);
+        check_end(first_frame, 16'h0132, 16'd0, 8'h20, 32'd0, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        test_end;
+
         // register commands
         test_begin("register_read");
         command(16'h0001, 8'h01, 16'h0000, 32'h0, 2'd0, value);
@@ -747,7 +814,7 @@ module tb_ethernet_port;
         test_end;
 
         test_begin("register_unmapped");
-        command(16'h0005, 8'h01, 16'h0020, 32'h0, 2'd1, value);
+        command(16'h0005, 8'h01, 16'h0028, 32'h0, 2'd1, value);
         check(value == 32'h0, "unmapped read returns 0");
         test_end;
 

@@ -36,12 +36,16 @@ module tb_search_path;
 
     wire        wr_line_start;
     wire [9:0]  wr_line;
+    wire [15:0] wr_frame;
     wire        wr_parity;
     wire        wr_pix_valid;
     wire [11:0] wr_pix;
     wire        rd_req;
     wire [9:0]  rd_line;
+    wire [15:0] rd_frame;
     wire        rd_parity;
+    wire        rd_check;
+    reg         rd_check_error = 1'b0;
     reg         rd_pix_valid = 1'b0;
     reg  [11:0] rd_pix       = 12'd0;
     wire        rd_busy;
@@ -67,12 +71,16 @@ module tb_search_path;
         .line_ready    (line_ready),
         .wr_line_start (wr_line_start),
         .wr_line       (wr_line),
+        .wr_frame      (wr_frame),
         .wr_parity     (wr_parity),
         .wr_pix_valid  (wr_pix_valid),
         .wr_pix        (wr_pix),
         .rd_req        (rd_req),
         .rd_line       (rd_line),
+        .rd_frame      (rd_frame),
         .rd_parity     (rd_parity),
+        .rd_check      (rd_check),
+        .rd_check_error (rd_check_error),
         .rd_pix_valid  (rd_pix_valid),
         .rd_pix        (rd_pix),
         .rd_busy       (rd_busy),

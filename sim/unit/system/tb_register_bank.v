@@ -40,18 +40,31 @@ module tb_register_bank;
     wire [1:0]  mdio_start;
     reg  [63:0] mdio_status = {32'hBEEF_0000, 32'h1234_0001};
     reg  [5:0]  network_events = 6'd0;
+    reg  [1:0]  store_events = 2'd0;
+    reg         store_test_done = 1'b1;
+    reg  [51:0] store_test_result = {32'h8001_7FFE, 13'h1A5A, 4'hA, 2'b10, 1'b1};
+
+    // STORE_TEST as the bank forms it: [0] done, [1] pass, [5:4] bank, [11:8]
+    // DQM, [28:16] address lines
+    function [31:0] store_test_word(input done, input [51:0] result);
+        store_test_word = done ? {3'd0, result[19:7], 4'd0, result[6:3], 2'd0, result[2:1], 2'd0, result[0], 1'b1}
+                               : 32'd0;
+    endfunction
 
     // Single events as steps of one, and steps of several counts
     reg  [63:0] camera_bursts  = 64'd0;
     reg  [31:0] burst_base [0:1];
     reg  [1:0]  burst_status;
     reg  [23:0] network_bursts = 24'd0;
+    reg  [7:0]  store_bursts = 8'd0;
     reg         rate_on = 1'b0;
-    reg  [1:0]  rate_phase [0:21];
+    reg  [1:0]  rate_phase [0:23];
     reg  [63:0] rate_camera  = 64'd0;
     reg  [23:0] rate_network = 24'd0;
+    reg  [7:0]  rate_store   = 8'd0;
     wire [63:0] camera_steps;
     wire [23:0] network_steps;
+    wire [7:0]  store_steps;
 
     genvar step_index;
     generate
@@ -62,6 +75,10 @@ module tb_register_bank;
         for (step_index = 0; step_index < 6; step_index = step_index + 1) begin : network_step
             assign network_steps[4*step_index +: 4] = {3'd0, network_events[step_index]} | network_bursts[4*step_index +: 4] |
                                                       rate_network[4*step_index +: 4];
+        end
+        for (step_index = 0; step_index < 2; step_index = step_index + 1) begin : store_step
+            assign store_steps[4*step_index +: 4] = {3'd0, store_events[step_index]} | store_bursts[4*step_index +: 4] |
+                                                    rate_store[4*step_index +: 4];
         end
     endgenerate
 
@@ -82,6 +99,9 @@ module tb_register_bank;
         .pll_locks        (pll_locks),
         .link_state       (link_state),
         .camera_steps     (camera_steps),
+        .store_steps      (store_steps),
+        .store_test_done  (store_test_done),
+        .store_test_result (store_test_result),
         .link_control     (link_control),
         .i2c_command      (i2c_command),
         .i2c_start        (i2c_start),
@@ -191,6 +211,15 @@ module tb_register_bank;
         end
     endtask
 
+    task automatic pulse_store_events(input [1:0] store);
+        begin
+            @(posedge clk);
+            #1 store_events = store;
+            @(posedge clk);
+            #1 store_events = 2'd0;
+        end
+    endtask
+
 
     // ------------------------------------------------------------------------
     // Counter reference
@@ -199,8 +228,9 @@ module tb_register_bank;
     // cleared in the cycle in which the bank serves the write and counting the
     // events of that cycle. A read returns the count before the events of the
     // cycle in which it is served.
-    reg  [31:0] model [0:21];
-    wire [87:0] all_steps = {network_steps, camera_steps};
+    localparam COUNTERS = 24;
+    reg  [31:0] model [0:COUNTERS-1];
+    wire [4*COUNTERS-1:0] all_steps = {store_steps, network_steps, camera_steps};
     reg         expect_valid   = 1'b0;
     reg         expect_valid_2 = 1'b0;
     reg  [31:0] expect_value;
@@ -217,6 +247,8 @@ module tb_register_bank;
                 counter_of = (address[15:8] - 1) * 8 + address[7:2] - 1;
             else if ((address[15:8] == 8'h03 || address[15:8] == 8'h04) && address[7:0] >= 8'h24 && address[7:0] <= 8'h2C)
                 counter_of = 16 + (address[15:8] - 3) * 3 + address[7:2] - 9;
+            else if ((address[15:8] == 8'h01 || address[15:8] == 8'h02) && address[7:0] == 8'h30)
+                counter_of = 22 + address[15:8] - 1;
         end
     endfunction
 
@@ -225,12 +257,12 @@ module tb_register_bank;
     always @(posedge clk) begin
         served_counter = dut.access ? counter_of(dut.access_address) : -1;
         if (rst) begin
-            for (model_index = 0; model_index < 22; model_index = model_index + 1)
+            for (model_index = 0; model_index < COUNTERS; model_index = model_index + 1)
                 model[model_index] <= 32'd0;
             expect_valid   <= 1'b0;
             expect_valid_2 <= 1'b0;
         end else begin
-            for (model_index = 0; model_index < 22; model_index = model_index + 1)
+            for (model_index = 0; model_index < COUNTERS; model_index = model_index + 1)
                 model[model_index] <= (served_counter == model_index && dut.access_write ? 32'd0 : model[model_index]) +
                                       {28'd0, all_steps[4*model_index +: 4]};
             expect_valid   <= served_counter >= 0 && !dut.access_write;
@@ -255,7 +287,7 @@ module tb_register_bank;
 
     // Longest gap between two visits of one counter's word, and the reads
     // and clears that met an update of their counter still in flight
-    integer last_visit [0:21];
+    integer last_visit [0:COUNTERS-1];
     integer visit_index;
     integer longest_gap     = 0;
     integer cycle           = 0;
@@ -266,13 +298,13 @@ module tb_register_bank;
     always @(posedge clk) begin
         cycle = cycle + 1;
         if (rst) begin
-            for (visit_index = 0; visit_index < 22; visit_index = visit_index + 1)
+            for (visit_index = 0; visit_index < COUNTERS; visit_index = visit_index + 1)
                 last_visit[visit_index] = cycle;
         end else if (dut.operation_counter) begin
             if (cycle - last_visit[dut.operation_index] > longest_gap)
                 longest_gap = cycle - last_visit[dut.operation_index];
             last_visit[dut.operation_index] = cycle;
-            if (!dut.memory_access && dut.sweep_index == 5'd21)
+            if (!dut.memory_access && dut.sweep_index == COUNTERS - 1)
                 sweeps = sweeps + 1;
             if (dut.memory_access && dut.same_index && !dut.access_write)
                 in_flight_read = in_flight_read + 1;
@@ -287,24 +319,27 @@ module tb_register_bank;
     integer rate_index;
 
     initial
-        for (rate_index = 0; rate_index < 22; rate_index = rate_index + 1)
+        for (rate_index = 0; rate_index < COUNTERS; rate_index = rate_index + 1)
             rate_phase[rate_index] = $urandom;
 
     always @(posedge clk) begin
         #1;
-        for (rate_index = 0; rate_index < 22; rate_index = rate_index + 1) begin
+        for (rate_index = 0; rate_index < COUNTERS; rate_index = rate_index + 1) begin
             rate_phase[rate_index] = rate_phase[rate_index] + 2'd1;
             if (rate_index < 16)
                 rate_camera[4*rate_index +: 4] = rate_on ? (rate_phase[rate_index] == 2'd3 ? 4'd2 : 4'd1) : 4'd0;
-            else
+            else if (rate_index < 22)
                 rate_network[4*(rate_index-16) +: 4] = rate_on ? (rate_phase[rate_index] == 2'd3 ? 4'd2 : 4'd1) : 4'd0;
+            else
+                rate_store[4*(rate_index-22) +: 4] = rate_on ? (rate_phase[rate_index] == 2'd3 ? 4'd2 : 4'd1) : 4'd0;
         end
     end
 
-    // Byte address of counter 0 to 21
+    // Byte address of counter 0 to 23
     function [15:0] counter_address(input integer index);
         counter_address = index < 16 ? 16'h104 + 16'h100 * (index / 8) + 4 * (index % 8) :
-                                       16'h324 + 16'h100 * ((index - 16) / 3) + 4 * ((index - 16) % 3);
+                          index < 22 ? 16'h324 + 16'h100 * ((index - 16) / 3) + 4 * ((index - 16) % 3) :
+                                       16'h130 + 16'h100 * (index - 22);
     endfunction
 
     // Return in a cycle in which the sweep visits the given counter, so that
@@ -329,9 +364,11 @@ module tb_register_bank;
         if (noise_on) begin
             camera_bursts  = {$urandom, $urandom} & {16{4'h1}};
             network_bursts = $urandom & {6{4'h1}};
+            store_bursts   = $urandom & {2{4'h1}};
         end else if (noise_on_previous) begin
             camera_bursts  = 64'd0;
             network_bursts = 24'd0;
+            store_bursts   = 8'd0;
         end
         noise_on_previous = noise_on;
     end
@@ -370,13 +407,15 @@ module tb_register_bank;
 
     initial begin
         add(16'h000, "ID", 1, 32'h52464F31, 0);
-        add(16'h004, "VERSION", 1, 32'h00020000, 0);
+        add(16'h004, "VERSION", 1, 32'h00020100, 0);
         add(16'h008, "CONTROL", 0, 32'h0, 32'h0000000F);
         add(16'h00C, "SYNC_PERIOD", 0, 32'd1666667, 32'hFFFFFFFF);
         add(16'h010, "THRESHOLD", 0, 32'h1, 32'h0000000F);
         add(16'h014, "FILL_MIN", 0, 32'h2, 32'h0000000F);
         add(16'h018, "SCRATCH", 0, 32'h0, 32'hFFFFFFFF);
         add(16'h01C, "STATUS", 1, 32'h0000000A, 0);
+        add(16'h020, "STORE_TEST", 1, 32'h1A5A_0A23, 0);
+        add(16'h024, "STORE_TEST_DQ", 1, 32'h8001_7FFE, 0);
         for (camera = 0; camera < 2; camera = camera + 1) begin
             add(16'h100 + 16'h100 * camera, "LINK_STATE", 1, camera ? 32'h1011 : 32'h13, 0);
             add(16'h104 + 16'h100 * camera, "FRAMES_GOOD", 2, 0, 0);
@@ -389,6 +428,7 @@ module tb_register_bank;
             add(16'h120 + 16'h100 * camera, "CLOCK_LOSSES", 2, 0, 0);
             add(16'h128 + 16'h100 * camera, "I2C_STATUS", 1, camera ? 32'h5A02 : 32'hC301, 0);
             add(16'h12C + 16'h100 * camera, "LINK_CONTROL", 0, 0, 32'h00000001);
+            add(16'h130 + 16'h100 * camera, "STORE_ERRORS", 2, 0, 0);
         end
         for (port = 0; port < 2; port = port + 1) begin
             add(16'h300 + 16'h100 * port, "MAC_HIGH", 0, 32'h0252, 32'h0000FFFF);
@@ -491,16 +531,34 @@ module tb_register_bank;
             repeat (index + 1) pulse_events(16'd1 << index, 6'd0);
         for (index = 0; index < 6; index = index + 1)
             repeat (index + 3) pulse_events(16'd0, 6'd1 << index);
+        for (index = 0; index < 2; index = index + 1)
+            repeat (index + 10) pulse_store_events(2'd1 << index);
         for (index = 0; index < 16; index = index + 1)
             expect_read(index % 2, 16'h104 + 16'h100 * (index / 8) + 4 * (index % 8), index + 1,
                         $sformatf("camera counter %0d", index));
         for (index = 0; index < 6; index = index + 1)
             expect_read(index % 2, 16'h324 + 16'h100 * (index / 3) + 4 * (index % 3), index + 3,
                         $sformatf("network counter %0d", index));
+        for (index = 0; index < 2; index = index + 1)
+            expect_read(index % 2, 16'h130 + 16'h100 * index, index + 10, $sformatf("STORE_ERRORS %0d", index));
         // all events at once
-        pulse_events(16'hFFFF, 6'h3F);
+        @(posedge clk);
+        #1;
+        camera_events  = 16'hFFFF;
+        network_events = 6'h3F;
+        store_events   = 2'b11;
+        @(posedge clk);
+        #1;
+        camera_events  = 16'd0;
+        network_events = 6'd0;
+        store_events   = 2'd0;
         expect_read(0, 16'h120, 32'd9, "CLOCK_LOSSES A after a common event");
         expect_read(1, 16'h42C, 32'd9, "RX_ERRORS B after a common event");
+        expect_read(1, 16'h230, 32'd12, "STORE_ERRORS B after a common event");
+        for (index = 0; index < 2; index = index + 1) begin
+            expect_write(index % 2, 16'h130 + 16'h100 * index, $urandom, 2'd0);
+            expect_read(index % 2, 16'h130 + 16'h100 * index, 0, "cleared STORE_ERRORS");
+        end
         for (index = 0; index < 16; index = index + 1) begin
             expect_write(index % 2, 16'h104 + 16'h100 * (index / 8) + 4 * (index % 8), $urandom, 2'd0);
             expect_read(index % 2, 16'h104 + 16'h100 * (index / 8) + 4 * (index % 8), 0, "cleared camera counter");
@@ -551,6 +609,32 @@ module tb_register_bank;
         expect_read(0, 16'h10C, 32'h0, "CRC_ERRORS A wraps to 0");
         test_end;
 
+        // the interface test words follow the result while done is high and
+        // read 0 while it is low
+        test_begin("store_test_words");
+        store_test_done   = 1'b0;
+        expect_read(0, 16'h020, 32'h0, "STORE_TEST before done");
+        expect_read(1, 16'h024, 32'h0, "STORE_TEST_DQ before done");
+        store_test_done   = 1'b1;
+        store_test_result = {32'd0, 13'd0, 4'd0, 2'd0, 1'b1};
+        expect_read(0, 16'h020, 32'h0000_0003, "STORE_TEST after a pass");
+        expect_read(1, 16'h024, 32'h0000_0000, "STORE_TEST_DQ after a pass");
+        store_test_result = {52{1'b1}} ^ 52'd1;
+        expect_read(1, 16'h020, 32'h1FFF_0F31, "STORE_TEST with every line failing");
+        expect_read(0, 16'h024, 32'hFFFF_FFFF, "STORE_TEST_DQ with every line failing");
+        for (index = 0; index < 52; index = index + 1) begin
+            store_test_result = 52'd1 << index;
+            expect_read(index % 2, 16'h020, store_test_word(1'b1, store_test_result),
+                        $sformatf("STORE_TEST with result bit %0d", index));
+            expect_read(index % 2, 16'h024, store_test_result[51:20],
+                        $sformatf("STORE_TEST_DQ with result bit %0d", index));
+        end
+        expect_write(0, 16'h020, 32'hFFFF_FFFF, 2'd0);
+        expect_write(1, 16'h024, 32'hFFFF_FFFF, 2'd0);
+        expect_read(0, 16'h024, store_test_result[51:20], "STORE_TEST_DQ after writes");
+        store_test_result = {32'h8001_7FFE, 13'h1A5A, 4'hA, 2'b10, 1'b1};
+        test_end;
+
         // a clear and an event in the same cycle leave a count of one
         test_begin("clear_and_event_same_cycle");
         for (index = 0; index < 16; index = index + 1) begin
@@ -582,6 +666,19 @@ module tb_register_bank;
             expect_read(0, 16'h324 + 16'h100 * (index / 3) + 4 * (index % 3), 32'd1,
                         $sformatf("network counter %0d after a clear with an event", index));
         end
+        for (index = 0; index < 2; index = index + 1) begin
+            pulse_store_events(2'd1 << index);
+            @(posedge clk);
+            #1;
+            start(index, 1'b1, 16'h130 + 16'h100 * index, 32'h0);
+            @(posedge clk);
+            #1 store_events = 2'd1 << index;
+            @(posedge clk);
+            #1 store_events = 2'd0;
+            finish(index);
+            expect_read(1 - index, 16'h130 + 16'h100 * index, 32'd1,
+                        $sformatf("STORE_ERRORS %0d after a clear with an event", index));
+        end
         test_end;
 
         // clears and reads of counters that count every cycle, some of them
@@ -590,9 +687,9 @@ module tb_register_bank;
         clears_before = in_flight_clear;
         noise_on = 1'b1;
         for (round = 0; round < 4; round = round + 1)
-            for (index = 0; index < 22; index = index + 1) begin
+            for (index = 0; index < COUNTERS; index = index + 1) begin
                 if (round < 2)
-                    wait_for_sweep((index + 22 - round) % 22);
+                    wait_for_sweep((index + COUNTERS - round) % COUNTERS);
                 else
                     repeat ($urandom_range(0, 30)) @(posedge clk);
                 #1;
@@ -603,9 +700,9 @@ module tb_register_bank;
             end
         noise_on = 1'b0;
         repeat (40) @(posedge clk);
-        for (index = 0; index < 22; index = index + 1)
+        for (index = 0; index < COUNTERS; index = index + 1)
             access(index % 2, 1'b0, counter_address(index), 32'd0, value, status);
-        check(in_flight_clear - clears_before >= 22,
+        check(in_flight_clear - clears_before >= COUNTERS,
               $sformatf("%0d clears met an update in flight", in_flight_clear - clears_before));
         test_end;
 
@@ -615,15 +712,15 @@ module tb_register_bank;
         reads_before = in_flight_read;
         noise_on = 1'b1;
         for (round = 0; round < 3; round = round + 1)
-            for (index = 0; index < 22; index = index + 1) begin
-                wait_for_sweep((index + 22 - round) % 22);
+            for (index = 0; index < COUNTERS; index = index + 1) begin
+                wait_for_sweep((index + COUNTERS - round) % COUNTERS);
                 #1;
                 start(index % 2, 1'b0, counter_address(index), 32'd0);
                 finish(index % 2);
             end
         noise_on = 1'b0;
-        check(in_flight_read - reads_before == 22,
-              $sformatf("%0d of 22 reads met an update in flight", in_flight_read - reads_before));
+        check(in_flight_read - reads_before == COUNTERS,
+              $sformatf("%0d of %0d reads met an update in flight", in_flight_read - reads_before, COUNTERS));
         test_end;
 
         // every counter at the highest event rate while both ports keep the
@@ -636,14 +733,14 @@ module tb_register_bank;
         fork
             for (round = 0; round < 1200; round = round + 1) begin : rate_port_a
                 @(posedge clk);
-                #1 start(0, round % 16 == 5, counter_address($urandom_range(0, 21)), 32'd0);
+                #1 start(0, round % 16 == 5, counter_address($urandom_range(0, COUNTERS - 1)), 32'd0);
                 finish(0);
             end
             begin : rate_port_b
                 integer b_round;
                 for (b_round = 0; b_round < 1200; b_round = b_round + 1) begin
                     @(posedge clk);
-                    #1 start(1, b_round % 16 == 11, counter_address($urandom_range(0, 21)), 32'd0);
+                    #1 start(1, b_round % 16 == 11, counter_address($urandom_range(0, COUNTERS - 1)), 32'd0);
                     finish(1);
                 end
             end
@@ -651,12 +748,13 @@ module tb_register_bank;
         repeat (2000) @(posedge clk);
         rate_on = 1'b0;
         repeat (4) @(posedge clk);
-        for (index = 0; index < 22; index = index + 1)
+        for (index = 0; index < COUNTERS; index = index + 1)
             access(index % 2, 1'b0, counter_address(index), 32'd0, value, status);
         $display("  %0d counter reads compared over %0d sweeps, longest gap between updates %0d cycles",
                  counter_reads - reads_before, sweeps - sweeps_before, longest_gap);
-        check(longest_gap <= 33, $sformatf("a counter waited %0d cycles for its update", longest_gap));
-        check(longest_gap >= 30, $sformatf("the sweep was never held back (longest gap %0d)", longest_gap));
+        // Two visits of one counter are at most 3 x COUNTERS / 2 cycles apart
+        check(longest_gap <= 3 * COUNTERS / 2, $sformatf("a counter waited %0d cycles for its update", longest_gap));
+        check(longest_gap >= 3 * COUNTERS / 2 - 3, $sformatf("the sweep was never held back (longest gap %0d)", longest_gap));
         check(counter_reads - reads_before >= 2000, "too few counter reads compared");
         test_end;
 
@@ -677,7 +775,7 @@ module tb_register_bank;
             join
             #2;
             check(reply_data[0] == 32'h52464F31 && reply_status[0] == 0, $sformatf("port A read %h", reply_data[0]));
-            check(reply_data[1] == 32'h00020000 && reply_status[1] == 0, $sformatf("port B read %h", reply_data[1]));
+            check(reply_data[1] == 32'h00020100 && reply_status[1] == 0, $sformatf("port B read %h", reply_data[1]));
         end
         check(response_pulses[0] == 8 && response_pulses[1] == 8,
               $sformatf("responses %0d and %0d to 8 requests each", response_pulses[0], response_pulses[1]));
@@ -810,8 +908,8 @@ module tb_register_bank;
         reg [15:0] addresses [0:13];
         integer    item;
         begin
-            addresses[0]  = 16'h020;  addresses[1]  = 16'h0FC;  addresses[2]  = 16'h130;
-            addresses[3]  = 16'h230;  addresses[4]  = 16'h1FC;  addresses[5]  = 16'h334;
+            addresses[0]  = 16'h028;  addresses[1]  = 16'h0FC;  addresses[2]  = 16'h134;
+            addresses[3]  = 16'h234;  addresses[4]  = 16'h1FC;  addresses[5]  = 16'h334;
             addresses[6]  = 16'h434;  addresses[7]  = 16'h500;  addresses[8]  = 16'h800;
             addresses[9]  = 16'hFFFC; addresses[10] = 16'h3FC;  addresses[11] = 16'h080;
             addresses[12] = 16'h1100; addresses[13] = 16'h0300 + 16'h1000;

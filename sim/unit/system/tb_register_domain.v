@@ -59,6 +59,10 @@ module tb_register_domain;
     wire [1:0]  mdc, mdio_out, mdio_release;
     wire [1:0]  phy_reset_n;
 
+    // Interface test result as the sys domain holds it
+    reg         store_test_done   = 1'b0;
+    reg  [51:0] store_test_result = 52'd0;
+
     // Default parameters, so that the synthesized netlist can stand in
     register_domain dut (
         .clk_reg          (clk_reg),
@@ -83,6 +87,9 @@ module tb_register_domain;
         .link_state       (26'd0),
         .camera_steps     (64'd0),
         .network_steps    (24'd0),
+        .store_steps      (8'd0),
+        .store_test_done  (store_test_done),
+        .store_test_result (store_test_result),
         .fsync            (fsync),
         .sync_count       (),
         .scl_release      (scl_release),
@@ -143,6 +150,27 @@ module tb_register_domain;
         end
     endtask
 
+    // A read on port 0, started in the cycle after the call
+    task automatic read_register(input [15:0] address, output [31:0] value);
+        integer cycles;
+        begin
+            @(posedge clk_reg);
+            #1;
+            request[0]            = 1'b1;
+            request_write[0]      = 1'b0;
+            request_address[15:0] = address;
+            cycles = 0;
+            @(posedge clk_reg);
+            while (!response[0] && cycles < 20) begin
+                @(posedge clk_reg);
+                cycles = cycles + 1;
+            end
+            check(response[0] === 1'b1, $sformatf("no response to the read of %h", address));
+            value = response_data;
+            #1 request[0] = 1'b0;
+        end
+    endtask
+
     // Every pin as a reset leaves it: fsync, MDC and PHY reset low, every
     // open-drain and MDIO line released, and the camera held down
     task automatic check_pins_reset(input string when);
@@ -161,6 +189,7 @@ module tb_register_domain;
     // ------------------------------------------------------------------------
     // Tests
     // ------------------------------------------------------------------------
+    reg [31:0] value;
     integer  edges_at_loss;
     integer  sample;
     realtime pulse_at;
@@ -237,6 +266,35 @@ module tb_register_domain;
         check(phy_reset_n === 2'b11, $sformatf("PHY reset_n %b after the return", phy_reset_n));
         check(mdio_release === 2'b11 && mdc === 2'b00, "MDIO idle after the return");
         check(scl_release === 2'b11 && sda_release === 2'b11, "I2C idle after the return");
+        test_end;
+
+        // The interface test result reads 0 until done, then the held word
+        test_begin("store_test_result");
+        read_register(16'h0020, value);
+        check(value === 32'h0, $sformatf("STORE_TEST %h before done", value));
+        store_test_result = {32'h4000_0002, 13'h0101, 4'h4, 2'b01, 1'b0};
+        #50 store_test_done = 1'b1;
+        read_register(16'h0020, value);
+        check(value === 32'h0101_0411, $sformatf("STORE_TEST %h after done, expected 01010411", value));
+        read_register(16'h0024, value);
+        check(value === 32'h4000_0002, $sformatf("STORE_TEST_DQ %h after done, expected 40000002", value));
+        test_end;
+
+        // The result is held in the sys domain, so a reg reset leaves it
+        // readable from the first access after the reset
+        test_begin("store_test_after_reg_reset");
+        oscillator_on = 1'b0;
+        wait (reg_rst === 1'b1);
+        #20000 oscillator_on = 1'b1;
+        wait (reg_rst === 1'b0);
+        read_register(16'h0020, value);
+        check(value === 32'h0101_0411, $sformatf("STORE_TEST %h in the first access after a reg reset", value));
+        read_register(16'h0024, value);
+        check(value === 32'h4000_0002, $sformatf("STORE_TEST_DQ %h after a reg reset", value));
+        store_test_done = 1'b0;
+        repeat (3) @(posedge clk_reg);
+        read_register(16'h0020, value);
+        check(value === 32'h0, $sformatf("STORE_TEST %h after done fell", value));
         test_end;
 
         report;
