@@ -14,6 +14,14 @@ module sdram_ctrl #(
     input  wire                    abort,
     output reg                     ready,
 
+    // Interface test result
+    output reg                     test_done,
+    output reg                     test_pass,
+    output reg  [31:0]             test_dq_fail,
+    output reg  [3:0]              test_dqm_fail,
+    output reg  [12:0]             test_address_fail,
+    output reg  [1:0]              test_bank_fail,
+
     // Write FIFOs, camera B in the upper half
     input  wire [65:0]             write_entry,
     input  wire [1:0]              write_empty,
@@ -80,7 +88,8 @@ module sdram_ctrl #(
     localparam [2:0] INIT_REFRESH_1 = 3'd2;
     localparam [2:0] INIT_REFRESH_2 = 3'd3;
     localparam [2:0] INIT_MODE      = 3'd4;
-    localparam [2:0] INIT_DONE      = 3'd5;
+    localparam [2:0] INIT_TEST      = 3'd5;
+    localparam [2:0] INIT_DONE      = 3'd6;
 
     function [3:0] step(input [3:0] current);
         step = (current == 4'd0) ? 4'd0 : current - 4'd1;
@@ -276,6 +285,232 @@ module sdram_ctrl #(
     end
 
     // ========================================================================
+    // Interface test
+    // ========================================================================
+    // The test runs between the mode register load and ready, while the
+    // command decision issues nothing, and drives the command stage and the
+    // data pins itself. Each access opens its row, moves one burst and closes
+    // the row within a slot of TEST_SLOT cycles. In slot cycle c the ACTIVE
+    // is loaded at 1, the READ or WRITE at 4, the PRECHARGE at 14 and write
+    // beat i at 5+i, so they leave as the data path's commands and beats
+    // would. Read beat i is in read_word at 8+READ_DELAY+i and is folded into
+    // the result three cycles later, before the slot ends.
+    localparam       TEST_SLOT     = READ_DELAY + 19;
+    localparam [4:0] TEST_LAST     = TEST_SLOT - 1;
+    localparam [4:0] WRITE_START   = 5'd4;
+    localparam [4:0] WRITE_END     = 5'd12;
+    localparam [4:0] READ_START    = 6 + READ_DELAY;
+    localparam [4:0] CAPTURE_START = 7 + READ_DELAY;
+    localparam [4:0] CAPTURE_END   = 15 + READ_DELAY;
+
+    localparam [1:0] PHASE_DQ      = 2'd0;
+    localparam [1:0] PHASE_DQM     = 2'd1;
+    localparam [1:0] PHASE_ADDRESS = 2'd2;
+
+    reg        test_run;
+    reg [4:0]  test_cycle;
+    reg [1:0]  test_phase;
+    reg        test_read;
+    reg [4:0]  test_index;
+    reg [2:0]  pattern_beat;
+    reg        write_window;
+    reg        test_capture;
+
+    reg [3:0]  test_command;
+    reg [12:0] test_address;
+    reg [1:0]  test_bank;
+    reg [31:0] test_pattern;
+    reg [3:0]  test_dqm;
+    reg        test_oe;
+
+    // Access of the current slot
+    reg [1:0]  access_bank;
+    reg [12:0] access_row;
+    reg [5:0]  access_column;
+    reg [1:0]  access_lane;
+    reg        access_masked;
+    reg [12:0] access_line;
+    reg [1:0]  access_bank_line;
+
+    // Result pipeline
+    reg [31:0] test_diff;
+    reg        test_compare;
+    reg [23:0] address_diff;
+    reg        address_wrong;
+    reg        address_tagged;
+    reg        address_compare;
+    reg [31:0] dq_fail;
+    reg [3:0]  dqm_fail;
+    reg [12:0] address_fail;
+    reg [1:0]  bank_fail;
+
+    wire access_end = test_phase == PHASE_DQ  ? test_index == 5'd7
+                    : test_phase == PHASE_DQM ? test_index == (test_read ? 5'd3 : 5'd7)
+                    :                           test_index == 5'd21;
+    wire slot_end   = test_run && test_cycle == TEST_LAST;
+    wire test_end   = slot_end && test_phase == PHASE_ADDRESS && test_read && test_index == 5'd21;
+
+    // Word of beat j: walking one and zero, byte lanes, or the address itself
+    function [31:0] test_word(input [2:0] j);
+        reg [5:0] bit_index;
+        begin
+            bit_index = {access_column[2:0], j};
+            case (test_phase)
+                PHASE_DQ:  test_word = {32{bit_index[5]}} ^ (32'd1 << bit_index[4:0]);
+                PHASE_DQM: test_word = test_read ? 32'hFF << {access_lane, 3'd0} : {32{!access_masked}};
+                default:   test_word = {8'hA5, access_bank, access_row, access_column, j};
+            endcase
+        end
+    endfunction
+
+    // Slot and access counters
+    always @(posedge clk) begin
+        if (rst) begin
+            test_run   <= 1'b0;
+            test_cycle <= 5'd0;
+            test_phase <= PHASE_DQ;
+            test_read  <= 1'b0;
+            test_index <= 5'd0;
+        end else begin
+            test_run   <= do_mode || (test_run && !test_end);
+            test_cycle <= (!test_run || slot_end) ? 5'd0 : test_cycle + 5'd1;
+            if (slot_end) begin
+                test_index <= access_end ? 5'd0 : test_index + 5'd1;
+                if (access_end) begin
+                    test_read <= !test_read;
+                    if (test_read)
+                        test_phase <= test_phase + 2'd1;
+                end
+            end
+        end
+    end
+
+    // Access fields, loaded in slot cycle 0
+    integer t;
+
+    always @(posedge clk) begin
+        if (test_cycle == 5'd0) begin
+            access_bank      <= 2'd0;
+            access_row       <= 13'd0;
+            access_column    <= 6'd16;
+            access_lane      <= test_read ? test_index[1:0] : test_index[2:1];
+            access_masked    <= test_phase == PHASE_DQM && !test_read && test_index[0];
+            access_line      <= 13'd0;
+            access_bank_line <= 2'd0;
+            case (test_phase)
+                PHASE_DQ:  access_column <= {3'd0, test_index[2:0]};
+                PHASE_DQM: access_column <= {4'd1, test_read ? test_index[1:0] : test_index[2:1]};
+                default: begin
+                    for (t = 0; t < 13; t = t + 1) begin
+                        access_row[t]  <= test_index == t[4:0] + 5'd1;
+                        access_line[t] <= test_index == t[4:0] + 5'd1
+                                       || (t >= 3 && t <= 8 && test_index == t[4:0] + 5'd11);
+                    end
+                    for (t = 0; t < 6; t = t + 1)
+                        access_column[t] <= (t == 4) ^ (test_index == t[4:0] + 5'd14);
+                    access_bank      <= {test_index == 5'd21, test_index == 5'd20};
+                    access_bank_line <= {test_index == 5'd21, test_index == 5'd20};
+                end
+            endcase
+        end
+    end
+
+    // Commands, write beats and the expected read beats
+    // One pattern register serves both, holding write beat i in slot cycle
+    // 6+i and the word expected with read beat i.
+    always @(posedge clk) begin
+        if (rst || !test_run) begin
+            test_command <= CMD_NOP;
+            test_address <= 13'd0;
+            test_bank    <= 2'd0;
+            test_dqm     <= 4'd0;
+            test_oe      <= 1'b0;
+            write_window <= 1'b0;
+            test_capture <= 1'b0;
+        end else begin
+            test_command <= test_cycle == 5'd1  ? CMD_ACTIVE
+                          : test_cycle == 5'd4  ? (test_read ? CMD_READ : CMD_WRITE)
+                          : test_cycle == 5'd14 ? CMD_PRE
+                          :                       CMD_NOP;
+            test_address <= test_cycle == 5'd1 ? access_row
+                          : test_cycle == 5'd4 ? {4'd0, access_column, 3'd0}
+                          :                      13'd0;
+            test_bank    <= (test_cycle == 5'd1 || test_cycle == 5'd4 || test_cycle == 5'd14)
+                          ? access_bank : 2'd0;
+            write_window <= (test_cycle == WRITE_START && !test_read) || (write_window && test_cycle != WRITE_END);
+            test_capture <= (test_cycle == CAPTURE_START && test_read) || (test_capture && test_cycle != CAPTURE_END);
+            test_oe      <= write_window;
+            test_dqm     <= (write_window && access_masked) ? 4'd1 << access_lane : 4'd0;
+        end
+    end
+
+    always @(posedge clk) begin
+        pattern_beat <= test_cycle == (test_read ? READ_START : WRITE_START) ? 3'd0 : pattern_beat + 3'd1;
+        test_pattern <= test_word(pattern_beat);
+    end
+
+    // Read beats against the expected words
+    // A DQ line found failing is left out of the later phases, so one bad
+    // line is not reported again as a DQM or address failure.
+    integer lane;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            test_compare    <= 1'b0;
+            address_compare <= 1'b0;
+            dq_fail         <= 32'd0;
+            dqm_fail        <= 4'd0;
+            address_fail    <= 13'd0;
+            bank_fail       <= 2'd0;
+        end else begin
+            test_compare <= test_capture;
+            test_diff    <= (read_word ^ test_pattern) & ~(test_phase == PHASE_DQ ? 32'd0 : dq_fail);
+
+            address_compare <= test_compare && test_phase == PHASE_ADDRESS;
+            address_diff    <= test_diff[23:0];
+            address_wrong   <= test_diff != 32'd0;
+            address_tagged  <= test_diff[31:24] == 8'd0;
+
+            if (test_compare && test_phase == PHASE_DQ)
+                dq_fail <= dq_fail | test_diff;
+            if (test_compare && test_phase == PHASE_DQM)
+                for (lane = 0; lane < 4; lane = lane + 1)
+                    dqm_fail[lane] <= dqm_fail[lane] || test_diff[8*lane +: 8] != 8'd0;
+
+            // A word that holds an address names the lines it differs in,
+            // any other wrong word the line that its access was made for
+            if (address_compare && address_wrong) begin
+                if (address_tagged) begin
+                    address_fail <= address_fail | address_diff[21:9] | {4'd0, address_diff[8:0]};
+                    bank_fail    <= bank_fail | address_diff[23:22];
+                end else begin
+                    address_fail <= address_fail | access_line;
+                    bank_fail    <= bank_fail | access_bank_line;
+                end
+            end
+        end
+    end
+
+    // Result, set once when the test ends
+    always @(posedge clk) begin
+        if (rst) begin
+            test_done         <= 1'b0;
+            test_pass         <= 1'b0;
+            test_dq_fail      <= 32'd0;
+            test_dqm_fail     <= 4'd0;
+            test_address_fail <= 13'd0;
+            test_bank_fail    <= 2'd0;
+        end else if (test_end) begin
+            test_done         <= 1'b1;
+            test_pass         <= {dq_fail, dqm_fail, address_fail, bank_fail} == 51'd0;
+            test_dq_fail      <= dq_fail;
+            test_dqm_fail     <= dqm_fail;
+            test_address_fail <= address_fail;
+            test_bank_fail    <= bank_fail;
+        end
+    end
+
+    // ========================================================================
     // Initialization
     // ========================================================================
     always @(posedge clk) begin
@@ -294,8 +529,9 @@ module sdram_ctrl #(
                 INIT_PRECHARGE: init_state <= INIT_REFRESH_1;
                 INIT_REFRESH_1: if (do_refresh) init_state <= INIT_REFRESH_2;
                 INIT_REFRESH_2: if (do_refresh) init_state <= INIT_MODE;
-                INIT_MODE: begin
-                    if (do_mode) begin
+                INIT_MODE: if (do_mode) init_state <= INIT_TEST;
+                INIT_TEST: begin
+                    if (test_end) begin
                         init_state <= INIT_DONE;
                         ready      <= 1'b1;
                     end
@@ -790,9 +1026,9 @@ module sdram_ctrl #(
             stage_address <= 13'd0;
             stage_bank    <= 2'd0;
         end else begin
-            stage_command <= command;
-            stage_address <= command_address;
-            stage_bank    <= command_bank;
+            stage_command <= command & test_command;
+            stage_address <= command_address | test_address;
+            stage_bank    <= command_bank | test_bank;
         end
     end
 
@@ -813,9 +1049,9 @@ module sdram_ctrl #(
             sdram_cke    <= 1'b1;
             sdram_a      <= stage_address;
             sdram_ba     <= stage_bank;
-            sdram_dqm    <= (write_burst && !beat_take) ? 4'hF : 4'h0;
-            sdram_dq_out <= beat_head[31:0];
-            sdram_dq_oe  <= write_burst;
+            sdram_dqm    <= ((write_burst && !beat_take) ? 4'hF : 4'h0) | test_dqm;
+            sdram_dq_out <= test_oe ? test_pattern : beat_head[31:0];
+            sdram_dq_oe  <= write_burst || test_oe;
         end
     end
 

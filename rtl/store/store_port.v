@@ -54,14 +54,34 @@ module store_port #(
     // ========================================================================
     // Line check word
     // ========================================================================
+    // One step takes a whole word. With the word as wide as the CRC, the
+    // step depends only on crc ^ data, and each bit of the result is the
+    // parity of a fixed set of its bits. The step is written as those
+    // parities, because synthesis maps the bitwise form into XOR chains of
+    // seven levels and the parities into balanced trees of four.
+    function [1023:0] crc_rows(input [31:0] poly);
+        integer i;
+        integer j;
+        reg [31:0] unit;
+        begin
+            crc_rows = {1024{1'b0}};
+            for (j = 0; j < 32; j = j + 1) begin
+                unit = 32'd1 << j;
+                for (i = 0; i < 32; i = i + 1)
+                    unit = {unit[30:0], 1'b0} ^ (unit[31] ? poly : 32'd0);
+                for (i = 0; i < 32; i = i + 1)
+                    crc_rows[32*i + j] = unit[i];
+            end
+        end
+    endfunction
+
+    localparam [1023:0] CRC_ROWS = crc_rows(CRC_POLY);
+
     function [31:0] crc_next(input [31:0] crc, input [31:0] data);
         integer i;
-        reg [31:0] value;
         begin
-            value = crc;
-            for (i = 31; i >= 0; i = i - 1)
-                value = {value[30:0], 1'b0} ^ ((value[31] ^ data[i]) ? CRC_POLY : 32'd0);
-            crc_next = value;
+            for (i = 0; i < 32; i = i + 1)
+                crc_next[i] = ^((crc ^ data) & CRC_ROWS[32*i +: 32]);
         end
     endfunction
 
@@ -93,16 +113,19 @@ module store_port #(
     wire        word_done   = pixel_taken && fill_sum[5];
 
     // Write CRC, one step behind the words
-    // The check word leaves in the cycle after the last data word, from the
-    // last step taken combinationally, because a line start can follow the
-    // last pixel by two cycles. A line start in that cycle wins, and the
-    // line is left without its check word like a cut line.
+    // A line start steps the descriptor in at once. The check word leaves
+    // in the cycle after the last data word, from the last step taken
+    // combinationally, because a line start can follow the last pixel by two
+    // cycles. A line start in that cycle wins, and the line is left without
+    // its check word like a cut line.
     reg         check_due;
     reg  [31:0] crc_word;
     reg         crc_fresh;
     reg  [31:0] write_crc;
 
-    wire [31:0] write_crc_next = crc_next(write_crc, crc_word);
+    wire [31:0] write_crc_in   = wr_line_start ? CRC_START : write_crc;
+    wire [31:0] write_data     = wr_line_start ? descriptor(wr_frame, wr_line) : crc_word;
+    wire [31:0] write_crc_next = crc_next(write_crc_in, write_data);
     wire        check_push     = check_due && !wr_line_start;
 
     // The first pixel of a line never completes a word
@@ -143,17 +166,11 @@ module store_port #(
 
             check_due <= word_done && !write_full && count_base == LINE_WORDS - 9'd1;
 
-            if (start_taken) begin
-                crc_word  <= descriptor(wr_frame, wr_line);
-                crc_fresh <= 1'b1;
-                write_crc <= CRC_START;
-            end else begin
-                if (word_done)
-                    crc_word <= merged[31:0];
-                crc_fresh <= word_done;
-                if (crc_fresh)
-                    write_crc <= write_crc_next;
-            end
+            if (word_done)
+                crc_word <= merged[31:0];
+            crc_fresh <= word_done;
+            if (wr_line_start || crc_fresh)
+                write_crc <= write_crc_next;
         end
     end
 
@@ -172,17 +189,16 @@ module store_port #(
     assign request_push  = rd_req && !rd_busy;
     assign request_entry = {rd_parity, rd_line};
 
-    // Check enable and CRC start of each outstanding request, oldest first
-    reg  [32:0] slot [0:1];
+    // Check enable, frame and line of each outstanding request, oldest first
+    reg  [26:0] slot [0:1];
     reg         slot_head;
     reg         slot_tail;
 
-    wire        head_check = slot[slot_head][32];
-    wire [31:0] head_start = slot[slot_head][31:0];
+    wire        head_check = slot[slot_head][26];
 
     always @(posedge clk) begin
         if (request_push)
-            slot[slot_tail] <= {rd_check, crc_next(CRC_START, descriptor(rd_frame, rd_line))};
+            slot[slot_tail] <= {rd_check, rd_frame, rd_line};
     end
 
     // ========================================================================
@@ -206,7 +222,6 @@ module store_port #(
     reg         held_two;
 
     reg  [8:0]  word_index;
-    reg         at_start;
     reg         at_check;
     reg         at_end;
     reg         tail;
@@ -237,11 +252,23 @@ module store_port #(
     end
 
     // Read CRC, one step behind the pops
+    // The CRC of a line is started from its descriptor once the line before
+    // has been compared and the request is queued. Its first word is popped
+    // well after both, behind the tail of the line before and the SDRAM
+    // read, so the start never meets a word step.
     reg         crc_step;
-    reg         crc_first;
+    reg         seed_step;
+    reg         seed_slot;
+    reg  [1:0]  seeds_due;
+    reg         engine_free;
+    reg  [25:0] seed_descriptor;
     reg  [31:0] read_crc;
     reg  [31:0] check_word;
     reg         compare_due;
+
+    wire        seed_load   = engine_free && seeds_due != 2'd0;
+    wire [31:0] read_crc_in = seed_step ? CRC_START : read_crc;
+    wire [31:0] read_data   = seed_step ? descriptor(seed_descriptor[25:10], seed_descriptor[9:0]) : word;
 
     always @(posedge clk) begin
         if (rst)
@@ -263,12 +290,14 @@ module store_port #(
             slot_tail      <= 1'b0;
             pixel_count    <= 11'd0;
             word_index     <= 9'd0;
-            at_start       <= 1'b1;
             at_check       <= 1'b0;
             at_end         <= 1'b0;
             tail           <= 1'b0;
             crc_step       <= 1'b0;
-            crc_first      <= 1'b0;
+            seed_step      <= 1'b0;
+            seed_slot      <= 1'b0;
+            seeds_due      <= 2'd0;
+            engine_free    <= 1'b1;
             compare_due    <= 1'b0;
             rd_pix_valid   <= 1'b0;
             rd_pix         <= 12'd0;
@@ -297,17 +326,26 @@ module store_port #(
             // Word position in the line
             if (popped) begin
                 word_index <= at_end ? 9'd0 : word_index + 9'd1;
-                at_start   <= at_end;
                 at_check   <= word_index == LINE_WORDS - 9'd1;
                 at_end     <= word_index == LINE_WORDS + 9'd6;
                 tail       <= word_index == LINE_WORDS - 9'd1 || (tail && !at_end);
             end
 
             // Check
+            if (seed_load)
+                seed_descriptor <= slot[seed_slot][25:0];
+            case ({request_push, seed_load})
+                2'b10:   seeds_due <= seeds_due + 2'd1;
+                2'b01:   seeds_due <= seeds_due - 2'd1;
+                default: ;
+            endcase
+            if (seed_load)
+                seed_slot <= !seed_slot;
+            engine_free <= compare_due || (engine_free && !seed_load);
+            seed_step   <= seed_load;
             crc_step    <= popped && !tail;
-            crc_first   <= popped && at_start;
-            if (crc_step)
-                read_crc <= crc_next(crc_first ? head_start : read_crc, word);
+            if (seed_step || crc_step)
+                read_crc <= crc_next(read_crc_in, read_data);
             if (popped && at_check)
                 check_word <= read_word;
             compare_due    <= popped && at_check;

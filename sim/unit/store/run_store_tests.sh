@@ -77,7 +77,7 @@ run_tb() {
 # ============================================================================
 if build_tb main; then
     summary=$(run_tb main)
-    grep -E '^(camera pace|full rate|read-back lines|line check|refresh|sdram):' "$build/logs/run_main.log"
+    grep -E '^(interface test|camera pace|full rate|read-back lines|line check|refresh|sdram):' "$build/logs/run_main.log"
     grep -E '^(FAIL|read-back mismatch)' "$build/logs/run_main.log"
     echo "testbench: ${summary:-no closing line}"
     if [ -z "$summary" ]; then
@@ -98,6 +98,7 @@ fi
 # Each row: name, build options, run options, check that must fail.
 faults=(
     "capture_delay|-Ptb_frame_store.READ_DELAY=4||every read-back pixel matches"
+    "capture_delay_test|-Ptb_frame_store.READ_DELAY=4||interface test passes after each initialization"
     "clock_phase|-Ptb_frame_store.SDRAM_PHASE=7.5||every read-back pixel matches"
     "refresh_interval|-Ptb_frame_store.REFRESH_INTERVAL=1000||refresh count at camera pace"
     "model_trcd|-Ptb_frame_store.MODEL_T_RCD=4||SDRAM model timing and protocol"

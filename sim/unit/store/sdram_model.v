@@ -5,6 +5,7 @@
 
 module sdram_model #(
     parameter integer ROWS     = 64,
+    parameter integer FAR_ROWS = 16,
     parameter integer POWER_UP = 2000,
     parameter integer T_RCD    = 3,
     parameter real    T_AC     = 5.4,
@@ -39,7 +40,11 @@ module sdram_model #(
     // ------------------------------------------------------------------------
     // Array and state
     // ------------------------------------------------------------------------
-    reg [31:0] memory [0:4*ROWS*512-1];
+    // Rows 0 to ROWS-1 of each bank are stored in place, and up to FAR_ROWS
+    // higher rows of any bank (the interface test's) in slots after them.
+    reg [31:0] memory [0:(4*ROWS+FAR_ROWS)*512-1];
+    integer    far_key [0:FAR_ROWS-1];
+    integer    far_count;
 
     integer cycle;
     integer quiet;
@@ -94,6 +99,7 @@ module sdram_model #(
         write_beats     = 0;
         read_beats      = 0;
         activates       = 0;
+        far_count       = 0;
         armed           = 1'b0;
         mode_set        = 1'b0;
         init_precharged = 1'b0;
@@ -132,15 +138,37 @@ module sdram_model #(
         end
     endtask
 
-    function integer address(input integer bank, input integer row, input integer column);
-        address = (bank * ROWS + row) * 512 + column;
+    function integer address(input integer slot, input integer column);
+        address = slot * 512 + column;
     endfunction
+
+    // Storage slot of a row, taking a free far slot for a new high row
+    integer far;
+
+    task find_slot(input integer bank, input integer row, output integer slot);
+        begin
+            slot = -1;
+            if (row < ROWS) begin
+                slot = bank * ROWS + row;
+            end else begin
+                for (far = 0; far < far_count; far = far + 1)
+                    if (far_key[far] == bank * 8192 + row)
+                        slot = 4 * ROWS + far;
+                if (slot < 0 && far_count < FAR_ROWS) begin
+                    far_key[far_count] = bank * 8192 + row;
+                    slot = 4 * ROWS + far_count;
+                    far_count = far_count + 1;
+                end
+            end
+        end
+    endtask
 
     // ------------------------------------------------------------------------
     // Command and beat handling
     // ------------------------------------------------------------------------
     integer bank;
     integer slot;
+    integer row_slot;
     integer k;
     reg     command_seen;
 
@@ -154,7 +182,7 @@ module sdram_model #(
                 if (!dqm[k]) begin
                     if (^dq[8*k +: 8] === 1'bx)
                         fault("unknown write data on an unmasked byte");
-                    memory[address(burst_bank, burst_row, burst_column + burst_beat)][8*k +: 8]
+                    memory[address(burst_row, burst_column + burst_beat)][8*k +: 8]
                         = dq[8*k +: 8];
                 end
             end
@@ -189,9 +217,10 @@ module sdram_model #(
                     if (cycle - t_act_any < T_RRD)        fault("tRRD");
                     if (cycle - t_refresh < T_RFC)        fault("tRFC before ACTIVE");
                     if (cycle - t_mode < T_MRD)           fault("tMRD");
-                    if (a >= ROWS)                        fault("row beyond the model");
+                    find_slot(bank, a, row_slot);
+                    if (row_slot < 0)                     fault("more high rows than the model holds");
                     bank_open[bank] = 1'b1;
-                    bank_row[bank]  = a % ROWS;
+                    bank_row[bank]  = row_slot < 0 ? 0 : row_slot;
                     t_act[bank]     = cycle;
                     t_act_any       = cycle;
                     activates       = activates + 1;
@@ -209,7 +238,7 @@ module sdram_model #(
                             slot = (cycle + CAS + k) % 16;
                             if (out_valid[slot])          fault("read beats overlap");
                             out_valid[slot] = 1'b1;
-                            out_word[slot]  = memory[address(bank, bank_row[bank], a[8:0] + k)];
+                            out_word[slot]  = memory[address(bank_row[bank], a[8:0] + k)];
                         end
                         burst_kind = 1;
                     end else begin
@@ -222,7 +251,7 @@ module sdram_model #(
                             if (!dqm[k]) begin
                                 if (^dq[8*k +: 8] === 1'bx)
                                     fault("unknown write data on an unmasked byte");
-                                memory[address(bank, burst_row, burst_column)][8*k +: 8] = dq[8*k +: 8];
+                                memory[address(burst_row, burst_column)][8*k +: 8] = dq[8*k +: 8];
                             end
                         end
                         write_beats = write_beats + 1;

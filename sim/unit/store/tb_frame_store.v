@@ -57,6 +57,13 @@ module tb_frame_store;
     wire [1:0]  rd_busy;
     wire [1:0]  rd_check_error;
 
+    wire        test_done;
+    wire        test_pass;
+    wire [31:0] test_dq_fail;
+    wire [3:0]  test_dqm_fail;
+    wire [12:0] test_address_fail;
+    wire [1:0]  test_bank_fail;
+
     wire [12:0] sdram_a;
     wire [1:0]  sdram_ba;
     wire        sdram_cs_n;
@@ -108,6 +115,12 @@ module tb_frame_store;
         .cam_b_rd_pix         (rd_pix[1]),
         .cam_b_rd_busy        (rd_busy[1]),
         .cam_b_rd_check_error (rd_check_error[1]),
+        .test_done            (test_done),
+        .test_pass            (test_pass),
+        .test_dq_fail         (test_dq_fail),
+        .test_dqm_fail        (test_dqm_fail),
+        .test_address_fail    (test_address_fail),
+        .test_bank_fail       (test_bank_fail),
         .sdram_a              (sdram_a),
         .sdram_ba             (sdram_ba),
         .sdram_cs_n           (sdram_cs_n),
@@ -241,6 +254,30 @@ module tb_frame_store;
         end
     endfunction
 
+    // Check word of a line as the specification defines it, one bit at a time
+    function [31:0] crc_step(input [31:0] crc, input [31:0] word);
+        integer i;
+        begin
+            crc_step = crc;
+            for (i = 31; i >= 0; i = i - 1)
+                crc_step = {crc_step[30:0], 1'b0} ^ ((crc_step[31] ^ word[i]) ? 32'h04C1_1DB7 : 32'd0);
+        end
+    endfunction
+
+    reg [15359:0] line_bits;
+
+    function [31:0] check_word(input integer cam, input integer f, input integer n);
+        integer x;
+        integer j;
+        begin
+            for (x = 0; x < LINE_PIXELS; x = x + 1)
+                line_bits[12*x +: 12] = pixel_value(cam, f, n, x);
+            check_word = crc_step(32'hFFFF_FFFF, {f[15:0], 4'b0000, cam[0], f[0], n[9:0]});
+            for (j = 0; j < 480; j = j + 1)
+                check_word = crc_step(check_word, line_bits[32*j +: 32]);
+        end
+    endfunction
+
     // Frame whose line sits in each bank row, or -1 when not known
     integer written [0:1][0:1][0:FRAME_LINES-1];
 
@@ -283,6 +320,8 @@ module tb_frame_store;
     integer busy_with_two = 0;
     integer busy_with_two_seen = 0;
     integer check_errors = 0;
+    integer stored_checked = 0;
+    integer stored_bad = 0;
     integer checks_on = 0;
     integer refused = 0;
     real    latency_max = 0.0;
@@ -584,6 +623,29 @@ module tb_frame_store;
         end
     end
 
+    // Interface test length and result after each initialization
+    integer test_cycles = 0;
+    integer tests_seen = 0;
+    integer tests_passed = 0;
+    integer test_cycle_count = 0;
+    reg     test_was_done = 1'b0;
+
+    always @(posedge sys_clk) begin
+        if (dut.controller.test_run === 1'b1)
+            test_cycle_count = test_cycle_count + 1;
+        if (test_done === 1'b1 && !test_was_done) begin
+            test_cycles = test_cycle_count;
+            tests_seen  = tests_seen + 1;
+            if (test_pass === 1'b1 && {test_dq_fail, test_dqm_fail, test_address_fail, test_bank_fail} === 51'd0)
+                tests_passed = tests_passed + 1;
+            else
+                $display("interface test failed: DQ %h, DQM %h, address %h, bank %h",
+                         test_dq_fail, test_dqm_fail, test_address_fail, test_bank_fail);
+            test_cycle_count = 0;
+        end
+        test_was_done = test_done === 1'b1;
+    end
+
     always @(dq or pin_dq_oe or sdram.drive_en) begin
         if (pin_dq_oe && sdram.drive_en)
             contention = contention + 1;
@@ -626,6 +688,19 @@ module tb_frame_store;
         end
     endtask
 
+    // The interface test writes bank 0 rows 0 and 2^k, and row 0 of banks 1
+    // and 2, which hold lines of camera A and of camera B parity 0
+    task forget_test_rows;
+        integer n;
+        begin
+            written[0][0][0] = -1;
+            written[0][1][0] = -1;
+            written[1][0][0] = -1;
+            for (n = 1; n < FRAME_LINES; n = n * 2)
+                written[0][0][n] = -1;
+        end
+    endtask
+
     integer refreshes_start;
     real    refresh_time_start;
     integer expected_refreshes;
@@ -647,6 +722,7 @@ module tb_frame_store;
         wait (dut.store_ready === 1'b1);
         repeat (10) @(posedge search_clk);
         check(sdram.inits == 1, "initialization sequence seen once");
+        $display("interface test: %0d cycles from the mode register load to ready", test_cycles);
 
         // --------------------------------------------------------------------
         // Camera pace, both cameras aligned, four frames
@@ -663,6 +739,19 @@ module tb_frame_store;
         end
         wait_line_phase(4, 0, 0);
         measure = 1'b0;
+
+        // Stored check words of frame 3 against the definition, but for its
+        // last line, which may still be on its way
+        for (cam = 0; cam < 2; cam = cam + 1)
+            for (x = 0; x < FRAME_LINES - 1; x = x + 1)
+                if (written[cam][1][x] == 3) begin
+                    stored_checked = stored_checked + 1;
+                    if (sdram.memory[((2 * cam + 1) * 64 + x) * 512 + 480] !== check_word(cam, 3, x))
+                        stored_bad = stored_bad + 1;
+                end
+        $display("line check: %0d stored check words of frame 3 compared with the definition, %0d differ",
+                 stored_checked, stored_bad);
+        check(stored_checked >= 2 * (FRAME_LINES - 2) && stored_bad == 0, "stored check words as defined");
         expected_refreshes = ($realtime - refresh_time_start) / (8.0 * REFRESH_LIMIT);
         $display("camera pace: data beats %0d max %0d per %0d cycles (%0.1f%% avg, %0.1f%% peak), busy %0.1f%% avg %0.1f%% peak",
                  data_total / (windows > 0 ? windows : 1), data_max, WINDOW,
@@ -741,6 +830,7 @@ module tb_frame_store;
         repeat (50) @(negedge search_clk);
         drop_outstanding;
         mark_recent_unknown(3000.0);
+        forget_test_rows;
         wait_line_phase(9, 4, 0);
         for (cam = 0; cam < 2; cam = cam + 1)
             line_dropped[cam] = 1'b1;
@@ -770,6 +860,7 @@ module tb_frame_store;
         $display("sdram: %0d activates, %0d write beats, %0d read beats, %0d model errors",
                  sdram.activates, sdram.write_beats, sdram.read_beats, sdram.errors);
         $display("line check: %0d lines compared with the check on, %0d errors", checks_on, check_errors);
+        check(tests_seen == 2 && tests_passed == 2, "interface test passes after each initialization");
         check(lines_bad == 0, "every read-back pixel matches");
         check(check_errors == 0, "no line check error on lines written whole");
         check(checks_on >= 2 * 8 * FRAME_LINES, "enough lines compared with the check on");
