@@ -247,7 +247,7 @@ offsets from the start of the UDP payload.
 Offset  Size  Type 1, row                                 Type 2, end of frame
 ======  ====  ==========================================  ==========================================
 0       2     magic 0x5246 ("RF")                         magic 0x5246
-2       1     version 2                                   version 2
+2       1     version 3                                   version 3
 3       1     type 1                                      type 2
 4       2     frame number                                frame number
 6       2     row, 0 to H-1                               rows sent
@@ -260,9 +260,11 @@ Offset  Size  Type 1, row                                 Type 2, end of frame
 16      4     none                                        valid-pixel count
 ======  ====  ==========================================  ==========================================
 
-The version byte is 2 in release 2, whose vector words carry the match margin
-and whose end-of-frame datagrams carry the valid-pixel count. Release 1.0 sent
-version 1 with both fields 0. The valid-pixel count is the number of vector
+The version byte is 3 in release 2.1, in which status bit 6 (STORE_FAULT,
+section 3.4) has a meaning. The layout is that of release 2, which sent
+version 2 and whose vector words carry the match margin and whose
+end-of-frame datagrams carry the valid-pixel count. Release 1.0 sent version
+1 with both fields 0. The valid-pixel count is the number of vector
 words with state checked or filled in the frame's row datagrams, over the rows
 counted in rows sent, and is defined in the risnjak-of Specification, section
 5.5. It is 0 in a MISSED datagram.
@@ -294,24 +296,39 @@ sent like other rows, with every vector 0 and the flags of the frame start.
 The flags byte of a row datagram and the status byte of an end-of-frame
 datagram use the bits below.
 
-===  ==========  ==============================================================
-Bit  Name        Set when
-===  ==========  ==============================================================
-0    ERROR       a line error closed the frame (tag, sequence, CRC, length,
-                 code, timeout) or a camera soft reset cut it
-1    CLOCK_LOST  the link clock was lost during the frame or the missed period
-2    RECOVERING  the flag was set at any time from the frame start to its close
-3    UNPAIRED    the frame store did not hold the frame's immediate predecessor
-4    ABORTED     a reset of the search or check domain cut the frame, and rows
-                 from rows sent on were not delivered
-5    MISSED      the sync period had no accepted frame (end of frame only)
-7:6  reserved    0
-===  ==========  ==============================================================
+===  ===========  ==============================================================
+Bit  Name         Set when
+===  ===========  ==============================================================
+0    ERROR        a line error closed the frame (tag, sequence, CRC, length,
+                  code, timeout) or a camera soft reset cut it
+1    CLOCK_LOST   the link clock was lost during the frame or the missed period
+2    RECOVERING   the flag was set at any time from the frame start to its close
+3    UNPAIRED     the frame store did not hold the frame's immediate predecessor
+4    ABORTED      a reset of the search or check domain cut the frame, and rows
+                  from rows sent on were not delivered
+5    MISSED       the sync period had no accepted frame (end of frame only)
+6    STORE_FAULT  the SDRAM interface test failed, or a line that the frame's
+                  search read failed its check (end of frame only)
+7    reserved     0
+===  ===========  ==============================================================
 
 A frame is good when its final status is 0. In a row datagram only
 RECOVERING and UNPAIRED can be set, because rows leave before the frame ends.
 The final status is in the end-of-frame datagram. The status of an ABORTED
-frame is the flags of its frame start with ABORTED added.
+frame is the flags of its frame start with ABORTED added, and STORE_FAULT
+when it applies.
+
+STORE_FAULT is set in every end-of-frame datagram of both ports, MISSED and
+ABORTED ones included, whose status byte is formed while the interface test
+of the current initialization has failed (STORE_TEST[1:0] = 01, section 4.1).
+It is also set for a paired frame whose search read a previous-frame line
+whose check failed (risnjak-of Specification, section 15.2). The reads of a
+frame marked UNPAIRED are not checked, so they never set it, and a MISSED
+datagram carries it from the interface test only. A frame that a search or
+check reset closes as ABORTED keeps the bit once a row record written after
+the failed check has reached the checker or the framer that closes it. Row
+datagram flags never carry the bit. Each failed check is also counted in
+STORE_ERRORS (section 4.2).
 
 The link state byte and LINK_STATE[1:0] use the encoding below. When several
 apply, the first in the table is given.
@@ -465,24 +482,35 @@ read back what was written. The access types are ro (read only), rw (read and
 write) and wc (read, and any write clears). The global registers are listed
 below.
 
-=======  ===========  ======  ==========  ==================================================
-Address  Name         Access  Reset       Content
-=======  ===========  ======  ==========  ==================================================
-0x000    ID           ro      0x52464F31  "RFO1"
-0x004    VERSION      ro      0x00020000  release 2
-0x008    CONTROL      rw      0x00000000  soft resets, held while the bit is 1: [0] camera A,
-                                          [1] camera B, [2] search, [3] check
-0x00C    SYNC_PERIOD  rw      0x00196E6B  frame-sync period in reg cycles of 20 ns (1,666,667)
-0x010    THRESHOLD    rw      0x00000001  [3:0] consistency threshold
-0x014    FILL_MIN     rw      0x00000002  [3:0] hole-fill minimum neighbours, 0 to 8
-0x018    SCRATCH      rw      0x00000000  no function
-0x01C    STATUS       ro      live        [0] sys PLL lock, [1] core PLL lock, [2] camera A
-                                          PLL lock, [3] camera B PLL lock
-=======  ===========  ======  ==========  ==================================================
+=======  =============  ======  ==========  ==================================================
+Address  Name           Access  Reset       Content
+=======  =============  ======  ==========  ==================================================
+0x000    ID             ro      0x52464F31  "RFO1"
+0x004    VERSION        ro      0x00020100  release 2.1
+0x008    CONTROL        rw      0x00000000  soft resets, held while the bit is 1: [0] camera A,
+                                            [1] camera B, [2] search, [3] check
+0x00C    SYNC_PERIOD    rw      0x00196E6B  frame-sync period in reg cycles of 20 ns (1,666,667)
+0x010    THRESHOLD      rw      0x00000001  [3:0] consistency threshold
+0x014    FILL_MIN       rw      0x00000002  [3:0] hole-fill minimum neighbours, 0 to 8
+0x018    SCRATCH        rw      0x00000000  no function
+0x01C    STATUS         ro      live        [0] sys PLL lock, [1] core PLL lock, [2] camera A
+                                            PLL lock, [3] camera B PLL lock
+0x020    STORE_TEST     ro      live        SDRAM interface test: [0] done, [1] pass, [5:4]
+                                            failing bank lines BA1, BA0, [11:8] failing DQM
+                                            lines, [28:16] failing address lines A12 to A0
+0x024    STORE_TEST_DQ  ro      live        [31:0] failing DQ lines
+=======  =============  ======  ==========  ==================================================
 
 FILL_MIN values 9 to 15 ask for more neighbours than a pixel has, so they
 disable filling as 0 does. SYNC_PERIOD has the minimum given in the risnjak-of
 Specification, section 2.4.
+
+STORE_TEST and STORE_TEST_DQ hold the result of the interface test that the
+frame store runs after each SDRAM initialization (risnjak-of Specification,
+section 15.1). Both read 0 until the test ends, and then every field at once.
+The result lives in the sys domain and is cleared only by a sys reset, which
+starts a new initialization. A reset of the reg domain alone leaves it
+readable from the first access after the reset.
 
 Each camera has the block below at base 0x100 (camera A) or 0x200 (camera B).
 
@@ -504,6 +532,7 @@ Offset  Name             Access  Reset       Content
 0x28    I2C_STATUS       ro      0x00000000  [0] busy, [1] nack, [15:8] read data
 0x2C    LINK_CONTROL     rw      0x00000000  [0] deserializer bit order, 0 Q6 first in time,
                                              1 Q0 first
+0x30    STORE_ERRORS     wc      0           counter
 ======  ===============  ======  ==========  =================================================
 
 After a reg reset LINK_STATE reads 0x00000003 while the search domain is
@@ -579,6 +608,9 @@ MISSED_FRAMES    link check   each sync period without an accepted frame start, 
                               first step after a search reset
 CLOCK_LOSSES     reg monitor  each change of the camera's clock from good to lost, not at a reg
                               reset and not for a soft reset
+STORE_ERRORS     store port   each previous-frame line read for a frame that is not UNPAIRED
+                              whose check word differs from the one expected for its frame,
+                              bank and line
 TX_DATAGRAMS     MAC          each datagram sent complete, flow or reply
 RX_FRAMES        MAC          each received frame with a correct preamble, no PHY error, a
                               good FCS and at least 64 bytes
@@ -821,10 +853,12 @@ reg         the search, check and camera domains are reset as well (risnjak-of
             are dropped without reply, I2C and MDIO lines released with MDC low, link words
             of both cameras ignored until about 40 us after release. These pin states
             follow the reset at once, with or without the reg clock. The SDRAM keeps its
-            contents and Ethernet transmit goes on with the frames in flight.
+            contents, STORE_TEST keeps the interface test result and Ethernet transmit
+            goes on with the frames in flight.
 sys         every other domain is reset as well (risnjak-of Specification, section 12.5).
             As for reg, and in addition Ethernet transmit stops (a frame in transmission ends
-            with a bad FCS), SDRAM CKE low with the command pins deselected and DQM high
+            with a bad FCS), SDRAM CKE low with the command pins deselected and DQM high.
+            STORE_TEST reads 0 until the interface test after the next initialization ends
 ==========  ===================================================================================
 
 A transfer offered in the first microsecond after a reset ends is either

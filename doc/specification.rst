@@ -1145,8 +1145,8 @@ No  From              To                Content                                 
 ==  ================  ================  =============================================  ==============================================  =======
 1   cam_x             search            line records                                   camera FIFO 2,048 x 18, commit pointer          11.1 ns
                                                                                        published at each LINE_END or EVENT
-2   search            sys               current luma, camera x                         async FIFO 512 x 33                             8.0 ns
-3   sys               search            previous luma, camera x                        async FIFO 512 x 32                             8.0 ns
+2   search            sys               current luma and line check words, camera x    async FIFO 512 x 33                             8.0 ns
+3   sys               search            previous luma and line check words, camera x   async FIFO 512 x 32                             8.0 ns
 4   search            sys               previous-line read request (line, parity)      async FIFO 4 x 11 in the frame store            8.0 ns
 5   search            check             pairs, rows and frame records, camera x        async FIFO 1,024 x 36                           11.1 ns
 6   check             sys               vector words and frame records, camera x       async FIFO 1,024 x 36 in the framer             8.0 ns
@@ -1191,6 +1191,10 @@ No  From              To                Content                                 
 34  PLLs              check             PLL lock into the check reset                  reset_sync, asserted asynchronously             13.3 ns
 35  reg               cam_x             camera FIFO write pointers and the word-clock  asynchronous clear by the reg reset, released   20.0 ns
                                         edge counter                                   while the camera domain is held
+36  sys               reg               interface test result (done, pass, failing     done through sync_bit, two stages, without      8.0 ns
+                                        DQ, DQM, address and bank lines)               reset. The word is quasi-static and is sampled
+                                                                                       by a read while the synchronized done is high
+37  search            reg               line-check errors, camera x                    event_sync                                      11.1 ns
 ==  ================  ================  =============================================  ==============================================  =======
 
 An asynchronous FIFO reads in two stages, the memory's address register and
@@ -1232,8 +1236,20 @@ a count step falls between a frame that closes at its last line and the next
 frame start. Two bad Ethernet frames can end two receive cycles (16 ns)
 apart. The other events are far apart (a CRC error or a timeout at least
 1,282 words, a good frame at least 72 receive cycles, a transmitted datagram
-at least 84 sys cycles), and they use the same cell for uniformity. Between
-two reg samples the count moves by at most six, well inside four bits.
+at least 84 sys cycles, a line-check error at least the 488 search cycles in
+which the next line's words are read), and they use the same cell for
+uniformity. Between two reg samples the count moves by at most six, well
+inside four bits.
+
+The interface test result (section 15.1) is held in sys registers that a sys
+reset clears and the end of the test loads once. The word reaches the top
+band through two sys stages and done through three, so the word arrives a
+sys cycle ahead of done, and done then passes the two stages of its
+synchronizer. The register bank samples the word only while the synchronized
+done is high, into the register of the read reply. A sys reset always comes
+with a reg reset, so no read meets the word while it is cleared. The
+synchronizer of done takes no reset, and a reset of the reg domain alone
+leaves the result readable from the first access after it.
 
 The reply of a register command goes from the reg domain to the transmit side
 of its port as a held word and a toggle. The word does not change until the

@@ -32,12 +32,16 @@ module camera_path #(
     // Frame store, search domain
     output wire        wr_line_start,
     output wire [9:0]  wr_line,
+    output wire [15:0] wr_frame,
     output wire        wr_parity,
     output wire        wr_pix_valid,
     output wire [11:0] wr_pix,
     output wire        rd_req,
     output wire [9:0]  rd_line,
+    output wire [15:0] rd_frame,
     output wire        rd_parity,
+    output wire        rd_check,
+    input  wire        rd_check_error,
     input  wire        rd_pix_valid,
     input  wire [11:0] rd_pix,
     input  wire        rd_busy,
@@ -55,6 +59,7 @@ module camera_path #(
     output wire        pll_lock,
     output wire [31:0] event_steps,     // 4 bits each: clock, missed, timeout, sequence, tag, crc,
                                         // flagged, good
+    output wire [3:0]  store_steps,     // line check failures
     output wire [12:0] link_state
 );
 
@@ -226,34 +231,38 @@ module camera_path #(
     wire [35:0] search_data;
 
     search_path #(.FRAME_LINES(FRAME_LINES)) search (
-        .clk           (clk_search),
-        .rst           (search_reset),
-        .frame_start   (frame_start),
-        .frame_number  (frame_number),
-        .frame_flags   (frame_flags),
-        .line_start    (line_start),
-        .line_number   (line_number),
-        .line_pad      (line_pad),
-        .pix_valid     (pix_valid),
-        .pix_data      (pix_data),
-        .line_end      (line_end),
-        .frame_end     (frame_end),
-        .frame_status  (frame_status),
-        .frame_missed  (frame_missed),
-        .line_ready    (line_ready),
-        .wr_line_start (wr_line_start),
-        .wr_line       (wr_line),
-        .wr_parity     (wr_parity),
-        .wr_pix_valid  (wr_pix_valid),
-        .wr_pix        (wr_pix),
-        .rd_req        (rd_req),
-        .rd_line       (rd_line),
-        .rd_parity     (rd_parity),
-        .rd_pix_valid  (rd_pix_valid),
-        .rd_pix        (rd_pix),
-        .rd_busy       (rd_busy),
-        .out_valid     (search_valid),
-        .out_data      (search_data)
+        .clk            (clk_search),
+        .rst            (search_reset),
+        .frame_start    (frame_start),
+        .frame_number   (frame_number),
+        .frame_flags    (frame_flags),
+        .line_start     (line_start),
+        .line_number    (line_number),
+        .line_pad       (line_pad),
+        .pix_valid      (pix_valid),
+        .pix_data       (pix_data),
+        .line_end       (line_end),
+        .frame_end      (frame_end),
+        .frame_status   (frame_status),
+        .frame_missed   (frame_missed),
+        .line_ready     (line_ready),
+        .wr_line_start  (wr_line_start),
+        .wr_line        (wr_line),
+        .wr_frame       (wr_frame),
+        .wr_parity      (wr_parity),
+        .wr_pix_valid   (wr_pix_valid),
+        .wr_pix         (wr_pix),
+        .rd_req         (rd_req),
+        .rd_line        (rd_line),
+        .rd_frame       (rd_frame),
+        .rd_parity      (rd_parity),
+        .rd_check       (rd_check),
+        .rd_check_error (rd_check_error),
+        .rd_pix_valid   (rd_pix_valid),
+        .rd_pix         (rd_pix),
+        .rd_busy        (rd_busy),
+        .out_valid      (search_valid),
+        .out_data       (search_data)
     );
 
     // ========================================================================
@@ -306,6 +315,13 @@ module camera_path #(
             );
         end
     endgenerate
+
+    event_sync store_error_crossing (
+        .src_clk   (clk_search),
+        .src_event (rd_check_error),
+        .dst_clk   (clk_reg),
+        .dst_step  (store_steps)
+    );
 
     // Counter order of the register bank. Receiver and link-check sequence
     // errors share one counter.

@@ -139,6 +139,9 @@ module risnjak_top #(
     wire [25:0] link_state_reg;
     wire [63:0] camera_steps;
     wire [23:0] network_steps;
+    wire [7:0]  store_steps;
+    wire        store_test_done;
+    wire [51:0] store_test_result;
     wire [15:0] sync_count;
     wire [15:0] sync_count_search;
     wire [1:0]  scl_release, sda_release, mdio_out, mdio_release;
@@ -149,39 +152,42 @@ module risnjak_top #(
         .SYNC_PULSE_CYCLES (SYNC_PULSE_CYCLES),
         .I2C_QUARTER       (I2C_QUARTER)
     ) registers (
-        .clk_reg          (clk_reg),
-        .reg_rst          (reg_rst),
-        .request          (request),
-        .request_write    (request_write),
-        .request_address  (request_address),
-        .request_data     (request_data),
-        .response         (response),
-        .response_data    (response_data),
-        .response_status  (response_status),
-        .soft_reset       (soft_reset),
-        .threshold        (threshold),
-        .fill_min         (fill_min),
-        .link_control     (link_control),
-        .mac_address      (mac_address),
-        .ip_address       (ip_address),
-        .dest_mac_address (dest_mac_address),
-        .dest_ip_address  (dest_ip_address),
-        .udp_ports        (udp_ports),
-        .pll_locks        ({b_pll_lock, a_pll_lock, core_pll_lock, sys_pll_lock}),
-        .link_state       (link_state_reg),
-        .camera_steps     (camera_steps),
-        .network_steps    (network_steps),
-        .fsync            ({cam_b_fsync, cam_a_fsync}),
-        .sync_count       (sync_count),
-        .scl_release      (scl_release),
-        .sda_release      (sda_release),
-        .scl_in           (scl_in),
-        .sda_in           (sda_in),
-        .mdc              ({eth_b_mdc, eth_a_mdc}),
-        .mdio_out         (mdio_out),
-        .mdio_release     (mdio_release),
-        .mdio_in          (mdio_in),
-        .phy_reset_n      ({eth_b_reset_n, eth_a_reset_n})
+        .clk_reg           (clk_reg),
+        .reg_rst           (reg_rst),
+        .request           (request),
+        .request_write     (request_write),
+        .request_address   (request_address),
+        .request_data      (request_data),
+        .response          (response),
+        .response_data     (response_data),
+        .response_status   (response_status),
+        .soft_reset        (soft_reset),
+        .threshold         (threshold),
+        .fill_min          (fill_min),
+        .link_control      (link_control),
+        .mac_address       (mac_address),
+        .ip_address        (ip_address),
+        .dest_mac_address  (dest_mac_address),
+        .dest_ip_address   (dest_ip_address),
+        .udp_ports         (udp_ports),
+        .pll_locks         ({b_pll_lock, a_pll_lock, core_pll_lock, sys_pll_lock}),
+        .link_state        (link_state_reg),
+        .camera_steps      (camera_steps),
+        .network_steps     (network_steps),
+        .store_steps       (store_steps),
+        .store_test_done   (store_test_done),
+        .store_test_result (store_test_result),
+        .fsync             ({cam_b_fsync, cam_a_fsync}),
+        .sync_count        (sync_count),
+        .scl_release       (scl_release),
+        .sda_release       (sda_release),
+        .scl_in            (scl_in),
+        .sda_in            (sda_in),
+        .mdc               ({eth_b_mdc, eth_a_mdc}),
+        .mdio_out          (mdio_out),
+        .mdio_release      (mdio_release),
+        .mdio_in           (mdio_in),
+        .phy_reset_n       ({eth_b_reset_n, eth_a_reset_n})
     );
 
     // Open-drain and tristate pins
@@ -239,17 +245,21 @@ module risnjak_top #(
     // ========================================================================
     // Frame store
     // ========================================================================
-    wire        a_wr_line_start, b_wr_line_start;
-    wire [9:0]  a_wr_line,       b_wr_line;
-    wire        a_wr_parity,     b_wr_parity;
-    wire        a_wr_pix_valid,  b_wr_pix_valid;
-    wire [11:0] a_wr_pix,        b_wr_pix;
-    wire        a_rd_req,        b_rd_req;
-    wire [9:0]  a_rd_line,       b_rd_line;
-    wire        a_rd_parity,     b_rd_parity;
-    wire        a_rd_pix_valid,  b_rd_pix_valid;
-    wire [11:0] a_rd_pix,        b_rd_pix;
-    wire        a_rd_busy,       b_rd_busy;
+    wire        a_wr_line_start,  b_wr_line_start;
+    wire [9:0]  a_wr_line,        b_wr_line;
+    wire [15:0] a_wr_frame,       b_wr_frame;
+    wire        a_wr_parity,      b_wr_parity;
+    wire        a_wr_pix_valid,   b_wr_pix_valid;
+    wire [11:0] a_wr_pix,         b_wr_pix;
+    wire        a_rd_req,         b_rd_req;
+    wire [9:0]  a_rd_line,        b_rd_line;
+    wire [15:0] a_rd_frame,       b_rd_frame;
+    wire        a_rd_parity,      b_rd_parity;
+    wire        a_rd_check,       b_rd_check;
+    wire        a_rd_check_error, b_rd_check_error;
+    wire        a_rd_pix_valid,   b_rd_pix_valid;
+    wire [11:0] a_rd_pix,         b_rd_pix;
+    wire        a_rd_busy,        b_rd_busy;
     wire [31:0] sdram_dq_out;
     wire        sdram_dq_oe;
     wire [12:0] store_a;
@@ -257,46 +267,85 @@ module risnjak_top #(
     wire        store_cs_n, store_ras_n, store_cas_n, store_we_n, store_cke;
     wire [3:0]  store_dqm;
     wire [31:0] store_dq_in;
+    wire        test_done, test_pass;
+    wire [31:0] test_dq_fail;
+    wire [3:0]  test_dqm_fail;
+    wire [12:0] test_address_fail;
+    wire [1:0]  test_bank_fail;
 
     frame_store #(.INIT_WAIT(SDRAM_INIT_CYCLES)) store (
-        .sys_clk             (clk_sys),
-        .sys_rst             (store_sys_rst),
-        .search_clk          (clk_search),
-        .search_rst          (store_search_rst),
-        .cam_a_wr_line_start (a_wr_line_start),
-        .cam_a_wr_line       (a_wr_line),
-        .cam_a_wr_parity     (a_wr_parity),
-        .cam_a_wr_pix_valid  (a_wr_pix_valid),
-        .cam_a_wr_pix        (a_wr_pix),
-        .cam_a_rd_req        (a_rd_req),
-        .cam_a_rd_line       (a_rd_line),
-        .cam_a_rd_parity     (a_rd_parity),
-        .cam_a_rd_pix_valid  (a_rd_pix_valid),
-        .cam_a_rd_pix        (a_rd_pix),
-        .cam_a_rd_busy       (a_rd_busy),
-        .cam_b_wr_line_start (b_wr_line_start),
-        .cam_b_wr_line       (b_wr_line),
-        .cam_b_wr_parity     (b_wr_parity),
-        .cam_b_wr_pix_valid  (b_wr_pix_valid),
-        .cam_b_wr_pix        (b_wr_pix),
-        .cam_b_rd_req        (b_rd_req),
-        .cam_b_rd_line       (b_rd_line),
-        .cam_b_rd_parity     (b_rd_parity),
-        .cam_b_rd_pix_valid  (b_rd_pix_valid),
-        .cam_b_rd_pix        (b_rd_pix),
-        .cam_b_rd_busy       (b_rd_busy),
-        .sdram_a             (store_a),
-        .sdram_ba            (store_ba),
-        .sdram_cs_n          (store_cs_n),
-        .sdram_ras_n         (store_ras_n),
-        .sdram_cas_n         (store_cas_n),
-        .sdram_we_n          (store_we_n),
-        .sdram_cke           (store_cke),
-        .sdram_dqm           (store_dqm),
-        .sdram_dq_out        (sdram_dq_out),
-        .sdram_dq_oe         (sdram_dq_oe),
-        .sdram_dq_in         (store_dq_in)
+        .sys_clk              (clk_sys),
+        .sys_rst              (store_sys_rst),
+        .search_clk           (clk_search),
+        .search_rst           (store_search_rst),
+        .cam_a_wr_line_start  (a_wr_line_start),
+        .cam_a_wr_line        (a_wr_line),
+        .cam_a_wr_parity      (a_wr_parity),
+        .cam_a_wr_frame       (a_wr_frame),
+        .cam_a_wr_pix_valid   (a_wr_pix_valid),
+        .cam_a_wr_pix         (a_wr_pix),
+        .cam_a_rd_req         (a_rd_req),
+        .cam_a_rd_line        (a_rd_line),
+        .cam_a_rd_parity      (a_rd_parity),
+        .cam_a_rd_frame       (a_rd_frame),
+        .cam_a_rd_check       (a_rd_check),
+        .cam_a_rd_pix_valid   (a_rd_pix_valid),
+        .cam_a_rd_pix         (a_rd_pix),
+        .cam_a_rd_busy        (a_rd_busy),
+        .cam_a_rd_check_error (a_rd_check_error),
+        .cam_b_wr_line_start  (b_wr_line_start),
+        .cam_b_wr_line        (b_wr_line),
+        .cam_b_wr_parity      (b_wr_parity),
+        .cam_b_wr_frame       (b_wr_frame),
+        .cam_b_wr_pix_valid   (b_wr_pix_valid),
+        .cam_b_wr_pix         (b_wr_pix),
+        .cam_b_rd_req         (b_rd_req),
+        .cam_b_rd_line        (b_rd_line),
+        .cam_b_rd_parity      (b_rd_parity),
+        .cam_b_rd_frame       (b_rd_frame),
+        .cam_b_rd_check       (b_rd_check),
+        .cam_b_rd_pix_valid   (b_rd_pix_valid),
+        .cam_b_rd_pix         (b_rd_pix),
+        .cam_b_rd_busy        (b_rd_busy),
+        .cam_b_rd_check_error (b_rd_check_error),
+        .sdram_a              (store_a),
+        .sdram_ba             (store_ba),
+        .sdram_cs_n           (store_cs_n),
+        .sdram_ras_n          (store_ras_n),
+        .sdram_cas_n          (store_cas_n),
+        .sdram_we_n           (store_we_n),
+        .sdram_cke            (store_cke),
+        .sdram_dqm            (store_dqm),
+        .sdram_dq_out         (sdram_dq_out),
+        .sdram_dq_oe          (sdram_dq_oe),
+        .sdram_dq_in          (store_dq_in),
+        .test_done            (test_done),
+        .test_pass            (test_pass),
+        .test_dq_fail         (test_dq_fail),
+        .test_dqm_fail        (test_dqm_fail),
+        .test_address_fail    (test_address_fail),
+        .test_bank_fail       (test_bank_fail)
     );
+
+    // Interface test result toward the top band
+    // The store sits at the bottom edge and the ports and the register
+    // domain in the top band, so the result crosses the die in sys stages
+    // of its own. Done takes one stage more than the word, so the reg side,
+    // which samples the word while its copy of done is high, finds it
+    // settled.
+    reg        store_test_failed;
+    reg [51:0] test_result_near, test_result_far;
+    reg [2:0]  test_done_stages;
+
+    always @(posedge clk_sys) begin
+        store_test_failed <= test_done && !test_pass;
+        test_result_near  <= {test_dq_fail, test_address_fail, test_dqm_fail, test_bank_fail, test_pass};
+        test_result_far   <= test_result_near;
+        test_done_stages  <= {test_done_stages[1:0], test_done};
+    end
+
+    assign store_test_done   = test_done_stages[2];
+    assign store_test_result = test_result_far;
 
     // SDRAM pin registers and clock
     sdram_pins pins (
@@ -332,6 +381,7 @@ module risnjak_top #(
     wire        a_flow_valid, b_flow_valid;
     wire        a_flow_ready, b_flow_ready;
     wire [31:0] a_steps,      b_steps;
+    wire [3:0]  a_store_steps, b_store_steps;
     wire [12:0] a_link_state, b_link_state;
 
     // The link clocks carry the names that the clock constraints use
@@ -360,12 +410,16 @@ module risnjak_top #(
         .fill_min       (fill_min_check),
         .wr_line_start  (a_wr_line_start),
         .wr_line        (a_wr_line),
+        .wr_frame       (a_wr_frame),
         .wr_parity      (a_wr_parity),
         .wr_pix_valid   (a_wr_pix_valid),
         .wr_pix         (a_wr_pix),
         .rd_req         (a_rd_req),
         .rd_line        (a_rd_line),
+        .rd_frame       (a_rd_frame),
         .rd_parity      (a_rd_parity),
+        .rd_check       (a_rd_check),
+        .rd_check_error (a_rd_check_error),
         .rd_pix_valid   (a_rd_pix_valid),
         .rd_pix         (a_rd_pix),
         .rd_busy        (a_rd_busy),
@@ -376,6 +430,7 @@ module risnjak_top #(
         .word_clock     (cam_a_clk_word),
         .pll_lock       (a_pll_lock),
         .event_steps    (a_steps),
+        .store_steps    (a_store_steps),
         .link_state     (a_link_state)
     );
 
@@ -399,12 +454,16 @@ module risnjak_top #(
         .fill_min       (fill_min_check),
         .wr_line_start  (b_wr_line_start),
         .wr_line        (b_wr_line),
+        .wr_frame       (b_wr_frame),
         .wr_parity      (b_wr_parity),
         .wr_pix_valid   (b_wr_pix_valid),
         .wr_pix         (b_wr_pix),
         .rd_req         (b_rd_req),
         .rd_line        (b_rd_line),
+        .rd_frame       (b_rd_frame),
         .rd_parity      (b_rd_parity),
+        .rd_check       (b_rd_check),
+        .rd_check_error (b_rd_check_error),
         .rd_pix_valid   (b_rd_pix_valid),
         .rd_pix         (b_rd_pix),
         .rd_busy        (b_rd_busy),
@@ -415,10 +474,12 @@ module risnjak_top #(
         .word_clock     (cam_b_clk_word),
         .pll_lock       (b_pll_lock),
         .event_steps    (b_steps),
+        .store_steps    (b_store_steps),
         .link_state     (b_link_state)
     );
 
     assign camera_steps   = {b_steps, a_steps};
+    assign store_steps    = {b_store_steps, a_store_steps};
     assign link_state_reg = {b_link_state, a_link_state};
 
     // ========================================================================
@@ -429,73 +490,75 @@ module risnjak_top #(
     wire [1:0] b_link_code = b_link_state[1:0];
 
     ethernet_port port_a (
-        .check_clk       (clk_check),
-        .check_rst       (port_a_check_rst),
-        .in_valid        (a_flow_valid),
-        .in_data         (a_flow_data),
-        .in_ready        (a_flow_ready),
-        .clk             (clk_sys),
-        .clk_shifted     (clk_rgmii_tx),
-        .rst             (port_a_rst),
-        .reg_clk         (clk_reg),
-        .reg_rst         (port_a_reg_rst),
-        .local_mac       (mac_address[47:0]),
-        .local_ip        (ip_address[31:0]),
-        .dest_mac        (dest_mac_address[47:0]),
-        .dest_ip         (dest_ip_address[31:0]),
-        .udp_ports       (udp_ports[31:0]),
-        .link_state      (a_link_code),
-        .request         (request[0]),
-        .request_write   (request_write[0]),
-        .request_address (request_address[15:0]),
-        .request_data    (request_data[31:0]),
-        .response        (response[0]),
-        .response_data   (response_data),
-        .response_status (response_status),
-        .rgmii_rxc       (eth_a_rxc),
-        .rgmii_rxd       (eth_a_rxd),
-        .rgmii_rx_ctl    (eth_a_rx_ctl),
-        .rgmii_txc       (eth_a_txc),
-        .rgmii_txd       (eth_a_txd),
-        .rgmii_tx_ctl    (eth_a_tx_ctl),
-        .event_steps     (a_network_steps),
-        .frame_aborted   (),
-        .framing_error   ()
+        .check_clk         (clk_check),
+        .check_rst         (port_a_check_rst),
+        .in_valid          (a_flow_valid),
+        .in_data           (a_flow_data),
+        .in_ready          (a_flow_ready),
+        .clk               (clk_sys),
+        .clk_shifted       (clk_rgmii_tx),
+        .rst               (port_a_rst),
+        .store_test_failed (store_test_failed),
+        .reg_clk           (clk_reg),
+        .reg_rst           (port_a_reg_rst),
+        .local_mac         (mac_address[47:0]),
+        .local_ip          (ip_address[31:0]),
+        .dest_mac          (dest_mac_address[47:0]),
+        .dest_ip           (dest_ip_address[31:0]),
+        .udp_ports         (udp_ports[31:0]),
+        .link_state        (a_link_code),
+        .request           (request[0]),
+        .request_write     (request_write[0]),
+        .request_address   (request_address[15:0]),
+        .request_data      (request_data[31:0]),
+        .response          (response[0]),
+        .response_data     (response_data),
+        .response_status   (response_status),
+        .rgmii_rxc         (eth_a_rxc),
+        .rgmii_rxd         (eth_a_rxd),
+        .rgmii_rx_ctl      (eth_a_rx_ctl),
+        .rgmii_txc         (eth_a_txc),
+        .rgmii_txd         (eth_a_txd),
+        .rgmii_tx_ctl      (eth_a_tx_ctl),
+        .event_steps       (a_network_steps),
+        .frame_aborted     (),
+        .framing_error     ()
     );
 
     ethernet_port port_b (
-        .check_clk       (clk_check),
-        .check_rst       (port_b_check_rst),
-        .in_valid        (b_flow_valid),
-        .in_data         (b_flow_data),
-        .in_ready        (b_flow_ready),
-        .clk             (clk_sys),
-        .clk_shifted     (clk_rgmii_tx),
-        .rst             (port_b_rst),
-        .reg_clk         (clk_reg),
-        .reg_rst         (port_b_reg_rst),
-        .local_mac       (mac_address[95:48]),
-        .local_ip        (ip_address[63:32]),
-        .dest_mac        (dest_mac_address[95:48]),
-        .dest_ip         (dest_ip_address[63:32]),
-        .udp_ports       (udp_ports[63:32]),
-        .link_state      (b_link_code),
-        .request         (request[1]),
-        .request_write   (request_write[1]),
-        .request_address (request_address[31:16]),
-        .request_data    (request_data[63:32]),
-        .response        (response[1]),
-        .response_data   (response_data),
-        .response_status (response_status),
-        .rgmii_rxc       (eth_b_rxc),
-        .rgmii_rxd       (eth_b_rxd),
-        .rgmii_rx_ctl    (eth_b_rx_ctl),
-        .rgmii_txc       (eth_b_txc),
-        .rgmii_txd       (eth_b_txd),
-        .rgmii_tx_ctl    (eth_b_tx_ctl),
-        .event_steps     (b_network_steps),
-        .frame_aborted   (),
-        .framing_error   ()
+        .check_clk         (clk_check),
+        .check_rst         (port_b_check_rst),
+        .in_valid          (b_flow_valid),
+        .in_data           (b_flow_data),
+        .in_ready          (b_flow_ready),
+        .clk               (clk_sys),
+        .clk_shifted       (clk_rgmii_tx),
+        .rst               (port_b_rst),
+        .store_test_failed (store_test_failed),
+        .reg_clk           (clk_reg),
+        .reg_rst           (port_b_reg_rst),
+        .local_mac         (mac_address[95:48]),
+        .local_ip          (ip_address[63:32]),
+        .dest_mac          (dest_mac_address[95:48]),
+        .dest_ip           (dest_ip_address[63:32]),
+        .udp_ports         (udp_ports[63:32]),
+        .link_state        (b_link_code),
+        .request           (request[1]),
+        .request_write     (request_write[1]),
+        .request_address   (request_address[31:16]),
+        .request_data      (request_data[63:32]),
+        .response          (response[1]),
+        .response_data     (response_data),
+        .response_status   (response_status),
+        .rgmii_rxc         (eth_b_rxc),
+        .rgmii_rxd         (eth_b_rxd),
+        .rgmii_rx_ctl      (eth_b_rx_ctl),
+        .rgmii_txc         (eth_b_txc),
+        .rgmii_txd         (eth_b_txd),
+        .rgmii_tx_ctl      (eth_b_tx_ctl),
+        .event_steps       (b_network_steps),
+        .frame_aborted     (),
+        .framing_error     ()
     );
 
     assign network_steps = {b_network_steps, a_network_steps};

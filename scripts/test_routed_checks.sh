@@ -15,11 +15,12 @@ mkdir -p "$work" || { echo "test_routed_checks: cannot create $work"; exit 1; }
 failures=0
 
 # Place and route of the test design, clean and with the planted path
-for variant in clean unsynchronized reply; do
+for variant in clean unsynchronized reply result; do
     mkdir -p "$work/$variant"
     define=""
     [ $variant = unsynchronized ] && define="-DUNSYNCHRONIZED"
     [ $variant = reply ] && define="-DREPLY"
+    [ $variant = result ] && define="-DRESULT"
     yosys -q -l "$work/$variant/yosys.log" -p "read_verilog $define $cases/crossing_case.v; synth_ecp5 -nowidelut -top crossing_case -json $work/$variant/synth.json" \
         > /dev/null 2>&1 || { echo "FAIL  synthesis of $variant"; exit 1; }
     nextpnr-ecp5 --85k --package CABGA554 --speed 7 --lpf "$cases/crossing_case.lpf" --placer static --seed 1 \
@@ -115,6 +116,24 @@ cmp -s "$work/reply_method.rst" "$reply_spec" && echo "FAIL  reply_method: the p
     && failures=$((failures + 1))
 expect crossing-reply-method fail "nor guarded by rows 1,2 (from reply_TRELLIS_FF_Q" \
     $crossing "$work/reply-port" --specification "$work/reply_method.rst"
+
+# The interface test result is sampled without a synchronizer of its own
+# while its done is synchronized high. It is guarded only in the register
+# bank's file, under its own register name and with its own method word.
+result_spec=$cases/result_crossings.rst
+variant result-bank routed.json 's#"src": "[^"|]*crossing_case\.v#"src": "rtl/system/register_bank.v#g' result
+expect crossing-result-guarded pass "crossing check: pass" $crossing "$work/result-bank" --specification "$result_spec"
+expect crossing-result-other-file fail "nor guarded by rows 1,2 (from result_TRELLIS_FF_Q" \
+    $crossing "$work/result" --specification "$result_spec"
+variant result-renamed routed.json 's/store_read_TRELLIS_FF_Q/store_held_TRELLIS_FF_Q/g' result-bank
+sed -i -e 's/store_read_TRELLIS_FF_Q/store_held_TRELLIS_FF_Q/g' "$work/result-renamed/routed.sdf"
+expect crossing-result-renamed fail "store_held_TRELLIS_FF_Q" \
+    $crossing "$work/result-renamed" --specification "$result_spec"
+sed -e 's/word quasi-static/word held        /' "$result_spec" > "$work/result_method.rst"
+cmp -s "$work/result_method.rst" "$result_spec" && echo "FAIL  result_method: the planted fault changed nothing" \
+    && failures=$((failures + 1))
+expect crossing-result-method fail "nor guarded by rows 1,2 (from result_TRELLIS_FF_Q" \
+    $crossing "$work/result-bank" --specification "$work/result_method.rst"
 
 # ----------------------------------------------------------------------------
 # Pin delays

@@ -28,7 +28,7 @@ MODEL = os.path.join(ROOT, "build", "model", "risnjak_model")
 ERROR, CLOCK_LOST, RECOVERING, UNPAIRED, ABORTED, MISSED = 1, 2, 4, 8, 16, 32
 WIDTH = 1280
 ROW_BYTES = 16 + 1280
-VERSION = 2
+VERSION = 3
 
 # Faults of each scenario, as the testbench sets them: a CRC error, a clock
 # stop, then soft resets of the search, check and camera domains mid-frame,

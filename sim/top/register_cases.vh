@@ -107,7 +107,7 @@
                 rewrite_register(port_base + 16'h18, 32'hC350C351);
                 rewrite_register(port_base + 16'h30, 32'h00000000);
             end
-            read_register(1'b0, 16'h0130, result, status);
+            read_register(1'b0, 16'h0134, result, status);
             check(status == 8'd1 && result == 32'd0, "unmapped camera offset", {status, result[23:0]}, 32'h01000000);
             read_register(1'b1, 16'h0434, result, status);
             check(status == 8'd1 && result == 32'd0, "unmapped port offset", {status, result[23:0]}, 32'h01000000);

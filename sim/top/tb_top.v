@@ -604,7 +604,7 @@ module tb_top;
         #(10.0e6);
         expect_write(1'b0, 16'h000C, SYNC_PERIOD, "write SYNC_PERIOD");
         expect_read(1'b0, 16'h0000, 32'h52464F31, 32'hFFFFFFFF, "ID on port A");
-        expect_read(1'b1, 16'h0004, 32'h00020000, 32'hFFFFFFFF, "VERSION on port B");
+        expect_read(1'b1, 16'h0004, 32'h00020100, 32'hFFFFFFFF, "VERSION on port B");
         expect_read(1'b1, 16'h000C, SYNC_PERIOD, 32'hFFFFFFFF, "SYNC_PERIOD on port B");
 
         // Every frame of both cameras, then the last datagrams
@@ -684,7 +684,7 @@ module tb_top;
         expect_read(1'b1, 16'h022C, 32'd0, 32'hFFFFFFFF, "LINK_CONTROL B at reset");
         expect_write(1'b0, 16'h000C, SYNC_PERIOD, "write SYNC_PERIOD");
         expect_read(1'b0, 16'h0000, 32'h52464F31, 32'hFFFFFFFF, "ID on port A");
-        expect_read(1'b1, 16'h0004, 32'h00020000, 32'hFFFFFFFF, "VERSION on port B");
+        expect_read(1'b1, 16'h0004, 32'h00020100, 32'hFFFFFFFF, "VERSION on port B");
         expect_read(1'b1, 16'h000C, SYNC_PERIOD, 32'hFFFFFFFF, "SYNC_PERIOD on port B");
         read_register(1'b0, 16'h0FF0, result, status);
         check(status == 8'd1 && result == 32'd0, "unmapped address", {status, result[23:0]}, 32'h01000000);

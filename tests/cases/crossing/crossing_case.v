@@ -61,6 +61,32 @@ module crossing_case (
     end
 
     assign led = flag_seen ^ (^reply_copy);
+`elsif RESULT
+    // Result word set once with its done flag, sampled while done is
+    // synchronized high
+    reg       done = 1'b0;
+    reg [7:0] count = 8'd0;
+    reg [7:0] result = 8'd0;
+
+    always @(posedge eth_a_rxc) begin
+        count <= count + 8'd1;
+        if (eth_a_rx_ctl && !done) begin
+            result <= count;
+            done   <= 1'b1;
+        end
+    end
+
+    (* async_reg = "true" *) reg done_meta = 1'b0;
+    (* async_reg = "true" *) reg done_sync = 1'b0;
+    reg [7:0] store_read = 8'd0;
+
+    always @(posedge eth_b_rxc) begin
+        done_meta  <= done;
+        done_sync  <= done_meta;
+        store_read <= done_sync ? result : 8'd0;
+    end
+
+    assign led = flag_seen ^ (^store_read);
 `else
     assign led = flag_seen;
 `endif
