@@ -35,6 +35,11 @@ module register_domain #(
     input  wire [25:0]  link_state,
     input  wire [63:0]  camera_steps,
     input  wire [23:0]  network_steps,
+    input  wire [7:0]   store_steps,
+
+    // Frame store interface test, sys domain, quasi-static
+    input  wire         store_test_done,
+    input  wire [51:0]  store_test_result,  // {DQ [31:0], address A12..A0, DQM [3:0], bank [1:0], pass}
 
     // Frame sync
     output wire [1:0]   fsync,              // pin copies {camera B, camera A}
@@ -61,6 +66,20 @@ module register_domain #(
     reset_pipe management_reset (.clk(clk_reg), .rst_in(reg_rst), .rst(management_rst));
 
     // ------------------------------------------------------------------------
+    // Interface test result
+    // ------------------------------------------------------------------------
+    // The result lives in the sys domain, so its synchronizer takes no reset
+    // and a reg reset alone leaves it readable from the first access on.
+    wire store_done_sync;
+
+    sync_bit store_done_crossing (
+        .clk (clk_reg),
+        .rst (1'b0),
+        .d   (store_test_done),
+        .q   (store_done_sync)
+    );
+
+    // ------------------------------------------------------------------------
     // Register bank
     // ------------------------------------------------------------------------
     wire [31:0] sync_period;
@@ -77,36 +96,39 @@ module register_domain #(
     wire [63:0] mdio_status;
 
     register_bank registers (
-        .clk              (clk_reg),
-        .rst              (registers_rst),
-        .request          (request),
-        .request_write    (request_write),
-        .request_address  (request_address),
-        .request_data     (request_data),
-        .response         (response),
-        .response_data    (response_data),
-        .response_status  (response_status),
-        .soft_reset       (soft_reset),
-        .sync_period      (sync_period),
-        .threshold        (threshold),
-        .fill_min         (fill_min),
-        .pll_locks        (locks_sync),
-        .link_state       (link_state),
-        .camera_steps     (camera_steps),
-        .link_control     (link_control),
-        .i2c_command      (i2c_command),
-        .i2c_start        (i2c_start),
-        .i2c_status       (i2c_status),
-        .mac_address      (mac_address),
-        .ip_address       (ip_address),
-        .dest_mac_address (dest_mac_address),
-        .dest_ip_address  (dest_ip_address),
-        .udp_ports        (udp_ports),
-        .phy_reset        (phy_reset),
-        .mdio_command     (mdio_command),
-        .mdio_start       (mdio_start),
-        .mdio_status      (mdio_status),
-        .network_steps    (network_steps)
+        .clk               (clk_reg),
+        .rst               (registers_rst),
+        .request           (request),
+        .request_write     (request_write),
+        .request_address   (request_address),
+        .request_data      (request_data),
+        .response          (response),
+        .response_data     (response_data),
+        .response_status   (response_status),
+        .soft_reset        (soft_reset),
+        .sync_period       (sync_period),
+        .threshold         (threshold),
+        .fill_min          (fill_min),
+        .pll_locks         (locks_sync),
+        .link_state        (link_state),
+        .camera_steps      (camera_steps),
+        .store_steps       (store_steps),
+        .store_test_done   (store_done_sync),
+        .store_test_result (store_test_result),
+        .link_control      (link_control),
+        .i2c_command       (i2c_command),
+        .i2c_start         (i2c_start),
+        .i2c_status        (i2c_status),
+        .mac_address       (mac_address),
+        .ip_address        (ip_address),
+        .dest_mac_address  (dest_mac_address),
+        .dest_ip_address   (dest_ip_address),
+        .udp_ports         (udp_ports),
+        .phy_reset         (phy_reset),
+        .mdio_command      (mdio_command),
+        .mdio_start        (mdio_start),
+        .mdio_status       (mdio_status),
+        .network_steps     (network_steps)
     );
 
     genvar index;
