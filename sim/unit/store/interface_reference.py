@@ -6,9 +6,11 @@
 
 The test's bursts are played against a device with the fault, as the SDRAM
 model acts it, and the result is formed by the rules of the risnjak-of
-Specification, section 15.1. Writes a case file with one line per fault:
-name, line, other line, then done, pass, DQ, DQM, address and bank masks in
-hexadecimal, as the frame-store fault bench reads them.
+Specification, section 15.1. A fault starts at power-up, or with the DQM
+step (start 1), as a line that fails while the test runs. Writes a case
+file with one line per fault: name, line, other line, start, then done,
+pass, DQ, DQM, address and bank masks in hexadecimal, as the frame-store
+fault bench reads them.
 """
 import argparse
 import sys
@@ -28,6 +30,7 @@ class Device:
     and WRITE, which no case here depends on."""
 
     def __init__(self, name, line, other):
+        self.active = name != "none"
         self.kind = name
         self.line = line
         self.other = other
@@ -47,6 +50,8 @@ class Device:
         return (value & ~(1 << self.line)) | (level << self.line)
 
     def pins(self, value):
+        if not self.active:
+            return value
         if self.kind == "address_stuck0":
             return self.force(value, 0)
         if self.kind == "address_stuck1":
@@ -56,6 +61,8 @@ class Device:
         return value
 
     def mask(self, dqm):
+        if not self.active:
+            return dqm
         if self.kind == "dqm_stuck0":
             return dqm & ~(1 << self.line)
         if self.kind == "dqm_stuck1":
@@ -63,6 +70,8 @@ class Device:
         return dqm
 
     def data_in(self, value):
+        if not self.active:
+            return value
         if self.kind == "dq_stuck0":
             return self.force(value, 0)
         if self.kind == "dq_stuck1":
@@ -76,6 +85,8 @@ class Device:
     def data_out(self, value, lanes):
         lane_bits = sum(0xFF << (8 * lane) for lane in range(4) if lanes >> lane & 1)
         value = (value & lane_bits) | (self.last_driven & ~lane_bits & 0xFFFFFFFF)
+        if not self.active:
+            return value
         if self.kind == "dq_stuck0":
             return self.force(value, 0)
         if self.kind == "dq_stuck1":
@@ -110,9 +121,10 @@ def lane_mask(lanes):
     return sum(0xFF << (8 * lane) for lane in range(4) if lanes >> lane & 1)
 
 
-def expected_result(name, line, other):
+def expected_result(name, line, other, start=0):
     """(done, pass, dq, dqm, address, bank) by the rules of section 15.1."""
     device = Device(name, line, other)
+    device.active = name != "none" and start == 0
 
     # DQ: walking one, then walking zero
     words = [1 << i for i in range(32)] + [~(1 << i) & 0xFFFFFFFF for i in range(32)]
@@ -124,6 +136,7 @@ def expected_result(name, line, other):
             dq_fail |= word ^ words[8 * burst + beat]
 
     # DQM: all ones, then zero with line m high, read back as lane m only
+    device.active = name != "none"
     for lane in range(4):
         device.write(0, 0, 64 + 8 * lane, [0xFFFFFFFF] * 8, 0)
         device.write(0, 0, 64 + 8 * lane, [0] * 8, 1 << lane)
@@ -164,7 +177,7 @@ def expected_result(name, line, other):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("cases", help="file of faults, one 'name line other' a line")
+    parser.add_argument("cases", help="file of faults, one 'name line other [start]' a line")
     parser.add_argument("output", help="case file for the bench")
     options = parser.parse_args()
     rows = []
@@ -174,10 +187,11 @@ def main():
             if not fields:
                 continue
             name, line, other = fields[0], int(fields[1]), int(fields[2])
+            start = int(fields[3]) if len(fields) > 3 else 0
             if name not in NAMES:
                 sys.exit("interface_reference: unknown fault %s" % name)
-            result = expected_result(name, line, other)
-            rows.append("%s %d %d %d %d %08x %x %04x %x" % ((name, line, other) + result))
+            result = expected_result(name, line, other, start)
+            rows.append("%s %d %d %d %d %d %08x %x %04x %x" % ((name, line, other, start) + result))
     with open(options.output, "w") as handle:
         handle.write("\n".join(rows) + "\n")
     for row in rows:

@@ -91,7 +91,7 @@ run_faults_tb() {
     rm -f "$build/logs/summary_store_faults"*.txt
     python3 "$root/sim/unit/store/interface_reference.py" "$root/sim/unit/store/interface_faults.txt" \
         "$build/interface_cases.txt" > "$build/logs/interface_reference.log" 2>&1 || exit 0
-    awk 'NR == 3 { $6 = "00000001" } { print }' "$build/interface_cases.txt" > "$build/interface_cases_wrong.txt"
+    awk 'NR == 3 { $7 = "00000001" } { print }' "$build/interface_cases.txt" > "$build/interface_cases_wrong.txt"
     iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array -s tb_store_faults \
         -o "$build/iverilog/store_faults.vvp" $faults_tb $rtl "$fifo" "$pins" $cells \
         > "$build/logs/build_store_faults.log" 2>&1 || exit 0
@@ -137,7 +137,7 @@ elif [[ "$summary" =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
 else
     fail "interface test and line check"
 fi
-wrong_case=$(sed -n 3p "$build/interface_cases.txt" 2>/dev/null | cut -d' ' -f1-3)
+wrong_case=$(sed -n 3p "$build/interface_cases.txt" 2>/dev/null | cut -d' ' -f1-4)
 if grep -q "^FAIL interface test result, $wrong_case at" "$build/logs/run_store_faults_wrong.log" 2>/dev/null \
         && [ "$(grep -c '^FAIL' "$build/logs/run_store_faults_wrong.log")" -eq 1 ]; then
     pass "interface test result fails on a wrong expected DQ mask ($wrong_case)"

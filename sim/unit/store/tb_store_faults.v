@@ -393,14 +393,16 @@ module tb_store_faults;
     // ========================================================================
     // Interface test cases
     // ========================================================================
-    // Each case line holds the fault (name, line, other line) and the result
-    // that the specification's rules give: done, pass, DQ, DQM, address and
-    // bank masks.
+    // Each case line holds the fault (name, line, other line, start) and the
+    // result that the specification's rules give: done, pass, DQ, DQM,
+    // address and bank masks. A fault with start 1 begins after the DQ
+    // step's eight reads, before the DQM step's first write.
     integer        cases;
     integer        fields;
     reg [8*16-1:0] fault_name;
     integer        fault_line;
     integer        fault_other;
+    integer        fault_start;
     reg            want_done;
     reg            want_pass;
     reg [31:0]     want_dq;
@@ -441,9 +443,17 @@ module tb_store_faults;
     reg        done_before_ready;
     reg [52:0] result_word;
 
+    integer reads_before;
+
     task run_interface_case;
         begin
-            power_up(fault_name, fault_line, fault_other);
+            reads_before = sdram.reads;
+            power_up(fault_start ? "none" : fault_name, fault_line, fault_other);
+            if (fault_start) begin
+                wait (sdram.reads >= reads_before + 8);
+                repeat (16) @(posedge sys_clk);
+                sdram.inject(fault_name, fault_line, fault_other, $realtime * 1000.0);
+            end
             done_before_ready = 1'b1;
             waited = 0;
             while (!(test_done === 1'b1) && waited < 60000) begin
@@ -455,11 +465,11 @@ module tb_store_faults;
             test_time = $realtime;
             mode_time = sdram.last_mode * 8.0;
             result_word = {test_done, test_pass, test_dq_fail, test_dqm_fail, test_address_fail, test_bank_fail};
-            $display("interface test %0s %0d %0d: done %b pass %b dq %h dqm %h address %h bank %h (expected %b %b %h %h %h %h)",
-                     fault_name, fault_line, fault_other, test_done, test_pass, test_dq_fail, test_dqm_fail,
+            $display("interface test %0s %0d %0d %0d: done %b pass %b dq %h dqm %h address %h bank %h (expected %b %b %h %h %h %h)",
+                     fault_name, fault_line, fault_other, fault_start, test_done, test_pass, test_dq_fail, test_dqm_fail,
                      test_address_fail, test_bank_fail, want_done, want_pass, want_dq, want_dqm, want_address,
                      want_bank);
-            $sformat(label, "interface test result, %0s %0d %0d", fault_name, fault_line, fault_other);
+            $sformat(label, "interface test result, %0s %0d %0d %0d", fault_name, fault_line, fault_other, fault_start);
             check(result_word === {want_done, want_pass, want_dq, want_dqm, want_address, want_bank}, label);
             $sformat(label, "store not ready before the test ends, %0s", fault_name);
             check(done_before_ready, label);
@@ -496,9 +506,9 @@ module tb_store_faults;
             cases = $fopen(case_file, "r");
             check(cases != 0, "case file opened");
             while (cases != 0 && !$feof(cases)) begin
-                fields = $fscanf(cases, "%s %d %d %b %b %h %h %h %h\n", fault_name, fault_line, fault_other,
-                                 want_done, want_pass, want_dq, want_dqm, want_address, want_bank);
-                if (fields == 9) begin
+                fields = $fscanf(cases, "%s %d %d %d %b %b %h %h %h %h\n", fault_name, fault_line, fault_other,
+                                 fault_start, want_done, want_pass, want_dq, want_dqm, want_address, want_bank);
+                if (fields == 10) begin
                     run_interface_case;
                     case_count = case_count + 1;
                     if (test_time - mode_time > test_time_max)
