@@ -76,8 +76,9 @@ run_tb() {
 # Interface test and line check against SDRAM faults, beside the main run
 # ============================================================================
 # The expected result of each pin fault comes from the specification's rules
-# (interface_reference.py). The bench must also fail with one expected
-# result changed, and with the flipped bit left out of the line check.
+# (interface_reference.py). With planted faults, the bench must also fail
+# with one expected result changed, and with the flipped bit left out of the
+# line check.
 faults_tb="$root/sim/unit/store/tb_store_faults.v $root/sim/models/sdram_model.v"
 
 run_faults_tb() {
@@ -96,10 +97,12 @@ run_faults_tb() {
         -o "$build/iverilog/store_faults.vvp" $faults_tb $rtl "$fifo" "$pins" $cells \
         > "$build/logs/build_store_faults.log" 2>&1 || exit 0
     run_faults_tb store_faults "+cases=$build/interface_cases.txt" > "$build/logs/summary_store_faults.txt" &
-    run_faults_tb store_faults_wrong "+cases=$build/interface_cases_wrong.txt" +interface_only \
-        > "$build/logs/summary_store_faults_wrong.txt" &
-    run_faults_tb store_faults_no_flip "+cases=$build/interface_cases.txt" +skip_flip \
-        > "$build/logs/summary_store_faults_no_flip.txt" &
+    if [ "$mode" = faults ]; then
+        run_faults_tb store_faults_wrong "+cases=$build/interface_cases_wrong.txt" +interface_only \
+            > "$build/logs/summary_store_faults_wrong.txt" &
+        run_faults_tb store_faults_no_flip "+cases=$build/interface_cases.txt" +skip_flip \
+            > "$build/logs/summary_store_faults_no_flip.txt" &
+    fi
     wait
 ) &
 faults_pid=$!
@@ -137,17 +140,19 @@ elif [[ "$summary" =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
 else
     fail "interface test and line check"
 fi
-wrong_case=$(sed -n 3p "$build/interface_cases.txt" 2>/dev/null | cut -d' ' -f1-4)
-if grep -q "^FAIL interface test result, $wrong_case at" "$build/logs/run_store_faults_wrong.log" 2>/dev/null \
-        && [ "$(grep -c '^FAIL' "$build/logs/run_store_faults_wrong.log")" -eq 1 ]; then
-    pass "interface test result fails on a wrong expected DQ mask ($wrong_case)"
-else
-    fail "interface test result fails on a wrong expected DQ mask ($wrong_case)"
-fi
-if grep -q "^FAIL flipped bit at" "$build/logs/run_store_faults_no_flip.log" 2>/dev/null; then
-    pass "line check fails when the flipped bit is left out"
-else
-    fail "line check fails when the flipped bit is left out"
+if [ "$mode" = faults ]; then
+    wrong_case=$(sed -n 3p "$build/interface_cases.txt" 2>/dev/null | cut -d' ' -f1-4)
+    if grep -q "^FAIL interface test result, $wrong_case at" "$build/logs/run_store_faults_wrong.log" 2>/dev/null \
+            && [ "$(grep -c '^FAIL' "$build/logs/run_store_faults_wrong.log")" -eq 1 ]; then
+        pass "interface test result fails on a wrong expected DQ mask ($wrong_case)"
+    else
+        fail "interface test result fails on a wrong expected DQ mask ($wrong_case)"
+    fi
+    if grep -q "^FAIL flipped bit at" "$build/logs/run_store_faults_no_flip.log" 2>/dev/null; then
+        pass "line check fails when the flipped bit is left out"
+    else
+        fail "line check fails when the flipped bit is left out"
+    fi
 fi
 
 # ============================================================================
