@@ -418,11 +418,15 @@ def compare_camera(result, name, case, faults, periods, workdir, log, store_faul
     # ABORTED, and the checker with it.
     reset_ns, reset_period, reset_kind = resets[0]
     received = [payload for time, payload in timed if time < reset_ns]
+    later = [payload for time, payload in timed if time >= reset_ns]
     sent, _ = sent_frames(log, name)
     if reset_kind == "REG":
         faults = dict(faults)
         faults[reset_period] = ("reg_reset", 0)
         periods = reset_period
+        # the framer closes the cut frame once its input FIFO shows the reset
+        while later and struct.unpack_from(">H", later[0], 4)[0] == reset_period:
+            received.append(later.pop(0))
     outcomes = compare_epoch(result, name, "", received, faults, periods, height, frames, sent,
                              store, workdir, store_faults)
     epochs.append((0, outcomes, store[2]))
@@ -438,7 +442,7 @@ def compare_camera(result, name, case, faults, periods, workdir, log, store_faul
     if not result.check(match is not None, "camera %s periods %s" % (name, label), "no @@EPOCH line"):
         return outcomes
     after = int(match.group(1))
-    received = [payload for time, payload in timed if time >= reset_ns]
+    received = later
     sent, tags = sent_frames(log, name, reset_period)
     restart = restart_faults(tags, after)
     later = [{number - 65536: value for number, value in table.items() if number >= 65536} for table in store]
