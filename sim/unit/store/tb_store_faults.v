@@ -209,6 +209,31 @@ module tb_store_faults;
         end
     endfunction
 
+    // Check word by its definition: CRC-32, polynomial 0x04C11DB7, start
+    // 0xFFFFFFFF, no final inversion, most significant bit first, over the
+    // descriptor {frame, 4'b0000, bank, line} and the line's 480 words
+    function [31:0] crc_word(input [31:0] crc, input [31:0] data);
+        integer i;
+        begin
+            crc_word = crc;
+            for (i = 31; i >= 0; i = i - 1)
+                crc_word = {crc_word[30:0], 1'b0} ^ ((crc_word[31] ^ data[i]) ? 32'h04C11DB7 : 32'd0);
+        end
+    endfunction
+
+    reg [15359:0] line_bits;
+
+    function [31:0] check_word(input integer c, input integer f, input integer n);
+        integer i;
+        begin
+            for (i = 0; i < LINE_PIXELS; i = i + 1)
+                line_bits[12*i +: 12] = pixel_value(c, f, n, i);
+            check_word = crc_word(32'hFFFFFFFF, {f[15:0], 4'b0000, c[0], f[0], n[9:0]});
+            for (i = 0; i < 480; i = i + 1)
+                check_word = crc_word(check_word, line_bits[32*i +: 32]);
+        end
+    endfunction
+
     // ========================================================================
     // Search side
     // ========================================================================
@@ -488,6 +513,7 @@ module tb_store_faults;
     // Scenario
     // ========================================================================
     integer frame_a;
+    integer definition_errors;
 
     initial begin
         if ($test$plusargs("vcd")) begin
@@ -538,6 +564,13 @@ module tb_store_faults;
             frame_a = 16'hA5C3;
             write_frame(0, frame_a, -1);
             write_frame(1, frame_a, -1);
+            definition_errors = 0;
+            for (cam = 0; cam < 2; cam = cam + 1)
+                for (n = 0; n < FRAME_LINES; n = n + 1)
+                    if (sdram.memory[((2 * cam + 1) * 16 + n) * 512 + 480] !== check_word(cam, frame_a, n))
+                        definition_errors = definition_errors + 1;
+            $display("line check: 16 stored check words against their definition, %0d differ", definition_errors);
+            check(definition_errors == 0, "stored check words equal their definition");
             case_name = "clean frame A";
             read_frame_case(0, frame_a, 1'b1, 8'b0000_0000, -1);
             check(frame_pixel_errors == 0, "clean frame read back");
