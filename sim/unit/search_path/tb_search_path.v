@@ -36,12 +36,16 @@ module tb_search_path;
 
     wire        wr_line_start;
     wire [9:0]  wr_line;
+    wire [15:0] wr_frame;
     wire        wr_parity;
     wire        wr_pix_valid;
     wire [11:0] wr_pix;
     wire        rd_req;
     wire [9:0]  rd_line;
+    wire [15:0] rd_frame;
     wire        rd_parity;
+    wire        rd_check;
+    reg         rd_check_error = 1'b0;
     reg         rd_pix_valid = 1'b0;
     reg  [11:0] rd_pix       = 12'd0;
     wire        rd_busy;
@@ -50,34 +54,38 @@ module tb_search_path;
     wire [35:0] out_data;
 
     search_path #(.FRAME_LINES(LINES)) dut (
-        .clk           (clk),
-        .rst           (rst),
-        .frame_start   (frame_start),
-        .frame_number  (frame_number),
-        .frame_flags   (frame_flags),
-        .line_start    (line_start),
-        .line_number   (line_number),
-        .line_pad      (line_pad),
-        .pix_valid     (pix_valid),
-        .pix_data      (pix_data),
-        .line_end      (line_end),
-        .frame_end     (frame_end),
-        .frame_status  (frame_status),
-        .frame_missed  (frame_missed),
-        .line_ready    (line_ready),
-        .wr_line_start (wr_line_start),
-        .wr_line       (wr_line),
-        .wr_parity     (wr_parity),
-        .wr_pix_valid  (wr_pix_valid),
-        .wr_pix        (wr_pix),
-        .rd_req        (rd_req),
-        .rd_line       (rd_line),
-        .rd_parity     (rd_parity),
-        .rd_pix_valid  (rd_pix_valid),
-        .rd_pix        (rd_pix),
-        .rd_busy       (rd_busy),
-        .out_valid     (out_valid),
-        .out_data      (out_data)
+        .clk            (clk),
+        .rst            (rst),
+        .frame_start    (frame_start),
+        .frame_number   (frame_number),
+        .frame_flags    (frame_flags),
+        .line_start     (line_start),
+        .line_number    (line_number),
+        .line_pad       (line_pad),
+        .pix_valid      (pix_valid),
+        .pix_data       (pix_data),
+        .line_end       (line_end),
+        .frame_end      (frame_end),
+        .frame_status   (frame_status),
+        .frame_missed   (frame_missed),
+        .line_ready     (line_ready),
+        .wr_line_start  (wr_line_start),
+        .wr_line        (wr_line),
+        .wr_frame       (wr_frame),
+        .wr_parity      (wr_parity),
+        .wr_pix_valid   (wr_pix_valid),
+        .wr_pix         (wr_pix),
+        .rd_req         (rd_req),
+        .rd_line        (rd_line),
+        .rd_frame       (rd_frame),
+        .rd_parity      (rd_parity),
+        .rd_check       (rd_check),
+        .rd_check_error (rd_check_error),
+        .rd_pix_valid   (rd_pix_valid),
+        .rd_pix         (rd_pix),
+        .rd_busy        (rd_busy),
+        .out_valid      (out_valid),
+        .out_data       (out_data)
     );
 
     // ------------------------------------------------------------------------

@@ -44,14 +44,25 @@ module tb_frame_store;
     reg  [1:0]  wr_line_start;
     reg  [9:0]  wr_line [0:1];
     reg  [1:0]  wr_parity;
+    reg  [15:0] wr_frame [0:1];
     reg  [1:0]  wr_pix_valid;
     reg  [11:0] wr_pix [0:1];
     reg  [1:0]  rd_req;
     reg  [9:0]  rd_line [0:1];
     reg  [1:0]  rd_parity;
+    reg  [15:0] rd_frame [0:1];
+    reg  [1:0]  rd_check;
     wire [1:0]  rd_pix_valid;
     wire [11:0] rd_pix [0:1];
     wire [1:0]  rd_busy;
+    wire [1:0]  rd_check_error;
+
+    wire        test_done;
+    wire        test_pass;
+    wire [31:0] test_dq_fail;
+    wire [3:0]  test_dqm_fail;
+    wire [12:0] test_address_fail;
+    wire [1:0]  test_bank_fail;
 
     wire [12:0] sdram_a;
     wire [1:0]  sdram_ba;
@@ -70,43 +81,57 @@ module tb_frame_store;
         .REFRESH_INTERVAL (REFRESH_INTERVAL),
         .READ_DELAY       (READ_DELAY)
     ) dut (
-        .sys_clk             (sys_clk),
-        .sys_rst             (sys_rst),
-        .search_clk          (search_clk),
-        .search_rst          (search_rst),
-        .cam_a_wr_line_start (wr_line_start[0]),
-        .cam_a_wr_line       (wr_line[0]),
-        .cam_a_wr_parity     (wr_parity[0]),
-        .cam_a_wr_pix_valid  (wr_pix_valid[0]),
-        .cam_a_wr_pix        (wr_pix[0]),
-        .cam_a_rd_req        (rd_req[0]),
-        .cam_a_rd_line       (rd_line[0]),
-        .cam_a_rd_parity     (rd_parity[0]),
-        .cam_a_rd_pix_valid  (rd_pix_valid[0]),
-        .cam_a_rd_pix        (rd_pix[0]),
-        .cam_a_rd_busy       (rd_busy[0]),
-        .cam_b_wr_line_start (wr_line_start[1]),
-        .cam_b_wr_line       (wr_line[1]),
-        .cam_b_wr_parity     (wr_parity[1]),
-        .cam_b_wr_pix_valid  (wr_pix_valid[1]),
-        .cam_b_wr_pix        (wr_pix[1]),
-        .cam_b_rd_req        (rd_req[1]),
-        .cam_b_rd_line       (rd_line[1]),
-        .cam_b_rd_parity     (rd_parity[1]),
-        .cam_b_rd_pix_valid  (rd_pix_valid[1]),
-        .cam_b_rd_pix        (rd_pix[1]),
-        .cam_b_rd_busy       (rd_busy[1]),
-        .sdram_a             (sdram_a),
-        .sdram_ba            (sdram_ba),
-        .sdram_cs_n          (sdram_cs_n),
-        .sdram_ras_n         (sdram_ras_n),
-        .sdram_cas_n         (sdram_cas_n),
-        .sdram_we_n          (sdram_we_n),
-        .sdram_cke           (sdram_cke),
-        .sdram_dqm           (sdram_dqm),
-        .sdram_dq_out        (sdram_dq_out),
-        .sdram_dq_oe         (sdram_dq_oe),
-        .sdram_dq_in         (sdram_dq_in)
+        .sys_clk              (sys_clk),
+        .sys_rst              (sys_rst),
+        .search_clk           (search_clk),
+        .search_rst           (search_rst),
+        .cam_a_wr_line_start  (wr_line_start[0]),
+        .cam_a_wr_line        (wr_line[0]),
+        .cam_a_wr_parity      (wr_parity[0]),
+        .cam_a_wr_frame       (wr_frame[0]),
+        .cam_a_wr_pix_valid   (wr_pix_valid[0]),
+        .cam_a_wr_pix         (wr_pix[0]),
+        .cam_a_rd_req         (rd_req[0]),
+        .cam_a_rd_line        (rd_line[0]),
+        .cam_a_rd_parity      (rd_parity[0]),
+        .cam_a_rd_frame       (rd_frame[0]),
+        .cam_a_rd_check       (rd_check[0]),
+        .cam_a_rd_pix_valid   (rd_pix_valid[0]),
+        .cam_a_rd_pix         (rd_pix[0]),
+        .cam_a_rd_busy        (rd_busy[0]),
+        .cam_a_rd_check_error (rd_check_error[0]),
+        .cam_b_wr_line_start  (wr_line_start[1]),
+        .cam_b_wr_line        (wr_line[1]),
+        .cam_b_wr_parity      (wr_parity[1]),
+        .cam_b_wr_frame       (wr_frame[1]),
+        .cam_b_wr_pix_valid   (wr_pix_valid[1]),
+        .cam_b_wr_pix         (wr_pix[1]),
+        .cam_b_rd_req         (rd_req[1]),
+        .cam_b_rd_line        (rd_line[1]),
+        .cam_b_rd_parity      (rd_parity[1]),
+        .cam_b_rd_frame       (rd_frame[1]),
+        .cam_b_rd_check       (rd_check[1]),
+        .cam_b_rd_pix_valid   (rd_pix_valid[1]),
+        .cam_b_rd_pix         (rd_pix[1]),
+        .cam_b_rd_busy        (rd_busy[1]),
+        .cam_b_rd_check_error (rd_check_error[1]),
+        .test_done            (test_done),
+        .test_pass            (test_pass),
+        .test_dq_fail         (test_dq_fail),
+        .test_dqm_fail        (test_dqm_fail),
+        .test_address_fail    (test_address_fail),
+        .test_bank_fail       (test_bank_fail),
+        .sdram_a              (sdram_a),
+        .sdram_ba             (sdram_ba),
+        .sdram_cs_n           (sdram_cs_n),
+        .sdram_ras_n          (sdram_ras_n),
+        .sdram_cas_n          (sdram_cas_n),
+        .sdram_we_n           (sdram_we_n),
+        .sdram_cke            (sdram_cke),
+        .sdram_dqm            (sdram_dqm),
+        .sdram_dq_out         (sdram_dq_out),
+        .sdram_dq_oe          (sdram_dq_oe),
+        .sdram_dq_in          (sdram_dq_in)
     );
 
     // ========================================================================
@@ -229,6 +254,30 @@ module tb_frame_store;
         end
     endfunction
 
+    // Check word of a line as the specification defines it, one bit at a time
+    function [31:0] crc_step(input [31:0] crc, input [31:0] word);
+        integer i;
+        begin
+            crc_step = crc;
+            for (i = 31; i >= 0; i = i - 1)
+                crc_step = {crc_step[30:0], 1'b0} ^ ((crc_step[31] ^ word[i]) ? 32'h04C1_1DB7 : 32'd0);
+        end
+    endfunction
+
+    reg [15359:0] line_bits;
+
+    function [31:0] check_word(input integer cam, input integer f, input integer n);
+        integer x;
+        integer j;
+        begin
+            for (x = 0; x < LINE_PIXELS; x = x + 1)
+                line_bits[12*x +: 12] = pixel_value(cam, f, n, x);
+            check_word = crc_step(32'hFFFF_FFFF, {f[15:0], 4'b0000, cam[0], f[0], n[9:0]});
+            for (j = 0; j < 480; j = j + 1)
+                check_word = crc_step(check_word, line_bits[32*j +: 32]);
+        end
+    endfunction
+
     // Frame whose line sits in each bank row, or -1 when not known
     integer written [0:1][0:1][0:FRAME_LINES-1];
 
@@ -252,6 +301,7 @@ module tb_frame_store;
     // Pending requests, not yet taken by the port
     integer pend_line [0:1][0:7];
     integer pend_parity [0:1][0:7];
+    integer pend_frame [0:1][0:7];
     integer pend_count [0:1];
 
     // Requests taken, in order
@@ -269,6 +319,10 @@ module tb_frame_store;
     integer lines_cut = 0;
     integer busy_with_two = 0;
     integer busy_with_two_seen = 0;
+    integer check_errors = 0;
+    integer stored_checked = 0;
+    integer stored_bad = 0;
+    integer checks_on = 0;
     integer refused = 0;
     real    latency_max = 0.0;
     real    latency_sum = 0.0;
@@ -279,10 +333,11 @@ module tb_frame_store;
     integer x;
     integer prev;
 
-    task queue_request(input integer c, input integer n, input integer p);
+    task queue_request(input integer c, input integer n, input integer f);
         begin
             pend_line[c][pend_count[c]]   = n;
-            pend_parity[c][pend_count[c]] = p;
+            pend_parity[c][pend_count[c]] = f % 2;
+            pend_frame[c][pend_count[c]]  = f;
             pend_count[c] = pend_count[c] + 1;
         end
     endtask
@@ -321,10 +376,13 @@ module tb_frame_store;
         wr_pix_valid  = 2'd0;
         rd_req        = 2'd0;
         rd_parity     = 2'd0;
+        rd_check      = 2'd0;
         for (cam = 0; cam < 2; cam = cam + 1) begin
-            wr_line[cam] = 10'd0;
-            wr_pix[cam]  = 12'd0;
-            rd_line[cam] = 10'd0;
+            wr_line[cam]  = 10'd0;
+            wr_frame[cam] = 16'd0;
+            wr_pix[cam]   = 12'd0;
+            rd_line[cam]  = 10'd0;
+            rd_frame[cam] = 16'd0;
         end
     end
 
@@ -353,11 +411,16 @@ module tb_frame_store;
                 for (q = 0; q < 7; q = q + 1) begin
                     pend_line[cam][q]   = pend_line[cam][q+1];
                     pend_parity[cam][q] = pend_parity[cam][q+1];
+                    pend_frame[cam][q]  = pend_frame[cam][q+1];
                 end
                 pend_count[cam] = pend_count[cam] - 1;
                 if (out_count[cam] == 2)
                     busy_with_two_seen = busy_with_two_seen + 1;
             end
+
+            // Line check result
+            if (rd_check_error[cam] && !search_rst)
+                check_errors = check_errors + 1;
 
             // Read-back pixel
             if (rd_pix_valid[cam]) begin
@@ -408,18 +471,19 @@ module tb_frame_store;
                     wr_line_start[cam] <= 1'b1;
                     wr_line[cam]       <= line[cam];
                     wr_parity[cam]     <= frame[cam] % 2;
+                    wr_frame[cam]      <= frame[cam];
                     column[cam]        = 0;
                     pace[cam]          = 0;
                     line_clean[cam]    = !line_dropped[cam];
                     if (!line_dropped[cam])
                         written[cam][frame[cam] % 2][line[cam]] = -1;
                     if (frame[cam] >= 1) begin
-                        queue_request(cam, line[cam], (frame[cam] + 1) % 2);
+                        queue_request(cam, line[cam], frame[cam] - 1);
                         if (double_req)
-                            queue_request(cam, (line[cam] + 1) % FRAME_LINES, (frame[cam] + 1) % 2);
+                            queue_request(cam, (line[cam] + 1) % FRAME_LINES, frame[cam] - 1);
                     end
                 end else if (busy_probe && phase[cam] == 100) begin
-                    queue_request(cam, (line[cam] + 2) % FRAME_LINES, (frame[cam] + 1) % 2);
+                    queue_request(cam, (line[cam] + 2) % FRAME_LINES, frame[cam] - 1);
                 end
                 if (phase[cam] != 0 && column[cam] < LINE_PIXELS) begin
                     pace[cam] = pace[cam] + 4;
@@ -447,6 +511,10 @@ module tb_frame_store;
                     rd_req[cam]    <= 1'b1;
                     rd_line[cam]   <= pend_line[cam][0];
                     rd_parity[cam] <= pend_parity[cam][0];
+                    rd_frame[cam]  <= pend_frame[cam][0];
+                    // The check is asked for only where the bench knows the
+                    // line was written whole by that frame
+                    rd_check[cam]  <= written[cam][pend_parity[cam][0]][pend_line[cam][0]] == pend_frame[cam][0];
                 end
 
                 phase[cam] = phase[cam] + 1;
@@ -555,14 +623,41 @@ module tb_frame_store;
         end
     end
 
+    // Interface test length and result after each initialization
+    integer test_cycles = 0;
+    integer tests_seen = 0;
+    integer tests_passed = 0;
+    integer test_cycle_count = 0;
+    reg     test_was_done = 1'b0;
+
+    always @(posedge sys_clk) begin
+        if (dut.controller.test_run === 1'b1)
+            test_cycle_count = test_cycle_count + 1;
+        if (test_done === 1'b1 && !test_was_done) begin
+            test_cycles = test_cycle_count;
+            tests_seen  = tests_seen + 1;
+            if (test_pass === 1'b1 && {test_dq_fail, test_dqm_fail, test_address_fail, test_bank_fail} === 51'd0)
+                tests_passed = tests_passed + 1;
+            else
+                $display("interface test failed: DQ %h, DQM %h, address %h, bank %h",
+                         test_dq_fail, test_dqm_fail, test_address_fail, test_bank_fail);
+            test_cycle_count = 0;
+        end
+        test_was_done = test_done === 1'b1;
+    end
+
     always @(dq or pin_dq_oe or sdram.drive_en) begin
         if (pin_dq_oe && sdram.drive_en)
             contention = contention + 1;
     end
 
     always @(posedge search_clk) begin
-        if (!search_rst && ^{rd_busy, rd_pix_valid} === 1'bx)
+        if (!search_rst && ^{rd_busy, rd_pix_valid, rd_check_error} === 1'bx)
             unknown_outputs = unknown_outputs + 1;
+        if (!search_rst && dut.port_a.compare_due && dut.port_a.head_check)
+            checks_on = checks_on + 1;
+        if (!search_rst && dut.port_b.compare_due && dut.port_b.head_check)
+            checks_on = checks_on + 1;
     end
 
     // ========================================================================
@@ -593,6 +688,19 @@ module tb_frame_store;
         end
     endtask
 
+    // The interface test writes bank 0 rows 0 and 2^k, and row 0 of banks 1
+    // and 2, which hold lines of camera A and of camera B parity 0
+    task forget_test_rows;
+        integer n;
+        begin
+            written[0][0][0] = -1;
+            written[0][1][0] = -1;
+            written[1][0][0] = -1;
+            for (n = 1; n < FRAME_LINES; n = n * 2)
+                written[0][0][n] = -1;
+        end
+    endtask
+
     integer refreshes_start;
     real    refresh_time_start;
     integer expected_refreshes;
@@ -614,6 +722,7 @@ module tb_frame_store;
         wait (dut.store_ready === 1'b1);
         repeat (10) @(posedge search_clk);
         check(sdram.inits == 1, "initialization sequence seen once");
+        $display("interface test: %0d cycles from the mode register load to ready", test_cycles);
 
         // --------------------------------------------------------------------
         // Camera pace, both cameras aligned, four frames
@@ -630,6 +739,19 @@ module tb_frame_store;
         end
         wait_line_phase(4, 0, 0);
         measure = 1'b0;
+
+        // Stored check words of frame 3 against the definition, but for its
+        // last line, which may still be on its way
+        for (cam = 0; cam < 2; cam = cam + 1)
+            for (x = 0; x < FRAME_LINES - 1; x = x + 1)
+                if (written[cam][1][x] == 3) begin
+                    stored_checked = stored_checked + 1;
+                    if (sdram.memory[((2 * cam + 1) * 64 + x) * 512 + 480] !== check_word(cam, 3, x))
+                        stored_bad = stored_bad + 1;
+                end
+        $display("line check: %0d stored check words of frame 3 compared with the definition, %0d differ",
+                 stored_checked, stored_bad);
+        check(stored_checked >= 2 * (FRAME_LINES - 2) && stored_bad == 0, "stored check words as defined");
         expected_refreshes = ($realtime - refresh_time_start) / (8.0 * REFRESH_LIMIT);
         $display("camera pace: data beats %0d max %0d per %0d cycles (%0.1f%% avg, %0.1f%% peak), busy %0.1f%% avg %0.1f%% peak",
                  data_total / (windows > 0 ? windows : 1), data_max, WINDOW,
@@ -708,6 +830,7 @@ module tb_frame_store;
         repeat (50) @(negedge search_clk);
         drop_outstanding;
         mark_recent_unknown(3000.0);
+        forget_test_rows;
         wait_line_phase(9, 4, 0);
         for (cam = 0; cam < 2; cam = cam + 1)
             line_dropped[cam] = 1'b1;
@@ -736,7 +859,11 @@ module tb_frame_store;
         $display("refresh: %0d in normal operation, largest gap %0d cycles", sdram.refreshes, sdram.refresh_gap_max);
         $display("sdram: %0d activates, %0d write beats, %0d read beats, %0d model errors",
                  sdram.activates, sdram.write_beats, sdram.read_beats, sdram.errors);
+        $display("line check: %0d lines compared with the check on, %0d errors", checks_on, check_errors);
+        check(tests_seen == 2 && tests_passed == 2, "interface test passes after each initialization");
         check(lines_bad == 0, "every read-back pixel matches");
+        check(check_errors == 0, "no line check error on lines written whole");
+        check(checks_on >= 2 * 8 * FRAME_LINES, "enough lines compared with the check on");
         check(lines_checked >= 2 * 8 * FRAME_LINES, "enough lines checked");
         check(unexpected_pixels == 0, "no pixel without a request");
         check(out_count[0] == 0 && out_count[1] == 0 && pend_count[0] == 0 && pend_count[1] == 0,
