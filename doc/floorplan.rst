@@ -157,9 +157,9 @@ name match, because the packer names and pairs cells on its own.
   that table's region, before the rules above.
 * Cells that no rule matches are left free: the small crossing and reset
   blocks of the top level (``sync_count_crossing``, ``checker_config``,
-  ``check_reset_crossing`` and the reset flip-flops of each port and of the
-  store), the SDRAM pin registers of their I/O cells, and the cells freed as
-  above.
+  ``check_reset_crossing``, their reset copies, the reset stages between the
+  store band and the top band, and the store's two reset stages), the SDRAM
+  pin registers of their I/O cells, and the cells freed as above.
 
 The script fails the run before placement when an instance of its table
 matches no cell (a renamed or removed instance), when a block RAM region

@@ -598,8 +598,11 @@ The time at which a write takes effect is given below.
 Register                        Takes effect
 ==============================  ==============================================================
 CONTROL[2], CONTROL[3]          the units of the search or check domain enter reset within
-                                five of its cycles and leave it seven cycles after the bit is
-                                cleared (two synchronizer, three release and two copy stages)
+                                five or six of its cycles and leave it seven or eight cycles
+                                after the bit is cleared (two synchronizer and three release
+                                stages, then two copy stages in the camera paths and three in
+                                the frame store and the ports, risnjak-of Specification,
+                                section 9.3)
 CONTROL[0], CONTROL[1]          the camera domain enters reset one reg cycle after the write,
                                 and leaves it three word-clock cycles after the bit is
                                 cleared if its clock is good

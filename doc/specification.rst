@@ -518,8 +518,8 @@ Every output of the port is a register. rd_busy is loaded from the next
 outstanding count, so it is exact in normal operation. A reset or not-ready
 condition that begins is seen in rd_busy one cycle late, and a request
 taken in that cycle is forgotten with the outstanding ones. The store takes
-its own registered copy of the sys and search resets, one cycle behind the
-unit copies of section 9.3.
+the sys and search resets three cycles late, one cycle behind the camera
+paths (section 9.3).
 
 7. Rates, Buffers and Memory
 ============================
@@ -900,10 +900,9 @@ the reg domain is.
 --------------
 
 Every domain has its own reset, asserted asynchronously and released
-synchronously after three cycles of its own clock. Each unit takes a
-registered copy of its domain's reset, which lags it by two cycles at both
-edges. The camera reset goes to the receiver directly. The sources are listed
-below.
+synchronously after three cycles of its own clock. The units take it through
+registered copies, described below, and the camera reset goes to the
+receiver directly. The sources are listed below.
 
 ==========  ==================================================  ==================================================
 Domain      Asserted by                                         Released when
@@ -946,6 +945,57 @@ come last, once the clock monitor in the reg domain finds the camera clock
 good (section 12.4). The frame store takes data only after its SDRAM
 initialization (section 6.1), about 200 us after the sys release.
 
+The domain resets are made in the clock block, which is placed in the store
+band at the bottom of the die (risnjak-of Floorplan, section 3). A reset
+register that drives logic across the die leaves a long route ahead of that
+logic. Such routes set the worst clk_sys path of seed 3 and the worst
+clk_search path of seed 2 in the release run of release 2.0.
+Every unit whose logic a reset gates therefore takes its own copy, a
+register with no other load, placed in the unit's region by its
+hierarchical name. The copy is fed from the domain reset through one stage
+for each region on the way. The camera paths take each reset through one
+stage in their own region. The Ethernet ports and the register domain take
+it through one stage of the top level, which has no region and is placed
+between the store band and the top band, and one stage in the top band. A
+unit that spreads over its region takes a copy for each part, so that each
+copy is placed by its own loads. The frame store keeps the copies of
+release 2.0, two stages of the top level beside the clock block and one in
+the store. A copy lags its domain reset by its number of registers at both
+edges. The copies are listed below with their lag and the lag that release
+2.1 added.
+
+==========  ===================================================  ========  ==================  ===  =====
+Domain      Unit and parts with a copy                           Region    Stages before       Lag  Added
+                                                                           the copy
+==========  ===================================================  ========  ==================  ===  =====
+sys         frame store                                          store     two at top level    3    0
+sys         Ethernet port x: framer with its FIFO's read side,   top       top level, port     3    1
+            transmitter, transmit PHY
+search      frame store, search side                             store     two at top level    3    0
+search      camera path x: link check, camera FIFO read side,    camera_x  camera path         2    0
+            search path, checker input side
+search      frame-sync count and checker-reset crossings         none      top level           2    2
+check       camera path x: checker                               camera_x  camera path         2    0
+check       Ethernet port x: framer FIFO write side              top       top level, port     3    1
+check       checker configuration crossing                       none      top level           2    2
+reg         register domain: register bank, frame sync,          top       top level,          3    1
+            management masters                                             register domain
+reg         camera path x: clock monitor with the camera FIFO    camera_x  camera path         2    0
+            clear, link-state crossing
+reg         Ethernet port x: command side                        top       top level, port     3    1
+reg         frame-sync count crossing, source side               none      top level           2    2
+==========  ===================================================  ========  ==================  ===  =====
+
+The Ethernet receive domain of a port is reset by its port's sys and reg
+stages, two cycles after the domain resets, through its own synchronizer.
+Units that pass transfers to each other in one domain have equal lags,
+except where the later unit refuses every transfer until it has left reset.
+The frame store's search side (3) drops lines and requests while its
+store-ready flag is low, and the framer FIFO's write side (3) shows full
+from its registered reset state while the checker (2) runs, so a unit that
+leaves reset earlier cannot push into one that is still held. The crossings
+shared by both cameras have the lag of the camera paths that read them.
+
 The reg reset is asserted asynchronously at the output of its synchronizer.
 Every pin register of the reg domain is cleared or preset by that output
 itself, not by a pipelined copy (section 9.4), and so are the camera PLL
@@ -962,14 +1012,19 @@ reset and restarts the edge clock, 64 reg cycles in all, so that the word
 clock and every deserializer start on the same edge.
 
 No port accepts a transfer while the logic behind it is in reset. Each side
-of an asynchronous FIFO stretches its own reset by 32 of its cycles and
-registers it before it crosses. The other side sees it through two
-synchronizer stages and its registered reset state, three cycles in all,
-while a zeroed pointer takes four. The flags and reset outputs of both sides
-come from registers, so they show a side's own reset one cycle after it is
-asserted, and the FIFO takes no write or read in that first cycle. The FIFO
-refuses writes (full) and shows nothing to read (empty) while either side is
-held, and it is empty when both holds end. A port therefore accepts transfers
+of an asynchronous FIFO registers its reset input beside the FIFO, and that
+copy is the side's own reset. The input comes one stage ahead of the unit
+on that side, which registers its own copy of the same stage, so that the
+side and its unit enter and leave reset on the same edge. The write side of
+a framer FIFO follows its checker by one cycle, as given above. Each side
+stretches its own reset by 32 of its cycles and registers it before it
+crosses. The other side sees it through two synchronizer stages and its
+registered reset state, three cycles in all, while a zeroed pointer takes
+four. The flags and reset outputs of both sides come from registers, so
+they show a side's own reset one cycle after it is asserted, and the FIFO
+takes no write or read in that first cycle. The FIFO refuses writes (full)
+and shows nothing to read (empty) while either side is held, and it is
+empty when both holds end. A port therefore accepts transfers
 from the first cycle after both holds have ended and been seen. That cycle
 depends on the phase of the two clocks, so no writer may expect it at a fixed
 count of cycles. A write refused in that time is lost, and the writer acts as

@@ -61,13 +61,31 @@ module camera_path #(
     // ========================================================================
     // Reset copies
     // ========================================================================
-    wire reg_reset;
-    wire search_reset;
-    wire check_reset_local;
+    // Each domain reset enters the camera's region through one stage, and
+    // every unit takes its own copy of that stage, so that each copy is
+    // placed by the logic it resets. A copy lags the domain reset by two
+    // cycles. The checker path takes the stages and registers its copies
+    // itself, beside its FIFO.
+    wire reg_stage, search_stage, check_stage;
 
-    reset_pipe reg_copy    (.clk(clk_reg),    .rst_in(reg_rst),    .rst(reg_reset));
-    reset_pipe search_copy (.clk(clk_search), .rst_in(search_rst), .rst(search_reset));
-    reset_pipe check_copy  (.clk(clk_check),  .rst_in(check_rst),  .rst(check_reset_local));
+    reset_pipe #(.STAGES(1)) reg_entry    (.clk(clk_reg),    .rst_in(reg_rst),    .rst(reg_stage));
+    reset_pipe #(.STAGES(1)) search_entry (.clk(clk_search), .rst_in(search_rst), .rst(search_stage));
+    reset_pipe #(.STAGES(1)) check_entry  (.clk(clk_check),  .rst_in(check_rst),  .rst(check_stage));
+
+    // Unit copies
+    // Lint waiver: monitor_rst also clears the clock monitor's edge counter
+    // and the camera FIFO's write pointers asynchronously.
+    /* verilator lint_off SYNCASYNCNET */
+    wire monitor_rst;
+    /* verilator lint_on SYNCASYNCNET */
+    wire link_state_rst;
+    wire record_rst, link_rst, search_path_rst;
+
+    reset_pipe #(.STAGES(1)) monitor_reset     (.clk(clk_reg),    .rst_in(reg_stage),    .rst(monitor_rst));
+    reset_pipe #(.STAGES(1)) link_state_reset  (.clk(clk_reg),    .rst_in(reg_stage),    .rst(link_state_rst));
+    reset_pipe #(.STAGES(1)) record_reset      (.clk(clk_search), .rst_in(search_stage), .rst(record_rst));
+    reset_pipe #(.STAGES(1)) link_reset        (.clk(clk_search), .rst_in(search_stage), .rst(link_rst));
+    reset_pipe #(.STAGES(1)) search_path_reset (.clk(clk_search), .rst_in(search_stage), .rst(search_path_rst));
 
     // The camera PLL reset and the camera-down flag take reg_rst itself,
     // which is asserted while clk_reg is stopped, and not its copy.
@@ -112,7 +130,7 @@ module camera_path #(
 
     clock_monitor #(.GOOD_WORDS(LOCK_WORDS)) monitor (
         .reg_clk      (clk_reg),
-        .reg_rst      (reg_reset),
+        .reg_rst      (monitor_rst),
         .reg_arst     (reg_rst),
         .soft_reset   (soft_reset),
         .word_clk     (word_clk),
@@ -155,13 +173,13 @@ module camera_path #(
 
     camera_fifo record_fifo (
         .wr_clk    (word_clk),
-        .wr_init   (reg_reset),
+        .wr_init   (monitor_rst),
         .wr_rst    (camera_rst),
         .wr_en     (record_valid),
         .wr_data   (record),
         .wr_commit (record_commit),
         .rd_clk    (clk_search),
-        .rd_rst    (search_reset),
+        .rd_rst    (record_rst),
         .rd_pop    (fifo_pop),
         .rd_data   (fifo_data),
         .rd_valid  (fifo_valid),
@@ -189,7 +207,7 @@ module camera_path #(
 
     link_check #(.FRAME_LINES(FRAME_LINES)) link (
         .clk                 (clk_search),
-        .rst                 (search_reset),
+        .rst                 (link_rst),
         .record_valid        (fifo_valid),
         .record              (fifo_data),
         .record_empty        (fifo_empty),
@@ -227,7 +245,7 @@ module camera_path #(
 
     search_path #(.FRAME_LINES(FRAME_LINES)) search (
         .clk           (clk_search),
-        .rst           (search_reset),
+        .rst           (search_path_rst),
         .frame_start   (frame_start),
         .frame_number  (frame_number),
         .frame_flags   (frame_flags),
@@ -261,13 +279,13 @@ module camera_path #(
     // ========================================================================
     checker_path #(.FRAME_LINES(FRAME_LINES)) consistency (
         .search_clk    (clk_search),
-        .search_rst    (search_reset),
+        .search_rst    (search_stage),
         .in_valid      (search_valid),
         .in_data       (search_data),
         .in_full       (),
         .overflow      (),
         .clk           (clk_check),
-        .rst           (check_reset_local),
+        .rst           (check_stage),
         .threshold     (threshold),
         .fill_min      (fill_min),
         .out_valid     (flow_valid),
@@ -322,10 +340,10 @@ module camera_path #(
 
     config_cdc #(.WIDTH(13)) link_state_crossing (
         .src_clk  (clk_search),
-        .src_rst  (search_reset),
+        .src_rst  (link_rst),
         .src_data (link_state_search),
         .dst_clk  (clk_reg),
-        .dst_rst  (reg_reset),
+        .dst_rst  (link_state_rst),
         .dst_data (link_state_copy)
     );
 

@@ -104,19 +104,33 @@ module risnjak_top #(
         .check_rst         (check_rst)
     );
 
-    // Reset copies, one per unit and domain
+    // Reset stages
+    // The domain resets leave the clock block in the store band. The frame
+    // store takes them there, and the camera paths take them into their
+    // own regions. The ports and the register domain are a region further,
+    // so their resets pass one stage here first. These stages and the
+    // crossings' copies below belong to no region and are placed on the way.
     wire store_sys_rst, store_search_rst;
     wire port_a_rst, port_b_rst, port_a_check_rst, port_b_check_rst;
-    wire port_a_reg_rst, port_b_reg_rst;
+    wire port_a_reg_rst, port_b_reg_rst, registers_reg_rst;
 
     reset_pipe store_sys_reset    (.clk(clk_sys),    .rst_in(sys_rst),    .rst(store_sys_rst));
     reset_pipe store_search_reset (.clk(clk_search), .rst_in(search_rst), .rst(store_search_rst));
-    reset_pipe port_a_reset       (.clk(clk_sys),    .rst_in(sys_rst),    .rst(port_a_rst));
-    reset_pipe port_b_reset       (.clk(clk_sys),    .rst_in(sys_rst),    .rst(port_b_rst));
-    reset_pipe port_a_check_reset (.clk(clk_check),  .rst_in(check_rst),  .rst(port_a_check_rst));
-    reset_pipe port_b_check_reset (.clk(clk_check),  .rst_in(check_rst),  .rst(port_b_check_rst));
-    reset_pipe port_a_reg_reset   (.clk(clk_reg),    .rst_in(reg_rst),    .rst(port_a_reg_rst));
-    reset_pipe port_b_reg_reset   (.clk(clk_reg),    .rst_in(reg_rst),    .rst(port_b_reg_rst));
+
+    reset_pipe #(.STAGES(1)) port_a_reset       (.clk(clk_sys),   .rst_in(sys_rst),   .rst(port_a_rst));
+    reset_pipe #(.STAGES(1)) port_b_reset       (.clk(clk_sys),   .rst_in(sys_rst),   .rst(port_b_rst));
+    reset_pipe #(.STAGES(1)) port_a_check_reset (.clk(clk_check), .rst_in(check_rst), .rst(port_a_check_rst));
+    reset_pipe #(.STAGES(1)) port_b_check_reset (.clk(clk_check), .rst_in(check_rst), .rst(port_b_check_rst));
+    reset_pipe #(.STAGES(1)) port_a_reg_reset   (.clk(clk_reg),   .rst_in(reg_rst),   .rst(port_a_reg_rst));
+    reset_pipe #(.STAGES(1)) port_b_reg_reset   (.clk(clk_reg),   .rst_in(reg_rst),   .rst(port_b_reg_rst));
+    reset_pipe #(.STAGES(1)) registers_reset    (.clk(clk_reg),   .rst_in(reg_rst),   .rst(registers_reg_rst));
+
+    // Copies for the crossings shared by both cameras
+    wire crossing_search_rst, crossing_check_rst, crossing_reg_rst;
+
+    reset_pipe crossing_search_reset (.clk(clk_search), .rst_in(search_rst), .rst(crossing_search_rst));
+    reset_pipe crossing_check_reset  (.clk(clk_check),  .rst_in(check_rst),  .rst(crossing_check_rst));
+    reset_pipe crossing_reg_reset    (.clk(clk_reg),    .rst_in(reg_rst),    .rst(crossing_reg_rst));
 
     // ========================================================================
     // Register bank, frame sync and management
@@ -151,6 +165,7 @@ module risnjak_top #(
     ) registers (
         .clk_reg          (clk_reg),
         .reg_rst          (reg_rst),
+        .reg_rst_staged   (registers_reg_rst),
         .request          (request),
         .request_write    (request_write),
         .request_address  (request_address),
@@ -198,10 +213,10 @@ module risnjak_top #(
 
     gray_sync #(.WIDTH(16)) sync_count_crossing (
         .src_clk   (clk_reg),
-        .src_rst   (reg_rst),
+        .src_rst   (crossing_reg_rst),
         .src_count (sync_count),
         .dst_clk   (clk_search),
-        .dst_rst   (search_rst),
+        .dst_rst   (crossing_search_rst),
         .dst_count (sync_count_search)
     );
 
@@ -214,7 +229,7 @@ module risnjak_top #(
         .src_rst  (reg_rst),
         .src_data ({fill_min, threshold}),
         .dst_clk  (clk_check),
-        .dst_rst  (check_rst),
+        .dst_rst  (crossing_check_rst),
         .dst_data ({fill_min_check, threshold_check})
     );
 
@@ -232,7 +247,7 @@ module risnjak_top #(
         .src_rst   (1'b0),
         .src_pulse (check_rst_rise),
         .dst_clk   (clk_search),
-        .dst_rst   (search_rst),
+        .dst_rst   (crossing_search_rst),
         .dst_pulse (check_reset_event)
     );
 

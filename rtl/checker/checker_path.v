@@ -28,6 +28,19 @@ module checker_path #(
 );
 
     // ------------------------------------------------------------------------
+    // Reset copy
+    // ------------------------------------------------------------------------
+    // The resets come one stage ahead of the units. The checker registers
+    // its own copy, and the FIFO registers one beside each side, so the
+    // FIFO's read side and the checker leave reset on the same edge.
+    /* verilator lint_off PROCASSINIT */
+    reg checker_rst = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always @(posedge clk)
+        checker_rst <= rst;
+
+    // ------------------------------------------------------------------------
     // Search to checker crossing
     // ------------------------------------------------------------------------
     wire        fifo_empty;
@@ -92,7 +105,7 @@ module checker_path #(
 
     consistency_checker #(.FRAME_LINES(FRAME_LINES), .WIDTH(WIDTH)) consistency (
         .clk             (clk),
-        .rst             (rst),
+        .rst             (checker_rst),
         .in_empty        (fifo_empty),
         .in_reset        (fifo_reset),
         .in_data         (fifo_data),
@@ -120,7 +133,7 @@ module checker_path #(
 
     hole_fill #(.WIDTH(WIDTH)) hole (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (checker_rst),
         .col_valid    (col_valid),
         .col_first    (col_first),
         .col_last     (col_last),
@@ -147,7 +160,7 @@ module checker_path #(
 
     checker_out_fifo #(.WIDTH(36), .DEPTH_LOG2(5)) out_queue (
         .clk       (clk),
-        .rst       (rst),
+        .rst       (checker_rst),
         .wr_en     (queue_write),
         .wr_data   (queue_data),
         .out_valid (out_valid),

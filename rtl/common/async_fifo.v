@@ -44,6 +44,27 @@ module async_fifo #(
     endfunction
 
     // ------------------------------------------------------------------------
+    // Reset copies
+    // ------------------------------------------------------------------------
+    // Each side registers its reset input here, beside the FIFO, and every
+    // term below takes that copy. The reset inputs come one stage ahead of
+    // the units on either side, so each side enters and leaves reset on the
+    // same edge as its unit, and the accept terms never see a reset net that
+    // crosses the die.
+    /* verilator lint_off PROCASSINIT */
+    reg wr_rst_local = 1'b1;
+    reg rd_rst_local = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    // The keep on each process stops synthesis from merging the copies of
+    // FIFOs that share a reset input.
+    (* keep *) always @(posedge wr_clk)
+        wr_rst_local <= wr_rst;
+
+    (* keep *) always @(posedge rd_clk)
+        rd_rst_local <= rd_rst;
+
+    // ------------------------------------------------------------------------
     // Reset exchange
     // ------------------------------------------------------------------------
     // Each side stretches its own reset for HOLD cycles and registers it
@@ -58,20 +79,20 @@ module async_fifo #(
     reg       rd_held;
     reg       wr_in_reset;
     reg       rd_in_reset;
-    wire      wr_hold = wr_rst || wr_hold_count != 0;
-    wire      rd_hold = rd_rst || rd_hold_count != 0;
+    wire      wr_hold = wr_rst_local || wr_hold_count != 0;
+    wire      rd_hold = rd_rst_local || rd_hold_count != 0;
     wire      rd_rst_seen;
     wire      wr_rst_seen;
 
     always @(posedge wr_clk) begin
-        if (wr_rst)
+        if (wr_rst_local)
             wr_hold_count <= HOLD[5:0];
         else if (wr_hold_count != 0)
             wr_hold_count <= wr_hold_count - 1'b1;
     end
 
     always @(posedge rd_clk) begin
-        if (rd_rst)
+        if (rd_rst_local)
             rd_hold_count <= HOLD[5:0];
         else if (rd_hold_count != 0)
             rd_hold_count <= rd_hold_count - 1'b1;
@@ -152,7 +173,7 @@ module async_fifo #(
     // Write side
     // ------------------------------------------------------------------------
     wire [PTR-1:0] wr_used   = wr_pointer - rd_pointer_seen;
-    wire           wr_accept = wr_en && !wr_full && !wr_rst;
+    wire           wr_accept = wr_en && !wr_full && !wr_rst_local;
 
     assign wr_full  = wr_in_reset || wr_used[DEPTH_LOG2];
     assign wr_level = wr_used;
@@ -188,7 +209,7 @@ module async_fifo #(
     // read_ready is kept as its own net, so that synthesis leaves the reader's
     // rd_en one gate ahead of the output stage enables instead of merging it
     // into the reset and valid decode.
-    (* keep *) wire read_ready = out_valid && !rd_in_reset && !rd_rst;
+    (* keep *) wire read_ready = out_valid && !rd_in_reset && !rd_rst_local;
     wire            rd_accept  = rd_en && read_ready;
     wire            advance    = ram_valid && (!out_valid || rd_accept);
     // With FETCH_ON_POP 0 a fetch waits for a free stage instead of a pop, so

@@ -54,6 +54,27 @@ module ethernet_port #(
 );
 
     // ------------------------------------------------------------------------
+    // Reset copies
+    // ------------------------------------------------------------------------
+    // The resets arrive one stage from their domain reset and pass one port
+    // stage before each part takes its own copy. The port's logic spreads
+    // along the top band, from its framer FIFO blocks in row 22 to its PHY
+    // pins, so no single copy is placed near all of it. The framer takes the
+    // port stages and registers its copies itself, beside its FIFO.
+    wire sys_stage, check_stage, reg_stage;
+
+    reset_pipe #(.STAGES(1)) sys_entry   (.clk(clk),       .rst_in(rst),       .rst(sys_stage));
+    reset_pipe #(.STAGES(1)) check_entry (.clk(check_clk), .rst_in(check_rst), .rst(check_stage));
+    reset_pipe #(.STAGES(1)) reg_entry   (.clk(reg_clk),   .rst_in(reg_rst),   .rst(reg_stage));
+
+    // Part copies
+    wire transmit_rst, phy_rst, command_rst;
+
+    reset_pipe #(.STAGES(1)) transmit_copy (.clk(clk),     .rst_in(sys_stage), .rst(transmit_rst));
+    reset_pipe #(.STAGES(1)) phy_copy      (.clk(clk),     .rst_in(sys_stage), .rst(phy_rst));
+    reset_pipe #(.STAGES(1)) command_copy  (.clk(reg_clk), .rst_in(reg_stage), .rst(command_rst));
+
+    // ------------------------------------------------------------------------
     // Configuration into the system domain
     // ------------------------------------------------------------------------
     wire [47:0] sys_local_mac;
@@ -68,7 +89,7 @@ module ethernet_port #(
         .src_rst  (reg_rst),
         .src_data ({local_mac, local_ip, dest_mac, dest_ip, udp_ports}),
         .dst_clk  (clk),
-        .dst_rst  (rst),
+        .dst_rst  (transmit_rst),
         .dst_data ({sys_local_mac, sys_local_ip, sys_dest_mac, sys_dest_ip, sys_udp_ports})
     );
 
@@ -77,7 +98,7 @@ module ethernet_port #(
         .src_rst  (reg_rst),
         .src_data (link_state),
         .dst_clk  (clk),
-        .dst_rst  (rst),
+        .dst_rst  (transmit_rst),
         .dst_data (sys_link_state)
     );
 
@@ -96,12 +117,12 @@ module ethernet_port #(
 
     flow_framer framer (
         .check_clk        (check_clk),
-        .check_rst        (check_rst),
+        .check_rst        (check_stage),
         .in_valid         (in_valid),
         .in_data          (in_data),
         .in_ready         (in_ready),
         .clk              (clk),
-        .rst              (rst),
+        .rst              (sys_stage),
         .link_state       (sys_link_state),
         .datagram_request (flow_request),
         .datagram_length  (flow_length),
@@ -131,7 +152,7 @@ module ethernet_port #(
     // reception. The command handshake keeps its toggles through both.
     reset_sync rx_reset (
         .clk  (rgmii_rxc),
-        .arst (rst || reg_rst),
+        .arst (sys_stage || reg_stage),
         .rst  (rx_rst)
     );
 
@@ -163,7 +184,7 @@ module ethernet_port #(
         .local_mac     (rx_local_mac),
         .local_ip      (rx_local_ip),
         .clk           (reg_clk),
-        .rst           (reg_rst),
+        .rst           (command_rst),
         .command_ready (!command_busy),
         .command_valid (command_valid),
         .command       (command),
@@ -177,7 +198,7 @@ module ethernet_port #(
 
     reg_command #(.COMMAND_PORT(COMMAND_PORT)) command_unit (
         .clk               (reg_clk),
-        .rst               (reg_rst),
+        .rst               (command_rst),
         .command_valid     (command_valid),
         .command           (command),
         .request           (request),
@@ -234,7 +255,7 @@ module ethernet_port #(
     wire [7:0]   reply_byte = reply_shift[95:88];
 
     always @(posedge clk) begin
-        if (rst || (reply_active && tx_done))
+        if (transmit_rst || (reply_active && tx_done))
             reply_seen <= reply_toggle_sync;
     end
 
@@ -247,7 +268,7 @@ module ethernet_port #(
     reg  tx_start;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (transmit_rst) begin
             owner_reply  <= 1'b0;
             reply_active <= 1'b0;
             reply_copy   <= 112'd0;
@@ -285,7 +306,7 @@ module ethernet_port #(
 
     mac_tx transmitter (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (transmit_rst),
         .start          (tx_start),
         .dest_mac       (owner_reply ? reply_copy[207:160] : sys_dest_mac),
         .source_mac     (sys_local_mac),
@@ -313,7 +334,7 @@ module ethernet_port #(
     rgmii_tx tx_phy (
         .clk          (clk),
         .clk_shifted  (clk_shifted),
-        .rst          (rst),
+        .rst          (phy_rst),
         .tx_valid     (tx_valid),
         .tx_data      (tx_data),
         .rgmii_txc    (rgmii_txc),

@@ -44,6 +44,19 @@ module flow_framer (
                       HALF_ROW   = 16'd640;
 
     // ------------------------------------------------------------------------
+    // Reset copy
+    // ------------------------------------------------------------------------
+    // The resets come one stage ahead of the units. The framer registers its
+    // own copy, and the FIFO registers one beside each side, so the FIFO's
+    // read side and the framer leave reset on the same edge.
+    /* verilator lint_off PROCASSINIT */
+    reg framer_rst = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always @(posedge clk)
+        framer_rst <= rst;
+
+    // ------------------------------------------------------------------------
     // Input FIFO
     // ------------------------------------------------------------------------
     wire        fifo_full;
@@ -116,7 +129,7 @@ module flow_framer (
     wire reset_cut = reset_seen && frame_open && !closing;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (framer_rst) begin
             state            <= WAIT_ENTRY;
             frame_open       <= 1'b0;
             frame_number     <= 16'd0;
@@ -262,7 +275,7 @@ module flow_framer (
     wire [15:0] row_field    = row_datagram ? row_number : rows_sent;
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (framer_rst) begin
             header_bytes <= 160'd0;
             in_vectors   <= 1'b0;
         end else if ((state == SEND_ROW || state == SEND_END) && datagram_grant) begin
@@ -297,7 +310,7 @@ module flow_framer (
     // bits (1 checked, 2 filled). The row sum is added to the frame's total
     // when the row counts in rows sent, well after this flop has settled.
     always @(posedge clk) begin
-        if (rst)
+        if (framer_rst)
             word_counted <= 1'b0;
         else
             word_counted <= in_vectors && payload_take && !payload_index[0]
@@ -338,7 +351,7 @@ module flow_framer (
     end
 
     always @(posedge clk) begin
-        if (rst) begin
+        if (framer_rst) begin
             pop_armed     <= 1'b1;
             start_blocked <= 1'b0;
         end else begin

@@ -61,7 +61,8 @@ module frame_store #(
     // ========================================================================
     // Each domain reset is registered once more inside the store, and the
     // registers are kept apart, because synthesis merges equal reset copies
-    // of different units into one register far from the store.
+    // of different units into one register far from the store. The FIFOs
+    // take the same resets and register them beside themselves.
     /* verilator lint_off PROCASSINIT */
     reg sys_reset    = 1'b1;
     reg search_reset = 1'b1;
@@ -179,14 +180,14 @@ module frame_store #(
             // Header and pixel words, one EBR
             async_fifo #(.WIDTH(33), .DEPTH_LOG2(DATA_DEPTH_LOG2)) write_fifo (
                 .wr_clk   (search_clk),
-                .wr_rst   (search_reset),
+                .wr_rst   (search_rst),
                 .wr_en    (write_push[camera]),
                 .wr_data  (write_push_entry[33*camera +: 33]),
                 .wr_full  (write_full[camera]),
                 .wr_level (),
                 .wr_reset (),
                 .rd_clk   (sys_clk),
-                .rd_rst   (sys_reset),
+                .rd_rst   (sys_rst),
                 .rd_en    (write_pop[camera]),
                 .rd_data  (write_head[33*camera +: 33]),
                 .rd_empty (write_empty[camera]),
@@ -197,14 +198,14 @@ module frame_store #(
             // Line requests, parity and line number
             async_fifo #(.WIDTH(11), .DEPTH_LOG2(2)) request_fifo (
                 .wr_clk   (search_clk),
-                .wr_rst   (search_reset),
+                .wr_rst   (search_rst),
                 .wr_en    (request_push[camera]),
                 .wr_data  (request_push_entry[11*camera +: 11]),
                 .wr_full  (request_full[camera]),
                 .wr_level (),
                 .wr_reset (),
                 .rd_clk   (sys_clk),
-                .rd_rst   (sys_reset),
+                .rd_rst   (sys_rst),
                 .rd_en    (request_pop[camera]),
                 .rd_data  (request_head[11*camera +: 11]),
                 .rd_empty (request_empty[camera]),
@@ -215,14 +216,14 @@ module frame_store #(
             // Read-back words, one EBR
             async_fifo #(.WIDTH(32), .DEPTH_LOG2(DATA_DEPTH_LOG2)) read_fifo (
                 .wr_clk   (sys_clk),
-                .wr_rst   (sys_reset),
+                .wr_rst   (sys_rst),
                 .wr_en    (read_push[camera]),
                 .wr_data  (read_word),
                 .wr_full  (read_full[camera]),
                 .wr_level (read_level[LEVEL_BITS*camera +: LEVEL_BITS]),
                 .wr_reset (read_fifo_reset[camera]),
                 .rd_clk   (search_clk),
-                .rd_rst   (search_reset),
+                .rd_rst   (search_rst),
                 .rd_en    (read_pop[camera]),
                 .rd_data  (read_head[32*camera +: 32]),
                 .rd_empty (read_empty[camera]),

@@ -9,6 +9,7 @@ module register_domain #(
 ) (
     input  wire         clk_reg,
     input  wire         reg_rst,
+    input  wire         reg_rst_staged,     // reg_rst one stage on, for the logic
 
     // Command ports, one per Ethernet port
     input  wire [1:0]   request,
@@ -54,11 +55,16 @@ module register_domain #(
 );
 
     // Reset copies
+    // The staged reset passes one more stage in the top band, and each part
+    // takes its own copy of it, because the bank, the frame sync and the
+    // masters spread over the width of the band.
+    wire reg_stage;
     wire registers_rst, sync_rst, management_rst;
 
-    reset_pipe registers_reset  (.clk(clk_reg), .rst_in(reg_rst), .rst(registers_rst));
-    reset_pipe sync_reset       (.clk(clk_reg), .rst_in(reg_rst), .rst(sync_rst));
-    reset_pipe management_reset (.clk(clk_reg), .rst_in(reg_rst), .rst(management_rst));
+    reset_pipe #(.STAGES(1)) reg_entry        (.clk(clk_reg), .rst_in(reg_rst_staged), .rst(reg_stage));
+    reset_pipe #(.STAGES(1)) registers_reset  (.clk(clk_reg), .rst_in(reg_stage),      .rst(registers_rst));
+    reset_pipe #(.STAGES(1)) sync_reset       (.clk(clk_reg), .rst_in(reg_stage),      .rst(sync_rst));
+    reset_pipe #(.STAGES(1)) management_reset (.clk(clk_reg), .rst_in(reg_stage),      .rst(management_rst));
 
     // ------------------------------------------------------------------------
     // Register bank

@@ -9,10 +9,12 @@
 // Sampled at the rising edges, before the registers there update. A word
 // must not be taken while either side is held, allowing the two
 // synchronizer stages and the registered reset state through which a side
-// sees the other's registered hold (specification 9.3). In the first
-// cycle of a side's own reset its flags cannot show it yet, and the FIFO
-// takes nothing then, so a transfer counts only where the FIFO takes it.
-// Every word read must be the oldest word written and not dropped by a reset.
+// sees the other's registered hold (specification 9.3). A side's own reset
+// is the FIFO's copy of its reset input, on the same edge as the unit on
+// that side. In the first cycle of that reset its flags cannot show it yet,
+// and the FIFO takes nothing then, so a transfer counts only where the FIFO
+// takes it. Every word read must be the oldest word written and not dropped
+// by a reset.
 module fifo_watch #(
     parameter WIDTH = 36
 ) (
@@ -174,7 +176,7 @@ endmodule
 
 bind async_fifo fifo_watch #(.WIDTH(WIDTH)) reset_watch (
     .wr_clk   (wr_clk),
-    .wr_rst   (wr_rst),
+    .wr_rst   (wr_rst_local),
     .wr_en    (wr_en),
     .wr_data  (wr_data),
     .wr_full  (wr_full),
@@ -182,7 +184,7 @@ bind async_fifo fifo_watch #(.WIDTH(WIDTH)) reset_watch (
     .wr_held  (wr_held),
     .wr_reset (wr_reset),
     .rd_clk   (rd_clk),
-    .rd_rst   (rd_rst),
+    .rd_rst   (rd_rst_local),
     .rd_en    (rd_en),
     .rd_data  (rd_data),
     .rd_empty (rd_empty),

@@ -15,7 +15,7 @@ rm -f "$out"/*.json "$out"/*.log "$out"/stat.txt "$out"/summary.txt
 sources=$(ls "$root"/rtl/net/*.v)
 sources="$sources $root/rtl/common/sync_bit.v $root/rtl/common/reset_sync.v
     $root/rtl/common/config_cdc.v $root/rtl/common/pulse_sync.v $root/rtl/common/event_sync.v
-    $root/rtl/common/async_fifo.v"
+    $root/rtl/common/async_fifo.v $root/rtl/common/reset_pipe.v"
 
 # Synthesis, then pads on the RGMII data and control pins. The DDR cells
 # are packed into the I/O logic of their pads, which nextpnr allows only on a

@@ -114,6 +114,8 @@ module tb_async_fifo #(
     integer probes_accepted = 0;
     reg     wr_rst_sampled  = 1'b0;
     reg     rd_rst_sampled  = 1'b0;
+    reg     wr_rst_earlier  = 1'b0;     // sampled two edges ago
+    reg     rd_rst_earlier  = 1'b0;
     integer wr_far_bound;
     integer rd_far_bound;
 
@@ -139,8 +141,8 @@ module tb_async_fifo #(
 
     initial begin
         #1;
-        wr_far_bound = 4 + $rtoi(rd_period / wr_period + 0.999);
-        rd_far_bound = 4 + $rtoi(wr_period / rd_period + 0.999);
+        wr_far_bound = 4 + $rtoi(2.0 * rd_period / wr_period + 0.999);
+        rd_far_bound = 4 + $rtoi(2.0 * wr_period / rd_period + 0.999);
     end
 
     // ------------------------------------------------------------------------
@@ -217,12 +219,15 @@ module tb_async_fifo #(
             end
         end
 
-        // own reset shows in the registered flags one edge later
-        if (wr_rst_sampled)
-            check(wr_full && wr_reset, "wr_full low after wr_rst was sampled");
+        // own reset shows in the registered flags two edges later, one for
+        // the FIFO's copy of its reset input and one for its registered state
+        if (wr_rst_earlier)
+            check(wr_full && wr_reset, "wr_full low two edges after wr_rst was sampled");
+        wr_rst_earlier = wr_rst_sampled;
         wr_rst_sampled = wr_rst;
 
-        // far reset: one far cycle to register it, then three own cycles
+        // far reset: two far cycles for the copy and the registered hold,
+        // then three own cycles
         if (rd_rst) begin
             wr_rst_cycles = wr_rst_cycles + 1;
             if (wr_rst_cycles > wr_far_bound)
@@ -287,8 +292,9 @@ module tb_async_fifo #(
             check(rd_data == entry(seq, accepted_probe[seq]), "read data corrupted");
         end
 
-        if (rd_rst_sampled)
-            check(rd_empty && rd_reset, "rd_empty low after rd_rst was sampled");
+        if (rd_rst_earlier)
+            check(rd_empty && rd_reset, "rd_empty low two edges after rd_rst was sampled");
+        rd_rst_earlier = rd_rst_sampled;
         rd_rst_sampled = rd_rst;
 
         if (wr_rst) begin

@@ -14,7 +14,7 @@ rm -f "$out"/*.log
 source "$root/sim/unit/common/run_lib.sh"
 
 rtl=$root/rtl
-common_cells="$rtl/common/sync_bit.v $rtl/common/reset_sync.v $rtl/common/config_cdc.v $rtl/common/pulse_sync.v $rtl/common/event_sync.v"
+common_cells="$rtl/common/sync_bit.v $rtl/common/reset_sync.v $rtl/common/reset_pipe.v $rtl/common/config_cdc.v $rtl/common/pulse_sync.v $rtl/common/event_sync.v"
 net_sources="$rtl/net/ethernet_port.v $rtl/net/flow_framer.v $rtl/net/mac_tx.v $rtl/net/rgmii_tx.v
     $rtl/net/rgmii_rx.v $rtl/net/command_rx.v $rtl/net/reg_command.v $rtl/net/crc32_byte.v
     $rtl/system/register_bank.v $here/ODDRX1F.v $here/IDDRX1F.v"

@@ -59,10 +59,16 @@ module tb_register_domain;
     wire [1:0]  mdc, mdio_out, mdio_release;
     wire [1:0]  phy_reset_n;
 
+    // The top level's stage between the clock block and the register domain
+    wire reg_rst_staged;
+
+    reset_pipe #(.STAGES(1)) registers_reset (.clk(clk_reg), .rst_in(reg_rst), .rst(reg_rst_staged));
+
     // Default parameters, so that the synthesized netlist can stand in
     register_domain dut (
         .clk_reg          (clk_reg),
         .reg_rst          (reg_rst),
+        .reg_rst_staged   (reg_rst_staged),
         .request          (request),
         .request_write    (request_write),
         .request_address  (request_address),
