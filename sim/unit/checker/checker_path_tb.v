@@ -181,6 +181,7 @@ module checker_path_tb;
     integer tail_cycles;
     reg     jump_pending = 1'b0;
     reg     rst_held = 1'b0;
+    reg     rst_held_twice = 1'b0;
     reg     reset_jump = 1'b0;
 
     // frame-end timing, by frame number
@@ -210,13 +211,15 @@ module checker_path_tb;
     end
 
     always @(posedge clk) begin
-        rst_held <= rst;
+        rst_held       <= rst;
+        rst_held_twice <= rst_held;
         if (rst) begin
             if (jump_pending)
                 reset_jump <= 1'b1;
             jump_pending = 1'b0;
-            // synchronous reset: outputs are defined from its second edge on
-            if (rst_held)
+            // synchronous reset, registered once more in the unit: outputs
+            // are defined from its third edge on
+            if (rst_held_twice)
                 require(out_valid === 1'b0, "out_valid low in reset");
         end else begin
             if (reset_jump) begin
