@@ -97,6 +97,16 @@ later than the capture clock arrival plus the hold time of the capturing cell.
 Paths between different clock nets are crossings and are not hold-checked
 here.
 
+``scripts/reset_paths.py DIR --lpf constraints/risnjak.lpf`` lists, for a
+routed seed, the longest paths from reset registers to registers of their
+own clock, by clock, and names the start of each clock's worst path in
+nextpnr's report with whether it is a reset register. The reset registers
+are the cells of ``reset_pipe.v`` and ``reset_sync.v`` and every flip-flop
+that one of them loads on a data input with no logic between, such as the
+copies of the frame store and of the FIFOs. The arrival is taken from the
+routed SDF at its greatest delays and excludes the setup time. No target
+runs it, and it fails when a file is missing or no reset path is found.
+
 ``make pnr-seeds`` runs seeds 1 to 4 side by side, one core each, records all
 four in ``pnr/seeds.txt``, and fails unless the committed seed and at least one
 other seed close. The committed seed is 2 (``SEED`` in the Makefile). It was

@@ -131,16 +131,19 @@ out-of-context guideline, and the other items of section 4.
 
 ## 4. Known Issues
 
-1. **Thin margin on two clocks of some placements.** Release 2.0 closes
-   every clock on four seeds, but clk_sys reaches 126.79 MHz on seed 3
-   (0.113 ns) and clk_search 94.76 MHz on seed 2 against 90. The worst
-   clk_sys paths run from a port's sys reset flip-flop to its framer FIFO's
-   block enable across the top band (5.9 to 6.4 ns of routing), and the worst
-   clk_search paths are the search path's frame-event queue, whose hops
-   cross a camera region (3.3 to 4.0 ns), and the search reset into the
-   link check. Over runs 15 to 17 (20 placements of five RTL and floorplan
-   states) clk_search ranged 85.23 to 104.16 MHz (`runs/run15` to
-   `runs/run17`).
+1. **clk_search missed on two seeds by the frame-event queue.** With a reset
+   copy in every unit's region (specification 9.3, `runs/local_resets`), no
+   reset path is the worst path of a clock on any of four seeds, and clk_sys
+   reaches 133.76 to 150.33 MHz (release 2.0: 126.79 to 138.14, 0.113 ns on
+   seed 3). clk_search passes on seeds 1 and 3 (101.46 and 96.99 MHz) and
+   misses on seeds 2 (80.77 MHz) and 4 (83.93 MHz) on the search path's
+   frame-event queue, whose hops run from the row scheduler by the engines
+   to the event queue and the marker across camera A's half (9.6 to 10.1 ns
+   of routing). That path was already the worst clk_search path of three
+   seeds in release 2.0, and over runs 15 to 17 (20 placements of five RTL
+   and floorplan states) clk_search ranged 85.23 to 104.16 MHz
+   (`runs/run15` to `runs/run17`). The committed seed fails until the path
+   is shortened.
 2. **Requirements-table figures missed, as measured.** One engine takes 6,145
    LUTs against 6,000 with the margin, and each checker 26 EBR against 24,
    because no block shape holds 1,280 entries of 14 bits (specification 7.5
