@@ -685,7 +685,7 @@ listed below. The search writes it without back-pressure.
 Kind  Name         Data
 ====  ===========  ==================================================================
 0     PAIR         [8:0] forward vector, [17:9] backward vector, [22:18] forward margin
-1     ROW          [9:0] row number, [10] pad row
+1     ROW          [9:0] row number, [10] pad row, [11] store fault (section 15.3)
 2     FRAME_START  [15:0] frame number, [23:16] flags
 3     FRAME_END    [7:0] status, [8] missed (no rows), [31:16] frame number
 ====  ===========  ==================================================================

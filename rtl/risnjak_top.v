@@ -257,6 +257,7 @@ module risnjak_top #(
     wire        a_rd_parity,      b_rd_parity;
     wire        a_rd_check,       b_rd_check;
     wire        a_rd_check_error, b_rd_check_error;
+    wire        a_rd_check_parity, b_rd_check_parity;
     wire        a_rd_pix_valid,   b_rd_pix_valid;
     wire [11:0] a_rd_pix,         b_rd_pix;
     wire        a_rd_busy,        b_rd_busy;
@@ -293,6 +294,7 @@ module risnjak_top #(
         .cam_a_rd_pix         (a_rd_pix),
         .cam_a_rd_busy        (a_rd_busy),
         .cam_a_rd_check_error (a_rd_check_error),
+        .cam_a_rd_check_parity (a_rd_check_parity),
         .cam_b_wr_line_start  (b_wr_line_start),
         .cam_b_wr_line        (b_wr_line),
         .cam_b_wr_parity      (b_wr_parity),
@@ -308,6 +310,7 @@ module risnjak_top #(
         .cam_b_rd_pix         (b_rd_pix),
         .cam_b_rd_busy        (b_rd_busy),
         .cam_b_rd_check_error (b_rd_check_error),
+        .cam_b_rd_check_parity (b_rd_check_parity),
         .sdram_a              (store_a),
         .sdram_ba             (store_ba),
         .sdram_cs_n           (store_cs_n),
@@ -420,6 +423,7 @@ module risnjak_top #(
         .rd_parity      (a_rd_parity),
         .rd_check       (a_rd_check),
         .rd_check_error (a_rd_check_error),
+        .rd_check_parity (a_rd_check_parity),
         .rd_pix_valid   (a_rd_pix_valid),
         .rd_pix         (a_rd_pix),
         .rd_busy        (a_rd_busy),
@@ -464,6 +468,7 @@ module risnjak_top #(
         .rd_parity      (b_rd_parity),
         .rd_check       (b_rd_check),
         .rd_check_error (b_rd_check_error),
+        .rd_check_parity (b_rd_check_parity),
         .rd_pix_valid   (b_rd_pix_valid),
         .rd_pix         (b_rd_pix),
         .rd_busy        (b_rd_busy),

@@ -509,7 +509,7 @@ module consistency_checker #(
             endcase
             if (end_token) begin
                 end_seen   <= 1'b1;
-                end_record <= token_head;
+                end_record <= {token_head[35:7], token_head[6] | pass_fault, token_head[5:0]};
             end
 
             case (sq_state)

@@ -118,7 +118,7 @@ module flow_framer (
     wire closing   = state == SEND_END || (state == WAIT_DONE && !row_datagram);
     wire reset_cut = reset_seen && frame_open && !closing;
 
-    wire [7:0] aborted_status = frame_flags | STATUS_ABORTED | (frame_fault ? STATUS_STORE_FAULT : 8'h00);
+    wire [7:0] aborted_status = frame_flags | STATUS_ABORTED;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -271,8 +271,12 @@ module flow_framer (
     wire [15:0] row_field    = row_datagram ? row_number : rows_sent;
 
     // A failed interface test marks every end of frame, MISSED and ABORTED
-    // included, until an initialization passes. Row flags never carry it.
-    wire [7:0]  final_status = frame_status | (store_test_failed ? STATUS_STORE_FAULT : 8'h00);
+    // included, until an initialization passes. A line-check fault marks
+    // the end of its own frame only. A MISSED record is sent with no frame
+    // open, so it never takes the flag of the frame before. Row flags carry
+    // neither.
+    wire        end_fault    = store_test_failed || (frame_open && frame_fault);
+    wire [7:0]  final_status = frame_status | (end_fault ? STATUS_STORE_FAULT : 8'h00);
 
     always @(posedge clk) begin
         if (rst) begin

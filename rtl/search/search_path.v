@@ -36,6 +36,7 @@ module search_path #(
     output reg         rd_parity,
     output reg         rd_check,
     input  wire        rd_check_error,
+    input  wire        rd_check_parity,
     input  wire        rd_pix_valid,
     input  wire [11:0] rd_pix,
     input  wire        rd_busy,
@@ -224,26 +225,6 @@ module search_path #(
         // without the issue enable, which stays at its present fanout.
         rd_frame <= request_next[27:12];
         rd_check <= request_next[28];
-    end
-
-    // ------------------------------------------------------------------------
-    // store fault of the live frame
-    // ------------------------------------------------------------------------
-
-    reg check_error_q;
-    reg store_fault;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            check_error_q <= 1'b0;
-            store_fault   <= 1'b0;
-        end else begin
-            check_error_q <= rd_check_error;
-            if (frame_start)
-                store_fault <= 1'b0;
-            else if (check_error_q)
-                store_fault <= 1'b1;
-        end
     end
 
     // ------------------------------------------------------------------------
@@ -608,6 +589,39 @@ module search_path #(
     );
 
     // ------------------------------------------------------------------------
+    // store faults by frame parity
+    // ------------------------------------------------------------------------
+
+    // An error returns the parity of the bank that was read, which is that
+    // of the previous frame, so it marks the flag of the other parity. The
+    // next frame can start before the searched frame's FRAME_END, so each
+    // parity keeps its own flag.
+    reg       check_error_q;
+    reg       error_parity;
+    reg [1:0] store_fault;
+    reg       search_fault;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            check_error_q <= 1'b0;
+            store_fault   <= 2'b00;
+            search_fault  <= 1'b0;
+        end else begin
+            check_error_q <= rd_check_error;
+            if (frame_start && !frame_number[0])
+                store_fault[0] <= 1'b0;
+            else if (check_error_q && !error_parity)
+                store_fault[0] <= 1'b1;
+            if (frame_start && frame_number[0])
+                store_fault[1] <= 1'b0;
+            else if (check_error_q && error_parity)
+                store_fault[1] <= 1'b1;
+            search_fault <= store_fault[search_number[0]];
+        end
+        error_parity <= !rd_check_parity;
+    end
+
+    // ------------------------------------------------------------------------
     // checker stream
     // ------------------------------------------------------------------------
 
@@ -622,10 +636,10 @@ module search_path #(
 
     wire        row_mark   = (state == RUN) && (slot == 10'd10) && (phase == 3'd0);
     wire [3:0]  row_virtual = frame_base[3:0] + row[3:0];
-    wire [35:0] row_entry   = {KIND_ROW, 22'd0, store_fault, pad_flag[row_virtual], row};
+    wire [35:0] row_entry   = {KIND_ROW, 22'd0, search_fault, pad_flag[row_virtual], row};
     wire [35:0] start_entry = {KIND_START, 10'd0, event_next[7:0], event_next[23:8]};
     wire [35:0] end_entry   = {KIND_END, 2'd0, search_number, 7'd0, 1'b0,
-                               event_next[7], store_fault, event_next[5:0]};
+                               event_next[7], search_fault, event_next[5:0]};
     wire [35:0] lone_entry  = {KIND_END, 2'd0, event_next[23:8], 7'd0, 1'b1, event_next[7:0]};
 
     wire        mark = row_mark || drain_done || idle_take || drain_lone;
@@ -725,6 +739,9 @@ module search_path #(
                 $display("ERROR %m: frame end without a searched frame (t=%0t)", $time);
             if (state == DRAIN && event_ready && event_kind_next == EVENT_START)
                 $display("ERROR %m: frame start before the searched frame ended (t=%0t)", $time);
+            if (frame_start && state != IDLE && frame_number[0] == search_number[0])
+                $display("ERROR %m: frame start of the searched frame's parity clears its store fault (t=%0t)",
+                         $time);
             if (pix_valid && line_end)
                 $display("ERROR %m: pixel in the line_end cycle (t=%0t)", $time);
             if (wr_line_start && wr_parity != wr_frame[0])

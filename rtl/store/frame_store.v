@@ -29,6 +29,7 @@ module frame_store #(
     output wire [11:0] cam_a_rd_pix,
     output wire        cam_a_rd_busy,
     output wire        cam_a_rd_check_error,
+    output wire        cam_a_rd_check_parity,
 
     // Camera B, search domain
     input  wire        cam_b_wr_line_start,
@@ -46,6 +47,7 @@ module frame_store #(
     output wire [11:0] cam_b_rd_pix,
     output wire        cam_b_rd_busy,
     output wire        cam_b_rd_check_error,
+    output wire        cam_b_rd_check_parity,
 
     // Interface test result, sys domain
     output wire        test_done,
@@ -137,6 +139,7 @@ module frame_store #(
         .rd_pix         (cam_a_rd_pix),
         .rd_busy        (cam_a_rd_busy),
         .rd_check_error (cam_a_rd_check_error),
+        .rd_check_parity (cam_a_rd_check_parity),
         .write_push     (write_push[0]),
         .write_entry    (write_push_entry[32:0]),
         .write_full     (write_full[0]),
@@ -168,6 +171,7 @@ module frame_store #(
         .rd_pix         (cam_b_rd_pix),
         .rd_busy        (cam_b_rd_busy),
         .rd_check_error (cam_b_rd_check_error),
+        .rd_check_parity (cam_b_rd_check_parity),
         .write_push     (write_push[1]),
         .write_entry    (write_push_entry[65:33]),
         .write_full     (write_full[1]),

@@ -29,6 +29,7 @@ module store_port #(
     output reg  [11:0] rd_pix,
     output reg         rd_busy,
     output reg         rd_check_error,
+    output reg         rd_check_parity,
 
     // Write FIFO
     output wire        write_push,
@@ -350,6 +351,7 @@ module store_port #(
                 check_word <= read_word;
             compare_due    <= popped && at_check;
             rd_check_error <= compare_due && head_check && read_crc != check_word;
+            rd_check_parity <= slot[slot_head][10];
         end
     end
 

@@ -12,11 +12,11 @@ module search_path_ooc (
 );
 
     // inputs from a shift register keep the pin count small
-    reg [76:0] drive;
+    reg [77:0] drive;
     reg        rst;
 
     always @(posedge clk) begin
-        drive <= {drive[75:0], serial_in};
+        drive <= {drive[76:0], serial_in};
         rst   <= reset_pin;
     end
 
@@ -63,6 +63,7 @@ module search_path_ooc (
         .rd_parity      (rd_parity),
         .rd_check       (rd_check),
         .rd_check_error (drive[75]),
+        .rd_check_parity (drive[76]),
         .rd_pix_valid   (drive[61]),
         .rd_pix         (drive[73:62]),
         .rd_busy        (drive[74]),
@@ -74,7 +75,7 @@ module search_path_ooc (
         fold[0] <= ^out_data ^ out_valid;
         fold[1] <= line_ready ^ wr_line_start ^ wr_parity ^ wr_pix_valid ^ (^wr_line) ^ (^wr_pix) ^ (^wr_frame);
         fold[2] <= rd_req ^ rd_parity ^ (^rd_line) ^ (^rd_frame) ^ rd_check;
-        fold[3] <= drive[76];
+        fold[3] <= drive[77];
     end
 
 endmodule

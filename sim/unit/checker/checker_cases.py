@@ -228,7 +228,7 @@ class Reference:
                 self.state = "idle"
                 self.frame = None
                 continue
-            self.emit_frame(value)
+            self.emit_frame(value | (STORE_FAULT if self.faults else 0))
             self.state = "idle"
             self.frame = None
             return
@@ -593,6 +593,9 @@ def build(name, lines, rng):
         for y in range(4):
             s.row(y, 0, forward[y], backward[y], fault=int(y == 3))
         s.frame(("random",))
+        # a FRAME_END without the bit takes it from the frame's rows
+        s.frame(("pan", 1, -1), faults=(5,), status=0x01)
+        s.frame(("noise",))
     elif name == "full":
         # the second frame is closed early, so its last ten rows are pad rows
         s.config(1, 2)

@@ -777,6 +777,23 @@ module tb_ethernet_port;
         check_end(first_frame + 3, 16'h012F, 16'd0, 8'h00, 32'd0, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
         test_end;
 
+        // A fault row marks the frame's own end even when its FRAME_END
+        // record comes without the bit, and a MISSED record after it is
+        // left unmarked
+        test_begin("store_fault_in_frame_end");
+        first_frame = frames_captured;
+        push({2'd2, 10'd0, 8'h00, 16'h0133});
+        push_fault_row(16'd0);
+        push_row(16'd1, 1'b0);
+        push({2'd3, 2'd0, 16'h0133, 7'd0, 1'b0, 8'h00});
+        push({2'd3, 2'd0, 16'h0134, 7'd0, 1'b1, 8'h20});
+        wait_frames(first_frame + 6, 300.0);
+        check_broadcast_row(first_frame + 0, 16'h0133, 16'd0, 8'h00, 1'b0);
+        check_end(first_frame + 4, 16'h0133, 16'd2, 8'h40, row_valid(0, 1'b0) + row_valid(1, 1'b0),
+                  48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        check_end(first_frame + 5, 16'h0134, 16'd0, 8'h20, 32'd0, 48'hFFFF_FFFF_FFFF, 32'hFFFF_FFFF, 16'd50001);
+        test_end;
+
         // A failed interface test marks every end-of-frame status, MISSED
         // included, and no row flags
         test_begin("store_test_failed");

@@ -13,7 +13,7 @@ def describe(word):
         bwd = (word >> 9) & 0x1FF
         return f"PAIR fwd {vector(fwd)} bwd {vector(bwd)} margin {(word >> 18) & 0x1F}"
     if kind == 1:
-        return f"ROW {word & 0x3FF} pad {(word >> 10) & 1}"
+        return f"ROW {word & 0x3FF} pad {(word >> 10) & 1} fault {(word >> 11) & 1}"
     if kind == 2:
         return f"FRAME_START number {word & 0xFFFF} flags {(word >> 16) & 0xFF:#04x}"
     return (f"FRAME_END number {(word >> 16) & 0xFFFF} missed {(word >> 8) & 1} "

@@ -23,6 +23,7 @@ struct Frame {
     int shift_x;
     int shift_y;
     int abort;         // cycles after frame start at which the search domain is reset
+    int fault_line;    // line whose read fails its check, -1 for none
 };
 
 struct Scenario {
@@ -40,12 +41,12 @@ struct Scenario {
 
 static Frame frame(int number, int flags, int good, int status, int gap, int sx, int sy)
 {
-    return Frame{false, number, flags, good, status, gap, sx, sy, -1};
+    return Frame{false, number, flags, good, status, gap, sx, sy, -1, -1};
 }
 
 static Frame missed(int number, int status, int gap)
 {
-    return Frame{true, number, 0, 0, status, gap, 0, 0, -1};
+    return Frame{true, number, 0, 0, status, gap, 0, 0, -1, -1};
 }
 
 static bool make_scenario(const std::string &name, int lines, Scenario &s)
@@ -99,6 +100,22 @@ static bool make_scenario(const std::string &name, int lines, Scenario &s)
                     cut,
                     frame(63, 0x1C, lines, 0, 0, 4, -1),
                     frame(64, 0x0C, lines, 0, blank, 7, 2)};
+    } else if (name == "fault") {
+        // Line 0 of a paired frame fails its check, so every ROW record and
+        // the FRAME_END of that frame carry the fault. Short gaps start each
+        // frame before the frame ahead has its FRAME_END. Frame 70 is
+        // UNPAIRED, so its failing line is not checked.
+        s.store_max = 600;
+        std::vector<Frame> list = {frame(70, 0x0C, lines, 0, 100, 0, 0),
+                                   frame(71, 0x00, lines, 0, 9000, 1, 1),
+                                   frame(72, 0x00, lines, 0, 9000, 2, 2),
+                                   frame(73, 0x00, lines, 0, 9000, 3, -1),
+                                   frame(74, 0x04, lines, 0, 9000, -2, 1),
+                                   frame(75, 0x00, lines, 0, 9000, 1, 0)};
+        list[0].fault_line = 0;
+        list[1].fault_line = 0;
+        list[3].fault_line = 0;
+        s.frames = list;
     } else if (name == "fast") {
         // camera faster than the row time, so the current stripe must overrun
         s.line_period = 3000;
@@ -277,7 +294,8 @@ int main(int argc, char **argv)
             stream.push_back((3ull << 34) | ((uint64_t)(f.number & 0xFFFF) << 16) | (1u << 8) | (f.status & 0xFF));
             continue;
         }
-        std::fprintf(stim, "F %d %d %d %d %d %d\n", f.number, f.flags, f.good_lines, f.status, f.gap, f.abort);
+        std::fprintf(stim, "F %d %d %d %d %d %d %d\n", f.number, f.flags, f.good_lines, f.status, f.gap, f.abort,
+                     f.fault_line);
         std::vector<int> current = make_luma(t, f, lines);
         for (int v : current)
             std::fprintf(luma_file, "%03x\n", v);
@@ -298,16 +316,22 @@ int main(int argc, char **argv)
         std::vector<int> forward = search(census_prev, census_cur, lines, ranked);
         std::vector<int> backward = search(census_cur, census_prev, lines, ranked);
 
+        if (f.fault_line > 0) {
+            std::fprintf(stderr, "frame %d: only a failing line 0 reaches every row record\n", f.number);
+            return 2;
+        }
+        const int fault = (f.fault_line == 0 && !(f.flags & 0x08)) ? 1 : 0;
         stream.push_back((2ull << 34) | ((uint64_t)(f.flags & 0xFF) << 16) | (f.number & 0xFFFF));
         for (int y = 0; y < lines; y++) {
             int pad = (y >= f.good_lines) ? 1 : 0;
-            stream.push_back((1ull << 34) | ((uint64_t)pad << 10) | (uint64_t)y);
+            stream.push_back((1ull << 34) | ((uint64_t)fault << 11) | ((uint64_t)pad << 10) | (uint64_t)y);
             for (int x = 0; x < kWidth; x++)
                 stream.push_back(((uint64_t)(forward[y * kWidth + x] >> 9) << 18)
                                  | ((uint64_t)(backward[y * kWidth + x] & 0x1FF) << 9)
                                  | (uint64_t)(forward[y * kWidth + x] & 0x1FF));
         }
-        stream.push_back((3ull << 34) | ((uint64_t)(f.number & 0xFFFF) << 16) | (f.status & 0xFF));
+        stream.push_back((3ull << 34) | ((uint64_t)(f.number & 0xFFFF) << 16) | (f.status & 0xFF)
+                         | ((uint64_t)fault << 6));
 
         bank[f.number & 1] = current;
         bank_known[f.number & 1] = true;

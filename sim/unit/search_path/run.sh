@@ -101,7 +101,7 @@ check() {
 
 cases="pace-1:pace:1:12 pace-2:pace:2:1 pace-3:pace:3:19 burst:burst:4:12 pad:pad:5:12
        missed:missed:6:19 shortgap:shortgap:7:1 reset:reset:8:12 fast:fast:9:12
-       engine-pace:pace:10:engine engine-pad:pad:12:engine"
+       fault:fault:13:12 engine-pace:pace:10:engine engine-pad:pad:12:engine"
 
 for entry in $cases; do
     IFS=: read -r name scenario seed latency <<< "$entry"
@@ -123,6 +123,16 @@ if grep -q "inside the window" "$out/fast/sim.log" 2>/dev/null; then
     record 0 overrun-detected
 else
     record 1 overrun-detected "no stripe window error for a 3,000-cycle line period"
+fi
+
+# The fault case must have failed two checks, and frames must have started
+# before the FRAME_END of the frame ahead, or the attribution was not tested
+faults=$(grep -m1 "^store faults" "$out/fault/sim.log" 2>/dev/null)
+if [[ $faults =~ ^store\ faults:\ 2\ line-check\ errors,\ ([0-9]+)\ frame\ starts ]] \
+        && [ "${BASH_REMATCH[1]}" -ge 4 ]; then
+    record 0 fault-overlap
+else
+    record 1 fault-overlap "expected 2 errors and 4 early frame starts: ${faults:-no summary}"
 fi
 
 # one altered vector must fail the comparison

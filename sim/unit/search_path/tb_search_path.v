@@ -46,6 +46,7 @@ module tb_search_path;
     wire        rd_parity;
     wire        rd_check;
     reg         rd_check_error = 1'b0;
+    reg         rd_check_parity = 1'b0;
     reg         rd_pix_valid = 1'b0;
     reg  [11:0] rd_pix       = 12'd0;
     wire        rd_busy;
@@ -81,6 +82,7 @@ module tb_search_path;
         .rd_parity      (rd_parity),
         .rd_check       (rd_check),
         .rd_check_error (rd_check_error),
+        .rd_check_parity (rd_check_parity),
         .rd_pix_valid   (rd_pix_valid),
         .rd_pix         (rd_pix),
         .rd_busy        (rd_busy),
@@ -157,7 +159,18 @@ module tb_search_path;
 
     integer request_line [0:7];
     integer request_parity [0:7];
+    integer request_frame [0:7];
+    reg     request_check [0:7];
     integer request_in = 0, request_out = 0, outstanding = 0;
+
+    // failing line of each stored frame, by the low bits of its number
+    integer fault_line [0:7];
+    integer fault_index;
+    integer check_errors = 0;
+
+    initial
+        for (fault_index = 0; fault_index < 8; fault_index = fault_index + 1)
+            fault_line[fault_index] = -1;
 
     assign rd_busy = (outstanding >= 2);
 
@@ -172,12 +185,15 @@ module tb_search_path;
             end
             request_line[request_in % 8]   = {22'd0, rd_line};
             request_parity[request_in % 8] = {31'd0, rd_parity};
+            request_frame[request_in % 8]  = {16'd0, rd_frame};
+            request_check[request_in % 8]  = rd_check;
             request_in  = request_in + 1;
             outstanding = outstanding + 1;
         end
     end
 
-    integer serve_line, serve_parity, serve_column, serve_delay, draw;
+    integer serve_line, serve_parity, serve_frame, serve_column, serve_delay, draw;
+    reg     serve_check;
 
     initial begin
         forever begin
@@ -185,6 +201,8 @@ module tb_search_path;
             if (request_out != request_in) begin
                 serve_line   = request_line[request_out % 8];
                 serve_parity = request_parity[request_out % 8];
+                serve_frame  = request_frame[request_out % 8];
+                serve_check  = request_check[request_out % 8];
                 request_out  = request_out + 1;
                 next_random(draw);
                 serve_delay = store_min + draw % (store_max - store_min + 1);
@@ -205,6 +223,16 @@ module tb_search_path;
                     @(posedge clk);
                 end
                 rd_pix_valid <= 1'b0;
+
+                // a failing check is reported after the line, with the
+                // parity of the frame read
+                if (!rst && serve_check && fault_line[serve_frame % 8] == serve_line) begin
+                    rd_check_error  <= 1'b1;
+                    rd_check_parity <= serve_frame[0];
+                    check_errors = check_errors + 1;
+                    @(posedge clk);
+                    rd_check_error  <= 1'b0;
+                end
                 if (!rst)
                     outstanding = outstanding - 1;
             end
@@ -309,11 +337,13 @@ module tb_search_path;
         input integer good;
         input integer status;
         input integer abort_after;
+        input integer failing_line;
         integer n, base;
         begin
             if (!immediate)
                 @(posedge clk);
             immediate = 1'b0;
+            fault_line[(number + 7) % 8] = failing_line;
             abort_at = (abort_after < 0) ? (1 << 30) : cycle + abort_after;
             frame_start  <= 1'b1;
             frame_number <= number[15:0];
@@ -389,6 +419,13 @@ module tb_search_path;
             last_output <= cycle;
         end
     end
+
+    // frame starts queued before the searched frame's FRAME_END
+    integer early_starts = 0;
+
+    always @(posedge clk)
+        if (!rst && frame_start && dut.state != 2'd0)
+            early_starts <= early_starts + 1;
 
     // ------------------------------------------------------------------------
     // row timing and stripe slack
@@ -469,7 +506,7 @@ module tb_search_path;
     // ------------------------------------------------------------------------
 
     reg [7:0] kind;
-    integer number, flags, good, status, gap, abort_after;
+    integer number, flags, good, status, gap, abort_after, failing;
 
     initial begin
         if (!$value$plusargs("stim=%s", path)) begin
@@ -511,13 +548,14 @@ module tb_search_path;
                 errors = errors + 1;
                 kind = "E";
             end else if (kind == "F") begin
-                scanned = $fscanf(stim, "%d %d %d %d %d %d\n", number, flags, good, status, gap, abort_after);
-                if (scanned != 6) begin
+                scanned = $fscanf(stim, "%d %d %d %d %d %d %d\n", number, flags, good, status, gap, abort_after,
+                                  failing);
+                if (scanned != 7) begin
                     $display("ERROR tb: bad frame record");
                     errors = errors + 1;
                 end
                 repeat (gap) @(posedge clk);
-                drive_frame(number, flags, good, status, abort_after);
+                drive_frame(number, flags, good, status, abort_after, failing);
             end else if (kind == "M") begin
                 scanned = $fscanf(stim, "%d %d %d\n", number, status, gap);
                 if (scanned != 3) begin
@@ -544,6 +582,8 @@ module tb_search_path;
         $display("stripe slack: current camera rows %0d cycles, current tail and pad rows %0d, previous rows %0d, previous tail %0d",
                  slack_cur, slack_gated, slack_prev, slack_prev_tail);
         $display("frame end latency %0d cycles", end_latency_max);
+        $display("store faults: %0d line-check errors, %0d frame starts ahead of a FRAME_END",
+                 check_errors, early_starts);
         $display("TB DONE entries=%0d errors=%0d cycles=%0d", entries, errors, cycle);
         $finish;
     end
