@@ -1993,10 +1993,12 @@ that is formed while the interface test of the current initialization has
 failed. It is also set for a frame whose search has a line-check error. Such
 an error is charged to the frame whose search requested the line. Each read
 request carries its frame number and check-enable bit from the time it is
-queued, and the store returns a line-check error with the frame parity of
-its request. The search path keeps one store-fault flag per frame parity. A
-flag is cleared when a frame of its parity starts, set by a line-check error
-of that parity, and taken into bit 6 of that frame's FRAME_END status. Every
+queued, and the store returns a line-check error with the parity of the
+bank that its request read, which is that of frame N - 1 for a read of frame
+N. The search path keeps one store-fault flag per frame parity. A flag is
+cleared when a frame of its parity starts, set by a line-check error whose
+bank parity is the other one, and taken into bit 6 of that frame's FRAME_END
+status. Every
 ROW record of the frame carries the flag in bit 11, on the search-to-checker
 and the checker-to-framer streams. The checker and the framer each OR the
 ROW bit into the flags of their open frame and into every FRAME_END status
