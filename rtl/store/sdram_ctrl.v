@@ -164,7 +164,7 @@ module sdram_ctrl #(
     reg         write_burst;
     reg  [2:0]  beat_count;
     reg         beat_camera;
-    reg         beat_cut;
+    reg         beat_live;
     reg         beat_check;
 
     reg  [3:0]  read_beats;
@@ -211,6 +211,12 @@ module sdram_ctrl #(
     // nothing. A job therefore issues nothing in its first cycle. Each
     // clear flag says that its count is at most one, so the wait is over in
     // the next cycle unless a command reloads it.
+    //
+    // A halt that the command would meet is taken into the flag as well, so
+    // no gate follows the issue register. It comes from the abort that loads
+    // the halt, whose FIFO flags are spread over both cameras, and the data
+    // decisions are kept as nets of their own so that the abort meets them
+    // in the last LUT.
     reg issue_active;
     reg issue_pre;
     reg issue_read;
@@ -228,6 +234,11 @@ module sdram_ctrl #(
     wire open_pre_clear = &(~bank_open | pre_clear);
     wire rw_clear       = burst_clear && rcd_clear;
 
+    (* keep *) wire active_next = data_next && !job_hit && !job_open && act_clear[job_bank] && rrd_clear;
+    (* keep *) wire pre_next    = data_next && !job_hit && job_open && pre_clear[job_bank];
+    (* keep *) wire read_next   = data_next && job_hit && job_read && rw_clear;
+    (* keep *) wire write_next  = data_next && job_hit && !job_read && rw_clear && turn_clear;
+
     always @(posedge clk) begin
         if (rst) begin
             issue_active  <= 1'b0;
@@ -238,10 +249,10 @@ module sdram_ctrl #(
             issue_refresh <= 1'b0;
             issue_mode    <= 1'b0;
         end else begin
-            issue_active  <= data_next && !job_hit && !job_open && act_clear[job_bank] && rrd_clear;
-            issue_pre     <= data_next && !job_hit && job_open && pre_clear[job_bank];
-            issue_read    <= data_next && job_hit && job_read && rw_clear;
-            issue_write   <= data_next && job_hit && !job_read && rw_clear && turn_clear;
+            issue_active  <= active_next && !abort;
+            issue_pre     <= pre_next && !abort;
+            issue_read    <= read_next && !abort;
+            issue_write   <= write_next && !abort;
             issue_pre_all <= ready ? refresh_next && bank_open != 4'd0 && open_pre_clear
                                    : init_state == INIT_WAITING && init_count == 16'd0;
             issue_refresh <= ready ? refresh_next && bank_open == 4'd0 && all_act_clear
@@ -250,11 +261,10 @@ module sdram_ctrl #(
         end
     end
 
-    // A halt drops the data job with its command
-    wire do_active  = issue_active && !halt_command;
-    wire do_pre     = issue_pre && !halt_command;
-    wire do_read    = issue_read && !halt_command;
-    wire do_write   = issue_write && !halt_command;
+    wire do_active  = issue_active;
+    wire do_pre     = issue_pre;
+    wire do_read    = issue_read;
+    wire do_write   = issue_write;
     wire do_pre_all = issue_pre_all;
     wire do_refresh = issue_refresh;
     wire do_mode    = issue_mode;
@@ -566,9 +576,7 @@ module sdram_ctrl #(
     // the READ or WRITE after an ACTIVE belongs to the job that opened it.
     //
     // The loads are kept as nets of their own, so that synthesis does not
-    // fold the bank decode into every counter bit. The values are taken from
-    // the issue flags without the halt, because a halted command loads
-    // nothing.
+    // fold the bank decode into every counter bit.
     (* keep *) reg [3:0] act_load;
     (* keep *) reg [3:0] pre_load;
     reg [3:0] act_value [0:3];
@@ -671,7 +679,8 @@ module sdram_ctrl #(
     // The head word is left out, because it comes late from the FIFO and a
     // header met by a burst is handled there. A burst is queued when a fill
     // bit at or above BURST is set, which keeps the FIFO's level subtraction
-    // out of a second carry chain. The check burst needs one entry. The read room is taken from a registered
+    // out of a second carry chain. The check burst needs one entry, which
+    // is taken from the empty flag for the same reason. The read room is taken from a registered
     // sum that can miss one burst and one push, so two bursts and a word are
     // asked for.
     // Both banks of a camera are compared and the parity picks one, which
@@ -695,8 +704,8 @@ module sdram_ctrl #(
             end else begin
                 write_eligible[e]  <= ready && !halt && write_open[e] && !write_cut[e]
                                    && write_column[e] != LINE_BURSTS && !write_busy[e]
-                                   && (write_column[e] == CHECK_BURST ? write_fill[e] != 0
-                                       : write_fill[e][LEVEL_BITS-1:BURST_LOG2] != 0);
+                                   && (write_fill[e][LEVEL_BITS-1:BURST_LOG2] != 0
+                                       || (write_column[e] == CHECK_BURST && !write_empty[e]));
                 read_eligible[e]   <= ready && !halt && read_open[e] && !read_full[e]
                                    && read_column[e] != LINE_BURSTS && !read_busy[e]
                                    && read_committed[e] + ROOM_WORDS <= DEPTH;
@@ -793,9 +802,13 @@ module sdram_ctrl #(
     // short) is masked and held until the front end opens its line.
     // The check burst (burst 60 of a line) pops its first beat only and
     // masks the other seven, so column 480 alone is written.
+    //
+    // Whether the next beat pops (the burst runs, no beat of it has been
+    // refused or masked and no halt comes) is decided a cycle ahead into
+    // beat_live, so the pop, the cut and the mask start at a register.
     wire        beat_source = beat_camera;
     wire [32:0] beat_head   = head[beat_source];
-    wire        beat_pop    = write_burst && !beat_cut && !halt_pop;
+    wire        beat_pop    = beat_live;
     wire        beat_got    = beat_pop && !write_empty[beat_source];
     wire        beat_take   = beat_got && !beat_head[32];
     wire        beat_header = beat_got && beat_head[32];
@@ -809,18 +822,17 @@ module sdram_ctrl #(
             write_burst <= 1'b0;
             beat_count  <= 3'd0;
             beat_camera <= 1'b0;
-            beat_cut    <= 1'b0;
+            beat_live   <= 1'b0;
             beat_check  <= 1'b0;
         end else begin
             write_burst <= write_burst_next;
             beat_camera <= beat_camera_next;
+            beat_live   <= !abort && (do_write || (!beat_last && beat_take && !beat_check));
             if (do_write) begin
                 beat_count <= 3'd0;
-                beat_cut   <= 1'b0;
                 beat_check <= job_column == CHECK_BURST;
             end else if (write_burst) begin
                 beat_count <= beat_count + 3'd1;
-                beat_cut   <= beat_cut || !beat_take || beat_check;
             end
         end
     end
@@ -838,9 +850,13 @@ module sdram_ctrl #(
     // stream can become busy. That can hold a pop back by a cycle, only when
     // a line closes on a header while still eligible, and never adds one.
     // The testbench compares the pops with their decoded form.
+    //
+    // A request FIFO is popped likewise, while its read line is closed and
+    // its stream idle, from a flag armed when neither the stream is busy
+    // or eligible nor a line stays open into the next cycle.
     reg [1:0] front_armed;
     reg [1:0] beat_armed;
-    reg [1:0] request_front_pop;
+    reg [1:0] request_armed;
     integer   f;
 
     wire [1:0] header_at_head = ~write_empty & {head[1][32], head[0][32]};
@@ -850,25 +866,24 @@ module sdram_ctrl #(
     always @(posedge clk) begin
         for (f = 0; f < 2; f = f + 1) begin
             if (rst) begin
-                front_armed[f] <= 1'b0;
-                beat_armed[f]  <= 1'b0;
+                front_armed[f]   <= 1'b0;
+                beat_armed[f]    <= 1'b0;
+                request_armed[f] <= 1'b0;
             end else begin
-                front_armed[f] <= !write_busy[f] && !write_eligible[f]
-                               && (!ready || halt || (!header_held[f]
-                                   && (write_open[f] ? line_close[f] : !header_at_head[f])));
-                beat_armed[f]  <= do_write ? job_camera == f[0]
-                                           : beat_armed[f] && !beat_last && beat_take && !beat_check;
+                front_armed[f]   <= !write_busy[f] && !write_eligible[f]
+                                 && (!ready || halt || (!header_held[f]
+                                     && (write_open[f] ? line_close[f] : !header_at_head[f])));
+                beat_armed[f]    <= do_write ? job_camera == f[0]
+                                             : beat_armed[f] && !beat_last && beat_take && !beat_check;
+                request_armed[f] <= !read_busy[f] && !read_eligible[f]
+                                 && (!ready || halt || (read_open[f] ? read_column[f] == LINE_BURSTS
+                                                                     : request_empty[f]));
             end
         end
     end
 
-    always @* begin
-        for (f = 0; f < 2; f = f + 1)
-            request_front_pop[f] = !ready || (!halt_pop && !read_busy[f] && !read_open[f]);
-    end
-
     assign write_pop   = {2{!ready}} | ({2{!halt_pop}} & (front_armed | beat_armed));
-    assign request_pop = request_front_pop;
+    assign request_pop = {2{!ready}} | ({2{!halt_pop}} & request_armed);
 
     // A column is counted from a register the cycle after its WRITE, to keep
     // the command decision off the column enables. The burst holds

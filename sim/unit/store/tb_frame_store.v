@@ -550,6 +550,11 @@ module tb_frame_store;
     integer pops_extra = 0;
     integer pops_held = 0;
     reg [1:0] pop_decoded;
+    reg [1:0] request_decoded;
+    integer request_pops_extra = 0;
+    integer request_pops_held = 0;
+    reg       burst_cut = 1'b0;
+    reg       burst_take;
     integer pop_camera;
     integer cycles_total = 0;
     integer windows = 0;
@@ -576,19 +581,39 @@ module tb_frame_store;
                          || (dut.controller.write_issued & ~dut.controller.write_busy) != 2'd0))
             write_busy_gaps = write_busy_gaps + 1;
 
-        // Write pops against their decoded form
+        // Write pops against their decoded form, with the testbench's own
+        // record of a burst cut by a refused beat or by the check word
         for (pop_camera = 0; pop_camera < 2; pop_camera = pop_camera + 1)
             pop_decoded[pop_camera] = !dut.controller.ready
                             || (!dut.controller.halt_pop
                                 && ((!dut.controller.write_busy[pop_camera] && !dut.controller.write_open[pop_camera]
                                      && !dut.controller.header_held[pop_camera])
-                                    || (dut.controller.write_burst && !dut.controller.beat_cut
+                                    || (dut.controller.write_burst && !burst_cut
                                         && dut.controller.beat_camera == pop_camera)));
+        burst_take = dut.controller.write_burst && !burst_cut && !dut.controller.halt_pop
+                     && !dut.controller.write_empty[dut.controller.beat_camera]
+                     && !dut.controller.head[dut.controller.beat_camera][32];
+        if (dut.controller.rst || dut.controller.do_write)
+            burst_cut = 1'b0;
+        else if (dut.controller.write_burst)
+            burst_cut = burst_cut || !burst_take || dut.controller.beat_check;
         if (!sys_rst) begin
             if ((dut.controller.write_pop & ~pop_decoded) != 2'd0)
                 pops_extra = pops_extra + 1;
             if ((pop_decoded & ~dut.controller.write_pop) != 2'd0)
                 pops_held = pops_held + 1;
+        end
+
+        // Request pops against theirs
+        for (pop_camera = 0; pop_camera < 2; pop_camera = pop_camera + 1)
+            request_decoded[pop_camera] = !dut.controller.ready
+                            || (!dut.controller.halt_pop && !dut.controller.read_busy[pop_camera]
+                                && !dut.controller.read_open[pop_camera]);
+        if (!sys_rst) begin
+            if ((dut.controller.request_pop & ~request_decoded) != 2'd0)
+                request_pops_extra = request_pops_extra + 1;
+            if ((request_decoded & ~dut.controller.request_pop) != 2'd0)
+                request_pops_held = request_pops_held + 1;
         end
 
         if (!sys_rst && !sys_was_reset) begin
@@ -875,6 +900,9 @@ module tb_frame_store;
         check(write_busy_gaps == 0, "write_busy held over every burst and column count");
         $display("sdram: write pops beyond the decoded form in %0d cycles, held back in %0d", pops_extra, pops_held);
         check(pops_extra == 0, "no write pop beyond its decoded form");
+        $display("sdram: request pops beyond the decoded form in %0d cycles, held back in %0d",
+                 request_pops_extra, request_pops_held);
+        check(request_pops_extra == 0, "no request pop beyond its decoded form");
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
     end
