@@ -214,9 +214,10 @@ module sdram_ctrl #(
     //
     // A halt that the command would meet is taken into the flag as well, so
     // no gate follows the issue register. It comes from the abort that loads
-    // the halt, whose FIFO flags are spread over both cameras, and the data
-    // decisions are kept as nets of their own so that the abort meets them
-    // in the last LUT.
+    // the halt. The part that all data decisions share is kept as a net of
+    // its own, so that synthesis builds each decision beside it and not as
+    // one chain. A data job is only taken while ready, which falls only with
+    // the sys reset that clears the job, so ready is left out of it.
     reg issue_active;
     reg issue_pre;
     reg issue_read;
@@ -226,7 +227,6 @@ module sdram_ctrl #(
     reg issue_mode;
 
     wire data_quiet     = !(issue_active || issue_pre || issue_read || issue_write);
-    wire data_next      = ready && job_valid && !job_refresh && !halt_command && data_quiet;
     wire refresh_next   = ready && job_valid && job_refresh && !issue_pre_all && !issue_refresh;
     wire init_quiet     = !(issue_refresh || issue_mode);
     wire init_refresh   = init_state == INIT_REFRESH_1 || init_state == INIT_REFRESH_2;
@@ -234,10 +234,7 @@ module sdram_ctrl #(
     wire open_pre_clear = &(~bank_open | pre_clear);
     wire rw_clear       = burst_clear && rcd_clear;
 
-    (* keep *) wire active_next = data_next && !job_hit && !job_open && act_clear[job_bank] && rrd_clear;
-    (* keep *) wire pre_next    = data_next && !job_hit && job_open && pre_clear[job_bank];
-    (* keep *) wire read_next   = data_next && job_hit && job_read && rw_clear;
-    (* keep *) wire write_next  = data_next && job_hit && !job_read && rw_clear && turn_clear;
+    (* keep *) wire data_next = job_valid && !job_refresh && !halt_command && data_quiet;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -249,10 +246,10 @@ module sdram_ctrl #(
             issue_refresh <= 1'b0;
             issue_mode    <= 1'b0;
         end else begin
-            issue_active  <= active_next && !abort;
-            issue_pre     <= pre_next && !abort;
-            issue_read    <= read_next && !abort;
-            issue_write   <= write_next && !abort;
+            issue_active  <= data_next && !abort && !job_hit && !job_open && act_clear[job_bank] && rrd_clear;
+            issue_pre     <= data_next && !abort && !job_hit && job_open && pre_clear[job_bank];
+            issue_read    <= data_next && !abort && job_hit && job_read && rw_clear;
+            issue_write   <= data_next && !abort && job_hit && !job_read && rw_clear && turn_clear;
             issue_pre_all <= ready ? refresh_next && bank_open != 4'd0 && open_pre_clear
                                    : init_state == INIT_WAITING && init_count == 16'd0;
             issue_refresh <= ready ? refresh_next && bank_open == 4'd0 && all_act_clear
@@ -676,18 +673,25 @@ module sdram_ctrl #(
     // room, and a stream is not eligible while its own job or burst runs.
     // Bank state changes only under a job, and never in the cycle before a
     // job ends, so the row hit flags are exact.
+    //
     // The head word is left out, because it comes late from the FIFO and a
-    // header met by a burst is handled there. A burst is queued when a fill
-    // bit at or above BURST is set, which keeps the FIFO's level subtraction
-    // out of a second carry chain. The check burst needs one entry, which
-    // is taken from the empty flag for the same reason. The read room is taken from a registered
-    // sum that can miss one burst and one push, so two bursts and a word are
-    // asked for.
+    // header met by a burst is handled there. Eight queued words are judged a
+    // cycle earlier still, into write_queued, from the FIFO's level less the
+    // word popped in that cycle, so that the level's carry chain ends at a
+    // register. A word that arrives meanwhile is seen a cycle later. The test
+    // uses fill bits rather than a subtraction, to keep a second carry chain
+    // out. The check burst needs one entry, which the empty flag shows. The
+    // read room is taken from a registered sum that can miss one burst and
+    // one push, so two bursts and a word are asked for.
+    //
     // Both banks of a camera are compared and the parity picks one, which
     // keeps the bank mux out of the row compare.
     function row_hit(input camera, input parity, input [9:0] row);
         row_hit = bank_open[{camera, parity}] && open_row[{camera, parity}] == row;
     endfunction
+
+    reg  [1:0] write_queued;
+    wire [1:0] write_popped = write_pop & ~write_empty;
 
     integer e;
 
@@ -695,6 +699,7 @@ module sdram_ctrl #(
         for (e = 0; e < 2; e = e + 1) begin
             if (rst) begin
                 write_eligible[e]  <= 1'b0;
+                write_queued[e]    <= 1'b0;
                 read_eligible[e]   <= 1'b0;
                 read_committed[e]  <= {(LEVEL_BITS+1){1'b0}};
                 write_bank_open[e] <= 1'b0;
@@ -704,8 +709,11 @@ module sdram_ctrl #(
             end else begin
                 write_eligible[e]  <= ready && !halt && write_open[e] && !write_cut[e]
                                    && write_column[e] != LINE_BURSTS && !write_busy[e]
-                                   && (write_fill[e][LEVEL_BITS-1:BURST_LOG2] != 0
-                                       || (write_column[e] == CHECK_BURST && !write_empty[e]));
+                                   && (write_queued[e] || (write_column[e] == CHECK_BURST && !write_empty[e]));
+                write_queued[e]    <= write_popped[e]
+                                    ? write_fill[e][LEVEL_BITS-1:BURST_LOG2+1] != 0
+                                      || (write_fill[e][BURST_LOG2] && write_fill[e][BURST_LOG2-1:0] != 0)
+                                    : write_fill[e][LEVEL_BITS-1:BURST_LOG2] != 0;
                 read_eligible[e]   <= ready && !halt && read_open[e] && !read_full[e]
                                    && read_column[e] != LINE_BURSTS && !read_busy[e]
                                    && read_committed[e] + ROOM_WORDS <= DEPTH;
