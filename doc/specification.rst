@@ -390,8 +390,11 @@ previous frame is read from the camera's other bank, so each of the four
 streams has a bank of its own. Line n of a frame occupies row n (A[9:0] = n,
 A[12:10] = 0). Pixel i of a line occupies bits [12i+11:12i] of a 15,360-bit
 line, and word j holds bits [32j+31:32j], which gives 480 words at columns 0
-to 479. Burst k of a line (k = 0 to 59) covers columns 8k to 8k+7. The frame
-number is defined in section 11.2. Pad lines are written like other lines.
+to 479. Column 480 holds the line's check word (section 15), and columns 481
+to 487 are never written. Burst k of a line (k = 0 to 60) covers columns 8k to
+8k+7, and burst 60 (the check burst) writes column 480 alone. The frame
+number is defined in section 11.2. Pad lines are written like other lines and
+get their check word.
 
 The SDRAM runs on the 125 MHz sys clock with the parameters below, in clock
 cycles.
@@ -415,9 +418,19 @@ Burst length                    8  sequential, set in the mode register
 During a sys reset the controller holds CKE low, the command pins deselected
 and DQM high. After the reset it waits 25,000 cycles (200 us), precharges all
 banks, issues two AUTO REFRESH commands and loads the mode register with
-0x033 (burst length 8, sequential, CAS latency 3). The frame store is ready
-from the cycle after the mode register is loaded, and until then its ports
-take no data (section 6.4).
+0x033 (burst length 8, sequential, CAS latency 3). The interface test of
+section 15 follows, and the frame store is ready from the cycle after the test
+ends, whether it passed or not. Until then its ports take no data (section
+6.4).
+
+The test is run by a sequencer beside the job logic, which drives the command
+stage, DQ, DQM and the data output enable itself while the store is not
+ready. It moves one burst per slot of READ_DELAY + 19 cycles (24 with the read
+delay of section 9.4). In each slot the ACTIVE is issued in slot cycle 0, the
+READ or WRITE in cycle 3 and the PRECHARGE in cycle 13, so every access opens
+and closes its own row within the timings above, and the last beat of a read
+is compared before the slot ends. The 72 accesses take 1,728 cycles
+(13.8 us), from the cycle after the mode register load to ready.
 
 6.2 Arbitration and Refresh
 ---------------------------
@@ -429,7 +442,10 @@ WRITE or REFRESH, or while it holds no job. A refresh that is due comes
 first, then a write burst and then a read burst. The two cameras alternate
 among the eligible writes, and likewise among the eligible reads. Writes go
 ahead of reads because the camera side cannot wait. A write burst is
-eligible when its line is open and eight of its words are queued. A read
+eligible when its line is open and eight of its words are queued (one for the
+check burst). The eight words are judged from the FIFO's fill level a cycle
+earlier, less the word popped in that cycle, so a word that has just arrived
+counts a cycle later. A read
 burst is eligible when its line is open and the read FIFO has room for two
 bursts and one word, which covers what the registered fill level can miss. A
 stream without an eligible burst takes no time, so a stream that stops never
@@ -440,12 +456,20 @@ and timer state, so a job issues its first command no earlier than two cycles
 after it is chosen. While the controller is busy, that command can therefore
 follow the last command of the job before by two cycles, as in release 1.0. A
 job chosen by an idle controller issues its first command one cycle later than
-in release 1.0. The timings of section 6.1 are kept in both cases.
+in release 1.0. The timings of section 6.1 are kept in both cases. The halt of
+a reset (below) is taken into the decision as well, so a data command that
+meets one is never issued. The pop of each write beat and of each read request
+is likewise decided a cycle ahead. None of this moves a command, but the
+earlier eight-word test can hold a write burst back by one cycle.
 
-A write line opens with its header word and closes after 60 bursts or when
-the next header reaches the head of the FIFO. A header met inside a burst ends
-the line, the rest of that burst is masked with DQM, and the header opens the
-next line. A read line opens with its request and closes after 60 bursts.
+A write line opens with its header word and closes after 61 bursts or when
+the next header reaches the head of the FIFO. The check burst pops one entry,
+the check word, in its first beat and masks the other seven beats with DQM.
+A line cut short has no check word, so its next header closes it after burst
+59 at the latest. A header met inside a burst ends the line, the rest of that
+burst is masked with DQM, and the header opens the next line. A read line
+opens with its request and closes after 61 bursts, and all 488 of its words
+go to the read FIFO. Read FIFO room is reserved per burst of eight words.
 
 A bank's row stays open after a burst, and every stream has its own bank, so
 a row is opened about once per line and again after each refresh. A refresh
@@ -488,8 +512,8 @@ flush line (1,288 cycles). The next frame's line 0 must not reach the search
 domain before that, and the vertical blanking of section 2.4 (1.333 ms)
 leaves a wide margin.
 
-6.4 Search-Side Ports
----------------------
+6.4 Ports
+---------
 
 Each camera has a write port and a read port in the search domain. Their
 signals are listed below.
@@ -497,14 +521,19 @@ signals are listed below.
 ================================  ====  ==============================================================
 Signal                            Dir   Meaning
 ================================  ====  ==============================================================
-wr_line_start                     in    pulse before a line's pixels, with wr_line[9:0] and wr_parity
-                                        (row and bank parity of the line)
+wr_line_start                     in    pulse before a line's pixels, with wr_line[9:0], wr_parity
+                                        (row and bank parity of the line) and wr_frame[15:0] (frame
+                                        number of the line, wr_frame[0] = wr_parity)
 wr_pix_valid, wr_pix[11:0]        in    1,280 pixels, at most one per cycle, never stalled
 rd_req, rd_line[9:0], rd_parity   in    pulse, read one previous-frame line, ignored while rd_busy
+rd_frame[15:0], rd_check          in    with rd_req, the frame number that the line must hold
+                                        (rd_frame[0] = rd_parity) and the check enable
 rd_pix_valid, rd_pix[11:0]        out   1,280 pixels per request, in request order, one per cycle
                                         while words last
 rd_busy                           out   two requests outstanding, store not ready, read FIFO in reset
                                         (and one cycle after) or request FIFO full
+rd_check_error                    out   one-cycle pulse, a requested line with rd_check set failed
+                                        its check
 ================================  ====  ==============================================================
 
 A line is taken whole only if the store is ready and the write FIFO is not
@@ -514,12 +543,41 @@ The store's readiness reaches the search domain through a two-stage
 synchronizer. While the store is not ready, the port drops line writes,
 refuses requests and forgets its outstanding reads.
 
+The port computes each line's check word (section 15) as it packs the words,
+and it pushes the check word in the cycle after the line's last data word, so
+a whole line is written to the FIFO as a header, 480 words and the check word.
+A line cut short gets no check word. Neither does a line whose next
+wr_line_start comes in that same cycle, which the link check never sends,
+because its line starts follow the last pixel by two cycles or more.
+
+On read-back the port takes all 488 words of a line. Words 0 to 479 give the
+pixels, word 480 is compared with the check word computed from rd_frame, the
+camera, rd_frame[0], rd_line and the 480 words read, and words 481 to 487 are
+dropped. rd_check_error follows two cycles after word 480 leaves the read
+FIFO, near the line's last pixel, and only for a request with rd_check set. A
+request stays outstanding until the last of its 488 words is read.
+
 Every output of the port is a register. rd_busy is loaded from the next
 outstanding count, so it is exact in normal operation. A reset or not-ready
 condition that begins is seen in rd_busy one cycle late, and a request
 taken in that cycle is forgotten with the outstanding ones. The store takes
 its own registered copy of the sys and search resets, one cycle behind the
 unit copies of section 9.3.
+
+The result of the interface test leaves the store in the sys domain through
+the registers below. Each is cleared by the sys reset, which starts a new
+initialization, and set once when the test ends.
+
+========================  ==============================================================
+Signal                    Meaning
+========================  ==============================================================
+test_done                 the interface test of the current initialization has ended
+test_pass                 no line failed (valid with test_done)
+test_dq_fail[31:0]        failing DQ lines
+test_dqm_fail[3:0]        failing DQM lines
+test_address_fail[12:0]   failing address lines A12 to A0
+test_bank_fail[1:0]       failing bank lines BA1 and BA0
+========================  ==============================================================
 
 7. Rates, Buffers and Memory
 ============================
@@ -554,50 +612,58 @@ search's output without ever holding it back.
 --------------
 
 In one line period (5,000 sys cycles) each stream moves one line of 480
-words. The load of all four streams in one line period is derived below for
-the worst case, in which every burst opens and closes its own row.
+words and its check burst, 61 bursts in all. The load of all four streams in
+one line period is derived below for the worst case, in which every burst
+opens and closes its own row.
 
 ==============================  ===========  ========================================
 Item                            Cycles       Derivation
 ==============================  ===========  ========================================
-Data                            1,920        4 streams x 480 words
-Row overhead per burst          2,160        240 bursts x 9 (tRCD + CL + tRP)
+Data                            1,952        4 streams x 488 beats
+Row overhead per burst          2,196        244 bursts x 9 (tRCD + CL + tRP)
 Refresh                         61           5.12 refreshes x (tRFC + tRP)
-Worst case                      4,141        83% of 5,000
-One row opening per line        about 2,020  40% of 5,000
+Worst case                      4,209        84% of 5,000
+One row opening per line        about 2,050  41% of 5,000
 ==============================  ===========  ========================================
 
 A write burst costs at most 16 cycles (3 + 8 + 2 + 3) and a read burst 17
-(3 + 3 + 8 + 3), and the table uses 17 for both. The controller keeps rows
-open (section 6.2), so the load in operation is close to the last line of the
-table. Averaged over the frame the traffic is
+(3 + 3 + 8 + 3), and the table uses 17 for both. The check burst takes all
+eight beats on the bus, although seven of them are masked. The controller
+keeps rows open (section 6.2), so the load in operation is close to the last
+line of the table. Averaged over the frame the luma traffic is
 4 x 30.72 Mpixel/s x 12 bits = 1,475 Mb/s, 53% of 2,800 Mb/s (the bus at 70%
-efficiency). While a frame is padded, one camera moves a line every 36.2 us,
-and the worst case rises to about 4,350 cycles of 5,000 (87%). In every case
-the controller completes each line of each stream within one line period of
-its arrival.
+efficiency), and the check bursts add one burst in 61. While a frame is
+padded, one camera moves a line every 36.2 us, and the worst case rises to
+about 4,427 cycles of 5,000 (88.6%). In every case the controller completes
+each line of each stream within one line period of its arrival.
 
 The command decision of section 6.2 delays only the first command of a job
-chosen by an idle controller, which adds no load, so the figures above are
-unchanged. The store testbench (``sim/unit/store/run_store_tests.sh``) gives
-the figures below for the store of release 1.0 (commit 4747b51) and of
-release 2.0 (commit 67a82ad, the CI rehearsal of that commit; commit cb6a958
-gave the same), as the average and the peak over windows of 5,000 cycles. Busy
-counts the cycles in which the controller holds a job or a burst.
+chosen by an idle controller, which adds no load, and the eight-word test
+of release 2.1 holds a burst back by one cycle at most, so the figures above
+hold. The
+store testbench (``sim/unit/store/run_store_tests.sh``) gives the figures
+below for the store of release 1.0 (commit 4747b51), of release 2.0 (commit
+67a82ad, the CI rehearsal of that commit; commit cb6a958 gave the same) and
+of release 2.1 (commit f7b7c68), as the average and the peak over windows
+of 5,000 cycles. Busy counts the cycles in which the controller holds a job
+or a burst. The SDRAM model counts every beat of a check burst, masked or
+not.
 
-=======================  ==============  ==============
-Quantity                 Release 1.0     Release 2.0
-=======================  ==============  ==============
-Data beats, camera pace  1,698 / 2,520   1,698 / 2,520
-Busy, camera pace        38.0% / 56.7%   39.2% / 58.2%
-Data beats, full rate    3,004 / 3,800   3,004 / 3,800
-Busy, full rate          70.4% / 86.9%   70.6% / 87.3%
-=======================  ==============  ==============
+=======================  ==============  ==============  ==============
+Quantity                 Release 1.0     Release 2.0     Release 2.1
+=======================  ==============  ==============  ==============
+Data beats, camera pace  1,698 / 2,520   1,698 / 2,520   1,726 / 2,552
+Busy, camera pace        38.0% / 56.7%   39.2% / 58.2%   39.8% / 58.8%
+Data beats, full rate    3,004 / 3,800   3,004 / 3,800   3,055 / 3,840
+Busy, full rate          70.4% / 86.9%   70.6% / 87.3%   71.7% / 88.1%
+=======================  ==============  ==============  ==============
 
 The read latency at camera pace is 14.55 us on average and 16.26 us at most
-(14.54 us and 16.26 us in release 1.0), and at full rate it is 29.58 us at
-most in both. The one extra cycle per job from idle shows only in the busy
-time.
+in release 2.0 (14.54 us and 16.26 us in release 1.0), and at full rate it is
+29.58 us at most in both. The one extra cycle per job from idle shows only in
+the busy time. In release 2.1 the latency is 14.55 us on average and 16.31 us
+at most at camera pace and 29.69 us at most at full rate, because every line
+has one more burst to read and a request retires with the last of its words.
 
 7.3 Ethernet
 ------------
@@ -638,10 +704,11 @@ Live luma rows              6 x 427 x 36      rows y-3 to y+2 of the 7 x 7 windo
 Previous luma rows          6 x 427 x 36      the same for the previous frame's read-back
 Stripe rows                 10 per frame      nine window rows (dy = -4 to 4) and the row being
                                               written, for the current and the previous frame
-Frame-store write FIFO      512 x 33          one line of a header and 480 words (481 entries).
-                                              Every line is written within one line period
-                                              (section 7.2).
-Frame-store read FIFO       512 x 32          one line of 480 words, with one read outstanding
+Frame-store write FIFO      512 x 33          one line of a header, 480 words and the check word
+                                              (482 entries). Every line is written within one
+                                              line period (section 7.2).
+Frame-store read FIFO       512 x 32          one line of 488 words (61 bursts), with one read
+                                              outstanding
 Frame-store request FIFO    4 x 11            at most two requests outstanding at the port
 Search request queue        4 lines           requests wait there only while the credit or the
                                               previous read holds them
