@@ -294,13 +294,17 @@ module search_path #(
     reg [1:0]  event_head;
     reg [1:0]  event_tail;
     reg [2:0]  event_count;
+    reg [25:0] event_next;
+    reg        event_ready;
     wire       event_pop;
 
-    wire        event_push = frame_start || frame_end || frame_missed;
-    wire [1:0]  event_kind = frame_start ? EVENT_START : frame_end ? EVENT_END : EVENT_MISSED;
-    wire [7:0]  event_byte = frame_start ? frame_flags : frame_status;
-    wire [25:0] event_next = event_entry[event_head];
-    wire        event_ready = (event_count != 3'd0);
+    wire        event_push  = frame_start || frame_end || frame_missed;
+    wire        event_write = event_push && event_count != 3'd4;
+    wire [1:0]  event_kind  = frame_start ? EVENT_START : frame_end ? EVENT_END : EVENT_MISSED;
+    wire [7:0]  event_byte  = frame_start ? frame_flags : frame_status;
+    wire [25:0] event_new   = {event_kind, frame_number, event_byte};
+    wire [1:0]  head_after  = event_head + {1'b0, event_pop};
+    wire [2:0]  count_after = event_count + {2'd0, event_write} - {2'd0, event_pop};
 
     always @(posedge clk) begin
         if (rst) begin
@@ -308,18 +312,28 @@ module search_path #(
             event_tail  <= 2'd0;
             event_count <= 3'd0;
         end else begin
-            if (event_push && event_count != 3'd4) begin
-                event_entry[event_tail] <= {event_kind, frame_number, event_byte};
+            if (event_write) begin
+                event_entry[event_tail] <= event_new;
                 event_tail <= event_tail + 2'd1;
             end
-            if (event_pop)
-                event_head <= event_head + 2'd1;
-            case ({event_push && event_count != 3'd4, event_pop})
-                2'b10:   event_count <= event_count + 3'd1;
-                2'b01:   event_count <= event_count - 3'd1;
-                default: ;
-            endcase
+            event_head  <= head_after;
+            event_count <= count_after;
         end
+    end
+
+    // queue head, registered
+    // The head is copied out of the queue as it moves, with the entry written
+    // in the same cycle passed through, so the pop decision and the marker
+    // start at flops beside them instead of at the queue's read mux.
+    always @(posedge clk) begin
+        if (rst)
+            event_ready <= 1'b0;
+        else
+            event_ready <= (count_after != 3'd0);
+        if (event_write && event_tail == head_after)
+            event_next <= event_new;
+        else
+            event_next <= event_entry[head_after];
     end
 
     // ------------------------------------------------------------------------
@@ -378,16 +392,39 @@ module search_path #(
     wire row_done   = (state == RUN) && (phase == 3'd4) && (slot == LAST_SLOT);
     wire frame_done = row_done && (row == LINES - 10'd1);
 
-    wire [1:0]  event_kind_next = event_next[25:24];
-    wire        drain_done = (state == DRAIN) && (phase == 3'd4) && (drain_count == 4'd11)
-                             && event_ready && (event_kind_next == EVENT_END) && !marker_hold;
-    wire        idle_take  = (state == IDLE) && event_ready && !marker_hold;
+    // event pop terms, registered
+    // Each term is compared a cycle ahead and registered, so it equals the
+    // compare of the present cycle. Phase, slot and state fan out to the
+    // stripe reads and the engines across the camera region, and the pop
+    // and the marker load now start at flops beside the queue.
+    reg scheduler_idle;
+    reg drain_last;
+    reg row_mark;
+
+    wire [1:0] event_kind_next = event_next[25:24];
+    wire       event_free      = event_ready && !marker_hold;
+    wire       drain_done      = drain_last && event_free && (event_kind_next == EVENT_END);
+    wire       idle_take       = scheduler_idle && event_free;
 
     // a missed frame reported while a frame is open goes out ahead of its
     // FRAME_END, so the queue never blocks
-    wire        drain_lone = (state == DRAIN) && (phase == 3'd4) && (drain_count == 4'd11)
-                             && event_ready && (event_kind_next == EVENT_MISSED) && !marker_hold;
+    wire       drain_lone      = drain_last && event_free && (event_kind_next == EVENT_MISSED);
     assign event_pop = drain_done || idle_take || drain_lone;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            scheduler_idle <= 1'b1;
+            drain_last     <= 1'b0;
+            row_mark       <= 1'b0;
+        end else begin
+            if (drain_done)
+                scheduler_idle <= 1'b1;
+            else if (idle_take && event_kind_next == EVENT_START)
+                scheduler_idle <= 1'b0;
+            drain_last <= (state == DRAIN) && (phase == 3'd3) && (drain_count == 4'd11);
+            row_mark   <= (state == RUN) && (phase == 3'd4) && (slot == 10'd9);
+        end
+    end
 
     always @(posedge clk) begin
         if (rst || row_done || drain_done || idle_take)
@@ -634,17 +671,24 @@ module search_path #(
     wire [35:0] pair_odd  = {KIND_PAIR, 11'd0, forward_margin[9:5],
                              backward_vector[17:9], forward_vector[17:9]};
 
-    wire        row_mark   = (state == RUN) && (slot == 10'd10) && (phase == 3'd0);
+    // row record fields
+    reg [9:0]   mark_row;
+    reg         mark_pad;
     wire [3:0]  row_virtual = frame_base[3:0] + row[3:0];
-    wire [35:0] row_entry   = {KIND_ROW, 22'd0, search_fault, pad_flag[row_virtual], row};
+
+    always @(posedge clk) begin
+        mark_row <= row;
+        mark_pad <= pad_flag[row_virtual];
+    end
+
+    wire [35:0] row_entry   = {KIND_ROW, 22'd0, search_fault, mark_pad, mark_row};
     wire [35:0] start_entry = {KIND_START, 10'd0, event_next[7:0], event_next[23:8]};
     wire [35:0] end_entry   = {KIND_END, 2'd0, search_number, 7'd0, 1'b0,
                                event_next[7], search_fault, event_next[5:0]};
     wire [35:0] lone_entry  = {KIND_END, 2'd0, event_next[23:8], 7'd0, 1'b1, event_next[7:0]};
 
     wire        mark = row_mark || drain_done || idle_take || drain_lone;
-    wire [35:0] mark_entry = row_mark   ? row_entry
-                           : drain_done ? end_entry
+    wire [35:0] mark_entry = row_mark ? row_entry
                            : (event_kind_next == EVENT_START) ? start_entry
                            : (event_kind_next == EVENT_MISSED) ? lone_entry
                            : end_entry;
@@ -735,6 +779,12 @@ module search_path #(
                 $display("ERROR %m: forward and backward results out of step (t=%0t)", $time);
             if (mark && marker_hold)
                 $display("ERROR %m: marker collision (t=%0t)", $time);
+            if (scheduler_idle != (state == IDLE)
+                    || drain_last != (state == DRAIN && phase == 3'd4 && drain_count == 4'd11)
+                    || row_mark != (state == RUN && slot == 10'd10 && phase == 3'd0))
+                $display("ERROR %m: registered scheduler term out of step (t=%0t)", $time);
+            if (event_ready != (event_count != 3'd0) || (event_ready && event_next != event_entry[event_head]))
+                $display("ERROR %m: registered queue head out of step (t=%0t)", $time);
             if (idle_take && event_kind_next == EVENT_END)
                 $display("ERROR %m: frame end without a searched frame (t=%0t)", $time);
             if (state == DRAIN && event_ready && event_kind_next == EVENT_START)
