@@ -280,6 +280,14 @@ module ethernet_port #(
     wire tx_busy;
     reg  tx_start;
 
+    // The grants are loaded from kept decisions, so that synthesis does not
+    // fold each one into a set or reset term of its own. A flip-flop with a
+    // reset net of its own was placed 100 columns from its logic (run 18).
+    wire grant_free = !tx_busy && !tx_start && !flow_grant && !reply_grant;
+
+    (* keep *) wire reply_grant_next = grant_free && reply_pending;
+    (* keep *) wire flow_grant_next  = grant_free && !reply_pending && flow_request;
+
     always @(posedge clk) begin
         if (transmit_rst) begin
             owner_reply  <= 1'b0;
@@ -290,26 +298,20 @@ module ethernet_port #(
             flow_grant   <= 1'b0;
             reply_grant  <= 1'b0;
         end else begin
-            tx_start    <= 1'b0;
-            flow_grant  <= 1'b0;
-            reply_grant <= 1'b0;
+            tx_start    <= reply_grant_next || flow_grant_next;
+            flow_grant  <= flow_grant_next;
+            reply_grant <= reply_grant_next;
             if (payload_take)
                 reply_shift <= {reply_shift[87:0], 8'h00};
             if (reply_active && tx_done)
                 reply_active <= 1'b0;
-            if (!tx_busy && !tx_start && !flow_grant && !reply_grant) begin
-                if (reply_pending) begin
-                    owner_reply  <= 1'b1;
-                    reply_active <= 1'b1;
-                    reply_copy   <= reply[207:96];
-                    reply_shift  <= reply[95:0];
-                    reply_grant  <= 1'b1;
-                    tx_start     <= 1'b1;
-                end else if (flow_request) begin
-                    owner_reply <= 1'b0;
-                    flow_grant  <= 1'b1;
-                    tx_start    <= 1'b1;
-                end
+            if (reply_grant_next) begin
+                owner_reply  <= 1'b1;
+                reply_active <= 1'b1;
+                reply_copy   <= reply[207:96];
+                reply_shift  <= reply[95:0];
+            end else if (flow_grant_next) begin
+                owner_reply <= 1'b0;
             end
         end
     end
