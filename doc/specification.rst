@@ -429,8 +429,10 @@ ready. It moves one burst per slot of READ_DELAY + 19 cycles (24 with the read
 delay of section 9.4). In each slot the ACTIVE is issued in slot cycle 0, the
 READ or WRITE in cycle 3 and the PRECHARGE in cycle 13, so every access opens
 and closes its own row within the timings above, and the last beat of a read
-is compared before the slot ends. The 72 accesses take 1,728 cycles
-(13.8 us), from the cycle after the mode register load to ready.
+is compared before the slot ends. A read slot drives 0 on DQ in slot cycle 2,
+after the previous slot's read data has left the bus and before the device
+drives it. The 72 accesses take 1,728 cycles (13.8 us), from the cycle after
+the mode register load to ready.
 
 6.2 Arbitration and Refresh
 ---------------------------

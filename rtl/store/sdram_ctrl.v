@@ -302,8 +302,17 @@ module sdram_ctrl #(
     // beat i at 5+i, so they leave as the data path's commands and beats
     // would. Read beat i is in read_word at 8+READ_DELAY+i and is folded into
     // the result three cycles later, before the slot ends.
+    //
+    // A read slot drives 0 on DQ in the cycle before its READ reaches the
+    // pins, so a read that the device leaves unanswered finds no tag on a
+    // bus that holds its last level. The previous slot's read data has left
+    // the bus by then.
+    //
+    // Everything here takes the sys reset alone and never the abort, because
+    // the search side can stay in reset through the whole test.
     localparam       TEST_SLOT     = READ_DELAY + 19;
     localparam [4:0] TEST_LAST     = TEST_SLOT - 1;
+    localparam [4:0] ZERO_CYCLE    = 5'd3;
     localparam [4:0] WRITE_START   = 5'd4;
     localparam [4:0] WRITE_END     = 5'd12;
     localparam [4:0] READ_START    = 6 + READ_DELAY;
@@ -317,10 +326,12 @@ module sdram_ctrl #(
     reg        test_run;
     reg [4:0]  test_cycle;
     reg [1:0]  test_phase;
+    reg [1:0]  test_step;
     reg        test_read;
     reg [4:0]  test_index;
     reg [2:0]  pattern_beat;
     reg        write_window;
+    reg        zero_drive;
     reg        test_capture;
 
     reg [3:0]  test_command;
@@ -334,12 +345,14 @@ module sdram_ctrl #(
     reg [1:0]  access_bank;
     reg [12:0] access_row;
     reg [5:0]  access_column;
+    reg [2:0]  access_burst;
     reg [1:0]  access_lane;
     reg        access_masked;
     reg [12:0] access_line;
     reg [1:0]  access_bank_line;
 
     // Result pipeline
+    reg [31:0] test_ignore;
     reg [31:0] test_diff;
     reg        test_compare;
     reg [23:0] address_diff;
@@ -351,17 +364,18 @@ module sdram_ctrl #(
     reg [12:0] address_fail;
     reg [1:0]  bank_fail;
 
-    wire access_end = test_phase == PHASE_DQ  ? test_index == 5'd7
-                    : test_phase == PHASE_DQM ? test_index == (test_read ? 5'd3 : 5'd7)
-                    :                           test_index == 5'd21;
-    wire slot_end   = test_run && test_cycle == TEST_LAST;
-    wire test_end   = slot_end && test_phase == PHASE_ADDRESS && test_read && test_index == 5'd21;
+    // The slot end and the last slot are registered, so the counters reach
+    // the initialization state through one gate.
+    reg  slot_end;
+    reg  last_slot;
+    wire group_last = test_index == (test_phase == PHASE_DQ ? 5'd7 : 5'd3);
+    wire test_end   = slot_end && last_slot;
 
     // Word of beat j: walking one and zero, byte lanes, or the address itself
     function [31:0] test_word(input [2:0] j);
         reg [5:0] bit_index;
         begin
-            bit_index = {access_column[2:0], j};
+            bit_index = {access_burst, j};
             case (test_phase)
                 PHASE_DQ:  test_word = {32{bit_index[5]}} ^ (32'd1 << bit_index[4:0]);
                 PHASE_DQM: test_word = test_read ? 32'hFF << {access_lane, 3'd0} : {32{!access_masked}};
@@ -370,23 +384,41 @@ module sdram_ctrl #(
         end
     endfunction
 
-    // Slot and access counters
+    // Slot order
+    // DQ: burst k written, then read (step 0, 1). DQM: ones written, zeros
+    // written under lane m's mask, read (step 0 to 2). Address: the 22
+    // bursts written (step 0), then read (step 1).
     always @(posedge clk) begin
         if (rst) begin
             test_run   <= 1'b0;
             test_cycle <= 5'd0;
             test_phase <= PHASE_DQ;
+            test_step  <= 2'd0;
             test_read  <= 1'b0;
             test_index <= 5'd0;
+            slot_end   <= 1'b0;
+            last_slot  <= 1'b0;
         end else begin
             test_run   <= do_mode || (test_run && !test_end);
             test_cycle <= (!test_run || slot_end) ? 5'd0 : test_cycle + 5'd1;
+            slot_end   <= test_run && test_cycle == TEST_LAST - 5'd1;
+            last_slot  <= test_phase == PHASE_ADDRESS && test_read && test_index == 5'd21;
             if (slot_end) begin
-                test_index <= access_end ? 5'd0 : test_index + 5'd1;
-                if (access_end) begin
-                    test_read <= !test_read;
-                    if (test_read)
+                if (test_phase == PHASE_ADDRESS) begin
+                    test_index <= test_index == 5'd21 ? 5'd0 : test_index + 5'd1;
+                    if (test_index == 5'd21) begin
+                        test_step <= 2'd1;
+                        test_read <= 1'b1;
+                    end
+                end else if (test_read) begin
+                    test_step  <= 2'd0;
+                    test_read  <= 1'b0;
+                    test_index <= group_last ? 5'd0 : test_index + 5'd1;
+                    if (group_last)
                         test_phase <= test_phase + 2'd1;
+                end else begin
+                    test_step <= test_step + 2'd1;
+                    test_read <= test_phase == PHASE_DQ || test_step == 2'd1;
                 end
             end
         end
@@ -399,26 +431,23 @@ module sdram_ctrl #(
         if (test_cycle == 5'd0) begin
             access_bank      <= 2'd0;
             access_row       <= 13'd0;
-            access_column    <= 6'd16;
-            access_lane      <= test_read ? test_index[1:0] : test_index[2:1];
-            access_masked    <= test_phase == PHASE_DQM && !test_read && test_index[0];
+            access_column    <= 6'd0;
+            access_burst     <= test_index[2:0];
+            access_lane      <= test_index[1:0];
+            access_masked    <= test_phase == PHASE_DQM && test_step == 2'd1;
             access_line      <= 13'd0;
             access_bank_line <= 2'd0;
-            case (test_phase)
-                PHASE_DQ:  access_column <= {3'd0, test_index[2:0]};
-                PHASE_DQM: access_column <= {4'd1, test_read ? test_index[1:0] : test_index[2:1]};
-                default: begin
-                    for (t = 0; t < 13; t = t + 1) begin
-                        access_row[t]  <= test_index == t[4:0] + 5'd1;
-                        access_line[t] <= test_index == t[4:0] + 5'd1
-                                       || (t >= 3 && t <= 8 && test_index == t[4:0] + 5'd11);
-                    end
-                    for (t = 0; t < 6; t = t + 1)
-                        access_column[t] <= (t == 4) ^ (test_index == t[4:0] + 5'd14);
-                    access_bank      <= {test_index == 5'd21, test_index == 5'd20};
-                    access_bank_line <= {test_index == 5'd21, test_index == 5'd20};
+            if (test_phase == PHASE_ADDRESS) begin
+                for (t = 0; t < 13; t = t + 1) begin
+                    access_row[t]  <= test_index == t[4:0] + 5'd1;
+                    access_line[t] <= test_index == t[4:0] + 5'd1
+                                   || (t >= 3 && t <= 8 && test_index == t[4:0] + 5'd11);
                 end
-            endcase
+                for (t = 0; t < 6; t = t + 1)
+                    access_column[t] <= (t == 4) ^ (test_index == t[4:0] + 5'd14);
+                access_bank      <= {test_index == 5'd21, test_index == 5'd20};
+                access_bank_line <= {test_index == 5'd21, test_index == 5'd20};
+            end
         end
     end
 
@@ -433,6 +462,7 @@ module sdram_ctrl #(
             test_dqm     <= 4'd0;
             test_oe      <= 1'b0;
             write_window <= 1'b0;
+            zero_drive   <= 1'b0;
             test_capture <= 1'b0;
         end else begin
             test_command <= test_cycle == 5'd1  ? CMD_ACTIVE
@@ -445,20 +475,24 @@ module sdram_ctrl #(
             test_bank    <= (test_cycle == 5'd1 || test_cycle == 5'd4 || test_cycle == 5'd14)
                           ? access_bank : 2'd0;
             write_window <= (test_cycle == WRITE_START && !test_read) || (write_window && test_cycle != WRITE_END);
+            zero_drive   <= test_cycle == ZERO_CYCLE && test_read;
             test_capture <= (test_cycle == CAPTURE_START && test_read) || (test_capture && test_cycle != CAPTURE_END);
-            test_oe      <= write_window;
+            test_oe      <= write_window || zero_drive;
             test_dqm     <= (write_window && access_masked) ? 4'd1 << access_lane : 4'd0;
         end
     end
 
     always @(posedge clk) begin
         pattern_beat <= test_cycle == (test_read ? READ_START : WRITE_START) ? 3'd0 : pattern_beat + 3'd1;
-        test_pattern <= test_word(pattern_beat);
+        test_pattern <= zero_drive ? 32'd0 : test_word(pattern_beat);
     end
 
     // Read beats against the expected words
-    // A DQ line found failing is left out of the later phases, so one bad
-    // line is not reported again as a DQM or address failure.
+    // A DQ line found failing is left out of the later phases, and a byte
+    // lane whose DQM line failed out of the address phase, so one bad line
+    // is not reported again as a DQM or address failure. A lane whose eight
+    // DQ lines all failed was never written, which a DQM line stuck high
+    // gives, so its DQM line fails too.
     integer lane;
 
     always @(posedge clk) begin
@@ -471,7 +505,11 @@ module sdram_ctrl #(
             bank_fail       <= 2'd0;
         end else begin
             test_compare <= test_capture;
-            test_diff    <= (read_word ^ test_pattern) & ~(test_phase == PHASE_DQ ? 32'd0 : dq_fail);
+            for (lane = 0; lane < 4; lane = lane + 1)
+                test_ignore[8*lane +: 8] <= test_phase == PHASE_DQ ? 8'd0
+                                          : dq_fail[8*lane +: 8]
+                                            | {8{test_phase == PHASE_ADDRESS && dqm_fail[lane]}};
+            test_diff <= (read_word ^ test_pattern) & ~test_ignore;
 
             address_compare <= test_compare && test_phase == PHASE_ADDRESS;
             address_diff    <= test_diff[23:0];
@@ -480,9 +518,10 @@ module sdram_ctrl #(
 
             if (test_compare && test_phase == PHASE_DQ)
                 dq_fail <= dq_fail | test_diff;
-            if (test_compare && test_phase == PHASE_DQM)
+            if (test_phase == PHASE_DQM)
                 for (lane = 0; lane < 4; lane = lane + 1)
-                    dqm_fail[lane] <= dqm_fail[lane] || test_diff[8*lane +: 8] != 8'd0;
+                    dqm_fail[lane] <= dqm_fail[lane] || &dq_fail[8*lane +: 8]
+                                   || (test_compare && test_diff[8*lane +: 8] != 8'd0);
 
             // A word that holds an address names the lines it differs in,
             // any other wrong word the line that its access was made for

@@ -101,10 +101,89 @@ of the controller that pops every beat of the check burst failed the write
 pop check in 184 cycles, and one that arms the request pop without the line
 state failed the request pop check in 12,920 cycles.
 
-5. Not Checked
+5. Interface Test Sequence
+==========================
+
+The first sequencer wrote the DQ bursts to columns 0 to 63 and the DQM bursts
+to columns 64 to 95, all before reading any of them. With A3, A4 or A5 stuck
+or bridged, those bursts landed on each other, and the test blamed the DQ
+lines instead of the address line. The fault bench on the tree before this
+change (fff17ea) shows it, and shows the DQM lane left in the address
+compare::
+
+  address_stuck0 4 4 0: dq ffffffff dqm 0 address 0000 bank 0
+  address_or 3 4 0:     dq ffffff00 dqm 0 address 0018 bank 0
+  dqm_stuck1 0 0 1:     dq 00000000 dqm 1 address 00ff bank 0
+
+The sequencer now follows specification section 15.1. The DQ and DQM steps
+use bank 0, row 0, column 0 alone and read each burst back before the next
+write. The DQM result also fails a lane whose eight DQ lines failed. The
+address compare leaves out the failing DQ lines and the lanes of failing DQM
+lines, the tag included. A read slot drives 0 on DQ in slot cycle 2. A first
+run had a path of five LUTs from the slot counters into the initialization
+state (seed 2, 6.27 ns), so the slot end and the last-slot flag are now
+registered. The test keeps 72 slots of 24 cycles, 1,728 cycles (13.8 us).
+Nothing in its path takes the abort.
+
+The store bench now compares every test access and write beat at the SDRAM
+with section 15.1, looks for the zero drive before each of the 34 test reads,
+and runs one initialization with the search side in reset through the whole
+test. It gave 36 passed, 0 failed::
+
+  interface test: 1728 cycles with the search side in reset, abort high in 1728, low in 0
+  interface test: 216 accesses compared, 0 out of order, 0 write beats wrong
+  interface test: 102 reads, 0 without DQ driven to 0 before them
+
+The runner (``run_store_tests.sh faults``) now runs at most three
+simulations at a time. Its nine planted faults were each caught by their
+named check, the two new ones by the access check (column moved, 216 of 216
+accesses out of order) and the zero-drive check (102 of 102 reads without
+it). A copy of the controller whose read_word is cleared by the halt failed
+the search-reset case with DQ ffffffff and DQM f, and the controller of
+fff17ea failed the access check from its second access on.
+
+The fault bench gave 269 passed, 3 failed. Its expected results were drawn
+from the first definition of the test, and the three failing cases are those
+in which that definition and section 15.1 differ. They are listed below.
+
+=====================  =========================================  =========================================
+Case                   Expected by the fault bench                Result
+=====================  =========================================  =========================================
+dqm_stuck1 1 1 0       DQ 0000ff00, DQM 0                         DQ 0000ff00, DQM 2 (dead lane)
+address_stuck0 4 4 0   DQ ffffffff, address 0000                  DQ 0, address 0010
+address_or 3 4 0       DQ ffffff00, address 0018                  DQ 0, address 0018
+=====================  =========================================  =========================================
+
+A copy of the bench's reference that plays the sequence of section 15.1
+gave the result of the controller in all 25 cases. The two cases that failed
+before this change (dqm_stuck1 0 0 1 and dq_stuck0 20 20 1) pass.
+
+The out-of-context figures of the integrated tree before and after the
+change are listed below (MHz, ``OOC_JOBS=2``). LUT4 is the synthesis count
+and COMB the placed one.
+
+=====================  ======  ======  ======  ======  ===========  =====  =====  =====
+Tree                   Seed 1  Seed 2  Seed 3  Seed 4  search_clk   LUT4   COMB   FF
+=====================  ======  ======  ======  ======  ===========  =====  =====  =====
+fff17ea                159.74  158.63  157.48  163.48  121.8-139.1  3,151  3,805  2,311
+Section 15.1 sequence  155.18  164.99  175.19  172.21  134.4-138.8  3,215  3,869  2,349
+=====================  ======  ======  ======  ======  ===========  =====  =====  =====
+
+sdram_ctrl alone gives 178.28 MHz before and 199.60 MHz after, with 954 and
+976 LUT4. The worst sys_clk paths of all four seeds are again in the
+write FIFO's read side.
+
+6. Not Checked
 ==============
 
 The 166 MHz guideline is missed on seeds 1 and 2 of f7b7c68, and the LUT
 figure of the requirements table on every seed. The whole design was not
 placed and routed with this store, and the top-level bench was not run,
 because the store's new ports are wired into the top outside this change.
+
+The fault bench's expected results and its runner check on a wrong expected
+mask, which needs exactly one failure and now sees four, still follow the
+first definition of the interface test. The top-level bench, including its
+store_test scenario, was not run with the new sequencer. The 166 MHz
+guideline is missed on seeds 1 and 2 after the change (on all four before),
+and the LUT figure on every seed.

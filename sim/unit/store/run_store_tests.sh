@@ -54,6 +54,8 @@ fi
 # ============================================================================
 # Build
 # ============================================================================
+# Simulations run SIM_JOBS at a time (three unless set), builds one at a time.
+sim_jobs=${SIM_JOBS:-3}
 fifo_sim=$fifo
 
 build_tb() {
@@ -64,13 +66,28 @@ build_tb() {
         > "$build/logs/build_$name.log" 2>&1
 }
 
-# Runs one build and prints its closing count line, or nothing
+# Waits for a free simulation slot, then runs in the background
+start_job() {
+    while [ "$(jobs -rp | wc -l)" -ge "$sim_jobs" ]; do
+        wait -n
+    done
+    "$@" &
+}
+
+# Runs one build under a name of its own and writes the closing count line,
+# or nothing, to a summary
 run_tb() {
     local name=$1
-    shift
-    timeout 1800 vvp -n "$build/iverilog/$name.vvp" "$@" > "$build/logs/run_$name.log" 2>&1
-    grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/logs/run_$name.log" | tail -1
+    local image=$2
+    shift 2
+    timeout 1800 vvp -n "$build/iverilog/$image.vvp" "$@" > "$build/logs/run_$name.log" 2>&1
+    grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/logs/run_$name.log" | tail -1 \
+        > "$build/logs/summary_$name.txt"
 }
+
+rm -f "$build/logs/summary_"*.txt
+main_built=0
+build_tb main && main_built=1
 
 # ============================================================================
 # Interface test and line check against SDRAM faults, beside the main run
@@ -85,33 +102,79 @@ run_faults_tb() {
     local name=$1
     shift
     timeout 1800 vvp -n "$build/iverilog/store_faults.vvp" "$@" > "$build/logs/run_$name.log" 2>&1
-    grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/logs/run_$name.log" | tail -1
+    grep -E '^[0-9]+ passed, [0-9]+ failed$' "$build/logs/run_$name.log" | tail -1 \
+        > "$build/logs/summary_$name.txt"
 }
 
-(
-    rm -f "$build/logs/summary_store_faults"*.txt
-    python3 "$root/sim/unit/store/interface_reference.py" "$root/sim/unit/store/interface_faults.txt" \
-        "$build/interface_cases.txt" > "$build/logs/interface_reference.log" 2>&1 || exit 0
-    awk 'NR == 3 { $7 = "00000001" } { print }' "$build/interface_cases.txt" > "$build/interface_cases_wrong.txt"
-    iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array -s tb_store_faults \
+faults_built=0
+if python3 "$root/sim/unit/store/interface_reference.py" "$root/sim/unit/store/interface_faults.txt" \
+        "$build/interface_cases.txt" > "$build/logs/interface_reference.log" 2>&1 \
+   && iverilog -g2012 -Wall -Wno-timescale -Wno-sensitivity-entire-array -s tb_store_faults \
         -o "$build/iverilog/store_faults.vvp" $faults_tb $rtl "$fifo" "$pins" $cells \
-        > "$build/logs/build_store_faults.log" 2>&1 || exit 0
-    run_faults_tb store_faults "+cases=$build/interface_cases.txt" > "$build/logs/summary_store_faults.txt" &
-    if [ "$mode" = faults ]; then
-        run_faults_tb store_faults_wrong "+cases=$build/interface_cases_wrong.txt" +interface_only \
-            > "$build/logs/summary_store_faults_wrong.txt" &
-        run_faults_tb store_faults_no_flip "+cases=$build/interface_cases.txt" +skip_flip \
-            > "$build/logs/summary_store_faults_no_flip.txt" &
-    fi
-    wait
-) &
-faults_pid=$!
+        > "$build/logs/build_store_faults.log" 2>&1; then
+    faults_built=1
+    awk 'NR == 3 { $7 = "00000001" } { print }' "$build/interface_cases.txt" > "$build/interface_cases_wrong.txt"
+fi
 
 # ============================================================================
-# Main run
+# Planted faults
 # ============================================================================
-if build_tb main; then
-    summary=$(run_tb main)
+# Each row: name, build options, run options, check that must fail.
+faults=(
+    "capture_delay|-Ptb_frame_store.READ_DELAY=4||every read-back pixel matches"
+    "capture_delay_test|-Ptb_frame_store.READ_DELAY=4||interface test passes after each initialization"
+    "clock_phase|-Ptb_frame_store.SDRAM_PHASE=7.5||every read-back pixel matches"
+    "refresh_interval|-Ptb_frame_store.REFRESH_INTERVAL=1000||refresh count at camera pace"
+    "model_trcd|-Ptb_frame_store.MODEL_T_RCD=4||SDRAM model timing and protocol"
+    "corrupt_word||+corrupt|every read-back pixel matches"
+    "corrupt_word_check||+corrupt|no line check error on lines written whole"
+    "no_zero_drive||+no_zero_drive|DQ driven to 0 before every test read"
+    "test_column_moved||+test_column_moved|interface test accesses and write beats as specified"
+)
+
+if [ "$mode" = faults ]; then
+    for row in "${faults[@]}"; do
+        IFS='|' read -r name options plusargs expected <<< "$row"
+        if [ -z "$options" ]; then
+            continue
+        fi
+        build_tb "$name" $options || true
+    done
+fi
+
+# ============================================================================
+# Simulations
+# ============================================================================
+if [ "$main_built" -eq 1 ]; then
+    start_job run_tb main main
+fi
+if [ "$faults_built" -eq 1 ]; then
+    start_job run_faults_tb store_faults "+cases=$build/interface_cases.txt"
+fi
+if [ "$mode" = faults ]; then
+    if [ "$faults_built" -eq 1 ]; then
+        start_job run_faults_tb store_faults_wrong "+cases=$build/interface_cases_wrong.txt" +interface_only
+        start_job run_faults_tb store_faults_no_flip "+cases=$build/interface_cases.txt" +skip_flip
+    fi
+    for row in "${faults[@]}"; do
+        IFS='|' read -r name options plusargs expected <<< "$row"
+        if [ -z "$options" ]; then
+            image=main
+        else
+            image=$name
+        fi
+        if [ -f "$build/iverilog/$image.vvp" ]; then
+            start_job run_tb "$name" "$image" $plusargs
+        fi
+    done
+fi
+wait
+
+# ============================================================================
+# Results
+# ============================================================================
+if [ "$main_built" -eq 1 ]; then
+    summary=$(cat "$build/logs/summary_main.txt" 2>/dev/null)
     grep -E '^(interface test|camera pace|full rate|read-back lines|line check|refresh|sdram):' "$build/logs/run_main.log"
     grep -E '^(FAIL|read-back mismatch)' "$build/logs/run_main.log"
     echo "testbench: ${summary:-no closing line}"
@@ -127,7 +190,6 @@ else
     fail "main build"
 fi
 
-wait "$faults_pid"
 summary=$(cat "$build/logs/summary_store_faults.txt" 2>/dev/null)
 grep -E '^(interface test:|line check|sdram:)' "$build/logs/run_store_faults.log" 2>/dev/null
 grep -E '^FAIL' "$build/logs/run_store_faults.log" 2>/dev/null
@@ -140,6 +202,7 @@ elif [[ "$summary" =~ ^[0-9]+\ passed,\ 0\ failed$ ]]; then
 else
     fail "interface test and line check"
 fi
+
 if [ "$mode" = faults ]; then
     wrong_case=$(sed -n 3p "$build/interface_cases.txt" 2>/dev/null | cut -d' ' -f1-4)
     if grep -q "^FAIL interface test result, $wrong_case at" "$build/logs/run_store_faults_wrong.log" 2>/dev/null \
@@ -153,34 +216,6 @@ if [ "$mode" = faults ]; then
     else
         fail "line check fails when the flipped bit is left out"
     fi
-fi
-
-# ============================================================================
-# Planted faults
-# ============================================================================
-# Each row: name, build options, run options, check that must fail.
-faults=(
-    "capture_delay|-Ptb_frame_store.READ_DELAY=4||every read-back pixel matches"
-    "capture_delay_test|-Ptb_frame_store.READ_DELAY=4||interface test passes after each initialization"
-    "clock_phase|-Ptb_frame_store.SDRAM_PHASE=7.5||every read-back pixel matches"
-    "refresh_interval|-Ptb_frame_store.REFRESH_INTERVAL=1000||refresh count at camera pace"
-    "model_trcd|-Ptb_frame_store.MODEL_T_RCD=4||SDRAM model timing and protocol"
-    "corrupt_word||+corrupt|every read-back pixel matches"
-    "corrupt_word_check||+corrupt|no line check error on lines written whole"
-)
-
-if [ "$mode" = faults ]; then
-    pids=()
-    for row in "${faults[@]}"; do
-        IFS='|' read -r name options plusargs expected <<< "$row"
-        (
-            if build_tb "$name" $options; then
-                run_tb "$name" $plusargs > "$build/logs/summary_$name.txt"
-            fi
-        ) &
-        pids+=($!)
-    done
-    wait "${pids[@]}"
 
     for row in "${faults[@]}"; do
         IFS='|' read -r name options plusargs expected <<< "$row"

@@ -19,6 +19,8 @@ module tb_frame_store;
     localparam integer REFRESH_SLACK = 40;
     localparam real    REFRESH_LIMIT = 976.5;
     localparam real    LINE_PERIOD   = 40000.0;
+    localparam integer TEST_ACCESSES = 72;
+    localparam integer TEST_READS    = 34;
 
     // ========================================================================
     // Clocks and resets
@@ -653,14 +655,24 @@ module tb_frame_store;
     integer tests_seen = 0;
     integer tests_passed = 0;
     integer test_cycle_count = 0;
+    integer test_length_errors = 0;
+    integer test_abort_cycles = 0;
+    integer test_clear_cycles = 0;
     reg     test_was_done = 1'b0;
 
     always @(posedge sys_clk) begin
-        if (dut.controller.test_run === 1'b1)
+        if (dut.controller.test_run === 1'b1) begin
             test_cycle_count = test_cycle_count + 1;
+            if (dut.abort === 1'b1)
+                test_abort_cycles = test_abort_cycles + 1;
+            else
+                test_clear_cycles = test_clear_cycles + 1;
+        end
         if (test_done === 1'b1 && !test_was_done) begin
             test_cycles = test_cycle_count;
             tests_seen  = tests_seen + 1;
+            if (test_cycles != TEST_ACCESSES * (READ_DELAY + 19))
+                test_length_errors = test_length_errors + 1;
             if (test_pass === 1'b1 && {test_dq_fail, test_dqm_fail, test_address_fail, test_bank_fail} === 51'd0)
                 tests_passed = tests_passed + 1;
             else
@@ -674,6 +686,147 @@ module tb_frame_store;
     always @(dq or pin_dq_oe or sdram.drive_en) begin
         if (pin_dq_oe && sdram.drive_en)
             contention = contention + 1;
+    end
+
+    // ========================================================================
+    // Interface test sequence, at the pins
+    // ========================================================================
+    // After each mode register load the next 72 READ and WRITE commands are
+    // the test's. The SDRAM side compares each with its access in the
+    // specification's order, and every write beat with its word and mask.
+    // The controller side looks for a cycle in which it drives 0 on DQ
+    // between the end of the last burst and each READ of the test.
+    function integer access_address(input integer a);
+        access_address = a < 28 ? -1 : a < 50 ? a - 28 : a - 50;
+    endfunction
+
+    function integer access_bank(input integer a);
+        integer i;
+        begin
+            i = access_address(a);
+            access_bank = i == 20 ? 1 : i == 21 ? 2 : 0;
+        end
+    endfunction
+
+    function integer access_row(input integer a);
+        integer i;
+        begin
+            i = access_address(a);
+            access_row = (i >= 1 && i <= 13) ? 1 << (i - 1) : 0;
+        end
+    endfunction
+
+    function integer access_column(input integer a);
+        integer i;
+        begin
+            i = access_address(a);
+            access_column = i < 0 ? 0 : (i >= 14 && i <= 19) ? 128 ^ (1 << (i - 11)) : 128;
+        end
+    endfunction
+
+    function access_read(input integer a);
+        access_read = a < 16 ? a % 2 == 1 : a < 28 ? (a - 16) % 3 == 2 : a >= 50;
+    endfunction
+
+    function [3:0] access_mask(input integer a);
+        access_mask = (a >= 16 && a < 28 && (a - 16) % 3 == 1) ? 4'd1 << ((a - 16) / 3) : 4'd0;
+    endfunction
+
+    function [31:0] access_word(input integer a, input integer j);
+        integer i;
+        reg [1:0]  bank_bits;
+        reg [12:0] row_bits;
+        reg [8:0]  column_bits;
+        begin
+            i = (a / 2) * 8 + j;
+            if (a < 16) begin
+                access_word = i < 32 ? 32'd1 << i : ~(32'd1 << (i - 32));
+            end else if (a < 28) begin
+                access_word = (a - 16) % 3 == 0 ? 32'hFFFF_FFFF : 32'd0;
+            end else begin
+                bank_bits   = access_bank(a);
+                row_bits    = access_row(a);
+                column_bits = access_column(a) + j;
+                access_word = {8'hA5, bank_bits, row_bits, column_bits};
+            end
+        end
+    endfunction
+
+    integer   sequence_access = TEST_ACCESSES;
+    integer   sequence_accesses = 0;
+    integer   sequence_errors = 0;
+    integer   sequence_beat = 8;
+    integer   sequence_write = 0;
+    integer   beat_errors = 0;
+    integer   opened_row [0:3];
+    reg [3:0] pin_command;
+
+    always @(posedge pin_clk) begin
+        pin_command = {pin_cs_n, pin_ras_n, pin_cas_n, pin_we_n};
+
+        // Write beats of the last test WRITE, beat 0 on its own edge
+        if (pin_cke && pin_command == 4'b0100 && sequence_access < TEST_ACCESSES) begin
+            sequence_beat  = 0;
+            sequence_write = sequence_access;
+        end
+        if (sequence_beat < 8) begin
+            if (pin_dqm !== access_mask(sequence_write)
+                || ((dq ^ access_word(sequence_write, sequence_beat)) & ~{{8{pin_dqm[3]}}, {8{pin_dqm[2]}},
+                    {8{pin_dqm[1]}}, {8{pin_dqm[0]}}}) !== 32'd0) begin
+                beat_errors = beat_errors + 1;
+                if (beat_errors <= 4)
+                    $display("interface test write beat %0d of access %0d: %h mask %h, expected %h mask %h",
+                             sequence_beat, sequence_write, dq, pin_dqm,
+                             access_word(sequence_write, sequence_beat), access_mask(sequence_write));
+            end
+            sequence_beat = sequence_beat + 1;
+        end
+
+        if (pin_cke && pin_command == 4'b0000)
+            sequence_access = 0;
+        if (pin_cke && pin_command == 4'b0011)
+            opened_row[pin_ba] = pin_a;
+        if (pin_cke && (pin_command == 4'b0100 || pin_command == 4'b0101) && sequence_access < TEST_ACCESSES) begin
+            if (pin_we_n !== access_read(sequence_access) || pin_ba != access_bank(sequence_access)
+                || opened_row[pin_ba] != access_row(sequence_access) || pin_a[8:0] != access_column(sequence_access)) begin
+                sequence_errors = sequence_errors + 1;
+                if (sequence_errors <= 4)
+                    $display("interface test access %0d: %0s bank %0d row %0d column %0d, expected %0s bank %0d row %0d column %0d",
+                             sequence_access, pin_we_n ? "read" : "write", pin_ba, opened_row[pin_ba], pin_a[8:0],
+                             access_read(sequence_access) ? "read" : "write", access_bank(sequence_access),
+                             access_row(sequence_access), access_column(sequence_access));
+            end
+            sequence_access   = sequence_access + 1;
+            sequence_accesses = sequence_accesses + 1;
+        end
+    end
+
+    integer   zero_access = TEST_ACCESSES;
+    integer   zero_reads = 0;
+    integer   zero_missing = 0;
+    integer   pad_beats = 0;
+    reg       zero_seen = 1'b0;
+    reg [3:0] pad_command;
+
+    always @(negedge sys_clk) begin
+        pad_command = {pad_cs_n, pad_ras_n, pad_cas_n, pad_we_n};
+        if (pad_cke && pad_command == 4'b0000)
+            zero_access = 0;
+        if (pad_cke && (pad_command == 4'b0100 || pad_command == 4'b0101) && zero_access < TEST_ACCESSES) begin
+            if (pad_command == 4'b0101) begin
+                zero_reads = zero_reads + 1;
+                if (!zero_seen)
+                    zero_missing = zero_missing + 1;
+            end
+            zero_seen   = 1'b0;
+            zero_access = zero_access + 1;
+        end
+        if (pad_cke && pad_command == 4'b0100)
+            pad_beats = 8;
+        if (pad_beats == 0 && pin_dq_oe && pad_dq === 32'd0 && !sdram.drive_en)
+            zero_seen = 1'b1;
+        if (pad_beats > 0)
+            pad_beats = pad_beats - 1;
     end
 
     always @(posedge search_clk) begin
@@ -738,6 +891,12 @@ module tb_frame_store;
             $dumpfile("tb_frame_store.vcd");
             $dumpvars(0, tb_frame_store);
         end
+
+        // Planted sequencer faults
+        if ($test$plusargs("no_zero_drive"))
+            force dut.controller.zero_drive = 1'b0;
+        if ($test$plusargs("test_column_moved"))
+            force dut.controller.access_column = 6'd1;
 
         // Power-up
         repeat (20) @(posedge sys_clk);
@@ -880,12 +1039,47 @@ module tb_frame_store;
         end
         repeat (100) @(posedge search_clk);
 
+        // --------------------------------------------------------------------
+        // Sys reset with the search side held in reset through the test
+        // --------------------------------------------------------------------
+        search_rst_next = 1'b1;
+        repeat (5) @(negedge search_clk);
+        @(posedge sys_clk);
+        sys_rst <= 1'b1;
+        repeat (50) @(posedge sys_clk);
+        test_abort_cycles = 0;
+        test_clear_cycles = 0;
+        sys_rst <= 1'b0;
+        wait (test_done === 1'b1);
+        repeat (20) @(posedge sys_clk);
+        $display("interface test: %0d cycles with the search side in reset, abort high in %0d, low in %0d",
+                 test_cycles, test_abort_cycles, test_clear_cycles);
+        check(search_rst === 1'b1 && test_abort_cycles == test_cycles && test_clear_cycles == 0,
+              "search side in reset through the whole interface test");
+        check(test_pass === 1'b1 && {test_dq_fail, test_dqm_fail, test_address_fail, test_bank_fail} === 51'd0,
+              "interface test passes with the search side in reset");
+        check(sdram.inits == 3, "initialization with the search side in reset");
+        search_rst_next = 1'b0;
+        cycle_count = 0;
+        while (rd_busy !== 2'b00 && cycle_count < 100) begin
+            @(posedge search_clk);
+            cycle_count = cycle_count + 1;
+        end
+        check(rd_busy === 2'b00, "store ready to the search side after its reset");
+
         $display("read-back lines: %0d matched, %0d mismatched, %0d not checkable", lines_checked, lines_bad, lines_unchecked);
         $display("refresh: %0d in normal operation, largest gap %0d cycles", sdram.refreshes, sdram.refresh_gap_max);
         $display("sdram: %0d activates, %0d write beats, %0d read beats, %0d model errors",
                  sdram.activates, sdram.write_beats, sdram.read_beats, sdram.errors);
         $display("line check: %0d lines compared with the check on, %0d errors", checks_on, check_errors);
-        check(tests_seen == 2 && tests_passed == 2, "interface test passes after each initialization");
+        check(tests_seen == 3 && tests_passed == 3, "interface test passes after each initialization");
+        $display("interface test: %0d accesses compared, %0d out of order, %0d write beats wrong",
+                 sequence_accesses, sequence_errors, beat_errors);
+        $display("interface test: %0d reads, %0d without DQ driven to 0 before them", zero_reads, zero_missing);
+        check(sequence_accesses == TEST_ACCESSES * tests_seen && sequence_errors == 0 && beat_errors == 0,
+              "interface test accesses and write beats as specified");
+        check(zero_reads == TEST_READS * tests_seen && zero_missing == 0, "DQ driven to 0 before every test read");
+        check(test_length_errors == 0, "interface test length of 72 slots");
         check(lines_bad == 0, "every read-back pixel matches");
         check(check_errors == 0, "no line check error on lines written whole");
         check(checks_on >= 2 * 8 * FRAME_LINES, "enough lines compared with the check on");
