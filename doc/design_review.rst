@@ -764,10 +764,12 @@ The findings, their fixes and the tests that cover them are listed below.
      - serious
      - The read request carries a check-enable bit, low for an UNPAIRED
        frame, whose mismatches are neither flagged nor counted (Spec 15.2).
-     - Top-level CI bench: power-up, every reset case and the MISSED and
-       UNPAIRED cases with a healthy SDRAM model show no STORE_FAULT and a
-       STORE_ERRORS count of 0.
-     - open
+     - Top-level CI bench (``sim/top/run.sh ci``): every case of the
+       ``ci``, ``store_check`` and ``store_test`` scenarios checks bit 6 of
+       every end-of-frame status and reads STORE_ERRORS, with power-up,
+       every reset case and the MISSED and UNPAIRED frames on a healthy
+       SDRAM model.
+     - covered
    * - R52
      - The check word does not identify the camera. Both cameras share the
        frame number, and line n is row n for both. With BA1 shorted to
@@ -777,9 +779,11 @@ The findings, their fixes and the tests that cover them are listed below.
      - serious
      - The bank, camera and frame parity, enters the CRC, and the read side
        expects its own (Spec 15.2).
-     - Frame-store bench and top-level CI bench: an SDRAM model fault that
-       maps one bank onto another after initialization, flagged.
-     - open
+     - Frame-store fault bench (``sim/unit/store/run_store_tests.sh``),
+       cases "other camera's lines" (BA1 stuck at 0 after initialization)
+       with the check enabled and disabled. The top-level bench has no
+       bank fault after initialization.
+     - covered
    * - R53
      - The address test reads back only the base. With row lines A3 and A4
        bridged, the writes meant for rows 8 and 16 both land in row 24, row
@@ -787,9 +791,9 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - Every test address holds its own address and every one is read back
        (Spec 15.1).
-     - Frame-store bench: two bridged address lines in the SDRAM model,
-       reported with both lines.
-     - open
+     - Frame-store fault bench: bridged address lines, wired AND and
+       wired OR, against the result that the rules of Spec 15.1 give.
+     - covered
    * - R54
      - The test result is lost on a reset of the reg domain alone. A lock
        loss of the lower-right PLL resets the reg domain while the sys
@@ -798,9 +802,11 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - The result lives in the sys domain and is cleared only when an
        initialization starts (Spec 15.1).
-     - Top-level CI bench: a failed interface test, then a reg-domain reset
-       alone, with the result and STORE_FAULT unchanged.
-     - open
+     - Top-level CI bench, scenario ``store_test``: DQ line 7 stuck at
+       1, STORE_TEST and STORE_TEST_DQ read before and after a reg-domain
+       reset alone, and STORE_FAULT in every end-of-frame datagram of both
+       cameras before and after it.
+     - covered
    * - R55
      - ABORTED frames lose the line-check result. A stored line is corrupt
        and a search or check reset cuts the frame later. The ABORTED status
@@ -809,9 +815,10 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - A store-fault bit travels with the ROW records and is ORed into the
        status, ABORTED included (Spec 15.3).
-     - Top-level CI bench: a corrupt stored line followed by a search-domain
-       reset, with STORE_FAULT in the ABORTED end-of-frame status.
-     - open
+     - Top-level CI bench, scenario ``store_check``: flipped stored lines
+       read by paired frames, then a search-domain reset, with STORE_FAULT
+       in the ABORTED end-of-frame status.
+     - covered
    * - R56
      - A stuck or bridged A3, A4 or A5 line is reported as DQ lines. With A3
        stuck at 0 the DQ step's bursts for columns 8, 24, 40 and 56 land on
@@ -824,9 +831,11 @@ The findings, their fixes and the tests that cover them are listed below.
        before the next is written. Before every read burst the controller
        drives 0 on DQ, so a burst sent to an unopened bank reads back
        without the tag (Spec 15.1).
-     - Frame-store bench: every stuck address and bank line, and bridged
-       pairs among them, reported with exactly their lines.
-     - open
+     - Frame-store fault bench: A3, A4 and A5 stuck at 0 and 1, bridged
+       among themselves and with a bank line. Frame-store bench main run:
+       every test access and write beat at the pins against Spec 15.1, and
+       the zero drive before every test read.
+     - covered
    * - R57
      - A DQM line stuck at 1 never lets its lane be written, so the lane
        reads back constant, its eight DQ lines fail, and the DQM step, which
@@ -834,8 +843,8 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - A DQM line also fails when all eight DQ lines of its lane fail, and
        the table of Spec 15.1 gives that outcome.
-     - Frame-store bench: DQM line stuck at 1.
-     - open
+     - Frame-store fault bench: DQM line stuck at 1.
+     - covered
    * - R58
      - The test result would reach the framers over a single-cycle clk_sys
        path from the store band at the bottom to the top band, more than 66
@@ -844,7 +853,8 @@ The findings, their fixes and the tests that cover them are listed below.
      - The failure bit reaches each framer through one register per region
        crossing. It is static after the test, and the first frame follows
        a sync period later.
-     - Routed timing and region check on all four seeds.
+     - Run 19: routed timing and the region check on all four seeds. The
+       result passes a free register and one in each port.
      - open
    * - R59
      - At power-up the search domain can still be in reset during the whole
@@ -855,9 +865,11 @@ The findings, their fixes and the tests that cover them are listed below.
      - serious
      - The test and its read capture depend on the sys reset alone and
        ignore the FIFO reset view until the store is ready (Spec 15.1).
-     - Frame-store bench: interface test with the search reset held
-       through the test, passing on a healthy model.
-     - open
+     - Frame-store bench main run: an initialization with the search
+       reset held through the whole test passes, with the abort high in
+       every test cycle. A copy whose read capture is cleared by the halt
+       fails it.
+     - covered
    * - R60
      - The check burst would wait for eight queued words, like any other
        burst, but it has one. Line n's check word then waits for line n+1's
@@ -865,9 +877,10 @@ The findings, their fixes and the tests that cover them are listed below.
        when the camera stops.
      - minor
      - The check burst of a line is eligible when one entry is queued.
-     - Frame-store bench: every line's check word written before the next
-       header is taken, and a lone last line written completely.
-     - open
+     - Frame-store bench main run: every line read back with its check
+       word enabled, 201 lines and no error, and the stored check words of
+       the written lines against the definition.
+     - covered
    * - R61
      - A MISSED datagram inherits the previous frame's STORE_FAULT. The
        flag set by frame 100's line-check error is cleared only at the next
@@ -876,9 +889,10 @@ The findings, their fixes and the tests that cover them are listed below.
      - The flags are kept per frame parity and taken into a frame's
        FRAME_END only, and a MISSED record never carries the line-check
        flag (Spec 15.3).
-     - Top-level bench: a corrupted stored line in frame N followed by a
-       missed period.
-     - open
+     - Ethernet port bench, case store_fault_in_frame_end: a fault row,
+       a FRAME_END and then a MISSED record, whose status must be 0x20. The
+       top-level bench has no line-check error before a missed period.
+     - covered
    * - R62
      - The next frame's line 0 may reach the search domain 87 us after the
        last line, while FRAME_END of the older frame is written about
@@ -888,18 +902,20 @@ The findings, their fixes and the tests that cover them are listed below.
      - One flag per frame parity, the parity returned with each line-check
        error, and the checker and framer OR their frame's flag into every
        FRAME_END (Spec 15.3).
-     - Top-level bench: a corrupted line read late in frame N with frame
-       N + 1 starting early.
-     - open
+     - Search-path bench, scenarios fault and fault-overlap: line-check
+       errors of frames whose successors start before their FRAME_END, at
+       least four such early starts required. Fails with one flag (22
+       mismatches). Not run at the top level.
+     - covered
    * - R63
      - The address step opens rows up to 4,096 (A12), and the simulation
        models of the SDRAM hold only the rows that frames use, so they stop
        on the first test access to a higher row.
      - minor
      - The models keep rows beyond their frame rows in a side store.
-     - Top-level CI run and frame-store bench reaching ready with the test
-       passed.
-     - open
+     - Top-level CI bench and frame-store bench: the interface test
+       passes on the healthy models before any frame.
+     - covered
    * - R64
      - The frame-number comparison that sets UNPAIRED wraps at 2^16. A
        camera that returns after exactly 65,536 sync periods with its first
@@ -909,9 +925,10 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - The previous frame is forgotten at every missed step and at a clock
        loss.
-     - Link-check bench: frame-sync count stepped by 65,536 between two
-       frames.
-     - open
+     - Link-check bench (``sim/unit/link_check/run.sh``), case
+       unpaired_after_65536_missed_periods; the release 1.0 link check and a
+       copy without the fix fail it.
+     - covered
    * - R65
      - Three claims of the first definition were wrong: a failed BA0 merges a
        camera's two banks, which the check sees only where the current
@@ -922,8 +939,9 @@ The findings, their fixes and the tests that cover them are listed below.
      - minor
      - Spec 15 states each, and Spec 6, 7, 10 and 11.10 and Interface 3 and
        4 carry the change.
-     - Documents.
-     - open
+     - Documents: Spec 6.1, 6.4, 7.2, 7.4, 10, 11.10 and 15, Interface
+       3.2, 3.4, 4.1 and 4.2.
+     - covered
 
 3. Checked and Found Sound
 ==========================
