@@ -11,6 +11,9 @@ limit=${FORMAL_LIMIT:-300}
 rm -rf "$build"
 mkdir -p "$build" || { echo "camera_fifo proof: cannot create $build"; exit 1; }
 
+# sby runs in the folder of its .sby file, so the work folders must be absolute
+build=$(cd "$build" && pwd)
+
 for tool in sby yosys yosys-smtbmc yices-smt2 timeout; do
     command -v "$tool" > /dev/null || { echo "camera_fifo proof: $tool not found"; exit 1; }
 done
