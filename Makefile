@@ -226,7 +226,9 @@ STAGE_lint        := $(MAKE) --no-print-directory lint
 STAGE_top-bench   := bash sim/top/run.sh --ci
 STAGE_synth       := $(MAKE) --no-print-directory synth
 STAGE_pack        := $(MAKE) --no-print-directory pack
-STAGE_mutation    := python3 scripts/mutate.py run --build $(BUILD)
+# Eight rows at a time, because each frame-store row takes about nine minutes
+# and the stage follows synthesis
+STAGE_mutation    := python3 scripts/mutate.py run --build $(BUILD) --jobs 8
 STAGE_routed-faults := env ROUTED_CHECKS_BUILD=$(BUILD)/routed_checks bash scripts/test_routed_checks.sh
 
 TEST_STAGES := pins pins-faults routed-faults floorplan region-repair model-check model-tests sim-models $(UNIT_STAGES) lint \
