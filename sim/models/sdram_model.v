@@ -101,9 +101,13 @@ module sdram_model #(
     // Address lines are numbered 0 to 12 for A0 to A12, and 13 and 14 for
     // BA0 and BA1. A stuck or bridged line acts on both sides of the pin.
     // An open DQ line gives the device OPEN_LEVEL, and the controller the
-    // level it drove last, in the last write beat. While a DQ or DQM fault
-    // acts, every read beat drives all four lanes, and a lane that the
-    // device masks shows the controller's last write beat.
+    // level that the controller drove last. While a DQ or DQM fault acts,
+    // every read beat drives all four lanes, and a lane that the device
+    // masks shows the controller's last level, as the bus holds it. Under an
+    // address fault a READ or WRITE can meet a bank without an open row. The
+    // device ignores it, and such a read shows the last level as well. The
+    // last level is taken from the net while the model does not drive it,
+    // which needs a four-state simulator.
     localparam FAULT_NONE      = 0,
                FAULT_DQ_STUCK0 = 1,
                FAULT_DQ_STUCK1 = 2,
@@ -130,6 +134,7 @@ module sdram_model #(
     real       drop_from;
     reg        drop_armed;
     reg        burst_dropped;
+    reg        burst_unanswered;
     integer    drops;
     integer    flips;
 
@@ -146,6 +151,7 @@ module sdram_model #(
         drop_from     = 0.0;
         drop_armed    = 1'b0;
         burst_dropped = 1'b0;
+        burst_unanswered = 1'b0;
         drops         = 0;
         flips         = 0;
     end
@@ -429,13 +435,15 @@ module sdram_model #(
 
     // Read pipeline, entry k was produced k cycles ago
     reg        pipe_valid   [0:7];
+    reg        pipe_floating [0:7];
     reg [31:0] pipe_data    [0:7];
     reg [3:0]  dqm_history  [0:2];
 
     initial begin
         for (i = 0; i < 8; i = i + 1) begin
-            pipe_valid[i] = 1'b0;
-            pipe_data[i]  = 32'd0;
+            pipe_valid[i]    = 1'b0;
+            pipe_floating[i] = 1'b0;
+            pipe_data[i]     = 32'd0;
         end
         for (i = 0; i < 3; i = i + 1)
             dqm_history[i] = 4'hF;
@@ -578,6 +586,10 @@ module sdram_model #(
         pins_seen = address_fault_on ? device_address({ba, a}) : {ba, a};
         mask_seen = fault_on ? device_mask(dqm) : dqm;
         bank      = pins_seen[14:13];
+        if (fault_kind != FAULT_NONE && net_enable == 4'd0)
+            for (k = 0; k < 32; k = k + 1)
+                if (dq[k] === 1'b0 || dq[k] === 1'b1)
+                    last_driven[k] = dq[k];
 
         // Auto precharge that falls due
         if (auto_precharge_at == cycle) begin
@@ -651,6 +663,7 @@ module sdram_model #(
                 burst_bank           = bank;
                 burst_start_column   = pins_seen[8:0];
                 burst_dropped        = 1'b0;
+                burst_unanswered     = address_fault_on && !bank_active[bank];
                 if (command == CMD_WRITE && drop_armed && $realtime >= drop_from && bank == drop_bank
                         && bank_row[bank] == drop_row && pins_seen[8:0] == drop_column) begin
                     burst_dropped = 1'b1;
@@ -743,10 +756,9 @@ module sdram_model #(
             if (driving_now != 4'd0)
                 fail("DQ driven by both sides: write data while read data is out");
             write_mask = ~byte_mask(mask_seen);
-            if (!burst_dropped)
+            if (!burst_dropped && !burst_unanswered)
                 memory[address] = (memory[address] & ~write_mask)
                                   | ((fault_on ? device_data(dq) : dq) & write_mask);
-            last_driven = dq;
             if (mask_seen != 4'hF)
                 last_write_beat[burst_bank] = cycle;
             write_beat_taken = 1'b1;
@@ -757,14 +769,17 @@ module sdram_model #(
 
         // Read beat produced at this edge, out CAS_LATENCY edges later
         for (k = 7; k > 0; k = k - 1) begin
-            pipe_valid[k] = pipe_valid[k-1];
-            pipe_data[k]  = pipe_data[k-1];
+            pipe_valid[k]    = pipe_valid[k-1];
+            pipe_floating[k] = pipe_floating[k-1];
+            pipe_data[k]     = pipe_data[k-1];
         end
-        pipe_valid[0] = 1'b0;
+        pipe_valid[0]    = 1'b0;
+        pipe_floating[0] = 1'b0;
         if (burst_kind == READING) begin
             column        = beat_column(burst_start_column, burst_index, burst_total);
-            pipe_valid[0] = 1'b1;
-            pipe_data[0]  = memory[bank_base[burst_bank] + column];
+            pipe_valid[0]    = 1'b1;
+            pipe_floating[0] = burst_unanswered;
+            pipe_data[0]     = memory[bank_base[burst_bank] + column];
             burst_index   = burst_index + 1;
             if (burst_index >= burst_total)
                 burst_kind = IDLE;
@@ -786,6 +801,10 @@ module sdram_model #(
         next_enable = pipe_valid[CAS_LATENCY-1] ? ~dqm_history[1] : 4'd0;
         if (fault_on && !address_fault_on && pipe_valid[CAS_LATENCY-1]) begin
             next_value  = controller_data(next_value, next_enable);
+            next_enable = 4'hF;
+        end
+        if (address_fault_on && pipe_valid[CAS_LATENCY-1] && pipe_floating[CAS_LATENCY-1]) begin
+            next_value  = last_driven;
             next_enable = 4'hF;
         end
         if (driving_now != 4'd0 && T_OH < T_AC) begin

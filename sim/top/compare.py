@@ -64,9 +64,10 @@ SCENARIOS["long"]["a"].update({25: ("search_reset", 0), 27: ("reset_blank", 0)})
 SCENARIOS["long"]["b"].update({25: ("search_reset", 0), 26: ("missed", 0), 27: ("reset_blank", 0)})
 
 # Frame-store cases. A stored line corrupted before a paired frame reads it,
-# and a search reset after one, with healthy pins; then DQ 7 stuck at 1, a
-# MISSED period on camera B and a reg reset alone in the last compared frame.
-SCENARIOS["store_check"] = {"a": {6: ("search_reset", 0)}, "b": {6: ("search_reset", 0)}}
+# and a search reset after one, with healthy pins; then DQ 7 stuck at 1 and a
+# reg reset alone in the last compared frame. Camera B misses the pulse of
+# period 2 in both.
+SCENARIOS["store_check"] = {"a": {6: ("search_reset", 0)}, "b": {3: ("missed", 0), 6: ("search_reset", 0)}}
 SCENARIOS["store_test"] = {"a": {}, "b": {3: ("missed", 0)}}
 
 # Frame-store faults of each scenario: the pin fault of the interface test

@@ -686,9 +686,9 @@ module tb_top;
             camera_b.data_skew_ps = skew;
         end
 
-        // Store test: camera B misses the sync pulse of period 2, and its
-        // tag is one behind after it, so periods 2 and 3 are MISSED
-        if (scenario == "store_test")
+        // Store scenarios: camera B misses the sync pulse of period 2, and
+        // its tag is one behind after it, so periods 2 and 3 are MISSED
+        if (scenario == "store_test" || scenario == "store_check")
             camera_b.miss_sync_period = 2;
 
         if (scenario == "ci" || scenario == "long") begin

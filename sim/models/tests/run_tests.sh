@@ -124,6 +124,7 @@ address_and|address|+sdram_fault=address_and +sdram_line=3 +sdram_other=4
 address_or|address|+sdram_fault=address_or +sdram_line=3 +sdram_other=4
 bank_stuck1|address|+sdram_fault=bank_stuck1 +sdram_line=0 +bank_lines
 bank_or|address|+sdram_fault=bank_or +sdram_line=0 +sdram_other=1 +bank_lines
+unopened|unopened|+sdram_fault=address_or +sdram_line=3 +sdram_other=13
 remap|remap|+sdram_fault=bank_stuck0 +sdram_line=1 +sdram_fault_us=20
 flip|flip|+sdram_flip=0,3,16,9 +sdram_flip_us=20
 drop|drop|+sdram_drop=0,4,8 +sdram_drop_us=20
@@ -135,7 +136,7 @@ verdict() {
 }
 
 if compile sdram_faults "$TESTS/tb_sdram_faults.v" "$MODELS/sdram_model.v"; then
-    for step in dq dqm address remap flip drop; do
+    for step in dq dqm address unopened remap flip drop; do
         timeout 60 vvp -n "$OUT/sdram_faults" +step=$step > "$OUT/sdram_healthy_$step.log" 2>&1
         verdict "$OUT/sdram_healthy_$step.log" PASS FAIL && result ok "sdram healthy, $step step" ||
             result fail "sdram healthy, $step step"

@@ -332,6 +332,16 @@ module tb_sdram_faults;
             end
         end
 
+        // A3 bridged to BA0: the ACTIVE opens bank 1, the WRITE and READ
+        // meet bank 0 without an open row and are not answered
+        if (step == "unopened") begin
+            fill(14);
+            write_burst(2'd0, 13'd8, 9'd0, 4'h0);
+            read_burst(2'd0, 13'd8, 9'd0);
+            for (j = 0; j < 8; j = j + 1)
+                compare(effect == "unopened" ? burst[7] : burst[j], j, "bank without an open row");
+        end
+
         // A bank line that fails later: BA1 stuck at 0 from 20 us
         if (step == "remap") begin
             fill(7);

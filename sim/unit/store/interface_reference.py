@@ -25,9 +25,11 @@ OPEN_LEVEL = 1
 
 class Device:
     """Storage behind faulty pins. Address lines are 0 to 12 for A0 to A12
-    and 13, 14 for BA0, BA1. Address faults act on the row of ACTIVE and the
-    column of READ and WRITE. The controller drives 0 on A9 to A12 in READ
-    and WRITE, which no case here depends on."""
+    and 13, 14 for BA0, BA1. Address faults act on the bank of every command,
+    the row of ACTIVE and the column of READ and WRITE, and the controller
+    drives 0 on A9 to A12 in READ, WRITE and PRECHARGE. A READ or WRITE to a
+    bank without an open row is not answered, and the bus then holds the
+    controller's last level, which is 0 before every read."""
 
     def __init__(self, name, line, other):
         self.active = name != "none"
@@ -40,6 +42,7 @@ class Device:
             self.other += 13
         self.memory = {}
         self.last_driven = 0
+        self.open_rows = {}
 
     def pair(self, value, line, other, wired_and):
         level = ((value >> line) & (value >> other) if wired_and else (value >> line) | (value >> other)) & 1
@@ -97,24 +100,42 @@ class Device:
             return self.force(value, (self.last_driven >> self.line) & 1)
         return value
 
-    def location(self, bank, row, column):
+    def access(self, bank, row, column):
+        """ACTIVE, then the READ or WRITE: the device's bank, row and first
+        column, or None when the command meets a bank without an open row."""
         active = self.pins(bank << 13 | row)
+        self.open_rows[active >> 13] = active & 0x1FFF
         command = self.pins(bank << 13 | column)
-        return active >> 13, active & 0x1FFF, command & 0x1FF
+        if command >> 13 not in self.open_rows:
+            return None
+        return command >> 13, self.open_rows[command >> 13], command & 0x1FF
+
+    def precharge(self, bank):
+        self.open_rows.pop(self.pins(bank << 13) >> 13, None)
 
     def write(self, bank, row, column, words, dqm):
-        bank, row, start = self.location(bank, row, column)
+        location = self.access(bank, row, column)
         for beat, word in enumerate(words):
-            address = (bank, row, (start & ~7) | ((start + beat) & 7))
-            keep = sum(0xFF << (8 * lane) for lane in range(4) if self.mask(dqm) >> lane & 1)
-            self.memory[address] = (self.memory.get(address, 0) & keep) | (self.data_in(word) & ~keep & 0xFFFFFFFF)
+            if location is not None:
+                device_bank, device_row, start = location
+                address = (device_bank, device_row, (start & ~7) | ((start + beat) & 7))
+                keep = sum(0xFF << (8 * lane) for lane in range(4) if self.mask(dqm) >> lane & 1)
+                self.memory[address] = ((self.memory.get(address, 0) & keep)
+                                        | (self.data_in(word) & ~keep & 0xFFFFFFFF))
             self.last_driven = word
+        self.precharge(bank)
 
     def read(self, bank, row, column):
-        bank, row, start = self.location(bank, row, column)
+        # the controller drives 0 on DQ before every read burst
+        self.last_driven = 0
+        location = self.access(bank, row, column)
+        self.precharge(bank)
+        if location is None:
+            return [self.last_driven] * 8
+        device_bank, device_row, start = location
         lanes = ~self.mask(0) & 0xF
-        return [self.data_out(self.memory.get((bank, row, (start & ~7) | ((start + beat) & 7)), 0), lanes)
-                for beat in range(8)]
+        return [self.data_out(self.memory.get((device_bank, device_row, (start & ~7) | ((start + beat) & 7)), 0),
+                              lanes) for beat in range(8)]
 
 
 def lane_mask(lanes):
@@ -126,23 +147,23 @@ def expected_result(name, line, other, start=0):
     device = Device(name, line, other)
     device.active = name != "none" and start == 0
 
-    # DQ: walking one, then walking zero
+    # DQ: walking one, then walking zero, each burst written and read back
+    # at column 0
     words = [1 << i for i in range(32)] + [~(1 << i) & 0xFFFFFFFF for i in range(32)]
-    for burst in range(8):
-        device.write(0, 0, 8 * burst, words[8 * burst:8 * burst + 8], 0)
     dq_fail = 0
     for burst in range(8):
-        for beat, word in enumerate(device.read(0, 0, 8 * burst)):
+        device.write(0, 0, 0, words[8 * burst:8 * burst + 8], 0)
+        for beat, word in enumerate(device.read(0, 0, 0)):
             dq_fail |= word ^ words[8 * burst + beat]
 
-    # DQM: all ones, then zero with line m high, read back as lane m only
+    # DQM: all ones, then zero with line m high, read back as lane m only. A
+    # lane whose eight DQ lines all failed fails its DQM line as well.
     device.active = name != "none"
+    dqm_fail = sum(1 << lane for lane in range(4) if (dq_fail >> (8 * lane)) & 0xFF == 0xFF)
     for lane in range(4):
-        device.write(0, 0, 64 + 8 * lane, [0xFFFFFFFF] * 8, 0)
-        device.write(0, 0, 64 + 8 * lane, [0] * 8, 1 << lane)
-    dqm_fail = 0
-    for lane in range(4):
-        for word in device.read(0, 0, 64 + 8 * lane):
+        device.write(0, 0, 0, [0xFFFFFFFF] * 8, 0)
+        device.write(0, 0, 0, [0] * 8, 1 << lane)
+        for word in device.read(0, 0, 0):
             difference = (word ^ (0xFF << (8 * lane))) & ~dq_fail
             dqm_fail |= sum(1 << j for j in range(4) if difference >> (8 * j) & 0xFF)
 

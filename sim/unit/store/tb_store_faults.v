@@ -44,6 +44,7 @@ module tb_store_faults;
     wire [11:0] rd_pix [0:1];
     wire [1:0]  rd_busy;
     wire [1:0]  rd_check_error;
+    wire [1:0]  rd_check_parity;
 
     wire        test_done;
     wire        test_pass;
@@ -86,6 +87,7 @@ module tb_store_faults;
         .cam_a_rd_pix          (rd_pix[0]),
         .cam_a_rd_busy         (rd_busy[0]),
         .cam_a_rd_check_error  (rd_check_error[0]),
+        .cam_a_rd_check_parity (rd_check_parity[0]),
         .cam_b_wr_line_start   (wr_line_start[1]),
         .cam_b_wr_line         (wr_line[1]),
         .cam_b_wr_parity       (wr_parity[1]),
@@ -101,6 +103,7 @@ module tb_store_faults;
         .cam_b_rd_pix          (rd_pix[1]),
         .cam_b_rd_busy         (rd_busy[1]),
         .cam_b_rd_check_error  (rd_check_error[1]),
+        .cam_b_rd_check_parity (rd_check_parity[1]),
         .test_done             (test_done),
         .test_pass             (test_pass),
         .test_dq_fail          (test_dq_fail),
@@ -307,7 +310,9 @@ module tb_store_faults;
     integer pixel_other [0:1];
     integer read_frame [0:1];
     integer read_line [0:1];
+    reg     read_parity [0:1];
     integer unknown_error = 0;
+    integer parity_errors = 0;
 
     initial begin
         for (cam = 0; cam < 2; cam = cam + 1) begin
@@ -328,8 +333,11 @@ module tb_store_faults;
         for (watch = 0; watch < 2; watch = watch + 1) begin
             if (!search_rst && rd_check_error[watch] === 1'bx)
                 unknown_error = unknown_error + 1;
-            if (!search_rst && rd_check_error[watch] === 1'b1)
+            if (!search_rst && rd_check_error[watch] === 1'b1) begin
                 errors_seen[watch] = errors_seen[watch] + 1;
+                if (rd_check_parity[watch] !== read_parity[watch])
+                    parity_errors = parity_errors + 1;
+            end
             if (rd_pix_valid[watch] === 1'b1) begin
                 if (rd_pix[watch] !== pixel_value(watch, read_frame[watch], read_line[watch], pixel_column[watch]))
                     pixel_errors[watch] = pixel_errors[watch] + 1;
@@ -370,6 +378,7 @@ module tb_store_faults;
             rd_parity[c] = f % 2;
             rd_frame[c] = f;
             rd_check[c] = check_enable;
+            read_parity[c] = f % 2;
             @(negedge search_clk);
             rd_req[c]   = 1'b0;
             cycles = 0;
@@ -636,6 +645,7 @@ module tb_store_faults;
         end
 
         check(unknown_error == 0, "no unknown check error output");
+        check(parity_errors == 0, "every check error with its request's frame parity");
         $display("sdram: %0d model errors, %0d effects of address faults, %0d drops, %0d flips",
                  sdram.errors, sdram.fault_effects, sdram.drops, sdram.flips);
         check(sdram.errors == 0, "SDRAM model timing and protocol");
