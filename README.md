@@ -93,6 +93,18 @@ change documents and run records only. Records of every run are under
 `runs/`; runs that name a commit outside the history are explained in
 `doc/verification.rst` 8.
 
+The release 2.1 function is in the RTL but is not released: an SDRAM
+interface test after every initialization and a CRC-32 check word on every
+stored line, reported through STORE_FAULT (end-of-frame status bit 6), the
+per-camera STORE_ERRORS counters and the STORE_TEST registers (datagram
+version 3, VERSION 0x00020100, specification 15). It is tested by the
+frame-store fault bench, the unit benches and the top-level bench's
+`store_check` and `store_test` scenarios in CI. Its first whole-design run
+(run 18, commit 422d9a7) closes clk_search on four seeds and fails clk_sys
+(section 4, item 1), so the table below still describes release 2.0.
+
+The table below gives the figures of release 2.0.
+
 | Item | Result | Source |
 |---|---|---|
 | Pinout | 106 ports on 116 balls, banks, pairs, PLL and PCLK inputs checked against the package database; constraint file identical to release 1.0 | `scripts/check_pins.py`, in CI |
@@ -133,29 +145,37 @@ out-of-context guideline, and the other items of section 4.
 
 ## 4. Known Issues
 
-1. **clk_search missed on two seeds by the frame-event queue.** With a reset
-   copy in every unit's region (specification 9.3, `runs/local_resets`), no
-   reset path is the worst path of a clock on any of four seeds, and clk_sys
-   reaches 133.76 to 150.33 MHz (release 2.0: 126.79 to 138.14, 0.113 ns on
-   seed 3). clk_search passes on seeds 1 and 3 (101.46 and 96.99 MHz) and
-   misses on seeds 2 (80.77 MHz) and 4 (83.93 MHz) on the search path's
-   frame-event queue, whose hops run from the row scheduler by the engines
-   to the event queue and the marker across camera A's half (9.6 to 10.1 ns
-   of routing). That path was already the worst clk_search path of three
-   seeds in release 2.0, and over runs 15 to 17 (20 placements of five RTL
-   and floorplan states) clk_search ranged 85.23 to 104.16 MHz
-   (`runs/run15` to `runs/run17`). The committed seed fails until the path
-   is shortened.
+1. **clk_sys is not closed on the release 2.1 RTL.** Run 18, the first
+   whole-design run of the release 2.1 function (commit 422d9a7), fails
+   clk_sys on all four seeds (85.71, 121.30, 96.54 and 124.08 MHz against
+   125): on seeds 2 and 4 the interface-test sequencer decoded its end
+   through nine LUTs, and on seeds 1 and 3 the placer put port B's flow-grant
+   flip-flop, which had a reset net of its own, 100 columns from its logic
+   (`runs/run18`). Both causes are changed in the RTL that follows (the
+   sequencer's slot-end flags registered, the transmit grants loaded from
+   kept decisions), and run 19 places and routes that RTL. clk_search
+   closes on all four seeds in run 18 (101.58 to 114.14 MHz against 90,
+   80.77 and 83.93 MHz on seeds 2 and 4 before the search path's frame-event
+   pop and marker load came from registered terms), and with a reset copy in
+   every unit's region no reset path is the worst path of a clock
+   (`runs/local_resets`). The release 2.1 goal of 5% above every clock is
+   not yet reached on any seed for clk_sys.
 2. **Requirements-table figures missed, as measured.** One engine takes 6,145
    LUTs against 6,000 with the margin, and each checker 26 EBR against 24,
    because no block shape holds 1,280 entries of 14 bits (specification 7.5
    and 14, design review R36 and R37). The `ooc-search_engine` and
    `ooc-checker` stages fail on these figures while their clocks are met.
-   The whole design takes 150 of the 152 EBR budgeted.
+   The whole design takes 150 of the 152 EBR budgeted. With the interface
+   test and the two CRCs of each search-side port, the frame store takes
+   3,869 placed LUT cells against 3,000 (`runs/store_release21`), and the
+   `ooc-store` stage fails on that figure on every seed.
 3. **Out-of-context guideline (a third above the clock) missed on clk_sys**
-   by the frame store on two seeds of four (164.58 and 145.75 MHz against
-   166), with the FIFO blocks' output register in use
-   (`runs/fifo_output_register`). The Ethernet port meets it on all four
+   by the frame store on two seeds of four (155.18 and 164.99 MHz against
+   166 on the release 2.1 RTL, 164.58 and 145.75 in release 2.0). The
+   controller's remaining five-level decisions are now taken a cycle ahead
+   and the controller alone reaches 199.60 MHz; the worst paths of all four
+   seeds lie in the write FIFO's read side (`runs/store_release21`), with
+   the FIFO blocks' output register in use (`runs/fifo_output_register`). The Ethernet port meets it on all four
    seeds since its reply bytes come from a shift register.
 4. **I/O timing is budgeted with assumed device figures** (specification
    9.4). nextpnr's SDF writes no arcs for the I/O buffers and gives the global
@@ -207,3 +227,27 @@ out-of-context guideline, and the other items of section 4.
     are in commits 514166b to 027bdb0, and those runs were not repeated
     unless a later run names a commit of the history (`doc/verification.rst`
     8). The figures of this README come from runs of commits in the history.
+13. **Release 2.1 is not made.** The release 2.1 function, the local reset
+    copies, the store's decisions taken a cycle ahead and the camera FIFO
+    proof are in, but no release run was made on them: the full-size runs,
+    coverage, the netlist smoke test with the interface test's result, the
+    four-state run, the Murphi models and the routed crossing and pin-delay
+    checks were not run on the release 2.1 RTL. The Murphi model of the
+    frame-store hand-over does not hold the check burst.
+14. **A read reset can load a torn commit pointer in the camera FIFO.** The
+    commit pointer is published once per line and its Gray code then
+    changes in several bits at once, so a search-clock edge at that moment
+    can capture a mix of the old and the new code for one cycle. Outside a
+    read reset this is harmless, because the read pointer never passes the
+    last commit seen and every entry below the new commit is written. A read
+    reset that ends in that cycle loads the read pointer from the mixed value,
+    and the FIFO would then read unwritten entries until it meets the commit
+    again. This follows from reading the RTL and from the proof's
+    free-capture task (`doc/verification.rst` 9); it was not simulated. A
+    load taken only when two successive samples agree would remove it.
+15. **Store-fault cases tested at unit level only.** A line-check error before
+    a missed period (design review R61) and errors of a frame whose successor
+    starts before its end (R62) are tested in the Ethernet port and search
+    path benches, and a bank line failing after initialization (R52) in the
+    frame-store fault bench, not in the top-level bench.
+
