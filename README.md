@@ -100,8 +100,9 @@ per-camera STORE_ERRORS counters and the STORE_TEST registers (datagram
 version 3, VERSION 0x00020100, specification 15). It is tested by the
 frame-store fault bench, the unit benches and the top-level bench's
 `store_check` and `store_test` scenarios in CI. Its first whole-design run
-(run 18, commit 422d9a7) closes clk_search on four seeds and fails clk_sys
-(section 4, item 1), so the table below still describes release 2.0.
+(run 18, commit 422d9a7) failed clk_sys, and run 19 of the current RTL
+(commit 1bb6f85) meets every clock on seeds 2 to 4 with seed 1 unfinished
+(section 4, item 1). The table below still describes release 2.0.
 
 The table below gives the figures of release 2.0.
 
@@ -145,21 +146,16 @@ out-of-context guideline, and the other items of section 4.
 
 ## 4. Known Issues
 
-1. **clk_sys is not closed on the release 2.1 RTL.** Run 18, the first
-   whole-design run of the release 2.1 function (commit 422d9a7), fails
-   clk_sys on all four seeds (85.71, 121.30, 96.54 and 124.08 MHz against
-   125): on seeds 2 and 4 the interface-test sequencer decoded its end
-   through nine LUTs, and on seeds 1 and 3 the placer put port B's flow-grant
-   flip-flop, which had a reset net of its own, 100 columns from its logic
-   (`runs/run18`). Both causes are changed in the RTL that follows (the
-   sequencer's slot-end flags registered, the transmit grants loaded from
-   kept decisions), and run 19 places and routes that RTL. clk_search
-   closes on all four seeds in run 18 (101.58 to 114.14 MHz against 90,
-   80.77 and 83.93 MHz on seeds 2 and 4 before the search path's frame-event
-   pop and marker load came from registered terms), and with a reset copy in
-   every unit's region no reset path is the worst path of a clock
-   (`runs/local_resets`). The release 2.1 goal of 5% above every clock is
-   not yet reached on any seed for clk_sys.
+1. **Closing run of the release 2.1 RTL not complete.** Run 19 (commit
+   1bb6f85, the RTL of this README's commit) meets every clock and hold on
+   seeds 2, 3 and 4, with clk_sys at 139.55, 142.47 and 137.08 MHz and
+   clk_search at 103.34, 103.65 and 104.94 MHz, above the 131.25 and 94.5 MHz
+   that release 2.1 aims at, no reset path as the worst path of a clock, and
+   the region, crossing and pin-delay checks passed (`runs/run19`). Seed 1
+   stayed in the placer's strict legalisation for over 45 minutes and gave
+   no result. Run 18, before the interface-test sequencer's end decode was
+   registered and the transmit grants were loaded from kept decisions,
+   failed clk_sys on all four seeds (85.71 to 124.08 MHz, `runs/run18`).
 2. **Requirements-table figures missed, as measured.** One engine takes 6,145
    LUTs against 6,000 with the margin, and each checker 26 EBR against 24,
    because no block shape holds 1,280 entries of 14 bits (specification 7.5
