@@ -1910,9 +1910,12 @@ DQM line stuck at 0                    that line
 DQM line stuck at 1                    that line and the eight DQ lines of its byte lane, which
                                        is never written and reads back constant
 Address or bank line stuck at 0 or 1   that line
-Two address or bank lines bridged      both lines. Where a bridge sends a burst to a bank that
-                                       was not opened, the word read has no tag, and the line of
-                                       that test address is reported.
+Two address or bank lines bridged      both lines in most cases. Where a bridge sends a burst to
+                                       a bank that was not opened, the word read has no tag, and
+                                       the line of that test address is reported. Where it moves
+                                       a test burst to a location that no other test address
+                                       reaches, that burst reads back its own word, and only the
+                                       other line is reported (A12 bridged to BA1 gives A12).
 =====================================  =========================================================
 
 The test cannot tell an open line from a stuck one, and it cannot see a fault
@@ -1924,7 +1927,12 @@ device's burst counter forms the low column bits. A low column line stuck at
 1 rotates every write burst and every read burst alike and leaves the stored
 line intact. A bridge of such a line to a higher column line is seen on the
 higher line. An open address or DQM line is seen only when the device takes
-its floating input as a fixed level. A DQM line that sticks at 0 after the
+its floating input as a fixed level. The mode register is loaded through the
+same address lines, so a fault on A4 to A6 can also change the CAS latency
+that the device uses, and the test then reads words at other times than it
+expects. The simulation models take the mode as driven, so the lines
+reported on a board for such a fault can differ from those of the models. A
+DQM line that sticks at 0 after the
 test writes the masked beats of check bursts into columns 481 to 487, which
 are never used, and is not seen. A fault on a DQ or DQM line also corrupts the
 words of the later steps, so the DQM result leaves out the bits of failing DQ
