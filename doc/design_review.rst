@@ -831,8 +831,10 @@ The findings, their fixes and the tests that cover them are listed below.
        before the next is written. Before every read burst the controller
        drives 0 on DQ, so a burst sent to an unopened bank reads back
        without the tag (Spec 15.1).
-     - Frame-store fault bench: A3, A4 and A5 stuck at 0 and 1, bridged
-       among themselves and with a bank line. Frame-store bench main run:
+     - Frame-store fault bench: A4 stuck at 0, A3 and A4 bridged, A3
+       bridged to BA0 and A12 to BA1, with the result that the rules of
+       Spec 15.1 give. A3 and A5 stuck are not among its cases. Frame-store
+       bench main run:
        every test access and write beat at the pins against Spec 15.1, and
        the zero drive before every test read.
      - covered
