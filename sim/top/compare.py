@@ -67,7 +67,10 @@ SCENARIOS["long"]["b"].update({25: ("search_reset", 0), 26: ("missed", 0), 27: (
 # and a search reset after one, with healthy pins; then DQ 7 stuck at 1 and a
 # reg reset alone in the last compared frame. Camera B misses the pulse of
 # period 2 in both.
-SCENARIOS["store_check"] = {"a": {6: ("search_reset", 0)}, "b": {3: ("missed", 0), 6: ("search_reset", 0)}}
+# The search reset clears the offset that camera B learned after its missed
+# pulse, so its period 7 is MISSED too.
+SCENARIOS["store_check"] = {"a": {6: ("search_reset", 0)},
+                            "b": {3: ("missed", 0), 6: ("search_reset", 0), 7: ("missed", 0)}}
 SCENARIOS["store_test"] = {"a": {}, "b": {3: ("missed", 0)}}
 
 # Frame-store faults of each scenario: the pin fault of the interface test
