@@ -209,11 +209,18 @@ out-of-context guideline, and the other items of section 4.
     checked; its frame is flagged ERROR and padded from the next line
     (specification 2.3). A LINK_CONTROL change while a link runs sends the
     rest of the line in flight in the wrong order the same way.
-10. **CI time.** The top-level bench is the longest CI stage. The
-    rehearsals of this release took 1,086 s (027bdb0, beside four
-    place-and-route runs), 1,222 s (0d797c2, beside eight), 1,709 s
-    (73c0312) and 1,837 s (67a82ad, each beside a release run), and 906 s
-    (31aa75c, alone), of which the top-level bench took 791 to 1,549 s, so
+10. **CI time.** `make test` now runs 23 stages. The rehearsal of commit
+    30f9267 (`.ci/run` on a clean clone with an empty HOME, beside three
+    place-and-route runs and other simulations, load average 15 to 21) took
+    1,940 s: 22 stages passed, and the top-level bench (1,483 s) failed on
+    the comparison's expectation that camera B's first frame after the
+    search reset of the `store_check` scenario is accepted, where the link
+    check rightly relearns the offset and reports that period MISSED. The
+    expectation was corrected in the next commit, and the comparisons of the
+    three scenarios then passed on that rehearsal's simulation outputs
+    (`ci` 940, `store_check` 528 and `store_test` 477 checks, 0 failed). No
+    full rehearsal was made of the corrected commit. Release 2.0's
+    rehearsals took 906 s alone and up to 1,837 s beside a release run, so
     the run is within twenty minutes only on a lightly loaded machine.
 11. **The full-size model cases request no checks.** `pan_full`, `shear_full`
     and `random_full` are measurements for specification 5.4 and print "no
