@@ -253,4 +253,8 @@ out-of-context guideline, and the other items of section 4.
     starts before its end (R62) are tested in the Ethernet port and search
     path benches, and a bank line failing after initialization (R52) in the
     frame-store fault bench, not in the top-level bench.
-
+16. **Address faults and the mode register.** The mode register is loaded
+    through the address lines, so a fault on A4 to A6 can also change the
+    CAS latency that a device uses. The simulation models take the mode as
+    driven, so the lines that the interface test reports for such a fault on
+    a board can differ from those of the models (specification 15.1).
