@@ -229,10 +229,11 @@ STAGE_pack        := $(MAKE) --no-print-directory pack
 # Eight rows at a time, because each frame-store row takes about nine minutes
 # and the stage follows synthesis
 STAGE_mutation    := python3 scripts/mutate.py run --build $(BUILD) --jobs 8
+STAGE_mutate-rules := python3 scripts/test_mutate.py
 STAGE_routed-faults := env ROUTED_CHECKS_BUILD=$(BUILD)/routed_checks bash scripts/test_routed_checks.sh
 STAGE_camera-fifo-proof := env FORMAL_BUILD=$(BUILD)/formal bash formal/camera_fifo/run.sh
 
-TEST_STAGES := pins pins-faults routed-faults floorplan region-repair model-check model-tests sim-models $(UNIT_STAGES) lint \
+TEST_STAGES := pins pins-faults routed-faults floorplan region-repair mutate-rules model-check model-tests sim-models $(UNIT_STAGES) lint \
                camera-fifo-proof top-bench synth pack mutation
 TEST_JOBS   ?= 8
 

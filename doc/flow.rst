@@ -333,6 +333,7 @@ Stage              Command                                                    Bu
 ``routed-faults``  ``scripts/test_routed_checks.sh``                          1 min
 ``floorplan``      ``scripts/test_region_check.py``                           10 s
 ``region-repair``  ``scripts/test_region_repair.py``                          2 min
+``mutate-rules``   ``scripts/test_mutate.py``                                 10 s
 ``model-check``    ``make -C model all check``                                3 min
 ``model-tests``    ``make -C model/tests``                                    3 min
 ``sim-models``     ``sim/models/tests/run_tests.sh``                          1 min
@@ -395,8 +396,15 @@ planted row, plants the fault, and checks that the file still builds (yosys
 parses a Verilog file, make reads a changed Makefile). It first runs each
 distinct check on an unchanged copy, which must pass, and then every row's
 check on its copy, four at a time (``--rows ID ...`` runs the named rows alone,
-with the baselines of their checks). A row is caught when its check fails or runs
-past its time limit. The run fails when a planted row is missed, when a row's
+with the baselines of their checks). A row is caught only when its check ends
+and fails by its own verdict, a non-zero exit. A check that runs past the time
+limit (``--limit``, 3,600 s, above every wall-clock limit that a bench sets
+itself, of which the full-height search-path run's 3,000 s is the longest) or
+is killed by a signal gives
+no verdict. It runs again alone after the others, and the run fails when it
+gives no verdict again. A fault that hangs a simulation is caught by the
+bench's own watchdog or wall-clock limit, which fails the bench. The run also
+fails when a planted row is missed, when a row's
 line is gone or no longer builds, when a baseline fails, when fewer than three
 rows are planted, and when no planted row lies in the constraints or the flow
 settings. The synthesized netlist of the working tree is copied into each tree,

@@ -16,6 +16,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = "tests/cases/mutations.tsv"
+DEFAULT_LIMIT = 3600
 COLUMNS = ["id", "file", "line", "original", "operator", "mutated", "check", "status"]
 
 # ----------------------------------------------------------------------------
@@ -464,6 +465,28 @@ def run_check(root, command, log, limit):
     return status, time.time() - start
 
 
+def verdict(status):
+    """pass or fail by the check's own exit, or None when it gave none."""
+    if status == 0:
+        return "pass"
+    if isinstance(status, int) and status > 0:
+        return "fail"
+    return None
+
+
+# A check that ran out of time, or was killed by a signal, shows nothing
+# about the fault. Each such job runs again alone, after the others, and keeps
+# the outcome of that second run.
+def settle(outcomes, jobs, limit, runner=run_check):
+    again = [(name, command, root, log) for name, command, root, log in jobs
+             if verdict(outcomes[(name, command)][0]) is None]
+    for name, command, root, log in again:
+        first = outcomes[(name, command)][0]
+        print(f"{name:<9} no verdict ({first}), run again alone: {command}")
+        outcomes[(name, command)] = runner(root, command, log, limit) + (log,)
+    return [name for name, command, root, log in again]
+
+
 def prepare(row, base, files, build):
     """Copy the tree and plant one row's fault, or give the reason it cannot be run."""
     lines = read_lines(ROOT, row["file"]) if os.path.exists(os.path.join(ROOT, row["file"])) else None
@@ -482,6 +505,17 @@ def prepare(row, base, files, build):
     if reason:
         return None, f"does not build: {' '.join(reason)}"
     return root, f"planted at {row['file']}:{index + 1}"
+
+
+def row_outcome(row, status, log):
+    """A row is caught only when its check ends and fails by its own verdict."""
+    result = verdict(status)
+    if result == "fail":
+        return "caught", None
+    if result == "pass":
+        return "MISSED", f"{row['id']}: '{row['check']}' passed with the fault planted, see {log}"
+    return "NO VERDICT", (f"{row['id']}: '{row['check']}' gave no verdict twice ({status}), "
+                          f"the second time alone, see {log}")
 
 
 def run(args):
@@ -531,11 +565,12 @@ def run(args):
         for future in concurrent.futures.as_completed(futures):
             name, command, log = futures[future]
             outcomes[(name, command)] = future.result() + (log,)
+    settle(outcomes, jobs, args.limit)
 
     for command in sorted(baselines):
         status, seconds, log = outcomes[("baseline", command)]
-        verdict = "pass" if status == 0 else f"FAIL ({status})"
-        print(f"baseline  {verdict:<12} {seconds:6.0f} s  {command}")
+        shown = "pass" if status == 0 else f"FAIL ({status})"
+        print(f"baseline  {shown:<12} {seconds:6.0f} s  {command}")
         if status != 0:
             problems.append(f"baseline of '{command}' fails on the unchanged tree, see {log}")
 
@@ -551,11 +586,9 @@ def run(args):
             outcome, seconds = "not run", 0.0
         else:
             status, seconds, log = outcomes[(row["id"], row["check"])]
-            if status == 0:
-                outcome = "MISSED"
-                problems.append(f"{row['id']}: '{row['check']}' passed with the fault planted, see {log}")
-            else:
-                outcome = "caught" if status != "timeout" else "caught (time-out)"
+            outcome, problem = row_outcome(row, status, log)
+            if problem:
+                problems.append(problem)
         print(f"{row['id']:<6} {outcome:<10} {seconds:6.0f} s  {row['operator']:<22} {place:<40} {row['check']}")
         if row["status"] != "planted":
             print(f"       {row['status']}")
@@ -602,7 +635,8 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     running = commands.add_parser("run", help="plant each row in a copy and run its check")
     running.add_argument("--jobs", type=int, default=4)
-    running.add_argument("--limit", type=int, default=1500, help="time limit of one check in seconds")
+    running.add_argument("--limit", type=int, default=DEFAULT_LIMIT,
+                         help="time limit of one check in seconds, above every bench's own limit")
     running.add_argument("--build", default="build/flow")
     running.add_argument("--rows", nargs="+", metavar="ID", help="run these rows only")
     pruning = commands.add_parser("prune", help="remove rows whose line is gone or that do not build")
