@@ -76,8 +76,7 @@ timing fail or leaves I/O unconstrained is used anywhere in the flow.
 3. Place and Route
 ==================
 
-``make pnr`` places with ``--placer static`` on seed ``SEED`` (committed
-default 1) and writes the routed netlist, the textual configuration, an SDF
+``make pnr`` places with ``--placer static`` on seed ``SEED`` and writes the routed netlist, the textual configuration, an SDF
 file, the JSON report and the log. ``scripts/timing_report.py`` then prints,
 per clock, the constraint, the Fmax and the setup slack, the hold results and
 the utilization. It fails when a clock misses, when a clock has no FREQUENCY
@@ -109,9 +108,9 @@ runs it, and it fails when a file is missing or no reset path is found.
 
 ``make pnr-seeds`` runs seeds 1 to 4 side by side, one core each, records all
 four in ``pnr/seeds.txt``, and fails unless the committed seed and at least one
-other seed close. The committed seed is 2 (``SEED`` in the Makefile). It was
-1 until run 9, on which seed 1 missed clk_sys by 0.259 ns and seeds 2 to 4
-closed. ``make bitstream`` packs the routed configuration of the committed
+other seed close. The committed seed is 2 (``SEED`` in the Makefile), which
+``scripts/timing_report.py --seeds`` also takes when ``--committed`` is not
+given. ``make bitstream`` packs the routed configuration of the committed
 seed with ecppack. ``make placement`` draws the die with every tile
 coloured by the top-level instance that uses it most (``camera_a``, ``store``,
 ``port_a`` and so on), using ``scripts/placement_png.py``, and outlines the

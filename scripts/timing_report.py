@@ -278,19 +278,37 @@ def seeds_summary(directory, committed, seeds):
     return not problems
 
 
+# The committed seed is the Makefile's SEED default
+def committed_seed(makefile):
+    with open(makefile) as handle:
+        for line in handle:
+            match = re.match(r"\s*SEED\s*\?=\s*(\d+)\s*$", line)
+            if match:
+                return int(match.group(1))
+    raise ReportError(f"{makefile}: no SEED ?= line")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("directory", nargs="?", help="folder of one routed run")
     parser.add_argument("--lpf", default="constraints/risnjak.lpf")
     parser.add_argument("--seed", default="?")
     parser.add_argument("--seeds", metavar="FOLDER", help="summarize seed<N>/ runs under FOLDER")
-    parser.add_argument("--committed", type=int, default=1)
+    parser.add_argument("--committed", type=int, help="default: SEED ?= of --makefile")
+    parser.add_argument("--makefile", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                           "..", "Makefile"))
     parser.add_argument("seed_list", nargs="*", type=int)
     args = parser.parse_args()
 
     if args.seeds:
         seeds = ([int(args.directory)] if args.directory else []) + args.seed_list
-        sys.exit(0 if seeds_summary(args.seeds, args.committed, seeds) else 1)
+        committed = args.committed
+        if committed is None:
+            try:
+                committed = committed_seed(args.makefile)
+            except (OSError, ReportError) as error:
+                sys.exit(f"timing_report: {error}")
+        sys.exit(0 if seeds_summary(args.seeds, committed, seeds) else 1)
     if not args.directory:
         parser.error("a run folder or --seeds is needed")
 
