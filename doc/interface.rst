@@ -137,7 +137,8 @@ numbers run from 0 to H-1, and line n is the line that was due.
 | more, or a line 0 while a frame is open      | SEQUENCE_ERRORS, link state 1.                           |
 +----------------------------------------------+----------------------------------------------------------+
 | No header within 3,200 words of the previous | Frame closed with ERROR, lines n to H-1 padded,          |
-| header of an open frame                      | LINE_TIMEOUTS, link state 1.                             |
+| header of an open frame                      | LINE_TIMEOUTS, link state 1. A header that is the        |
+|                                              | 3,200th parsed word after the previous one is in time.   |
 +----------------------------------------------+----------------------------------------------------------+
 | Line 0 with a wrong tag while up and no      | No frame, TAG_ERRORS, link state 1. The period ends with |
 | frame open                                   | a MISSED datagram unless another frame start is accepted |
@@ -151,8 +152,8 @@ numbers run from 0 to H-1, and line n is the line that was due.
 | Sync period with no accepted frame start     | End-of-frame datagram with MISSED and RECOVERING set and |
 |                                              | rows sent 0, MISSED_FRAMES.                              |
 +----------------------------------------------+----------------------------------------------------------+
-| Second frame start with the expected tag in  | Not accepted.                                            |
-| one sync period                              |                                                          |
+| Second frame start with the expected tag in  | Not accepted. While up it is a line error, TAG_ERRORS,   |
+| one sync period                              | link state 1 with RECOVERING.                            |
 +----------------------------------------------+----------------------------------------------------------+
 | Frame start while the previous frame is      | Dropped and recorded for offset learning, not accepted.  |
 | padded                                       |                                                          |
@@ -194,9 +195,10 @@ and is not shown by word alignment, because the framing pattern 1100011
 reads the same in both orders. LINK_CONTROL[0] selects it and is set at
 bring-up. With the heads running, a link whose state stays 1 while
 MISSED_FRAMES rises by one a period and SEQUENCE_ERRORS by about H a period
-has the other order. After LINK_CONTROL[0] is written, the next frame start
+has the other order. After LINK_CONTROL[0] is changed, the next frame start
 is accepted with RECOVERING and UNPAIRED, and status 0 returns after three
-clean frames. The order is not changed while a link runs.
+clean frames. A write of the value that it holds has no effect. The order is
+not changed while a link runs.
 
 3. Ethernet
 ===========
@@ -432,7 +434,9 @@ below.
 ==========================================  ===========================  ==========================================
 Step                                        Cycles                       Note
 ==========================================  ===========================  ==========================================
-Frame end to the held command               2 receive                    FCS and filter result registered
+Frame end to the held command               6 receive                    the end through the input cells and two
+                                                                         input registers, then frame end, FCS
+                                                                         and filter verdict, and the hold
 Held command into the reg domain            4 to 5 reg                   three synchronizer stages and the take
 Register access to the reply word           6 reg                        request, access, read, response, reply;
                                                                          3 more if the other port's access is in
@@ -445,8 +449,12 @@ Reply on the wire                           72 sys                       preambl
 
 A write takes effect two reg cycles after the command's request reaches the
 register bank. Without a flow datagram in the way, the sum of the table is
-about 0.35 us from the end of the command frame to the start of the reply,
-which ends about 0.6 us later.
+about 0.4 us from the end of the command frame to the start of the reply,
+which ends about 0.6 us later. The receive side needs its clock for 8 cycles
+after the frame end, 6 for the held command and 2 more for the counts of
+RX_FRAMES and RX_ERRORS, so a frame that ends fewer than 8 receive cycles
+before RXC stops is taken, answered and counted when RXC returns, and the
+15 us reply bound of section 3.6 runs from then.
 
 What a command sees during and after a reset of each domain involved is
 given below. A reset of the search, check or camera domains does not touch
@@ -466,8 +474,10 @@ sys         always with a reg reset. The transmitter stops, a    as for reg. The
             reply in transmission is cut with a bad FCS, and a   no reply waits when commands are taken again.
             reply that waits is dropped.
 eth_x_rx    held while the port's sys or reg reset is, so it     a frame that begins after release is received
-            never occurs alone. A frame in reception and a       normally.
-            command held for the register bank are dropped.
+            never occurs alone. A frame in reception and a       normally. A frame whose reception began before
+            command held for the register bank are dropped.      release is received normally when the release
+                                                                 fell within its preamble, and is otherwise
+                                                                 dropped and counted in RX_ERRORS.
 ==========  ===================================================  ===================================================
 
 4. Registers
@@ -592,12 +602,15 @@ FRAMES_GOOD      link check   each frame that the link check closes with status 
                               ABORTED does not change the count, and a frame cut by a search
                               reset is not counted.
 FRAMES_FLAGGED   link check   each frame that the link check closes with a non-zero status,
-                              MISSED periods not included
+                              MISSED periods not included. A frame is counted in FRAMES_GOOD or
+                              FRAMES_FLAGGED when its last line or pad line has passed, so a
+                              frame whose padding a search reset cuts is not counted.
 CRC_ERRORS       receiver     each line with correct length and codes and a wrong CRC, in every
                               link state
 TAG_ERRORS       link check   each LINE_START of an open frame whose tag differs from the
-                              latched tag, and each line 0 with a wrong tag while up with no
-                              frame open (link states 0 and 2)
+                              latched tag, and each line 0 with a wrong tag, or with the
+                              expected tag in a sync period that already has an accepted
+                              frame, while up with no frame open (link states 0 and 2)
 SEQUENCE_ERRORS  receiver,    each line with a length or code error and each run of stray
                  link check   words (receiver, every link state), and each LINE_START of an
                               open frame with the latched tag and a wrong line number, and each
@@ -615,7 +628,9 @@ TX_DATAGRAMS     MAC          each datagram sent complete, flow or reply
 RX_FRAMES        MAC          each received frame with a correct preamble, no PHY error, a
                               good FCS and at least 64 bytes
 RX_ERRORS        MAC          each other received frame, and each command dropped because
-                              another was held (section 3.7)
+                              another was held (section 3.7). A frame whose reception began
+                              before the receive domain left reset counts here, unless the
+                              release fell within its preamble (section 3.8).
 ===============  ===========  ==================================================================
 
 Events that occur while the counting domain is in reset are lost, and so are

@@ -106,10 +106,13 @@ A line is one HEADER, exactly 1,280 PIXEL words and one TRAILER, followed by
 IDLE words up to a line period of 1,600 words (318 IDLE words). Inside a line
 the receiver expects a PIXEL until 1,280 have arrived and then the TRAILER.
 Any other word ends the line with a length or code error. A HEADER that ends a
-line this way is dropped with it, so the line it starts is lost as well.
-Outside a line every word other than IDLE and HEADER is a stray word, which is
-ignored. A run of stray words is counted once, and the words left over from a
-broken line belong to its error and start no run.
+line this way is dropped with it, so the line it starts is lost as well, and
+it does not restart the line timeout (section 11.7), which keeps running from
+the broken line's own header. Outside a line every word other than IDLE and
+HEADER is a stray word, which is ignored. A run of stray words is counted
+once, and the words left over from a broken line belong to its error and start
+no run. Stray words that follow those leftovers with no IDLE between continue
+the leftovers' run and are not counted.
 
 The TRAILER carries a CRC-16 with polynomial 0x1021 and initial value 0xFFFF,
 without reflection or final XOR (CRC-16/CCITT-FALSE, check value 0x29B1 for
@@ -971,7 +974,12 @@ the reg domain is.
 Every domain has its own reset, asserted asynchronously and released
 synchronously after three cycles of its own clock. The units take it through
 registered copies, described below, and the camera reset goes to the
-receiver directly. The sources are listed below.
+receiver directly. Every register starts from the value that configuration
+gives it, which is its declared power-up value, or otherwise its reset value
+or 0 as the device configures it. The first reset relies on this for the
+command and reply handshakes, the event counts and the reset exchange of the
+asynchronous FIFOs, and for the Ethernet receive and camera domains, whose
+clocks can be absent during that reset. The sources are listed below.
 
 ==========  ==================================================  ==================================================
 Domain      Asserted by                                         Released when
@@ -1492,7 +1500,8 @@ section "Comments on implementation", and DCC2 Specification, section
 ------------------------------------------
 
 A clean frame is an accepted frame that the link check closes without ERROR
-or CLOCK_LOST. RECOVERING is set after a reset of the search domain, by a line
+or CLOCK_LOST. A frame open in the link check when the check domain is reset
+is not clean. RECOVERING is set after a reset of the search domain, by a line
 error, a missed frame, a clock loss or camera reset, and a reset of the check
 domain, and each of these restarts the clean count. A sys or reg reset resets
 the search domain as well. The flag is cleared when the clean count reaches 3 at
@@ -1524,7 +1533,9 @@ MISSED record with the number of the missed period goes down the pipe once no
 frame is open in the link check. It becomes an end-of-frame datagram with
 MISSED and RECOVERING set and no rows, and the next frame is UNPAIRED. The
 record also carries CLOCK_LOST when the camera's clock was lost during the
-period. With section 11.2 every sync period yields exactly one end-of-frame
+period. The status of a MISSED datagram holds MISSED and RECOVERING, and
+CLOCK_LOST and STORE_FAULT where they apply, and no other bit, so UNPAIRED is
+never set. With section 11.2 every sync period yields exactly one end-of-frame
 datagram per camera, in frame-number order, except across a domain reset
 (section 12). The first step after a reset of the search domain does not
 count.
@@ -1533,8 +1544,9 @@ count.
 -----------------
 
 While a frame is open, the next line must begin within two line periods
-(3,200 words) of the previous header. Otherwise the receiver writes a
-line-timeout EVENT, and the link check closes the frame with ERROR and pads
+(3,200 words) of the previous header. A header that is the 3,200th parsed word
+after the previous header is in time, and the timeout comes at that word when
+it is not a header. The receiver then writes a line-timeout EVENT, and the link check closes the frame with ERROR and pads
 it. The receiver counts the words that it parses, and a frame is open for it
 from a header with a line number below H-1 to the next header. The timeout is
 judged whatever the link state, and an EVENT read while no frame is open is
