@@ -152,7 +152,7 @@ module camera_fifo #(
     // compare is then two levels of LUTs from registers, with no Gray decode
     // and no carry chain before it (run 16: 20 levels with both). Each is
     // kept as a net of its own, so that synthesis takes the fetch, which
-    // arrives late from the link check's pop, and the read reset only into
+    // arrives late from the link check's pop, and the pointer load only into
     // the last LUTs before pointers_equal. Without the keep it selected the
     // read pointer by the fetch and compared after it, five LUTs from the
     // fetch (run 15, seed 3).
@@ -162,14 +162,28 @@ module camera_fifo #(
     (* keep = "true" *) wire equal_step = read_step_gray == commit_gray_sync;
     (* keep = "true" *) wire equal_load = commit_gray_seen == commit_gray_sync;
 
+    // Read pointer load
+    // The commit moves by a whole line, so its code changes in several bits
+    // at once and a sample taken during the change can mix the two codes. A
+    // read reset therefore loads the newest sample in every cycle, which
+    // keeps the FIFO empty, and goes on loading after the reset until two
+    // successive samples agree (reload low). In normal reading a mixed
+    // sample lasts one cycle, in which the read pointer takes at most one
+    // step and stays below the old commit.
+    reg  reload;
+    wire pointer_load = rd_rst || reload;
+
     always @(posedge rd_clk)
-        pointers_equal <= rd_rst ? equal_load : fetch ? equal_step : equal_hold;
+        reload <= pointer_load && !equal_load;
+
+    always @(posedge rd_clk)
+        pointers_equal <= pointer_load || (fetch ? equal_step : equal_hold);
 
     always @(posedge rd_clk) begin
-        if (rd_rst) begin
-            read_pointer   <= commit_seen;
-            read_gray      <= to_gray(commit_seen);
-            read_step_gray <= to_gray(commit_seen + {{(PTR-1){1'b0}}, 1'b1});
+        if (pointer_load) begin
+            read_pointer   <= commit_next;
+            read_gray      <= commit_gray_sync;
+            read_step_gray <= to_gray(commit_next + {{(PTR-1){1'b0}}, 1'b1});
             memory_valid   <= 1'b0;
             rd_valid       <= 1'b0;
         end else begin
