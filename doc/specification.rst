@@ -1100,11 +1100,12 @@ count of cycles. A write refused in that time is lost, and the writer acts as
 described for that port. Both clocks of an asynchronous FIFO must run for its
 reset to complete.
 
-The camera FIFO differs. Its write pointers are cleared by the reg reset
-only. A camera reset drops the line that is not yet published, and a search
-reset empties the FIFO by moving its read pointer to the last published line.
-Section 12 gives what a reset of one domain alone does to the frames in
-flight.
+The camera FIFO differs. Its write pointers are cleared by the reg reset only.
+A camera reset drops the line that is not yet published, and a search reset
+empties the FIFO by moving its read pointer to the last published line. The
+FIFO shows empty until the read pointer has been taken from two samples of the
+commit pointer that agree (section 10). Section 12 gives what a reset of one
+domain alone does to the frames in flight.
 
 9.4 I/O Timing Budgets
 ----------------------
@@ -1268,7 +1269,9 @@ below (x stands for camera A and B).
 No  From              To                Content                                        Method                                          Bound
 ==  ================  ================  =============================================  ==============================================  =======
 1   cam_x             search            line records                                   camera FIFO 2,048 x 18, commit pointer          11.1 ns
-                                                                                       published at each LINE_END or EVENT
+                                                                                       published at each LINE_END or EVENT, and
+                                                                                       loaded by a read reset from two samples
+                                                                                       that agree
 2   search            sys               current luma and line check words, camera x    async FIFO 512 x 33                             8.0 ns
 3   sys               search            previous luma and line check words, camera x   async FIFO 512 x 32                             8.0 ns
 4   search            sys               previous-line read request (line, parity)      async FIFO 4 x 11 in the frame store            8.0 ns
@@ -1320,6 +1323,19 @@ No  From              To                Content                                 
                                                                                        by a read while the synchronized done is high
 37  search            reg               line-check errors, camera x                    event_sync                                      11.1 ns
 ==  ================  ================  =============================================  ==============================================  =======
+
+The commit pointer of a camera FIFO moves by a whole line at once, so its
+Gray code changes in several bits, and a search edge during the change can
+take a mix of the old and the new code. Every crossing path is bounded by a
+search cycle, so only one sample of a change can be mixed. In normal reading
+the read pointer takes at most one step in that cycle and stays below the old
+commit, whose entries are written. A read reset loads the read pointer from
+the newest sample in every cycle and holds the FIFO empty, and the load goes
+on after the reset until two successive samples agree. Two commits are at
+least two words (50 ns) apart, when a HEADER is followed at once by a word
+that is not a PIXEL, so the samples agree at the latest in the second search
+cycle after the read reset. A record can be popped in the fourth cycle after
+the read reset at the earliest.
 
 An asynchronous FIFO reads in two stages, the memory's address register and
 an output register that holds the word at the head (rd_data). A FIFO of 512
@@ -1721,7 +1737,8 @@ clock is lost.
 
 After release each camera is in DISCARD with RECOVERING set and its offset
 at 0, and its next accepted frame is UNPAIRED. The first step of the count
-after release does not count as a missed frame.
+after release does not count as a missed frame. A camera FIFO can also drop a
+line published in the first two cycles after its read reset ends (section 10).
 
 12.3 Check Domain
 -----------------
