@@ -169,7 +169,7 @@ module camera_fifo #(
     // keeps the FIFO empty, and goes on loading after the reset until two
     // successive samples agree (reload low). In normal reading a mixed
     // sample lasts one cycle, in which the read pointer takes at most one
-    // step and stays below the old commit.
+    // step, to an entry that the new commit covers.
     reg  reload;
     wire pointer_load = rd_rst || reload;
 
