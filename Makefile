@@ -219,6 +219,7 @@ STAGE_pins        := python3 scripts/check_pins.py
 STAGE_pins-faults := env PINOUT_BUILD=$(BUILD)/pinout bash scripts/test_check_pins.sh
 STAGE_floorplan   := python3 scripts/test_region_check.py
 STAGE_region-repair := python3 scripts/test_region_repair.py
+STAGE_timing-report := python3 scripts/test_timing_report.py
 STAGE_model-check := $(MAKE) -C model all check BUILD=$(CURDIR)/$(BUILD)/model
 STAGE_model-tests := $(MAKE) -C model/tests BUILD=$(CURDIR)/$(BUILD)/model
 STAGE_sim-models  := env MODEL_TESTS_BUILD=$(BUILD)/model_tests sh sim/models/tests/run_tests.sh
@@ -232,7 +233,7 @@ STAGE_mutation    := python3 scripts/mutate.py run --build $(BUILD) --jobs 8
 STAGE_routed-faults := env ROUTED_CHECKS_BUILD=$(BUILD)/routed_checks bash scripts/test_routed_checks.sh
 STAGE_camera-fifo-proof := env FORMAL_BUILD=$(BUILD)/formal bash formal/camera_fifo/run.sh
 
-TEST_STAGES := pins pins-faults routed-faults floorplan region-repair model-check model-tests sim-models $(UNIT_STAGES) lint \
+TEST_STAGES := pins pins-faults routed-faults floorplan region-repair timing-report model-check model-tests sim-models $(UNIT_STAGES) lint \
                camera-fifo-proof top-bench synth pack mutation
 TEST_JOBS   ?= 8
 
