@@ -38,10 +38,20 @@ build() {
         "$root/rtl/common/sync_bit.v" > "$out/build_$1.log" 2>&1
 }
 
-build_wrap() {
-    iverilog -g2012 -Wall -Wno-timescale -I "$root/sim/unit/common" -s tb_link_wrap \
-        -o "$out/$1.vvp" "$here/tb_link_wrap.v" "$2" "$root/rtl/common/sync_bit.v" \
+build_directed() {
+    iverilog -g2012 -Wall -Wno-timescale -I "$root/sim/unit/common" -s "$3" \
+        -o "$out/$1.vvp" "$here/$3.v" "$2" "$root/rtl/common/sync_bit.v" \
         > "$out/build_$1.log" 2>&1
+}
+
+build_wrap() {
+    build_directed "$1" "$2" tb_link_wrap
+}
+
+# The hold bench must also fail on release 1.0, which neither holds a line
+# start on line_ready nor keeps a clock loss for the MISSED record.
+build_hold() {
+    build_directed "$1" "$2" tb_link_hold
 }
 
 sed 's/start_ok    = !line_open \&\& judge_frame_tag \&\& judge_line_next;/start_ok    = !line_open \&\& judge_frame_tag;/' \
@@ -54,6 +64,8 @@ if ! build tb "$root/rtl/camera/link_check.v" || ! build planted "$out/link_chec
         || ! build_wrap wrap "$root/rtl/camera/link_check.v" \
         || ! build_wrap wrap_keep "$out/link_check_keep.v" \
         || ! build_wrap wrap_release "$out/link_check_1_0.v" \
+        || ! build_hold hold "$root/rtl/camera/link_check.v" \
+        || ! build_hold hold_release "$out/link_check_1_0.v" \
         || cmp -s "$root/rtl/camera/link_check.v" "$out/link_check_planted.v" \
         || cmp -s "$root/rtl/camera/link_check.v" "$out/link_check_keep.v"; then
     echo "FAIL  build (see $out/build_*.log), or a fault was not planted"
@@ -61,7 +73,7 @@ if ! build tb "$root/rtl/camera/link_check.v" || ! build planted "$out/link_chec
 fi
 
 # seeds with fault rates from 1 to 1/40 of the base rates
-runs="wrap:0:1 wrap_keep:0:1 wrap_release:0:1"
+runs="wrap:0:1 wrap_keep:0:1 wrap_release:0:1 hold:0:1 hold_release:0:1"
 for seed in 1 2 3 4 5 6 7 8; do
     quiet=$(( seed % 4 == 1 ? 1 : seed % 4 == 2 ? 3 : seed % 4 == 3 ? 10 : 40 ))
     runs="$runs tb:$seed:$quiet"
@@ -78,14 +90,14 @@ export -f run_one
 echo $runs | tr ' ' '\n' | xargs -P "$jobs" -I{} bash -c 'run_one "$1" "$2" "$3" "$4"' _ {} "$out" "$cycles" "$limit"
 
 # every run equal, with clean and faulty frames among them
-totals=(0 0 0 0 0)
+totals=(0 0 0 0 0 0)
 for seed in 1 2 3 4 5 6 7 8; do
     log="$out/tb_$seed.log"
     summary=$(grep -E '^cycles ' "$log")
-    if grep -q '^EQUIVALENT$' "$log" && [[ $summary =~ starts\ ([0-9]+).*missed\ ([0-9]+)\ tag\ ([0-9]+)\ sequence\ ([0-9]+)\ good\ ([0-9]+)\ flagged\ ([0-9]+) ]] \
+    if grep -q '^EQUIVALENT$' "$log" && [[ $summary =~ starts\ ([0-9]+).*missed\ ([0-9]+)\ tag\ ([0-9]+)\ sequence\ ([0-9]+)\ good\ ([0-9]+)\ flagged\ ([0-9]+)\ lost\ ([0-9]+) ]] \
             && [ "${BASH_REMATCH[1]}" -gt 0 ]; then
         echo "PASS  seed $seed: $summary"
-        for index in 0 1 2 3 4; do
+        for index in 0 1 2 3 4 5; do
             totals[index]=$(( totals[index] + BASH_REMATCH[index + 2] ))
         done
     else
@@ -94,14 +106,15 @@ for seed in 1 2 3 4 5 6 7 8; do
     fi
 done
 if [ "${totals[0]}" -gt 0 ] && [ "${totals[1]}" -gt 0 ] && [ "${totals[2]}" -gt 0 ] \
-        && [ "${totals[3]}" -gt 0 ] && [ "${totals[4]}" -gt 0 ]; then
-    echo "PASS  missed, tag, sequence, good and flagged frames all seen"
+        && [ "${totals[3]}" -gt 0 ] && [ "${totals[4]}" -gt 0 ] && [ "${totals[5]}" -gt 0 ]; then
+    echo "PASS  missed, tag, sequence, good and flagged frames and missed periods with a clock loss all seen"
 else
-    echo "FAIL  some kind of frame never seen: missed tag sequence good = ${totals[*]:0:4}"
+    echo "FAIL  some kind of frame never seen: missed tag sequence good flagged lost = ${totals[*]}"
     status=1
 fi
 
-if grep -q '^DIFFERENT' "$out/planted_1.log"; then
+if [[ $(grep -m1 '^DIFFERENT' "$out/planted_1.log") =~ ^DIFFERENT\ in\ ([0-9]+)\ cycles,\ ([0-9]+)\ pop ]] \
+        && [ $(( BASH_REMATCH[1] + BASH_REMATCH[2] )) -gt 0 ]; then
     echo "PASS  planted fault found"
 else
     echo "FAIL  planted fault not found"
@@ -128,5 +141,26 @@ for image in wrap_keep wrap_release; do
         status=1
     fi
 done
+
+# line starts held on line_ready and the MISSED status, passing on the link
+# check and failing every case but two on release 1.0
+if [ "$(exit_code hold)" = 0 ] && grep -qx '8 passed, 0 failed' "$out/hold_0.log"; then
+    echo "PASS  directed: $(grep -E '^PASS ' "$out/hold_0.log" | cut -c6- | paste -sd, - | sed 's/,/, /g')"
+else
+    echo "FAIL  directed, exit $(exit_code hold): $(grep -E '^ *FAIL ' "$out/hold_0.log" | head -4 | tr -s ' ' | tr '\n' ' ')"
+    status=1
+fi
+release_misses=0
+for case in early_broken_line_1_at_pixel_2 early_broken_line_5_at_pixel_0 frame_behind_last_line_step_in_line \
+        frame_behind_last_line_step_after_close missed_period_with_clock_loss missed_period_beginning_with_clock_loss; do
+    grep -q "^FAIL $case " "$out/hold_release_0.log" || release_misses=$((release_misses + 1))
+done
+if [ "$(exit_code hold_release)" = 1 ] && grep -qx '2 passed, 6 failed' "$out/hold_release_0.log" \
+        && [ $release_misses -eq 0 ]; then
+    echo "PASS  hold_release fails: $(grep -m1 'while line_ready was low' "$out/hold_release_0.log" | sed 's/^ *//')"
+else
+    echo "FAIL  hold_release, exit $(exit_code hold_release), does not fail the hold and MISSED cases (see $out/hold_release_0.log)"
+    status=1
+fi
 
 exit $status

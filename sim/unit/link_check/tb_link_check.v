@@ -7,7 +7,9 @@
 // The reference is the link check of release 1.0, renamed link_check_release.
 // It reads a LINE_START in the cycle in which the new link check acts on it
 // from its pending register, and every other record as the FIFO offers it.
-// Every output must then agree in every cycle.
+// Every output must then agree in every cycle, except CLOCK_LOST in the
+// status of a MISSED record, which release 1.0 took from the clock at the
+// record and is checked here against the clock loss of the missed period.
 module tb_link_check;
     parameter FRAME_LINES = 4;
     parameter LINE_PIXELS = 3;
@@ -138,6 +140,51 @@ module tb_link_check;
     end
 
     // ------------------------------------------------------------------------
+    // Clock loss of each missed period
+    // ------------------------------------------------------------------------
+    // A loss held from 5 cycles after the period's step on must be in its
+    // MISSED record. A loss within 5 cycles of either step, or between the
+    // step and the record, may be. Both are judged on the reference's own
+    // synchronized clock state and steps.
+    reg [4:0] lost_history;
+    integer   since_step;
+    reg       period_must;
+    reg       period_may;
+    reg       missed_must;
+    reg       missed_may;
+    integer   lost_errors = 0;
+    integer   missed_with_loss = 0;
+
+    wire reference_missed = reference.step && reference.step_armed && !reference.accepted;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            lost_history <= 5'd0;
+            since_step   <= 0;
+            period_must  <= 1'b0;
+            period_may   <= 1'b0;
+        end else begin
+            lost_history <= {lost_history[3:0], reference.lost_sync};
+            if (reference.step) begin
+                since_step  <= 0;
+                period_must <= 1'b0;
+                period_may  <= reference.lost_sync || lost_history != 5'd0;
+                if (reference_missed) begin
+                    missed_must <= period_must;
+                    missed_may  <= period_may || reference.lost_sync || lost_history != 5'd0
+                                   || (reference.missed_pending && missed_may);
+                end
+            end else begin
+                since_step  <= since_step + 1;
+                period_must <= period_must || (reference.lost_sync && lost_history == 5'h1f && since_step >= 5);
+                period_may  <= period_may || reference.lost_sync;
+            end
+            if (reference.missed_pending && !reference_missed)
+                missed_may <= missed_may || reference.lost_sync;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Record stream
     // ------------------------------------------------------------------------
     // Faults come at 1/quiet of their base rates. Lines start some cycles
@@ -150,6 +197,8 @@ module tb_link_check;
     integer starts, ends, missed, tag_errors, sequence_errors, good, flagged;
     reg [3:0] head_tag;
     integer line, line_from, next_step, jump_at, draw, ready_hold;
+    reg     status_missed;
+    reg     [78:0] compare_mask;
 
     task push(input [17:0] value);
         begin
@@ -220,16 +269,29 @@ module tb_link_check;
         jump_at = -1;
         next_step = 200;
         ready_hold = 0;
+        status_missed = 1'b0;
 
         for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
             @(negedge clk);
 
             // compare
-            if (outputs !== release_outputs) begin
+            if (release_outputs[60])
+                status_missed = 1'b1;
+            else if (release_outputs[51] || rst)
+                status_missed = 1'b0;
+            compare_mask = {79{1'b1}} ^ ({78'd0, status_missed} << 53);
+            if ((outputs & compare_mask) !== (release_outputs & compare_mask)) begin
                 mismatches = mismatches + 1;
                 if (mismatches <= 5)
                     $display("MISMATCH cycle %0d: %h against %h", cycle, outputs, release_outputs);
             end
+            if (release_outputs[60] && outputs[60] && (missed_must ? !outputs[53] : !missed_may && outputs[53])) begin
+                lost_errors = lost_errors + 1;
+                if (lost_errors <= 5)
+                    $display("MISMATCH cycle %0d: MISSED status %h, clock %0s", cycle, outputs[59:52],
+                         missed_must ? "lost in the period" : "never lost in the period or up to the record");
+            end
+            missed_with_loss = missed_with_loss + (release_outputs[60] && missed_must);
             starts          = starts + release_outputs[0];
             ends            = ends + release_outputs[51];
             missed          = missed + release_outputs[60];
@@ -255,7 +317,7 @@ module tb_link_check;
                 ready_hold = ready_hold - 1;
             else if ($urandom(seed) % 2000 == 0)
                 ready_hold = 100 + $urandom(seed) % 600;
-            line_ready    = (ready_hold == 0) && ($urandom(seed) % 4 != 0);
+            line_ready    = (ready_hold == 0) && ($urandom(seed) % 4 != 0) || reference.mode != 3'd3;
             checker_reset = ($urandom(seed) % 5000 == 0);
             if ($urandom(seed) % 15000 == 0)
                 camera_down = 1'b1;
@@ -284,12 +346,13 @@ module tb_link_check;
             end
         end
 
-        $display("cycles %0d starts %0d ends %0d missed %0d tag %0d sequence %0d good %0d flagged %0d",
-                 cycles, starts, ends, missed, tag_errors, sequence_errors, good, flagged);
-        if (mismatches == 0 && pop_errors == 0)
+        $display("cycles %0d starts %0d ends %0d missed %0d tag %0d sequence %0d good %0d flagged %0d lost %0d",
+                 cycles, starts, ends, missed, tag_errors, sequence_errors, good, flagged, missed_with_loss);
+        if (mismatches == 0 && pop_errors == 0 && lost_errors == 0)
             $display("EQUIVALENT");
         else
-            $display("DIFFERENT in %0d cycles, %0d pop errors", mismatches, pop_errors);
+            $display("DIFFERENT in %0d cycles, %0d pop errors, %0d MISSED records with a wrong CLOCK_LOST",
+                     mismatches, pop_errors, lost_errors);
         $finish;
     end
 
