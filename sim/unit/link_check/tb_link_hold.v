@@ -95,7 +95,7 @@ module tb_link_hold;
     // ------------------------------------------------------------------------
     // Busy from a line start until it has drained the line, longer after a
     // frame's last line for the flush lines. line_ready drops with
-    // line_start, as the search path's does.
+    // line_start, as the search path's does. A test can also hold it low.
     integer   drain = 0;
     integer   flush = 0;
     integer   census_left = 0;
@@ -351,6 +351,7 @@ module tb_link_hold;
     integer     kept;
     integer     held;
     integer     variant;
+    integer     released;
     integer     clean;
     reg  [15:0] number_a;
     reg  [3:0]  tag_a;
@@ -400,7 +401,8 @@ module tb_link_hold;
         test_end;
 
         // A line that breaks in its first pixels is published right behind
-        // the previous line, while the census still drains that line.
+        // the previous line, while the census still drains that line. The
+        // census holds the last line off for 300 cycles more.
         for (broken = 1; broken <= LAST_LINE; broken = broken + LAST_LINE - 1) begin
             kept = (broken == LAST_LINE) ? 0 : 2;
             test_begin($sformatf("early_broken_line_%0d_at_pixel_%0d", broken, kept));
@@ -413,6 +415,16 @@ module tb_link_hold;
             first = lines_out;
             send_lines(sync_count[3:0], 0, broken - 1);
             push_line(sync_count[3:0], broken, kept);
+            released = 0;
+            if (broken == LAST_LINE) begin
+                while (lines_out < first + broken)
+                    @(negedge clk);
+                census_hold = 1'b1;
+                idle(300);
+                check(lines_out == first + broken, "line started while the census held line_ready low");
+                census_hold = 1'b0;
+                released = cycle;
+            end
             wait_frame_end(ends_before + 1, "broken frame");
             check(last_flags == 8'h00 && last_status == (ERROR | RECOVERING),
                   $sformatf("broken frame: flags %h and status %h, 00 and %h expected", last_flags,
@@ -420,9 +432,13 @@ module tb_link_hold;
             check_frame(first, sync_count[3:0], broken, kept, "broken frame");
             if (lines_out - first > broken) begin
                 held = out_start[(first + broken) % 256] - out_end[(first + broken - 1) % 256];
-                check(held <= drain + START_SLACK,
+                check(held <= drain + START_SLACK || released != 0,
                       $sformatf("broken line started %0d cycles after the previous line ended, %0d at most",
                                 held, drain + START_SLACK));
+                held = out_start[(first + broken) % 256] - released;
+                check(released == 0 || held <= START_SLACK,
+                      $sformatf("broken line started %0d cycles after the census hold ended, %0d at most",
+                                held, START_SLACK));
             end
             check_stream("broken frame");
             drain = 0;
