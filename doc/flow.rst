@@ -332,7 +332,7 @@ Stage              Command                                                    Bu
 ``routed-faults``  ``scripts/test_routed_checks.sh``                          1 min
 ``floorplan``      ``scripts/test_region_check.py``                           10 s
 ``region-repair``  ``scripts/test_region_repair.py``                          2 min
-``timing-report``  ``scripts/test_timing_report.py``                         10 s
+``timing-report``  ``scripts/test_timing_report.py``                          10 s
 ``mutate-rules``   ``scripts/test_mutate.py``                                 10 s
 ``model-check``    ``make -C model all check``                                3 min
 ``model-tests``    ``make -C model/tests``                                    3 min
