@@ -15,6 +15,7 @@ source "$root/sim/unit/common/run_lib.sh"
 
 rtl=$root/rtl/system
 benches="register_bank frame_sync i2c_master mdio_master"
+declare -A models=([i2c_master]="$here/i2c_target_model.v")
 
 # The register domain with its clock tree and a clock monitor
 domain_sources="$root/sim/models/EHXPLLL.v $rtl/clock_reset.v $rtl/register_domain.v $rtl/register_bank.v
@@ -45,7 +46,7 @@ if [[ " $simulators " == *" icarus "* ]]; then
         record_result "gate register_domain build" 1 "$(grep -m2 -i error "$out/gate_register_domain_build.log")"
     fi
     for bench in $benches; do
-        build_icarus "$bench" "$here/tb_$bench.v" "$rtl/$bench.v" "$root/rtl/common/sync_bit.v" || continue
+        build_icarus "$bench" "$here/tb_$bench.v" "$rtl/$bench.v" "$root/rtl/common/sync_bit.v" ${models[$bench]:-} || continue
         run_bench "icarus $bench" "$out/icarus_$bench.log" vvp -n "$out/tb_$bench.vvp"
     done
     if build_icarus event_sync "$here/tb_event_sync.v" "$root/rtl/common/event_sync.v" "$root/rtl/common/pulse_sync.v"; then
@@ -53,14 +54,12 @@ if [[ " $simulators " == *" icarus "* ]]; then
     fi
 fi
 
-# The I2C slave model ends a bit wait with fork and disable, which Verilator's
-# timing mode does not schedule as Icarus does, so that bench runs in Icarus only.
 if [[ " $simulators " == *" verilator "* ]]; then
     if build_verilator register_domain "$here/tb_register_domain.v" $domain_sources; then
         run_bench "verilator register_domain" "$out/verilator_register_domain.log" "$out/verilator/register_domain/tb"
     fi
-    for bench in register_bank frame_sync mdio_master; do
-        build_verilator "$bench" "$here/tb_$bench.v" "$rtl/$bench.v" "$root/rtl/common/sync_bit.v" || continue
+    for bench in $benches; do
+        build_verilator "$bench" "$here/tb_$bench.v" "$rtl/$bench.v" "$root/rtl/common/sync_bit.v" ${models[$bench]:-} || continue
         run_bench "verilator $bench" "$out/verilator_$bench.log" "$out/verilator/$bench/tb"
     done
     if build_verilator event_sync "$here/tb_event_sync.v" "$root/rtl/common/event_sync.v" "$root/rtl/common/pulse_sync.v"; then

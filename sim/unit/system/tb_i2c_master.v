@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_i2c_master.v : i2c_master against a camera-head I2C slave model
+// tb_i2c_master.v : i2c_master against an I2C target model
 // ============================================================================
 `timescale 1ns / 1ps
 
@@ -22,10 +22,11 @@ module tb_i2c_master;
     wire        sda_low = !sda_release;
 
     // open-drain lines with pull-ups
-    reg  slave_scl_low = 1'b0;
-    reg  slave_sda_low = 1'b0;
-    wire scl = !(scl_low || slave_scl_low);
-    wire sda = !(sda_low || slave_sda_low);
+    reg  stuck_scl_low = 1'b0;
+    wire target_scl_low;
+    wire target_sda_low;
+    wire scl = !(scl_low || target_scl_low || stuck_scl_low);
+    wire sda = !(sda_low || target_sda_low);
 
     i2c_master dut (
         .clk       (clk),
@@ -42,126 +43,18 @@ module tb_i2c_master;
         .sda_in    (sda)
     );
 
-    // ------------------------------------------------------------------------
-    // Slave model: one device address, 256 byte registers
-    // ------------------------------------------------------------------------
     localparam [6:0] DEVICE = 7'h3C;
 
-    reg [7:0] registers [0:255];
-    reg [7:0] pointer;
-    integer   starts = 0;
-    integer   stops = 0;
-    integer   scl_rises = 0;
-    integer   writes_done = 0;
-    integer   reads_done = 0;
-    integer   acks_sent = 0;
-    integer   master_acks = 0;   // acknowledge bits driven low by the master on a read
-    reg       in_transfer = 1'b0;
-    event     start_seen;
-    event     stop_seen;
+    i2c_target_model #(.ADDRESS(DEVICE)) target (
+        .scl     (scl),
+        .sda     (sda),
+        .scl_low (target_scl_low),
+        .sda_low (target_sda_low)
+    );
 
-    always @(negedge sda) if (scl) begin
-        starts = starts + 1;
-        -> start_seen;
-    end
-    always @(posedge sda) if (scl) begin
-        stops = stops + 1;
-        -> stop_seen;
-    end
+    integer scl_rises = 0;
+
     always @(posedge scl) scl_rises = scl_rises + 1;
-
-    // Receive eight bits on rising SCL; a START or STOP aborts
-    task automatic receive_byte(output [7:0] value, output bit aborted);
-        integer bit_index;
-        begin
-            aborted = 1'b0;
-            value = 8'd0;
-            for (bit_index = 7; bit_index >= 0 && !aborted; bit_index = bit_index - 1) begin
-                fork : wait_bit
-                    begin @(posedge scl); value[bit_index] = sda; disable wait_bit; end
-                    begin @(start_seen or stop_seen); aborted = 1'b1; disable wait_bit; end
-                join
-            end
-        end
-    endtask
-
-    // Drive an acknowledge (low) or leave SDA (high) for the ninth bit
-    task automatic acknowledge(input bit ack);
-        begin
-            @(negedge scl);
-            #300 slave_sda_low = ack;
-            @(negedge scl);
-            #300 slave_sda_low = 1'b0;
-        end
-    endtask
-
-    task automatic send_byte(input [7:0] value, output bit master_ack);
-        integer bit_index;
-        begin
-            for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1) begin
-                #300 slave_sda_low = !value[bit_index];
-                @(negedge scl);
-            end
-            #300 slave_sda_low = 1'b0;
-            @(posedge scl);
-            master_ack = !sda;
-            @(negedge scl);
-        end
-    endtask
-
-    reg [7:0] address_byte;
-    reg [7:0] data_byte;
-    bit       aborted;
-    bit       ack_bit;
-
-    // A START inside a transfer restarts the decoder at the address byte
-    reg restarted = 1'b0;
-
-    always @(start_seen) restarted = 1'b1;
-
-    integer register_index;
-    initial
-        for (register_index = 0; register_index < 256; register_index = register_index + 1)
-            registers[register_index] = register_index ^ 8'h5A;
-
-    always begin : slave
-        begin
-            if (!restarted)
-                @(start_seen);
-            restarted = 1'b0;
-            // address byte
-            @(negedge scl);
-            receive_byte(address_byte, aborted);
-            if (aborted) disable slave;
-            if (address_byte[7:1] != DEVICE) begin
-                acknowledge(1'b0);
-                disable slave;
-            end
-            acknowledge(1'b1);
-            acks_sent = acks_sent + 1;
-            if (address_byte[0]) begin
-                // read from the pointer
-                send_byte(registers[pointer], ack_bit);
-                if (ack_bit) master_acks = master_acks + 1;
-                reads_done = reads_done + 1;
-                disable slave;
-            end
-            // register pointer
-            receive_byte(data_byte, aborted);
-            if (aborted) disable slave;
-            pointer = data_byte;
-            acknowledge(1'b1);
-            acks_sent = acks_sent + 1;
-            // data, or a repeated START
-            receive_byte(data_byte, aborted);
-            if (aborted) disable slave;
-            registers[pointer] = data_byte;
-            acknowledge(1'b1);
-            acks_sent = acks_sent + 1;
-            writes_done = writes_done + 1;
-        end
-    end
-
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -192,6 +85,7 @@ module tb_i2c_master;
             check(!busy, "transaction did not end within 5 ms");
         end
     endtask
+
 
     integer rises;
     real    duration;
@@ -232,9 +126,9 @@ module tb_i2c_master;
         measure_period = 1'b1;
         wait_done(rises, duration);
         measure_period = 1'b0;
-        check(registers[8'h21] == 8'hA7, $sformatf("register 0x21 holds %h", registers[8'h21]));
+        check(target.registers[8'h21] == 8'hA7, $sformatf("register 0x21 holds %h", target.registers[8'h21]));
         check(!nack, "no nack on an acknowledged write");
-        check(writes_done == 1, "one write seen by the slave");
+        check(target.writes_done == 1, "one write seen by the target");
         // The first transaction after reset carries the nine recovery pulses
         // and a STOP ahead of its own 29 SCL periods (bus_recovery_before_first)
         check(duration >= 385.0 && duration <= 400.0, $sformatf("write took %0.1f us, expected 290 + 100 of recovery", duration));
@@ -250,26 +144,26 @@ module tb_i2c_master;
 
         // read: START, address, register, repeated START, address, byte, NACK, STOP
         test_begin("read_transaction");
-        registers[8'h42] = 8'hC3;
-        reads_done = 0;
-        master_acks = 0;
+        target.registers[8'h42] = 8'hC3;
+        target.reads_done = 0;
+        target.master_acks = 0;
         issue({8'h00, 8'h42, DEVICE, 1'b1});
         wait_done(rises, duration);
         check(read_data == 8'hC3, $sformatf("read data %h, expected c3", read_data));
         check(!nack, "no nack on a good read");
-        check(reads_done == 1, "one read seen by the slave");
-        check(master_acks == 0, "master ends the read byte with a NACK");
+        check(target.reads_done == 1, "one read seen by the target");
+        check(target.master_acks == 0, "master ends the read byte with a NACK");
         check(duration >= 385.0 && duration <= 400.0, $sformatf("read took %0.1f us, expected 390", duration));
         check(rises == 38, $sformatf("read took %0.0f SCL rising edges, expected 38 plus STOP", rises));
         test_end;
 
         // a device that does not answer
         test_begin("nack_on_address");
-        writes_done = 0;
+        target.writes_done = 0;
         issue({8'h55, 8'h10, 7'h12, 1'b0});
         wait_done(rises, duration);
         check(nack, "nack set for an unanswered address");
-        check(writes_done == 0, "no write reached the slave");
+        check(target.writes_done == 0, "no write reached the target");
         check(duration < 120.0, $sformatf("STOP not sent at once: %0.1f us", duration));
         check(scl && sda, "lines released after the nack");
         // nack clears when the next transaction starts
@@ -277,7 +171,7 @@ module tb_i2c_master;
         #1;
         check(!nack, "nack cleared at the next start");
         wait_done(rises, duration);
-        check(!nack && registers[8'h11] == 8'h66, "write after a nack");
+        check(!nack && target.registers[8'h11] == 8'h66, "write after a nack");
         test_end;
 
         // a command while busy is ignored
@@ -288,7 +182,7 @@ module tb_i2c_master;
         wait_done(rises, duration);
         repeat (100) @(posedge clk);
         check(!busy, "second command did not start after the first");
-        check(registers[8'h30] == 8'h77 && registers[8'h31] == (8'h31 ^ 8'h5A), "only the first command ran");
+        check(target.registers[8'h30] == 8'h77 && target.registers[8'h31] == (8'h31 ^ 8'h5A), "only the first command ran");
         test_end;
 
         // a head that holds SCL low: the master gives up after 1 ms
@@ -296,19 +190,18 @@ module tb_i2c_master;
         issue({8'h99, 8'h32, DEVICE, 1'b0});
         repeat (3000) @(posedge clk);
         @(negedge scl);
-        #500 slave_scl_low = 1'b1;
+        #500 stuck_scl_low = 1'b1;
         #2_000_000;
         check(!busy, "master still busy 2 ms into a stretched clock");
         check(nack, "nack set after the stretch timeout");
-        slave_scl_low = 1'b0;
+        stuck_scl_low = 1'b0;
         repeat (100) @(posedge clk);
         test_end;
 
         // clean bus for the next test
         @(posedge clk);
         #1 rst = 1'b1;
-        slave_sda_low = 1'b0;
-        slave_scl_low = 1'b0;
+        stuck_scl_low = 1'b0;
         repeat (3) @(posedge clk);
         #1 rst = 1'b0;
         repeat (100) @(posedge clk);
@@ -317,7 +210,7 @@ module tb_i2c_master;
         test_begin("reset_mid_transaction");
         // cut while the head acknowledges, so it is left holding SDA low
         issue({8'hAB, 8'h40, DEVICE, 1'b0});
-        wait (slave_sda_low);
+        wait (target.sda_low);
         #1000;
         @(posedge clk);
         #1 rst = 1'b1;
@@ -331,8 +224,9 @@ module tb_i2c_master;
         #1 start = 1'b0;
         check(busy, "command taken in the first cycle after reset");
         wait_done(rises, duration);
-        check(registers[8'h41] == 8'hCD, $sformatf("register 0x41 holds %h after the reset", registers[8'h41]));
+        check(target.registers[8'h41] == 8'hCD, $sformatf("register 0x41 holds %h after the reset", target.registers[8'h41]));
         test_end;
+
 
         report;
     end
