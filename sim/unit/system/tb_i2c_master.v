@@ -87,7 +87,180 @@ module tb_i2c_master;
     endtask
 
 
+    // ------------------------------------------------------------------------
+    // Recovery helpers
+    // ------------------------------------------------------------------------
+    localparam [7:0] REGISTER     = 8'd174;
+    localparam [7:0] DATA         = 8'd63;
+    localparam real  COMMAND_BOUND_US = 20_000.0;
+
+    reg [7:0] saved [0:255];
+
+    task automatic save_registers;
+        integer index;
+        for (index = 0; index < 256; index = index + 1)
+            saved[index] = target.registers[index];
+    endtask
+
+    // Every register but written, and cut_register when it holds cut_data,
+    // must keep its saved value
+    task automatic check_other_registers(input [7:0] written, input bit cut_may_land,
+                                         input [7:0] cut_register, input [7:0] cut_data);
+        integer index;
+        integer changed;
+        string  list;
+        begin
+            changed = 0;
+            list = "";
+            for (index = 0; index < 256; index = index + 1) begin
+                if (index == written || (cut_may_land && index == cut_register && target.registers[index] == cut_data))
+                    continue;
+                if (target.registers[index] != saved[index]) begin
+                    changed = changed + 1;
+                    if (changed <= 6)
+                        list = {list, $sformatf(" %0d: %0d to %0d", index, saved[index], target.registers[index])};
+                end
+            end
+            check(changed == 0, $sformatf("%0d other registers changed:%s", changed, list));
+        end
+    endtask
+
+    // Command issued once I2C_STATUS[0] reads 0, then its end within bound_us
+    task automatic command_and_wait(input [23:0] word, input real bound_us, output bit ended);
+        realtime began;
+        integer  cycles;
+        begin
+            began = $realtime;
+            while (busy && $realtime - began < bound_us * 1000.0)
+                @(posedge clk);
+            issue(word);
+            cycles = 0;
+            while (!busy && cycles < 4) begin
+                @(posedge clk);
+                cycles = cycles + 1;
+            end
+            check(busy, "command not taken by an idle master");
+            while (busy && $realtime - began < bound_us * 1000.0)
+                @(posedge clk);
+            ended = !busy;
+            check(ended, $sformatf("command %h did not end within %0.0f us", word, bound_us));
+        end
+    endtask
+
+    function automatic bit ends_with(input string text, input string tail);
+        ends_with = text.len() >= tail.len() && text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+    endfunction
+
+    // The last transaction seen by the target, from its START or repeated START
+    function automatic bit target_saw(input string expected);
+        target_saw = ends_with(target.last_transaction, {" Sr ", expected}) || target.last_transaction == {"S ", expected};
+    endfunction
+
+    // After a disturbance: a write of REGISTER, a second one only if the first
+    // reported a failure, and a read
+    task automatic write_and_read_after(input bit cut_may_land, input [7:0] cut_register, input [7:0] cut_data);
+        bit    ended;
+        string write_seen;
+        string read_seen;
+        begin
+            write_seen = $sformatf("%02x+ %02x+ %02x+ P", {DEVICE, 1'b0}, REGISTER, DATA);
+            read_seen  = $sformatf("%02x+ %02x+ Sr %02x+ r%02x- P", {DEVICE, 1'b0}, REGISTER, {DEVICE, 1'b1}, DATA);
+
+            command_and_wait({DATA, REGISTER, DEVICE, 1'b0}, COMMAND_BOUND_US, ended);
+            check(nack || target.registers[REGISTER] == DATA,
+                  $sformatf("register %0d holds %0d after a write of %0d, I2C_STATUS[1] clear",
+                            REGISTER, target.registers[REGISTER], DATA));
+            check(nack || target_saw(write_seen),
+                  $sformatf("target saw \"%s\" for a write reported good", target.last_transaction));
+            check_other_registers(REGISTER, cut_may_land, cut_register, cut_data);
+
+            if (nack) begin
+                command_and_wait({DATA, REGISTER, DEVICE, 1'b0}, COMMAND_BOUND_US, ended);
+                check(!nack && target.registers[REGISTER] == DATA,
+                      $sformatf("write after a reported failure: I2C_STATUS[1] %b, register %0d holds %0d",
+                                nack, REGISTER, target.registers[REGISTER]));
+                check_other_registers(REGISTER, cut_may_land, cut_register, cut_data);
+            end
+
+            command_and_wait({8'h00, REGISTER, DEVICE, 1'b1}, COMMAND_BOUND_US, ended);
+            check(!nack && read_data == DATA,
+                  $sformatf("read of register %0d gave %0d with I2C_STATUS[1] %b, expected %0d",
+                            REGISTER, read_data, nack, DATA));
+            check(target_saw(read_seen), $sformatf("target saw \"%s\" for the read", target.last_transaction));
+            check(scl && sda, "lines released at the end");
+        end
+    endtask
+
+    // Master reset and a restarted head, so each case starts on an idle bus
+    task automatic fresh_bus;
+        begin
+            @(posedge clk);
+            #1 rst = 1'b1;
+            stuck_scl_low = 1'b0;
+            target.power_cycle;
+            repeat (3) @(posedge clk);
+            #1 rst = 1'b0;
+            #300_000;
+            check(!busy && scl && sda, "idle bus before the case");
+        end
+    endtask
+
+    // Reset asserted with SCL high after bit 8 of byte (1 register, 2 data),
+    // which is 1, so releasing the lines makes no STOP
+    task automatic reset_after_eighth_bit(input integer byte_number);
+        localparam [7:0] CUT_REGISTER = 8'h51;
+        localparam [7:0] CUT_DATA     = 8'h37;
+        realtime began;
+        begin
+            fresh_bus;
+            save_registers;
+            issue({CUT_DATA, CUT_REGISTER, DEVICE, 1'b0});
+            began = $realtime;
+            while (!(target.state == target.WRITE && target.byte_index == byte_number && target.bits == 8)
+                   && $realtime - began < 2_000_000.0)
+                @(posedge clk);
+            #1000;
+            check(scl && sda && target.bits == 8, "SCL and SDA high after bit 8 at the cut");
+            #1 rst = 1'b1;
+            #1000;
+            @(posedge clk);
+            #1 rst = 1'b0;
+            write_and_read_after(byte_number == 2, CUT_REGISTER, CUT_DATA);
+        end
+    endtask
+
+    // The target stretches SCL at its acknowledge of byte (1 register, 2 data)
+    // past the master's 1 ms limit
+    task automatic stretch_past_limit(input integer byte_number, input real stretch_us);
+        localparam [7:0] CUT_REGISTER = 8'h70;
+        localparam [7:0] CUT_DATA     = 8'h19;
+        realtime began;
+        realtime reported;
+        begin
+            fresh_bus;
+            save_registers;
+            target.stretch_byte  = byte_number;
+            target.stretch_ns    = stretch_us * 1000.0;
+            target.stretch_began = 0;
+            issue({CUT_DATA, CUT_REGISTER, DEVICE, 1'b0});
+            began = $realtime;
+            while (!nack && $realtime - began < 5_000_000.0)
+                @(posedge clk);
+            reported = $realtime;
+            target.stretch_byte = -1;
+            check(target.stretch_began > 0, "target did not stretch");
+            check(nack, "stretch timeout not reported in I2C_STATUS[1]");
+            check(reported - target.stretch_began <= 1_020_000.0,
+                  $sformatf("timeout reported %0.1f us into the stretch", (reported - target.stretch_began) / 1000.0));
+            while (busy && $realtime - began < 5_000_000.0)
+                @(posedge clk);
+            check(!busy, "I2C_STATUS[0] still set 5 ms after the command");
+            write_and_read_after(byte_number == 2, CUT_REGISTER, CUT_DATA);
+        end
+    endtask
+
     integer rises;
+    bit     ended;
     real    duration;
     realtime rise_time;
     realtime previous_rise;
@@ -228,11 +401,52 @@ module tb_i2c_master;
         test_end;
 
 
+        // reset of the master with a head part way into a write
+        test_begin("reset_after_register_byte");
+        reset_after_eighth_bit(1);
+        test_end;
+
+        test_begin("reset_after_data_byte");
+        reset_after_eighth_bit(2);
+        test_end;
+
+        // stretch beyond the 1 ms limit while the head acknowledges
+        test_begin("stretch_at_register_ack_1100us");
+        stretch_past_limit(1, 1100.0);
+        test_end;
+
+        test_begin("stretch_at_register_ack_1300us");
+        stretch_past_limit(1, 1300.0);
+        test_end;
+
+        test_begin("stretch_at_data_ack_1100us");
+        stretch_past_limit(2, 1100.0);
+        test_end;
+
+        test_begin("stretch_at_data_ack_1300us");
+        stretch_past_limit(2, 1300.0);
+        test_end;
+
+        // a head that holds SDA low for good: a bounded failure, then recovery
+        // once it lets go
+        test_begin("sda_held_low");
+        fresh_bus;
+        save_registers;
+        target.hold_sda = 1'b1;
+        command_and_wait({8'h2B, 8'h0C, DEVICE, 1'b0}, COMMAND_BOUND_US, ended);
+        check(nack, "write on a bus with SDA held low ended with I2C_STATUS[1] clear");
+        check_other_registers(8'h0C, 1'b0, 8'h00, 8'h00);
+        check(target.registers[8'h0C] == saved[8'h0C], "register written with SDA held low");
+        target.hold_sda = 1'b0;
+        #100_000;
+        write_and_read_after(1'b0, 8'h00, 8'h00);
+        test_end;
+
         report;
     end
 
     initial begin
-        #20_000_000;
+        #300_000_000;
         $display("time-out");
         $display("%0d passed, %0d failed", tests_passed, tests_failed + 1);
         $fatal(1, "time-out");
