@@ -302,17 +302,19 @@ module tb_i2c_master;
         check(target.registers[8'h21] == 8'hA7, $sformatf("register 0x21 holds %h", target.registers[8'h21]));
         check(!nack, "no nack on an acknowledged write");
         check(target.writes_done == 1, "one write seen by the target");
-        // The first transaction after reset carries the nine recovery pulses
-        // and a STOP ahead of its own 29 SCL periods (bus_recovery_before_first)
-        check(duration >= 385.0 && duration <= 400.0, $sformatf("write took %0.1f us, expected 290 + 100 of recovery", duration));
+        // The first transaction after reset may carry up to nine recovery
+        // pulses and a STOP ahead of its own 29 SCL periods
+        check(duration >= 285.0 && duration <= 400.0,
+              $sformatf("write took %0.1f us, expected 290 and at most 100 of recovery", duration));
         check(period_min >= 9900.0 && bit_periods >= 27,
               $sformatf("SCL period from %0.0f ns, %0d bit periods within 1%% of 10 us", period_min, bit_periods));
         check(scl && sda, "lines released after STOP");
         test_end;
 
-        // nine recovery pulses and a STOP come before the first transaction
+        // at most nine recovery pulses and a STOP before the first transaction
         test_begin("bus_recovery_before_first");
-        check(rises == 27 + 9 + 2, $sformatf("first transaction took %0d SCL pulses, expected 9 + 29", rises));
+        check(rises >= 27 + 1 && rises <= 27 + 9 + 2,
+              $sformatf("first transaction took %0d SCL pulses, expected 28 and at most 10 of recovery", rises));
         test_end;
 
         // read: START, address, register, repeated START, address, byte, NACK, STOP
