@@ -86,12 +86,11 @@ module tb_i2c_master;
         end
     endtask
 
-
     // ------------------------------------------------------------------------
     // Recovery helpers
     // ------------------------------------------------------------------------
-    localparam [7:0] REGISTER     = 8'd174;
-    localparam [7:0] DATA         = 8'd63;
+    localparam [7:0] REGISTER         = 8'd174;
+    localparam [7:0] DATA             = 8'd63;
     localparam real  COMMAND_BOUND_US = 20_000.0;
 
     reg [7:0] saved [0:255];
