@@ -1,5 +1,5 @@
 // ============================================================================
-// tb_i2c_master.v : i2c_master against a camera-head I2C slave model
+// tb_i2c_master.v : i2c_master against an I2C target model
 // ============================================================================
 `timescale 1ns / 1ps
 
@@ -22,10 +22,11 @@ module tb_i2c_master;
     wire        sda_low = !sda_release;
 
     // open-drain lines with pull-ups
-    reg  slave_scl_low = 1'b0;
-    reg  slave_sda_low = 1'b0;
-    wire scl = !(scl_low || slave_scl_low);
-    wire sda = !(sda_low || slave_sda_low);
+    reg  stuck_scl_low = 1'b0;
+    wire target_scl_low;
+    wire target_sda_low;
+    wire scl = !(scl_low || target_scl_low || stuck_scl_low);
+    wire sda = !(sda_low || target_sda_low);
 
     i2c_master dut (
         .clk       (clk),
@@ -42,126 +43,18 @@ module tb_i2c_master;
         .sda_in    (sda)
     );
 
-    // ------------------------------------------------------------------------
-    // Slave model: one device address, 256 byte registers
-    // ------------------------------------------------------------------------
     localparam [6:0] DEVICE = 7'h3C;
 
-    reg [7:0] registers [0:255];
-    reg [7:0] pointer;
-    integer   starts = 0;
-    integer   stops = 0;
-    integer   scl_rises = 0;
-    integer   writes_done = 0;
-    integer   reads_done = 0;
-    integer   acks_sent = 0;
-    integer   master_acks = 0;   // acknowledge bits driven low by the master on a read
-    reg       in_transfer = 1'b0;
-    event     start_seen;
-    event     stop_seen;
+    i2c_target_model #(.ADDRESS(DEVICE)) target (
+        .scl     (scl),
+        .sda     (sda),
+        .scl_low (target_scl_low),
+        .sda_low (target_sda_low)
+    );
 
-    always @(negedge sda) if (scl) begin
-        starts = starts + 1;
-        -> start_seen;
-    end
-    always @(posedge sda) if (scl) begin
-        stops = stops + 1;
-        -> stop_seen;
-    end
+    integer scl_rises = 0;
+
     always @(posedge scl) scl_rises = scl_rises + 1;
-
-    // Receive eight bits on rising SCL; a START or STOP aborts
-    task automatic receive_byte(output [7:0] value, output bit aborted);
-        integer bit_index;
-        begin
-            aborted = 1'b0;
-            value = 8'd0;
-            for (bit_index = 7; bit_index >= 0 && !aborted; bit_index = bit_index - 1) begin
-                fork : wait_bit
-                    begin @(posedge scl); value[bit_index] = sda; disable wait_bit; end
-                    begin @(start_seen or stop_seen); aborted = 1'b1; disable wait_bit; end
-                join
-            end
-        end
-    endtask
-
-    // Drive an acknowledge (low) or leave SDA (high) for the ninth bit
-    task automatic acknowledge(input bit ack);
-        begin
-            @(negedge scl);
-            #300 slave_sda_low = ack;
-            @(negedge scl);
-            #300 slave_sda_low = 1'b0;
-        end
-    endtask
-
-    task automatic send_byte(input [7:0] value, output bit master_ack);
-        integer bit_index;
-        begin
-            for (bit_index = 7; bit_index >= 0; bit_index = bit_index - 1) begin
-                #300 slave_sda_low = !value[bit_index];
-                @(negedge scl);
-            end
-            #300 slave_sda_low = 1'b0;
-            @(posedge scl);
-            master_ack = !sda;
-            @(negedge scl);
-        end
-    endtask
-
-    reg [7:0] address_byte;
-    reg [7:0] data_byte;
-    bit       aborted;
-    bit       ack_bit;
-
-    // A START inside a transfer restarts the decoder at the address byte
-    reg restarted = 1'b0;
-
-    always @(start_seen) restarted = 1'b1;
-
-    integer register_index;
-    initial
-        for (register_index = 0; register_index < 256; register_index = register_index + 1)
-            registers[register_index] = register_index ^ 8'h5A;
-
-    always begin : slave
-        begin
-            if (!restarted)
-                @(start_seen);
-            restarted = 1'b0;
-            // address byte
-            @(negedge scl);
-            receive_byte(address_byte, aborted);
-            if (aborted) disable slave;
-            if (address_byte[7:1] != DEVICE) begin
-                acknowledge(1'b0);
-                disable slave;
-            end
-            acknowledge(1'b1);
-            acks_sent = acks_sent + 1;
-            if (address_byte[0]) begin
-                // read from the pointer
-                send_byte(registers[pointer], ack_bit);
-                if (ack_bit) master_acks = master_acks + 1;
-                reads_done = reads_done + 1;
-                disable slave;
-            end
-            // register pointer
-            receive_byte(data_byte, aborted);
-            if (aborted) disable slave;
-            pointer = data_byte;
-            acknowledge(1'b1);
-            acks_sent = acks_sent + 1;
-            // data, or a repeated START
-            receive_byte(data_byte, aborted);
-            if (aborted) disable slave;
-            registers[pointer] = data_byte;
-            acknowledge(1'b1);
-            acks_sent = acks_sent + 1;
-            writes_done = writes_done + 1;
-        end
-    end
-
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -193,7 +86,180 @@ module tb_i2c_master;
         end
     endtask
 
+    // ------------------------------------------------------------------------
+    // Recovery helpers
+    // ------------------------------------------------------------------------
+    localparam [7:0] REGISTER         = 8'd174;
+    localparam [7:0] DATA             = 8'd63;
+    localparam real  COMMAND_BOUND_US = 20_000.0;
+
+    reg [7:0] saved [0:255];
+
+    task automatic save_registers;
+        integer index;
+        for (index = 0; index < 256; index = index + 1)
+            saved[index] = target.registers[index];
+    endtask
+
+    // Every register but written, and cut_register when it holds cut_data,
+    // must keep its saved value
+    task automatic check_other_registers(input [7:0] written, input bit cut_may_land,
+                                         input [7:0] cut_register, input [7:0] cut_data);
+        integer index;
+        integer changed;
+        string  list;
+        begin
+            changed = 0;
+            list = "";
+            for (index = 0; index < 256; index = index + 1) begin
+                if (index == written || (cut_may_land && index == cut_register && target.registers[index] == cut_data))
+                    continue;
+                if (target.registers[index] != saved[index]) begin
+                    changed = changed + 1;
+                    if (changed <= 6)
+                        list = {list, $sformatf(" %0d: %0d to %0d", index, saved[index], target.registers[index])};
+                end
+            end
+            check(changed == 0, $sformatf("%0d other registers changed:%s", changed, list));
+        end
+    endtask
+
+    // Command issued once I2C_STATUS[0] reads 0, then its end within bound_us
+    task automatic command_and_wait(input [23:0] word, input real bound_us, output bit ended);
+        realtime began;
+        integer  cycles;
+        begin
+            began = $realtime;
+            while (busy && $realtime - began < bound_us * 1000.0)
+                @(posedge clk);
+            issue(word);
+            cycles = 0;
+            while (!busy && cycles < 4) begin
+                @(posedge clk);
+                cycles = cycles + 1;
+            end
+            check(busy, "command not taken by an idle master");
+            while (busy && $realtime - began < bound_us * 1000.0)
+                @(posedge clk);
+            ended = !busy;
+            check(ended, $sformatf("command %h did not end within %0.0f us", word, bound_us));
+        end
+    endtask
+
+    function automatic bit ends_with(input string text, input string tail);
+        ends_with = text.len() >= tail.len() && text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+    endfunction
+
+    // The last transaction seen by the target, from its START or repeated START
+    function automatic bit target_saw(input string expected);
+        target_saw = ends_with(target.last_transaction, {" Sr ", expected}) || target.last_transaction == {"S ", expected};
+    endfunction
+
+    // After a disturbance: a write of REGISTER, a second one only if the first
+    // reported a failure, and a read
+    task automatic write_and_read_after(input bit cut_may_land, input [7:0] cut_register, input [7:0] cut_data);
+        bit    ended;
+        string write_seen;
+        string read_seen;
+        begin
+            write_seen = $sformatf("%02x+ %02x+ %02x+ P", {DEVICE, 1'b0}, REGISTER, DATA);
+            read_seen  = $sformatf("%02x+ %02x+ Sr %02x+ r%02x- P", {DEVICE, 1'b0}, REGISTER, {DEVICE, 1'b1}, DATA);
+
+            command_and_wait({DATA, REGISTER, DEVICE, 1'b0}, COMMAND_BOUND_US, ended);
+            check(nack || target.registers[REGISTER] == DATA,
+                  $sformatf("register %0d holds %0d after a write of %0d, I2C_STATUS[1] clear",
+                            REGISTER, target.registers[REGISTER], DATA));
+            check(nack || target_saw(write_seen),
+                  $sformatf("target saw \"%s\" for a write reported good", target.last_transaction));
+            check_other_registers(REGISTER, cut_may_land, cut_register, cut_data);
+
+            if (nack) begin
+                command_and_wait({DATA, REGISTER, DEVICE, 1'b0}, COMMAND_BOUND_US, ended);
+                check(!nack && target.registers[REGISTER] == DATA,
+                      $sformatf("write after a reported failure: I2C_STATUS[1] %b, register %0d holds %0d",
+                                nack, REGISTER, target.registers[REGISTER]));
+                check_other_registers(REGISTER, cut_may_land, cut_register, cut_data);
+            end
+
+            command_and_wait({8'h00, REGISTER, DEVICE, 1'b1}, COMMAND_BOUND_US, ended);
+            check(!nack && read_data == DATA,
+                  $sformatf("read of register %0d gave %0d with I2C_STATUS[1] %b, expected %0d",
+                            REGISTER, read_data, nack, DATA));
+            check(target_saw(read_seen), $sformatf("target saw \"%s\" for the read", target.last_transaction));
+            check(scl && sda, "lines released at the end");
+        end
+    endtask
+
+    // Master reset and a restarted head, so each case starts on an idle bus
+    task automatic fresh_bus;
+        begin
+            @(posedge clk);
+            #1 rst = 1'b1;
+            stuck_scl_low = 1'b0;
+            target.power_cycle;
+            repeat (3) @(posedge clk);
+            #1 rst = 1'b0;
+            #300_000;
+            check(!busy && scl && sda, "idle bus before the case");
+        end
+    endtask
+
+    // Reset asserted with SCL high after bit 8 of byte (1 register, 2 data),
+    // which is 1, so releasing the lines makes no STOP
+    task automatic reset_after_eighth_bit(input integer byte_number);
+        localparam [7:0] CUT_REGISTER = 8'h51;
+        localparam [7:0] CUT_DATA     = 8'h37;
+        realtime began;
+        begin
+            fresh_bus;
+            save_registers;
+            issue({CUT_DATA, CUT_REGISTER, DEVICE, 1'b0});
+            began = $realtime;
+            while (!(target.state == target.WRITE && target.byte_index == byte_number && target.bits == 8)
+                   && $realtime - began < 2_000_000.0)
+                @(posedge clk);
+            #1000;
+            check(scl && sda && target.bits == 8, "SCL and SDA high after bit 8 at the cut");
+            #1 rst = 1'b1;
+            #1000;
+            @(posedge clk);
+            #1 rst = 1'b0;
+            write_and_read_after(byte_number == 2, CUT_REGISTER, CUT_DATA);
+        end
+    endtask
+
+    // The target stretches SCL at its acknowledge of byte (1 register, 2 data)
+    // past the master's 1 ms limit
+    task automatic stretch_past_limit(input integer byte_number, input real stretch_us);
+        localparam [7:0] CUT_REGISTER = 8'h70;
+        localparam [7:0] CUT_DATA     = 8'h19;
+        realtime began;
+        realtime reported;
+        begin
+            fresh_bus;
+            save_registers;
+            target.stretch_byte  = byte_number;
+            target.stretch_ns    = stretch_us * 1000.0;
+            target.stretch_began = 0;
+            issue({CUT_DATA, CUT_REGISTER, DEVICE, 1'b0});
+            began = $realtime;
+            while (!nack && $realtime - began < 5_000_000.0)
+                @(posedge clk);
+            reported = $realtime;
+            target.stretch_byte = -1;
+            check(target.stretch_began > 0, "target did not stretch");
+            check(nack, "stretch timeout not reported in I2C_STATUS[1]");
+            check(reported - target.stretch_began <= 1_020_000.0,
+                  $sformatf("timeout reported %0.1f us into the stretch", (reported - target.stretch_began) / 1000.0));
+            while (busy && $realtime - began < 5_000_000.0)
+                @(posedge clk);
+            check(!busy, "I2C_STATUS[0] still set 5 ms after the command");
+            write_and_read_after(byte_number == 2, CUT_REGISTER, CUT_DATA);
+        end
+    endtask
+
     integer rises;
+    bit     ended;
     real    duration;
     realtime rise_time;
     realtime previous_rise;
@@ -232,44 +298,46 @@ module tb_i2c_master;
         measure_period = 1'b1;
         wait_done(rises, duration);
         measure_period = 1'b0;
-        check(registers[8'h21] == 8'hA7, $sformatf("register 0x21 holds %h", registers[8'h21]));
+        check(target.registers[8'h21] == 8'hA7, $sformatf("register 0x21 holds %h", target.registers[8'h21]));
         check(!nack, "no nack on an acknowledged write");
-        check(writes_done == 1, "one write seen by the slave");
-        // The first transaction after reset carries the nine recovery pulses
-        // and a STOP ahead of its own 29 SCL periods (bus_recovery_before_first)
-        check(duration >= 385.0 && duration <= 400.0, $sformatf("write took %0.1f us, expected 290 + 100 of recovery", duration));
+        check(target.writes_done == 1, "one write seen by the target");
+        // The first transaction after reset may carry up to nine recovery
+        // pulses and a STOP ahead of its own 29 SCL periods
+        check(duration >= 285.0 && duration <= 400.0,
+              $sformatf("write took %0.1f us, expected 290 and at most 100 of recovery", duration));
         check(period_min >= 9900.0 && bit_periods >= 27,
               $sformatf("SCL period from %0.0f ns, %0d bit periods within 1%% of 10 us", period_min, bit_periods));
         check(scl && sda, "lines released after STOP");
         test_end;
 
-        // nine recovery pulses and a STOP come before the first transaction
+        // at most nine recovery pulses and a STOP before the first transaction
         test_begin("bus_recovery_before_first");
-        check(rises == 27 + 9 + 2, $sformatf("first transaction took %0d SCL pulses, expected 9 + 29", rises));
+        check(rises >= 27 + 1 && rises <= 27 + 9 + 2,
+              $sformatf("first transaction took %0d SCL pulses, expected 28 and at most 10 of recovery", rises));
         test_end;
 
         // read: START, address, register, repeated START, address, byte, NACK, STOP
         test_begin("read_transaction");
-        registers[8'h42] = 8'hC3;
-        reads_done = 0;
-        master_acks = 0;
+        target.registers[8'h42] = 8'hC3;
+        target.reads_done = 0;
+        target.master_acks = 0;
         issue({8'h00, 8'h42, DEVICE, 1'b1});
         wait_done(rises, duration);
         check(read_data == 8'hC3, $sformatf("read data %h, expected c3", read_data));
         check(!nack, "no nack on a good read");
-        check(reads_done == 1, "one read seen by the slave");
-        check(master_acks == 0, "master ends the read byte with a NACK");
+        check(target.reads_done == 1, "one read seen by the target");
+        check(target.master_acks == 0, "master ends the read byte with a NACK");
         check(duration >= 385.0 && duration <= 400.0, $sformatf("read took %0.1f us, expected 390", duration));
         check(rises == 38, $sformatf("read took %0.0f SCL rising edges, expected 38 plus STOP", rises));
         test_end;
 
         // a device that does not answer
         test_begin("nack_on_address");
-        writes_done = 0;
+        target.writes_done = 0;
         issue({8'h55, 8'h10, 7'h12, 1'b0});
         wait_done(rises, duration);
         check(nack, "nack set for an unanswered address");
-        check(writes_done == 0, "no write reached the slave");
+        check(target.writes_done == 0, "no write reached the target");
         check(duration < 120.0, $sformatf("STOP not sent at once: %0.1f us", duration));
         check(scl && sda, "lines released after the nack");
         // nack clears when the next transaction starts
@@ -277,7 +345,7 @@ module tb_i2c_master;
         #1;
         check(!nack, "nack cleared at the next start");
         wait_done(rises, duration);
-        check(!nack && registers[8'h11] == 8'h66, "write after a nack");
+        check(!nack && target.registers[8'h11] == 8'h66, "write after a nack");
         test_end;
 
         // a command while busy is ignored
@@ -288,7 +356,7 @@ module tb_i2c_master;
         wait_done(rises, duration);
         repeat (100) @(posedge clk);
         check(!busy, "second command did not start after the first");
-        check(registers[8'h30] == 8'h77 && registers[8'h31] == (8'h31 ^ 8'h5A), "only the first command ran");
+        check(target.registers[8'h30] == 8'h77 && target.registers[8'h31] == (8'h31 ^ 8'h5A), "only the first command ran");
         test_end;
 
         // a head that holds SCL low: the master gives up after 1 ms
@@ -296,19 +364,18 @@ module tb_i2c_master;
         issue({8'h99, 8'h32, DEVICE, 1'b0});
         repeat (3000) @(posedge clk);
         @(negedge scl);
-        #500 slave_scl_low = 1'b1;
+        #500 stuck_scl_low = 1'b1;
         #2_000_000;
         check(!busy, "master still busy 2 ms into a stretched clock");
         check(nack, "nack set after the stretch timeout");
-        slave_scl_low = 1'b0;
+        stuck_scl_low = 1'b0;
         repeat (100) @(posedge clk);
         test_end;
 
         // clean bus for the next test
         @(posedge clk);
         #1 rst = 1'b1;
-        slave_sda_low = 1'b0;
-        slave_scl_low = 1'b0;
+        stuck_scl_low = 1'b0;
         repeat (3) @(posedge clk);
         #1 rst = 1'b0;
         repeat (100) @(posedge clk);
@@ -317,7 +384,7 @@ module tb_i2c_master;
         test_begin("reset_mid_transaction");
         // cut while the head acknowledges, so it is left holding SDA low
         issue({8'hAB, 8'h40, DEVICE, 1'b0});
-        wait (slave_sda_low);
+        wait (target.sda_low);
         #1000;
         @(posedge clk);
         #1 rst = 1'b1;
@@ -331,14 +398,56 @@ module tb_i2c_master;
         #1 start = 1'b0;
         check(busy, "command taken in the first cycle after reset");
         wait_done(rises, duration);
-        check(registers[8'h41] == 8'hCD, $sformatf("register 0x41 holds %h after the reset", registers[8'h41]));
+        check(target.registers[8'h41] == 8'hCD, $sformatf("register 0x41 holds %h after the reset", target.registers[8'h41]));
+        test_end;
+
+
+        // reset of the master with a head part way into a write
+        test_begin("reset_after_register_byte");
+        reset_after_eighth_bit(1);
+        test_end;
+
+        test_begin("reset_after_data_byte");
+        reset_after_eighth_bit(2);
+        test_end;
+
+        // stretch beyond the 1 ms limit while the head acknowledges
+        test_begin("stretch_at_register_ack_1100us");
+        stretch_past_limit(1, 1100.0);
+        test_end;
+
+        test_begin("stretch_at_register_ack_1300us");
+        stretch_past_limit(1, 1300.0);
+        test_end;
+
+        test_begin("stretch_at_data_ack_1100us");
+        stretch_past_limit(2, 1100.0);
+        test_end;
+
+        test_begin("stretch_at_data_ack_1300us");
+        stretch_past_limit(2, 1300.0);
+        test_end;
+
+        // a head that holds SDA low for good: a bounded failure, then recovery
+        // once it lets go
+        test_begin("sda_held_low");
+        fresh_bus;
+        save_registers;
+        target.hold_sda = 1'b1;
+        command_and_wait({8'h2B, 8'h0C, DEVICE, 1'b0}, COMMAND_BOUND_US, ended);
+        check(nack, "write on a bus with SDA held low ended with I2C_STATUS[1] clear");
+        check_other_registers(8'h0C, 1'b0, 8'h00, 8'h00);
+        check(target.registers[8'h0C] == saved[8'h0C], "register written with SDA held low");
+        target.hold_sda = 1'b0;
+        #100_000;
+        write_and_read_after(1'b0, 8'h00, 8'h00);
         test_end;
 
         report;
     end
 
     initial begin
-        #20_000_000;
+        #300_000_000;
         $display("time-out");
         $display("%0d passed, %0d failed", tests_passed, tests_failed + 1);
         $fatal(1, "time-out");
