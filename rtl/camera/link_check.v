@@ -127,6 +127,8 @@ module link_check #(
     reg         accepted;
     reg         missed_pending;
     reg  [15:0] missed_number;
+    reg         period_lost;
+    reg         missed_lost;
 
     // Clock loss drain
     reg  [3:0]  drain_wait;
@@ -375,6 +377,8 @@ module link_check #(
             accepted          <= 1'b0;
             missed_pending    <= 1'b0;
             missed_number     <= 16'd0;
+            period_lost       <= 1'b0;
+            missed_lost       <= 1'b0;
         end else begin
             count_now         <= sync_count;
             learn_count_match <= (learn_next_count == count_now);
@@ -393,8 +397,13 @@ module link_check #(
             end
 
             missed_pending <= missed_step || (missed_pending && !missed_emit);
-            if (missed_step)
+            if (missed_step) begin
                 missed_number <= count_now - 16'd1;
+                missed_lost   <= period_lost || lost_sync;
+            end
+
+            // clock lost at any time in the sync period
+            period_lost <= lost_sync || (period_lost && !step);
         end
     end
 
@@ -481,7 +490,7 @@ module link_check #(
             if (in_finish)
                 frame_status <= final_status;
             else if (missed_emit)
-                frame_status <= 8'h20 | RECOVERING | (lost_sync ? CLOCK_LOST : 8'd0);
+                frame_status <= 8'h20 | RECOVERING | (missed_lost ? CLOCK_LOST : 8'd0);
 
             event_tag           <= (idle_fault && judge_zero) || (start_error && !judge_frame_tag);
             event_sequence      <= (idle_fault && !judge_zero) || (start_error && judge_frame_tag);
