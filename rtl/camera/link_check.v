@@ -158,6 +158,10 @@ module link_check #(
     // LINE_START is popped into the pending register and acted on one cycle
     // later from registered compares, so that no tag or number compare lies
     // between the FIFO and the sequencer state. The next record waits for it.
+    // In PASS a LINE_START also waits for line_ready. A line that breaks in
+    // its first pixels is published right behind the line before, and a
+    // frame's line 0 can follow the previous frame's last line while the
+    // census still runs that frame's flush lines.
     wire [1:0] kind = record[17:16];
 
     wire take = (in_idle && !missed_pending && !step) || (in_pass && !start_line)
@@ -166,7 +170,7 @@ module link_check #(
     assign record_pop = record_valid && take && !pending && !rst;
 
     wire record_in = record_pop && kind != KIND_LINE_START;
-    wire start_in  = pending && take && !count_moved && !rst;
+    wire start_in  = pending && take && !count_moved && !rst && (line_ready || !in_pass);
 
     // LINE_START compares
     // They are formed from the record entering the pending register or from
@@ -211,7 +215,7 @@ module link_check #(
     wire idle_fault   = idle_reject && link_up;
 
     // lines of an accepted frame
-    wire pass_begin  = in_pass && start_line;
+    wire pass_begin  = in_pass && start_line && line_ready;
     wire pass_start  = in_pass && start_in;
     wire start_ok    = !line_open && judge_frame_tag && judge_line_next;
     wire line_begin  = pass_start && start_ok;
@@ -293,7 +297,7 @@ module link_check #(
             mode[FINISH]   <= (end_ok && line_last && !loss_now) || (fill_end && line_last);
 
             // lines
-            start_line <= frame_accept;
+            start_line <= frame_accept || (start_line && in_pass && !line_ready);
             line_open  <= pass_begin || line_begin || pad_begin || (line_open && !line_done);
 
             if (frame_accept || pass_begin) begin

@@ -724,7 +724,8 @@ module search_path #(
         end
     end
 
-    // pad pacing: a whole line can be taken once its census row has a slot
+    // line pacing: a camera or pad line can be taken once the census is free
+    // and the line's census row has a slot
     // Registered to keep the link check's decode off this path. Every term
     // that can fall is moved by a line start, and line starts are at least a
     // line apart, so a copy one cycle old is safe; it drops with line_start.
