@@ -164,8 +164,11 @@ Line timeout                3,200 words, 80 us             two line periods
 ==========================  =============================  ==========================
 
 SYNC_PERIOD must be at least FRAME_LINES x 2,000 + 66,667 cycles, the frame
-time plus the 1.333 ms of vertical blanking for which sections 6 to 8 are
-derived. At H = 800 this minimum is the reset value.
+time plus 1.333 ms. At H = 800 this minimum is the reset value. The window
+does not bound the vertical blanking between two frames from below. A head
+that starts one frame late in its window and the next early can send the next
+line 0 one line period after the last line of the frame before, and sections
+6.3 and 7.4 are derived for that case.
 
 3. Census
 =========
@@ -499,20 +502,36 @@ read-back overwrites window row r-4 while row r is still searched. A
 simulation check in the search path reports any stripe write, in either
 frame's stripe, to a row of the active window.
 
-The current-frame stripe is written at the camera's pace and cannot be held
-back. Its slack is derived here. Current census row r replaces row r-10
-when line r+3 is taken into the search domain, and the last search row that
-reads row r-10 is row r-6. Row r-6 can start once line r+1 has been taken and
-ends at most 14.2 us (taking line r+1) plus 36.2 us (one search row) later.
-Line r+3 is taken 80 us after line r+1, which leaves 29.6 us of slack when the
-search is not held by a previous-frame line.
+Every current-frame line, camera line or pad line, is taken into the search
+domain only while the search path asserts line_ready. It is asserted when the
+live census has finished the line before and its flush lines, the request
+queue holds fewer than three requests and, for a line of 3 or more, the
+line's stripe credit is given. Until then the link check holds the line's
+LINE_START, and a camera line waits in the camera FIFO. A line that breaks in
+its first pixels is published right behind the line before and waits about
+10 search cycles, for the census to drain that line. The credit itself is
+normally given before a camera line arrives, and its slack is derived here.
+Current census row r replaces row r-10 when line r+3 is taken into the search
+domain, and the last search row that reads row r-10 is row r-6. Row r-6 can
+start once line r+1 has been taken and ends at most 14.2 us (taking line r+1)
+plus 36.2 us (one search row) later. Line r+3 is taken 80 us after line r+1,
+which leaves 29.6 us of slack when the search is not held by a previous-frame
+line.
 
 The three flush lines of each census unit (section 3) take the same credit.
-The last flush of a frame ends about 7,800 search cycles (87 us) after the
-frame's last line has been taken, two search rows (2 x 3,260 cycles) and one
-flush line (1,288 cycles). The next frame's line 0 must not reach the search
-domain before that, and the vertical blanking of section 2.4 (1.333 ms)
-leaves a wide margin.
+The last flush of a frame ends 7,808 search cycles (86.8 us) after both census
+units have taken the frame's last line, two search rows (2 x 3,260 cycles)
+and one flush line (1,288 cycles). The next frame's line 0 waits for it. The
+longest wait is that of a line 0 whose HEADER follows the previous frame's
+last HEADER by one line period (40 us), which the window of section 2.4
+allows. Counted from that last HEADER, the last current line is taken by
+46.3 us, and its previous-frame line, requested at 32.1 us, is censused after
+its read time (section 7.2), 16.3 us at camera pace, 29.7 us while the other
+camera is padded and 35.4 us at the worst-case load. The last flush therefore
+ends at 135.2, 148.5 or 154.3 us, and line 0, published at 72.1 us, waits 63
+to 82 us. The stripe ring and its row count run on across frames, so lines 3
+and later of the new frame find their credit when they arrive. The camera
+FIFO holds the waiting lines (section 7.4).
 
 6.4 Ports
 ---------
@@ -696,11 +715,12 @@ The buffer depths of one camera path are derived below.
 ==========================  ================  ===================================================
 Buffer                      Depth             Derivation
 ==========================  ================  ===================================================
-Camera FIFO                 2,048 x 18        a line of 1,282 records is drained at one record per
-                                              90 MHz cycle (14.2 us) from its LINE_END on. The
-                                              next HEADER comes 8.0 us after the TRAILER, so 251
-                                              records of the next line arrive during the drain.
-                                              The peak is 1,533 records.
+Camera FIFO                 4,096 x 18        set by a frame that follows the previous one with
+                                              no vertical blanking (below). Otherwise a line of
+                                              1,282 records is drained at one record per 90 MHz
+                                              cycle (14.2 us) from its LINE_END on, and 251
+                                              records of the next line arrive meanwhile, a peak
+                                              of 1,533 records.
 Live luma rows              6 x 427 x 36      rows y-3 to y+2 of the 7 x 7 window, three pixels a
                                               word. Row y+3 is the line being taken.
 Previous luma rows          6 x 427 x 36      the same for the previous frame's read-back
@@ -730,6 +750,20 @@ Framer FIFO                 1,024 x 36        a checker row fills it at 75 M/s a
                                               a row is about 780 entries. In the frame tail the
                                               checker waits on it.
 ==========================  ================  ===================================================
+
+The camera FIFO's depth is set by a line 0 whose HEADER follows the previous
+frame's last HEADER by one line period. Line 0 is published 72.1 us after
+that last HEADER and waits until 135.2, 148.5 or 154.3 us for the previous
+frame's last flush (section 6.3). Meanwhile line 1 arrives whole (1,282
+records by 112.1 us), and line 2 from 120 us on at 40 records per us. The
+peak is therefore 3,172 records with the read time at camera pace, 3,704
+while the other camera is padded and 3,936 at the worst-case load, within
+4,096. With 40 us of blanking the peak is 1,890, 2,422 or 2,654 records, so
+2,048 entries would not hold it either. A read time of the full line period
+(40 us) would give a peak of about 4,120 records and drop line 2. The peak
+does not depend on H. A line that breaks at pixel p is published with p + 2
+records and finds its credit before the next HEADER, so the peak stays at
+1,533 records.
 
 The camera FIFO carries 18-bit records {kind[1:0], data[15:0]}. Its record
 kinds are listed below.
@@ -776,7 +810,7 @@ FIFO blocks are those of that commit.
 ===================================  ======  ========  ========================================================
 Unit (per instance)                  Budget  Measured  Content
 ===================================  ======  ========  ========================================================
-Camera link receiver                      2         2  camera FIFO, 2,048 x 18
+Camera link receiver                      2         4  camera FIFO, 4,096 x 18
 Live-frame line buffers and census        7         6  six luma rows of 427 x 36
 Frame store                               8         8  write and read FIFO of each camera, 512 x 33 and
                                                        512 x 32, two blocks each
@@ -791,10 +825,12 @@ Register bus, frame sync, counters        2         2  counters and register cop
                                                        11.10)
 ===================================  ======  ========  ========================================================
 
-The measured total is 150 of the 152 budgeted EBR, and the synthesis of the
-whole design with both changes (run 12) reports the same 150 DP16KD. The
-checker takes two EBR more than its budget of 24, because no block shape holds
-1,280 entries of 14 bits (section 14). The small queues (search request
+The measured total is 154 of the 152 budgeted EBR, and the synthesis of the
+whole design reports the same 154 DP16KD. Each camera FIFO takes two
+EBR more than its budget, because a frame can follow the previous one with no
+vertical blanking (section 7.4). The checker takes two EBR more than its
+budget of 24, because no block shape holds 1,280 entries of 14 bits (section
+14). The small queues (search request
 queue, frame-store request FIFOs, checker token and output queues) are built
 from distributed RAM.
 
@@ -885,7 +921,9 @@ of a frame to its end record.
 A frame closed early meets the same bound, counted from when its last line was
 due, plus the time taken to close it. A line timeout closes the frame at most
 80 us after the last header. A clock loss is declared within 20 us (section
-11.9), and the link check drains the camera FIFO in at most 14.2 us more. Pad
+11.9), and the link check drains the camera FIFO in at most 14.2 us more,
+except in the first lines of a frame that waits for the previous frame's
+flush (section 6.3), whose last line is due much later. Pad
 lines then enter at the search row rate, which is faster than the line rate,
 so the last pad line enters at most 36.2 us after the close. The worst case is
 the timeout, about 0.44 + 0.08 + 0.04 = 0.56 ms. A reply that is sent between
@@ -1267,7 +1305,7 @@ below (x stands for camera A and B).
 ==  ================  ================  =============================================  ==============================================  =======
 No  From              To                Content                                        Method                                          Bound
 ==  ================  ================  =============================================  ==============================================  =======
-1   cam_x             search            line records                                   camera FIFO 2,048 x 18, commit pointer          11.1 ns
+1   cam_x             search            line records                                   camera FIFO 4,096 x 18, commit pointer          11.1 ns
                                                                                        published at each LINE_END or EVENT
 2   search            sys               current luma and line check words, camera x    async FIFO 512 x 33                             8.0 ns
 3   sys               search            previous luma and line check words, camera x   async FIFO 512 x 32                             8.0 ns
@@ -1523,11 +1561,12 @@ MISSED_FRAMES increments, RECOVERING is set and the clean count restarts. A
 MISSED record with the number of the missed period goes down the pipe once no
 frame is open in the link check. It becomes an end-of-frame datagram with
 MISSED and RECOVERING set and no rows, and the next frame is UNPAIRED. The
-record also carries CLOCK_LOST when the camera's clock was lost during the
-period. With section 11.2 every sync period yields exactly one end-of-frame
-datagram per camera, in frame-number order, except across a domain reset
-(section 12). The first step after a reset of the search domain does not
-count.
+record also carries CLOCK_LOST when the camera's clock was lost at any time
+from the step that began the period to the step that ended it, also when the
+clock was good again at the end. With section 11.2 every sync period yields
+exactly one end-of-frame datagram per camera, in frame-number order, except
+across a domain reset (section 12). The first step after a reset of the
+search domain does not count.
 
 11.7 Line Timeout
 -----------------
@@ -1844,9 +1883,11 @@ its FIFO stalls it.
 The model also decided that the pairing check belongs to the request, not to
 the frame open when the response arrives, because the reads of a frame's last
 lines can still be outstanding when the next frame starts. DRAIN_BEFORE_START
-holds in the unit by timing, because the vertical blanking (1.33 ms) is far
-longer than the drain of one line (under 10 us), and the frame-store
-testbench asserts it at every frame start.
+holds in the unit by timing. A frame's first line and its first read request
+enter the search domain only once the previous frame's last flush has ended,
+at least 86.8 us after its last line was taken (section 6.3), far longer than
+the drain of one line (under 10 us). The frame-store testbench asserts it at
+every frame start.
 
 13.2 Checker Ring Pipeline
 --------------------------
@@ -2157,8 +2198,8 @@ datagrams carry the flags of the frame start, and bit 6 is never set in
 them.
 
 The next frame's line 0 may reach the search domain while the frame before
-still has search rows to go (section 6.3 asks only that the last flush ends
-first), and its frame start then comes before the older frame's FRAME_END.
+still has search rows to go (section 6.3 holds it only until the last flush
+has ended), and its frame start then comes before the older frame's FRAME_END.
 The two frames have different parities, so the per-parity flags keep their
 errors apart. A line-check error in the reads of frame N therefore sets
 STORE_FAULT in frame N alone, and the corrupted line, in the bank of frame
