@@ -127,6 +127,8 @@ module link_check #(
     reg         accepted;
     reg         missed_pending;
     reg  [15:0] missed_number;
+    reg         period_lost;
+    reg         missed_lost;
 
     // Clock loss drain
     reg  [3:0]  drain_wait;
@@ -156,6 +158,10 @@ module link_check #(
     // LINE_START is popped into the pending register and acted on one cycle
     // later from registered compares, so that no tag or number compare lies
     // between the FIFO and the sequencer state. The next record waits for it.
+    // In PASS a LINE_START also waits for line_ready. A line that breaks in
+    // its first pixels is published right behind the line before, and a
+    // frame's line 0 can follow the previous frame's last line while the
+    // census still runs that frame's flush lines.
     wire [1:0] kind = record[17:16];
 
     wire take = (in_idle && !missed_pending && !step) || (in_pass && !start_line)
@@ -164,7 +170,7 @@ module link_check #(
     assign record_pop = record_valid && take && !pending && !rst;
 
     wire record_in = record_pop && kind != KIND_LINE_START;
-    wire start_in  = pending && take && !count_moved && !rst;
+    wire start_in  = pending && take && !count_moved && !rst && (line_ready || !in_pass);
 
     // LINE_START compares
     // They are formed from the record entering the pending register or from
@@ -209,7 +215,7 @@ module link_check #(
     wire idle_fault   = idle_reject && link_up;
 
     // lines of an accepted frame
-    wire pass_begin  = in_pass && start_line;
+    wire pass_begin  = in_pass && start_line && line_ready;
     wire pass_start  = in_pass && start_in;
     wire start_ok    = !line_open && judge_frame_tag && judge_line_next;
     wire line_begin  = pass_start && start_ok;
@@ -291,7 +297,7 @@ module link_check #(
             mode[FINISH]   <= (end_ok && line_last && !loss_now) || (fill_end && line_last);
 
             // lines
-            start_line <= frame_accept;
+            start_line <= frame_accept || (start_line && in_pass && !line_ready);
             line_open  <= pass_begin || line_begin || pad_begin || (line_open && !line_done);
 
             if (frame_accept || pass_begin) begin
@@ -375,6 +381,8 @@ module link_check #(
             accepted          <= 1'b0;
             missed_pending    <= 1'b0;
             missed_number     <= 16'd0;
+            period_lost       <= 1'b0;
+            missed_lost       <= 1'b0;
         end else begin
             count_now         <= sync_count;
             learn_count_match <= (learn_next_count == count_now);
@@ -393,8 +401,13 @@ module link_check #(
             end
 
             missed_pending <= missed_step || (missed_pending && !missed_emit);
-            if (missed_step)
+            if (missed_step) begin
                 missed_number <= count_now - 16'd1;
+                missed_lost   <= period_lost || lost_sync;
+            end
+
+            // clock lost at any time in the sync period
+            period_lost <= lost_sync || (period_lost && !step);
         end
     end
 
@@ -481,7 +494,7 @@ module link_check #(
             if (in_finish)
                 frame_status <= final_status;
             else if (missed_emit)
-                frame_status <= 8'h20 | RECOVERING | (lost_sync ? CLOCK_LOST : 8'd0);
+                frame_status <= 8'h20 | RECOVERING | (missed_lost ? CLOCK_LOST : 8'd0);
 
             event_tag           <= (idle_fault && judge_zero) || (start_error && !judge_frame_tag);
             event_sequence      <= (idle_fault && !judge_zero) || (start_error && judge_frame_tag);
