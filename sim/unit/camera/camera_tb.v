@@ -325,7 +325,9 @@ module camera_tb;
             f_mismatch[frames]    = 0;
             frame_tag             = link.frame_tag;
         end
-        if (line_start) begin
+        // The stream registered in the cycle before a search reset reaches
+        // the search path in its reset and is dropped there.
+        if (line_start && !search_rst) begin
             if (!in_frame || in_line) violation("line_start outside a frame");
             if (line_number != next_line) violation("line number out of order");
             in_line  = 1'b1;
@@ -338,7 +340,7 @@ module camera_tb;
                 violation("real line after a pad line");
             end
         end
-        if (pix_valid) begin
+        if (pix_valid && !search_rst) begin
             pixels_out = pixels_out + 1;
             if (!in_line || column >= LINE_PIXELS) violation("pixel outside a line");
             if (this_pad && pix_data != 12'd0) violation("pad pixel not zero");
@@ -346,7 +348,7 @@ module camera_tb;
                 f_mismatch[frames] = f_mismatch[frames] + 1;
             column = column + 1;
         end
-        if (line_end) begin
+        if (line_end && !search_rst) begin
             if (!in_line || column != LINE_PIXELS) violation("line_end with wrong pixel count");
             in_line   = 1'b0;
             next_line = next_line + 1;
