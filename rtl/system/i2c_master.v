@@ -119,6 +119,11 @@ module i2c_master #(
     wire stretched    = (quarter >= 2'd2) && !scl_line && !scl_low;
     wire stretch_over = stretched && stretch_count == STRETCH_LIMIT[16:0];
 
+    // Bus not freed
+    wire stop_failed  = state == STOP && quarter == 2'd3 && !sda_line && bit_index == 4'd9;
+    wire start_failed = state == START && quarter == 2'd2 && !(sda_line && bus_cleared) && clearing;
+    wire give_up      = stretch_over || (tick && !stretched && (stop_failed || start_failed));
+
     always @(posedge clk) begin
         if (rst) begin
             state      <= IDLE;
@@ -138,14 +143,16 @@ module i2c_master #(
             read_data  <= 8'd0;
             scl_low    <= 1'b0;
             sda_low    <= 1'b0;
-        end else if (stretch_over) begin
-            // Timeout: release both lines and report a nack
+        end else if (give_up) begin
+            // Stretch timeout or busy bus: release both lines, report a nack
+            // and recover before the next START
             state         <= IDLE;
             busy          <= 1'b0;
             nack          <= 1'b1;
             scl_low       <= 1'b0;
             sda_low       <= 1'b0;
             stretch_count <= 17'd0;
+            bus_cleared   <= 1'b0;
         end else if (state == IDLE) begin
             scl_low <= 1'b0;
             sda_low <= 1'b0;
@@ -158,10 +165,8 @@ module i2c_master #(
                 quarter    <= 2'd0;
                 divider    <= QUARTER_CYCLES[15:0];
                 bit_index  <= 4'd0;
-                // Nine SCL pulses and a STOP before the first transaction
-                // free a head left holding SDA
-                state      <= bus_cleared ? START : CLEAR;
-                bus_cleared <= 1'b1;
+                clearing   <= 1'b0;
+                state      <= START;
             end
         end else if (!tick || stretched) begin
             if (stretched)
@@ -174,23 +179,10 @@ module i2c_master #(
             stretch_count <= 17'd0;
 
             case (state)
-                // Bus clear pulses with SDA released, then SCL low for the
-                // STOP, so every SCL period stays a full bit period
+                // Recovery entry
                 CLEAR: begin
-                    case (quarter)
-                        2'd0: begin
-                            scl_low <= 1'b1;
-                            if (bit_index == 4'd9) begin
-                                bit_index <= 4'd0;
-                                clearing  <= 1'b1;
-                                quarter   <= 2'd0;
-                                state     <= STOP;
-                            end
-                        end
-                        2'd2: scl_low <= 1'b0;
-                        2'd3: bit_index <= bit_index + 1'b1;
-                        default: ;
-                    endcase
+                    scl_low <= 1'b1;
+                    state   <= STOP;
                 end
 
                 // SDA falls while SCL is high, then SCL falls
@@ -198,9 +190,24 @@ module i2c_master #(
                     case (quarter)
                         2'd0: begin sda_low <= 1'b0; scl_low <= (state == RESTART); end
                         2'd1: scl_low <= 1'b0;
-                        2'd2: sda_low <= 1'b1;
+                        2'd2: begin
+                            // SDA low here means that a head is still in a
+                            // transfer and would take the bytes as its data.
+                            // A START recovers the bus first, and a repeated
+                            // START ends the read with a nack.
+                            if (sda_line && bus_cleared) begin
+                                sda_low <= 1'b1;
+                            end else begin
+                                if (state == RESTART)
+                                    nack <= 1'b1;
+                                else
+                                    clearing <= 1'b1;
+                                state <= CLEAR;
+                            end
+                        end
                         2'd3: begin
                             scl_low    <= 1'b1;
+                            clearing   <= 1'b0;
                             state      <= BYTE;
                             bit_index  <= 4'd0;
                             byte_index <= 2'd0;
@@ -249,18 +256,28 @@ module i2c_master #(
                 end
 
                 // SDA rises while SCL is high
+                // SDA seen high before SCL falls proves the STOP. Otherwise a
+                // head held SDA for an acknowledge or a read bit, the attempt
+                // was one more clock for it, and the next attempt follows.
+                // Ten attempts cover a head that has just taken a read address,
+                // which holds SDA for its acknowledge and a byte of zeros.
                 STOP: begin
                     case (quarter)
                         2'd0: sda_low <= 1'b1;
                         2'd1: scl_low <= 1'b0;
                         2'd2: sda_low <= 1'b0;
                         2'd3: begin
-                            clearing <= 1'b0;
-                            if (clearing) begin
-                                state <= START;
+                            if (sda_line) begin
+                                bus_cleared <= 1'b1;
+                                if (clearing) begin
+                                    state <= START;
+                                end else begin
+                                    state <= IDLE;
+                                    busy  <= 1'b0;
+                                end
                             end else begin
-                                state <= IDLE;
-                                busy  <= 1'b0;
+                                scl_low   <= 1'b1;
+                                bit_index <= bit_index + 1'b1;
                             end
                         end
                     endcase
