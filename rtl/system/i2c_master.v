@@ -32,14 +32,17 @@ module i2c_master #(
 
     reg [2:0]  state;
     reg [1:0]  quarter;
-    reg [15:0] divider;
+    localparam DIVIDER_BITS = $clog2(QUARTER_CYCLES + 1);
+    localparam STRETCH_BITS = $clog2(STRETCH_LIMIT + 1);
+
+    reg [DIVIDER_BITS-1:0] divider;
     reg [3:0]  bit_index;
     reg [1:0]  byte_index;
     reg [8:0]  shift;
     reg        reading;
     reg        read_phase;
     reg [23:1] held;
-    reg [16:0] stretch_count;
+    reg [STRETCH_BITS-1:0] stretch_count;
     reg        bus_cleared;
     reg        clearing;
 
@@ -117,7 +120,7 @@ module i2c_master #(
     // Clock stretching: the high quarters wait while a head holds SCL low,
     // for at most STRETCH_LIMIT cycles
     wire stretched    = (quarter >= 2'd2) && !scl_line && !scl_low;
-    wire stretch_over = stretched && stretch_count == STRETCH_LIMIT[16:0];
+    wire stretch_over = stretched && stretch_count == STRETCH_LIMIT[STRETCH_BITS-1:0];
 
     // Bus not freed
     wire stop_failed  = state == STOP && quarter == 2'd3 && !sda_line && bit_index == 4'd9;
@@ -128,8 +131,8 @@ module i2c_master #(
         if (rst) begin
             state      <= IDLE;
             quarter    <= 2'd0;
-            divider    <= 16'd0;
-            stretch_count <= 17'd0;
+            divider    <= {DIVIDER_BITS{1'b0}};
+            stretch_count <= {STRETCH_BITS{1'b0}};
             bus_cleared <= 1'b0;
             clearing    <= 1'b0;
             bit_index  <= 4'd0;
@@ -151,7 +154,7 @@ module i2c_master #(
             nack          <= 1'b1;
             scl_low       <= 1'b0;
             sda_low       <= 1'b0;
-            stretch_count <= 17'd0;
+            stretch_count <= {STRETCH_BITS{1'b0}};
             bus_cleared   <= 1'b0;
         end else if (state == IDLE) begin
             scl_low <= 1'b0;
@@ -163,7 +166,7 @@ module i2c_master #(
                 busy       <= 1'b1;
                 nack       <= 1'b0;
                 quarter    <= 2'd0;
-                divider    <= QUARTER_CYCLES[15:0];
+                divider    <= QUARTER_CYCLES[DIVIDER_BITS-1:0];
                 bit_index  <= 4'd0;
                 clearing   <= 1'b0;
                 state      <= START;
@@ -174,9 +177,9 @@ module i2c_master #(
             else
                 divider <= divider - 1'b1;
         end else begin
-            divider       <= QUARTER_CYCLES[15:0];
+            divider       <= QUARTER_CYCLES[DIVIDER_BITS-1:0];
             quarter       <= quarter + 1'b1;
-            stretch_count <= 17'd0;
+            stretch_count <= {STRETCH_BITS{1'b0}};
 
             case (state)
                 // Recovery entry
