@@ -795,21 +795,46 @@ Each camera has an I2C master on its own pins in the reg domain. SCL runs at
 100 kHz, four quarters of 124 reg cycles and the four cycles in which the
 released SCL is read back, 500 reg cycles. A slow SCL rise on the board
 lengthens the high phase, as a stretch by the head does. A write of
-I2C_COMMAND with bit 31
-set starts a transaction when the master is idle. With [0] = 0 the master
-sends START, the address byte [7:0], the register [15:8], the data [23:16]
-and STOP, 29 SCL periods (290 us). With [0] = 1 it sends START, [7:1] with
-write, the register, a repeated START, [7:1] with read, reads one byte,
-answers NACK and sends STOP, 39 SCL periods (390 us). I2C_STATUS[0] is set
-from the start to the STOP.
+I2C_COMMAND with bit 31 set starts a transaction when the master is idle.
+With [0] = 0 the master sends START, the address byte [7:0], the register
+[15:8], the data [23:16] and STOP, 29 SCL periods (290 us). With [0] = 1 it
+sends START, [7:1] with write, the register, a repeated START, [7:1] with
+read, reads one byte, answers NACK and sends STOP, 39 SCL periods (390 us).
+I2C_STATUS[0] is set from the start to the STOP. After a read without a nack,
+I2C_STATUS[15:8] holds the byte read.
 
-When a byte is not acknowledged, the master sends STOP after the acknowledge
-bit and sets I2C_STATUS[1], which stays set until the next transaction
-starts. The master waits at most 1 ms on each stretch of SCL by a head. It
-then releases both lines without a STOP, sets I2C_STATUS[1] and clears
-I2C_STATUS[0]. After a read without a nack, I2C_STATUS[15:8] holds the byte
-read. Before its first transaction after reset the master sends nine SCL
-pulses with SDA released and a STOP, which frees a head left holding SDA.
+A START or repeated START is made only when SCL and SDA are both seen high.
+Every STOP is checked. SDA is pulled low while SCL is low, SCL is released,
+SDA is released one quarter after SCL is seen high, and SDA must be seen high
+one quarter later, before SCL falls again. When a head still holds SDA (for
+its acknowledge or for a bit of a read), the attempt was one more SCL pulse
+for the head, and the master repeats it, up to ten attempts in all. Ten
+attempts free a head in any state, including a head that has just
+acknowledged a read address and then sends a byte of zeros, which holds SDA
+for nine SCL pulses.
+
+The master recovers the bus before a START when SDA is low, and when the bus
+has not been freed since the reg reset, a stretch timeout or a failed
+recovery. The recovery pulls SCL low and makes STOP attempts as above, and
+the START follows. On a free bus it adds one SCL pulse and 20 us before the
+START. Each attempt on which a head holds SDA adds 10 us, so the recovery
+adds at most ten SCL pulses and 110 us.
+
+The master waits at most 1 ms on each stretch of SCL by a head, and on SCL
+low before a START. I2C_STATUS[1] reports every transaction that ended
+without its bytes acknowledged or without a free bus, as the following table
+gives. It stays set until the next transaction starts, and I2C_STATUS[0] is
+cleared once the lines are left as given.
+
+=====================================  ==============================  ======================
+Event                                  Lines                           Next transaction
+=====================================  ==============================  ======================
+byte not acknowledged                  STOP after the acknowledge bit  starts as usual
+SCL low for 1 ms                       both released at once, no STOP  begins with a recovery
+ten STOP attempts failed               both released                   begins with a recovery
+SDA low at the START after a recovery  both released                   begins with a recovery
+SDA low at the repeated START          STOP as above, no read          starts as usual
+=====================================  ==============================  ======================
 
 6.2 MDIO
 --------
