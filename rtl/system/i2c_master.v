@@ -30,21 +30,21 @@ module i2c_master #(
                      STOP    = 3'd4,
                      CLEAR   = 3'd5;
 
-    reg [2:0]  state;
-    reg [1:0]  quarter;
     localparam DIVIDER_BITS = $clog2(QUARTER_CYCLES + 1);
     localparam STRETCH_BITS = $clog2(STRETCH_LIMIT + 1);
 
+    reg [2:0]              state;
+    reg [1:0]              quarter;
     reg [DIVIDER_BITS-1:0] divider;
-    reg [3:0]  bit_index;
-    reg [1:0]  byte_index;
-    reg [8:0]  shift;
-    reg        reading;
-    reg        read_phase;
-    reg [23:1] held;
+    reg [3:0]              bit_index;
+    reg [1:0]              byte_index;
+    reg [8:0]              shift;
+    reg                    reading;
+    reg                    read_phase;
+    reg [23:1]             held;
     reg [STRETCH_BITS-1:0] stretch_count;
-    reg        bus_cleared;
-    reg        clearing;
+    reg                    bus_cleared;
+    reg                    clearing;
 
     wire tick = divider == 0;
 
@@ -129,23 +129,23 @@ module i2c_master #(
 
     always @(posedge clk) begin
         if (rst) begin
-            state      <= IDLE;
-            quarter    <= 2'd0;
-            divider    <= {DIVIDER_BITS{1'b0}};
+            state         <= IDLE;
+            quarter       <= 2'd0;
+            divider       <= {DIVIDER_BITS{1'b0}};
             stretch_count <= {STRETCH_BITS{1'b0}};
-            bus_cleared <= 1'b0;
-            clearing    <= 1'b0;
-            bit_index  <= 4'd0;
-            byte_index <= 2'd0;
-            shift      <= 9'h1FF;
-            reading    <= 1'b0;
-            read_phase <= 1'b0;
-            held       <= 23'd0;
-            busy       <= 1'b0;
-            nack       <= 1'b0;
-            read_data  <= 8'd0;
-            scl_low    <= 1'b0;
-            sda_low    <= 1'b0;
+            bus_cleared   <= 1'b0;
+            clearing      <= 1'b0;
+            bit_index     <= 4'd0;
+            byte_index    <= 2'd0;
+            shift         <= 9'h1FF;
+            reading       <= 1'b0;
+            read_phase    <= 1'b0;
+            held          <= 23'd0;
+            busy          <= 1'b0;
+            nack          <= 1'b0;
+            read_data     <= 8'd0;
+            scl_low       <= 1'b0;
+            sda_low       <= 1'b0;
         end else if (give_up) begin
             // Stretch timeout or busy bus: release both lines, report a nack
             // and recover before the next START
