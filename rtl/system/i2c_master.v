@@ -30,18 +30,21 @@ module i2c_master #(
                      STOP    = 3'd4,
                      CLEAR   = 3'd5;
 
-    reg [2:0]  state;
-    reg [1:0]  quarter;
-    reg [15:0] divider;
-    reg [3:0]  bit_index;
-    reg [1:0]  byte_index;
-    reg [8:0]  shift;
-    reg        reading;
-    reg        read_phase;
-    reg [23:1] held;
-    reg [16:0] stretch_count;
-    reg        bus_cleared;
-    reg        clearing;
+    localparam DIVIDER_BITS = $clog2(QUARTER_CYCLES + 1);
+    localparam STRETCH_BITS = $clog2(STRETCH_LIMIT + 1);
+
+    reg [2:0]              state;
+    reg [1:0]              quarter;
+    reg [DIVIDER_BITS-1:0] divider;
+    reg [3:0]              bit_index;
+    reg [1:0]              byte_index;
+    reg [8:0]              shift;
+    reg                    reading;
+    reg                    read_phase;
+    reg [23:1]             held;
+    reg [STRETCH_BITS-1:0] stretch_count;
+    reg                    bus_cleared;
+    reg                    clearing;
 
     wire tick = divider == 0;
 
@@ -117,35 +120,42 @@ module i2c_master #(
     // Clock stretching: the high quarters wait while a head holds SCL low,
     // for at most STRETCH_LIMIT cycles
     wire stretched    = (quarter >= 2'd2) && !scl_line && !scl_low;
-    wire stretch_over = stretched && stretch_count == STRETCH_LIMIT[16:0];
+    wire stretch_over = stretched && stretch_count == STRETCH_LIMIT[STRETCH_BITS-1:0];
+
+    // Bus not freed
+    wire stop_failed  = state == STOP && quarter == 2'd3 && !sda_line && bit_index == 4'd9;
+    wire start_failed = state == START && quarter == 2'd2 && !(sda_line && bus_cleared) && clearing;
+    wire give_up      = stretch_over || (tick && !stretched && (stop_failed || start_failed));
 
     always @(posedge clk) begin
         if (rst) begin
-            state      <= IDLE;
-            quarter    <= 2'd0;
-            divider    <= 16'd0;
-            stretch_count <= 17'd0;
-            bus_cleared <= 1'b0;
-            clearing    <= 1'b0;
-            bit_index  <= 4'd0;
-            byte_index <= 2'd0;
-            shift      <= 9'h1FF;
-            reading    <= 1'b0;
-            read_phase <= 1'b0;
-            held       <= 23'd0;
-            busy       <= 1'b0;
-            nack       <= 1'b0;
-            read_data  <= 8'd0;
-            scl_low    <= 1'b0;
-            sda_low    <= 1'b0;
-        end else if (stretch_over) begin
-            // Timeout: release both lines and report a nack
+            state         <= IDLE;
+            quarter       <= 2'd0;
+            divider       <= {DIVIDER_BITS{1'b0}};
+            stretch_count <= {STRETCH_BITS{1'b0}};
+            bus_cleared   <= 1'b0;
+            clearing      <= 1'b0;
+            bit_index     <= 4'd0;
+            byte_index    <= 2'd0;
+            shift         <= 9'h1FF;
+            reading       <= 1'b0;
+            read_phase    <= 1'b0;
+            held          <= 23'd0;
+            busy          <= 1'b0;
+            nack          <= 1'b0;
+            read_data     <= 8'd0;
+            scl_low       <= 1'b0;
+            sda_low       <= 1'b0;
+        end else if (give_up) begin
+            // Stretch timeout or busy bus: release both lines, report a nack
+            // and recover before the next START
             state         <= IDLE;
             busy          <= 1'b0;
             nack          <= 1'b1;
             scl_low       <= 1'b0;
             sda_low       <= 1'b0;
-            stretch_count <= 17'd0;
+            stretch_count <= {STRETCH_BITS{1'b0}};
+            bus_cleared   <= 1'b0;
         end else if (state == IDLE) begin
             scl_low <= 1'b0;
             sda_low <= 1'b0;
@@ -156,12 +166,10 @@ module i2c_master #(
                 busy       <= 1'b1;
                 nack       <= 1'b0;
                 quarter    <= 2'd0;
-                divider    <= QUARTER_CYCLES[15:0];
+                divider    <= QUARTER_CYCLES[DIVIDER_BITS-1:0];
                 bit_index  <= 4'd0;
-                // Nine SCL pulses and a STOP before the first transaction
-                // free a head left holding SDA
-                state      <= bus_cleared ? START : CLEAR;
-                bus_cleared <= 1'b1;
+                clearing   <= 1'b0;
+                state      <= START;
             end
         end else if (!tick || stretched) begin
             if (stretched)
@@ -169,28 +177,15 @@ module i2c_master #(
             else
                 divider <= divider - 1'b1;
         end else begin
-            divider       <= QUARTER_CYCLES[15:0];
+            divider       <= QUARTER_CYCLES[DIVIDER_BITS-1:0];
             quarter       <= quarter + 1'b1;
-            stretch_count <= 17'd0;
+            stretch_count <= {STRETCH_BITS{1'b0}};
 
             case (state)
-                // Bus clear pulses with SDA released, then SCL low for the
-                // STOP, so every SCL period stays a full bit period
+                // Recovery entry
                 CLEAR: begin
-                    case (quarter)
-                        2'd0: begin
-                            scl_low <= 1'b1;
-                            if (bit_index == 4'd9) begin
-                                bit_index <= 4'd0;
-                                clearing  <= 1'b1;
-                                quarter   <= 2'd0;
-                                state     <= STOP;
-                            end
-                        end
-                        2'd2: scl_low <= 1'b0;
-                        2'd3: bit_index <= bit_index + 1'b1;
-                        default: ;
-                    endcase
+                    scl_low <= 1'b1;
+                    state   <= STOP;
                 end
 
                 // SDA falls while SCL is high, then SCL falls
@@ -198,9 +193,24 @@ module i2c_master #(
                     case (quarter)
                         2'd0: begin sda_low <= 1'b0; scl_low <= (state == RESTART); end
                         2'd1: scl_low <= 1'b0;
-                        2'd2: sda_low <= 1'b1;
+                        2'd2: begin
+                            // SDA low here means that a head is still in a
+                            // transfer and would take the bytes as its data.
+                            // A START recovers the bus first, and a repeated
+                            // START ends the read with a nack.
+                            if (sda_line && bus_cleared) begin
+                                sda_low <= 1'b1;
+                            end else begin
+                                if (state == RESTART)
+                                    nack <= 1'b1;
+                                else
+                                    clearing <= 1'b1;
+                                state <= CLEAR;
+                            end
+                        end
                         2'd3: begin
                             scl_low    <= 1'b1;
+                            clearing   <= 1'b0;
                             state      <= BYTE;
                             bit_index  <= 4'd0;
                             byte_index <= 2'd0;
@@ -249,18 +259,28 @@ module i2c_master #(
                 end
 
                 // SDA rises while SCL is high
+                // SDA seen high before SCL falls proves the STOP. Otherwise a
+                // head held SDA for an acknowledge or a read bit, the attempt
+                // was one more clock for it, and the next attempt follows.
+                // Ten attempts cover a head that has just taken a read address,
+                // which holds SDA for its acknowledge and a byte of zeros.
                 STOP: begin
                     case (quarter)
                         2'd0: sda_low <= 1'b1;
                         2'd1: scl_low <= 1'b0;
                         2'd2: sda_low <= 1'b0;
                         2'd3: begin
-                            clearing <= 1'b0;
-                            if (clearing) begin
-                                state <= START;
+                            if (sda_line) begin
+                                bus_cleared <= 1'b1;
+                                if (clearing) begin
+                                    state <= START;
+                                end else begin
+                                    state <= IDLE;
+                                    busy  <= 1'b0;
+                                end
                             end else begin
-                                state <= IDLE;
-                                busy  <= 1'b0;
+                                scl_low   <= 1'b1;
+                                bit_index <= bit_index + 1'b1;
                             end
                         end
                     endcase
