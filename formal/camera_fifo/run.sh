@@ -19,10 +19,12 @@ for tool in sby yosys yosys-smtbmc yices-smt2 timeout; do
 done
 
 failures=0
+runs=0
 
 # One sby task in a folder holding camera_fifo.sby, expected PASS or FAIL
 prove() {
     local name=$1 folder=$2 task=$3 expect=$4
+    local check=${5:-camera_fifo_proof.compare}
     local work=$build/$name
     local log=$build/$name.log
     local start=$(date +%s)
@@ -33,9 +35,9 @@ prove() {
     result=$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' "$log" | tail -n 1)
     [ $status -eq 124 ] || [ $status -eq 137 ] && result="time-out after $limit s"
     [ -n "$result" ] || result="error (exit $status)"
-    if [ "$result" = FAIL ] && ! { grep -q "failed assertion camera_fifo_proof.compare at .* step [0-9]" "$log" \
+    if [ "$result" = FAIL ] && ! { grep -Eq "failed assertion $check at .* step [0-9]" "$log" \
         && ls "$work"/engine_0/trace*.vcd > /dev/null 2>&1; }; then
-        result="FAIL without a base-case counterexample of compare"
+        result="FAIL without a counterexample of $check"
     fi
 
     if [ "$expect" = PASS ] && [ $status -eq 0 ] && [ "$result" = PASS ]; then
@@ -43,32 +45,38 @@ prove() {
         grep -m1 "successful proof" "$log" | sed 's/^.*summary: /      /'
     elif [ "$expect" = FAIL ] && [ "$result" = FAIL ]; then
         echo "ok    $name: FAIL in $seconds s, as it must"
-        grep "failed assertion camera_fifo_proof.compare at .* step" "$log" | sed 's/^.*summary: */      /'
+        grep "failed assertion .* step" "$log" | sed 's/^.*summary: */      /'
     else
         echo "FAIL  $name: $result, where $expect is expected (see $log)"
+        grep "failed assertion .* step" "$log" | sed 's/^.*summary: */      /'
         tail -n 15 "$log" | sed 's/^/      | /'
         failures=$((failures + 1))
     fi
+    runs=$((runs + 1))
 }
 
 # RTL as committed
 prove as_built "$here" as_built PASS
 prove free_capture "$here" free_capture PASS
+prove torn_capture "$here" torn_capture PASS
 
 # Planted copy: the next read code is left unchanged at a fetch
 tree=$build/planted_tree
 mkdir -p "$tree/rtl/camera" "$tree/rtl/common" "$tree/formal/camera_fifo"
 cp "$root/rtl/camera/camera_fifo.v" "$tree/rtl/camera/"
 cp "$root/rtl/common/reset_pipe.v" "$tree/rtl/common/"
-cp "$here/camera_fifo.sby" "$here/camera_fifo_proof.sv" "$tree/formal/camera_fifo/"
+cp "$here/camera_fifo.sby" "$here/camera_fifo_proof.sv" "$here/camera_fifo_tear.sv" "$tree/formal/camera_fifo/"
 sed -i '/^ *read_step_gray <= to_gray(read_step + /d' "$tree/rtl/camera/camera_fifo.v"
 removed=$(diff "$root/rtl/camera/camera_fifo.v" "$tree/rtl/camera/camera_fifo.v" | grep -c '^<')
 if [ "$removed" -eq 1 ]; then
     prove planted "$tree/formal/camera_fifo" as_built FAIL
+    prove planted_torn "$tree/formal/camera_fifo" torn_capture FAIL \
+        "camera_fifo_tear\.(committed|in_order)"
 else
     echo "FAIL  planted: the substitution removed $removed lines, not 1"
     failures=$((failures + 1))
+    runs=$((runs + 1))
 fi
 
-echo "$((3 - failures)) passed, $failures failed"
+echo "$((runs - failures)) passed, $failures failed"
 [ $failures -eq 0 ]
