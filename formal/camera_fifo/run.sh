@@ -58,7 +58,7 @@ prove() {
 # RTL as committed
 prove as_built "$here" as_built PASS
 prove free_capture "$here" free_capture PASS
-prove torn_capture "$here" torn_capture PASS
+prove torn_capture "$here" torn_capture PASS "camera_fifo_tear\.(committed|in_order)"
 
 # Planted copy: the next read code is left unchanged at a fetch
 tree=$build/planted_tree
