@@ -129,7 +129,7 @@ module camera_fifo_tear #(
     // Words shown against the commit pointer
     // A new word is one that rd_data did not hold over the last read clock
     // edge. Every word shown must lie below the commit pointer and at most
-    // two entries more than the FIFO depth below it, since the entry that
+    // two entries more than the FIFO depth below it, since the entries that
     // rd_data and the fetch register hold are free for writing. Every word
     // after the first since a read reset must follow the one before it.
     localparam [LAP-1:0] REACH = (1 << DEPTH_LOG2) + 2;
