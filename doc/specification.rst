@@ -1374,13 +1374,14 @@ The commit pointer of a camera FIFO moves by a whole line at once, so its
 Gray code changes in several bits, and a search edge during the change can
 take a mix of the old and the new code. Every crossing path is bounded by a
 search cycle, so only one sample of a change can be mixed. In normal reading
-the read pointer takes at most one step in that cycle and stays below the old
-commit, whose entries are written. A read reset loads the read pointer from
-the newest sample in every cycle and holds the FIFO empty, and the load goes
-on after the reset until two successive samples agree. Two commits are at
-least two words (50 ns) apart, when a HEADER is followed at once by a word
-that is not a PIXEL, so the samples agree at the latest in the second search
-cycle after the read reset. A record can be popped in the fourth cycle after
+the read pointer takes at most one step in that cycle, to an entry that the
+new commit covers. A read reset loads the read pointer only from a sample
+that the sample before it agrees with, and holds it otherwise, so the pointer
+never moves back and the write side never sees a mixed value from the load.
+The FIFO stays empty until the load, which goes on after the reset until it
+is made. Two commits are at least two words (50 ns) apart, when a HEADER is
+followed at once by a word that is not a PIXEL, so the load is made at the
+latest in the second search cycle after the read reset. A record can be popped in the fourth cycle after
 the read reset at the earliest.
 
 An asynchronous FIFO reads in two stages, the memory's address register and

@@ -51,28 +51,32 @@ module camera_fifo_proof (
     // Read clock history
     // The seen commit registers take no reset, so a read reset at the first
     // read clock edge can load a compare that does not match the pointers.
-    // The reset copy holds the reset over the second edge, which loads it
-    // again (loaded).
+    // The reset copy holds the reset over the second edge, and the FIFO goes
+    // on loading until it loads an agreed sample at a later edge (loaded).
     reg started    = 1'b0;
     reg loaded     = 1'b0;
     reg reset_seen = 1'b0;
+
+    wire pointer_load = rd_rst || fifo.reload;
 
     always @(posedge rd_clk) begin
         started <= 1'b1;
         if (rd_rst)
             reset_seen <= 1'b1;
-        if (rd_rst && started)
+        if (pointer_load && fifo.agreed && started)
             loaded <= 1'b1;
     end
 
     // Registered compare against the binary compare
     // This is the simulation check of camera_fifo.v. It is asserted in every
     // step, and the next read clock edge can come after any step, so every
-    // state that the simulation check could sample is covered.
+    // state that the simulation check could sample is covered. While a read
+    // reset holds the pointer for want of an agreed sample (reload), the
+    // FIFO shows itself empty instead.
     wire binary_equal = fifo.read_pointer == fifo.commit_seen;
 
     always @*
-        if (reset_seen && !rd_rst)
+        if (reset_seen && !pointer_load)
             compare: assert (fifo.pointers_equal == binary_equal);
 
     // Invariants for the induction
@@ -80,13 +84,16 @@ module camera_fifo_proof (
         if (!started)
             power_up: assert (search_copy.stage == 2'b11 && !reset_seen && !loaded);
         if (!loaded)
-            held: assert (rd_rst);
+            held: assert (pointer_load);
+        if (started && fifo.reload)
+            empty: assert (fifo.pointers_equal && !fifo.memory_valid && !fifo.rd_valid);
         if (started)
             commit_code: assert (fifo.commit_gray_seen == gray(fifo.commit_seen));
         if (loaded) begin
             read_code:  assert (fifo.read_gray == gray(fifo.read_pointer));
             step_code:  assert (fifo.read_step_gray == gray(fifo.read_pointer + 1'b1));
-            registered: assert (fifo.pointers_equal == binary_equal);
+            if (!fifo.reload)
+                registered: assert (fifo.pointers_equal == binary_equal);
         end
     end
 

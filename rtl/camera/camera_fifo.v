@@ -165,25 +165,32 @@ module camera_fifo #(
     // Read pointer load
     // The commit moves by a whole line, so its code changes in several bits
     // at once and a sample taken during the change can mix the two codes. A
-    // read reset therefore loads the newest sample in every cycle, which
-    // keeps the FIFO empty, and goes on loading after the reset until two
-    // successive samples agree (reload low). In normal reading a mixed
-    // sample lasts one cycle, in which the read pointer takes at most one
-    // step, to an entry that the new commit covers.
+    // read reset therefore loads the read pointer only from a sample that
+    // the sample before it agrees with (agreed), and holds it otherwise,
+    // so that it never moves back and the write side never sees a mixed
+    // value. The FIFO stays empty until that load, which may come after the
+    // reset ends (reload). In normal reading a mixed sample lasts one cycle,
+    // in which the read pointer takes at most one step, to an entry that the
+    // new commit covers.
+    reg  agreed;
     reg  reload;
     wire pointer_load = rd_rst || reload;
 
-    always @(posedge rd_clk)
-        reload <= pointer_load && !equal_load;
+    always @(posedge rd_clk) begin
+        agreed <= equal_load;
+        reload <= pointer_load && !agreed;
+    end
 
     always @(posedge rd_clk)
-        pointers_equal <= pointer_load || (fetch ? equal_step : equal_hold);
+        pointers_equal <= pointer_load ? (!agreed || equal_load) : fetch ? equal_step : equal_hold;
 
     always @(posedge rd_clk) begin
         if (pointer_load) begin
-            read_pointer   <= commit_next;
-            read_gray      <= commit_gray_sync;
-            read_step_gray <= to_gray(commit_next + {{(PTR-1){1'b0}}, 1'b1});
+            if (agreed) begin
+                read_pointer   <= commit_seen;
+                read_gray      <= commit_gray_seen;
+                read_step_gray <= to_gray(commit_seen + {{(PTR-1){1'b0}}, 1'b1});
+            end
             memory_valid   <= 1'b0;
             rd_valid       <= 1'b0;
         end else begin
@@ -209,8 +216,9 @@ module camera_fifo #(
     // simulation checks
     // ------------------------------------------------------------------------
     // The Gray compares stand for the binary ones of the pointers: after the
-    // first read reset, pointers_equal must equal the binary compare of the
-    // read pointer with the commit pointer seen in the same cycle.
+    // first read reset, and outside a read reset and its load,
+    // pointers_equal must equal the binary compare of the read pointer with
+    // the commit pointer seen in the same cycle.
 `ifndef SYNTHESIS
     reg reset_seen;
 
@@ -219,7 +227,7 @@ module camera_fifo #(
     always @(posedge rd_clk) begin
         if (rd_rst)
             reset_seen <= 1'b1;
-        if (reset_seen && !rd_rst && pointers_equal !== (read_pointer == commit_seen))
+        if (reset_seen && !rd_rst && !reload && pointers_equal !== (read_pointer == commit_seen))
             $display("ERROR %m: pointers_equal %b against read pointer %h and commit %h (t=%0t)",
                      pointers_equal, read_pointer, commit_seen, $time);
     end
