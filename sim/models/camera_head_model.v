@@ -29,6 +29,7 @@ module camera_head_model #(
     localparam [3:0]  CODE_PIXEL    = 4'h2;
     localparam [3:0]  CODE_TRAILER  = 4'h3;
     localparam        FRAME_PIXELS  = FRAME_LINES * LINE_PIXELS;
+    localparam        PERIODS       = 64;
 
     // ------------------------------------------------------------------------
     // Frame content
@@ -62,6 +63,21 @@ module camera_head_model #(
     real    data_skew_ps;                    // data lanes later than the clock lane
     reg     send_reversed;                   // bit 0 of each lane first in time
 
+    // Stop by time: counted from the pulse of pin period timed_stop_period,
+    // or from time 0 when it is 0, and off when it is -1
+    integer timed_stop_period;
+    real    timed_stop_offset_us;
+    real    timed_stop_us;
+
+    // Faults of each pin period. A broken line carries break_code in place
+    // of pixel break_pixel. An IDLE or invalid word replaces that pixel alone
+    // and the line goes on, while a TRAILER ends the line there.
+    integer period_break_line  [0:PERIODS-1];   // -1: none
+    integer period_break_pixel [0:PERIODS-1];
+    reg [3:0] period_break_code [0:PERIODS-1];
+    real    period_delay_us    [0:PERIODS-1];   // below 0: frame_delay_us
+    reg     period_drop        [0:PERIODS-1];
+
     initial begin
         crc_period        = 0;  crc_line        = 0;
         tag_period        = 0;  tag_line        = 0;
@@ -76,6 +92,16 @@ module camera_head_model #(
         frame_delay_us    = FRAME_DELAY_US;
         data_skew_ps      = 0.0;
         send_reversed     = 1'b0;
+        timed_stop_period    = -1;
+        timed_stop_offset_us = 0.0;
+        timed_stop_us        = 0.0;
+        for (fill = 0; fill < PERIODS; fill = fill + 1) begin
+            period_break_line[fill]  = -1;
+            period_break_pixel[fill] = 0;
+            period_break_code[fill]  = CODE_IDLE;
+            period_delay_us[fill]    = -1.0;
+            period_drop[fill]        = 1'b0;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -100,11 +126,18 @@ module camera_head_model #(
     // Pin view of frame sync, independent of the head's own clock
     // ------------------------------------------------------------------------
     integer pin_pulses;
+    real    pulse_time [0:PERIODS-1];
 
-    initial pin_pulses = 0;
+    initial begin
+        pin_pulses    = 0;
+        pulse_time[0] = 0.0;
+    end
 
-    always @(posedge fsync)
+    always @(posedge fsync) begin
         pin_pulses = pin_pulses + 1;
+        if (pin_pulses < PERIODS)
+            pulse_time[pin_pulses] = $realtime;
+    end
 
     // ------------------------------------------------------------------------
     // Word sequencer, runs on the head's word clock
@@ -115,6 +148,9 @@ module camera_head_model #(
     integer     sequence_index;      // luma frame of the next frame
     reg         start_pending;
     integer     start_countdown;
+    integer     pending_period;      // pin period of the frame to start
+    integer     pending_luma;
+    reg         pulse_missed;        // a pulse came while the clock was stopped
     reg         in_frame;
     integer     frame_period;        // pin period of the frame being sent
     integer     frame_luma;
@@ -125,6 +161,9 @@ module camera_head_model #(
     reg  [15:0] crc;
     reg         lines_stopped;
     reg         line_skipped;
+    integer     break_pixel;         // -1: line not broken
+    reg  [3:0]  break_code;
+    reg         line_cut;
     integer     frames_sent;
     integer     words_sent;
 
@@ -135,6 +174,9 @@ module camera_head_model #(
         sequence_index  = 0;
         start_pending   = 1'b0;
         start_countdown = 0;
+        pending_period  = 0;
+        pending_luma    = 0;
+        pulse_missed    = 1'b0;
         in_frame        = 1'b0;
         frame_period    = 0;
         frame_luma      = 0;
@@ -145,6 +187,9 @@ module camera_head_model #(
         crc             = 16'hFFFF;
         lines_stopped   = 1'b0;
         line_skipped    = 1'b0;
+        break_pixel     = -1;
+        break_code      = CODE_IDLE;
+        line_cut        = 1'b0;
         frames_sent     = 0;
         words_sent      = 0;
     end
@@ -154,15 +199,19 @@ module camera_head_model #(
     reg [15:0] payload;
     reg [3:0]  line_tag;
     reg        clock_stop_now;
+    reg        stop_timed;
 
     task next_word;
         begin
             code           = CODE_IDLE;
             payload        = 16'd0;
             clock_stop_now = 1'b0;
+            stop_timed     = 1'b0;
 
-            // Frame sync, sampled once per word
-            if (fsync && !fsync_seen) begin
+            // Frame sync, sampled once per word. The frame of a pulse that
+            // comes while a frame is sent waits for its end.
+            if ((fsync && !fsync_seen) || pulse_missed) begin
+                pulse_missed = 1'b0;
                 if (pin_pulses == miss_sync_period) begin
                     $display("@@CAM %0s %0t MISS_SYNC period=%0d", NAME, $time, pin_pulses);
                 end else if (pin_pulses == reboot_period) begin
@@ -173,20 +222,25 @@ module camera_head_model #(
                     pulses_seen     = pulses_seen + 1;
                     start_pending   = 1'b1;
                     start_countdown = $rtoi(frame_delay_us * 40.0);
-                    frame_period    = pin_pulses;
-                    frame_luma      = sequence_index % LUMA_FRAMES;
+                    if (pin_pulses < PERIODS && period_delay_us[pin_pulses] >= 0.0)
+                        start_countdown = $rtoi(period_delay_us[pin_pulses] * 40.0);
+                    pending_period  = pin_pulses;
+                    pending_luma    = sequence_index % LUMA_FRAMES;
                     sequence_index  = sequence_index + 1;
                 end
             end
             fsync_seen = fsync;
 
             // Frame start, at a line boundary
-            if (start_pending && !in_frame) begin
+            if (start_pending) begin
                 if (start_countdown > 0) begin
                     start_countdown = start_countdown - 1;
-                end else begin
+                end else if (!in_frame) begin
                     start_pending = 1'b0;
-                    if (frame_period == drop_period) begin
+                    frame_period  = pending_period;
+                    frame_luma    = pending_luma;
+                    if (frame_period == drop_period
+                            || (frame_period < PERIODS && period_drop[frame_period])) begin
                         $display("@@CAM %0s %0t DROP period=%0d luma=%0d", NAME, $time,
                                  frame_period, frame_luma);
                     end else begin
@@ -208,6 +262,16 @@ module camera_head_model #(
                     && (in_frame || frame_word > 0) && frame_word == clock_stop_word)
                 clock_stop_now = 1'b1;
 
+            // Clock stop by time
+            if (timed_stop_period >= 0 && timed_stop_period <= pin_pulses && timed_stop_period < PERIODS
+                    && $realtime >= pulse_time[timed_stop_period] + timed_stop_offset_us * 1.0e6) begin
+                $display("@@CAM %0s %0t TIMED_STOP pin_period=%0d offset=%0f us for %0f us", NAME, $time,
+                         timed_stop_period, timed_stop_offset_us, timed_stop_us);
+                clock_stop_now    = 1'b1;
+                stop_timed        = 1'b1;
+                timed_stop_period = -1;
+            end
+
             if (in_frame) begin
                 if (position == 0) begin
                     line_skipped = (frame_period == skip_period && line == skip_line);
@@ -219,13 +283,25 @@ module camera_head_model #(
                     line_tag = frame_tag;
                     if (frame_period == tag_period && (tag_line < 0 || line == tag_line))
                         line_tag = frame_tag + 4'd3;
+                    break_pixel = -1;
+                    line_cut    = 1'b0;
+                    if (frame_period < PERIODS && period_break_line[frame_period] == line) begin
+                        break_pixel = period_break_pixel[frame_period];
+                        break_code  = period_break_code[frame_period];
+                        $display("@@CAM %0s %0t LINE_BREAK period=%0d line=%0d pixel=%0d code=%0d", NAME, $time,
+                                 frame_period, line, break_pixel, break_code);
+                    end
                 end
 
-                if (!lines_stopped && !line_skipped) begin
+                if (!lines_stopped && !line_skipped && !line_cut) begin
                     if (position == 0) begin
                         code    = CODE_HEADER;
                         payload = {line_tag, 2'b00, line[9:0]};
                         crc     = crc_update(16'hFFFF, payload, 16);
+                    end else if (position - 1 == break_pixel) begin
+                        code     = break_code;
+                        payload  = (break_code == CODE_TRAILER) ? crc : 16'd0;
+                        line_cut = (break_code == CODE_TRAILER);
                     end else if (position <= LINE_PIXELS) begin
                         code    = CODE_PIXEL;
                         payload = {4'h0, luma[frame_luma * FRAME_PIXELS + line * LINE_PIXELS + position - 1]};
@@ -266,6 +342,7 @@ module camera_head_model #(
     real    ppm_now;
     integer bit_index;
     integer lane_bit;
+    integer stop_pulses;
 
     initial begin
         clk_p     = 1'b0;
@@ -276,16 +353,21 @@ module camera_head_model #(
     always begin
         next_word;
 
-        // Stopped clock: lanes held, the head's state frozen
+        // Stopped clock: lanes held, the head's state frozen. A pulse that
+        // begins and ends in the stop is taken at the restart, as the head's
+        // own logic keeps running.
         if (clock_stop_now) begin
-            $display("@@CAM %0s %0t CLOCK_STOP period=%0d word=%0d for %0f us", NAME, $time,
-                     frame_period, frame_word, clock_stop_us);
+            if (!stop_timed)
+                $display("@@CAM %0s %0t CLOCK_STOP period=%0d word=%0d for %0f us", NAME, $time,
+                         frame_period, frame_word, clock_stop_us);
+            stop_pulses = pin_pulses;
             clk_p  = 1'b0;
             if (data_skew_ps > 0.0)
                 #(data_skew_ps);
             data_p = 4'd0;
-            #(clock_stop_us * 1.0e6);
+            #((stop_timed ? timed_stop_us : clock_stop_us) * 1.0e6);
             next_edge = $realtime;
+            pulse_missed = pin_pulses != stop_pulses && !fsync;
             $display("@@CAM %0s %0t CLOCK_RESTART", NAME, $time);
         end
 

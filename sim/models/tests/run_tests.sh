@@ -61,6 +61,9 @@ else
     result fail "link sampling window check"
 fi
 
+# Camera head faults: broken lines, frame delays, timed stops
+compile head_faults "$TESTS/tb_head_faults.v" "$MODELS/camera_head_model.v" && pair head_faults
+
 # PHY: known frames and command loopback
 python3 "$TESTS/make_frames.py" "$OUT/frames.hex" "$OUT/payload.txt"
 compile phy -DFRAME_FILE="\"$OUT/frames.hex\"" -DOUT_FILE="\"$OUT/received.txt\"" \
