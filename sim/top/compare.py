@@ -11,9 +11,10 @@ Every datagram must carry version 3, and every end-of-frame
 datagram's valid-pixel count must equal the checked and filled words of its
 frame's row datagrams below rows sent (section 5.5), and the model's count
 where the model defines the frame. The release run adds the search row
-times that the testbench reports and the time from each camera's last line
-to the frame's last row datagram. Exits 1 on any failure and when a check
-cannot run.
+times that the testbench reports, and the release run and the line_break
+scenario add the time from each camera's last line to the frame's last row
+and end-of-frame datagrams. An ERROR line of the RTL's own simulation checks
+fails every scenario. Exits 1 on any failure and when a check cannot run.
 """
 import argparse
 import os
@@ -83,6 +84,21 @@ STORE = {
 }
 HEALTHY_STORE = {"pins": None, "flips": {}}
 
+# Broken lines, frames back to back and clock loss between frames. Camera A
+# gets an IDLE word at pixel 22 of line 15 and an invalid code at pixel 100
+# of line 13, each closing its frame with ERROR (risnjak-of Interface, section 2.2), and
+# no frame in periods 8 and 10 with its clock lost inside period 8 and from
+# before the start of period 10, which gives MISSED datagrams with
+# CLOCK_LOST. Frame 9 closes before its clock is lost. Camera B sends frames
+# 3 and 6 late and 4 and 7 early, with line 0 of the next frame 40 and 80 us
+# after the last header, and a TRAILER in place of pixel 0 of line 4 in
+# frame 9.
+SCENARIOS["line_break"] = {
+    "a": {3: ("break", (15, 22)), 5: ("break", (13, 100)), 8: ("missed_clock", 0), 9: ("clock_blank", 0),
+          10: ("missed_clock", 0)},
+    "b": {9: ("break", (4, 0))},
+}
+
 # The release run has no faults: only the first frame is UNPAIRED.
 SCENARIOS["full"] = {"a": {}, "b": {}}
 
@@ -97,7 +113,8 @@ SCENARIOS["full_cut"] = {"a": {2: ("clock_lost", 799)}, "b": {}}
 # bounds (section 8): 444.3 us for a frame closed at its last line, 0.56 ms
 # for a frame closed early, counted from when its last line was due
 LATENCY_LIMIT_MS = 2.0
-LATENCY_BOUND_US = {"good": 444.3, "crc": 444.3, "clock_blank": 444.3, "error": 560.0, "clock_lost": 560.0}
+LATENCY_BOUND_US = {"good": 444.3, "crc": 444.3, "clock_blank": 444.3, "error": 560.0, "clock_lost": 560.0,
+                    "break": 560.0}
 WORD_NS = 25.0
 LINE_WORDS = 1600
 
@@ -339,16 +356,20 @@ def expected_frames(faults, periods, height, frames, sent, store_faults):
     store = {0: [0] * (WIDTH * height), 1: [0] * (WIDTH * height)}
     for number in range(1, periods + 1):
         kind, pad = faults.get(number, ("good", height))
+        broken = None
         if kind == "crc":
             pad += 1
-        if number not in sent and kind != "none":
+        if kind == "break":
+            broken = pad[0] * WIDTH + pad[1]
+            pad = pad[0] + 1
+        if number not in sent and kind not in ("none", "missed_clock"):
             kind = "missed"
         if kind == "none":
             outcomes[number] = (0, 0, 0, None, None, kind, 0xFF)
             continue
-        if kind == "missed":
-            outcomes[number] = (0, MISSED | RECOVERING | (STORE_FAULT if test_failed else 0), 0, None, None,
-                                kind, 0xFF)
+        if kind in ("missed", "missed_clock"):
+            status = MISSED | RECOVERING | (CLOCK_LOST if kind == "missed_clock" else 0)
+            outcomes[number] = (0, status | (STORE_FAULT if test_failed else 0), 0, None, None, kind, 0xFF)
             clean_count = 0
             recovering = True
             continue
@@ -363,15 +384,16 @@ def expected_frames(faults, periods, height, frames, sent, store_faults):
         if unpaired_open:
             mask &= ~UNPAIRED
             unpaired_open = False
-        if kind in ("error", "crc"):
+        if kind in ("error", "crc", "break"):
             status |= ERROR | RECOVERING
         elif kind == "clock_lost":
             status |= CLOCK_LOST | RECOVERING
         elif kind.endswith("_reset"):
             status |= ABORTED | RECOVERING
             pad = height
+        # The pixels of a broken line from the break on are sent as 0
         current = list(luma)
-        for index in range(pad * WIDTH, height * WIDTH):
+        for index in range(pad * WIDTH if broken is None else broken, height * WIDTH):
             current[index] = 0
         if test_failed or (number in flips and not flags & UNPAIRED):
             status |= STORE_FAULT
@@ -504,7 +526,7 @@ def compare_epoch(result, name, epoch, received, faults, periods, height, frames
         if kind == "none":
             result.check(not got, label + " sends no datagram", "%d datagrams" % len(got))
             continue
-        if kind == "missed":
+        if kind in ("missed", "missed_clock"):
             wanted = missed_datagram(number, status)
             result.check(len(got) == 1 and got[0][:13] + got[0][14:] == wanted[:13] + wanted[14:],
                          label + " MISSED datagram",
@@ -643,7 +665,7 @@ def check_store_registers(result, log, scenario, epochs):
             flips = store_faults["flips"].get(name, {}) if epoch == 0 else {}
             wanted = 0
             for number, outcome in outcomes.items():
-                if number > period - first or outcome[5] in ("none", "missed") or outcome[0] & UNPAIRED:
+                if number > period - first or outcome[5] in ("none", "missed", "missed_clock") or outcome[0] & UNPAIRED:
                     continue
                 if pins is not None and pins[0].startswith("dq_stuck"):
                     wanted += lines.get(epoch * 65536 + number, lines.get(number, 0))
@@ -690,7 +712,7 @@ def check_latency(result, name, case, periods, log, outcomes):
     for number in range(1, periods + 1):
         label = "latency camera %s frame %d" % (name, number)
         kind = outcomes[number][5]
-        if kind == "missed":
+        if kind in ("missed", "missed_clock"):
             if result.check(number in last_end and number + 1 in syncs, label + " MISSED datagram"):
                 print("%s: MISSED datagram %.1f us after the step that ended its period"
                       % (label, (last_end[number] - syncs[number + 1]) / 1.0e3))
@@ -704,15 +726,14 @@ def check_latency(result, name, case, periods, log, outcomes):
         print("%s (%s): last row %.1f us, end of frame %.1f us after the last line (bound %.1f us, limit %.0f us)"
               % (label, kind, row_us, end_us, bound, LATENCY_LIMIT_MS * 1.0e3))
         result.check(0.0 < row_us <= LATENCY_LIMIT_MS * 1.0e3, label, "last row %.1f us" % row_us)
+        result.check(0.0 < end_us <= LATENCY_LIMIT_MS * 1.0e3, label + " end of frame within the 2 ms limit",
+                     "end of frame %.1f us" % end_us)
         result.check(0.0 < end_us <= bound, label + " within the specification's bound",
                      "end of frame %.1f us, bound %.1f us" % (end_us, bound))
 
 
 def check_release(result, case, periods, log, outcomes):
-    """Release run: RTL assertions, row times and the vector deadline."""
-    assertions = [line for line in log.splitlines() if line.startswith("ERROR")]
-    result.check(not assertions, "RTL assertions in the log",
-                 "%d, first: %s" % (len(assertions), assertions[0] if assertions else ""))
+    """Release run: row times and the vector deadline."""
     row_times = [line for line in log.splitlines() if line.startswith("@@ROWTIME")]
     for line in row_times:
         print(line)
@@ -743,6 +764,9 @@ def main():
         model_errors = [line for line in log.splitlines() if line.startswith("MODEL ERROR")]
         result.check(not model_errors, "model errors in the log",
                      "%d, first: %s" % (len(model_errors), model_errors[0] if model_errors else ""))
+        assertions = [line for line in log.splitlines() if line.startswith("ERROR")]
+        result.check(not assertions, "RTL simulation checks in the log",
+                     "%d, first: %s" % (len(assertions), assertions[0] if assertions else ""))
         result.check(re.search(r"^@@BENCH \d+ passed, \d+ failed", log, re.M) is not None,
                      "bench finished", "no closing line in %s" % options.log)
 
@@ -761,6 +785,9 @@ def main():
             check_store_registers(result, log, options.scenario, epochs)
             if options.scenario.startswith("full"):
                 check_release(result, options.case, options.frames, log, outcomes)
+            if options.scenario == "line_break":
+                for name in ("a", "b"):
+                    check_latency(result, name, options.case, options.frames, log, outcomes[name])
     except (OSError, ValueError, KeyError, subprocess.CalledProcessError, struct.error) as error:
         result.check(False, "comparison could not run", str(error))
 

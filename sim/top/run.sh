@@ -2,7 +2,7 @@
 # ============================================================================
 # run.sh : build the model, cases and top-level bench, run it
 # ============================================================================
-# Usage: sim/top/run.sh [ci|long|store_check|store_test|icarus|full MOTION [FAULTS]|--ci|--full],
+# Usage: sim/top/run.sh [ci|long|store_check|store_test|line_break|icarus|full MOTION [FAULTS]|--ci|--full],
 # FRAMES and PLUSARGS override
 # COVERAGE_FILE writes Verilator line coverage there, DESIGN_SOURCES replaces
 # the RTL (a netlist and its cell library), drops the RTL port watches and
@@ -62,13 +62,14 @@ compared() {
     esac
 }
 
-# CI: the CI scenario and the two store scenarios side by side on one build.
+# CI: the CI scenario, the two store scenarios and the broken-line scenario
+# side by side on one build.
 # The bench takes its files from the folder it runs in.
 if [ "$MODE" = --ci ]; then
     make -C model BUILD="$ROOT/build/model" >/dev/null
     OUT=$ROOT/build/simtop/ci_side${TAG:-}
     FRAMES=${FRAMES:-11}
-    RUNS="ci store_check store_test"
+    RUNS="ci store_check store_test line_break"
     mkdir -p "$OUT"
     START=$(date +%s)
     for camera in a b; do

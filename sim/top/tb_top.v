@@ -674,6 +674,7 @@ module tb_top;
 `include "reset_cases.vh"
 `include "register_cases.vh"
 `include "store_cases.vh"
+`include "line_break_cases.vh"
 
     // Faults of the CI scenario, set after the models' own defaults
     real skew;
@@ -727,6 +728,8 @@ module tb_top;
             store_check_run;
         if (scenario == "store_test")
             store_test_run;
+        if (scenario == "line_break")
+            line_break_run;
 
         // Registers after reset, short sync period. Camera A's head sends
         // each lane bit 0 first, so LINK_CONTROL A selects that order before
