@@ -173,7 +173,7 @@ sim-model:
 # Line coverage of the top-level bench, outside CI
 # ----------------------------------------------------------------------------
 COVERAGE_BUILD := $(BUILD)/coverage
-COVERAGE_RUNS  := ci long store_check store_test
+COVERAGE_RUNS  := ci long store_check store_test line_break
 
 coverage: $(COVERAGE_RUNS:%=$(COVERAGE_BUILD)/%.dat)
 	bash scripts/test_coverage_report.sh $(COVERAGE_BUILD)/faults $<
