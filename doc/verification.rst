@@ -324,9 +324,10 @@ and rates are those of the risnjak-of Specification, section 7.4.
    * - ``camera/camera_fifo.v``
      - 95-96, 105
      - camera FIFO overflow, the line is dropped at its commit
-     - a committed line is drained at one record per 90 MHz cycle, so the
-       peak is 1,533 of 2,048 records, and the read side follows the
-       commit pointer for as long as the search domain is held in reset
+     - the derived peak is 3,936 of 4,096 records, for a frame that follows
+       the previous one with no vertical blanking (specification 7.4), and
+       the read side follows the commit pointer for as long as the search
+       domain is held in reset
    * - ``checker/checker_path.v``
      - 69
      - checker input FIFO full, sets the overflow flag
@@ -1182,10 +1183,19 @@ That register is loaded from compares of Gray codes held in registers (the
 codes of the read pointer, of the pointer after it and of the seen commit
 pointer, each against the synchronized commit code), not from the binary
 pointers. The simulation check of ``camera_fifo.v`` requires that, after the
-first read reset and outside it, ``pointers_equal`` equals the binary compare
-of ``read_pointer`` with ``commit_seen``. The proof shows the same in every
-reachable state of the FIFO at its built size (18-bit words, 2,048 entries,
-12-bit pointers). It is the CI stage ``camera-fifo-proof`` of ``make test``.
+first read reset and outside a read reset and its load, ``pointers_equal``
+equals the binary compare of ``read_pointer`` with ``commit_seen``. The proof
+shows the same in every reachable state of the FIFO with 18-bit words, 2,048
+entries and 12-bit pointers, the module's default size. The camera paths
+build it with 4,096 entries (specification 7.4) from the same parameterized
+RTL, and that size is not proved.
+
+A second property covers a capture that tears. When the commit code changes
+in several bits at once, the search domain's first synchronizer stage can
+take each changing bit at its old or its new value. The proof shows that
+every word the FIFO then shows, also after a read reset, is one that the
+write side has committed, in write order. Both are the CI stage
+``camera-fifo-proof`` of ``make test``.
 
 9.2 Method
 ----------
@@ -1213,22 +1223,24 @@ and the others make it inductive. Each is proved, none is assumed.
 Assertion      Checked                               Content
 =============  ====================================  ===============================================
 compare        after the first read reset edge,      ``pointers_equal`` equals ``read_pointer ==
-               while the read reset is low           commit_seen`` (the simulation check)
+               outside the read reset and its load   commit_seen`` (the simulation check)
 power_up       before the first read clock edge      reset copy at its power-up value, no reset seen
-held           until a read reset edge after the     read reset high
+held           until an agreed load after the        read reset or its load in progress
                first read clock edge (loaded)
+empty          while the load goes on after the      ``pointers_equal`` high, nothing fetched or
+               first read clock edge                 shown
 commit_code    after the first read clock edge       ``commit_gray_seen`` is the code of
                                                      ``commit_seen``
 read_code,     after loaded                          ``read_gray`` and ``read_step_gray`` are the
 step_code                                            codes of ``read_pointer`` and of
                                                      ``read_pointer + 1``
-registered     after loaded                          as ``compare``, in every state
+registered     after loaded, outside the load        as ``compare``, in every state
 =============  ====================================  ===============================================
 
 Every assertion is checked in every step. A read clock edge can follow any
 step, so every state that the simulation check could sample is covered.
 
-The ``.sby`` file holds two tasks. ``as_built`` is the FIFO unchanged.
+The ``.sby`` file holds three tasks. ``as_built`` is the FIFO unchanged.
 ``free_capture`` makes the first stage of the commit synchronizer a cut point
 (``cutpoint``) that takes any value in every step, so the search domain can
 capture any code, as it can when a commit changes several code bits at once
@@ -1238,27 +1250,54 @@ harness to ``camera_fifo/planted_tree`` in its build folder, deletes the
 line that loads ``read_step_gray`` at a fetch with ``sed``, and runs
 ``as_built`` there. That run must report FAIL with a base-case
 counterexample of ``compare``. This is the planted fault of section 2.3, for which the camera
-bench fails 30 of its 32 tests. A missing tool, an undecided proof, an error
-or a run past 300 s (``FORMAL_LIMIT``) fails the stage.
+bench fails 30 of its 32 tests.
+
+``torn_capture`` runs the harness ``camera_fifo_tear.sv`` on a FIFO two
+entries deep, with the unbounded engine (abc ``scorr`` and ``pdr``), so the
+block RAM stays in the model. The first commit synchronizer stage is a cut
+point driven by a model on the solver's step clock. At a read clock edge it
+takes the code of the step before, as a flip-flop does, and when the code
+changes in that step each bit may take its new value instead, chosen by a
+free input. Every word carries its write position counted over one more bit
+than the pointers, so a word from an entry not written in this lap is seen.
+The assertions are ``committed`` (every word shown after the first read
+reset lies below the true commit pointer, and at most the depth plus 2
+entries below it) and ``in_order`` (each word after the first one that
+follows a read reset is the one after the word before it). The runner also
+runs ``torn_capture`` on the planted copy, which must fail on one of the two.
+A missing tool, an undecided proof, an error or a run past 300 s
+(``FORMAL_LIMIT``) fails the stage.
 
 9.3 Results
 -----------
 
-The runs of this proof are given in the following table. Times are wall
-clock on a machine shared with other jobs (load average 14 on 15 cores).
+The runs of this proof on commit 369462e are given in the following table.
+Times are wall clock on a machine shared with other jobs (load average 7 on
+15 cores).
 
 ===================================  =========================================================
 Run                                  Result
 ===================================  =========================================================
-``as_built``, RTL                    PASS, successful proof by k-induction, 1 to 2 s
-``free_capture``, RTL                PASS, successful proof by k-induction, 2 s
-``as_built``, planted copy           FAIL in 1 to 2 s, ``compare`` at step 7, ``step_code``
+``as_built``, RTL                    PASS, successful proof by k-induction, 1 s
+``free_capture``, RTL                PASS, successful proof by k-induction, 1 s
+``torn_capture``, RTL                PASS, successful proof by PDR, 98 s
+``as_built``, planted copy           FAIL in 0 to 1 s, ``compare`` at step 7, ``step_code``
                                      at step 5 and ``registered`` at step 7
-``bash formal/camera_fifo/run.sh``   3 passed, 0 failed in 6.4 to 6.5 s
-Stage ``camera-fifo-proof``          pass in 6 s (``make test`` with
-                                     ``TEST_STAGES`` set to it and ``pins``)
-Camera bench on the planted copy     2 passed, 30 failed (``CAMERA_RTL`` set to the copy)
+``torn_capture``, planted copy       FAIL in 5 s, ``in_order`` at step 41
+``bash formal/camera_fifo/run.sh``   5 passed, 0 failed in 106 s
 ===================================  =========================================================
+
+``torn_capture`` also fails on two earlier versions of the read reset. The
+RTL of release 2.1's function (commit e2c0333), which loaded the read pointer
+from one sample, fails ``in_order`` at step 39: the commit moves from 0 to 2
+(Gray 00 to 11), the capture takes 10 (Gray for 3), a read reset loads 3,
+and the FIFO then shows entries 3 and 4, which were not written in this lap.
+Commit 98f5aa7, which loaded the newest sample in every cycle until two
+agreed, fails ``committed`` at step 48: the mixed value was loaded and
+published for a cycle, the write side took it as the read pointer, the
+pointer then moved back, and the write side missed the full state and
+overwrote an entry not yet read. With ``tear`` held at 0 the harness passes
+on commit e2c0333, so both failures come from the tear.
 
 In the counterexample the read side fetches at two read clock edges in a row
 after its reset. At the second fetch the next read code keeps the value of
