@@ -99,10 +99,27 @@ stored line, reported through STORE_FAULT (end-of-frame status bit 6), the
 per-camera STORE_ERRORS counters and the STORE_TEST registers (datagram
 version 3, VERSION 0x00020100, specification 15). It is tested by the
 frame-store fault bench, the unit benches and the top-level bench's
-`store_check` and `store_test` scenarios in CI. Its first whole-design run
-(run 18, commit 422d9a7) failed clk_sys, and run 19 of the current RTL
-(commit 1bb6f85) meets every clock on seeds 2 to 4 with seed 1 unfinished
-(section 4, item 1). The table below still describes release 2.0.
+`store_check` and `store_test` scenarios in CI.
+
+The current RTL (commit 369462e) also holds every camera line start until
+the census can take it, so a line that breaks in its first pixels and a
+frame that follows the previous one with no vertical blanking are delivered
+equal to the model. The camera FIFO is 4,096 x 18 for that case, its read
+reset loads only an agreed commit sample, a MISSED record carries CLOCK_LOST
+for a loss at any time in its period, and the I2C master frees a head in any
+state before a START. The figures of that RTL are given below. Its later
+commits change tests, documents and run records only.
+
+| Item | Result | Source |
+|---|---|---|
+| Whole design, four seeds | every clock and hold met on all four seeds, the committed seed 2 among them: clk_sys 143.64, 144.97, 139.00 and 132.38 MHz against 125; clk_search 96.23, 104.93, 98.72 and 101.61 against 90; clk_check at least 105.85 against 75; clk_reg at least 78.56 against 50; receive clocks at least 140.19 against 125; word clocks at least 105.36 against 40; worst hold +0.228 ns | run 20, commit 369462e, `runs/run20` |
+| Synthesis | 40,946 LUT4 (9,132 in carry chains), 51,710 FFs, 154 of 208 EBR against the 152 budgeted (section 4) | run 20 |
+| Floorplan, crossings, pin delays | every constrained cell in its region on all four seeds; crossing check 0 problems (37 table rows, 31 domain pairs, 24 dual-clock memories) and pin-delay check 0 problems on every seed | run 20, `routed-checks` |
+| Bitstream | the routed seed 2 packs with ecppack | run 20, `bitstream` |
+| Top-level bench, CI mode | 2,861 passed, 0 failed: `ci` 941, `store_check` 529, `store_test` 478, `line_break` 913 (broken lines, frames with no blanking, clock loss in missed periods), no RTL simulation check fired | `sim/top/run.sh --ci` on commit 068a426 |
+| Top-level bench, long mode | 2,176 passed, 0 failed | `sim/top/run.sh long` on commit fd93ac2 (before the camera FIFO's agreed load) |
+| Camera FIFO proof | compare proved (k-induction) at 2,048 entries; torn commit capture proved (PDR) at 2 entries; both planted faults fail | `formal/camera_fifo/run.sh` on commit 369462e, `doc/verification.rst` 9 |
+| CI rehearsal | see section 4, item 10 | `.ci/run` |
 
 The table below gives the figures of release 2.0.
 
@@ -142,26 +159,28 @@ early, line coverage, the netlist smoke test, the four-state run, synthesis,
 every clock and hold on all four seeds with the floorplan held, the routed
 crossing and pin-delay checks, and the bitstream. Open: the engine's LUT and
 the checker's EBR figures against the requirements table, the frame store's
-out-of-context guideline, and the other items of section 4.
+out-of-context guideline, and the other items of section 4. On the current
+RTL, run 20 meets every clock and hold on all four seeds with the region,
+crossing and pin-delay checks passed and the committed seed packed, and the
+CI benches pass; the block RAM total (154 of 152) is open, and no release run
+was made (section 4).
 
 ## 4. Known Issues
 
-1. **Closing run of the release 2.1 RTL not complete.** Run 19 (commit
-   1bb6f85, the RTL of this README's commit) meets every clock and hold on
-   seeds 2, 3 and 4, with clk_sys at 139.55, 142.47 and 137.08 MHz and
-   clk_search at 103.34, 103.65 and 104.94 MHz, above the 131.25 and 94.5 MHz
-   that release 2.1 aims at, no reset path as the worst path of a clock, and
-   the region, crossing and pin-delay checks passed (`runs/run19`). Seed 1
-   stayed in the placer's strict legalisation for over 45 minutes and gave
-   no result. Run 18, before the interface-test sequencer's end decode was
-   registered and the transmit grants were loaded from kept decisions,
-   failed clk_sys on all four seeds (85.71 to 124.08 MHz, `runs/run18`).
+1. **Block RAM total above the budget.** The design takes 154 DP16KD
+   against the 152 of the requirements (run 20). Each camera FIFO takes 4
+   blocks (4,096 x 18) against the 2 budgeted, because a frame may follow
+   the previous one with no vertical blanking, and its line 0 then waits
+   up to 82 us for the previous frame's last flush line while lines 1 and 2
+   arrive (specification 7.4). The checkers take 2 more than budgeted
+   (item 2). Smaller FIFOs drop line 2 of such a frame, and no other
+   memory was reduced to make up the difference.
 2. **Requirements-table figures missed, as measured.** One engine takes 6,145
    LUTs against 6,000 with the margin, and each checker 26 EBR against 24,
    because no block shape holds 1,280 entries of 14 bits (specification 7.5
    and 14, design review R36 and R37). The `ooc-search_engine` and
    `ooc-checker` stages fail on these figures while their clocks are met.
-   The whole design takes 150 of the 152 EBR budgeted. With the interface
+   The whole design takes 154 EBR (item 1). With the interface
    test and the two CRCs of each search-side port, the frame store takes
    3,869 placed LUT cells against 3,000 (`runs/store_release21`), and the
    `ooc-store` stage fails on that figure on every seed.
@@ -234,20 +253,21 @@ out-of-context guideline, and the other items of section 4.
     copies, the store's decisions taken a cycle ahead and the camera FIFO
     proof are in, but no release run was made on them: the full-size runs,
     coverage, the netlist smoke test with the interface test's result, the
-    four-state run, the Murphi models and the routed crossing and pin-delay
-    checks were not run on the release 2.1 RTL. The Murphi model of the
-    frame-store hand-over does not hold the check burst.
-14. **A read reset can load a torn commit pointer in the camera FIFO.** The
-    commit pointer is published once per line and its Gray code then
-    changes in several bits at once, so a search-clock edge at that moment
-    can capture a mix of the old and the new code for one cycle. Outside a
-    read reset this is harmless, because the read pointer never passes the
-    last commit seen and every entry below the new commit is written. A read
-    reset that ends in that cycle loads the read pointer from the mixed value,
-    and the FIFO would then read unwritten entries until it meets the commit
-    again. This follows from reading the RTL and from the proof's
-    free-capture task (`doc/verification.rst` 9); it was not simulated. A
-    load taken only when two successive samples agree would remove it.
+    four-state run, the Murphi models and the out-of-context runs were not
+    run on the current RTL (run 20 made place and route and the routed
+    checks). The out-of-context run of the camera path builds the FIFO at
+    its default 2,048 entries, and its EBR check would fail on the 4 blocks
+    of the 4,096 built. The Murphi model of the frame-store hand-over does
+    not hold the check burst.
+14. **A read reset moves the camera FIFO's read pointer in several bits at
+    once.** The write side takes the read pointer through a two-stage
+    synchronizer, so a camera-clock edge during that jump can capture a mix
+    of the old and the new code for one cycle. A mix read as full drops the
+    line being written. This can happen only at a search reset, where the
+    link check relearns the frame start anyway, and it follows from reading
+    the RTL; the torn-capture proof tears the commit code only. Requiring
+    two agreeing samples on the write side would stall its view of the read
+    pointer during every line's drain, so it was not done.
 15. **Store-fault cases tested at unit level only.** A line-check error before
     a missed period (design review R61) and errors of a frame whose successor
     starts before its end (R62) are tested in the Ethernet port and search
@@ -258,3 +278,32 @@ out-of-context guideline, and the other items of section 4.
     CAS latency that a device uses. The simulation models take the mode as
     driven, so the lines that the interface test reports for such a fault on
     a board can differ from those of the models (specification 15.1).
+17. **The camera FIFO's depth rests on the read time of the frame store.**
+    For a frame with no vertical blanking the FIFO peaks at 3,936 of 4,096
+    records with the worst read time of specification 7.2 (35.4 us a line).
+    A read that took the whole line period (40 us) would give about 4,120
+    records and drop line 2 of that frame, which then closes with ERROR
+    (specification 7.4). At camera pace the line_break scenario peaks at
+    3,311 records.
+18. **I2C START hold and STOP setup are shorter than Standard-mode.** SCL
+    runs at 100 kHz in quarters of 2.48 us, and the START hold and the STOP
+    setup are one quarter each, against 4.0 us for Standard-mode in the
+    I2C-bus specification (UM10204), and above the 0.6 us of Fast-mode. The
+    I2C unit bench measured this and does not assert it. The STOP attempts
+    of the bus recovery judge SDA one quarter after its release, so a board
+    whose SDA rises slower than that makes a good STOP count as failed.
+19. **A bench's own wall-clock limit can turn load into a catch.** The
+    mutation run counts a row as caught when its check fails by its own
+    exit, and a bench that stops a correct but slowed run at its wall-clock
+    limit (the frame-store bench's 1,800 s) exits failing. The frame-store
+    rows take about nine minutes alone, so this needs the machine about
+    three times slower than idle. It follows from reasoning, not from a run.
+20. **Reach of the tests of the link-check and I2C mends.** The link check's
+    random lockstep bench drives line_ready low only where release 1.0
+    reads it, so the hold of camera lines is tested by the directed unit
+    cases and the top-level `line_break` scenario, which breaks lines 4,
+    13 and 15 at pixels 0, 22 and 100 only, and tests the MISSED clock loss
+    on camera A at a sync period of 98,667 only. The camera FIFO proof is
+    made at 2,048 entries (compare) and 2 entries (torn capture), not at the
+    4,096 built. The I2C bench's retry after a reported failure did not run
+    on the RTL, because every recovery there succeeded at the first write.
