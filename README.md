@@ -119,7 +119,7 @@ commits change tests, documents and run records only.
 | Top-level bench, CI mode | 2,861 passed, 0 failed: `ci` 941, `store_check` 529, `store_test` 478, `line_break` 913 (broken lines, frames with no blanking, clock loss in missed periods), no RTL simulation check fired | `sim/top/run.sh --ci` on commit 068a426 |
 | Top-level bench, long mode | 2,176 passed, 0 failed | `sim/top/run.sh long` on commit fd93ac2 (before the camera FIFO's agreed load) |
 | Camera FIFO proof | compare proved (k-induction) at 2,048 entries; torn commit capture proved (PDR) at 2 entries; both planted faults fail | `formal/camera_fifo/run.sh` on commit 369462e, `doc/verification.rst` 9 |
-| CI rehearsal | see section 4, item 10 | `.ci/run` |
+| CI rehearsal | 25 stages passed, 0 failed, 525 s on an otherwise idle machine | `.ci/run` on a clean clone of commit ff6f4f0 with an empty HOME |
 
 The table below gives the figures of release 2.0.
 
@@ -228,19 +228,14 @@ was made (section 4).
     checked; its frame is flagged ERROR and padded from the next line
     (specification 2.3). A LINK_CONTROL change while a link runs sends the
     rest of the line in flight in the wrong order the same way.
-10. **CI time.** `make test` now runs 23 stages. The rehearsal of commit
-    30f9267 (`.ci/run` on a clean clone with an empty HOME, beside three
-    place-and-route runs and other simulations, load average 15 to 21) took
-    1,940 s: 22 stages passed, and the top-level bench (1,483 s) failed on
-    the comparison's expectation that camera B's first frame after the
-    search reset of the `store_check` scenario is accepted, where the link
-    check rightly relearns the offset and reports that period MISSED. The
-    expectation was corrected in the next commit, and the comparisons of the
-    three scenarios then passed on that rehearsal's simulation outputs
-    (`ci` 940, `store_check` 528 and `store_test` 477 checks, 0 failed). No
-    full rehearsal was made of the corrected commit. Release 2.0's
-    rehearsals took 906 s alone and up to 1,837 s beside a release run, so
-    the run is within twenty minutes only on a lightly loaded machine.
+10. **CI time.** `make test` now runs 25 stages. The rehearsal of commit
+    ff6f4f0 (`.ci/run` on a clean clone with an empty HOME, on an otherwise
+    idle machine) passed all 25 in 525 s, with the top-level bench's four
+    scenarios side by side in 464 s and the mutation run in 261 s. Under
+    load the run is slower: release 2.0's rehearsals took up to 1,837 s
+    beside a release run, and a rehearsal of commit 30f9267 beside three
+    place-and-route runs took 1,940 s, so the run is within twenty minutes
+    only on a lightly loaded machine.
 11. **The full-size model cases request no checks.** `pan_full`, `shear_full`
     and `random_full` are measurements for specification 5.4 and print "no
     checks requested"; the short cases must request a check.
