@@ -453,8 +453,10 @@ about 0.4 us from the end of the command frame to the start of the reply,
 which ends about 0.6 us later. The receive side needs its clock for 8 cycles
 after the frame end, 6 for the held command and 2 more for the counts of
 RX_FRAMES and RX_ERRORS, so a frame that ends fewer than 8 receive cycles
-before RXC stops is taken, answered and counted when RXC returns, and the
-15 us reply bound of section 3.6 runs from then.
+before RXC stops is counted when RXC returns, one that ends fewer than 6 is
+also taken and answered then, and the 15 us reply bound of section 3.6 runs
+from then. The cycles are counted from the first rising RXC edge with RX_DV
+low.
 
 What a command sees during and after a reset of each domain involved is
 given below. A reset of the search, check or camera domains does not touch
