@@ -507,9 +507,9 @@ frame's stripe, to a row of the active window.
 
 Every current-frame line, camera line or pad line, is taken into the search
 domain only while the search path asserts line_ready. It is asserted when the
-live census has finished the line before and its flush lines, the request
-queue holds fewer than three requests and, for a line of 3 or more, the
-line's stripe credit is given. Until then the link check holds the line's
+live census has finished the line before and every flush line that the line
+must follow (below), the request queue holds fewer than three requests and,
+for a line of 3 or more, the line's stripe credit is given. Until then the link check holds the line's
 LINE_START, and a camera line waits in the camera FIFO. A line that breaks in
 its first pixels is published right behind the line before and waits about
 10 search cycles, for the census to drain that line. The credit itself is
@@ -522,18 +522,44 @@ which leaves 29.6 us of slack when the search is not held by a previous-frame
 line.
 
 The three flush lines of each census unit (section 3) take the same credit.
-The last flush of a frame ends 7,808 search cycles (86.8 us) after both census
-units have taken the frame's last line, two search rows (2 x 3,260 cycles)
-and one flush line (1,288 cycles). The next frame's line 0 waits for it. The
-longest wait is that of a line 0 whose HEADER follows the previous frame's
-last HEADER by one line period (40 us), which the window of section 2.4
-allows. Counted from that last HEADER, the last current line is taken by
-46.3 us, and its previous-frame line, requested at 32.1 us, is censused after
-its read time (section 7.2), 16.3 us at camera pace, 29.7 us while the other
-camera is padded and 35.4 us at the worst-case load. The last flush therefore
-ends at 135.2, 148.5 or 154.3 us, and line 0, published at 72.1 us, waits 63
-to 82 us. The stripe ring and its row count run on across frames, so lines 3
-and later of the new frame find their credit when they arrive. The camera
+Flush k (k = 0 to 2) completes census row H-3+k and reads luma rows H-6+k to
+H-1 from the line buffers, which it does not write. Line k of the next frame
+is written over row H-6+k, so the live census takes it once flush k is done,
+and a flush that follows k new lines reads its rows k ages further on. A
+flush that is due lowers line_ready and starts once line_ready is low,
+because the link check starts a line in the cycle after it sees line_ready.
+A line that starts in that cycle goes first. The
+previous-frame census takes the next frame's lines only after its last
+flush, so that no read of a new line holds a flush of the searched frame.
+
+The longest wait is that of a line 0 whose HEADER follows the previous
+frame's last HEADER by one line period (40 us), which the window of section
+2.4 allows. The times below are counted from that last HEADER, with R the
+read time of a previous-frame line (section 7.2), 16.3 us at camera pace,
+29.7 us while the other camera is padded and 35.4 us at the worst-case load.
+The last current line is taken by 46.3 us and its previous-frame line,
+requested at 32.1 us, is censused at 32.1 + R. Search rows H-9, H-8 and H-7
+end at 28.3 + R, 68.3 + R and 104.5 + R, and each gives the credit of one
+flush, which then takes 14.3 us once the census is free. Line k of the new
+frame is published at 72.1 + 40k us. The resulting waits are listed below.
+
+=======  =========================  ======================  ======================  ======================
+Line     Must follow                R = 16.3 us             R = 29.7 us             R = 35.4 us
+=======  =========================  ======================  ======================  ======================
+0        flush 0, ends 42.6 + R     flush ends 60.6, no     72.3, waits 0.2 us      78.0, waits 5.9 us
+                                    wait
+1        flush 1, ends 82.6 + R     100.7, no wait          112.3, waits 0.2 us     118.0, waits 5.9 us
+2        flush 2, ends 118.8 + R    140.7, no wait          148.5, no wait          154.2, waits 2.1 us
+=======  =========================  ======================  ======================  ======================
+
+At R = 16.3 us flushes 1 and 2 start when lines 0 and 1 have been taken, at
+86.4 and 126.4 us. A flush of the live census therefore ends at most 28.6 us
+after its credit, before the search row that needs it can start (36.2 us
+after the credit), so the waits never hold the searched frame. The stripe
+ring and its row count run on across frames, so lines 3 and later of the new
+frame find their credit when they arrive. The previous-frame census runs its
+last flush by 118.8 + R and then reads the new frame's lines, so the request
+queue holds at most two requests when a current line arrives. The camera
 FIFO holds the waiting lines (section 7.4).
 
 6.4 Ports
@@ -718,12 +744,11 @@ The buffer depths of one camera path are derived below.
 ==========================  ================  ===================================================
 Buffer                      Depth             Derivation
 ==========================  ================  ===================================================
-Camera FIFO                 4,096 x 18        set by a frame that follows the previous one with
-                                              no vertical blanking (below). Otherwise a line of
-                                              1,282 records is drained at one record per 90 MHz
-                                              cycle (14.2 us) from its LINE_END on, and 251
-                                              records of the next line arrive meanwhile, a peak
-                                              of 1,533 records.
+Camera FIFO                 2,048 x 18        a line of 1,282 records is drained at one record
+                                              per 90 MHz cycle (14.2 us) from its LINE_END on,
+                                              and 251 records of the next line arrive meanwhile,
+                                              a peak of 1,533 records. A line that waits adds 40
+                                              records per us of its wait (below).
 Live luma rows              6 x 427 x 36      rows y-3 to y+2 of the 7 x 7 window, three pixels a
                                               word. Row y+3 is the line being taken.
 Previous luma rows          6 x 427 x 36      the same for the previous frame's read-back
@@ -754,19 +779,15 @@ Framer FIFO                 1,024 x 36        a checker row fills it at 75 M/s a
                                               checker waits on it.
 ==========================  ================  ===================================================
 
-The camera FIFO's depth is set by a line 0 whose HEADER follows the previous
-frame's last HEADER by one line period. Line 0 is published 72.1 us after
-that last HEADER and waits until 135.2, 148.5 or 154.3 us for the previous
-frame's last flush (section 6.3). Meanwhile line 1 arrives whole (1,282
-records by 112.1 us), and line 2 from 120 us on at 40 records per us. The
-peak is therefore 3,172 records with the read time at camera pace, 3,704
-while the other camera is padded and 3,936 at the worst-case load, within
-4,096. With 40 us of blanking the peak is 1,890, 2,422 or 2,654 records, so
-2,048 entries would not hold it either. A read time of the full line period
-(40 us) would give a peak of about 4,120 records and drop line 2. The peak
-does not depend on H. A line that breaks at pixel p is published with p + 2
-records and finds its credit before the next HEADER, so the peak stays at
-1,533 records.
+The camera FIFO's depth is set by a line that waits after its LINE_END
+(section 6.3). A wait of w adds 40w records to the peak, because the next
+line's records begin 7.95 us after that LINE_END. The longest waits, 5.9 us
+for lines 0 and 1 of a frame whose line 0 follows the previous frame's last
+line by one line period, at the worst-case read time, give a peak of 1,769
+records, within 2,048. A read time of a whole line period (40 us) would make
+the wait 10.5 us and the peak 1,953 records. The peak does not depend on H.
+A line that breaks at pixel p is published with p + 2 records and finds its
+credit before the next HEADER, so the peak stays at 1,533 records.
 
 The camera FIFO carries 18-bit records {kind[1:0], data[15:0]}. Its record
 kinds are listed below.
@@ -1314,7 +1335,7 @@ below (x stands for camera A and B).
 ==  ================  ================  =============================================  ==============================================  =======
 No  From              To                Content                                        Method                                          Bound
 ==  ================  ================  =============================================  ==============================================  =======
-1   cam_x             search            line records                                   camera FIFO 4,096 x 18, commit pointer          11.1 ns
+1   cam_x             search            line records                                   camera FIFO 2,048 x 18, commit pointer          11.1 ns
                                                                                        published at each LINE_END or EVENT, and
                                                                                        loaded by a read reset from two samples
                                                                                        that agree

@@ -177,7 +177,7 @@ module camera_path #(
         .record_commit (record_commit)
     );
 
-    camera_fifo #(.DEPTH_LOG2(12)) record_fifo (
+    camera_fifo #(.DEPTH_LOG2(11)) record_fifo (
         .wr_clk    (word_clk),
         .wr_init   (monitor_rst),
         .wr_rst    (camera_rst),

@@ -5,7 +5,8 @@
 `default_nettype none
 
 module live_census #(
-    parameter FRAME_LINES = 800
+    parameter FRAME_LINES = 800,
+    parameter EARLY_LINES = 1
 ) (
     input  wire        clk,
     input  wire        rst,
@@ -16,7 +17,8 @@ module live_census #(
     input  wire [11:0] pix_data,
 
     input  wire        flush_permit,
-    output wire        busy,
+    input  wire        start_soon,
+    output wire        ready,
 
     output wire        desc_valid,
     output wire        desc_last,
@@ -37,22 +39,35 @@ module live_census #(
     reg [8:0]  group_in;
     reg [1:0]  sub_in;
     reg [1:0]  flush_left;
+    reg [1:0]  early;
+    reg [1:0]  offset;
     reg [3:0]  drain;
     reg        flushing;
 
-    wire flush_go = (flush_left != 2'd0) && !in_line && (drain == 4'd0) && flush_permit;
-    wire start    = line_start || flush_go;
-    wire take     = in_line && (flushing || pix_valid);
-    wire take_last = take && (column_in == WIDTH - 1);
+    // Flush lines only read the line buffers, so with EARLY_LINES set lines
+    // 0 to 2 of the next frame can be taken between them. Line k is taken
+    // once flush k is done, because it overwrites the oldest row that flush
+    // k reads. A flush waits for a line that may start in this cycle or the
+    // next.
+    localparam [2:0] WAIT_LIMIT = (EARLY_LINES != 0) ? 3'd3 : 3'd1;
+
+    wire [2:0] waiting   = {1'b0, flush_left} + {1'b0, early};
+    wire       flush_due = (flush_left != 2'd0) && !in_line && (drain == 4'd0) && flush_permit;
+    wire       flush_go  = flush_due && !line_start && !start_soon;
+    wire       start     = line_start || flush_go;
+    wire       take      = in_line && (flushing || pix_valid);
+    wire       take_last = take && (column_in == WIDTH - 1);
     wire [11:0] take_data = flushing ? 12'd0 : pix_data;
 
-    assign busy = in_line || (drain != 4'd0) || (flush_left != 2'd0);
+    assign ready = !in_line && (drain == 4'd0) && (waiting < WAIT_LIMIT) && !flush_due;
 
     always @(posedge clk) begin
         if (rst) begin
             in_line    <= 1'b0;
             flushing   <= 1'b0;
             flush_left <= 2'd0;
+            early      <= 2'd0;
+            offset     <= 2'd0;
             drain      <= 4'd0;
             line_index <= 11'd0;
             column_in  <= 11'd0;
@@ -68,10 +83,15 @@ module live_census #(
                 column_in <= 11'd0;
                 group_in  <= 9'd0;
                 sub_in    <= 2'd0;
-                if (flush_go)
+                if (flush_go) begin
                     line_index <= LINES + 11'd3 - {9'd0, flush_left};
-                else
+                    offset     <= 2'd3 - flush_left - early;
+                end else begin
                     line_index <= {1'b0, line_number};
+                    offset     <= 2'd0;
+                    if (flush_left != 2'd0)
+                        early <= early + 2'd1;
+                end
             end else if (take) begin
                 column_in <= column_in + 11'd1;
                 if (sub_in == 2'd2) begin
@@ -85,8 +105,10 @@ module live_census #(
                     drain   <= 4'd8;
                     if (flushing)
                         flush_left <= flush_left - 2'd1;
-                    else if (line_index == LINES - 11'd1)
+                    else if (line_index == LINES - 11'd1) begin
                         flush_left <= 2'd3;
+                        early      <= 2'd0;
+                    end
                 end
             end
         end
@@ -109,7 +131,7 @@ module live_census #(
     reg [23:0] assembly;
 
     wire        read_en    = take && (sub_in == 2'd0);
-    wire        write_en   = step_pixel && ((step_sub == 2'd2) || step_last);
+    wire        write_en   = step_pixel && ((step_sub == 2'd2) || step_last) && !flushing;
     wire [35:0] write_word = (step_sub == 2'd2) ? {step_data, assembly}
                                                 : {12'd0, step_data, assembly[11:0]};
 
@@ -201,6 +223,27 @@ module live_census #(
         end
     endfunction
 
+    // A flush taken after k lines of the next frame finds its rows k ages
+    // older than a camera line does.
+    function [35:0] age_pick;
+        input [35:0] word0;
+        input [35:0] word1;
+        input [35:0] word2;
+        input [1:0]  shift;
+        begin
+            case (shift)
+                2'd0:    age_pick = word0;
+                2'd1:    age_pick = word1;
+                default: age_pick = word2;
+            endcase
+        end
+    endfunction
+
+    wire [35:0] word_up3 = age_pick(age_word[6], age_word[5], age_word[4], offset);
+    wire [35:0] word_up1 = age_pick(age_word[4], age_word[3], age_word[2], offset);
+    wire [35:0] word_mid = age_pick(age_word[3], age_word[2], age_word[1], offset);
+    wire [35:0] word_dn1 = age_pick(age_word[2], age_word[1], age_word[1], offset);
+
     reg [83:0] row_up3;
     reg [83:0] row_up1;
     reg [83:0] row_dn1;
@@ -209,10 +252,10 @@ module live_census #(
 
     always @(posedge clk) begin
         if (step) begin
-            row_up3 <= {pick(age_word[6], step_sub), row_up3[83:12]};
-            row_up1 <= {pick(age_word[4], step_sub), row_up1[83:12]};
-            row_mid <= {pick(age_word[3], step_sub), row_mid[47:12]};
-            row_dn1 <= {pick(age_word[2], step_sub), row_dn1[83:12]};
+            row_up3 <= {pick(word_up3, step_sub), row_up3[83:12]};
+            row_up1 <= {pick(word_up1, step_sub), row_up1[83:12]};
+            row_mid <= {pick(word_mid, step_sub), row_mid[47:12]};
+            row_dn1 <= {pick(word_dn1, step_sub), row_dn1[83:12]};
             row_dn3 <= {step_data,                   row_dn3[83:12]};
         end
     end
@@ -281,8 +324,12 @@ module live_census #(
 
 `ifndef SYNTHESIS
     always @(posedge clk) begin
-        if (!rst && line_start && busy)
-            $display("ERROR %m: line_start while the previous line or tail is in progress (t=%0t)", $time);
+        if (!rst && line_start && (in_line || drain != 4'd0 || waiting >= WAIT_LIMIT))
+            $display("ERROR %m: line_start while the previous line, its tail or a flush it needs is in progress (t=%0t)",
+                     $time);
+        if (!rst && flush_go && waiting > 3'd3)
+            $display("ERROR %m: flush %0d with %0d lines of the next frame taken (t=%0t)",
+                     2'd3 - flush_left, early, $time);
         if (!rst && pix_valid && !(in_line && !flushing))
             $display("ERROR %m: pixel outside a line (t=%0t)", $time);
     end

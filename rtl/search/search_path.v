@@ -124,11 +124,11 @@ module search_path #(
     // census rows of both frames
     // ------------------------------------------------------------------------
 
-    wire        live_busy;
+    wire        live_ready;
     wire        live_desc_valid;
     wire        live_desc_last;
     wire [15:0] live_desc;
-    wire        prev_busy;
+    wire        prev_ready;
     wire        prev_desc_valid;
     wire        prev_desc_last;
     wire [15:0] prev_desc;
@@ -145,13 +145,16 @@ module search_path #(
         .pix_valid    (pix_valid),
         .pix_data     (pix_data),
         .flush_permit (permit_cur),
-        .busy         (live_busy),
+        .start_soon   (line_ready),
+        .ready        (live_ready),
         .desc_valid   (live_desc_valid),
         .desc_last    (live_desc_last),
         .desc_data    (live_desc)
     );
 
-    live_census #(.FRAME_LINES(FRAME_LINES)) u_prev (
+    // The previous frame's census takes its next frame's lines only after
+    // its flush, so that no read of a new line delays the searched frame.
+    live_census #(.FRAME_LINES(FRAME_LINES), .EARLY_LINES(0)) u_prev (
         .clk          (clk),
         .rst          (rst),
         .line_start   (prev_issue),
@@ -159,7 +162,8 @@ module search_path #(
         .pix_valid    (rd_pix_valid),
         .pix_data     (rd_pix),
         .flush_permit (permit_prev),
-        .busy         (prev_busy),
+        .start_soon   (1'b0),
+        .ready        (prev_ready),
         .desc_valid   (prev_desc_valid),
         .desc_last    (prev_desc_last),
         .desc_data    (prev_desc)
@@ -192,7 +196,7 @@ module search_path #(
 
     // A line below 3 fills no stripe row, so it needs no credit. That test
     // is made as the request is queued, to keep a compare off the issue path.
-    assign prev_issue = (request_count != 3'd0) && !prev_busy && !rd_busy_q
+    assign prev_issue = (request_count != 3'd0) && prev_ready && !rd_busy_q
                       && (request_next[11] || permit_prev);
 
     always @(posedge clk) begin
@@ -726,16 +730,17 @@ module search_path #(
 
     // line pacing: a camera or pad line can be taken once the census is free
     // and the line's census row has a slot
-    // Registered to keep the link check's decode off this path. Every term
-    // that can fall is moved by a line start, and line starts are at least a
-    // line apart, so a copy one cycle old is safe; it drops with line_start.
+    // Registered to keep the link check's decode off this path. A line
+    // start, and a flush that becomes due, can lower the terms. The copy is
+    // one cycle old, so it drops with line_start, and a due flush waits
+    // while line_ready is high.
     reg line_ready_q;
 
     always @(posedge clk) begin
         if (rst)
             line_ready_q <= 1'b0;
         else
-            line_ready_q <= !live_busy && (request_count < 3'd3)
+            line_ready_q <= live_ready && (request_count < 3'd3)
                             && ((next_line < 10'd3) || permit_cur) && !line_start;
     end
 
