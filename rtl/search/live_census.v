@@ -225,10 +225,10 @@ module live_census #(
 
     // A flush taken after k lines of the next frame finds its rows k ages
     // older than a camera line does.
-    function [35:0] age_pick;
-        input [35:0] word0;
-        input [35:0] word1;
-        input [35:0] word2;
+    function [11:0] age_pick;
+        input [11:0] word0;
+        input [11:0] word1;
+        input [11:0] word2;
         input [1:0]  shift;
         begin
             case (shift)
@@ -239,10 +239,18 @@ module live_census #(
         end
     endfunction
 
-    wire [35:0] word_up3 = age_pick(age_word[6], age_word[5], age_word[4], offset);
-    wire [35:0] word_up1 = age_pick(age_word[4], age_word[3], age_word[2], offset);
-    wire [35:0] word_mid = age_pick(age_word[3], age_word[2], age_word[1], offset);
-    wire [35:0] word_dn1 = age_pick(age_word[2], age_word[1], age_word[1], offset);
+    wire [11:0] pixel_age [1:6];
+
+    generate
+        for (a = 1; a <= 6; a = a + 1) begin : age_pixel
+            assign pixel_age[a] = pick(age_word[a], step_sub);
+        end
+    endgenerate
+
+    wire [11:0] pixel_up3 = age_pick(pixel_age[6], pixel_age[5], pixel_age[4], offset);
+    wire [11:0] pixel_up1 = age_pick(pixel_age[4], pixel_age[3], pixel_age[2], offset);
+    wire [11:0] pixel_mid = age_pick(pixel_age[3], pixel_age[2], pixel_age[1], offset);
+    wire [11:0] pixel_dn1 = age_pick(pixel_age[2], pixel_age[1], pixel_age[1], offset);
 
     reg [83:0] row_up3;
     reg [83:0] row_up1;
@@ -252,10 +260,10 @@ module live_census #(
 
     always @(posedge clk) begin
         if (step) begin
-            row_up3 <= {pick(word_up3, step_sub), row_up3[83:12]};
-            row_up1 <= {pick(word_up1, step_sub), row_up1[83:12]};
-            row_mid <= {pick(word_mid, step_sub), row_mid[47:12]};
-            row_dn1 <= {pick(word_dn1, step_sub), row_dn1[83:12]};
+            row_up3 <= {pixel_up3, row_up3[83:12]};
+            row_up1 <= {pixel_up1, row_up1[83:12]};
+            row_mid <= {pixel_mid, row_mid[47:12]};
+            row_dn1 <= {pixel_dn1, row_dn1[83:12]};
             row_dn3 <= {step_data,                   row_dn3[83:12]};
         end
     end
