@@ -38,6 +38,9 @@ module camera_ooc (
     output wire [12:0] link_state
 );
 
+    // The units take the parameters of their instances in camera_path, which
+    // run_ooc.sh sets on the modules, so no instance here overrides one.
+
     wire camera_rst;
     wire camera_down;
     wire clock_lost;

@@ -16,7 +16,7 @@ receiver_ebr = 2
 
 
 def cells(unit):
-    path = f"{out}/stat_{unit}.txt"
+    path = f"{out}/stat_{unit}.txt" if unit else f"{out}/stat.txt"
     try:
         text = open(path).read()
     except OSError:
@@ -32,6 +32,17 @@ def cells(unit):
         failures.append(f"no LUT4 count in {path}")
     return counts
 
+
+# Parameters of the instances in camera_path
+try:
+    settings = [line.split() for line in open(f"{out}/parameters.ys") if line.startswith("chparam ")]
+except OSError as error:
+    failures.append(f"no unit parameters ({error})")
+    settings = []
+for words in settings:
+    values = ", ".join(f"{words[index + 1]} = {words[index + 2]}" for index in range(1, len(words) - 1, 3))
+    print(f"{words[-1]:<16}{values}")
+print()
 
 # Utilization
 print(f"{'unit':<16}{'LUT4':>7}{'CCU2C':>7}{'LUTs':>7}{'FF':>7}{'EBR':>5}{'DPRAM':>7}")
@@ -51,6 +62,14 @@ if luts > receiver_luts:
     failures.append(f"receiver {luts} LUTs over {receiver_luts}")
 if ebr > receiver_ebr:
     failures.append(f"receiver {ebr} EBR over {receiver_ebr}")
+
+# The timed netlist must hold the same EBR as its units alone
+flat = cells(None)
+flat_ebr = flat.get("DP16KD", 0) + flat.get("PDPW16KD", 0)
+units_ebr = sum(ebr for _, ebr in totals.values())
+print(f"camera_ooc: {flat_ebr} EBR, units alone {units_ebr}")
+if flat_ebr != units_ebr:
+    failures.append(f"camera_ooc holds {flat_ebr} EBR, its units alone {units_ebr}")
 
 # Timing, from the last Fmax lines of the place and route log
 try:
