@@ -68,7 +68,7 @@ $(SYNTH_JSON): $(BUILD)/synth/inputs.sha
 	mv $@.tmp $@
 
 $(BUILD)/synth/utilization.txt: $(SYNTH_JSON) FORCE
-	python3 scripts/synth_summary.py $(<D)/stat.txt --top $(TOP) > $@.run
+	python3 scripts/synth_summary.py $(<D)/stat.txt --top $(TOP) > $@.run || { cat $@.run; exit 1; }
 	mv $@.run $@
 	@cat $@
 
@@ -220,6 +220,7 @@ STAGE_pins-faults := env PINOUT_BUILD=$(BUILD)/pinout bash scripts/test_check_pi
 STAGE_floorplan   := python3 scripts/test_region_check.py
 STAGE_region-repair := python3 scripts/test_region_repair.py
 STAGE_timing-report := python3 scripts/test_timing_report.py
+STAGE_synth-summary := python3 scripts/test_synth_summary.py
 STAGE_model-check := $(MAKE) -C model all check BUILD=$(CURDIR)/$(BUILD)/model
 STAGE_model-tests := $(MAKE) -C model/tests BUILD=$(CURDIR)/$(BUILD)/model
 STAGE_sim-models  := env MODEL_TESTS_BUILD=$(BUILD)/model_tests sh sim/models/tests/run_tests.sh
@@ -234,7 +235,7 @@ STAGE_mutate-rules := python3 scripts/test_mutate.py
 STAGE_routed-faults := env ROUTED_CHECKS_BUILD=$(BUILD)/routed_checks bash scripts/test_routed_checks.sh
 STAGE_camera-fifo-proof := env FORMAL_BUILD=$(BUILD)/formal bash formal/camera_fifo/run.sh
 
-TEST_STAGES := pins pins-faults routed-faults floorplan region-repair timing-report mutate-rules model-check model-tests sim-models $(UNIT_STAGES) lint \
+TEST_STAGES := pins pins-faults routed-faults floorplan region-repair timing-report synth-summary mutate-rules model-check model-tests sim-models $(UNIT_STAGES) lint \
                camera-fifo-proof top-bench synth pack mutation
 TEST_JOBS   ?= 8
 

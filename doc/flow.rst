@@ -61,6 +61,12 @@ output into ``utilization.txt`` (LUT4, TRELLIS_FF, DP16KD, EHXPLLL and the
 top-level port bits). It fails on a line it cannot parse, on a cell type it
 does not know, and on cell counts that do not add up. PFUMX and L6MUX21 are
 unknown to it on purpose, because they appear only when ``-nowidelut`` is lost.
+It also fails when a resource exceeds the device, and when the DP16KD and
+PDPW16KD cells together exceed the block RAM budget of the risnjak-of
+Specification, section 1. The ``synth-summary`` stage of ``make test`` runs
+``scripts/test_synth_summary.py``, which gives the script planted statistics
+at, under and over that budget (read from the specification) and over the
+device's LUTs, and fails unless every verdict and message is the expected one.
 
 ``pack`` runs nextpnr-ecp5 with ``--pack-only`` and the board constraints, and
 ``scripts/check_pack.py`` then checks the packed netlist. The part, package
@@ -130,6 +136,17 @@ search path run, the four-state run (``sim/top/four_state.sh``), the
 protocol models, the routed checks of section 4, the bitstream and the
 placement picture. The longest come first, so that they start together. The
 simulation stages are described in the risnjak-of Release Checks.
+
+The camera path run (``flow/ooc/camera/run_ooc.sh``) builds its four units,
+alone and in its own top level, with the parameters of their instances in
+``rtl/camera_path.v`` as ``risnjak_top`` instances the camera path.
+``flow/ooc/camera/unit_parameters.py`` reads them and writes them as
+``chparam`` commands on the unit modules, and the run fails when a unit is not
+instanced exactly once, when a parameter is not an integer or does not exist,
+and when the two camera instances differ. The receiver (``camera_rx`` and
+``camera_fifo``) must then fit the LUT and EBR budget of its row in section 1
+of the risnjak-of Specification, and the timed netlist must hold as many EBR
+as its units alone.
 
 4. Crossings and Pin Delays
 ===========================
@@ -333,6 +350,7 @@ Stage              Command                                                    Bu
 ``floorplan``      ``scripts/test_region_check.py``                           10 s
 ``region-repair``  ``scripts/test_region_repair.py``                          2 min
 ``timing-report``  ``scripts/test_timing_report.py``                          10 s
+``synth-summary``  ``scripts/test_synth_summary.py``                          10 s
 ``mutate-rules``   ``scripts/test_mutate.py``                                 10 s
 ``model-check``    ``make -C model all check``                                3 min
 ``model-tests``    ``make -C model/tests``                                    3 min

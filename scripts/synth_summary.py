@@ -16,6 +16,9 @@ AVAILABLE = {
     "I/O": 259,
 }
 
+# Block RAM budget of the whole design (risnjak-of Specification, section 1)
+EBR_BUDGET = 152
+
 # Cell types a flat -nowidelut ECP5 netlist may hold. PFUMX and L6MUX21 are
 # left out on purpose, because they only appear when -nowidelut is lost.
 KNOWN_CELLS = {
@@ -114,6 +117,20 @@ def main():
               if name not in ("LUT4", "CCU2C", "TRELLIS_FF", "DP16KD", "PDPW16KD", "EHXPLLL", "$scopeinfo")}
     for name in sorted(others):
         print(f"{name:<12} {others[name]:>7}")
+
+    # Device capacity and the block RAM budget
+    failures = [f"{name} {used} over the {AVAILABLE[name]} of the device"
+                for name, used, _ in rows if used > AVAILABLE[name]]
+    ebr = cells.get("DP16KD", 0) + cells.get("PDPW16KD", 0)
+    print()
+    print(f"Block RAM: {ebr} DP16KD and PDPW16KD against the budget of {EBR_BUDGET}")
+    if ebr > EBR_BUDGET:
+        failures.append(f"{ebr} DP16KD and PDPW16KD over the budget of {EBR_BUDGET} "
+                        "(risnjak-of Specification, section 1)")
+    if failures:
+        for failure in failures:
+            print(f"synth_summary: {failure}", file=sys.stderr)
+        sys.exit(1)
 
 
 if __name__ == "__main__":

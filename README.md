@@ -174,7 +174,9 @@ was made (section 4).
    up to 82 us for the previous frame's last flush line while lines 1 and 2
    arrive (specification 7.4). The checkers take 2 more than budgeted
    (item 2). Smaller FIFOs drop line 2 of such a frame, and no other
-   memory was reduced to make up the difference.
+   memory was reduced to make up the difference. The `synth` stage of
+   `make test` fails on the total, and the `ooc-camera` stage on the
+   camera FIFO.
 2. **Requirements-table figures missed, as measured.** One engine takes 6,145
    LUTs against 6,000 with the margin, and each checker 26 EBR against 24,
    because no block shape holds 1,280 entries of 14 bits (specification 7.5
