@@ -896,7 +896,7 @@ The findings, their fixes and the tests that cover them are listed below.
        top-level bench has no line-check error before a missed period.
      - covered
    * - R62
-     - The next frame's line 0 may reach the search domain 87 us after the
+     - The next frame's line 0 may reach the search domain 29 us after the
        last line, while FRAME_END of the older frame is written about
        339 us after its last header. A single flag cleared at the new
        frame start loses the older frame's STORE_FAULT.

@@ -1934,11 +1934,14 @@ its FIFO stalls it.
 The model also decided that the pairing check belongs to the request, not to
 the frame open when the response arrives, because the reads of a frame's last
 lines can still be outstanding when the next frame starts. DRAIN_BEFORE_START
-holds in the unit by timing. A frame's first line and its first read request
-enter the search domain only once the previous frame's last flush has ended,
-at least 86.8 us after its last line was taken (section 6.3), far longer than
-the drain of one line (under 10 us). The frame-store testbench asserts it at
-every frame start.
+holds in the unit by timing. A frame's first read request is issued only
+once the previous-frame census has run its last flush (section 6.3), two
+search rows and a flush line (86.8 us) after both census units have taken the
+previous frame's last line, far longer than the drain of one line (under
+10 us). Its first line can enter the search domain 14.3 us after that last
+line, and its words queue behind the last line's in the write FIFO, each line
+with its own frame number and parity. The frame-store testbench asserts the
+rule at every frame start.
 
 13.2 Checker Ring Pipeline
 --------------------------
@@ -2249,8 +2252,8 @@ datagrams carry the flags of the frame start, and bit 6 is never set in
 them.
 
 The next frame's line 0 may reach the search domain while the frame before
-still has search rows to go (section 6.3 holds it only until the last flush
-has ended), and its frame start then comes before the older frame's FRAME_END.
+still has search rows to go (section 6.3 holds it only until the first flush
+line has ended), and its frame start then comes before the older frame's FRAME_END.
 The two frames have different parities, so the per-parity flags keep their
 errors apart. A line-check error in the reads of frame N therefore sets
 STORE_FAULT in frame N alone, and the corrupted line, in the bank of frame

@@ -324,7 +324,7 @@ and rates are those of the risnjak-of Specification, section 7.4.
    * - ``camera/camera_fifo.v``
      - 95-96, 105
      - camera FIFO overflow, the line is dropped at its commit
-     - the derived peak is 3,936 of 4,096 records, for a frame that follows
+     - the derived peak is 1,769 of 2,048 records, for a frame that follows
        the previous one with no vertical blanking (specification 7.4), and
        the read side follows the commit pointer for as long as the search
        domain is held in reset
@@ -1186,9 +1186,8 @@ pointers. The simulation check of ``camera_fifo.v`` requires that, after the
 first read reset and outside a read reset and its load, ``pointers_equal``
 equals the binary compare of ``read_pointer`` with ``commit_seen``. The proof
 shows the same in every reachable state of the FIFO with 18-bit words, 2,048
-entries and 12-bit pointers, the module's default size. The camera paths
-build it with 4,096 entries (specification 7.4) from the same parameterized
-RTL, and that size is not proved.
+entries and 12-bit pointers, the module's default size, which the camera
+paths build (specification 7.4).
 
 A second property covers a capture that tears. When the commit code changes
 in several bits at once, the search domain's first synchronizer stage can
