@@ -808,32 +808,52 @@ in operation.
 
 Each camera has an I2C master on its own pins in the reg domain. SCL runs at
 100 kHz, four quarters of 124 reg cycles and the four cycles in which the
-released SCL is read back, 500 reg cycles. A slow SCL rise on the board
-lengthens the high phase, as a stretch by the head does. A write of
-I2C_COMMAND with bit 31 set starts a transaction when the master is idle.
-With [0] = 0 the master sends START, the address byte [7:0], the register
-[15:8], the data [23:16] and STOP, 29 SCL periods (290 us). With [0] = 1 it
-sends START, [7:1] with write, the register, a repeated START, [7:1] with
-read, reads one byte, answers NACK and sends STOP, 39 SCL periods (390 us).
-I2C_STATUS[0] is set from the start to the STOP. After a read without a nack,
-I2C_STATUS[15:8] holds the byte read.
+released SCL is read back, 500 reg cycles. A START or repeated START takes
+six quarters and a STOP five. A slow SCL rise on the board lengthens the
+high phase, as a stretch by the head does. A write of I2C_COMMAND with
+bit 31 set starts a transaction when the master is idle. With [0] = 0 the
+master sends START, the address byte [7:0], the register [15:8], the data
+[23:16] and STOP, 14,868 reg cycles (297.4 us). With [0] = 1 it sends
+START, [7:1] with write, the register, a repeated START, [7:1] with read,
+reads one byte, answers NACK and sends STOP, 20,116 reg cycles (402.3 us).
+I2C_STATUS[0] is set from the start to the STOP. After a read without a
+nack, I2C_STATUS[15:8] holds the byte read.
 
 A START or repeated START is made only when SCL and SDA are both seen high.
-Every STOP is checked. SDA is pulled low while SCL is low, SCL is released,
-SDA is released one quarter after SCL is seen high, and SDA must be seen high
-one quarter later, before SCL falls again. When a head still holds SDA (for
-its acknowledge or for a bit of a read), the attempt was one more SCL pulse
-for the head, and the master repeats it, up to ten attempts in all. Ten
-attempts free a head in any state, including a head that has just
-acknowledged a read address and then sends a byte of zeros, which holds SDA
-for nine SCL pulses.
+SDA is pulled low two quarters after SCL is seen high, and SCL two quarters
+after that. Every STOP is checked. SDA is pulled low while SCL is low, SCL
+is released, SDA is released two quarters after SCL is seen high, and SDA
+must be seen high one quarter later, before SCL falls again. When a head
+still holds SDA (for its acknowledge or for a bit of a read), the attempt
+was one more SCL pulse for the head, and the master repeats it, up to ten
+attempts in all. Ten attempts free a head in any state, including a head
+that has just acknowledged a read address and then sends a byte of zeros,
+which holds SDA for nine SCL pulses.
+
+The following table gives the shortest times at the pins, and the longest
+for data valid, when SCL is seen high four reg cycles after its release.
+Each meets its Standard-mode limit in the I2C-bus specification (UM10204).
+
+==============================  ==========  =====  ===============
+Time                            Reg cycles  us     Standard-mode
+==============================  ==========  =====  ===============
+SCL low (tLOW)                         248   4.96  at least 4.7 us
+SCL high (tHIGH)                       252   5.04  at least 4.0 us
+START hold (tHD;STA)                   248   4.96  at least 4.0 us
+repeated START setup (tSU;STA)         252   5.04  at least 4.7 us
+STOP setup (tSU;STO)                   252   5.04  at least 4.0 us
+bus free (tBUF)                        620  12.40  at least 4.7 us
+data setup (tSU;DAT)                   124   2.48  at least 250 ns
+data valid (tVD;DAT)                   124   2.48  at most 3.45 us
+==============================  ==========  =====  ===============
 
 The master recovers the bus before a START when SDA is low, and when the bus
 has not been freed since the reg reset, a stretch timeout or a failed
 recovery. The recovery pulls SCL low and makes STOP attempts as above, and
-the START follows. On a free bus it adds one SCL pulse and 20 us before the
-START. Each attempt on which a head holds SDA adds 10 us, so the recovery
-adds at most ten SCL pulses and 110 us.
+the START follows. On a free bus it adds one SCL pulse and 1,244 reg cycles
+(24.9 us) before the START. Each attempt on which a head holds SDA adds 624
+reg cycles (12.5 us), so the recovery adds at most ten SCL pulses and
+137.2 us.
 
 The master waits at most 1 ms on each stretch of SCL by a head, and on SCL
 low before a START. I2C_STATUS[1] reports every transaction that ended

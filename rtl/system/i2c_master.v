@@ -45,6 +45,7 @@ module i2c_master #(
     reg [STRETCH_BITS-1:0] stretch_count;
     reg                    bus_cleared;
     reg                    clearing;
+    reg                    second_half;
 
     wire tick = divider == 0;
 
@@ -122,9 +123,15 @@ module i2c_master #(
     wire stretched    = (quarter >= 2'd2) && !scl_line && !scl_low;
     wire stretch_over = stretched && stretch_count == STRETCH_LIMIT[STRETCH_BITS-1:0];
 
+    // Doubled quarters
+    // One quarter is shorter than the Standard-mode START hold, repeated
+    // START setup and STOP setup, so the quarters that set them run twice.
+    wire start_state  = state == START || state == RESTART;
+    wire long_quarter = start_state && quarter[1] || state == STOP && quarter == 2'd2;
+
     // Bus not freed
     wire stop_failed  = state == STOP && quarter == 2'd3 && !sda_line && bit_index == 4'd9;
-    wire start_failed = state == START && quarter == 2'd2 && !(sda_line && bus_cleared) && clearing;
+    wire start_failed = state == START && quarter == 2'd2 && second_half && !(sda_line && bus_cleared) && clearing;
     wire give_up      = stretch_over || (tick && !stretched && (stop_failed || start_failed));
 
     always @(posedge clk) begin
@@ -135,6 +142,7 @@ module i2c_master #(
             stretch_count <= {STRETCH_BITS{1'b0}};
             bus_cleared   <= 1'b0;
             clearing      <= 1'b0;
+            second_half   <= 1'b0;
             bit_index     <= 4'd0;
             byte_index    <= 2'd0;
             shift         <= 9'h1FF;
@@ -156,6 +164,7 @@ module i2c_master #(
             sda_low       <= 1'b0;
             stretch_count <= {STRETCH_BITS{1'b0}};
             bus_cleared   <= 1'b0;
+            second_half   <= 1'b0;
         end else if (state == IDLE) begin
             scl_low <= 1'b0;
             sda_low <= 1'b0;
@@ -176,9 +185,14 @@ module i2c_master #(
                 stretch_count <= stretch_count + 1'b1;
             else
                 divider <= divider - 1'b1;
+        end else if (long_quarter && !second_half) begin
+            divider       <= QUARTER_CYCLES[DIVIDER_BITS-1:0];
+            second_half   <= 1'b1;
+            stretch_count <= {STRETCH_BITS{1'b0}};
         end else begin
             divider       <= QUARTER_CYCLES[DIVIDER_BITS-1:0];
             quarter       <= quarter + 1'b1;
+            second_half   <= 1'b0;
             stretch_count <= {STRETCH_BITS{1'b0}};
 
             case (state)
