@@ -128,6 +128,7 @@
             read_register(1'b0, 16'h0208, result_b, status_b);
             check(status == 8'd0 && status_b == 8'd0 && result + result_b == BREAK_PERIODS,
                   "every frame of camera B closed", result + result_b, BREAK_PERIODS);
+            fifo_report;
             finish_run;
         end
     endtask

@@ -359,6 +359,7 @@ module tb_top;
 
 `ifndef XCHECK
 `include "store_watch.vh"
+`include "fifo_watch.vh"
 
     initial begin
         if (!$value$plusargs("scenario=%s", scenario))

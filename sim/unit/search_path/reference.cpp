@@ -24,10 +24,11 @@ struct Frame {
     int shift_y;
     int abort;         // cycles after frame start at which the search domain is reset
     int fault_line;    // line whose read fails its check, -1 for none
+    int hold[3];       // cycles that lines 0 to 2 may wait for line_ready
 };
 
 struct Scenario {
-    int mode;          // 0 camera pace, 1 lines held until their trailer
+    int mode;          // 0 camera pace, 1 lines held until their trailer, 2 also until line_ready
     int line_period;
     int store_min;
     int store_max;
@@ -41,12 +42,12 @@ struct Scenario {
 
 static Frame frame(int number, int flags, int good, int status, int gap, int sx, int sy)
 {
-    return Frame{false, number, flags, good, status, gap, sx, sy, -1, -1};
+    return Frame{false, number, flags, good, status, gap, sx, sy, -1, -1, {0, 0, 0}};
 }
 
 static Frame missed(int number, int status, int gap)
 {
-    return Frame{true, number, 0, 0, status, gap, 0, 0, -1, -1};
+    return Frame{true, number, 0, 0, status, gap, 0, 0, -1, -1, {0, 0, 0}};
 }
 
 static bool make_scenario(const std::string &name, int lines, Scenario &s)
@@ -116,6 +117,35 @@ static bool make_scenario(const std::string &name, int lines, Scenario &s)
         list[1].fault_line = 0;
         list[3].fault_line = 0;
         s.frames = list;
+    } else if (name == "boundary" || name == "boundary_padded" || name == "boundary_slow") {
+        // Each line 0 follows the frame before's last line by one line
+        // period (gap -1). Every read takes R from request to last pixel,
+        // 16.3, 29.7 or 35.4 us (1,467, 2,673 or 3,186 cycles), and lines 0
+        // to 2 may wait what the table of the specification's section 6.3
+        // gives for that R: nothing, 0.2, 0.2 and 0 us, or 5.9, 5.9 and
+        // 2.1 us. The slow case has one boundary only, because a 16-line
+        // frame ends before the read backlog of a boundary has drained at
+        // that R.
+        const bool padded = name == "boundary_padded";
+        const bool slow = name == "boundary_slow";
+        const int read = slow ? 3186 : padded ? 2673 : 1467;
+        s.mode = 2;
+        s.store_min = read - kWidth;
+        s.store_max = read - kWidth;
+        s.store_gap = 0;
+        s.frames = {frame(80, 0x0C, lines, 0, 100, 0, 0), frame(81, 0x04, lines, 0, -1, 3, 1)};
+        if (!slow)
+            s.frames.push_back(frame(82, 0x00, lines, 0, -1, -5, 2));
+        for (size_t k = 1; k < s.frames.size(); k++) {
+            if (padded) {
+                s.frames[k].hold[0] = 18;
+                s.frames[k].hold[1] = 18;
+            } else if (slow) {
+                s.frames[k].hold[0] = 531;
+                s.frames[k].hold[1] = 531;
+                s.frames[k].hold[2] = 189;
+            }
+        }
     } else if (name == "fast") {
         // camera faster than the row time, so the current stripe must overrun
         s.line_period = 3000;
@@ -294,8 +324,8 @@ int main(int argc, char **argv)
             stream.push_back((3ull << 34) | ((uint64_t)(f.number & 0xFFFF) << 16) | (1u << 8) | (f.status & 0xFF));
             continue;
         }
-        std::fprintf(stim, "F %d %d %d %d %d %d %d\n", f.number, f.flags, f.good_lines, f.status, f.gap, f.abort,
-                     f.fault_line);
+        std::fprintf(stim, "F %d %d %d %d %d %d %d %d %d %d\n", f.number, f.flags, f.good_lines, f.status, f.gap,
+                     f.abort, f.fault_line, f.hold[0], f.hold[1], f.hold[2]);
         std::vector<int> current = make_luma(t, f, lines);
         for (int v : current)
             std::fprintf(luma_file, "%03x\n", v);

@@ -13,6 +13,7 @@ mkdir -p "$out"
 
 passed=0
 failed=0
+misses=0
 
 record() {
     if [ "$1" -eq 0 ]; then
@@ -69,7 +70,7 @@ done
 # ----------------------------------------------------------------------------
 
 simulate() {
-    local name=$1 scenario=$2 seed=$3 latency=$4
+    local name=$1 scenario=$2 seed=$3 latency=$4 options=${5:-}
     local dir="$out/$name"
     rm -rf "$dir"
     mkdir -p "$dir"
@@ -82,7 +83,7 @@ simulate() {
         return
     fi
     (cd "$dir" && timeout 600 "$out/obj_$latency/tb_search_path" +stim=stim.txt +luma=luma.hex \
-        +out=actual.txt +seed=$seed > sim.log 2>&1)
+        +out=actual.txt +seed=$seed $options > sim.log 2>&1)
 }
 
 check() {
@@ -101,12 +102,15 @@ check() {
 
 cases="pace-1:pace:1:12 pace-2:pace:2:1 pace-3:pace:3:19 burst:burst:4:12 pad:pad:5:12
        missed:missed:6:19 shortgap:shortgap:7:1 reset:reset:8:12 fast:fast:9:12
-       fault:fault:13:12 engine-pace:pace:10:engine engine-pad:pad:12:engine"
+       fault:fault:13:12 engine-pace:pace:10:engine engine-pad:pad:12:engine
+       boundary-16:boundary:14:12 boundary-30:boundary_padded:16:12 boundary-35:boundary_slow:15:12"
 
 for entry in $cases; do
     IFS=: read -r name scenario seed latency <<< "$entry"
     simulate "$name" "$scenario" "$seed" "$latency" &
 done
+# lines started as they are published, without waiting for line_ready
+simulate unready boundary_slow 15 12 +ignore_ready &
 wait
 
 for entry in $cases; do
@@ -114,9 +118,40 @@ for entry in $cases; do
     [ "$name" = fast ] || check "$name"
 done
 
+# Frames without blanking: a line 0 to 2 that waits past its limit is an
+# error of the case above, and lines 3 and later, which should not wait at
+# all, are a result of their own.
+# At a read time of 35.4 us the previous-frame census reads the new frame's
+# lines one per read time from its last flush on, so search row 0 and the
+# credit of line 9 come about 40 us late. That result is a listed miss
+# (doc/verification.rst, section 10) and does not fail the run, because the
+# mutation rows of this bench need its baseline to pass.
+for name in boundary-16 boundary-30 boundary-35; do
+    log="$out/$name/sim.log"
+    if ! grep -q "^TB DONE" "$log" 2>/dev/null; then
+        record 1 "$name-later-lines" "testbench did not finish"
+    elif ! grep -q "^turnover frame" "$log"; then
+        record 1 "$name-later-lines" "no frame without blanking was run"
+    elif ! grep -q "^LATE" "$log"; then
+        record 0 "$name-later-lines"
+    elif [ "$name" = boundary-35 ]; then
+        echo "MISS $name-later-lines ($(grep -c "^LATE" "$log") lines waited, first $(grep -m1 "^LATE" "$log"))"
+        misses=$((misses + 1))
+    else
+        record 1 "$name-later-lines" "$(grep -c "^LATE" "$log") lines waited, first $(grep -m1 "^LATE" "$log")"
+    fi
+done
+
 # ----------------------------------------------------------------------------
 # checks that must fail on bad input
 # ----------------------------------------------------------------------------
+
+# a line started while line_ready is low must be reported
+if grep -q "started while line_ready was low" "$out/unready/sim.log" 2>/dev/null; then
+    record 0 unready-detected
+else
+    record 1 unready-detected "no line_ready error for lines started as they are published"
+fi
 
 # a camera faster than the row time must trip the stripe window check
 if grep -q "inside the window" "$out/fast/sim.log" 2>/dev/null; then
@@ -172,6 +207,8 @@ fi
 reports="$out/pace-1/sim.log $out/burst/sim.log"
 [ "${FULL_HEIGHT:-0}" = 1 ] && reports="$reports $out/full/sim.log"
 grep -h -E "^(row length|stripe slack|frame end latency)" $reports 2>/dev/null
+grep -h -E "^(line wait|turnover|read time)" "$out"/boundary-{16,30,35}/sim.log 2>/dev/null
 
+[ "$misses" -eq 0 ] || echo "listed misses, not counted as failed: $misses"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

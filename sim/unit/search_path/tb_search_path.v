@@ -239,6 +239,34 @@ module tb_search_path;
         end
     end
 
+    // read time, request to last pixel
+    integer read_asked [0:7];
+    integer read_asks = 0, read_served = 0, read_pixels = 0;
+    integer read_time_min = 1 << 30, read_time_max = 0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            read_served = read_asks;
+            read_pixels = 0;
+        end else begin
+            if (rd_req) begin
+                read_asked[read_asks % 8] = cycle;
+                read_asks = read_asks + 1;
+            end
+            if (rd_pix_valid) begin
+                read_pixels = read_pixels + 1;
+                if (read_pixels == WIDTH) begin
+                    if (cycle - read_asked[read_served % 8] < read_time_min)
+                        read_time_min = cycle - read_asked[read_served % 8];
+                    if (cycle - read_asked[read_served % 8] > read_time_max)
+                        read_time_max = cycle - read_asked[read_served % 8];
+                    read_served = read_served + 1;
+                    read_pixels = 0;
+                end
+            end
+        end
+    end
+
     // ------------------------------------------------------------------------
     // camera line stream
     // ------------------------------------------------------------------------
@@ -248,6 +276,46 @@ module tb_search_path;
     integer abort_at = 1 << 30;
     reg     aborted = 1'b0;
     reg     immediate = 1'b0;
+    reg     ignore_ready = 1'b0;
+
+    // held lines, offered at their LINE_END 32.1 us after the HEADER
+    localparam MODE_HELD     = 2;
+    localparam PUBLISH_DELAY = 2889;
+
+    // A held line may wait its frame's limit plus HOLD_SLACK. The table of
+    // waits is given to 0.1 us (5 cycles) and its row and flush times of
+    // 36.2 and 14.3 us are 3,260 and 1,288 cycles (3 more). It leaves out
+    // the census of the last line read, which ends about 10 cycles after
+    // the pixel that ends R, the registered row start and credit (about 6),
+    // the flush start once line_ready has fallen (2) and the registered
+    // line_ready with the start a cycle later (2). That is 28 cycles, and 45
+    // leaves a few cycles more for each step.
+    localparam HOLD_SLACK = 45;
+
+    reg     no_blank = 1'b0;
+    integer hold_limit [0:2];
+    integer offered_at [0:2];
+    integer taken_at [0:2];
+    integer line_wait [0:2];
+    integer later_wait_max = 0;
+    integer frame_base = 0, last_header = 0, offer, waited, limit;
+
+    // flush rows and new lines at a frame boundary
+    integer turnover_rows = -1;
+    integer turnover_frame = 0;
+    integer lines_before_last = 0;
+    integer flush_end [0:3*MAX_FRAMES-1];
+    integer taken_early [0:MAX_FRAMES-1];
+    integer turnovers = 0;
+    integer turnover_index;
+
+    initial
+        for (turnover_index = 0; turnover_index < MAX_FRAMES; turnover_index = turnover_index + 1) begin
+            taken_early[turnover_index]       = -1;
+            flush_end[3 * turnover_index]     = -1;
+            flush_end[3 * turnover_index + 1] = -1;
+            flush_end[3 * turnover_index + 2] = -1;
+        end
 
     task pulse_line_start;
         input integer number;
@@ -276,7 +344,53 @@ module tb_search_path;
         input integer base;
         integer column, target;
         begin
-            if (mode == 1) begin
+            if (mode == MODE_HELD) begin
+                // published whole, then taken at one pixel a cycle once
+                // line_ready is seen
+                offer = base + PUBLISH_DELAY;
+                wait_until(offer);
+                while (!line_ready && !ignore_ready && cycle - offer < 4 * line_period)
+                    @(posedge clk);
+                waited = cycle - offer;
+                limit  = ((number < 3) ? hold_limit[number] : 0) + HOLD_SLACK;
+                if (number < 3) begin
+                    offered_at[number] = offer;
+                    taken_at[number]   = cycle;
+                    line_wait[number]  = waited;
+                end else if (waited > later_wait_max) begin
+                    later_wait_max = waited;
+                end
+                // Lines 3 and later should find their credit on arrival. A
+                // late one is reported apart, as its own result.
+                if (waited > limit && number < 3) begin
+                    $display("ERROR tb: line %0d of frame %0d waited %0d cycles for line_ready, limit %0d",
+                             number, frame_number, waited, limit);
+                    errors = errors + 1;
+                end else if (waited > limit) begin
+                    $display("LATE tb: line %0d of frame %0d waited %0d cycles for line_ready, limit %0d",
+                             number, frame_number, waited, limit);
+                end
+
+                // Driven at the falling edge, so that line_start follows the
+                // cycle in which line_ready was seen, whatever order the
+                // simulator gives to processes at the rising edge.
+                @(negedge clk);
+                line_start  <= 1'b1;
+                line_number <= number[9:0];
+                line_pad    <= 1'b0;
+                @(negedge clk);
+                line_start  <= 1'b0;
+                for (column = 0; column < WIDTH; column = column + 1) begin
+                    pix_valid <= 1'b1;
+                    pix_data  <= luma[(frame_index * LINES + number) * WIDTH + column];
+                    @(negedge clk);
+                end
+                pix_valid <= 1'b0;
+                line_end  <= 1'b1;
+                @(negedge clk);
+                line_end  <= 1'b0;
+                @(posedge clk);
+            end else if (mode == 1) begin
                 // held for its CRC, then sent at one pixel a cycle
                 wait_until(base + 2890);
                 pulse_line_start(number, 1'b0);
@@ -303,7 +417,8 @@ module tb_search_path;
                     @(posedge clk);
                 end
             end
-            pulse_line_end;
+            if (mode != MODE_HELD)
+                pulse_line_end;
         end
     endtask
 
@@ -344,13 +459,26 @@ module tb_search_path;
                 @(posedge clk);
             immediate = 1'b0;
             fault_line[(number + 7) % 8] = failing_line;
+
+            // A held frame starts as its line 0 is published, and with no
+            // blanking its line 0 HEADER follows the last one by a line period.
+            if (mode == MODE_HELD) begin
+                base = no_blank ? frame_base + LINES * line_period : cycle + 20;
+                last_header = base - line_period;
+                wait_until(base + PUBLISH_DELAY - 1);
+            end
+            for (n = 0; n < 3; n = n + 1)
+                taken_at[n] = -1;
+
             abort_at = (abort_after < 0) ? (1 << 30) : cycle + abort_after;
             frame_start  <= 1'b1;
             frame_number <= number[15:0];
             frame_flags  <= flags[7:0];
             @(posedge clk);
             frame_start  <= 1'b0;
-            base = cycle + 20;
+            if (mode != MODE_HELD)
+                base = cycle + 20;
+            frame_base = base;
             for (n = 0; n < good && !aborted; n = n + 1)
                 camera_line(n, base + n * line_period);
             for (n = good; n < LINES && !aborted; n = n + 1)
@@ -375,6 +503,8 @@ module tb_search_path;
                 @(posedge clk);
                 frame_end    <= 1'b0;
             end
+            if (mode == MODE_HELD)
+                report_waits(number);
             frame_index = frame_index + 1;
         end
     endtask
@@ -502,11 +632,97 @@ module tb_search_path;
     end
 
     // ------------------------------------------------------------------------
+    // new lines between the flush lines
+    // ------------------------------------------------------------------------
+
+    // Census rows are counted on the live census output, the current
+    // stripe's write stream. After the last line of a frame, which completes
+    // row H-4, the next three rows are those of flushes 0 to 2, because lines
+    // 0 to 2 of the next frame complete no row. A line is taken ahead of the
+    // last flush when it starts before the first word of row H-1, since no
+    // line starts while a flush runs. Results are kept by the index of the
+    // frame that follows.
+    reg     row_open = 1'b0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            turnover_rows = -1;
+            row_open      = 1'b0;
+        end else begin
+            if (line_start && line_number == LINES - 1) begin
+                turnover_rows     = 0;
+                turnover_frame    = (frame_index + 1) % MAX_FRAMES;
+                lines_before_last = 0;
+            end else if (line_start && turnover_rows >= 0 && turnover_rows < 4) begin
+                lines_before_last = lines_before_last + 1;
+            end
+            if (dut.live_desc_valid && !row_open) begin
+                row_open = 1'b1;
+                if (turnover_rows >= 0)
+                    turnover_rows = turnover_rows + 1;
+                if (turnover_rows == 4)
+                    taken_early[turnover_frame] = lines_before_last;
+            end
+            if (dut.live_desc_valid && dut.live_desc_last) begin
+                row_open = 1'b0;
+                if (turnover_rows >= 2)
+                    flush_end[3 * turnover_frame + turnover_rows - 2] = cycle;
+                if (turnover_rows == 4)
+                    turnover_rows = -1;
+            end
+        end
+    end
+
+    // times in us from the previous frame's last HEADER
+    function real since_header;
+        input integer at;
+        since_header = (at - last_header) / 90.0;
+    endfunction
+
+    task report_waits;
+        input integer number;
+        begin
+            $display("line wait frame %0d: lines 0 to 2 waited %0d %0d %0d cycles (limits %0d %0d %0d + %0d), later lines %0d at most",
+                     number, line_wait[0], line_wait[1], line_wait[2], hold_limit[0], hold_limit[1],
+                     hold_limit[2], HOLD_SLACK, later_wait_max);
+            if (no_blank) begin
+                turnovers = turnovers + 1;
+                turnover_index = frame_index % MAX_FRAMES;
+                $display("turnover frame %0d (us from the last HEADER): flushes end %0.1f %0.1f %0.1f, lines 0 to 2 offered %0.1f %0.1f %0.1f, taken %0.1f %0.1f %0.1f, %0d taken before the last flush",
+                         number, since_header(flush_end[3 * turnover_index]),
+                         since_header(flush_end[3 * turnover_index + 1]),
+                         since_header(flush_end[3 * turnover_index + 2]),
+                         since_header(offered_at[0]), since_header(offered_at[1]), since_header(offered_at[2]),
+                         since_header(taken_at[0]), since_header(taken_at[1]), since_header(taken_at[2]),
+                         taken_early[turnover_index]);
+                if (flush_end[3 * turnover_index + 2] < 0 || taken_early[turnover_index] < 1) begin
+                    $display("ERROR tb: frame %0d took no line ahead of the last flush of the frame before", number);
+                    errors = errors + 1;
+                end
+            end
+            later_wait_max = 0;
+        end
+    endtask
+
+    // Held lines start only in the cycle after line_ready, checked apart
+    // from the camera model that waits for it. The other modes drive the
+    // line at the rising edge and are left out.
+    reg ready_seen = 1'b0;
+
+    always @(posedge clk) begin
+        ready_seen <= line_ready;
+        if (!rst && mode == MODE_HELD && line_start && !ready_seen) begin
+            $display("ERROR tb: line %0d started while line_ready was low (cycle %0d)", line_number, cycle);
+            errors = errors + 1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // main sequence
     // ------------------------------------------------------------------------
 
     reg [7:0] kind;
-    integer number, flags, good, status, gap, abort_after, failing;
+    integer number, flags, good, status, gap, abort_after, failing, hold0, hold1, hold2;
 
     initial begin
         if (!$value$plusargs("stim=%s", path)) begin
@@ -527,6 +743,7 @@ module tb_search_path;
         out_file = $fopen(path, "w");
         if ($value$plusargs("seed=%d", number))
             random_state = number + 32'h9E37_79B9;
+        ignore_ready = $test$plusargs("ignore_ready");
         for (k = 0; k < 2 * LINES * WIDTH; k = k + 1)
             store[k] = 12'd0;
 
@@ -548,10 +765,19 @@ module tb_search_path;
                 errors = errors + 1;
                 kind = "E";
             end else if (kind == "F") begin
-                scanned = $fscanf(stim, "%d %d %d %d %d %d %d\n", number, flags, good, status, gap, abort_after,
-                                  failing);
-                if (scanned != 7) begin
+                scanned = $fscanf(stim, "%d %d %d %d %d %d %d %d %d %d\n", number, flags, good, status, gap,
+                                  abort_after, failing, hold0, hold1, hold2);
+                if (scanned != 10) begin
                     $display("ERROR tb: bad frame record");
+                    errors = errors + 1;
+                end
+                // a gap of -1 leaves no vertical blanking
+                no_blank      = (gap < 0);
+                hold_limit[0] = hold0;
+                hold_limit[1] = hold1;
+                hold_limit[2] = hold2;
+                if (no_blank && mode != MODE_HELD) begin
+                    $display("ERROR tb: a frame without blanking needs held lines");
                     errors = errors + 1;
                 end
                 repeat (gap) @(posedge clk);
@@ -584,6 +810,7 @@ module tb_search_path;
         $display("frame end latency %0d cycles", end_latency_max);
         $display("store faults: %0d line-check errors, %0d frame starts ahead of a FRAME_END",
                  check_errors, early_starts);
+        $display("read time %0d..%0d cycles, frames without blanking %0d", read_time_min, read_time_max, turnovers);
         $display("TB DONE entries=%0d errors=%0d cycles=%0d", entries, errors, cycle);
         $finish;
     end
