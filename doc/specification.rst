@@ -529,8 +529,8 @@ and a flush that follows k new lines reads its rows k ages further on. A
 flush that is due lowers line_ready and starts once line_ready is low,
 because the link check starts a line in the cycle after it sees line_ready.
 A line that starts in that cycle goes first. The
-previous-frame census takes the next frame's lines only after its last
-flush, so that no read of a new line holds a flush of the searched frame.
+previous-frame census follows the same rule, so that its reads of the new
+frame begin early.
 
 The longest wait is that of a line 0 whose HEADER follows the previous
 frame's last HEADER by one line period (40 us), which the window of section
@@ -555,12 +555,22 @@ Line     Must follow                R = 16.3 us             R = 29.7 us         
 At R = 16.3 us flushes 1 and 2 start when lines 0 and 1 have been taken, at
 86.4 and 126.4 us. A flush of the live census therefore ends at most 28.6 us
 after its credit, before the search row that needs it can start (36.2 us
-after the credit), so the waits never hold the searched frame. The stripe
-ring and its row count run on across frames, so lines 3 and later of the new
-frame find their credit when they arrive. The previous-frame census runs its
-last flush by 118.8 + R and then reads the new frame's lines, so the request
-queue holds at most two requests when a current line arrives. The camera
-FIFO holds the waiting lines (section 7.4).
+after the credit), so the live census never holds the searched frame.
+
+A new line holds the previous-frame census for the read time R, and a flush
+that becomes due meanwhile waits. At R = 16.3 and 29.7 us its flush 2 still
+ends before search row H-5 can start. At R = 35.4 us its lines 0 and 1 end
+at 117.2 and 166.9 us, its flush 2 ends at 181.2 us, 5.1 us after search
+row H-6, and the searched frame's last five rows are 5.1 us later. The
+request queue holds at most one request when a current line arrives.
+
+The stripe ring and its row count run on across frames. Line k of 3 or more
+needs the credit of search row k-9 of the new frame, or of row H-9+k of the
+frame before, and those rows end before the line is published. The closest
+case is line 9 at R = 35.4 us. The previous-frame census takes the new
+frame's line 2 at 181.2 us and its line 7 by 393.6 us, search row 0 ends at
+429.8 us, and line 9 is published at 432.1 us. Each later row gains 3.8 us on
+the camera. The camera FIFO holds the waiting lines (section 7.4).
 
 6.4 Ports
 ---------
@@ -935,7 +945,9 @@ Total                                        0.44 ms   margin 1.56 ms against 2 
 ===========================================  ========  =============================================
 
 The census flush of section 3 does not hold the search tail, because each
-flush line is ready before the search row that needs it. The checker's tail
+flush line is ready before the search row that needs it, except at the
+worst-case read time with a next frame that follows at once, where the
+previous-frame census holds the last five rows by 5.1 us (section 6.3). The checker's tail
 is six passes of about 1,300 cycles each, and it was measured at 107 us. This
 is less than the wire time of its twelve datagrams, so the wire sets the
 tail. With the checker's output held back at random, the full-height checker

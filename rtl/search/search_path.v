@@ -152,9 +152,7 @@ module search_path #(
         .desc_data    (live_desc)
     );
 
-    // The previous frame's census takes its next frame's lines only after
-    // its flush, so that no read of a new line delays the searched frame.
-    live_census #(.FRAME_LINES(FRAME_LINES), .EARLY_LINES(0)) u_prev (
+    live_census #(.FRAME_LINES(FRAME_LINES)) u_prev (
         .clk          (clk),
         .rst          (rst),
         .line_start   (prev_issue),

@@ -13,7 +13,6 @@ mkdir -p "$out"
 
 passed=0
 failed=0
-misses=0
 
 record() {
     if [ "$1" -eq 0 ]; then
@@ -121,11 +120,6 @@ done
 # Frames without blanking: a line 0 to 2 that waits past its limit is an
 # error of the case above, and lines 3 and later, which should not wait at
 # all, are a result of their own.
-# At a read time of 35.4 us the previous-frame census reads the new frame's
-# lines one per read time from its last flush on, so search row 0 and the
-# credit of line 9 come about 40 us late. That result is a listed miss
-# (doc/verification.rst, section 10) and does not fail the run, because the
-# mutation rows of this bench need its baseline to pass.
 for name in boundary-16 boundary-30 boundary-35; do
     log="$out/$name/sim.log"
     if ! grep -q "^TB DONE" "$log" 2>/dev/null; then
@@ -134,9 +128,6 @@ for name in boundary-16 boundary-30 boundary-35; do
         record 1 "$name-later-lines" "no frame without blanking was run"
     elif ! grep -q "^LATE" "$log"; then
         record 0 "$name-later-lines"
-    elif [ "$name" = boundary-35 ]; then
-        echo "MISS $name-later-lines ($(grep -c "^LATE" "$log") lines waited, first $(grep -m1 "^LATE" "$log"))"
-        misses=$((misses + 1))
     else
         record 1 "$name-later-lines" "$(grep -c "^LATE" "$log") lines waited, first $(grep -m1 "^LATE" "$log")"
     fi
@@ -209,6 +200,5 @@ reports="$out/pace-1/sim.log $out/burst/sim.log"
 grep -h -E "^(row length|stripe slack|frame end latency)" $reports 2>/dev/null
 grep -h -E "^(line wait|turnover|read time)" "$out"/boundary-{16,30,35}/sim.log 2>/dev/null
 
-[ "$misses" -eq 0 ] || echo "listed misses, not counted as failed: $misses"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
