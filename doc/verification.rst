@@ -1190,12 +1190,19 @@ entries and 12-bit pointers, the module's default size. The camera paths
 build it with 4,096 entries (specification 7.4) from the same parameterized
 RTL, and that size is not proved.
 
-A second property covers a capture that tears. When the commit code changes
-in several bits at once, the search domain's first synchronizer stage can
-take each changing bit at its old or its new value. The proof shows that
-every word the FIFO then shows, also after a read reset, is one that the
-write side has committed, in write order. Both are the CI stage
-``camera-fifo-proof`` of ``make test``.
+A second property covers a capture that tears. When a pointer code changes
+in several bits at once, the first synchronizer stage of the other domain
+can take each changing bit at its old or its new value. This is modelled
+for the search domain's capture of the commit code and for the camera
+domain's capture of the read code. Every word that the FIFO shows, also
+after a read reset, must be one that the write side has committed, in write
+order. The read pointer seen by the write side (``read_seen``, from which
+``full`` is computed) must never fall behind its earlier value nor pass the
+read pointer, so that ``full`` is true only of a read pointer that the read
+side has held, and no store may reach an entry that the read side has not
+fetched. The RTL fails this check of the read pointer seen at a read reset
+(section 9.3). Both properties
+are the CI stage ``camera-fifo-proof`` of ``make test``.
 
 9.2 Method
 ----------
@@ -1240,7 +1247,7 @@ registered     after loaded, outside the load        as ``compare``, in every st
 Every assertion is checked in every step. A read clock edge can follow any
 step, so every state that the simulation check could sample is covered.
 
-The ``.sby`` file holds three tasks. ``as_built`` is the FIFO unchanged.
+The ``.sby`` file holds four tasks. ``as_built`` is the FIFO unchanged.
 ``free_capture`` makes the first stage of the commit synchronizer a cut point
 (``cutpoint``) that takes any value in every step, so the search domain can
 capture any code, as it can when a commit changes several code bits at once
@@ -1254,66 +1261,124 @@ bench fails 30 of its 32 tests.
 
 ``torn_capture`` runs the harness ``camera_fifo_tear.sv`` on a FIFO two
 entries deep, with the unbounded engine (abc ``scorr`` and ``pdr``), so the
-block RAM stays in the model. The first commit synchronizer stage is a cut
-point driven by a model on the solver's step clock. At a read clock edge it
-takes the code of the step before, as a flip-flop does, and when the code
-changes in that step each bit may take its new value instead, chosen by a
-free input. Every word carries its write position counted over one more bit
-than the pointers, so a word from an entry not written in this lap is seen.
-The assertions are ``committed`` (every word shown after the first read
-reset lies below the true commit pointer, and at most the depth plus 2
-entries below it) and ``in_order`` (each word after the first one that
-follows a read reset is the one after the word before it). The runner also
-runs ``torn_capture`` on the planted copy, which must fail on one of the two.
-A missing tool, an undecided proof, an error or a run past 300 s
-(``FORMAL_LIMIT``) fails the stage.
+block RAM stays in the model. The first stages of both pointer
+synchronizers (``commit_gray_meta`` and ``read_gray_meta``) are cut points
+driven by models on the solver's step clock. At a clock edge of its own
+domain each stage takes the code of the step before, as a flip-flop does,
+and when the code changes in that step each bit may take its new value
+instead, chosen by a free input (``tear`` for the commit code and
+``read_tear`` for the read code). The write side's stage keeps its clear by
+``wr_init``. Every word carries its write position counted over one more
+bit than the pointers, so a word from an entry not written in this lap is
+seen. The camera reset is held until three camera clock edges after the
+power-on read reset has ended with the read pointer at the commit pointer.
+From that release on, the harness counts the read pointer and ``read_seen``
+over laps as well. A step of either is taken as its forward distance
+modulo 4 (the range of the 2-bit pointers), so a value one entry behind
+reads as a step of 3.
+
+The assertions of ``camera_fifo_tear.sv`` are listed in the following
+table. Each is proved, and only the power-on sequence and the two capture
+models are assumed.
+
+=============  ====================================  ===============================================
+Assertion      Checked                               Content
+=============  ====================================  ===============================================
+committed      every new word after the first read   the word lies below the commit pointer, by at
+               reset                                 most the depth plus 2 entries
+in_order       every new word but the first after    the word is the one after the word before
+               a read reset
+seen_start     at the camera release                 ``read_seen`` equals ``read_pointer``
+read_forward   after the release                     the read pointer steps forward by at most the
+                                                     depth
+seen_within    after the release                     the read pointer leads the ``read_seen`` of the
+                                                     step before by at most the depth
+seen_between   after the release                     ``read_seen`` has stepped from its value of the
+                                                     step before by no more than the read pointer
+                                                     leads that value
+full_held      after the release, while ``full``     the write pointer leads ``read_seen`` by
+                                                     exactly the depth
+no_overwrite   after the release, while ``store``    the write pointer leads the read pointer by
+                                                     less than the depth
+=============  ====================================  ===============================================
+
+``seen_within`` and ``seen_between`` together place every ``read_seen`` in
+ring order between its earlier value and the present read pointer.
+
+``torn_commit`` is the same harness with the read code captured whole and
+only ``committed`` and ``in_order`` kept (``chformal -remove``). The runner
+runs ``torn_capture`` on the RTL, which must pass. On the planted copy above
+it runs ``torn_commit``, which must fail on ``committed`` or ``in_order``.
+That copy is run with the read pointer checks removed, because they can end
+its counterexample before a wrong word is shown. In a second copy
+(``camera_fifo/planted_seen_tree``) the write side takes the synchronized
+read code as a binary pointer, without its Gray decode, and ``torn_capture``
+must fail there on one of ``read_forward``, ``seen_start``, ``seen_within``,
+``seen_between``, ``full_held`` or ``no_overwrite``. A missing tool, an
+undecided proof, an error, a substitution that does not change exactly one
+line or a run past 300 s (``FORMAL_LIMIT``) fails the stage.
 
 9.3 Results
 -----------
 
-The runs of this proof on commit 369462e are given in the following table.
-Times are wall clock on a machine shared with other jobs (load average 7 on
-15 cores).
+The results of ``run.sh`` on the RTL of commit a2a5a2f, which is unchanged
+since commit 369462e, are given in the following table. Times are wall clock
+on a machine shared with other jobs (load average 20 to 28 on 15 cores).
 
 ===================================  =========================================================
 Run                                  Result
 ===================================  =========================================================
-``as_built``, RTL                    PASS, successful proof by k-induction, 1 s
-``free_capture``, RTL                PASS, successful proof by k-induction, 1 s
-``torn_capture``, RTL                PASS, successful proof by PDR, 98 s
-``as_built``, planted copy           FAIL in 0 to 1 s, ``compare`` at step 7, ``step_code``
+``as_built``, RTL                    PASS, successful proof by k-induction, 4 s
+``free_capture``, RTL                PASS, successful proof by k-induction, 4 s
+``torn_capture``, RTL                FAIL in 10 s, ``seen_between`` at step 35
+``as_built``, planted copy           FAIL in 4 s, ``compare`` at step 7, ``step_code``
                                      at step 5 and ``registered`` at step 7
-``torn_capture``, planted copy       FAIL in 5 s, ``in_order`` at step 41
-``bash formal/camera_fifo/run.sh``   5 passed, 0 failed in 106 s
+``torn_commit``, planted copy        FAIL in 8 s, ``in_order`` at step 34
+``torn_capture``, planted seen copy  FAIL in 7 s, ``seen_between`` at step 34
+``bash formal/camera_fifo/run.sh``   5 passed, 1 failed in 36 s
 ===================================  =========================================================
 
-``torn_capture`` also fails on two earlier versions of the read reset. The
-RTL of release 2.1's function (commit e2c0333), which loaded the read pointer
-from one sample, fails ``in_order`` at step 39: the commit moves from 0 to 2
-(Gray 00 to 11), the capture takes 10 (Gray for 3), a read reset loads 3,
-and the FIFO then shows entries 3 and 4, which were not written in this lap.
-Commit 98f5aa7, which loaded the newest sample in every cycle until two
-agreed, fails ``committed`` at step 48: the mixed value was loaded and
-published for a cycle, the write side took it as the read pointer, the
-pointer then moved back, and the write side missed the full state and
-overwrote an entry not yet read. With ``tear`` held at 0 the harness passes
-on commit e2c0333, so both failures come from the tear.
+The stage therefore fails on the RTL. In the counterexample of
+``torn_capture`` the write side has stored two entries, so ``full`` is true
+against ``read_seen`` at 0. At step 31 a read reset loads the agreed commit
+sample 2 into the read pointer, so ``read_gray`` changes from 00 to 11, and
+a camera clock edge in the same step captures 10 (``read_tear`` 10), the
+code of 3. Two camera clock edges later, at step 35, ``read_seen`` is 3,
+which in ring order is one entry ahead of the read pointer and three ahead
+of the ``read_seen`` before it. With two entries this value leaves ``full``
+correct in the trace, but the seen pointer is no longer one that the read
+side has held, and at the module's size the same mix can show a false
+``full``, which drops the line being written, or a pointer ahead of the
+read pointer, which lets the writer overwrite unread entries.
 
-In the counterexample the read side fetches at two read clock edges in a row
-after its reset. At the second fetch the next read code keeps the value of
-the pointer before, so at step 7 the read pointer equals the commit pointer
-while ``pointers_equal`` stays low, so the FIFO can fetch past the commit
-pointer.
-The base case covers 12 steps, up to six rising edges of each clock. The
+``torn_commit`` on the RTL, which is the commit tear alone with the word
+checks, passes by PDR in 658 s on this machine, past the runner's limit, so
+the runner does not run it on the RTL. The same proof with the harness of
+commit 369462e took 459 s here. ``torn_commit`` fails on two earlier
+versions of the read reset. The RTL of release 2.1's function (commit
+e2c0333), which loaded the read pointer from one sample, fails ``in_order``
+at step 35, and commit 98f5aa7, which loaded the newest sample in every
+cycle until two agreed, fails ``committed`` at step 47. In both the
+read pointer is loaded with 3 from a mixed commit sample while the commit
+moves from 0 to 2. ``torn_capture`` fails on both sooner, at steps 28 and
+26, on ``read_forward`` and ``seen_within``, because that load steps the
+read pointer by 3, past the commit pointer.
+
+In the counterexample of ``as_built`` on the planted copy the read side
+fetches at two read clock edges in a row after its reset. At the second
+fetch the next read code keeps the value of the pointer before, so at step 7
+the read pointer equals the commit pointer while ``pointers_equal`` stays
+low, and the FIFO can fetch past the commit pointer. The base case covers 12 steps, up to six rising edges of each clock. The
 invariants are inductive at depth 1 (both tasks pass there), so the depth is
 set by the base case, which must reach this counterexample. At depth 7 the
 planted copy fails on ``step_code`` only.
 
 The runner was also seen to fail on its own faults. Without ``sby`` on the
-path it stops with ``sby not found``. With ``FORMAL_LIMIT=1`` all three runs
-fail as time-outs. With the ``power_up`` assertion reduced to true, both
-tasks on the RTL end UNKNOWN (induction fails on ``registered``) and the
-stage fails.
+path it stops with ``sby not found``. With ``FORMAL_LIMIT=1`` every run
+fails as a time-out. A planted substitution that matches no line is reported
+as changing 0 lines and fails the stage. With the ``power_up`` assertion
+reduced to true, both k-induction tasks on the RTL end UNKNOWN (induction
+fails on ``registered``) and the stage fails.
 
 9.4 Limits
 ----------
@@ -1328,3 +1393,9 @@ code is one that the write side held, and it says nothing of the data order.
 It is made on the RTL as ``read_slang`` reads it, where synthesis reads the
 RTL with ``read_verilog``, and not on the netlist. The simulation check stays
 in the RTL and runs in every bench that holds the FIFO.
+
+The torn-capture proof is made at two entries only. Its pointers have 2
+bits, and the harness takes every step of the read pointer as a forward
+one, so a step back by the whole depth would read as a step forward and
+pass ``read_forward``. A mixed code at this size is at most one entry off,
+so the run does not show the false ``full`` that a larger FIFO can reach.

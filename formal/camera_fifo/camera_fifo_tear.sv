@@ -1,5 +1,5 @@
 // ============================================================================
-// camera_fifo_tear.sv : read reset proof under a torn commit capture
+// camera_fifo_tear.sv : read reset proof under torn pointer captures
 // ============================================================================
 `default_nettype none
 
@@ -17,7 +17,8 @@ module camera_fifo_tear #(
     input wire           rd_clk,
     input wire           search_rst,
     input wire           rd_pop,
-    input wire [PTR-1:0] tear
+    input wire [PTR-1:0] tear,
+    input wire [PTR-1:0] read_tear
 );
 
     (* gclk *) wire step_clock;
@@ -78,6 +79,27 @@ module camera_fifo_tear #(
     always @*
         torn_capture: assume (fifo.commit_gray_meta == (read_edge ? capture : meta_before));
 
+    // Torn capture of the read code
+    // The write side's first synchronizer stage follows the same model on
+    // camera clock edges, with a free choice of its own (read_tear). It
+    // keeps its asynchronous clear by wr_init.
+    reg           wr_clk_before;
+    reg [PTR-1:0] read_gray_before;
+    reg [PTR-1:0] read_meta_before;
+
+    always @(posedge step_clock) begin
+        wr_clk_before    <= wr_clk;
+        read_gray_before <= fifo.read_gray;
+        read_meta_before <= fifo.read_gray_meta;
+    end
+
+    wire           write_edge   = wr_clk && !wr_clk_before;
+    wire [PTR-1:0] read_capture = read_gray_before ^ (read_tear & (read_gray_before ^ fifo.read_gray));
+
+    always @*
+        torn_read_capture: assume (fifo.read_gray_meta == (wr_init ? {PTR{1'b0}}
+                                   : write_edge ? read_capture : read_meta_before));
+
     // Pointers counted over laps
     // The write pointer steps back by at most the FIFO depth, when a group
     // is dropped, and the commit pointer only moves forward.
@@ -101,7 +123,8 @@ module camera_fifo_tear #(
     // held over the first four read clock edges, long enough to fill every
     // synchronizer stage, because those stages take no reset. The camera
     // reset is held until three camera clock edges after the read reset has
-    // ended, so that the write side sees the read pointer as loaded.
+    // ended with the read pointer at the commit pointer, so that the write
+    // side sees the read pointer as loaded.
     assign wr_init = !powered;
 
     reg [2:0] read_edges = 3'd0;
@@ -111,7 +134,7 @@ module camera_fifo_tear #(
     always @(posedge rd_clk) begin
         if (read_edges != 3'd4)
             read_edges <= read_edges + 3'd1;
-        if (read_edges == 3'd4 && !rd_rst)
+        if (read_edges == 3'd4 && !rd_rst && fifo.read_pointer == fifo.commit_pointer)
             read_ready <= 1'b1;
     end
 
@@ -160,6 +183,50 @@ module camera_fifo_tear #(
             if (!fresh)
                 in_order: assert (rd_data == last_tag + 1'b1);
         end
+
+    // Read pointer seen by the write side
+    // From the camera release on, the read pointer and read_seen are counted
+    // over laps as well. At the release read_seen must equal the read
+    // pointer. After it, read_seen must never fall behind its value of the
+    // step before nor pass the read pointer, which itself may lead it by at
+    // most the FIFO depth. Full must then mean that the write pointer is
+    // exactly the depth ahead of a value the read pointer has held, and no
+    // store may reach an entry that the read side has not fetched.
+    localparam [LAP-1:0] DEPTH = 1 << DEPTH_LOG2;
+
+    wire released = camera_wait == 2'd3;
+
+    reg           watching = 1'b0;
+    reg [LAP-1:0] read_before;
+    reg [LAP-1:0] seen_before;
+
+    wire [PTR-1:0] read_advance = fifo.read_pointer - read_before[PTR-1:0];
+    wire [PTR-1:0] seen_advance = fifo.read_seen - seen_before[PTR-1:0];
+    wire [LAP-1:0] read_lap     = watching ? read_before + {{(LAP-PTR){1'b0}}, read_advance}
+                                           : {{(LAP-PTR){1'b0}}, fifo.read_pointer};
+    wire [LAP-1:0] seen_lap     = watching ? seen_before + {{(LAP-PTR){1'b0}}, seen_advance}
+                                           : {{(LAP-PTR){1'b0}}, fifo.read_seen};
+    wire [LAP-1:0] seen_reach   = read_lap - seen_before;
+
+    always @(posedge step_clock) begin
+        watching    <= released;
+        read_before <= read_lap;
+        seen_before <= seen_lap;
+    end
+
+    always @* begin
+        if (released && !watching)
+            seen_start: assert (fifo.read_seen == fifo.read_pointer);
+        if (watching) begin
+            read_forward: assert (read_advance <= DEPTH);
+            seen_within:  assert (seen_reach <= DEPTH);
+            seen_between: assert (seen_advance <= seen_reach);
+            if (fifo.full)
+                full_held: assert (write_lap - seen_lap == DEPTH);
+            if (fifo.store)
+                no_overwrite: assert (write_lap - read_lap < DEPTH);
+        end
+    end
 
 endmodule
 

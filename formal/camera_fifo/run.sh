@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# run.sh : camera FIFO compare proof, and its planted fault
+# run.sh : camera FIFO proofs, and their planted faults
 # ============================================================================
 set -u
 
@@ -55,27 +55,41 @@ prove() {
     runs=$((runs + 1))
 }
 
+words='camera_fifo_tear\.(committed|in_order)'
+seen='camera_fifo_tear\.(read_forward|seen_start|seen_within|seen_between|full_held|no_overwrite)'
+
 # RTL as committed
 prove as_built "$here" as_built PASS
 prove free_capture "$here" free_capture PASS
-prove torn_capture "$here" torn_capture PASS "camera_fifo_tear\.(committed|in_order)"
+prove torn_capture "$here" torn_capture PASS "camera_fifo_tear\.[a-z_]+"
 
-# Planted copy: the next read code is left unchanged at a fetch
-tree=$build/planted_tree
-mkdir -p "$tree/rtl/camera" "$tree/rtl/common" "$tree/formal/camera_fifo"
-cp "$root/rtl/camera/camera_fifo.v" "$tree/rtl/camera/"
-cp "$root/rtl/common/reset_pipe.v" "$tree/rtl/common/"
-cp "$here/camera_fifo.sby" "$here/camera_fifo_proof.sv" "$here/camera_fifo_tear.sv" "$tree/formal/camera_fifo/"
-sed -i '/^ *read_step_gray <= to_gray(read_step + /d' "$tree/rtl/camera/camera_fifo.v"
-removed=$(diff "$root/rtl/camera/camera_fifo.v" "$tree/rtl/camera/camera_fifo.v" | grep -c '^<')
-if [ "$removed" -eq 1 ]; then
-    prove planted "$tree/formal/camera_fifo" as_built FAIL
-    prove planted_torn "$tree/formal/camera_fifo" torn_capture FAIL \
-        "camera_fifo_tear\.(committed|in_order)"
-else
-    echo "FAIL  planted: the substitution removed $removed lines, not 1"
+# Copy of the RTL and harness in which one sed expression changes exactly
+# one line of camera_fifo.v
+plant() {
+    local tree=$build/$1 expression=$2
+    mkdir -p "$tree/rtl/camera" "$tree/rtl/common" "$tree/formal/camera_fifo"
+    cp "$root/rtl/camera/camera_fifo.v" "$tree/rtl/camera/"
+    cp "$root/rtl/common/reset_pipe.v" "$tree/rtl/common/"
+    cp "$here/camera_fifo.sby" "$here/camera_fifo_proof.sv" "$here/camera_fifo_tear.sv" "$tree/formal/camera_fifo/"
+    sed -i "$expression" "$tree/rtl/camera/camera_fifo.v"
+    local changed
+    changed=$(diff "$root/rtl/camera/camera_fifo.v" "$tree/rtl/camera/camera_fifo.v" | grep -c '^<')
+    [ "$changed" -eq 1 ] && return 0
+    echo "FAIL  ${1%_tree}: the substitution changed $changed lines, not 1"
     failures=$((failures + 1))
     runs=$((runs + 1))
+    return 1
+}
+
+# Planted copy: the next read code is left unchanged at a fetch
+if plant planted_tree '/^ *read_step_gray <= to_gray(read_step + /d'; then
+    prove planted "$build/planted_tree/formal/camera_fifo" as_built FAIL
+    prove planted_torn "$build/planted_tree/formal/camera_fifo" torn_commit FAIL "$words"
+fi
+
+# Planted copy: the write side takes the read code as a binary pointer
+if plant planted_seen_tree 's/^\( *read_seen *<= *\)to_binary(read_gray_sync);/\1read_gray_sync;/'; then
+    prove planted_seen "$build/planted_seen_tree/formal/camera_fifo" torn_capture FAIL "$seen"
 fi
 
 echo "$((runs - failures)) passed, $failures failed"
