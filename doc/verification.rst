@@ -1328,28 +1328,30 @@ on a machine shared with other jobs (load average 20 to 28 on 15 cores).
 ===================================  =========================================================
 Run                                  Result
 ===================================  =========================================================
-``as_built``, RTL                    PASS, successful proof by k-induction, 4 s
-``free_capture``, RTL                PASS, successful proof by k-induction, 4 s
-``torn_capture``, RTL                FAIL in 10 s, ``seen_between`` at step 35
-``as_built``, planted copy           FAIL in 4 s, ``compare`` at step 7, ``step_code``
+``as_built``, RTL                    PASS, successful proof by k-induction, 3 to 4 s
+``free_capture``, RTL                PASS, successful proof by k-induction, 2 to 4 s
+``torn_capture``, RTL                FAIL in 10 s, ``seen_between`` at step 34 or 35
+``as_built``, planted copy           FAIL in 3 to 4 s, ``compare`` at step 7, ``step_code``
                                      at step 5 and ``registered`` at step 7
-``torn_commit``, planted copy        FAIL in 8 s, ``in_order`` at step 34
-``torn_capture``, planted seen copy  FAIL in 7 s, ``seen_between`` at step 34
-``bash formal/camera_fifo/run.sh``   5 passed, 1 failed in 36 s
+``torn_commit``, planted copy        FAIL in 8 to 11 s, ``in_order`` at step 34 or 42
+``torn_capture``, planted seen copy  FAIL in 7 s, ``seen_between`` at step 32 or 34
+``bash formal/camera_fifo/run.sh``   5 passed, 1 failed in 34 to 36 s
 ===================================  =========================================================
 
-The stage therefore fails on the RTL. In the counterexample of
-``torn_capture`` the write side has stored two entries, so ``full`` is true
-against ``read_seen`` at 0. At step 31 a read reset loads the agreed commit
-sample 2 into the read pointer, so ``read_gray`` changes from 00 to 11, and
-a camera clock edge in the same step captures 10 (``read_tear`` 10), the
-code of 3. Two camera clock edges later, at step 35, ``read_seen`` is 3,
-which in ring order is one entry ahead of the read pointer and three ahead
-of the ``read_seen`` before it. With two entries this value leaves ``full``
-correct in the trace, but the seen pointer is no longer one that the read
-side has held, and at the module's size the same mix can show a false
-``full``, which drops the line being written, or a pointer ahead of the
-read pointer, which lets the writer overwrite unread entries.
+The counterexample found by PDR differs between runs of the same files, and
+the table gives the steps of two runs. The stage fails on the RTL. In the
+counterexample of ``torn_capture`` at step 35 the write side has stored two
+entries, so ``full`` is true against ``read_seen`` at 0. At step 31 a read
+reset loads the agreed commit sample 2 into the read pointer, so
+``read_gray`` changes from 00 to 11, and a camera clock edge in the same
+step captures 10 (``read_tear`` 10), the code of 3. Two camera clock edges
+later, at step 35, ``read_seen`` is 3, which in ring order is one entry
+ahead of the read pointer and three ahead of the ``read_seen`` before it.
+With two entries this value leaves ``full`` correct in the trace, but the
+seen pointer is no longer one that the read side has held, and at the
+module's size the same mix can show a false ``full``, which drops the line
+being written, or a pointer ahead of the read pointer, which lets the writer
+overwrite unread entries.
 
 ``torn_commit`` on the RTL, which is the commit tear alone with the word
 checks, passes by PDR in 658 s on this machine, past the runner's limit, so
