@@ -1147,11 +1147,12 @@ described for that port. Both clocks of an asynchronous FIFO must run for its
 reset to complete.
 
 The camera FIFO differs. Its write pointers are cleared by the reg reset only.
-A camera reset drops the line that is not yet published, and a search reset
-empties the FIFO by moving its read pointer to the last published line. The
-FIFO shows empty until the read pointer has been taken from two samples of the
-commit pointer that agree (section 10). Section 12 gives what a reset of one
-domain alone does to the frames in flight.
+Its read pointer takes no reset. A camera reset drops the line that is not
+yet published, and a search reset empties the FIFO by reading on to the last
+published line and discarding the records, one per search cycle. The FIFO
+shows empty until the read pointer reaches a target taken from two samples
+of the commit pointer that agree (section 10). Section 12 gives what a reset
+of one domain alone does to the frames in flight.
 
 9.4 I/O Timing Budgets
 ----------------------
@@ -1316,8 +1317,8 @@ No  From              To                Content                                 
 ==  ================  ================  =============================================  ==============================================  =======
 1   cam_x             search            line records                                   camera FIFO 4,096 x 18, commit pointer          11.1 ns
                                                                                        published at each LINE_END or EVENT, and
-                                                                                       loaded by a read reset from two samples
-                                                                                       that agree
+                                                                                       the skip target of a read reset taken
+                                                                                       from two samples that agree
 2   search            sys               current luma and line check words, camera x    async FIFO 512 x 33                             8.0 ns
 3   sys               search            previous luma and line check words, camera x   async FIFO 512 x 32                             8.0 ns
 4   search            sys               previous-line read request (line, parity)      async FIFO 4 x 11 in the frame store            8.0 ns
@@ -1375,14 +1376,37 @@ Gray code changes in several bits, and a search edge during the change can
 take a mix of the old and the new code. Every crossing path is bounded by a
 search cycle, so only one sample of a change can be mixed. In normal reading
 the read pointer takes at most one step in that cycle, to an entry that the
-new commit covers. A read reset loads the read pointer only from a sample
-that the sample before it agrees with, and holds it otherwise, so the pointer
-never moves back and the write side never sees a mixed value from the load.
-The FIFO stays empty until the load, which goes on after the reset until it
-is made. Two commits are at least two words (50 ns) apart, when a HEADER is
-followed at once by a word that is not a PIXEL, so the load is made at the
-latest in the second search cycle after the read reset. A record can be popped in the fourth cycle after
-the read reset at the earliest.
+new commit covers.
+
+A read reset empties the FIFO by reading on at one entry per search cycle,
+with the fetch and compare of normal reading, and discarding what it reads.
+The read pointer thus moves by single steps and its Gray code changes in one
+bit at a time, so while the camera domain runs, the two stages of the write
+side only take values that the read pointer has held. The read side takes a
+skip target from every sample that agrees with the sample before it, during
+the reset and after it until one is taken. Two commits are at least two words
+(50 ns) apart, when a HEADER is followed at once by a word that is not a
+PIXEL, so the last target is taken at the latest in the second search cycle
+after the read reset. An agreed sample is never behind the read pointer, and
+the skip goes on until the pointer reaches the last target. The FIFO shows
+empty until then and delivers every record committed after the target.
+
+Let N be the number of entries from the read pointer to the target in the
+first search cycle after the read reset. The skip reads an entry in every
+cycle from that cycle on and ends in cycle N + 1, or in cycle 3 when N is
+smaller than 2 and the target comes late. The first record after the target
+is fetched in that cycle and shown two cycles later, so the FIFO shows a
+record again at the latest in cycle N + 5. N is at most the depth, and the
+bound is 4,101 cycles (45.6 us) for a FIFO of 4,096 entries. A record can be
+popped in the fourth cycle after the read reset at the earliest.
+
+A reg reset clears the write pointers and leaves the read pointer where it
+was, so the commit can fall more than the depth behind the read pointer, and
+a skip from there would run around the whole pointer range. A read reset
+that finds an agreed commit in that position loads it into the read pointer
+at once. Every reg reset comes with a search reset and holds the camera
+domain for at least 30 us (section 11.9), so the write side has taken the
+new read pointer through its stages long before it stores again.
 
 An asynchronous FIFO reads in two stages, the memory's address register and
 an output register that holds the word at the head (rd_data). A FIFO of 512
@@ -1789,8 +1813,10 @@ clock is lost.
 
 After release each camera is in DISCARD with RECOVERING set and its offset
 at 0, and its next accepted frame is UNPAIRED. The first step of the count
-after release does not count as a missed frame. A camera FIFO can also drop a
-line published in the first two cycles after its read reset ends (section 10).
+after release does not count as a missed frame. A camera FIFO drops every line
+published up to the fourth-last cycle of its read reset and delivers every
+line published from the first cycle after it on. A line published in between
+can be either (section 10).
 
 12.3 Check Domain
 -----------------

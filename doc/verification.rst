@@ -326,8 +326,9 @@ and rates are those of the risnjak-of Specification, section 7.4.
      - camera FIFO overflow, the line is dropped at its commit
      - the derived peak is 3,936 of 4,096 records, for a frame that follows
        the previous one with no vertical blanking (specification 7.4), and
-       the read side follows the commit pointer for as long as the search
-       domain is held in reset
+       while the search domain is held in reset the read side reads on to
+       the commit pointer at one entry per search cycle, faster than the
+       camera writes
    * - ``checker/checker_path.v``
      - 69
      - checker input FIFO full, sets the overflow flag
@@ -1328,3 +1329,138 @@ code is one that the write side held, and it says nothing of the data order.
 It is made on the RTL as ``read_slang`` reads it, where synthesis reads the
 RTL with ``read_verilog``, and not on the netlist. The simulation check stays
 in the RTL and runs in every bench that holds the FIFO.
+
+
+10. Camera FIFO Read Reset
+==========================
+
+10.1 Testbench
+--------------
+
+``sim/unit/camera/camera_fifo_tb.v`` tests the read reset of the camera FIFO
+(risnjak-of Specification, sections 10 and 12.2) on the FIFO alone. It is
+built at 2,048 and 4,096 entries and runs in ``sim/unit/camera/run_tests.sh``,
+the CI stage ``unit-camera``. The camera side writes lines of 2 to 1,282
+records at up to one record per 40 MHz cycle and commits each with its last
+record. Every record carries the write position that it is stored at,
+counted over laps, so a lost, repeated or stale record is seen. The search
+side runs at 90 MHz and pops at random. Read resets of random length come at
+random times, in the middle of lines and of the skip before them.
+
+The bench also tears the write side's capture of the read code. When the
+code changed less than 2 ns before a camera edge, the first synchronizer
+stage is set after the edge to a mix of the old and the new code. Where a
+mix exists that the write side would read as full, that mix is taken,
+otherwise one at random.
+
+The checks are listed in the following table. The simulation check of
+``camera_fifo.v`` runs as well, and its error print fails the test.
+
+=====================================  ===================================================
+Check                                  Fails when
+=====================================  ===================================================
+One-bit read code                      the read code changes in more than one bit while
+                                       the camera side is out of reset
+Pointer seen by the write side         the write side's decoded read pointer is none of
+                                       the last 16 values that the read pointer held
+No false full                          a record is refused as full in a run whose
+                                       reader never stalls
+Nothing shown in a reset               a word is shown in a read reset after its first
+                                       cycle
+Empty during the skip                  rd_valid is high or rd_empty low before the skip
+                                       ends
+Skip time                              the skip ends later than cycle max(N, 2) + 1 after
+                                       the reset, N as in the specification's bound
+Skip target                            the target lies outside the commits of the
+                                       fourth-last cycle of the reset and the first
+                                       cycle after it
+Words                                  the first word after a reset is not the one at
+                                       the target, a later word does not follow the one
+                                       before, or a word is not committed or lies more
+                                       than the depth plus 2 below the commit
+Drain                                  a committed record is left unread at the end
+=====================================  ===================================================
+
+The runs are listed in the following table. Each runs at both depths.
+
+================  ====================================================================
+Run               Settings
+================  ====================================================================
+``fifo_resets``   40 read resets of 1 to 300 cycles, the reader popping in 90% of
+                  cycles
+``fifo_short``    200 read resets of 1 to 3 cycles
+``fifo_stall``    as ``fifo_resets``, with reader stalls of up to 6,000 cycles, so
+                  that the FIFO fills and resets meet a long skip. Refusals as full
+                  are counted, not failed.
+``fifo_reg``      eight read resets, the first four with a reg reset that clears the
+                  write side and holds the camera side for 40 us
+``fifo_drift``    as ``fifo_resets``, with a camera period of 24,987 ps
+================  ====================================================================
+
+10.2 Results
+------------
+
+The results of ``bash sim/unit/camera/run_tests.sh`` are given in the
+following table. The run passed 42 tests, 0 failed, the 32 tests of the
+camera bench among them. N is the largest number of entries skipped after a
+reset end.
+
+===================  ===========  =========  ======  ==============  ===========
+Run                  Resets, cut  Words      N       Torn captures   Full
+===================  ===========  =========  ======  ==============  ===========
+``fifo_resets``, 11  40, 1        44,357     899     4,448           0
+``fifo_short``, 11   200, 0       260,893    1,169   24,972          0
+``fifo_stall``, 11   40, 2        18,444     1,841   4,833           9 (stalls)
+``fifo_reg``, 11     8, 0         10,573     1,914   949             0
+``fifo_drift``, 11   40, 1        59,566     899     5,272           0
+``fifo_resets``, 12  40, 1        44,357     899     4,448           0
+``fifo_short``, 12   200, 0       260,893    1,169   24,972          0
+``fifo_stall``, 12   40, 6        17,589     2,950   5,268           0
+``fifo_reg``, 12     8, 0         13,686     135     1,153           0
+``fifo_drift``, 12   40, 1        59,566     899     5,272           0
+===================  ===========  =========  ======  ==============  ===========
+
+A reset that comes before the skip of the one before it has ended cuts that
+skip, which is then not timed. With 4,096 entries the reg resets left the
+read pointer more than the depth ahead of the cleared commit, and the
+pointer was loaded at once. With 2,048 entries they left it at most the
+depth behind, and the skip took up to 1,915 cycles, most of them while the
+camera side was held.
+
+10.3 Planted Faults
+-------------------
+
+Copies of ``camera_fifo.v`` with one line changed were run by hand against
+the bench, and each failed. They are listed in the following table with the
+errors that the bench counted.
+
+============================================  =====================  ======================================
+Fault                                         Run                    Failure
+============================================  =====================  ======================================
+every read reset loads the agreed commit      ``fifo_resets`` with   25 errors. Of the 20 printed, 14 are
+into the read pointer, a jump of several      a 12 ns tear window    the one-bit read code and 6 the
+code bits                                                            pointer seen by the write side.
+a word fetched in the skip is shown           ``fifo_resets``        7,634 errors: empty during the skip
+                                                                     and words
+the target compares exchanged                 ``fifo_resets``        32 errors: skip time and first word,
+                                                                     and the simulation check of the skip
+no load of a pointer ahead of the commit,     ``fifo_reg``, 4,096    1 error: a false full, 74 us into the
+so a reg reset leaves a skip around the       entries                run
+pointer range
+============================================  =====================  ======================================
+
+The last fault passes ``fifo_reg`` at 2,048 entries. There the skip around
+the pointer range ends about 4 us after the camera side is released, before
+the read pointer passes the position that the write side would read as
+full.
+
+10.4 Limits
+-----------
+
+The tear is a model of a capture during a change, applied after the edge,
+and not metastability. It is aimed at a false full only where a mix gives
+one, and with the skip no mix can, because every change of the read code is
+one bit. The bench tests the runs above and is not a proof. A reg reset
+whose search reset ends before the cleared commit reaches the read side is
+not tested. The read pointer is then not loaded, and the FIFO reads on past
+the cleared commit.

@@ -71,8 +71,8 @@ module camera_fifo_proof (
     // This is the simulation check of camera_fifo.v. It is asserted in every
     // step, and the next read clock edge can come after any step, so every
     // state that the simulation check could sample is covered. While a read
-    // reset holds the pointer for want of an agreed sample (reload), the
-    // FIFO shows itself empty instead.
+    // reset waits for an agreed sample to take its skip target from
+    // (reload), the FIFO skips and shows itself empty.
     wire binary_equal = fifo.read_pointer == fifo.commit_seen;
 
     always @*
@@ -86,15 +86,13 @@ module camera_fifo_proof (
         if (!loaded)
             held: assert (pointer_load);
         if (started && fifo.reload)
-            empty: assert (fifo.pointers_equal && !fifo.memory_valid && !fifo.rd_valid);
+            empty: assert (fifo.skipping && !fifo.memory_valid && !fifo.rd_valid);
         if (started)
             commit_code: assert (fifo.commit_gray_seen == gray(fifo.commit_seen));
-        if (loaded) begin
-            read_code:  assert (fifo.read_gray == gray(fifo.read_pointer));
-            step_code:  assert (fifo.read_step_gray == gray(fifo.read_pointer + 1'b1));
-            if (!fifo.reload)
-                registered: assert (fifo.pointers_equal == binary_equal);
-        end
+        read_code: assert (fifo.read_gray == gray(fifo.read_pointer));
+        step_code: assert (fifo.read_step_gray == gray(fifo.read_pointer + 1'b1));
+        if (loaded && !fifo.reload)
+            registered: assert (fifo.pointers_equal == binary_equal);
     end
 
 endmodule

@@ -28,6 +28,13 @@ iverilog -g2005 -Wall -Wno-timescale -s camera_tb -o "$out/full.vvp" \
     -P camera_tb.LINE_TIMEOUT=3200 -P camera_tb.SYNC_PERIOD=50000 "${sources[@]}" \
     || { echo "0 passed, 1 failed (build)"; exit 1; }
 
+# Camera FIFO alone, at 2,048 and 4,096 entries
+for depth in 11 12; do
+    iverilog -g2005 -Wall -Wno-timescale -s camera_fifo_tb -o "$out/fifo$depth.vvp" \
+        -P camera_fifo_tb.DEPTH_LOG2=$depth "$here/camera_fifo_tb.v" "$rtl/camera_fifo.v" \
+        || { echo "0 passed, 1 failed (build)"; exit 1; }
+done
+
 short_tests="clean crc_error tag_error sequence_error dropped_line short_line bad_code
     stray_code dropped_frame line_timeout pad_refused loss_mid_line loss_mid_frame
     loss_lock loss_window loss_blanking loss_after_last_line soft_reset search_reset head_reboot missed_sync"
@@ -48,6 +55,14 @@ short_tests="clean crc_error tag_error sequence_error dropped_line short_line ba
     echo "full late_early_limit late_early_limit +latency_us=20"
     echo "full late_late_limit late_late_limit +latency_us=670"
     echo "full timeout_full timeout_full"
+    # Camera FIFO read resets
+    for depth in 11 12; do
+        echo "fifo$depth fifo${depth}_resets fifo_resets"
+        echo "fifo$depth fifo${depth}_short fifo_short +resets=200 +reset_max=3 +seed=5"
+        echo "fifo$depth fifo${depth}_stall fifo_stall +stall=20 +seed=3"
+        echo "fifo$depth fifo${depth}_reg fifo_reg +reg_resets=4 +resets=8 +seed=7"
+        echo "fifo$depth fifo${depth}_drift fifo_drift +write_period=24987 +seed=11"
+    done
 } | grep -E "${1:-.}" > "$out/list"
 
 run_one() {
