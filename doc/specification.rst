@@ -1394,11 +1394,12 @@ empty until then and delivers every record committed after the target.
 Let N be the number of entries from the read pointer to the target in the
 first search cycle after the read reset. The skip reads an entry in every
 cycle from that cycle on and ends in cycle N + 1, or in cycle 3 when N is
-smaller than 2 and the target comes late. The first record after the target
-is fetched in that cycle and shown two cycles later, so the FIFO shows a
-record again at the latest in cycle N + 5. N is at most the depth, and the
-bound is 4,101 cycles (45.6 us) for a FIFO of 4,096 entries. A record can be
-popped in the fourth cycle after the read reset at the earliest.
+smaller than 2 and the target comes late. A record committed after the
+target and seen by then is fetched in that cycle and shown two cycles later,
+in cycle max(N, 2) + 3 at the latest. N is at most the depth, so a FIFO of
+4,096 entries shows records again at most 4,099 cycles (45.5 us) after a read
+reset. A record can be popped in the fourth cycle after the read reset at
+the earliest.
 
 A reg reset clears the write pointers and leaves the read pointer where it
 was, so the commit can fall more than the depth behind the read pointer, and
