@@ -844,7 +844,7 @@ FIFO blocks are those of that commit.
 ===================================  ======  ========  ========================================================
 Unit (per instance)                  Budget  Measured  Content
 ===================================  ======  ========  ========================================================
-Camera link receiver                      2         4  camera FIFO, 4,096 x 18
+Camera link receiver                      2         2  camera FIFO, 2,048 x 18
 Live-frame line buffers and census        7         6  six luma rows of 427 x 36
 Frame store                               8         8  write and read FIFO of each camera, 512 x 33 and
                                                        512 x 32, two blocks each
@@ -859,12 +859,10 @@ Register bus, frame sync, counters        2         2  counters and register cop
                                                        11.10)
 ===================================  ======  ========  ========================================================
 
-The measured total is 154 of the 152 budgeted EBR, and the synthesis of the
-whole design reports the same 154 DP16KD. Each camera FIFO takes two
-EBR more than its budget, because a frame can follow the previous one with no
-vertical blanking (section 7.4). The checker takes two EBR more than its
-budget of 24, because no block shape holds 1,280 entries of 14 bits (section
-14). The small queues (search request
+The measured total is 150 of the 152 budgeted EBR, and the synthesis of the
+whole design reports the same 150 DP16KD (run 21). The checker takes two EBR
+more than its budget of 24, because no block shape holds 1,280 entries of 14
+bits (section 14). The small queues (search request
 queue, frame-store request FIFOs, checker token and output queues) are built
 from distributed RAM.
 
@@ -1429,10 +1427,10 @@ first search cycle after the read reset. The skip reads an entry in every
 cycle from that cycle on and ends in cycle N + 1, or in cycle 3 when N is
 smaller than 2 and the target comes late. A record committed after the
 target and seen by then is fetched in that cycle and shown two cycles later,
-in cycle max(N, 2) + 3 at the latest. N is at most the depth, so a FIFO of
-4,096 entries shows records again at most 4,099 cycles (45.5 us) after a read
-reset. A record can be popped in the fourth cycle after the read reset at
-the earliest.
+in cycle max(N, 2) + 3 at the latest. N is at most the depth, so the FIFO of
+2,048 entries built shows records again at most 2,051 cycles (22.8 us) after
+a read reset. A record can be popped in the fourth cycle after the read
+reset at the earliest.
 
 A reg reset clears the write pointers and leaves the read pointer where it
 was, so the commit can fall more than the depth behind the read pointer, and

@@ -1470,8 +1470,8 @@ FIFO full or the line overflowed (``dropping``).
 10.2 Results
 ------------
 
-The runs on the RTL of commit 2f9a545 are given in the following table. Times
-are counted from the previous frame's last HEADER.
+The runs on the RTL of commit 39a0314, the RTL of run 21, are given in the
+following table. Times are counted from the previous frame's last HEADER.
 
 .. list-table::
    :header-rows: 1
@@ -1480,7 +1480,7 @@ are counted from the previous frame's last HEADER.
    * - Run
      - Result
    * - ``bash sim/unit/search_path/run.sh``
-     - 26 passed, 0 failed, 1 listed miss (section 10.3)
+     - 27 passed, 0 failed
    * - ``boundary-16``
      - in both boundaries lines 0 to 2 waited 0 cycles, flushes 0 to 2 ended
        at 60.7, 100.7 and 140.7 us (table 60.6, 100.7 and 140.7), lines 0
@@ -1493,7 +1493,8 @@ are counted from the previous frame's last HEADER.
    * - ``boundary-35``
      - lines 0 to 2 waited 552, 552 and 212 cycles (6.1, 6.1 and 2.4 us),
        flushes ended at 78.2, 118.2 and 154.4 us (table 78.0, 118.0 and
-       154.2), lines 0 and 1 were started before the last flush
+       154.2), lines 0 and 1 were started before the last flush, and no
+       later line waited
    * - ``unready-detected``
      - 16 lines reported as started while line_ready was low
    * - ``bash sim/top/run.sh line_break``
@@ -1522,25 +1523,11 @@ boundary-35     7,412, 5,103, 2,794 cycles   0                            4 erro
 dropped line 1 of the frame of period 4, so both FIFO checks failed. So did
 SEQUENCE_ERRORS B, and 134 comparisons of camera B's frames 4 to 7.
 
-10.3 Listed Miss
-----------------
-
-With every read at 35.4 us, lines 9 to 15 of the frame after the boundary
-wait 3,843 cycles (42.7 us) down to 1,803 cycles (20.0 us), although section
-6.3 of the specification states that lines 3 and later find their credit on
-arrival. The previous-frame census reads the new frame's lines only after
-its last flush, which ends at 154.4 us, and then one line per read time, so
-its line 7 is censused at about 437 us. Search row 0 then ends at about
-474 us, and line 9, published at 432.1 us, waits for the credit that row 0
-gives. The waits shrink by 340 cycles a line, so in a frame of 800 lines
-they would end near line 20, which was not run. Line 9 waits longer than a
-line period, so a camera FIFO would hold two whole lines (2,564 records)
-against its 2,048 entries and drop the second. The unit bench has no camera
-FIFO, so this follows from the arithmetic of section 7.4 only. The
-result ``boundary-35-later-lines`` is reported as a miss and does not fail
-the run, because the mutation rows of that bench need its baseline to pass.
-At 16.3 and 29.7 us no line after line 2 waits. The top-level bench runs
-the store at camera pace and does not reach this case.
+The later-lines check was seen to fail on the RTL of commit 2f9a545, in
+which the previous-frame census took the new frame's lines only after its
+last flush and then one per read time. In ``boundary-35`` lines 9 to 15
+waited 3,843 down to 1,803 cycles (42.7 to 20.0 us), because search row 0,
+which gives the credit of line 9, ended at about 474 us.
 
 11. Camera FIFO Read Reset
 ==========================
