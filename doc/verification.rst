@@ -1186,9 +1186,11 @@ The camera FIFO fetches from its block RAM while ``pointers_equal`` is low.
 That register is loaded from compares of Gray codes held in registers (the
 codes of the read pointer, of the pointer after it and of the seen commit
 pointer, each against the synchronized commit code), not from the binary
-pointers. The simulation check of ``camera_fifo.v`` requires that, after the
-first read reset and outside a read reset and its load, ``pointers_equal``
-equals the binary compare of ``read_pointer`` with ``commit_seen``. The proof
+pointers. The simulation check of ``camera_fifo.v`` requires that, from the
+end of the first read reset on, ``pointers_equal`` equals the binary compare
+of ``read_pointer`` with ``commit_seen``, and that outside a read reset and
+its target load a skip goes on exactly until the read pointer reaches its
+target. The proof of the compare
 shows the same in every reachable state of the FIFO with 18-bit words, 2,048
 entries and 12-bit pointers, the module's default size and the size that the
 camera paths build (specification 7.4).
@@ -1203,9 +1205,8 @@ order. The read pointer seen by the write side (``read_seen``, from which
 ``full`` is computed) must never fall behind its earlier value nor pass the
 read pointer, so that ``full`` is true only of a read pointer that the read
 side has held, and no store may reach an entry that the read side has not
-fetched. The RTL fails this check of the read pointer seen at a read reset
-(section 9.3). Both properties
-are the CI stage ``camera-fifo-proof`` of ``make test``.
+fetched. Both properties are the CI stage ``camera-fifo-proof`` of ``make
+test``.
 
 9.2 Method
 ----------
@@ -1220,7 +1221,10 @@ registers by hierarchical names.
 Both clock domains are modelled with ``multiclock on``. The write and read
 clocks are free inputs, so either can rise in any step, alone or with the
 other, and ``wr_init`` can change in any step. Every register of the FIFO
-starts at any value, and every input is free. The harness holds no
+starts at any value, except those that the RTL declares with a power-up
+value (the read pointer, its two codes, ``pointers_equal``, the second commit
+synchronizer stage, ``commit_gray_seen`` and ``commit_seen``), which start at
+it as after configuration. Every input is free. The harness holds no
 assumption. The read reset comes through ``reset_pipe``, connected as in
 ``camera_path.v``, and its power-up value holds the reset over the first two
 read clock edges. The block RAM and the read data are outside the cone of the
@@ -1233,15 +1237,16 @@ and the others make it inductive. Each is proved, none is assumed.
 Assertion      Checked                               Content
 =============  ====================================  ===============================================
 compare        after the first read reset edge,      ``pointers_equal`` equals ``read_pointer ==
-               outside the read reset and its load   commit_seen`` (the simulation check)
+               outside the read reset and its        commit_seen`` (the simulation check)
+               target load
 power_up       before the first read clock edge      reset copy at its power-up value, no reset seen
-held           until an agreed load after the        read reset or its load in progress
-               first read clock edge (loaded)
-empty          while the load goes on after the      ``pointers_equal`` high, nothing fetched or
-               first read clock edge                 shown
+held           until an agreed target load after     read reset or its target load in progress
+               the first read clock edge (loaded)
+empty          while the target load goes on after   ``skipping`` high, nothing in the output
+               the read reset                        stages or shown
 commit_code    after the first read clock edge       ``commit_gray_seen`` is the code of
                                                      ``commit_seen``
-read_code,     after loaded                          ``read_gray`` and ``read_step_gray`` are the
+read_code,     in every state                        ``read_gray`` and ``read_step_gray`` are the
 step_code                                            codes of ``read_pointer`` and of
                                                      ``read_pointer + 1``
 registered     after loaded, outside the load        as ``compare``, in every state
@@ -1324,50 +1329,43 @@ line or a run past 300 s (``FORMAL_LIMIT``) fails the stage.
 9.3 Results
 -----------
 
-The results of ``run.sh`` on the RTL of commit a2a5a2f, which is unchanged
-since commit 369462e, are given in the following table. Times are wall clock
-on a machine shared with other jobs (load average 20 to 28 on 15 cores).
+The results of ``run.sh`` on the RTL of commit 72dbd9f, the RTL of run 21,
+are given in the following table. Times are wall clock on a machine with a
+load average of about 5 on 15 cores.
 
 ===================================  =========================================================
 Run                                  Result
 ===================================  =========================================================
-``as_built``, RTL                    PASS, successful proof by k-induction, 3 to 4 s
-``free_capture``, RTL                PASS, successful proof by k-induction, 2 to 4 s
-``torn_capture``, RTL                FAIL in 10 s, ``seen_between`` at step 34 or 35
-``as_built``, planted copy           FAIL in 3 to 4 s, ``compare`` at step 7, ``step_code``
+``as_built``, RTL                    PASS, successful proof by k-induction, 2 s
+``free_capture``, RTL                PASS, successful proof by k-induction, 1 s
+``torn_capture``, RTL                PASS by PDR in 52 s
+``as_built``, planted copy           FAIL in 2 s, ``compare`` at step 7, ``step_code``
                                      at step 5 and ``registered`` at step 7
-``torn_commit``, planted copy        FAIL in 8 to 11 s, ``in_order`` at step 34 or 42
-``torn_capture``, planted seen copy  FAIL in 7 s, ``seen_between`` at step 32 or 34
-``bash formal/camera_fifo/run.sh``   5 passed, 1 failed in 34 to 36 s
+``torn_commit``, planted copy        FAIL in 11 s, ``committed`` at step 49
+``torn_capture``, planted seen copy  FAIL in 6 s, ``seen_between`` at step 32
+``bash formal/camera_fifo/run.sh``   6 passed, 0 failed
 ===================================  =========================================================
 
-The counterexample found by PDR differs between runs of the same files, and
-the table gives the steps of two runs. The stage fails on the RTL. In the
-counterexample of ``torn_capture`` at step 35 the write side has stored two
+The run time of ``torn_capture`` depends on the load of the machine. Under a
+load average of 20 to 28 it ran past the runner's limit of 300 s once.
+
+``torn_capture`` fails on the RTL of commit a2a5a2f, whose read reset loaded
+the read pointer from the agreed commit sample in one cycle. It fails in
+10 s on ``seen_between`` at step 34 or 35 (PDR finds a different trace in
+each run). In the trace ending at step 35 the write side has stored two
 entries, so ``full`` is true against ``read_seen`` at 0. At step 31 a read
 reset loads the agreed commit sample 2 into the read pointer, so
 ``read_gray`` changes from 00 to 11, and a camera clock edge in the same
 step captures 10 (``read_tear`` 10), the code of 3. Two camera clock edges
-later, at step 35, ``read_seen`` is 3, which in ring order is one entry
-ahead of the read pointer and three ahead of the ``read_seen`` before it.
-With two entries this value leaves ``full`` correct in the trace, but the
-seen pointer is no longer one that the read side has held, and at the
-module's size the same mix can show a false ``full``, which drops the line
-being written, or a pointer ahead of the read pointer, which lets the writer
-overwrite unread entries.
-
-``torn_commit`` on the RTL, which is the commit tear alone with the word
-checks, passes by PDR in 658 s on this machine, past the runner's limit, so
-the runner does not run it on the RTL. The same proof with the harness of
-commit 369462e took 459 s here. ``torn_commit`` fails on two earlier
-versions of the read reset. The RTL of release 2.1's function (commit
-e2c0333), which loaded the read pointer from one sample, fails ``in_order``
-at step 35, and commit 98f5aa7, which loaded the newest sample in every
-cycle until two agreed, fails ``committed`` at step 47. In both the
-read pointer is loaded with 3 from a mixed commit sample while the commit
-moves from 0 to 2. ``torn_capture`` fails on both sooner, at steps 28 and
-26, on ``read_forward`` and ``seen_within``, because that load steps the
-read pointer by 3, past the commit pointer.
+later ``read_seen`` is 3, which in ring order is one entry ahead of the read
+pointer and three ahead of the ``read_seen`` before it. With two entries
+this value leaves ``full`` correct in the trace, but at a larger size the
+same mix can show a false ``full``, which drops the line being written.
+``torn_commit`` fails on two earlier versions of the read reset. The RTL of
+release 2.1's function (commit e2c0333), which loaded the read pointer from
+one sample, fails ``in_order`` at step 35, and commit 98f5aa7, which loaded
+the newest sample in every cycle until two agreed, fails ``committed`` at
+step 47.
 
 In the counterexample of ``as_built`` on the planted copy the read side
 fetches at two read clock edges in a row after its reset. At the second
@@ -1404,6 +1402,12 @@ bits, and the harness takes every step of the read pointer as a forward
 one, so a step back by the whole depth would read as a step forward and
 pass ``read_forward``. A mixed code at this size is at most one entry off,
 so the run does not show the false ``full`` that a larger FIFO can reach.
+The write side is cleared by ``wr_init`` at power-on only, so the load of a
+read pointer left ahead of a commit cleared by a reg reset, which changes
+the read code in several bits while the camera domain is held, is outside
+the proof. The camera FIFO bench (section 11) runs it. Registers with a
+declared power-up value are proved from that value only, so a read pointer
+corrupted in operation is not covered.
 
 10. Frame Boundary Without Blanking
 ===================================
