@@ -27,13 +27,15 @@ The test command, which `.ci/run` calls, is:
     make test
 
 It runs the pin check and its planted faults, the self-tests of the routed
-crossing, pin-delay and region checks on small planted inputs, the region
+crossing, pin-delay and region checks and of the synthesis summary on small
+planted inputs, the region
 repair on a small placed design with planted stray cells, the bit-exact
 model and its unit tests, the self-tests of the simulation models in
 `sim/models/`, every unit testbench, Verilator lint of the whole
-design, the SymbiYosys proof of the camera FIFO's pointer compare and its
-planted fault, the top-level testbench against the model, synthesis with
-`synth_ecp5`, packing for the device with nextpnr-ecp5 (with the checks of
+design, the SymbiYosys proofs of the camera FIFO's pointer compare and of
+its read reset under torn pointer captures, with their planted faults, the
+top-level testbench against the model, synthesis with `synth_ecp5` (which
+fails above the 152 block RAMs of the requirements), packing for the device with nextpnr-ecp5 (with the checks of
 the pin registers in IOLOGIC), and the planted-fault (mutation) rows of
 `tests/cases/mutations.tsv`. It ends with a line `N passed, N failed`.
 `.ci/run` installs what is missing from Debian's packages and checks that
@@ -101,25 +103,32 @@ version 3, VERSION 0x00020100, specification 15). It is tested by the
 frame-store fault bench, the unit benches and the top-level bench's
 `store_check` and `store_test` scenarios in CI.
 
-The current RTL (commit 369462e) also holds every camera line start until
+The current RTL (commit 72dbd9f) also holds every camera line start until
 the census can take it, so a line that breaks in its first pixels and a
 frame that follows the previous one with no vertical blanking are delivered
-equal to the model. The camera FIFO is 4,096 x 18 for that case, its read
-reset loads only an agreed commit sample, a MISSED record carries CLOCK_LOST
-for a loss at any time in its period, and the I2C master frees a head in any
-state before a START. The figures of that RTL are given below. Its later
-commits change tests, documents and run records only.
+equal to the model. Lines 0 to 2 of such a frame are taken between the
+previous frame's flush lines, so the camera FIFO is 2,048 x 18 and the
+design takes 150 of the 152 block RAMs. A read reset of the camera FIFO
+skips to an agreed commit one entry at a time, so the write side never sees
+a mixed read pointer, a MISSED record carries CLOCK_LOST for a loss at any
+time in its period, and the I2C master frees a head in any state before a
+START and meets the Standard-mode START and STOP times. The figures of that
+RTL are given below. Its later commits change tests, documents and run
+records only.
 
 | Item | Result | Source |
 |---|---|---|
-| Whole design, four seeds | every clock and hold met on all four seeds, the committed seed 2 among them: clk_sys 143.64, 144.97, 139.00 and 132.38 MHz against 125; clk_search 96.23, 104.93, 98.72 and 101.61 against 90; clk_check at least 105.85 against 75; clk_reg at least 78.56 against 50; receive clocks at least 140.19 against 125; word clocks at least 105.36 against 40; worst hold +0.228 ns | run 20, commit 369462e, `runs/run20` |
-| Synthesis | 40,946 LUT4 (9,132 in carry chains), 51,710 FFs, 154 of 208 EBR against the 152 budgeted (section 4) | run 20 |
-| Floorplan, crossings, pin delays | every constrained cell in its region on all four seeds; crossing check 0 problems (37 table rows, 31 domain pairs, 24 dual-clock memories) and pin-delay check 0 problems on every seed | run 20, `routed-checks` |
-| Bitstream | the routed seed 2 packs with ecppack | run 20, `bitstream` |
-| Top-level bench, CI mode | 2,861 passed, 0 failed: `ci` 941, `store_check` 529, `store_test` 478, `line_break` 913 (broken lines, frames with no blanking, clock loss in missed periods), no RTL simulation check fired | `sim/top/run.sh --ci` on commit 068a426 |
-| Top-level bench, long mode | 2,176 passed, 0 failed | `sim/top/run.sh long` on commit fd93ac2 (before the camera FIFO's agreed load) |
-| Camera FIFO proof | compare proved (k-induction) at 2,048 entries; torn commit capture proved (PDR) at 2 entries; both planted faults fail | `formal/camera_fifo/run.sh` on commit 369462e, `doc/verification.rst` 9 |
-| CI rehearsal | 25 stages passed, 0 failed, 525 s on an otherwise idle machine | `.ci/run` on a clean clone of commit ff6f4f0 with an empty HOME |
+| Whole design, four seeds | every clock and hold met on all four seeds, the committed seed 2 among them: clk_sys 147.62, 144.55, 141.94 and 132.82 MHz against 125; clk_search 101.35, 94.83, 105.55 and 93.57 against 90; clk_check at least 83.51 against 75; clk_reg at least 77.82 against 50; receive clocks at least 138.10 against 125; word clocks at least 113.19 against 40; worst hold +0.228 ns | run 21, RTL of commit 72dbd9f, `runs/run21` |
+| Synthesis | 41,533 LUT4 (9,140 in carry chains), 51,726 FFs, 150 of 208 EBR against the 152 budgeted, checked by the `synth` stage | run 21 |
+| Floorplan, crossings, pin delays | every constrained cell in its region on all four seeds; crossing check 0 problems (37 table rows, 31 domain pairs, 20 dual-clock memories) and pin-delay check 0 problems on every seed | run 21, `routed-checks` |
+| Bitstream | the routed seed 2 packs with ecppack | run 21, `bitstream` |
+| Camera path alone | receiver 472 LUTs of 1,000 and 2 EBR of 2 with the FIFO built as instanced; word_clk 143.0, search_clk 140.4, sys_clk 190.8 MHz against 53.4, 120 and 166.7 | `flow/ooc/camera/run_ooc.sh` on commit 40a9ed6, seed 1 |
+| Top-level bench, CI mode | 2,865 passed, 0 failed: `ci` 941, `store_check` 529, `store_test` 478, `line_break` 917 (broken lines, frames with no blanking, clock loss in missed periods, camera FIFO high water 1,282 of 2,048 with no line dropped), no RTL simulation check fired | `sim/top/run.sh --ci` on the RTL of run 21 |
+| Line hold at a frame boundary | search-path unit bench 27 passed, 0 failed: lines 0 to 2 wait at most 0, 0.5 and 6.1 us at read times of 16.3, 29.7 and 35.4 us, and no later line waits | `sim/unit/search_path/run.sh` on the RTL of run 21, `doc/verification.rst` 10 |
+| Camera FIFO | proof 6 passed, 0 failed: compare (k-induction, 2,048 entries), torn commit and read captures (PDR, 2 entries), three planted faults fail; camera unit bench 42 passed, 0 failed with the FIFO read-reset bench at 2,048 and 4,096 entries | `formal/camera_fifo/run.sh` and `sim/unit/camera/run_tests.sh` on the RTL of run 21, `doc/verification.rst` 9 and 11 |
+| I2C master | every Standard-mode time asserted at the pins on every transaction of the unit bench, 15 passed, 0 failed in Icarus and Verilator: START hold 4.96 us, repeated START and STOP setup 5.04 us, SCL low 4.96 us, high 5.04 us, bus free at least 12.40 us | `sim/unit/system/run.sh` on the RTL of run 21 |
+| Top-level bench, long mode | 2,176 passed, 0 failed | `sim/top/run.sh long` on commit fd93ac2, before the mends of run 21 |
+| CI rehearsal | 26 stages passed, 0 failed, 2,293 s on a machine shared with place and route and simulation jobs (top-level bench 1,922 s, mutation 1,045 s); camera unit bench 42 passed with the FIFO read-reset bench, camera FIFO proof 6 passed, search-path unit bench 27 passed | `.ci/run` on a clean clone of commit 40a9ed6 with an empty HOME |
 
 The table below gives the figures of release 2.0.
 
@@ -160,54 +169,52 @@ every clock and hold on all four seeds with the floorplan held, the routed
 crossing and pin-delay checks, and the bitstream. Open: the engine's LUT and
 the checker's EBR figures against the requirements table, the frame store's
 out-of-context guideline, and the other items of section 4. On the current
-RTL, run 20 meets every clock and hold on all four seeds with the region,
-crossing and pin-delay checks passed and the committed seed packed, and the
-CI benches pass; the block RAM total (154 of 152) is open, and no release run
-was made (section 4).
+RTL, run 21 meets every clock and hold on all four seeds with the region,
+crossing and pin-delay checks passed and the committed seed packed, the
+design takes 150 of the 152 block RAMs, and the CI benches pass. No release
+run was made on it (section 4). No ECO or metal-change script or patch
+exists in the tree, because no layout has needed one.
 
 ## 4. Known Issues
 
-1. **Block RAM total above the budget.** The design takes 154 DP16KD
-   against the 152 of the requirements (run 20). Each camera FIFO takes 4
-   blocks (4,096 x 18) against the 2 budgeted, because a frame may follow
-   the previous one with no vertical blanking, and its line 0 then waits
-   up to 82 us for the previous frame's last flush line while lines 1 and 2
-   arrive (specification 7.4). The checkers take 2 more than budgeted
-   (item 2). Smaller FIFOs drop line 2 of such a frame, and no other
-   memory was reduced to make up the difference. The `synth` stage of
-   `make test` fails on the total, and the `ooc-camera` stage on the
-   camera FIFO.
-2. **Requirements-table figures missed, as measured.** One engine takes 6,145
+1. **Requirements-table figures missed, as measured.** One engine takes 6,145
    LUTs against 6,000 with the margin, and each checker 26 EBR against 24,
    because no block shape holds 1,280 entries of 14 bits (specification 7.5
    and 14, design review R36 and R37). The `ooc-search_engine` and
    `ooc-checker` stages fail on these figures while their clocks are met.
-   The whole design takes 154 EBR (item 1). With the interface
-   test and the two CRCs of each search-side port, the frame store takes
-   3,869 placed LUT cells against 3,000 (`runs/store_release21`), and the
-   `ooc-store` stage fails on that figure on every seed.
-3. **Out-of-context guideline (a third above the clock) missed on clk_sys**
+   The whole design takes 150 EBR of the 152 budgeted (run 21). With the
+   interface test and the two CRCs of each search-side port, the frame store
+   takes 3,869 placed LUT cells against 3,000 (`runs/store_release21`), and
+   the `ooc-store` stage fails on that figure on every seed.
+2. **Out-of-context guideline (a third above the clock) missed on clk_sys**
    by the frame store on two seeds of four (155.18 and 164.99 MHz against
    166 on the release 2.1 RTL, 164.58 and 145.75 in release 2.0). The
    controller's remaining five-level decisions are now taken a cycle ahead
    and the controller alone reaches 199.60 MHz; the worst paths of all four
    seeds lie in the write FIFO's read side (`runs/store_release21`), with
-   the FIFO blocks' output register in use (`runs/fifo_output_register`). The Ethernet port meets it on all four
-   seeds since its reply bytes come from a shift register.
-4. **I/O timing is budgeted with assumed device figures** (specification
+   the FIFO blocks' output register in use (`runs/fifo_output_register`).
+   The Ethernet port meets it on all four seeds since its reply bytes come
+   from a shift register.
+3. **I/O timing is budgeted with assumed device figures** (specification
    9.4). nextpnr's SDF writes no arcs for the I/O buffers and gives the global
    clock network no delay, so those parts of every interface budget stay
    assumed; the pad-to-IOLOGIC links come from the routed SDF. The camera
    sampling point assumes no skew between clock and data lanes. The PHY model
    checks the RGMII transmit clock phase against that budget's figures, with
    its assumed skew (design review R11).
-5. **The static placer leaves a few cells outside their regions.** The
+4. **The static placer leaves a few cells outside their regions.** The
    pre-route repair step moves them back (0 to 1 cells a seed in the release
    run). Cells of a carry chain and distributed RAM are not moved; none
    strayed in that run. A block RAM whose region's sites are all taken
    cannot be moved back: in run 16 two framer FIFO blocks held to parts of
    row 22 failed the region check that way, and the release floorplan gives
    the top units' blocks the whole row.
+5. **The static placer can stay in strict legalisation on one seed.** Seed 1
+   of run 19 and seed 4 of run 21a (commit 787b748) did not leave "Strict
+   legalising" in 45 and 70 minutes and were stopped, while the other seeds
+   of those runs routed; camera A's region was about 72% full of flip-flops.
+   Run 20 and run 21 routed all four seeds. The cause inside the placer was
+   not found, so a release run can need its stalled seed run again.
 6. **Netlist smoke test is short.** It runs four 16-line frames and the sys
    reset by the pin. The domain soft resets need 11 frames and are not run on
    the netlist, and the forced first-cycle register accesses, the FIFO probe,
@@ -221,23 +228,22 @@ was made (section 4).
    against the framer; their reasons are read from the code
    (`doc/verification.rst` 2.3).
 8. **Frames cut by a search-domain reset:** in the last six rows sent, the
-    filled and invalid vectors depend on how many backward rows reached the
-    checker before the cut, which specification 12.2 leaves undefined; the
-    top-level bench compares the checked vectors there and the rows before
-    them in full. The valid-pixel count of such a frame is checked against
-    its row datagrams only.
+   filled and invalid vectors depend on how many backward rows reached the
+   checker before the cut, which specification 12.2 leaves undefined; the
+   top-level bench compares the checked vectors there and the rows before
+   them in full. The valid-pixel count of such a frame is checked against
+   its row datagrams only.
 9. **A line with a CRC error** reaches the census before its trailer is
-    checked; its frame is flagged ERROR and padded from the next line
-    (specification 2.3). A LINK_CONTROL change while a link runs sends the
-    rest of the line in flight in the wrong order the same way.
-10. **CI time.** `make test` now runs 25 stages. The rehearsal of commit
-    ff6f4f0 (`.ci/run` on a clean clone with an empty HOME, on an otherwise
-    idle machine) passed all 25 in 525 s, with the top-level bench's four
-    scenarios side by side in 464 s and the mutation run in 261 s. Under
-    load the run is slower: release 2.0's rehearsals took up to 1,837 s
-    beside a release run, and a rehearsal of commit 30f9267 beside three
-    place-and-route runs took 1,940 s, so the run is within twenty minutes
-    only on a lightly loaded machine.
+   checked; its frame is flagged ERROR and padded from the next line
+   (specification 2.3). A LINK_CONTROL change while a link runs sends the
+   rest of the line in flight in the wrong order the same way.
+10. **CI time.** `make test` now runs 26 stages. The rehearsal of commit
+    ff6f4f0 passed its 25 stages in 525 s on an otherwise idle machine, and
+    the rehearsal of commit 40a9ed6 passed all 26 in 2,293 s on a machine
+    shared with place and route and simulation jobs. Under load the run is
+    slower (release 2.0's rehearsals took up to 1,837 s beside a release
+    run), so the run is within twenty minutes only on a lightly loaded
+    machine.
 11. **The full-size model cases request no checks.** `pan_full`, `shear_full`
     and `random_full` are measurements for specification 5.4 and print "no
     checks requested"; the short cases must request a check.
@@ -247,60 +253,53 @@ was made (section 4).
     unless a later run names a commit of the history (`doc/verification.rst`
     8). The figures of this README come from runs of commits in the history.
 13. **Release 2.1 is not made.** The release 2.1 function, the local reset
-    copies, the store's decisions taken a cycle ahead and the camera FIFO
-    proof are in, but no release run was made on them: the full-size runs,
-    coverage, the netlist smoke test with the interface test's result, the
-    four-state run, the Murphi models and the out-of-context runs were not
-    run on the current RTL (run 20 made place and route and the routed
-    checks). The out-of-context run of the camera path builds the FIFO at
-    its default 2,048 entries, and its EBR check would fail on the 4 blocks
-    of the 4,096 built. The Murphi model of the frame-store hand-over does
-    not hold the check burst.
-14. **A read reset moves the camera FIFO's read pointer in several bits at
-    once.** The write side takes the read pointer through a two-stage
-    synchronizer, so a camera-clock edge during that jump can capture a mix
-    of the old and the new code for one cycle. A mix read as full drops the
-    line being written. This can happen only at a search reset, where the
-    link check relearns the frame start anyway, and it follows from reading
-    the RTL; the torn-capture proof tears the commit code only. Requiring
-    two agreeing samples on the write side would stall its view of the read
-    pointer during every line's drain, so it was not done.
-15. **Store-fault cases tested at unit level only.** A line-check error before
+    copies, the store's decisions taken a cycle ahead, the camera FIFO proof
+    and the mends of run 21 are in, but no release run was made on them: the
+    full-size runs, coverage, the netlist smoke test with the interface
+    test's result, the four-state run, the Murphi models and the
+    out-of-context runs other than the camera path's were not run on the
+    current RTL (run 21 made place and route and the routed checks). The
+    Murphi model of the frame-store hand-over does not hold the check burst.
+14. **Store-fault cases tested at unit level only.** A line-check error before
     a missed period (design review R61) and errors of a frame whose successor
     starts before its end (R62) are tested in the Ethernet port and search
     path benches, and a bank line failing after initialization (R52) in the
     frame-store fault bench, not in the top-level bench.
-16. **Address faults and the mode register.** The mode register is loaded
+15. **Address faults and the mode register.** The mode register is loaded
     through the address lines, so a fault on A4 to A6 can also change the
     CAS latency that a device uses. The simulation models take the mode as
     driven, so the lines that the interface test reports for such a fault on
     a board can differ from those of the models (specification 15.1).
-17. **The camera FIFO's depth rests on the read time of the frame store.**
-    For a frame with no vertical blanking the FIFO peaks at 3,936 of 4,096
-    records with the worst read time of specification 7.2 (35.4 us a line).
-    A read that took the whole line period (40 us) would give about 4,120
-    records and drop line 2 of that frame, which then closes with ERROR
-    (specification 7.4). At camera pace the line_break scenario peaks at
-    3,311 records.
-18. **I2C START hold and STOP setup are shorter than Standard-mode.** SCL
-    runs at 100 kHz in quarters of 2.48 us, and the START hold and the STOP
-    setup are one quarter each, against 4.0 us for Standard-mode in the
-    I2C-bus specification (UM10204), and above the 0.6 us of Fast-mode. The
-    I2C unit bench measured this and does not assert it. The STOP attempts
-    of the bus recovery judge SDA one quarter after its release, so a board
-    whose SDA rises slower than that makes a good STOP count as failed.
-19. **A bench's own wall-clock limit can turn load into a catch.** The
+16. **A bench's own wall-clock limit can turn load into a catch.** The
     mutation run counts a row as caught when its check fails by its own
     exit, and a bench that stops a correct but slowed run at its wall-clock
     limit (the frame-store bench's 1,800 s) exits failing. The frame-store
     rows take about nine minutes alone, so this needs the machine about
     three times slower than idle. It follows from reasoning, not from a run.
-20. **Reach of the tests of the link-check and I2C mends.** The link check's
-    random lockstep bench drives line_ready low only where release 1.0
-    reads it, so the hold of camera lines is tested by the directed unit
-    cases and the top-level `line_break` scenario, which breaks lines 4,
-    13 and 15 at pixels 0, 22 and 100 only, and tests the MISSED clock loss
-    on camera A at a sync period of 98,667 only. The camera FIFO proof is
-    made at 2,048 entries (compare) and 2 entries (torn capture), not at the
-    4,096 built. The I2C bench's retry after a reported failure did not run
-    on the RTL, because every recovery there succeeded at the first write.
+    The camera FIFO proof's `torn_capture` ran past its 300 s limit once
+    under a load average of 20 to 28, which fails the stage.
+17. **Reach of the tests of the link-check, line-hold and I2C mends.** The
+    link check's random lockstep bench drives line_ready low only where
+    release 1.0 reads it, so the hold of camera lines is tested by the
+    directed unit cases and the top-level `line_break` scenario, which breaks
+    lines 4, 13 and 15 at pixels 0, 22 and 100 only. The waits of lines 0 to
+    2 at a frame boundary are tested in the search-path unit bench at three
+    fixed read times; the top-level bench runs the store at camera pace only,
+    where each camera FIFO peaks at 1,282 records. The I2C bench's retry
+    after a reported failure did not run on the RTL, because every recovery
+    there succeeded at the first write.
+18. **Camera FIFO read reset: what the proof leaves out.** The torn-capture
+    proof is made at 2 entries and the compare proof at 2,048; registers
+    with a declared power-up value are proved from that value only. A reg
+    reset clears the write pointers and can leave the read pointer more than
+    the depth ahead of the commit; a read reset then loads the agreed commit
+    at once, a jump of several code bits that is safe because the camera
+    reset holds the write side for at least 30 us (specification 10). That
+    is a timing argument, run in the camera FIFO bench (`fifo_reg`) but not
+    proved. A reg reset so short that the read reset ends before the cleared
+    commit arrives would leave the pointer ahead; this case is not tested.
+    After a search reset the FIFO shows empty for up to 2,051 search cycles
+    (22.8 us) while it skips, also when records after the target are
+    already committed. The link check reads that flag in its drain after a
+    clock loss, so a loss declared during the skip does not wait for those
+    records. This follows from reading the RTL and was not tested.
