@@ -27,8 +27,11 @@ to hold, each kept with the test that covers it. The tests and their
 results are in the risnjak-of Release Checks, section 7. R51 to R55 come
 from the review of the release 2.1 plan for the SDRAM interface test and the
 line check word (Spec 15), and R56 to R65 from the review of its first
-definition in the specification. Later work that changes the architecture is
-reviewed the same way and adds rows here.
+definition in the specification. R66 to R68 are faults found in the design
+since, by the search-path testbench, by reasoning about the camera FIFO and
+by the I2C bench. The line hold at a frame boundary that mends R66 had no
+separate review. Later work that changes the architecture is reviewed the
+same way and adds rows here.
 
 A row's status is open until the test or run in its last column exists and
 passes, and it is then marked covered. A test is named by its script and,
@@ -943,6 +946,42 @@ The findings, their fixes and the tests that cover them are listed below.
        4 carry the change.
      - Documents: Spec 6.1, 6.4, 7.2, 7.4, 10, 11.10 and 15, Interface
        3.2, 3.4, 4.1 and 4.2.
+     - covered
+   * - R66
+     - A line 0 that follows the previous frame's last line by one line
+       period waited 63 to 82 us for that frame's last flush line, so the
+       camera FIFO needed 4,096 entries and the design 154 EBR against 152.
+       With lines taken between the live census's flush lines only, the
+       previous-frame census still read the new frame after its last flush,
+       and at the worst-case read time lines 9 to 15 waited up to 42.7 us,
+       which a 2,048-entry FIFO cannot hold.
+     - major
+     - Flush lines only read the line buffers, and both census units take
+       line k (k = 0 to 2) once flush k is done (Spec 6.3 and 7.4).
+     - Search-path bench, cases boundary-16, boundary-30 and boundary-35
+       and their later-lines results; top-level ``line_break`` with the
+       camera FIFO's high water; the block RAM check of ``synth`` and the
+       EBR check of the camera path's out-of-context run.
+     - covered
+   * - R67
+     - A read reset loaded the camera FIFO's read pointer from the agreed
+       commit sample in one cycle, so its Gray code changed in several bits,
+       and the write side's synchronizer could capture a mix that reads as
+       full and drops a line committed after the reset.
+     - major
+     - The read reset skips to its target one entry per search cycle (Spec
+       10).
+     - ``formal/camera_fifo``, task ``torn_capture`` with the write side's
+       capture torn; camera unit bench, FIFO runs of
+       ``camera_fifo_tb.v``.
+     - covered
+   * - R68
+     - START hold, repeated START setup and STOP setup of the I2C master
+       were one quarter (2.48 to 2.56 us), below Standard-mode.
+     - minor
+     - Those quarters run twice (Interface 6.1).
+     - I2C unit bench, Standard-mode limits asserted at the pins on every
+       transaction.
      - covered
 
 3. Checked and Found Sound
