@@ -89,9 +89,9 @@ file is unchanged). Its release run, `make full` on a clean clone of 67a82ad
 with `build/` empty, passed 14 of its 17 stages in 65 minutes. It closed
 every clock and hold on all four seeds with every constrained cell in its
 region; the stages that failed are out-of-context figures against the
-requirements table and the guideline (section 4). Unless a row names another source, the figures below
-come from that run, recorded in `runs/release2_0/record.rst`. Later commits
-change documents and run records only. Records of every run are under
+requirements table and the guideline (section 4). Unless a row names another
+source, the figures of the release 2.0 table below come from that run,
+recorded in `runs/release2_0/record.rst`. Records of every run are under
 `runs/`; runs that name a commit outside the history are explained in
 `doc/verification.rst` 8.
 
