@@ -239,8 +239,9 @@ exists in the tree, because no layout has needed one.
    rest of the line in flight in the wrong order the same way.
 10. **CI time.** `make test` now runs 26 stages. The rehearsal of commit
     ff6f4f0 passed its 25 stages in 525 s on an otherwise idle machine, and
-    the rehearsal of commit 40a9ed6 passed all 26 in 2,293 s on a machine
-    shared with place and route and simulation jobs. Under load the run is
+    the rehearsals of commits 40a9ed6 and 7fc33c6 passed all 26 in 2,293 s
+    (beside place and route jobs) and 2,324 s (alone; top-level bench
+    1,990 s, mutation 1,104 s), over the twenty-minute aim. Under load the run is
     slower (release 2.0's rehearsals took up to 1,837 s beside a release
     run), so the run is within twenty minutes only on a lightly loaded
     machine.
